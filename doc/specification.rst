@@ -1,0 +1,411 @@
+Loggerhead-ERC specification
+============================
+
+Loggerhead-ERC is the expected-response compare engine of the in-system test
+controller. During the key-on and key-off self-tests it compares the scan
+unloads of the SoC's cores with expected responses, masks unknown (X) bits by
+decompressing mask codewords, counts fails per chain, reports pattern fail to
+the test sequencer and logs every failing cycle. It never stalls the shift:
+when data is missing for a beat, that beat is not compared, an error is
+reported and later beats are still accepted.
+
+The block is one flat level, ``loggerhead_erc``, in sky130hd with seven SRAM
+macros. Its ports are listed in the interface specification. Integration rules
+(rate switching, fabric stall budget, resets, power feed, scan) are in the
+integration notes.
+
+Overview
+--------
+
+A fetch unit on ``clk_fab`` reads the test program from external memory over a
+128-bit AXI4 manager port. The program passes through the program FIFO to
+``clk_cmp``. There the stream parser routes each line to the configuration
+registers, the mask table, the prefetch, the codeword queue or the pattern
+queue. Expected words wait in a 512-entry prefetch. Mask codewords are grouped
+and applied by the mask decompressor, one group per cycle, giving one 64-bit
+mask per beat. The compare array checks the 64 unloaded chain bits of each
+beat, counts fails per chain and drives the sequencer outputs. Failing cycles
+are written to the fail log. On command the dump reader packs the counters and
+the log into 128-bit lines, which cross back through the dump FIFO and leave as
+AXI4 writes.
+
+.. table:: Units
+
+   =====================  ==========  ==============================================  ===============================
+   Unit                   Clock       Function                                        Storage
+   =====================  ==========  ==============================================  ===============================
+   fetch                  clk_fab     program reads, packet framing, error checks     read skid buffer
+   program FIFO           crossing    128-bit line and 3-bit tag, 2 reads a cycle     ``FIFO_DEPTH`` entries
+   stream parser          clk_cmp     routes up to two lines a cycle                  header registers
+   prefetch               clk_cmp     512 x 64 expected words                         two 512x32 SRAMs
+   codeword queue         clk_cmp     64 codewords, 8 or 16 in, up to 4 out           flip-flops
+   group parser           clk_cmp     splits groups, pre-decodes per chain            flip-flops
+   mask decompressor      clk_cmp     one group a cycle, 256 stored masks             two 256x32 SRAMs, mask FIFO
+   pattern queue          clk_cmp     shift length and number of next patterns        four entries
+   compare array          clk_cmp     compare, fail counters, pattern result          flip-flops
+   fail log               clk_cmp     96-bit record per failing cycle                 three 512x32 SRAMs
+   dump reader            clk_cmp     packs counters and records into lines           flip-flops
+   dump FIFO              crossing    128-bit lines                                   ``FIFO_DEPTH`` entries
+   dump writer            clk_fab     AXI4 write bursts, B responses                  flip-flops
+   clock and reset        all         clock switch, test muxes, reset synchronizers   wrappers
+   =====================  ==========  ==============================================  ===============================
+
+Program format
+--------------
+
+The program is a sequence of packets in 16-byte lines, starting at the
+16-byte aligned address given on ``ctl_prog_addr``. Every packet begins with a
+header line:
+
+.. table:: Header line
+
+   ==========  ============================================================
+   Bits        Field
+   ==========  ============================================================
+   [7:0]       packet type
+   [31:8]      payload length in lines
+   [63:32]     field A
+   [127:64]    field B
+   ==========  ============================================================
+
+.. table:: Packet types
+
+   ====  ==========  ==============  ================================================
+   Code  Type        Payload lines   Fields and payload
+   ====  ==========  ==============  ================================================
+   1     CONFIG      exactly 1       A: program length in lines, header included
+   2     MASKTABLE   1 to 128        two stored masks per line
+   3     PATTERN     0               A[15:0]: pattern number, A[31:16]: shift length
+   4     EXPECT      1 to 16         two expected words per line
+   5     MASK        1 to 16         eight codewords per line
+   6     END         0               none
+   ====  ==========  ==============  ================================================
+
+Field B and unused bits are written as zero and are not checked.
+
+.. table:: CONFIG payload line
+
+   ==========  ============================================================
+   Bits        Field
+   ==========  ============================================================
+   [63:0]      chain enables, bit c enables chain c
+   [95:64]     log address, 16-byte aligned
+   [111:96]    pattern count, 1 to 65535
+   [127:112]   zero
+   ==========  ============================================================
+
+A MASKTABLE line holds stored mask 2i in bits [63:0] and mask 2i+1 in bits
+[127:64]. The first MASKTABLE line after CONFIG loads entries 0 and 1 and each
+further line the next two, across packets. An EXPECT line holds the expected
+word of beat 2j in bits [63:0] and of beat 2j+1 in bits [127:64]. A MASK line
+holds eight codewords, the first in bits [15:0]. An expected bit is the value
+that the chain must unload.
+
+The program is CONFIG, then any MASKTABLE packets, then the stream of PATTERN,
+EXPECT and MASK lines in first-use order, then END. The program length counts
+every line from the CONFIG header to the END line.
+
+Beats
+~~~~~
+
+Beats are numbered from 0 across the whole test. Pattern p has shift length
+L(p) and its first beat is B(p), the sum of the shift lengths of the patterns
+before it. Beat i of pattern p (0 <= i < L(p)) is beat B(p) + i and uses the
+expected word and the mask of that number. A program holds exactly one
+expected word and one mask for each beat of its pattern count, so the last
+EXPECT line may carry an unused second word, which is ignored.
+
+First-use order
+~~~~~~~~~~~~~~~
+
+Each stream line has a position:
+
+.. table:: Line positions
+
+   ==================================  ======================================
+   Line                                Position
+   ==================================  ======================================
+   EXPECT line with beats 2j, 2j+1     2j - 510
+   PATTERN line of pattern p           B(p) - M
+   MASK line                           u - M
+   ==================================  ======================================
+
+Here u is the first beat that uses the group containing the line's first
+codeword, and M is the codeword lead. Lines are placed in order of position,
+and lines of equal position in the order EXPECT, PATTERN, MASK, each kind in
+beat order. Consecutive EXPECT lines, and consecutive MASK lines, are packed
+into packets of at most 16 lines.
+
+The EXPECT line of beat b+510 is therefore beside the MASK and PATTERN lines
+first used at beat b+M. The prefetch fills to 512 words before the first beat,
+while the codeword queue holds only the first M beats' codewords. The generator
+chooses M so that the codewords first used in any M+1 consecutive beats, plus
+seven for a partly used line, fit into the codeword queue's 64 entries, and at
+most four PATTERN lines fall into any M+1 consecutive beats. At four codewords
+per beat that gives M = 12.
+
+Mask codewords
+--------------
+
+.. table:: Codeword encoding
+
+   ==========  =========  ==========================================================
+   Bits        Op         Meaning
+   ==========  =========  ==========================================================
+   [15:14]=0   HOLD n     n = [13:0]; ends the group, its mask serves n+1 beats
+   [15:14]=1   SET c      c = [5:0]; chain c becomes X (mask bit 1)
+   [15:14]=2   CLEAR c    c = [5:0]; chain c is compared (mask bit 0)
+   [15:14]=3   LOAD i     i = [7:0]; the mask becomes stored mask i
+   ==========  =========  ==========================================================
+
+Unused codeword bits are zero and are not checked. A mask bit of 1 means that
+the chain's bit is X and is not compared.
+
+Codewords are taken in groups of one to four. A group ends after a HOLD, after
+its fourth codeword, or just before a second LOAD, which then starts the next
+group. The codewords of a group act on the previous mask in order, so a LOAD
+overwrites an earlier SET or CLEAR of the group and a later SET or CLEAR acts
+on the loaded mask. A group that ends with HOLD n gives the same mask to n+1
+consecutive beats; any other group gives its mask to one beat. A HOLD may run
+across a pattern boundary. The mask starts at all zeros at CONFIG.
+
+The group parser resolves, for every chain, whether the group keeps the old
+bit, takes the stored mask's bit, or sets it to a constant, and reads the
+stored mask one cycle ahead. The update stage is then a 3:1 selection per bit
+behind the mask table's half-cycle read, which closes the one-cycle mask loop
+at four codewords per cycle.
+
+Compare
+-------
+
+A beat is one cycle of ``clk_cmp`` with ``unload_valid`` high. For beat k:
+
+.. table:: Compare of a beat
+
+   ====================  ==============================================================
+   Signal                Value
+   ====================  ==============================================================
+   fail vector f         ``enable & ~mask(k) & (unload_data ^ expected(k))``
+   failing cycle         f is not zero
+   chain counter c       incremented when f[c] is 1, saturating at 65535
+   pattern fail          any failing cycle of the pattern, or any beat error in it
+   ====================  ==============================================================
+
+The beat is registered at the port (cycle 1), compared with its expected word
+and mask (cycle 2), reduced into the pattern result (cycle 3) and driven on
+``seq_pattern_done`` and ``seq_pattern_fail`` from a register (cycle 4).
+``seq_pattern_done`` is a one-cycle pulse four cycles after the beat with
+``unload_last``. The specification's limit is five cycles. The counters are
+cleared at CONFIG and count over the whole test. ``seq_test_done`` rises with
+the pattern done of the last pattern, as given by the pattern count.
+
+Beat alignment
+~~~~~~~~~~~~~~
+
+Every beat takes exactly one expected word and one mask, by beat number, so a
+miss never shifts later patterns.
+
+- If word k or mask k has not arrived when beat k is compared, the beat is not
+  compared, the pattern is failed and ``seq_error`` is set. Word k and mask k
+  are dropped when they arrive, after mask k's group has updated the mask
+  state.
+- If ``unload_last`` comes at beat i < L(p) - 1, the words and masks of beats
+  i+1 to L(p)-1 are dropped, the pattern is failed and ``seq_error`` is set.
+- Beats of pattern p after beat L(p) - 1 without ``unload_last`` are not
+  compared, the pattern is failed and ``seq_error`` is set. The beat with
+  ``unload_last`` ends the pattern.
+- If the pattern queue is empty at the first beat of a pattern, that pattern's
+  beats are not compared until its entry arrives, the pattern is failed and
+  ``seq_error`` is set. Its shift length is then taken from the late entry, so
+  that later patterns stay aligned.
+- A PATTERN line whose pattern number differs from the count of patterns
+  since CONFIG is a malformed packet.
+
+Errors of this kind are beat errors. They do not end the test.
+
+Fail log
+--------
+
+Each failing cycle writes one 96-bit record into the next free row of the
+log, through a write pipeline of up to three stages:
+
+.. table:: Log record
+
+   ==========  ===========================  ==================
+   Bits        Field                        SRAM
+   ==========  ===========================  ==================
+   [15:0]      pattern index since CONFIG   LOG0 [15:0]
+   [31:16]     beat within the pattern      LOG0 [31:16]
+   [95:32]     fail vector                  LOG1, LOG2
+   ==========  ===========================  ==================
+
+The log holds 512 records. A failing cycle that finds it full is not logged and
+sets the overflow flag, shown on ``ctl_log_overflow``. Counters still count.
+The log is emptied at CONFIG.
+
+Dump
+----
+
+A dump writes 392 lines (6,272 bytes) from the log address of the last CONFIG:
+eight counter lines, counter c in bits [16(c mod 8)+15 : 16(c mod 8)] of line
+c/8, then 384 record lines, which hold records 0 to 511 packed four to three
+lines, record r in bits [96(r mod 4)+95 : 96(r mod 4)] of the 384-bit group r/4.
+A row that holds no record is written as zero. Since a failing cycle has a
+fail vector that is not zero, a zero record marks an empty row. The dump writer
+uses INCR bursts of up to 16 beats, clipped so that no burst crosses a 4 KB
+boundary, with WSTRB all ones, and waits for every B response. A full dump
+always crosses at least one 4 KB boundary. A dump is accepted only while no
+test or dump runs.
+
+Program reads
+-------------
+
+The first read of a program is the CONFIG header alone (ARLEN 0), since it
+gives the program length. Later reads are INCR bursts of up to 16 beats of 16
+bytes, clipped to the program length and to 4 KB boundaries, with up to four
+outstanding. ``m_axi_rready`` falls while the read skid buffer and the program
+FIFO cannot take a line. The fetch unit drops EXPECT and MASK headers and tags
+every other line with its kind.
+
+.. table:: Program FIFO tags
+
+   ====  ==================================================
+   Tag   Line
+   ====  ==================================================
+   1     CONFIG payload
+   2     MASKTABLE payload
+   3     PATTERN line
+   4     EXPECT payload
+   5     MASK payload
+   6     END line
+   ====  ==================================================
+
+The stream parser takes up to two lines a cycle, in order, and stops on a line
+whose destination is full. ``seq_ready`` rises once the configuration is
+loaded and the parser has either stopped on a full destination (prefetch,
+codeword queue, pattern queue or mask table write) or parsed END. No program
+can then hang before the first beat.
+
+Errors
+------
+
+.. table:: Errors
+
+   ======================================  ==============================================
+   Error                                   Effect
+   ======================================  ==============================================
+   RRESP not OKAY                          ends the test
+   BRESP not OKAY                          ends the dump
+   malformed packet                        ends the test
+   log address not 16-byte aligned         ends the test
+   fabric domain reset alone               ends the test
+   compare domain reset alone              ends the test or dump on the fabric side
+   missing word, mask or pattern entry     beat error
+   short or long pattern                   beat error
+   ======================================  ==============================================
+
+A packet is malformed when the first line is not a CONFIG header with one
+payload line, its type is unknown, its payload length is zero or above the
+type's maximum, it runs past the program length, a MASKTABLE follows a PATTERN
+or loads more than 256 masks, a PATTERN has shift length zero or a pattern
+number out of order, or END is not the last line of the program length.
+
+An error that ends the test sets ``ctl_error`` and ``seq_error``, raises
+``seq_test_done`` and lowers ``seq_ready``. Later beats are ignored. The
+compare side clears the prefetch, the codeword queue, the group parser, the
+mask FIFO and the pattern queue, and the stream parser then drops every line
+up to the next CONFIG payload. The fetch unit issues no new read, takes and
+drops the data of every outstanding read, and only then reports the test as
+ended, so that a new program never receives old data.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ==========  ============  ===================================================
+   Clock       Period        Source
+   ==========  ============  ===================================================
+   clk_pll     12.0 ns       PLL, fast rate
+   clk_osc     25.0 ns       safety oscillator, slow rate
+   clk_cmp     12.0 or 25.0  glitch-free switch of the two, inside the block
+   clk_fab     10.0 ns       fabric, asynchronous to both rates
+   scan_clk    50.0 ns       test pads, every flop in scan shift
+   ==========  ============  ===================================================
+
+The clock switch has one enable chain in each source domain. A side's enable
+rises only after the other side's enable is seen low through its two-flop
+synchronizer, and changes only on a falling edge of its own clock, so no pulse
+is cut. ``rate_sel`` (1 selects clk_pll) and ``pll_lock`` are synchronized into
+both sides. The PLL side's enable request is low while ``pll_lock`` is low.
+
+A stopped PLL sends no falling edge, so its enable could never clear. A clk_osc
+activity detector therefore watches a divide-by-8 of clk_pll through a
+synchronizer. After eight clk_osc cycles with no change it clears the PLL
+side's enable chain asynchronously. Only a clock that has stopped is cut this
+way, and the pulse it ends is at least 200 ns long.
+
+``rate_ack`` is high while the PLL side's enable is high. The SoC stops the
+PLL only after ``rate_ack`` has fallen. While ``test_mode`` is 1 both enables
+are held low, ``clk_cmp`` is ``scan_clk`` through the test mux, and the switch
+flops take ``scan_clk`` through their own test muxes. The switch and the test
+muxes are built from NAND2 cells. ``clk_cmp`` is forwarded on ``clk_cmp_out``.
+
+Resets
+------
+
+``rst_fab_n`` and ``rst_cmp_n`` assert asynchronously and are released through
+a two-flop synchronizer in their own domain. While ``test_mode`` is 1 each
+synchronizer's output is replaced by its reset pin.
+
+A domain in reset accepts no transfer on its ports, and its outputs hold their
+reset values. The other domain learns of the reset through a synchronizer that
+carries both assertion and release, and applies it as a synchronous clear to
+its side of both FIFOs and of every toggle-encoded crossing, so that no request
+appears from a toggle left at an old value.
+
+.. table:: Reset of one domain alone
+
+   ============  ==================================================================
+   Reset         Effect on the other domain
+   ============  ==================================================================
+   rst_fab_n     The compare side clears its FIFO sides and toggle copies, ends a
+                 running test with ``seq_error`` and ``seq_test_done``, and stops
+                 a dump. Counters and the log are kept.
+   rst_cmp_n     The compare domain clears configuration, counters, log and mask
+                 state. The fabric side clears its FIFO sides and toggle copies,
+                 drains outstanding reads, ends an open write burst with WSTRB
+                 zero, and sets ``ctl_error`` if a test or dump was running.
+   ============  ==================================================================
+
+Each reset must be held for at least 200 ns, eight cycles of clk_osc. The
+slowest clock that must see it is clk_osc in the compare domain: two synchronizer
+stages, the clear cycle and up to one cycle of phase make four clk_osc cycles
+(100 ns), and the clock switch's reset acts on the falling edge of each source.
+Twice that covers both rates and leaves margin.
+
+Sizes and margins
+-----------------
+
+.. table:: Derived sizes
+
+   ========================  =============================================================
+   Item                      Derivation
+   ========================  =============================================================
+   FIFO depth                a per-entry round trip is 66 to 88 ns (two synchronizer
+                             stages each way plus the write and read cycles), so 8
+                             entries carry 1.1 to 1.5 lines per fast cycle, above the 1.0
+                             needed at four codewords per beat. Depths 6 and 7 fall short.
+   Bandwidth                 AXI gives one 16-byte line per clk_fab cycle, 1.2 lines per
+                             fast compare cycle. A beat needs half an EXPECT line and up to
+                             half a MASK line, plus one header in 17 lines.
+   Codeword lead M           64 entries less seven for a partial line, at four per beat:
+                             M = 12. Lower densities allow a larger M.
+   Stall budget              a fabric stall during a shift is absorbed by the codeword
+                             lead (M beats) plus the program FIFO, stated in the
+                             integration notes.
+   Outline                   macros 1,804,117 um2, at 46% utilization the core is near
+                             2,725 x 1,817 um; fixed after synthesis.
+   Insertion budget          0.75 ns input buffer, switch and test mux, 1.3 ns trunk,
+                             1.0 ns local tree with one clock gate, 0.3 ns margin.
+   ========================  =============================================================
