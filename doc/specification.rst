@@ -113,7 +113,10 @@ L(p) and its first beat is B(p), the sum of the shift lengths of the patterns
 before it. Beat i of pattern p (0 <= i < L(p)) is beat B(p) + i and uses the
 expected word and the mask of that number. A program holds exactly one
 expected word and one mask for each beat of its pattern count, so the last
-EXPECT line may carry an unused second word, which is ignored.
+EXPECT line may carry an unused second word, which is ignored. The last MASK
+line is filled up with HOLD codewords, which the generator makes by splitting
+the last HOLD, and masks past the last beat are never used. Stored masks that
+the program does not load have no defined content.
 
 First-use order
 ~~~~~~~~~~~~~~~
@@ -139,7 +142,7 @@ into packets of at most 16 lines.
 The EXPECT line of beat b+510 is therefore beside the MASK and PATTERN lines
 first used at beat b+M. The prefetch fills to 512 words before the first beat,
 while the codeword queue holds only the first M beats' codewords. The generator
-chooses M so that the codewords first used in any M+1 consecutive beats, plus
+chooses M so that the codewords first used in any M+2 consecutive beats, plus
 seven for a partly used line, fit into the codeword queue's 64 entries, and at
 most four PATTERN lines fall into any M+1 consecutive beats. At four codewords
 per beat that gives M = 12.
@@ -223,6 +226,11 @@ miss never shifts later patterns.
 
 Errors of this kind are beat errors. They do not end the test.
 
+After an early ``unload_last`` the masks of the skipped beats are still
+produced at one group a cycle, since their groups update the mask state. At
+high codeword density the first beats of the next pattern can therefore find
+no mask and become beat errors. This is a known limit of the design.
+
 Fail log
 --------
 
@@ -249,7 +257,9 @@ Dump
 A dump writes 392 lines (6,272 bytes) from the log address of the last CONFIG:
 eight counter lines, counter c in bits [16(c mod 8)+15 : 16(c mod 8)] of line
 c/8, then 384 record lines, which hold records 0 to 511 packed four to three
-lines, record r in bits [96(r mod 4)+95 : 96(r mod 4)] of the 384-bit group r/4.
+lines, record r in bits [96(r mod 4)+95 : 96(r mod 4)] of the 384-bit group
+g = r/4, whose bits [127:0] are line 3g, [255:128] line 3g+1 and [383:256]
+line 3g+2 of the record lines.
 A row that holds no record is written as zero. Since a failing cycle has a
 fail vector that is not zero, a zero record marks an empty row. The dump writer
 uses INCR bursts of up to 16 beats, clipped so that no burst crosses a 4 KB
@@ -282,8 +292,9 @@ every other line with its kind.
 
 The stream parser takes up to two lines a cycle, in order, and stops on a line
 whose destination is full. ``seq_ready`` rises once the configuration is
-loaded and the parser has either stopped on a full destination (prefetch,
-codeword queue, pattern queue or mask table write) or parsed END. No program
+loaded and the parser has either stopped on a full prefetch, codeword queue
+or pattern queue, or parsed END. A pause while the mask table is written does
+not count, because the prefetch is still filling then. No program
 can then hang before the first beat.
 
 Errors
@@ -306,7 +317,8 @@ Errors
 
 A packet is malformed when the first line is not a CONFIG header with one
 payload line, its type is unknown, its payload length is zero or above the
-type's maximum, it runs past the program length, a MASKTABLE follows a PATTERN
+type's maximum, it runs past the program length, a CONFIG header comes after
+the first line, the pattern count is zero, a MASKTABLE follows a PATTERN
 or loads more than 256 masks, a PATTERN has shift length zero or a pattern
 number out of order, or END is not the last line of the program length.
 

@@ -1,0 +1,7 @@
+# loggerhead_erc build: model, bench, flow and sign-off targets live in mk/
+export TMPDIR := /tmp
+
+.PHONY: all
+all: placed
+
+include mk/*.mk

@@ -1,0 +1,260 @@
+Loggerhead-ERC integration notes
+================================
+
+Loggerhead-ERC is integrated as one hard block, ``loggerhead_erc``, next to
+the SoC's PLL. It makes its compare clock from the
+PLL or the safety oscillator in its own glitch-free switch and forwards that
+clock to the test sequencer. It reads its test program and writes its log
+dumps as a 128-bit AXI4 manager on the fabric clock, and it has one supply pair
+fed from met5 at its west and east edges. The ports and their reset values are
+listed in the interface specification.
+
+Pins and keep-out
+-----------------
+
+.. list-table:: Pin placement
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Pins
+     - Edge
+   * - ``m_axi_*``, ``clk_fab``
+     - north, west end
+   * - ``unload_*``, ``seq_*``, ``clk_cmp_out``
+     - east, lower half
+   * - ``clk_pll``, ``clk_osc``, ``scan_clk``
+     - south, beside the PLL keep-out
+
+The PLL keep-out is a 400 x 400 um square at the south-west corner of the
+block. It contains no cells and no routing on met1 to met4, and only the
+block's met5 power straps cross it. Signals inside the block use met1 to met4.
+
+Compare clock and rate selection
+--------------------------------
+
+``clk_cmp`` is ``clk_pll`` (12.0 ns) at the fast rate and ``clk_osc``
+(25.0 ns) at the slow rate. The switch has one enable chain in each source
+domain and changes over without cutting a pulse, but ``clk_cmp`` stops for a
+few cycles of each source while it does. ``rate_sel`` requests a source
+(1 selects ``clk_pll``), ``pll_lock`` allows the PLL side to be enabled, and
+``rate_ack`` is 1 while ``clk_pll`` drives ``clk_cmp``. ``rate_sel`` and
+``pll_lock`` are synchronized inside the block. Because ``rate_ack`` changes
+while ``clk_cmp`` is stopped, the SoC reads it through a synchronizer of its
+own.
+
+The rate is changed only between patterns, after ``seq_pattern_done`` of one
+pattern and before the first beat of the next, with ``unload_valid`` low. The
+key-off self-test runs at the slow rate with the PLL stopped. To change to the
+slow rate:
+
+#. Clear ``rate_sel``.
+#. Wait for ``rate_ack`` to fall. ``clk_pll`` then no longer drives
+   ``clk_cmp``.
+#. Stop the PLL.
+
+To change to the fast rate:
+
+#. Start the PLL and wait for ``pll_lock``.
+#. Set ``rate_sel``.
+#. Wait for ``rate_ack`` to rise before the first beat of the next pattern.
+
+``rate_ack`` is 0 while the compare domain is in reset, and after the release
+the switch follows ``rate_sel`` and ``pll_lock`` again.
+
+If ``pll_lock`` falls while ``clk_pll`` drives ``clk_cmp``, the PLL side's
+request drops, the switch changes to ``clk_osc`` through its usual handshake
+and ``rate_ack`` falls. If the PLL stops instead, its enable cannot clear on a
+``clk_pll`` edge. An activity detector on ``clk_osc`` then clears the PLL side
+asynchronously once a divide-by-8 of ``clk_pll`` has not changed for eight
+``clk_osc`` cycles. ``clk_cmp`` holds one level for at least that long before
+``clk_osc`` takes over. Since the request follows ``rate_sel`` and
+``pll_lock``, the switch would return to ``clk_pll`` as soon as the PLL is
+locked again. The SoC therefore clears ``rate_sel`` when ``rate_ack`` falls
+without having been asked to, and returns to the fast rate between patterns by
+the sequence above.
+
+Forwarded clock and port timing
+-------------------------------
+
+``clk_cmp`` leaves the block on ``clk_cmp_out``, which is a sink of the same
+clock tree as the block's registers. Its insertion delay is at most 3.5 ns at
+both rates, and its edge at the port lies within the 0.6 ns skew of the
+registers. The sequencer is clocked from ``clk_cmp_out``. It launches the
+unload bus on a rising edge, and it samples the ``seq_*`` outputs on the next.
+
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
+   :widths: 30 12 30 14 14
+
+   * - Ports
+     - Clock
+     - Budget
+     - Fast
+     - Slow
+   * - ``unload_valid``, ``unload_last``, ``unload_data``
+     - clk_cmp
+     - input delay, 45% of the period
+     - 5.4 ns
+     - 11.25 ns
+   * - ``seq_*``
+     - clk_cmp
+     - output delay, 40% of the period
+     - 4.8 ns
+     - 10.0 ns
+   * - ``m_axi_*``, ``ctl_*``
+     - clk_fab
+     - input and output delay
+     - 5.0 ns
+     - 5.0 ns
+
+The budgets count from the mean arrival of the clock at the block's registers.
+The unload budget covers the sequencer's clock insertion from ``clk_cmp_out``,
+its clock-to-output delay and the wiring to the east edge. The ``seq_*``
+budget covers the wiring and the sequencer's setup time, less its clock
+insertion. The skew between ``clk_cmp_out`` and the registers is counted
+against the sequencer's share. With minimum delays of zero, the block
+guarantees hold only up to the clock edge at its registers. The sequencer's
+clock insertion from ``clk_cmp_out`` must therefore be matched by hold margin
+on its side, from wiring or hold buffers.
+
+Fabric stall budget
+-------------------
+
+The block never stalls the shift. A beat whose expected word or mask has not
+arrived is not compared and becomes a beat error (specification, Beat
+alignment). The fabric side must keep the program stream ahead of the shift.
+At four codewords per beat, the densest program, a beat uses half an EXPECT
+line and half a MASK line, about one program FIFO line per beat. The fabric
+side supplies more than that, and during a steady shift the program FIFO is
+full and the stream parser waits on a full prefetch.
+
+Expected words lead the shift by about 510 beats and codewords only by the
+codeword lead M, which therefore limits the stall. The table gives what the
+compare side holds when a stall begins, less the time that the first line
+after the stall needs to reach the mask FIFO. The figures are for the fast
+rate and the default ``FIFO_DEPTH``.
+
+.. list-table:: Stall budget at four codewords per beat
+   :header-rows: 1
+   :widths: 64 12 24
+
+   * - Item
+     - Beats
+     - Time
+   * - codewords in the codeword queue (lead M)
+     - 12
+     - 144 ns
+   * - lines in the program FIFO (``FIFO_DEPTH`` = 8)
+     - 8
+     - 96 ns
+   * - stored ahead of the shift
+     - 20
+     - 240 ns
+   * - program FIFO crossing of the first line after the stall, half the
+       per-entry round trip
+     -
+     - -44 ns
+   * - parser and mask decompressor stages, allowance
+     - 4
+     - -48 ns
+   * - longest AXI read stall
+     -
+     - 148 ns
+
+A stall is the time in which the R channel returns no data while
+``m_axi_rready`` is high. The read skid buffer is not counted. A longer stall
+leaves beats without a mask, and each of them is a beat error.
+
+Lead lost to a stall is not made up while beats continue. The prefetch is
+written one word a cycle, the rate at which the beats read it, and the
+codewords lie in the stream beside the expected words. The parser cannot move
+further ahead while a beat arrives every cycle. Lead comes back only in
+cycles without a beat (capture and the gaps between patterns), up to one beat
+for each such cycle. Stalls within one unbroken run of beats therefore add up
+against the budget.
+
+At lower codeword density the budget grows, because the program can use a
+larger M and a FIFO line covers more beats. A program of very short patterns
+may need a smaller M, because at most four PATTERN lines may fall into any M+1
+consecutive beats. Each beat of lead given up takes one fast cycle from the
+budget. At the slow rate every stored beat lasts a slow cycle and the budget is
+larger.
+
+Resets
+------
+
+``rst_fab_n`` resets the fabric domain and ``rst_cmp_n`` the compare domain.
+Each is asserted asynchronously and released through a two-flop synchronizer
+in its own domain. A domain takes transfers again two or three cycles of its
+own clock after its pin rises. A request in those cycles is ignored as one
+made during reset. Each reset must be held low for at least 200 ns, whether it
+is asserted alone or together with the other. That length is set by the
+compare domain at the slow rate, and it assumes that ``clk_osc`` and
+``clk_fab`` run while a reset is asserted.
+
+The interconnect port that serves the block is reset with ``rst_fab_n``,
+because a fabric reset makes the fetch unit and the dump writer forget their
+outstanding transactions.
+
+A domain in reset accepts no transfer and holds its outputs at their reset
+values. The other domain sees the reset through a synchronizer that carries
+both assertion and release, and clears its own side of both FIFOs and of every
+toggle-encoded crossing synchronously while the reset lasts.
+
+.. table:: Reset of one domain alone
+
+   ==============  =========================================  =========================================
+   Reset           Reset domain                               Other domain
+   ==============  =========================================  =========================================
+   ``rst_fab_n``   Fetch unit, dump writer and control are    A running test ends with ``seq_error``
+                   reset. ``ctl_*`` and the AXI outputs hold  and ``seq_test_done``, and a running dump
+                   their reset values.                        stops. Counters and the log are kept.
+   ``rst_cmp_n``   Configuration, counters, log and mask      Outstanding reads drain and their data
+                   state are cleared. ``seq_*`` and           is dropped, and an open write burst ends
+                   ``rate_ack`` hold their reset values and   with WSTRB zero. ``ctl_error`` is set if
+                   beats are ignored.                         a test or dump was running.
+   ==============  =========================================  =========================================
+
+Power
+-----
+
+The grid has met1 rails along the cell rows, met4 straps and met5 straps. The
+met5 straps run over the macros down to their met4 rings and cross the PLL
+keep-out, where the met4 straps stop. The macros' supply pins are ``vccd1``
+and ``vssd1`` and the cells' are ``VPWR`` and ``VGND``, and the grid joins them
+into one power net and one ground net.
+
+The SoC joins every met5 strap at the west and east die edges. These joins are
+the feed points of the block's IR analysis, whose limit is a static drop of 3%
+of the supply on each rail. The analysis takes the cells' power from the
+workload simulation and 6 mW for each of the seven SRAM macros. The SoC's own
+drop up to the feed points adds to the block's and is budgeted at the SoC
+level.
+
+Scan
+----
+
+The block has full scan with 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``. Chains 0 to 11 hold compare-domain flops and chains 12 to
+15 fabric-domain flops, balanced in length within each group. The chains are
+stitched by location after placement, and their order and lengths are those
+of the hand-off netlist. No chain ends on the first stage of a synchronizer.
+``scan_clk`` runs at 20 MHz in shift.
+
+.. table:: Test controls
+
+   ===============  =====  ===========================================================
+   Input            Value  Effect
+   ===============  =====  ===========================================================
+   ``test_mode``    1      ``scan_clk`` clocks every flop, the clock switch's own
+                           flops included, and both switch enables are held low. Each
+                           reset synchronizer's output is replaced by its reset pin.
+   ``scan_en``      1      The chains shift. The clock gates' test enable is also on
+                           and gated flops shift too.
+   ===============  =====  ===========================================================
+
+In the shift mode ``test_mode`` and ``scan_en`` are 1, and the SoC holds
+``rst_fab_n`` and ``rst_cmp_n`` high to keep every shifted value away from the
+resets. In capture (``scan_en`` 0) the reset pins act on the flops directly.
+The test multiplexers are plain NAND2 multiplexers, and ``test_mode`` should
+be changed only while ``scan_clk`` is stopped and both resets are asserted.

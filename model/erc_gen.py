@@ -1,0 +1,625 @@
+import argparse
+import dataclasses
+import os
+import random
+import sys
+
+import erc_model as model
+
+LEAD_LIMIT = model.EXPECT_LEAD
+X_LIMIT = 8
+NO_ERROR = 0xFFFFFFFF
+FILL = int("a8" * 16, 16)
+
+
+def random_table(rng, entries=model.TABLE_ENTRIES):
+    table = []
+    for index in range(entries):
+        mask = 0
+        for _ in range(rng.randrange(0, 11)):
+            mask |= 1 << rng.randrange(model.CHAINS)
+        table.append(mask)
+    table[0] = 0
+    if entries > 1:
+        table[-1] = model.WORD_MASK
+    return table
+
+
+class MaskWriter:
+    def __init__(self, rng, table):
+        self.rng = rng
+        self.table = table
+        self.mask = 0
+        self.codewords = []
+        self.masks = []
+
+    def emit(self, codeword):
+        self.codewords.append(codeword)
+        self.mask, _ = model.apply_group(self.mask, [codeword], self.table or [0] * model.TABLE_ENTRIES)
+
+    def change(self, allow_load):
+        rng = self.rng
+        if allow_load and self.table and rng.random() < 0.2:
+            return model.load(rng.randrange(len(self.table)))
+        count = self.mask.bit_count()
+        if count and (count >= X_LIMIT or rng.random() < 0.45):
+            chains = [chain for chain in range(model.CHAINS) if self.mask >> chain & 1]
+            return model.clear_chain(rng.choice(chains))
+        if rng.random() < 0.1:
+            return model.clear_chain(rng.randrange(model.CHAINS))
+        return model.set_chain(rng.randrange(model.CHAINS))
+
+    def operations(self, count, load_first=False):
+        loaded = load_first
+        for position in range(count):
+            if position == 0 and load_first:
+                codeword = model.load(self.rng.randrange(len(self.table)))
+            else:
+                codeword = self.change(allow_load=not loaded)
+            if model.opcode(codeword) == model.LOAD:
+                loaded = True
+            self.emit(codeword)
+
+    def hold(self, beats):
+        while beats > 0:
+            span = min(beats, 0x4000)
+            self.emit(model.hold(span - 1))
+            self.masks.extend([self.mask] * span)
+            beats -= span
+
+    def group(self, count, beats):
+        self.operations(count)
+        if count == 4:
+            self.masks.append(self.mask)
+            self.hold(beats - 1)
+        else:
+            self.hold(beats)
+
+    def load_chain(self, groups, beats):
+        for number in range(groups):
+            self.operations(self.rng.randrange(1, 4), load_first=True)
+            if number < groups - 1:
+                self.masks.append(self.mask)
+        self.hold(beats - groups + 1)
+
+    def sparse(self, beats, low=10, high=16):
+        while beats > 0:
+            span = min(beats, self.rng.randint(low, high))
+            self.group(self.rng.choice((1, 1, 2)), span)
+            beats -= span
+
+    def dense(self, beats):
+        for _ in range(beats):
+            self.group(4, 1)
+
+    def mixed(self, beats):
+        rng = self.rng
+        while beats > 0:
+            choice = rng.random()
+            if choice < 0.35:
+                span = min(beats, rng.randint(4, 60))
+                self.group(rng.randint(0, 3), span)
+            elif choice < 0.65:
+                span = 1
+                self.group(rng.randint(1, 4), span)
+            elif choice < 0.75 and self.table and beats >= 4:
+                span = min(beats, rng.randint(3, 8))
+                self.load_chain(rng.randint(2, min(span, 4)), span)
+            else:
+                span = min(beats, rng.randint(2, 8))
+                self.group(rng.randint(1, 2), span)
+            beats -= span
+
+    def finish(self):
+        # split the last HOLD until the last line is full, because a spare codeword would act as a group
+        while len(self.codewords) % model.CODEWORDS_PER_LINE:
+            for index in range(len(self.codewords) - 1, -1, -1):
+                codeword = self.codewords[index]
+                if model.opcode(codeword) == model.HOLD and codeword & 0x3FFF:
+                    self.codewords[index:index + 1] = [model.hold(0), model.hold((codeword & 0x3FFF) - 1)]
+                    break
+            else:
+                raise ValueError("no HOLD to split for padding")
+
+
+@dataclasses.dataclass
+class Stimulus:
+    enables: int
+    table: list
+    table_packets: list
+    shift_lengths: list
+    words: list
+    codewords: list
+    masks: list
+    data: list = None
+    flips: dict = None
+
+
+def make_stimulus(rng, shift_lengths, segments, enables=model.WORD_MASK, table=None, table_packets=()):
+    total = sum(shift_lengths)
+    writer = MaskWriter(rng, table)
+    for style, beats in segments:
+        getattr(writer, style)(beats)
+    if len(writer.masks) != total:
+        raise ValueError(f"segments cover {len(writer.masks)} beats of {total}")
+    writer.finish()
+    words = [rng.getrandbits(64) for _ in range(total)]
+    return Stimulus(enables, table, list(table_packets), list(shift_lengths), words,
+                    writer.codewords, writer.masks)
+
+
+def pick_fails(rng, stimulus, beats):
+    flips = {}
+    for beat in beats:
+        candidates = stimulus.enables & ~stimulus.masks[beat] & model.WORD_MASK
+        chains = [chain for chain in range(model.CHAINS) if candidates >> chain & 1]
+        if not chains:
+            continue
+        vector = 0
+        for chain in rng.sample(chains, min(len(chains), rng.choice((1, 1, 2, 3)))):
+            vector |= 1 << chain
+        flips[beat] = vector
+    return flips
+
+
+def unload_data(rng, stimulus, flips):
+    stimulus.flips = flips
+    stimulus.data = []
+    for beat, word in enumerate(stimulus.words):
+        ignored = stimulus.masks[beat] | (~stimulus.enables & model.WORD_MASK)
+        stimulus.data.append(word ^ (rng.getrandbits(64) & ignored) ^ flips.get(beat, 0))
+
+
+def pattern_starts(shift_lengths):
+    starts = []
+    beat = 0
+    for length in shift_lengths:
+        starts.append(beat)
+        beat += length
+    return starts
+
+
+def choose_lead(codewords, shift_lengths):
+    low = 0
+    high = LEAD_LIMIT
+    if not model.lead_fits(codewords, shift_lengths, low):
+        raise ValueError("no codeword lead fits")
+    while low < high:
+        middle = (low + high + 1) // 2
+        if model.lead_fits(codewords, shift_lengths, middle):
+            low = middle
+        else:
+            high = middle - 1
+    return low
+
+
+def mask_line_beats(codewords):
+    first_beat = {}
+    for first_codeword, size, beat, _ in model.group_spans(codewords):
+        for offset in range(size):
+            first_beat[first_codeword + offset] = beat
+    return [first_beat[index] for index in range(0, len(codewords), model.CODEWORDS_PER_LINE)]
+
+
+def build_program(stimulus, lead, log_address, delayed_line=None, delay=0):
+    words = stimulus.words + [0] * (len(stimulus.words) % 2)
+    items = []
+
+    # positions
+    for line in range(len(words) // 2):
+        payload = words[2 * line] | (words[2 * line + 1] << 64)
+        items.append((2 * line - model.EXPECT_LEAD, 0, line, model.EXPECT, payload))
+    for number, start in enumerate(pattern_starts(stimulus.shift_lengths)):
+        payload = model.pattern_line(number, stimulus.shift_lengths[number])
+        items.append((start - lead, 1, number, model.PATTERN, payload))
+    floor = None
+    for line, beat in enumerate(mask_line_beats(stimulus.codewords)):
+        chunk = stimulus.codewords[8 * line:8 * line + 8]
+        position = beat - lead
+        if line == delayed_line:
+            floor = beat + delay
+        if floor is not None:
+            position = max(position, floor)
+        items.append((position, 2, line, model.MASK, model.pack_words(chunk, 16)))
+    items.sort()
+
+    # packets
+    stream = []
+    run = []
+    run_kind = None
+
+    def flush():
+        for first in range(0, len(run), model.PACKET_LINES):
+            chunk = run[first:first + model.PACKET_LINES]
+            stream.append(model.header(run_kind, len(chunk)))
+            stream.extend(chunk)
+        run.clear()
+
+    for _, _, _, kind, payload in items:
+        if kind != run_kind:
+            flush()
+            run_kind = kind
+        if kind == model.PATTERN:
+            stream.append(payload)
+        else:
+            run.append(payload)
+    flush()
+
+    # table and framing
+    table_lines = []
+    if stimulus.table:
+        table = stimulus.table + [0] * (len(stimulus.table) % 2)
+        table_lines = [table[2 * index] | (table[2 * index + 1] << 64) for index in range(len(table) // 2)]
+    packets = []
+    first = 0
+    for size in stimulus.table_packets:
+        packets.append(model.header(model.MASKTABLE, size))
+        packets.extend(table_lines[first:first + size])
+        first += size
+    if first != len(table_lines):
+        raise ValueError("table packets do not cover the table")
+
+    config = model.config_payload(stimulus.enables, log_address, len(stimulus.shift_lengths))
+    body = packets + stream + [model.header(model.END)]
+    length = 2 + len(body)
+    return [model.header(model.CONFIG, 1, length), config] + body
+
+
+def unload_beats(rng, stimulus, idle_before=None, last_at=None):
+    idle_before = idle_before or {}
+    last_at = last_at or {}
+    beats = []
+    for number, start in enumerate(pattern_starts(stimulus.shift_lengths)):
+        length = stimulus.shift_lengths[number]
+        final = last_at.get(number, length - 1)
+        for beat in range(final + 1):
+            idle = idle_before.get(number, rng.randint(1, 4)) if beat == 0 else 0
+            beats.append((idle, beat == final, stimulus.data[start + beat]))
+    return beats
+
+
+@dataclasses.dataclass
+class Case:
+    name: str
+    stimulus: Stimulus
+    lead: int
+    base: int
+    size: int
+    program_address: int
+    log_address: int
+    program: list
+    beats: list
+    result: model.Result
+    pattern_marks: list
+    rresp_line: int = NO_ERROR
+
+
+def round4k(value):
+    return (value + 0xFFF) & ~0xFFF
+
+
+def expected_records(stimulus, last_at=None):
+    records = []
+    counters = [0] * model.CHAINS
+    starts = pattern_starts(stimulus.shift_lengths)
+    for number, start in enumerate(starts):
+        for beat in range(stimulus.shift_lengths[number]):
+            if last_at and beat > last_at.get(number, beat):
+                break
+            vector = stimulus.flips.get(start + beat, 0)
+            if vector:
+                records.append((number, beat, vector))
+                for chain in range(model.CHAINS):
+                    if vector >> chain & 1:
+                        counters[chain] = min(counters[chain] + 1, model.COUNTER_LIMIT)
+    return records, counters
+
+
+def check_round_trip(stimulus, program, lead, result, delayed=False, last_at=None, errors=()):
+    parsed = model.parse_program(program)
+    total = sum(stimulus.shift_lengths)
+    assert parsed.error is None, parsed.error
+    assert parsed.shift_lengths == stimulus.shift_lengths
+    assert parsed.words[:total] == stimulus.words
+    assert parsed.codewords == stimulus.codewords
+    assert model.decompress(parsed.codewords, parsed.table) == stimulus.masks
+    assert parsed.enables == stimulus.enables
+    if stimulus.table:
+        assert parsed.table[:len(stimulus.table)] == stimulus.table
+    if not delayed:
+        assert model.first_use_violations(program, lead) == []
+
+    records, counters = expected_records(stimulus, last_at)
+    assert result.records == records[:model.LOG_RECORDS]
+    assert result.counters == counters
+    assert result.overflow == (len(records) > model.LOG_RECORDS)
+    failing = {record[0] for record in records}
+    patterns = len(stimulus.shift_lengths)
+    assert result.pattern_fail == [number in failing or number in errors for number in range(patterns)]
+    assert result.pattern_error == [number in errors for number in range(patterns)]
+    assert result.test_done
+
+
+def assemble(name, rng, stimulus, base, program_offset, lead=None, log_address=None, size=None,
+             top=False, log_page_offset=0, idle_before=None, last_at=None, delayed_line=None, delay=0,
+             missing=(), errors=(), rresp_line=None):
+    if lead is None:
+        lead = choose_lead(stimulus.codewords, stimulus.shift_lengths)
+    probe = build_program(stimulus, lead, 0, delayed_line, delay)
+    if top:
+        program_address = base + size * 16 - len(probe) * 16
+    else:
+        program_address = base + program_offset
+    if log_address is None:
+        log_address = round4k(program_address + 16 * len(probe) + 16) + log_page_offset
+    if size is None:
+        size = (log_address + 16 * model.DUMP_LINES - base) // 16
+    program = build_program(stimulus, lead, log_address, delayed_line, delay)
+    beats = unload_beats(rng, stimulus, idle_before, last_at)
+    result = model.run(program, beats, missing=missing)
+    check_round_trip(stimulus, program, lead, result, delayed_line is not None, last_at, errors)
+    marks = [int(failed) | (int(error) << 1) for failed, error in zip(result.pattern_fail, result.pattern_error)]
+
+    # the error ends the test before seq_ready, so no beat is sent
+    if rresp_line is not None:
+        result = model.run(program, beats, rresp_line=rresp_line)
+        assert result.ending is not None
+        beats = []
+        marks = [0] * len(stimulus.shift_lengths)
+    return Case(name, stimulus, lead, base, size, program_address, log_address, program, beats,
+                result, marks, NO_ERROR if rresp_line is None else rresp_line)
+
+
+def case_workload(rng):
+    shift_lengths = []
+    while sum(shift_lengths) < 7800:
+        band = rng.random()
+        if band < 0.5:
+            shift_lengths.append(rng.randint(40, 250))
+        elif band < 0.85:
+            shift_lengths.append(rng.randint(250, 511))
+        else:
+            shift_lengths.append(rng.randint(512, 700))
+    total = sum(shift_lengths)
+    dense_start = pattern_starts(shift_lengths)[len(shift_lengths) // 2] - 150
+    segments = [("mixed", dense_start), ("dense", 400), ("mixed", total - dense_start - 400)]
+    enables = model.WORD_MASK
+    for chain in rng.sample(range(model.CHAINS), 6):
+        enables &= ~(1 << chain)
+    stimulus = make_stimulus(rng, shift_lengths, segments, enables, random_table(rng), (64, 64))
+    fail_beats = rng.sample(range(total), 36) + rng.sample(range(dense_start, dense_start + 400), 6)
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, sorted(set(fail_beats))))
+    return assemble("workload", rng, stimulus, 0x80000000, 0x340)
+
+
+def case_sparse_first(rng):
+    shift_lengths = [640, 300, 220]
+    stimulus = make_stimulus(rng, shift_lengths, [("sparse", sum(shift_lengths))],
+                             table=random_table(rng, 16), table_packets=(8,))
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, [37, 600, 700, 1100]))
+    return assemble("sparse_first", rng, stimulus, 0x80000000, 0x100)
+
+
+def case_dense_bursts(rng):
+    shift_lengths = [420, 360, 500, 320]
+    total = sum(shift_lengths) - 16
+    segments = []
+    covered = 0
+    while covered < total:
+        dense = min(total - covered, rng.randint(48, 96))
+        segments.append(("dense", dense))
+        covered += dense
+        rest = min(total - covered, rng.randint(30, 80))
+        if rest:
+            segments.append(("mixed", rest))
+            covered += rest
+    segments.append(("sparse", 16))
+    stimulus = make_stimulus(rng, shift_lengths, segments, table=random_table(rng), table_packets=(128,))
+    dense_beats = []
+    beat = 0
+    for style, count in segments:
+        if style == "dense":
+            dense_beats.extend(range(beat, beat + count))
+        beat += count
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, sorted(rng.sample(dense_beats, 10))))
+    return assemble("dense_bursts", rng, stimulus, 0x80000000, 0x200)
+
+
+def case_short_fails(rng):
+    shift_lengths = [rng.randint(40, 510) for _ in range(10)]
+    stimulus = make_stimulus(rng, shift_lengths, [("mixed", sum(shift_lengths))],
+                             table=random_table(rng, 64), table_packets=(16, 16))
+    fail_beats = [start + rng.randrange(length)
+                  for start, length in zip(pattern_starts(shift_lengths), shift_lengths)]
+    flips = pick_fails(rng, stimulus, fail_beats)
+    assert len(flips) == len(shift_lengths)
+    unload_data(rng, stimulus, flips)
+    return assemble("short_fails", rng, stimulus, 0x80000000, 0x0)
+
+
+def case_late_mask_early_last(rng):
+    shift_lengths = [300] * 8
+    early = 2
+    late = 5
+    starts = pattern_starts(shift_lengths)
+    segments = []
+    for number, start in enumerate(starts):
+        if number == early:
+            segments += [("mixed", 120), ("sparse", 180)]
+        elif number == late:
+            segments.append(("sparse", 300))
+        else:
+            segments.append(("mixed", 300))
+    stimulus = make_stimulus(rng, shift_lengths, segments, table=random_table(rng, 32), table_packets=(16,))
+
+    # one fail in every pattern except the late-mask one
+    fail_beats = [start + rng.randrange(20, 110) for number, start in enumerate(starts) if number != late]
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, fail_beats))
+
+    line_beats = mask_line_beats(stimulus.codewords)
+    delayed_line = next(line for line, beat in enumerate(line_beats) if beat >= starts[late] + 60)
+    missing = [line_beats[delayed_line]]
+    return assemble("late_mask_early_last", rng, stimulus, 0x80000000, 0x400,
+                    idle_before={early + 1: 24, late + 1: 24}, last_at={early: 220},
+                    delayed_line=delayed_line, delay=32, missing=missing, errors=(early, late))
+
+
+def case_top_of_memory(rng):
+    shift_lengths = [rng.randint(200, 500) for _ in range(6)]
+    stimulus = make_stimulus(rng, shift_lengths, [("mixed", sum(shift_lengths))],
+                             table=random_table(rng, 64), table_packets=(32,))
+    total = sum(shift_lengths)
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, sorted(rng.sample(range(total), 12))))
+    return assemble("top_of_memory", rng, stimulus, 0x00010000, 0, log_address=0x00010100,
+                    size=4096, top=True)
+
+
+def case_log_4k(rng):
+    shift_lengths = [300, 280, 310, 290]
+    total = sum(shift_lengths)
+    stimulus = make_stimulus(rng, shift_lengths, [("mixed", total)], table=random_table(rng, 32),
+                             table_packets=(16,))
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, sorted(rng.sample(range(total), 420))))
+    return assemble("log_4k", rng, stimulus, 0x80000000, 0x200, log_page_offset=0xF80)
+
+
+def case_slverr(rng):
+    shift_lengths = [400, 380, 420]
+    stimulus = make_stimulus(rng, shift_lengths, [("mixed", sum(shift_lengths))])
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, [100, 500]))
+    return assemble("slverr", rng, stimulus, 0x80000000, 0x300, rresp_line=40)
+
+
+def case_overflow(rng):
+    shift_lengths = [500, 400, 450, 350]
+    total = sum(shift_lengths)
+    stimulus = make_stimulus(rng, shift_lengths, [("mixed", total)], table=random_table(rng, 16),
+                             table_packets=(8,))
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, sorted(rng.sample(range(total), 720))))
+    return assemble("overflow", rng, stimulus, 0x80000000, 0x0)
+
+
+def case_short_patterns(rng):
+    shift_lengths = [8] * 100
+    writer_segments = [("hold", 8)] * 100
+    stimulus = make_stimulus(rng, shift_lengths, writer_segments)
+    total = sum(shift_lengths)
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, sorted(rng.sample(range(total), 10))))
+    return assemble("short_patterns", rng, stimulus, 0x80000000, 0x0, lead=64)
+
+
+CASES = {
+    "workload": (case_workload, 1),
+    "sparse_first": (case_sparse_first, 2),
+    "dense_bursts": (case_dense_bursts, 3),
+    "short_fails": (case_short_fails, 4),
+    "late_mask_early_last": (case_late_mask_early_last, 5),
+    "top_of_memory": (case_top_of_memory, 6),
+    "log_4k": (case_log_4k, 7),
+    "slverr": (case_slverr, 8),
+    "overflow": (case_overflow, 9),
+    "short_patterns": (case_short_patterns, 10),
+}
+
+
+def case_words(case):
+    result = case.result
+    return [
+        case.base,
+        case.size,
+        case.program_address,
+        len(case.program),
+        len(case.stimulus.shift_lengths),
+        sum(case.stimulus.shift_lengths),
+        case.log_address,
+        len(result.records),
+        int(result.overflow),
+        case.lead,
+        len(case.beats),
+        int(result.seq_error),
+        int(result.ctl_error),
+        case.rresp_line,
+        NO_ERROR,
+        0,
+    ]
+
+
+def memory_image(case):
+    memory = [0] * case.size
+    log = (case.log_address - case.base) // 16
+    memory[log:log + model.DUMP_LINES] = [FILL] * model.DUMP_LINES
+    start = (case.program_address - case.base) // 16
+    if start + len(case.program) > case.size:
+        raise ValueError(f"{case.name}: program does not fit the memory")
+    if start < log + model.DUMP_LINES and log < start + len(case.program):
+        raise ValueError(f"{case.name}: program overlaps the log area")
+    memory[start:start + len(case.program)] = case.program
+    return memory
+
+
+def write_hex(path, banner, values, digits):
+    with open(path, "w") as handle:
+        handle.write(banner + "\n")
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def write_case(out, case, banner):
+    directory = os.path.join(out, case.name)
+    os.makedirs(directory, exist_ok=True)
+    beats = [(idle << 72) | (int(last) << 64) | data for idle, last, data in case.beats]
+    write_hex(os.path.join(directory, "case.hex"), banner, case_words(case), 8)
+    write_hex(os.path.join(directory, "memory.hex"), banner, memory_image(case), 32)
+    write_hex(os.path.join(directory, "beats.hex"), banner, beats, 20)
+    write_hex(os.path.join(directory, "patterns.hex"), banner, case.pattern_marks, 8)
+    write_hex(os.path.join(directory, "dump.hex"), banner, case.result.dump(), 32)
+
+
+def custom_case(arguments):
+    rng = random.Random(arguments.seed)
+    shift_lengths = [rng.randint(arguments.min_length, arguments.max_length) for _ in range(arguments.patterns)]
+    total = sum(shift_lengths)
+    table = random_table(rng) if arguments.table else None
+    packets = (64, 64) if arguments.table else ()
+    segments = [(arguments.density, total)]
+    if arguments.density == "dense":
+        segments = [("dense", total - 16), ("sparse", 16)]
+    stimulus = make_stimulus(rng, shift_lengths, segments, table=table, table_packets=packets)
+    fail_beats = [beat for beat in range(total) if rng.random() < arguments.fail_rate]
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, fail_beats))
+    return assemble(arguments.custom, rng, stimulus, 0x80000000, 0x0, lead=arguments.lead)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Loggerhead-ERC test case generator")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--case", action="append", choices=sorted(CASES))
+    parser.add_argument("--custom", metavar="NAME")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--patterns", type=int, default=8)
+    parser.add_argument("--min-length", type=int, default=50)
+    parser.add_argument("--max-length", type=int, default=600)
+    parser.add_argument("--density", choices=("hold", "sparse", "mixed", "dense"), default="mixed")
+    parser.add_argument("--fail-rate", type=float, default=0.005)
+    parser.add_argument("--table", action=argparse.BooleanOptionalAction, default=True)
+    parser.add_argument("--lead", type=int)
+    arguments = parser.parse_args()
+
+    if arguments.custom:
+        command = " ".join(["python3 model/erc_gen.py"] + [word for word in sys.argv[1:]])
+        case = custom_case(arguments)
+        write_case(arguments.out, case, f"// generated by {command}; do not edit")
+        return
+
+    banner = "// generated by make cases (python3 model/erc_gen.py); do not edit"
+    for name in arguments.case or CASES:
+        function, seed = CASES[name]
+        case = function(random.Random(seed))
+        write_case(arguments.out, case, banner)
+        print(f"{name}: {len(case.stimulus.shift_lengths)} patterns, {sum(case.stimulus.shift_lengths)} beats, "
+              f"{len(case.beats)} unloads, {len(case.program)} lines, M {case.lead}, "
+              f"{len(case.result.records)} records")
+
+
+if __name__ == "__main__":
+    main()
