@@ -79,6 +79,7 @@ header line:
    4     EXPECT      1 to 16         two expected words per line
    5     MASK        1 to 16         eight codewords per line
    6     END         0               none
+   7     STREAM      1 to 16         A[15:0]: line map, EXPECT and MASK lines mixed
    ====  ==========  ==============  ================================================
 
 Field B and unused bits are written as zero and are not checked.
@@ -98,11 +99,13 @@ A MASKTABLE line holds stored mask 2i in bits [63:0] and mask 2i+1 in bits
 [127:64]. The first MASKTABLE line after CONFIG loads entries 0 and 1 and each
 further line the next two, across packets. An EXPECT line holds the expected
 word of beat 2j in bits [63:0] and of beat 2j+1 in bits [127:64]. A MASK line
-holds eight codewords, the first in bits [15:0]. An expected bit is the value
+holds eight codewords, the first in bits [15:0]. In a STREAM packet, payload
+line i is a MASK line when bit i of the line map is set and an EXPECT line
+when it is clear. Map bits at and above the payload length are zero. An expected bit is the value
 that the chain must unload.
 
 The program is CONFIG, then any MASKTABLE packets, then the stream of PATTERN,
-EXPECT and MASK lines in first-use order, then END. The program length counts
+EXPECT and MASK lines (the stream) in first-use order, then END. The program length counts
 every line from the CONFIG header to the END line.
 
 Beats
@@ -136,8 +139,16 @@ Each stream line has a position:
 Here u is the first beat that uses the group containing the line's first
 codeword, and M is the codeword lead. Lines are placed in order of position,
 and lines of equal position in the order EXPECT, PATTERN, MASK, each kind in
-beat order. Consecutive EXPECT lines, and consecutive MASK lines, are packed
-into packets of at most 16 lines.
+beat order. The stream is cut into runs of at most 16 EXPECT and MASK lines,
+ending early only at a PATTERN line. A run of one kind is an EXPECT or MASK
+packet, and a mixed run is a STREAM packet.
+
+Where masks change at every beat, EXPECT and MASK lines alternate in this
+order. Packets of one kind would then be a line or two long and put a header
+beside nearly every payload line. Each header costs a read beat on the AXI bus
+even though the fetch unit drops it, so such a stream needs about 1.9 read
+beats per beat against the 1.2 that the fabric gives at the fast rate. STREAM
+packets keep the cost to one header in 17 lines.
 
 The EXPECT line of beat b+510 is therefore beside the MASK and PATTERN lines
 first used at beat b+M. The prefetch fills to 512 words before the first beat,
@@ -226,10 +237,15 @@ miss never shifts later patterns.
 
 Errors of this kind are beat errors. They do not end the test.
 
-After an early ``unload_last`` the masks of the skipped beats are still
-produced at one group a cycle, since their groups update the mask state. At
-high codeword density the first beats of the next pattern can therefore find
-no mask and become beat errors. This is a known limit of the design.
+Recovery after an early ``unload_last`` is limited by two rates. The masks
+of the skipped beats are still produced at one group a cycle, since their
+groups update the mask state. The MASK and PATTERN lines of the next pattern
+also follow the EXPECT lines of the skipped beats in the stream, and the
+prefetch takes new words at one a cycle. After k skipped beats the next
+pattern's entries therefore arrive up to k - M cycles late, and its first
+beats can find no mask or no pattern entry and become beat errors. This is a
+known limit of the design. A sequencer that waits k cycles after an early
+``unload_last`` avoids it.
 
 Fail log
 --------
@@ -274,7 +290,8 @@ The first read of a program is the CONFIG header alone (ARLEN 0), since it
 gives the program length. Later reads are INCR bursts of up to 16 beats of 16
 bytes, clipped to the program length and to 4 KB boundaries, with up to four
 outstanding. ``m_axi_rready`` falls while the read skid buffer and the program
-FIFO cannot take a line. The fetch unit drops EXPECT and MASK headers and tags
+FIFO cannot take a line. The fetch unit drops EXPECT, MASK and STREAM headers
+and tags
 every other line with its kind.
 
 .. table:: Program FIFO tags
@@ -319,8 +336,9 @@ A packet is malformed when the first line is not a CONFIG header with one
 payload line, its type is unknown, its payload length is zero or above the
 type's maximum, it runs past the program length, a CONFIG header comes after
 the first line, the pattern count is zero, a MASKTABLE follows a PATTERN
-or loads more than 256 masks, a PATTERN has shift length zero or a pattern
-number out of order, or END is not the last line of the program length.
+or loads more than 256 masks, a STREAM line map has a bit set at or above
+the payload length, a PATTERN has shift length zero or a pattern number out of
+order, or END is not the last line of the program length.
 
 An error that ends the test sets ``ctl_error`` and ``seq_error``, raises
 ``seq_test_done`` and lowers ``seq_ready``. Later beats are ignored. The

@@ -201,6 +201,13 @@ def mask_line_beats(codewords):
     return [first_beat[index] for index in range(0, len(codewords), model.CODEWORDS_PER_LINE)]
 
 
+def run_header(kinds):
+    if len(set(kinds)) == 1:
+        return model.header(kinds[0], len(kinds))
+    line_map = sum(1 << line for line, kind in enumerate(kinds) if kind == model.MASK)
+    return model.header(model.STREAM, len(kinds), line_map)
+
+
 def build_program(stimulus, lead, log_address, delayed_line=None, delay=0):
     words = stimulus.words + [0] * (len(stimulus.words) % 2)
     items = []
@@ -226,23 +233,21 @@ def build_program(stimulus, lead, log_address, delayed_line=None, delay=0):
     # packets
     stream = []
     run = []
-    run_kind = None
 
     def flush():
-        for first in range(0, len(run), model.PACKET_LINES):
-            chunk = run[first:first + model.PACKET_LINES]
-            stream.append(model.header(run_kind, len(chunk)))
-            stream.extend(chunk)
+        if run:
+            stream.append(run_header([kind for kind, _ in run]))
+            stream.extend(payload for _, payload in run)
         run.clear()
 
     for _, _, _, kind, payload in items:
-        if kind != run_kind:
-            flush()
-            run_kind = kind
         if kind == model.PATTERN:
+            flush()
             stream.append(payload)
-        else:
-            run.append(payload)
+            continue
+        run.append((kind, payload))
+        if len(run) == model.PACKET_LINES:
+            flush()
     flush()
 
     # table and framing

@@ -6,6 +6,7 @@ PATTERN = 3
 EXPECT = 4
 MASK = 5
 END = 6
+STREAM = 7
 
 PAYLOAD_LIMITS = {
     CONFIG: (1, 1),
@@ -14,6 +15,7 @@ PAYLOAD_LIMITS = {
     EXPECT: (1, 16),
     MASK: (1, 16),
     END: (0, 0),
+    STREAM: (1, 16),
 }
 
 HOLD = 0
@@ -173,19 +175,24 @@ def parse_program(lines):
             program.shift_lengths.append(shift_length)
             program.tags.append((index, PATTERN))
 
-        elif kind == EXPECT:
-            for offset in range(1, count + 1):
-                payload = line_at(index + offset)
-                program.words.append(payload & WORD_MASK)
-                program.words.append(payload >> 64)
-                program.tags.append((index + offset, EXPECT))
-
         else:
-            for offset in range(1, count + 1):
-                payload = line_at(index + offset)
-                for slot in range(CODEWORDS_PER_LINE):
-                    program.codewords.append((payload >> (16 * slot)) & 0xFFFF)
-                program.tags.append((index + offset, MASK))
+            line_map = 0
+            if kind == MASK:
+                line_map = (1 << count) - 1
+            elif kind == STREAM:
+                line_map = field_a & 0xFFFF
+                if line_map >> count:
+                    return malformed(index, "STREAM line map bit at or above the payload length")
+            for offset in range(count):
+                payload = line_at(index + 1 + offset)
+                if line_map >> offset & 1:
+                    for slot in range(CODEWORDS_PER_LINE):
+                        program.codewords.append((payload >> (16 * slot)) & 0xFFFF)
+                    program.tags.append((index + 1 + offset, MASK))
+                else:
+                    program.words.append(payload & WORD_MASK)
+                    program.words.append(payload >> 64)
+                    program.tags.append((index + 1 + offset, EXPECT))
 
         index += count + 1
 
@@ -453,10 +460,15 @@ def first_use_violations(lines, lead):
             problems.append(f"line {index} is out of first-use order")
 
     # packing
-    packets = [packet for packet in program.packets if packet[1] in (EXPECT, MASK)]
-    for (index, kind, count), following in zip(packets, packets[1:]):
-        if following[1] == kind and following[0] == index + count + 1 and count < PACKET_LINES:
-            problems.append(f"packet at line {index} is not full before another of its kind")
+    line_tags = dict(program.tags)
+    packets = [packet for packet in program.packets if packet[1] in (EXPECT, MASK, STREAM)]
+    for index, kind, count in packets:
+        kinds = {line_tags[index + offset] for offset in range(1, count + 1)}
+        if kind == STREAM and len(kinds) == 1:
+            problems.append(f"STREAM packet at line {index} holds one kind of line")
+    for (index, _, count), following in zip(packets, packets[1:]):
+        if following[0] == index + count + 1 and count < PACKET_LINES:
+            problems.append(f"packet at line {index} ends short of {PACKET_LINES} lines without a PATTERN line")
     return problems
 
 

@@ -7,6 +7,7 @@ import erc_model as model
 from erc_model import clear_chain, hold, load, set_chain
 
 ONES = model.WORD_MASK
+PAYLOAD_KINDS = (model.EXPECT, model.MASK, model.STREAM)
 
 
 def program(*body, enables=ONES, log_address=0x1000, pattern_count=1, length=None):
@@ -197,6 +198,79 @@ class BeatAlignment(unittest.TestCase):
         self.assertFalse(result.seq_error)
 
 
+def stream(*lines):
+    kinds = [kind for kind, _ in lines]
+    line_map = sum(1 << line for line, kind in enumerate(kinds) if kind == model.MASK)
+    return [model.header(model.STREAM, len(lines), line_map)] + [payload for _, payload in lines]
+
+
+def words_line(low, high):
+    return model.EXPECT, low | (high << 64)
+
+
+def codewords_line(*codewords):
+    codewords = list(codewords) + [hold(0)] * (8 - len(codewords))
+    return model.MASK, model.pack_words(codewords, 16)
+
+
+class Stream(unittest.TestCase):
+    def setUp(self):
+        self.codewords = [set_chain(1), hold(1), set_chain(2), hold(1), hold(0), hold(0), hold(0), hold(0)]
+        self.body = [model.pattern_line(0, 4)] + stream(words_line(0xA0, 0xB0), codewords_line(*self.codewords),
+                                                        words_line(0xC0, 0xD0))
+
+    def test_line_map(self):
+        parsed = model.parse_program(program(*self.body))
+        self.assertIsNone(parsed.error)
+        self.assertEqual(parsed.packets[2], (3, model.STREAM, 3))
+        self.assertEqual(parsed.words, [0xA0, 0xB0, 0xC0, 0xD0])
+        self.assertEqual(parsed.codewords, self.codewords)
+        self.assertEqual(parsed.tags[2:5], [(4, model.EXPECT), (5, model.MASK), (6, model.EXPECT)])
+
+    def test_compare(self):
+        data = beats(0xA0 | 0b10, 0xB0 | 0b1, 0xC0 | 0b110, 0xD0 | 0b1000)
+        result = model.run(program(*self.body), data)
+        self.assertEqual(result.records, [(0, 1, 0b1), (0, 3, 0b1000)])
+        self.assertEqual(result.pattern_fail, [True])
+
+    def test_map_of_one_kind(self):
+        lines = [words_line(index, index) for index in range(16)]
+        body = [model.pattern_line(0, 32)] + stream(*lines)
+        parsed = model.parse_program(program(*body))
+        self.assertIsNone(parsed.error)
+        self.assertEqual(len(parsed.words), 32)
+        self.assertEqual((parsed.packets[2][1], parsed.packets[2][2]), (model.STREAM, 16))
+
+        body = [model.header(model.STREAM, 16, 0xFFFF)] + [0] * 16
+        parsed = model.parse_program(program(*body))
+        self.assertIsNone(parsed.error)
+        self.assertEqual(len(parsed.codewords), 128)
+        self.assertEqual(parsed.words, [])
+
+    def test_upper_field_bits_unchecked(self):
+        body = [model.pattern_line(0, 4), model.header(model.STREAM, 3, 0b010 | (0xFFFF << 16))] + self.body[2:]
+        parsed = model.parse_program(program(*body))
+        self.assertIsNone(parsed.error)
+        self.assertEqual(parsed.codewords, self.codewords)
+
+    def test_packing_rule(self):
+        # a lead of 510 puts EXPECT and MASK lines of one beat at one position
+        lead = model.EXPECT_LEAD
+        words = words_line(0, 0)
+        mask = codewords_line(*[set_chain(chain) for chain in range(8)])
+        head = [model.header(model.EXPECT, 1), words[1], model.pattern_line(0, 4)]
+        body = head + stream(mask, words, mask)
+        self.assertEqual(model.first_use_violations(program(*body), lead), [])
+        parsed = model.parse_program(program(*body))
+        self.assertEqual(parsed.packets[3], (5, model.STREAM, 3))
+        self.assertEqual([tag for _, tag in parsed.tags[3:6]], [model.MASK, model.EXPECT, model.MASK])
+
+        body = head + stream(mask) + stream(words, mask)
+        problems = model.first_use_violations(program(*body), lead)
+        self.assertEqual(problems, ["STREAM packet at line 5 holds one kind of line",
+                                    "packet at line 5 ends short of 16 lines without a PATTERN line"])
+
+
 class Dump(unittest.TestCase):
     def test_layout(self):
         counters = list(range(1, 65))
@@ -254,7 +328,7 @@ class Malformed(unittest.TestCase):
         self.assertMalformed(program(*self.valid_body(), length=2), 1, "END is not the last line")
 
     def test_unknown_type(self):
-        for kind in (0, 7, 0xFF):
+        for kind in (0, 8, 0xFF):
             self.assertMalformed(program(model.header(kind, 0), *self.valid_body()), 2, "unknown packet type")
 
     def test_second_config(self):
@@ -264,7 +338,8 @@ class Malformed(unittest.TestCase):
     def test_payload_length(self):
         reason = "payload length out of range"
         for kind, count in ((model.EXPECT, 0), (model.MASK, 0), (model.MASKTABLE, 0), (model.EXPECT, 17),
-                            (model.MASK, 17), (model.MASKTABLE, 129), (model.PATTERN, 1), (model.END, 1)):
+                            (model.MASK, 17), (model.MASKTABLE, 129), (model.PATTERN, 1), (model.END, 1),
+                            (model.STREAM, 0), (model.STREAM, 17)):
             body = [model.header(kind, count)] + [0] * 20 + self.valid_body()
             self.assertMalformed(program(*body), 2, reason)
 
@@ -287,6 +362,12 @@ class Malformed(unittest.TestCase):
         self.assertIsNone(parsed.error)
         self.assertEqual(parsed.table[255], 0)
         self.assertEqual(parsed.table[254], 7)
+
+    def test_stream_map_above_length(self):
+        body = [model.pattern_line(0, 2), model.header(model.STREAM, 2, 0b101), 0, 0]
+        self.assertMalformed(program(*body), 3, "STREAM line map bit at or above the payload length")
+        body = [model.pattern_line(0, 2), model.header(model.STREAM, 2, 1 << 15), 0, 0]
+        self.assertMalformed(program(*body), 3, "STREAM line map bit at or above the payload length")
 
     def test_pattern_fields(self):
         body = [model.pattern_line(0, 0)] + self.valid_body()[1:]
@@ -362,12 +443,31 @@ class Generator(unittest.TestCase):
         self.assertTrue(any("order" in problem for problem in model.first_use_violations(late, lead)))
 
     def test_packing(self):
-        rng, stimulus = self.stimulus(13, [("dense", 100), ("sparse", 100)], [200], 16)
+        rng, stimulus = self.stimulus(13, [("sparse", 100), ("dense", 200), ("sparse", 700)], [1000], 16)
         lines = generator.build_program(stimulus, 12, 0x2000)
         parsed = model.parse_program(lines)
-        sizes = [count for _, kind, count in parsed.packets if kind in (model.EXPECT, model.MASK)]
-        self.assertLessEqual(max(sizes), model.PACKET_LINES)
-        self.assertIn(model.PACKET_LINES, sizes)
+        packets = [(kind, count) for _, kind, count in parsed.packets if kind in PAYLOAD_KINDS]
+        self.assertLessEqual(max(count for _, count in packets), model.PACKET_LINES)
+        self.assertIn((model.STREAM, model.PACKET_LINES), packets)
+        self.assertIn(model.EXPECT, [kind for kind, _ in packets])
+        self.assertEqual(model.first_use_violations(lines, 12), [])
+
+    def test_dense_stream_headers(self):
+        shift_lengths = [300, 500, 400]
+        rng, stimulus = self.stimulus(15, [("dense", 1200)], shift_lengths)
+        lead = generator.choose_lead(stimulus.codewords, shift_lengths)
+        lines = generator.build_program(stimulus, lead, 0x2000)
+        parsed = model.parse_program(lines)
+        self.assertEqual(parsed.codewords, stimulus.codewords)
+        self.assertEqual(model.first_use_violations(lines, lead), [])
+
+        # EXPECT and MASK lines alternate, yet a header comes about once in 17 lines
+        tags = [tag for _, tag in parsed.tags if tag in (model.EXPECT, model.MASK)]
+        changes = sum(1 for first, second in zip(tags, tags[1:]) if first != second)
+        headers = sum(1 for _, kind, _ in parsed.packets if kind in PAYLOAD_KINDS)
+        self.assertGreater(changes, len(tags) // 3)
+        self.assertLessEqual(headers, -(-len(tags) // model.PACKET_LINES) + len(shift_lengths))
+        self.assertGreater((len(tags) + headers) / headers, 16)
 
     def test_lead_rule(self):
         self.assertEqual(generator.choose_lead([set_chain(1)] * 4 * 400, [400]), 12)

@@ -1,0 +1,116 @@
+module erc_codeword_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         clear,
+  input  logic [1:0]   push_count,
+  input  logic         push_select_line1,
+  input  logic [127:0] line0,
+  input  logic [127:0] line1,
+  input  logic [2:0]   pop_count,
+  output logic [63:0]  window,
+  output logic [2:0]   available,
+  output logic [1:0]   room
+);
+
+  logic [3:0]   write_line;
+  logic [6:0]   read_index;
+  logic [6:0]   read_next;
+  logic [6:0]   read_sum [5];
+  logic [3:0]   bank_row_next [4];
+  logic [3:0]   used_rows;
+  logic [6:0]   count;
+  logic [7:0]   row_write;
+  logic [127:0] even_data;
+  logic [127:0] odd_data;
+  logic [15:0]  entry [64];
+  logic [3:0]   bank_row [4];
+  logic [15:0]  bank_word [4];
+
+  // occupancy
+  assign used_rows = write_line - read_index[6:3];
+  assign count = {write_line, 3'b000} - read_index;
+  assign room[0] = used_rows <= 4'd7;
+  assign room[1] = used_rows <= 4'd6;
+  assign available = (count >= 7'd4) ? 3'd4 : count[2:0];
+
+  // pointers
+  // the pop count arrives late, so it selects between sums made from the
+  // register, and each bank's row is kept in its own register
+  always_comb begin
+    for (int step = 0; step < 5; step++) begin
+      read_sum[step] = read_index + 7'(step);
+    end
+    read_next = read_sum[pop_count];
+    if (clear) begin
+      read_next = '0;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_row_next[bank] = read_next[5:2] + 4'(2'(bank) < read_next[1:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_line <= '0;
+      read_index <= '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_row[bank] <= '0;
+      end
+    end else begin
+      write_line <= clear ? 4'd0 : write_line + 4'(push_count);
+      read_index <= read_next;
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_row[bank] <= bank_row_next[bank];
+      end
+    end
+  end
+
+  // write data by row parity
+  assign even_data = (!write_line[0] && !push_select_line1) ? line0 : line1;
+  assign odd_data = (write_line[0] && !push_select_line1) ? line0 : line1;
+
+  always_comb begin
+    row_write = '0;
+    if (push_count != 2'd0) begin
+      row_write[write_line[2:0]] = 1'b1;
+    end
+    if (push_count == 2'd2) begin
+      row_write[write_line[2:0] + 3'd1] = 1'b1;
+    end
+  end
+
+  // storage rows
+  for (genvar index = 0; index < 8; index++) begin : storage
+    logic         row_clk;
+    logic [127:0] row;
+
+    erc_clock_gate gate (
+      .clk         (clk),
+      .enable      (row_write[index]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= (index % 2 == 0) ? even_data : odd_data;
+    end
+
+    for (genvar column = 0; column < 8; column++) begin : split
+      assign entry[8 * index + column] = row[16 * column +: 16];
+    end
+  end
+
+  // head window
+  // entries are read in four banks by index modulo 4, so each bank needs a
+  // 16:1 select and the window only a rotation
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_word[bank] = entry[{bank_row[bank], 2'(bank)}];
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      window[16 * slot +: 16] = bank_word[2'(read_index[1:0] + 2'(slot))];
+    end
+  end
+
+endmodule

@@ -1,0 +1,406 @@
+module erc_compare_array (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          unload_valid,
+  input  logic          unload_last,
+  input  logic [63:0]   unload_data,
+  input  logic          accept,
+  input  logic          running,
+  input  logic          flush,
+  input  logic          cfg_load,
+  input  logic [63:0]   cfg_enables,
+  input  logic [15:0]   cfg_pattern_count,
+  input  logic          exp_valid,
+  input  logic [63:0]   exp_word,
+  output logic          exp_advance,
+  output logic          exp_skip,
+  output logic [15:0]   exp_skip_count,
+  input  logic          mask_valid,
+  input  logic [63:0]   mask_bits,
+  output logic          mask_advance,
+  output logic          mask_skip,
+  output logic [15:0]   mask_skip_count,
+  input  logic          pat_valid,
+  input  logic [15:0]   pat_length,
+  output logic          pat_pop,
+  output logic [63:0]   fail_vector,
+  output logic [15:0]   fail_beat,
+  output logic [15:0]   fail_pattern,
+  output logic          beat_error,
+  output logic          test_end,
+  output logic          seq_pattern_done,
+  output logic          seq_pattern_fail,
+  output logic [1023:0] counters
+);
+
+  logic          beat_clk;
+  logic          beat_valid_q;
+  logic          beat_last_q;
+  logic [63:0]   beat_data_q;
+
+  logic [63:0]   enables_q;
+  logic [15:0]   last_pattern_q;
+
+  logic          known_q;
+  logic [15:0]   remaining_q;
+  logic          remaining_nonzero_q;
+  logic          remaining_one_q;
+  logic [15:0]   seen_q;
+  logic [16:0]   seen_plus_one_q;
+  logic [15:0]   ended_q;
+  logic          ended_zero_q;
+  logic [15:0]   lag_q;
+  logic          lag_zero_q;
+  logic [15:0]   lag_plus_one_q;
+  logic [15:0]   pattern_q;
+  logic          final_pattern_q;
+  logic          over_q;
+
+  logic          beat;
+  logic          entry;
+  logic          pattern_end;
+  logic          bypass;
+  logic [15:0]   beat_remaining;
+  logic          beat_in_range;
+  logic          exact_end;
+  logic          lag_full;
+  logic          lag_catch;
+  logic          known_in_range;
+  logic          in_step;
+  logic          compared;
+  logic          error;
+  logic [63:0]   fail;
+
+  logic [16:0]   seen_next;
+  logic          late_short;
+  logic [15:0]   late_taken;
+  logic [17:0]   late_difference;
+  logic [15:0]   late_remaining;
+  logic          late_one;
+  logic          unknown_end;
+  logic          ended_pending;
+  logic          pop_ended;
+  logic          pop_late;
+  logic [15:0]   lag_next;
+  logic          lag_zero_next;
+  logic [15:0]   lag_plus_one_next;
+  logic [15:0]   late_taken_plus_one;
+  logic [15:0]   pattern_next;
+
+  logic          stage2_valid_q;
+  logic          stage2_last_q;
+  logic          stage2_final_q;
+  logic          stage2_error_q;
+  logic [63:0]   stage2_fail_q;
+  logic [15:0]   stage2_beat_q;
+  logic [15:0]   stage2_pattern_q;
+
+  logic          stage2_any;
+  logic          pattern_fail_q;
+  logic          result_q;
+  logic          done_q;
+  logic          final_done_q;
+
+  // port registers
+  erc_clock_gate beat_gate (
+    .clk         (clk),
+    .enable      (unload_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data_q <= unload_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+      beat_last_q <= 1'b0;
+    end else begin
+      beat_valid_q <= unload_valid & accept;
+      beat_last_q <= unload_last;
+    end
+  end
+
+  // configuration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enables_q <= '0;
+      last_pattern_q <= '0;
+    end else if (cfg_load) begin
+      enables_q <= cfg_enables;
+      last_pattern_q <= cfg_pattern_count - 16'd1;
+    end
+  end
+
+  // beat position
+  assign beat = beat_valid_q & ~over_q;
+  assign pattern_end = beat & beat_last_q;
+  assign entry = pat_valid & running;
+  assign bypass = ~known_q & ended_zero_q & (seen_q == '0) & entry & beat;
+  assign beat_remaining = known_q ? remaining_q : pat_length;
+  assign beat_in_range = known_q ? remaining_nonzero_q : bypass & (pat_length != '0);
+  assign exact_end = known_q ? remaining_one_q : pat_length == 16'd1;
+
+  assign lag_full = lag_q == 16'hffff;
+  assign in_step = beat & beat_in_range & lag_zero_q;
+  assign known_in_range = known_q & remaining_nonzero_q;
+  assign lag_catch = beat & known_in_range & ~lag_zero_q & ~lag_full;
+
+  // stream steps
+  assign exp_advance = in_step & (~beat_last_q | exact_end);
+  assign exp_skip = (in_step & beat_last_q & ~exact_end) | ~lag_zero_q;
+
+  always_comb begin
+    if (lag_zero_q) begin
+      exp_skip_count = beat_remaining;
+    end else if (lag_catch) begin
+      exp_skip_count = lag_plus_one_q;
+    end else begin
+      exp_skip_count = lag_q;
+    end
+  end
+
+  assign mask_advance = exp_advance;
+  assign mask_skip = exp_skip;
+  assign mask_skip_count = exp_skip_count;
+
+  // compare
+  assign compared = in_step & exp_valid & mask_valid;
+  assign fail = {64{compared}} & enables_q & ~mask_bits & (beat_data_q ^ exp_word);
+
+  assign error = beat & (~beat_in_range | ~lag_zero_q | ~exp_valid | ~mask_valid | (beat_last_q & ~exact_end));
+
+  // pattern queue
+  assign seen_next = beat ? seen_plus_one_q : {1'b0, seen_q};
+  assign late_difference = beat ? {2'b00, pat_length} - {1'b0, seen_plus_one_q} : {2'b00, pat_length} - {2'b00, seen_q};
+  assign late_short = late_difference[17] | (late_difference == '0);
+  assign late_taken = late_short ? pat_length : seen_next[15:0];
+  assign late_remaining = late_short ? 16'd0 : late_difference[15:0];
+  assign late_one = ~late_short & (late_difference == 18'd1);
+  assign late_taken_plus_one = late_short ? pat_length + 16'd1 : (beat ? seen_plus_one_q[15:0] + 16'd1 : seen_plus_one_q[15:0]);
+
+  assign unknown_end = pattern_end & ~known_q & ~bypass;
+  assign ended_pending = ~ended_zero_q | unknown_end;
+  assign pop_ended = entry & ~known_q & ~bypass & ended_pending;
+  assign pop_late = entry & ~known_q & ~bypass & ~ended_pending;
+
+  assign pat_pop = entry & (~known_q | pattern_end);
+
+  // a lagging stream skips the lag and the beat in one step, except at a
+  // lag of 65535 or with an entry taken in the same cycle, where the beat is
+  // left for the next cycle
+  always_comb begin
+    lag_next = '0;
+    lag_zero_next = 1'b1;
+    lag_plus_one_next = 16'd1;
+    if (lag_catch) begin
+      lag_next = beat_last_q ? beat_remaining - 16'd1 : 16'd0;
+      lag_zero_next = ~beat_last_q | remaining_one_q;
+      lag_plus_one_next = beat_last_q ? beat_remaining : 16'd1;
+    end else if (beat & beat_in_range & ~lag_zero_q) begin
+      lag_next = beat_last_q ? beat_remaining : 16'd1;
+      lag_zero_next = 1'b0;
+      lag_plus_one_next = beat_last_q ? beat_remaining + 16'd1 : 16'd2;
+    end else if (pop_ended) begin
+      lag_next = pat_length;
+      lag_zero_next = pat_length == '0;
+      lag_plus_one_next = pat_length + 16'd1;
+    end else if (pop_late) begin
+      lag_next = late_taken;
+      lag_zero_next = (seen_next == '0) | (pat_length == '0);
+      lag_plus_one_next = late_taken_plus_one;
+    end
+  end
+
+  assign pattern_next = pattern_q + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      known_q <= 1'b0;
+      remaining_q <= '0;
+      remaining_nonzero_q <= 1'b0;
+      remaining_one_q <= 1'b0;
+      seen_q <= '0;
+      seen_plus_one_q <= 17'd1;
+      ended_q <= '0;
+      ended_zero_q <= 1'b1;
+      lag_q <= '0;
+      lag_zero_q <= 1'b1;
+      lag_plus_one_q <= 16'd1;
+      pattern_q <= '0;
+      final_pattern_q <= 1'b0;
+      over_q <= 1'b0;
+    end else if (cfg_load | flush) begin
+      known_q <= 1'b0;
+      remaining_q <= '0;
+      remaining_nonzero_q <= 1'b0;
+      remaining_one_q <= 1'b0;
+      seen_q <= '0;
+      seen_plus_one_q <= 17'd1;
+      ended_q <= '0;
+      ended_zero_q <= 1'b1;
+      lag_q <= '0;
+      lag_zero_q <= 1'b1;
+      lag_plus_one_q <= 16'd1;
+      pattern_q <= '0;
+      final_pattern_q <= cfg_pattern_count == 16'd1;
+      over_q <= 1'b0;
+    end else begin
+      lag_q <= lag_next;
+      lag_zero_q <= lag_zero_next;
+      lag_plus_one_q <= lag_plus_one_next;
+
+      if (known_q) begin
+        if (pattern_end) begin
+          known_q <= entry;
+          remaining_q <= pat_length;
+          remaining_nonzero_q <= pat_length != '0;
+          remaining_one_q <= pat_length == 16'd1;
+        end else if (beat && remaining_nonzero_q) begin
+          remaining_q <= remaining_q - 16'd1;
+          remaining_nonzero_q <= ~remaining_one_q;
+          remaining_one_q <= remaining_q == 16'd2;
+        end
+      end else if (bypass) begin
+        known_q <= ~beat_last_q;
+        remaining_q <= pat_length - 16'd1;
+        remaining_nonzero_q <= pat_length > 16'd1;
+        remaining_one_q <= pat_length == 16'd2;
+      end else if (pop_late) begin
+        known_q <= 1'b1;
+        remaining_q <= late_remaining;
+        remaining_nonzero_q <= ~late_short;
+        remaining_one_q <= late_one;
+      end
+
+      if (unknown_end & ~pop_ended) begin
+        ended_q <= ended_q + 16'd1;
+        ended_zero_q <= 1'b0;
+      end else if (~unknown_end & pop_ended) begin
+        ended_q <= ended_q - 16'd1;
+        ended_zero_q <= ended_q == 16'd1;
+      end
+
+      if (pattern_end) begin
+        seen_q <= '0;
+        seen_plus_one_q <= 17'd1;
+        pattern_q <= pattern_next;
+        final_pattern_q <= pattern_next == last_pattern_q;
+        over_q <= final_pattern_q;
+      end else if (beat && seen_q != 16'hffff) begin
+        seen_q <= seen_plus_one_q[15:0];
+        seen_plus_one_q <= seen_plus_one_q + 17'd1;
+      end
+    end
+  end
+
+  // compare result
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_valid_q <= 1'b0;
+      stage2_last_q <= 1'b0;
+      stage2_final_q <= 1'b0;
+      stage2_error_q <= 1'b0;
+      stage2_fail_q <= '0;
+    end else if (flush | cfg_load) begin
+      stage2_valid_q <= 1'b0;
+      stage2_last_q <= 1'b0;
+      stage2_final_q <= 1'b0;
+      stage2_error_q <= 1'b0;
+      stage2_fail_q <= '0;
+    end else begin
+      stage2_valid_q <= beat;
+      stage2_last_q <= pattern_end;
+      stage2_final_q <= pattern_end & final_pattern_q;
+      stage2_error_q <= error;
+      stage2_fail_q <= fail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat) begin
+      stage2_beat_q <= seen_q;
+      stage2_pattern_q <= pattern_q;
+    end
+  end
+
+  assign fail_vector = stage2_fail_q;
+  assign fail_beat = stage2_beat_q;
+  assign fail_pattern = stage2_pattern_q;
+  assign beat_error = stage2_error_q;
+
+  // pattern result
+  assign stage2_any = (stage2_fail_q != '0) | stage2_error_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pattern_fail_q <= 1'b0;
+      result_q <= 1'b0;
+      done_q <= 1'b0;
+      final_done_q <= 1'b0;
+    end else if (flush | cfg_load) begin
+      pattern_fail_q <= 1'b0;
+      result_q <= 1'b0;
+      done_q <= 1'b0;
+      final_done_q <= 1'b0;
+    end else begin
+      done_q <= stage2_last_q;
+      final_done_q <= stage2_final_q;
+      if (stage2_last_q) begin
+        result_q <= pattern_fail_q | stage2_any;
+        pattern_fail_q <= 1'b0;
+      end else if (stage2_valid_q) begin
+        pattern_fail_q <= pattern_fail_q | stage2_any;
+      end
+    end
+  end
+
+  assign test_end = final_done_q;
+
+  // sequencer outputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_pattern_done <= 1'b0;
+      seq_pattern_fail <= 1'b0;
+    end else if (flush | cfg_load) begin
+      seq_pattern_done <= 1'b0;
+      seq_pattern_fail <= 1'b0;
+    end else begin
+      seq_pattern_done <= done_q;
+      seq_pattern_fail <= done_q & result_q;
+    end
+  end
+
+  // fail counters, one clock gate per eight chains
+  for (genvar group = 0; group < 8; group++) begin : counter_group
+    logic group_clk;
+
+    erc_clock_gate counter_gate (
+      .clk         (clk),
+      .enable      (cfg_load | (stage2_fail_q[8*group +: 8] != '0)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    for (genvar lane = 0; lane < 8; lane++) begin : chain
+      localparam int CHAIN = 8 * group + lane;
+      logic [15:0] count_q;
+
+      always_ff @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count_q <= '0;
+        end else if (cfg_load) begin
+          count_q <= '0;
+        end else if (stage2_fail_q[CHAIN] && count_q != 16'hffff) begin
+          count_q <= count_q + 16'd1;
+        end
+      end
+
+      assign counters[16*CHAIN +: 16] = count_q;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1011 @@
+module loggerhead_erc_tb;
+
+  localparam int MEMORY_LINES = 65536;
+  localparam int MAX_BEATS = 131072;
+  localparam int MAX_PATTERNS = 65536;
+  localparam int DUMP_LINES = 392;
+  localparam int MAX_MISMATCHES = 20;
+
+  logic         clk_pll = 0;
+  logic         clk_osc = 0;
+  logic         clk_fab = 0;
+  logic         scan_clk = 0;
+  logic         rst_fab_n = 1;
+  logic         rst_cmp_n = 1;
+  logic         rate_sel = 1;
+  logic         pll_lock = 1;
+  logic         rate_ack;
+  logic         clk_cmp_out;
+  logic         unload_valid = 0;
+  logic         unload_last = 0;
+  logic [63:0]  unload_data = 0;
+  logic         seq_ready;
+  logic         seq_pattern_done;
+  logic         seq_pattern_fail;
+  logic         seq_error;
+  logic         seq_test_done;
+  logic         ctl_start = 0;
+  logic [31:0]  ctl_prog_addr = 0;
+  logic         ctl_dump = 0;
+  logic         ctl_busy;
+  logic         ctl_done;
+  logic         ctl_error;
+  logic         ctl_log_overflow;
+  logic [31:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [31:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = 0;
+  logic [15:0]  scan_out;
+
+  loggerhead_erc dut (.*);
+
+  erc_axi_memory #(.LINES(MEMORY_LINES)) memory (
+    .clk     (clk_fab),
+    .rst_n   (rst_fab_n),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .bresp   (m_axi_bresp),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready)
+  );
+
+  string   test_name = "workload";
+  int      seed = 1;
+  real     pll_period = 12.0;
+  real     watchdog_ns = 4.0e6;
+  int      mismatches = 0;
+  bit      pll_running = 1;
+
+  // test case
+  logic [31:0]  case_words [0:15];
+  logic [79:0]  beat_list [0:MAX_BEATS-1];
+  logic [31:0]  pattern_list [0:MAX_PATTERNS-1];
+  logic [127:0] dump_image [0:DUMP_LINES-1];
+  string        case_label = "";
+
+  // sequencer and pattern monitor
+  longint cmp_cycle = 0;
+  longint last_beat_cycles [$];
+  int     pattern_beats [$];
+  bit     monitor_on = 0;
+  bit     test_done_armed = 0;
+  bit     test_done_seen = 0;
+  bit     beat_error_so_far = 0;
+  int     done_count = 0;
+  int     lasts_sent = 0;
+  int     worst_latency = 0;
+  bit     latency_seen = 0;
+  longint beats_total = 0;
+  longint beats_compared = 0;
+  int     latency_default_min = 2;
+  int     latency_default_max = 6;
+
+  // clock pulse monitor
+  bit     pulse_check_on = 0;
+  bit     reset_check_on = 0;
+  bit     fab_reset_held = 0;
+  bit     cmp_reset_held = 0;
+  realtime last_edge_time = 0;
+  bit     last_edge_valid = 0;
+  real    min_high_ns = 1.0e9;
+  real    min_low_ns = 1.0e9;
+  real    last_high_ns = 0;
+  real    last_low_ns = 0;
+
+  task automatic complain(string text);
+    mismatches++;
+    $error("%s: %s", case_label, text);
+    if (mismatches >= MAX_MISMATCHES)
+      finish_run();
+  endtask
+
+  function automatic int total_mismatches();
+    return mismatches + memory.mismatches;
+  endfunction
+
+  task automatic finish_run();
+    if (latency_seen)
+      $display("FIGURE fail_latency_cycles %0d", worst_latency);
+    $display("BENCH %s", total_mismatches() == 0 ? "PASS" : "FAIL");
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    #($urandom % 12000 * 1ps);
+    forever begin
+      #(pll_period / 2.0);
+      clk_pll = pll_running ? ~clk_pll : 1'b0;
+    end
+  end
+
+  initial begin
+    #($urandom % 25000 * 1ps);
+    forever #12.5 clk_osc = ~clk_osc;
+  end
+
+  initial begin
+    #($urandom % 10000 * 1ps);
+    forever #5.0 clk_fab = ~clk_fab;
+  end
+
+  initial begin
+    forever #25.0 scan_clk = ~scan_clk;
+  end
+
+  always @(posedge clk_cmp_out)
+    cmp_cycle++;
+
+  // shortest clk_cmp_out pulses
+  always @(clk_cmp_out) begin
+    if (pulse_check_on && last_edge_valid) begin
+      automatic real width = $realtime - last_edge_time;
+      if (clk_cmp_out == 1'b0) begin
+        last_high_ns = width;
+        if (width < min_high_ns)
+          min_high_ns = width;
+      end else begin
+        last_low_ns = width;
+        if (width < min_low_ns)
+          min_low_ns = width;
+      end
+      if (width < pll_period / 2.0 - 0.001)
+        complain($sformatf("clk_cmp_out %s pulse of %0.3f ns", clk_cmp_out ? "low" : "high", width));
+    end
+    last_edge_time = $realtime;
+    last_edge_valid = pulse_check_on;
+  end
+
+  // outputs hold their reset values while their domain is in reset. a reset
+  // is judged from the second falling edge that sees it, because the bench can
+  // assert it on a falling edge, in the same time step as this check.
+  always @(negedge clk_fab) begin
+    if (reset_check_on && fab_reset_held && !rst_fab_n && !test_mode) begin
+      if (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid || m_axi_rready || m_axi_bready)
+        complain("AXI valid or ready asserted during the fabric reset");
+      if (ctl_busy || ctl_done || ctl_error || ctl_log_overflow)
+        complain("control outputs not at their reset values during the fabric reset");
+    end
+    if (reset_check_on && cmp_reset_held && !rst_cmp_n && !test_mode) begin
+      if (seq_ready || seq_pattern_done || seq_pattern_fail || seq_error || seq_test_done)
+        complain("sequencer outputs not at their reset values during the compare reset");
+    end
+    fab_reset_held = !rst_fab_n;
+    cmp_reset_held = !rst_cmp_n;
+  end
+
+  // pattern results
+  always @(negedge clk_cmp_out) begin
+    if (monitor_on) begin
+      if (!seq_test_done)
+        test_done_armed = 1;
+      if (seq_pattern_done) begin
+        if (test_done_seen)
+          complain($sformatf("seq_pattern_done after seq_test_done (pattern %0d)", done_count));
+        if (done_count >= int'(case_words[4])) begin
+          complain($sformatf("pattern done %0d beyond the pattern count %0d", done_count, case_words[4]));
+        end else begin
+          automatic bit expect_fail = pattern_list[done_count][0];
+          automatic bit beat_error = pattern_list[done_count][1];
+          automatic int beats = 0;
+          beat_error_so_far |= beat_error;
+          if (seq_pattern_fail != expect_fail)
+            complain($sformatf("pattern %0d: seq_pattern_fail %0d, expected %0d", done_count, seq_pattern_fail, expect_fail));
+          if (seq_error != beat_error_so_far)
+            complain($sformatf("pattern %0d: seq_error %0d at its result, expected %0d", done_count, seq_error, beat_error_so_far));
+          if (last_beat_cycles.size() == 0) begin
+            complain($sformatf("pattern %0d: seq_pattern_done with no beat carrying unload_last", done_count));
+          end else begin
+            automatic int latency = int'(cmp_cycle - last_beat_cycles.pop_front());
+            beats = pattern_beats.pop_front();
+            latency_seen = 1;
+            if (latency > worst_latency)
+              worst_latency = latency;
+            if (latency > 5)
+              complain($sformatf("pattern %0d: result %0d cycles after its last beat, limit 5", done_count, latency));
+          end
+
+          // A beat counts as compared when its pattern's result is not a fail that the model expects
+          // to pass and seq_error is still low at that result. The model expects no beat error in the
+          // workload, so any beat that found no expected word or mask is counted as not compared.
+          if (!seq_error && !(seq_pattern_fail && !expect_fail))
+            beats_compared += beats;
+
+          if (done_count == int'(case_words[4]) - 1 && case_words[12] == 0 && !seq_test_done)
+            complain("seq_test_done not raised with the last pattern result");
+        end
+        done_count++;
+      end
+      if (test_done_armed && seq_test_done)
+        test_done_seen = 1;
+    end
+  end
+
+  // clock helpers
+  task automatic fab_cycles(int count);
+    repeat (count) @(negedge clk_fab);
+  endtask
+
+  task automatic cmp_launch();
+    @(posedge clk_cmp_out);
+    #1;
+  endtask
+
+  function automatic logic watched(string what);
+    case (what)
+      "rate_ack": return rate_ack;
+      "ctl_busy": return ctl_busy;
+      "seq_ready": return seq_ready;
+      default: return 1'bx;
+    endcase
+  endfunction
+
+  task automatic wait_fab(string what, int limit, string name, logic value);
+    int count = 0;
+    while (watched(name) !== value) begin
+      @(negedge clk_fab);
+      count++;
+      if (count > limit) begin
+        complain($sformatf("timed out after %0d clk_fab cycles waiting for %s", limit, what));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic pulse_start(logic [31:0] address, bit with_dump);
+    @(posedge clk_fab);
+    #1;
+    ctl_start = 1;
+    ctl_dump = with_dump;
+    ctl_prog_addr = address;
+    @(posedge clk_fab);
+    #1;
+    ctl_start = 0;
+    ctl_dump = 0;
+    ctl_prog_addr = $urandom;
+  endtask
+
+  task automatic pulse_dump();
+    @(posedge clk_fab);
+    #1;
+    ctl_dump = 1;
+    @(posedge clk_fab);
+    #1;
+    ctl_dump = 0;
+  endtask
+
+  // case files
+  task automatic load_case(string name);
+    string folder = {"tests/cases/", name, "/"};
+    case_label = name;
+    for (int i = 0; i < 16; i++)
+      case_words[i] = 0;
+    for (int i = 0; i < MEMORY_LINES; i++)
+      memory.lines[i] = 0;
+    $readmemh({folder, "case.hex"}, case_words);
+    $readmemh({folder, "memory.hex"}, memory.lines);
+    $readmemh({folder, "beats.hex"}, beat_list);
+    $readmemh({folder, "patterns.hex"}, pattern_list);
+    $readmemh({folder, "dump.hex"}, dump_image);
+    if (case_words[1] > MEMORY_LINES || case_words[10] > MAX_BEATS || case_words[4] > MAX_PATTERNS
+        || case_words[1] == 0 || case_words[4] == 0) begin
+      complain($sformatf("case %s does not fit the bench or was not read", name));
+      finish_run();
+    end
+  endtask
+
+  // small test built here: two-pattern groups of 16 beats, odd patterns may fail
+  task automatic build_small_test(string label, int pattern_count);
+    logic [31:0] base = 32'h4000_0000;
+    logic [31:0] program_address = base + 32'h0000_0400;
+    logic [31:0] log_address = base + 32'h0000_1c00;
+    logic [63:0] enables = ~(64'd1 << 62);
+    logic [63:0] expected [0:255];
+    logic [15:0] counters [0:63];
+    logic [95:0] records [0:15];
+    int record_count = 0;
+    int beats = 16 * pattern_count;
+    int line = 0;
+    int program_lines;
+    case_label = label;
+    for (int i = 0; i < 16; i++)
+      case_words[i] = 0;
+    for (int i = 0; i < 4096; i++)
+      memory.lines[i] = 0;
+    for (int i = 0; i < DUMP_LINES; i++)
+      memory.lines[(log_address - base) / 16 + i] = {16{8'ha8}};
+    for (int i = 0; i < 64; i++)
+      counters[i] = 0;
+    for (int i = 0; i < beats; i++)
+      expected[i] = {$urandom, $urandom};
+    program_lines = 2 + (beats / 2) + (beats / 32) + pattern_count + 2 * (pattern_count / 2) + 1;
+
+    // configuration
+    memory.lines[(program_address - base) / 16 + line++] = {64'd0, 32'(program_lines), 24'd1, 8'd1};
+    memory.lines[(program_address - base) / 16 + line++] = {16'd0, 16'(pattern_count), log_address, enables};
+
+    // expected words, all ahead of their first use
+    for (int j = 0; j < beats / 2; j++) begin
+      if (j % 16 == 0)
+        memory.lines[(program_address - base) / 16 + line++] =
+          {64'd0, 32'd0, 24'(beats / 2 - j < 16 ? beats / 2 - j : 16), 8'd4};
+      memory.lines[(program_address - base) / 16 + line++] = {expected[2 * j + 1], expected[2 * j]};
+    end
+
+    // patterns and masks: chains 5 and 6 masked for beats 0-7, chain 5 for 8-15, none for 16-31
+    for (int q = 0; q < pattern_count / 2; q++) begin
+      memory.lines[(program_address - base) / 16 + line++] = {64'd0, 16'd16, 16'(2 * q), 24'd0, 8'd3};
+      memory.lines[(program_address - base) / 16 + line++] = {64'd0, 32'd0, 24'd1, 8'd5};
+      memory.lines[(program_address - base) / 16 + line++] =
+        {16'd7, 16'd7, 16'h8005, 16'd7, 16'h8006, 16'd7, 16'h4006, 16'h4005};
+      memory.lines[(program_address - base) / 16 + line++] = {64'd0, 16'd16, 16'(2 * q + 1), 24'd0, 8'd3};
+    end
+    memory.lines[(program_address - base) / 16 + line++] = {64'd0, 32'd0, 24'd0, 8'd6};
+    if (line != program_lines)
+      complain($sformatf("small test program has %0d lines, counted %0d", line, program_lines));
+
+    // beats: masked and disabled chains flip freely, failing beats only in odd patterns
+    for (int p = 0; p < pattern_count; p++) begin
+      automatic bit fails = p % 2 == 1 && $urandom % 4 != 0;
+      automatic int first_fail = 1 + $urandom % 7;
+      automatic int second_fail = 8 + $urandom % 8;
+      pattern_list[p] = {31'd0, fails};
+      for (int i = 0; i < 16; i++) begin
+        automatic int beat = 16 * p + i;
+        automatic logic [63:0] data = expected[beat];
+        automatic logic [63:0] vector = 0;
+        data[62] = $urandom;
+        if (p % 2 == 0) begin
+          data[5] = $urandom;
+          if (i < 8)
+            data[6] = $urandom;
+        end
+        if (fails && (i == first_fail || i == second_fail)) begin
+          automatic int chain = $urandom % 64;
+          if (chain == 62)
+            chain = 63;
+          data[chain] = ~data[chain];
+          vector[chain] = 1;
+          counters[chain]++;
+          records[record_count++] = {vector, 16'(i), 16'(p)};
+        end
+        beat_list[beat] = {8'($urandom % 3), 7'd0, i == 15, data};
+      end
+    end
+
+    // dump image
+    for (int i = 0; i < DUMP_LINES; i++)
+      dump_image[i] = 0;
+    for (int c = 0; c < 64; c++)
+      dump_image[c / 8][16 * (c % 8) +: 16] = counters[c];
+    for (int r = 0; r < record_count; r++) begin
+      automatic logic [383:0] group = {dump_image[8 + 3 * (r / 4) + 2], dump_image[8 + 3 * (r / 4) + 1], dump_image[8 + 3 * (r / 4)]};
+      group[96 * (r % 4) +: 96] = records[r];
+      dump_image[8 + 3 * (r / 4)] = group[127:0];
+      dump_image[8 + 3 * (r / 4) + 1] = group[255:128];
+      dump_image[8 + 3 * (r / 4) + 2] = group[383:256];
+    end
+
+    case_words[0] = base;
+    case_words[1] = 4096;
+    case_words[2] = program_address;
+    case_words[3] = program_lines;
+    case_words[4] = pattern_count;
+    case_words[5] = beats;
+    case_words[6] = log_address;
+    case_words[7] = record_count;
+    case_words[9] = 8;
+    case_words[10] = beats;
+    case_words[13] = 32'hffff_ffff;
+    case_words[14] = 32'hffff_ffff;
+  endtask
+
+  task automatic set_memory_window();
+    memory.base_address = case_words[0];
+    memory.size_lines = int'(case_words[1]);
+    memory.read_low = case_words[2];
+    memory.read_high = case_words[2] + case_words[3] * 16;
+    memory.write_low = case_words[6];
+    memory.write_high = case_words[6] + DUMP_LINES * 16;
+    memory.rresp_error_on = case_words[13] != 32'hffff_ffff;
+    memory.rresp_error_address = case_words[2] + case_words[13] * 16;
+    memory.bresp_error_on = case_words[14] != 32'hffff_ffff;
+    memory.bresp_error_address = case_words[6] + case_words[14] * 16;
+    memory.first_read_address = case_words[2];
+  endtask
+
+  task automatic reset_monitor();
+    monitor_on = 0;
+    last_beat_cycles.delete();
+    pattern_beats.delete();
+    test_done_armed = 0;
+    test_done_seen = 0;
+    beat_error_so_far = 0;
+    done_count = 0;
+    lasts_sent = 0;
+  endtask
+
+  // rate changes between patterns, in the rates run only
+  task automatic between_patterns(int finished);
+    if (test_name != "rates")
+      return;
+    if (finished == 2) begin
+      rate_sel = 0;
+      wait_fab("rate_ack low after rate_sel low", 400, "rate_ack", 1'b0);
+      repeat (4) @(posedge clk_cmp_out);
+      if (last_high_ns + last_low_ns < 24.9 || last_high_ns + last_low_ns > 25.1)
+        complain($sformatf("clk_cmp_out period %0.3f ns after rate_ack fell, expected 25.0",
+                           last_high_ns + last_low_ns));
+    end
+    if (finished == 3) begin
+      pll_lock = 0;
+      pll_running = 0;
+      fab_cycles(20);
+    end
+    if (finished == 4) begin
+      pll_running = 1;
+      fab_cycles(20);
+      pll_lock = 1;
+      rate_sel = 1;
+      wait_fab("rate_ack high after the PLL restart", 400, "rate_ack", 1'b1);
+      repeat (4) @(posedge clk_cmp_out);
+      if (last_high_ns + last_low_ns < pll_period - 0.1 || last_high_ns + last_low_ns > pll_period + 0.1)
+        complain($sformatf("clk_cmp_out period %0.3f ns after rate_ack rose, expected %0.1f",
+                           last_high_ns + last_low_ns, pll_period));
+    end
+  endtask
+
+  // sequencer: launch beats on the rising edge of clk_cmp_out
+  task automatic send_beats();
+    int entries = int'(case_words[10]);
+    int in_pattern = 0;
+    int count = 0;
+    while (!(seq_ready && !seq_test_done)) begin
+      @(negedge clk_fab);
+      count++;
+      if (test_done_seen || (case_words[12] != 0 && !ctl_busy))
+        return;
+      if (count > 20000) begin
+        complain($sformatf("timed out waiting for seq_ready: %0d read bursts, %0d outstanding, ctl_busy %0d ctl_error %0d",
+                           memory.read_bursts, memory.outstanding(), ctl_busy, ctl_error));
+        finish_run();
+      end
+    end
+    for (int i = 0; i < entries; i++) begin
+      automatic logic [79:0] entry = beat_list[i];
+      if (test_name == "workload" && i == entries / 3) begin
+        memory.latency_min = 20;
+        memory.latency_max = 40;
+      end
+      if (test_name == "workload" && i == 2 * entries / 3) begin
+        memory.latency_min = latency_default_min;
+        memory.latency_max = latency_default_max;
+      end
+      repeat (int'(entry[79:72])) begin
+        cmp_launch();
+        unload_valid = 0;
+        unload_last = $urandom;
+        unload_data = {$urandom, $urandom};
+      end
+      if (test_done_seen)
+        break;
+      cmp_launch();
+      unload_valid = 1;
+      unload_last = entry[64];
+      unload_data = entry[63:0];
+      beats_total++;
+      in_pattern++;
+      if (entry[64]) begin
+        last_beat_cycles.push_back(cmp_cycle);
+        pattern_beats.push_back(in_pattern);
+        in_pattern = 0;
+        lasts_sent++;
+        if (test_name == "rates") begin
+          cmp_launch();
+          unload_valid = 0;
+          unload_last = 0;
+          between_patterns(lasts_sent);
+        end
+      end
+    end
+    cmp_launch();
+    unload_valid = 0;
+    unload_last = 0;
+  endtask
+
+  task automatic check_test_end();
+    int count = 0;
+    if (case_words[12] == 0) begin
+      while (done_count < lasts_sent) begin
+        @(negedge clk_fab);
+        if (++count > 2000) begin
+          complain($sformatf("%0d pattern results, expected %0d", done_count, lasts_sent));
+          break;
+        end
+      end
+      if (done_count != int'(case_words[4]))
+        complain($sformatf("%0d pattern results, pattern count %0d", done_count, case_words[4]));
+    end
+    wait_fab("ctl_busy low at the end of the test", 40000, "ctl_busy", 1'b0);
+    fab_cycles(4);
+    if (done_count > lasts_sent)
+      complain($sformatf("%0d pattern results for %0d last beats", done_count, lasts_sent));
+    if (!ctl_done)
+      complain("ctl_done low after the test");
+    if (ctl_error != case_words[12][0])
+      complain($sformatf("ctl_error %0d after the test, expected %0d", ctl_error, case_words[12][0]));
+    if (ctl_log_overflow != case_words[8][0])
+      complain($sformatf("ctl_log_overflow %0d, expected %0d", ctl_log_overflow, case_words[8][0]));
+    if (seq_error != case_words[11][0])
+      complain($sformatf("seq_error %0d at the end, expected %0d", seq_error, case_words[11][0]));
+    if (!seq_test_done)
+      complain("seq_test_done low at the end of the test");
+    if (case_words[12] != 0 && seq_ready)
+      complain("seq_ready high after the test ended on an error");
+    if (!memory.idle())
+      complain("AXI transfers still open after the test ended");
+    if (memory.write_bursts != 0)
+      complain($sformatf("%0d write bursts during the test", memory.write_bursts));
+    if (memory.first_reads != 1)
+      complain($sformatf("the program header was read %0d times", memory.first_reads));
+    monitor_on = 0;
+  endtask
+
+  task automatic run_dump();
+    int lines = DUMP_LINES;
+    int wrong = 0;
+    int base_index = int'((case_words[6] - case_words[0]) >> 4);
+    memory.write_bursts = 0;
+    memory.written_beats = 0;
+    memory.zero_strobe_beats = 0;
+    memory.bresp_error_seen = 0;
+    pulse_dump();
+    wait_fab("ctl_busy after ctl_dump", 8, "ctl_busy", 1'b1);
+    wait_fab("ctl_busy low at the end of the dump", 40000, "ctl_busy", 1'b0);
+    fab_cycles(4);
+    if (!ctl_done)
+      complain("ctl_done low after the dump");
+    if (ctl_error != memory.bresp_error_on)
+      complain($sformatf("ctl_error %0d after the dump, expected %0d", ctl_error, memory.bresp_error_on));
+    if (ctl_log_overflow != case_words[8][0])
+      complain($sformatf("ctl_log_overflow %0d after the dump, expected %0d", ctl_log_overflow, case_words[8][0]));
+    if (!memory.idle())
+      complain("AXI transfers still open after the dump");
+    if (memory.zero_strobe_beats != 0)
+      complain($sformatf("%0d write beats with zero strobes in a dump", memory.zero_strobe_beats));
+    if (memory.bresp_error_on) begin
+      if (!memory.bresp_error_seen)
+        complain("the write with the injected BRESP error was never issued");
+      lines = int'((memory.bresp_error_burst - case_words[6]) >> 4);
+    end else if (memory.written_beats != DUMP_LINES) begin
+      complain($sformatf("dump wrote %0d lines, expected %0d", memory.written_beats, DUMP_LINES));
+    end
+    for (int i = 0; i < lines; i++)
+      if (memory.lines[base_index + i] != dump_image[i]) begin
+        wrong++;
+        if (wrong <= 4)
+          complain($sformatf("dump line %0d is %h, expected %h", i, memory.lines[base_index + i], dump_image[i]));
+      end
+    if (wrong > 4)
+      complain($sformatf("%0d dump lines differ", wrong));
+  endtask
+
+  // one test from the loaded case; the start may already have been pulsed
+  task automatic run_loaded_test(bit started, bit with_dump);
+    set_memory_window();
+    reset_monitor();
+    if (!started) begin
+      memory.first_reads = 0;
+      memory.read_bursts = 0;
+      memory.write_bursts = 0;
+      if (ctl_busy)
+        complain("ctl_busy high before the test");
+      memory.first_read_expected = 1;
+      pulse_start(case_words[2], test_name == "sparse_first");
+    end
+    monitor_on = 1;
+    wait_fab("ctl_busy after ctl_start", 8, "ctl_busy", 1'b1);
+    if (test_name == "short_patterns") begin
+      fab_cycles(50);
+      pulse_start(case_words[2], 1'b0);
+      pulse_dump();
+    end
+    send_beats();
+    check_test_end();
+    if (with_dump)
+      run_dump();
+  endtask
+
+  // resets
+  task automatic pulse_reset(bit fabric, bit compare, real length_ns);
+    realtime start = $realtime;
+    if (fabric)
+      rst_fab_n = 0;
+    if (compare)
+      rst_cmp_n = 0;
+    while ($realtime - start + 10.0 < length_ns) begin
+      @(negedge clk_fab);
+      if (fabric && $realtime - start > 50.0 && $realtime - start < 60.0) begin
+        ctl_start = 1;
+        ctl_dump = 1;
+        ctl_prog_addr = case_words[2];
+      end else begin
+        ctl_start = 0;
+        ctl_dump = 0;
+      end
+      if (compare) begin
+        unload_valid = 1;
+        unload_last = $urandom;
+        unload_data = {$urandom, $urandom};
+        if ($realtime - start > 60.0 && rate_ack)
+          complain("rate_ack high during the compare reset");
+      end
+    end
+    #(length_ns - ($realtime - start));
+    ctl_start = 0;
+    ctl_dump = 0;
+    if (compare && fabric)
+      unload_valid = 0;
+    if (fabric)
+      rst_fab_n = 1;
+    if (compare)
+      rst_cmp_n = 1;
+  endtask
+
+  // a beat launched right after the compare reset ends must be ignored
+  task automatic stray_beats();
+    repeat (2) begin
+      cmp_launch();
+      unload_valid = 1;
+      unload_last = $urandom;
+      unload_data = {$urandom, $urandom};
+    end
+    cmp_launch();
+    unload_valid = 0;
+    unload_last = 0;
+  endtask
+
+  task automatic wait_for_read_data();
+    int count = 0;
+    while (!(m_axi_rvalid && m_axi_rready)) begin
+      @(posedge clk_fab);
+      if (++count > 2000) begin
+        complain("no program read data");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_for_write_data();
+    int count = 0;
+    while (!(m_axi_wvalid && m_axi_wready)) begin
+      @(posedge clk_fab);
+      if (++count > 20000) begin
+        complain("no dump write data");
+        finish_run();
+      end
+    end
+  endtask
+
+  // in test mode the reset pins act directly. the fabric side sees the compare
+  // domain running two scan_clk edges after the release, and only then takes a
+  // start, so a start on the third edge is taken only with both bypasses.
+  task automatic scan_reset_bypass();
+    rst_fab_n = 0;
+    rst_cmp_n = 0;
+    #200;
+    pulse_check_on = 0;
+    test_mode = 1;
+    memory.hold_ready = 1;
+    @(posedge scan_clk);
+    #2;
+    pulse_check_on = 1;
+    @(negedge scan_clk);
+    if (clk_cmp_out !== scan_clk)
+      complain("clk_cmp_out does not follow scan_clk in test mode");
+    #10;
+    rst_fab_n = 1;
+    rst_cmp_n = 1;
+    repeat (2) @(posedge scan_clk);
+    #1;
+    ctl_start = 1;
+    ctl_prog_addr = case_words[2];
+    @(posedge scan_clk);
+    #1;
+    ctl_start = 0;
+    repeat (3) @(negedge scan_clk);
+    if (!ctl_busy)
+      complain("a start on the third scan_clk edge after a reset release in test mode was not taken");
+    rst_fab_n = 0;
+    rst_cmp_n = 0;
+    #100;
+    pulse_check_on = 0;
+    test_mode = 0;
+    memory.hold_ready = 0;
+    #200;
+    pulse_check_on = 1;
+    last_edge_valid = 0;
+    rst_cmp_n = 1;
+    #(($urandom % 10000) * 1ps);
+    rst_fab_n = 1;
+    wait_fab("rate_ack after the test mode check", 400, "rate_ack", 1'b1);
+  endtask
+
+  // disturbances
+  localparam int NONE = 0;
+  localparam int DURING_READS = 1;
+  localparam int DURING_DUMP = 2;
+  localparam int DURING_SHIFT = 3;
+  localparam int SCAN_BYPASS = 4;
+
+  string step_case [$];
+  int    step_patterns [$];
+  int    step_kind [$];
+  bit    step_fabric [$];
+  bit    step_compare [$];
+  int    step_offset [$];
+
+  task automatic add_step(string name, int patterns, int kind, bit fabric, bit compare, int offset);
+    step_case.push_back(name);
+    step_patterns.push_back(patterns);
+    step_kind.push_back(kind);
+    step_fabric.push_back(fabric);
+    step_compare.push_back(compare);
+    step_offset.push_back(offset);
+  endtask
+
+  task automatic plan_steps();
+    case (test_name)
+      "workload", "sparse_first", "dense_bursts", "short_fails", "late_mask_early_last", "slverr", "overflow",
+      "short_patterns":
+        add_step(test_name, 0, NONE, 0, 0, 0);
+      "edge": begin
+        add_step("top_of_memory", 0, NONE, 0, 0, 0);
+        add_step("log_4k", 0, NONE, 0, 0, 0);
+      end
+      "rates":
+        add_step("", 6, NONE, 0, 0, 0);
+      "resets": begin
+        add_step("", 2, NONE, 0, 0, 0);
+
+        // one domain alone, in mid-traffic
+        add_step("", 2, DURING_READS, 1, 0, 3);
+        add_step("", 2, DURING_DUMP, 1, 0, 5);
+        add_step("", 2, DURING_SHIFT, 0, 1, 0);
+        add_step("", 2, DURING_DUMP, 0, 1, 5);
+        add_step("", 2, DURING_SHIFT, 1, 0, 0);
+
+        // minimum length, start swept over successive cycles of FIFO traffic
+        for (int offset = 0; offset < 8; offset++)
+          add_step("", 2, DURING_READS, 1, 0, offset);
+        for (int offset = 0; offset < 8; offset++)
+          add_step("", 2, DURING_READS, 0, 1, offset);
+        for (int offset = 0; offset < 8; offset++)
+          add_step("", 2, DURING_READS, 1, 1, offset);
+        for (int offset = 0; offset < 8; offset++)
+          add_step("", 2, DURING_DUMP, 1, 1, offset);
+        for (int offset = 0; offset < 8; offset++)
+          add_step("", 2, DURING_DUMP, 0, 1, offset);
+
+        add_step("", 2, SCAN_BYPASS, 1, 1, 0);
+      end
+      default:
+        complain($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // reset in mid-traffic; returns whether the start after the reset was already taken
+  task automatic disturb(int kind, bit fabric, bit compare, int offset, output bit started);
+    started = 0;
+    set_memory_window();
+    reset_monitor();
+    memory.first_reads = 0;
+    memory.read_bursts = 0;
+    memory.write_bursts = 0;
+    if (kind == SCAN_BYPASS) begin
+      scan_reset_bypass();
+      return;
+    end
+
+    // traffic
+    if (kind == DURING_DUMP) begin
+      pulse_dump();
+      wait_for_write_data();
+    end else begin
+      memory.first_read_expected = 1;
+      pulse_start(case_words[2], 1'b0);
+      if (kind == DURING_READS) begin
+        wait_for_read_data();
+      end else begin
+        wait_fab("seq_ready", 20000, "seq_ready", 1'b1);
+        for (int i = 0; i < 20; i++) begin
+          cmp_launch();
+          unload_valid = 1;
+          unload_last = beat_list[i][64];
+          unload_data = beat_list[i][63:0];
+        end
+        if (!compare) begin
+          cmp_launch();
+          unload_valid = 0;
+          unload_last = 0;
+        end
+      end
+    end
+    if (compare && !fabric)
+      repeat (offset) @(posedge clk_cmp_out);
+    else
+      repeat (offset) @(posedge clk_fab);
+    #(($urandom % 10000) * 1ps);
+    pulse_reset(fabric, compare, 200.0);
+
+    // a start in the first clk_fab cycle after the fabric reset is either taken whole or ignored
+    if (fabric && kind != DURING_SHIFT) begin
+      set_memory_window();
+      memory.first_reads = 0;
+      memory.read_bursts = 0;
+      memory.write_bursts = 0;
+      memory.first_read_expected = 1;
+      #1;
+      ctl_start = 1;
+      ctl_prog_addr = case_words[2];
+      @(posedge clk_fab);
+      #1;
+      ctl_start = 0;
+      fab_cycles(8);
+      started = ctl_busy;
+      if (!started && memory.read_bursts != 0)
+        complain("reads issued by a start that was not taken");
+
+      // the next start waits until the compare domain runs again
+      if (!started) begin
+        wait_fab("rate_ack after the reset", 400, "rate_ack", 1'b1);
+        fab_cycles(20);
+      end
+      return;
+    end
+
+    if (fabric && !compare) begin
+      fab_cycles(100);
+      if (!seq_error || !seq_test_done || seq_ready)
+        complain($sformatf("after a fabric reset in a shift seq_error %0d seq_test_done %0d seq_ready %0d, expected 1 1 0",
+                           seq_error, seq_test_done, seq_ready));
+    end
+
+    // the compare reset ends a running test or dump on the fabric side
+    if (compare && !fabric) begin
+      stray_beats();
+      wait_fab("ctl_busy low after the compare reset", 20000, "ctl_busy", 1'b0);
+      fab_cycles(2);
+      if (!ctl_done || !ctl_error)
+        complain($sformatf("ctl_done %0d ctl_error %0d after a compare reset, expected 1 1", ctl_done, ctl_error));
+      fab_cycles(20);
+      if (!memory.idle())
+        complain("AXI transfers still open after the compare reset ended the test");
+      if (seq_ready)
+        complain("seq_ready high after the compare reset");
+    end
+  endtask
+
+  task automatic run_steps();
+    for (int step = 0; step < step_case.size(); step++) begin
+      automatic bit started = 0;
+      if (step_case[step] != "") begin
+        load_case(step_case[step]);
+      end else begin
+        build_small_test($sformatf("%s step %0d kind %0d fabric %0d compare %0d offset %0d", test_name, step,
+                                   step_kind[step], step_fabric[step], step_compare[step], step_offset[step]),
+                         step_patterns[step]);
+      end
+      if (step_kind[step] != NONE)
+        disturb(step_kind[step], step_fabric[step], step_compare[step], step_offset[step], started);
+      run_loaded_test(started, 1'b1);
+    end
+  endtask
+
+  // watchdog
+  initial begin
+    #1;
+    #(watchdog_ns * 1ns);
+    complain($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  initial begin
+    int value;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      automatic process self = process::self();
+      self.srandom(seed);
+    end
+    void'($value$plusargs("period_ns=%f", pll_period));
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    if (test_name == "dense_bursts" || test_name == "short_patterns")
+      memory.stall_pct = 10;
+    if (test_name == "sparse_first" || test_name == "edge")
+      memory.gap_pct = 5;
+    if ($value$plusargs("read_latency_min=%d", value))
+      latency_default_min = value;
+    if ($value$plusargs("read_latency_max=%d", value))
+      latency_default_max = value;
+    if ($value$plusargs("read_gap_pct=%d", value))
+      memory.gap_pct = value;
+    if ($value$plusargs("ready_stall_pct=%d", value))
+      memory.stall_pct = value;
+    memory.latency_min = latency_default_min;
+    memory.latency_max = latency_default_max;
+    for (int i = 0; i < 16; i++)
+      case_words[i] = 0;
+
+    // power-on reset
+    #1;
+    rst_fab_n = 0;
+    rst_cmp_n = 0;
+    #100;
+    reset_check_on = 1;
+    pulse_check_on = 1;
+    #200;
+    rst_cmp_n = 1;
+    #(($urandom % 20000) * 1ps);
+    rst_fab_n = 1;
+    wait_fab("rate_ack after reset", 400, "rate_ack", 1'b1);
+    fab_cycles(10);
+
+    plan_steps();
+    run_steps();
+    if (test_name == "rates") begin
+      if (rate_sel != 1 || !rate_ack)
+        complain("the rates run did not return to clk_pll");
+      $display("FIGURE clk_cmp_min_high_ns %0.3f", min_high_ns);
+      $display("FIGURE clk_cmp_min_low_ns %0.3f", min_low_ns);
+    end
+
+    if (test_name == "workload")
+      $display("FIGURE compare_rate_pct %0.3f", beats_total == 0 ? 0.0 : 100.0 * real'(beats_compared) / real'(beats_total));
+    finish_run();
+  end
+
+endmodule
