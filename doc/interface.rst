@@ -124,6 +124,9 @@ ctl_start while a test or dump runs                ignored
 ctl_start and ctl_dump in one cycle when idle      the test starts, the dump is ignored
 failing cycle with 512 records logged              not logged, ctl_log_overflow set, counters count
 ctl_start or ctl_dump in a fabric reset            ignored, the domain is in reset
+ctl_start or ctl_dump while the compare domain     ignored, since the fabric side sees the compare
+is seen in reset                                   domain in reset until three clk_fab cycles after
+                                                   its own or the compare reset ends
 rst_fab_n during a dump                            the dump stops, the compare side drops its lines
 rst_cmp_n during a dump                            the open burst ends with WSTRB zero, ctl_error
 rst_cmp_n during a program read burst              reads drain and their data is dropped, ctl_error
