@@ -513,6 +513,28 @@ def case_short_patterns(rng):
     return assemble("short_patterns", rng, stimulus, 0x80000000, 0x0, lead=64)
 
 
+def case_long_skips(rng):
+    # a one-beat first pattern, an early last whose skip leaves the next
+    # pattern's entry late, and a last pattern longer than 16383 beats
+    shift_lengths = [1, 300, 700, 400, 300, 300, 16400]
+    early = 2
+    late = 3
+    starts = pattern_starts(shift_lengths)
+    segments = [("mixed", sum(shift_lengths[:6]) + 40), ("hold", shift_lengths[6] - 40)]
+    stimulus = make_stimulus(rng, shift_lengths, segments, table=random_table(rng, 16), table_packets=(8,))
+    fail_beats = [starts[1] + 120, starts[2] + 20, starts[4] + 150, starts[6] + 5, starts[6] + 25]
+    flips = pick_fails(rng, stimulus, fail_beats)
+    assert len(flips) == len(fail_beats)
+    unload_data(rng, stimulus, flips)
+
+    # which beats of the late pattern find their entry depends on fabric
+    # timing, so it holds no fail and the model takes all its beats as missing
+    missing = range(starts[late], starts[late] + shift_lengths[late])
+    return assemble("long_skips", rng, stimulus, 0x80000000, 0x0,
+                    idle_before={late: 1, late + 1: 600, late + 2: 24, late + 3: 24},
+                    last_at={early: 60, 6: 40}, missing=missing, errors=(early, late, 6))
+
+
 CASES = {
     "workload": (case_workload, 1),
     "sparse_first": (case_sparse_first, 2),
@@ -524,6 +546,7 @@ CASES = {
     "slverr": (case_slverr, 8),
     "overflow": (case_overflow, 9),
     "short_patterns": (case_short_patterns, 10),
+    "long_skips": (case_long_skips, 11),
 }
 
 
@@ -573,9 +596,10 @@ def write_case(out, case, banner):
     directory = os.path.join(out, case.name)
     os.makedirs(directory, exist_ok=True)
     beats = [(idle << 72) | (int(last) << 64) | data for idle, last, data in case.beats]
+    idle_digits = 2 if max((idle for idle, _, _ in case.beats), default=0) < 256 else 4
     write_hex(os.path.join(directory, "case.hex"), banner, case_words(case), 8)
     write_hex(os.path.join(directory, "memory.hex"), banner, memory_image(case), 32)
-    write_hex(os.path.join(directory, "beats.hex"), banner, beats, 20)
+    write_hex(os.path.join(directory, "beats.hex"), banner, beats, 18 + idle_digits)
     write_hex(os.path.join(directory, "patterns.hex"), banner, case.pattern_marks, 8)
     write_hex(os.path.join(directory, "dump.hex"), banner, case.result.dump(), 32)
 

@@ -102,7 +102,7 @@ module loggerhead_erc_tb;
 
   // test case
   logic [31:0]  case_words [0:15];
-  logic [79:0]  beat_list [0:MAX_BEATS-1];
+  logic [87:0]  beat_list [0:MAX_BEATS-1];
   logic [31:0]  pattern_list [0:MAX_PATTERNS-1];
   logic [127:0] dump_image [0:DUMP_LINES-1];
   string        case_label = "";
@@ -126,6 +126,7 @@ module loggerhead_erc_tb;
 
   // clock pulse monitor
   bit     pulse_check_on = 0;
+  bit     quiet_check_on = 0;
   bit     reset_check_on = 0;
   bit     fab_reset_held = 0;
   bit     cmp_reset_held = 0;
@@ -218,6 +219,13 @@ module loggerhead_erc_tb;
     cmp_reset_held = !rst_cmp_n;
   end
 
+  // after a compare reset no test runs until the next start
+  always @(negedge clk_cmp_out) begin
+    if (quiet_check_on && rst_cmp_n && !test_mode
+        && (seq_ready || seq_pattern_done || seq_pattern_fail || seq_error || seq_test_done))
+      complain("sequencer outputs changed after the compare reset with no test started");
+  end
+
   // pattern results
   always @(negedge clk_cmp_out) begin
     if (monitor_on) begin
@@ -299,6 +307,7 @@ module loggerhead_erc_tb;
   task automatic pulse_start(logic [31:0] address, bit with_dump);
     @(posedge clk_fab);
     #1;
+    quiet_check_on = 0;
     ctl_start = 1;
     ctl_dump = with_dump;
     ctl_prog_addr = address;
@@ -413,7 +422,7 @@ module loggerhead_erc_tb;
           counters[chain]++;
           records[record_count++] = {vector, 16'(i), 16'(p)};
         end
-        beat_list[beat] = {8'($urandom % 3), 7'd0, i == 15, data};
+        beat_list[beat] = {16'($urandom % 3), 7'd0, i == 15, data};
       end
     end
 
@@ -516,7 +525,7 @@ module loggerhead_erc_tb;
       end
     end
     for (int i = 0; i < entries; i++) begin
-      automatic logic [79:0] entry = beat_list[i];
+      automatic logic [87:0] entry = beat_list[i];
       if (test_name == "workload" && i == entries / 3) begin
         memory.latency_min = 20;
         memory.latency_max = 40;
@@ -525,7 +534,7 @@ module loggerhead_erc_tb;
         memory.latency_min = latency_default_min;
         memory.latency_max = latency_default_max;
       end
-      repeat (int'(entry[79:72])) begin
+      repeat (int'(entry[87:72])) begin
         cmp_launch();
         unload_valid = 0;
         unload_last = $urandom;
@@ -694,6 +703,7 @@ module loggerhead_erc_tb;
       rst_fab_n = 1;
     if (compare)
       rst_cmp_n = 1;
+    quiet_check_on = compare;
   endtask
 
   // a beat launched right after the compare reset ends must be ignored
@@ -775,12 +785,34 @@ module loggerhead_erc_tb;
     wait_fab("rate_ack after the test mode check", 400, "rate_ack", 1'b1);
   endtask
 
+  // the fabric side sees the compare domain in reset until three clk_fab
+  // cycles after its own reset ends, so a start on the third edge after the
+  // pin rises is ignored
+  task automatic release_start();
+    @(posedge clk_fab);
+    #3;
+    pulse_reset(1'b1, 1'b0, 200.0);
+    set_memory_window();
+    memory.read_bursts = 0;
+    repeat (2) @(posedge clk_fab);
+    #1;
+    ctl_start = 1;
+    ctl_prog_addr = case_words[2];
+    @(posedge clk_fab);
+    #1;
+    ctl_start = 0;
+    fab_cycles(8);
+    if (ctl_busy || memory.read_bursts != 0)
+      complain("a start on the third clk_fab edge after the fabric reset was taken");
+  endtask
+
   // disturbances
   localparam int NONE = 0;
   localparam int DURING_READS = 1;
   localparam int DURING_DUMP = 2;
   localparam int DURING_SHIFT = 3;
   localparam int SCAN_BYPASS = 4;
+  localparam int RELEASE_START = 5;
 
   string step_case [$];
   int    step_patterns [$];
@@ -800,9 +832,18 @@ module loggerhead_erc_tb;
 
   task automatic plan_steps();
     case (test_name)
-      "workload", "sparse_first", "dense_bursts", "short_fails", "late_mask_early_last", "slverr", "overflow",
-      "short_patterns":
+      "workload", "sparse_first", "dense_bursts", "short_fails", "overflow", "short_patterns":
         add_step(test_name, 0, NONE, 0, 0, 0);
+      "late_mask_early_last": begin
+        add_step("late_mask_early_last", 0, NONE, 0, 0, 0);
+        add_step("long_skips", 0, NONE, 0, 0, 0);
+      end
+
+      // the second abort needs its own toggle edge
+      "slverr": begin
+        add_step("slverr", 0, NONE, 0, 0, 0);
+        add_step("slverr", 0, NONE, 0, 0, 0);
+      end
       "edge": begin
         add_step("top_of_memory", 0, NONE, 0, 0, 0);
         add_step("log_4k", 0, NONE, 0, 0, 0);
@@ -818,6 +859,7 @@ module loggerhead_erc_tb;
         add_step("", 2, DURING_SHIFT, 0, 1, 0);
         add_step("", 2, DURING_DUMP, 0, 1, 5);
         add_step("", 2, DURING_SHIFT, 1, 0, 0);
+        add_step("", 2, RELEASE_START, 1, 0, 0);
 
         // minimum length, start swept over successive cycles of FIFO traffic
         for (int offset = 0; offset < 8; offset++)
@@ -848,6 +890,10 @@ module loggerhead_erc_tb;
     memory.write_bursts = 0;
     if (kind == SCAN_BYPASS) begin
       scan_reset_bypass();
+      return;
+    end
+    if (kind == RELEASE_START) begin
+      release_start();
       return;
     end
 
@@ -890,6 +936,7 @@ module loggerhead_erc_tb;
       memory.write_bursts = 0;
       memory.first_read_expected = 1;
       #1;
+      quiet_check_on = 0;
       ctl_start = 1;
       ctl_prog_addr = case_words[2];
       @(posedge clk_fab);
