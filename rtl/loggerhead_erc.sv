@@ -1,5 +1,5 @@
 module loggerhead_erc #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 16
 ) (
   input  logic         clk_pll,
   input  logic         clk_osc,

@@ -1,0 +1,83 @@
+create_clock -name clk_pll -period 12.0 [get_ports clk_pll]
+create_clock -name clk_osc -period 25.0 [get_ports clk_osc]
+create_clock -name clk_fab -period 10.0 [get_ports clk_fab]
+
+# functional mode, every flop on its own clock
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# the switch has settled on the pll side. its enables come from flops, so the
+# side is held at the gates that they open
+set_case_analysis 1 [get_pins *switch_mux.gate0/B]
+set_case_analysis 0 [get_pins *switch_mux.gate1/B]
+
+# compare clock
+# fast and slow each generate clk_cmp on the switch output, and two generated
+# clocks on one mux pin stop the tree builder, so clk_cmp is created once the
+# tree is built. until then clk_pll reaches the compare registers through the switch
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built} {
+  set switch_out [get_pins *switch_mux.merge/Y]
+  create_generated_clock -name clk_cmp -source [get_ports clk_pll] -master_clock clk_pll -divide_by 1 $switch_out
+  create_generated_clock -name clk_cmp_out -source $switch_out -master_clock clk_cmp -divide_by 1 [get_ports clk_cmp_out]
+  set compare_clock clk_cmp
+} else {
+  create_generated_clock -name clk_cmp_out -source [get_ports clk_pll] -master_clock clk_pll -divide_by 1 [get_ports clk_cmp_out]
+  set compare_clock clk_pll
+}
+set compare_period [get_property [get_clocks clk_pll] period]
+
+source [file join [file dirname [info script]] common.tcl]
+source /opt/signoff/sdc.tcl
+
+# unload bus and sequencer
+set compare [at_mean_arrival $compare_clock]
+set_input_delay {*}$compare -max [expr {0.45 * $compare_period}] [get_ports unload_*]
+set_input_delay {*}$compare -min 0.0 [get_ports unload_*]
+set_output_delay {*}$compare -max [expr {0.40 * $compare_period}] [get_ports {seq_* rate_ack}]
+set_output_delay {*}$compare -min 0.0 [get_ports {seq_* rate_ack}]
+
+# axi manager and control
+set fabric [at_mean_arrival clk_fab]
+set fabric_inputs [get_ports -filter "direction == input" {m_axi_* ctl_*}]
+set fabric_outputs [get_ports -filter "direction == output" {m_axi_* ctl_*}]
+set_input_delay {*}$fabric -max 5.0 $fabric_inputs
+set_input_delay {*}$fabric -min 0.0 $fabric_inputs
+set_output_delay {*}$fabric -max 5.0 $fabric_outputs
+set_output_delay {*}$fabric -min 0.0 $fabric_outputs
+
+# scan ports, chains 0 to 11 in the compare domain and 12 to 15 in the fabric domain
+set compare_chains {0 1 2 3 4 5 6 7 8 9 10 11}
+set compare_scan_in [get_ports [lmap chain $compare_chains {format {scan_in[%d]} $chain}]]
+set compare_scan_out [get_ports [lmap chain $compare_chains {format {scan_out[%d]} $chain}]]
+set_input_delay {*}$compare -max [expr {0.40 * $compare_period}] $compare_scan_in
+set_input_delay {*}$compare -min 0.0 $compare_scan_in
+set_output_delay {*}$compare -max [expr {0.40 * $compare_period}] $compare_scan_out
+set_output_delay {*}$compare -min 0.0 $compare_scan_out
+
+set fabric_chains {12 13 14 15}
+set fabric_scan_in [get_ports [lmap chain $fabric_chains {format {scan_in[%d]} $chain}]]
+set fabric_scan_out [get_ports [lmap chain $fabric_chains {format {scan_out[%d]} $chain}]]
+set_input_delay {*}$fabric -max 4.0 $fabric_scan_in
+set_input_delay {*}$fabric -min 0.0 $fabric_scan_in
+set_output_delay {*}$fabric -max 4.0 $fabric_scan_out
+set_output_delay {*}$fabric -min 0.0 $fabric_scan_out
+
+# compare and fabric crossings
+# the two fifos and the pulse and level synchronizers carry every path between
+# the domains. each path is bound to one period of the capturing clock, which a
+# fifo word meets long before its entry's flag is seen, and has no hold check,
+# since the clocks have no fixed phase
+set_max_delay $compare_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks $compare_clock]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $compare_clock] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks $compare_clock]
+set_false_path -hold -from [get_clocks $compare_clock] -to [get_clocks clk_fab]
+
+# clock switch crossings
+# each side of the switch sees the other side's enable, and the oscillator side
+# the pll divider, through two-flop synchronizers. the activity detector clears
+# the pll enable asynchronously. each is bound to one period of the capturing clock
+set_max_delay 25.0 -ignore_clock_latency -from [get_clocks clk_pll] -to [get_clocks clk_osc]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_osc] -to [get_clocks clk_pll]
+set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks clk_osc]
+set_false_path -hold -from [get_clocks clk_osc] -to [get_clocks clk_pll]
