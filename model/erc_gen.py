@@ -297,6 +297,7 @@ class Case:
     result: model.Result
     pattern_marks: list
     rresp_line: int = NO_ERROR
+    late_rresp_line: int = 0
 
 
 def round4k(value):
@@ -495,6 +496,33 @@ def case_slverr(rng):
     return assemble("slverr", rng, stimulus, 0x80000000, 0x300, rresp_line=40)
 
 
+def case_slverr_late(rng):
+    # the model stops at errors after seq_ready, so the case is written as a
+    # passing program and the bench injects the error on late_rresp_line. every
+    # fail lies before the earliest beat the error can reach, and pattern 0
+    # outlasts the latest, so the outcome does not depend on timing.
+    shift_lengths = [1200, 300, 300]
+    stimulus = make_stimulus(rng, shift_lengths, [("mixed", sum(shift_lengths))], table=random_table(rng, 32),
+                             table_packets=(16,))
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, [30, 55, 90]))
+    case = assemble("slverr_late", rng, stimulus, 0x80000000, 0x100)
+
+    program = model.parse_program(case.program)
+    positions = {}
+    for index, tag in program.tags:
+        if tag == model.EXPECT:
+            positions[index] = 2 * len(positions) - model.EXPECT_LEAD
+    late = next(index for index in sorted(positions) if positions[index] >= 300)
+
+    # at most 16 FIFO entries and the skid buffer hold lines the parser has not taken
+    earliest = max(position for index, position in positions.items() if index <= late - 32)
+    assert late > model.first_stop_line(program) + 32
+    assert max(stimulus.flips) + 16 < earliest
+    assert positions[late] + model.PREFETCH_WORDS + 64 < shift_lengths[0]
+    case.late_rresp_line = late
+    return case
+
+
 def case_overflow(rng):
     shift_lengths = [500, 400, 450, 350]
     total = sum(shift_lengths)
@@ -510,7 +538,14 @@ def case_short_patterns(rng):
     stimulus = make_stimulus(rng, shift_lengths, writer_segments)
     total = sum(shift_lengths)
     unload_data(rng, stimulus, pick_fails(rng, stimulus, sorted(rng.sample(range(total), 10))))
-    return assemble("short_patterns", rng, stimulus, 0x80000000, 0x0, lead=64)
+    case = assemble("short_patterns", rng, stimulus, 0x80000000, 0x0, lead=64)
+
+    # the pattern queue must be the first destination to fill
+    program = model.parse_program(case.program)
+    stop = model.first_stop_line(program)
+    assert dict(program.tags)[stop] == model.PATTERN
+    assert sum(2 for index, tag in program.tags if tag == model.EXPECT and index < stop) < model.PREFETCH_WORDS
+    return case
 
 
 def case_long_skips(rng):
@@ -547,6 +582,7 @@ CASES = {
     "overflow": (case_overflow, 9),
     "short_patterns": (case_short_patterns, 10),
     "long_skips": (case_long_skips, 11),
+    "slverr_late": (case_slverr_late, 12),
 }
 
 
@@ -568,7 +604,7 @@ def case_words(case):
         int(result.ctl_error),
         case.rresp_line,
         NO_ERROR,
-        0,
+        case.late_rresp_line,
     ]
 
 

@@ -99,6 +99,7 @@ module loggerhead_erc_tb;
   real     watchdog_ns = 4.0e6;
   int      mismatches = 0;
   bit      pll_running = 1;
+  bit      pll_stop_level = 0;
 
   // test case
   logic [31:0]  case_words [0:15];
@@ -137,6 +138,16 @@ module loggerhead_erc_tb;
   real    last_high_ns = 0;
   real    last_low_ns = 0;
 
+  // reset order and late read error monitors
+  bit     axi_quiet_check_on = 0;
+  bit     requests_in_reset = 1;
+  int     dumps_started = 0;
+  bit     late_error_step = 0;
+  bit     backpressure_seen = 0;
+  longint backpressure_cycle = 0;
+  longint late_error_gap = -1;
+  longint fab_cycle = 0;
+
   task automatic complain(string text);
     mismatches++;
     $error("%s: %s", case_label, text);
@@ -160,7 +171,7 @@ module loggerhead_erc_tb;
     #($urandom % 12000 * 1ps);
     forever begin
       #(pll_period / 2.0);
-      clk_pll = pll_running ? ~clk_pll : 1'b0;
+      clk_pll = pll_running ? ~clk_pll : pll_stop_level;
     end
   end
 
@@ -224,6 +235,30 @@ module loggerhead_erc_tb;
     if (quiet_check_on && rst_cmp_n && !test_mode
         && (seq_ready || seq_pattern_done || seq_pattern_fail || seq_error || seq_test_done))
       complain("sequencer outputs changed after the compare reset with no test started");
+  end
+
+  // no request reaches the bus while none was made
+  always @(posedge clk_fab) begin
+    fab_cycle++;
+    if (axi_quiet_check_on && (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid))
+      complain($sformatf("AXI %s with no start or dump requested",
+                         m_axi_arvalid ? "read" : "write"));
+    if (axi_quiet_check_on && ctl_busy)
+      complain("ctl_busy high with no start or dump requested");
+  end
+
+  // the late read error must find lines waiting, which shows as rvalid high
+  // with rready low
+  always @(posedge clk_fab) begin
+    if (late_error_step && seq_ready && !seq_test_done && m_axi_rvalid && !m_axi_rready) begin
+      backpressure_seen = 1;
+      backpressure_cycle = fab_cycle;
+    end
+    if (late_error_step && m_axi_rvalid && m_axi_rready && m_axi_rresp != 2'd0 && late_error_gap < 0) begin
+      if (!seq_ready || seq_test_done)
+        complain("the late read error came before seq_ready");
+      late_error_gap = backpressure_seen ? fab_cycle - backpressure_cycle : 1 << 30;
+    end
   end
 
   // pattern results
@@ -478,6 +513,43 @@ module loggerhead_erc_tb;
     lasts_sent = 0;
   endtask
 
+  task automatic check_period(string when, real period);
+    repeat (4) @(posedge clk_cmp_out);
+    if (last_high_ns + last_low_ns < period - 0.1 || last_high_ns + last_low_ns > period + 0.1)
+      complain($sformatf("clk_cmp_out period %0.3f ns %s, expected %0.1f", last_high_ns + last_low_ns, when, period));
+  endtask
+
+  // the pll stops or loses lock while it drives clk_cmp. clk_cmp must come
+  // back on clk_osc, which rate_ack falling shows, since it is synchronized
+  // on clk_cmp. a negative lock delay drops pll_lock before the stop.
+  task automatic lose_pll(bit stop, bit level, real lock_delay_ns, string what);
+    if (!rate_ack)
+      complain($sformatf("rate_ack low before %s", what));
+    if (lock_delay_ns < 0.0) begin
+      pll_lock = 0;
+      #(-lock_delay_ns);
+    end
+    if (stop) begin
+      if (level)
+        @(posedge clk_pll);
+      else
+        @(negedge clk_pll);
+      pll_stop_level = level;
+      pll_running = 0;
+    end
+    if (lock_delay_ns >= 0.0) begin
+      #(lock_delay_ns);
+      pll_lock = 0;
+    end
+    wait_fab($sformatf("rate_ack low after %s", what), 200, "rate_ack", 1'b0);
+    check_period($sformatf("after %s", what), 25.0);
+    pll_running = 1;
+    fab_cycles(20);
+    pll_lock = 1;
+    wait_fab($sformatf("rate_ack high after the PLL recovered from %s", what), 400, "rate_ack", 1'b1);
+    check_period($sformatf("after the PLL recovered from %s", what), pll_period);
+  endtask
+
   // rate changes between patterns, in the rates run only
   task automatic between_patterns(int finished);
     if (test_name != "rates")
@@ -485,10 +557,7 @@ module loggerhead_erc_tb;
     if (finished == 2) begin
       rate_sel = 0;
       wait_fab("rate_ack low after rate_sel low", 400, "rate_ack", 1'b0);
-      repeat (4) @(posedge clk_cmp_out);
-      if (last_high_ns + last_low_ns < 24.9 || last_high_ns + last_low_ns > 25.1)
-        complain($sformatf("clk_cmp_out period %0.3f ns after rate_ack fell, expected 25.0",
-                           last_high_ns + last_low_ns));
+      check_period("after rate_ack fell", 25.0);
     end
     if (finished == 3) begin
       pll_lock = 0;
@@ -501,11 +570,18 @@ module loggerhead_erc_tb;
       pll_lock = 1;
       rate_sel = 1;
       wait_fab("rate_ack high after the PLL restart", 400, "rate_ack", 1'b1);
-      repeat (4) @(posedge clk_cmp_out);
-      if (last_high_ns + last_low_ns < pll_period - 0.1 || last_high_ns + last_low_ns > pll_period + 0.1)
-        complain($sformatf("clk_cmp_out period %0.3f ns after rate_ack rose, expected %0.1f",
-                           last_high_ns + last_low_ns, pll_period));
+      check_period("after rate_ack rose", pll_period);
     end
+
+    // pll lost while selected
+    if (finished == 5)
+      lose_pll(1'b1, 1'b1, 40.0, "clk_pll stopped high while selected");
+    if (finished == 6)
+      lose_pll(1'b1, 1'b0, 0.0, "clk_pll stopped low while selected");
+    if (finished == 7)
+      lose_pll(1'b0, 1'b0, 0.0, "pll_lock fell with clk_pll running");
+    if (finished == 8)
+      lose_pll(1'b1, 1'b1, -20.0, "clk_pll stopped high just after pll_lock fell");
   endtask
 
   // sequencer: launch beats on the rising edge of clk_cmp_out
@@ -614,6 +690,7 @@ module loggerhead_erc_tb;
     memory.bresp_error_seen = 0;
     pulse_dump();
     wait_fab("ctl_busy after ctl_dump", 8, "ctl_busy", 1'b1);
+    dumps_started++;
     wait_fab("ctl_busy low at the end of the dump", 40000, "ctl_busy", 1'b0);
     fab_cycles(4);
     if (!ctl_done)
@@ -678,7 +755,7 @@ module loggerhead_erc_tb;
       rst_cmp_n = 0;
     while ($realtime - start + 10.0 < length_ns) begin
       @(negedge clk_fab);
-      if (fabric && $realtime - start > 50.0 && $realtime - start < 60.0) begin
+      if (fabric && requests_in_reset && $realtime - start > 50.0 && $realtime - start < 60.0) begin
         ctl_start = 1;
         ctl_dump = 1;
         ctl_prog_addr = case_words[2];
@@ -806,6 +883,57 @@ module loggerhead_erc_tb;
       complain("a start on the third clk_fab edge after the fabric reset was taken");
   endtask
 
+  task automatic wait_data_beats(bit write, int count);
+    int cycles = 0;
+    repeat (count) begin
+      @(posedge clk_fab);
+      while (!(write ? m_axi_wvalid && m_axi_wready : m_axi_rvalid && m_axi_rready)) begin
+        @(posedge clk_fab);
+        if (++cycles > 20000) begin
+          complain($sformatf("no %s data beat", write ? "write" : "read"));
+          finish_run();
+        end
+      end
+    end
+  endtask
+
+  // the clk_cmp edge is judged at the pll rate, which rate_ack shows
+  task automatic reset_before_edge(bit fabric, bit compare, int lead_ps);
+    real period = 10.0;
+    if (compare) begin
+      @(posedge clk_fab);
+    end else begin
+      if (!rate_ack)
+        complain("reset before a clk_cmp edge with clk_pll not selected");
+      period = pll_period;
+      @(posedge clk_cmp_out);
+    end
+    #(period * 1ns - lead_ps * 1ps);
+    pulse_reset(fabric, compare, 200.0);
+  endtask
+
+  // after an odd number of dumps each domain is reset alone. neither the
+  // reset nor a stale toggle may start a read or a dump.
+  task automatic toggle_resets();
+    if (dumps_started % 2 == 0)
+      complain($sformatf("%0d dumps before the reset order check, which needs an odd number", dumps_started));
+    requests_in_reset = 0;
+    axi_quiet_check_on = 1;
+    pulse_reset(1'b1, 1'b0, 200.0);
+    fab_cycles(100);
+    pulse_reset(1'b0, 1'b1, 200.0);
+    stray_beats();
+    wait_fab("rate_ack after the compare reset", 400, "rate_ack", 1'b1);
+    fab_cycles(100);
+    axi_quiet_check_on = 0;
+    requests_in_reset = 1;
+    if (ctl_busy || ctl_done || ctl_error)
+      complain($sformatf("ctl_busy %0d ctl_done %0d ctl_error %0d after the resets with nothing running, expected 0 0 0",
+                         ctl_busy, ctl_done, ctl_error));
+    if (memory.read_bursts != 0 || memory.write_bursts != 0)
+      complain($sformatf("%0d read and %0d write bursts with no start or dump", memory.read_bursts, memory.write_bursts));
+  endtask
+
   // disturbances
   localparam int NONE = 0;
   localparam int DURING_READS = 1;
@@ -813,6 +941,8 @@ module loggerhead_erc_tb;
   localparam int DURING_SHIFT = 3;
   localparam int SCAN_BYPASS = 4;
   localparam int RELEASE_START = 5;
+  localparam int TOGGLE_RESETS = 6;
+  localparam int LATE_ERROR = 7;
 
   string step_case [$];
   int    step_patterns [$];
@@ -820,6 +950,7 @@ module loggerhead_erc_tb;
   bit    step_fabric [$];
   bit    step_compare [$];
   int    step_offset [$];
+  int    step_lead_ps [$];
 
   task automatic add_step(string name, int patterns, int kind, bit fabric, bit compare, int offset);
     step_case.push_back(name);
@@ -828,6 +959,14 @@ module loggerhead_erc_tb;
     step_fabric.push_back(fabric);
     step_compare.push_back(compare);
     step_offset.push_back(offset);
+    step_lead_ps.push_back(0);
+  endtask
+
+  // a reset asserted lead_ps before an edge of the other domain's clock,
+  // after offset data beats of the transfer
+  task automatic add_edge_step(int patterns, int kind, bit fabric, bit compare, int offset, int lead_ps);
+    add_step("", patterns, kind, fabric, compare, offset);
+    step_lead_ps[step_lead_ps.size() - 1] = lead_ps;
   endtask
 
   task automatic plan_steps();
@@ -839,17 +978,20 @@ module loggerhead_erc_tb;
         add_step("long_skips", 0, NONE, 0, 0, 0);
       end
 
-      // the second abort needs its own toggle edge
+      // the second abort needs its own toggle edge. the late error ends a
+      // test mid-shift, and a new program follows without a reset.
       "slverr": begin
         add_step("slverr", 0, NONE, 0, 0, 0);
         add_step("slverr", 0, NONE, 0, 0, 0);
+        add_step("slverr_late", 0, LATE_ERROR, 0, 0, 0);
+        add_step("short_fails", 0, NONE, 0, 0, 0);
       end
       "edge": begin
         add_step("top_of_memory", 0, NONE, 0, 0, 0);
         add_step("log_4k", 0, NONE, 0, 0, 0);
       end
       "rates":
-        add_step("", 6, NONE, 0, 0, 0);
+        add_step("", 10, NONE, 0, 0, 0);
       "resets": begin
         add_step("", 2, NONE, 0, 0, 0);
 
@@ -874,6 +1016,21 @@ module loggerhead_erc_tb;
           add_step("", 2, DURING_DUMP, 0, 1, offset);
 
         add_step("", 2, SCAN_BYPASS, 1, 1, 0);
+
+        // one domain alone, just before an edge of the other clock, with the FIFO moving lines
+        add_edge_step(16, DURING_READS, 1, 0, 3, 100);
+        add_edge_step(16, DURING_READS, 1, 0, 21, 300);
+        add_edge_step(16, DURING_READS, 1, 0, 48, 50);
+        add_edge_step(16, DURING_READS, 1, 0, 90, 600);
+        add_edge_step(2, DURING_DUMP, 1, 0, 4, 100);
+        add_edge_step(2, DURING_DUMP, 1, 0, 37, 300);
+        add_edge_step(2, DURING_DUMP, 1, 0, 150, 50);
+        add_edge_step(2, DURING_DUMP, 1, 0, 301, 600);
+        add_edge_step(16, DURING_READS, 0, 1, 30, 100);
+        add_edge_step(2, DURING_DUMP, 0, 1, 60, 100);
+
+        // an odd number of dumps, then each domain reset alone
+        add_step("", 2, TOGGLE_RESETS, 1, 1, 0);
       end
       default:
         complain($sformatf("unknown test %s", test_name));
@@ -881,7 +1038,7 @@ module loggerhead_erc_tb;
   endtask
 
   // reset in mid-traffic; returns whether the start after the reset was already taken
-  task automatic disturb(int kind, bit fabric, bit compare, int offset, output bit started);
+  task automatic disturb(int kind, bit fabric, bit compare, int offset, int lead_ps, output bit started);
     started = 0;
     set_memory_window();
     reset_monitor();
@@ -896,11 +1053,16 @@ module loggerhead_erc_tb;
       release_start();
       return;
     end
+    if (kind == TOGGLE_RESETS) begin
+      toggle_resets();
+      return;
+    end
 
     // traffic
     if (kind == DURING_DUMP) begin
       pulse_dump();
       wait_for_write_data();
+      dumps_started++;
     end else begin
       memory.first_read_expected = 1;
       pulse_start(case_words[2], 1'b0);
@@ -921,12 +1083,17 @@ module loggerhead_erc_tb;
         end
       end
     end
-    if (compare && !fabric)
-      repeat (offset) @(posedge clk_cmp_out);
-    else
-      repeat (offset) @(posedge clk_fab);
-    #(($urandom % 10000) * 1ps);
-    pulse_reset(fabric, compare, 200.0);
+    if (lead_ps != 0) begin
+      wait_data_beats(kind == DURING_DUMP, offset);
+      reset_before_edge(fabric, compare, lead_ps);
+    end else begin
+      if (compare && !fabric)
+        repeat (offset) @(posedge clk_cmp_out);
+      else
+        repeat (offset) @(posedge clk_fab);
+      #(($urandom % 10000) * 1ps);
+      pulse_reset(fabric, compare, 200.0);
+    end
 
     // a start in the first clk_fab cycle after the fabric reset is either taken whole or ignored
     if (fabric && kind != DURING_SHIFT) begin
@@ -987,9 +1154,26 @@ module loggerhead_erc_tb;
                                    step_kind[step], step_fabric[step], step_compare[step], step_offset[step]),
                          step_patterns[step]);
       end
-      if (step_kind[step] != NONE)
-        disturb(step_kind[step], step_fabric[step], step_compare[step], step_offset[step], started);
+      if (step_kind[step] == LATE_ERROR) begin
+        case_words[13] = case_words[15];
+        case_words[11] = 1;
+        case_words[12] = 1;
+        late_error_step = 1;
+        backpressure_seen = 0;
+        late_error_gap = -1;
+      end else if (step_kind[step] != NONE) begin
+        disturb(step_kind[step], step_fabric[step], step_compare[step], step_offset[step], step_lead_ps[step],
+                started);
+      end
       run_loaded_test(started, 1'b1);
+      if (late_error_step) begin
+        if (late_error_gap < 0)
+          complain("the late read error was never returned");
+        else if (late_error_gap > 16)
+          complain($sformatf("the late read error came %0d clk_fab cycles after a line last waited for the program FIFO",
+                             late_error_gap));
+        late_error_step = 0;
+      end
     end
   endtask
 
