@@ -44,6 +44,10 @@ module erc_dump_writer (
   logic [4:0]   beats_left;
   logic [8:0]   to_boundary;
   logic [4:0]   burst_beats;
+  logic [4:0]   burst_plan;
+  logic [8:0]   start_boundary;
+  logic [8:0]   line_sum;
+  logic         line_carry;
   logic [5:0]   responses_due;
   logic         failed;
   logic         lost;
@@ -63,7 +67,11 @@ module erc_dump_writer (
   logic         wstrb_bit;
 
   // burst length
+  // planned a cycle ahead, which holds because a burst's data phase always
+  // lies between two issues. a dump's first burst is planned from the start
+  // address
   assign to_boundary = 9'd256 - {1'b0, line[7:0]};
+  assign start_boundary = 9'd256 - {1'b0, start_line[7:0]};
 
   always_comb begin
     burst_beats = 5'd16;
@@ -72,6 +80,16 @@ module erc_dump_writer (
     end
     if (to_boundary < {4'b0, burst_beats}) begin
       burst_beats = to_boundary[4:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_plan <= '0;
+    end else if (state == IDLE) begin
+      burst_plan <= (start_boundary < 9'd16) ? start_boundary[4:0] : 5'd16;
+    end else begin
+      burst_plan <= burst_beats;
     end
   end
 
@@ -86,7 +104,7 @@ module erc_dump_writer (
     end else if (issue) begin
       m_axi_awvalid <= 1'b1;
       m_axi_awaddr <= {line, 4'b0000};
-      m_axi_awlen <= {3'b000, burst_beats - 5'd1};
+      m_axi_awlen <= {3'b000, burst_plan - 5'd1};
     end else if (m_axi_awready) begin
       m_axi_awvalid <= 1'b0;
     end
@@ -174,6 +192,10 @@ module erc_dump_writer (
   end
 
   // dump sequence
+  // a burst never crosses 256 lines, so only its last burst before the
+  // boundary carries into the upper address, which follows a cycle later
+  assign line_sum = {1'b0, line[7:0]} + {4'b0, burst_plan};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -182,7 +204,12 @@ module erc_dump_writer (
       beats_left <= '0;
       failed <= 1'b0;
       lost <= 1'b0;
+      line_carry <= 1'b0;
     end else begin
+      line_carry <= 1'b0;
+      if (line_carry) begin
+        line[27:8] <= line[27:8] + 20'd1;
+      end
       if (response_valid && response != 2'b00) begin
         failed <= 1'b1;
       end
@@ -202,9 +229,10 @@ module erc_dump_writer (
         ADDRESS: begin
           if (issue) begin
             state <= DATA;
-            line <= line + {23'b0, burst_beats};
-            lines_left <= lines_left - {4'b0, burst_beats};
-            beats_left <= burst_beats;
+            line[7:0] <= line_sum[7:0];
+            line_carry <= line_sum[8];
+            lines_left <= lines_left - {4'b0, burst_plan};
+            beats_left <= burst_plan;
           end else if (lines_left == '0 || lost) begin
             state <= FINISH;
           end else if (failed) begin

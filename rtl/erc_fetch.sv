@@ -37,10 +37,9 @@ module erc_fetch (
     DRAIN
   } state_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     CONFIG_HEADER,
     CONFIG_PAYLOAD,
-    CONFIG_WAIT,
     PACKET_HEADER,
     PACKET_PAYLOAD
   } parse_t;
@@ -64,8 +63,16 @@ module erc_fetch (
 
   logic [27:0]  request_line;
   logic [31:0]  request_left;
+  logic [8:0]   line_sum;
+  logic         line_carry;
+  logic [8:0]   left_difference;
+  logic         left_borrow;
+  logic         left_high_zero;
+  logic         plan_small;
+  logic [4:0]   plan_low;
   logic [2:0]   outstanding;
   logic [8:0]   to_boundary;
+  logic [4:0]   burst_plan;
   logic [4:0]   burst_beats;
   logic         issue;
 
@@ -78,21 +85,33 @@ module erc_fetch (
   logic         push;
 
   logic [127:0] queue [4];
-  logic [3:0]   queue_map_error;
+  logic [3:0]   queue_error;
+  logic [3:0]   queue_forward;
+  logic [3:0]   queue_first;
+  logic [2:0]   queue_tag [4];
   logic [3:0]   queue_clk;
   logic [1:0]   queue_write;
   logic [1:0]   queue_read;
   logic [2:0]   queue_count;
   logic [2:0]   queue_count_next;
   logic [127:0] head;
-  logic         head_map_error;
+  logic         head_error;
+  logic         head_forward;
+  logic         head_first;
+  logic [2:0]   head_tag;
   logic         head_valid;
   logic         pop;
 
-  logic [7:0]   head_type;
-  logic [23:0]  head_length;
-  logic [31:0]  head_field;
-  logic [31:0]  parse_left;
+  logic [7:0]   line_type;
+  logic [23:0]  line_length;
+  logic [31:0]  line_field;
+  logic [31:0]  lines_after;
+  logic [23:0]  lines_high_less;
+  logic         lines_few;
+  logic         length_over;
+  logic [31:0]  config_length;
+  logic [7:0]   config_low;
+  logic [7:0]   lines_step;
   logic [7:0]   packet_left;
   logic [2:0]   packet_tag;
   logic         packet_stream;
@@ -101,25 +120,47 @@ module erc_fetch (
   logic         pattern_seen;
   logic [7:0]   table_lines;
   logic         header_error;
-  logic         payload_error;
   logic         header_write;
   logic [2:0]   header_tag;
-  logic         end_write;
-  logic         write_line;
-  logic [2:0]   write_tag;
+  logic         payload_error;
+  logic         line_error;
+  logic         line_forward;
+  logic [2:0]   line_tag;
+
+  logic         config_wait;
+  logic         config_load;
   logic         parse_error;
   logic         leave_run;
 
   // read address channel
+  // the burst length is planned a cycle ahead from the registered count and
+  // address. an issue is never followed by another in the next cycle, since
+  // arvalid is then high, so the plan is always current when it is used. the
+  // upper parts of the count and address take their carry a cycle late for
+  // the same reason
+  assign left_high_zero = left_borrow ? (request_left[31:8] == 24'd1) : (request_left[31:8] == '0);
+  assign config_low = config_length[7:0] - 8'd1;
+  assign plan_small = config_load ? ((config_length[31:8] == '0) & (config_low < 8'd16)) : (left_high_zero & (request_left[7:4] == 4'b0));
+  assign plan_low = config_load ? config_low[4:0] : request_left[4:0];
   assign to_boundary = 9'd256 - {1'b0, request_line[7:0]};
 
   always_comb begin
     burst_beats = 5'd16;
-    if (request_left < 32'd16) begin
-      burst_beats = request_left[4:0];
+    if (plan_small) begin
+      burst_beats = plan_low;
     end
     if (to_boundary < {4'b0, burst_beats}) begin
       burst_beats = to_boundary[4:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_plan <= '0;
+    end else if (start && state == IDLE) begin
+      burst_plan <= 5'd1;
+    end else begin
+      burst_plan <= burst_beats;
     end
   end
 
@@ -133,7 +174,7 @@ module erc_fetch (
     end else if (issue) begin
       m_axi_arvalid <= 1'b1;
       m_axi_araddr <= {request_line, 4'b0000};
-      m_axi_arlen <= {3'b000, burst_beats - 5'd1};
+      m_axi_arlen <= {3'b000, burst_plan - 5'd1};
     end else if (m_axi_arready) begin
       m_axi_arvalid <= 1'b0;
     end
@@ -169,8 +210,13 @@ module erc_fetch (
   assign beat_error = beat_valid & (beat_resp != 2'b00) & (state == RUN);
   assign push = beat_valid & (state == RUN) & ~beat_error;
 
-  // check the stream line map as the line enters the queue, so the header
-  // step reads only a stored flag
+  // line decode
+  // every line is checked as it enters the queue, against the parse position
+  // it will have at the head, so the head step reads only stored flags
+  assign line_type = beat_data[7:0];
+  assign line_length = beat_data[31:8];
+  assign line_field = beat_data[63:32];
+
   always_comb begin
     beat_map_error = 1'b0;
     for (int line = 0; line < 16; line++) begin
@@ -180,10 +226,172 @@ module erc_fetch (
     end
   end
 
+  // a length of 256 or more fails every type's own check, so the program
+  // length is compared on the low byte only
+  assign lines_few = (lines_after[31:8] == '0);
+  assign length_over = (line_length[23:8] != '0) | (lines_few & (line_length[7:0] >= lines_after[7:0]));
+
+  // header checks
+  always_comb begin
+    header_error = 1'b0;
+    header_write = 1'b0;
+    header_tag = TAG_PATTERN;
+    if (length_over && line_type != TYPE_END) begin
+      header_error = 1'b1;
+    end
+    case (line_type)
+      TYPE_MASKTABLE: begin
+        if (line_length == '0 || line_length > 24'd128 || pattern_seen) begin
+          header_error = 1'b1;
+        end
+        if ({1'b0, table_lines} + {1'b0, line_length[7:0]} > 9'd128) begin
+          header_error = 1'b1;
+        end
+      end
+      TYPE_PATTERN: begin
+        header_write = 1'b1;
+        if (line_length != '0 || line_field[31:16] == '0 || line_field[15:0] != pattern_number) begin
+          header_error = 1'b1;
+        end
+      end
+      TYPE_EXPECT,
+      TYPE_MASK: begin
+        if (line_length == '0 || line_length > 24'd16) begin
+          header_error = 1'b1;
+        end
+      end
+      TYPE_STREAM: begin
+        if (line_length == '0 || line_length > 24'd16 || beat_map_error) begin
+          header_error = 1'b1;
+        end
+      end
+      TYPE_END: begin
+        header_write = 1'b1;
+        header_tag = TAG_END;
+        if (line_length != '0 || !lines_few || lines_after[7:0] != '0) begin
+          header_error = 1'b1;
+        end
+      end
+      default: begin
+        header_error = 1'b1;
+      end
+    endcase
+  end
+
+  assign payload_error = (beat_data[67:64] != 4'b0000) | (beat_data[111:96] == 16'h0000);
+
+  always_comb begin
+    line_error = 1'b0;
+    line_forward = 1'b1;
+    line_tag = packet_tag;
+    case (parse)
+      CONFIG_HEADER: begin
+        line_forward = 1'b0;
+        if (line_type != TYPE_CONFIG || line_length != 24'd1 || line_field < 32'd3) begin
+          line_error = 1'b1;
+        end
+      end
+      CONFIG_PAYLOAD: begin
+        line_error = payload_error;
+        line_tag = TAG_CONFIG;
+      end
+      PACKET_HEADER: begin
+        line_error = header_error;
+        line_forward = header_write;
+        line_tag = header_tag;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // parse position of the next line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parse <= CONFIG_HEADER;
+      lines_after <= '0;
+      config_length <= '0;
+      packet_left <= '0;
+      packet_tag <= '0;
+      packet_stream <= 1'b0;
+      packet_map <= '0;
+      pattern_number <= '0;
+      pattern_seen <= 1'b0;
+      table_lines <= '0;
+    end else if (start && state == IDLE) begin
+      parse <= CONFIG_HEADER;
+      pattern_number <= '0;
+      pattern_seen <= 1'b0;
+      table_lines <= '0;
+    end else if (push) begin
+      lines_after[7:0] <= lines_after[7:0] - lines_step;
+      if (lines_after[7:0] < lines_step) begin
+        lines_after[31:8] <= lines_high_less;
+      end
+      case (parse)
+        CONFIG_HEADER: begin
+          parse <= CONFIG_PAYLOAD;
+          lines_after <= line_field;
+          config_length <= line_field;
+        end
+        CONFIG_PAYLOAD: begin
+          parse <= PACKET_HEADER;
+        end
+        PACKET_HEADER: begin
+          if (line_type == TYPE_PATTERN) begin
+            pattern_number <= pattern_number + 16'd1;
+            pattern_seen <= 1'b1;
+          end
+          if (!header_write) begin
+            parse <= PACKET_PAYLOAD;
+            packet_left <= line_length[7:0];
+            packet_tag <= line_type[2:0];
+            packet_stream <= 1'b0;
+          end
+          // line map, bit 0 tags the first payload line
+          if (line_type == TYPE_STREAM) begin
+            packet_tag <= line_field[0] ? TAG_MASK : TAG_EXPECT;
+            packet_stream <= 1'b1;
+            packet_map <= line_field[15:1];
+          end
+          if (line_type == TYPE_MASKTABLE) begin
+            table_lines <= table_lines + line_length[7:0];
+          end
+        end
+        default: begin
+          packet_left <= packet_left - 8'd1;
+          if (packet_stream) begin
+            packet_tag <= packet_map[0] ? TAG_MASK : TAG_EXPECT;
+            packet_map <= {1'b0, packet_map[14:1]};
+          end
+          if (packet_left == 8'd1) begin
+            parse <= PACKET_HEADER;
+          end
+        end
+      endcase
+    end
+  end
+
+  // lines after the next one, taken from the program length on the CONFIG
+  // payload. the upper part moves once in 256 lines, and after its load from
+  // the CONFIG header no line arrives for several cycles
+  assign lines_step = (parse == CONFIG_PAYLOAD) ? 8'd3 : 8'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_high_less <= '0;
+    end else begin
+      lines_high_less <= lines_after[31:8] - 24'd1;
+    end
+  end
+
   // read skid queue, one clock gate per entry
   for (genvar entry = 0; entry < 4; entry++) begin : slot
     logic [127:0] word;
-    logic         map_error;
+    logic         malformed;
+    logic         forward;
+    logic         first;
+    logic [2:0]   tag;
 
     erc_clock_gate gate (
       .clk         (clk),
@@ -194,11 +402,17 @@ module erc_fetch (
 
     always_ff @(posedge queue_clk[entry]) begin
       word <= beat_data;
-      map_error <= beat_map_error;
+      malformed <= line_error;
+      forward <= line_forward;
+      first <= (parse == CONFIG_HEADER);
+      tag <= line_tag;
     end
 
     assign queue[entry] = word;
-    assign queue_map_error[entry] = map_error;
+    assign queue_error[entry] = malformed;
+    assign queue_forward[entry] = forward;
+    assign queue_first[entry] = first;
+    assign queue_tag[entry] = tag;
   end
 
   assign queue_count_next = (state != RUN) ? 3'd0 : queue_count + {2'b00, push} - {2'b00, pop};
@@ -231,203 +445,92 @@ module erc_fetch (
   end
 
   assign head = queue[queue_read];
-  assign head_map_error = queue_map_error[queue_read];
-  assign head_valid = (queue_count != '0) & (state == RUN);
-  assign head_type = head[7:0];
-  assign head_length = head[31:8];
-  assign head_field = head[63:32];
+  assign head_error = queue_error[queue_read];
+  assign head_forward = queue_forward[queue_read];
+  assign head_first = queue_first[queue_read];
+  assign head_tag = queue_tag[queue_read];
+  assign head_valid = (queue_count != '0) & (state == RUN) & ~config_wait;
 
-  // header checks
-  always_comb begin
-    header_error = 1'b0;
-    header_write = 1'b0;
-    header_tag = TAG_PATTERN;
-    end_write = 1'b0;
-    if ({8'b0, head_length} + 32'd1 >= parse_left && head_type != TYPE_END) begin
-      header_error = 1'b1;
-    end
-    case (head_type)
-      TYPE_MASKTABLE: begin
-        if (head_length == '0 || head_length > 24'd128 || pattern_seen) begin
-          header_error = 1'b1;
-        end
-        if ({1'b0, table_lines} + {1'b0, head_length[7:0]} > 9'd128) begin
-          header_error = 1'b1;
-        end
-      end
-      TYPE_PATTERN: begin
-        header_write = 1'b1;
-        if (head_length != '0 || head_field[31:16] == '0 || head_field[15:0] != pattern_number) begin
-          header_error = 1'b1;
-        end
-      end
-      TYPE_EXPECT,
-      TYPE_MASK: begin
-        if (head_length == '0 || head_length > 24'd16) begin
-          header_error = 1'b1;
-        end
-      end
-      TYPE_STREAM: begin
-        if (head_length == '0 || head_length > 24'd16 || head_map_error) begin
-          header_error = 1'b1;
-        end
-      end
-      TYPE_END: begin
-        header_write = 1'b1;
-        header_tag = TAG_END;
-        end_write = 1'b1;
-        if (head_length != '0 || parse_left != 32'd1) begin
-          header_error = 1'b1;
-        end
-      end
-      default: begin
-        header_error = 1'b1;
-      end
-    endcase
-  end
-
-  assign payload_error = (head[67:64] != 4'b0000) | (head[111:96] == 16'h0000);
-
-  // parse step at the queue head
+  // head step, a malformed CONFIG header is taken and every other
+  // malformed line stays
   always_comb begin
     pop = 1'b0;
-    write_line = 1'b0;
-    write_tag = packet_tag;
+    fifo_valid = 1'b0;
     parse_error = 1'b0;
     if (head_valid) begin
-      case (parse)
-        CONFIG_HEADER: begin
-          pop = 1'b1;
-          if (head_type != TYPE_CONFIG || head_length != 24'd1 || head_field < 32'd3) begin
-            parse_error = 1'b1;
-          end
-        end
-        CONFIG_PAYLOAD: begin
-          write_line = ~payload_error;
-          write_tag = TAG_CONFIG;
-          pop = fifo_ready & ~payload_error;
-          parse_error = payload_error;
-        end
-        CONFIG_WAIT: begin
-          pop = 1'b0;
-        end
-        PACKET_HEADER: begin
-          write_line = header_write & ~header_error;
-          write_tag = header_tag;
-          pop = ~header_error & (~header_write | fifo_ready);
-          parse_error = header_error;
-        end
-        default: begin
-          write_line = 1'b1;
-          pop = fifo_ready;
-        end
-      endcase
+      if (head_error) begin
+        pop = head_first;
+        parse_error = 1'b1;
+      end else if (head_forward) begin
+        fifo_valid = 1'b1;
+        pop = fifo_ready;
+      end else begin
+        pop = 1'b1;
+      end
     end
   end
 
-  assign fifo_valid = write_line;
-  assign fifo_data = {write_tag, head};
+  assign fifo_data = {head_tag, head};
+  assign config_load = pop & head_first & ~head_error;
 
   assign leave_run = parse_error | beat_error | stop | cmp_reset;
 
+  // configuration taken before any abort
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      parse <= CONFIG_HEADER;
-      parse_left <= '0;
-      packet_left <= '0;
-      packet_tag <= '0;
-      packet_stream <= 1'b0;
-      packet_map <= '0;
-      pattern_number <= '0;
-      pattern_seen <= 1'b0;
-      table_lines <= '0;
+      config_wait <= 1'b0;
       log_line <= '0;
       config_written <= 1'b0;
       config_taken <= 1'b0;
     end else if (start && state == IDLE) begin
-      parse <= CONFIG_HEADER;
-      pattern_number <= '0;
-      pattern_seen <= 1'b0;
-      table_lines <= '0;
+      config_wait <= 1'b0;
       config_written <= 1'b0;
       config_taken <= 1'b0;
-    end else begin
-      if (pop) begin
-        parse_left <= parse_left - 32'd1;
+    end else if (config_wait) begin
+      if (fifo_empty) begin
+        config_wait <= 1'b0;
+        config_taken <= 1'b1;
       end
-      case (parse)
-        CONFIG_HEADER: begin
-          if (pop) begin
-            parse <= CONFIG_PAYLOAD;
-            parse_left <= head_field - 32'd1;
-          end
-        end
-        CONFIG_PAYLOAD: begin
-          if (pop) begin
-            parse <= CONFIG_WAIT;
-            log_line <= head[95:68];
-            config_written <= 1'b1;
-          end
-        end
-        // configuration taken before any abort
-        CONFIG_WAIT: begin
-          if (fifo_empty) begin
-            parse <= PACKET_HEADER;
-            config_taken <= 1'b1;
-          end
-        end
-        PACKET_HEADER: begin
-          if (pop) begin
-            if (head_type == TYPE_PATTERN) begin
-              pattern_number <= pattern_number + 16'd1;
-              pattern_seen <= 1'b1;
-            end
-            if (!header_write) begin
-              parse <= PACKET_PAYLOAD;
-              packet_left <= head_length[7:0];
-              packet_tag <= head_type[2:0];
-              packet_stream <= 1'b0;
-            end
-            // line map, bit 0 tags the first payload line
-            if (head_type == TYPE_STREAM) begin
-              packet_tag <= head_field[0] ? TAG_MASK : TAG_EXPECT;
-              packet_stream <= 1'b1;
-              packet_map <= head_field[15:1];
-            end
-            if (head_type == TYPE_MASKTABLE) begin
-              table_lines <= table_lines + head_length[7:0];
-            end
-          end
-        end
-        default: begin
-          if (pop) begin
-            packet_left <= packet_left - 8'd1;
-            if (packet_stream) begin
-              packet_tag <= packet_map[0] ? TAG_MASK : TAG_EXPECT;
-              packet_map <= {1'b0, packet_map[14:1]};
-            end
-            if (packet_left == 8'd1) begin
-              parse <= PACKET_HEADER;
-            end
-          end
-        end
-      endcase
+    end else if (pop && fifo_valid && head_tag == TAG_CONFIG) begin
+      config_wait <= 1'b1;
+      log_line <= head[95:68];
+      config_written <= 1'b1;
     end
   end
 
   // request progress
+  assign line_sum = {1'b0, request_line[7:0]} + {4'b0, burst_plan};
+  assign left_difference = {1'b0, request_left[7:0]} - {4'b0, burst_plan};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_line <= '0;
       request_left <= '0;
+      line_carry <= 1'b0;
+      left_borrow <= 1'b0;
     end else if (start && state == IDLE) begin
       request_line <= start_line;
       request_left <= 32'd1;
-    end else if (issue) begin
-      request_line <= request_line + {23'b0, burst_beats};
-      request_left <= request_left - {27'b0, burst_beats};
-    end else if (parse == CONFIG_HEADER && pop && !parse_error) begin
-      request_left <= head_field - 32'd1;
+      line_carry <= 1'b0;
+      left_borrow <= 1'b0;
+    end else begin
+      line_carry <= 1'b0;
+      left_borrow <= 1'b0;
+      if (line_carry) begin
+        request_line[27:8] <= request_line[27:8] + 20'd1;
+      end
+      if (left_borrow) begin
+        request_left[31:8] <= request_left[31:8] - 24'd1;
+      end
+      if (issue) begin
+        request_line[7:0] <= line_sum[7:0];
+        request_left[7:0] <= left_difference[7:0];
+        line_carry <= line_sum[8];
+        left_borrow <= left_difference[8];
+      end else if (config_load) begin
+        request_left <= {config_length[31:8], config_low};
+        left_borrow <= (config_length[7:0] == '0);
+      end
     end
   end
 
@@ -448,7 +551,7 @@ module erc_fetch (
           if (leave_run) begin
             state <= DRAIN;
             error <= (parse_error | beat_error) & ~stop & ~cmp_reset;
-          end else if (parse == PACKET_HEADER && end_write && pop) begin
+          end else if (pop && fifo_valid && head_tag == TAG_END) begin
             state <= DRAIN;
           end
         end
