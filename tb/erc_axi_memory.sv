@@ -63,6 +63,8 @@ module erc_axi_memory #(
   int          max_outstanding = 0;
   bit          bresp_error_seen = 0;
   logic [31:0] bresp_error_burst = 0;
+  bit          bresp_error_given = 0;
+  int          bursts_after_error = 0;
   longint      cycle = 0;
   bit          trace = 0;
 
@@ -108,6 +110,7 @@ module erc_axi_memory #(
   logic [31:0] previous_awaddr = 0;
   logic [7:0]  previous_awlen = 0;
   bit          aw_waiting = 0;
+  bit          aw_after_error = 0;
   logic [127:0] previous_wdata = 0;
   bit          w_waiting = 0;
 
@@ -264,6 +267,8 @@ module erc_axi_memory #(
         complain($sformatf("write address %h changed or dropped before awready", previous_awaddr));
       if (w_waiting && (!sample_wvalid || sample_wdata != previous_wdata))
         complain("write data changed or dropped before wready");
+      if (sample_awvalid && !aw_waiting)
+        aw_after_error = bresp_error_given;
       ar_waiting = sample_arvalid && !arready;
       aw_waiting = sample_awvalid && !awready;
       w_waiting = sample_wvalid && !wready;
@@ -332,6 +337,8 @@ module erc_axi_memory #(
       // write address and data
       if (sample_awvalid && awready) begin
         check_burst("write", sample_awaddr, sample_awlen, sample_awsize, sample_awburst, write_low, write_high);
+        if (aw_after_error)
+          bursts_after_error++;
         write_address_queue.push_back(sample_awaddr);
         write_length_queue.push_back(int'(sample_awlen));
         write_bursts++;
@@ -382,6 +389,8 @@ module erc_axi_memory #(
 
       // write response
       if (bvalid && sample_bready) begin
+        if (bresp != 2'd0)
+          bresp_error_given = 1;
         response_queue.pop_front();
         response_ready_queue.pop_front();
         next_bvalid = 0;

@@ -688,6 +688,8 @@ module loggerhead_erc_tb;
     memory.written_beats = 0;
     memory.zero_strobe_beats = 0;
     memory.bresp_error_seen = 0;
+    memory.bresp_error_given = 0;
+    memory.bursts_after_error = 0;
     pulse_dump();
     wait_fab("ctl_busy after ctl_dump", 8, "ctl_busy", 1'b1);
     dumps_started++;
@@ -704,9 +706,11 @@ module loggerhead_erc_tb;
     if (memory.zero_strobe_beats != 0)
       complain($sformatf("%0d write beats with zero strobes in a dump", memory.zero_strobe_beats));
     if (memory.bresp_error_on) begin
+      lines = 0;
       if (!memory.bresp_error_seen)
         complain("the write with the injected BRESP error was never issued");
-      lines = int'((memory.bresp_error_burst - case_words[6]) >> 4);
+      else
+        lines = int'((memory.bresp_error_burst - case_words[6]) >> 4);
     end else if (memory.written_beats != DUMP_LINES) begin
       complain($sformatf("dump wrote %0d lines, expected %0d", memory.written_beats, DUMP_LINES));
     end
@@ -718,6 +722,44 @@ module loggerhead_erc_tb;
       end
     if (wrong > 4)
       complain($sformatf("%0d dump lines differ", wrong));
+  endtask
+
+  // the log area is refilled before each dump, so that only its own writes show
+  task automatic fill_log_area();
+    int base_index = int'((case_words[6] - case_words[0]) >> 4);
+    for (int i = 0; i < DUMP_LINES; i++)
+      memory.lines[base_index + i] = {16{8'ha8}};
+  endtask
+
+  // SLVERR on a dump burst in the middle, then a dump with no error
+  task automatic dump_write_error();
+    int bursts;
+    fill_log_area();
+    case_words[14] = 32'd200;
+    set_memory_window();
+    run_dump();
+    $display("%s: BRESP error on the burst at %h, %0d lines written", case_label, memory.bresp_error_burst,
+             memory.written_beats);
+    if (memory.bursts_after_error != 0)
+      complain($sformatf("%0d write bursts issued after the BRESP error response", memory.bursts_after_error));
+    if (memory.written_beats >= DUMP_LINES)
+      complain($sformatf("the dump wrote all %0d lines after a BRESP error", memory.written_beats));
+
+    // no write once the dump has ended
+    bursts = memory.write_bursts;
+    axi_quiet_check_on = 1;
+    fab_cycles(200);
+    axi_quiet_check_on = 0;
+    if (memory.write_bursts != bursts)
+      complain($sformatf("%0d write bursts after the dump ended on a BRESP error", memory.write_bursts - bursts));
+    if (ctl_busy || !ctl_done || !ctl_error)
+      complain($sformatf("ctl_busy %0d ctl_done %0d ctl_error %0d after the BRESP error, expected 0 1 1",
+                         ctl_busy, ctl_done, ctl_error));
+
+    fill_log_area();
+    case_words[14] = 32'hffff_ffff;
+    set_memory_window();
+    run_dump();
   endtask
 
   // one test from the loaded case; the start may already have been pulsed
@@ -943,6 +985,7 @@ module loggerhead_erc_tb;
   localparam int RELEASE_START = 5;
   localparam int TOGGLE_RESETS = 6;
   localparam int LATE_ERROR = 7;
+  localparam int WRITE_ERROR = 8;
 
   string step_case [$];
   int    step_patterns [$];
@@ -971,8 +1014,10 @@ module loggerhead_erc_tb;
 
   task automatic plan_steps();
     case (test_name)
-      "workload", "sparse_first", "dense_bursts", "short_fails", "overflow", "short_patterns":
+      "workload", "sparse_first", "dense_bursts", "short_fails", "short_patterns":
         add_step(test_name, 0, NONE, 0, 0, 0);
+      "overflow":
+        add_step("overflow", 0, WRITE_ERROR, 0, 0, 0);
       "late_mask_early_last": begin
         add_step("late_mask_early_last", 0, NONE, 0, 0, 0);
         add_step("long_skips", 0, NONE, 0, 0, 0);
@@ -1161,11 +1206,13 @@ module loggerhead_erc_tb;
         late_error_step = 1;
         backpressure_seen = 0;
         late_error_gap = -1;
-      end else if (step_kind[step] != NONE) begin
+      end else if (step_kind[step] != NONE && step_kind[step] != WRITE_ERROR) begin
         disturb(step_kind[step], step_fabric[step], step_compare[step], step_offset[step], step_lead_ps[step],
                 started);
       end
       run_loaded_test(started, 1'b1);
+      if (step_kind[step] == WRITE_ERROR)
+        dump_write_error();
       if (late_error_step) begin
         if (late_error_gap < 0)
           complain("the late read error was never returned");
