@@ -49,7 +49,8 @@
                          "+test=overflow +verilator+error+limit+1000",
                          "+test=short_patterns +verilator+error+limit+1000",
                          "+test=resets +seed=3 +verilator+error+limit+1000",
-                         "+test=rates +seed=5 +verilator+error+limit+1000"]},
+                         "+test=rates +seed=5 +verilator+error+limit+1000",
+                         "+test=malformed +verilator+error+limit+1000"]},
   "spec": "doc/specification.rst",
   "model": "model/erc_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],

@@ -341,7 +341,12 @@ the payload length, a PATTERN has shift length zero or a pattern number out of
 order, or END is not the last line of the program length.
 
 An error that ends the test sets ``ctl_error`` and ``seq_error``, raises
-``seq_test_done`` and lowers ``seq_ready``. Later beats are ignored. The
+``seq_test_done`` and lowers ``seq_ready``. An error found before the CONFIG
+payload has been written into the program FIFO (a malformed CONFIG header or
+payload, an unaligned log address, a zero pattern count, or a read error on
+the first two lines) sets only ``ctl_error``. No test has started on the
+compare side then, so the sequencer outputs keep their values and
+``seq_ready`` stays low. Later beats are ignored. The
 compare side clears the prefetch, the codeword queue, the group parser, the
 mask FIFO and the pattern queue, and the stream parser then drops every line
 up to the next CONFIG payload. The fetch unit issues no new read, takes and

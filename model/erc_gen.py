@@ -298,6 +298,7 @@ class Case:
     pattern_marks: list
     rresp_line: int = NO_ERROR
     late_rresp_line: int = 0
+    programs: list = dataclasses.field(default_factory=list)
 
 
 def round4k(value):
@@ -570,6 +571,107 @@ def case_long_skips(rng):
                     last_at={early: 60, 6: 40}, missing=missing, errors=(early, late, 6))
 
 
+def with_length(lines, extra=0):
+    lines[0] = model.header(model.CONFIG, 1, len(lines) + extra)
+    return lines
+
+
+def malformed_programs(good):
+    parsed = model.parse_program(good)
+    packets = {}
+    for index, kind, count in parsed.packets:
+        packets.setdefault(kind, []).append((index, count))
+    patterns = [index for index, tag in parsed.tags if tag == model.PATTERN]
+    table_end = packets[model.MASKTABLE][-1][0] + packets[model.MASKTABLE][-1][1] + 1
+    short = next(index for index, count in packets[model.EXPECT] if count < model.PACKET_LINES)
+    stream, _ = packets[model.STREAM][1]
+    length = len(good)
+    payload = good[1]
+    programs = []
+
+    def add(reason, index, lines, window=None):
+        programs.append((reason, index, lines, len(lines) if window is None else window))
+
+    def replaced(index, line):
+        lines = list(good)
+        lines[index] = line
+        return lines
+
+    def inserted(index, extra):
+        return with_length(good[:index] + extra + good[index:])
+
+    # header and configuration
+    first = "first line is not a CONFIG header with one payload line"
+    add(first, 0, replaced(0, model.header(model.EXPECT, 1, length)), 1)
+    add(first, 0, replaced(0, model.header(model.CONFIG, 2, length)), 1)
+    add("log address not 16-byte aligned", 1, replaced(1, payload | 8 << 64))
+    add("pattern count zero", 1, replaced(1, payload & ~(0xFFFF << 96)))
+    add("CONFIG after the first packet", table_end,
+        inserted(table_end, [model.header(model.CONFIG, 1, length + 2), payload]))
+
+    # packet framing
+    add("unknown packet type", stream, replaced(stream, good[stream] & ~0xFF | 8))
+    add("payload length out of range", short, replaced(short, model.header(model.EXPECT, 0)))
+    add("payload length out of range", stream, replaced(stream, model.header(model.EXPECT, model.PACKET_LINES + 1)))
+    add("payload length out of range", stream, replaced(stream, model.header(model.STREAM, model.PACKET_LINES + 1)))
+    add("packet runs past the program length", stream, with_length(list(good[:stream + model.PACKET_LINES])),
+        stream + model.PACKET_LINES)
+    add("STREAM line map bit at or above the payload length", short,
+        replaced(short, model.header(model.STREAM, 1, 0b10)))
+    add("END is not the last line", patterns[1], inserted(patterns[1], [model.header(model.END)]))
+
+    # mask table
+    add("payload length out of range", 2, replaced(2, model.header(model.MASKTABLE, model.TABLE_LINES + 1)))
+    extra_lines = model.TABLE_LINES - packets[model.MASKTABLE][-1][1] - 98
+    add("MASKTABLE loads more than 256 masks", table_end + 100,
+        inserted(table_end, [model.header(model.MASKTABLE, 99)] + [0] * 99
+                 + [model.header(model.MASKTABLE, extra_lines)] + [0] * extra_lines))
+    add("MASKTABLE after a PATTERN", patterns[0] + 1,
+        inserted(patterns[0] + 1, [model.header(model.MASKTABLE, 1), 0]))
+
+    # patterns
+    add("PATTERN shift length zero", patterns[1], replaced(patterns[1], model.pattern_line(1, 0)))
+    return programs
+
+
+def case_malformed(rng):
+    # a short good program, and after its log area one malformed variant of it for
+    # each kind of error, all before the parser's first stop. a last program
+    # carries an out-of-order pattern number well past seq_ready, and its first
+    # pattern outlasts the latest beat at which the error can arrive.
+    shift_lengths = [40, 60, 30]
+    stimulus = make_stimulus(rng, shift_lengths, [("mixed", sum(shift_lengths))],
+                             table=random_table(rng, 16), table_packets=(8,))
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, [5, 70, 120]))
+    case = assemble("malformed", rng, stimulus, 0x80000000, 0)
+
+    programs = []
+    for reason, index, lines, window in malformed_programs(case.program):
+        result = model.run(lines, [])
+        assert result.ending == (index, reason), (result.ending, index, reason)
+        assert result.seq_error and result.ctl_error and result.test_done
+        programs.append((lines, window, index, 0))
+
+    long_lengths = [1200, 300, 300]
+    late = make_stimulus(rng, long_lengths, [("sparse", sum(long_lengths))], enables=0)
+    lead = choose_lead(late.codewords, long_lengths)
+    lines = build_program(late, lead, case.log_address)
+    parsed = model.parse_program(lines)
+    index = [line for line, tag in parsed.tags if tag == model.PATTERN][1]
+    lines[index] = model.pattern_line(2, long_lengths[1])
+    assert model.parse_program(lines).error == (index, "PATTERN number out of order")
+    assert index > model.first_stop_line(parsed) + 32
+    assert lead > 64
+    programs.append((lines, len(lines), index, long_lengths[0] - 1))
+
+    address = case.log_address + 16 * model.DUMP_LINES
+    for lines, window, index, beats in programs:
+        case.programs.append((address, window, index, beats, lines))
+        address += 16 * len(lines)
+    case.size = (address - case.base) // 16
+    return case
+
+
 CASES = {
     "workload": (case_workload, 1),
     "sparse_first": (case_sparse_first, 2),
@@ -583,6 +685,7 @@ CASES = {
     "short_patterns": (case_short_patterns, 10),
     "long_skips": (case_long_skips, 11),
     "slverr_late": (case_slverr_late, 12),
+    "malformed": (case_malformed, 13),
 }
 
 
@@ -618,6 +721,9 @@ def memory_image(case):
     if start < log + model.DUMP_LINES and log < start + len(case.program):
         raise ValueError(f"{case.name}: program overlaps the log area")
     memory[start:start + len(case.program)] = case.program
+    for address, _, _, _, lines in case.programs:
+        start = (address - case.base) // 16
+        memory[start:start + len(lines)] = lines
     return memory
 
 
@@ -628,6 +734,10 @@ def write_hex(path, banner, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
+# programs.hex, written only for cases with extra programs, holds four 32-bit
+# words per program: its address, the lines that the fetch unit may read, the
+# index of its malformed line, and the beats to unload without unload_last
+# while the error is awaited (0 when it comes before seq_ready)
 def write_case(out, case, banner):
     directory = os.path.join(out, case.name)
     os.makedirs(directory, exist_ok=True)
@@ -638,6 +748,9 @@ def write_case(out, case, banner):
     write_hex(os.path.join(directory, "beats.hex"), banner, beats, 18 + idle_digits)
     write_hex(os.path.join(directory, "patterns.hex"), banner, case.pattern_marks, 8)
     write_hex(os.path.join(directory, "dump.hex"), banner, case.result.dump(), 32)
+    if case.programs:
+        words = [word for address, window, index, beats, _ in case.programs for word in (address, window, index, beats)]
+        write_hex(os.path.join(directory, "programs.hex"), banner, words, 8)
 
 
 def custom_case(arguments):

@@ -535,6 +535,26 @@ def check_case(directory):
         problems.append(f"case words {expected}")
     if result.dump() != load_file("dump"):
         problems.append("dump image")
+
+    # extra programs, each malformed at its stated line
+    try:
+        extra = load_file("programs")
+    except FileNotFoundError:
+        extra = []
+    for number in range(0, len(extra), 4):
+        address, window, index, beats = extra[number:number + 4]
+        start = (address - case[0]) // 16
+        lines = memory[start:start + window]
+        error = parse_program(lines).error
+        if error is None or error[0] != index:
+            problems.append(f"program at {address:x} malformed at {error}")
+            continue
+        try:
+            ending = run(lines, []).ending
+        except ProgramError:
+            ending = None
+        if (ending is None) != (beats != 0):
+            problems.append(f"program at {address:x} ends before seq_ready: {ending is not None}")
     return problems
 
 

@@ -566,4 +566,14 @@ module erc_fetch (
 
   assign busy = (state != IDLE);
 
+  // timing invariants
+  // the burst plan and the upper address and count parts lag an issue by a cycle
+  issue_spacing: assert property (@(posedge clk) disable iff (!rst_n) issue |=> !issue);
+
+  // lines_high_less lags the load of lines_after from the CONFIG header
+  config_spacing: assert property (@(posedge clk) disable iff (!rst_n) push && parse == CONFIG_HEADER |=> !push);
+
+  // the skid queue holds four lines
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n) push && !pop |-> queue_count != 3'd4);
+
 endmodule

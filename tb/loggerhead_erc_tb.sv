@@ -106,7 +106,9 @@ module loggerhead_erc_tb;
   logic [87:0]  beat_list [0:MAX_BEATS-1];
   logic [31:0]  pattern_list [0:MAX_PATTERNS-1];
   logic [127:0] dump_image [0:DUMP_LINES-1];
+  logic [31:0]  program_list [0:255];
   string        case_label = "";
+  int           beat_first = 0;
 
   // sequencer and pattern monitor
   longint cmp_cycle = 0;
@@ -260,6 +262,13 @@ module loggerhead_erc_tb;
       late_error_gap = backpressure_seen ? fab_cycle - backpressure_cycle : 1 << 30;
     end
   end
+
+  // seq_ready during a malformed program
+  bit     ready_seen = 0;
+
+  always @(negedge clk_cmp_out)
+    if (monitor_on && seq_ready)
+      ready_seen = 1;
 
   // pattern results
   always @(negedge clk_cmp_out) begin
@@ -601,7 +610,7 @@ module loggerhead_erc_tb;
       end
     end
     for (int i = 0; i < entries; i++) begin
-      automatic logic [87:0] entry = beat_list[i];
+      automatic logic [87:0] entry = beat_list[beat_first + i];
       if (test_name == "workload" && i == entries / 3) begin
         memory.latency_min = 20;
         memory.latency_max = 40;
@@ -986,6 +995,7 @@ module loggerhead_erc_tb;
   localparam int TOGGLE_RESETS = 6;
   localparam int LATE_ERROR = 7;
   localparam int WRITE_ERROR = 8;
+  localparam int MALFORMED = 9;
 
   string step_case [$];
   int    step_patterns [$];
@@ -1018,6 +1028,8 @@ module loggerhead_erc_tb;
         add_step(test_name, 0, NONE, 0, 0, 0);
       "overflow":
         add_step("overflow", 0, WRITE_ERROR, 0, 0, 0);
+      "malformed":
+        add_step("malformed", 0, MALFORMED, 0, 0, 0);
       "late_mask_early_last": begin
         add_step("late_mask_early_last", 0, NONE, 0, 0, 0);
         add_step("long_skips", 0, NONE, 0, 0, 0);
@@ -1189,6 +1201,61 @@ module loggerhead_erc_tb;
     end
   endtask
 
+  // each malformed program ends its test on the error, with no read past its
+  // program, and the good program of the case then passes without a reset.
+  // one error comes during the shift, after seq_ready, so only the end state
+  // is judged and the beats are random on chains that are all disabled.
+  // an error in the CONFIG header or payload ends the test before the compare
+  // side loads a configuration, and the sequencer outputs then keep the values
+  // of the good test before it.
+  task automatic run_malformed();
+    logic [31:0] good_words [0:15];
+    int good_entries;
+    int count = 0;
+    for (int i = 0; i < 256; i++)
+      program_list[i] = 0;
+    $readmemh("tests/cases/malformed/programs.hex", program_list);
+    while (count < 64 && program_list[4 * count] != 0)
+      count++;
+    if (count == 0)
+      complain("no malformed programs read");
+    good_words = case_words;
+    good_entries = int'(case_words[10]);
+    case_label = "good program";
+    fill_log_area();
+    run_loaded_test(1'b0, 1'b1);
+
+    for (int number = 0; number < count; number++) begin
+      automatic int shift_beats = int'(program_list[4 * number + 3]);
+      automatic longint beats_before = beats_total;
+      case_words[2] = program_list[4 * number];
+      case_words[3] = program_list[4 * number + 1];
+      case_words[7] = 0;
+      case_words[10] = shift_beats;
+      case_words[11] = program_list[4 * number + 2] <= 1 ? 32'(seq_error) : 1;
+      case_words[12] = 1;
+      case_label = $sformatf("malformed program %0d at %h, line %0d", number, case_words[2], program_list[4 * number + 2]);
+      for (int i = 0; i < shift_beats; i++)
+        beat_list[good_entries + i] = {16'd0, 7'd0, 1'b0, $urandom, $urandom};
+      beat_first = good_entries;
+      ready_seen = 0;
+      run_loaded_test(1'b0, 1'b0);
+      beat_first = 0;
+      if (shift_beats == 0 && ready_seen)
+        complain("seq_ready rose before the malformed line");
+      if (shift_beats != 0 && (!ready_seen || beats_total == beats_before))
+        complain("the error did not come during the shift");
+      if (shift_beats != 0 && beats_total - beats_before >= shift_beats)
+        complain("every beat of the first pattern was sent before the error");
+
+      // good program
+      case_words = good_words;
+      case_label = $sformatf("good program after malformed program %0d", number);
+      fill_log_area();
+      run_loaded_test(1'b0, 1'b1);
+    end
+  endtask
+
   task automatic run_steps();
     for (int step = 0; step < step_case.size(); step++) begin
       automatic bit started = 0;
@@ -1198,6 +1265,10 @@ module loggerhead_erc_tb;
         build_small_test($sformatf("%s step %0d kind %0d fabric %0d compare %0d offset %0d", test_name, step,
                                    step_kind[step], step_fabric[step], step_compare[step], step_offset[step]),
                          step_patterns[step]);
+      end
+      if (step_kind[step] == MALFORMED) begin
+        run_malformed();
+        continue;
       end
       if (step_kind[step] == LATE_ERROR) begin
         case_words[13] = case_words[15];
