@@ -44,7 +44,11 @@ First review
      - The fetch unit drops EXPECT and MASK headers and carries the line's
        kind in the FIFO tag, and the parser takes two lines a cycle. The
        integration notes give the stall budget of a shift. A queue of 128
-       codewords is not needed once the stream is in first-use order.
+       codewords is not needed once the stream is in first-use order. The
+       first workload run showed that dropped headers still cost a read beat
+       each, and in first-use order at four codewords per beat nearly every
+       payload line had its own header. STREAM packets now mix up to 16
+       EXPECT and MASK lines under one header (run record 002).
      - Bench run ``workload`` and the sign-off check ``goals`` on
        ``bench_compare_rate_pct``.
      - fixed, test
@@ -126,9 +130,11 @@ First review
        clkbuf_16 0.051 to 0.062 ns. Each of the 79 switching address and mask
        pins of the SRAMs misses their 0.04 ns slew limit.
      - medium
-     - ``wmask0`` is tied high. The SDC sets a max transition on the address
-       pins, they are listed under ``[[timing.macro_pin]]`` with that reason,
-       and their drivers are placed beside them.
+     - ``wmask0`` is tied high. OpenSTA takes a max transition only on ports,
+       clocks and the design, so the SDC sets it on the design. The address
+       and mask pins are listed under ``[[timing.macro_pin]]`` with that
+       reason, where they are held to the SDC's limit, and their drivers are
+       placed beside them.
      - Sign-off check ``electrical``.
      - fixed, sign-off check
    * - R10
@@ -220,13 +226,16 @@ Second review
      - fixed, test
    * - S6
      - After an early ``unload_last`` the masks of the rest of the pattern are
-       still produced at one group a cycle. At four codewords per beat the
-       first beats of the next pattern can find no mask and become beat
-       errors.
+       still produced at one group a cycle, and the next pattern's MASK and
+       PATTERN lines wait behind the EXPECT lines of the skipped beats, which
+       the prefetch takes at one word a cycle. After k skipped beats the first
+       beats of the next pattern can find no mask or pattern entry for up to
+       k - M cycles and become beat errors.
      - low
      - None. The skipped groups still update the mask state and must be
-       applied, and the one-cycle mask loop applies one group a cycle. The
-       case follows a beat error that has already set ``seq_error``.
+       applied, and the prefetch write port is as fast as the beats. The case
+       follows a beat error that has already set ``seq_error``, and a
+       sequencer that waits k cycles avoids it.
      - None.
      - known limit
 
