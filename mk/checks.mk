@@ -13,3 +13,29 @@ check-floorplan-fault: build/flow/3_place.odb
 	! PLACED_DB=$(CHECK_DIR)/rotated_macro.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/rotated_macro.check
 	grep 'FAIL .*in R180' $(CHECK_DIR)/rotated_macro.check
 	@echo "the floorplan check caught the turned macro"
+
+# global placement and its constraint checks must stop on each deliberate
+# fault, with its own message
+FAULT_DIR := $(CHECK_DIR)/faults
+FAULT_ENV = env FLOW_DIR=$(FAULT_DIR)/$(1) SDC_DIR=$(2)
+
+.PHONY: check-flow-faults
+check-flow-faults: build/flow/2_floorplan.odb
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(foreach fault,unconstrained missing_object overlap cut_rail,$(FAULT_DIR)/$(fault)/reports)
+	FAULT_OUT=$(FAULT_DIR)/unconstrained/sdc $(CHECK_OPENROAD) tests/faults/stop_compare_clock.tcl
+	cp build/flow/2_floorplan.odb $(FAULT_DIR)/unconstrained/
+	$(call FAULT_ENV,unconstrained,$(FAULT_DIR)/unconstrained/sdc) $(CHECK_OPENROAD) flow/global_place.tcl > $(FAULT_DIR)/unconstrained/global.log 2>&1
+	! $(call FAULT_ENV,unconstrained,$(FAULT_DIR)/unconstrained/sdc) CHECK_MODE=fast $(CHECK_OPENROAD) flow/check_modes.tcl > $(FAULT_DIR)/unconstrained/check.log 2>&1
+	grep -A 3 'unconstrained endpoints' $(FAULT_DIR)/unconstrained/check.log
+	FAULT_OUT=$(FAULT_DIR)/missing_object/sdc $(CHECK_OPENROAD) tests/faults/missing_object.tcl
+	cp build/flow/2_floorplan.odb $(FAULT_DIR)/missing_object/
+	! $(call FAULT_ENV,missing_object,$(FAULT_DIR)/missing_object/sdc) $(CHECK_OPENROAD) flow/global_place.tcl > $(FAULT_DIR)/missing_object/global.log 2>&1
+	grep 'names an object that does not exist' $(FAULT_DIR)/missing_object/global.log
+	FAULT_IN=build/flow/2_floorplan.odb FAULT_OUT=$(FAULT_DIR)/overlap/2_floorplan.odb $(CHECK_OPENROAD) tests/faults/overlap_macro.tcl
+	! $(call FAULT_ENV,overlap,sdc) $(CHECK_OPENROAD) flow/global_place.tcl > $(FAULT_DIR)/overlap/global.log 2>&1
+	grep 'illegal macro placement' $(FAULT_DIR)/overlap/global.log
+	FAULT_IN=build/flow/2_floorplan.odb FAULT_OUT=$(FAULT_DIR)/cut_rail/2_floorplan.odb $(CHECK_OPENROAD) tests/faults/cut_rail.tcl
+	! $(call FAULT_ENV,cut_rail,sdc) $(CHECK_OPENROAD) flow/global_place.tcl > $(FAULT_DIR)/cut_rail/global.log 2>&1
+	grep 'PSM-0069' $(FAULT_DIR)/cut_rail/global.log
+	@echo "each fault stopped the flow"

@@ -1,0 +1,52 @@
+set design loggerhead_erc
+set fifo_depth 16
+
+# kit
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
+set cell_lib_dir $kit_dir/sky130_fd_sc_hd/lib
+set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lefs [list $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $kit_dir/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set dont_use {*probe* *lpflow* *__edf* *__sedf*}
+
+# synthesis
+set synth_period_ps 10000
+set synth_lib $slow_lib
+
+# floorplan
+set utilization 0.46
+set aspect_ratio 1.5
+set core_margin 10.0
+set pll_keepout 400.0
+set macro_channel 60.0
+set gcell_pitch 6.9
+set macro_top_window {0.8 1.5}
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set io_hor_layer met3
+set io_ver_layers {met2 met4}
+set axi_field_width 490.0
+
+# power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.14
+set strap5_width 1.6
+set strap5_pitch 27.2
+
+# placement
+set place_density 0.60
+set scan_chains_cmp 12
+set scan_chains_fab 4
+set tie_padding 1
+set port_buffer sky130_fd_sc_hd__buf_4
+
+# timing
+set ocv_derate 0.05
+set sram_derate 0.10
+set max_layer met4
+set min_layer met1
+set setup_margin 0.0

@@ -1,0 +1,82 @@
+source flow/config.tcl
+source flow/lib.tcl
+
+read_db $::env(FLOW_DIR)/2_floorplan.odb
+set block [ord::get_db_block]
+
+# scan flops: each register becomes its scan twin under the same name, with
+# the scan enable joined now so that placement sees its load
+set scan_enable [[$block findBTerm scan_en] getNet]
+set library [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sky130_fd_sc_hd__df* $master]} {
+    continue
+  }
+  set name [$inst getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [$library findMaster [string map {__df __sdf} $master]] $name]
+  foreach {pin net} $pins {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SCE] connect $scan_enable
+}
+global_connect
+
+# supplies
+# the cells are not on rows yet, so only the grid, the macros and the taps count
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# macros fixed, inside the core, clear of the keep-out and of each other
+set core [$block getCoreArea]
+set keepout_x1 [expr {[$core xMin] + [ord::microns_to_dbu $pll_keepout]}]
+set keepout_y1 [expr {[$core yMin] + [ord::microns_to_dbu $pll_keepout]}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set macro_faults {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend macro_faults "$name is [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend macro_faults "$name leaves the core"
+  }
+  if {[$box xMin] < $keepout_x1 && [$box yMin] < $keepout_y1} {
+    lappend macro_faults "$name enters the keep-out"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$inst getId] < [$other getId] && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend macro_faults "$name overlaps [$other getName]"
+    }
+  }
+}
+if {[llength $macro_faults]} {
+  error "illegal macro placement: [join $macro_faults {, }]"
+}
+
+# constraints, read here so that a name that matches nothing stops the flow
+read_timing
+
+# The repair stage runs in a session of its own, because repair_design made
+# no progress after global placement in the same session.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+global_placement -density $place_density
+
+source flow/scan.tcl
+
+write_db $::env(FLOW_DIR)/3_1_global.odb

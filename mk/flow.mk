@@ -1,0 +1,78 @@
+FLOW_DIR := build/flow
+KIT_DIR := $(FLOW_DIR)/kit
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+FIFO_DEPTH ?= $(shell sed -n 's/^set fifo_depth //p' flow/config.tcl)
+NUM_THREADS ?= 4
+SDC_DIR ?= sdc
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
+KIT_FILES := $(foreach m,$(SRAMS),$(KIT_DIR)/$(m).lef $(KIT_DIR)/$(m).lib)
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+
+export FLOW_DIR KIT_DIR FIFO_DEPTH NUM_THREADS SDC_DIR RTL_FILES
+export TMPDIR := /tmp
+
+.PHONY: synth floorplan place placed image FORCE
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/3_place.odb
+placed: place
+image: doc/images/placed.png
+
+# run-time copies of kit views
+$(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e '/NAMESCASESENSITIVE/d' -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(KIT_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# A stage reruns only when the content of its inputs changes: its hash file
+# is rewritten only then, so make sees a new date only then.
+define content_hash
+	@mkdir -p $(@D) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@{ echo "$(1)"; cat $(filter-out FORCE,$^) | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/1_synth.hash: $(RTL_FILES) flow/synth.tcl flow/config.tcl $(KIT_FILES) FORCE
+	$(call content_hash,FIFO_DEPTH=$(FIFO_DEPTH) $(RTL_FILES))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
+	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/1_synth.time yosys -c flow/synth.tcl > $(FLOW_DIR)/logs/1_synth.log 2>&1
+
+$(FLOW_DIR)/2_floorplan.hash: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) FORCE
+	$(call content_hash,floorplan)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.hash
+	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/2_floorplan.time $(OPENROAD) flow/floorplan.tcl > $(FLOW_DIR)/logs/2_floorplan.log 2>&1
+
+$(FLOW_DIR)/3_1_global.hash: $(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl flow/scan.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
+	$(call content_hash,global place $(SDC_FILES) threads=$(NUM_THREADS))
+
+$(FLOW_DIR)/3_1_global.odb: $(FLOW_DIR)/3_1_global.hash
+	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/3_1_global.time $(OPENROAD) flow/global_place.tcl > $(FLOW_DIR)/logs/3_1_global.log 2>&1
+
+# constraints checked in each mode alone
+CHECK_MODES := $(foreach mode,fast slow shift,$(FLOW_DIR)/reports/3_1_check_$(mode).txt)
+
+$(FLOW_DIR)/reports/3_1_check_%.txt: $(FLOW_DIR)/3_1_global.odb flow/check_modes.tcl
+	CHECK_MODE=$* $(OPENROAD) flow/check_modes.tcl > $@.log 2>&1
+	mv $@.log $@
+
+$(FLOW_DIR)/3_place.hash: $(FLOW_DIR)/3_1_global.odb $(CHECK_MODES) flow/detail_place.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
+	$(call content_hash,place $(SDC_FILES) threads=$(NUM_THREADS))
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.hash
+	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/3_place.time $(OPENROAD) flow/detail_place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1
+
+doc/images/placed.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+
+# continuous integration stops after global placement, whose stage checks
+# the constraints, the macros and the supplies
+.PHONY: ci-flow
+ci-flow: $(FLOW_DIR)/3_1_global.odb $(CHECK_MODES)

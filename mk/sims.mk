@@ -1,0 +1,71 @@
+SIM_DIR := build/sims
+SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: sims xcheck xcheck-fault scan-flush scan-flush-fault rate-switch rate-switch-fault
+
+sims: xcheck scan-flush rate-switch
+
+# registers start unknown in icarus and every control output must be known
+# once the resets have acted
+xcheck:
+	scripts/strip_assertions.py $(SIM_DIR)/xcheck/rtl $(SIM_RTL)
+	scripts/run_icarus.sh xcheck_tb $(SIM_DIR)/xcheck XCHECK scripts/xcheck_tb.sv $(addprefix $(SIM_DIR)/xcheck/rtl/,$(notdir $(SIM_RTL)))
+
+# without its reset, ctl_done stays unknown after reset
+xcheck-fault:
+	@mkdir -p $(SIM_DIR)/xcheck_fault/rtl
+	sed '0,/ctl_done <= 1.b0;/{//d}' rtl/erc_fab_control.sv > $(SIM_DIR)/xcheck_fault/rtl/erc_fab_control.sv
+	! cmp -s rtl/erc_fab_control.sv $(SIM_DIR)/xcheck_fault/rtl/erc_fab_control.sv
+	scripts/strip_assertions.py $(SIM_DIR)/xcheck_fault/rtl $(filter-out rtl/erc_fab_control.sv,$(SIM_RTL))
+	! scripts/run_icarus.sh xcheck_tb $(SIM_DIR)/xcheck_fault XCHECK scripts/xcheck_tb.sv \
+	  $(addprefix $(SIM_DIR)/xcheck_fault/rtl/,$(notdir $(SIM_RTL))) > $(SIM_DIR)/xcheck_fault/run.out 2>&1
+	grep '^unknown output ctl_done' $(SIM_DIR)/xcheck_fault/sim.log
+	@echo "xcheck caught the missing reset"
+
+# The placed database is used when it is newer than the global one, else the
+# global one, which already holds the stitched chains. Neither is a
+# prerequisite, so this target never starts a flow stage.
+SCAN_DB = $(if $(shell test build/flow/3_place.odb -nt build/flow/3_1_global.odb && echo placed),build/flow/3_place.odb,build/flow/3_1_global.odb)
+SCAN_NETLIST := $(SIM_DIR)/scan/netlist.v
+SCAN_FLUSH = scripts/scan_flush.py --netlist $(SCAN_NETLIST) --report build/flow/reports/scan_chains.txt \
+  --bench scripts/scan_flush_tb.sv
+
+.PHONY: scan-netlist
+scan-netlist:
+	@test -f $(SCAN_DB) || { echo "scan-flush: missing $(SCAN_DB)"; exit 1; }
+	@mkdir -p $(SIM_DIR)/scan
+	@echo "scan-flush: netlist from $(SCAN_DB)"
+	NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$(SCAN_NETLIST) $(SIM_OPENROAD) scripts/write_netlist.tcl > $(SIM_DIR)/scan/write_netlist.log 2>&1
+	@test -s $(SCAN_NETLIST)
+
+scan-flush: scan-netlist
+	$(SCAN_FLUSH) --out $(SIM_DIR)/scan/run
+
+# one link in the middle of chain 6 tied low
+scan-flush-fault: scan-netlist
+	! $(SCAN_FLUSH) --out $(SIM_DIR)/scan/fault --break-link 6:300 > $(SIM_DIR)/scan/fault.out 2>&1
+	grep '^chain 6 length [0-9]* broken at position 300 ' $(SIM_DIR)/scan/fault.out
+	@echo "scan-flush caught the broken link"
+
+# rate switches on the synthesized netlist, at least 50 of them
+RATE_NETLIST := build/flow/1_synth.v
+RATE_ARGS := +rounds=30 +seed=1
+
+PULSE_LIMIT := awk '/^shortest clk_cmp pulse/ { found = 1; if ($$4 + 0 < 6.0) exit 1 } END { if (!found) exit 1 }'
+
+rate-switch:
+	scripts/run_icarus.sh rate_switch_tb $(SIM_DIR)/rate 'RATE SWITCH' scripts/rate_switch_tb.sv $(RATE_NETLIST) -- $(RATE_ARGS)
+	$(PULSE_LIMIT) $(SIM_DIR)/rate/sim.log
+
+# the pll side enable moved to the rising edge cuts clk_cmp pulses
+rate-switch-fault:
+	@mkdir -p $(SIM_DIR)/rate_fault
+	sed '/sky130_fd_sc_hd__dfrtn_1 \\clock_switch.ack_sync.d_reg /,/);/{s/dfrtn_1/dfrtp_1/;s/\.CLK_N(/.CLK(/}' \
+	  $(RATE_NETLIST) > $(SIM_DIR)/rate_fault/netlist.v
+	! cmp -s $(RATE_NETLIST) $(SIM_DIR)/rate_fault/netlist.v
+	! scripts/run_icarus.sh rate_switch_tb $(SIM_DIR)/rate_fault 'RATE SWITCH' scripts/rate_switch_tb.sv \
+	  $(SIM_DIR)/rate_fault/netlist.v -- $(RATE_ARGS) > $(SIM_DIR)/rate_fault/run.out 2>&1
+	! $(PULSE_LIMIT) $(SIM_DIR)/rate_fault/sim.log
+	grep '^shortest clk_cmp pulse' $(SIM_DIR)/rate_fault/sim.log
+	@echo "rate-switch caught the cut pulse"
