@@ -32,6 +32,25 @@ proc find_port {block name} {
   return $bterm
 }
 
+# a net and the nets that it drives through buffers, such as those that
+# buffer_ports puts after the ports
+proc buffered {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && $output ni $nets} {
+        lappend nets $output
+      }
+    }
+  }
+  return $nets
+}
+
 # the clock input ports behind a clock net, through buffers, gates and muxes
 proc clock_sources {net} {
   global source_cache
@@ -211,27 +230,29 @@ foreach inst [$block getInsts] {
   judge [expr {![llength $outward]}] "$name port 0 faces the logic [lsort -unique $outward]"
 }
 
-# scan chains
+# scan chains, each from scan_in to scan_out of the same index
 set chains [dict create compare 0 fabric 0]
 for {set chain 0} {$chain < 16} {incr chain} {
   set expected [expr {$chain < 12 ? "compare" : "fabric"}]
   set net [[find_port $block "scan_in\[$chain\]"] getNet]
-  set scan_out [find_port $block "scan_out\[$chain\]"]
+  set scan_out [[find_port $block "scan_out\[$chain\]"] getNet]
   set length 0
   set domains {}
   while {$net ne "NULL"} {
     set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set flop [$iterm getInst]
-        set clock [$flop findITerm CLK]
-        if {$clock eq "NULL"} {
-          set clock [$flop findITerm CLK_N]
+    foreach branch [buffered $net] {
+      foreach iterm [$branch getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          set flop [$iterm getInst]
+          set clock [$flop findITerm CLK]
+          if {$clock eq "NULL"} {
+            set clock [$flop findITerm CLK_N]
+          }
+          set sources [clock_sources [$clock getNet]]
+          lappend domains [expr {"clk_fab" in $sources ? "fabric" : "compare"}]
+          set next [[$flop findITerm Q] getNet]
+          incr length
         }
-        set sources [clock_sources [$clock getNet]]
-        lappend domains [expr {"clk_fab" in $sources ? "fabric" : "compare"}]
-        set next [[$flop findITerm Q] getNet]
-        incr length
       }
     }
     if {$length > 100000} {
@@ -240,21 +261,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set last $net
     set net $next
   }
-  set ends_at_port 0
-  foreach iterm [$last getITerms] {
-    set output [[$iterm getInst] findITerm X]
-    if {$output ne "NULL" && [$output getNet] eq [$scan_out getNet]} {
-      set ends_at_port 1
-    }
-  }
-  if {$last eq [$scan_out getNet]} {
-    set ends_at_port 1
-  }
+  set ends_at_port [expr {$length > 0 && $scan_out in [buffered $last]}]
   set ok [expr {$length > 0 && $ends_at_port && [lsort -unique $domains] eq $expected}]
   if {$ok} {
     dict incr chains $expected
   }
-  judge $ok "chain $chain: $length registers, [lsort -unique $domains] domain (planned $expected)"
+  set end [expr {$ends_at_port ? "ends at scan_out\[$chain\]" : "does not reach scan_out\[$chain\]"}]
+  judge $ok "chain $chain: $length registers, [lsort -unique $domains] domain, $end (planned $expected)"
 }
 judge [expr {[dict get $chains compare] == 12 && [dict get $chains fabric] == 4 && $scan_chains_cmp == 12 && $scan_chains_fab == 4}] \
   "[dict get $chains compare] compare and [dict get $chains fabric] fabric chains, settings $scan_chains_cmp and $scan_chains_fab (planned 12 and 4)"
