@@ -8,15 +8,11 @@ set clock_tree_built 1
 read_db $::env(FLOW_DIR)/3_1_global.odb
 read_timing $mode
 
-# The forwarded clock port and the first stages of the clock switch
-# synchronizers have no check, since what they sample has no clock relation to
-# them. Any other endpoint without a check, and any loop or clock fault, stops
-# the flow.
+# The forwarded clock port is a clock source with no data check of its own.
+# Any other endpoint without a check, and any loop or clock fault, stops the
+# flow.
 set open_endpoints {
   clk_cmp_out
-  clock_switch.osc_inputs.stage1_q[2]_reg/D
-  clock_switch.osc_inputs.stage1_q[3]_reg/D
-  clock_switch.pll_inputs.stage1_q[0]_reg/D
 }
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks

@@ -1,18 +1,29 @@
 CHECK_DIR := build/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: check-floorplan check-floorplan-fault
+PLACED_DB ?= build/flow/3_place.odb
+export PLACED_DB
 
-check-floorplan: build/flow/3_place.odb
+.PHONY: check-floorplan check-floorplan-fault check-floorplan-chain-fault
+
+check-floorplan: $(PLACED_DB)
 	$(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail on a placed database with one log macro turned over
-check-floorplan-fault: build/flow/3_place.odb
+check-floorplan-fault: $(PLACED_DB)
 	@mkdir -p $(CHECK_DIR)
-	FAULT_OUT=$(CHECK_DIR)/rotated_macro.odb $(CHECK_OPENROAD) tests/faults/rotate_macro.tcl > $(CHECK_DIR)/rotated_macro.log
+	FAULT_IN=$(PLACED_DB) FAULT_OUT=$(CHECK_DIR)/rotated_macro.odb $(CHECK_OPENROAD) tests/faults/rotate_macro.tcl > $(CHECK_DIR)/rotated_macro.log
 	! PLACED_DB=$(CHECK_DIR)/rotated_macro.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/rotated_macro.check
 	grep 'FAIL .*in R180' $(CHECK_DIR)/rotated_macro.check
 	@echo "the floorplan check caught the turned macro"
+
+# and on one with a scan chain cut
+check-floorplan-chain-fault: $(PLACED_DB)
+	@mkdir -p $(CHECK_DIR)
+	FAULT_IN=$(PLACED_DB) FAULT_OUT=$(CHECK_DIR)/cut_chain.odb $(CHECK_OPENROAD) tests/faults/cut_chain.tcl > $(CHECK_DIR)/cut_chain.log
+	! PLACED_DB=$(CHECK_DIR)/cut_chain.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/cut_chain.check
+	grep 'FAIL  chain 3: .*does not reach scan_out' $(CHECK_DIR)/cut_chain.check
+	@echo "the floorplan check caught the cut chain"
 
 # global placement and its constraint checks must stop on each deliberate
 # fault, with its own message

@@ -22,6 +22,10 @@ if {$tree_built} {
   create_generated_clock -name clk_cmp_out -source $switch_out -master_clock clk_cmp -divide_by 1 [get_ports clk_cmp_out]
   set compare_clock clk_cmp
 } else {
+  # case analysis on the gates leaves clk_osc on every compare register in this
+  # timer, and an exclusive group would keep both clocks there and cut the
+  # switch crossings, so the arc of the idle side is disabled instead
+  set_disable_timing -from A -to Y [get_cells *switch_mux.gate1]
   create_generated_clock -name clk_cmp_out -source [get_ports clk_pll] -master_clock clk_pll -divide_by 1 [get_ports clk_cmp_out]
   set compare_clock clk_pll
 }
@@ -45,6 +49,11 @@ set_input_delay {*}$fabric -max 5.0 $fabric_inputs
 set_input_delay {*}$fabric -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric -max 5.0 $fabric_outputs
 set_output_delay {*}$fabric -min 0.0 $fabric_outputs
+
+# rate request and pll lock
+# both are asynchronous and bounded in common.tcl. without a launching clock
+# the timer counts the first stages of their synchronizers as unconstrained
+set_input_delay -clock clk_osc 0.0 [get_ports {rate_sel pll_lock}]
 
 # scan ports, chains 0 to 11 in the compare domain and 12 to 15 in the fabric domain
 set compare_chains {0 1 2 3 4 5 6 7 8 9 10 11}

@@ -28,3 +28,8 @@ set_input_delay {*}$scan -add_delay -max 20.0 $inputs
 set_input_delay {*}$scan -add_delay -min 0.0 $inputs
 set_output_delay {*}$scan -add_delay -max 20.0 $outputs
 set_output_delay {*}$scan -add_delay -min 0.0 $outputs
+
+# rate request and pll lock
+# both are asynchronous and bounded in common.tcl. without a launching clock
+# the timer counts the first stages of their synchronizers as unconstrained
+set_input_delay -clock scan_clk -add_delay 0.0 [get_ports {rate_sel pll_lock}]

@@ -96,7 +96,7 @@ reason = "fifo words are held in the writing domain and read only once the entry
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after global placement, and scan_en and test_mode are low in functional mode"
+reason = "scan flops replace the registers and the chains are stitched within the global placement stage, and scan_en and test_mode are low in functional mode"
 
 [power]
 workload = "test=workload"
