@@ -1,7 +1,8 @@
 module erc_cdc_fifo #(
   parameter int WIDTH = 128,
   parameter int DEPTH = 8,
-  parameter bit READ_TWO = 1'b0
+  parameter bit READ_TWO = 1'b0,
+  parameter int TAG_WIDTH = 3
 ) (
   input  logic             scan_en,
 
@@ -146,14 +147,118 @@ module erc_cdc_fifo #(
     end
   end
 
-  assign read_valid[0] = entry_full[read_index] & ~read_clear;
-  assign read_data0 = storage[read_index];
+  if (READ_TWO) begin : head_stage
+    logic [INDEX_WIDTH-1:0] fill_index;
+    logic [INDEX_WIDTH-1:0] fill_index_next;
+    logic [WIDTH-1:0]       fill_data0;
+    logic [WIDTH-1:0]       fill_data1;
+    logic                   fill_full0;
+    logic                   fill_full1;
+    logic [WIDTH-1:0]       head [4];
+    logic [1:0]             head_first;
+    logic [1:0]             fill_slot;
+    logic [2:0]             head_count;
+    logic [1:0]             load;
+    logic [TAG_WIDTH-1:0]   tag_order [4];
+    logic [TAG_WIDTH-1:0]   tag_next0;
+    logic [TAG_WIDTH-1:0]   tag_next1;
+    logic [TAG_WIDTH-1:0]   tag0;
+    logic [TAG_WIDTH-1:0]   tag1;
 
-  if (READ_TWO) begin : second_read
-    assign read_valid[1] = entry_full[read_index] & entry_full[read_index_next] & ~read_clear;
-    assign read_data1 = storage[read_index_next];
+    // ring of copies of the oldest entries
+    // an entry stays full until it is taken, so the writer sees the same
+    // occupancy. loads depend on registers alone and the take only moves the
+    // first pointer and the count
+    assign fill_data0 = storage[fill_index];
+    assign fill_data1 = storage[fill_index_next];
+    assign fill_full0 = entry_full[fill_index];
+    assign fill_full1 = entry_full[fill_index_next];
+
+    always_comb begin
+      if (head_count <= 3'd2) begin
+        load = 2'(fill_full0) + 2'(fill_full0 & fill_full1);
+      end else if (head_count == 3'd3) begin
+        load = 2'(fill_full0);
+      end else begin
+        load = 2'd0;
+      end
+    end
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+      if (!read_rst_n) begin
+        head_first <= '0;
+        fill_slot <= '0;
+        head_count <= '0;
+        fill_index <= '0;
+        fill_index_next <= INDEX_WIDTH'(1);
+      end else if (read_clear) begin
+        head_first <= '0;
+        fill_slot <= '0;
+        head_count <= '0;
+        fill_index <= '0;
+        fill_index_next <= INDEX_WIDTH'(1);
+      end else begin
+        head_first <= head_first + 2'(read_take[0]) + {read_take[1], 1'b0};
+        fill_slot <= fill_slot + load;
+        head_count <= head_count + 3'(load) - 3'(read_take[0]) - {read_take[1], 1'b0};
+        if (load == 2'd2) begin
+          fill_index <= next_index(fill_index_next);
+          fill_index_next <= next_index(next_index(fill_index_next));
+        end else if (load == 2'd1) begin
+          fill_index <= fill_index_next;
+          fill_index_next <= next_index(fill_index_next);
+        end
+      end
+    end
+
+    for (genvar position = 0; position < 4; position++) begin : ring
+      always_ff @(posedge read_clk) begin
+        if (load != 2'd0 && fill_slot == 2'(position)) begin
+          head[position] <= fill_data0;
+        end else if (load == 2'd2 && fill_slot + 2'd1 == 2'(position)) begin
+          head[position] <= fill_data1;
+        end
+      end
+    end
+
+    // tags of the two heads
+    // the reader decodes the upper bits first, so they are also kept in
+    // registers of their own. only these few bits depend on the take
+    always_comb begin
+      for (int place = 0; place < 4; place++) begin
+        if (3'(place) < head_count) begin
+          tag_order[place] = head[2'(head_first + 2'(place))][WIDTH-1 -: TAG_WIDTH];
+        end else if (3'(place) == head_count) begin
+          tag_order[place] = fill_data0[WIDTH-1 -: TAG_WIDTH];
+        end else begin
+          tag_order[place] = fill_data1[WIDTH-1 -: TAG_WIDTH];
+        end
+      end
+      if (read_take[1]) begin
+        tag_next0 = tag_order[2];
+        tag_next1 = tag_order[3];
+      end else if (read_take[0]) begin
+        tag_next0 = tag_order[1];
+        tag_next1 = tag_order[2];
+      end else begin
+        tag_next0 = tag_order[0];
+        tag_next1 = tag_order[1];
+      end
+    end
+
+    always_ff @(posedge read_clk) begin
+      tag0 <= tag_next0;
+      tag1 <= tag_next1;
+    end
+
+    assign read_valid[0] = head_count != 3'd0 && !read_clear;
+    assign read_valid[1] = head_count[2:1] != 2'd0 && !read_clear;
+    assign read_data0 = {tag0, head[head_first][WIDTH-TAG_WIDTH-1:0]};
+    assign read_data1 = {tag1, head[head_first + 2'd1][WIDTH-TAG_WIDTH-1:0]};
   end else begin : single_read
+    assign read_valid[0] = entry_full[read_index] & ~read_clear;
     assign read_valid[1] = 1'b0;
+    assign read_data0 = storage[read_index];
     assign read_data1 = '0;
   end
 

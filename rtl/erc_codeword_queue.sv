@@ -17,6 +17,7 @@ module erc_codeword_queue (
   logic [6:0]   read_index;
   logic [6:0]   read_next;
   logic [6:0]   read_sum [5];
+  logic [3:0]   bank_row_step [5][4];
   logic [3:0]   bank_row_next [4];
   logic [3:0]   used_rows;
   logic [6:0]   count;
@@ -35,18 +36,24 @@ module erc_codeword_queue (
   assign available = (count >= 7'd4) ? 3'd4 : count[2:0];
 
   // pointers
-  // the pop count arrives late, so it selects between sums made from the
-  // register, and each bank's row is kept in its own register
+  // the pop count arrives late, so it selects between sums and bank rows
+  // made from the register, and each bank's row is kept in its own register
   always_comb begin
     for (int step = 0; step < 5; step++) begin
       read_sum[step] = read_index + 7'(step);
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_row_step[step][bank] = read_sum[step][5:2] + 4'(2'(bank) < read_sum[step][1:0]);
+      end
     end
     read_next = read_sum[pop_count];
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_row_next[bank] = bank_row_step[pop_count][bank];
+    end
     if (clear) begin
       read_next = '0;
-    end
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_row_next[bank] = read_next[5:2] + 4'(2'(bank) < read_next[1:0]);
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_row_next[bank] = '0;
+      end
     end
   end
 

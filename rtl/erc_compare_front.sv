@@ -32,7 +32,6 @@ module erc_compare_front (
   logic        clear;
   logic        table_room;
   logic        table_push;
-  logic        table_select_line1;
   logic [1:0]  pattern_room;
   logic [1:0]  pattern_push;
   logic        pattern_select_line1;
@@ -84,7 +83,6 @@ module erc_compare_front (
     .parser_end            (parser_end),
     .table_room            (table_room),
     .table_push            (table_push),
-    .table_select_line1    (table_select_line1),
     .pattern_room          (pattern_room),
     .pattern_push          (pattern_push),
     .pattern_select_line1  (pattern_select_line1),
@@ -159,9 +157,7 @@ module erc_compare_front (
     .rst_n              (rst_n),
     .clear              (clear),
     .table_push         (table_push),
-    .table_select_line1 (table_select_line1),
-    .line0              (prog_line0),
-    .line1              (prog_line1),
+    .line               (prog_line0),
     .table_room         (table_room),
     .hold_off           (hold_off),
     .issue              (issue),

@@ -3,9 +3,7 @@ module erc_mask_decompressor (
   input  logic         rst_n,
   input  logic         clear,
   input  logic         table_push,
-  input  logic         table_select_line1,
-  input  logic [127:0] line0,
-  input  logic [127:0] line1,
+  input  logic [127:0] line,
   output logic         table_room,
   output logic         hold_off,
   input  logic         issue,
@@ -29,7 +27,6 @@ module erc_mask_decompressor (
   input  logic [15:0]  mask_skip_count
 );
 
-  logic [127:0] table_line;
   logic         port_enable;
   logic         port_write;
   logic [7:0]   port_address;
@@ -53,13 +50,13 @@ module erc_mask_decompressor (
   logic [63:0]  mask_state;
   logic [63:0]  mask_next;
   logic [17:0]  decrement;
+  logic [17:0]  run_extended;
   logic [17:0]  run_sum;
   logic [17:0]  run_sum_new;
 
   // table writes
   // a line holds two masks and each macro takes 32 bits of one mask per
   // cycle, so a line is written in two cycles and reads wait for the second
-  assign table_line = table_select_line1 ? line1 : line0;
   assign table_room = !upper_pending && !group_valid;
   assign hold_off = upper_pending || table_push;
 
@@ -91,8 +88,8 @@ module erc_mask_decompressor (
   always_ff @(posedge clk) begin
     if (table_push) begin
       port_address <= table_index;
-      port_data <= table_line[63:0];
-      upper_data <= table_line[127:64];
+      port_data <= line[63:0];
+      upper_data <= line[127:64];
     end else if (upper_pending) begin
       port_address <= table_index;
       port_data <= upper_data;
@@ -195,9 +192,11 @@ module erc_mask_decompressor (
   // the newest run's last beat is kept less R', as a low half and an upper
   // half that takes the low half's carry one cycle late; it starts at -1,
   // so the first run ends at its length less one
+  // the skip count arrives late, so the new run's end is added first
   assign decrement = mask_skip ? 18'(mask_skip_count) : 18'(mask_advance);
+  assign run_extended = {2'b00, run_low} + 18'(update_length);
   assign run_sum = {2'b00, run_low} - decrement;
-  assign run_sum_new = {2'b00, run_low} + 18'(update_length) - decrement;
+  assign run_sum_new = run_extended - decrement;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

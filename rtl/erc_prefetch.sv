@@ -29,6 +29,7 @@ module erc_prefetch (
   logic [15:0]  distance_low;
   logic [16:0]  distance_upper;
   logic [1:0]   distance_carry;
+  logic [17:0]  low_base;
   logic [17:0]  low_sum;
   logic         upper_negative;
   logic         upper_zero;
@@ -136,7 +137,9 @@ module erc_prefetch (
   end
 
   // distance and write port
-  assign low_sum = {2'b00, distance_low} + 18'(write_enable) + 18'({dropped, 1'b0}) - (exp_skip ? 18'(exp_skip_count) : 18'(exp_advance));
+  // the skip count arrives late, so the writes and drops are added first
+  assign low_base = {2'b00, distance_low} + 18'(write_enable) + 18'({dropped, 1'b0});
+  assign low_sum = low_base - (exp_skip ? 18'(exp_skip_count) : 18'(exp_advance));
 
   // room for the next write, ignoring a skip, which only adds room, and
   // drops, which happen only far below the limit

@@ -16,7 +16,6 @@ module erc_stream_parser (
   output logic         parser_end,
   input  logic         table_room,
   output logic         table_push,
-  output logic         table_select_line1,
   input  logic [1:0]   pattern_room,
   output logic [1:0]   pattern_push,
   output logic         pattern_select_line1,
@@ -97,8 +96,10 @@ module erc_stream_parser (
       accept1 = 1'b0;
     end else if (routing1) begin
       case (prog_tag1)
+        // a table line is taken only as line 0, so the table push, which
+        // holds off the group parser, depends on registers alone
         TAG_MASK_TABLE: begin
-          accept1 = table_room && prog_tag0 != TAG_MASK_TABLE;
+          accept1 = 1'b0;
         end
         TAG_PATTERN: begin
           accept1 = (prog_tag0 == TAG_PATTERN) ? pattern_room[1] : pattern_room[0];
@@ -125,11 +126,11 @@ module erc_stream_parser (
   assign prog_take = {take1, take0 && !take1};
 
   // destinations
-  assign config_take = take0 && prog_tag0 == TAG_CONFIG;
+  // CONFIG and table lines are always accepted as line 0
+  assign config_take = prog_valid[0] && prog_tag0 == TAG_CONFIG && !stream_clear;
   assign clear = stream_clear || config_take;
 
-  assign table_push = (take0 && routing && prog_tag0 == TAG_MASK_TABLE) || (take1 && routing1 && prog_tag1 == TAG_MASK_TABLE);
-  assign table_select_line1 = prog_tag0 != TAG_MASK_TABLE;
+  assign table_push = prog_valid[0] && routing && prog_tag0 == TAG_MASK_TABLE && table_room && !stream_clear;
 
   assign pattern_push = 2'(take0 && routing && prog_tag0 == TAG_PATTERN) + 2'(take1 && routing1 && prog_tag1 == TAG_PATTERN);
   assign pattern_select_line1 = prog_tag0 != TAG_PATTERN;
