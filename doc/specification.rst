@@ -228,8 +228,9 @@ miss never shifts later patterns.
 - Beats of pattern p after beat L(p) - 1 without ``unload_last`` are not
   compared, the pattern is failed and ``seq_error`` is set. The beat with
   ``unload_last`` ends the pattern.
-- If the pattern queue is empty at the first beat of a pattern, that pattern's
-  beats are not compared until its entry arrives, the pattern is failed and
+- If the pattern queue is empty in the cycle in which the first beat of a
+  pattern is sampled at the port, that pattern's beats are not compared until
+  its entry arrives, the pattern is failed and
   ``seq_error`` is set. Its shift length is then taken from the late entry, so
   that later patterns stay aligned.
 - A PATTERN line whose pattern number differs from the count of patterns

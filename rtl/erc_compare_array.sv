@@ -48,31 +48,41 @@ module erc_compare_array (
   logic          remaining_one_q;
   logic [15:0]   seen_q;
   logic [16:0]   seen_plus_one_q;
+  logic          seen_zero_q;
   logic [15:0]   ended_q;
   logic          ended_zero_q;
   logic [15:0]   lag_q;
   logic          lag_zero_q;
-  logic [15:0]   lag_plus_one_q;
   logic [15:0]   pattern_q;
   logic          final_pattern_q;
   logic          over_q;
 
+  logic          slot_valid_q;
+  logic [15:0]   slot_length_q;
+  logic          slot_nonzero_q;
+  logic          slot_one_q;
+
+  logic          open_q;
+  logic          range_q;
+  logic          step_q;
+  logic          end_q;
+  logic          catch_q;
+  logic [15:0]   skip_count_q;
+
   logic          beat;
-  logic          entry;
   logic          pattern_end;
   logic          bypass;
   logic [15:0]   beat_remaining;
-  logic          beat_in_range;
-  logic          exact_end;
-  logic          lag_full;
   logic          lag_catch;
-  logic          known_in_range;
   logic          in_step;
   logic          compared;
   logic          error;
   logic [63:0]   fail;
 
-  logic [16:0]   seen_next;
+  logic          slot_entry;
+  logic          slot_take;
+
+  logic [16:0]   seen_total;
   logic          late_short;
   logic [15:0]   late_taken;
   logic [17:0]   late_difference;
@@ -80,13 +90,33 @@ module erc_compare_array (
   logic          late_one;
   logic          unknown_end;
   logic          ended_pending;
+  logic          ended_up;
+  logic          ended_down;
   logic          pop_ended;
   logic          pop_late;
+  logic [15:0]   late_taken_plus_one;
+  logic [15:0]   pattern_next;
+
+  logic          known_next;
+  logic [15:0]   remaining_next;
+  logic          remaining_nonzero_next;
+  logic          remaining_one_next;
+  logic          seen_zero_next;
+  logic          ended_zero_next;
   logic [15:0]   lag_next;
   logic          lag_zero_next;
   logic [15:0]   lag_plus_one_next;
-  logic [15:0]   late_taken_plus_one;
-  logic [15:0]   pattern_next;
+  logic          over_next;
+  logic          slot_valid_next;
+  logic [15:0]   slot_length_next;
+  logic          slot_nonzero_next;
+  logic          slot_one_next;
+  logic          open_next;
+  logic          range_next;
+  logic          step_next;
+  logic          end_next;
+  logic          catch_next;
+  logic [15:0]   skip_count_next;
 
   logic          stage2_valid_q;
   logic          stage2_last_q;
@@ -136,32 +166,20 @@ module erc_compare_array (
   end
 
   // beat position
+  // open_q, range_q, step_q, end_q, catch_q and skip_count_q hold the decisions
+  // for a beat in this cycle, made one cycle ahead from the next state, so
+  // the stream steps are only the registered beat and these flags
   assign beat = beat_valid_q & ~over_q;
   assign pattern_end = beat & beat_last_q;
-  assign entry = pat_valid & running;
-  assign bypass = ~known_q & ended_zero_q & (seen_q == '0) & entry & beat;
-  assign beat_remaining = known_q ? remaining_q : pat_length;
-  assign beat_in_range = known_q ? remaining_nonzero_q : bypass & (pat_length != '0);
-  assign exact_end = known_q ? remaining_one_q : pat_length == 16'd1;
-
-  assign lag_full = lag_q == 16'hffff;
-  assign in_step = beat & beat_in_range & lag_zero_q;
-  assign known_in_range = known_q & remaining_nonzero_q;
-  assign lag_catch = beat & known_in_range & ~lag_zero_q & ~lag_full;
+  assign bypass = beat & open_q;
+  assign beat_remaining = known_q ? remaining_q : slot_length_q;
+  assign in_step = beat_valid_q & step_q;
+  assign lag_catch = beat_valid_q & catch_q;
 
   // stream steps
-  assign exp_advance = in_step & (~beat_last_q | exact_end);
-  assign exp_skip = (in_step & beat_last_q & ~exact_end) | ~lag_zero_q;
-
-  always_comb begin
-    if (lag_zero_q) begin
-      exp_skip_count = beat_remaining;
-    end else if (lag_catch) begin
-      exp_skip_count = lag_plus_one_q;
-    end else begin
-      exp_skip_count = lag_q;
-    end
-  end
+  assign exp_advance = in_step & (~beat_last_q | end_q);
+  assign exp_skip = (in_step & beat_last_q & ~end_q) | ~lag_zero_q;
+  assign exp_skip_count = beat_valid_q ? skip_count_q : lag_q;
 
   assign mask_advance = exp_advance;
   assign mask_skip = exp_skip;
@@ -171,23 +189,30 @@ module erc_compare_array (
   assign compared = in_step & exp_valid & mask_valid;
   assign fail = {64{compared}} & enables_q & ~mask_bits & (beat_data_q ^ exp_word);
 
-  assign error = beat & (~beat_in_range | ~lag_zero_q | ~exp_valid | ~mask_valid | (beat_last_q & ~exact_end));
+  assign error = beat & (~step_q | ~exp_valid | ~mask_valid | (beat_last_q & ~end_q));
+
+  // pattern entry slot
+  // the head of the pattern queue is taken into a register as soon as the
+  // slot is free, so the stream steps never wait on the queue's length
+  assign slot_entry = slot_valid_q & running;
+  assign slot_take = slot_entry & (~known_q | pattern_end);
+  assign pat_pop = pat_valid & running & (~slot_valid_q | ~known_q | pattern_end);
 
   // pattern queue
-  assign seen_next = beat ? seen_plus_one_q : {1'b0, seen_q};
-  assign late_difference = beat ? {2'b00, pat_length} - {1'b0, seen_plus_one_q} : {2'b00, pat_length} - {2'b00, seen_q};
+  assign seen_total = beat ? seen_plus_one_q : {1'b0, seen_q};
+  assign late_difference = beat ? {2'b00, slot_length_q} - {1'b0, seen_plus_one_q} : {2'b00, slot_length_q} - {2'b00, seen_q};
   assign late_short = late_difference[17] | (late_difference == '0);
-  assign late_taken = late_short ? pat_length : seen_next[15:0];
+  assign late_taken = late_short ? slot_length_q : seen_total[15:0];
   assign late_remaining = late_short ? 16'd0 : late_difference[15:0];
   assign late_one = ~late_short & (late_difference == 18'd1);
-  assign late_taken_plus_one = late_short ? pat_length + 16'd1 : (beat ? seen_plus_one_q[15:0] + 16'd1 : seen_plus_one_q[15:0]);
+  assign late_taken_plus_one = late_short ? slot_length_q + 16'd1 : (beat ? seen_plus_one_q[15:0] + 16'd1 : seen_plus_one_q[15:0]);
 
   assign unknown_end = pattern_end & ~known_q & ~bypass;
   assign ended_pending = ~ended_zero_q | unknown_end;
-  assign pop_ended = entry & ~known_q & ~bypass & ended_pending;
-  assign pop_late = entry & ~known_q & ~bypass & ~ended_pending;
-
-  assign pat_pop = entry & (~known_q | pattern_end);
+  assign pop_ended = slot_entry & ~known_q & ~bypass & ended_pending;
+  assign pop_late = slot_entry & ~known_q & ~bypass & ~ended_pending;
+  assign ended_up = unknown_end & ~pop_ended;
+  assign ended_down = ~unknown_end & pop_ended;
 
   // a lagging stream skips the lag and the beat in one step, except at a
   // lag of 65535 or with an entry taken in the same cycle, where the beat is
@@ -196,26 +221,124 @@ module erc_compare_array (
     lag_next = '0;
     lag_zero_next = 1'b1;
     lag_plus_one_next = 16'd1;
-    if (lag_catch) begin
+    if (cfg_load | flush) begin
+      lag_next = '0;
+    end else if (lag_catch) begin
       lag_next = beat_last_q ? beat_remaining - 16'd1 : 16'd0;
       lag_zero_next = ~beat_last_q | remaining_one_q;
       lag_plus_one_next = beat_last_q ? beat_remaining : 16'd1;
-    end else if (beat & beat_in_range & ~lag_zero_q) begin
+    end else if (beat & range_q & ~lag_zero_q) begin
       lag_next = beat_last_q ? beat_remaining : 16'd1;
       lag_zero_next = 1'b0;
       lag_plus_one_next = beat_last_q ? beat_remaining + 16'd1 : 16'd2;
     end else if (pop_ended) begin
-      lag_next = pat_length;
-      lag_zero_next = pat_length == '0;
-      lag_plus_one_next = pat_length + 16'd1;
+      lag_next = slot_length_q;
+      lag_zero_next = ~slot_nonzero_q;
+      lag_plus_one_next = slot_length_q + 16'd1;
     end else if (pop_late) begin
       lag_next = late_taken;
-      lag_zero_next = (seen_next == '0) | (pat_length == '0);
+      lag_zero_next = (seen_total == '0) | ~slot_nonzero_q;
       lag_plus_one_next = late_taken_plus_one;
     end
   end
 
-  assign pattern_next = pattern_q + 16'd1;
+  // entry in use
+  always_comb begin
+    known_next = known_q;
+    remaining_next = remaining_q;
+    remaining_nonzero_next = remaining_nonzero_q;
+    remaining_one_next = remaining_one_q;
+    if (cfg_load | flush) begin
+      known_next = 1'b0;
+      remaining_next = '0;
+      remaining_nonzero_next = 1'b0;
+      remaining_one_next = 1'b0;
+    end else if (known_q) begin
+      if (pattern_end) begin
+        known_next = slot_entry;
+        remaining_next = slot_length_q;
+        remaining_nonzero_next = slot_nonzero_q;
+        remaining_one_next = slot_one_q;
+      end else if (beat && remaining_nonzero_q) begin
+        remaining_next = remaining_q - 16'd1;
+        remaining_nonzero_next = ~remaining_one_q;
+        remaining_one_next = remaining_q == 16'd2;
+      end
+    end else if (bypass) begin
+      known_next = ~beat_last_q;
+      remaining_next = slot_length_q - 16'd1;
+      remaining_nonzero_next = slot_nonzero_q & ~slot_one_q;
+      remaining_one_next = slot_length_q == 16'd2;
+    end else if (pop_late) begin
+      known_next = 1'b1;
+      remaining_next = late_remaining;
+      remaining_nonzero_next = ~late_short;
+      remaining_one_next = late_one;
+    end
+  end
+
+  // next entry
+  always_comb begin
+    slot_valid_next = slot_valid_q;
+    slot_length_next = slot_length_q;
+    slot_nonzero_next = slot_nonzero_q;
+    slot_one_next = slot_one_q;
+    if (cfg_load | flush) begin
+      slot_valid_next = 1'b0;
+      slot_length_next = '0;
+      slot_nonzero_next = 1'b0;
+      slot_one_next = 1'b0;
+    end else if (pat_pop) begin
+      slot_valid_next = 1'b1;
+      slot_length_next = pat_length;
+      slot_nonzero_next = pat_length != '0;
+      slot_one_next = pat_length == 16'd1;
+    end else if (slot_take) begin
+      slot_valid_next = 1'b0;
+    end
+  end
+
+  // beat and pattern counts
+  always_comb begin
+    seen_zero_next = seen_zero_q;
+    ended_zero_next = ended_zero_q;
+    over_next = over_q;
+    if (cfg_load | flush) begin
+      seen_zero_next = 1'b1;
+      ended_zero_next = 1'b1;
+      over_next = 1'b0;
+    end else begin
+      if (pattern_end) begin
+        seen_zero_next = 1'b1;
+        over_next = final_pattern_q;
+      end else if (beat) begin
+        seen_zero_next = 1'b0;
+      end
+
+      if (ended_up) begin
+        ended_zero_next = 1'b0;
+      end else if (ended_down) begin
+        ended_zero_next = ended_q == 16'd1;
+      end
+    end
+  end
+
+  // decisions for the next beat
+  assign open_next = ~known_next & ended_zero_next & seen_zero_next & slot_valid_next;
+  assign range_next = known_next ? remaining_nonzero_next : open_next & slot_nonzero_next;
+  assign step_next = range_next & lag_zero_next & ~over_next;
+  assign end_next = known_next ? remaining_one_next : slot_one_next;
+  assign catch_next = known_next & remaining_nonzero_next & ~lag_zero_next & (lag_next != 16'hffff) & ~over_next;
+
+  always_comb begin
+    if (lag_zero_next) begin
+      skip_count_next = known_next ? remaining_next : slot_length_next;
+    end else if (catch_next) begin
+      skip_count_next = lag_plus_one_next;
+    end else begin
+      skip_count_next = lag_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,65 +346,64 @@ module erc_compare_array (
       remaining_q <= '0;
       remaining_nonzero_q <= 1'b0;
       remaining_one_q <= 1'b0;
-      seen_q <= '0;
-      seen_plus_one_q <= 17'd1;
-      ended_q <= '0;
+      seen_zero_q <= 1'b1;
       ended_zero_q <= 1'b1;
       lag_q <= '0;
       lag_zero_q <= 1'b1;
-      lag_plus_one_q <= 16'd1;
-      pattern_q <= '0;
-      final_pattern_q <= 1'b0;
       over_q <= 1'b0;
-    end else if (cfg_load | flush) begin
-      known_q <= 1'b0;
-      remaining_q <= '0;
-      remaining_nonzero_q <= 1'b0;
-      remaining_one_q <= 1'b0;
-      seen_q <= '0;
-      seen_plus_one_q <= 17'd1;
-      ended_q <= '0;
-      ended_zero_q <= 1'b1;
-      lag_q <= '0;
-      lag_zero_q <= 1'b1;
-      lag_plus_one_q <= 16'd1;
-      pattern_q <= '0;
-      final_pattern_q <= cfg_pattern_count == 16'd1;
-      over_q <= 1'b0;
+      slot_valid_q <= 1'b0;
+      slot_length_q <= '0;
+      slot_nonzero_q <= 1'b0;
+      slot_one_q <= 1'b0;
+      open_q <= 1'b0;
+      range_q <= 1'b0;
+      step_q <= 1'b0;
+      end_q <= 1'b0;
+      catch_q <= 1'b0;
+      skip_count_q <= '0;
     end else begin
+      known_q <= known_next;
+      remaining_q <= remaining_next;
+      remaining_nonzero_q <= remaining_nonzero_next;
+      remaining_one_q <= remaining_one_next;
+      seen_zero_q <= seen_zero_next;
+      ended_zero_q <= ended_zero_next;
       lag_q <= lag_next;
       lag_zero_q <= lag_zero_next;
-      lag_plus_one_q <= lag_plus_one_next;
+      over_q <= over_next;
+      slot_valid_q <= slot_valid_next;
+      slot_length_q <= slot_length_next;
+      slot_nonzero_q <= slot_nonzero_next;
+      slot_one_q <= slot_one_next;
+      open_q <= open_next;
+      range_q <= range_next;
+      step_q <= step_next;
+      end_q <= end_next;
+      catch_q <= catch_next;
+      skip_count_q <= skip_count_next;
+    end
+  end
 
-      if (known_q) begin
-        if (pattern_end) begin
-          known_q <= entry;
-          remaining_q <= pat_length;
-          remaining_nonzero_q <= pat_length != '0;
-          remaining_one_q <= pat_length == 16'd1;
-        end else if (beat && remaining_nonzero_q) begin
-          remaining_q <= remaining_q - 16'd1;
-          remaining_nonzero_q <= ~remaining_one_q;
-          remaining_one_q <= remaining_q == 16'd2;
-        end
-      end else if (bypass) begin
-        known_q <= ~beat_last_q;
-        remaining_q <= pat_length - 16'd1;
-        remaining_nonzero_q <= pat_length > 16'd1;
-        remaining_one_q <= pat_length == 16'd2;
-      end else if (pop_late) begin
-        known_q <= 1'b1;
-        remaining_q <= late_remaining;
-        remaining_nonzero_q <= ~late_short;
-        remaining_one_q <= late_one;
-      end
+  assign pattern_next = pattern_q + 16'd1;
 
-      if (unknown_end & ~pop_ended) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_q <= '0;
+      seen_plus_one_q <= 17'd1;
+      ended_q <= '0;
+      pattern_q <= '0;
+      final_pattern_q <= 1'b0;
+    end else if (cfg_load | flush) begin
+      seen_q <= '0;
+      seen_plus_one_q <= 17'd1;
+      ended_q <= '0;
+      pattern_q <= '0;
+      final_pattern_q <= cfg_pattern_count == 16'd1;
+    end else begin
+      if (ended_up) begin
         ended_q <= ended_q + 16'd1;
-        ended_zero_q <= 1'b0;
-      end else if (~unknown_end & pop_ended) begin
+      end else if (ended_down) begin
         ended_q <= ended_q - 16'd1;
-        ended_zero_q <= ended_q == 16'd1;
       end
 
       if (pattern_end) begin
@@ -289,7 +411,6 @@ module erc_compare_array (
         seen_plus_one_q <= 17'd1;
         pattern_q <= pattern_next;
         final_pattern_q <= pattern_next == last_pattern_q;
-        over_q <= final_pattern_q;
       end else if (beat && seen_q != 16'hffff) begin
         seen_q <= seen_plus_one_q[15:0];
         seen_plus_one_q <= seen_plus_one_q + 17'd1;

@@ -108,9 +108,11 @@ module erc_fetch (
   logic [31:0]  lines_after;
   logic [23:0]  lines_high_less;
   logic         lines_few;
+  logic         lines_few_next;
   logic         length_over;
   logic [31:0]  config_length;
   logic [7:0]   config_low;
+  logic         config_small;
   logic [7:0]   lines_step;
   logic [7:0]   packet_left;
   logic [2:0]   packet_tag;
@@ -118,7 +120,7 @@ module erc_fetch (
   logic [14:0]  packet_map;
   logic [15:0]  pattern_number;
   logic         pattern_seen;
-  logic [7:0]   table_lines;
+  logic [7:0]   table_room;
   logic         header_error;
   logic         header_write;
   logic [2:0]   header_tag;
@@ -138,9 +140,7 @@ module erc_fetch (
   // arvalid is then high, so the plan is always current when it is used. the
   // upper parts of the count and address take their carry a cycle late for
   // the same reason
-  assign left_high_zero = left_borrow ? (request_left[31:8] == 24'd1) : (request_left[31:8] == '0);
-  assign config_low = config_length[7:0] - 8'd1;
-  assign plan_small = config_load ? ((config_length[31:8] == '0) & (config_low < 8'd16)) : (left_high_zero & (request_left[7:4] == 4'b0));
+  assign plan_small = config_load ? config_small : (left_high_zero & (request_left[7:4] == 4'b0));
   assign plan_low = config_load ? config_low[4:0] : request_left[4:0];
   assign to_boundary = 9'd256 - {1'b0, request_line[7:0]};
 
@@ -228,7 +228,6 @@ module erc_fetch (
 
   // a length of 256 or more fails every type's own check, so the program
   // length is compared on the low byte only
-  assign lines_few = (lines_after[31:8] == '0);
   assign length_over = (line_length[23:8] != '0) | (lines_few & (line_length[7:0] >= lines_after[7:0]));
 
   // header checks
@@ -244,7 +243,7 @@ module erc_fetch (
         if (line_length == '0 || line_length > 24'd128 || pattern_seen) begin
           header_error = 1'b1;
         end
-        if ({1'b0, table_lines} + {1'b0, line_length[7:0]} > 9'd128) begin
+        if (line_length[7:0] > table_room) begin
           header_error = 1'b1;
         end
       end
@@ -311,18 +310,20 @@ module erc_fetch (
       parse <= CONFIG_HEADER;
       lines_after <= '0;
       config_length <= '0;
+      config_low <= '0;
+      config_small <= 1'b0;
       packet_left <= '0;
       packet_tag <= '0;
       packet_stream <= 1'b0;
       packet_map <= '0;
       pattern_number <= '0;
       pattern_seen <= 1'b0;
-      table_lines <= '0;
+      table_room <= 8'd128;
     end else if (start && state == IDLE) begin
       parse <= CONFIG_HEADER;
       pattern_number <= '0;
       pattern_seen <= 1'b0;
-      table_lines <= '0;
+      table_room <= 8'd128;
     end else if (push) begin
       lines_after[7:0] <= lines_after[7:0] - lines_step;
       if (lines_after[7:0] < lines_step) begin
@@ -333,6 +334,8 @@ module erc_fetch (
           parse <= CONFIG_PAYLOAD;
           lines_after <= line_field;
           config_length <= line_field;
+          config_low <= line_field[7:0] - 8'd1;
+          config_small <= (line_field[31:8] == '0) & (line_field[7:0] - 8'd1 < 8'd16);
         end
         CONFIG_PAYLOAD: begin
           parse <= PACKET_HEADER;
@@ -355,7 +358,7 @@ module erc_fetch (
             packet_map <= line_field[15:1];
           end
           if (line_type == TYPE_MASKTABLE) begin
-            table_lines <= table_lines + line_length[7:0];
+            table_room <= table_room - line_length[7:0];
           end
         end
         default: begin
@@ -382,6 +385,26 @@ module erc_fetch (
       lines_high_less <= '0;
     end else begin
       lines_high_less <= lines_after[31:8] - 24'd1;
+    end
+  end
+
+  // upper part zero, kept as a flag of its own
+  always_comb begin
+    lines_few_next = lines_few;
+    if (push) begin
+      if (parse == CONFIG_HEADER) begin
+        lines_few_next = (line_field[31:8] == '0);
+      end else if (lines_after[7:0] < lines_step) begin
+        lines_few_next = (lines_high_less == '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_few <= 1'b1;
+    end else begin
+      lines_few <= lines_few_next;
     end
   end
 
@@ -471,7 +494,11 @@ module erc_fetch (
   end
 
   assign fifo_data = {head_tag, head};
-  assign config_load = pop & head_first & ~head_error;
+
+  // a CONFIG header is never forwarded, so it is popped without fifo_ready.
+  // config_load is built from the queue flags alone to keep the program
+  // FIFO's write_ready out of the burst plan
+  assign config_load = head_valid & head_first & ~head_error;
 
   assign leave_run = parse_error | beat_error | stop | cmp_reset;
 
@@ -508,11 +535,13 @@ module erc_fetch (
       request_left <= '0;
       line_carry <= 1'b0;
       left_borrow <= 1'b0;
+      left_high_zero <= 1'b1;
     end else if (start && state == IDLE) begin
       request_line <= start_line;
       request_left <= 32'd1;
       line_carry <= 1'b0;
       left_borrow <= 1'b0;
+      left_high_zero <= 1'b1;
     end else begin
       line_carry <= 1'b0;
       left_borrow <= 1'b0;
@@ -527,9 +556,13 @@ module erc_fetch (
         request_left[7:0] <= left_difference[7:0];
         line_carry <= line_sum[8];
         left_borrow <= left_difference[8];
+        if (left_difference[8]) begin
+          left_high_zero <= left_borrow ? (request_left[31:8] == 24'd2) : (request_left[31:8] == 24'd1);
+        end
       end else if (config_load) begin
         request_left <= {config_length[31:8], config_low};
         left_borrow <= (config_length[7:0] == '0);
+        left_high_zero <= (config_length[7:0] == '0) ? (config_length[31:8] == 24'd1) : (config_length[31:8] == '0);
       end
     end
   end
@@ -572,6 +605,15 @@ module erc_fetch (
 
   // lines_high_less lags the load of lines_after from the CONFIG header
   config_spacing: assert property (@(posedge clk) disable iff (!rst_n) push && parse == CONFIG_HEADER |=> !push);
+
+  // config_load implies a pop
+  config_pop: assert property (@(posedge clk) disable iff (!rst_n) config_load |-> pop && !fifo_valid);
+
+  // left_high_zero follows the upper part after its pending borrow
+  high_flag: assert property (@(posedge clk) disable iff (!rst_n) left_high_zero == ((request_left[31:8] - 24'(left_borrow)) == '0));
+
+  // lines_few follows the upper part
+  few_flag: assert property (@(posedge clk) disable iff (!rst_n) lines_few == (lines_after[31:8] == '0));
 
   // the skid queue holds four lines
   queue_room: assert property (@(posedge clk) disable iff (!rst_n) push && !pop |-> queue_count != 3'd4);

@@ -36,6 +36,8 @@ module erc_prefetch (
   logic         upper_minus1;
   logic [1:0]   dropped;
   logic [4:0]   dead;
+  logic [4:0]   dead_next;
+  logic [4:0]   offset;
   logic         last_word;
   logic         room_next;
   logic         below_limit;
@@ -93,14 +95,19 @@ module erc_prefetch (
   assign full = !upper_negative && (!upper_zero || distance_low >= 16'd512);
 
   // whole lines below R are dropped at the parser once the buffer is empty
-  // or writes its last word in this cycle; the drop count is registered and
-  // added one cycle later, so the test allows for the lines dropped in the
-  // last cycle and for the word being written
-  assign dead[0] = upper_negative && (!upper_minus1 || distance_low <= 16'hfffe);
-  assign dead[1] = upper_negative && (!upper_minus1 || distance_low <= 16'hfffc);
-  assign dead[2] = upper_negative && (!upper_minus1 || distance_low <= 16'hfffa);
-  assign dead[3] = upper_negative && (!upper_minus1 || distance_low <= 16'hfff8);
-  assign dead[4] = upper_negative && (!upper_minus1 || distance_low <= 16'hfff6);
+  // or writes its last word in this cycle. the test is registered from the
+  // distance with this cycle's writes and drops but not its advance or skip,
+  // which only lower the distance, so a drop is at worst one cycle late. the
+  // drop count is registered and added one cycle later, so the test allows
+  // for the lines dropped in the last cycle and for the word being written
+  assign offset = 5'(write_enable) + 5'({dropped, 1'b0});
+
+  always_comb begin
+    for (int line = 0; line < 5; line++) begin
+      dead_next[line] = upper_negative && (!upper_minus1 || {1'b0, distance_low} + 17'(offset) <= 17'h0fffe - 17'(2 * line));
+    end
+  end
+
   assign last_word = buffer_count == 2'd1 && write_enable;
   assign drop_ok[0] = (buffer_count == 2'd0 && dead[3'(dropped)]) || (last_word && dead[3'(dropped) + 3'd1]);
   assign drop_ok[1] = (buffer_count == 2'd0 && dead[3'(dropped) + 3'd1]) || (last_word && dead[3'(dropped) + 3'd2]);
@@ -154,6 +161,7 @@ module erc_prefetch (
       distance_upper <= '0;
       distance_carry <= '0;
       dropped <= '0;
+      dead <= '0;
       write_enable <= 1'b0;
       write_address <= '0;
     end else if (clear) begin
@@ -161,6 +169,7 @@ module erc_prefetch (
       distance_upper <= '0;
       distance_carry <= '0;
       dropped <= '0;
+      dead <= '0;
       write_enable <= 1'b0;
       write_address <= '0;
     end else begin
@@ -168,6 +177,7 @@ module erc_prefetch (
       distance_carry <= low_sum[17:16];
       distance_upper <= distance_upper + {{15{distance_carry[1]}}, distance_carry};
       dropped <= drop_count;
+      dead <= dead_next;
       write_enable <= buffer_count_next != 2'd0 && room_next;
       write_address <= write_address + 9'(write_enable) + 9'({dropped, 1'b0});
     end
