@@ -75,8 +75,24 @@ read_timing
 # The repair stage runs in a session of its own, because repair_design made
 # no progress after global placement in the same session.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+
+# Each unit is guided beside its macro port or pin field. The guides act as
+# fences in global placement, so they are removed once it is done, and repair
+# buffers and the legaliser stay free.
+source flow/guides.tcl
 global_placement -density $place_density
+foreach group $groups {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+foreach {blockage density} $blockage_density {
+  $blockage setMaxDensity $density
+}
 
 source flow/scan.tcl
+
+# legal here already, since the floorplan check reads this database
+detailed_placement
 
 write_db $::env(FLOW_DIR)/3_1_global.odb

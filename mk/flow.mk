@@ -49,7 +49,7 @@ $(FLOW_DIR)/2_floorplan.hash: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/pdn.
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.hash
 	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/2_floorplan.time $(OPENROAD) flow/floorplan.tcl > $(FLOW_DIR)/logs/2_floorplan.log 2>&1
 
-$(FLOW_DIR)/3_1_global.hash: $(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl flow/scan.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
+$(FLOW_DIR)/3_1_global.hash: $(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl flow/guides.tcl flow/scan.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
 	$(call content_hash,global place $(SDC_FILES) threads=$(NUM_THREADS))
 
 $(FLOW_DIR)/3_1_global.odb: $(FLOW_DIR)/3_1_global.hash
