@@ -47,6 +47,7 @@ module erc_compare_array (
   logic          remaining_nonzero_q;
   logic          remaining_one_q;
   logic [15:0]   seen_q;
+  logic [15:0]   seen_next;
   logic [16:0]   seen_plus_one_q;
   logic          seen_zero_q;
   logic [15:0]   ended_q;
@@ -61,6 +62,8 @@ module erc_compare_array (
   logic [15:0]   slot_length_q;
   logic          slot_nonzero_q;
   logic          slot_one_q;
+  logic [17:0]   late_base_q;
+  logic [17:0]   late_less_q;
 
   logic          open_q;
   logic          range_q;
@@ -82,10 +85,18 @@ module erc_compare_array (
   logic          slot_entry;
   logic          slot_take;
 
-  logic [16:0]   seen_total;
+  logic [15:0]   seen_total;
   logic          late_short;
   logic [15:0]   late_taken;
-  logic [17:0]   late_difference;
+  logic [15:0]   late_difference;
+  logic          base_short;
+  logic          less_short;
+  logic [17:0]   slot_base;
+  logic [17:0]   slot_less;
+  logic [17:0]   head_base;
+  logic [17:0]   head_less;
+  logic [17:0]   late_base_next;
+  logic [17:0]   late_less_next;
   logic [15:0]   late_remaining;
   logic          late_one;
   logic          unknown_end;
@@ -95,6 +106,11 @@ module erc_compare_array (
   logic          pop_ended;
   logic          pop_late;
   logic [15:0]   late_taken_plus_one;
+  logic          late_taken_full;
+  logic          seen_full;
+  logic          seen_plus_one_full;
+  logic          slot_full;
+  logic          remaining_full;
   logic [15:0]   pattern_next;
 
   logic          known_next;
@@ -106,6 +122,7 @@ module erc_compare_array (
   logic [15:0]   lag_next;
   logic          lag_zero_next;
   logic [15:0]   lag_plus_one_next;
+  logic          lag_full_next;
   logic          over_next;
   logic          slot_valid_next;
   logic [15:0]   slot_length_next;
@@ -199,13 +216,22 @@ module erc_compare_array (
   assign pat_pop = pat_valid & running & (~slot_valid_q | ~known_q | pattern_end);
 
   // pattern queue
-  assign seen_total = beat ? seen_plus_one_q : {1'b0, seen_q};
-  assign late_difference = beat ? {2'b00, slot_length_q} - {1'b0, seen_plus_one_q} : {2'b00, slot_length_q} - {2'b00, seen_q};
-  assign late_short = late_difference[17] | (late_difference == '0);
-  assign late_taken = late_short ? slot_length_q : seen_total[15:0];
-  assign late_remaining = late_short ? 16'd0 : late_difference[15:0];
-  assign late_one = ~late_short & (late_difference == 18'd1);
+  assign seen_total = beat ? seen_plus_one_q[15:0] : seen_q;
+  assign base_short = late_base_q[17] | (late_base_q == '0);
+  assign less_short = late_less_q[17] | (late_less_q == '0);
+  assign late_difference = beat ? late_less_q[15:0] : late_base_q[15:0];
+  assign late_short = beat ? less_short : base_short;
+  assign late_taken = late_short ? slot_length_q : seen_total;
+  assign late_remaining = late_short ? 16'd0 : late_difference;
+  assign late_one = beat ? late_less_q == 18'd1 : late_base_q == 18'd1;
   assign late_taken_plus_one = late_short ? slot_length_q + 16'd1 : (beat ? seen_plus_one_q[15:0] + 16'd1 : seen_plus_one_q[15:0]);
+
+  // all-ones checks on the registers, so no compare follows the lag select
+  assign seen_full = seen_q == 16'hffff;
+  assign seen_plus_one_full = seen_plus_one_q == 17'h0ffff;
+  assign slot_full = slot_length_q == 16'hffff;
+  assign remaining_full = remaining_q == 16'hffff;
+  assign late_taken_full = late_short ? slot_full : (beat ? seen_plus_one_full : seen_full);
 
   assign unknown_end = pattern_end & ~known_q & ~bypass;
   assign ended_pending = ~ended_zero_q | unknown_end;
@@ -221,24 +247,29 @@ module erc_compare_array (
     lag_next = '0;
     lag_zero_next = 1'b1;
     lag_plus_one_next = 16'd1;
+    lag_full_next = 1'b0;
     if (cfg_load | flush) begin
       lag_next = '0;
     end else if (lag_catch) begin
       lag_next = beat_last_q ? beat_remaining - 16'd1 : 16'd0;
       lag_zero_next = ~beat_last_q | remaining_one_q;
       lag_plus_one_next = beat_last_q ? beat_remaining : 16'd1;
+      lag_full_next = beat_last_q & ~remaining_nonzero_q;
     end else if (beat & range_q & ~lag_zero_q) begin
       lag_next = beat_last_q ? beat_remaining : 16'd1;
       lag_zero_next = 1'b0;
       lag_plus_one_next = beat_last_q ? beat_remaining + 16'd1 : 16'd2;
+      lag_full_next = beat_last_q & (known_q ? remaining_full : slot_full);
     end else if (pop_ended) begin
       lag_next = slot_length_q;
       lag_zero_next = ~slot_nonzero_q;
       lag_plus_one_next = slot_length_q + 16'd1;
+      lag_full_next = slot_full;
     end else if (pop_late) begin
       lag_next = late_taken;
-      lag_zero_next = (seen_total == '0) | ~slot_nonzero_q;
+      lag_zero_next = (~beat & seen_zero_q) | ~slot_nonzero_q;
       lag_plus_one_next = late_taken_plus_one;
+      lag_full_next = late_taken_full;
     end
   end
 
@@ -277,22 +308,44 @@ module erc_compare_array (
     end
   end
 
+  // entry length less the beats seen, and one less again, for a late entry
+  // in the next cycle. the head's copies keep the subtract off the pop
+  always_comb begin
+    seen_next = seen_q;
+    if (cfg_load | flush | pattern_end) begin
+      seen_next = '0;
+    end else if (beat && !seen_full) begin
+      seen_next = seen_plus_one_q[15:0];
+    end
+  end
+
+  assign slot_base = {2'b00, slot_length_q} - {2'b00, seen_next};
+  assign slot_less = {2'b00, slot_length_q} + {2'b11, ~seen_next};
+  assign head_base = {2'b00, pat_length} - {2'b00, seen_next};
+  assign head_less = {2'b00, pat_length} + {2'b11, ~seen_next};
+
   // next entry
   always_comb begin
     slot_valid_next = slot_valid_q;
     slot_length_next = slot_length_q;
     slot_nonzero_next = slot_nonzero_q;
     slot_one_next = slot_one_q;
+    late_base_next = slot_base;
+    late_less_next = slot_less;
     if (cfg_load | flush) begin
       slot_valid_next = 1'b0;
       slot_length_next = '0;
       slot_nonzero_next = 1'b0;
       slot_one_next = 1'b0;
+      late_base_next = '0;
+      late_less_next = '1;
     end else if (pat_pop) begin
       slot_valid_next = 1'b1;
       slot_length_next = pat_length;
       slot_nonzero_next = pat_length != '0;
       slot_one_next = pat_length == 16'd1;
+      late_base_next = head_base;
+      late_less_next = head_less;
     end else if (slot_take) begin
       slot_valid_next = 1'b0;
     end
@@ -328,7 +381,7 @@ module erc_compare_array (
   assign range_next = known_next ? remaining_nonzero_next : open_next & slot_nonzero_next;
   assign step_next = range_next & lag_zero_next & ~over_next;
   assign end_next = known_next ? remaining_one_next : slot_one_next;
-  assign catch_next = known_next & remaining_nonzero_next & ~lag_zero_next & (lag_next != 16'hffff) & ~over_next;
+  assign catch_next = known_next & remaining_nonzero_next & ~lag_zero_next & ~lag_full_next & ~over_next;
 
   always_comb begin
     if (lag_zero_next) begin
@@ -355,6 +408,8 @@ module erc_compare_array (
       slot_length_q <= '0;
       slot_nonzero_q <= 1'b0;
       slot_one_q <= 1'b0;
+      late_base_q <= '0;
+      late_less_q <= '1;
       open_q <= 1'b0;
       range_q <= 1'b0;
       step_q <= 1'b0;
@@ -375,6 +430,8 @@ module erc_compare_array (
       slot_length_q <= slot_length_next;
       slot_nonzero_q <= slot_nonzero_next;
       slot_one_q <= slot_one_next;
+      late_base_q <= late_base_next;
+      late_less_q <= late_less_next;
       open_q <= open_next;
       range_q <= range_next;
       step_q <= step_next;
@@ -411,7 +468,7 @@ module erc_compare_array (
         seen_plus_one_q <= 17'd1;
         pattern_q <= pattern_next;
         final_pattern_q <= pattern_next == last_pattern_q;
-      end else if (beat && seen_q != 16'hffff) begin
+      end else if (beat && !seen_full) begin
         seen_q <= seen_plus_one_q[15:0];
         seen_plus_one_q <= seen_plus_one_q + 17'd1;
       end
