@@ -9,6 +9,7 @@ module erc_codeword_queue (
   input  logic [127:0] line1,
   input  logic [2:0]   pop_count,
   output logic [63:0]  window,
+  output logic [7:0]   window_opcodes,
   output logic [2:0]   available,
   output logic [1:0]   room
 );
@@ -27,6 +28,14 @@ module erc_codeword_queue (
   logic [15:0]  entry [64];
   logic [3:0]   bank_row [4];
   logic [15:0]  bank_word [4];
+  logic [1:0]   bank_opcode [4];
+  logic [3:0]   row_following [4];
+  logic [5:0]   distance [4];
+  logic [127:0] first_line;
+  logic [1:0]   opcode_current [4];
+  logic [1:0]   opcode_following [4];
+  logic [1:0]   opcode_step [5][4];
+  logic [1:0]   opcode_next [4];
 
   // occupancy
   assign used_rows = write_line - read_index[6:3];
@@ -63,12 +72,14 @@ module erc_codeword_queue (
       read_index <= '0;
       for (int bank = 0; bank < 4; bank++) begin
         bank_row[bank] <= '0;
+        bank_opcode[bank] <= '0;
       end
     end else begin
       write_line <= clear ? 4'd0 : write_line + 4'(push_count);
       read_index <= read_next;
       for (int bank = 0; bank < 4; bank++) begin
         bank_row[bank] <= bank_row_next[bank];
+        bank_opcode[bank] <= opcode_next[bank];
       end
     end
   end
@@ -84,6 +95,37 @@ module erc_codeword_queue (
     end
     if (push_count == 2'd2) begin
       row_write[write_line[2:0] + 3'd1] = 1'b1;
+    end
+  end
+
+  // head opcodes
+  // each bank keeps the opcode of its head entry in a register, so the group
+  // end is found without the 16:1 select. an entry not yet written can only
+  // be in row write_line, so it takes its opcode from the first line pushed,
+  // which keeps the late push count off this path. a pop moves a bank on by
+  // at most one row
+  assign first_line = push_select_line1 ? line1 : line0;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      row_following[bank] = bank_row[bank] + 4'd1;
+      distance[bank] = {bank_row[bank], 2'(bank)} - read_index[5:0];
+      opcode_current[bank] = bank_opcode[bank];
+      if (7'(distance[bank]) >= count) begin
+        opcode_current[bank] = first_line[16 * {bank_row[bank][0], 2'(bank)} + 14 +: 2];
+      end
+      opcode_following[bank] = entry[{row_following[bank], 2'(bank)}][15:14];
+      if (7'(distance[bank]) + 7'd4 >= count) begin
+        opcode_following[bank] = first_line[16 * {row_following[bank][0], 2'(bank)} + 14 +: 2];
+      end
+    end
+    for (int step = 0; step < 5; step++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        opcode_step[step][bank] = (bank_row_step[step][bank] == bank_row[bank]) ? opcode_current[bank] : opcode_following[bank];
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      opcode_next[bank] = opcode_step[pop_count][bank];
     end
   end
 
@@ -117,6 +159,7 @@ module erc_codeword_queue (
     end
     for (int slot = 0; slot < 4; slot++) begin
       window[16 * slot +: 16] = bank_word[2'(read_index[1:0] + 2'(slot))];
+      window_opcodes[2 * slot +: 2] = bank_opcode[2'(read_index[1:0] + 2'(slot))];
     end
   end
 

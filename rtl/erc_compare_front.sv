@@ -45,6 +45,7 @@ module erc_compare_front (
   logic [1:0]  codeword_push;
   logic        codeword_select_line1;
   logic [63:0] window;
+  logic [7:0]  window_opcodes;
   logic [2:0]  available;
   logic [2:0]  pop_count;
   logic        hold_off;
@@ -57,7 +58,7 @@ module erc_compare_front (
   logic [63:0] take_table;
   logic [63:0] keep_old;
   logic [63:0] set_value;
-  logic [13:0] hold_count;
+  logic [14:0] hold_length;
   logic        run_valid;
   logic [63:0] run_mask;
   logic [15:0] run_low;
@@ -127,6 +128,7 @@ module erc_compare_front (
     .line1             (prog_line1),
     .pop_count         (pop_count),
     .window            (window),
+    .window_opcodes    (window_opcodes),
     .available         (available),
     .room              (codeword_room)
   );
@@ -136,6 +138,7 @@ module erc_compare_front (
     .rst_n           (rst_n),
     .clear           (clear),
     .window          (window),
+    .window_opcodes  (window_opcodes),
     .available       (available),
     .stream_complete (parser_end),
     .hold_off        (hold_off),
@@ -149,7 +152,7 @@ module erc_compare_front (
     .take_table      (take_table),
     .keep_old        (keep_old),
     .set_value       (set_value),
-    .hold_count      (hold_count)
+    .hold_length     (hold_length)
   );
 
   erc_mask_decompressor decompressor (
@@ -168,7 +171,7 @@ module erc_compare_front (
     .take_table         (take_table),
     .keep_old           (keep_old),
     .set_value          (set_value),
-    .hold_count         (hold_count),
+    .hold_length        (hold_length),
     .decode_take        (decode_take),
     .run_valid          (run_valid),
     .run_mask           (run_mask),

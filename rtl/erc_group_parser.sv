@@ -3,6 +3,7 @@ module erc_group_parser (
   input  logic        rst_n,
   input  logic        clear,
   input  logic [63:0] window,
+  input  logic [7:0]  window_opcodes,
   input  logic [2:0]  available,
   input  logic        stream_complete,
   input  logic        hold_off,
@@ -16,7 +17,7 @@ module erc_group_parser (
   output logic [63:0] take_table,
   output logic [63:0] keep_old,
   output logic [63:0] set_value,
-  output logic [13:0] hold_count
+  output logic [14:0] hold_length
 );
 
   localparam logic [1:0] OP_HOLD = 2'd0;
@@ -33,15 +34,16 @@ module erc_group_parser (
   logic        ready;
   logic [63:0] group_words;
   logic [3:0]  group_use;
+  logic [14:0] issue_length;
 
   // codeword classes
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       present[slot] = 3'(slot) < available;
-      is_load[slot] = present[slot] && window[16 * slot + 14 +: 2] == OP_LOAD;
+      is_load[slot] = present[slot] && window_opcodes[2 * slot +: 2] == OP_LOAD;
     end
     for (int slot = 0; slot < 3; slot++) begin
-      is_hold[slot] = present[slot] && window[16 * slot + 14 +: 2] == OP_HOLD;
+      is_hold[slot] = present[slot] && window_opcodes[2 * slot +: 2] == OP_HOLD;
     end
   end
 
@@ -93,6 +95,16 @@ module erc_group_parser (
     end
   end
 
+  // the hold length is formed here to keep the increment off the update stage
+  always_comb begin
+    issue_length = 15'd1;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (in_group[slot] && window_opcodes[2 * slot +: 2] == OP_HOLD) begin
+        issue_length = 15'(window[16 * slot +: 14]) + 15'd1;
+      end
+    end
+  end
+
   // group register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,6 +123,7 @@ module erc_group_parser (
       group_words <= window;
       group_use <= in_group;
       group_load <= issue_load;
+      hold_length <= issue_length;
     end
   end
 
@@ -120,23 +133,14 @@ module erc_group_parser (
     take_table = '0;
     keep_old = '1;
     set_value = '0;
-    hold_count = '0;
     for (int slot = 0; slot < 4; slot++) begin
-      if (group_use[slot]) begin
-        case (group_words[16 * slot + 14 +: 2])
-          OP_HOLD: begin
-            hold_count = group_words[16 * slot +: 14];
-          end
-          OP_LOAD: begin
-            take_table = '1;
-            keep_old = '0;
-          end
-          default: begin
-            take_table[group_words[16 * slot +: 6]] = 1'b0;
-            keep_old[group_words[16 * slot +: 6]] = 1'b0;
-            set_value[group_words[16 * slot +: 6]] = group_words[16 * slot + 14 +: 2] == OP_SET;
-          end
-        endcase
+      if (group_use[slot] && group_words[16 * slot + 14 +: 2] == OP_LOAD) begin
+        take_table = '1;
+        keep_old = '0;
+      end else if (group_use[slot] && group_words[16 * slot + 14 +: 2] != OP_HOLD) begin
+        take_table[group_words[16 * slot +: 6]] = 1'b0;
+        keep_old[group_words[16 * slot +: 6]] = 1'b0;
+        set_value[group_words[16 * slot +: 6]] = group_words[16 * slot + 14 +: 2] == OP_SET;
       end
     end
   end

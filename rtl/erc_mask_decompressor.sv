@@ -14,7 +14,7 @@ module erc_mask_decompressor (
   input  logic [63:0]  take_table,
   input  logic [63:0]  keep_old,
   input  logic [63:0]  set_value,
-  input  logic [13:0]  hold_count,
+  input  logic [14:0]  hold_length,
   output logic         decode_take,
   output logic         run_valid,
   output logic [63:0]  run_mask,
@@ -49,10 +49,12 @@ module erc_mask_decompressor (
   logic [63:0]  other_bits;
   logic [63:0]  mask_state;
   logic [63:0]  mask_next;
-  logic [17:0]  decrement;
   logic [17:0]  run_extended;
+  logic [17:0]  run_skip;
+  logic [17:0]  run_skip_new;
+  logic [17:0]  run_start;
+  logic [17:0]  run_start_skip;
   logic [17:0]  run_sum;
-  logic [17:0]  run_sum_new;
 
   // table writes
   // a line holds two masks and each macro takes 32 bits of one mask per
@@ -143,7 +145,7 @@ module erc_mask_decompressor (
       update_table <= take_table;
       update_keep <= keep_old;
       update_value <= set_value;
-      update_length <= 15'(hold_count) + 15'd1;
+      update_length <= hold_length;
     end
   end
 
@@ -192,11 +194,39 @@ module erc_mask_decompressor (
   // the newest run's last beat is kept less R', as a low half and an upper
   // half that takes the low half's carry one cycle late; it starts at -1,
   // so the first run ends at its length less one
-  // the skip count arrives late, so the new run's end is added first
-  assign decrement = mask_skip ? 18'(mask_skip_count) : 18'(mask_advance);
-  assign run_extended = {2'b00, run_low} + 18'(update_length);
-  assign run_sum = {2'b00, run_low} - decrement;
-  assign run_sum_new = run_extended - decrement;
+  // the skip count arrives late and advance and skip later still, so both
+  // ends are formed for a skip and the consumer's terms only select. the
+  // sums are parallel prefix adders, since synthesis makes a plain one a
+  // ripple chain
+  function automatic logic [17:0] prefix_sum(input logic [17:0] left, input logic [17:0] right, input logic carry_in);
+    logic [17:0] generate_bits;
+    logic [17:0] propagate_bits;
+    logic [17:0] group_generate;
+    logic [17:0] group_propagate;
+    logic [17:0] result;
+    generate_bits = left & right;
+    propagate_bits = left ^ right;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span < 18; span = span * 2) begin
+      for (int index = 17; index >= span; index--) begin
+        group_generate[index] = group_generate[index] || (group_propagate[index] && group_generate[index - span]);
+        group_propagate[index] = group_propagate[index] && group_propagate[index - span];
+      end
+    end
+    result[0] = propagate_bits[0] ^ carry_in;
+    for (int index = 1; index < 18; index++) begin
+      result[index] = propagate_bits[index] ^ (group_generate[index - 1] || (group_propagate[index - 1] && carry_in));
+    end
+    return result;
+  endfunction
+
+  assign run_extended = prefix_sum({2'b00, run_low}, 18'(update_length), 1'b0);
+  assign run_skip = prefix_sum({2'b00, run_low}, ~18'(mask_skip_count), 1'b1);
+  assign run_skip_new = prefix_sum(run_extended, ~18'(mask_skip_count), 1'b1);
+  assign run_start = update_go ? run_extended : {2'b00, run_low};
+  assign run_start_skip = update_go ? run_skip_new : run_skip;
+  assign run_sum = mask_skip ? run_start_skip : (mask_advance ? prefix_sum(run_start, '1, 1'b0) : run_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,16 +241,12 @@ module erc_mask_decompressor (
       run_carry <= '0;
     end else begin
       run_upper <= run_upper + {{15{run_carry[1]}}, run_carry};
+      run_low <= run_sum[15:0];
+      run_carry <= run_sum[17:16];
       if (update_go) begin
         run_valid <= 1'b1;
-        run_low <= run_sum_new[15:0];
-        run_carry <= run_sum_new[17:16];
-      end else begin
-        run_low <= run_sum[15:0];
-        run_carry <= run_sum[17:16];
-        if (run_take) begin
-          run_valid <= 1'b0;
-        end
+      end else if (run_take) begin
+        run_valid <= 1'b0;
       end
     end
   end
