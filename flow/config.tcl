@@ -40,6 +40,7 @@ set strap5_pitch 27.2
 # placement
 set place_density 0.60
 set guide_log_band 150.0
+set guide_dump_width 300.0
 set scan_chains_cmp 12
 set scan_chains_fab 4
 set tie_padding 1

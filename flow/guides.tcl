@@ -20,19 +20,26 @@ lassign $macro_box(table_high) - - - table_y1
 # one box a guide, clear of the macros
 set gap 5.0
 set log_band [expr {$log_y0 - $guide_log_band}]
+set dump_x1 [expr {$log_x0 + $guide_dump_width}]
 set guide_boxes [dict create \
   fabric [list $core_x0 $prefetch_y0 [expr {$log_x0 - $gap}] $core_y1] \
-  log [list $log_x0 $log_band $core_x1 [expr {$log_y0 - $gap}]] \
+  dump [list $log_x0 $log_band $dump_x1 [expr {$log_y0 - $gap}]] \
+  log [list [expr {$dump_x1 + $gap}] $log_band $core_x1 [expr {$log_y0 - $gap}]] \
   parser [list $prefetch_x0 [expr {$prefetch_y1 + $gap}] $prefetch_x1 [expr {$log_band - $gap}]] \
   compare [list [expr {$prefetch_x1 + $gap}] [expr {$table_y1 + $gap}] $core_x1 [expr {$log_band - $gap}]] \
   decompressor [list $prefetch_x0 [expr {$table_y1 + $gap}] $prefetch_x1 [expr {$prefetch_y0 - $gap}]]]
 
 # named cells by module path, first match wins; the clock switch stays free
+# The crossing FIFOs are split by clock. The dump FIFO's write side sits with
+# its writer at the west end of the log band, next to the storage, and the
+# program FIFO's read side sits with the parser. Bus registers keep escaped
+# brackets in their names (write_toggle\[0\]_reg).
 set guide_names {
   {} {clock_switch.* cmp_reset_sync.*}
-  fabric {fetch.* program_fifo.slot* program_fifo.*_sync* dump_fifo.* dump_writer.* control.* fab_test_mux.* fab_reset_* test_done_sync.*}
-  log {back.log.* back.dump.*}
-  parser {program_fifo.head_stage.* front.parser.* front.prefetch.store_* front.pattern_queue.*}
+  dump {back.dump.* {dump_fifo.write_toggle\\\[*} dump_fifo.write_index* dump_fifo.read_toggle_sync.* dump_fifo.read_toggle_seen*}
+  parser {program_fifo.head_stage.* {program_fifo.read_toggle\\\[*} program_fifo.read_index* program_fifo.write_toggle_sync.* program_fifo.write_toggle_seen* program_fifo.write_toggle_late* front.parser.* front.prefetch.store_* front.pattern_queue.*}
+  fabric {fetch.* program_fifo.* dump_fifo.* dump_writer.* control.* fab_test_mux.* fab_reset_* test_done_sync.*}
+  log {back.log.*}
   decompressor {front.decompressor.* front.group_parser.* front.codeword_queue.*}
   compare {back.* front.prefetch.* front.mask_fifo.*}
 }
