@@ -132,7 +132,7 @@ Expected words lead the shift by about 510 beats and codewords only by the
 codeword lead M, which therefore limits the stall. The table gives what the
 compare side holds when a stall begins, less the time that the first line
 after the stall needs to reach the mask FIFO. The figures are for the fast
-rate and the default ``FIFO_DEPTH``.
+rate and ``FIFO_DEPTH`` 16.
 
 .. list-table:: Stall budget at four codewords per beat
    :header-rows: 1
@@ -144,22 +144,22 @@ rate and the default ``FIFO_DEPTH``.
    * - codewords in the codeword queue (lead M)
      - 12
      - 144 ns
-   * - lines in the program FIFO (``FIFO_DEPTH`` = 8)
-     - 8
-     - 96 ns
+   * - lines in the program FIFO (``FIFO_DEPTH`` = 16)
+     - 16
+     - 192 ns
    * - stored ahead of the shift
-     - 20
-     - 240 ns
+     - 28
+     - 336 ns
    * - program FIFO crossing of the first line after the stall, half the
        per-entry round trip
      -
      - -44 ns
    * - parser and mask decompressor stages, allowance
      - 4
-     - -48 ns
+     - -48 ns, an estimate, not measured
    * - longest AXI read stall
      -
-     - 148 ns
+     - 244 ns
 
 A stall is the time in which the R channel returns no data while
 ``m_axi_rready`` is high. The read skid buffer is not counted. A longer stall

@@ -110,7 +110,7 @@ Parameter
 ==============  =======  ========================================================
 Parameter       Default  Function
 ==============  =======  ========================================================
-FIFO_DEPTH      8        entries of the program FIFO and of the dump FIFO, 6 to 16
+FIFO_DEPTH      16       entries of the program FIFO and of the dump FIFO, 6 to 16
 ==============  =======  ========================================================
 
 Requests that meet

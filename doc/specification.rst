@@ -432,6 +432,7 @@ Sizes and margins
                              stages each way plus the write and read cycles), so 8
                              entries carry 1.1 to 1.5 lines per fast cycle, above the 1.0
                              needed at four codewords per beat. Depths 6 and 7 fall short.
+                             ``FIFO_DEPTH`` is 16, chosen for the cell count (below).
    Bandwidth                 AXI gives one 16-byte line per clk_fab cycle, 1.2 lines per
                              fast compare cycle. A beat needs half an EXPECT line and up to
                              half a MASK line, plus one header in 17 lines.
@@ -445,3 +446,17 @@ Sizes and margins
    Insertion budget          0.75 ns input buffer, switch and test mux, 1.3 ns trunk,
                              1.0 ns local tree with one clock gate, 0.3 ns margin.
    ========================  =============================================================
+
+Cell count and FIFO depth
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the full RTL (Yosys, flat, mapped to the ss 100 C
+1.60 V library, seven SRAMs included in the count) gave 26,103 cells and
+279,948 um2 of standard-cell area at ``FIFO_DEPTH`` 8, and 31,548 cells and
+345,374 um2 at 16. Each entry of the two FIFOs adds about 680 cells, so the
+planned 35,000 cells would need a depth of about 21, outside the allowed 6
+to 16. The depth is therefore set to 16, the nearest to 35,000, and the count
+stays short of the plan at the parameter's limit. After the timing changes
+to the RTL, which added pipeline registers, the synthesized count is 35,931
+cells and 388,092 um2 at depth 16. With the seven macros this gives a die of
+2738.38 x 1832.40 um (core 2718.14 x 1811.52 um) at 46.0% utilization.

@@ -1,0 +1,126 @@
+# Loggerhead-ERC
+
+Loggerhead-ERC is the expected-response compare engine of the SoC's in-system
+test controller. During the key-on and key-off self-tests it reads a test
+program over a 128-bit AXI4 manager port, compares the 64 unloaded scan chain
+bits of every compare cycle with expected words under a decompressed X mask,
+counts fails per chain, reports pattern fail to the test sequencer within four
+cycles and logs every failing cycle in SRAM, from which a dump is written back
+over AXI4. It never stalls the shift. The block is one flat level in sky130hd
+with seven SRAM macros, four clocks and three modes (fast, slow and scan shift)
+on one netlist and one layout.
+
+![placed block](doc/images/placed.png)
+
+The picture shows the placed block (run 005): log macros along the north
+edge, the prefetch pair in the middle, the mask tables at the south-east, the
+fetch unit and FIFOs beside the AXI pins in the north-west, the compare array
+east of the prefetch, and the PLL keep-out at the south-west corner.
+
+## Status
+
+The RTL, its testbench, the reference model, the three-mode constraints and
+the flow through placement are in place, and continuous integration passes.
+Placement at ss with 5% OCV meets the trial bound in every mode but leaves
+-0.04 ns in the fast mode. The clock trees, routing, GDS and the full sign-off
+run have not been done yet, so the block is **not signed off**. RTL freeze has
+not been declared.
+
+The design is one level, so flat timing across a hierarchy does not apply.
+
+## Targets and results
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 006, bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 006, every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 006, bench run rates |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns, zero-delay cells | `make rate-switch` on the synthesized netlist of run 005 |
+| Cell count | about 35,000 | 35,931 at synthesis, FIFO_DEPTH 16 | 005 |
+| Utilization at floorplan | 46% | 46.0% (die 2738.38 x 1832.40 um) | 005 |
+| Setup, fast, ss, 5% OCV | 0 (placement bound -0.6 ns, clk_fab -0.5 ns) | clk_pll -0.04 ns, clk_fab +0.07 ns, TNS -0.07 ns | 005 |
+| Setup, slow | 0 | +0.07 ns (clk_fab) | 005 |
+| Setup, shift | 0 | +2.53 ns | 005 |
+| Hold, every mode | 0 | +0.31 ns, ideal clocks | 005 |
+| Line and branch coverage | 90% each | 98.7%, 97.0% | 006 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 006 |
+| Scan chains | 16, 12 compare and 4 fabric | 16 chains, 10,716 registers, all shift | `make scan-flush` on the placed netlist of run 005 |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | not measured, no clock tree yet | |
+| Static IR drop | 3% per rail | not measured | |
+| DRC, LVS, antennas | clean | not run | |
+
+Run numbers refer to the records in `runs/`. Placement figures come from
+estimated parasitics with ideal clocks. Figures that involve an SRAM rest on
+the macros' typical-only Liberty with a 10% derate and are estimates.
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off; only SIGNOFF
+PASS is signed off), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
+Verilog 13, Python 3 and the sky130A PDK with its SRAM macros under
+`$PDK_ROOT`. Nothing is downloaded.
+
+## Test command
+
+```
+.ci/run
+```
+
+It runs `make ci`: lock, design, bench, coverage and mutants through
+`signoff run --only`, the reference model's unit tests and a regeneration
+check of `tests/cases`, synthesis, floorplan and global placement with their
+checks (unconstrained endpoints, constraints that match nothing, illegal
+macros, unconnected supplies), `signoff run --early` on the placed database,
+and the floorplan and scan check with its fault demonstrations.
+
+## Make targets
+
+| Target | Does |
+|---|---|
+| `make model`, `make cases`, `make cases-check` | model tests; regenerate and compare the test cases |
+| `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
+| `make ci-flow` | synthesis through global placement with the mode checks |
+| `make check-floorplan` | floorplan and scan targets on a placed database |
+| `make xcheck` | four-state Icarus run: no control output unknown after reset |
+| `make scan-flush` | random data through every scan chain of the placed netlist |
+| `make rate-switch` | rate switches on the netlist, shortest clk_cmp pulse |
+
+## Layout of the repository
+
+| Folder | Holds |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking testbench and the SRAM models it uses |
+| `model/` | the reference model and the program generator |
+| `tests/cases/` | generated test programs and expected results |
+| `sdc/` | constraints of the fast, slow and shift modes |
+| `flow/` | the Yosys and OpenROAD scripts |
+| `scripts/` | the project's own checks and simulations |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | the table of runs and a record of each deciding run |
+
+## Open items and known weaknesses
+
+The open items of sign-off stand in `signoff/pending`. Beyond them:
+
+- The locked limits plan 70,000 cells, which is twice the requirements'
+  figure of about 35,000. The limit is kept as locked and the row is listed.
+- OpenSTA takes a maximum transition only on ports, clocks and the design, so
+  the SRAM address and mask pins are held by the SDC's design-wide limit
+  under `[[timing.macro_pin]]`, not by a limit on those pins.
+- Five mutants survive the bench. None of them was proved equivalent. Two
+  lost resets (`dump_sync.source_toggle`, `back.control.running_q`) are also
+  cleared by the other domain's synchronized reset on the first clock edge
+  inside the reset. Two prefetch occupancy terms (`full` with a negative
+  distance, `upper_minus1` while a carry is pending) matter only before
+  `seq_ready` or for one cycle while the fabric starves the prefetch. The dump
+  FIFO's `read_valid` mutant lets one line written before a compare reset go
+  out with WSTRB ones, which the specification does not forbid.
+- After an early `unload_last` of k beats, the next pattern's first beats can
+  find no mask or pattern entry for up to k - M cycles (specification, Beat
+  alignment). A sequencer that waits k cycles avoids it.
+- The clk_osc activity detector assumes clk_pll is either near its rate or
+  stopped. A PLL slowing below about 20 MHz could be cut as if stopped.
+- The stall budget in the integration notes uses an estimated allowance for
+  the parser and decompressor stages, not a measured one.
