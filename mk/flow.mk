@@ -13,11 +13,13 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 export FLOW_DIR KIT_DIR FIFO_DEPTH NUM_THREADS SDC_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place placed image FORCE
+.PHONY: synth floorplan place placed cts route image FORCE
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 placed: place
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
 image: doc/images/placed.png
 
 # run-time copies of kit views
@@ -67,6 +69,20 @@ $(FLOW_DIR)/3_place.hash: $(FLOW_DIR)/3_1_global.odb $(CHECK_MODES) flow/detail_
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.hash
 	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/3_place.time $(OPENROAD) flow/detail_place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1
+
+$(FLOW_DIR)/4_cts.hash: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
+	$(call content_hash,cts $(SDC_FILES) threads=$(NUM_THREADS))
+
+# the tree, then timing repair in a session of its own
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.hash
+	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/4_1_tree.time $(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/4_1_tree.log 2>&1
+	CTS_REPAIR=1 /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/4_cts.time $(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/4_cts.log 2>&1
+
+$(FLOW_DIR)/5_route.hash: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
+	$(call content_hash,route $(SDC_FILES) threads=$(NUM_THREADS))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
+	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_route.time $(OPENROAD) flow/route.tcl > $(FLOW_DIR)/logs/5_route.log 2>&1
 
 doc/images/placed.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
 	@mkdir -p $(@D)

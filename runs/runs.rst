@@ -5,8 +5,8 @@ One row per run that decided something. Slack figures are at the ss corner
 (1.60 V, 100 C) with 5% OCV and the specification's uncertainty, from
 placement with estimated parasitics and ideal clocks, in the fast mode unless
 a mode is named. Figures that touch an SRAM rest on its typical Liberty view
-with a 10% derate and are estimates. No run has reached the clock tree or
-routing, so overflow and DRC are not yet measured.
+with a 10% derate and are estimates. No run has reached detailed routing, so DRC is not yet
+measured.
 
 .. table:: Runs
 
@@ -19,4 +19,5 @@ routing, so overflow and DRC are not yet measured.
    004   r004_first_placement      placement     -2.66     -251.3      +0.33     not run   not run  34,118 cells
    005   r005_placement            placement     -0.04     -0.07       +0.31     not run   not run  35,931 cells, 51% placed
    006   r006_ci                   global place  n/a       n/a         n/a       not run   not run  n/a
+   007   r007_clock_tree_trial     clock tree    -6.36     not kept    -3.37     42,748    not run  n/a
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================

@@ -22,8 +22,10 @@ east of the prefetch, and the PLL keep-out at the south-west corner.
 The RTL, its testbench, the reference model, the three-mode constraints and
 the flow through placement are in place, and continuous integration passes.
 Placement at ss with 5% OCV meets the trial bound in every mode but leaves
--0.04 ns in the fast mode. The clock trees, routing, GDS and the full sign-off
-run have not been done yet, so the block is **not signed off**. RTL freeze has
+-0.04 ns in the fast mode. A first clock tree trial (run 007) gave
+clk_cmp 4.57 to 6.65 ns of insertion delay against 3.5 ns and left global
+routing with overflow around the prefetch macros. Routing, GDS and the full
+sign-off run have not been done yet, so the block is **not signed off**. RTL freeze has
 not been declared.
 
 The design is one level, so flat timing across a hierarchy does not apply.
@@ -45,7 +47,7 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Line and branch coverage | 90% each | 98.7%, 97.0% | 006 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 006 |
 | Scan chains | 16, 12 compare and 4 fabric | 16 chains, 10,716 registers, all shift | `make scan-flush` on the placed netlist of run 005 |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | not measured, no clock tree yet | |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.57 to 6.65 ns, spread 2.08 ns, first trial | 007 |
 | Static IR drop | 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -79,6 +81,7 @@ and the floorplan and scan check with its fault demonstrations.
 |---|---|
 | `make model`, `make cases`, `make cases-check` | model tests; regenerate and compare the test cases |
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
+| `make cts`, `make route` | clock tree and routing, first versions (run 007); not yet converging |
 | `make ci-flow` | synthesis through global placement with the mode checks |
 | `make check-floorplan` | floorplan and scan targets on a placed database |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
