@@ -95,3 +95,11 @@ set_false_path -hold -from [get_clocks clk_osc] -to [get_clocks clk_pll]
 # rate_ack is the pll enable seen through a synchronizer on the compare clock
 set_max_delay $compare_period -ignore_clock_latency -from [get_clocks clk_pll] -to [get_clocks $compare_clock]
 set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks $compare_clock]
+
+# scan paths across the rates
+# the chains pass through the switch's own flops, so shift paths join the
+# compare clock and the other rate clock, and scan_en holds them off in this
+# mode. they get the bound of the switch crossings, and the other direction
+# has the bound of rate_ack above
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks $compare_clock] -to [get_clocks clk_pll]
+set_false_path -hold -from [get_clocks $compare_clock] -to [get_clocks clk_pll]
