@@ -4,4 +4,4 @@ export TMPDIR := /tmp
 .PHONY: all
 all: placed
 
-include mk/*.mk
+include mk/flow.mk $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
