@@ -9,7 +9,8 @@ set cell_lefs [list $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $kit_dir/sk
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
-set dont_use {*probe* *lpflow* *__edf* *__sedf*}
+# and2_0 beside o21ai_0 breaks npc.2, as the kit's own exclusion list says
+set dont_use {*probe* *lpflow* *__edf* *__sedf* *__and2_0 *__o21ai_0}
 
 # synthesis
 set synth_period_ps 10000
@@ -21,6 +22,7 @@ set aspect_ratio 1.5
 set core_margin 10.0
 set pll_keepout 400.0
 set macro_channel 60.0
+set prefetch_channel 200.0
 set gcell_pitch 6.9
 set macro_top_window {0.8 1.5}
 set site unithd
@@ -38,9 +40,11 @@ set strap5_width 1.6
 set strap5_pitch 27.2
 
 # placement
-set place_density 0.60
-set guide_log_band 150.0
-set guide_dump_width 300.0
+set place_density 0.50
+set guide_log_band 60.0
+set guide_dump_width 450.0
+set guide_dump_height 150.0
+set guide_parser_inset 360.0
 set scan_chains_cmp 12
 set scan_chains_fab 4
 set tie_padding 1

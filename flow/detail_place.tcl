@@ -5,6 +5,7 @@ read_db $::env(FLOW_DIR)/3_1_global.odb
 set block [ord::get_db_block]
 read_timing
 set_dont_use $dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 estimate_parasitics -placement
 
 # electrical repair
@@ -43,23 +44,24 @@ foreach net $wide_nets {
 }
 
 # repair_design passes over any net that case analysis holds constant, which
-# left scan_en and both reset trees unbuffered. The case analysis on their
-# pins is lifted while it runs and set again as the sdc has it.
+# left scan_en, test_mode and both reset trees unbuffered, and the test muxes'
+# enables with slews of several nanoseconds. The case analysis on their pins
+# is lifted while it runs and set again as the sdc has it.
 foreach mode {fast slow} {
   set_mode $mode
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 set_mode shift
-unset_case_analysis [get_ports {scan_en rst_fab_n rst_cmp_n}]
+unset_case_analysis [get_ports {scan_en test_mode rst_fab_n rst_cmp_n}]
 
 repair_design -verbose -buffer_gain 4.0
 
 foreach mode {fast slow} {
   set_mode $mode
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 set_mode shift
-set_case_analysis 1 [get_ports {scan_en rst_fab_n rst_cmp_n}]
+set_case_analysis 1 [get_ports {scan_en test_mode rst_fab_n rst_cmp_n}]
 global_connect
 
 detailed_placement

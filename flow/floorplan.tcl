@@ -91,13 +91,16 @@ foreach inst $tables {
   set x [expr {$x + $table_width + $macro_channel}]
 }
 
-# prefetch pair centred between the table row and the log row, word 0 east
-set pair_width [expr {2 * $log_width + $macro_channel}]
+# prefetch pair centred between the table row and the log row, word 0 east.
+# With a 60 um channel the pair walled the parser off from the decompressor and
+# the compare logic, and global routing overflowed over both macros, so the
+# channel between them carries that traffic.
+set pair_width [expr {2 * $log_width + $prefetch_channel}]
 set x [expr {$core_x0 + round(($core_width - $pair_width) / 2 / $site_width) * $site_width}]
 set y [expr {($core_y0 + $table_height + $core_y1 - $log_height) / 2 - $log_height / 2}]
 foreach inst [lreverse $prefetch] {
   set prefetch_y [lindex [place_sram $inst $x $y MX] 1]
-  set x [expr {$x + $log_width + $macro_channel}]
+  set x [expr {$x + $log_width + $prefetch_channel}]
 }
 
 # PLL keep-out
@@ -116,7 +119,7 @@ set prefetch_x0 [expr {$core_x0 + round(($core_width - $pair_width) / 2 / $site_
 foreach channel [list \
   [list [expr {$core_x1 - 2 * $log_width - 2 * $macro_channel}] $log_y0 [expr {$core_x1 - 2 * $log_width - $macro_channel}] $core_y1] \
   [list [expr {$core_x1 - $log_width - $macro_channel}] $log_y0 [expr {$core_x1 - $log_width}] $core_y1] \
-  [list [expr {$prefetch_x0 + $log_width}] $prefetch_y [expr {$prefetch_x0 + $log_width + $macro_channel}] [expr {$prefetch_y + $log_height}]] \
+  [list [expr {$prefetch_x0 + $log_width}] $prefetch_y [expr {$prefetch_x0 + $log_width + $prefetch_channel}] [expr {$prefetch_y + $log_height}]] \
   [list [expr {$table_x0 + $table_width}] $core_y0 [expr {$table_x0 + $table_width + $macro_channel}] [expr {$core_y0 + $table_height}]]] {
   create_blockage -region $channel -soft
 }

@@ -79,8 +79,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 # Each unit is guided beside its macro port or pin field. The guides act as
 # fences in global placement, so they are removed once it is done, and repair
 # buffers and the legaliser stay free.
+# At a density of 0.6 the parser and compare areas overflowed global routing
+# by 73,300 while the guides were a fifth full, so the cells are spread further
+# and inflated where the router's estimate is congested. At 0.4 the dump
+# fifo's read multiplexer lost 1.5 ns to the longer wires.
+set_routing_layers -signal $min_layer-$max_layer
 source flow/guides.tcl
-global_placement -density $place_density
+global_placement -density $place_density -routability_driven
 foreach group $groups {
   set region [$group getRegion]
   odb::dbGroup_destroy $group

@@ -21,11 +21,17 @@ lassign $macro_box(table_high) - - - table_y1
 set gap 5.0
 set log_band [expr {$log_y0 - $guide_log_band}]
 set dump_x1 [expr {$log_x0 + $guide_dump_width}]
+
+# The parser spread along the whole prefetch row in a band under 140 um tall
+# left its select nets a millimetre long, and that band overflowed global
+# routing, so it has a squarer box over the channel between the prefetch
+# macros.
 set guide_boxes [dict create \
   fabric [list $core_x0 $prefetch_y0 [expr {$log_x0 - $gap}] $core_y1] \
-  dump [list $log_x0 $log_band $dump_x1 [expr {$log_y0 - $gap}]] \
+  dump [list $log_x0 [expr {$log_y0 - $guide_dump_height}] $dump_x1 [expr {$log_y0 - $gap}]] \
   log [list [expr {$dump_x1 + $gap}] $log_band $core_x1 [expr {$log_y0 - $gap}]] \
-  parser [list $prefetch_x0 [expr {$prefetch_y1 + $gap}] $prefetch_x1 [expr {$log_band - $gap}]] \
+  parser [list [expr {max($dump_x1, $prefetch_x0 + $guide_parser_inset) + $gap}] [expr {$prefetch_y1 + $gap}] \
+    [expr {$prefetch_x1 - $guide_parser_inset}] [expr {$log_band - $gap}]] \
   compare [list [expr {$prefetch_x1 + $gap}] [expr {$table_y1 + $gap}] $core_x1 [expr {$log_band - $gap}]] \
   decompressor [list $prefetch_x0 [expr {$table_y1 + $gap}] $prefetch_x1 [expr {$prefetch_y0 - $gap}]]]
 

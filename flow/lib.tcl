@@ -198,7 +198,7 @@ proc buffer_tree {net fanout master} {
     foreach group [split_by_location $loads [expr {([llength $loads] + $fanout - 1) / $fanout}]] {
       set name "[$net getName]_tree_${level}_$index"
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       set x 0
       set y 0
       foreach inst $group {
@@ -220,4 +220,47 @@ proc buffer_tree {net fanout master} {
     }
     incr level
   }
+}
+
+# setup at ss and hold at ff: one scene a mode and corner. The scenes are all
+# defined before any parasitics are set, because the estimator sizes its
+# tables by the scenes that exist then.
+proc read_timing_corners {} {
+  global slow_lib fast_lib sram_masters ocv_derate sram_derate
+  set sram_libs [lmap master $sram_masters {string cat $::env(KIT_DIR)/ $master .lib}]
+  foreach lib [concat $slow_lib $fast_lib $sram_libs] {
+    read_liberty $lib
+  }
+  foreach mode {fast slow shift} {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed || [regexp {not found|no valid objects} $text]} {
+      error "$mode.sdc: $message $text"
+    }
+  }
+  foreach mode {fast slow shift} {
+    define_scene $mode -mode $mode -liberty [concat $slow_lib $sram_libs]
+    define_scene ${mode}_ff -mode $mode -liberty [concat $fast_lib $sram_libs]
+  }
+  set_timing_derate -early [expr {1.0 - $ocv_derate}]
+  set_timing_derate -late [expr {1.0 + $ocv_derate}]
+  foreach master $sram_masters {
+    set_timing_derate -cell_delay -early [expr {1.0 - $sram_derate}] [get_lib_cells */$master]
+    set_timing_derate -cell_delay -late [expr {1.0 + $sram_derate}] [get_lib_cells */$master]
+  }
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+}
+
+# hold at ff, one file for every mode
+proc report_hold_ff {stage} {
+  set report $::env(FLOW_DIR)/reports/${stage}_timing_ff.txt
+  sta::redirect_file_begin $report
+  foreach mode {fast slow shift} {
+    puts "\nmode $mode, ff corner, hold"
+    report_checks -scenes ${mode}_ff -path_delay min -format slack_only
+    report_checks -scenes ${mode}_ff -path_delay min -group_path_count 3
+  }
+  sta::redirect_file_end
 }

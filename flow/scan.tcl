@@ -21,7 +21,10 @@ set chain 0
 foreach {domain chains} [list compare $scan_chains_cmp fabric $scan_chains_fab] {
   foreach part [split_by_location [dict get $domain_flops $domain] $chains] {
     # serpentine order in horizontal bands, registers on the falling edge
-    # first so that no bit is skipped at the change of edge
+    # first so that no bit is skipped at the change of edge. The switch's own
+    # rising-edge registers sit on short branches beside the entry, about
+    # 1.5 ns ahead of the compare tree, so they go last: a link from them into
+    # the compare tree would race in shift.
     set keyed {}
     foreach inst $part {
       lassign [$inst getLocation] x y
@@ -31,6 +34,10 @@ foreach {domain chains} [list compare $scan_chains_cmp fabric $scan_chains_fab] 
       if {$clock eq "NULL"} {
         set edge_rank 0
       } else {
+        set ports [clock_ports [$clock getNet]]
+        if {$domain eq "compare" && !("clk_pll" in $ports && "clk_osc" in $ports)} {
+          set edge_rank 2
+        }
         foreach iterm [[$clock getNet] getITerms] {
           if {[$iterm isOutputSignal] && [string match *inv* [[[$iterm getInst] getMaster] getName]]} {
             set edge_rank 0
