@@ -13,34 +13,8 @@ if {$repair} {
 set block [ord::get_db_block]
 set library [ord::get_db]
 
-# timing
-# Setup is repaired at ss and hold at ff. The estimator sizes its tables by
-# the scenes that exist when the wire parasitics are set, so every scene is
-# defined here ahead of them rather than added after read_timing.
-set sram_libs [lmap master $sram_masters {string cat $::env(KIT_DIR)/ $master .lib}]
-foreach lib [concat $slow_lib $fast_lib $sram_libs] {
-  read_liberty $lib
-}
-foreach mode {fast slow shift} {
-  sta::redirect_string_begin
-  set failed [catch {read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc} message]
-  set text [sta::redirect_string_end]
-  puts -nonewline $text
-  if {$failed || [regexp {not found|no valid objects} $text]} {
-    error "$mode.sdc: $message $text"
-  }
-}
-foreach mode {fast slow shift} {
-  define_scene $mode -mode $mode -liberty [concat $slow_lib $sram_libs]
-  define_scene ${mode}_ff -mode $mode -liberty [concat $fast_lib $sram_libs]
-}
-set_timing_derate -early [expr {1.0 - $ocv_derate}]
-set_timing_derate -late [expr {1.0 + $ocv_derate}]
-foreach master $sram_masters {
-  set_timing_derate -cell_delay -early [expr {1.0 - $sram_derate}] [get_lib_cells */$master]
-  set_timing_derate -cell_delay -late [expr {1.0 + $sram_derate}] [get_lib_cells */$master]
-}
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# setup is repaired at ss and hold at ff
+read_timing_corners
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
@@ -114,6 +88,9 @@ if {$repair} {
   estimate_parasitics -placement
   report_clock_tree 4_1_tree
   report_modes 4_1_tree
+  if {$::env(CTS_REPAIR) eq "report"} {
+    exit
+  }
 
   # The entry cells moved away from the drivers of their selects and enables,
   # so the electrical repair runs again first.
@@ -125,6 +102,10 @@ if {$repair} {
   set hold_margin 0.05
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # hold repair resizes cells down, which cost the fabric clock 2.3 ns on the
+  # fetch address increment, so setup is repaired once more
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -verbose
   detailed_placement
   optimize_mirroring
   global_connect
@@ -133,14 +114,7 @@ if {$repair} {
   estimate_parasitics -placement
   report_clock_tree 4_cts
   report_modes 4_cts
-  set report $::env(FLOW_DIR)/reports/4_cts_timing_ff.txt
-  sta::redirect_file_begin $report
-  foreach mode {fast slow shift} {
-    puts "\nmode $mode, ff corner, hold"
-    report_checks -scenes ${mode}_ff -path_delay min -format slack_only
-    report_checks -scenes ${mode}_ff -path_delay min -group_path_count 3
-  }
-  sta::redirect_file_end
+  report_hold_ff 4_cts
   report_design_area
   write_db $::env(FLOW_DIR)/4_cts.odb
   exit
@@ -210,7 +184,7 @@ proc pin_centre {inst net} {
 proc add_trunk_buffer {net group name} {
   global block trunk_buffer
   set buffer [odb::dbInst_create $block $trunk_buffer $name]
-  set branch [odb::dbNet_create $block $name]
+  set branch [odb::dbNet_create $block ${name}_net]
   $branch setSigType CLOCK
   set x 0
   set y 0
@@ -229,75 +203,6 @@ proc add_trunk_buffer {net group name} {
   [$buffer findITerm X] connect $branch
   place_clock_cell $buffer [ord::dbu_to_microns [expr {$x / [llength $group]}]] [ord::dbu_to_microns [expr {$y / [llength $group]}]]
   return $buffer
-}
-
-# Each branch of a trunk net longer than the spacing gets clkbuf_16 repeaters
-# along its L-shaped route, because one buffer driving a few millimetres at ss
-# took about 0.9 ns with a slew of 0.6 ns.
-proc add_repeaters {net spacing} {
-  global block trunk_buffer
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] driver_x driver_y
-    }
-  }
-  set branches {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend branches $iterm
-    }
-  }
-  set index 0
-  foreach iterm $branches {
-    lassign [pin_centre [$iterm getInst] $net] load_x load_y
-    set dx [expr {$load_x - $driver_x}]
-    set dy [expr {$load_y - $driver_y}]
-    set length [expr {abs($dx) + abs($dy)}]
-    set count [expr {int($length / [ord::microns_to_dbu $spacing])}]
-    set branch $net
-    for {set step 1} {$step <= $count} {incr step} {
-      set along [expr {double($length) * $step / ($count + 1)}]
-      if {$along <= abs($dx)} {
-        set x [expr {$driver_x + ($dx < 0 ? -$along : $along)}]
-        set y $driver_y
-      } else {
-        set x $load_x
-        set y [expr {$driver_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
-      }
-      set name "[$net getName]_repeater_${index}_$step"
-      set repeater [odb::dbInst_create $block $trunk_buffer $name]
-      set next [odb::dbNet_create $block $name]
-      $next setSigType CLOCK
-      [$repeater findITerm A] connect $branch
-      [$repeater findITerm X] connect $next
-      place_clock_cell $repeater [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]
-      set branch $next
-    }
-    if {$branch ne $net} {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    incr index
-  }
-}
-
-# The tree builder hangs clock gates on a tree of their own and adds the gate
-# and the gated tree below it, so gated registers came out 2 to 3 ns after the
-# others. The gates of a tap are moved onto a buffer beside the tap, fed from
-# the tap's own input, and its gated nets are returned.
-proc feed_clock_gates {net source name} {
-  set gates {}
-  foreach inst [net_loads $net] {
-    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-      lappend gates $inst
-    }
-  }
-  if {[llength $gates]} {
-    set feed [add_trunk_buffer $net $gates $name]
-    [$feed findITerm A] disconnect
-    [$feed findITerm A] connect $source
-  }
-  return [lmap gate $gates {[$gate findITerm GCLK] getNet}]
 }
 
 proc net_loads {net} {
@@ -337,6 +242,36 @@ foreach gate {gate0 gate1 merge} {
   incr index
 }
 
+# Placement repair put buffers between the clock inputs and the switch, one
+# of them a clkbuf_2 of 0.26 ns, so they are taken out again. The port's own
+# input buffer stays.
+foreach port {clk_pll clk_osc clk_fab scan_clk} {
+  set input_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  if {![string match *buf* [[$input_buffer getMaster] getName]]} {
+    continue
+  }
+  set net [[$input_buffer findITerm X] getNet]
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [net_loads $net] {
+      if {[string match *__buf_* [[$inst getMaster] getName]] || [string match *__clkbuf_\[124\] [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set found 1
+        break
+      }
+    }
+  }
+}
+
 # repair buffers that placement put between a clock input and its test mux
 # follow the input buffer
 foreach port {clk_pll clk_osc clk_fab} {
@@ -361,104 +296,244 @@ place_clock_cell $scan_near [expr {$entry_x + 30.0}] [expr {$core_y0 + 5.0}]
 set scan_far [add_trunk_buffer [[$scan_near findITerm X] getNet] [list $fabric_mux] scan_clk_fabric_1]
 place_clock_cell $scan_far [expr {$entry_x}] [expr {($core_y0 + $core_y1) / 2}]
 
-# clk_cmp trunk
-# The compare clock's loads are split by location into taps and the taps into
-# quadrants. One buffer drives the quadrants from the point that gives the
-# shortest longest path from the entry, and clkbuf_16 repeaters split every
-# branch longer than the spacing. The tree builder then works only below the
-# taps.
-set tap_count 16
-set quadrant_count 4
-set repeater_spacing 1500.0
-set compare_root [[[$block findInst clock_switch.cmp_test_mux.merge] findITerm Y] getNet]
-set root_buffer [add_trunk_buffer $compare_root [net_loads $compare_root] clk_cmp_trunk]
-place_clock_cell $root_buffer [expr {$entry_x + 24.0}] [expr {$core_y0 + 2.72 * 5}]
-set trunk_net [[$root_buffer findITerm X] getNet]
-set taps {}
-set index 0
-foreach group [split_by_location [net_loads $trunk_net] $tap_count] {
-  lappend taps [add_trunk_buffer $trunk_net $group clk_cmp_tap_$index]
-  incr index
-}
-set quadrants {}
-set index 0
-foreach group [split_by_location $taps $quadrant_count] {
-  lappend quadrants [add_trunk_buffer $trunk_net $group clk_cmp_quadrant_$index]
-  incr index
-}
-set centre_buffer [add_trunk_buffer $trunk_net $quadrants clk_cmp_centre]
-
-lassign [$root_buffer getLocation] root_x root_y
-set tap_points [lmap quadrant $quadrants {$quadrant getLocation}]
-set step [ord::microns_to_dbu 20.0]
-set best {}
-for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
-  for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
-    set longest 0
-    foreach point $tap_points {
-      lassign $point tap_x tap_y
-      set longest [expr {max($longest, abs($x - $tap_x) + abs($y - $tap_y))}]
-    }
-    set shared [expr {abs($x - $root_x) + abs($y - $root_y)}]
-    set length [expr {$shared + $longest}]
-    if {$best eq "" || $length < [lindex $best 0] || ($length == [lindex $best 0] && $shared > [lindex $best 3])} {
-      set best [list $length $x $y $shared]
+# entry sizing
+# every stage of the entry drives the whole tree, and the sizes that synthesis
+# and port buffering chose cost up to 0.3 ns each at ss
+set entry_sizes {}
+foreach port {clk_pll clk_osc clk_fab scan_clk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match *__buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend entry_sizes [$iterm getInst] sky130_fd_sc_hd__clkbuf_8
     }
   }
 }
-lassign $best length centre_x centre_y
-place_clock_cell $centre_buffer [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]
-puts [format "clk_cmp trunk: longest path %.0f um" [ord::dbu_to_microns $length]]
-foreach inst [concat [list $root_buffer $centre_buffer] $quadrants] {
-  add_repeaters [[$inst findITerm X] getNet] $repeater_spacing
+foreach mux {clock_switch.switch_mux clock_switch.cmp_test_mux fab_test_mux} {
+  lappend entry_sizes [$block findInst $mux.gate0] sky130_fd_sc_hd__nand2_4
+  lappend entry_sizes [$block findInst $mux.gate1] sky130_fd_sc_hd__nand2_4
+  lappend entry_sizes [$block findInst $mux.merge] sky130_fd_sc_hd__nand2_8
 }
-detailed_placement
-
-set report [open $::env(FLOW_DIR)/reports/4_cts_trunk.txt w]
-foreach inst [concat [list $root_buffer $centre_buffer] $quadrants $taps] {
-  lassign [$inst getLocation] x y
-  set net [[$inst findITerm X] getNet]
-  puts $report [format "%-22s x %7.1f y %7.1f loads %d" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength [net_loads $net]]]
-}
-close $report
-
-# tree nets
-# below the compare taps and the fabric tap, and the switch's own clocks from
-# their roots. every gated net is listed, since the tree builder leaves one
-# that is not unbuffered
-set clock_nets {}
-set index 0
-foreach tap $taps {
-  set tap_net [[$tap findITerm X] getNet]
-  lappend clock_nets $tap_net {*}[feed_clock_gates $tap_net [[$tap findITerm A] getNet] clk_cmp_gates_$index]
-  incr index
-}
-set fabric_root [[[$block findInst fab_test_mux.merge] findITerm Y] getNet]
-set fabric_tap [add_trunk_buffer $fabric_root [net_loads $fabric_root] clk_fab_tap]
-set fabric_net [[$fabric_tap findITerm X] getNet]
-lappend clock_nets $fabric_net {*}[feed_clock_gates $fabric_net $fabric_root clk_fab_gates]
-foreach name {clock_switch.pll_test_mux.merge clock_switch.osc_test_mux.merge} {
-  lappend clock_nets [[[$block findInst $name] findITerm Y] getNet]
+foreach {inst master} $entry_sizes {
+  $inst swapMaster [$library findMaster $master]
 }
 
-# the gates' own drive took 0.6 ns into the gated tree at ss
+# clock trees
+# A buffer stage costs 0.35 to 0.7 ns at ss, so each tree is built by location
+# with a fixed number of stages: leaves of at most leaf_size sinks, regions of
+# at most region_fanout leaves, and hubs, each fed from the entry by its own
+# root buffer and the same number of repeaters. Clock gates stand beside the
+# regions and feed leaves of their own, so gated and free registers see the
+# same stages.
+set leaf_master [$library findMaster sky130_fd_sc_hd__clkbuf_8]
+set leaf_size 32
+set leaf_span 400.0
+set region_fanout 12
+set region_span 800.0
+set repeater_spacing 1700.0
+
+proc pin_item {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+
+# balanced groups of nearby pins, by cutting the longer side in turn
+proc split_items {items parts} {
+  if {$parts <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {[llength $sorted] * $low_parts / $parts}]
+  return [concat \
+    [split_items [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] \
+    [split_items [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
+}
+
+# groups also split until none spans more than the given half perimeter
+proc split_limited {items size span} {
+  set span_dbu [ord::microns_to_dbu $span]
+  set queue [split_items $items [group_count [llength $items] $size]]
+  set groups {}
+  while {[llength $queue]} {
+    set queue [lassign $queue group]
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] > 1 && $extent > $span_dbu} {
+      lappend queue {*}[split_items $group 2]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
+proc group_count {count size} {
+  return [expr {max(1, ($count + $size - 1) / $size)}]
+}
+
+# a new buffer at the centre of a group of pins drives them. its input pin is
+# returned as an item for the level above
+proc drive_items {items master name} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set x 0
+  set y 0
+  foreach item $items {
+    lassign $item item_x item_y iterm
+    incr x $item_x
+    incr y $item_y
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  [$buffer findITerm X] connect $net
+  set count [llength $items]
+  place_clock_cell $buffer [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]
+  return [pin_item [$buffer findITerm A]]
+}
+
+proc build_tree {prefix root_net hub_count entry_x entry_y} {
+  global leaf_master trunk_buffer leaf_size leaf_span region_fanout region_span repeater_spacing block
+  set sinks {}
+  set gates {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    } else {
+      lappend sinks [pin_item $iterm]
+    }
+  }
+
+  # leaves
+  set leaf 0
+  set gate_items {}
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set items {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend items [pin_item $iterm]
+      }
+    }
+    set gate_x 0
+    set gate_y 0
+    set groups [split_limited $items $leaf_size $leaf_span]
+    foreach group $groups {
+      lassign [drive_items $group $leaf_master ${prefix}_leaf_$leaf] x y input
+      $input connect $gated
+      incr gate_x $x
+      incr gate_y $y
+      incr leaf
+    }
+
+    # the gate moves to the centre of its leaves
+    set count [llength $groups]
+    place_clock_cell $gate [ord::dbu_to_microns [expr {$gate_x / $count}]] [ord::dbu_to_microns [expr {$gate_y / $count}]]
+    lappend gate_items [pin_item [$gate findITerm CLK]]
+  }
+  set leaves {}
+  foreach group [split_limited $sinks $leaf_size $leaf_span] {
+    lappend leaves [drive_items $group $leaf_master ${prefix}_leaf_$leaf]
+    incr leaf
+  }
+
+  # regions and hubs
+  set regions {}
+  set index 0
+  foreach group [split_limited $leaves $region_fanout $region_span] {
+    lappend regions [drive_items $group $trunk_buffer ${prefix}_region_$index]
+    incr index
+  }
+  set hubs {}
+  set index 0
+  foreach group [split_items [concat $regions $gate_items] $hub_count] {
+    lappend hubs [drive_items $group $trunk_buffer ${prefix}_hub_$index]
+    incr index
+  }
+
+  # one root buffer and chain for each hub, all with as many repeaters as the
+  # longest needs
+  set entry_x_dbu [ord::microns_to_dbu $entry_x]
+  set entry_y_dbu [ord::microns_to_dbu $entry_y]
+  set repeaters 0
+  foreach hub $hubs {
+    lassign $hub x y
+    set length [expr {abs($x - $entry_x_dbu) + abs($y - $entry_y_dbu)}]
+    set repeaters [expr {max($repeaters, int($length / [ord::microns_to_dbu $repeater_spacing]))}]
+  }
+  set index 0
+  foreach hub $hubs {
+    lassign $hub hub_x hub_y input
+    set dx [expr {$hub_x - $entry_x_dbu}]
+    set dy [expr {$hub_y - $entry_y_dbu}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set next $input
+    for {set step $repeaters} {$step >= 0} {incr step -1} {
+      set along [expr {double($length) * $step / ($repeaters + 1)}]
+      if {$along <= abs($dx)} {
+        set x [expr {$entry_x_dbu + ($dx < 0 ? -$along : $along)}]
+        set y $entry_y_dbu
+      } else {
+        set x $hub_x
+        set y [expr {$entry_y_dbu + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+      }
+      set name [expr {$step ? "${prefix}_hub_${index}_repeater_$step" : "${prefix}_root_$index"}]
+      lassign [drive_items [list [list [expr {int($x)}] [expr {int($y)}] $next]] $trunk_buffer $name] - - next
+    }
+    $next connect $root_net
+    incr index
+  }
+  puts [format "%s: %d sinks, %d gates, %d leaves, %d regions, %d hubs, %d repeaters a hub" \
+    $prefix [llength $sinks] [llength $gates] $leaf [llength $regions] [llength $hubs] $repeaters]
+}
+
+# the gates' own drive took 0.6 ns into their trees at ss
 set gate_master [$library findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach inst [$block getInsts] {
   if {[string match *dlclkp_1 [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
   }
 }
-detailed_placement
-puts "tree on [llength $clock_nets] nets"
 
-# The tree is built without non-default rules, since repair after the tree
-# can stop on them with ODB-0445. The tree builder found no layout for its
-# dummy load cell (CTS-0118), so it places none.
+set compare_root [[[$block findInst clock_switch.cmp_test_mux.merge] findITerm Y] getNet]
+lassign [[$block findInst clock_switch.cmp_test_mux.merge] getLocation] x y
+build_tree clk_cmp $compare_root 12 [expr {[ord::dbu_to_microns $x] + 10.0}] [ord::dbu_to_microns $y]
+
+set fabric_root [[[$block findInst fab_test_mux.merge] findITerm Y] getNet]
+lassign [[$block findInst fab_test_mux.merge] getLocation] x y
+build_tree clk_fab $fabric_root 4 [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 10.0}]
+detailed_placement
+
+# the switch's own flops
+# a few registers on each rate clock beside the entry, left to the tree builder
+set clock_nets {}
+foreach name {clock_switch.pll_test_mux.merge clock_switch.osc_test_mux.merge} {
+  lappend clock_nets [[[$block findInst $name] findITerm Y] getNet]
+}
 clock_tree_synthesis -clk_nets [join [lmap net $clock_nets {$net getName}]] \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -dont_use_dummy_load \
-  -apply_ndr none
+  -root_buf sky130_fd_sc_hd__clkbuf_8 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
+  -dont_use_dummy_load -apply_ndr none
 detailed_placement
 global_connect
+
+set report [open $::env(FLOW_DIR)/reports/4_cts_tree.txt w]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(cmp|fab)_(root|hub|region)} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set net [[$inst findITerm X] getNet]
+    puts $report [format "%-30s x %7.1f y %7.1f loads %d" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength [net_loads $net]]]
+  }
+}
+close $report
 write_db $::env(FLOW_DIR)/4_1_tree.odb
