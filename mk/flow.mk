@@ -1,4 +1,4 @@
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
 KIT_DIR := $(FLOW_DIR)/kit
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 FIFO_DEPTH ?= $(shell sed -n 's/^set fifo_depth //p' flow/config.tcl)
@@ -13,12 +13,13 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 export FLOW_DIR KIT_DIR FIFO_DEPTH NUM_THREADS SDC_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place placed cts route image FORCE
+.PHONY: synth floorplan place placed cts grt route image FORCE
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 placed: place
 cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 image: doc/images/placed.png
 
@@ -78,11 +79,17 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.hash
 	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/4_1_tree.time $(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/4_1_tree.log 2>&1
 	CTS_REPAIR=1 /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/4_cts.time $(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/4_cts.log 2>&1
 
-$(FLOW_DIR)/5_route.hash: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
-	$(call content_hash,route $(SDC_FILES) threads=$(NUM_THREADS))
+$(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
+	$(call content_hash,global route $(SDC_FILES) threads=$(NUM_THREADS))
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.hash
+	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_1_grt.time $(OPENROAD) flow/route.tcl > $(FLOW_DIR)/logs/5_1_grt.log 2>&1
+
+$(FLOW_DIR)/5_route.hash: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) FORCE
+	$(call content_hash,detailed route threads=$(NUM_THREADS))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
-	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_route.time $(OPENROAD) flow/route.tcl > $(FLOW_DIR)/logs/5_route.log 2>&1
+	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_route.time $(OPENROAD) flow/detail_route.tcl > $(FLOW_DIR)/logs/5_route.log 2>&1
 
 doc/images/placed.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
 	@mkdir -p $(@D)

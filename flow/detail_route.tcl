@@ -1,0 +1,29 @@
+source flow/config.tcl
+source flow/lib.tcl
+
+read_db $::env(FLOW_DIR)/5_1_grt.odb
+set block [ord::get_db_block]
+
+# the router's passes are bounded so that a congested block ends with its
+# markers reported rather than running for hours
+set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+detailed_route -droute_end_iter 20 -output_drc $::env(FLOW_DIR)/reports/5_2_route_drc.rpt \
+  -output_maze $::env(FLOW_DIR)/reports/5_2_route_maze.log -verbose 1
+write_db $::env(FLOW_DIR)/5_2_route.odb
+
+# A net that still breaks an antenna rule gets diodes and is routed again,
+# once.
+set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_2_antenna.txt]
+if {[string is integer -strict $violations] && $violations > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $::env(FLOW_DIR)/reports/5_2_route_drc_antenna.rpt -verbose 1
+  check_antennas -report_file $::env(FLOW_DIR)/reports/5_2_antenna_repaired.txt
+}
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+write_db $::env(FLOW_DIR)/5_route.odb
