@@ -28,7 +28,7 @@ xcheck-fault:
 # prerequisite, so this target never starts a flow stage.
 SCAN_DB = $(if $(shell test build/flow/3_place.odb -nt build/flow/3_1_global.odb && echo placed),build/flow/3_place.odb,build/flow/3_1_global.odb)
 SCAN_NETLIST := $(SIM_DIR)/scan/netlist.v
-SCAN_FLUSH = scripts/scan_flush.py --netlist $(SCAN_NETLIST) --report build/flow/reports/scan_chains.txt \
+SCAN_FLUSH = scripts/scan_flush.py --netlist $(SCAN_NETLIST) --report $(FLOW_DIR)/reports/scan_chains.txt \
   --bench scripts/scan_flush_tb.sv
 
 .PHONY: scan-netlist

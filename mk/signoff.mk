@@ -1,0 +1,129 @@
+VIEWS_DIR := $(FLOW_DIR)/views
+SIGNOFF_OUT ?= build/signoff/loggerhead_erc
+SIGNOFF_RUN ?= signoff run signoff/loggerhead_erc.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)
+SIGNOFF_LOGS := $(FLOW_DIR)/logs/signoff
+SIGNOFF_SUMMARY := $(FLOW_DIR)/reports/signoff_summary.txt
+FAULT_RUN_DIR := $(FLOW_DIR)/faults
+VIEW_MODES := fast slow shift
+VIEW_CORNERS := ss tt ff
+FINAL_FILES := $(addprefix $(FLOW_DIR)/,6_final.odb 6_final.gds 6_final.spef 6_final.v 1_synth.v)
+TIMED = /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/$(1).time
+
+.PHONY: views clock-tree clock-tree-fault utilization utilization-fault signoff
+
+# hand-off views
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/loggerhead_erc,.lef .gds .v .spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/loggerhead_erc_$(mode).sdc) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/loggerhead_erc_$(mode)_$(corner).lib))
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/loggerhead_erc.lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	VIEW=abstract $(call TIMED,views_abstract) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_abstract.log 2>&1
+
+$(VIEWS_DIR)/loggerhead_erc.%: $(FLOW_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the reference registers of the port budgets follow the parasitics
+$(VIEWS_DIR)/loggerhead_erc_%.sdc: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/views.tcl $(SDC_FILES) $(KIT_FILES)
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	VIEW=sdc VIEW_MODE=$* $(call TIMED,views_sdc_$*) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_sdc_$*.log 2>&1
+
+# one model for each mode and corner, such as loggerhead_erc_slow_ff.lib
+$(VIEWS_DIR)/loggerhead_erc_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/views.tcl $(SDC_FILES) $(KIT_FILES)
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	VIEW=liberty VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(call TIMED,views_lib_$*) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_lib_$*.log 2>&1
+
+# clock insertion, skew and slew
+# Every corner runs even when an earlier one fails. The summary keeps the
+# tables and the verdict of each corner, and a corner without a verdict fails.
+CLOCK_SUMMARY := $(FLOW_DIR)/reports/clock_tree.txt
+
+clock-tree: $(KIT_FILES)
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  echo "clock tree at $$corner"; \
+	  rm -f $(FLOW_DIR)/reports/clock_tree_$$corner.txt; \
+	  CLOCK_CORNER=$$corner $(call TIMED,clock_tree_$$corner) $(OPENROAD) scripts/clock_tree.tcl \
+	    > $(FLOW_DIR)/logs/clock_tree_$$corner.log 2>&1 || status=1; \
+	done; \
+	{ echo "clock insertion and skew, clock network slew, ns; details in clock_tree_<corner>.txt"; echo; \
+	  for corner in $(VIEW_CORNERS); do \
+	    report=$(FLOW_DIR)/reports/clock_tree_$$corner.txt; \
+	    if [ -f $$report ] && grep -q '^verdict' $$report; then \
+	      awk '/^corner +mode/ { table = 1 } /^$$/ { table = 0 } table' $$report; \
+	      grep '^verdict' $$report; \
+	    else \
+	      echo "verdict: clock tree at $$corner has no verdict, see $(FLOW_DIR)/logs/clock_tree_$$corner.log"; \
+	      status=1; \
+	    fi; \
+	    echo; \
+	  done; } > $(CLOCK_SUMMARY); \
+	cat $(CLOCK_SUMMARY); \
+	exit $$status
+
+# the check must fail on a layout whose busiest leaf clock buffer is a clkbuf_1
+clock-tree-fault: $(KIT_FILES)
+	@mkdir -p $(FAULT_RUN_DIR)
+	FAULT_IN=$(FLOW_DIR)/6_final.odb FAULT_OUT=$(FAULT_RUN_DIR)/weak_clock_buffer.odb \
+	  $(OPENROAD) tests/faults/weak_clock_buffer.tcl > $(FAULT_RUN_DIR)/weak_clock_buffer.log 2>&1
+	! CLOCK_CORNER=ss CLOCK_DB=$(FAULT_RUN_DIR)/weak_clock_buffer.odb CLOCK_REPORT=$(FAULT_RUN_DIR)/clock_tree_ss.txt \
+	  $(OPENROAD) scripts/clock_tree.tcl > $(FAULT_RUN_DIR)/clock_tree_ss.log 2>&1
+	buffer=$$(sed -n 's/^weakened \([^ ]*\) .*/\1/p' $(FAULT_RUN_DIR)/weak_clock_buffer.log); \
+	  test -n "$$buffer" && grep -F "at $$buffer/X, limit" $(FAULT_RUN_DIR)/clock_tree_ss.txt
+	@echo "the clock tree check caught the weakened buffer"
+
+# utilization at floorplan and of the final layout
+utilization:
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@rm -f $(FLOW_DIR)/reports/utilization.txt
+	@status=0; \
+	$(OPENROAD) scripts/utilization.tcl > $(FLOW_DIR)/logs/utilization.log 2>&1 || status=1; \
+	cat $(FLOW_DIR)/reports/utilization.txt || status=1; \
+	exit $$status
+
+# it must fail on a floorplan without one prefetch macro, and without a final layout
+utilization-fault: $(FLOW_DIR)/2_floorplan.odb
+	@mkdir -p $(FAULT_RUN_DIR)
+	FAULT_IN=$(FLOW_DIR)/2_floorplan.odb FAULT_OUT=$(FAULT_RUN_DIR)/removed_macro.odb \
+	  $(OPENROAD) tests/faults/remove_macro.tcl > $(FAULT_RUN_DIR)/removed_macro.log 2>&1
+	! FLOORPLAN_DB=$(FAULT_RUN_DIR)/removed_macro.odb UTILIZATION_REPORT=$(FAULT_RUN_DIR)/utilization_macro.txt \
+	  $(OPENROAD) scripts/utilization.tcl > $(FAULT_RUN_DIR)/utilization_macro.log 2>&1
+	grep '^FAIL  utilization at floorplan' $(FAULT_RUN_DIR)/utilization_macro.txt
+	! FINAL_DB=$(FAULT_RUN_DIR)/no_such.odb UTILIZATION_REPORT=$(FAULT_RUN_DIR)/utilization_missing.txt \
+	  $(OPENROAD) scripts/utilization.tcl > $(FAULT_RUN_DIR)/utilization_missing.log 2>&1
+	grep '^FAIL  databases present' $(FAULT_RUN_DIR)/utilization_missing.txt
+	@echo "the utilization check caught the missing macro and the missing layout"
+
+# sign-off
+# The command runs first, then the project's own checks on the final layout
+# and netlist. Every part runs whatever the others gave, and the target fails
+# if any part failed. SIGNOFF OPEN exits 0 and is not a failure here, so the
+# summary shows the verdict and marks the command open.
+SIGNOFF_PARTS := views clock-tree utilization xcheck scan-flush rate-switch
+SIGNOFF_OVERRIDES := SCAN_DB=$(FLOW_DIR)/6_final.odb RATE_NETLIST=$(FLOW_DIR)/6_final.v
+
+signoff: $(FINAL_FILES)
+	@mkdir -p $(SIGNOFF_LOGS) $(FLOW_DIR)/reports
+	@status=0; \
+	echo "signoff command"; \
+	$(call TIMED,signoff_command) $(SIGNOFF_RUN) > $(SIGNOFF_LOGS)/command.log 2>&1; code=$$?; \
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/command.log | tail -1); \
+	case "$$code $$verdict" in \
+	  "0 SIGNOFF PASS") result=pass ;; \
+	  "0 SIGNOFF OPEN"|"0 SIGNOFF PARTIAL") result=open ;; \
+	  *) result=FAIL; status=1 ;; \
+	esac; \
+	printf '%-12s %-5s exit %s, %s\n' command $$result $$code "$${verdict:-no verdict}" > $(SIGNOFF_SUMMARY); \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "$$part"; \
+	  $(call TIMED,signoff_$$part) $(MAKE) --no-print-directory $$part $(SIGNOFF_OVERRIDES) > $(SIGNOFF_LOGS)/$$part.log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ]; then result=FAIL; status=1; else result=pass; fi; \
+	  printf '%-12s %-5s exit %s, %s\n' $$part $$result $$code $(SIGNOFF_LOGS)/$$part.log >> $(SIGNOFF_SUMMARY); \
+	done; \
+	echo; cat $(SIGNOFF_SUMMARY); \
+	exit $$status
