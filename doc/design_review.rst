@@ -123,8 +123,11 @@ First review
        cells. The farthest sink is then 3.1 mm away and the budget is 3.2 ns
        with the derate.
      - Insertion and skew script on the routed layout at ss, at both rates
-       and under ``scan_clk``. Sign-off check ``clocks``.
-     - fixed, test
+       and under ``scan_clk``. Sign-off check ``clocks``. After the clock
+       tree with estimated parasitics, clk_cmp reaches 3.36 to 5.14 ns (run
+       011): the entry and four clkbuf_16 stages cost about 3.3 ns at ss, so
+       the budget's 0.75 ns entry and 1.3 ns trunk do not hold.
+     - open, listed
    * - R9
      - At ss with 7 to 15 fF of load, buf_12 gives 0.043 to 0.056 ns and
        clkbuf_16 0.051 to 0.062 ns. Each of the 79 switching address and mask

@@ -460,3 +460,78 @@ stays short of the plan at the parameter's limit. After the timing changes
 to the RTL, which added pipeline registers, the synthesized count is 35,931
 cells and 388,092 um2 at depth 16. With the seven macros this gives a die of
 2738.38 x 1832.40 um (core 2718.14 x 1811.52 um) at 46.0% utilization.
+
+Floorplan
+---------
+
+.. table:: Outline at RTL freeze
+
+   ===================  =====================================================
+   Item                 Value
+   ===================  =====================================================
+   Die                  2738.38 x 1832.40 um, 5,017,808 um2
+   Core                 2718.14 x 1811.52 um, 10 um margin on every side
+   Utilization          46.0%: 388,092 um2 of cells and 1,804,117 um2 of
+                        macros over the core less the PLL keep-out
+   PLL keep-out         400 x 400 um at the core's south-west corner, no
+                        cells and no met1 to met4
+   ===================  =====================================================
+
+The three log macros lie flush with the north edge at its east end, 60 um
+apart, in R0. The two mask-table macros lie flush with the south edge at its
+east end, 60 um apart, mirrored so that port 0 faces the decompressor. The
+prefetch pair is centred between the table row and the log row, mirrored so
+that port 0 faces the parser above and port 1 the compare and decompressor
+logic below, with a 200 um channel between the two macros. With a 60 um
+channel the pair walled the parser off from the logic below it, and global
+routing overflowed over both macros. Every top macro edge lies 0.8 to 1.5 um
+above a 6.9 um global routing boundary.
+
+The AXI pins take the west end of the north edge, the unload and sequencer
+pins and ``clk_cmp_out`` the lower half of the east edge, and the clock, reset,
+rate and test pins the south edge beside the keep-out. Scan chains 12 to 15
+use the west edge. Signals are routed on met1 to met4, and the grid is met1
+rails with met4 and met5 straps.
+
+Placement is guided by unit: the fetch unit and both FIFO storages in the
+north-west, the dump reader under ``log0``, the log writer under the other
+log macros, the parser over the prefetch channel, the compare array east of
+the prefetch row and the decompressor below it. The guides hold only during
+global placement.
+
+Clock trees
+-----------
+
+The clock pins, the input buffers, the clock switch and the compare test mux
+are placed together at the south-west beside the keep-out, and clk_fab's test
+mux beside its pin on the north edge. The compare and fabric trees are built
+by script with a fixed number of clkbuf_16 stages, because each stage costs
+0.35 to 0.7 ns at ss:
+
+.. table:: Clock tree stages
+
+   ========  ============================================================
+   Stage     Placement and load
+   ========  ============================================================
+   Root      at the entry, one for each hub
+   Repeater  one clkbuf_16 along the route to the hub when the longest
+             route exceeds 1.7 mm (clk_cmp only)
+   Hub       at the centre of its regions and clock gates, 12 for clk_cmp
+             and 4 for clk_fab
+   Region    at the centre of at most 12 leaves within 800 um; a clock
+             gate stands at this stage and is moved to the centre of its
+             own leaves
+   Leaf      clkbuf_8 for at most 32 sinks within 400 um
+   ========  ============================================================
+
+The switch's own registers on clk_pll and clk_osc are left to the tree
+builder. The insertion limit of 3.5 ns and the skew limit of 0.6 ns are not
+met by this structure (runs 010 and 011); the figures stand in the sign-off
+open items.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of the commit that last changed ``rtl/``, with
+``FIFO_DEPTH`` 16 and the outline above. A later change to the RTL needs a
+reason from a report, a review or a failing test, given in its commit.

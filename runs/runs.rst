@@ -6,7 +6,8 @@ One row per run that decided something. Slack figures are at the ss corner
 placement with estimated parasitics and ideal clocks, in the fast mode unless
 a mode is named. Figures that touch an SRAM rest on its typical Liberty view
 with a 10% derate and are estimates. No run has reached detailed routing, so DRC is not yet
-measured.
+measured. Overflow is that of a global route of the placed block (runs 008
+to 011, no clock tree); hold from run 010 on is at ff after the clock tree.
 
 .. table:: Runs
 
@@ -20,4 +21,8 @@ measured.
    005   r005_placement            placement     -0.04     -0.07       +0.31     not run   not run  35,931 cells, 51% placed
    006   r006_ci                   global place  n/a       n/a         n/a       not run   not run  n/a
    007   r007_clock_tree_trial     clock tree    -6.36     not kept    -3.37     42,748    not run  n/a
+   008   r008_spread_placement     placement     -0.87     not kept    n/a       62,143    not run  35,931 cells
+   009   r008_spread_placement     placement     -1.52     not kept    n/a       not run   not run  35,931 cells
+   010   r010_guides_and_tree      clock tree    -2.47     not kept    -0.18     77,474    not run  51% placed
+   011   r011_prefetch_channel     clock tree    -1.72     -18.98      -0.11     24,129    not run  51% placed
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================

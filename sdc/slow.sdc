@@ -101,5 +101,9 @@ set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks $compare_clock]
 # compare clock and the other rate clock, and scan_en holds them off in this
 # mode. they get the bound of the switch crossings, and the other direction
 # has the bound of rate_ack above
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks $compare_clock] -to [get_clocks clk_pll]
-set_false_path -hold -from [get_clocks $compare_clock] -to [get_clocks clk_pll]
+# before the tree the compare registers are on the rate clock itself, and
+# the switch crossings above already cover these paths
+if {$tree_built} {
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks $compare_clock] -to [get_clocks clk_pll]
+  set_false_path -hold -from [get_clocks $compare_clock] -to [get_clocks clk_pll]
+}

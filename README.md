@@ -12,21 +12,25 @@ on one netlist and one layout.
 
 ![placed block](doc/images/placed.png)
 
-The picture shows the placed block (run 005): log macros along the north
-edge, the prefetch pair in the middle, the mask tables at the south-east, the
-fetch unit and FIFOs beside the AXI pins in the north-west, the compare array
-east of the prefetch, and the PLL keep-out at the south-west corner.
+The picture shows the placed block (run 011): log macros along the north
+edge, the prefetch pair in the middle with a 200 um channel between the
+macros, the mask tables at the south-east, the fetch unit and FIFOs beside the
+AXI pins in the north-west, the compare array east of the prefetch row and the
+decompressor below it, and the PLL keep-out at the south-west corner.
 
 ## Status
 
-The RTL, its testbench, the reference model, the three-mode constraints and
-the flow through placement are in place, and continuous integration passes.
-Placement at ss with 5% OCV meets the trial bound in every mode but leaves
--0.04 ns in the fast mode. A first clock tree trial (run 007) gave
-clk_cmp 4.57 to 6.65 ns of insertion delay against 3.5 ns and left global
-routing with overflow around the prefetch macros. Routing, GDS and the full
-sign-off run have not been done yet, so the block is **not signed off**. RTL freeze has
-not been declared.
+The RTL is frozen (see the specification, RTL freeze), with the die outline
+2738.38 x 1832.40 um (5,017,808 um2) at 46.0% utilization. The RTL, its
+testbench, the reference model, the three-mode constraints and the flow
+through the clock tree are in place, and continuous integration passes. The
+scripts for global and detailed routing, the final stage (extraction,
+netlist, DEF, GDS), the hand-off views, the project's own clock tree and
+utilization checks and `make signoff` are written, but no run has reached
+detailed routing yet. After the clock tree (run 011) clk_cmp insertion is
+3.36 to 5.14 ns against 3.5 ns, clk_fab misses setup by 1.72 ns on the fetch
+line increment, and global routing of the placed block overflows by 24,129.
+The block is **not signed off**; the open items stand in `signoff/pending`.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -39,15 +43,17 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 006, bench run rates |
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns, zero-delay cells | `make rate-switch` on the synthesized netlist of run 005 |
 | Cell count | about 35,000 | 35,931 at synthesis, FIFO_DEPTH 16 | 005 |
-| Utilization at floorplan | 46% | 46.0% (die 2738.38 x 1832.40 um) | 005 |
-| Setup, fast, ss, 5% OCV | 0 (placement bound -0.6 ns, clk_fab -0.5 ns) | clk_pll -0.04 ns, clk_fab +0.07 ns, TNS -0.07 ns | 005 |
-| Setup, slow | 0 | +0.07 ns (clk_fab) | 005 |
-| Setup, shift | 0 | +2.53 ns | 005 |
-| Hold, every mode | 0 | +0.31 ns, ideal clocks | 005 |
+| Utilization at floorplan | 46% | 46.0% (die 2738.38 x 1832.40 um) | 011 |
+| Setup, fast, ss, 5% OCV | 0 | clk_cmp +0.03 ns, clk_fab -1.72 ns, TNS -18.98 ns, after the clock tree, estimated parasitics | 011 |
+| Setup, slow | 0 | clk_fab -1.72 ns, others met | 011 |
+| Setup, shift | 0 | +4.13 ns | 011 |
+| Hold, every mode | 0 | ss met; ff +0.04 ns fast and slow, -0.11 ns shift | 011 |
 | Line and branch coverage | 90% each | 98.7%, 97.0% | 006 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 006 |
-| Scan chains | 16, 12 compare and 4 fabric | 16 chains, 10,716 registers, all shift | `make scan-flush` on the placed netlist of run 005 |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.57 to 6.65 ns, spread 2.08 ns, first trial | 007 |
+| Scan chains | 16, 12 compare and 4 fabric | 16 chains, 10,716 registers, all shift, on the placed netlist and on the netlist after the clock tree | `make scan-flush` on run 011 |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.36 to 5.14 ns, spread 1.78 ns, estimated parasitics | 011 |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.28 to 3.70 ns, spread 1.42 ns, estimated parasitics | 011 |
+| Global route overflow | 0 | 24,129, placed block | 011 |
 | Static IR drop | 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -81,7 +87,13 @@ and the floorplan and scan check with its fault demonstrations.
 |---|---|
 | `make model`, `make cases`, `make cases-check` | model tests; regenerate and compare the test cases |
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
-| `make cts`, `make route` | clock tree and routing, first versions (run 007); not yet converging |
+| `make cts` | clock tree by location and timing repair (run 011) |
+| `make grt`, `make route` | global route with repair and antenna diodes; detailed route and fill |
+| `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
+| `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
+| `make clock-tree`, `make utilization` | own checks: insertion, skew and clock slew at ss, tt and ff; utilization |
+| `make signoff` | the whole flow to GDS, `signoff run` in full, then every own check, with a summary |
+| `make final-fault`, `make gds-fault`, `make clock-tree-fault`, `make utilization-fault` | each own check failing on a bad input |
 | `make ci-flow` | synthesis through global placement with the mode checks |
 | `make check-floorplan` | floorplan and scan targets on a placed database |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
@@ -127,3 +139,21 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   stopped. A PLL slowing below about 20 MHz could be cut as if stopped.
 - The stall budget in the integration notes uses an estimated allowance for
   the parser and decompressor stages, not a measured one.
+- The clock trees miss their insertion and skew limits (runs 010 and 011).
+  The entry and four clkbuf_16 stages cost about 3.3 ns at ss before any
+  wire, so meeting 3.5 ns needs one stage less or a shorter entry; gated
+  registers that the placer spreads over whole FIFO areas load their gates
+  most.
+- The south-west and south-central core, between the keep-out and the mask
+  tables, holds almost no logic (picture), while the area east of the
+  prefetch row overflows global routing. Moving the decompressor and mask
+  tables west is the next floorplan change to try.
+- The fetch unit's 20-bit line increment was mapped as a ripple of and3 cells
+  and misses clk_fab after the clock tree by 1.72 ns. It is the first
+  candidate for an RTL change after the freeze, with run 011 as its reason.
+- The first register of each fabric scan chain gets scan_clk late through
+  the fabric test mux, so shift hold at ff needs buffers on its scan input.
+- `make signoff`, the final stage and the hand-off views have run only on
+  copies of earlier databases (a placed layout and the clock tree trial);
+  they have not run on a routed layout. A placed copy gave 26 npc.2 markers in
+  the layout DRC from and2_0 and o21ai_0, which synthesis now leaves out.
