@@ -23,6 +23,7 @@ set core_margin 10.0
 set pll_keepout 400.0
 set macro_channel 60.0
 set prefetch_channel 200.0
+set prefetch_drop 30.0
 set gcell_pitch 6.9
 set macro_top_window {0.8 1.5}
 set site unithd
@@ -40,7 +41,7 @@ set strap5_width 1.6
 set strap5_pitch 27.2
 
 # placement
-set place_density 0.50
+set place_density 0.45
 set guide_log_band 60.0
 set guide_dump_width 450.0
 set guide_dump_height 150.0
@@ -56,3 +57,9 @@ set sram_derate 0.10
 set max_layer met4
 set min_layer met1
 set setup_margin 0.0
+
+# routing
+set grt_iterations 15
+# passes of the detailed router, bounded so that a congested block ends with
+# its markers reported rather than running for hours
+set droute_iterations 10

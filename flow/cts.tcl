@@ -107,6 +107,14 @@ if {$repair} {
   # fetch address increment, so setup is repaired once more
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -verbose
   detailed_placement
+
+  # Legalising the repaired cells moved some up to 127 um and left the fabric
+  # clock 1.72 ns short on the fetch line increment (run 011), where a repair
+  # of the legal placement reached -0.01 ns, so setup is repaired once more
+  # on the legal placement and the few changed cells are legalised again.
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -verbose
+  detailed_placement
   optimize_mirroring
   global_connect
   check_placement -verbose

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # the router's passes are bounded so that a congested block ends with its
 # markers reported rather than running for hours
 set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
-detailed_route -droute_end_iter 20 -output_drc $::env(FLOW_DIR)/reports/5_2_route_drc.rpt \
+detailed_route -droute_end_iter $droute_iterations -output_drc $::env(FLOW_DIR)/reports/5_2_route_drc.rpt \
   -output_maze $::env(FLOW_DIR)/reports/5_2_route_maze.log -verbose 1
 write_db $::env(FLOW_DIR)/5_2_route.odb
 

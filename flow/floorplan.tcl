@@ -94,10 +94,13 @@ foreach inst $tables {
 # prefetch pair centred between the table row and the log row, word 0 east.
 # With a 60 um channel the pair walled the parser off from the decompressor and
 # the compare logic, and global routing overflowed over both macros, so the
-# channel between them carries that traffic.
+# channel between them carries that traffic. The pair sits prefetch_drop below
+# the centre: the band between it and the log row carries the most east-west
+# wires, and a global route of the placed block overflowed by 24,105 centred,
+# 16,509 with 30 um, 19,838 with 60 um and 22,840 with 100 um (run 012).
 set pair_width [expr {2 * $log_width + $prefetch_channel}]
 set x [expr {$core_x0 + round(($core_width - $pair_width) / 2 / $site_width) * $site_width}]
-set y [expr {($core_y0 + $table_height + $core_y1 - $log_height) / 2 - $log_height / 2}]
+set y [expr {($core_y0 + $table_height + $core_y1 - $log_height) / 2 - $log_height / 2 - $prefetch_drop}]
 foreach inst [lreverse $prefetch] {
   set prefetch_y [lindex [place_sram $inst $x $y MX] 1]
   set x [expr {$x + $log_width + $prefetch_channel}]

@@ -82,7 +82,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 # At a density of 0.6 the parser and compare areas overflowed global routing
 # by 73,300 while the guides were a fifth full, so the cells are spread further
 # and inflated where the router's estimate is congested. At 0.4 the dump
-# fifo's read multiplexer lost 1.5 ns to the longer wires.
+# fifo's read multiplexer lost 1.5 ns to the longer wires. With the prefetch
+# pair 30 um lower, 0.45 overflowed global routing by 18,091 (clk_fab -0.94 ns,
+# clk_pll -0.49 ns at placement), 0.40 by 15,590 (-1.37, -2.56) and 0.35 by
+# 12,549 (-2.40, -2.44) (run 012).
 set_routing_layers -signal $min_layer-$max_layer
 source flow/guides.tcl
 global_placement -density $place_density -routability_driven

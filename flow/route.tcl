@@ -13,13 +13,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 # that the trees were estimated on. The adjustments leave room for detailed
 # routing around the cell pins on met1 and met2. With 0.45 and 0.35 there the
 # placed block overflowed by 71,112 after 10 iterations, and by 24,129 with
-# 0.2 after 15 (run 011).
+# 0.2 after 15 (run 011). After the clock tree of run 011 it overflowed by
+# 31,982 after 15 iterations and by 42,554 after 30, and by 30,956 with the
+# clock nets free on met1 to met4 too (run 012), so 15 iterations are run.
 set clock_min_layer met3
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 foreach {layer adjustment} {met1 0.2 met2 0.2 met3 0.1 met4 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations $grt_iterations -allow_congestion -verbose \
   -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion.rpt
 
 # repair with the routed estimate
@@ -32,6 +34,14 @@ repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion_repaired.rpt
+
+# legalising the repaired cells lengthens some of their wires (see the clock
+# tree stage), so setup is repaired once more on the legal placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion_final.rpt
 
 # antennas
 # the sram inputs carry a gate area in the run-time lefs, so nets into the
