@@ -18,7 +18,7 @@ if {[string is integer -strict $violations] && $violations > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
   detailed_placement
   global_connect
-  detailed_route -output_drc $::env(FLOW_DIR)/reports/5_2_route_drc_antenna.rpt -verbose 1
+  detailed_route -droute_end_iter $droute_iterations -output_drc $::env(FLOW_DIR)/reports/5_2_route_drc_antenna.rpt -verbose 1
   check_antennas -report_file $::env(FLOW_DIR)/reports/5_2_antenna_repaired.txt
 }
 
