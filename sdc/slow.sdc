@@ -97,13 +97,8 @@ set_max_delay $compare_period -ignore_clock_latency -from [get_clocks clk_pll] -
 set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks $compare_clock]
 
 # scan paths across the rates
-# the chains pass through the switch's own flops, so shift paths join the
-# compare clock and the other rate clock, and scan_en holds them off in this
-# mode. they get the bound of the switch crossings, and the other direction
-# has the bound of rate_ack above
-# before the tree the compare registers are on the rate clock itself, and
-# the switch crossings above already cover these paths
-if {$tree_built} {
-  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks $compare_clock] -to [get_clocks clk_pll]
-  set_false_path -hold -from [get_clocks $compare_clock] -to [get_clocks clk_pll]
-}
+# The chains end on the switch's own rising-edge registers. With the stitch
+# order of run 012 the sign-off exceptions check found that a bound from the
+# compare clock to clk_pll matched no path in any mode, so it is not set. The
+# stitch order follows placement, so such a link can return with another
+# placement (see the README's open items).
