@@ -104,8 +104,9 @@ if {$repair} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   # hold repair resizes cells down, which cost the fabric clock 2.3 ns on the
-  # fetch address increment, so setup is repaired once more
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -verbose
+  # fetch address increment, so setup is repaired once more, keeping the hold
+  # buffers: the setup repairs after hold repair removed 39 buffers in run 013
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -skip_buffer_removal -verbose
   detailed_placement
 
   # Legalising the repaired cells moved some up to 127 um and left the fabric
@@ -113,7 +114,7 @@ if {$repair} {
   # of the legal placement reached -0.01 ns, so setup is repaired once more
   # on the legal placement and the few changed cells are legalised again.
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -skip_buffer_removal -verbose
   detailed_placement
   optimize_mirroring
   global_connect

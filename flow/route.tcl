@@ -8,6 +8,13 @@ read_timing_corners
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
+# legalise the cells that repair moved or added, and route their nets again
+proc legalize_and_reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+
 # global route
 # Signals stay on met1 to met4, and the clock nets on met3 and met4, the layer
 # that the trees were estimated on. The adjustments leave room for detailed
@@ -25,23 +32,26 @@ global_route -congestion_iterations $grt_iterations -allow_congestion -verbose \
   -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion.rpt
 
 # repair with the routed estimate
+# The repairs run outside the router's incremental mode, and the changed cells
+# are legalised and their nets routed again after each: with incremental
+# routing on during repair_design, the repair of run 012 had not passed its
+# first iteration after 40 minutes. Setup repairs after hold repair keep the
+# hold buffers (-skip_buffer_removal).
 estimate_parasitics -global_routing
 report_modes 5_1_grt_before
-global_route -start_incremental
 repair_design -verbose
+legalize_and_reroute
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion_repaired.rpt
+repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -skip_buffer_removal -verbose
+legalize_and_reroute
 
 # legalising the repaired cells lengthens some of their wires (see the clock
 # tree stage), so setup is repaired once more on the legal placement
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion_final.rpt
+repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -skip_buffer_removal -verbose
+legalize_and_reroute
 
 # antennas
 # the sram inputs carry a gate area in the run-time lefs, so nets into the
