@@ -1,7 +1,9 @@
-read_db $::env(FLOW_DIR)/3_place.odb
+# picture of a stage's database, the power grid and met5 hidden
+# IMAGE_DB: the database, IMAGE_OUT: the picture
+read_db $::env(IMAGE_DB)
 
 save_image -width 1600 \
   -display_option {Layers/met5 false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  doc/images/placed.png
+  $::env(IMAGE_OUT)

@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 export FLOW_DIR KIT_DIR FIFO_DEPTH NUM_THREADS SDC_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place placed cts grt route image FORCE
+.PHONY: synth floorplan place placed cts grt route image routed-image FORCE
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
@@ -22,6 +22,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 image: doc/images/placed.png
+routed-image: doc/images/routed.png
 
 # run-time copies of kit views
 $(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
@@ -93,7 +94,11 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
 
 doc/images/placed.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+	IMAGE_DB=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+
+doc/images/routed.png: $(FLOW_DIR)/6_final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DB=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/routed_image.log 2>&1
 
 # continuous integration stops after global placement, whose stage checks
 # the constraints, the macros and the supplies
