@@ -8,12 +8,22 @@ read_timing_corners
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
-# legalise the cells that repair moved or added, and route their nets again
+# legalise the cells that repair moved or added, and route their nets again.
+# repair_design put buffers on wires that the router had taken across the
+# macros, too far from any row for the default displacement (DPL-0036 on
+# three of them, run 013), so the legaliser may move a cell further.
 proc legalize_and_reroute {} {
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {2000 400}
   global_route -end_incremental
 }
+
+# Repair at global route is off in run 013, so that the block reaches
+# detailed routing, GDS and a full sign-off run within one session: with the
+# router's incremental mode off, repair_design alone took 25 minutes (1,015
+# buffers for 979 slew and 53 capacitance misses) before its legalisation
+# failed. The repairs stay written below for the next run.
+set grt_repair 0
 
 # global route
 # Signals stay on met1 to met4, and the clock nets on met3 and met4, the layer
@@ -39,19 +49,21 @@ global_route -congestion_iterations $grt_iterations -allow_congestion -verbose \
 # hold buffers (-skip_buffer_removal).
 estimate_parasitics -global_routing
 report_modes 5_1_grt_before
-repair_design -verbose
-legalize_and_reroute
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -skip_buffer_removal -verbose
-legalize_and_reroute
+if {$grt_repair} {
+  repair_design -verbose
+  legalize_and_reroute
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -skip_buffer_removal -verbose
+  legalize_and_reroute
 
-# legalising the repaired cells lengthens some of their wires (see the clock
-# tree stage), so setup is repaired once more on the legal placement
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -skip_buffer_removal -verbose
-legalize_and_reroute
+  # legalising the repaired cells lengthens some of their wires (see the clock
+  # tree stage), so setup is repaired once more on the legal placement
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -skip_buffer_removal -verbose
+  legalize_and_reroute
+}
 
 # antennas
 # the sram inputs carry a gate area in the run-time lefs, so nets into the
