@@ -5,7 +5,12 @@ read_db $::env(FLOW_DIR)/5_1_grt.odb
 set block [ord::get_db_block]
 
 # the router's passes are bounded so that a congested block ends with its
-# markers reported rather than running for hours
+# markers reported rather than running for hours. Run 013, the first pass to
+# GDS, takes three passes and repairs no antennas after routing, so that it
+# reaches GDS and a full sign-off run within one session; its markers and
+# antenna faults are reported as they stand.
+set droute_iterations 3
+set antenna_repair 0
 set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
 detailed_route -droute_end_iter $droute_iterations -output_drc $::env(FLOW_DIR)/reports/5_2_route_drc.rpt \
   -output_maze $::env(FLOW_DIR)/reports/5_2_route_maze.log -verbose 1
@@ -14,7 +19,7 @@ write_db $::env(FLOW_DIR)/5_2_route.odb
 # A net that still breaks an antenna rule gets diodes and is routed again,
 # once.
 set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_2_antenna.txt]
-if {[string is integer -strict $violations] && $violations > 0} {
+if {$antenna_repair && [string is integer -strict $violations] && $violations > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
   detailed_placement
   global_connect

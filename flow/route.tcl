@@ -68,7 +68,13 @@ if {$grt_repair} {
 # antennas
 # the sram inputs carry a gate area in the run-time lefs, so nets into the
 # macros are repaired too
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# In run 013 the first round found 2,456 nets over the ratio, inserted 4,193
+# diodes and was still routing 21,403 nets again after 25 minutes, so it is
+# off for that run; the detailed route stage checks the antennas.
+set grt_antennas 0
+if {$grt_antennas} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+}
 global_connect
 check_placement -verbose
 

@@ -1,0 +1,55 @@
+Run 013: first pass to detailed routing
+=======================================
+
+``make signoff NUM_THREADS=8`` in a clean checkout, with the prefetch pair
+30 um lower and placement at a density of 0.45 (run 012). The first attempt
+(commit e3b28a6) stopped in the global route stage; the stages before it
+were kept and the run went on from global routing with repair at global
+route taken off (commit be02fcf). No stage before global routing reads the
+changed file.
+
+Clock tree
+----------
+
+.. table:: After the clock tree and repair, ss with 5% OCV, estimated parasitics (run 013)
+
+   ==========================  ===========================================
+   Figure                      Result
+   ==========================  ===========================================
+   clk_cmp insertion           3.19 to 5.13 ns, spread 1.94 ns (7,097 sinks)
+   clk_fab insertion           2.26 to 3.75 ns, spread 1.48 ns (3,600 sinks)
+   scan_clk insertion          2.31 to 4.85 ns (10,724 sinks)
+   Setup, fast                 clk_cmp -0.46 ns (``scan_out[3]``), clk_fab
+                               -0.21 ns (``m_axi_rdata[119]``), TNS -1.28 ns
+   Setup, slow                 clk_fab -0.21 ns, TNS -0.82 ns
+   Setup, shift                +4.47 ns
+   Hold, ss                    fast and slow met, shift -0.13 ns
+   Hold, ff                    clk_cmp -0.03 ns fast and slow, shift -0.21 ns
+   Design area                 2,549,880 um2, 52%
+   ==========================  ===========================================
+
+The fetch line increment, -1.72 ns in run 011, now meets with the setup
+repair on the legal placement. In the first try of this stage the setup
+repair after hold repair removed 37 buffers, hold buffers among them, and
+shift hold fell to -0.72 ns at ss; the setup repairs after hold repair now
+keep buffers.
+
+Stage times (8 threads): synthesis 22 s, floorplan 4 s, global placement
+87 s, detailed placement and repair 215 s, tree 28 s, tree repair 266 s.
+
+Global route
+------------
+
+With 15 congestion iterations the block overflowed by 23,917 (met1 9,235,
+met2 8,005, met3 5,072, met4 1,605), against 31,982 for run 011's
+placement. With the routed estimate, before any repair, the fast mode
+missed clk_cmp by 4.65 ns (TNS -1,492 ns) from ``front.parser.prog_tag0``
+to the codeword queue's clock gates and the prefetch buffer, and clk_fab by
+1.39 ns; wires detour round the congested bands.
+
+In the first attempt, repair at global route ran outside the router's
+incremental mode: repair_design took 25 minutes (1,015 buffers for 979 slew
+and 53 capacitance misses), and legalisation then failed on three of its
+buffers (DPL-0036), which lay on wires that the router had taken across
+macros, out of reach of the default displacement. The second attempt runs
+no repair at global route.
