@@ -144,16 +144,39 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   wire, so meeting 3.5 ns needs one stage less or a shorter entry; gated
   registers that the placer spreads over whole FIFO areas load their gates
   most.
-- The south-west and south-central core, between the keep-out and the mask
-  tables, holds almost no logic (picture), while the area east of the
-  prefetch row overflows global routing. Moving the decompressor and mask
-  tables west is the next floorplan change to try.
-- The fetch unit's 20-bit line increment was mapped as a ripple of and3 cells
-  and misses clk_fab after the clock tree by 1.72 ns. It is the first
-  candidate for an RTL change after the freeze, with run 011 as its reason.
+- The floorplan walls the logic into bands between macro rows and leaves the
+  south-west and south-central core almost empty (picture). Global routing
+  after the clock tree overflows by 23,917 (run 013); about half of the
+  overflow of a placed block lies in wires pushed across the SRAMs. Lowering
+  the prefetch pair 30 um and a density of 0.45 were the best of the trials
+  (run 012); widening the decompressor's guide to the south-west made it
+  three times worse. A floorplan with the macros on the core's edges and the
+  logic in one open area is the next change to try.
+- With the routed estimate the parser's tag registers miss clk_cmp by 4.65 ns
+  into the codeword queue's clock gates and the prefetch buffer (TNS -1,492
+  ns, fast mode, run 013): the wires detour round the congested band.
+- Run 013 took repair and antenna repair off at global route and bounded the
+  detailed router at three passes with no antenna repair after it, so that
+  the block reached detailed routing in one session; repair_design there took
+  25 minutes and its buffers on wires across the macros could not be
+  legalised, and the antenna repair was still routing 21,403 nets again after
+  25 minutes. An ECO stage on the routed database is not written yet.
 - The first register of each fabric scan chain gets scan_clk late through
   the fabric test mux, so shift hold at ff needs buffers on its scan input.
-- `make signoff`, the final stage and the hand-off views have run only on
-  copies of earlier databases (a placed layout and the clock tree trial);
-  they have not run on a routed layout. A placed copy gave 26 npc.2 markers in
-  the layout DRC from and2_0 and o21ai_0, which synthesis now leaves out.
+- In the flow's repair sessions all three modes are loaded at once, and
+  `at_mean_arrival` (the sign-off command's SDC helper) then finds no scene
+  and falls back to the bare clock: port paths are timed from the ideal clock
+  edge, not from the registers' mean clock arrival as sign-off times them,
+  one mode a session. After the clock tree, hold repair therefore put delay
+  cells on input paths (five dlygate4sd3 cells, about 6 ns, on
+  `m_axi_rdata[33]` in run 013), which sign-off will see as input setup
+  misses of about the mean clock arrival. Reading each mode's SDC after its
+  scenes are defined, with the helper's reference-pin record cleared between
+  modes, gave reference pins in fast and slow mode in a trial, and stopped in
+  shift mode with "invalid command name NULL"; the fix is open.
+- The shift paths that link the compare clock to a rate clock follow the scan
+  stitch order, which follows placement. With run 012's order no chain links
+  a compare register to a clk_pll register in slow mode, so that bound was
+  dropped from the slow SDC; another placement can bring the link back. Ranking
+  the switch's clk_osc registers ahead of its clk_pll registers would fix the
+  order.
