@@ -480,11 +480,13 @@ Floorplan
 The three log macros lie flush with the north edge at its east end, 60 um
 apart, in R0. The two mask-table macros lie flush with the south edge at its
 east end, 60 um apart, mirrored so that port 0 faces the decompressor. The
-prefetch pair is centred between the table row and the log row, mirrored so
-that port 0 faces the parser above and port 1 the compare and decompressor
-logic below, with a 200 um channel between the two macros. With a 60 um
-channel the pair walled the parser off from the logic below it, and global
-routing overflowed over both macros. Every top macro edge lies 0.8 to 1.5 um
+prefetch pair sits 30 um below the centre between the table row and the log
+row (bottom edge at y = 667.56 um), mirrored so that port 0 faces the parser
+above and port 1 the compare and decompressor logic below, with a 200 um
+channel between the two macros. With a 60 um channel the pair walled the
+parser off from the logic below it, and global routing overflowed over both
+macros; lowering the pair widens the band above it, which carries the most
+east-west wires (run 012). Every top macro edge lies 0.8 to 1.5 um
 above a 6.9 um global routing boundary.
 
 The AXI pins take the west end of the north edge, the unload and sequencer
