@@ -13,9 +13,9 @@ results) were routed globally by ``flow/route.tcl`` with adjustments of 0.2,
    ==========================  ==========  ========  ============  ==========
    Clock net layers            Iterations  Overflow  Wirelength    Runtime
    ==========================  ==========  ========  ============  ==========
-   met3-met4                    30          42,554    9,693,189 um  45 min
-   met3-met4                    15          31,982    8,395,864 um  9 min
-   met1-met4                    15          30,956    8,407,567 um  9 min
+   met3-met4                   30          42,554    9,693,189 um  45 min
+   met3-met4                   15          31,982    8,395,864 um  9 min
+   met1-met4                   15          30,956    8,407,567 um  9 min
    ==========================  ==========  ========  ============  ==========
 
 The extra 15 iterations made the overflow worse and took five times as long,

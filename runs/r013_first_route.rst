@@ -5,8 +5,10 @@ Run 013: first pass to detailed routing
 30 um lower and placement at a density of 0.45 (run 012). The first attempt
 (commit e3b28a6) stopped in the global route stage; the stages before it
 were kept and the run went on from global routing with repair at global
-route taken off (commit be02fcf). No stage before global routing reads the
-changed file.
+route taken off (commit be02fcf), then, after the antenna repair at global
+route had run for 25 minutes, with antenna repair off and the detailed router
+bounded (commit 41874db). No stage before global routing reads the changed
+files.
 
 Clock tree
 ----------
@@ -51,5 +53,32 @@ In the first attempt, repair at global route ran outside the router's
 incremental mode: repair_design took 25 minutes (1,015 buffers for 979 slew
 and 53 capacitance misses), and legalisation then failed on three of its
 buffers (DPL-0036), which lay on wires that the router had taken across
-macros, out of reach of the default displacement. The second attempt runs
-no repair at global route.
+macros, out of reach of the default displacement. The second attempt ran no
+repair at global route; its antenna repair found 2,456 nets over the ratio,
+inserted 4,193 diodes and was still routing 21,403 nets again after 25
+minutes, and was stopped. The third attempt ran neither (global route 14.5
+minutes, same overflow).
+
+Detailed route
+--------------
+
+Track assignment put 536,000 wires on the tracks. The router's passes (8
+threads) left:
+
+.. table:: Detailed route markers (run 013)
+
+   ====  =======================  ============  ============
+   Pass  Markers                  Time          Wire length
+   ====  =======================  ============  ============
+   0     216,867                  15 min        6,921,013 um
+   1     186,502                  20 min        6,895,568 um
+   2     180,603                  21 min        n/a
+   3     170,666 at half the      over 22 min   n/a
+         pass
+   ====  =======================  ============  ============
+
+The markers fell by 14%, then 3% a pass: the router does not converge on
+this placement, as global routing's overflow foretold. The run was stopped
+during the fourth pass, at the end of the session, so no routed database,
+GDS or sign-off run came of it. The floorplan, not the router's settings,
+is the next change (see the README's open items).

@@ -5,9 +5,10 @@ One row per run that decided something. Slack figures are at the ss corner
 (1.60 V, 100 C) with 5% OCV and the specification's uncertainty, from
 placement with estimated parasitics and ideal clocks, in the fast mode unless
 a mode is named. Figures that touch an SRAM rest on its typical Liberty view
-with a 10% derate and are estimates. No run has reached detailed routing, so DRC is not yet
-measured. Overflow is that of a global route of the placed block (runs 008
-to 011, no clock tree); hold from run 010 on is at ff after the clock tree.
+with a 10% derate and are estimates. Overflow is that of a global route of
+the placed block for runs 008 to 011 (no clock tree) and of the block after
+the clock tree from run 012 on; hold from run 010 on is at ff after the
+clock tree. Run 012 lists the best trial; its record has all of them.
 
 .. table:: Runs
 
@@ -25,4 +26,11 @@ to 011, no clock tree); hold from run 010 on is at ff after the clock tree.
    009   r008_spread_placement     placement     -1.52     not kept    n/a       not run   not run  35,931 cells
    010   r010_guides_and_tree      clock tree    -2.47     not kept    -0.18     77,474    not run  51% placed
    011   r011_prefetch_channel     clock tree    -1.72     -18.98      -0.11     24,129    not run  51% placed
+   012   r012_routing_trials       global route  -0.81     not kept    n/a       16,509    not run  51% placed
+   013   r013_first_route          detail route  -4.65     -1,492      -0.27     23,917    180,603  52%, 2,549,880 um2
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
+
+Run 013's slack is with the global route estimate and no repair at global
+route; after the clock tree, with placement estimates, it had -0.46 ns and
+-1.28 ns. Its DRC figure is the detailed router's marker count after three
+passes, not a layout DRC.

@@ -23,14 +23,14 @@ decompressor below it, and the PLL keep-out at the south-west corner.
 The RTL is frozen (see the specification, RTL freeze), with the die outline
 2738.38 x 1832.40 um (5,017,808 um2) at 46.0% utilization. The RTL, its
 testbench, the reference model, the three-mode constraints and the flow
-through the clock tree are in place, and continuous integration passes. The
-scripts for global and detailed routing, the final stage (extraction,
-netlist, DEF, GDS), the hand-off views, the project's own clock tree and
-utilization checks and `make signoff` are written, but no run has reached
-detailed routing yet. After the clock tree (run 011) clk_cmp insertion is
-3.36 to 5.14 ns against 3.5 ns, clk_fab misses setup by 1.72 ns on the fetch
-line increment, and global routing of the placed block overflows by 24,129.
-The block is **not signed off**; the open items stand in `signoff/pending`.
+through detailed routing are in place, and continuous integration passes.
+Run 013 (`make signoff` in a clean checkout) went through the clock tree and
+global routing into detailed routing, which did not converge: global routing
+overflows by 23,917 and the detailed router left 180,603 markers after three
+passes. No run has yet reached GDS or a full `signoff run`; the final stage,
+the GDS stream-out, the hand-off views and the own checks after routing have
+run only on copies of earlier databases. The block is **not signed off**; the
+open items stand in `signoff/pending`.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -44,18 +44,19 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns, zero-delay cells | `make rate-switch` on the synthesized netlist of run 005 |
 | Cell count | about 35,000 | 35,931 at synthesis, FIFO_DEPTH 16 | 005 |
 | Utilization at floorplan | 46% | 46.0% (die 2738.38 x 1832.40 um) | 011 |
-| Setup, fast, ss, 5% OCV | 0 | clk_cmp +0.03 ns, clk_fab -1.72 ns, TNS -18.98 ns, after the clock tree, estimated parasitics | 011 |
-| Setup, slow | 0 | clk_fab -1.72 ns, others met | 011 |
-| Setup, shift | 0 | +4.13 ns | 011 |
-| Hold, every mode | 0 | ss met; ff +0.04 ns fast and slow, -0.11 ns shift | 011 |
+| Setup, fast, ss, 5% OCV | 0 | clk_cmp -0.46 ns, clk_fab -0.21 ns, TNS -1.28 ns, after the clock tree, estimated parasitics; clk_cmp -4.65 ns, TNS -1,492 ns with the global route estimate | 013 |
+| Setup, slow | 0 | clk_fab -0.21 ns, others met, after the clock tree | 013 |
+| Setup, shift | 0 | +4.47 ns, after the clock tree | 013 |
+| Hold, every mode | 0 | ss: shift -0.13 ns; ff: clk_cmp -0.03 ns fast and slow, shift -0.21 ns, after the clock tree | 013 |
 | Line and branch coverage | 90% each | 98.7%, 97.0% | 006 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 006 |
 | Scan chains | 16, 12 compare and 4 fabric | 16 chains, 10,716 registers, all shift, on the placed netlist and on the netlist after the clock tree | `make scan-flush` on run 011 |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.36 to 5.14 ns, spread 1.78 ns, estimated parasitics | 011 |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.28 to 3.70 ns, spread 1.42 ns, estimated parasitics | 011 |
-| Global route overflow | 0 | 24,129, placed block | 011 |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.19 to 5.13 ns, spread 1.94 ns, estimated parasitics | 013 |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.26 to 3.75 ns, spread 1.48 ns, estimated parasitics | 013 |
+| Global route overflow | 0 | 23,917 after the clock tree | 013 |
+| Detailed route markers | 0 | 180,603 after three passes, not converging | 013 |
 | Static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | not run; 2,456 nets over the antenna ratio at global route | 013 |
 
 Run numbers refer to the records in `runs/`. Placement figures come from
 estimated parasitics with ideal clocks. Figures that involve an SRAM rest on
@@ -87,8 +88,9 @@ and the floorplan and scan check with its fault demonstrations.
 |---|---|
 | `make model`, `make cases`, `make cases-check` | model tests; regenerate and compare the test cases |
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
-| `make cts` | clock tree by location and timing repair (run 011) |
-| `make grt`, `make route` | global route with repair and antenna diodes; detailed route and fill |
+| `make cts` | clock tree by location and timing repair (run 013) |
+| `make grt`, `make route` | global route (repair and antenna diodes written, off since run 013); detailed route, bounded, and fill |
+| `make image`, `make routed-image` | pictures of the placed and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
 | `make clock-tree`, `make utilization` | own checks: insertion, skew and clock slew at ss, tt and ff; utilization |
@@ -139,7 +141,8 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   stopped. A PLL slowing below about 20 MHz could be cut as if stopped.
 - The stall budget in the integration notes uses an estimated allowance for
   the parser and decompressor stages, not a measured one.
-- The clock trees miss their insertion and skew limits (runs 010 and 011).
+- The clock trees miss their insertion and skew limits (runs 010, 011 and
+  013).
   The entry and four clkbuf_16 stages cost about 3.3 ns at ss before any
   wire, so meeting 3.5 ns needs one stage less or a shorter entry; gated
   registers that the placer spreads over whole FIFO areas load their gates
