@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 
 # the router's passes are bounded so that a congested block ends with its
 # markers reported rather than running for hours. Run 013, the first pass to
-# GDS, takes three passes and repairs no antennas after routing, so that it
+# GDS, ends the router after its fourth pass (passes 0 to 3) and repairs no
+# antennas after routing, so that it
 # reaches GDS and a full sign-off run within one session; its markers and
 # antenna faults are reported as they stand.
 set droute_iterations 3

@@ -73,12 +73,27 @@ threads) left:
    0     216,867                  15 min        6,921,013 um
    1     186,502                  20 min        6,895,568 um
    2     180,603                  21 min        n/a
-   3     170,666 at half the      over 22 min   n/a
-         pass
+   3     143,947                  45 min        n/a
    ====  =======================  ============  ============
 
-The markers fell by 14%, then 3% a pass: the router does not converge on
-this placement, as global routing's overflow foretold. The run was stopped
-during the fourth pass, at the end of the session, so no routed database,
-GDS or sign-off run came of it. The floorplan, not the router's settings,
-is the next change (see the README's open items).
+The markers fell by 14%, 3% and 20% a pass: far from converging on this
+placement, as global routing's overflow foretold. After routing, 1,546 nets
+(1,989 pins) broke the antenna ratio, unrepaired in this run. Filling placed
+296,679 filler cells. The final stage (OpenRCX, nominal rules) took 57 s and
+the KLayout stream-out 9 s; the whole run took 6,630 s in detailed routing.
+``doc/images/routed.png`` is the routed block of this run.
+
+Sign-off
+--------
+
+The sign-off run that ``make signoff`` starts next had reported every check
+but layout DRC and LVS when this record was written; its lines stand in
+``r013_signoff_excerpt.txt``. Fast setup at ss is -6.92 ns (2,965
+endpoints, the parser's tag registers into the codeword queue's clock
+gates), slow setup -4.92 ns on ``m_axi_rdata[93]``, which carries the hold
+repair's delay cells (see the README's port timing item); clock pin slew is
+467 ps at tt on 10,119 of 10,716 register clock pins against 150 ps, and
+12,491 pins miss the slew limit at ss. Power and IR drop stopped because the
+configuration's workload named no bench run.
+The floorplan, not the router's settings, is the next change (see the
+README's open items).

@@ -27,10 +27,10 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    010   r010_guides_and_tree      clock tree    -2.47     not kept    -0.18     77,474    not run  51% placed
    011   r011_prefetch_channel     clock tree    -1.72     -18.98      -0.11     24,129    not run  51% placed
    012   r012_routing_trials       global route  -0.81     not kept    n/a       16,509    not run  51% placed
-   013   r013_first_route          detail route  -4.65     -1,492      -0.27     23,917    180,603  52%, 2,549,880 um2
+   013   r013_first_route          GDS           -4.65     -1,492      -0.27     23,917    143,947  52%, 2,549,880 um2
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
--1.28 ns. Its DRC figure is the detailed router's marker count after three
+-1.28 ns. Its DRC figure is the detailed router's marker count after four
 passes, not a layout DRC.

@@ -99,7 +99,7 @@ stage = "layout"
 reason = "scan flops replace the registers and the chains are stitched within the global placement stage, and scan_en and test_mode are low in functional mode"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,verilator+error+limit+1000"
 
 [[fault]]
 name = "rotated_macro"

@@ -24,13 +24,19 @@ The RTL is frozen (see the specification, RTL freeze), with the die outline
 2738.38 x 1832.40 um (5,017,808 um2) at 46.0% utilization. The RTL, its
 testbench, the reference model, the three-mode constraints and the flow
 through detailed routing are in place, and continuous integration passes.
-Run 013 (`make signoff` in a clean checkout) went through the clock tree and
-global routing into detailed routing, which did not converge: global routing
-overflows by 23,917 and the detailed router left 180,603 markers after three
-passes. No run has yet reached GDS or a full `signoff run`; the final stage,
-the GDS stream-out, the hand-off views and the own checks after routing have
-run only on copies of earlier databases. The block is **not signed off**; the
-open items stand in `signoff/pending`.
+Run 013 (`make signoff` in a clean checkout) reached GDS: global routing
+overflows by 23,917, and the detailed router, bounded at four passes, left
+143,947 markers (216,867 after the first) and 1,546 nets over the antenna
+ratio, so the layout is far from clean. Its `signoff run` had reported every
+check but layout DRC and LVS when this was written (excerpt in
+`runs/r013_signoff_excerpt.txt`): design, size, bench, equivalence, gate
+simulation, coverage, grid, placement, macros, parasitics, corners,
+constraints, exceptions, sdc and rtl pass; slack (fast setup -6.92 ns at
+ss), clocks (clock slew 467 ps at tt), electrical, routing, antenna,
+structure and crossings fail; power and ir stopped on a configuration
+error, since mended and not run again. The block is **not signed off**;
+the open items stand in `signoff/pending`. The picture of the routed block
+is `doc/images/routed.png` (run 013, detailed route with fill).
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -54,9 +60,9 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.19 to 5.13 ns, spread 1.94 ns, estimated parasitics | 013 |
 | clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.26 to 3.75 ns, spread 1.48 ns, estimated parasitics | 013 |
 | Global route overflow | 0 | 23,917 after the clock tree | 013 |
-| Detailed route markers | 0 | 180,603 after three passes, not converging | 013 |
+| Detailed route markers | 0 | 143,947 after four passes (216,867, 186,502, 180,603 before) | 013 |
 | Static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run; 2,456 nets over the antenna ratio at global route | 013 |
+| DRC, LVS, antennas | clean | layout DRC and LVS not judged; 1,546 nets (1,989 pins) over the antenna ratio after routing, no repair | 013 |
 
 Run numbers refer to the records in `runs/`. Placement figures come from
 estimated parasitics with ideal clocks. Figures that involve an SRAM rest on
@@ -159,8 +165,8 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   into the codeword queue's clock gates and the prefetch buffer (TNS -1,492
   ns, fast mode, run 013): the wires detour round the congested band.
 - Run 013 took repair and antenna repair off at global route and bounded the
-  detailed router at three passes with no antenna repair after it, so that
-  the block reached detailed routing in one session; repair_design there took
+  detailed router at four passes with no antenna repair after it, so that
+  the block reached GDS in one session; repair_design there took
   25 minutes and its buffers on wires across the macros could not be
   legalised, and the antenna repair was still routing 21,403 nets again after
   25 minutes. An ECO stage on the routed database is not written yet.
