@@ -87,13 +87,15 @@ Sign-off
 --------
 
 The sign-off run that ``make signoff`` starts next had reported every check
-but layout DRC and LVS when this record was written; its lines stand in
+but layout DRC when this record was written; its lines stand in
 ``r013_signoff_excerpt.txt``. Fast setup at ss is -6.92 ns (2,965
 endpoints, the parser's tag registers into the codeword queue's clock
 gates), slow setup -4.92 ns on ``m_axi_rdata[93]``, which carries the hold
 repair's delay cells (see the README's port timing item); clock pin slew is
 467 ps at tt on 10,119 of 10,716 register clock pins against 150 ps, and
 12,491 pins miss the slew limit at ss. Power and IR drop stopped because the
-configuration's workload named no bench run.
+configuration's workload named no bench run. LVS found 435 shorts and
+37,214 places where wires touch the SRAMs' inner met1: the router took wires
+across the macros.
 The floorplan, not the router's settings, is the next change (see the
 README's open items).

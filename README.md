@@ -28,12 +28,12 @@ Run 013 (`make signoff` in a clean checkout) reached GDS: global routing
 overflows by 23,917, and the detailed router, bounded at four passes, left
 143,947 markers (216,867 after the first) and 1,546 nets over the antenna
 ratio, so the layout is far from clean. Its `signoff run` had reported every
-check but layout DRC and LVS when this was written (excerpt in
+check but layout DRC when this was written (excerpt in
 `runs/r013_signoff_excerpt.txt`): design, size, bench, equivalence, gate
 simulation, coverage, grid, placement, macros, parasitics, corners,
 constraints, exceptions, sdc and rtl pass; slack (fast setup -6.92 ns at
 ss), clocks (clock slew 467 ps at tt), electrical, routing, antenna,
-structure and crossings fail; power and ir stopped on a configuration
+structure, crossings and LVS (435 shorts, wires into the SRAMs) fail; power and ir stopped on a configuration
 error, since mended and not run again. The block is **not signed off**;
 the open items stand in `signoff/pending`. The picture of the routed block
 is `doc/images/routed.png` (run 013, detailed route with fill).
