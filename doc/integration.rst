@@ -239,6 +239,10 @@ The block has full scan with 16 chains on ``scan_in[15:0]`` and
 15 fabric-domain flops, balanced in length within each group. The chains are
 stitched by location after placement, and their order and lengths are those
 of the hand-off netlist. No chain ends on the first stage of a synchronizer.
+In the fast and slow modes each ``scan_out`` bit shows the last register of
+its chain, which may run on the other rate clock than ``clk_cmp`` (the clock
+switch's own registers end chain 1); the SoC does not sample ``scan_out``
+outside scan shift.
 ``scan_clk`` runs at 20 MHz in shift.
 
 .. table:: Test controls

@@ -495,11 +495,14 @@ rate and test pins the south edge beside the keep-out. Scan chains 12 to 15
 use the west edge. Signals are routed on met1 to met4, and the grid is met1
 rails with met4 and met5 straps.
 
-Placement is guided by unit: the fetch unit and both FIFO storages in the
-north-west, the dump reader under ``log0``, the log writer under the other
-log macros, the parser over the prefetch channel, the compare array east of
-the prefetch row and the decompressor below it. The guides hold only during
-global placement.
+Global placement follows wirelength and the router's congestion estimate at
+a target density of 0.45, with no unit guides. The guides of runs 005 to 013
+held the fetch unit and both FIFO storages in the north-west, the parser over
+the prefetch channel, the compare array east of the prefetch row and the
+decompressor below it; as fences they packed the north-west column and the
+band under the log row, and a global route of the placed block overflowed by
+16,500 to 18,000. Without them it overflowed by 6,518 with better placed
+timing (run 014 trials); they can be switched back on in the flow's settings.
 
 Clock trees
 -----------
@@ -523,7 +526,7 @@ by script with a fixed number of clkbuf_16 stages, because each stage costs
    Region    at the centre of at most 12 leaves within 800 um; a clock
              gate stands at this stage and is moved to the centre of its
              own leaves
-   Leaf      clkbuf_8 for at most 32 sinks within 400 um
+   Leaf      clkbuf_16 for at most 32 sinks within 400 um
    ========  ============================================================
 
 The switch's own registers on clk_pll and clk_osc are left to the tree

@@ -42,6 +42,8 @@ set strap5_pitch 27.2
 
 # placement
 set place_density 0.45
+# unit guides as fences in global placement (see global_place.tcl)
+set placement_guides 0
 set guide_log_band 60.0
 set guide_dump_width 450.0
 set guide_dump_height 150.0

@@ -332,7 +332,13 @@ foreach {inst master} $entry_sizes {
 # root buffer and the same number of repeaters. Clock gates stand beside the
 # regions and feed leaves of their own, so gated and free registers see the
 # same stages.
-set leaf_master [$library findMaster sky130_fd_sc_hd__clkbuf_8]
+# clkbuf_16 leaves: with clkbuf_8 the worst register clock pin slew at tt was
+# 0.42 ns, 10,043 pins over 0.15 ns, and with clkbuf_16 0.33 ns, 6,296 pins,
+# at the same insertion delay (placement estimate on run 013's placement).
+# Leaves of 12 sinks within 150 um left 12 pins over but took the latest
+# arrival from 5.18 to 6.21 ns, since the clock gates then drive many more
+# leaves.
+set leaf_master [$library findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaf_size 32
 set leaf_span 400.0
 set region_fanout 12

@@ -76,18 +76,21 @@ read_timing
 # no progress after global placement in the same session.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
-# Each unit is guided beside its macro port or pin field. The guides act as
-# fences in global placement, so they are removed once it is done, and repair
-# buffers and the legaliser stay free.
-# At a density of 0.6 the parser and compare areas overflowed global routing
-# by 73,300 while the guides were a fifth full, so the cells are spread further
-# and inflated where the router's estimate is congested. At 0.4 the dump
-# fifo's read multiplexer lost 1.5 ns to the longer wires. With the prefetch
-# pair 30 um lower, 0.45 overflowed global routing by 18,091 (clk_fab -0.94 ns,
-# clk_pll -0.49 ns at placement), 0.40 by 15,590 (-1.37, -2.56) and 0.35 by
-# 12,549 (-2.40, -2.44) (run 012).
+# Global placement follows wirelength and the router's estimate alone. The
+# unit guides of runs 005 to 013 (flow/guides.tcl, kept for comparison) acted
+# as fences and packed the fetch unit and FIFO storage into the west column at
+# a third of its area, which overflowed global routing there. On run 013's
+# netlist and floorplan a global route of the placed block overflowed by
+# 16,500 to 18,000 with the guides at 0.45 (run 012) and without them by 6,518
+# at 0.45 (fast clk_pll -0.26 ns, TNS -0.26 ns at placement), 5,050 at 0.40
+# (-0.98 ns), 2,333 at 0.35 (-1.85 ns) and 835 at 0.30 (-2.42 ns) (run 014
+# trials), against -0.49 ns and TNS -72.9 ns with the guides.
 set_routing_layers -signal $min_layer-$max_layer
-source flow/guides.tcl
+set groups {}
+set blockage_density {}
+if {$placement_guides} {
+  source flow/guides.tcl
+}
 global_placement -density $place_density -routability_driven
 foreach group $groups {
   set region [$group getRegion]

@@ -24,7 +24,10 @@ foreach {domain chains} [list compare $scan_chains_cmp fabric $scan_chains_fab] 
     # first so that no bit is skipped at the change of edge. The switch's own
     # rising-edge registers sit on short branches beside the entry, about
     # 1.5 ns ahead of the compare tree, so they go last: a link from them into
-    # the compare tree would race in shift.
+    # the compare tree would race in shift. Its clk_osc registers come before
+    # its clk_pll registers whatever the placement, so that the shift paths
+    # across the rates are always compare clock to clk_osc, clk_osc to clk_pll
+    # and clk_pll to the scan-out port, as the mode constraints bound them.
     set keyed {}
     foreach inst $part {
       lassign [$inst getLocation] x y
@@ -36,7 +39,7 @@ foreach {domain chains} [list compare $scan_chains_cmp fabric $scan_chains_fab] 
       } else {
         set ports [clock_ports [$clock getNet]]
         if {$domain eq "compare" && !("clk_pll" in $ports && "clk_osc" in $ports)} {
-          set edge_rank 2
+          set edge_rank [expr {"clk_osc" in $ports ? 2 : 3}]
         }
         foreach iterm [[$clock getNet] getITerms] {
           if {[$iterm isOutputSignal] && [string match *inv* [[[$iterm getInst] getMaster] getName]]} {

@@ -95,8 +95,8 @@ set_false_path -hold -from [get_clocks clk_osc] -to [get_clocks clk_pll]
 # the chains pass through the switch's own flops, so shift paths join the
 # compare clock and the other rate clock, and scan_en holds them off in this
 # mode. they get the bound of the switch crossings. the oscillator side's
-# registers end their chains, so no shift path leaves them for the compare
-# clock. before the tree the compare registers are on the rate clock itself, and
+# registers follow the compare registers and the pll side's end the chain, so
+# no shift path leaves the oscillator side for the compare clock. before the tree the compare registers are on the rate clock itself, and
 # the switch crossings above already cover these paths
 if {$tree_built} {
   set_max_delay 25.0 -ignore_clock_latency -from [get_clocks $compare_clock] -to [get_clocks clk_osc]

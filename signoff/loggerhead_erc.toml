@@ -92,11 +92,38 @@ scheme = "qualified"
 from = ["*_fifo.slot*.word"]
 reason = "fifo words are held in the writing domain and read only once the entry's synchronized toggle shows it full"
 
+[[crossing]]
+scheme = "other"
+from = ["clock_switch.*"]
+to = ["scan_out"]
+reason = "the chain that holds the clock switch's own rising-edge registers ends on one of them, which rate clock by placement; scan_out carries chain data only in scan shift, where every register runs on scan_clk and the path is timed, and in fast and slow modes it shows a register that the SoC does not sample (integration notes, Scan)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers and the chains are stitched within the global placement stage, and scan_en and test_mode are low in functional mode"
+
+# outputs that the specification fixes and inputs that it ignores
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]"]
+reason = "program lines and log rows are 16-byte aligned (specification, Program format and Dump), so the low four address bits of every read and write burst are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "reads and writes are INCR bursts of at most 16 beats (specification, Program reads and Dump), so the upper length bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arsize", "m_axi_awsize", "m_axi_arburst", "m_axi_awburst"]
+reason = "every beat is a full 16-byte line (size 4) and every burst is INCR (specification, Program reads and Dump)"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_prog_addr[0]", "ctl_prog_addr[1]", "ctl_prog_addr[2]", "ctl_prog_addr[3]"]
+reason = "the program starts at a 16-byte aligned address (specification, Program format), so the low four bits of ctl_prog_addr are not used"
 
 [power]
 workload = "test=workload,verilator+error+limit+1000"
