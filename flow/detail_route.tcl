@@ -7,11 +7,12 @@ set block [ord::get_db_block]
 # the router's passes are bounded so that a congested block ends with its
 # markers reported rather than running for hours. Run 013, with global route
 # overflowing by 23,917, ended after its fourth pass (passes 0 to 3) with
-# 143,947 markers, and took 110 minutes. From run 014 the placement overflows
-# global routing about four times less, so the router runs to pass 6 and
-# nets that break an antenna rule get diodes and are routed again.
-set droute_iterations 6
-set antenna_repair 1
+# 143,947 markers, and took 110 minutes. Run 014 overflowed by 13,753 and its
+# first pass left 160,961 markers in 18 minutes, so its router ends after
+# pass 2 and repairs no antennas, to reach GDS and a full sign-off run within
+# one session; the markers and antenna faults are reported as they stand.
+set droute_iterations 2
+set antenna_repair 0
 set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
 detailed_route -droute_end_iter $droute_iterations -output_drc $::env(FLOW_DIR)/reports/5_2_route_drc.rpt \
   -output_maze $::env(FLOW_DIR)/reports/5_2_route_maze.log -verbose 1

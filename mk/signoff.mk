@@ -1,6 +1,10 @@
 VIEWS_DIR := $(FLOW_DIR)/views
 SIGNOFF_OUT ?= build/signoff/loggerhead_erc
-SIGNOFF_RUN ?= signoff run signoff/loggerhead_erc.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)
+# SIGNOFF_RECORD=1 writes the run's main figures to runs/signoff.csv, which the
+# record check holds later runs to; record only after a change that is meant
+# to move them, and commit the file
+SIGNOFF_RECORD ?=
+SIGNOFF_RUN ?= signoff run signoff/loggerhead_erc.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)$(if $(SIGNOFF_RECORD), --record)
 SIGNOFF_LOGS := $(FLOW_DIR)/logs/signoff
 SIGNOFF_SUMMARY := $(FLOW_DIR)/reports/signoff_summary.txt
 FAULT_RUN_DIR := $(FLOW_DIR)/faults

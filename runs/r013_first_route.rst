@@ -99,3 +99,33 @@ configuration's workload named no bench run. LVS found 435 shorts and
 across the macros.
 The floorplan, not the router's settings, is the next change (see the
 README's open items).
+
+Sign-off completed
+------------------
+
+The landing of the session stopped that run before layout DRC reported. The
+next session ran ``make signoff NUM_THREADS=8`` again in the same checkout:
+every flow stage's inputs were unchanged, so only the sign-off command and
+the own checks ran, with the sign-off configuration of commit 1b41de8 less
+its scan-out crossing entry (the constant outputs and unread inputs listed,
+the power workload mended). The command took 1,976 s; its lines and the own
+checks' summary stand in ``r013_signoff_complete.txt``.
+
+- Layout DRC (KLayout, the kit's rules): 19 of 22 items fail, with 12,093
+  m1.2, 7,868 m2.2, 2,489 m3.2 and 464 m4.2 spacing errors, 2,555 m1.7 and
+  1,493 m2.7 area errors and 110 mcon spacing errors among them, of the
+  same kinds as the router's markers; the SRAMs are black boxes to this
+  check and density was not checked.
+- Power 116.41 mW with the sustained workload (the SRAMs' power is only
+  what their Liberty states); static IR drop passes (2 of 2 items).
+- Structure passes with the 24 constant outputs and 4 unread inputs listed.
+- Crossings still fail on the pll reset synchronizer's register at the end of
+  chain 1 into ``scan_out[1]`` in slow mode (listed from 1b41de8).
+- The record check fails: ``runs/signoff.csv`` did not exist.
+- Own checks on the routed layout: utilization 53.52% (52.49% without taps),
+  the X check, the scan flush of the final netlist (16 chains, 10,716
+  registers, 1,808 cycles) and the rate switch (shortest clk_cmp pulse
+  6.000 ns) pass; the views are written. The clock-tree check fails: with
+  extracted parasitics clk_cmp reaches its registers in 2.94 to 5.56 ns at ss
+  (skew 2.62 ns) and clk_fab in 2.72 to 4.41 ns (1.69 ns), and at tt 1.69 to
+  3.15 ns and 1.58 to 2.51 ns, against 3.5 ns and 0.6 ns.

@@ -1,0 +1,76 @@
+Run 014: placement without unit guides
+======================================
+
+Trials at global route
+----------------------
+
+Run 013's route did not converge (global route overflow 23,917 after the
+clock tree, 143,947 router markers after four passes). Its routed picture
+shows the west column and the band under the log row full of wires, and the
+south-west and south-centre of the core almost empty. The placement guides
+are fences in global placement, and the fetch unit and FIFO storage (12,734
+cells, 206,125 um2) were held in the 628,048 um2 west column, the densest
+guide at 32.8% of its area.
+
+Each trial rebuilt the flow from synthesis to the placed block in a
+worktree of commit f749742 with ``make place NUM_THREADS=4`` and one change,
+and routed the placed block globally (15 congestion iterations, adjustments
+0.2, 0.2, 0.1 and 0.1 on met1 to met4, signals on met1 to met4, clock nets
+on met3 and met4). Timing is from the placement stage's reports: ss, 5% OCV,
+ideal clocks.
+
+.. table:: Global route of the placed block and placed timing (run 014 trials)
+
+   ===============================  ========  ============  =========  =========  ===========
+   Trial                            Overflow  Wirelength    clk_pll    clk_fab    TNS fast
+   ===============================  ========  ============  =========  =========  ===========
+   guides, density 0.45 (run 013)   about     n/a           -0.49      -0.94      -72.87
+                                    17,000
+   fabric guide down to the         16,698    8,198,987 um  -2.16      -1.64      -101.90
+   keep-out, density 0.45
+   no guides, density 0.45          6,518     6,367,872 um  -0.26      +0.08      -0.26
+   no guides, density 0.40          5,050     6,713,727 um  -0.98      -0.71      -48.37
+   no guides, density 0.35          2,333     6,750,642 um  -1.85      -0.10      -23.63
+   no guides, density 0.30          835       6,860,587 um  -2.42      -2.32      -1,130.37
+   ===============================  ========  ============  =========  =========  ===========
+
+The run 013 row is the placed block of run 012's best trial (16,509) and of
+run 013 itself (18,091 at 0.45 in run 012's density series). Without the
+guides the placer keeps the cells in one region across the north-west and
+the centre, spread over the band under the log row and around the prefetch
+pair, and both the overflow and the placed timing improve. Lower densities
+trade overflow for timing; at 0.45 the largest overflow of any global-routing
+cell edge is four tracks (ten on the whole block's worst layer report), so
+the overflow is spread thin rather than in hot spots. The flow now places
+without guides at 0.45 (``placement_guides 0`` in the flow settings).
+
+Clock leaf trials
+-----------------
+
+On run 013's placement, the clock tree stage alone was rerun with other
+leaf settings, and a session of the project's own (ordinary OpenROAD
+commands, tt Liberty, fast mode, placement parasitics) read the slew at
+every register and clock-gate clock pin. The insertion figures are the
+tree stage's own report (ss, fast mode, latest arrival at the register clock
+pins).
+
+.. table:: Leaf settings (run 014 trials, run 013 placement)
+
+   ==========================  ==========  ============  ===========  ===========  ========
+   Leaf                        Worst slew  Pins over     clk_cmp      clk_cmp      clk_fab
+                               at tt       0.15 ns       max (ns)     spread (ns)  max (ns)
+   ==========================  ==========  ============  ===========  ===========  ========
+   clkbuf_8, 32 within 400 um  0.419 ns    10,043        5.179        1.987        3.762
+   clkbuf_8, 16 within 200 um  0.390 ns    1,323         5.929        2.479        4.728
+   clkbuf_8, 12 within 150 um  0.381 ns    12            6.210        2.830        5.327
+   clkbuf_16, 24 within 300    0.430 ns    1,116         5.469        2.232        4.367
+   clkbuf_16, 32 within 400    0.325 ns    6,296         5.176        1.970        3.785
+   ==========================  ==========  ============  ===========  ===========  ========
+
+Smaller leaves bring the register pins under 0.15 ns but give each clock
+gate many more leaves to drive, and the gated registers' insertion grows by
+about 1 ns; the worst slew is then at the clock gates' own pins, which the
+hubs drive. clkbuf_16 leaves of 32 sinks keep the insertion delay and cut
+the worst slew, so the flow now uses them. The sign-off limit of 0.15 ns at
+tt is not met by this tree structure; a tree that meets it needs the gates
+driven by buffers of their own at the region stage.
