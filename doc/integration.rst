@@ -18,8 +18,13 @@ Pins and keep-out
 
    * - Pins
      - Edge
-   * - ``m_axi_*``, ``clk_fab``
+   * - ``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``, ``ctl_*``,
+       ``clk_fab``, ``rst_fab_n``
      - north, west end
+   * - ``m_axi_r*`` (read data channel)
+     - west, upper half
+   * - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - west, just below the middle
    * - ``unload_*``, ``seq_*``, ``clk_cmp_out``
      - east, lower half
    * - ``clk_pll``, ``clk_osc``, ``scan_clk``

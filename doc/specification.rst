@@ -489,10 +489,13 @@ macros; lowering the pair widens the band above it, which carries the most
 east-west wires (run 012). Every top macro edge lies 0.8 to 1.5 um
 above a 6.9 um global routing boundary.
 
-The AXI pins take the west end of the north edge, the unload and sequencer
-pins and ``clk_cmp_out`` the lower half of the east edge, and the clock, reset,
-rate and test pins the south edge beside the keep-out. Scan chains 12 to 15
-use the west edge. Signals are routed on met1 to met4, and the grid is met1
+The AXI read channel (``m_axi_r*``, 133 pins) takes the upper half of the
+west edge, and the other AXI pins, the control pins and ``clk_fab`` the west
+end of the north edge; with all AXI pins in the north field the wires under
+it overflowed global routing (runs 013 and 014, run 015 trial). The unload and
+sequencer pins and ``clk_cmp_out`` take the lower half of the east edge, and
+the clock, reset, rate and test pins the south edge beside the keep-out. Scan
+chains 12 to 15 use the west edge just below its middle. Signals are routed on met1 to met4, and the grid is met1
 rails with met4 and met5 straps.
 
 Global placement follows wirelength and the router's congestion estimate at

@@ -149,13 +149,31 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell
 set field_x1 [expr {min($core_x0 + $axi_field_width, [ord::dbu_to_microns [[[lindex $logs 0] getBBox] xMin]] - 10)}]
 set middle [expr {$die_y1 / 2}]
 set south_x0 [expr {$core_x0 + $pll_keepout + 10}]
-set_io_pin_constraint -pin_names {m_axi_* ctl_* clk_fab rst_fab_n} -region top:$core_x0-$field_x1
+# The AXI read channel (133 pins, 128 of them read data) takes the upper half
+# of the west edge beside the fetch unit, and the other AXI, control and
+# clk_fab pins the north edge's west end. With all about 420 AXI pins in the
+# 490 um north field, a global route of the placed block overflowed by 6,518,
+# 1,775 of it in the 250 um square under the field after the clock tree
+# (run 014); with the read channel on the west edge it overflowed by 259 and
+# its wires were 10% shorter (run 015 trial).
+set read_pins {}
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match m_axi_r* $name]} {
+    lappend read_pins $name
+  } elseif {[string match m_axi_* $name] || [string match ctl_* $name] || $name in {clk_fab rst_fab_n}} {
+    lappend north_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $north_pins -region top:$core_x0-$field_x1
+set_io_pin_constraint -pin_names $read_pins -region left:[expr {$middle + 100}]-[expr {$core_y1 - 10}]
 set_io_pin_constraint -pin_names {unload_* seq_* clk_cmp_out} -region right:[expr {$core_y0 + $table_height + 10}]-$middle
 set_io_pin_constraint -pin_names {clk_pll clk_osc scan_clk} -region bottom:$south_x0-[expr {$south_x0 + 20}]
 set_io_pin_constraint -pin_names {rate_sel pll_lock rate_ack rst_cmp_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]} \
   -region bottom:[expr {$south_x0 + 40}]-[expr {$table_x0 - 20}]
 set_io_pin_constraint -pin_names {scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_out[12] scan_out[13] scan_out[14] scan_out[15]} \
-  -region left:[expr {$middle + 200}]-[expr {$core_y1 - 100}]
+  -region left:[expr {$middle - 20}]-[expr {$middle + 80}]
 place_pins -hor_layers $io_hor_layer -ver_layers $io_ver_layers \
   -exclude left:0-[expr {$core_y0 + $pll_keepout}] -exclude bottom:0-[expr {$core_x0 + $pll_keepout}]
 

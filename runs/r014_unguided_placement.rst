@@ -74,3 +74,53 @@ hubs drive. clkbuf_16 leaves of 32 sinks keep the insertion delay and cut
 the worst slew, so the flow now uses them. The sign-off limit of 0.15 ns at
 tt is not met by this tree structure; a tree that meets it needs the gates
 driven by buffers of their own at the region stage.
+
+The run through global route
+----------------------------
+
+``make signoff NUM_THREADS=8`` in a clean clone of commit 1b41de8 (no guides
+at 0.45, clkbuf_16 leaves, the new stitch order) took 29 s for synthesis,
+5 s for the floorplan, 155 s and 204 s for global and detailed placement,
+26 s for the tree and 358 s for its timing repair, and 629 s for global
+route. Chain 1 now ends on the switch's clk_pll registers after its clk_osc
+registers, whatever their places.
+
+.. table:: Timing after the clock tree and at global route (run 014, ss unless named)
+
+   ==========================  ===============================  ===============================
+   Figure                      After the tree, placement        Global route estimate, before
+                               estimate                         any repair
+   ==========================  ===============================  ===============================
+   fast setup                  clk_cmp +0.01, clk_fab -0.07,    clk_cmp -11.43, clk_fab -1.66,
+                               TNS -0.19 ns                     TNS -3,082 ns
+   slow setup                  clk_fab -0.07 ns                 clk_fab -1.66, TNS -23.6 ns
+   hold, ss                    shift -0.48 ns                   clk_cmp -1.70, shift -1.70,
+                                                                TNS about -747 ns a mode
+   hold, ff                    clk_cmp -0.01 ns                 clk_cmp -0.68, shift -0.72 ns
+   clk_cmp latest arrival      5.00 ns, spread 1.45 ns          7.56 ns, skew 4.75 ns
+   global route overflow       n/a                              13,753 (met1 4,436, met2 4,344,
+                                                                met3 3,510, met4 1,463)
+   ==========================  ===============================  ===============================
+
+After the tree the block is near timing for the first time (run 013: -0.46
+and -0.21 ns). The overflow after the tree is 13,753 against 23,917 in run
+013, but the global route estimate is worse than run 013's (-4.65 ns, TNS
+-1,492 ns, clk_cmp skew 3.53 ns): the worst path, from the codeword queue's
+bank row registers to the prefetch buffer, runs through three nets of about
+1 pF whose pins span 0.7 to 1.3 mm in the band between the prefetch row and
+``log0``, and the gated clocks of the codeword queue arrive 2.5 ns later
+than the placement estimate gave. Of the overflow outside the macros (6,921
+of 12,862 units in the congestion report), 1,775 lie in the 250 um square
+under the AXI pin field at the north edge's west end and 4,855 in the band
+between the prefetch row and the log row east of x = 500 um, most of it
+west of x = 1,250 um; 3,535 lie over the prefetch pair
+and 2,406 over the log macros (wires across the SRAMs). In run 013 the
+same pin-field square held 2,030.
+
+The first detailed router pass left 160,961 markers in 18 minutes (run 013:
+216,867 in 18 minutes). Seven passes and an antenna round would not have
+fitted the session, so that run was stopped at its second pass, the router
+was bounded at passes 0 to 2 without antenna repair (commit d1a72c7), and
+``make signoff`` was started in a new clean clone of that commit, whose
+stages up to global route rebuilt identically (the same clock tree
+database, byte for byte).
