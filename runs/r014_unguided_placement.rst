@@ -124,3 +124,53 @@ was bounded at passes 0 to 2 without antenna repair (commit d1a72c7), and
 ``make signoff`` was started in a new clean clone of that commit, whose
 stages up to global route rebuilt identically (the same clock tree
 database, byte for byte).
+
+Repair at global route, tried on this layout
+--------------------------------------------
+
+A separate session ran the route stage with its repair block switched on
+(4 threads) on run 014's clock tree database. Global route took 8 min 45 s;
+repair_design found 674 slew and 67 capacitance violations, resized 432
+cells and inserted 933 buffers in 695 nets, and the legaliser, now allowed
+to move cells 2,000 sites and 400 rows, placed them (2% more wirelength, no
+DPL-0036 failure as in run 013). The incremental global route after that
+legalisation had not finished 40 minutes later, when the session was
+stopped; the repair block stays off.
+
+Detailed route and sign-off (commit d1a72c7)
+--------------------------------------------
+
+The clean clone of d1a72c7 rebuilt every stage to global route in the same
+state as the first clone and routed in 55.5 minutes (8 threads): 160,961
+markers after pass 0 (17 min), 144,409 after pass 1 (19 min) and 140,068
+after pass 2 (20 min), against 143,947 after run 013's four passes. After
+routing 1,096 nets broke an antenna rule (run 013: 1,546). The whole
+``make signoff`` took 7,223 s; the sign-off command 1,773 s.
+
+.. table:: Sign-off of run 014 (commit d1a72c7), against run 013's
+
+   ===========================  ==================================  ==================================
+   Check                        Run 014                             Run 013
+   ===========================  ==================================  ==================================
+   passed                       22 (crossings, structure,           21
+                                exceptions, power and ir among
+                                them)
+   slack, fast setup ss         -21.53 ns, 2,812 endpoints          -6.92 ns, 2,965 endpoints
+   slack, hold ss               -1.89 ns, 1,281 endpoints           -0.37 ns
+   clocks, pin slew tt          278 ps, 7,347 of 10,716 pins        467 ps, 10,119 pins
+   electrical, slew ss          13,496 pins                         12,491 pins
+   antenna                      1,096 nets                          1,546 nets
+   layout DRC                   25,370 errors in 17 rules           19 of 22 items fail
+   LVS                          824 shorts, 18,405 SRAM-edge        435 shorts, 37,214 SRAM-edge
+                                faults                              faults
+   power                        109.85 mW                           116.41 mW
+   ===========================  ==================================  ==================================
+
+Own checks: views, utilization (52.52%), X check, scan flush and rate switch
+pass; the clock-tree check fails with clk_cmp at 3.32 to 7.08 ns (skew
+3.76 ns) and clk_fab at 2.51 to 5.19 ns (2.68 ns) at ss. The placement
+without guides cut the markers of the first pass and the antenna nets, and
+the stitch order passed crossings and exceptions, but the congested band
+under the log row detoured the codeword queue's and prefetch's nets and
+their clocks, so timing got worse. Run 015 follows with the read channel
+on the west edge.

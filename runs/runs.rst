@@ -28,8 +28,13 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    011   r011_prefetch_channel     clock tree    -1.72     -18.98      -0.11     24,129    not run  51% placed
    012   r012_routing_trials       global route  -0.81     not kept    n/a       16,509    not run  51% placed
    013   r013_first_route          GDS           -4.65     -1,492      -0.27     23,917    143,947  52%, 2,549,880 um2
+   014   r014_unguided_placement   sign-off      -21.53    -11,190     -1.89     13,753    140,068  52.5%, final layout
+   015   r015_west_read_pins       sign-off      -6.62     -7,844      -1.16     1,458     64,573   50.9%, 652,313 um2 cells
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
+From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
+parasitics, ss, fast mode), and the DRC column is the router's marker count
+after its last pass; the layout DRC errors stand in the records.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four

@@ -127,6 +127,82 @@ reason = "the program starts at a 16-byte aligned address (specification, Progra
 
 [power]
 workload = "test=workload,verilator+error+limit+1000"
+# The SoC feeds the grid only at the west and east die edges (integration
+# notes, Power), so IR drop is taken from feed points at both ends of every
+# met5 strap: VDD straps at y = 38.08 + 27.2 k um (k = 0 to 65) and VSS straps
+# at y = 24.48 + 27.2 k um (k = 0 to 66), x = 0.8 and 2737.58 um (the met5
+# pitch and offset of the power grid script).
+sources.VDD = [
+    ["met5", 0.8, 38.08], ["met5", 2737.58, 38.08], ["met5", 0.8, 65.28], ["met5", 2737.58, 65.28],
+    ["met5", 0.8, 92.48], ["met5", 2737.58, 92.48], ["met5", 0.8, 119.68], ["met5", 2737.58, 119.68],
+    ["met5", 0.8, 146.88], ["met5", 2737.58, 146.88], ["met5", 0.8, 174.08], ["met5", 2737.58, 174.08],
+    ["met5", 0.8, 201.28], ["met5", 2737.58, 201.28], ["met5", 0.8, 228.48], ["met5", 2737.58, 228.48],
+    ["met5", 0.8, 255.68], ["met5", 2737.58, 255.68], ["met5", 0.8, 282.88], ["met5", 2737.58, 282.88],
+    ["met5", 0.8, 310.08], ["met5", 2737.58, 310.08], ["met5", 0.8, 337.28], ["met5", 2737.58, 337.28],
+    ["met5", 0.8, 364.48], ["met5", 2737.58, 364.48], ["met5", 0.8, 391.68], ["met5", 2737.58, 391.68],
+    ["met5", 0.8, 418.88], ["met5", 2737.58, 418.88], ["met5", 0.8, 446.08], ["met5", 2737.58, 446.08],
+    ["met5", 0.8, 473.28], ["met5", 2737.58, 473.28], ["met5", 0.8, 500.48], ["met5", 2737.58, 500.48],
+    ["met5", 0.8, 527.68], ["met5", 2737.58, 527.68], ["met5", 0.8, 554.88], ["met5", 2737.58, 554.88],
+    ["met5", 0.8, 582.08], ["met5", 2737.58, 582.08], ["met5", 0.8, 609.28], ["met5", 2737.58, 609.28],
+    ["met5", 0.8, 636.48], ["met5", 2737.58, 636.48], ["met5", 0.8, 663.68], ["met5", 2737.58, 663.68],
+    ["met5", 0.8, 690.88], ["met5", 2737.58, 690.88], ["met5", 0.8, 718.08], ["met5", 2737.58, 718.08],
+    ["met5", 0.8, 745.28], ["met5", 2737.58, 745.28], ["met5", 0.8, 772.48], ["met5", 2737.58, 772.48],
+    ["met5", 0.8, 799.68], ["met5", 2737.58, 799.68], ["met5", 0.8, 826.88], ["met5", 2737.58, 826.88],
+    ["met5", 0.8, 854.08], ["met5", 2737.58, 854.08], ["met5", 0.8, 881.28], ["met5", 2737.58, 881.28],
+    ["met5", 0.8, 908.48], ["met5", 2737.58, 908.48], ["met5", 0.8, 935.68], ["met5", 2737.58, 935.68],
+    ["met5", 0.8, 962.88], ["met5", 2737.58, 962.88], ["met5", 0.8, 990.08], ["met5", 2737.58, 990.08],
+    ["met5", 0.8, 1017.28], ["met5", 2737.58, 1017.28], ["met5", 0.8, 1044.48], ["met5", 2737.58, 1044.48],
+    ["met5", 0.8, 1071.68], ["met5", 2737.58, 1071.68], ["met5", 0.8, 1098.88], ["met5", 2737.58, 1098.88],
+    ["met5", 0.8, 1126.08], ["met5", 2737.58, 1126.08], ["met5", 0.8, 1153.28], ["met5", 2737.58, 1153.28],
+    ["met5", 0.8, 1180.48], ["met5", 2737.58, 1180.48], ["met5", 0.8, 1207.68], ["met5", 2737.58, 1207.68],
+    ["met5", 0.8, 1234.88], ["met5", 2737.58, 1234.88], ["met5", 0.8, 1262.08], ["met5", 2737.58, 1262.08],
+    ["met5", 0.8, 1289.28], ["met5", 2737.58, 1289.28], ["met5", 0.8, 1316.48], ["met5", 2737.58, 1316.48],
+    ["met5", 0.8, 1343.68], ["met5", 2737.58, 1343.68], ["met5", 0.8, 1370.88], ["met5", 2737.58, 1370.88],
+    ["met5", 0.8, 1398.08], ["met5", 2737.58, 1398.08], ["met5", 0.8, 1425.28], ["met5", 2737.58, 1425.28],
+    ["met5", 0.8, 1452.48], ["met5", 2737.58, 1452.48], ["met5", 0.8, 1479.68], ["met5", 2737.58, 1479.68],
+    ["met5", 0.8, 1506.88], ["met5", 2737.58, 1506.88], ["met5", 0.8, 1534.08], ["met5", 2737.58, 1534.08],
+    ["met5", 0.8, 1561.28], ["met5", 2737.58, 1561.28], ["met5", 0.8, 1588.48], ["met5", 2737.58, 1588.48],
+    ["met5", 0.8, 1615.68], ["met5", 2737.58, 1615.68], ["met5", 0.8, 1642.88], ["met5", 2737.58, 1642.88],
+    ["met5", 0.8, 1670.08], ["met5", 2737.58, 1670.08], ["met5", 0.8, 1697.28], ["met5", 2737.58, 1697.28],
+    ["met5", 0.8, 1724.48], ["met5", 2737.58, 1724.48], ["met5", 0.8, 1751.68], ["met5", 2737.58, 1751.68],
+    ["met5", 0.8, 1778.88], ["met5", 2737.58, 1778.88], ["met5", 0.8, 1806.08], ["met5", 2737.58, 1806.08],
+]
+sources.VSS = [
+    ["met5", 0.8, 24.48], ["met5", 2737.58, 24.48], ["met5", 0.8, 51.68], ["met5", 2737.58, 51.68],
+    ["met5", 0.8, 78.88], ["met5", 2737.58, 78.88], ["met5", 0.8, 106.08], ["met5", 2737.58, 106.08],
+    ["met5", 0.8, 133.28], ["met5", 2737.58, 133.28], ["met5", 0.8, 160.48], ["met5", 2737.58, 160.48],
+    ["met5", 0.8, 187.68], ["met5", 2737.58, 187.68], ["met5", 0.8, 214.88], ["met5", 2737.58, 214.88],
+    ["met5", 0.8, 242.08], ["met5", 2737.58, 242.08], ["met5", 0.8, 269.28], ["met5", 2737.58, 269.28],
+    ["met5", 0.8, 296.48], ["met5", 2737.58, 296.48], ["met5", 0.8, 323.68], ["met5", 2737.58, 323.68],
+    ["met5", 0.8, 350.88], ["met5", 2737.58, 350.88], ["met5", 0.8, 378.08], ["met5", 2737.58, 378.08],
+    ["met5", 0.8, 405.28], ["met5", 2737.58, 405.28], ["met5", 0.8, 432.48], ["met5", 2737.58, 432.48],
+    ["met5", 0.8, 459.68], ["met5", 2737.58, 459.68], ["met5", 0.8, 486.88], ["met5", 2737.58, 486.88],
+    ["met5", 0.8, 514.08], ["met5", 2737.58, 514.08], ["met5", 0.8, 541.28], ["met5", 2737.58, 541.28],
+    ["met5", 0.8, 568.48], ["met5", 2737.58, 568.48], ["met5", 0.8, 595.68], ["met5", 2737.58, 595.68],
+    ["met5", 0.8, 622.88], ["met5", 2737.58, 622.88], ["met5", 0.8, 650.08], ["met5", 2737.58, 650.08],
+    ["met5", 0.8, 677.28], ["met5", 2737.58, 677.28], ["met5", 0.8, 704.48], ["met5", 2737.58, 704.48],
+    ["met5", 0.8, 731.68], ["met5", 2737.58, 731.68], ["met5", 0.8, 758.88], ["met5", 2737.58, 758.88],
+    ["met5", 0.8, 786.08], ["met5", 2737.58, 786.08], ["met5", 0.8, 813.28], ["met5", 2737.58, 813.28],
+    ["met5", 0.8, 840.48], ["met5", 2737.58, 840.48], ["met5", 0.8, 867.68], ["met5", 2737.58, 867.68],
+    ["met5", 0.8, 894.88], ["met5", 2737.58, 894.88], ["met5", 0.8, 922.08], ["met5", 2737.58, 922.08],
+    ["met5", 0.8, 949.28], ["met5", 2737.58, 949.28], ["met5", 0.8, 976.48], ["met5", 2737.58, 976.48],
+    ["met5", 0.8, 1003.68], ["met5", 2737.58, 1003.68], ["met5", 0.8, 1030.88], ["met5", 2737.58, 1030.88],
+    ["met5", 0.8, 1058.08], ["met5", 2737.58, 1058.08], ["met5", 0.8, 1085.28], ["met5", 2737.58, 1085.28],
+    ["met5", 0.8, 1112.48], ["met5", 2737.58, 1112.48], ["met5", 0.8, 1139.68], ["met5", 2737.58, 1139.68],
+    ["met5", 0.8, 1166.88], ["met5", 2737.58, 1166.88], ["met5", 0.8, 1194.08], ["met5", 2737.58, 1194.08],
+    ["met5", 0.8, 1221.28], ["met5", 2737.58, 1221.28], ["met5", 0.8, 1248.48], ["met5", 2737.58, 1248.48],
+    ["met5", 0.8, 1275.68], ["met5", 2737.58, 1275.68], ["met5", 0.8, 1302.88], ["met5", 2737.58, 1302.88],
+    ["met5", 0.8, 1330.08], ["met5", 2737.58, 1330.08], ["met5", 0.8, 1357.28], ["met5", 2737.58, 1357.28],
+    ["met5", 0.8, 1384.48], ["met5", 2737.58, 1384.48], ["met5", 0.8, 1411.68], ["met5", 2737.58, 1411.68],
+    ["met5", 0.8, 1438.88], ["met5", 2737.58, 1438.88], ["met5", 0.8, 1466.08], ["met5", 2737.58, 1466.08],
+    ["met5", 0.8, 1493.28], ["met5", 2737.58, 1493.28], ["met5", 0.8, 1520.48], ["met5", 2737.58, 1520.48],
+    ["met5", 0.8, 1547.68], ["met5", 2737.58, 1547.68], ["met5", 0.8, 1574.88], ["met5", 2737.58, 1574.88],
+    ["met5", 0.8, 1602.08], ["met5", 2737.58, 1602.08], ["met5", 0.8, 1629.28], ["met5", 2737.58, 1629.28],
+    ["met5", 0.8, 1656.48], ["met5", 2737.58, 1656.48], ["met5", 0.8, 1683.68], ["met5", 2737.58, 1683.68],
+    ["met5", 0.8, 1710.88], ["met5", 2737.58, 1710.88], ["met5", 0.8, 1738.08], ["met5", 2737.58, 1738.08],
+    ["met5", 0.8, 1765.28], ["met5", 2737.58, 1765.28], ["met5", 0.8, 1792.48], ["met5", 2737.58, 1792.48],
+    ["met5", 0.8, 1819.68], ["met5", 2737.58, 1819.68],
+]
 
 [[fault]]
 name = "rotated_macro"

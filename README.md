@@ -12,31 +12,37 @@ on one netlist and one layout.
 
 ![placed block](doc/images/placed.png)
 
-The picture shows the placed block (run 011): log macros along the north
-edge, the prefetch pair in the middle with a 200 um channel between the
-macros, the mask tables at the south-east, the fetch unit and FIFOs beside the
-AXI pins in the north-west, the compare array east of the prefetch row and the
-decompressor below it, and the PLL keep-out at the south-west corner.
+The picture shows the placed block of run 015 (`make image`, the tool's
+picture of `build/flow/3_place.odb`): log macros along the north edge, the
+prefetch pair in the middle with a 200 um channel between the macros, the
+mask tables at the south-east, the PLL keep-out at the south-west corner,
+the AXI write, address and control pins at the west end of the north edge,
+the read channel's pins on the upper west edge, and the logic placed without
+unit guides across the west side, the band under the log row and the area
+below the prefetch pair.
 
 ## Status
 
 The RTL is frozen (see the specification, RTL freeze), with the die outline
 2738.38 x 1832.40 um (5,017,808 um2) at 46.0% utilization. The RTL, its
-testbench, the reference model, the three-mode constraints and the flow
-through detailed routing are in place, and continuous integration passes.
-Run 013 (`make signoff` in a clean checkout) reached GDS: global routing
-overflows by 23,917, and the detailed router, bounded at four passes, left
-143,947 markers (216,867 after the first) and 1,546 nets over the antenna
-ratio, so the layout is far from clean. Its `signoff run` had reported every
-check but layout DRC when this was written (excerpt in
-`runs/r013_signoff_excerpt.txt`): design, size, bench, equivalence, gate
-simulation, coverage, grid, placement, macros, parasitics, corners,
-constraints, exceptions, sdc and rtl pass; slack (fast setup -6.92 ns at
-ss), clocks (clock slew 467 ps at tt), electrical, routing, antenna,
-structure, crossings and LVS (435 shorts, wires into the SRAMs) fail; power and ir stopped on a configuration
-error, since mended and not run again. The block is **not signed off**;
-the open items stand in `signoff/pending`. The picture of the routed block
-is `doc/images/routed.png` (run 013, detailed route with fill).
+testbench, the reference model, the three-mode constraints and the flow to GDS
+are in place, and continuous integration passes. Run 015 (`make signoff` in a
+clean checkout of commit 4144ce8) reached GDS and ran `signoff run` in full,
+in all three modes and at every corner, and then every own check. Global
+routing after the clock tree overflows by 1,458 (run 013: 23,917), and the
+detailed router, bounded at three passes, left 64,573 markers, so the layout
+is not clean. Of the command's checks, design, size, structure, bench,
+equivalence, crossings, placement, grid, coverage, parasitics, corners, power,
+gate simulation, macros, constraints, exceptions, sdc, ir, rtl and mutants
+pass; slack (fast setup -6.62 ns at ss, met at tt but for one scan input),
+clocks (clock pin slew 278 ps at tt, port skew), electrical, routing, antenna
+(1,083 nets), LVS (1,050 shorts), layout DRC (12,702 errors) and record fail
+(excerpt in `runs/r015_signoff_excerpt.txt`). Of the own checks on the final
+layout and netlist, the views, utilization (52.59%), the four-state X check,
+the scan flush of all 16 chains and the rate switch (shortest clk_cmp pulse
+6.000 ns) pass, and the clock-tree check fails. The block is **not signed
+off**; the open items stand in `signoff/pending`. The picture of the routed
+block is `doc/images/routed.png` (run 015, detailed route with fill).
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -47,22 +53,23 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 006, bench run workload |
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | 006, every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 006, bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns, zero-delay cells | `make rate-switch` on the synthesized netlist of run 005 |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns, zero-delay cells | 015, `make rate-switch` on the final netlist |
 | Cell count | about 35,000 | 35,931 at synthesis, FIFO_DEPTH 16 | 005 |
 | Utilization at floorplan | 46% | 46.0% (die 2738.38 x 1832.40 um) | 011 |
-| Setup, fast, ss, 5% OCV | 0 | clk_cmp -0.46 ns, clk_fab -0.21 ns, TNS -1.28 ns, after the clock tree, estimated parasitics; clk_cmp -4.65 ns, TNS -1,492 ns with the global route estimate | 013 |
-| Setup, slow | 0 | clk_fab -0.21 ns, others met, after the clock tree | 013 |
-| Setup, shift | 0 | +4.47 ns, after the clock tree | 013 |
-| Hold, every mode | 0 | ss: shift -0.13 ns; ff: clk_cmp -0.03 ns fast and slow, shift -0.21 ns, after the clock tree | 013 |
+| Setup, fast, ss, 5% OCV | 0 | -6.62 ns (TNS -7,844 ns, 2,682 endpoints), extracted; at tt only `scan_in[6]` misses (-0.94 ns) | 015 |
+| Setup, slow | 0 | -12.72 ns at ss on `scan_in[6]` into a clk_pll switch register (stitch order, open); extracted | 015 |
+| Setup, shift | 0 | -0.91 ns at ss (`scan_in[6]`), met at tt and ff; extracted | 015 |
+| Hold, every mode | 0 | -1.16 ns at ss (790 endpoints, dump FIFO scan inputs), output hold -1.41 ns on `scan_out[6]` in shift; extracted | 015 |
 | Line and branch coverage | 90% each | 98.7%, 97.0% | 006 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 006 |
-| Scan chains | 16, 12 compare and 4 fabric | 16 chains, 10,716 registers, all shift, on the placed netlist and on the netlist after the clock tree | `make scan-flush` on run 011 |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.19 to 5.13 ns, spread 1.94 ns, estimated parasitics | 013 |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.26 to 3.75 ns, spread 1.48 ns, estimated parasitics | 013 |
-| Global route overflow | 0 | 23,917 after the clock tree | 013 |
-| Detailed route markers | 0 | 143,947 after four passes (216,867, 186,502, 180,603 before) | 013 |
-| Static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | layout DRC and LVS not judged; 1,546 nets (1,989 pins) over the antenna ratio after routing, no repair | 013 |
+| Scan chains | 16, 12 compare and 4 fabric | 16 chains, 10,716 registers, all shift (1,808 cycles) on the final netlist | 015, `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.01 to 5.78 ns, skew 2.78 ns at ss (1.72 to 3.28 ns, 1.56 ns at tt), routed, extracted | 015, `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.72 to 5.21 ns, skew 2.48 ns at ss (1.57 to 2.92 ns, 1.35 ns at tt), routed, extracted | 015, `make clock-tree` |
+| Global route overflow | 0 | 1,458 after the clock tree (run 013: 23,917) | 015 |
+| Detailed route markers | 0 | 64,573 after three passes (94,799, 65,823 before) | 015 |
+| Static IR drop | 3% per rail | 0.323% VDD (5.81 mV), 0.322% VSS, fed at both ends of every met5 strap (west and east die edges); 0.05% when the whole straps are taken as block pins | 015 layout, `signoff run --only power,ir` with the feed points now in the sign-off configuration |
+| Power, sustained workload | n/a | 110.4 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 015, sign-off power |
+| DRC, LVS, antennas | clean | 12,702 layout DRC errors; LVS 1,050 shorts; 1,083 nets over the antenna ratio, no repair | 015 |
 
 Run numbers refer to the records in `runs/`. Placement figures come from
 estimated parasitics with ideal clocks. Figures that involve an SRAM rest on
@@ -100,7 +107,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
 | `make clock-tree`, `make utilization` | own checks: insertion, skew and clock slew at ss, tt and ff; utilization |
-| `make signoff` | the whole flow to GDS, `signoff run` in full, then every own check, with a summary |
+| `make signoff` | the whole flow to GDS, `signoff run` in full, then every own check, with a summary; `SIGNOFF_RECORD=1` also writes `runs/signoff.csv` for the record check |
 | `make final-fault`, `make gds-fault`, `make clock-tree-fault`, `make utilization-fault` | each own check failing on a bad input |
 | `make ci-flow` | synthesis through global placement with the mode checks |
 | `make check-floorplan` | floorplan and scan targets on a placed database |
@@ -147,45 +154,44 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   stopped. A PLL slowing below about 20 MHz could be cut as if stopped.
 - The stall budget in the integration notes uses an estimated allowance for
   the parser and decompressor stages, not a measured one.
-- The clock trees miss their insertion and skew limits (runs 010, 011 and
-  013).
+- The clock trees miss their insertion and skew limits (runs 010 to 015;
+  routed, run 015: clk_cmp 3.01 to 5.78 ns at ss).
   The entry and four clkbuf_16 stages cost about 3.3 ns at ss before any
   wire, so meeting 3.5 ns needs one stage less or a shorter entry; gated
   registers that the placer spreads over whole FIFO areas load their gates
   most.
-- The floorplan walls the logic into bands between macro rows and leaves the
-  south-west and south-central core almost empty (picture). Global routing
-  after the clock tree overflows by 23,917 (run 013); about half of the
-  overflow of a placed block lies in wires pushed across the SRAMs. Lowering
-  the prefetch pair 30 um and a density of 0.45 were the best of the trials
-  (run 012); widening the decompressor's guide to the south-west made it
-  three times worse. A floorplan with the macros on the core's edges and the
-  logic in one open area is the next change to try.
-- With the routed estimate the parser's tag registers miss clk_cmp by 4.65 ns
-  into the codeword queue's clock gates and the prefetch buffer (TNS -1,492
-  ns, fast mode, run 013): the wires detour round the congested band.
-- Run 013 took repair and antenna repair off at global route and bounded the
-  detailed router at four passes with no antenna repair after it, so that
-  the block reached GDS in one session; repair_design there took
-  25 minutes and its buffers on wires across the macros could not be
-  legalised, and the antenna repair was still routing 21,403 nets again after
-  25 minutes. An ECO stage on the routed database is not written yet.
+- Global placement runs without the unit guides from run 014, and the AXI
+  read channel's pins moved to the west edge in run 015: a global route of
+  the placed block fell from about 17,000 overflow (run 012) to 6,518 and
+  then 259 (runs 014 and 015 trials). About half of the overflow after the
+  clock tree in runs 013 and 014 lay in wires pushed across the SRAMs (run
+  015: 202 of 762 units in the congestion report). The prefetch pair in the middle of the core still splits the logic
+  into a band above it and an area below it.
+- Repair at global route stays off: in run 014's layout repair_design took
+  about 17 minutes (933 buffers) and the incremental global route after it
+  had not finished after 40 minutes. The detailed router is bounded at three
+  passes with no antenna repair, so that a run reaches GDS and a full
+  sign-off within one session. An ECO stage on the routed database is not
+  written yet.
 - The first register of each fabric scan chain gets scan_clk late through
   the fabric test mux, so shift hold at ff needs buffers on its scan input.
-- In the flow's repair sessions all three modes are loaded at once, and
-  `at_mean_arrival` (the sign-off command's SDC helper) then finds no scene
-  and falls back to the bare clock: port paths are timed from the ideal clock
-  edge, not from the registers' mean clock arrival as sign-off times them,
-  one mode a session. After the clock tree, hold repair therefore put delay
-  cells on input paths (five dlygate4sd3 cells, about 6 ns, on
-  `m_axi_rdata[33]` in run 013), which sign-off will see as input setup
-  misses of about the mean clock arrival. Reading each mode's SDC after its
-  scenes are defined, with the helper's reference-pin record cleared between
-  modes, gave reference pins in fast and slow mode in a trial, and stopped in
-  shift mode with "invalid command name NULL"; the fix is open.
-- The shift paths that link the compare clock to a rate clock follow the scan
-  stitch order, which follows placement. With run 012's order no chain links
-  a compare register to a clk_pll register in slow mode, so that bound was
-  dropped from the slow SDC; another placement can bring the link back. Ranking
-  the switch's clk_osc registers ahead of its clk_pll registers would fix the
-  order.
+- In the flow's repair sessions all three modes are loaded at once, and the
+  constraints are read before the scenes exist, so `at_mean_arrival` (the
+  sign-off command's SDC procedure) falls back to the bare clock: port paths are
+  timed from the ideal clock edge, not from the registers' mean clock arrival
+  as sign-off times them. After the clock tree, hold repair therefore put
+  delay cells on input paths (about 6 ns on `m_axi_rdata[33]` in run 013),
+  which sign-off sees as input setup misses. Reading empty constraints for
+  every mode, defining the scenes and then reading each mode's constraints
+  gives reference pins in all three modes, but OpenROAD then finds no path at
+  all in fast and slow mode (only the mode read last is timed), so the fix is
+  open.
+- The stitch order ranks the clock switch's rising-edge clk_osc registers
+  ahead of its clk_pll registers (run 014), and the chain that holds them
+  ends on a clk_pll register, whose path to its scan-out port in slow mode is
+  listed as a crossing that the SoC does not sample. The switch's
+  falling-edge registers still follow placement: in run 015 chain 6 starts on
+  the clk_pll register `clock_switch.grant_echo_reg`, and in slow mode
+  `scan_in[6]` (on the compare clock) reaches it with no bound, -12.72 ns at
+  ss. Ranking those registers by clock too, or a bound for that link, is
+  open.
