@@ -137,3 +137,17 @@ give, both ends of every met5 strap at the west and east die edges (now in
 the sign-off configuration), ``signoff run --only power,ir`` on run 015's
 layout found 0.323% on VDD (5.81 mV) and 0.322% on VSS, worst under
 ``store_low``, against 3%.
+
+Record of the figures
+---------------------
+
+The record check failed in runs 013 to 015 for want of ``runs/signoff.csv``.
+``signoff run signoff/loggerhead_erc.toml --record -j 8`` on run 015's layout,
+with the configuration of commit 98bde9e (the feed points added), took
+about 25 minutes, gave the same results as run 015's own sign-off run (22
+checks pass; slack, clocks, electrical, routing, antenna, drc and lvs fail)
+and wrote ``runs/signoff.csv`` (fast setup -12.72 ns overall, hold -1.41 ns,
+power 110.43 mW, wirelength 4,948,144 um). The sign-off rows of
+``signoff/pending`` now carry the block's name as their key, which the
+command needs to hold a failing check open; ``signoff run --only antenna``
+then reported the antenna check as OPEN.
