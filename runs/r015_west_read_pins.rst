@@ -146,7 +146,7 @@ The record check failed in runs 013 to 015 for want of ``runs/signoff.csv``.
 with the configuration of commit 98bde9e (the feed points added), took
 about 25 minutes, gave the same results as run 015's own sign-off run (22
 checks pass; slack, clocks, electrical, routing, antenna, drc and lvs fail)
-and wrote ``runs/signoff.csv`` (fast setup -12.72 ns overall, hold -1.41 ns,
+and wrote ``runs/signoff.csv`` (setup -12.72 ns, the worst of all modes, hold -1.41 ns,
 power 110.43 mW, wirelength 4,948,144 um). The sign-off rows of
 ``signoff/pending`` now carry the block's name as their key, which the
 command needs to hold a failing check open; ``signoff run --only antenna``
