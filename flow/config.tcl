@@ -22,8 +22,10 @@ set aspect_ratio 1.5
 set core_margin 10.0
 set pll_keepout 400.0
 set macro_channel 60.0
-set prefetch_channel 200.0
-set prefetch_drop 30.0
+set macro_halo 10.0
+set log_drop 200.0
+set prefetch_channel 120.0
+set prefetch_band 300.0
 set gcell_pitch 6.9
 set macro_top_window {0.8 1.5}
 set site unithd
@@ -31,12 +33,13 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set io_hor_layer met3
 set io_ver_layers {met2 met4}
-set axi_field_width 490.0
+set axi_field_width 1140.0
+set switch_box {120.0 60.0}
 
 # power grid
 set rail_width 0.48
 set strap4_width 1.6
-set strap4_pitch 27.14
+set strap4_pitch 54.28
 set strap5_width 1.6
 set strap5_pitch 27.2
 

@@ -1,20 +1,28 @@
 source flow/config.tcl
 source flow/lib.tcl
 
-# The tree and the timing repair run in sessions of their own, because the sdc
-# read again in the tree's session left clk_pll on the compare registers.
+# The tree and the repairs run in sessions of their own, because the sdc read
+# again in the tree's session left clk_pll on the compare registers. After the
+# electrical repair, setup and hold are repaired one mode at a time, each
+# mode alone in its session, since with every mode loaded the port budgets
+# fell back to the ideal clock edge. A mode's constraints are read again once
+# the tree has parasitics, so that the port budgets count from the mean clock
+# arrival that the tree gives.
 set repair [info exists ::env(CTS_REPAIR)]
+set steps {design 4_1_tree fast 4_2_design slow 4_3_fast shift 4_4_slow final 4_5_shift report 4_1_tree}
 if {$repair} {
-  read_db $::env(FLOW_DIR)/4_1_tree.odb
+  set step $::env(CTS_REPAIR)
+  read_db $::env(FLOW_DIR)/[dict get $steps $step].odb
   set ::clock_tree_built 1
+  set modes [expr {$step in {fast slow shift} ? $step : {fast slow shift}}]
+  read_timing_corners $modes
 } else {
   read_db $::env(FLOW_DIR)/3_place.odb
+  read_timing_corners
 }
 set block [ord::get_db_block]
 set library [ord::get_db]
 
-# setup is repaired at ss and hold at ff
-read_timing_corners
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
@@ -86,46 +94,60 @@ proc report_clock_tree {stage} {
 
 if {$repair} {
   estimate_parasitics -placement
-  report_clock_tree 4_1_tree
-  report_modes 4_1_tree
-  if {$::env(CTS_REPAIR) eq "report"} {
-    exit
+  foreach mode $modes {
+    read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
   }
-
-  # The entry cells moved away from the drivers of their selects and enables,
-  # so the electrical repair runs again first.
-  repair_design -verbose
-
-  # setup at ss, then hold at ff with a margin
   set setup_passes 100
   set setup_iterations 3000
   set hold_margin 0.05
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
 
-  # hold repair resizes cells down, which cost the fabric clock 2.3 ns on the
-  # fetch address increment, so setup is repaired once more, keeping the hold
-  # buffers: the setup repairs after hold repair removed 39 buffers in run 013
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -skip_buffer_removal -verbose
-  detailed_placement
-
-  # Legalising the repaired cells moved some up to 127 um and left the fabric
-  # clock 1.72 ns short on the fetch line increment (run 011), where a repair
-  # of the legal placement reached -0.01 ns, so setup is repaired once more
-  # on the legal placement and the few changed cells are legalised again.
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -skip_buffer_removal -verbose
-  detailed_placement
-  optimize_mirroring
+  switch $step {
+    report {
+      estimate_parasitics -placement -spef_file $::env(FLOW_DIR)/4_1_tree.spef
+      report_clock_tree 4_1_tree
+      report_modes 4_1_tree
+      exit
+    }
+    design {
+      # The entry cells moved away from the drivers of their selects and
+      # enables, and the tree added long wires, so the electrical repair runs
+      # again first.
+      report_clock_tree 4_1_tree
+      report_modes 4_1_tree
+      repair_design -verbose
+      detailed_placement
+    }
+    final {
+      # Legalising the repaired cells moved some up to 127 um (run 011), so
+      # setup is repaired once more in every mode on the legal placement.
+      repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -skip_buffer_removal -verbose
+      detailed_placement
+      optimize_mirroring
+      global_connect
+      check_placement -verbose
+      estimate_parasitics -placement -spef_file $::env(FLOW_DIR)/4_cts.spef
+      report_clock_tree 4_cts
+      report_modes 4_cts
+      report_hold_ff 4_cts
+      report_design_area
+      write_db $::env(FLOW_DIR)/4_cts.odb
+      exit
+    }
+    default {
+      # setup at ss, hold at ss and ff, then setup again keeping the hold
+      # buffers, since hold repair resizes cells down (2.3 ns on the fetch
+      # address increment in run 013)
+      repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -verbose
+      repair_timing -hold -hold_margin $hold_margin -verbose
+      repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -skip_buffer_removal -verbose
+      detailed_placement
+      estimate_parasitics -placement
+      report_modes 4_cts_$step $modes
+      report_hold_ff 4_cts_$step $modes
+    }
+  }
   global_connect
-  check_placement -verbose
-
-  estimate_parasitics -placement
-  report_clock_tree 4_cts
-  report_modes 4_cts
-  report_hold_ff 4_cts
-  report_design_area
-  write_db $::env(FLOW_DIR)/4_cts.odb
+  write_db $::env(FLOW_DIR)/[dict get {design 4_2_design fast 4_3_fast slow 4_4_slow shift 4_5_shift} $step].odb
   exit
 }
 
@@ -326,24 +348,26 @@ foreach {inst master} $entry_sizes {
 }
 
 # clock trees
-# A buffer stage costs 0.35 to 0.7 ns at ss, so each tree is built by location
-# with a fixed number of stages: leaves of at most leaf_size sinks, regions of
-# at most region_fanout leaves, and hubs, each fed from the entry by its own
-# root buffer and the same number of repeaters. Clock gates stand beside the
-# regions and feed leaves of their own, so gated and free registers see the
-# same stages.
-# clkbuf_16 leaves: with clkbuf_8 the worst register clock pin slew at tt was
-# 0.42 ns, 10,043 pins over 0.15 ns, and with clkbuf_16 0.33 ns, 6,296 pins,
-# at the same insertion delay (placement estimate on run 013's placement).
-# Leaves of 12 sinks within 150 um left 12 pins over but took the latest
-# arrival from 5.18 to 6.21 ns, since the clock gates then drive many more
-# leaves.
-set leaf_master [$library findMaster sky130_fd_sc_hd__clkbuf_16]
-set leaf_size 32
-set leaf_span 400.0
-set region_fanout 12
-set region_span 800.0
-set repeater_spacing 1700.0
+# Each tree is built to a budget rather than a stage count (specification,
+# Clock trees). From the entry a trunk of clkinv_16 runs to the root of a
+# binary tree of clkinv_16, whose every node sits midway between its two
+# children. Each tap drives clock gates and matching buffers, each of those a
+# clkbuf_16 beside it, which drives clkbuf_16 branches of at most match_fanout
+# leaves, and each clkbuf_8 leaf at most leaf_size sinks. Every register then
+# sees the same stages: trunk, tree levels, gate or matching buffer, buffer,
+# branch and leaf. The trunk takes as many
+# inverters as keep their count even.
+set stage_master [$library findMaster sky130_fd_sc_hd__clkinv_16]
+set branch_master [$library findMaster sky130_fd_sc_hd__clkbuf_16]
+set leaf_master [$library findMaster sky130_fd_sc_hd__clkbuf_8]
+set match_master [$library findMaster sky130_fd_sc_hd__clkbuf_4]
+set leaf_size 16
+set leaf_span 200.0
+set match_fanout 8
+set match_span 400.0
+set trunk_spacing 700.0
+set compare_levels 4
+set fabric_levels 3
 
 proc pin_item {iterm} {
   set box [$iterm getBBox]
@@ -408,14 +432,48 @@ proc drive_items {items master name} {
     }
     $iterm connect $net
   }
-  [$buffer findITerm X] connect $net
+  set output [$buffer findITerm X]
+  if {$output eq "NULL"} {
+    set output [$buffer findITerm Y]
+  }
+  $output connect $net
   set count [llength $items]
   place_clock_cell $buffer [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]
   return [pin_item [$buffer findITerm A]]
 }
 
-proc build_tree {prefix root_net hub_count entry_x entry_y} {
-  global leaf_master trunk_buffer leaf_size leaf_span region_fanout region_span repeater_spacing block
+# binary tree over items, each node at the midpoint of its two children
+proc tree_node {prefix items level levels} {
+  global stage_master
+  if {$level == $levels || [llength $items] < 2} {
+    return [drive_items $items $stage_master ${prefix}]
+  }
+  set children {}
+  set side 0
+  foreach half [split_items $items 2] {
+    lappend children [tree_node ${prefix}$side $half [expr {$level + 1}] $levels]
+    incr side
+  }
+  return [drive_items $children $stage_master ${prefix}]
+}
+
+# a buffer beside the gate drives branches of at most match_fanout leaves, so
+# that the gate itself sees one input; returns the buffer's place
+proc drive_branches {leaves net prefix} {
+  global branch_master match_fanout match_span branch_count
+  set items {}
+  foreach group [split_limited $leaves $match_fanout $match_span] {
+    lappend items [drive_items $group $branch_master ${prefix}_branch_$branch_count]
+    incr branch_count
+  }
+  lassign [drive_items $items $branch_master ${prefix}_branch_$branch_count] x y input
+  incr branch_count
+  $input connect $net
+  return [list $x $y]
+}
+
+proc build_tree {prefix root_net levels entry_x entry_y} {
+  global leaf_master match_master stage_master leaf_size leaf_span match_fanout match_span trunk_spacing block branch_count
   set sinks {}
   set gates {}
   foreach iterm [$root_net getITerms] {
@@ -429,9 +487,11 @@ proc build_tree {prefix root_net hub_count entry_x entry_y} {
     }
   }
 
-  # leaves
+  # gated leaves, the gate at the centre of its branches
   set leaf 0
-  set gate_items {}
+  set branch_count 0
+  set tap_items {}
+  set gated_leaves 0
   foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     set items {}
@@ -440,76 +500,61 @@ proc build_tree {prefix root_net hub_count entry_x entry_y} {
         lappend items [pin_item $iterm]
       }
     }
-    set gate_x 0
-    set gate_y 0
-    set groups [split_limited $items $leaf_size $leaf_span]
-    foreach group $groups {
-      lassign [drive_items $group $leaf_master ${prefix}_leaf_$leaf] x y input
-      $input connect $gated
-      incr gate_x $x
-      incr gate_y $y
+    set leaves {}
+    foreach group [split_limited $items $leaf_size $leaf_span] {
+      lappend leaves [drive_items $group $leaf_master ${prefix}_leaf_$leaf]
       incr leaf
     }
-
-    # the gate moves to the centre of its leaves
-    set count [llength $groups]
-    place_clock_cell $gate [ord::dbu_to_microns [expr {$gate_x / $count}]] [ord::dbu_to_microns [expr {$gate_y / $count}]]
-    lappend gate_items [pin_item [$gate findITerm CLK]]
+    incr gated_leaves [llength $leaves]
+    lassign [drive_branches $leaves $gated $prefix] x y
+    place_clock_cell $gate [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + [ord::microns_to_dbu 5.44]}]]
+    lappend tap_items [pin_item [$gate findITerm CLK]]
   }
+
+  # free leaves behind matching buffers, each with as many leaves as a gate
   set leaves {}
   foreach group [split_limited $sinks $leaf_size $leaf_span] {
     lappend leaves [drive_items $group $leaf_master ${prefix}_leaf_$leaf]
     incr leaf
   }
-
-  # regions and hubs
-  set regions {}
-  set index 0
-  foreach group [split_limited $leaves $region_fanout $region_span] {
-    lappend regions [drive_items $group $trunk_buffer ${prefix}_region_$index]
-    incr index
-  }
-  set hubs {}
-  set index 0
-  foreach group [split_items [concat $regions $gate_items] $hub_count] {
-    lappend hubs [drive_items $group $trunk_buffer ${prefix}_hub_$index]
-    incr index
+  set gate_leaves [expr {[llength $gates] ? max(1, $gated_leaves / [llength $gates]) : $match_fanout}]
+  set matches 0
+  foreach group [split_limited $leaves $gate_leaves [expr {2 * $match_span}]] {
+    set match [odb::dbInst_create $block $match_master ${prefix}_match_$matches]
+    set net [odb::dbNet_create $block ${prefix}_match_${matches}_net]
+    $net setSigType CLOCK
+    [$match findITerm X] connect $net
+    lassign [drive_branches $group $net $prefix] x y
+    place_clock_cell $match [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + [ord::microns_to_dbu 5.44]}]]
+    lappend tap_items [pin_item [$match findITerm A]]
+    incr matches
   }
 
-  # one root buffer and chain for each hub, all with as many repeaters as the
-  # longest needs
+  # tree, then a trunk whose inverters keep the count even
+  lassign [tree_node ${prefix}_node_ $tap_items 0 $levels] root_x root_y next
   set entry_x_dbu [ord::microns_to_dbu $entry_x]
   set entry_y_dbu [ord::microns_to_dbu $entry_y]
-  set repeaters 0
-  foreach hub $hubs {
-    lassign $hub x y
-    set length [expr {abs($x - $entry_x_dbu) + abs($y - $entry_y_dbu)}]
-    set repeaters [expr {max($repeaters, int($length / [ord::microns_to_dbu $repeater_spacing]))}]
+  set dx [expr {$root_x - $entry_x_dbu}]
+  set dy [expr {$root_y - $entry_y_dbu}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set inverters [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu $trunk_spacing])))}]
+  if {($inverters + $levels + 1) % 2} {
+    incr inverters
   }
-  set index 0
-  foreach hub $hubs {
-    lassign $hub hub_x hub_y input
-    set dx [expr {$hub_x - $entry_x_dbu}]
-    set dy [expr {$hub_y - $entry_y_dbu}]
-    set length [expr {abs($dx) + abs($dy)}]
-    set next $input
-    for {set step $repeaters} {$step >= 0} {incr step -1} {
-      set along [expr {double($length) * $step / ($repeaters + 1)}]
-      if {$along <= abs($dx)} {
-        set x [expr {$entry_x_dbu + ($dx < 0 ? -$along : $along)}]
-        set y $entry_y_dbu
-      } else {
-        set x $hub_x
-        set y [expr {$entry_y_dbu + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
-      }
-      set name [expr {$step ? "${prefix}_hub_${index}_repeater_$step" : "${prefix}_root_$index"}]
-      lassign [drive_items [list [list [expr {int($x)}] [expr {int($y)}] $next]] $trunk_buffer $name] - - next
+  for {set step $inverters} {$step >= 1} {incr step -1} {
+    set along [expr {double($length) * ($step - 1) / $inverters}]
+    if {$along <= abs($dx)} {
+      set x [expr {$entry_x_dbu + ($dx < 0 ? -$along : $along)}]
+      set y $entry_y_dbu
+    } else {
+      set x $root_x
+      set y [expr {$entry_y_dbu + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
     }
-    $next connect $root_net
-    incr index
+    lassign [drive_items [list [list [expr {int($x)}] [expr {int($y)}] $next]] $stage_master ${prefix}_trunk_$step] - - next
   }
-  puts [format "%s: %d sinks, %d gates, %d leaves, %d regions, %d hubs, %d repeaters a hub" \
-    $prefix [llength $sinks] [llength $gates] $leaf [llength $regions] [llength $hubs] $repeaters]
+  $next connect $root_net
+  puts [format "%s: %d sinks, %d gates, %d leaves, %d branches, %d matching buffers, %d tree levels, trunk %.0f um in %d inverters" \
+    $prefix [llength $sinks] [llength $gates] $leaf $branch_count $matches [expr {$levels + 1}] [ord::dbu_to_microns $length] $inverters]
 }
 
 # the gates' own drive took 0.6 ns into their trees at ss
@@ -522,11 +567,11 @@ foreach inst [$block getInsts] {
 
 set compare_root [[[$block findInst clock_switch.cmp_test_mux.merge] findITerm Y] getNet]
 lassign [[$block findInst clock_switch.cmp_test_mux.merge] getLocation] x y
-build_tree clk_cmp $compare_root 12 [expr {[ord::dbu_to_microns $x] + 10.0}] [ord::dbu_to_microns $y]
+build_tree clk_cmp $compare_root $compare_levels [expr {[ord::dbu_to_microns $x] + 10.0}] [ord::dbu_to_microns $y]
 
 set fabric_root [[[$block findInst fab_test_mux.merge] findITerm Y] getNet]
 lassign [[$block findInst fab_test_mux.merge] getLocation] x y
-build_tree clk_fab $fabric_root 4 [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 10.0}]
+build_tree clk_fab $fabric_root $fabric_levels [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 10.0}]
 detailed_placement
 
 # the switch's own flops
@@ -544,9 +589,13 @@ global_connect
 
 set report [open $::env(FLOW_DIR)/reports/4_cts_tree.txt w]
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(cmp|fab)_(root|hub|region)} [$inst getName]]} {
+  if {[regexp {^clk_(cmp|fab)_(trunk|node|match|branch)} [$inst getName]]} {
     lassign [$inst getLocation] x y
-    set net [[$inst findITerm X] getNet]
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm Y]
+    }
+    set net [$output getNet]
     puts $report [format "%-30s x %7.1f y %7.1f loads %d" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength [net_loads $net]]]
   }
 }

@@ -20,7 +20,7 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 # spends minutes on each of them rebuilding one Steiner tree after every
 # buffer, so such nets get a tree by location first.
 set tree_fanout 32
-set tree_threshold 1000
+set tree_threshold 200
 set tree_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set wide_nets {}
 foreach net [$block getNets] {

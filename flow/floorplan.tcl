@@ -76,31 +76,32 @@ foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getNa
   }
 }
 
+# The log row sits log_drop below the north edge, so that the band above it
+# holds the fetch unit, the fabric sides of both FIFOs and the dump writer
+# under the AXI field, which spans 1,140 um of that edge.
 set log_width 683.1
 set log_height 416.54
 set x [expr {$core_x1 - 3 * $log_width - 2 * $macro_channel}]
 foreach inst $logs {
-  place_sram $inst $x [expr {$core_y1 - $log_height}] R0
+  set log_y [lindex [place_sram $inst $x [expr {$core_y1 - $log_drop - $log_height}] R0] 1]
   set x [expr {$x + $log_width + $macro_channel}]
 }
 
 set table_width 479.78
-set x [expr {$core_x1 - 2 * $table_width - $macro_channel}]
+set table_x0 [expr {$core_x1 - 2 * $table_width - $macro_channel}]
+set x $table_x0
 foreach inst $tables {
   place_sram $inst $x $core_y0 MX
   set x [expr {$x + $table_width + $macro_channel}]
 }
 
-# prefetch pair centred between the table row and the log row, word 0 east.
-# With a 60 um channel the pair walled the parser off from the decompressor and
-# the compare logic, and global routing overflowed over both macros, so the
-# channel between them carries that traffic. The pair sits prefetch_drop below
-# the centre: the band between it and the log row carries the most east-west
-# wires, and a global route of the placed block overflowed by 24,105 centred,
-# 16,509 with 30 um, 19,838 with 60 um and 22,840 with 100 um (run 012).
+# prefetch pair west of the mask tables, prefetch_band below the log row, word
+# 0 east. The compare array and the decompressor then take the east region
+# between the log row and the tables, beside the unload pins.
 set pair_width [expr {2 * $log_width + $prefetch_channel}]
-set x [expr {$core_x0 + round(($core_width - $pair_width) / 2 / $site_width) * $site_width}]
-set y [expr {($core_y0 + $table_height + $core_y1 - $log_height) / 2 - $log_height / 2 - $prefetch_drop}]
+set prefetch_x0 [expr {round(($table_x0 - 2 * $macro_channel - $pair_width) / $site_width) * $site_width}]
+set x $prefetch_x0
+set y [expr {$log_y - $prefetch_band - $log_height}]
 foreach inst [lreverse $prefetch] {
   set prefetch_y [lindex [place_sram $inst $x $y MX] 1]
   set x [expr {$x + $log_width + $prefetch_channel}]
@@ -116,12 +117,10 @@ foreach layer {met1 met2 met3 met4} {
 }
 
 # channels between SRAMs take no logic
-set log_y0 [expr {$core_y1 - $log_height}]
-set table_x0 [expr {$core_x1 - 2 * $table_width - $macro_channel}]
-set prefetch_x0 [expr {$core_x0 + round(($core_width - $pair_width) / 2 / $site_width) * $site_width}]
+set log_y1 [expr {$log_y + $log_height}]
 foreach channel [list \
-  [list [expr {$core_x1 - 2 * $log_width - 2 * $macro_channel}] $log_y0 [expr {$core_x1 - 2 * $log_width - $macro_channel}] $core_y1] \
-  [list [expr {$core_x1 - $log_width - $macro_channel}] $log_y0 [expr {$core_x1 - $log_width}] $core_y1] \
+  [list [expr {$core_x1 - 2 * $log_width - 2 * $macro_channel}] $log_y [expr {$core_x1 - 2 * $log_width - $macro_channel}] $log_y1] \
+  [list [expr {$core_x1 - $log_width - $macro_channel}] $log_y [expr {$core_x1 - $log_width}] $log_y1] \
   [list [expr {$prefetch_x0 + $log_width}] $prefetch_y [expr {$prefetch_x0 + $log_width + $prefetch_channel}] [expr {$prefetch_y + $log_height}]] \
   [list [expr {$table_x0 + $table_width}] $core_y0 [expr {$table_x0 + $table_width + $macro_channel}] [expr {$core_y0 + $table_height}]]] {
   create_blockage -region $channel -soft
@@ -142,32 +141,50 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $row_site $keepout_x1 [$box yMin] $orient HORIZONTAL $sites [$row_site getWidth]
 }
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The kit's obstructions on met1 and met2 stop 0.62 um inside each SRAM's
+# outline, and wires in that margin touched its edge shapes in LVS, so both
+# layers are blocked over the whole outline and a spacing beyond it.
+set edge_clearance [ord::microns_to_dbu 0.14]
+foreach inst $srams {
+  set box [$inst getBBox]
+  foreach layer {met1 met2} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {[$box xMin] - $edge_clearance}] [expr {[$box yMin] - $edge_clearance}] \
+      [expr {[$box xMax] + $edge_clearance}] [expr {[$box yMax] + $edge_clearance}]
+  }
+}
 tapcell -distance $tap_distance -tapcell_master $tap_cell
 
 # pins
-set field_x1 [expr {min($core_x0 + $axi_field_width, [ord::dbu_to_microns [[[lindex $logs 0] getBBox] xMin]] - 10)}]
+# Every AXI pin is on the north edge, in a field of 1,140 um from the west end
+# (about 2.7 um a pin on alternating met2 and met4): the read channel above the
+# fetch unit, then the control port and clk_fab, then the write channels above
+# the dump writer.
 set middle [expr {$die_y1 / 2}]
 set south_x0 [expr {$core_x0 + $pll_keepout + 10}]
-# The AXI read channel (133 pins, 128 of them read data) takes the upper half
-# of the west edge beside the fetch unit, and the other AXI, control and
-# clk_fab pins the north edge's west end. With all about 420 AXI pins in the
-# 490 um north field, a global route of the placed block overflowed by 6,518,
-# 1,775 of it in the 250 um square under the field after the clock tree
-# (run 014); with the read channel on the west edge it overflowed by 259 and
-# its wires were 10% shorter (run 015 trial).
-set read_pins {}
-set north_pins {}
+set field_groups [dict create read {} control {} write {}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[string match m_axi_r* $name]} {
-    lappend read_pins $name
-  } elseif {[string match m_axi_* $name] || [string match ctl_* $name] || $name in {clk_fab rst_fab_n}} {
-    lappend north_pins $name
+  if {[regexp {^m_axi_(ar|r)} $name]} {
+    dict lappend field_groups read $name
+  } elseif {[string match m_axi_* $name]} {
+    dict lappend field_groups write $name
+  } elseif {[string match ctl_* $name] || $name in {clk_fab rst_fab_n}} {
+    dict lappend field_groups control $name
   }
 }
-set_io_pin_constraint -pin_names $north_pins -region top:$core_x0-$field_x1
-set_io_pin_constraint -pin_names $read_pins -region left:[expr {$middle + 100}]-[expr {$core_y1 - 10}]
+set field_pins 0
+dict for {group names} $field_groups {
+  incr field_pins [llength $names]
+}
+set x $core_x0
+dict for {group names} $field_groups {
+  set width [expr {$axi_field_width * [llength $names] / $field_pins}]
+  set_io_pin_constraint -pin_names $names -region top:$x-[expr {$x + $width}]
+  set x [expr {$x + $width}]
+}
 set_io_pin_constraint -pin_names {unload_* seq_* clk_cmp_out} -region right:[expr {$core_y0 + $table_height + 10}]-$middle
 set_io_pin_constraint -pin_names {clk_pll clk_osc scan_clk} -region bottom:$south_x0-[expr {$south_x0 + 20}]
 set_io_pin_constraint -pin_names {rate_sel pll_lock rate_ack rst_cmp_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]} \

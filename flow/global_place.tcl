@@ -91,7 +91,79 @@ set blockage_density {}
 if {$placement_guides} {
   source flow/guides.tcl
 }
+
+# clock entry group
+# The clock switch (its synchronizers, activity detector, enable registers and
+# gating, NAND muxes and test muxes) and the clock input buffers are held in a
+# box beside the clock pins, with the logic that feeds only them. Placed
+# freely in run 015, its enable registers lay away from the NAND gates and the
+# entry took 2.5 to 3.3 ns at ss.
+set entry_cells {}
+foreach inst [$block getInsts] {
+  if {[string match clock_switch.* [$inst getName]]} {
+    dict set entry_cells $inst 1
+  }
+}
+foreach port {clk_pll clk_osc scan_clk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    dict set entry_cells [$iterm getInst] 1
+  }
+}
+set frontier [dict keys $entry_cells]
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$input getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal] || [dict exists $entry_cells $driver] || ![string match _* [$driver getName]]} {
+          continue
+        }
+        set outside 0
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $entry_cells [$load getInst]]} {
+            set outside 1
+          }
+        }
+        if {!$outside && ![llength [[$iterm getNet] getBTerms]]} {
+          dict set entry_cells $driver 1
+          lappend next $driver
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+# The group is laid out in rows at about half density and held fixed through
+# global placement. A region for it made the placer count every blockage
+# against the region's area and diverge (GPL-0304).
+lassign $switch_box switch_width switch_height
+set site_dbu [ord::microns_to_dbu 0.46]
+set row_dbu [ord::microns_to_dbu 2.72]
+set entry_x0 [expr {[$core xMin] + int(ceil(($pll_keepout + 2.0) / 0.46)) * $site_dbu}]
+set entry_x1 [expr {$entry_x0 + [ord::microns_to_dbu $switch_width]}]
+set x $entry_x0
+set y [expr {[$core yMin] + $row_dbu}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $entry_cells]] {
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width > $entry_x1} {
+    set x $entry_x0
+    incr y $row_dbu
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + 2 * $width + $site_dbu}]
+}
+puts [format "clock entry group: %d cells in %.1f x %.1f um" [dict size $entry_cells] $switch_width [ord::dbu_to_microns [expr {$y + $row_dbu - [$core yMin]}]]]
+
 global_placement -density $place_density -routability_driven
+foreach inst [dict keys $entry_cells] {
+  $inst setPlacementStatus PLACED
+}
 foreach group $groups {
   set region [$group getRegion]
   odb::dbGroup_destroy $group

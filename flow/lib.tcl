@@ -70,9 +70,9 @@ proc read_timing {{modes {fast slow shift}}} {
 
 # worst slack per path group, total negative slack and the worst distinct
 # endpoints, one file a mode
-proc report_modes {stage} {
+proc report_modes {stage {modes {fast slow shift}}} {
   global ocv_derate
-  foreach mode {fast slow shift} {
+  foreach mode $modes {
     set report $::env(FLOW_DIR)/reports/${stage}_timing_$mode.txt
     set file [open $report w]
     puts $file "mode $mode, ss corner, [expr {round($ocv_derate * 100)}]% derate, uncertainty from the sdc, ideal clocks\n"
@@ -225,13 +225,13 @@ proc buffer_tree {net fanout master} {
 # setup at ss and hold at ff: one scene a mode and corner. The scenes are all
 # defined before any parasitics are set, because the estimator sizes its
 # tables by the scenes that exist then.
-proc read_timing_corners {} {
+proc read_timing_corners {{modes {fast slow shift}}} {
   global slow_lib fast_lib sram_masters ocv_derate sram_derate
   set sram_libs [lmap master $sram_masters {string cat $::env(KIT_DIR)/ $master .lib}]
   foreach lib [concat $slow_lib $fast_lib $sram_libs] {
     read_liberty $lib
   }
-  foreach mode {fast slow shift} {
+  foreach mode $modes {
     sta::redirect_string_begin
     set failed [catch {read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc} message]
     set text [sta::redirect_string_end]
@@ -240,7 +240,7 @@ proc read_timing_corners {} {
       error "$mode.sdc: $message $text"
     }
   }
-  foreach mode {fast slow shift} {
+  foreach mode $modes {
     define_scene $mode -mode $mode -liberty [concat $slow_lib $sram_libs]
     define_scene ${mode}_ff -mode $mode -liberty [concat $fast_lib $sram_libs]
   }
@@ -254,10 +254,10 @@ proc read_timing_corners {} {
 }
 
 # hold at ff, one file for every mode
-proc report_hold_ff {stage} {
+proc report_hold_ff {stage {modes {fast slow shift}}} {
   set report $::env(FLOW_DIR)/reports/${stage}_timing_ff.txt
   sta::redirect_file_begin $report
-  foreach mode {fast slow shift} {
+  foreach mode $modes {
     puts "\nmode $mode, ff corner, hold"
     report_checks -scenes ${mode}_ff -path_delay min -format slack_only
     report_checks -scenes ${mode}_ff -path_delay min -group_path_count 3

@@ -75,10 +75,14 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.hash
 $(FLOW_DIR)/4_cts.hash: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
 	$(call content_hash,cts $(SDC_FILES) threads=$(NUM_THREADS))
 
-# the tree, then timing repair in a session of its own
+# the tree, then the electrical repair and each mode's timing repair in
+# sessions of their own
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.hash
 	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/4_1_tree.time $(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/4_1_tree.log 2>&1
-	CTS_REPAIR=1 /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/4_cts.time $(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/4_cts.log 2>&1
+	for step in design fast slow shift final; do \
+	  CTS_REPAIR=$$step /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/4_cts_$$step.time $(OPENROAD) flow/cts.tcl \
+	    > $(FLOW_DIR)/logs/4_cts_$$step.log 2>&1 || exit 1; \
+	done
 
 $(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
 	$(call content_hash,global route $(SDC_FILES) threads=$(NUM_THREADS))

@@ -13,7 +13,7 @@ VIEW_CORNERS := ss tt ff
 FINAL_FILES := $(addprefix $(FLOW_DIR)/,6_final.odb 6_final.gds 6_final.spef 6_final.v 1_synth.v)
 TIMED = /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/$(1).time
 
-.PHONY: views clock-tree clock-tree-fault utilization utilization-fault signoff
+.PHONY: views clock-tree clock-tree-placed clock-tree-fault utilization utilization-fault signoff
 
 # hand-off views
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/loggerhead_erc,.lef .gds .v .spef) \
@@ -44,31 +44,40 @@ $(VIEWS_DIR)/loggerhead_erc_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.s
 # clock insertion, skew and slew
 # Every corner runs even when an earlier one fails. The summary keeps the
 # tables and the verdict of each corner, and a corner without a verdict fails.
-CLOCK_SUMMARY := $(FLOW_DIR)/reports/clock_tree.txt
+# clock-tree-placed runs the same check on the tree stage's database with
+# its placement estimate, before routing.
+CLOCK_NAME ?= clock_tree
+CLOCK_INPUTS ?=
+CLOCK_SUMMARY = $(FLOW_DIR)/reports/$(CLOCK_NAME).txt
 
 clock-tree: $(KIT_FILES)
 	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  echo "clock tree at $$corner"; \
-	  rm -f $(FLOW_DIR)/reports/clock_tree_$$corner.txt; \
-	  CLOCK_CORNER=$$corner $(call TIMED,clock_tree_$$corner) $(OPENROAD) scripts/clock_tree.tcl \
-	    > $(FLOW_DIR)/logs/clock_tree_$$corner.log 2>&1 || status=1; \
+	  rm -f $(FLOW_DIR)/reports/$(CLOCK_NAME)_$$corner.txt; \
+	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_DIR)/reports/$(CLOCK_NAME)_$$corner.txt $(CLOCK_INPUTS) \
+	    $(call TIMED,$(CLOCK_NAME)_$$corner) $(OPENROAD) scripts/clock_tree.tcl \
+	    > $(FLOW_DIR)/logs/$(CLOCK_NAME)_$$corner.log 2>&1 || status=1; \
 	done; \
-	{ echo "clock insertion and skew, clock network slew, ns; details in clock_tree_<corner>.txt"; echo; \
+	{ echo "clock insertion and skew, clock network slew, ns; details in $(CLOCK_NAME)_<corner>.txt"; echo; \
 	  for corner in $(VIEW_CORNERS); do \
-	    report=$(FLOW_DIR)/reports/clock_tree_$$corner.txt; \
+	    report=$(FLOW_DIR)/reports/$(CLOCK_NAME)_$$corner.txt; \
 	    if [ -f $$report ] && grep -q '^verdict' $$report; then \
 	      awk '/^corner +mode/ { table = 1 } /^$$/ { table = 0 } table' $$report; \
 	      grep '^verdict' $$report; \
 	    else \
-	      echo "verdict: clock tree at $$corner has no verdict, see $(FLOW_DIR)/logs/clock_tree_$$corner.log"; \
+	      echo "verdict: clock tree at $$corner has no verdict, see $(FLOW_DIR)/logs/$(CLOCK_NAME)_$$corner.log"; \
 	      status=1; \
 	    fi; \
 	    echo; \
 	  done; } > $(CLOCK_SUMMARY); \
 	cat $(CLOCK_SUMMARY); \
 	exit $$status
+
+clock-tree-placed: $(FLOW_DIR)/4_cts.odb
+	$(MAKE) clock-tree CLOCK_NAME=clock_tree_placed \
+	  CLOCK_INPUTS="CLOCK_DB=$(FLOW_DIR)/4_cts.odb CLOCK_SPEF=$(FLOW_DIR)/4_cts.spef"
 
 # the check must fail on a layout whose busiest leaf clock buffer is a clkbuf_1
 clock-tree-fault: $(KIT_FILES)

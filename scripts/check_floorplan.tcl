@@ -153,7 +153,7 @@ foreach layer {met1 met2 met3 met4} {
 set field_x1 [expr {[$core xMin] + [ord::microns_to_dbu $axi_field_width]}]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set clock_x1 [expr {$keep_x1 + [ord::microns_to_dbu 100.0]}]
-set misplaced [dict create north_west {} west_upper {} east_lower {} south_clock {} layer {}]
+set misplaced [dict create north_west {} east_lower {} south_clock {} layer {}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -162,11 +162,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[string match m_axi_r* $name]} {
-    if {[$box xMin] != [$die xMin] || $y < $middle} {
-      dict lappend misplaced west_upper $name
-    }
-  } elseif {[string match m_axi_* $name] || $name eq "clk_fab"} {
+  if {[string match m_axi_* $name] || $name eq "clk_fab"} {
     if {[$box yMax] != [$die yMax] || $x > $field_x1} {
       dict lappend misplaced north_west $name
     }
@@ -187,8 +183,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-judge [expr {![llength [dict get $misplaced north_west]]}] "other axi pins and clk_fab at the west end of the north edge [lrange [dict get $misplaced north_west] 0 2]"
-judge [expr {![llength [dict get $misplaced west_upper]]}] "axi read channel pins in the upper half of the west edge [lrange [dict get $misplaced west_upper] 0 2]"
+judge [expr {![llength [dict get $misplaced north_west]]}] "every axi pin and clk_fab in the field at the west end of the north edge ([llength [dict get $misplaced north_west]] outside) [lrange [dict get $misplaced north_west] 0 2]"
 judge [expr {![llength [dict get $misplaced east_lower]]}] "unload, sequencer and clk_cmp_out pins in the lower half of the east edge [lrange [dict get $misplaced east_lower] 0 2]"
 judge [expr {![llength [dict get $misplaced south_clock]]}] "rate and scan clocks on the south edge beside the keep-out [dict get $misplaced south_clock]"
 judge [expr {![llength [dict get $misplaced layer]]}] "pins on $max_layer or below [lrange [dict get $misplaced layer] 0 2]"
