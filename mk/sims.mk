@@ -1,6 +1,20 @@
 SIM_DIR := build/sims
 SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+SRAM_MODELS := $(foreach name,$(SRAMS),$(SIM_DIR)/kit/$(name).v)
+
+# Icarus rejects the kit's sram models as shipped, because their access
+# messages index mem before its declaration. The run-time copies declare mem
+# first and turn the messages off, and must compile on their own.
+$(SIM_DIR)/kit/%.v: $(SRAM_DIR)/verilog/%.v
+	@mkdir -p $(@D)
+	sed -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
+	  -e '/^  reg  csb0_reg;/i\  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];' \
+	  -e 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@.new
+	grep -q 'parameter VERBOSE = 0 ;' $@.new
+	test $$(grep -c 'mem \[0:RAM_DEPTH-1\];' $@.new) -eq 1
+	iverilog -g2012 -o /dev/null $@.new
+	mv $@.new $@
 
 .PHONY: sims xcheck xcheck-fault scan-flush scan-flush-fault rate-switch rate-switch-fault
 
@@ -8,18 +22,18 @@ sims: xcheck scan-flush rate-switch
 
 # registers start unknown in icarus and every control output must be known
 # once the resets have acted
-xcheck:
+xcheck: $(SRAM_MODELS)
 	scripts/strip_assertions.py $(SIM_DIR)/xcheck/rtl $(SIM_RTL)
-	scripts/run_icarus.sh xcheck_tb $(SIM_DIR)/xcheck XCHECK scripts/xcheck_tb.sv $(addprefix $(SIM_DIR)/xcheck/rtl/,$(notdir $(SIM_RTL)))
+	scripts/run_icarus.sh xcheck_tb $(SIM_DIR)/xcheck XCHECK scripts/xcheck_tb.sv $(addprefix $(SIM_DIR)/xcheck/rtl/,$(notdir $(SIM_RTL))) $(SRAM_MODELS)
 
 # without its reset, ctl_done stays unknown after reset
-xcheck-fault:
+xcheck-fault: $(SRAM_MODELS)
 	@mkdir -p $(SIM_DIR)/xcheck_fault/rtl
 	sed '0,/ctl_done <= 1.b0;/{//d}' rtl/erc_fab_control.sv > $(SIM_DIR)/xcheck_fault/rtl/erc_fab_control.sv
 	! cmp -s rtl/erc_fab_control.sv $(SIM_DIR)/xcheck_fault/rtl/erc_fab_control.sv
 	scripts/strip_assertions.py $(SIM_DIR)/xcheck_fault/rtl $(filter-out rtl/erc_fab_control.sv,$(SIM_RTL))
 	! scripts/run_icarus.sh xcheck_tb $(SIM_DIR)/xcheck_fault XCHECK scripts/xcheck_tb.sv \
-	  $(addprefix $(SIM_DIR)/xcheck_fault/rtl/,$(notdir $(SIM_RTL))) > $(SIM_DIR)/xcheck_fault/run.out 2>&1
+	  $(addprefix $(SIM_DIR)/xcheck_fault/rtl/,$(notdir $(SIM_RTL))) $(SRAM_MODELS) > $(SIM_DIR)/xcheck_fault/run.out 2>&1
 	grep '^unknown output ctl_done' $(SIM_DIR)/xcheck_fault/sim.log
 	@echo "xcheck caught the missing reset"
 
@@ -29,7 +43,7 @@ xcheck-fault:
 SCAN_DB = $(if $(shell test build/flow/3_place.odb -nt build/flow/3_1_global.odb && echo placed),build/flow/3_place.odb,build/flow/3_1_global.odb)
 SCAN_NETLIST := $(SIM_DIR)/scan/netlist.v
 SCAN_FLUSH = scripts/scan_flush.py --netlist $(SCAN_NETLIST) --report $(FLOW_DIR)/reports/scan_chains.txt \
-  --bench scripts/scan_flush_tb.sv
+  --bench scripts/scan_flush_tb.sv $(addprefix --model ,$(SRAM_MODELS))
 
 .PHONY: scan-netlist
 scan-netlist:
@@ -39,11 +53,11 @@ scan-netlist:
 	NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$(SCAN_NETLIST) $(SIM_OPENROAD) scripts/write_netlist.tcl > $(SIM_DIR)/scan/write_netlist.log 2>&1
 	@test -s $(SCAN_NETLIST)
 
-scan-flush: scan-netlist
+scan-flush: scan-netlist $(SRAM_MODELS)
 	$(SCAN_FLUSH) --out $(SIM_DIR)/scan/run
 
 # one link in the middle of chain 6 tied low
-scan-flush-fault: scan-netlist
+scan-flush-fault: scan-netlist $(SRAM_MODELS)
 	! $(SCAN_FLUSH) --out $(SIM_DIR)/scan/fault --break-link 6:300 > $(SIM_DIR)/scan/fault.out 2>&1
 	grep '^chain 6 length [0-9]* broken at position 300 ' $(SIM_DIR)/scan/fault.out
 	@echo "scan-flush caught the broken link"
@@ -54,18 +68,18 @@ RATE_ARGS := +rounds=30 +seed=1
 
 PULSE_LIMIT := awk '/^shortest clk_cmp pulse/ { found = 1; if ($$4 + 0 < 6.0) exit 1 } END { if (!found) exit 1 }'
 
-rate-switch:
-	scripts/run_icarus.sh rate_switch_tb $(SIM_DIR)/rate 'RATE SWITCH' scripts/rate_switch_tb.sv $(RATE_NETLIST) -- $(RATE_ARGS)
+rate-switch: $(SRAM_MODELS)
+	scripts/run_icarus.sh rate_switch_tb $(SIM_DIR)/rate 'RATE SWITCH' scripts/rate_switch_tb.sv $(RATE_NETLIST) $(SRAM_MODELS) -- $(RATE_ARGS)
 	$(PULSE_LIMIT) $(SIM_DIR)/rate/sim.log
 
 # the pll side enable moved to the rising edge cuts clk_cmp pulses
-rate-switch-fault:
+rate-switch-fault: $(SRAM_MODELS)
 	@mkdir -p $(SIM_DIR)/rate_fault
 	sed '/sky130_fd_sc_hd__dfrtn_1 \\clock_switch.ack_sync.d_reg /,/);/{s/dfrtn_1/dfrtp_1/;s/\.CLK_N(/.CLK(/}' \
 	  $(RATE_NETLIST) > $(SIM_DIR)/rate_fault/netlist.v
 	! cmp -s $(RATE_NETLIST) $(SIM_DIR)/rate_fault/netlist.v
 	! scripts/run_icarus.sh rate_switch_tb $(SIM_DIR)/rate_fault 'RATE SWITCH' scripts/rate_switch_tb.sv \
-	  $(SIM_DIR)/rate_fault/netlist.v -- $(RATE_ARGS) > $(SIM_DIR)/rate_fault/run.out 2>&1
+	  $(SIM_DIR)/rate_fault/netlist.v $(SRAM_MODELS) -- $(RATE_ARGS) > $(SIM_DIR)/rate_fault/run.out 2>&1
 	! $(PULSE_LIMIT) $(SIM_DIR)/rate_fault/sim.log
 	grep '^shortest clk_cmp pulse' $(SIM_DIR)/rate_fault/sim.log
 	@echo "rate-switch caught the cut pulse"

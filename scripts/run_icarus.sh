@@ -21,9 +21,9 @@ for tool in iverilog vvp; do
   fi
 done
 
-# kit cell views and the sram models that icarus reads
+# kit cell views
 kit_dir=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-models=("$kit_dir/primitives.v" "$kit_dir/sky130_fd_sc_hd.v" tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v)
+models=("$kit_dir/primitives.v" "$kit_dir/sky130_fd_sc_hd.v")
 for file in "${sources[@]}" "${models[@]}"; do
   if [ ! -f "$file" ]; then
     echo "$tag: missing $file" >&2

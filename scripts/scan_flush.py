@@ -245,6 +245,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--break-link", metavar="CHAIN:POSITION")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -253,8 +254,7 @@ def main():
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
     kit = os.path.join(os.environ.get("PDK_ROOT", ""), "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
-    models = [os.path.join(kit, "primitives.v"), os.path.join(kit, "sky130_fd_sc_hd.v"),
-              "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+    models = [os.path.join(kit, "primitives.v"), os.path.join(kit, "sky130_fd_sc_hd.v")] + args.model
     for path in [args.netlist, args.bench] + models + ([args.report] if args.report else []):
         if not os.path.isfile(path):
             fail(f"missing {path}")

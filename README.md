@@ -123,7 +123,7 @@ and the floorplan and scan check with its fault demonstrations.
 | Folder | Holds |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking testbench and the SRAM models it uses |
+| `tb/` | the self-checking testbench and its AXI4 memory |
 | `model/` | the reference model and the program generator |
 | `tests/cases/` | generated test programs and expected results |
 | `sdc/` | constraints of the fast, slow and shift modes |
