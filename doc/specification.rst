@@ -461,6 +461,10 @@ to the RTL, which added pipeline registers, the synthesized count is 35,931
 cells and 388,092 um2 at depth 16. With the seven macros this gives a die of
 2738.38 x 1832.40 um (core 2718.14 x 1811.52 um) at 46.0% utilization.
 
+The locked limits give 70,000 cells. That figure is a ceiling at twice the
+estimate, left wide so that a change of synthesis settings never needs a new
+limit, and it is not the planned size, which stays as given above.
+
 Floorplan
 ---------
 
