@@ -116,22 +116,98 @@ FIFO_DEPTH      16       entries of the program FIFO and of the dump FIFO, 6 to 
 Requests that meet
 ------------------
 
-=================================================  ==================================================
-Case                                               Outcome
-=================================================  ==================================================
-ctl_dump while a test or dump runs                 ignored
-ctl_start while a test or dump runs                ignored
-ctl_start and ctl_dump in one cycle when idle      the test starts, the dump is ignored
-failing cycle with 512 records logged              not logged, ctl_log_overflow set, counters count
-ctl_start or ctl_dump in a fabric reset            ignored, the domain is in reset
-ctl_start or ctl_dump while the compare domain     ignored, since the fabric side sees the compare
-is seen in reset                                   domain in reset until three clk_fab cycles after
-                                                   its own or the compare reset ends
-rst_fab_n during a dump                            the dump stops, the compare side drops its lines
-rst_cmp_n during a dump                            the open burst ends with WSTRB zero, ctl_error
-rst_cmp_n during a program read burst              reads drain and their data is dropped, ctl_error
-unload beat during a compare reset                 ignored
-two lines for one destination in one cycle         taken in stream order
-mask table write and a LOAD of that entry          the program order forbids it: tables load before
-                                                   the first PATTERN
-=================================================  ==================================================
+The block runs one transfer at a time. The fabric control starts a test or a
+dump only from idle, and each SRAM has one writer and one reader whose order
+the control and the program fix. The table gives the outcome wherever two
+requests can meet on one port, storage row or unit, with the RTL signal that
+decides it. Where the outcome is not fixed, the table says so.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Case
+     - Outcome
+     - Decided by
+   * - ``ctl_start`` or ``ctl_dump`` while ``ctl_busy`` is high
+     - Dropped, not held. A pulse is taken when ``ctl_busy`` is low in the
+       cycle after it, so a pulse in the last busy cycle starts the next
+       transfer.
+     - ``erc_fab_control``, ``start_request``, ``dump_request``, ``state``
+   * - ``ctl_start`` and ``ctl_dump`` in one cycle when idle
+     - The test starts and the dump is dropped.
+     - ``erc_fab_control``, ``dump_start``
+   * - ``ctl_start`` or ``ctl_dump`` in a fabric reset
+     - Ignored, since the domain is in reset.
+     - ``fab_rst_n``
+   * - ``ctl_start`` or ``ctl_dump`` while the fabric side sees the compare
+       domain in reset
+     - Dropped. The fabric side sees the compare domain in reset until three
+       clk_fab cycles after its own or the compare reset ends.
+     - ``erc_fab_control``, ``cmp_reset``
+   * - Unload beat while no test runs (before CONFIG, after
+       ``seq_test_done``, in a compare reset)
+     - Ignored. It is not compared, counted or logged.
+     - ``erc_test_control``, ``accept``
+   * - Unload beat after CONFIG and before ``seq_ready``
+     - Compared like any other beat. A word or mask that has not arrived makes
+       it a beat error (specification, Beat alignment).
+     - ``erc_compare_array``, ``beat_valid_q``
+   * - Log write and dump read on the log SRAMs
+     - Never meet. The last record of a test is written before the compare
+       side ends the test, and a dump starts only after the fabric side has
+       seen that end. Beats are ignored while no test runs. The shared port
+       would give the write priority.
+     - ``erc_test_control``, ``accept``; ``erc_fail_log``, ``sram_write_q``
+   * - Failing cycle with the log full
+     - Not logged. ``ctl_log_overflow`` is set and the counters still count.
+     - ``erc_fail_log``, ``full``, ``overflow_q``
+   * - Parser write and compare read on one prefetch row
+     - A row is read in the cycle in which it is written only while at most
+       two words wait ahead of the head. That read is dropped and repeated,
+       because a word counts as present from the cycle after its write. A
+       write never reaches a row whose word has not been read.
+     - ``erc_prefetch``, ``ahead``, ``room_next``
+   * - Mask table write and a LOAD of that entry
+     - Taken in stream order. A table line holds the group parser off for both
+       of its write cycles, and is taken only while no group waits, so a LOAD
+       behind it reads the new entry. A MASK line ahead of a MASKTABLE line
+       breaks the program format, and the fetch unit rejects it only when a
+       PATTERN line lies between them. Otherwise a LOAD from that MASK line
+       reads the entry either before or after the write.
+     - ``erc_mask_decompressor``, ``hold_off``, ``table_room``;
+       ``erc_fetch``, ``pattern_seen``
+   * - Two lines for one destination in one cycle
+     - Taken in stream order.
+     - ``erc_stream_parser``, ``prog_take``
+   * - RRESP error or malformed line while read bursts are outstanding
+     - No further read is issued, and an address already presented stays
+       valid until it is accepted. ``m_axi_rready`` stays high, and every beat
+       of every outstanding burst is taken and dropped, error responses
+       included. ``ctl_busy`` falls only after the last RLAST. The sequencer side is
+       given in the specification, Errors.
+     - ``erc_fetch``, ``leave_run``, ``outstanding``
+   * - RRESP error or malformed line after the compare side has ended the
+       test, before the fabric side has seen the end
+     - ``ctl_error`` is set, and the sequencer outputs keep the result of the
+       ended test. An error after the fabric side has seen the end is dropped
+       with the remaining reads. Whether an error near the end falls before or
+       after that point depends on the crossing, so the order is free.
+     - ``erc_fab_control``, ``abort_event``, ``test_done_seen``;
+       ``erc_test_control``, ``stop``
+   * - BRESP error while write bursts are open
+     - Every burst whose address has been issued completes with its data, and
+       no further burst is issued. The remaining dump lines are dropped, and
+       ``ctl_done`` and ``ctl_error`` rise once every B response is in.
+     - ``erc_dump_writer``, ``failed``, ``responses_due``
+   * - ``rst_fab_n`` during a dump
+     - The dump stops, and the compare side drops its lines.
+     - ``erc_dump_reader``, ``fab_reset``
+   * - ``rst_cmp_n`` during a dump
+     - The open burst is completed with WSTRB zero and no further burst is
+       issued. ``ctl_error`` rises once every B response is in.
+     - ``erc_dump_writer``, ``lost``
+   * - ``rst_cmp_n`` during program reads
+     - The reads drain as after an RRESP error, their data is dropped, and
+       ``ctl_error`` is set.
+     - ``erc_fetch``, ``cmp_reset``; ``erc_fab_control``, ``cmp_lost``
