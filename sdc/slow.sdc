@@ -18,6 +18,8 @@ set_case_analysis 1 [get_pins *switch_mux.gate1/B]
 # tree is built. until then clk_osc reaches the compare registers through the switch
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 if {$tree_built} {
+  # the switch output is the root of the compare tree, and clk_cmp_out
+  # forwards it to the sequencer, which launches the unload bus on it
   set switch_out [get_pins *switch_mux.merge/Y]
   create_generated_clock -name clk_cmp -source [get_ports clk_osc] -master_clock clk_osc -divide_by 1 $switch_out
   create_generated_clock -name clk_cmp_out -source $switch_out -master_clock clk_cmp -divide_by 1 [get_ports clk_cmp_out]
