@@ -1,4 +1,3 @@
-VIEWS_DIR := $(FLOW_DIR)/views
 SIGNOFF_OUT ?= build/signoff/loggerhead_erc
 # SIGNOFF_RECORD=1 writes the run's main figures to runs/signoff.csv, which the
 # record check holds later runs to; record only after a change that is meant
@@ -8,38 +7,10 @@ SIGNOFF_RUN ?= signoff run signoff/loggerhead_erc.toml -j $(NUM_THREADS) --out $
 SIGNOFF_LOGS := $(FLOW_DIR)/logs/signoff
 SIGNOFF_SUMMARY := $(FLOW_DIR)/reports/signoff_summary.txt
 FAULT_RUN_DIR := $(FLOW_DIR)/faults
-VIEW_MODES := fast slow shift
-VIEW_CORNERS := ss tt ff
 FINAL_FILES := $(addprefix $(FLOW_DIR)/,6_final.odb 6_final.gds 6_final.spef 6_final.v 1_synth.v)
 TIMED = /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/$(1).time
 
-.PHONY: views clock-tree clock-tree-fault utilization utilization-fault signoff
-
-# hand-off views
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/loggerhead_erc,.lef .gds .v .spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/loggerhead_erc_$(mode).sdc) \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/loggerhead_erc_$(mode)_$(corner).lib))
-
-views: $(VIEW_FILES)
-
-$(VIEWS_DIR)/loggerhead_erc.lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
-	@mkdir -p $(@D) $(FLOW_DIR)/logs
-	VIEW=abstract $(call TIMED,views_abstract) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_abstract.log 2>&1
-
-$(VIEWS_DIR)/loggerhead_erc.%: $(FLOW_DIR)/6_final.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-# the reference registers of the port budgets follow the parasitics
-$(VIEWS_DIR)/loggerhead_erc_%.sdc: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/views.tcl $(SDC_FILES) $(KIT_FILES)
-	@mkdir -p $(@D) $(FLOW_DIR)/logs
-	VIEW=sdc VIEW_MODE=$* $(call TIMED,views_sdc_$*) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_sdc_$*.log 2>&1
-
-# one model for each mode and corner, such as loggerhead_erc_slow_ff.lib
-$(VIEWS_DIR)/loggerhead_erc_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/views.tcl $(SDC_FILES) $(KIT_FILES)
-	@mkdir -p $(@D) $(FLOW_DIR)/logs
-	VIEW=liberty VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(call TIMED,views_lib_$*) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_lib_$*.log 2>&1
+.PHONY: clock-tree clock-tree-fault utilization utilization-fault signoff
 
 # clock insertion, skew and slew
 # Every corner runs even when an earlier one fails. The summary keeps the
