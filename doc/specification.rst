@@ -443,8 +443,8 @@ Sizes and margins
                              integration notes.
    Outline                   macros 1,804,117 um2, at 46% utilization the core is near
                              2,725 x 1,817 um; fixed after synthesis.
-   Insertion budget          0.75 ns input buffer, switch and test mux, 1.3 ns trunk,
-                             1.0 ns local tree with one clock gate, 0.3 ns margin.
+   Insertion budget          derived stage by stage under Clock trees; it does not
+                             close under the 3.5 ns limit.
    ========================  =============================================================
 
 Cell count and FIFO depth
@@ -481,65 +481,97 @@ Floorplan
                         cells and no met1 to met4
    ===================  =====================================================
 
-The three log macros lie flush with the north edge at its east end, 60 um
-apart, in R0. The two mask-table macros lie flush with the south edge at its
-east end, 60 um apart, mirrored so that port 0 faces the decompressor. The
-prefetch pair sits 30 um below the centre between the table row and the log
-row (bottom edge at y = 667.56 um), mirrored so that port 0 faces the parser
-above and port 1 the compare and decompressor logic below, with a 200 um
-channel between the two macros. With a 60 um channel the pair walled the
-parser off from the logic below it, and global routing overflowed over both
-macros; lowering the pair widens the band above it, which carries the most
-east-west wires (run 012). Every top macro edge lies 0.8 to 1.5 um
-above a 6.9 um global routing boundary.
+The three log macros lie in R0 at the east end of the core, 60 um apart,
+with their top edges 200 um below the north edge (bottom at y = 1205.86 um).
+The band above them holds the fetch unit, the fabric sides of both FIFOs and
+the dump writer under the AXI field, and the dump FIFO's lines reach it
+through the channels between the macros. The two mask-table macros lie flush
+with the south edge at its east end, 60 um apart, mirrored so that port 0
+faces the decompressor. The prefetch pair lies west of the table row with a
+120 um channel, mirrored so that port 0 faces the parser above it, and 300 um
+below the log row (bottom edge at y = 488.16 um). The compare array and the
+decompressor then take the region east of the prefetch pair between the log
+row and the tables, beside the unload pins. Every top macro edge lies 0.8 to
+1.5 um above a 6.9 um global routing boundary.
 
-The AXI read channel (``m_axi_r*``, 133 pins) takes the upper half of the
-west edge, and the other AXI pins, the control pins and ``clk_fab`` the west
-end of the north edge; with all AXI pins in the north field the wires under
-it overflowed global routing (runs 013 and 014, run 015 trial). The unload and
-sequencer pins and ``clk_cmp_out`` take the lower half of the east edge, and
-the clock, reset, rate and test pins the south edge beside the keep-out. Scan
-chains 12 to 15 use the west edge just below its middle. Signals are routed on met1 to met4, and the grid is met1
-rails with met4 and met5 straps.
+Each SRAM has a 10 um halo without rows. Met1 and met2 are blocked over its
+outline and 0.14 um beyond it, because the kit's obstructions on those layers
+stop 0.62 um inside the outline, and wires in that margin touched the macro's
+edge shapes in LVS (run 015).
+
+.. table:: Pins by edge
+
+   ==========  ==============================================================
+   Edge        Pins
+   ==========  ==============================================================
+   North       a field of 1,140 um from the west end, about 2.7 um a pin on
+               alternating met2 and met4: the AXI read channel (AR and R),
+               then ``ctl_*``, ``clk_fab`` and ``rst_fab_n``, then the write
+               channels (AW, W and B), each group with a share of the field
+               in proportion to its pin count. The field ends 1.6 mm short
+               of the north-east corner.
+   East       unload and sequencer pins and ``clk_cmp_out``, lower half
+   South      ``clk_pll``, ``clk_osc`` and ``scan_clk`` within 20 um east of
+               the keep-out, then the rate, reset, test and scan pins of
+               chains 0 to 11
+   West       scan pins of chains 12 to 15, just below the middle
+   ==========  ==============================================================
+
+Signals are routed on met1 to met4. The grid is met1 rails with met4 straps
+every 54.28 um and met5 straps every 27.2 um. The met4 pitch is twice the
+kit's default: run 015 dropped 0.32% of the supply on the default grid
+against the 3% limit, and the wider pitch returns met4 tracks and removes
+half of the via stacks that block met2 and met3.
 
 Global placement follows wirelength and the router's congestion estimate at
-a target density of 0.45, with no unit guides. The guides of runs 005 to 013
-held the fetch unit and both FIFO storages in the north-west, the parser over
-the prefetch channel, the compare array east of the prefetch row and the
-decompressor below it; as fences they packed the north-west column and the
-band under the log row, and a global route of the placed block overflowed by
-16,500 to 18,000. Without them it overflowed by 6,518 with better placed
-timing (run 014 trials); they can be switched back on in the flow's settings.
+a target density of 0.30, with no unit guides. At that density the placer
+already puts the units where the data flow wants them, and a global route of
+the placed block overflowed by 81 with the route stage's capacity, against
+12,225 at 0.35 (run 016 trials).
 
 Clock trees
 -----------
 
-The clock pins, the input buffers, the clock switch and the compare test mux
-are placed together at the south-west beside the keep-out, and clk_fab's test
-mux beside its pin on the north edge. The compare and fabric trees are built
-by script with a fixed number of clkbuf_16 stages, because each stage costs
-0.35 to 0.7 ns at ss:
+The clock switch (synchronizers, activity detector, enable registers and
+their gating, NAND muxes and test muxes), the clock input buffers and the
+logic that feeds only them are placed as one group in a 120 x 60 um box at
+the south-west beside the clock pins, and clk_fab's test mux beside its pin
+in the north field. Each tree is then built by script from the entry, with
+every register behind the same kind and number of stages:
 
-.. table:: Clock tree stages
+.. table:: Clock tree stages and their cost at ss with the 5% derate
 
-   ========  ============================================================
-   Stage     Placement and load
-   ========  ============================================================
-   Root      at the entry, one for each hub
-   Repeater  one clkbuf_16 along the route to the hub when the longest
-             route exceeds 1.7 mm (clk_cmp only)
-   Hub       at the centre of its regions and clock gates, 12 for clk_cmp
-             and 4 for clk_fab
-   Region    at the centre of at most 12 leaves within 800 um; a clock
-             gate stands at this stage and is moved to the centre of its
-             own leaves
-   Leaf      clkbuf_16 for at most 32 sinks within 400 um
-   ========  ============================================================
+   ===================  ============================================  ============
+   Stage                Cell and load                                 Delay, ns
+   ===================  ============================================  ============
+   Entry                port buffer clkbuf_8, switch and test mux     0.88
+                        NAND2 pairs, from the clk_pll port
+   Trunk                clkinv_16 every 700 um or less, an even       0.18 to 0.25
+                        count with the tree levels; 3 for clk_cmp     a stage
+                        (about 1.95 mm), 2 for clk_fab
+   Tree                 binary tree of clkinv_16, each node midway    0.2 to 0.38
+                        between its two children; 5 levels for        a level
+                        clk_cmp (16 taps), 4 for clk_fab
+   Gate or match        sdlclkp_4 for gated registers, clkbuf_4 for   0.30 to 0.37
+                        free ones, each loaded by one clkbuf_16
+   Buffer               clkbuf_16 beside the gate, driving the        0.2 to 0.95
+                        branches of that gate
+   Branch               clkbuf_16 for at most 8 leaves within         0.2 to 0.7
+                        400 um
+   Leaf                 clkbuf_8 for at most 16 sinks within 200 um   0.19 to 0.40
+   ===================  ============================================  ============
 
-The switch's own registers on clk_pll and clk_osc are left to the tree
-builder. The insertion limit of 3.5 ns and the skew limit of 0.6 ns are not
-met by this structure (runs 010 and 011); the figures stand in the sign-off
-open items.
+The entry, trunk and tree take about 2.9 ns before the first gate, so the
+stages below leave 0.6 ns of the 3.5 ns insertion limit, and the sum at the
+planned loads is 4.3 to 6.0 ns for clk_cmp and 2.9 to 4.0 ns for clk_fab
+with the placement estimate (run 016 trials). The spread comes mostly from
+the buffer after a gate whose registers lie far apart (a FIFO slot or a
+codeword-queue bank spans up to 1 mm), and it is 1.7 ns for clk_cmp and
+1.2 ns for clk_fab against the 0.6 ns limit. Neither limit is met by this
+structure, nor by the seven other arrangements tried on the same
+placements (run 016 record), and the figures stand in the sign-off open
+items. The switch's own registers on clk_pll and
+clk_osc are left to the tree builder.
 
 RTL freeze
 ----------

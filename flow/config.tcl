@@ -44,7 +44,7 @@ set strap5_width 1.6
 set strap5_pitch 27.2
 
 # placement
-set place_density 0.45
+set place_density 0.30
 # unit guides as fences in global placement (see global_place.tcl)
 set placement_guides 0
 set guide_log_band 60.0
@@ -67,4 +67,4 @@ set setup_margin 0.0
 set grt_iterations 15
 # passes of the detailed router, bounded so that a congested block ends with
 # its markers reported rather than running for hours
-set droute_iterations 10
+set droute_iterations 24

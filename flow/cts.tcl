@@ -9,12 +9,12 @@ source flow/lib.tcl
 # the tree has parasitics, so that the port budgets count from the mean clock
 # arrival that the tree gives.
 set repair [info exists ::env(CTS_REPAIR)]
-set steps {design 4_1_tree fast 4_2_design slow 4_3_fast shift 4_4_slow final 4_5_shift report 4_1_tree}
+set steps {design 4_1_tree fast 4_2_design slow 4_3_fast shift 4_4_slow final 4_5_shift report 4_1_tree check 4_cts}
 if {$repair} {
   set step $::env(CTS_REPAIR)
   read_db $::env(FLOW_DIR)/[dict get $steps $step].odb
   set ::clock_tree_built 1
-  set modes [expr {$step in {fast slow shift} ? $step : {fast slow shift}}]
+  set modes [expr {$step in {fast slow shift} ? $step : ($step eq "check" ? $::env(CTS_MODE) : {fast slow shift})}]
   read_timing_corners $modes
 } else {
   read_db $::env(FLOW_DIR)/3_place.odb
@@ -118,19 +118,21 @@ if {$repair} {
       detailed_placement
     }
     final {
-      # Legalising the repaired cells moved some up to 127 um (run 011), so
-      # setup is repaired once more in every mode on the legal placement.
-      repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -skip_buffer_removal -verbose
+      # legal placement and the tree's figures; the timing of each mode is
+      # reported in a session of its own below
       detailed_placement
       optimize_mirroring
       global_connect
       check_placement -verbose
       estimate_parasitics -placement -spef_file $::env(FLOW_DIR)/4_cts.spef
       report_clock_tree 4_cts
-      report_modes 4_cts
-      report_hold_ff 4_cts
       report_design_area
       write_db $::env(FLOW_DIR)/4_cts.odb
+      exit
+    }
+    check {
+      report_modes 4_cts $modes
+      report_hold_ff 4_cts_$::env(CTS_MODE) $modes
       exit
     }
     default {

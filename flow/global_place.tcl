@@ -76,15 +76,15 @@ read_timing
 # no progress after global placement in the same session.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
-# Global placement follows wirelength and the router's estimate alone. The
-# unit guides of runs 005 to 013 (flow/guides.tcl, kept for comparison) acted
-# as fences and packed the fetch unit and FIFO storage into the west column at
-# a third of its area, which overflowed global routing there. On run 013's
-# netlist and floorplan a global route of the placed block overflowed by
-# 16,500 to 18,000 with the guides at 0.45 (run 012) and without them by 6,518
-# at 0.45 (fast clk_pll -0.26 ns, TNS -0.26 ns at placement), 5,050 at 0.40
-# (-0.98 ns), 2,333 at 0.35 (-1.85 ns) and 835 at 0.30 (-2.42 ns) (run 014
-# trials), against -0.49 ns and TNS -72.9 ns with the guides.
+# Global placement follows wirelength and the router's estimate alone, at a
+# density of 0.30. With the floorplan of run 016 it already places the units
+# by their data flow (fetch and dump logic under the AXI field, the compare
+# array east between the log row and the mask tables), and a global route of
+# the placed block with the router's capacity of the route stage overflowed
+# by 59,194 at 0.45, 12,225 at 0.35, 81 at 0.30 and 110 at 0.25, with fast
+# clk_pll at -0.38, -0.61, -0.25 and -0.68 ns (run 016 trials). The unit
+# guides of runs 005 to 013 (flow/guides.tcl) acted as fences and packed the
+# west column.
 set_routing_layers -signal $min_layer-$max_layer
 set groups {}
 set blockage_density {}

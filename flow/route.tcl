@@ -27,15 +27,14 @@ set grt_repair 0
 
 # global route
 # Signals stay on met1 to met4, and the clock nets on met3 and met4, the layer
-# that the trees were estimated on. The adjustments leave room for detailed
-# routing around the cell pins on met1 and met2. With 0.45 and 0.35 there the
-# placed block overflowed by 71,112 after 10 iterations, and by 24,129 with
-# 0.2 after 15 (run 011). After the clock tree of run 011 it overflowed by
-# 31,982 after 15 iterations and by 42,554 after 30, and by 30,956 with the
-# clock nets free on met1 to met4 too (run 012), so 15 iterations are run.
+# that the trees were estimated on. The stock adjustments of 0.2 and 0.1 gave
+# 1,458 overflow after the tree of run 015, while the detailed router's first
+# pass left 94,799 markers, so the capacity left for the router is lower:
+# 0.45 on met1, 0.35 on met2, 0.1 above. A placed block at density 0.30 then
+# overflowed by 81, and by 12,225 at 0.35 (run 016 trials).
 set clock_min_layer met3
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-foreach {layer adjustment} {met1 0.2 met2 0.2 met3 0.1 met4 0.1} {
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations $grt_iterations -allow_congestion -verbose \

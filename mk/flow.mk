@@ -83,6 +83,9 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.hash
 	  CTS_REPAIR=$$step /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/4_cts_$$step.time $(OPENROAD) flow/cts.tcl \
 	    > $(FLOW_DIR)/logs/4_cts_$$step.log 2>&1 || exit 1; \
 	done
+	for mode in fast slow shift; do \
+	  CTS_REPAIR=check CTS_MODE=$$mode $(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/4_cts_check_$$mode.log 2>&1 || exit 1; \
+	done
 
 $(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
 	$(call content_hash,global route $(SDC_FILES) threads=$(NUM_THREADS))
