@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 export FLOW_DIR KIT_DIR FIFO_DEPTH NUM_THREADS SDC_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place placed cts grt route image routed-image FORCE
+.PHONY: synth floorplan place placed cts grt route eco image routed-image FORCE
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
@@ -21,6 +21,7 @@ placed: place
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_3_eco_shift.odb
 image: doc/images/placed.png
 routed-image: doc/images/routed.png
 
@@ -98,6 +99,18 @@ $(FLOW_DIR)/5_route.hash: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/lib
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
 	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_route.time $(OPENROAD) flow/detail_route.tcl > $(FLOW_DIR)/logs/5_route.log 2>&1
+
+# the last setup, hold, slew and capacitance misses, fixed on the routed
+# database one mode at a time
+$(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
+	$(call content_hash,eco $(SDC_FILES) threads=$(NUM_THREADS))
+
+$(FLOW_DIR)/5_3_eco_shift.odb: $(FLOW_DIR)/5_3_eco.hash
+	for mode in fast slow shift; do \
+	  ECO_MODE=$$mode RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	    /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_3_eco_$$mode.time $(OPENROAD) flow/eco.tcl \
+	    > $(FLOW_DIR)/logs/5_3_eco_$$mode.log 2>&1 || exit 1; \
+	done
 
 doc/images/placed.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
 	@mkdir -p $(@D)

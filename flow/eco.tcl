@@ -1,0 +1,79 @@
+source flow/config.tcl
+source flow/lib.tcl
+
+# One session a mode, in the order fast, slow, shift, each on the database
+# that the one before wrote: the port budgets count from the mean clock
+# arrival only with one mode loaded. A mode without a miss writes the
+# database unchanged.
+set mode $::env(ECO_MODE)
+set source [dict get {fast 5_route slow 5_3_eco_fast shift 5_3_eco_slow} $mode]
+read_db $::env(FLOW_DIR)/$source.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_timing_corners $mode
+set_dont_use $dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+
+# parasitics of the routed wires, then the constraints again so that the
+# reference registers of the port budgets follow them
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+report_modes 5_3_eco_${mode}_before $mode
+report_hold_ff 5_3_eco_${mode}_before $mode
+
+set setup_misses [sta::total_negative_slack_scene_cmd [get_scenes $mode] max]
+set hold_misses [expr {[sta::total_negative_slack_scene_cmd [get_scenes $mode] min] + [sta::total_negative_slack_scene_cmd [get_scenes ${mode}_ff] min]}]
+puts [format "eco %s: setup tns %.3f ns, hold tns %.3f ns" $mode [expr {1e9 * $setup_misses}] [expr {1e9 * $hold_misses}]]
+if {$setup_misses < 0 || $hold_misses < 0} {
+  # Only new and resized cells move: the others are locked around the
+  # legaliser, and the nets whose pins changed are routed again.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design -verbose
+  repair_timing -setup -setup_margin $setup_margin -max_passes 50 -max_iterations 1000 -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+  repair_timing -setup -setup_margin $setup_margin -max_passes 50 -max_iterations 1000 -skip_last_gasp -skip_buffer_removal -verbose
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "eco $mode: [llength $changed] cells changed, [dict size $nets] nets routed again"
+  set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+  detailed_route -droute_end_iter $droute_iterations -output_drc $::env(FLOW_DIR)/reports/5_3_eco_${mode}_drc.rpt -verbose 1
+  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  global_connect
+  check_placement -verbose
+}
+write_db $::env(FLOW_DIR)/5_3_eco_$mode.odb
