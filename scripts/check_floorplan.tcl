@@ -33,16 +33,23 @@ proc find_port {block name} {
 }
 
 # a net and the nets that it drives through buffers, such as those that
-# buffer_ports puts after the ports
+# buffer_ports puts after the ports, and through the scan chains' lockup latches
 proc buffered {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set output [[$inst findITerm X] getNet]
+      if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {[regexp {__dlxt[np]_} $master] && [[$iterm getMTerm] getName] eq "D"} {
+        set output [[$inst findITerm Q] getNet]
+      } else {
+        continue
+      }
       if {$output ne "NULL" && $output ni $nets} {
         lappend nets $output
       }
