@@ -2,7 +2,7 @@ SIM_DIR := build/sims
 SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: sims xcheck xcheck-fault scan-flush scan-flush-fault rate-switch rate-switch-fault
+.PHONY: sims xcheck xcheck-fault scan-flush scan-flush-fault scan-flush-lockup-fault rate-switch rate-switch-fault
 
 sims: xcheck scan-flush rate-switch
 
@@ -47,6 +47,16 @@ scan-flush-fault: scan-netlist
 	! $(SCAN_FLUSH) --out $(SIM_DIR)/scan/fault --break-link 6:300 > $(SIM_DIR)/scan/fault.out 2>&1
 	grep '^chain 6 length [0-9]* broken at position 300 ' $(SIM_DIR)/scan/fault.out
 	@echo "scan-flush caught the broken link"
+
+# the lockup latch in front of the pll enable left out, so that this
+# falling-edge register follows a rising-edge one directly and copies its bit
+LOCKUP_FAULT := clock_switch.ack_sync.d_reg
+
+scan-flush-lockup-fault: scan-netlist
+	! $(SCAN_FLUSH) --out $(SIM_DIR)/scan/lockup_fault --bypass-lockup $(LOCKUP_FAULT) > $(SIM_DIR)/scan/lockup_fault.out 2>&1
+	grep -F '($(LOCKUP_FAULT)) holds the same bit as the register before it' $(SIM_DIR)/scan/lockup_fault.out
+	grep -F 'first holds a wrong bit at position' $(SIM_DIR)/scan/lockup_fault.out | grep -F '($(LOCKUP_FAULT))'
+	@echo "scan-flush caught the missing lockup latch"
 
 # rate switches on the synthesized netlist, at least 50 of them
 RATE_NETLIST := build/flow/1_synth.v

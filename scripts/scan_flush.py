@@ -10,12 +10,13 @@ import sys
 CHAINS = 16
 SCAN_PERIOD = 50.0
 INJECT_TIME = 12.5
-SAMPLE_TIME = 10.0
+SAMPLE_TIME = 40.0
 EXTRA_CYCLES = 8
 BUFFER_DEPTH = 32
 BUFFER_CELLS = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)")
 INVERTER_CELLS = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf")
+LATCH = re.compile(r"sky130_fd_sc_hd__dlxt[np]_")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 
@@ -29,11 +30,7 @@ def plain(name):
     return name.replace("\\", "").strip()
 
 
-def read_netlist(path):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
+def read_netlist(text, path):
     body = re.sub(r"//[^\n]*", "", text)
     nets = set()
     instances = {}
@@ -59,6 +56,10 @@ def output_pins(cell):
     return {"X", "Y", "Q", "GCLK", "HI", "LO", "Q_N"}
 
 
+# A chain is a list of (name, kind, edge) from scan_in to scan_out: kind is
+# "register" or "latch", edge is True for a register that takes data on the
+# falling edge of scan_clk and for a latch that is transparent while scan_clk
+# is low.
 def trace_chains(instances):
     loads = {}
     drivers = {}
@@ -75,6 +76,8 @@ def trace_chains(instances):
             cell, pins = instances[name]
             if pin == "SCD" and SCAN_FLOP.match(cell):
                 found.append(name)
+            elif pin == "D" and LATCH.match(cell):
+                found.append(name)
             elif depth < BUFFER_DEPTH and BUFFER_CELLS.match(cell) and pin == "A":
                 found += scan_loads(pins["X"], depth + 1)
         return found
@@ -88,25 +91,28 @@ def trace_chains(instances):
                 return True
         return False
 
-    def falling_edge(name):
-        cell, pins = instances[name]
-        if "CLK_N" in pins:
-            inverted = True
-            net = pins["CLK_N"]
-        else:
-            inverted = False
-            net = pins["CLK"]
+    def inverted(net):
+        parity = False
         for _ in range(64):
             if net not in drivers:
                 break
             driver, _pin = drivers[net]
             driver_cell, driver_pins = instances[driver]
             if INVERTER_CELLS.match(driver_cell):
-                inverted = not inverted
+                parity = not parity
             elif not BUFFER_CELLS.match(driver_cell):
                 break
             net = driver_pins["A"]
-        return inverted
+        return parity
+
+    def element(name):
+        cell, pins = instances[name]
+        if LATCH.match(cell):
+            low_open = "GATE_N" in pins
+            return name, "latch", low_open != inverted(pins["GATE_N" if low_open else "GATE"])
+        if "CLK_N" in pins:
+            return name, "register", not inverted(pins["CLK_N"])
+        return name, "register", inverted(pins["CLK"])
 
     chains = []
     claimed = set()
@@ -118,20 +124,24 @@ def trace_chains(instances):
         while not reaches_port(net, port_out):
             following = scan_loads(net)
             if len(following) != 1:
-                where = order[-1] if order else port_in
+                where = order[-1][0] if order else port_in
                 fail(f"chain {chain}: {len(following)} scan inputs follow {where}")
             name = following[0]
             if name in claimed:
                 fail(f"chain {chain}: {name} is already on a chain")
             claimed.add(name)
-            order.append(name)
+            order.append(element(name))
             net = instances[name][1].get("Q")
             if not net:
                 fail(f"chain {chain}: {name} has no Q net")
-        if not order:
+        if not registers(order):
             fail(f"chain {chain}: no registers between {port_in} and {port_out}")
-        chains.append([(name, falling_edge(name)) for name in order])
+        chains.append(order)
     return chains
+
+
+def registers(order):
+    return [(name, edge) for name, kind, edge in order if kind == "register"]
 
 
 def check_report(chains, report_path):
@@ -142,34 +152,100 @@ def check_report(chains, report_path):
     if len(lines) != CHAINS:
         fail(f"{report_path} lists {len(lines)} chains, expected {CHAINS}")
     for line in lines:
-        match = re.match(r"chain\s+(\d+)\s+\w+\s+(\d+) registers\s+first (\S+)\s+last (\S+)", line)
+        match = re.match(r"chain\s+(\d+)\s+\w+\s+(\d+) registers\s+first (\S+)\s+last (\S+)\s+falling (\d+)\s+lockup (\d+)$",
+                         line.strip())
         if not match:
             fail(f"unparsed line in {report_path}: {line.strip()}")
-        chain, length = int(match.group(1)), int(match.group(2))
+        chain, length, falling, latches = (int(match.group(index)) for index in (1, 2, 5, 6))
         first, last = plain(match.group(3)), plain(match.group(4))
-        order = chains[chain]
-        if (length, first, last) != (len(order), order[0][0], order[-1][0]):
-            fail(f"chain {chain}: netlist has {len(order)} registers from {order[0][0]} to {order[-1][0]}, "
-                 f"{report_path} has {length} from {first} to {last}")
+        order = registers(chains[chain])
+        traced = (len(order), order[0][0], order[-1][0], sum(edge for _name, edge in order),
+                  sum(kind == "latch" for _name, kind, _edge in chains[chain]))
+        if (length, first, last, falling, latches) != traced:
+            fail(f"chain {chain}: netlist has {traced[0]} registers from {traced[1]} to {traced[2]}, "
+                 f"{traced[3]} falling, {traced[4]} lockup latches; {report_path} has {length} from {first} to {last}, "
+                 f"{falling} falling, {latches} lockup latches")
 
 
-# time at which bit 0 (driven at INJECT_TIME) is captured by each register
+# Shift cycle at whose end each register holds the bit driven in cycle 0.
+# scan_clk rises at the start of every cycle and falls in its middle; scan_in
+# changes at INJECT_TIME and the states are read at SAMPLE_TIME, after the
+# falling edge. A latch passes a bit at once while open and otherwise when it
+# opens.
 def arrival_lags(order):
     lags = []
     time = INJECT_TIME
-    for _name, falling in order:
-        phase = SCAN_PERIOD / 2 if falling else 0.0
+    for _name, kind, edge in order:
+        phase = SCAN_PERIOD / 2 if edge else 0.0
+        if kind == "latch":
+            if (time % SCAN_PERIOD >= SCAN_PERIOD / 2) != edge:
+                time = phase + SCAN_PERIOD * (math.floor((time - phase) / SCAN_PERIOD) + 1)
+            continue
         time = phase + SCAN_PERIOD * (math.floor((time - phase) / SCAN_PERIOD) + 1)
-        lags.append(-math.floor((SAMPLE_TIME - time) / SCAN_PERIOD))
+        lags.append(math.floor((time - SAMPLE_TIME) / SCAN_PERIOD) + 1)
     return lags
+
+
+# Each register must hold a bit of its own at the end of every cycle, so the
+# register at position i holds the bit driven i cycles before the one in the
+# first register, and a chain of n registers shifts exactly n bits. The first
+# register takes its bit in the cycle that drives it when it runs on the
+# falling edge and one cycle later on the rising edge.
+def expected_lags(order):
+    first = 0 if order[0][1] else 1
+    return [first + position for position in range(len(order))]
+
+
+def shift_faults(chain, order):
+    faults = []
+    lags = arrival_lags(order)
+    for position, (name, _edge) in enumerate(registers(order)):
+        step = lags[position] - (lags[position - 1] if position else expected_lags(registers(order))[0] - 1)
+        if step == 0:
+            faults.append(f"chain {chain} position {position} ({name}) holds the same bit as the register before it")
+        elif step != 1:
+            faults.append(f"chain {chain} position {position} ({name}) is {step} cycles behind the register before it")
+    return faults
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+def rewire(text, name, pin, net, path):
+    match = re.search(r"\s\\" + re.escape(name) + r"\s+\(", text) or \
+        re.search(r"\s" + re.escape(name) + r"\s*\(", text)
+    if not match:
+        fail(f"cannot find {name} in {path}")
+    start = match.start()
+    end = text.index(";", start)
+    statement = re.sub(r"\." + pin + r"\((\\\S+ |[^()]*)\)", lambda _match: f".{pin}({net})", text[start:end], count=1)
+    if statement == text[start:end]:
+        fail(f"no {pin} pin on {name}")
+    return text[:start] + statement + text[end:]
+
+
+# deliberate fault: the lockup latch in front of a register is left out, so
+# that register follows the one before the latch directly
+def bypass_lockup(text, instances, name, path):
+    if name not in instances:
+        fail(f"cannot find {name} in {path}")
+    scan_input = instances[name][1].get("SCD")
+    latches = [latch for latch, (cell, pins) in instances.items() if LATCH.match(cell) and pins.get("Q") == scan_input]
+    if len(latches) != 1:
+        fail(f"{len(latches)} lockup latches drive the scan input of {name}")
+    source = instances[latches[0]][1]["D"]
+    print(f"scan-flush: lockup latch {latches[0]} bypassed, {name} takes its scan input from {source}")
+    text = rewire(text, latches[0], "D", "1'b0", path)
+    return rewire(text, name, "SCD", verilog_name(source), path)
 
 
 # Verilog keeps nets and instances in one name space, which the database
 # does not, so an instance named like a net is renamed in the simulated copy.
-def write_simulation_netlist(netlist, nets, chains, target, text_out):
+def write_simulation_netlist(text, path, nets, chains, target, text_out):
     renamed = 0
     lines = []
-    for line in open(netlist).read().split("\n"):
+    for line in text.split("\n"):
         match = re.match(r"^(\s*sky130_\S+\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\(.*)$", line)
         if match and plain(match.group(2)) in nets:
             name = match.group(2).strip()
@@ -183,16 +259,8 @@ def write_simulation_netlist(netlist, nets, chains, target, text_out):
 
     if target:
         chain, position = (int(field) for field in target.split(":"))
-        name = chains[chain][position][0]
-        match = re.search(r"\s\\" + re.escape(name) + r"\s+\(", text)
-        if not match:
-            fail(f"cannot find {name} in {netlist}")
-        start = match.start()
-        end = text.index(";", start)
-        statement = re.sub(r"\.SCD\((\\\S+ |[^()]*)\)", ".SCD(1'b0)", text[start:end], count=1)
-        if statement == text[start:end]:
-            fail(f"no SCD pin on {name}")
-        text = text[:start] + statement + text[end:]
+        name = registers(chains[chain])[position][0]
+        text = rewire(text, name, "SCD", "1'b0", path)
         print(f"scan-flush: chain {chain} position {position} ({name}) scan input tied low")
 
     with open(text_out, "w") as handle:
@@ -202,9 +270,10 @@ def write_simulation_netlist(netlist, nets, chains, target, text_out):
 def write_probes(chains, path, cycles):
     with open(path, "w") as handle:
         handle.write(f"localparam int CYCLES = {cycles};\n")
-        handle.write(f"localparam int MAX_LENGTH = {max(len(order) for order in chains)};\n\n")
+        handle.write(f"localparam int MAX_LENGTH = {max(len(registers(order)) for order in chains)};\n\n")
         for chain, order in enumerate(chains):
-            lags = arrival_lags(order)
+            order = registers(order)
+            lags = expected_lags(order)
             handle.write(f"localparam int LENGTH_{chain} = {len(order)};\n")
             handle.write(f"int lag_{chain} [0:{len(order) - 1}];\n")
             handle.write(f"wire [0:{len(order) - 1}] state_{chain} = {{\n")
@@ -217,7 +286,7 @@ def write_probes(chains, path, cycles):
         handle.write("task automatic check_states(input int sample);\n")
         for chain, order in enumerate(chains):
             handle.write(f"  for (int position = 0; position < LENGTH_{chain}; position++) begin\n")
-            handle.write(f"    if (sample - lag_{chain}[position] >= 0 && first_broken[{chain}] < 0 &&\n")
+            handle.write(f"    if (sample - lag_{chain}[position] >= 0 && (first_broken[{chain}] < 0 || position < first_broken[{chain}]) &&\n")
             handle.write(f"        state_{chain}[position] !== sent[{chain}][sample - lag_{chain}[position]]) begin\n")
             handle.write(f"      first_broken[{chain}] = position;\n")
             handle.write(f"    end\n  end\n")
@@ -246,6 +315,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--break-link", metavar="CHAIN:POSITION")
+    parser.add_argument("--bypass-lockup", metavar="REGISTER")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -261,22 +331,37 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     # chain order from the netlist as written, checked against the stitching report
-    instances, nets = read_netlist(args.netlist)
+    try:
+        text = open(args.netlist).read()
+    except OSError as error:
+        fail(f"cannot read {args.netlist}: {error}")
+    instances, nets = read_netlist(text, args.netlist)
+    if args.bypass_lockup:
+        text = bypass_lockup(text, instances, args.bypass_lockup, args.netlist)
+        instances, nets = read_netlist(text, args.netlist)
     chains = trace_chains(instances)
-    if args.report:
+    if args.report and not args.bypass_lockup:
         check_report(chains, args.report)
+    faults = []
     for chain, order in enumerate(chains):
-        falling = sum(1 for _name, edge in order if edge)
-        print(f"scan-flush: chain {chain:2d} traced, {len(order)} registers, {falling} on the falling edge")
+        length = len(registers(order))
+        falling = sum(edge for _name, edge in registers(order))
+        latches = sum(kind == "latch" for _name, kind, _edge in order)
+        shifts = arrival_lags(order)[-1] - expected_lags(registers(order))[0] + 1
+        print(f"scan-flush: chain {chain:2d} traced, {length} registers, {falling} on the falling edge, "
+              f"{latches} lockup latches, shifts {shifts} bits")
+        faults += shift_faults(chain, order)
+    for fault in faults:
+        print(f"scan-flush: {fault}")
 
-    for name in (name for order in chains for name, _falling in order):
+    for name in (name for order in chains for name, _kind, _edge in order):
         if name in nets:
             fail(f"register {name} is named like a net")
     simulated = os.path.join(args.out, "netlist.v")
-    write_simulation_netlist(args.netlist, nets, chains, args.break_link, simulated)
+    write_simulation_netlist(text, args.netlist, nets, chains, args.break_link, simulated)
 
-    longest = max(len(order) for order in chains)
-    last_lag = max(arrival_lags(order)[-1] for order in chains)
+    longest = max(len(registers(order)) for order in chains)
+    last_lag = max(expected_lags(registers(order))[-1] for order in chains)
     cycles = longest + EXTRA_CYCLES + last_lag
     if cycles > 4096:
         fail(f"{cycles} shift cycles do not fit the bench's record of 4096")
@@ -299,10 +384,18 @@ def main():
             print(line)
     if len(results) != CHAINS or not re.search(r"^SCAN FLUSH (PASS|FAIL)", text, re.M):
         fail(f"unparsed simulation result, see {sim_log}")
-    broken = [chain for chain, _length, verdict, _position, _rest in results if verdict != "ok"]
-    if status != 0 or broken or not re.search(r"^SCAN FLUSH PASS", text, re.M):
-        fail(f"chains broken: {' '.join(broken) if broken else 'none reported'} (vvp status {status})")
-    print(f"scan-flush: all {CHAINS} chains shift, {sum(len(order) for order in chains)} registers, {cycles} cycles")
+    broken = []
+    for chain, _length, verdict, position, _rest in results:
+        if verdict != "ok":
+            order = registers(chains[int(chain)])
+            where = order[int(position)][0] if int(position) < len(order) else "scan_out"
+            print(f"scan-flush: chain {chain} first holds a wrong bit at position {position} ({where})")
+            broken.append(chain)
+    if status != 0 or broken or faults or not re.search(r"^SCAN FLUSH PASS", text, re.M):
+        fail(f"chains broken: {' '.join(broken) if broken else 'none in simulation'}, "
+             f"{len(faults)} registers without a bit of their own (vvp status {status})")
+    print(f"scan-flush: all {CHAINS} chains shift one bit a register, "
+          f"{sum(len(registers(order)) for order in chains)} registers, {cycles} cycles")
 
 
 if __name__ == "__main__":

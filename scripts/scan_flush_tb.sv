@@ -88,20 +88,21 @@ module scan_flush_tb;
       first_bad_output[chain] = -1;
     end
 
-    // scan_clk rises at every multiple of 50 ns, scan_in changes 12.5 ns
-    // later and scan_out is sampled 10 ns after the rising edge
+    // a cycle starts on the rising edge of scan_clk. scan_in changes 12.5 ns
+    // later, and scan_out and the registers are read 40 ns after the edge,
+    // past the falling edge, when every register must hold a bit of its own
     for (int sample = 0; sample < CYCLES; sample++) begin
-      #10.0;
-      check_outputs(sample);
-      if (sample % 16 == 15 || sample == CYCLES - 1) begin
-        check_states(sample);
-      end
-      #2.5;
+      #12.5;
       for (int chain = 0; chain < 16; chain++) begin
         sent[chain][sample] = $urandom % 2;
         scan_in[chain] = sent[chain][sample];
       end
-      #37.5;
+      #27.5;
+      check_outputs(sample);
+      if (sample % 16 == 15 || sample == CYCLES - 1) begin
+        check_states(sample);
+      end
+      #10.0;
     end
 
     for (int chain = 0; chain < 16; chain++) begin
