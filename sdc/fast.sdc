@@ -92,12 +92,14 @@ set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks clk_osc]
 set_false_path -hold -from [get_clocks clk_osc] -to [get_clocks clk_pll]
 
 # scan paths across the rates
-# the chains pass through the switch's own flops, so shift paths join the
-# compare clock and the other rate clock, and scan_en holds them off in this
-# mode. they get the bound of the switch crossings. the oscillator side's
-# registers follow the compare registers and the pll side's end the chain, so
-# no shift path leaves the oscillator side for the compare clock. before the tree the compare registers are on the rate clock itself, and
-# the switch crossings above already cover these paths
+# one chain runs through the switch's own flops in a fixed order: compare
+# tree, lockup latch, oscillator side, pll side, compare tree. scan_en holds
+# these links off in this mode, so they get the bounds of the switch
+# crossings. the latch runs on the compare clock and feeds the oscillator
+# side, bounded here, the oscillator to pll link is bounded above, and the
+# link back into the tree is timed as one clock with clk_pll. before the tree
+# the compare registers run on clk_pll itself and the switch crossings above
+# cover every link
 if {$tree_built} {
   set_max_delay 25.0 -ignore_clock_latency -from [get_clocks $compare_clock] -to [get_clocks clk_osc]
   set_false_path -hold -from [get_clocks $compare_clock] -to [get_clocks clk_osc]

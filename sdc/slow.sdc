@@ -92,13 +92,15 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_osc] -to [get_clo
 set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks clk_osc]
 set_false_path -hold -from [get_clocks clk_osc] -to [get_clocks clk_pll]
 
-# rate_ack is the pll enable seen through a synchronizer on the compare clock
+# rate_ack is the pll enable seen through a synchronizer on the compare clock.
+# the same bound holds the scan link from the switch's pll side back into the
+# compare tree
 set_max_delay $compare_period -ignore_clock_latency -from [get_clocks clk_pll] -to [get_clocks $compare_clock]
 set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks $compare_clock]
 
 # scan paths across the rates
-# The chains end on the switch's own rising-edge registers. With the stitch
-# order of run 012 the sign-off exceptions check found that a bound from the
-# compare clock to clk_pll matched no path in any mode, so it is not set. The
-# stitch order follows placement, so such a link can return with another
-# placement (see the README's open items).
+# one chain runs through the switch's own flops in a fixed order: compare
+# tree, lockup latch, oscillator side, pll side, compare tree. here the compare
+# clock follows clk_osc, so the first link is timed as one clock, and the two
+# others keep the bounds of the switch crossings and of rate_ack above. no
+# link runs from the compare clock to clk_pll, so that pair has no bound

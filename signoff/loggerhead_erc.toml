@@ -92,17 +92,16 @@ scheme = "qualified"
 from = ["*_fifo.slot*.word"]
 reason = "fifo words are held in the writing domain and read only once the entry's synchronized toggle shows it full"
 
-[[crossing]]
-scheme = "other"
-from = ["clock_switch.*"]
-to = ["scan_out"]
-reason = "the chain that holds the clock switch's own rising-edge registers ends on one of them, which rate clock by placement; scan_out carries chain data only in scan shift, where every register runs on scan_clk and the path is timed, and in fast and slow modes it shows a register that the SoC does not sample (integration notes, Scan)"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the registers and the chains are stitched within the global placement stage, and scan_en and test_mode are low in functional mode"
+reason = "scan flops replace the registers and the chains are stitched, with their lockup latches, within the global placement stage, and scan_en and test_mode are low in functional mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one before each falling-edge register that follows a rising-edge one (integration notes, Scan); each feeds only a scan input, which scan_en deselects outside scan shift"
 
 # outputs that the specification fixes and inputs that it ignores
 [[allow]]
