@@ -243,12 +243,26 @@ The block has full scan with 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Chains 0 to 11 hold compare-domain flops and chains 12 to
 15 fabric-domain flops, balanced in length within each group. The chains are
 stitched by location after placement, and their order and lengths are those
-of the hand-off netlist. No chain ends on the first stage of a synchronizer.
-In the fast and slow modes each ``scan_out`` bit shows the last register of
-its chain, which may run on the other rate clock than ``clk_cmp`` (the clock
-switch's own registers end chain 1); the SoC does not sample ``scan_out``
-outside scan shift.
-``scan_clk`` runs at 20 MHz in shift.
+of the hand-off netlist. Every chain starts and ends on a flop of its domain's
+clock tree, and none ends on the first stage of a synchronizer. The SoC does
+not sample ``scan_out`` outside scan shift.
+
+The clock switch's own flops form one segment inside the compare chain that
+passes nearest the clock pins, whatever the placement. The segment holds the
+oscillator side, then the PLL side, then the switch's flop on the compare
+clock, so that the shift links across the rates run from the compare tree to
+clk_osc, from clk_osc to clk_pll and from clk_pll back to the compare tree.
+That chain is longer than the other compare chains by the segment (29 flops).
+
+A shift cycle is one period of ``scan_clk`` (20 MHz) from a rising edge.
+``scan_in`` changes after the rising edge and ``scan_out`` is read before the
+next one. The three falling-edge flops, all in the clock switch, take their
+bit on the falling edge of the same cycle. A falling-edge flop never follows a
+rising-edge one directly, since it would then copy that flop's bit. A lockup
+latch (``scan_lockup_*``) stands between them instead, transparent while the
+clock of the flop before it is low. After every falling edge each flop holds
+a bit of its own, so a chain of n flops shifts n bits, and ``scan_en``
+changes only while ``scan_clk`` is low after the last shift cycle.
 
 .. table:: Test controls
 
