@@ -242,6 +242,310 @@ Second review
      - None.
      - known limit
 
+Review of the revision after the first full pass
+-----------------------------------------------
+
+The first layout to reach sign-off (run 015) missed on the pin plan, the
+clock entry, the trees and routing. The revision was reviewed by one
+reviewer with no part in it (V1 to V4), and run 015's reports gave the
+findings F1 to F12. The revised specification was then reviewed again,
+given only the requirements and the specification, by working concrete
+cases through pins and area, the clock budget at ss and routing resources
+(W1 to W14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - V1
+     - The compare sinks' centroid lies about 1.9 mm from the clock entry, so
+       a trunk of clkbuf_16 repeaters at most 600 um apart costs at least
+       three stages of about 0.38 to 0.40 ns at ss with the derate, 1.2 ns
+       against the 0.7 ns budgeted, and 3.75 ns in all.
+     - high
+     - The trunk is an even count of clkinv_16 with the tree levels, each
+       stage budgeted from the library at its load (specification, Clock
+       trees).
+     - Own clock-tree check at the tree stage and on the routed layout, at
+       ss.
+     - fixed in structure, limit open (run 016)
+   * - V2
+     - Region buffer, clock gate, buffer after the gate and leaf cost about
+       0.38, 0.35, 0.33 and 0.33 ns at light load at ss, 1.46 ns with the
+       derate.
+     - high
+     - The region level is dropped. The tree's taps feed the gates and
+       matching buffers directly, and the specification lists every stage
+       with its delay.
+     - The same check, by stage, in the run record.
+     - fixed in structure, limit open (run 016)
+   * - V3
+     - Leaves sized for exactly 150 ps at tt give 227 to 239 ps at ss, and a
+       clkbuf_16 driving 600 um gives 177 ps at the next repeater at ss.
+     - medium
+     - Leaves are clkbuf_8 for at most 16 sinks within 200 um, and trunk and
+       tree stages are clkinv_16 driving at most about 700 um.
+     - Sign-off check clocks and the own clock-tree check's slew columns.
+     - see run 016
+   * - V4
+     - A switch register at a chain's end lies about 2.3 ns from the mean of
+       the scan port registers, against 1.5 ns, and a falling-edge register
+       right after a rising-edge one holds no bit of its own.
+     - medium
+     - The switch's registers form one segment inside chain 0, after a
+       register on the compare tree, oscillator side first, with a lockup
+       latch before each falling-edge register that follows a rising-edge
+       one.
+     - Scan flush (each chain shifts exactly its register count) and sign-off
+       check clocks in shift.
+     - fixed, test (run 016)
+
+Findings from run 015
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - The AXI read channel sat on the west edge, which the requirements do
+       not allow, and the floorplan check had been changed to accept it.
+     - high
+     - Every AXI pin is in a 1,140 um field at the west end of the north
+       edge, and the log row drops 200 um to free the band under it. The
+       floorplan check fails on any AXI pin outside the field (133 on run
+       015's layout).
+     - Floorplan check in CI, global route of the placed block.
+     - fixed, test (run 016)
+   * - F2
+     - The switch's enable registers and gates were placed away from its NAND
+       gates, and the entry took 2.5 to 3.3 ns at ss.
+     - high
+     - The switch, the clock input buffers and the logic that feeds only them
+       are held in a 120 x 60 um box beside the clock pins through global
+       placement. The entry takes 0.88 ns at ss against its 0.75 ns budget.
+     - Own clock-tree check and the rate-switch simulation.
+     - improved, budget open (run 016)
+   * - F3
+     - Trees with equal stage counts but unequal wire gave clk_cmp 3.01 to
+       5.78 ns at ss and a clock pin slew of 278 ps at tt.
+     - high
+     - Trees built to a stage budget (specification, Clock trees): an
+       inverter trunk and binary tree, a buffer after each gate or matching
+       buffer, branches and leaves of bounded size and span. Eight
+       arrangements were tried (run 016 record).
+     - Own clock-tree check before routing and on the routed layout, sign-off
+       check clocks.
+     - limits open (run 016)
+   * - F4
+     - 10,805 pins over the slew limit at ss and 790 hold misses at ss, with
+       no repair after the tree.
+     - high
+     - The electrical repair runs after the tree, and setup and hold repair
+       run after it in every mode.
+     - Sign-off checks electrical and slack.
+     - see run 016
+   * - F5
+     - The flow timed ports from the ideal edge, and hold repair put about 6
+       ns on m_axi_rdata[33] (run 013).
+     - high
+     - Each mode is repaired and reported in a session of its own, with its
+       constraints read again once the tree has parasitics, so the port
+       budgets count from the mean clock arrival.
+     - The flow's worst slack per mode beside sign-off's in the run record.
+     - see run 016
+   * - F6
+     - Chain 6 started on the switch's falling-edge clk_pll register, and
+       slow-mode scan_in[6] reached it unbounded (-12.72 ns).
+     - high
+     - As V4. Every cross-rate shift link is bounded in every mode.
+     - Sign-off checks slack, clocks and constrained in slow and shift mode,
+       and the scan flush.
+     - fixed, test (run 016)
+   * - F7
+     - Global route at the stock capacity reported 1,458 overflow while the
+       detailed router's first pass left 94,799 markers, and the west column
+       was packed while the east third was empty.
+     - high
+     - The new floorplan, density 0.30, the router's met1 and met2 capacity
+       lowered to 0.45 and 0.35, met4 straps at twice the pitch, and the
+       detailed router run to zero markers rather than a fixed pass count.
+     - Sign-off checks routing, drc and lvs.
+     - see run 016
+   * - F8
+     - 1,083 nets broke an antenna rule with no repair.
+     - medium
+     - Diodes are inserted after detailed routing and the nets routed again;
+       the SRAM inputs carry a gate area in their run-time views.
+     - Sign-off check antenna.
+     - see run 016
+   * - F9
+     - Nine wires touched a 512x32 SRAM's inner met1 and met2 at its edge.
+     - medium
+     - A 10 um halo and a met1 and met2 blockage over each SRAM's outline and
+       0.14 um beyond it.
+     - Sign-off check lvs.
+     - see run 016
+   * - F10
+     - program_fifo.head_stage.head_first[0] to the codeword queue lost 6.6
+       ns between the tree and extraction.
+     - high
+     - The 405-pin select nets that gain buffering had chained through twelve
+       buf_12 stages (8.7 ns) get a buffer tree by location, and the codeword
+       queue now lies below the prefetch pair near the FIFO's read side.
+     - Sign-off check slack, fast mode, ss.
+     - see run 016
+   * - F11
+     - tb/models held trimmed copies of the kit's SRAM models.
+     - medium
+     - The bench and sign-off read the kit's own models; the Icarus runs read
+       a build copy with the memory declared first.
+     - Bench and gate simulation in sign-off.
+     - fixed, test
+   * - F12
+     - The pending row on the locked cell limit could close.
+     - low
+     - The specification's cell-count section states that the locked 70,000
+       is a ceiling at twice the estimate.
+     - None needed.
+     - fixed
+
+Review of the revised specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - W1
+     - The entry, trunk and tree reach the gates at 2.97 to 3.32 ns, and the
+       four stages below cost at least 1.06 ns even at light load, so no
+       register lies below about 4.0 ns against 3.5 ns; an AXI output then
+       misses its budget by about 0.4 ns at the planned clk_fab arrival.
+     - high
+     - None in this revision. Fewer stages need gate cloning per leaf
+       cluster, which changes the netlist that equivalence is proved on. The
+       miss stands in the open items.
+     - Own clock-tree check, sign-off checks clocks and slack.
+     - open
+   * - W2
+     - A gate whose registers span 1 mm adds 0.8 to 1.0 ns of skew in its
+       lower stages, and nothing balances the groups.
+     - high
+     - As W1. Clustering a FIFO slot's registers would serve the skew but was
+       not tried.
+     - Own clock-tree check.
+     - open
+   * - W3
+     - FIFO_DEPTH 16 was chosen for the cell count. Depth 8 already holds
+       throughput, and the depth-16 storage does not fit the band under the
+       AXI field.
+     - high
+     - None. The RTL is frozen at depth 16, and the requirements allow 6 to
+       16. The reviewer also found that depths 6 and 7 fall short of full
+       throughput, which the specification's FIFO row already states.
+     - Bench run workload.
+     - not changed
+   * - W4
+     - The forwarded clock clk_cmp_out has no row in the stage table.
+     - medium
+     - It is driven like a sink from a leaf of the compare tree, and its
+       arrival is reported beside the registers'.
+     - Own clock-tree check (clk_cmp_out row).
+     - see run 016
+   * - W5
+     - Eight of 16 taps of a tree spanning the core fall in a macro, halo or
+       the keep-out.
+     - medium
+     - The tree script moves such a buffer to the nearest free edge before
+       legalisation.
+     - Clock-tree report after the tree stage.
+     - known, listed
+   * - W6
+     - The met1 rails and met4 straps would cross the PLL keep-out.
+     - medium
+     - No rows exist under the keep-out, so no rails are drawn there, and
+       met1 to met4 are blocked over it, which the grid generator respects.
+       On run 016's floorplan only met5 supply shapes lie over it.
+     - Floorplan check in CI (blockages); a count of supply shapes by layer
+       over the keep-out.
+     - checked
+   * - W7
+     - The east macros are flush with the core edge and carry port-1 pins
+       there.
+     - medium
+     - Port 1 of the logs and tables is tied off; the 10 um die margin
+       carries the ties (R10).
+     - Sign-off checks routing and lvs.
+     - as R10
+   * - W8
+     - Both log-row channels lie east of the AXI field, so dump FIFO lines
+       detour.
+     - medium
+     - None in this revision; the placer puts the dump logic in the band and
+       the channels carry its lines.
+     - Global route congestion report.
+     - open
+   * - W9
+     - The global route of the placed block still overflowed by 81.
+     - medium
+     - Zero overflow is the target before detailed routing; the route stage's
+       figure is recorded.
+     - Runs table.
+     - see run 016
+   * - W10
+     - The keep-out starts at the core corner, leaving the 10 um die margin
+       beside the PLL open.
+     - low
+     - None; the margin carries no routing in the layout.
+     - Floorplan check.
+     - not changed
+   * - W11
+     - The prefetch pair's spacing was not stated.
+     - low
+     - It is 120 um, now stated.
+     - Floorplan report.
+     - fixed
+   * - W12
+     - The east pin span overlapped the mask table's halo.
+     - low
+     - The pins start 10 um above the tables' top edge, now stated.
+     - Floorplan check.
+     - fixed
+   * - W13
+     - No clock-path slew limit is stated.
+     - low
+     - The SDC's 0.75 ns design limit holds every clock pin, and sign-off
+       reads 150 ps at tt at register clock pins.
+     - Own clock-tree check slew columns.
+     - stated
+   * - W14
+     - scan_clk reaches clk_fab's test mux over 1.8 mm without a budget, and
+       a chain crossing between the trees would miss hold.
+     - low
+     - No chain crosses between the trees (chains 0 to 11 compare, 12 to 15
+       fabric), and scan_clk has two buffers of its own to the fabric mux.
+     - Sign-off check slack in shift.
+     - checked
+
 Bench runs
 ----------
 

@@ -18,17 +18,18 @@ Pins and keep-out
 
    * - Pins
      - Edge
-   * - ``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``, ``ctl_*``,
-       ``clk_fab``, ``rst_fab_n``
-     - north, west end
-   * - ``m_axi_r*`` (read data channel)
-     - west, upper half
+   * - ``m_axi_ar*``, ``m_axi_r*``, then ``ctl_*``, ``clk_fab`` and
+       ``rst_fab_n``, then ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``
+     - north, a 1,140 um field from the west end, met2 and met4
    * - ``scan_in[15:12]``, ``scan_out[15:12]``
-     - west, just below the middle
+     - west, just below the middle, met3
    * - ``unload_*``, ``seq_*``, ``clk_cmp_out``
-     - east, lower half
+     - east, lower half, met3
    * - ``clk_pll``, ``clk_osc``, ``scan_clk``
-     - south, beside the PLL keep-out
+     - south, within 20 um east of the PLL keep-out, met2 and met4
+   * - ``rate_sel``, ``pll_lock``, ``rate_ack``, ``rst_cmp_n``,
+       ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - south, between the clock pins and the mask tables, met2 and met4
 
 The PLL keep-out is a 400 x 400 um square at the south-west corner of the
 block. It contains no cells and no routing on met1 to met4, and only the
