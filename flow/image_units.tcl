@@ -1,5 +1,5 @@
 # cell boxes of a placed database by unit, for scripts/unit_picture.py
-# IMAGE_DB: the database, IMAGE_OUT: the picture
+# IMAGE_DB: the database, IMAGE_OUT: the cell list is written to IMAGE_OUT.cells
 read_db $::env(IMAGE_DB)
 set block [ord::get_db_block]
 

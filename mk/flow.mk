@@ -22,7 +22,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_3_eco_shift.odb
-image: doc/images/placed.png
+image: doc/images/placed.png doc/images/units.png
 routed-image: doc/images/routed.png
 
 # run-time copies of kit views
@@ -115,6 +115,12 @@ $(FLOW_DIR)/5_3_eco_shift.odb: $(FLOW_DIR)/5_3_eco.hash
 doc/images/placed.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DB=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+
+# placed cells by unit, drawn from the cell boxes without the gui
+doc/images/units.png: $(FLOW_DIR)/3_place.odb flow/image_units.tcl scripts/unit_picture.py
+	@mkdir -p $(@D)
+	IMAGE_DB=$< IMAGE_OUT=$(FLOW_DIR)/reports/units $(OPENROAD) flow/image_units.tcl > $(FLOW_DIR)/logs/units_image.log 2>&1
+	python3 scripts/unit_picture.py $(FLOW_DIR)/reports/units.cells $@
 
 doc/images/routed.png: $(FLOW_DIR)/6_final.odb flow/image.tcl
 	@mkdir -p $(@D)

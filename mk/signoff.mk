@@ -10,7 +10,7 @@ FAULT_RUN_DIR := $(FLOW_DIR)/faults
 FINAL_FILES := $(addprefix $(FLOW_DIR)/,6_final.odb 6_final.gds 6_final.spef 6_final.v 1_synth.v)
 TIMED = /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/$(1).time
 
-.PHONY: clock-tree clock-tree-placed clock-tree-fault utilization utilization-fault signoff
+.PHONY: clock-tree clock-tree-placed clock-tree-fault flow-slack utilization utilization-fault signoff
 
 # clock insertion, skew and slew
 # Every corner runs even when an earlier one fails. The summary keeps the
@@ -50,6 +50,22 @@ clock-tree-placed: $(FLOW_DIR)/4_cts.odb
 	$(MAKE) clock-tree CLOCK_NAME=clock_tree_placed \
 	  CLOCK_INPUTS="CLOCK_DB=$(FLOW_DIR)/4_cts.odb CLOCK_SPEF=$(FLOW_DIR)/4_cts.spef"
 
+# the flow's own worst slack in each mode, one mode a session, on the final
+# database with the sign-off command's extracted parasitics, to set beside
+# the command's figures
+FLOW_SLACK := $(FLOW_DIR)/reports/flow_slack.txt
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
+
+flow-slack: $(KIT_FILES)
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@rm -f $(FLOW_SLACK)
+	for mode in fast slow shift; do \
+	  SLACK_MODE=$$mode SLACK_SPEF_SS=$(SIGNOFF_SPEF)/ss_100C_1v60.spef SLACK_SPEF_FF=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef \
+	    $(OPENROAD) scripts/flow_slack.tcl > $(FLOW_DIR)/logs/flow_slack_$$mode.log 2>&1 || exit 1; \
+	  grep '^flow ' $(FLOW_DIR)/logs/flow_slack_$$mode.log >> $(FLOW_SLACK) || exit 1; \
+	done
+	cat $(FLOW_SLACK)
+
 # the check must fail on a layout whose busiest leaf clock buffer is a clkbuf_1
 clock-tree-fault: $(KIT_FILES)
 	@mkdir -p $(FAULT_RUN_DIR)
@@ -88,7 +104,7 @@ utilization-fault: $(FLOW_DIR)/2_floorplan.odb
 # and netlist. Every part runs whatever the others gave, and the target fails
 # if any part failed. SIGNOFF OPEN exits 0 and is not a failure here, so the
 # summary shows the verdict and marks the command open.
-SIGNOFF_PARTS := views views-check clock-tree-placed clock-tree utilization xcheck scan-flush rate-switch
+SIGNOFF_PARTS := views views-check flow-slack clock-tree-placed clock-tree utilization xcheck scan-flush rate-switch
 SIGNOFF_OVERRIDES := SCAN_DB=$(FLOW_DIR)/6_final.odb RATE_NETLIST=$(FLOW_DIR)/6_final.v
 
 signoff: $(FINAL_FILES)
