@@ -46,9 +46,11 @@ clock-tree: $(KIT_FILES)
 	cat $(CLOCK_SUMMARY); \
 	exit $$status
 
+# The estimate is written once a scene and is the same at every corner, so
+# the fast scene's file serves all three.
 clock-tree-placed: $(FLOW_DIR)/4_cts.odb
 	$(MAKE) clock-tree CLOCK_NAME=clock_tree_placed \
-	  CLOCK_INPUTS="CLOCK_DB=$(FLOW_DIR)/4_cts.odb CLOCK_SPEF=$(FLOW_DIR)/4_cts.spef"
+	  CLOCK_INPUTS="CLOCK_DB=$(FLOW_DIR)/4_cts.odb CLOCK_SPEF=$(FLOW_DIR)/4_cts_fast.spef"
 
 # the flow's own worst slack in each mode, one mode a session, on the final
 # database with the sign-off command's extracted parasitics, to set beside
