@@ -9,6 +9,18 @@ set mode $::env(ECO_MODE)
 set source [dict get {fast 5_route slow 5_3_eco_fast shift 5_3_eco_slow} $mode]
 read_db $::env(FLOW_DIR)/$source.odb
 set block [ord::get_db_block]
+set parasitics $::env(FLOW_DIR)/5_3_eco_$mode.spef
+
+# Extraction changes the routed wires in the block (it drops the router's
+# patches), and the router then stopped on non-orthogonal wires (DRT-1010),
+# so the parasitics come from a session of their own.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $parasitics
+  exit
+}
+
 set ::clock_tree_built 1
 read_timing_corners $mode
 set_dont_use $dont_use
@@ -16,8 +28,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 
 # parasitics of the routed wires, then the constraints again so that the
 # reference registers of the port budgets follow them
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+foreach scene [list $mode ${mode}_ff] {
+  read_spef -corner $scene $parasitics
+}
 read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
 report_modes 5_3_eco_${mode}_before $mode
 report_hold_ff 5_3_eco_${mode}_before $mode
@@ -28,9 +41,19 @@ puts [format "eco %s: setup tns %.3f ns, hold tns %.3f ns" $mode [expr {1e9 * $s
 if {$setup_misses < 0 || $hold_misses < 0} {
   # Only new and resized cells move: the others are locked around the
   # legaliser, and the nets whose pins changed are routed again.
+  # a cell counts as changed if its master, place or any pin's net changed,
+  # since repair_timing also swaps the pins of commutative inputs
+  proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+  }
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [cell_state $inst]
   }
   remove_fillers
   global_route -start_incremental
@@ -42,7 +65,7 @@ if {$setup_misses < 0 || $hold_misses < 0} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED

@@ -107,7 +107,9 @@ $(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/lib.tcl flow
 
 $(FLOW_DIR)/5_3_eco_shift.odb: $(FLOW_DIR)/5_3_eco.hash
 	for mode in fast slow shift; do \
-	  ECO_MODE=$$mode RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	  ECO_MODE=$$mode ECO_EXTRACT=1 RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	    $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco_$${mode}_extract.log 2>&1 || exit 1; \
+	  ECO_MODE=$$mode \
 	    /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_3_eco_$$mode.time $(OPENROAD) flow/eco.tcl \
 	    > $(FLOW_DIR)/logs/5_3_eco_$$mode.log 2>&1 || exit 1; \
 	done
