@@ -94,7 +94,40 @@ if {$setup_misses < 0 || $hold_misses < 0} {
   global_route -end_incremental
   puts "eco $mode: [llength $changed] cells changed, [dict size $nets] nets routed again"
   set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
-  detailed_route -droute_end_iter $droute_iterations -output_drc $::env(FLOW_DIR)/reports/5_3_eco_${mode}_drc.rpt -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a net
+  # that was not touched; that net's wires go too and it runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter $droute_iterations -output_drc $::env(FLOW_DIR)/reports/5_3_eco_${mode}_drc.rpt -verbose 1} message]} {
+      break
+    }
+    # the pin is named only in the router's message, which the stage's log holds
+    set text $message
+    set log $::env(FLOW_DIR)/logs/5_3_eco_$mode.log
+    if {[file exists $log]} {
+      set file [open $log]
+      append text "\n" [read $file]
+      close $file
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt == 5 || ![llength $pins]} {
+      error "eco $mode: detailed route failed: $message"
+    }
+    set pin_name [lindex $pins end]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco $mode: no net on $pin_name"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco $mode: routing again without the wires of [[$iterm getNet] getName] ($pin_name)"
+  }
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
   check_placement -verbose
