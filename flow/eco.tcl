@@ -11,6 +11,19 @@ read_db $::env(FLOW_DIR)/$source.odb
 set block [ord::get_db_block]
 set parasitics $::env(FLOW_DIR)/5_3_eco_$mode.spef
 
+# The repairs are off: in run 016 the fast mode's round changed 2,867 cells
+# (605 hold buffers, 730 resized, 147 slew buffers), and the incremental
+# route of its 6,445 nets still had 15,534 markers after five passes, mostly
+# met1 shorts beside resized cells, so the run was stopped. The database
+# passes through unchanged until a round routes clean.
+set eco_repair 0
+if {!$eco_repair} {
+  if {![info exists ::env(ECO_EXTRACT)]} {
+    write_db $::env(FLOW_DIR)/5_3_eco_$mode.odb
+  }
+  exit
+}
+
 # Extraction changes the routed wires in the block (it drops the router's
 # patches), and the router then stopped on non-orthogonal wires (DRT-1010),
 # so the parasitics come from a session of their own.

@@ -10,16 +10,14 @@ over AXI4. It never stalls the shift. The block is one flat level in sky130hd
 with seven SRAM macros, four clocks and three modes (fast, slow and scan shift)
 on one netlist and one layout.
 
-![placed block](doc/images/placed.png)
+![routed block](doc/images/routed.png)
 
-The picture shows the placed block of run 015 (`make image`, the tool's
-picture of `build/flow/3_place.odb`): log macros along the north edge, the
-prefetch pair in the middle with a 200 um channel between the macros, the
-mask tables at the south-east, the PLL keep-out at the south-west corner,
-the AXI write, address and control pins at the west end of the north edge,
-the read channel's pins on the upper west edge, and the logic placed without
-unit guides across the west side, the band under the log row and the area
-below the prefetch pair.
+The picture shows the routed block of run 016 (`make routed-image`, the
+tool's picture of `build/flow/6_final.odb`): the log macros 200 um below the
+north edge with the AXI pin field above their west end, the prefetch pair
+west of the mask tables, the mask tables at the south-east and the PLL
+keep-out at the south-west corner. `doc/images/units.png` shows run 016's
+placed cells coloured by unit (`make image`).
 
 ## Status
 
@@ -104,14 +102,17 @@ and the floorplan and scan check with its fault demonstrations.
 |---|---|
 | `make model`, `make cases`, `make cases-check` | model tests; regenerate and compare the test cases |
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
-| `make cts` | clock tree by location and timing repair (run 013) |
-| `make grt`, `make route` | global route (repair and antenna diodes written, off since run 013); detailed route, bounded, and fill |
-| `make image`, `make routed-image` | pictures of the placed and of the final block |
+| `make cts` | clock trees by script, then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
+| `make grt`, `make route` | global route; detailed route to zero markers (at most 24 passes) and fill |
+| `make eco` | the ECO stage on the routed database: per mode, the last setup, hold, slew and capacitance misses repaired with incremental routing |
+| `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
-| `make clock-tree`, `make utilization` | own checks: insertion, skew and clock slew at ss, tt and ff; utilization |
+| `make clock-tree`, `make clock-tree-placed`, `make utilization` | own checks: insertion, skew and clock slew at ss, tt and ff on the routed layout and on the tree stage's estimate; utilization |
+| `make views-check` | the abstract against the layout and each mode's ss model against sign-off's port slacks |
+| `make flow-slack` | the flow's worst setup and hold per mode on the final database, beside sign-off's |
 | `make signoff` | the whole flow to GDS, `signoff run` in full, then every own check, with a summary; `SIGNOFF_RECORD=1` also writes `runs/signoff.csv` for the record check |
-| `make final-fault`, `make gds-fault`, `make clock-tree-fault`, `make utilization-fault` | each own check failing on a bad input |
+| `make final-fault`, `make gds-fault`, `make clock-tree-fault`, `make utilization-fault`, `make views-check-fault`, `make scan-flush-lockup-fault` | each own check failing on a bad input |
 | `make ci-flow` | synthesis through global placement with the mode checks |
 | `make check-floorplan` | floorplan and scan targets on a placed database |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
@@ -137,8 +138,6 @@ and the floorplan and scan check with its fault demonstrations.
 
 The open items of sign-off stand in `signoff/pending`. Beyond them:
 
-- The locked limits plan 70,000 cells, which is twice the requirements'
-  figure of about 35,000. The limit is kept as locked and the row is listed.
 - OpenSTA takes a maximum transition only on ports, clocks and the design, so
   the SRAM address and mask pins are held by the SDC's design-wide limit
   under `[[timing.macro_pin]]`, not by a limit on those pins.
@@ -157,44 +156,37 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   stopped. A PLL slowing below about 20 MHz could be cut as if stopped.
 - The stall budget in the integration notes uses an estimated allowance for
   the parser and decompressor stages, not a measured one.
-- The clock trees miss their insertion and skew limits (runs 010 to 015;
-  routed, run 015: clk_cmp 3.01 to 5.78 ns at ss).
-  The entry and four clkbuf_16 stages cost about 3.3 ns at ss before any
-  wire, so meeting 3.5 ns needs one stage less or a shorter entry; gated
-  registers that the placer spreads over whole FIFO areas load their gates
-  most.
-- Global placement runs without the unit guides from run 014, and the AXI
-  read channel's pins moved to the west edge in run 015: a global route of
-  the placed block fell from about 17,000 overflow (run 012) to 6,518 and
-  then 259 (runs 014 and 015 trials). About half of the overflow after the
-  clock tree in runs 013 and 014 lay in wires pushed across the SRAMs (run
-  015: 202 of 762 units in the congestion report). The prefetch pair in the middle of the core still splits the logic
-  into a band above it and an area below it.
-- Repair at global route stays off: in run 014's layout repair_design took
-  about 17 minutes (933 buffers) and the incremental global route after it
-  had not finished after 40 minutes. The detailed router is bounded at three
-  passes with no antenna repair, so that a run reaches GDS and a full
-  sign-off within one session. An ECO stage on the routed database is not
-  written yet.
-- The first register of each fabric scan chain gets scan_clk late through
-  the fabric test mux, so shift hold at ff needs buffers on its scan input.
-- In the flow's repair sessions all three modes are loaded at once, and the
-  constraints are read before the scenes exist, so `at_mean_arrival` (the
-  sign-off command's SDC procedure) falls back to the bare clock: port paths are
-  timed from the ideal clock edge, not from the registers' mean clock arrival
-  as sign-off times them. After the clock tree, hold repair therefore put
-  delay cells on input paths (about 6 ns on `m_axi_rdata[33]` in run 013),
-  which sign-off sees as input setup misses. Reading empty constraints for
-  every mode, defining the scenes and then reading each mode's constraints
-  gives reference pins in all three modes, but OpenROAD then finds no path at
-  all in fast and slow mode (only the mode read last is timed), so the fix is
-  open.
-- The stitch order ranks the clock switch's rising-edge clk_osc registers
-  ahead of its clk_pll registers (run 014), and the chain that holds them
-  ends on a clk_pll register, whose path to its scan-out port in slow mode is
-  listed as a crossing that the SoC does not sample. The switch's
-  falling-edge registers still follow placement: in run 015 chain 6 starts on
-  the clk_pll register `clock_switch.grant_echo_reg`, and in slow mode
-  `scan_in[6]` (on the compare clock) reaches it with no bound, -12.72 ns at
-  ss. Ranking those registers by clock too, or a bound for that link, is
-  open.
+- A MASK line placed before a MASKTABLE line breaks the program format, and
+  the fetch unit rejects it only when a PATTERN line lies between them
+  (interface, Requests that meet). The RTL does not check it otherwise.
+- The clock trees miss their insertion and skew limits. The entry, the trunk
+  and the tree take about 2.9 ns at ss before the first gate, and the four
+  stages below a tap at least 1.06 ns, so no register can lie below about
+  4.0 ns (design review W1). A gate whose registers the placer spreads over
+  1 mm adds about 1 ns of skew (W2). Eight arrangements were tried (run 016
+  record). Fewer stages need gate cloning per leaf cluster, which was not
+  tried.
+- The FIFO depth is 16, chosen for the cell count; depth 8 holds throughput
+  and would free area under the AXI field (W3). The RTL is frozen.
+- Antenna repair after detailed routing is off: in run 016 it inserted 2,364
+  diodes for 781 nets, the legaliser then moved enough cells that the second
+  route started at 89,267 markers and still had 8,922 after five passes and
+  55 minutes, and the run was stopped. Repair at global route, before the
+  first detailed route, is the next attempt.
+- Repair at global route stays off; the tree stage's repairs by mode and the
+  ECO stage on the routed database take its place.
+- The scan flush checks each chain's shift count in zero delay, where the
+  lockup latches rely on the order of events within one time step; the
+  timing of the latches is left to static timing. Whether a falling-edge
+  register behind a rising-edge one holds a bit of its own depends on when
+  the tester reads the chain, which the integration notes fix (Scan).
+- The hand-off check compares the Liberty models with sign-off's port slacks
+  at ss only, and sign-off's table keeps one path per endpoint, so 90 to 92
+  port checks a mode have no sign-off figure to compare. The models' arcs
+  assume an ideal clock edge at the clock pin (up to about 0.09 ns at ss).
+- The kit's SRAM Verilog does not compile in Icarus 13 as shipped (its
+  messages index the memory before it is declared), so the Icarus runs read a
+  build copy with the memory declared first; sign-off reads the kit's file.
+- The flow's final SPEF uses the platform's via resistances, while the views
+  and sign-off use the kit's; the own clock-tree check reads the flow's.
+
