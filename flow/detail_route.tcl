@@ -16,9 +16,13 @@ write_db $::env(FLOW_DIR)/5_2_route.odb
 # antennas
 # A net that still breaks an antenna rule gets diodes and is routed again.
 # The srams' run-time views carry a gate area on their inputs, so their
-# control nets are repaired too.
+# control nets are repaired too. In run 016 the repair of 781 nets inserted
+# 2,364 diodes, and the legaliser then moved enough cells that the second
+# route started at 89,267 markers and still had 21,171 after four passes and
+# 40 minutes, so the repair is off until it runs at global route.
+set antenna_repair 0
 set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_2_antenna.txt]
-if {[string is integer -strict $violations] && $violations > 0} {
+if {$antenna_repair && [string is integer -strict $violations] && $violations > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
   detailed_placement
   global_connect
