@@ -292,7 +292,7 @@ cases through pins and area, the clock budget at ss and routing resources
      - Leaves are clkbuf_8 for at most 16 sinks within 200 um, and trunk and
        tree stages are clkinv_16 driving at most about 700 um.
      - Sign-off check clocks and the own clock-tree check's slew columns.
-     - see run 016
+     - improved, open: 169 ps at tt on 258 pins (run 016)
    * - V4
      - A switch register at a chain's end lies about 2.3 ns from the mean of
        the scan port registers, against 1.5 ns, and a falling-edge register
@@ -356,7 +356,7 @@ Findings from run 015
      - The electrical repair runs after the tree, and setup and hold repair
        run after it in every mode.
      - Sign-off checks electrical and slack.
-     - see run 016
+     - improved, open: 2,645 slew pins at ss, hold -0.29 ns (run 016)
    * - F5
      - The flow timed ports from the ideal edge, and hold repair put about 6
        ns on m_axi_rdata[33] (run 013).
@@ -383,21 +383,21 @@ Findings from run 015
        lowered to 0.45 and 0.35, met4 straps at twice the pitch, and the
        detailed router run to zero markers rather than a fixed pass count.
      - Sign-off checks routing, drc and lvs.
-     - see run 016
+     - fixed: routing, DRC and LVS clean (run 016)
    * - F8
      - 1,083 nets broke an antenna rule with no repair.
      - medium
      - Diodes are inserted after detailed routing and the nets routed again;
        the SRAM inputs carry a gate area in their run-time views.
      - Sign-off check antenna.
-     - see run 016
+     - open: 781 nets (run 016)
    * - F9
      - Nine wires touched a 512x32 SRAM's inner met1 and met2 at its edge.
      - medium
      - A 10 um halo and a met1 and met2 blockage over each SRAM's outline and
        0.14 um beyond it.
      - Sign-off check lvs.
-     - see run 016
+     - fixed: LVS clean (run 016)
    * - F10
      - program_fifo.head_stage.head_first[0] to the codeword queue lost 6.6
        ns between the tree and extraction.
@@ -406,7 +406,7 @@ Findings from run 015
        buf_12 stages (8.7 ns) get a buffer tree by location, and the codeword
        queue now lies below the prefetch pair near the FIFO's read side.
      - Sign-off check slack, fast mode, ss.
-     - see run 016
+     - fixed for that path; setup -2.23 ns on clock-gate enables (run 016)
    * - F11
      - tb/models held trimmed copies of the kit's SRAM models.
      - medium
@@ -470,7 +470,7 @@ Review of the revised specification
      - It is driven like a sink from a leaf of the compare tree, and its
        arrival is reported beside the registers'.
      - Own clock-tree check (clk_cmp_out row).
-     - see run 016
+     - reported (run 016)
    * - W5
      - Eight of 16 taps of a tree spanning the core fall in a macro, halo or
        the keep-out.
@@ -510,7 +510,7 @@ Review of the revised specification
      - Zero overflow is the target before detailed routing; the route stage's
        figure is recorded.
      - Runs table.
-     - see run 016
+     - open: 484 after the tree, route converged (run 016)
    * - W10
      - The keep-out starts at the core corner, leaving the 10 um die margin
        beside the PLL open.

@@ -82,11 +82,53 @@ the sequence above.
 Forwarded clock and port timing
 -------------------------------
 
-``clk_cmp`` leaves the block on ``clk_cmp_out``, which is a sink of the same
-clock tree as the block's registers. Its insertion delay is at most 3.5 ns at
-both rates, and its edge at the port lies within the 0.6 ns skew of the
-registers. The sequencer is clocked from ``clk_cmp_out``. It launches the
-unload bus on a rising edge, and it samples the ``seq_*`` outputs on the next.
+``clk_cmp`` leaves the block on ``clk_cmp_out``, which is driven from a leaf
+of the same clock tree as the block's registers. The sequencer is clocked
+from ``clk_cmp_out``. It launches the unload bus on a rising edge, and it
+samples the ``seq_*`` outputs on the next. The specification's limits of
+3.5 ns of insertion and 0.6 ns of skew are not met (design review W1 and
+W2). The figures of the routed block (run 016, extracted, with the 5% late
+derate) are:
+
+.. list-table:: Clock arrival at the ports and registers, ns
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Arrival
+     - ss fast
+     - ss slow
+     - tt fast
+     - tt slow
+     - ff fast
+     - ff slow
+   * - ``clk_cmp_out``, from ``clk_pll`` or ``clk_osc``
+     - 5.02
+     - 4.99
+     - 2.84
+     - 2.83
+     - 1.91
+     - 1.91
+   * - clk_cmp registers, mean
+     - 5.23
+     - 5.21
+     - 2.95
+     - 2.94
+     - 1.96
+     - 1.96
+   * - clk_cmp registers, range
+     - 4.62 to 6.90
+     - 4.60 to 6.88
+     - 2.72 to 4.04
+     - 2.71 to 4.02
+     - 1.94 to 2.86
+     - 1.93 to 2.86
+   * - clk_fab registers, mean
+     - 3.62
+     - 3.62
+     - 2.03
+     - 2.03
+     - 1.35
+     - 1.35
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -224,7 +266,8 @@ toggle-encoded crossing synchronously while the reset lasts.
 Power
 -----
 
-The grid has met1 rails along the cell rows, met4 straps and met5 straps. The
+The grid has met1 rails along the cell rows, met4 straps every 54.28 um and
+met5 straps every 27.2 um. The
 met5 straps run over the macros down to their met4 rings and cross the PLL
 keep-out, where the met4 straps stop. The macros' supply pins are ``vccd1``
 and ``vssd1`` and the cells' are ``VPWR`` and ``VGND``, and the grid joins them
@@ -235,7 +278,9 @@ the feed points of the block's IR analysis, whose limit is a static drop of 3%
 of the supply on each rail. The analysis takes the cells' power from the
 workload simulation and 6 mW for each of the seven SRAM macros. The SoC's own
 drop up to the feed points adds to the block's and is budgeted at the SoC
-level.
+level. On run 016's layout the block drops 6.41 mV (0.356%) and draws
+108.7 mW at tt in the sustained workload, 61.5 mW of it in the SRAMs by
+their Liberty, which is an estimate.
 
 Scan
 ----

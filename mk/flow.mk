@@ -23,7 +23,7 @@ grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_3_eco_shift.odb
 image: doc/images/placed.png doc/images/units.png
-routed-image: doc/images/routed.png
+routed-image: doc/images/routed.png doc/images/routed_small.png
 
 # run-time copies of kit views
 $(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
@@ -127,6 +127,10 @@ doc/images/units.png: $(FLOW_DIR)/3_place.odb flow/image_units.tcl scripts/unit_
 doc/images/routed.png: $(FLOW_DIR)/6_final.odb flow/image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DB=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/routed_image.log 2>&1
+
+doc/images/routed_small.png: $(FLOW_DIR)/6_final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_WIDTH=700 IMAGE_DB=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/routed_small_image.log 2>&1
 
 # continuous integration stops after global placement, whose stage checks
 # the constraints, the macros and the supplies

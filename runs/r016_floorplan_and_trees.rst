@@ -111,3 +111,88 @@ Hold at ff in fast mode was -1.05 ns on a scan link through the switch. The
 remaining misses are the switch's scan links, which the stitch of the same
 run changes (the switch's registers form a fixed segment inside the compare
 chain nearest the clock pins).
+
+The run to sign-off
+-------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_RECORD=1`` ran in a clean clone of
+commit 3f41628 through global route. Its stages up to global route were then
+taken over by content hash into a second clone of the same flow files, in
+which the detailed route, the final stages and sign-off ran (commit 90f7f4a;
+the flow files equal those of 3f41628 but for the two changes below). The
+stage times at 8 threads were 24 s for synthesis, 3 s for the floorplan,
+46 s for global placement, 153 s for repair and detailed placement, 23 s for
+the trees, 430 s for the electrical repair, the three modes' repairs and
+the final legalisation, 264 s for global route and 1,081 s for detailed route.
+
+.. table:: Run 016 through routing (ss, fast mode unless named)
+
+   ==============================  =============================================
+   Figure                          Value
+   ==============================  =============================================
+   Placed timing, ideal clocks     clk_pll +0.06 ns, clk_fab +0.31 ns
+   After the tree and repairs      fast -0.01 ns (clock-gate enable), slow and
+                                   shift met, hold met at ss and ff, placement
+                                   estimate, each mode in its own session
+   All modes rechecked             fast clk_fab -0.88 ns after the slow and
+                                   shift sessions (the shift session added 52
+                                   hold buffers)
+   Global route after the tree     484 overflow (215 on met3)
+   Detailed route                  31,449, 12,143, 10,728, 1,677, 240, 65, 6,
+                                   3, 3, 0 markers after passes 0 to 9
+   Antennas after routing          781 nets, 990 pins
+   ==============================  =============================================
+
+Setting B's 484 overflow came with 31,449 markers after the first pass, where
+run 015's 1,458 at setting A came with 94,799, and the route converged.
+
+Antenna repair after detailed routing inserted 2,364 diodes and 104 jumpers,
+and the legaliser run after it moved enough cells that the second route
+started at 89,267 markers and had 45,045, 35,851, 15,896 and 8,922 after the
+next four passes, 55 minutes in all. The run was stopped, and the flow now
+routes once without antenna repair (a repair at global route, before the
+first detailed route, is the next attempt). A repair without the legaliser
+stopped on a pin without an access point (DRT-1231).
+
+The ECO stage first stopped on non-orthogonal wires (DRT-1010): extraction in
+the same session changes the block's wires, so the parasitics now come from a
+session of their own. Read that way, the fast mode showed setup -1.84 ns and
+hold TNS -33.5 ns, and its round changed 2,867 cells (147 slew buffers, 605
+hold buffers, 751 resized). The incremental route then stopped once on a
+reset pin without an access point, ran again after that net's wires were
+removed, and still had 15,534 markers after five passes, most of them met1
+shorts beside resized cells. The ECO's repairs are off, and the routed
+database goes to sign-off unchanged.
+
+Sign-off
+--------
+
+``signoff run`` on run 016's layout (all modes, ss, tt and ff):
+
+.. table:: Sign-off, runs 015 and 016
+
+   ======================  ==================================  ==================================
+   Check                   Run 015                             Run 016
+   ======================  ==================================  ==================================
+   slack, setup at ss      fast -6.62 ns (TNS -7,844), slow    fast -2.23 ns (TNS -201.7), slow
+                           -12.72 ns                           -2.06 ns, shift +4.80 ns
+   slack, hold             -1.16 ns at ss, -1.41 ns shift      -0.29 ns at ss, -0.22 ns at ff
+   clocks                  278 ps at tt on 7,332 pins, port    169 ps on 258 pins, port skew
+                           skew 1.31 / 1.17 ns                 0.72 / 0.89 ns
+   electrical, ss          10,805 slew, 107 capacitance        2,645 slew, 37 capacitance
+   routing                 31,501 violations                   clean
+   drc                     12,702 errors                       clean
+   lvs                     1,050 shorts, 9 SRAM-edge faults    clean
+   antenna                 1,083 nets                          781 nets
+   power, tt               110.4 mW                            108.7 mW
+   ir                      0.323%                              0.356%
+   ======================  ==================================  ==================================
+
+The flow's own figures on the same database, one mode a session with
+sign-off's parasitics (``make flow-slack``), stand beside sign-off's in
+``runs/r016_signoff_excerpt.txt``.
+
+The worst setup paths at ss end on clock-gate enables: the gates sit at the
+taps, about 1.3 ns ahead of their registers, so a gate's enable has 1.3 ns
+less than a register's data. The hold misses are scan links between program
+FIFO slots whose clocks come from different gates.

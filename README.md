@@ -10,10 +10,11 @@ over AXI4. It never stalls the shift. The block is one flat level in sky130hd
 with seven SRAM macros, four clocks and three modes (fast, slow and scan shift)
 on one netlist and one layout.
 
-![routed block](doc/images/routed.png)
+![routed block](doc/images/routed_small.png)
 
 The picture shows the routed block of run 016 (`make routed-image`, the
-tool's picture of `build/flow/6_final.odb`): the log macros 200 um below the
+tool's picture of `build/flow/6_final.odb`; `doc/images/routed.png` is the
+large one): the log macros 200 um below the
 north edge with the AXI pin field above their west end, the prefetch pair
 west of the mask tables, the mask tables at the south-east and the PLL
 keep-out at the south-west corner. `doc/images/units.png` shows run 016's
@@ -24,26 +25,19 @@ placed cells coloured by unit (`make image`).
 The RTL is frozen (see the specification, RTL freeze), with the die outline
 2738.38 x 1832.40 um (5,017,808 um2) at 46.0% utilization. The RTL, its
 testbench, the reference model, the three-mode constraints and the flow to GDS
-are in place, and continuous integration passes. Run 015 (`make signoff` in a
-clean checkout of commit 4144ce8) reached GDS and ran `signoff run` in full,
-in all three modes and at every corner, and then every own check. Global
-routing after the clock tree overflows by 1,458 (run 013: 23,917), and the
-detailed router, bounded at three passes, left 64,573 markers, so the layout
-is not clean. Of the command's checks, design, size, structure, bench,
-equivalence, crossings, placement, grid, coverage, parasitics, corners, power,
-gate simulation, macros, constraints, exceptions, sdc, ir, rtl and mutants
-pass; slack (fast setup -6.62 ns at ss, met at tt but for one scan input),
-clocks (clock pin slew 278 ps at tt, port skew), electrical, routing, antenna
-(1,083 nets), LVS (1,050 shorts), layout DRC (12,702 errors) and record fail
-(excerpt in `runs/r015_signoff_excerpt.txt`). A second run on the same layout
-with `--record` wrote `runs/signoff.csv`, which the record check now holds
-later runs to, and the failing checks are listed in `signoff/pending` under
-their check keys. Of the own checks on the final
-layout and netlist, the views, utilization (52.59%), the four-state X check,
-the scan flush of all 16 chains and the rate switch (shortest clk_cmp pulse
-6.000 ns) pass, and the clock-tree check fails. The block is **not signed
-off**; the open items stand in `signoff/pending`. The picture of the routed
-block is `doc/images/routed.png` (run 015, detailed route with fill).
+are in place, and continuous integration passes. Run 016 (`make signoff` in a
+clean clone of commit 90f7f4a) is the current layout. Every AXI pin is on the
+north edge, the clock switch sits beside its pins, the trees are built to a
+stage budget, and setup and hold are repaired one mode at a time after the
+tree. Its detailed route ends with no marker, and sign-off's routing, layout
+DRC and LVS checks pass. The command's verdict is SIGNOFF OPEN: design,
+size, structure, bench, equivalence, crossings, placement, grid, coverage,
+power, routing, macros, parasitics, corners, ir, gate simulation, rtl,
+constraints, exceptions, sdc, drc, lvs, mutants, faults and record pass, and
+slack, clocks, electrical and antenna fail and stand in `signoff/pending`.
+Setup is met at tt and ff in every mode and in shift at ss; at ss fast and
+slow setup miss by about 2.2 ns on clock-gate enables, and hold misses by
+0.29 ns on program FIFO scan links. The block is **not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -51,30 +45,34 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 006, bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 006, every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 006, bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns, zero-delay cells | 015, `make rate-switch` on the final netlist |
-| Cell count | about 35,000 | 35,931 at synthesis, FIFO_DEPTH 16 | 005 |
-| Utilization at floorplan | 46% | 46.0% (die 2738.38 x 1832.40 um) | 011 |
-| Setup, fast, ss, 5% OCV | 0 | -6.62 ns (TNS -7,844 ns, 2,682 endpoints), extracted; at tt only `scan_in[6]` misses (-0.94 ns) | 015 |
-| Setup, slow | 0 | -12.72 ns at ss on `scan_in[6]` into a clk_pll switch register (stitch order, open); extracted | 015 |
-| Setup, shift | 0 | -0.91 ns at ss (`scan_in[6]`), met at tt and ff; extracted | 015 |
-| Hold, every mode | 0 | -1.16 ns at ss (790 endpoints, dump FIFO scan inputs), output hold -1.41 ns on `scan_out[6]` in shift; extracted | 015 |
-| Line and branch coverage | 90% each | 98.7%, 97.0% | 006 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 006 |
-| Scan chains | 16, 12 compare and 4 fabric | 16 chains, 10,716 registers, all shift (1,808 cycles) on the final netlist | 015, `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.01 to 5.78 ns, skew 2.78 ns at ss (1.72 to 3.28 ns, 1.56 ns at tt), routed, extracted | 015, `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.72 to 5.21 ns, skew 2.48 ns at ss (1.57 to 2.92 ns, 1.35 ns at tt), routed, extracted | 015, `make clock-tree` |
-| Global route overflow | 0 | 1,458 after the clock tree (run 013: 23,917) | 015 |
-| Detailed route markers | 0 | 64,573 after three passes (94,799, 65,823 before) | 015 |
-| Static IR drop | 3% per rail | 0.323% VDD (5.81 mV), 0.322% VSS, fed at both ends of every met5 strap (west and east die edges); 0.05% when the whole straps are taken as block pins | 015 layout, `signoff run --only power,ir` with the feed points now in the sign-off configuration |
-| Power, sustained workload | n/a | 110.4 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 015, sign-off power |
-| DRC, LVS, antennas | clean | 12,702 layout DRC errors; LVS 1,050 shorts; 1,083 nets over the antenna ratio, no repair | 015 |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 016, bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 016, every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 016, bench run rates |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | <<RATE>> | 016, `make rate-switch` on the final netlist |
+| Cell count | about 35,000 | 35,924 at synthesis, FIFO_DEPTH 16 | 016 |
+| Utilization | 46% at floorplan | 46.0% at floorplan (die 2738.38 x 1832.40 um), 51.3% final | 016 |
+| Setup, fast, 5% OCV | 0 | -2.23 ns at ss (289 endpoints, TNS -201.7 ns, clock-gate enables); +1.95 ns at tt, +3.13 ns at ff; extracted | 016 |
+| Setup, slow | 0 | -2.06 ns at ss (61 endpoints, clock-gate enables); +2.73 ns at tt; extracted | 016 |
+| Setup, shift | 0 | +4.80 ns at ss | 016 |
+| Hold, every mode | 0 | -0.29 ns at ss, -0.28 ns at tt, -0.22 ns at ff (program FIFO scan links, 54 to 240 endpoints); extracted | 016 |
+| Line and branch coverage | 90% each | 98.7%, 97.0% | 016 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 016 |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | <<SCAN>> | 016, `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.62 to 6.90 ns, skew 2.28 ns at ss (2.72 to 4.04 ns, 1.32 ns at tt), routed, extracted | 016, `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.85 to 4.69 ns, skew 1.84 ns at ss (1.65 to 2.76 ns, 1.11 ns at tt), routed, extracted | 016, `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.89 ns clk_fab, 0.72 ns clk_cmp at ss | 016, sign-off clocks |
+| Clock pin slew at tt | 150 ps | 169 ps, 258 of 10,718 pins over | 016, sign-off clocks |
+| Global route overflow | 0 | 81 placed, 484 after the clock tree | 016 |
+| Detailed route markers | 0 | 0 after ten passes (31,449 after the first) | 016 |
+| Static IR drop | 3% per rail | 0.356% (6.41 mV), fed at both ends of every met5 strap | 016, sign-off ir |
+| Power, sustained workload | n/a | 108.7 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 016, sign-off power |
+| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 016 |
+| Antennas | clean | 781 nets over the ratio, no repair | 016 |
 
-Run numbers refer to the records in `runs/`. Placement figures come from
-estimated parasitics with ideal clocks. Figures that involve an SRAM rest on
-the macros' typical-only Liberty with a 10% derate and are estimates.
+Run numbers refer to the records in `runs/`. Figures that involve an SRAM
+rest on the macros' typical-only Liberty with a 10% derate and are
+estimates. Run 016's stages up to global route were built in a first clone
+of the same flow files and taken over by content hash (runs/r016).
 
 ## Tools
 
