@@ -108,7 +108,7 @@ utilization-fault: $(FLOW_DIR)/2_floorplan.odb
 # and netlist. Every part runs whatever the others gave, and the target fails
 # if any part failed. SIGNOFF OPEN exits 0 and is not a failure here, so the
 # summary shows the verdict and marks the command open.
-SIGNOFF_PARTS := views clock-tree utilization xcheck scan-flush rate-switch
+SIGNOFF_PARTS := views clock-tree utilization xcheck scan-flush rate-switch rate-switch-sdf
 SIGNOFF_OVERRIDES := SCAN_DB=$(FLOW_DIR)/6_final.odb RATE_NETLIST=$(FLOW_DIR)/6_final.v
 
 signoff: $(FINAL_FILES)
