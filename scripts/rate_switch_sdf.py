@@ -156,7 +156,7 @@ def write_sdf(source, target, instances, slow_arc):
     if slow_arc and slowed == 0:
         fail(f"no IOPATH from {slow_arc[1]} in {slow_arc[0]} to slow down")
     if slowed:
-        print(f"rate-switch-sdf: {slowed} arcs from {slow_arc[1]} of {slow_arc[0]} set to {slow_arc[2]} ns")
+        print(f"rate-switch-sdf: delay from {slow_arc[1]} of {slow_arc[0]} set to {slow_arc[2]} ns")
     with open(target, "w") as handle:
         handle.write("\n".join(output))
     return places, cells, interconnects, srams
