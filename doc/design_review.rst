@@ -365,7 +365,8 @@ Findings from run 015
        constraints read again once the tree has parasitics, so the port
        budgets count from the mean clock arrival.
      - The flow's worst slack per mode beside sign-off's in the run record.
-     - see run 016
+     - fixed: the flow's worst slack per mode equals sign-off's within
+       10 ps at ss and ff (run 016)
    * - F6
      - Chain 6 started on the switch's falling-edge clk_pll register, and
        slow-mode scan_in[6] reached it unbounded (-12.72 ns).

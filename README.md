@@ -31,10 +31,13 @@ north edge, the clock switch sits beside its pins, the trees are built to a
 stage budget, and setup and hold are repaired one mode at a time after the
 tree. Its detailed route ends with no marker, and sign-off's routing, layout
 DRC and LVS checks pass. The command's verdict is SIGNOFF OPEN: design,
-size, structure, bench, equivalence, crossings, placement, grid, coverage,
-power, routing, macros, parasitics, corners, ir, gate simulation, rtl,
-constraints, exceptions, sdc, drc, lvs, mutants, faults and record pass, and
-slack, clocks, electrical and antenna fail and stand in `signoff/pending`.
+size, structure, bench, crossings, coverage, equivalence, grid, placement,
+parasitics, corners, power, macros, routing, gate simulation, exceptions,
+constraints, sdc, ir, rtl, mutants, lvs, drc, goals and faults pass (25),
+record wrote `runs/signoff.csv` with `--record`, and slack, clocks,
+electrical and antenna fail and stand in `signoff/pending`
+(`runs/r016_signoff_excerpt.txt`, worst paths in
+`runs/r016_worst_paths.txt`).
 Setup is met at tt and ff in every mode and in shift at ss; at ss fast and
 slow setup miss by about 2.2 ns on clock-gate enables, and hold misses by
 0.29 ns on program FIFO scan links. The block is **not signed off**.
