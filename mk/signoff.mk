@@ -116,8 +116,8 @@ signoff: $(FINAL_FILES)
 	$(call TIMED,signoff_command) $(SIGNOFF_RUN) > $(SIGNOFF_LOGS)/command.log 2>&1; code=$$?; \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/command.log | tail -1); \
 	case "$$code $$verdict" in \
-	  "0 SIGNOFF PASS") result=pass ;; \
-	  "0 SIGNOFF OPEN"|"0 SIGNOFF PARTIAL") result=open ;; \
+	  "0 SIGNOFF PASS "*) result=pass ;; \
+	  "0 SIGNOFF OPEN "*|"0 SIGNOFF PARTIAL "*) result=open ;; \
 	  *) result=FAIL; status=1 ;; \
 	esac; \
 	printf '%-12s %-5s exit %s, %s\n' command $$result $$code "$${verdict:-no verdict}" > $(SIGNOFF_SUMMARY); \

@@ -113,7 +113,7 @@ RATE_SDF_RUNS := $(addprefix rate-switch-sdf-,$(RATE_SDF_CORNERS))
 RATE_SDF_DIR := $(SIM_DIR)/rate_sdf
 RATE_SDF_ARGS := +rounds=40 +seed=1
 RATE_SDF = scripts/rate_switch_sdf.py --netlist $(RATE_SDF_NETLIST) --bench scripts/rate_switch_sdf_tb.sv \
-  --limit $(RATE_PULSE_LIMIT)
+  $(addprefix --model ,$(SRAM_MODELS)) --limit $(RATE_PULSE_LIMIT)
 
 define write_rate_sdf
 	@for file in $(RATE_SDF_DB) $(RATE_SDF_NETLIST) $(RATE_SDF_SPEF_$(1)); do \
@@ -125,7 +125,7 @@ define write_rate_sdf
 	  $(SIM_OPENROAD) scripts/write_sdf.tcl > $(2)/write_sdf.log 2>&1
 endef
 
-$(RATE_SDF_RUNS): rate-switch-sdf-%: $(KIT_FILES)
+$(RATE_SDF_RUNS): rate-switch-sdf-%: $(KIT_FILES) $(SRAM_MODELS)
 	@rm -f $(RATE_SDF_DIR)/$*/result.txt
 	$(call write_rate_sdf,$*,$(RATE_SDF_DIR)/$*)
 	@status=0; \
@@ -159,7 +159,7 @@ rate-switch-sdf: $(KIT_FILES)
 # unannotated. The fast corner must fail on both.
 RATE_SDF_FAULT_DIR := $(RATE_SDF_DIR)/fault
 
-rate-switch-sdf-fault: $(KIT_FILES)
+rate-switch-sdf-fault: $(KIT_FILES) $(SRAM_MODELS)
 	@rm -f $(RATE_SDF_FAULT_DIR)/result.txt
 	$(call write_rate_sdf,ff,$(RATE_SDF_FAULT_DIR))
 	sed '/(INSTANCE clock_switch\\\.cmp_test_mux\\\.merge)/,/(IOPATH A Y/s/(IOPATH A Y/(IOPATH C Y/' \

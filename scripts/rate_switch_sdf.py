@@ -8,7 +8,6 @@ import sys
 TOP = "rate_switch_sdf_tb"
 NODES = ("switch_mux", "test_mux", "clk_cmp_out")
 SOURCES = ("clk_pll", "clk_osc")
-SRAM_MODELS = ("tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v")
 SRAM_CELL = re.compile(r"sky130_sram_")
 SIMULATION_HOURS = 4
 
@@ -175,9 +174,9 @@ def read_timer(path):
     return timer
 
 
-def compile_bench(bench, netlist, delays, out_dir):
+def compile_bench(bench, netlist, sram_models, delays, out_dir):
     kit = os.path.join(os.environ.get("PDK_ROOT", ""), "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
-    models = [os.path.join(kit, "primitives.v"), os.path.join(kit, "sky130_fd_sc_hd.v"), *SRAM_MODELS]
+    models = [os.path.join(kit, "primitives.v"), os.path.join(kit, "sky130_fd_sc_hd.v"), *sram_models]
     for path in [bench, netlist, *models]:
         if not os.path.isfile(path):
             fail(f"missing {path}")
@@ -221,6 +220,7 @@ def main():
     parser.add_argument("--sdf", required=True)
     parser.add_argument("--timer", required=True)
     parser.add_argument("--bench", required=True)
+    parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--corner", required=True)
     parser.add_argument("--delays", choices=("min", "max"), required=True)
     parser.add_argument("--limit", type=float, required=True)
@@ -235,7 +235,7 @@ def main():
     instances = write_netlist(args.netlist, netlist)
     places, cells, interconnects, srams = write_sdf(args.sdf, sdf, instances, args.slow_arc)
     timer = read_timer(args.timer)
-    program = compile_bench(args.bench, netlist, args.delays, args.out)
+    program = compile_bench(args.bench, netlist, args.model, args.delays, args.out)
     log, errors = run_bench(program, sdf, args.plusargs, args.out)
 
     # the simulator's SDF messages

@@ -51,7 +51,9 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 016, bench run workload |
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | 016, every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 016, bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | <<RATE>> | 016, `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 016, `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | <<RATESDF>> | 016, `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal; 955 of 956 port checks within their window, `ctl_start` setup in shift 1.01 ns below sign-off's | 016, `make views-check` |
 | Cell count | about 35,000 | 35,924 at synthesis, FIFO_DEPTH 16 | 016 |
 | Utilization | 46% at floorplan | 46.0% at floorplan (die 2738.38 x 1832.40 um), 51.3% final | 016 |
 | Setup, fast, 5% OCV | 0 | -2.23 ns at ss (289 endpoints, TNS -201.7 ns, clock-gate enables); +1.95 ns at tt, +3.13 ns at ff; extracted | 016 |
@@ -60,7 +62,7 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Hold, every mode | 0 | -0.29 ns at ss, -0.28 ns at tt, -0.22 ns at ff (program FIFO scan links, 54 to 240 endpoints); extracted | 016 |
 | Line and branch coverage | 90% each | 98.7%, 97.0% | 016 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 016 |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | <<SCAN>> | 016, `make scan-flush` |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 10,716 registers, each shifting one bit a register (1,808 cycles), on the final netlist | 016, `make scan-flush` |
 | clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.62 to 6.90 ns, skew 2.28 ns at ss (2.72 to 4.04 ns, 1.32 ns at tt), routed, extracted | 016, `make clock-tree` |
 | clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.85 to 4.69 ns, skew 1.84 ns at ss (1.65 to 2.76 ns, 1.11 ns at tt), routed, extracted | 016, `make clock-tree` |
 | Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.89 ns clk_fab, 0.72 ns clk_cmp at ss | 016, sign-off clocks |
