@@ -165,6 +165,51 @@ guarantees hold only up to the clock edge at its registers. The sequencer's
 clock insertion from ``clk_cmp_out`` must therefore be matched by hold margin
 on its side, from wiring or hold buffers.
 
+Timing exceptions
+-----------------
+
+The handed-off constraints of each mode (``make views``) hold the exceptions
+below, each with its reason beside it. No path inside one clock carries a
+multicycle or false path.
+
+.. list-table:: Exceptions by mode
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Exception
+     - Modes
+     - Reason
+   * - case analysis on ``test_mode`` and ``scan_en`` (0), and on the
+       switch's gate inputs
+     - fast, slow
+     - functional mode with the switch settled on the mode's source
+   * - case analysis on ``test_mode`` and ``scan_en`` (1), resets
+       deasserted
+     - shift
+     - every register shifts on ``scan_clk``
+   * - arc of the idle switch side disabled
+     - fast, slow
+     - the timer would otherwise keep both sources on every compare register
+   * - max delay of one capturing period between clk_fab and clk_cmp, no
+       hold
+     - fast, slow
+     - FIFO words and toggles cross through two-flop synchronizers, and a
+       word is read only once its entry's flag is seen
+   * - max delay of one capturing period between clk_pll and clk_osc, from
+       clk_cmp to clk_osc (fast) and from clk_pll to clk_cmp (slow), no hold
+     - fast, slow
+     - the switch's enables and ``rate_ack`` cross through synchronizers,
+       and the same bounds hold the switch's scan links
+   * - max delay of 6.0 ns from ``rate_sel``, ``pll_lock``, ``rst_fab_n``
+       and ``rst_cmp_n``, no hold
+     - all
+     - asynchronous pins into synchronizers
+   * - generated clocks ``clk_cmp`` on the switch output and
+       ``clk_cmp_out`` on the port
+     - fast, slow
+     - the compare clock is created once the tree is built, since two
+       generated clocks on one mux pin stop the tree builder
+
 Fabric stall budget
 -------------------
 
