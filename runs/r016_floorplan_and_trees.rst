@@ -196,3 +196,27 @@ The worst setup paths at ss end on clock-gate enables: the gates sit at the
 taps, about 1.3 ns ahead of their registers, so a gate's enable has 1.3 ns
 less than a register's data. The hold misses are scan links between program
 FIFO slots whose clocks come from different gates.
+
+Own checks on the final layout
+------------------------------
+
+.. table:: Own checks of run 016 (``make signoff``)
+
+   =====================  ======  ===================================================
+   Check                  Result  Figure
+   =====================  ======  ===================================================
+   views                  pass    LEF, GDS, netlist, SPEF and Liberty by mode and corner
+   views-check            fail    955 of 956 port checks in their windows; ``ctl_start``
+                                  setup in shift 1.01 ns below sign-off's
+   flow-slack             pass    equal to sign-off's within 10 ps in every mode
+   clock-tree-placed      fail    clk_cmp 4.43 to 6.10 ns at ss, tree stage estimate
+   clock-tree             fail    clk_cmp 4.62 to 6.90 ns, skew 2.28 ns at ss, routed
+   utilization            pass    53.05% of the core less the keep-out
+   xcheck                 pass    no control output unknown after reset
+   scan-flush             pass    16 chains, 10,716 registers, one bit a register
+   rate-switch            pass    6.000 ns, zero-delay cells
+   =====================  ======  ===================================================
+
+The run's summary marked the command's SIGNOFF OPEN as a failure, since the
+verdict line now carries the block's name after the verdict; the summary
+reads the verdict's first words from the next run on.

@@ -40,7 +40,13 @@ electrical and antenna fail and stand in `signoff/pending`
 `runs/r016_worst_paths.txt`).
 Setup is met at tt and ff in every mode and in shift at ss; at ss fast and
 slow setup miss by about 2.2 ns on clock-gate enables, and hold misses by
-0.29 ns on program FIFO scan links. The block is **not signed off**.
+0.29 ns on program FIFO scan links. Of the own checks on the final layout and netlist (`make signoff`), the
+views, the flow's slack per mode (equal to sign-off's within 10 ps),
+utilization (53.05%), the four-state X check, the scan flush and the
+zero-delay rate switch pass. The clock-tree check fails on the routed layout
+and at the tree stage, and the views check fails on one of 956 port checks.
+The rate switch with SDF delays is listed in its own row below. The block is
+**not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
