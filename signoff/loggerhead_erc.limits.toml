@@ -96,3 +96,9 @@ min = 100.0
 [[goal]]
 figure = "bench_max_fail_latency_cycles"
 max = 5
+
+# outline at RTL freeze: 1.5:1 at 46% starting utilization, 2738.38 x 1832.40 um
+[[goal]]
+figure = "die_area_um2"
+min = 4992000.0
+max = 5043000.0
