@@ -220,3 +220,7 @@ Own checks on the final layout
 The run's summary marked the command's SIGNOFF OPEN as a failure, since the
 verdict line now carries the block's name after the verdict; the summary
 reads the verdict's first words from the next run on.
+
+``signoff run --release`` on the same layout, with the same configuration,
+gave SIGNOFF FAIL: 26 checks pass, and antenna, slack, clocks and electrical
+fail, since the release bars hold every open item as a failure.

@@ -37,7 +37,8 @@ constraints, sdc, ir, rtl, mutants, lvs, drc, goals and faults pass (25),
 record wrote `runs/signoff.csv` with `--record`, and slack, clocks,
 electrical and antenna fail and stand in `signoff/pending`
 (`runs/r016_signoff_excerpt.txt`, worst paths in
-`runs/r016_worst_paths.txt`).
+`runs/r016_worst_paths.txt`). `signoff run --release` on the same layout
+gives SIGNOFF FAIL on those four checks.
 Setup is met at tt and ff in every mode and in shift at ss; at ss fast and
 slow setup miss by about 2.2 ns on clock-gate enables, and hold misses by
 0.29 ns on program FIFO scan links. Of the own checks on the final layout and netlist (`make signoff`), the
