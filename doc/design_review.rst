@@ -337,7 +337,8 @@ Findings from run 015
        are held in a 120 x 60 um box beside the clock pins through global
        placement. The entry takes 0.88 ns at ss against its 0.75 ns budget.
      - Own clock-tree check and the rate-switch simulation.
-     - improved, budget open (run 016)
+     - fixed for the cut pulse (rate switch with delays, run 016);
+       entry 0.93 ns at ss routed against 0.75 ns
    * - F3
      - Trees with equal stage counts but unequal wire gave clk_cmp 3.01 to
        5.78 ns at ss and a clock pin slew of 278 ps at tt.

@@ -1,6 +1,9 @@
 Run 016: rate switching on the routed netlist with delays
 =========================================================
 
+The check was built on run 015's routed netlist and then run on run 016's
+(section Run 016's layout below).
+
 Until this run the rate switch was simulated with zero-delay cells, where
 every clk_cmp pulse is exactly 6.000 ns or 12.500 ns and no delay of the
 switch or the clock tree can show. Run 016 simulates run 015's routed
@@ -130,3 +133,33 @@ Not checked
   the ss delays of those gates are pessimistic for the clock edges, as the
   timer's are.
 * One seed, test mode off throughout, and no reset during a switch.
+
+Run 016's layout
+----------------
+
+``make rate-switch-sdf`` on run 016's routed database and netlist with the
+sign-off command's SPEF of each corner (50,137 cells and 136,493 wires
+annotated, the seven SRAMs left out, no other cell unannotated). The clock
+arrivals matched the timer within 1 ps at every node.
+
+.. table:: Shortest pulses in ns, high and low (run 016's routed netlist)
+
+   ======  ============  ================  ================  ================
+   Corner  Node          Switch's own      Steady clk_pll    Steady clk_osc
+   ======  ============  ================  ================  ================
+   ss      switch mux    219.599 / 37.925  5.995 / 6.005     12.497 / 12.503
+   ss      test mux      219.570 / 37.954  5.966 / 6.034     12.468 / 12.532
+   ss      clk_cmp_out   219.611 / 37.913  6.007 / 5.993     12.509 / 12.491
+   ff      switch mux    215.814 / 36.899  6.010 / 5.990     12.504 / 12.496
+   ff      test mux      215.815 / 36.898  6.011 / 5.989     12.505 / 12.495
+   ff      clk_cmp_out   215.834 / 36.879  6.030 / 5.970     12.524 / 12.476
+   ======  ============  ================  ================  ================
+
+The switch no longer cuts a pulse: with its cells held beside the clock
+pins, the PLL side's enable reaches the output mux well inside the low
+phase, and the shortest pulse that an enable shapes is 37.9 ns at ss. Every
+miss is duty-cycle distortion of a steady clk_pll, whose 12.0 ns period
+leaves a 6.0 ns half period with no margin: at ss the test mux gives
+5.966 ns high and ``clk_cmp_out`` 5.993 ns low, at ff ``clk_cmp_out``
+5.970 ns low. The check fails at both corners on these, and the limit stays
+at 6.0 ns.

@@ -26,7 +26,9 @@ The RTL is frozen (see the specification, RTL freeze), with the die outline
 2738.38 x 1832.40 um (5,017,808 um2) at 46.0% utilization. The RTL, its
 testbench, the reference model, the three-mode constraints and the flow to GDS
 are in place, and continuous integration passes. Run 016 (`make signoff` in a
-clean clone of commit 90f7f4a) is the current layout. Every AXI pin is on the
+clean clone of commit 90f7f4a, its stages up to global route taken over by
+content hash from a first clone of the same flow files) is the current
+layout; the files that make the layout have not changed since. Every AXI pin is on the
 north edge, the clock switch sits beside its pins, the trees are built to a
 stage budget, and setup and hold are repaired one mode at a time after the
 tree. Its detailed route ends with no marker, and sign-off's routing, layout
@@ -39,9 +41,11 @@ electrical and antenna fail and stand in `signoff/pending`
 (`runs/r016_signoff_excerpt.txt`, worst paths in
 `runs/r016_worst_paths.txt`). `signoff run --release` on the same layout
 gives SIGNOFF FAIL on those four checks.
+
 Setup is met at tt and ff in every mode and in shift at ss; at ss fast and
 slow setup miss by about 2.2 ns on clock-gate enables, and hold misses by
-0.29 ns on program FIFO scan links. Of the own checks on the final layout and netlist (`make signoff`), the
+0.29 ns on program FIFO scan links. Of the own checks on the final layout
+and netlist (`make signoff`), the
 views, the flow's slack per mode (equal to sign-off's within 10 ps),
 utilization (53.05%), the four-state X check, the scan flush and the
 zero-delay rate switch pass. The clock-tree check fails on the routed layout
@@ -59,7 +63,7 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | 016, every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 016, bench run rates |
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 016, `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | <<RATESDF>> | 016, `make rate-switch-sdf` |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss); steady clk_pll pulses 5.966 ns at ss and 5.970 ns at ff from duty-cycle distortion, against 6.0 ns | 016, `make rate-switch-sdf` |
 | Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal; 955 of 956 port checks within their window, `ctl_start` setup in shift 1.01 ns below sign-off's | 016, `make views-check` |
 | Cell count | about 35,000 | 35,924 at synthesis, FIFO_DEPTH 16 | 016 |
 | Utilization | 46% at floorplan | 46.0% at floorplan (die 2738.38 x 1832.40 um), 51.3% final | 016 |
