@@ -52,10 +52,9 @@ set setup_misses [sta::total_negative_slack_scene_cmd [get_scenes $mode] max]
 set hold_misses [expr {[sta::total_negative_slack_scene_cmd [get_scenes $mode] min] + [sta::total_negative_slack_scene_cmd [get_scenes ${mode}_ff] min]}]
 puts [format "eco %s: setup tns %.3f ns, hold tns %.3f ns" $mode [expr {1e9 * $setup_misses}] [expr {1e9 * $hold_misses}]]
 if {$setup_misses < 0 || $hold_misses < 0} {
-  # Only new and resized cells move: the others are locked around the
-  # legaliser, and the nets whose pins changed are routed again.
   # a cell counts as changed if its master, place or any pin's net changed,
-  # since repair_timing also swaps the pins of commutative inputs
+  # since repair_timing also swaps the pins of commutative inputs, and the
+  # nets on its pins are routed again
   proc cell_state {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -74,13 +73,19 @@ if {$setup_misses < 0 || $hold_misses < 0} {
   repair_timing -setup -setup_margin $setup_margin -max_passes 50 -max_iterations 1000 -skip_last_gasp -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   repair_timing -setup -setup_margin $setup_margin -max_passes 50 -max_iterations 1000 -skip_last_gasp -skip_buffer_removal -verbose
+  # Only new and resized cells are legalised. A cell whose pins only moved
+  # to other nets stays put: in run 016 four hold buffers on wide nets
+  # unlocked 1,209 such cells, and the route stuck at 2,333 markers.
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+    set state [cell_state $inst]
+    set moving [expr {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]}]
+    if {$moving || [dict get $before $name] ne $state} {
       lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    }
+    if {!$moving && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -224,3 +224,24 @@ reads the verdict's first words from the next run on.
 ``signoff run --release`` on the same layout, with the same configuration,
 gave SIGNOFF FAIL: 26 checks pass, and antenna, slack, clocks and electrical
 fail, since the release bars hold every open item as a failure.
+
+Trials after the run
+--------------------
+
+Two trials on run 016's databases looked for the next route of the antenna
+and hold repairs; neither reached a clean route, and the flow keeps both
+off.
+
+Antenna repair at global route (``repair_antennas`` with five iterations
+and a ratio margin of 30 after the global route of run 016's tree database)
+found 1,404 nets, then 1,015, inserted 2,947 diodes and stopped after
+27 minutes with ``GRT-0232`` (routing congestion too high) in its
+incremental reroute.
+
+A hold-only ECO round in fast mode (``repair_timing -hold`` alone on the
+routed database) inserted 4 hold buffers, but the buffers on wide nets moved
+1,209 load pins to new nets. With those cells free to move in the legaliser
+the incremental route stuck at 2,333 markers; with only new and resized
+cells free (the ECO script now works that way) it fell from 7,032 to 2,193
+markers in six passes and then stayed there for 18 more, met1 shorts and
+spacing on nets that the round had not touched.
