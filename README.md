@@ -185,10 +185,14 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
 - Antenna repair after detailed routing is off: in run 016 it inserted 2,364
   diodes for 781 nets, the legaliser then moved enough cells that the second
   route started at 89,267 markers and still had 8,922 after five passes and
-  55 minutes, and the run was stopped. Repair at global route, before the
-  first detailed route, is the next attempt.
-- Repair at global route stays off; the tree stage's repairs by mode and the
-  ECO stage on the routed database take its place.
+  55 minutes, and the run was stopped. Repair at global route, tried on run
+  016's tree database, inserted 2,947 diodes and stopped on routing
+  congestion (GRT-0232).
+- The ECO stage's repairs are off. Run 016's fast-mode round changed 2,867
+  cells and its incremental route kept 15,534 markers; a hold-only round
+  kept 2,193 markers on nets it had not touched (run 016 record).
+- Repair at global route stays off; the tree stage's repairs by mode take
+  its place.
 - The scan flush checks each chain's shift count in zero delay, where the
   lockup latches rely on the order of events within one time step; the
   timing of the latches is left to static timing. Whether a falling-edge
