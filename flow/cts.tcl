@@ -92,6 +92,127 @@ proc report_clock_tree {stage} {
   close $file
 }
 
+# latest rising arrival at ss in fast mode of either tree's clock
+proc tree_arrival {pin} {
+  set latest -1
+  dict for {key time} [rise_arrivals $pin] {
+    lassign $key scene clock
+    if {$scene eq "fast" && $clock in {clk_cmp clk_fab}} {
+      set latest [expr {max($latest, $time)}]
+    }
+  }
+  return $latest
+}
+
+# Skew balancing, in rounds on the placement estimate at ss. The binary
+# tree's nodes drive unequal wire and the leaves unequal loads: at the tree
+# stage of the first trial with cloned gates the compare registers spread
+# over 0.86 ns at ss (limit 0.6), 0.36 ns of it in the binary tree and 0.17
+# ns between a clone of one register and one of six. The latest leaf of
+# each tree at the start is the target. First the branches, then the
+# leaves: in each round a cell whose latest leaf is early against the
+# target by more than the next smaller drive adds is given that drive, and
+# a cell that a resize made later than the target goes back to the drive it
+# had. A leaf steps down only while it drives few registers, so that the
+# slew at the register clock pins stays sharp.
+proc leaf_output {leaf} {
+  set output [$leaf findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$leaf findITerm X]
+  }
+  return $output
+}
+
+proc balance_trees {} {
+  global block library
+  # next smaller drive, the delay it adds at least, and the most registers
+  # that a leaf of that drive may clock
+  set smaller {
+    sky130_fd_sc_hd__clkbuf_16 {sky130_fd_sc_hd__clkbuf_8 0.06 0}
+    sky130_fd_sc_hd__clkbuf_8 {sky130_fd_sc_hd__clkbuf_4 0.10 10}
+    sky130_fd_sc_hd__clkbuf_4 {sky130_fd_sc_hd__clkbuf_2 0.20 4}
+    sky130_fd_sc_hd__sdlclkp_4 {sky130_fd_sc_hd__sdlclkp_2 0.10 6}
+    sky130_fd_sc_hd__sdlclkp_2 {sky130_fd_sc_hd__sdlclkp_1 0.20 3}
+  }
+  set targets {}
+  set previous {}
+  foreach level {branch leaf} {
+    for {set round 1} {$round <= 6} {incr round} {
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set changes 0
+      foreach prefix {clk_cmp clk_fab} {
+        # latest leaf output under each branch, or of each leaf
+        set latest {}
+        set sinks {}
+        foreach inst [$block getInsts] {
+          if {![string match ${prefix}_branch_* [$inst getName]]} {
+            continue
+          }
+          set branch_time -1
+          foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+              set leaf [$iterm getInst]
+              set output [leaf_output $leaf]
+              set time [tree_arrival [get_pins "[$leaf getName]/[[$output getMTerm] getName]"]]
+              set branch_time [expr {max($branch_time, $time)}]
+              if {$level eq "leaf"} {
+                dict set latest $leaf $time
+                set count 0
+                foreach load [[$output getNet] getITerms] {
+                  incr count [$load isInputSignal]
+                }
+                dict set sinks $leaf $count
+              }
+            }
+          }
+          if {$level eq "branch"} {
+            dict set latest $inst $branch_time
+          }
+        }
+        if {![dict exists $targets $prefix]} {
+          dict set targets $prefix [tcl::mathfunc::max {*}[dict values $latest]]
+        }
+        set target [dict get $targets $prefix]
+        set resized 0
+        set reverted 0
+        dict for {cell time} $latest {
+          if {[dict exists $previous $cell] && [dict get $previous $cell] eq "done"} {
+            continue
+          }
+          if {$time > $target + 0.02e-9 && [dict exists $previous $cell]} {
+            $cell swapMaster [$library findMaster [dict get $previous $cell]]
+            dict set previous $cell done
+            incr reverted
+            continue
+          }
+          set master [[$cell getMaster] getName]
+          if {![dict exists $smaller $master]} {
+            continue
+          }
+          lassign [dict get $smaller $master] next step most
+          if {$level eq "leaf" && [dict get $sinks $cell] > $most} {
+            continue
+          }
+          if {$target - $time > 1e-9 * $step} {
+            dict set previous $cell $master
+            $cell swapMaster [$library findMaster $next]
+            incr resized
+          }
+        }
+        puts [format "balance %s round %d %s: latest %.3f to %.3f ns (target %.3f), %d resized, %d back" \
+          $level $round $prefix [expr {1e9 * [tcl::mathfunc::min {*}[dict values $latest]]}] \
+          [expr {1e9 * [tcl::mathfunc::max {*}[dict values $latest]]}] [expr {1e9 * $target}] $resized $reverted]
+        incr changes [expr {$resized + $reverted}]
+      }
+      if {!$changes} {
+        break
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+
 if {$repair} {
   estimate_parasitics -placement
   foreach mode $modes {
@@ -114,6 +235,8 @@ if {$repair} {
       # again first.
       report_clock_tree 4_1_tree
       report_modes 4_1_tree
+      balance_trees
+      report_clock_tree 4_2_balanced
       repair_design -verbose
       detailed_placement
     }
@@ -353,20 +476,27 @@ foreach {inst master} $entry_sizes {
 # Each tree is built to a budget rather than a stage count (specification,
 # Clock trees). From the entry a trunk of clkinv_16 runs to the root of a
 # binary tree of clkinv_16, whose every node sits midway between its two
-# children. Each tap drives clock gates and matching buffers, each of those a
-# clkbuf_16 beside it, which drives clkbuf_16 branches of at most match_fanout
-# leaves, and each clkbuf_8 leaf at most leaf_size sinks. Every register then
-# sees the same stages: trunk, tree levels, gate or matching buffer, buffer,
-# branch and leaf. The trunk takes as many
-# inverters as keep their count even.
+# children. The bottom nodes drive clkbuf_16 branches, each of at most
+# branch_fanout leaves within branch_span, and every leaf drives at most
+# leaf_size registers within leaf_span. A leaf is a clkbuf_8 or a clock
+# gate: each clock gate is cloned once for each group of nearby registers
+# that it clocks, the clones sharing the gate's enable and test enable, so
+# that every register sees the same stages (trunk, tree levels, branch and
+# leaf) and a gate's clock arrives only one stage ahead of its registers'.
+# In run 016 each gate drove a whole FIFO slot through a buffer and a second
+# level of branches: a slot's registers spread over 1.7 to 2.3 mm, came
+# 1.8 to 2.5 ns after their gate at ss, and the enables lost that time.
+# The trunk takes as many inverters as keep their count even.
 set stage_master [$library findMaster sky130_fd_sc_hd__clkinv_16]
 set branch_master [$library findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaf_master [$library findMaster sky130_fd_sc_hd__clkbuf_8]
-set match_master [$library findMaster sky130_fd_sc_hd__clkbuf_4]
 set leaf_size 16
 set leaf_span 200.0
-set match_fanout 8
-set match_span 400.0
+# a clone drives fewer registers, since sdlclkp_4 is weaker than clkbuf_8
+set gate_leaf_size 12
+set gate_leaf_span 160.0
+set branch_fanout 8
+set branch_span 400.0
 set trunk_spacing 700.0
 set compare_levels 4
 set fabric_levels 3
@@ -459,23 +589,56 @@ proc tree_node {prefix items level levels} {
   return [drive_items $children $stage_master ${prefix}]
 }
 
-# a buffer beside the gate drives branches of at most match_fanout leaves, so
-# that the gate itself sees one input; returns the buffer's place
-proc drive_branches {leaves net prefix} {
-  global branch_master match_fanout match_span branch_count
+# clones of a clock gate, one for each group of nearby registers that it
+# clocks; the gate itself keeps the first group. returns each leaf's input
+proc clone_gate {gate} {
+  global block gate_leaf_size gate_leaf_span clone_count
+  set gated [[$gate findITerm GCLK] getNet]
   set items {}
-  foreach group [split_limited $leaves $match_fanout $match_span] {
-    lappend items [drive_items $group $branch_master ${prefix}_branch_$branch_count]
-    incr branch_count
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [pin_item $iterm]
+    }
   }
-  lassign [drive_items $items $branch_master ${prefix}_branch_$branch_count] x y input
-  incr branch_count
-  $input connect $net
-  return [list $x $y]
+  set leaves {}
+  set index 0
+  foreach group [split_limited $items $gate_leaf_size $gate_leaf_span] {
+    if {$index == 0} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+      foreach pin {GATE SCE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$inst findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block "[$gate getName]_clone_${index}_gclk"]
+      $net setSigType CLOCK
+      [$inst findITerm GCLK] connect $net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clone_count
+    }
+    set x 0
+    set y 0
+    foreach item $group {
+      incr x [lindex $item 0]
+      incr y [lindex $item 1]
+    }
+    set count [llength $group]
+    place_clock_cell $inst [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]
+    lappend leaves [pin_item [$inst findITerm CLK]]
+    incr index
+  }
+  return $leaves
 }
 
 proc build_tree {prefix root_net levels entry_x entry_y} {
-  global leaf_master match_master stage_master leaf_size leaf_span match_fanout match_span trunk_spacing block branch_count
+  global leaf_master branch_master stage_master leaf_size leaf_span branch_fanout branch_span trunk_spacing block clone_count
   set sinks {}
   set gates {}
   foreach iterm [$root_net getITerms] {
@@ -489,51 +652,30 @@ proc build_tree {prefix root_net levels entry_x entry_y} {
     }
   }
 
-  # gated leaves, the gate at the centre of its branches
-  set leaf 0
-  set branch_count 0
-  set tap_items {}
-  set gated_leaves 0
-  foreach gate $gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    set items {}
-    foreach iterm [$gated getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend items [pin_item $iterm]
-      }
-    }
-    set leaves {}
-    foreach group [split_limited $items $leaf_size $leaf_span] {
-      lappend leaves [drive_items $group $leaf_master ${prefix}_leaf_$leaf]
-      incr leaf
-    }
-    incr gated_leaves [llength $leaves]
-    lassign [drive_branches $leaves $gated $prefix] x y
-    place_clock_cell $gate [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + [ord::microns_to_dbu 5.44]}]]
-    lappend tap_items [pin_item [$gate findITerm CLK]]
-  }
-
-  # free leaves behind matching buffers, each with as many leaves as a gate
+  # leaves: the gates and their clones, then clkbuf_8 over the free sinks
+  set clone_count 0
   set leaves {}
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+    lappend leaves {*}[clone_gate $gate]
+  }
+  set gate_leaves [llength $leaves]
+  set leaf 0
   foreach group [split_limited $sinks $leaf_size $leaf_span] {
     lappend leaves [drive_items $group $leaf_master ${prefix}_leaf_$leaf]
     incr leaf
   }
-  set gate_leaves [expr {[llength $gates] ? max(1, $gated_leaves / [llength $gates]) : $match_fanout}]
-  set matches 0
-  foreach group [split_limited $leaves $gate_leaves [expr {2 * $match_span}]] {
-    set match [odb::dbInst_create $block $match_master ${prefix}_match_$matches]
-    set net [odb::dbNet_create $block ${prefix}_match_${matches}_net]
-    $net setSigType CLOCK
-    [$match findITerm X] connect $net
-    lassign [drive_branches $group $net $prefix] x y
-    place_clock_cell $match [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + [ord::microns_to_dbu 5.44]}]]
-    lappend tap_items [pin_item [$match findITerm A]]
-    incr matches
+
+  # branches over nearby leaves
+  set branches {}
+  set branch 0
+  foreach group [split_limited $leaves $branch_fanout $branch_span] {
+    lappend branches [drive_items $group $branch_master ${prefix}_branch_$branch]
+    incr branch
   }
 
   # tree, then a trunk whose inverters keep the count even
-  lassign [tree_node ${prefix}_node_ $tap_items 0 $levels] root_x root_y next
+  lassign [tree_node ${prefix}_node_ $branches 0 $levels] root_x root_y next
   set entry_x_dbu [ord::microns_to_dbu $entry_x]
   set entry_y_dbu [ord::microns_to_dbu $entry_y]
   set dx [expr {$root_x - $entry_x_dbu}]
@@ -555,8 +697,8 @@ proc build_tree {prefix root_net levels entry_x entry_y} {
     lassign [drive_items [list [list [expr {int($x)}] [expr {int($y)}] $next]] $stage_master ${prefix}_trunk_$step] - - next
   }
   $next connect $root_net
-  puts [format "%s: %d sinks, %d gates, %d leaves, %d branches, %d matching buffers, %d tree levels, trunk %.0f um in %d inverters" \
-    $prefix [llength $sinks] [llength $gates] $leaf $branch_count $matches [expr {$levels + 1}] [ord::dbu_to_microns $length] $inverters]
+  puts [format "%s: %d sinks, %d gates with %d clones, %d buffer leaves, %d branches, %d tree levels, trunk %.0f um in %d inverters" \
+    $prefix [llength $sinks] [llength $gates] $clone_count $leaf $branch [expr {$levels + 1}] [ord::dbu_to_microns $length] $inverters]
 }
 
 # the gates' own drive took 0.6 ns into their trees at ss

@@ -1,33 +1,40 @@
 source flow/config.tcl
 source flow/lib.tcl
 
-# One session a mode, in the order fast, slow, shift, each on the database
-# that the one before wrote: the port budgets count from the mean clock
-# arrival only with one mode loaded. A mode without a miss writes the
-# database unchanged.
-set mode $::env(ECO_MODE)
-set source [dict get {fast 5_route slow 5_3_eco_fast shift 5_3_eco_slow} $mode]
-read_db $::env(FLOW_DIR)/$source.odb
-set block [ord::get_db_block]
-set parasitics $::env(FLOW_DIR)/5_3_eco_$mode.spef
-
-# The repairs are off: in run 016 the fast mode's round changed 2,867 cells
-# (605 hold buffers, 730 resized, 147 slew buffers), and the incremental
-# route of its 6,445 nets still had 15,534 markers after five passes, mostly
-# met1 shorts beside resized cells, so the run was stopped. The database
-# passes through unchanged until a round routes clean.
+# ECO on the routed database: the antenna repair, and the last slew,
+# capacitance, hold and setup misses, after which every signal wire is
+# routed again from the guides.
+#
+# Run 016 repaired one mode a session and routed only the changed nets
+# again. The fast round changed 2,867 cells, and the incremental route still
+# had 15,534 markers after five passes; a hold-only round of four buffers
+# stuck at 2,193 markers on nets that it had not touched. An antenna repair
+# on run 016's routed block (2,278 diodes, every other cell locked) with an
+# incremental route stuck at 7,138 markers, mostly shorts against wires that
+# the router left in place. Routed again from the guides with every signal
+# wire destroyed, a changed block does converge (31,449 to 0 markers in run
+# 016's own route), so the ECO destroys every signal wire.
+#
+# The timing repairs are off. Run with every mode loaded in one session (the
+# nets on the ports held out), they changed 4,640 cells of run 016's block,
+# 1,536 of them hold buffers: with all modes loaded the hold slack at ss in
+# fast mode read -4.14 ns, against -0.29 ns with one mode loaded, as sign-off
+# times it. The reroute of that block then stuck at about 100 markers after
+# 24 passes. A repair needs each mode in a session of its own, with the
+# parasitics carried from one session to the next.
 set eco_repair 0
-if {!$eco_repair} {
-  if {![info exists ::env(ECO_EXTRACT)]} {
-    write_db $::env(FLOW_DIR)/5_3_eco_$mode.odb
-  }
-  exit
-}
+set block_db $::env(FLOW_DIR)/5_route.odb
+set parasitics $::env(FLOW_DIR)/5_3_eco.spef
+read_db $block_db
+set block [ord::get_db_block]
 
 # Extraction changes the routed wires in the block (it drops the router's
 # patches), and the router then stopped on non-orthogonal wires (DRT-1010),
 # so the parasitics come from a session of their own.
 if {[info exists ::env(ECO_EXTRACT)]} {
+  if {!$eco_repair} {
+    exit
+  }
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $parasitics
@@ -35,26 +42,37 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 }
 
 set ::clock_tree_built 1
-read_timing_corners $mode
-set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
-
-# parasitics of the routed wires, then the constraints again so that the
-# reference registers of the port budgets follow them
-foreach scene [list $mode ${mode}_ff] {
-  read_spef -corner $scene $parasitics
+if {$eco_repair} {
+  read_timing_corners
+  set_dont_use $dont_use
+  # parasitics of the routed wires in every scene, then the constraints
+  # again so that the reference registers of the port budgets follow them
+  foreach mode {fast slow shift} {
+    foreach scene [list $mode ${mode}_ff] {
+      read_spef -corner $scene $parasitics
+    }
+  }
+  foreach mode {fast slow shift} {
+    read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+  }
+  report_modes 5_3_eco_before
+  report_hold_ff 5_3_eco_before
 }
-read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
-report_modes 5_3_eco_${mode}_before $mode
-report_hold_ff 5_3_eco_${mode}_before $mode
 
-set setup_misses [sta::total_negative_slack_scene_cmd [get_scenes $mode] max]
-set hold_misses [expr {[sta::total_negative_slack_scene_cmd [get_scenes $mode] min] + [sta::total_negative_slack_scene_cmd [get_scenes ${mode}_ff] min]}]
-puts [format "eco %s: setup tns %.3f ns, hold tns %.3f ns" $mode [expr {1e9 * $setup_misses}] [expr {1e9 * $hold_misses}]]
-if {$setup_misses < 0 || $hold_misses < 0} {
-  # a cell counts as changed if its master, place or any pin's net changed,
-  # since repair_timing also swaps the pins of commutative inputs, and the
-  # nets on its pins are routed again
+remove_fillers
+if {$eco_repair} {
+  set port_nets 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set_dont_touch [get_nets [$net getName]]
+      incr port_nets
+    }
+  }
+  puts "eco: $port_nets port nets held out of the repair"
+
+  # a cell counts as changed if its master, place or any pin's net changed
   proc cell_state {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -67,23 +85,22 @@ if {$setup_misses < 0 || $hold_misses < 0} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
   }
-  remove_fillers
+
   global_route -start_incremental
   repair_design -verbose
-  repair_timing -setup -setup_margin $setup_margin -max_passes 50 -max_iterations 1000 -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin 0.03 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
   repair_timing -setup -setup_margin $setup_margin -max_passes 50 -max_iterations 1000 -skip_last_gasp -skip_buffer_removal -verbose
-  # Only new and resized cells are legalised. A cell whose pins only moved
-  # to other nets stays put: in run 016 four hold buffers on wide nets
-  # unlocked 1,209 such cells, and the route stuck at 2,333 markers.
-  set changed {}
+
+  # Only new and resized cells are legalised; every other cell is locked
+  # around the legaliser and placed again after it.
+  set changed 0
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [cell_state $inst]
     set moving [expr {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]}]
     if {$moving || [dict get $before $name] ne $state} {
-      lappend changed $inst
+      incr changed
     }
     if {!$moving && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -94,60 +111,100 @@ if {$setup_misses < 0 || $hold_misses < 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets $net 1
-      }
-    }
-  }
-  foreach net [dict keys $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   global_route -end_incremental
-  puts "eco $mode: [llength $changed] cells changed, [dict size $nets] nets routed again"
-  set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
-  # The router can stop on a pin without an access point (DRT-1231) on a net
-  # that was not touched; that net's wires go too and it runs again.
+  puts "eco: $changed cells changed"
+  estimate_parasitics -global_routing
+  report_modes 5_3_eco_grt
+}
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched; that net's wires go too and it runs again.
+proc route_until_done {name} {
+  global block droute_iterations
+  set log $::env(FLOW_DIR)/logs/5_3_eco.log
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter $droute_iterations -output_drc $::env(FLOW_DIR)/reports/5_3_eco_${mode}_drc.rpt -verbose 1} message]} {
-      break
+    if {![catch {detailed_route -droute_end_iter $droute_iterations -output_drc $::env(FLOW_DIR)/reports/5_3_eco_${name}_drc.rpt -verbose 1} message]} {
+      return
     }
-    # the pin is named only in the router's message, which the stage's log holds
     set text $message
-    set log $::env(FLOW_DIR)/logs/5_3_eco_$mode.log
     if {[file exists $log]} {
       set file [open $log]
       append text "\n" [read $file]
       close $file
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt == 5 || ![llength $pins]} {
-      error "eco $mode: detailed route failed: $message"
+    if {$attempt == 8 || ![llength $pins]} {
+      error "eco: detailed route ($name) failed: $message"
     }
     set pin_name [lindex $pins end]
     set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]]
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]}]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco $mode: no net on $pin_name"
+      error "eco: no net on $pin_name"
     }
     set wire [[$iterm getNet] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    puts "eco $mode: routing again without the wires of [[$iterm getNet] getName] ($pin_name)"
+    puts "eco: routing again without the wires of [[$iterm getNet] getName] ($pin_name)"
   }
-  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-  global_connect
-  check_placement -verbose
 }
-write_db $::env(FLOW_DIR)/5_3_eco_$mode.odb
+
+# antennas
+# One repair on the router's wires, with every placed cell locked so that
+# only the diodes move. In run 016 the repair ran five iterations with the
+# cells free, and the legaliser moved enough of them that the next route
+# started at 89,267 markers.
+set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt]
+if {![string is integer -strict $violations]} {
+  error "eco: check_antennas gave no count"
+}
+set diodes 0
+if {$violations > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set cells [llength [$block getInsts]]
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set diodes [expr {[llength [$block getInsts]] - $cells}]
+  puts "eco: $diodes diodes for $violations nets"
+  global_connect
+}
+
+# every signal wire goes, and the router starts from the guides
+if {$eco_repair || $diodes > 0} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets destroyed"
+  # the guides come from a global route of their own, with the settings of
+  # the global route stage (flow/route.tcl), so that every net has one
+  foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $grt_iterations -allow_congestion -verbose
+  route_until_done route
+  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna_repaired.txt
+}
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+write_db $::env(FLOW_DIR)/5_3_eco.odb

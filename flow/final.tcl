@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/5_3_eco_shift.odb
+read_db $::env(FLOW_DIR)/5_3_eco.odb
 set block [ord::get_db_block]
 set final $::env(FLOW_DIR)/6_final
 

@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 final: $(FINAL_OUTPUTS)
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/5_3_eco_shift.odb flow/final.tcl $(RCX_RULES) FORCE
+$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/5_3_eco.odb flow/final.tcl $(RCX_RULES) FORCE
 	$(call content_hash,final)
 
 # database, DEF, netlist and parasitics in one session, none of them kept
@@ -38,7 +38,7 @@ final-fault:
 	@test -f $(UNROUTED_DB) || { echo "final-fault: missing $(UNROUTED_DB)"; exit 1; }
 	rm -rf $(FINAL_CHECK_DIR)/unrouted
 	mkdir -p $(FINAL_CHECK_DIR)/unrouted
-	cp $(UNROUTED_DB) $(FINAL_CHECK_DIR)/unrouted/5_3_eco_shift.odb
+	cp $(UNROUTED_DB) $(FINAL_CHECK_DIR)/unrouted/5_3_eco.odb
 	! FLOW_DIR=$(FINAL_CHECK_DIR)/unrouted RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/final.tcl > $(FINAL_CHECK_DIR)/unrouted/final.log 2>&1
 	grep 'extraction gave 0 nets for 0 routed nets' $(FINAL_CHECK_DIR)/unrouted/final.log
 	@echo "the final stage stopped on the unrouted database"

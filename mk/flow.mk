@@ -21,7 +21,7 @@ placed: place
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
-eco: $(FLOW_DIR)/5_3_eco_shift.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 image: doc/images/placed.png doc/images/units.png
 routed-image: doc/images/routed.png doc/images/routed_small.png
 
@@ -100,19 +100,16 @@ $(FLOW_DIR)/5_route.hash: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/lib
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
 	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_route.time $(OPENROAD) flow/detail_route.tcl > $(FLOW_DIR)/logs/5_route.log 2>&1
 
-# the last setup, hold, slew and capacitance misses, fixed on the routed
-# database one mode at a time
+# the last setup, hold, slew and capacitance misses and the antennas, fixed
+# on the routed database, which is then routed again (flow/eco.tcl); the
+# parasitics come from a session of their own
 $(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
 	$(call content_hash,eco $(SDC_FILES) threads=$(NUM_THREADS))
 
-$(FLOW_DIR)/5_3_eco_shift.odb: $(FLOW_DIR)/5_3_eco.hash
-	for mode in fast slow shift; do \
-	  ECO_MODE=$$mode ECO_EXTRACT=1 RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-	    $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco_$${mode}_extract.log 2>&1 || exit 1; \
-	  ECO_MODE=$$mode \
-	    /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_3_eco_$$mode.time $(OPENROAD) flow/eco.tcl \
-	    > $(FLOW_DIR)/logs/5_3_eco_$$mode.log 2>&1 || exit 1; \
-	done
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
+	ECO_EXTRACT=1 RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	  $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco_extract.log 2>&1
+	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_3_eco.time $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco.log 2>&1
 
 doc/images/placed.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
 	@mkdir -p $(@D)
