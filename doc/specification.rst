@@ -544,34 +544,51 @@ every register behind the same kind and number of stages:
    ===================  ============================================  ============
    Stage                Cell and load                                 Delay, ns
    ===================  ============================================  ============
-   Entry                port buffer clkbuf_8, switch and test mux     0.88
+   Entry                port buffer clkbuf_8, switch and test mux     0.45
                         NAND2 pairs, from the clk_pll port
-   Trunk                clkinv_16 every 700 um or less, an even       0.18 to 0.25
-                        count with the tree levels; 3 for clk_cmp     a stage
-                        (about 1.95 mm), 2 for clk_fab
-   Tree                 binary tree of clkinv_16, each node midway    0.2 to 0.38
+   Trunk                clkinv_16 every 700 um or less, an even       0.19 to 0.24
+                        count with the tree levels; 5 for clk_cmp     a stage
+                        (about 2.2 mm), 2 for clk_fab
+   Tree                 binary tree of clkinv_16, each node midway    0.2 to 0.44
                         between its two children; 5 levels for        a level
-                        clk_cmp (16 taps), 4 for clk_fab
-   Gate or match        sdlclkp_4 for gated registers, clkbuf_4 for   0.30 to 0.37
-                        free ones, each loaded by one clkbuf_16
-   Buffer               clkbuf_16 beside the gate, driving the        0.2 to 0.95
-                        branches of that gate
-   Branch               clkbuf_16 for at most 8 leaves within         0.2 to 0.7
-                        400 um
-   Leaf                 clkbuf_8 for at most 16 sinks within 200 um   0.19 to 0.40
+                        clk_cmp, 4 for clk_fab
+   Branch               clkbuf_16 for at most 8 leaves within         0.27 to 0.45
+                        400 um, stepped down to clkbuf_8, _4 or _2
+                        where its leaves are early
+   Leaf                 a clone of the register group's clock gate    0.27 to 0.45
+                        (sdlclkp_4, at most 12 registers within
+                        160 um), or clkbuf_8 for free registers (at
+                        most 16 within 200 um); stepped down by one
+                        or two drives where early and lightly loaded
    ===================  ============================================  ============
 
-The entry, trunk and tree take about 2.9 ns before the first gate, so the
-stages below leave 0.6 ns of the 3.5 ns insertion limit, and the sum at the
-planned loads is 4.3 to 6.0 ns for clk_cmp and 2.9 to 4.0 ns for clk_fab
-with the placement estimate (run 016 trials). The spread comes mostly from
-the buffer after a gate whose registers lie far apart (a FIFO slot or a
-codeword-queue bank spans up to 1 mm), and it is 1.7 ns for clk_cmp and
-1.2 ns for clk_fab against the 0.6 ns limit. Neither limit is met by this
-structure, nor by the seven other arrangements tried on the same
-placements (run 016 record), and the figures stand in the sign-off open
-items. The switch's own registers on clk_pll and
-clk_osc are left to the tree builder.
+Each clock gate of the RTL is cloned once for each group of nearby
+registers that it clocks. The clones share the gate's enable and test
+enable, and each drives its group as a leaf, so that a gate's clock
+arrives one stage ahead of its registers' instead of three. A FIFO slot's
+registers lie in every bit column of the datapath (1.7 to 2.3 mm apart),
+so a slot's gate gets 20 to 40 clones: 1,153 clones of 40 gates in the
+compare tree and 795 of 20 in the fabric tree on run 016's placement. The
+equivalence check proves clock gates as enables and accepts cloned cells.
+
+After the tree is built, its skew is balanced on the placement estimate at
+ss: the latest leaf of each tree is the target, and a branch whose leaves
+are all early against it, or a lightly loaded leaf that is early, is given
+the next smaller drive if it is early by more than that step adds; a step
+that overshoots the target is taken back.
+
+The entry and trunk take about 1.6 ns for clk_cmp, so the tree levels,
+branch and leaf leave about 1.9 ns of the 3.5 ns insertion limit, and they
+need about 2.6 to 3.1 ns. With the placement estimate on run 016's
+placement the compare registers were clocked 4.24 to 5.09 ns after the
+port (skew 0.85 ns) and the fabric registers 2.75 to 3.29 ns (0.54 ns)
+before balancing; balanced, 95% of the compare registers lie within 0.40 ns
+and of the fabric registers within 0.19 ns, but a few early leaves that
+drive many registers stay early. The run that makes the final figures is
+named in the run record and the sign-off open items. The run 016 structure,
+with one gate per register group followed by a buffer and a second branch
+level, gave 4.43 to 6.10 ns and 2.85 to 3.99 ns. The switch's own registers
+on clk_pll and clk_osc are left to the tree builder.
 
 RTL freeze
 ----------

@@ -41,11 +41,13 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
+# the global router tells the clock nets from the constraints, and keeps
+# them on met3 and met4
 set ::clock_tree_built 1
+read_timing_corners
+set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 if {$eco_repair} {
-  read_timing_corners
-  set_dont_use $dont_use
   # parasitics of the routed wires in every scene, then the constraints
   # again so that the reference registers of the port budgets follow them
   foreach mode {fast slow shift} {
