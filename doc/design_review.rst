@@ -548,6 +548,97 @@ Review of the revised specification
      - Sign-off check slack in shift.
      - checked
 
+Review of the cloned-gate trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees of run 017 clone each clock gate per group of nearby registers
+and balance the skew by stepping down branch and leaf drives
+(specification, Clock trees). The revised section was reviewed by one
+reviewer given only the requirements and the specification, by hand
+estimates from the Liberty tables (X1 to X8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X1
+     - The stages sum to 3.6 to 4.6 ns at ss against the 3.5 ns limit. The
+       reviewer reads the entry as 0.76 to 0.91 ns, the branch as 0.40 to
+       0.58 ns and a loaded clone as 0.60 to 0.73 ns, and the ten trunk and
+       tree inverters cover 3.8 mm for a 3.9 mm reach.
+     - high
+     - The entry is 0.45 ns on the path report of run 017's tree trial
+       (clk_pll port to the test mux output), which the table keeps. A tree
+       built outward from the entry, with its upper levels as the trunk, and
+       a NAND3 that merges the test mux into the switch's output gate are
+       left for a later revision.
+     - Own clock-tree check at ss.
+     - open
+   * - X2
+     - Balancing to the latest leaf cannot lower the maximum, and a clone of
+       three to six registers is hardly slower on sdlclkp_1 than on
+       sdlclkp_4.
+     - high
+     - None in this revision. Delay cells on early branches were not tried.
+     - Own clock-tree check, skew over every sink at ss and ff.
+     - open
+   * - X3
+     - A clkbuf_2 leaf of 16 registers or an sdlclkp_1 leaf of 12 breaks the
+       150 ps clock pin slew at tt and the 0.75 ns limit at ss.
+     - high
+     - A leaf steps to clkbuf_2 only at four registers or fewer, to
+       sdlclkp_2 at six and to sdlclkp_1 at three.
+     - Sign-off check clocks, own clock-tree check's slew columns.
+     - open
+   * - X4
+     - A far clone's enable arrives about 2.3 ns after the edge at ss, and
+       the clone's clock is now 0.5 to 0.65 ns ahead of its registers, so
+       the setup gain and loss cancel; hold on the enable is about 0.27 ns
+       at ff unbuffered. The clones add 1,948 test-enable pins.
+     - medium
+     - Hold is repaired after the tree in each mode. Every gate's test
+       enable is ``scan_en``, held by case analysis in fast and slow and
+       set in shift, so its transitions are not timed.
+     - Sign-off check slack.
+     - open
+   * - X5
+     - Port registers can sit on early leaves, about 0.65 ns from the mean.
+     - medium
+     - None in this revision; port registers get no leaves of their own.
+     - Sign-off check clocks.
+     - open
+   * - X6
+     - scan_clk reaches clk_fab's test mux about 2 mm from its pin, and the
+       two trees see different insertion under scan_clk.
+     - high
+     - scan_clk has two buffers of its own to the fabric mux (W14), and no
+       chain crosses between the trees, so the spread across trees is not
+       limited.
+     - Own clock-tree check in shift, sign-off check slack in shift.
+     - as W14
+   * - X7
+     - The tap of clk_cmp_out, the SRAM clock pins and the entry delays of
+       clk_fab, clk_osc and scan_clk are not in the stage table.
+     - medium
+     - The SRAM clock pins and clk_cmp_out are sinks of the compare and
+       fabric trees like the registers; the clock arrivals by mode and
+       corner stand in the integration notes.
+     - Integration notes, Clocks.
+     - open
+   * - X8
+     - About 1,950 clones add 37,000 to 44,000 um2 and 60 enable nets of
+       120 to 150 mm in all, after the placed block's overflow was measured.
+     - low
+     - The global route after the tree is recorded for each run.
+     - Runs table, global route overflow.
+     - open
+
 Bench runs
 ----------
 

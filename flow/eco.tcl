@@ -158,36 +158,35 @@ proc route_until_done {name} {
 }
 
 # antennas
-# One repair on the router's wires, with every placed cell locked so that
-# only the diodes move. In run 016 the repair ran five iterations with the
-# cells free, and the legaliser moved enough of them that the next route
-# started at 89,267 markers.
+# Each round repairs the router's wires once, with every placed cell locked
+# so that only the diodes move, legalises the diodes against the tie cells'
+# padding, and routes every signal wire again from a fresh global route. In
+# run 016 the repair ran five iterations with the cells free, and the
+# legaliser moved enough of them that the next route started at 89,267
+# markers; an incremental route of the repaired nets on run 016's block stuck
+# at 7,138 markers. A full reroute converged, and it left 370 of 781 nets
+# over the ratio on nets that the new routes had lengthened, so a second
+# round follows, and the nets within 30% of the ratio get diodes too.
 set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
-set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt]
-if {![string is integer -strict $violations]} {
-  error "eco: check_antennas gave no count"
-}
-set diodes 0
-if {$violations > 0} {
+proc lock_placed {} {
   set locked {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  set cells [llength [$block getInsts]]
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set diodes [expr {[llength [$block getInsts]] - $cells}]
-  puts "eco: $diodes diodes for $violations nets"
-  global_connect
+  return $locked
 }
 
-# every signal wire goes, and the router starts from the guides
-if {$eco_repair || $diodes > 0} {
+proc unlock {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc reroute {name} {
+  global block grt_iterations
   set destroyed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -202,9 +201,43 @@ if {$eco_repair || $diodes > 0} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -congestion_iterations $grt_iterations -allow_congestion -verbose
-  route_until_done route
-  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna_repaired.txt
+  route_until_done $name
 }
+
+if {$eco_repair} {
+  reroute route
+}
+set antenna_rounds 2
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna_$round.txt]
+  if {![string is integer -strict $violations]} {
+    error "eco: check_antennas gave no count"
+  }
+  if {$violations == 0} {
+    break
+  }
+  set locked [lock_placed]
+  set cells [llength [$block getInsts]]
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  unlock $locked
+  puts "eco: round $round, [expr {[llength [$block getInsts]] - $cells}] diodes for $violations nets"
+  # the repair leaves its diodes FIRM, and some of them in a tie cell's
+  # padding (run 016 trial)
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[string match *__diode_* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  unlock $locked
+  global_connect
+  reroute antenna_$round
+}
+check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
