@@ -121,6 +121,7 @@ set file [open $facts]
 set reference_latency [dict create]
 set reference_register [dict create]
 set signoff_slack [dict create]
+set port_ends [dict create]
 set unread 0
 while {[gets $file text] >= 0} {
   set fields [split $text \t]
@@ -141,6 +142,7 @@ while {[gets $file text] >= 0} {
         set key [list $end $check]
       } elseif {$role eq $check && [string first / $start] < 0} {
         set key [list $start $check]
+        dict set port_ends $start $check $end 1
       } else {
         continue
       }
@@ -345,7 +347,29 @@ proc model_check {port check} {
   return $worst
 }
 
+# Sign-off keeps one path for each end, so an input's row for one check
+# misses the ends whose worst path of that check starts elsewhere. Where the
+# other check's rows show the input reaching such an end, sign-off's figure
+# only bounds the input's worst slack from above, and the model is held to
+# the upper edge of its window alone (ctl_start setup in run 016: sign-off's
+# row ends at control.start_request_reg, 3.227 ns, while its worst path ends
+# at control.fetch_line[27]_reg, 1.63 ns on the routed block).
+proc bound_only {port check} {
+  global port_ends
+  set other [expr {$check eq "setup" ? "hold" : "setup"}]
+  if {![dict exists $port_ends $port $other]} {
+    return 0
+  }
+  foreach end [dict keys [dict get $port_ends $port $other]] {
+    if {![dict exists $port_ends $port $check $end]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set compared 0
+set bounded {}
 set absent {}
 set outside {}
 set worst_difference ""
@@ -384,6 +408,10 @@ foreach port $synchronous {
     }
     set low [expr {-$ocv_derate * $credit - $allowance}]
     set high [expr {$ocv_derate * $derated + $allowance}]
+    if {[dict get $found input] && [bound_only $port $check]} {
+      set low -inf
+      lappend bounded "$port $check"
+    }
 
     set difference [expr {$model_value - $signoff_value}]
     set verdict ""
@@ -413,6 +441,7 @@ if {$worst_difference ne ""} {
   line [format "nearest to its window's edge %s %s, %+.3f ns in %+.3f to %+.3f ns" {*}[lrange $nearest_edge 1 end]]
 }
 line "[llength $absent] port checks have no sign-off figure, since sign-off keeps one path for each end: [join $absent {, }]"
+line "[llength $bounded] port checks are held to the upper edge alone, since sign-off's rows show the input reaching ends that its figure leaves out: [join $bounded {, }]"
 
 line "\n[format "%-26s %-6s %9s %9s %9s %7s %7s" port check model sign-off difference low high]"
 foreach row $rows {
