@@ -213,6 +213,88 @@ proc balance_trees {} {
   estimate_parasitics -placement
 }
 
+# In shift mode scan_clk clocks both trees, so the crossings between them
+# become paths of one clock and miss hold. Each such end reached from a
+# register through buffers alone gets a buffer of its own from the register's
+# output before hold repair. Otherwise repair puts its hold buffer ahead of a
+# fanout buffer that also serves functional loads, and the shift session
+# cannot see the other modes' setup: in run 017 a shift-mode hold buffer of
+# 1.19 ns ahead of program_fifo.write_toggle[14]'s fanout buffer cost the
+# fast mode's slot gate enables 1.1 ns.
+proc isolate_hold_ends {hold_margin} {
+  global block library
+  set buffer_master [$library findMaster sky130_fd_sc_hd__buf_1]
+  set isolated 0
+  set seen {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set end_pin [get_property $path endpoint]
+    set end_name [get_full_name $end_pin]
+    if {![regexp {/(D|SCD)$} $end_name -> end_pin_name] || [dict exists $seen $end_name]} {
+      continue
+    }
+    dict set seen $end_name 1
+    set start_pin [get_property $path startpoint]
+    set start_instance [$start_pin instance]
+    if {$start_instance eq "NULL" || $start_instance eq ""} {
+      continue
+    }
+    set start [sta::sta_to_db_inst $start_instance]
+    set end [sta::sta_to_db_inst [$end_pin instance]]
+    if {$start eq "NULL" || $end eq "NULL"} {
+      continue
+    }
+    set output [$start findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set source [$output getNet]
+    set end_input [$end findITerm $end_pin_name]
+    if {$end_input eq "NULL" || [$end_input getNet] eq "NULL"} {
+      continue
+    }
+    set net [$end_input getNet]
+    if {$net eq $source} {
+      continue
+    }
+    # only buffers between the register and the scan input
+    set through $net
+    set buffers_only 1
+    for {set depth 0} {$through ne $source && $depth < 6} {incr depth} {
+      set driver ""
+      foreach iterm [$through getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {__(buf|dlygate|clkbuf)} [[$driver getMaster] getName]]} {
+        set buffers_only 0
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        set buffers_only 0
+        break
+      }
+      set through [$input getNet]
+    }
+    if {!$buffers_only || $through ne $source} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master hold_split_$isolated]
+    set link [odb::dbNet_create $block hold_split_${isolated}_net]
+    $end_input disconnect
+    $end_input connect $link
+    [$buffer findITerm X] connect $link
+    [$buffer findITerm A] connect $source
+    lassign [$end getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr isolated
+  }
+  puts "hold ends with a buffer of their own: $isolated"
+  estimate_parasitics -placement
+}
+
 if {$repair} {
   estimate_parasitics -placement
   foreach mode $modes {
@@ -263,6 +345,9 @@ if {$repair} {
       # buffers, since hold repair resizes cells down (2.3 ns on the fetch
       # address increment in run 013)
       repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -verbose
+      if {$step eq "shift"} {
+        isolate_hold_ends $hold_margin
+      }
       repair_timing -hold -hold_margin $hold_margin -verbose
       repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -skip_buffer_removal -verbose
       detailed_placement
