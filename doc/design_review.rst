@@ -274,7 +274,7 @@ cases through pins and area, the clock budget at ss and routing resources
        trees).
      - Own clock-tree check at the tree stage and on the routed layout, at
        ss.
-     - fixed in structure, limit open (run 016)
+     - fixed in structure, limit open (run 018)
    * - V2
      - Region buffer, clock gate, buffer after the gate and leaf cost about
        0.38, 0.35, 0.33 and 0.33 ns at light load at ss, 1.46 ns with the
@@ -284,7 +284,7 @@ cases through pins and area, the clock budget at ss and routing resources
        matching buffers directly, and the specification lists every stage
        with its delay.
      - The same check, by stage, in the run record.
-     - fixed in structure, limit open (run 016)
+     - superseded from run 017: the gates are cloned and sit at the leaves; limit open (run 018)
    * - V3
      - Leaves sized for exactly 150 ps at tt give 227 to 239 ps at ss, and a
        clkbuf_16 driving 600 um gives 177 ps at the next repeater at ss.
@@ -292,7 +292,7 @@ cases through pins and area, the clock budget at ss and routing resources
      - Leaves are clkbuf_8 for at most 16 sinks within 200 um, and trunk and
        tree stages are clkinv_16 driving at most about 700 um.
      - Sign-off check clocks and the own clock-tree check's slew columns.
-     - improved, open: 169 ps at tt on 258 pins (run 016)
+     - open: 358 ps at tt on 4,477 pins after skew balancing (run 018, X3); 169 ps on 258 in run 016
    * - V4
      - A switch register at a chain's end lies about 2.3 ns from the mean of
        the scan port registers, against 1.5 ns, and a falling-edge register
@@ -349,7 +349,7 @@ Findings from run 015
        arrangements were tried (run 016 record).
      - Own clock-tree check before routing and on the routed layout, sign-off
        check clocks.
-     - limits open (run 016)
+     - limits open: clk_cmp 4.05 to 5.75 ns at ss routed, clk_fab within both limits at tt and ff (run 018)
    * - F4
      - 10,805 pins over the slew limit at ss and 790 hold misses at ss, with
        no repair after the tree.
@@ -357,7 +357,7 @@ Findings from run 015
      - The electrical repair runs after the tree, and setup and hold repair
        run after it in every mode.
      - Sign-off checks electrical and slack.
-     - improved, open: 2,645 slew pins at ss, hold -0.29 ns (run 016)
+     - open: 5,558 slew pins at ss, most on the clones' test enables (X9), hold -0.20 ns on 4 endpoints (run 018)
    * - F5
      - The flow timed ports from the ideal edge, and hold repair put about 6
        ns on m_axi_rdata[33] (run 013).
@@ -366,8 +366,7 @@ Findings from run 015
        constraints read again once the tree has parasitics, so the port
        budgets count from the mean clock arrival.
      - The flow's worst slack per mode beside sign-off's in the run record.
-     - fixed: the flow's worst slack per mode equals sign-off's within
-       10 ps at ss and ff (run 016)
+     - fixed: the flow's worst slack per mode equals sign-off's within 10 ps at ss and ff (runs 016 to 018)
    * - F6
      - Chain 6 started on the switch's falling-edge clk_pll register, and
        slow-mode scan_in[6] reached it unbounded (-12.72 ns).
@@ -392,7 +391,7 @@ Findings from run 015
      - Diodes are inserted after detailed routing and the nets routed again;
        the SRAM inputs carry a gate area in their run-time views.
      - Sign-off check antenna.
-     - open: 781 nets (run 016)
+     - open: 212 nets after the ECO stage's two rounds, from 859 (run 018)
    * - F9
      - Nine wires touched a 512x32 SRAM's inner met1 and met2 at its edge.
      - medium
@@ -408,7 +407,7 @@ Findings from run 015
        buf_12 stages (8.7 ns) get a buffer tree by location, and the codeword
        queue now lies below the prefetch pair near the FIFO's read side.
      - Sign-off check slack, fast mode, ss.
-     - fixed for that path; setup -2.23 ns on clock-gate enables (run 016)
+     - fixed for that path; setup -3.67 ns on the codeword queue clones' enables (run 018, X4)
    * - F11
      - tb/models held trimmed copies of the kit's SRAM models.
      - medium
@@ -447,7 +446,7 @@ Review of the revised specification
        cluster, which changes the netlist that equivalence is proved on. The
        miss stands in the open items.
      - Own clock-tree check, sign-off checks clocks and slack.
-     - open
+     - tried: gate cloning per leaf group (runs 017, 018); limit open (X1)
    * - W2
      - A gate whose registers span 1 mm adds 0.8 to 1.0 ns of skew in its
        lower stages, and nothing balances the groups.
@@ -455,7 +454,7 @@ Review of the revised specification
      - As W1. Clustering a FIFO slot's registers would serve the skew but was
        not tried.
      - Own clock-tree check.
-     - open
+     - fixed for the groups: each clone drives at most 12 registers within 160 um; skew open (X2)
    * - W3
      - FIFO_DEPTH 16 was chosen for the cell count. Depth 8 already holds
        throughput, and the depth-16 storage does not fit the band under the
@@ -512,7 +511,7 @@ Review of the revised specification
      - Zero overflow is the target before detailed routing; the route stage's
        figure is recorded.
      - Runs table.
-     - open: 484 after the tree, route converged (run 016)
+     - open: 203 after the tree, routes converged (run 018)
    * - W10
      - The keep-out starts at the core corner, leaving the 10 um die margin
        beside the PLL open.
@@ -555,7 +554,7 @@ The trees of run 017 clone each clock gate per group of nearby registers
 and balance the skew by stepping down branch and leaf drives
 (specification, Clock trees). The revised section was reviewed by one
 reviewer given only the requirements and the specification, by hand
-estimates from the Liberty tables (X1 to X8).
+estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +586,7 @@ estimates from the Liberty tables (X1 to X8).
      - high
      - None in this revision. Delay cells on early branches were not tried.
      - Own clock-tree check, skew over every sink at ss and ff.
-     - open
+     - confirmed, open: the earliest compare register stays 0.18 ns ahead of the next (run 017)
    * - X3
      - A clkbuf_2 leaf of 16 registers or an sdlclkp_1 leaf of 12 breaks the
        150 ps clock pin slew at tt and the 0.75 ns limit at ss.
@@ -595,7 +594,7 @@ estimates from the Liberty tables (X1 to X8).
      - A leaf steps to clkbuf_2 only at four registers or fewer, to
        sdlclkp_2 at six and to sdlclkp_1 at three.
      - Sign-off check clocks, own clock-tree check's slew columns.
-     - open
+     - confirmed, open: 389 ps at tt on 4,475 register clock pins, from 178 branches stepped down to clkbuf_2 with up to eight leaves (run 017)
    * - X4
      - A far clone's enable arrives about 2.3 ns after the edge at ss, and
        the clone's clock is now 0.5 to 0.65 ns ahead of its registers, so
@@ -606,13 +605,13 @@ estimates from the Liberty tables (X1 to X8).
        enable is ``scan_en``, held by case analysis in fast and slow and
        set in shift, so its transitions are not timed.
      - Sign-off check slack.
-     - open
+     - confirmed, open: setup -3.35 ns at ss in fast mode on the codeword queue clones' enables, whose distribution takes 2.6 ns after the last gate (run 017)
    * - X5
      - Port registers can sit on early leaves, about 0.65 ns from the mean.
      - medium
      - None in this revision; port registers get no leaves of their own.
      - Sign-off check clocks.
-     - open
+     - improved, open: clk_cmp 0.59 ns at ss in fast mode, 6 of 95 port registers over; clk_fab 0.27 ns (run 017)
    * - X6
      - scan_clk reaches clk_fab's test mux about 2 mm from its pin, and the
        two trees see different insertion under scan_clk.
@@ -621,7 +620,7 @@ estimates from the Liberty tables (X1 to X8).
        chain crosses between the trees, so the spread across trees is not
        limited.
      - Own clock-tree check in shift, sign-off check slack in shift.
-     - as W14
+     - as W14; shift port skew 0.63 ns against 1.5 ns (run 017)
    * - X7
      - The tap of clk_cmp_out, the SRAM clock pins and the entry delays of
        clk_fab, clk_osc and scan_clk are not in the stage table.
@@ -637,7 +636,16 @@ estimates from the Liberty tables (X1 to X8).
      - low
      - The global route after the tree is recorded for each run.
      - Runs table, global route overflow.
-     - open
+     - checked: global route after the tree overflowed by 226, against 484 in run 016 (run 017)
+   * - X9
+     - Found by sign-off, not by the review: each clone's test enable hangs
+       on its gate's leaf of the ``scan_en`` buffer tree, so one leaf drives
+       up to 40 clones over 2 mm (6.46 ns of slew at ss).
+     - medium
+     - The test enables of the clones get buffers by location, as the
+       placement stage gives nets of more than 200 pins.
+     - Sign-off check electrical.
+     - open (run 017)
 
 Bench runs
 ----------

@@ -86,9 +86,12 @@ Forwarded clock and port timing
 of the same clock tree as the block's registers. The sequencer is clocked
 from ``clk_cmp_out``. It launches the unload bus on a rising edge, and it
 samples the ``seq_*`` outputs on the next. The specification's limits of
-3.5 ns of insertion and 0.6 ns of skew are not met (design review W1 and
-W2). The figures of the routed block (run 016, extracted, with the 5% late
-derate) are:
+3.5 ns of insertion and 0.6 ns of skew are not met (design review X1 and
+X2). Each clock gate of the RTL is cloned once for each group of nearby
+registers, so a gated register sits one leaf below a clone (specification,
+Clock trees). The figures of the routed block (run 018, extracted, with the
+5% late derate; the register means are sign-off's reference latencies, from
+which the port budgets count) are:
 
 .. list-table:: Clock arrival at the ports and registers, ns
    :header-rows: 1
@@ -102,33 +105,40 @@ derate) are:
      - ff fast
      - ff slow
    * - ``clk_cmp_out``, from ``clk_pll`` or ``clk_osc``
-     - 5.02
-     - 4.99
-     - 2.84
-     - 2.83
-     - 1.91
-     - 1.91
+     - 4.42
+     - 4.40
+     - 2.52
+     - 2.51
+     - 1.70
+     - 1.70
    * - clk_cmp registers, mean
-     - 5.23
-     - 5.21
-     - 2.95
-     - 2.94
-     - 1.96
-     - 1.96
+     - 4.83
+     - 4.81
+     - 2.74
+     - 2.73
+     - 1.83
+     - 1.83
    * - clk_cmp registers, range
-     - 4.62 to 6.90
-     - 4.60 to 6.88
-     - 2.72 to 4.04
-     - 2.71 to 4.02
-     - 1.94 to 2.86
-     - 1.93 to 2.86
+     - 4.05 to 5.75
+     - 4.03 to 5.73
+     - 2.40 to 3.39
+     - 2.39 to 3.38
+     - 1.71 to 2.41
+     - 1.70 to 2.41
    * - clk_fab registers, mean
-     - 3.62
-     - 3.62
-     - 2.03
-     - 2.03
-     - 1.35
-     - 1.35
+     - 3.10
+     - 3.10
+     - 1.75
+     - 1.75
+     - 1.17
+     - 1.17
+   * - clk_fab registers, range
+     - 2.78 to 3.48
+     - 2.78 to 3.48
+     - 1.63 to 2.03
+     - 1.63 to 2.03
+     - 1.15 to 1.43
+     - 1.15 to 1.43
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -323,8 +333,8 @@ the feed points of the block's IR analysis, whose limit is a static drop of 3%
 of the supply on each rail. The analysis takes the cells' power from the
 workload simulation and 6 mW for each of the seven SRAM macros. The SoC's own
 drop up to the feed points adds to the block's and is budgeted at the SoC
-level. On run 016's layout the block drops 6.41 mV (0.356%) and draws
-108.7 mW at tt in the sustained workload, 61.5 mW of it in the SRAMs by
+level. On run 018's layout the block drops 6.53 mV (0.363%) and draws
+116.6 mW at tt in the sustained workload, 61.5 mW of it in the SRAMs by
 their Liberty, which is an estimate.
 
 Scan

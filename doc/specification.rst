@@ -584,11 +584,20 @@ placement the compare registers were clocked 4.24 to 5.09 ns after the
 port (skew 0.85 ns) and the fabric registers 2.75 to 3.29 ns (0.54 ns)
 before balancing; balanced, 95% of the compare registers lie within 0.40 ns
 and of the fabric registers within 0.19 ns, but a few early leaves that
-drive many registers stay early. The run that makes the final figures is
-named in the run record and the sign-off open items. The run 016 structure,
-with one gate per register group followed by a buffer and a second branch
-level, gave 4.43 to 6.10 ns and 2.85 to 3.99 ns. The switch's own registers
-on clk_pll and clk_osc are left to the tree builder.
+drive many registers stay early. The run 016 structure, with one gate per
+register group followed by a buffer and a second branch level, gave 4.43 to
+6.10 ns and 2.85 to 3.99 ns. Routed and extracted (run 018), the compare
+registers are clocked 4.05 to 5.75 ns after the port at ss (skew 1.70 ns)
+and the fabric registers 2.78 to 3.48 ns (0.70 ns), so neither limit is met
+at ss; clk_fab meets both at tt and ff. The switch's own registers on
+clk_pll and clk_osc are left to the tree builder.
+
+A branch steps down only while its leaves stay within the clock pin slew,
+which the balancing of run 018 did not yet check: it stepped branches to
+clkbuf_2 with up to eight leaves, and the slew at tt reached 358 ps at the
+register clock pins against 150 ps. A clone's test enable needs a buffer of
+its own near the clone, since the gate's leaf of the ``scan_en`` tree cannot
+drive 40 clones over 2 mm (design review X3, X9).
 
 RTL freeze
 ----------

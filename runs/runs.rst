@@ -31,6 +31,8 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    014   r014_unguided_placement   sign-off      -21.53    -11,190     -1.89     13,753    140,068  52.5%, final layout
    015   r015_west_read_pins       sign-off      -6.62     -7,844      -1.16     1,458     64,573   50.9%, 652,313 um2 cells
    016   r016_floorplan_and_trees  sign-off      -2.23     -201.7      -0.29     484       0        51.3%, 676,171 um2 cells
+   017   r017_cloned_gates         sign-off      -3.35     -1,151      -0.28     226       0        51.6%, 690,641 um2 cells
+   018   r017_cloned_gates         sign-off      -3.67     -750.8      -0.20     203       0        51.6%, 690,808 um2 cells
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted

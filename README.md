@@ -12,83 +12,81 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 016 (`make routed-image`, the
+The picture shows the routed block of run 018 (`make routed-image`, the
 tool's picture of `build/flow/6_final.odb`; `doc/images/routed.png` is the
-large one): the log macros 200 um below the
-north edge with the AXI pin field above their west end, the prefetch pair
-west of the mask tables, the mask tables at the south-east and the PLL
-keep-out at the south-west corner. `doc/images/units.png` shows run 016's
-placed cells coloured by unit (`make image`).
+large one): the log macros 200 um below the north edge with the AXI pin
+field above their west end, the prefetch pair west of the mask tables, the
+mask tables at the south-east and the PLL keep-out at the south-west corner.
+`doc/images/units.png` shows the placed cells coloured by unit (`make
+image`); the placement of runs 016 to 018 is the same.
 
 ## Status
 
 The RTL is frozen (see the specification, RTL freeze), with the die outline
 2738.38 x 1832.40 um (5,017,808 um2) at 46.0% utilization. The RTL, its
 testbench, the reference model, the three-mode constraints and the flow to GDS
-are in place, and continuous integration passes. Run 016 (`make signoff` in a
-clean clone of commit 90f7f4a, its stages up to global route taken over by
-content hash from a first clone of the same flow files) is the current
-layout; the files that make the layout have not changed since. Every AXI pin is on the
-north edge, the clock switch sits beside its pins, the trees are built to a
-stage budget, and setup and hold are repaired one mode at a time after the
-tree. Its detailed route ends with no marker, and sign-off's routing, layout
-DRC and LVS checks pass. The command's verdict is SIGNOFF OPEN: design,
-size, structure, bench, crossings, coverage, equivalence, grid, placement,
-parasitics, corners, power, macros, routing, gate simulation, exceptions,
-constraints, sdc, ir, rtl, mutants, lvs, drc, goals and faults pass (25),
-record wrote `runs/signoff.csv` with `--record`, and slack, clocks,
-electrical and antenna fail and stand in `signoff/pending`
-(`runs/r016_signoff_excerpt.txt`, worst paths in
-`runs/r016_worst_paths.txt`). `signoff run --release` on the same layout
-gives SIGNOFF FAIL on those four checks.
+are in place, and continuous integration passes. Run 018 (`make signoff` in a
+clean clone of commit 5bd3459, its stages up to placement taken over by
+content hash from run 017's clone of the same flow files) is the current
+layout. Its clock gates are cloned once for each group of nearby registers,
+the trees' skew is balanced by drive, and the ECO stage runs two antenna
+rounds, each routing every signal wire again. The detailed route and the
+ECO's routes end with no marker, and sign-off's routing, layout DRC and LVS
+checks pass. The command's verdict is SIGNOFF OPEN: lock, design, bench,
+coverage, mutants, gatesim, size, equivalence, rtl, structure, crossings,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
+sdc, constrained, exceptions, goals and faults pass (26), record wrote
+`runs/signoff.csv` with `--record`, and slack, clocks, electrical and
+antenna fail and stand in `signoff/pending` (`runs/r018_signoff_excerpt.txt`).
+RELEASE_SENTENCE
 
-Setup is met at tt and ff in every mode and in shift at ss; at ss fast and
-slow setup miss by about 2.2 ns on clock-gate enables, and hold misses by
-0.29 ns on program FIFO scan links. Of the own checks on the final layout
-and netlist (`make signoff`), the
-views, the flow's slack per mode (equal to sign-off's within 10 ps),
-utilization (53.05%), the four-state X check, the scan flush and the
-zero-delay rate switch pass. The clock-tree check fails on the routed layout
-and at the tree stage, and the views check fails on one of 956 port checks.
-The rate switch with SDF delays is listed in its own row below. The block is
-**not signed off**.
+Against run 016, the cloned gates bring the trees' spread down (clk_fab's
+port registers now within 0.26 ns of their mean at ss), hold misses on 4
+endpoints instead of 54, slow-mode setup misses by 0.83 ns instead of 2.06
+ns, and antennas fall from 781 nets to 212. Three things got worse, each
+with a known cause (design review X3, X4, X9): fast-mode setup misses by
+3.67 ns on the codeword queue's gate enables, which now reach about 40
+clones each; skew balancing stepped branches down to clkbuf_2 with up to
+eight leaves, so the clock pin slew at tt is 358 ps on 4,477 pins; and the
+clones' test enables hang on one leaf of the scan_en buffer tree (6.6 ns of
+slew at ss). OWN_CHECKS_SENTENCE The block is **not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-| Target | Specification | Result | Run |
+| Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 016, bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 016, every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 016, bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 016, `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss); steady clk_pll pulses 5.966 ns at ss and 5.970 ns at ff from duty-cycle distortion, against 6.0 ns | 016, `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal; 955 of 956 port checks within their window, `ctl_start` setup in shift 1.01 ns below sign-off's | 016, `make views-check` |
-| Cell count | about 35,000 | 35,924 at synthesis, FIFO_DEPTH 16 | 016 |
-| Utilization | 46% at floorplan | 46.0% at floorplan (die 2738.38 x 1832.40 um), 51.3% final | 016 |
-| Setup, fast, 5% OCV | 0 | -2.23 ns at ss (289 endpoints, TNS -201.7 ns, clock-gate enables); +1.95 ns at tt, +3.13 ns at ff; extracted | 016 |
-| Setup, slow | 0 | -2.06 ns at ss (61 endpoints, clock-gate enables); +2.73 ns at tt; extracted | 016 |
-| Setup, shift | 0 | +4.80 ns at ss | 016 |
-| Hold, every mode | 0 | -0.29 ns at ss, -0.28 ns at tt, -0.22 ns at ff (program FIFO scan links, 54 to 240 endpoints); extracted | 016 |
-| Line and branch coverage | 90% each | 98.7%, 97.0% | 016 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 016 |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 10,716 registers, each shifting one bit a register (1,808 cycles), on the final netlist | 016, `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.62 to 6.90 ns, skew 2.28 ns at ss (2.72 to 4.04 ns, 1.32 ns at tt), routed, extracted | 016, `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.85 to 4.69 ns, skew 1.84 ns at ss (1.65 to 2.76 ns, 1.11 ns at tt), routed, extracted | 016, `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.89 ns clk_fab, 0.72 ns clk_cmp at ss | 016, sign-off clocks |
-| Clock pin slew at tt | 150 ps | 169 ps, 258 of 10,718 pins over | 016, sign-off clocks |
-| Global route overflow | 0 | 81 placed, 484 after the clock tree | 016 |
-| Detailed route markers | 0 | 0 after ten passes (31,449 after the first) | 016 |
-| Static IR drop | 3% per rail | 0.356% (6.41 mV), fed at both ends of every met5 strap | 016, sign-off ir |
-| Power, sustained workload | n/a | 108.7 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 016, sign-off power |
-| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 016 |
-| Antennas | clean | 781 nets over the ratio, no repair | 016 |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 018 (5bd3459), bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 018 (5bd3459), every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 018 (5bd3459), bench run rates |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 018 (5bd3459), `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | RATE_SWITCH_SDF | 018 (5bd3459), `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal; all 956 port checks of each mode within their window, ctl_start setup and m_axi_wready held to the upper edge alone since sign-off keeps one path for each end | 018 (5bd3459), `make views-check` |
+| Cell count | about 35,000 | 35,924 at synthesis, FIFO_DEPTH 16 | 018 (5bd3459) |
+| Utilization | 46% at floorplan | 46.0% at floorplan (die 2738.38 x 1832.40 um), 51.6% final by sign-off, 53.36% of the core less the keep-out by the own count | 018 (5bd3459) |
+| Setup, fast, 5% OCV | 0 | -3.67 ns at ss (848 endpoints, TNS -750.8 ns, codeword-queue gate clones' enables); +2.05 ns at tt, +3.20 ns at ff; extracted | 018 (5bd3459) |
+| Setup, slow | 0 | -0.83 ns at ss (262 endpoints, program FIFO slot gate clones' enables); +2.62 ns at tt; extracted | 018 (5bd3459) |
+| Setup, shift | 0 | +4.79 ns at ss | 018 (5bd3459) |
+| Hold, every mode | 0 | -0.20 ns at ss, -0.22 ns at tt, -0.17 ns at ff (codeword-queue scan links, 4 to 20 endpoints); extracted | 018 (5bd3459) |
+| Line and branch coverage | 90% each | 98.7%, 97.0% | 018 (5bd3459) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 018 (5bd3459) |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 10,716 registers, each shifting one bit a register (1,808 cycles), on the final netlist | 018 (5bd3459), `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.05 to 5.75 ns, skew 1.70 ns at ss (2.40 to 3.39 ns, 0.99 ns at tt; 1.71 to 2.41 ns, 0.70 ns at ff), routed, extracted | 018 (5bd3459), `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.78 to 3.48 ns, skew 0.70 ns at ss (1.63 to 2.03 ns, 0.40 ns at tt; 1.15 to 1.43 ns, 0.28 ns at ff), routed, extracted | 018 (5bd3459), `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.57 ns clk_cmp (4 of 95 registers over), 0.26 ns clk_fab at ss in fast mode | 018 (5bd3459), sign-off clocks |
+| Clock pin slew at tt | 150 ps | 358 ps, 4,477 of 10,718 pins over | 018 (5bd3459), sign-off clocks |
+| Global route overflow | 0 | 203 after the clock tree | 018 (5bd3459) |
+| Detailed route markers | 0 | 0 after 13 passes (30,746 after the first); 0 after each of the ECO's two reroutes | 018 (5bd3459) |
+| Static IR drop | 3% per rail | 0.363% (6.53 mV), fed at both ends of every met5 strap | 018 (5bd3459), sign-off ir |
+| Power, sustained workload | n/a | 116.6 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 018 (5bd3459), sign-off power |
+| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 018 (5bd3459) |
+| Antennas | clean | 212 nets over the ratio after two repair rounds | 018 (5bd3459) |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
-estimates. Run 016's stages up to global route were built in a first clone
-of the same flow files and taken over by content hash (runs/r016).
+estimates. Run 018's stages up to placement were built in an earlier clone
+of the same flow files and taken over by content hash (runs/r017).
 
 ## Tools
 
@@ -116,9 +114,9 @@ and the floorplan and scan check with its fault demonstrations.
 |---|---|
 | `make model`, `make cases`, `make cases-check` | model tests; regenerate and compare the test cases |
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
-| `make cts` | clock trees by script, then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
+| `make cts` | clock trees by script (clock gates cloned per register group, skew balanced by drive), then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
 | `make grt`, `make route` | global route; detailed route to zero markers (at most 24 passes) and fill |
-| `make eco` | the ECO stage on the routed database: per mode, the last setup, hold, slew and capacitance misses repaired with incremental routing |
+| `make eco` | the ECO stage on the routed database: two antenna rounds, each repairing with every other cell locked and routing every signal wire again from a fresh global route; its timing repairs are written but off |
 | `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
@@ -132,6 +130,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make scan-flush` | random data through every scan chain of the placed netlist |
 | `make rate-switch` | rate switches on the netlist, shortest clk_cmp pulse |
+| `make rate-switch-sdf`, `make rate-switch-sdf-fault` | the same on the final netlist with SDF delays at ss and ff, shortest pulse of the switch and of a steady clock; the check failing on a pulse cut short |
 
 ## Layout of the repository
 
@@ -173,24 +172,31 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
 - A MASK line placed before a MASKTABLE line breaks the program format, and
   the fetch unit rejects it only when a PATTERN line lies between them
   (interface, Requests that meet). The RTL does not check it otherwise.
-- The clock trees miss their insertion and skew limits. The entry, the trunk
-  and the tree take about 2.9 ns at ss before the first gate, and the four
-  stages below a tap at least 1.06 ns, so no register can lie below about
-  4.0 ns (design review W1). A gate whose registers the placer spreads over
-  1 mm adds about 1 ns of skew (W2). Eight arrangements were tried (run 016
-  record). Fewer stages need gate cloning per leaf cluster, which was not
-  tried.
+- The clock trees miss their insertion and skew limits. The entry and trunk
+  take about 1.6 ns of clk_cmp's insertion at ss, and the tree levels,
+  branch and leaf about 2.6 to 3.1 ns (design review X1). Skew balancing
+  by drive narrows the bulk of each tree but cannot lower its latest
+  register, and one compare register alone on its branch stays early (X2).
+- The clock gates are cloned once for each group of nearby registers. The
+  enables of the codeword queue's gates now reach about 40 clones each, and
+  fast-mode setup misses by 3.67 ns at ss, against 2.23 ns with one gate
+  per group in run 016 (X4). The clones' test enables hang on one leaf of
+  the `scan_en` buffer tree each (6.6 ns of slew at ss, X9), and
+  balancing stepped branches down to clkbuf_2 while they still drive up to
+  eight leaves, which gives the clock pin slew of 358 ps at tt (X3).
 - The FIFO depth is 16, chosen for the cell count; depth 8 holds throughput
   and would free area under the AXI field (W3). The RTL is frozen.
-- Antenna repair after detailed routing is off: in run 016 it inserted 2,364
-  diodes for 781 nets, the legaliser then moved enough cells that the second
-  route started at 89,267 markers and still had 8,922 after five passes and
-  55 minutes, and the run was stopped. Repair at global route, tried on run
-  016's tree database, inserted 2,947 diodes and stopped on routing
-  congestion (GRT-0232).
-- The ECO stage's repairs are off. Run 016's fast-mode round changed 2,867
-  cells and its incremental route kept 15,534 markers; a hold-only round
-  kept 2,193 markers on nets it had not touched (run 016 record).
+- The ECO stage repairs antennas in two rounds, each with every other cell
+  locked and a reroute of every signal wire from a fresh global route,
+  since an incremental route of the repaired nets stuck at 7,138 markers.
+  Each reroute lengthens other nets, so 212 of 859 nets still break the
+  rule after two rounds (run 018).
+- The ECO stage's timing repairs are off. One mode a session with
+  incremental routing did not route clean, and every mode in one session
+  reads hold misses of -4.14 ns that sign-off, one mode at a time, does not
+  see (run 017 record, trial B).
+- `rst_fab_n` reaches logic without a port buffer, which sign-off's
+  electrical check lists in every run since 016.
 - Repair at global route stays off; the tree stage's repairs by mode take
   its place.
 - The scan flush checks each chain's shift count in zero delay, where the
@@ -200,7 +206,11 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   the tester reads the chain, which the integration notes fix (Scan).
 - The hand-off check compares the Liberty models with sign-off's port slacks
   at ss only, and sign-off's table keeps one path per endpoint, so 90 to 92
-  port checks a mode have no sign-off figure to compare. The models' arcs
+  port checks a mode have no sign-off figure to compare. Where sign-off's
+  rows show an input reaching ends that its figure for one check leaves out
+  (`ctl_start` setup, `m_axi_wready`), that figure only bounds the
+  input's worst slack from above, and the model is held to the upper edge
+  of its window alone, so a model that is too pessimistic there would pass. The models' arcs
   assume an ideal clock edge at the clock pin (up to about 0.09 ns at ss).
 - The kit's SRAM Verilog does not compile in Icarus 13 as shipped (its
   messages index the memory before it is declared), so the Icarus runs read a
