@@ -125,7 +125,10 @@ and thirteen passes, and each of the ECO's two reroutes in 10 to 14 passes.
    ==================================  ==================  ==================  ==================
 
 Routing, DRC and LVS stay clean, and 26 checks pass in both runs (lock
-passes now that the clone sits beside the locked files). The trees' spread
+passes now that the clone sits beside the locked files). ``signoff run
+--release`` on run 018's layout, after the recording run, gives SIGNOFF FAIL
+on antenna, slack, clocks and electrical, with 27 checks passing (record
+among them). The trees' spread
 at the port registers is within its limit for clk_fab at every corner and
 for clk_cmp at tt and ff, and hold misses on a handful of codeword queue
 scan links. Three figures got worse, each with its cause read from the
@@ -154,3 +157,22 @@ On the routed and extracted block of run 017 the own clock-tree check read
 clk_cmp at 4.11 to 5.89 ns (skew 1.77 ns) and clk_fab at 2.79 to 3.47 ns
 (0.67 ns) at ss, against 4.62 to 6.90 ns and 2.85 to 4.69 ns in run 016.
 Run 018's figures stand in the README.
+
+The rate switch with SDF delays on run 018's netlist shows no pulse that
+the switch cuts (the shortest pulse an enable shapes is 37.9 ns at ss and
+36.9 ns at ff). The steady clk_pll clock loses 32 ps of its high phase up to
+the test mux, as in run 016, and the trees add a further 63 ps to the low
+phase, so ``clk_cmp_out`` carries 5.937 ns low pulses at ss and 5.948 ns at
+ff against 6.0 ns. Icarus also could not insert 51 wire delays, from
+``m_axi_rdata`` ports into the antenna diodes that the ECO put on those port
+nets, and the check fails on that alone:
+
+.. code-block:: text
+
+   clk_pll  test_mux     rise      0.887     0.887   0.886
+   clk_pll  test_mux     fall      0.855     0.855   0.854
+   clk_pll  clk_cmp_out  rise      4.216     4.216   4.213
+   clk_pll  clk_cmp_out  fall      4.279     4.279   4.274
+   error: the simulator could not insert 51 wire delays, see sim.err
+   error: not annotated: m_axi_rdata[0] ANTENNA_4100: Could not find intermodpath!
+   below 6.0 ns: clk_cmp_out pll low pulse 5.937 ns at 505.216 ns

@@ -26,9 +26,9 @@ The RTL is frozen (see the specification, RTL freeze), with the die outline
 2738.38 x 1832.40 um (5,017,808 um2) at 46.0% utilization. The RTL, its
 testbench, the reference model, the three-mode constraints and the flow to GDS
 are in place, and continuous integration passes. Run 018 (`make signoff` in a
-clean clone of commit 5bd3459, its stages up to placement taken over by
-content hash from run 017's clone of the same flow files) is the current
-layout. Its clock gates are cloned once for each group of nearby registers,
+clean clone of commit 5bd3459, its stages up to placement and the chain
+report of global placement taken over by content hash from run 016's clone,
+see runs/r017) is the current layout. Its clock gates are cloned once for each group of nearby registers,
 the trees' skew is balanced by drive, and the ECO stage runs two antenna
 rounds, each routing every signal wire again. The detailed route and the
 ECO's routes end with no marker, and sign-off's routing, layout DRC and LVS
@@ -38,18 +38,27 @@ placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
 sdc, constrained, exceptions, goals and faults pass (26), record wrote
 `runs/signoff.csv` with `--record`, and slack, clocks, electrical and
 antenna fail and stand in `signoff/pending` (`runs/r018_signoff_excerpt.txt`).
-RELEASE_SENTENCE
+`signoff run --release` on the same layout gives SIGNOFF FAIL on those four
+checks, with 27 passing (record among them).
 
-Against run 016, the cloned gates bring the trees' spread down (clk_fab's
-port registers now within 0.26 ns of their mean at ss), hold misses on 4
-endpoints instead of 54, slow-mode setup misses by 0.83 ns instead of 2.06
-ns, and antennas fall from 781 nets to 212. Three things got worse, each
+Against run 016, the trees' spread is smaller (clk_fab's port registers
+now within 0.26 ns of their mean at ss), hold misses on 4 endpoints instead
+of 54, slow-mode setup misses by 0.83 ns instead of 2.06 ns after the
+shift-mode hold split, and antennas fall from 781 nets to 212. Three things got worse, each
 with a known cause (design review X3, X4, X9): fast-mode setup misses by
 3.67 ns on the codeword queue's gate enables, which now reach about 40
 clones each; skew balancing stepped branches down to clkbuf_2 with up to
 eight leaves, so the clock pin slew at tt is 358 ps on 4,477 pins; and the
 clones' test enables hang on one leaf of the scan_en buffer tree (6.6 ns of
-slew at ss). OWN_CHECKS_SENTENCE The block is **not signed off**.
+slew at ss). Of the own checks on the final layout and
+netlist (`make signoff`), the views, the views check in all three modes,
+the flow's slack per mode (equal to sign-off's within 1 ps), utilization
+(53.36%), the four-state X check, the scan flush and the zero-delay rate
+switch pass. The clock-tree check fails on the routed layout and at the
+tree stage. The rate switch with SDF delays fails: the switch itself cuts no pulse, but
+duty-cycle distortion on the steady clock path leaves 5.937 ns pulses at
+`clk_cmp_out`, and Icarus could not annotate 51 wire delays into antenna
+diodes. The block is **not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -61,7 +70,7 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | 018 (5bd3459), every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 018 (5bd3459), bench run rates |
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 018 (5bd3459), `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | RATE_SWITCH_SDF | 018 (5bd3459), `make rate-switch-sdf` |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss); steady clk_pll pulses 5.968 ns high at the test mux and 5.937 ns low at `clk_cmp_out` at ss, 5.948 ns at ff, from duty-cycle distortion, against 6.0 ns; 51 wire delays into antenna diodes on port nets not annotated, which fails the check | 018 (5bd3459), `make rate-switch-sdf` |
 | Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal; all 956 port checks of each mode within their window, ctl_start setup and m_axi_wready held to the upper edge alone since sign-off keeps one path for each end | 018 (5bd3459), `make views-check` |
 | Cell count | about 35,000 | 35,924 at synthesis, FIFO_DEPTH 16 | 018 (5bd3459) |
 | Utilization | 46% at floorplan | 46.0% at floorplan (die 2738.38 x 1832.40 um), 51.6% final by sign-off, 53.36% of the core less the keep-out by the own count | 018 (5bd3459) |
