@@ -161,9 +161,9 @@ Run 018's figures stand in the README.
 The rate switch with SDF delays on run 018's netlist shows no pulse that
 the switch cuts (the shortest pulse an enable shapes is 37.9 ns at ss and
 36.9 ns at ff). The steady clk_pll clock loses 32 ps of its high phase up to
-the test mux, as in run 016, and the trees add a further 63 ps to the low
-phase, so ``clk_cmp_out`` carries 5.937 ns low pulses at ss and 5.948 ns at
-ff against 6.0 ns. Icarus also could not insert 51 wire delays, from
+the test mux, as in run 016. The compare tree then delays falling edges by
+95 ps more than rising ones, so ``clk_cmp_out`` carries 5.937 ns low pulses
+at ss and 5.948 ns at ff against 6.0 ns. Icarus also could not insert 51 wire delays, from
 ``m_axi_rdata`` ports into the antenna diodes that the ECO put on those port
 nets, and the check fails on that alone:
 
