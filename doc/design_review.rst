@@ -243,7 +243,7 @@ Second review
      - known limit
 
 Review of the revision after the first full pass
------------------------------------------------
+------------------------------------------------
 
 The first layout to reach sign-off (run 015) missed on the pin plan, the
 clock entry, the trees and routing. The revision was reviewed by one

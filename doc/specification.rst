@@ -510,11 +510,11 @@ edge shapes in LVS (run 015).
                channels (AW, W and B), each group with a share of the field
                in proportion to its pin count. The field ends 1.6 mm short
                of the north-east corner.
-   East       unload and sequencer pins and ``clk_cmp_out``, lower half
-   South      ``clk_pll``, ``clk_osc`` and ``scan_clk`` within 20 um east of
+   East        unload and sequencer pins and ``clk_cmp_out``, lower half
+   South       ``clk_pll``, ``clk_osc`` and ``scan_clk`` within 20 um east of
                the keep-out, then the rate, reset, test and scan pins of
                chains 0 to 11
-   West       scan pins of chains 12 to 15, just below the middle
+   West        scan pins of chains 12 to 15, just below the middle
    ==========  ==============================================================
 
 Signals are routed on met1 to met4. The grid is met1 rails with met4 straps

@@ -1,5 +1,5 @@
-Run 017: cloned clock gates, antenna rounds in the ECO stage
-===========================================================
+Runs 017 and 018: cloned clock gates, antenna rounds in the ECO stage
+=====================================================================
 
 Clock trees
 -----------
