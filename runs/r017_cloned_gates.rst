@@ -176,3 +176,33 @@ nets, and the check fails on that alone:
    error: the simulator could not insert 51 wire delays, see sim.err
    error: not annotated: m_axi_rdata[0] ANTENNA_4100: Could not find intermodpath!
    below 6.0 ns: clk_cmp_out pll low pulse 5.937 ns at 505.216 ns
+
+Trials after run 018
+--------------------
+
+Two changes were tried at the tree stage on run 018's placement, in a copy
+of the tree script that the flow does not use yet, and measured with the
+placement estimate at tt (fast mode's constraints, ``tt_025C_1v80``), with
+the spread of the registers' clock arrival at ss after balancing as the
+tree stage reports it:
+
+.. table:: Slew at the tree stage at tt, placement estimate
+
+   ==================================================  ====================  ===============  ==============  ==============
+   Tree                                                register clock pins   test enables     clk_cmp spread  clk_fab spread
+                                                       worst, over 150 ps    worst            at ss           at ss
+   ==================================================  ====================  ===============  ==============  ==============
+   run 016                                             0.205 ns, 367         0.42 ns          1.68 ns         1.15 ns
+   run 018, balanced by branch and leaf                0.363 ns, 4,920       3.12 ns          0.95 ns         0.63 ns
+   test enables buffered by location, branch steps     0.362 ns, 6,341       0.62 ns          0.94 ns         0.62 ns
+   only while the leaves stay few
+   the same, balanced by branch alone                  0.218 ns, 1,000       0.62 ns          0.91 ns         0.57 ns
+   ==================================================  ====================  ===============  ==============  ==============
+
+A buffer tree by location on each gate's test-enable net (fanout 12, buf_4)
+takes the clones' test enables from 3.1 ns to 0.62 ns at tt. The slew at the
+register clock pins comes from the leaf steps (clones down to sdlclkp_1 and
+sdlclkp_2), not from the branch steps: balancing by branch alone, with a
+branch stepping to clkbuf_4 only at four leaves or fewer and to clkbuf_2 at
+two, brings it back to the unbalanced tree's figure and also narrows the
+spread. Neither change has run through routing and sign-off.
