@@ -594,7 +594,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
      - A leaf steps to clkbuf_2 only at four registers or fewer, to
        sdlclkp_2 at six and to sdlclkp_1 at three.
      - Sign-off check clocks, own clock-tree check's slew columns.
-     - confirmed, open: 389 ps at tt on 4,475 register clock pins, from 178 branches stepped down to clkbuf_2 with up to eight leaves (run 017)
+     - confirmed, open: 389 ps at tt on 4,475 register clock pins in run 017 and 358 ps in run 018, from the leaf steps (653 clones on sdlclkp_1); balancing by branch alone keeps the unbalanced tree's slew (trial after run 018)
    * - X4
      - A far clone's enable arrives about 2.3 ns after the edge at ss, and
        the clone's clock is now 0.5 to 0.65 ns ahead of its registers, so

@@ -592,10 +592,11 @@ and the fabric registers 2.78 to 3.48 ns (0.70 ns), so neither limit is met
 at ss; clk_fab meets both at tt and ff. The switch's own registers on
 clk_pll and clk_osc are left to the tree builder.
 
-A branch steps down only while its leaves stay within the clock pin slew,
-which the balancing of run 018 did not yet check: it stepped branches to
-clkbuf_2 with up to eight leaves, and the slew at tt reached 358 ps at the
-register clock pins against 150 ps. A clone's test enable needs a buffer of
+The balancing of run 018 also stepped leaves down (653 clones to
+sdlclkp_1), and the slew at tt reached 358 ps at the register clock pins
+against 150 ps; balancing by branch alone, with a branch stepping only
+while it drives few leaves, keeps the slew of the unbalanced tree (run 017
+record, trials after run 018). A clone's test enable needs a buffer of
 its own near the clone, since the gate's leaf of the ``scan_en`` tree cannot
 drive 40 clones over 2 mm (design review X3, X9).
 

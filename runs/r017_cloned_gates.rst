@@ -140,9 +140,10 @@ reports:
   2 mm, 2.6 ns after its last logic gate (``runs/r018_worst_paths.txt``).
   The clone's clock comes about 1.5 ns later than the old gate's, which
   does not make up for it.
-- The clock pin slew. Balancing stepped 178 branches down to clkbuf_2 and
-  100 to clkbuf_4, each still driving up to eight leaves, and 653 clones
-  down to sdlclkp_1, so the leaves see slow input edges.
+- The clock pin slew. Balancing stepped 653 clones down to sdlclkp_1 and
+  965 to sdlclkp_2, and 178 branches to clkbuf_2 while they still drive up
+  to eight leaves. The trials after run 018 below show the leaf steps to be
+  the cause.
 - The slew over the limit at ss. Each clone's test enable was connected to
   the net of its gate's test enable, one leaf of the scan_en buffer tree,
   which then drives up to 40 clones over 2 mm (6.6 ns at ss). The enable is

@@ -47,8 +47,9 @@ of 54, slow-mode setup misses by 0.83 ns instead of 2.06 ns after the
 shift-mode hold split, and antennas fall from 781 nets to 212. Three things got worse, each
 with a known cause (design review X3, X4, X9): fast-mode setup misses by
 3.67 ns on the codeword queue's gate enables, which now reach about 40
-clones each; skew balancing stepped branches down to clkbuf_2 with up to
-eight leaves, so the clock pin slew at tt is 358 ps on 4,477 pins; and the
+clones each; skew balancing stepped leaves down to weaker drives (653
+clones to sdlclkp_1), so the clock pin slew at tt is 358 ps on 4,477 pins;
+and the
 clones' test enables hang on one leaf of the scan_en buffer tree (6.6 ns of
 slew at ss). Of the own checks on the final layout and
 netlist (`make signoff`), the views, the views check in all three modes,
@@ -191,8 +192,11 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   fast-mode setup misses by 3.67 ns at ss, against 2.23 ns with one gate
   per group in run 016 (X4). The clones' test enables hang on one leaf of
   the `scan_en` buffer tree each (6.6 ns of slew at ss, X9), and
-  balancing stepped branches down to clkbuf_2 while they still drive up to
-  eight leaves, which gives the clock pin slew of 358 ps at tt (X3).
+  balancing stepped leaves down to sdlclkp_1 and sdlclkp_2, which gives the
+  clock pin slew of 358 ps at tt (X3). A tree-stage trial after run 018
+  balanced by branch alone brought the slew back to the unbalanced tree's
+  0.218 ns, and a buffer tree on the test enables took them to 0.62 ns
+  (runs/r017); neither has run to sign-off.
 - The FIFO depth is 16, chosen for the cell count; depth 8 holds throughput
   and would free area under the AXI field (W3). The RTL is frozen.
 - The ECO stage repairs antennas in two rounds, each with every other cell
