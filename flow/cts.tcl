@@ -109,12 +109,19 @@ proc tree_arrival {pin} {
 # stage of the first trial with cloned gates the compare registers spread
 # over 0.86 ns at ss (limit 0.6), 0.36 ns of it in the binary tree and 0.17
 # ns between a clone of one register and one of six. The latest leaf of
-# each tree at the start is the target. First the branches, then the
-# leaves: in each round a cell whose latest leaf is early against the
+# each tree at the start is the target. First the bottom nodes of the
+# binary tree, each of which drives the branches of one region, then the
+# branches: in each round a cell whose latest leaf is early against the
 # target by more than the next smaller drive adds is given that drive, and
 # a cell that a resize made later than the target goes back to the drive it
-# had. A leaf steps down only while it drives few registers, so that the
-# slew at the register clock pins stays sharp.
+# had. A cell steps down only while it drives few loads, and a node only
+# to clkinv_8: clkinv_4 gave 0.77 ns at its branches at ss (limit 0.75 ns).
+# In the trials after run 018 the regions reached their branches between
+# 3.54 and 4.01 ns at ss, against 0.03 ns within one region, and the node
+# rounds took the compare tree's spread from 0.99 to 0.78 ns. The leaves keep their drive:
+# in run 018 the leaves' rounds stepped 653 gate clones down to sdlclkp_1,
+# and the register clock pins then read 358 ps at tt against 150 ps (design
+# review X3).
 proc leaf_output {leaf} {
   set output [$leaf findITerm GCLK]
   if {$output eq "NULL"} {
@@ -125,49 +132,54 @@ proc leaf_output {leaf} {
 
 proc balance_trees {} {
   global block library
-  # next smaller drive, the delay it adds at least, and the most registers
-  # that a leaf of that drive may clock
+  # next smaller drive, the delay it adds at least, and the most loads that
+  # a cell of that drive may drive
   set smaller {
-    sky130_fd_sc_hd__clkbuf_16 {sky130_fd_sc_hd__clkbuf_8 0.06 0}
-    sky130_fd_sc_hd__clkbuf_8 {sky130_fd_sc_hd__clkbuf_4 0.10 10}
+    sky130_fd_sc_hd__clkinv_16 {sky130_fd_sc_hd__clkinv_8 0.06 32}
+    sky130_fd_sc_hd__clkbuf_16 {sky130_fd_sc_hd__clkbuf_8 0.06 8}
+    sky130_fd_sc_hd__clkbuf_8 {sky130_fd_sc_hd__clkbuf_4 0.10 8}
     sky130_fd_sc_hd__clkbuf_4 {sky130_fd_sc_hd__clkbuf_2 0.20 4}
-    sky130_fd_sc_hd__sdlclkp_4 {sky130_fd_sc_hd__sdlclkp_2 0.10 6}
-    sky130_fd_sc_hd__sdlclkp_2 {sky130_fd_sc_hd__sdlclkp_1 0.20 3}
+    sky130_fd_sc_hd__clkbuf_2 {sky130_fd_sc_hd__clkbuf_1 0.20 2}
   }
   set targets {}
   set previous {}
-  foreach level {branch leaf} {
+  foreach level {node branch} {
     for {set round 1} {$round <= 6} {incr round} {
       estimate_parasitics -placement
       sta::worst_slack_cmd max
       set changes 0
       foreach prefix {clk_cmp clk_fab} {
-        # latest leaf output under each branch, or of each leaf
+        # latest leaf output under each branch, or under each bottom node of
+        # the binary tree (the driver of a set of branches), and the loads
         set latest {}
-        set sinks {}
+        set loads {}
         foreach inst [$block getInsts] {
           if {![string match ${prefix}_branch_* [$inst getName]]} {
             continue
           }
           set branch_time -1
+          set count 0
           foreach iterm [[[$inst findITerm X] getNet] getITerms] {
             if {[$iterm isInputSignal]} {
               set leaf [$iterm getInst]
               set output [leaf_output $leaf]
               set time [tree_arrival [get_pins "[$leaf getName]/[[$output getMTerm] getName]"]]
               set branch_time [expr {max($branch_time, $time)}]
-              if {$level eq "leaf"} {
-                dict set latest $leaf $time
-                set count 0
-                foreach load [[$output getNet] getITerms] {
-                  incr count [$load isInputSignal]
-                }
-                dict set sinks $leaf $count
-              }
+              incr count
             }
           }
           if {$level eq "branch"} {
             dict set latest $inst $branch_time
+            dict set loads $inst $count
+          } else {
+            set node [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+            if {![string match ${prefix}_node_* [$node getName]]} {
+              continue
+            }
+            if {![dict exists $latest $node] || [dict get $latest $node] < $branch_time} {
+              dict set latest $node $branch_time
+            }
+            dict incr loads $node
           }
         }
         if {![dict exists $targets $prefix]} {
@@ -191,7 +203,7 @@ proc balance_trees {} {
             continue
           }
           lassign [dict get $smaller $master] next step most
-          if {$level eq "leaf" && [dict get $sinks $cell] > $most} {
+          if {[dict get $loads $cell] > $most} {
             continue
           }
           if {$target - $time > 1e-9 * $step} {
@@ -319,7 +331,23 @@ if {$repair} {
       report_modes 4_1_tree
       balance_trees
       report_clock_tree 4_2_balanced
+      # repair_design passes over nets that case analysis holds, and the
+      # clones' test enable trees hang on scan_en (0.74 ns at tt on buf_4
+      # trees of twelve loads in the trial after run 018, against 0.75 ns at
+      # ss), so the case analysis is lifted while it runs, as at placement
+      foreach mode {fast slow} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+      }
+      set_mode shift
+      unset_case_analysis [get_ports {scan_en test_mode rst_fab_n rst_cmp_n}]
       repair_design -verbose
+      foreach mode {fast slow} {
+        set_mode $mode
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+      }
+      set_mode shift
+      set_case_analysis 1 [get_ports {scan_en test_mode rst_fab_n rst_cmp_n}]
       detailed_placement
     }
     final {
@@ -456,6 +484,30 @@ proc net_loads {net} {
   return [lsort -unique $loads]
 }
 
+# rst_fab_n's port buffer
+# buffer_ports at placement passes over inputs that case analysis holds, and
+# the shift mode holds rst_fab_n, so the port reached its logic unbuffered
+# (sign-off's electrical check, runs 016 to 018). rst_cmp_n got its buffer,
+# so only a port whose loads are not buffers already gets one here.
+foreach port {rst_fab_n rst_cmp_n} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match *__buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {min(max([ord::dbu_to_microns [$box xMin]], $core_x0 + 2.0), $core_x1 - 8.0)}]
+  set y [expr {min(max([ord::dbu_to_microns [$box yMin]], $core_y0 + 2.0), $core_y1 - 4.0)}]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$port_net getName]] \
+    -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  puts "port buffer on $port, [llength $loads] loads"
+}
+
 # clock entry
 # the input buffers, the switch and the test muxes go beside the clock pins
 # at the south-west, and clk_fab's test mux beside its pin on the north edge
@@ -575,11 +627,22 @@ foreach {inst master} $entry_sizes {
 set stage_master [$library findMaster sky130_fd_sc_hd__clkinv_16]
 set branch_master [$library findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaf_master [$library findMaster sky130_fd_sc_hd__clkbuf_8]
-set leaf_size 16
-set leaf_span 200.0
-# a clone drives fewer registers, since sdlclkp_4 is weaker than clkbuf_8
-set gate_leaf_size 12
-set gate_leaf_span 160.0
+# Leaf sizes follow the clock pin slew at tt with the placement estimate
+# (150 ps limit, specification, Clock trees): on the tree of the branch-only
+# balancing trial after run 018, sdlclkp_4 read a mean of 0.087 ns on three
+# registers, 0.110 on five, 0.127 (worst 0.165) on six and 0.190 (worst
+# 0.218) on twelve, and clkbuf_8 a mean of 0.132 ns (worst 0.180) on
+# sixteen and a worst of 0.143 on fifteen. Over a span of 180 um, three
+# clkbuf_8 leaves of fourteen registers still read 0.15 to 0.19 ns at their
+# far pins.
+set leaf_size 14
+set leaf_span 150.0
+set gate_leaf_size 5
+set gate_leaf_span 120.0
+# clone test enables: buf_4 by location, at most 12 loads each (0.62 ns at tt
+# in the trial, against 3.1 ns on one net)
+set test_fanout 12
+set test_buffer [$library findMaster sky130_fd_sc_hd__buf_4]
 set branch_fanout 8
 set branch_span 400.0
 set trunk_spacing 700.0
@@ -723,7 +786,7 @@ proc clone_gate {gate} {
 }
 
 proc build_tree {prefix root_net levels entry_x entry_y} {
-  global leaf_master branch_master stage_master leaf_size leaf_span branch_fanout branch_span trunk_spacing block clone_count
+  global leaf_master branch_master stage_master leaf_size leaf_span branch_fanout branch_span trunk_spacing block clone_count test_fanout test_buffer
   set sinks {}
   set gates {}
   foreach iterm [$root_net getITerms] {
@@ -745,6 +808,21 @@ proc build_tree {prefix root_net levels entry_x entry_y} {
     lappend leaves {*}[clone_gate $gate]
   }
   set gate_leaves [llength $leaves]
+
+  # The clones share their gate's test enable, which hung on one leaf of the
+  # scan_en buffer tree: 6.61 ns of slew at ss on those pins in run 018
+  # (design review X9). Each such net gets a tree of its own by location.
+  set test_nets {}
+  foreach gate $gates {
+    set net [[$gate findITerm SCE] getNet]
+    if {$net ne "NULL"} {
+      dict set test_nets [$net getName] $net
+    }
+  }
+  dict for {name net} $test_nets {
+    buffer_tree $net $test_fanout $test_buffer
+  }
+
   set leaf 0
   foreach group [split_limited $sinks $leaf_size $leaf_span] {
     lappend leaves [drive_items $group $leaf_master ${prefix}_leaf_$leaf]

@@ -8,23 +8,6 @@ read_timing_corners
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
-# legalise the cells that repair moved or added, and route their nets again.
-# repair_design put buffers on wires that the router had taken across the
-# macros, too far from any row for the default displacement (DPL-0036 on
-# three of them, run 013), so the legaliser may move a cell further.
-proc legalize_and_reroute {} {
-  global_route -start_incremental
-  detailed_placement -max_displacement {2000 400}
-  global_route -end_incremental
-}
-
-# Repair at global route is off in run 013, so that the block reaches
-# detailed routing, GDS and a full sign-off run within one session: with the
-# router's incremental mode off, repair_design alone took 25 minutes (1,015
-# buffers for 979 slew and 53 capacitance misses) before its legalisation
-# failed. The repairs stay written below for the next run.
-set grt_repair 0
-
 # global route
 # Signals stay on met1 to met4, and the clock nets on met3 and met4, the layer
 # that the trees were estimated on. The stock adjustments of 0.2 and 0.1 gave
@@ -40,29 +23,24 @@ foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
 global_route -congestion_iterations $grt_iterations -allow_congestion -verbose \
   -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion.rpt
 
-# repair with the routed estimate
-# The repairs run outside the router's incremental mode, and the changed cells
-# are legalised and their nets routed again after each: with incremental
-# routing on during repair_design, the repair of run 012 had not passed its
-# first iteration after 40 minutes. Setup repairs after hold repair keep the
-# hold buffers (-skip_buffer_removal).
+# setup repair with the routed estimate
+# Repair after the tree sees the placement estimate only. In run 018 the
+# fast mode's worst setup slack went from -0.11 ns after the tree to -2.01
+# ns at global route and -3.67 ns at sign-off, on the codeword queue's gate
+# enables, whose routed wires the estimate does not foresee. Setup is
+# repaired here with the global route's parasitics; the repaired cells are
+# legalised and every net is routed globally again, since the router's
+# incremental mode took over 15 minutes on such a repair in a trial after
+# run 018, against under 4 minutes for a fresh global route. Hold and the
+# electrical limits are left to the tree stage's repairs: with every mode
+# loaded, hold at global route reads -4 ns where sign-off reads -0.2 ns.
 estimate_parasitics -global_routing
 report_modes 5_1_grt_before
-if {$grt_repair} {
-  repair_design -verbose
-  legalize_and_reroute
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin 0.05 -verbose
-  repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -skip_buffer_removal -verbose
-  legalize_and_reroute
-
-  # legalising the repaired cells lengthens some of their wires (see the clock
-  # tree stage), so setup is repaired once more on the legal placement
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -skip_buffer_removal -verbose
-  legalize_and_reroute
-}
+repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
+detailed_placement -max_displacement {2000 400}
+global_connect
+global_route -congestion_iterations $grt_iterations -allow_congestion -verbose \
+  -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion.rpt
 
 # antennas
 # the sram inputs carry a gate area in the run-time lefs, so nets into the

@@ -9,6 +9,7 @@ TOP = "rate_switch_sdf_tb"
 NODES = ("switch_mux", "test_mux", "clk_cmp_out")
 SOURCES = ("clk_pll", "clk_osc")
 SRAM_CELL = re.compile(r"sky130_sram_")
+DIODE_CELL = re.compile(r"^sky130_fd_sc_hd__diode_\d+$")
 SIMULATION_HOURS = 4
 
 # Icarus rounds every annotated delay to 1 ps, so a simulated path of some
@@ -75,7 +76,11 @@ def write_netlist(source, target):
 # what it annotates, so that the simulator's messages, which give the line,
 # can be traced to a cell or wire. The sram cells are left out, since their
 # models have no delays to annotate and Icarus stops reading the whole file
-# at their bus pin names.
+# at their bus pin names. Wires into an antenna diode's DIODE pin are left
+# out and counted: a diode drives nothing, so no waveform depends on them,
+# and Icarus cannot insert those that start on a bit of an input bus port
+# (51 wires from m_axi_rdata in run 018 stopped the check). Every other wire
+# that the simulator cannot insert still fails the check.
 def write_sdf(source, target, instances, slow_arc):
     text = read(source)
     output = []
@@ -83,6 +88,7 @@ def write_sdf(source, target, instances, slow_arc):
     srams = []
     cells = 0
     interconnects = 0
+    diode_wires = 0
     slowed = 0
 
     def rename(token):
@@ -98,7 +104,7 @@ def write_sdf(source, target, instances, slow_arc):
         return rename(match.group(1)) + "/" + match.group(2), sdf_unescape(match.group(1))
 
     def add_cell(block):
-        nonlocal cells, interconnects, slowed
+        nonlocal cells, interconnects, diode_wires, slowed
         cell_type = None
         instance = None
         for line in block:
@@ -124,6 +130,12 @@ def write_sdf(source, target, instances, slow_arc):
             if match:
                 start, start_name = rename_end(match.group(2))
                 end, end_name = rename_end(match.group(3))
+                end_pin = re.match(r"^(.*)/DIODE$", sdf_unescape(match.group(3)))
+                if end_pin and DIODE_CELL.match(instances.get(end_pin.group(1), "")):
+                    if not match.group(4).rstrip().endswith(")"):
+                        fail(f"{source}: an INTERCONNECT into {end_name} spans lines")
+                    diode_wires += 1
+                    continue
                 line = f"{match.group(1)}(INTERCONNECT {start} {end} {match.group(4)}"
                 places[number] = ("wire", f"{start_name} {end_name}", None)
                 interconnects += 1
@@ -158,7 +170,7 @@ def write_sdf(source, target, instances, slow_arc):
         print(f"rate-switch-sdf: delay from {slow_arc[1]} of {slow_arc[0]} set to {slow_arc[2]} ns")
     with open(target, "w") as handle:
         handle.write("\n".join(output))
-    return places, cells, interconnects, srams
+    return places, cells, interconnects, diode_wires, srams
 
 
 def read_timer(path):
@@ -233,7 +245,7 @@ def main():
     netlist = os.path.join(args.out, "netlist.v")
     sdf = os.path.join(args.out, "annotate.sdf")
     instances = write_netlist(args.netlist, netlist)
-    places, cells, interconnects, srams = write_sdf(args.sdf, sdf, instances, args.slow_arc)
+    places, cells, interconnects, diode_wires, srams = write_sdf(args.sdf, sdf, instances, args.slow_arc)
     timer = read_timer(args.timer)
     program = compile_bench(args.bench, netlist, args.model, args.delays, args.out)
     log, errors = run_bench(program, sdf, args.plusargs, args.out)
@@ -349,6 +361,7 @@ def main():
     print()
     print(f"corner {args.corner} with {args.delays} delays, netlist {args.netlist}, SDF {args.sdf}")
     print(f"SDF cells {cells}, wires {interconnects}; not annotated: {len(srams)} srams (models without delays), "
+          f"{diode_wires} wires into antenna diodes (they drive nothing), "
           f"{timing_checks} timing check groups (none in Icarus), {len(unannotated)} others")
     print(stimulus)
     print(checks)
