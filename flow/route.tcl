@@ -5,6 +5,16 @@ read_db $::env(FLOW_DIR)/4_cts.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_timing_corners
+# Each mode's constraints are read again once its scenes exist. Read only
+# before define_scene, the port delays' -reference_pin latency was left out:
+# at global route of a trial after run 018, scan_out[0] read -0.85 ns of
+# setup slack in fast mode where sign-off read +3.57 ns, setup repair spent
+# its iterations on it, and hold read -4.03 ns on the input ports. Read
+# again, the same database gave +4.20 ns, and hold +0.24 ns at ss and +0.06
+# ns at ff. The tree stage and the ECO read their constraints again too.
+foreach mode {fast slow shift} {
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+}
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
