@@ -15,16 +15,29 @@ source flow/lib.tcl
 # wire destroyed, a changed block does converge (31,449 to 0 markers in run
 # 016's own route), so the ECO destroys every signal wire.
 #
-# The timing repairs are off. Run with every mode loaded in one session (the
-# nets on the ports held out), they changed 4,640 cells of run 016's block,
-# 1,536 of them hold buffers: with all modes loaded the hold slack at ss in
-# fast mode read -4.14 ns, against -0.29 ns with one mode loaded, as sign-off
-# times it. The reroute of that block then stuck at about 100 markers after
-# 24 passes. A repair needs each mode in a session of its own, with the
-# parasitics carried from one session to the next.
+# The timing repairs with every mode loaded are off. Run so (the nets on the
+# ports held out), they changed 4,640 cells of run 016's block, 1,536 of
+# them hold buffers: with all modes loaded the hold slack at ss in fast mode
+# read -4.14 ns, against -0.29 ns with one mode loaded, as sign-off times
+# it. The reroute of that block then stuck at about 100 markers after 24
+# passes. Hold is repaired instead one mode a session (ECO_HOLD), on the
+# extracted parasitics of the routed block, with every cell but the new and
+# resized ones locked; the antenna rounds below then route every signal
+# wire again. Sign-off of run 018 left hold -0.20 ns at ss and -0.22 ns at
+# tt on scan links in the codeword queue.
 set eco_repair 0
+set hold_modes {fast slow shift}
+set hold_margin 0.1
 set block_db $::env(FLOW_DIR)/5_route.odb
 set parasitics $::env(FLOW_DIR)/5_3_eco.spef
+if {[info exists ::env(ECO_HOLD)]} {
+  set mode_index [lsearch $hold_modes $::env(ECO_HOLD)]
+  if {$mode_index > 0} {
+    set block_db $::env(FLOW_DIR)/5_3_hold_[lindex $hold_modes [expr {$mode_index - 1}]].odb
+  }
+} elseif {![info exists ::env(ECO_EXTRACT)] && [llength $hold_modes]} {
+  set block_db $::env(FLOW_DIR)/5_3_hold_[lindex $hold_modes end].odb
+}
 read_db $block_db
 set block [ord::get_db_block]
 
@@ -32,12 +45,87 @@ set block [ord::get_db_block]
 # patches), and the router then stopped on non-orthogonal wires (DRT-1010),
 # so the parasitics come from a session of their own.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  if {!$eco_repair} {
+  if {!$eco_repair && ![llength $hold_modes]} {
     exit
   }
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $parasitics
+  exit
+}
+
+# a cell counts as changed if its master, place or any pin's net changed
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
+proc hold_ports {} {
+  set port_nets 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set_dont_touch [get_nets [$net getName]]
+      incr port_nets
+    }
+  }
+  puts "eco: $port_nets port nets held out of the repair"
+}
+
+# Only new and resized cells are legalised; every other cell is locked
+# around the legaliser and placed again after it. Returns the changed count.
+proc legalize_changed {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [cell_state $inst]
+    set moving [expr {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]}]
+    if {$moving || [dict get $before $name] ne $state} {
+      incr changed
+    }
+    if {!$moving && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $changed
+}
+
+# hold in one mode: the routed block's parasitics in that mode's scenes,
+# the constraints again so that the port budgets follow the tree
+if {[info exists ::env(ECO_HOLD)]} {
+  set mode $::env(ECO_HOLD)
+  set ::clock_tree_built 1
+  read_timing_corners $mode
+  set_dont_use $dont_use
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+  foreach scene [list $mode ${mode}_ff] {
+    read_spef -corner $scene $parasitics
+  }
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+  report_modes 5_3_hold_${mode}_before $mode
+  report_hold_ff 5_3_hold_${mode}_before $mode
+  remove_fillers
+  hold_ports
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  puts "eco: hold in $mode, [legalize_changed $before] cells changed"
+  report_modes 5_3_hold_$mode $mode
+  report_hold_ff 5_3_hold_$mode $mode
+  write_db $::env(FLOW_DIR)/5_3_hold_$mode.odb
   exit
 }
 
@@ -64,25 +152,7 @@ if {$eco_repair} {
 
 remove_fillers
 if {$eco_repair} {
-  set port_nets 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      set_dont_touch [get_nets [$net getName]]
-      incr port_nets
-    }
-  }
-  puts "eco: $port_nets port nets held out of the repair"
-
-  # a cell counts as changed if its master, place or any pin's net changed
-  proc cell_state {inst} {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      lappend pins [expr {$net eq "NULL" ? "-" : [$net getName]}]
-    }
-    return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
-  }
+  hold_ports
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
@@ -92,27 +162,7 @@ if {$eco_repair} {
   repair_design -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
   repair_timing -setup -setup_margin $setup_margin -max_passes 50 -max_iterations 1000 -skip_last_gasp -skip_buffer_removal -verbose
-
-  # Only new and resized cells are legalised; every other cell is locked
-  # around the legaliser and placed again after it.
-  set changed 0
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [cell_state $inst]
-    set moving [expr {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]}]
-    if {$moving || [dict get $before $name] ne $state} {
-      incr changed
-    }
-    if {!$moving && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  set changed [legalize_changed $before]
   global_route -end_incremental
   puts "eco: $changed cells changed"
   estimate_parasitics -global_routing

@@ -126,7 +126,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
 | `make cts` | clock trees by script (clock gates cloned per register group, skew balanced by drive), then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
 | `make grt`, `make route` | global route; detailed route to zero markers (at most 24 passes) and fill |
-| `make eco` | the ECO stage on the routed database: two antenna rounds, each repairing with every other cell locked and routing every signal wire again from a fresh global route; its timing repairs are written but off |
+| `make eco` | the ECO stage on the routed database: hold repair one mode a session on the extracted parasitics, with every unchanged cell locked, then two antenna rounds, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the repairs with every mode in one session are written but off |
 | `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
