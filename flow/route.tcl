@@ -1,19 +1,30 @@
 source flow/config.tcl
 source flow/lib.tcl
 
-read_db $::env(FLOW_DIR)/4_cts.odb
+# The stage runs in three sessions. The first two repair setup with the
+# global route's parasitics, fast mode and then slow mode, each alone in its
+# session (GRT_STEP); the last routes the repaired block with every mode
+# loaded, so that the router knows every clock net, and reports.
+#
+# Each repair session reads its mode's constraints again once the scenes
+# exist. Read only before define_scene, the port delays' -reference_pin
+# latency was left out: on a trial database after run 018 scan_out[0] read
+# -0.85 ns of setup slack in fast mode where sign-off read +3.57 ns, setup
+# repair chased it, and hold read -4.03 ns on the input ports. Read again in
+# a session of fast mode alone, the same database gave +4.20 ns and hold of
+# +0.24 ns at ss and +0.06 ns at ff. With every mode loaded, reading them
+# again did not help: run 019's global route still read scan_out[3] at -1.82
+# ns (sign-off +2.87 ns on run 018) and hold at -4.02 ns.
+set step [expr {[info exists ::env(GRT_STEP)] ? $::env(GRT_STEP) : "final"}]
+set input [dict get {fast 4_cts slow 5_1_fast final 5_1_slow} $step]
+read_db $::env(FLOW_DIR)/$input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_timing_corners
-# Each mode's constraints are read again once its scenes exist. Read only
-# before define_scene, the port delays' -reference_pin latency was left out:
-# at global route of a trial after run 018, scan_out[0] read -0.85 ns of
-# setup slack in fast mode where sign-off read +3.57 ns, setup repair spent
-# its iterations on it, and hold read -4.03 ns on the input ports. Read
-# again, the same database gave +4.20 ns, and hold +0.24 ns at ss and +0.06
-# ns at ff. The tree stage and the ECO read their constraints again too.
-foreach mode {fast slow shift} {
-  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+if {$step eq "final"} {
+  read_timing_corners
+} else {
+  read_timing_corners $step
+  read_sdc -mode $step $::env(SDC_DIR)/$step.sdc
 }
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
@@ -38,19 +49,22 @@ global_route -congestion_iterations $grt_iterations -allow_congestion -verbose \
 # fast mode's worst setup slack went from -0.11 ns after the tree to -2.01
 # ns at global route and -3.67 ns at sign-off, on the codeword queue's gate
 # enables, whose routed wires the estimate does not foresee. Setup is
-# repaired here with the global route's parasitics; the repaired cells are
-# legalised and every net is routed globally again, since the router's
-# incremental mode took over 15 minutes on such a repair in a trial after
-# run 018, against under 4 minutes for a fresh global route. Hold and the
-# electrical limits are left to the tree stage's repairs: with every mode
-# loaded, hold at global route reads -4 ns where sign-off reads -0.2 ns.
-estimate_parasitics -global_routing
-report_modes 5_1_grt_before
-repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
-detailed_placement -max_displacement {2000 400}
-global_connect
-global_route -congestion_iterations $grt_iterations -allow_congestion -verbose \
-  -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion.rpt
+# repaired here with the global route's parasitics, and the repaired cells
+# are legalised; the next session routes every net globally again, since
+# the router's incremental mode took over 15 minutes on such a repair in a
+# trial after run 018, against under 4 minutes for a fresh global route.
+# Hold and the electrical limits are left to the tree stage's repairs and
+# the ECO stage.
+if {$step ne "final"} {
+  estimate_parasitics -global_routing
+  report_modes 5_1_${step}_before $step
+  repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
+  report_modes 5_1_${step}_repaired $step
+  detailed_placement -max_displacement {2000 400}
+  global_connect
+  write_db $::env(FLOW_DIR)/5_1_$step.odb
+  exit
+}
 
 # antennas
 # the sram inputs carry a gate area in the run-time lefs, so nets into the

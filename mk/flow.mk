@@ -91,7 +91,13 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.hash
 $(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
 	$(call content_hash,global route $(SDC_FILES) threads=$(NUM_THREADS))
 
+# setup repair at global route in fast mode, then in slow mode, each alone in
+# its session, then the global route of every mode
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.hash
+	for step in fast slow; do \
+	  GRT_STEP=$$step /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_1_grt_$$step.time $(OPENROAD) flow/route.tcl \
+	    > $(FLOW_DIR)/logs/5_1_grt_$$step.log 2>&1 || exit 1; \
+	done
 	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_1_grt.time $(OPENROAD) flow/route.tcl > $(FLOW_DIR)/logs/5_1_grt.log 2>&1
 
 $(FLOW_DIR)/5_route.hash: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) FORCE
