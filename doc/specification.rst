@@ -551,15 +551,16 @@ every register behind the same kind and number of stages:
                         (about 2.2 mm), 2 for clk_fab
    Tree                 binary tree of clkinv_16, each node midway    0.2 to 0.44
                         between its two children; 5 levels for        a level
-                        clk_cmp, 4 for clk_fab
+                        clk_cmp, 4 for clk_fab; a bottom node
+                        stepped down to clkinv_8 where its region
+                        is early
    Branch               clkbuf_16 for at most 8 leaves within         0.27 to 0.45
-                        400 um, stepped down to clkbuf_8, _4 or _2
-                        where its leaves are early
+                        400 um, stepped down to clkbuf_8, _4, _2 or
+                        _1 where its leaves are early and few
    Leaf                 a clone of the register group's clock gate    0.27 to 0.45
-                        (sdlclkp_4, at most 12 registers within
-                        160 um), or clkbuf_8 for free registers (at
-                        most 16 within 200 um); stepped down by one
-                        or two drives where early and lightly loaded
+                        (sdlclkp_4, at most 5 registers within
+                        120 um), or clkbuf_8 for free registers (at
+                        most 14 within 150 um); never stepped down
    ===================  ============================================  ============
 
 Each clock gate of the RTL is cloned once for each group of nearby
@@ -567,38 +568,40 @@ registers that it clocks. The clones share the gate's enable and test
 enable, and each drives its group as a leaf, so that a gate's clock
 arrives one stage ahead of its registers' instead of three. A FIFO slot's
 registers lie in every bit column of the datapath (1.7 to 2.3 mm apart),
-so a slot's gate gets 20 to 40 clones: 1,153 clones of 40 gates in the
-compare tree and 795 of 20 in the fabric tree on run 016's placement. The
-equivalence check proves clock gates as enables and accepts cloned cells.
+so a slot's gate gets many clones: 1,710 clones of 40 gates in the compare
+tree and 1,128 of 20 in the fabric tree on run 018's placement (run 019).
+Each gate's test-enable net gets a buf_4 tree by location, at most twelve
+loads a buffer, so that no leaf of the ``scan_en`` tree drives the clones
+of a whole slot (design review X9). The equivalence check proves clock
+gates as enables and accepts cloned cells.
+
+The leaf sizes follow the clock pin slew at tt (150 ps): on the placement
+estimate an sdlclkp_4 clone reads 0.11 ns on five registers and 0.19 ns on
+twelve, and a clkbuf_8 leaf 0.13 ns on sixteen with up to 0.18 ns at its
+far pins (run record 019).
 
 After the tree is built, its skew is balanced on the placement estimate at
-ss: the latest leaf of each tree is the target, and a branch whose leaves
-are all early against it, or a lightly loaded leaf that is early, is given
-the next smaller drive if it is early by more than that step adds; a step
-that overshoots the target is taken back.
+ss: the latest leaf of each tree is the target. First each bottom node of
+the binary tree, which drives the branches of one region, then each
+branch, is given the next smaller drive if its latest leaf is early
+against the target by more than that step adds and it drives few enough
+loads; a step that overshoots the target is taken back. A node steps only
+to clkinv_8. The leaves keep their drive: stepping them down (run 018, 653
+clones to sdlclkp_1) took the slew at the register clock pins to 358 ps at
+tt.
 
 The entry and trunk take about 1.6 ns for clk_cmp, so the tree levels,
 branch and leaf leave about 1.9 ns of the 3.5 ns insertion limit, and they
-need about 2.6 to 3.1 ns. With the placement estimate on run 016's
-placement the compare registers were clocked 4.24 to 5.09 ns after the
-port (skew 0.85 ns) and the fabric registers 2.75 to 3.29 ns (0.54 ns)
-before balancing; balanced, 95% of the compare registers lie within 0.40 ns
-and of the fabric registers within 0.19 ns, but a few early leaves that
-drive many registers stay early. The run 016 structure, with one gate per
-register group followed by a buffer and a second branch level, gave 4.43 to
-6.10 ns and 2.85 to 3.99 ns. Routed and extracted (run 018), the compare
-registers are clocked 4.05 to 5.75 ns after the port at ss (skew 1.70 ns)
-and the fabric registers 2.78 to 3.48 ns (0.70 ns), so neither limit is met
-at ss; clk_fab meets both at tt and ff. The switch's own registers on
-clk_pll and clk_osc are left to the tree builder.
-
-The balancing of run 018 also stepped leaves down (653 clones to
-sdlclkp_1), and the slew at tt reached 358 ps at the register clock pins
-against 150 ps; balancing by branch alone, with a branch stepping only
-while it drives few leaves, keeps the slew of the unbalanced tree (run 017
-record, trials after run 018). A clone's test enable needs a buffer of
-its own near the clone, since the gate's leaf of the ``scan_en`` tree cannot
-drive 40 clones over 2 mm (design review X3, X9).
+need about 2.6 to 3.1 ns. With the placement estimate on run 018's
+placement the compare registers were clocked 4.28 to 5.12 ns after the
+port (skew 0.84 ns) and the fabric registers 2.96 to 3.29 ns (0.33 ns)
+after balancing (run 019's tree stage); the bottom nodes of the compare
+tree had reached their branches between 3.54 and 4.01 ns before it. The
+run 016 structure, with one gate per register group followed by a buffer
+and a second branch level, gave 4.43 to 6.10 ns and 2.85 to 3.99 ns. The
+switch's own registers on clk_pll and clk_osc are left to the tree
+builder. The routed and extracted figures stand in the README's table of
+targets.
 
 RTL freeze
 ----------

@@ -101,6 +101,37 @@ proc legalize_changed {before} {
   return $changed
 }
 
+# SRAM outputs over their capacitance limit get a buffer beside the pin.
+# The placement estimate kept their loads under the views' 27.56 fF, but the
+# routed wires of run 018 put up to 38.9 fF on them (sign-off electrical at
+# tt and ff), and repair_design on the routed block left them over while it
+# changed hundreds of other cells (run 019 record, trial M2).
+proc buffer_macro_outputs {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+\.macro/dout[01]\[\d+\])\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  set index 0
+  foreach pin [dict keys $pins] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set box [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -location [list $x $y] \
+      -buffer_name macro_output_buffer_$index -net_name macro_output_buffer_${index}_net
+    incr index
+  }
+  puts "eco: $index sram outputs over their capacitance limit buffered"
+}
+
 # hold in one mode: the routed block's parasitics in that mode's scenes,
 # the constraints again so that the port budgets follow the tree
 if {[info exists ::env(ECO_HOLD)]} {
@@ -120,6 +151,9 @@ if {[info exists ::env(ECO_HOLD)]} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
+  }
+  if {$mode eq [lindex $hold_modes 0]} {
+    buffer_macro_outputs
   }
   repair_timing -hold -hold_margin $hold_margin -verbose
   puts "eco: hold in $mode, [legalize_changed $before] cells changed"
