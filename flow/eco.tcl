@@ -64,16 +64,23 @@ proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
 }
 
-proc hold_ports {} {
+# The hold on the port nets is stored in the database, and the antenna
+# repair of run 020's first attempt then stopped on a diode for rst_cmp_n
+# (ODB-0373), so each session releases them before it writes.
+proc hold_ports {{hold 1}} {
   set port_nets 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      set_dont_touch [get_nets [$net getName]]
+      if {$hold} {
+        set_dont_touch [get_nets [$net getName]]
+      } else {
+        unset_dont_touch [get_nets [$net getName]]
+      }
       incr port_nets
     }
   }
-  puts "eco: $port_nets port nets held out of the repair"
+  puts "eco: $port_nets port nets [expr {$hold ? {held out of} : {released after}}] the repair"
 }
 
 # Only new and resized cells are legalised; every other cell is locked
@@ -159,6 +166,7 @@ if {[info exists ::env(ECO_HOLD)]} {
   puts "eco: hold in $mode, [legalize_changed $before] cells changed"
   report_modes 5_3_hold_$mode $mode
   report_hold_ff 5_3_hold_$mode $mode
+  hold_ports 0
   write_db $::env(FLOW_DIR)/5_3_hold_$mode.odb
   exit
 }
@@ -197,6 +205,7 @@ if {$eco_repair} {
   repair_timing -hold -hold_margin 0.05 -verbose
   repair_timing -setup -setup_margin $setup_margin -max_passes 50 -max_iterations 1000 -skip_last_gasp -skip_buffer_removal -verbose
   set changed [legalize_changed $before]
+  hold_ports 0
   global_route -end_incremental
   puts "eco: $changed cells changed"
   estimate_parasitics -global_routing

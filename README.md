@@ -204,14 +204,21 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   since an incremental route of the repaired nets stuck at 7,138 markers.
   Each reroute lengthens other nets, so 212 of 859 nets still break the
   rule after two rounds (run 018).
-- The ECO stage's timing repairs are off. One mode a session with
-  incremental routing did not route clean, and every mode in one session
-  reads hold misses of -4.14 ns that sign-off, one mode at a time, does not
-  see (run 017 record, trial B).
-- `rst_fab_n` reaches logic without a port buffer, which sign-off's
-  electrical check lists in every run since 016.
-- Repair at global route stays off; the tree stage's repairs by mode take
-  its place.
+- The ECO stage repairs hold one mode a session and buffers SRAM outputs
+  over their capacitance limit, but not setup, slew or capacitance
+  otherwise: `repair_design` on the routed block changed 1,403 cells for
+  402 slew misses and doubled the hold buffers (runs/r019, trial M2), and
+  every mode in one session reads hold misses of -4.14 ns that sign-off,
+  one mode at a time, does not see (run 017 record, trial B). The flow
+  repairs hold at ss and ff; sign-off also times tt, which the ECO's 0.1 ns
+  margin is meant to cover.
+- Setup is repaired at global route in a session of fast mode alone and
+  then one of slow mode alone, each with its own global route, because with
+  every mode loaded the flow's timer leaves the port delays'
+  `-reference_pin` latency out (run 019 read `scan_out[3]` at -1.82 ns
+  where sign-off read +2.87 ns) and reads hold at about -4 ns. The global
+  route stage's own reports, made with every mode loaded, still carry those
+  wrong port and hold figures; its repair sessions' reports do not (runs/r019).
 - The scan flush checks each chain's shift count in zero delay, where the
   lockup latches rely on the order of events within one time step; the
   timing of the latches is left to static timing. Whether a falling-edge
