@@ -26,8 +26,15 @@ source flow/lib.tcl
 # wire again. Sign-off of run 018 left hold -0.20 ns at ss and -0.22 ns at
 # tt on scan links in the codeword queue.
 set eco_repair 0
-set hold_modes {fast slow shift}
-set hold_margin 0.1
+# Run 020 repaired hold in all three modes with a 0.1 ns margin: hold passed
+# at sign-off, but the shift session's 575 buffers (464 ends at ff within
+# the margin, against 9 that sign-off found missing in run 019) took
+# slow-mode setup from -0.75 to -1.44 ns, on the program FIFO's write
+# toggles, whose fanout serves both the crossing that shift mode times as
+# one clock and the slot enables. Hold is therefore repaired in fast and
+# slow mode, where the codeword queue's scan links miss too, with 0.05 ns.
+set hold_modes {fast slow}
+set hold_margin 0.05
 set block_db $::env(FLOW_DIR)/5_route.odb
 set parasitics $::env(FLOW_DIR)/5_3_eco.spef
 if {[info exists ::env(ECO_HOLD)]} {
@@ -108,37 +115,6 @@ proc legalize_changed {before} {
   return $changed
 }
 
-# SRAM outputs over their capacitance limit get a buffer beside the pin.
-# The placement estimate kept their loads under the views' 27.56 fF, but the
-# routed wires of run 018 put up to 38.9 fF on them (sign-off electrical at
-# tt and ff), and repair_design on the routed block left them over while it
-# changed hundreds of other cells (run 019 record, trial M2).
-proc buffer_macro_outputs {} {
-  set block [ord::get_db_block]
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+\.macro/dout[01]\[\d+\])\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
-      dict set pins $pin 1
-    }
-  }
-  set index 0
-  foreach pin [dict keys $pins] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set box [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -location [list $x $y] \
-      -buffer_name macro_output_buffer_$index -net_name macro_output_buffer_${index}_net
-    incr index
-  }
-  puts "eco: $index sram outputs over their capacitance limit buffered"
-}
-
 # hold in one mode: the routed block's parasitics in that mode's scenes,
 # the constraints again so that the port budgets follow the tree
 if {[info exists ::env(ECO_HOLD)]} {
@@ -159,9 +135,11 @@ if {[info exists ::env(ECO_HOLD)]} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
   }
-  if {$mode eq [lindex $hold_modes 0]} {
-    buffer_macro_outputs
-  }
+  # SRAM outputs over their capacitance limit are not buffered here: in
+  # run 020 a buffer beside each of 28 such pins crowded the pin edge of
+  # front.prefetch.store_high, and the ECO's last route stuck at 25 markers
+  # there (shorts to the macro and the supply, which sign-off's routing and
+  # lvs checks failed)
   repair_timing -hold -hold_margin $hold_margin -verbose
   puts "eco: hold in $mode, [legalize_changed $before] cells changed"
   report_modes 5_3_hold_$mode $mode
