@@ -237,10 +237,47 @@ Run 019
 -------
 
 Run 019 was ``make signoff NUM_THREADS=8 SIGNOFF_RECORD=1`` in a clean
-clone of 5f52659. The stages up to placement, and the chain report of
-global placement, were carried over by content hash from run 018's clone,
-and the tree stage started at 3e261d4, whose stage inputs are the same as
-5f52659's. Its ECO stage has no hold repair.
+clone of 3e261d4. The stages up to placement, and the chain report of
+global placement, were carried over by content hash from run 018's clone.
+Before its global route started the clone was moved to 5f52659, which adds
+the constraints read again in the route stage and changes no input of the
+tree stage. Its global route repaired setup with every mode loaded, and its
+ECO stage had no hold repair.
+
+The tree stage took 14 minutes. The balancing rounds left the compare
+tree's branch outputs between 4.32 and 5.16 ns at ss, and the tree stage's
+report read the compare registers at 4.28 to 5.12 ns (skew 0.84 ns) and
+the fabric registers at 2.96 to 3.29 ns (0.33 ns), with setup at -0.03 ns
+in fast mode and met in slow and shift, and hold met, all on the placement
+estimate. Global route overflowed by 281 after its repair (267 before),
+the detailed router went from 34,534 markers after its first pass to none
+in 11 passes (19 minutes), and the ECO's antenna rounds went from 892 nets
+to 375 and 220 with 4,096 and 1,382 diodes.
+
+Sign-off: SIGNOFF OPEN, 26 checks passing, with antenna, slack, clocks and
+electrical open:
+
+- clocks: the register clock pins now meet 150 ps at tt; only clk_cmp's
+  port registers in fast mode at ss stand 0.535 ns from their mean (3 of
+  95, limit 0.5 ns).
+- slack: setup -2.01 ns in fast mode at ss (896 endpoints, TNS -572.1 ns,
+  parser tag register to a codeword-queue clone's enable) and -0.75 ns in
+  slow mode (354 endpoints, program FIFO write toggle to a slot clone's
+  enable); hold -0.007 ns at ss, -0.124 ns at tt and -0.109 ns at ff on one
+  to nine codeword-queue scan links, and -0.016 ns at ss in shift mode from
+  ``scan_in[4]``.
+- electrical: 3,739 pins over the 0.75 ns slew limit at ss (120 of them
+  test enables; the worst, 3.41 ns, on a repair buffer's input with an
+  antenna diode), 38 over capacitance at ss, and SRAM outputs over 27.56 fF
+  at tt and ff.
+- antenna: 220 nets.
+
+The own clock-tree check on the routed, extracted block read clk_cmp at
+4.19 to 5.74 ns at ss (skew 1.55 ns) and clk_fab at 2.88 to 3.94 ns (1.06
+ns); at tt 2.48 to 3.38 ns (0.91 ns) and 1.70 to 2.27 ns (0.57 ns, within
+its limit). The fabric tree's spread grew from 0.33 ns on the estimate to
+1.06 ns routed, and its network slew at ss reached 0.90 ns at a clone's
+clock pin behind a branch that the relaxed guard had stepped down.
 
 Run 020
 -------
@@ -248,5 +285,58 @@ Run 020
 Run 020 was ``make signoff NUM_THREADS=8 SIGNOFF_RECORD=1`` in a clean
 clone of 76f0b32, with the stages up to the tree carried over by content
 hash from run 019's clone (the tree stage's inputs are the same at both
-commits). It differs from run 019 in the global route's repair sessions
-and in the ECO stage's hold repair.
+commits). It repaired setup at global route one mode a session, and its
+ECO stage repaired hold in fast, slow and shift mode with a 0.1 ns margin
+and buffered the SRAM outputs over their capacitance limit. Its first ECO
+attempt stopped on a diode for ``rst_cmp_n``, whose net the hold sessions
+had left held (ODB-0373); the clone was moved to 8780431 for the second
+attempt, which changes ``flow/eco.tcl`` alone.
+
+Global route, one mode a session: fast mode from -1.72 ns to -0.73 ns
+(TNS -326.3 to -30.9 ns) and slow mode from -0.18 ns to met, with hold
+read at -0.12 ns at ss in fast mode instead of -4 ns, and no port among
+the worst endpoints. The ECO's hold sessions on the routed block, with
+its extracted parasitics, found 342 ends within the margin in fast mode
+(228 buffers), none in slow mode and 464 in shift mode (575 buffers), and
+buffered 28 SRAM outputs.
+
+The ECO's last route then stuck at 25 markers beside the pin edge of
+``front.prefetch.store_high``, on a net into its ``addr1[1]``, and the
+sign-off run, stopped during its layout DRC, had found:
+
+- routing and lvs failing on that net (shorts to the macro and to both
+  supplies, and wires touching the macro's inner met2);
+- hold met in every mode and corner, and the clocks check met in full;
+- setup -1.72 ns in fast mode (1,417 endpoints, TNS -947.2 ns) and -1.44
+  ns in slow mode (768 endpoints, TNS -544.4 ns), the slow mode worse than
+  run 019's -0.75 ns on the program FIFO write toggles, whose fanout the
+  shift session's hold buffers had lengthened;
+- electrical: 3,855 slew pins at ss and 19 over capacitance; the SRAM
+  outputs over their limit fell to one at ff;
+- antenna: 223 nets.
+
+So the shift session's buffers and the SRAM output buffers went out again
+(c01fd45): hold is repaired in fast and slow mode with 0.05 ns, and the
+SRAM outputs stay unbuffered.
+
+Trial after run 020: electrical repair at global route
+-----------------------------------------------------
+
+Run 019's sign-off still found 3,739 slew pins at ss, most of them on
+signal nets whose routed load the placement estimate had understated
+(``front.group_parser.group_words[32]_reg/Q`` drove 411 fF against 194
+fF). In trial N the fast-mode session of the global route ran
+``repair_design`` ahead of its setup repair, on run 020's tree (four
+threads): it found 407 slew and 25 capacitance misses, resized 267 cells
+and added 307 buffers in 230 s. After the last session's global route the
+slew and capacitance violator rows of every mode and corner numbered 469,
+against 1,896 for run 020's own global route read the same way. It has not
+run to sign-off.
+
+Run 021
+-------
+
+Run 021 was ``make signoff NUM_THREADS=8 SIGNOFF_RECORD=1`` in a clean
+clone of c01fd45, with the stages up to the detailed route carried over by
+content hash from run 020's clone (the inputs of those stages are the same
+at both commits).
