@@ -584,15 +584,21 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        three to six registers is hardly slower on sdlclkp_1 than on
        sdlclkp_4.
      - high
-     - None in this revision. Delay cells on early branches were not tried.
+     - From run 019 the bottom nodes of the binary tree are balanced first
+       (clkinv_16 to clkinv_8 where a region is early), then the branches,
+       whose guard lets a branch step while it drives few leaves. Delay
+       cells and matching stages: a clkbuf_16 stage after an early node
+       added about 0.6 ns and diverged (run 019 record, trial I3).
      - Own clock-tree check, skew over every sink at ss and ff.
      - confirmed, open: the earliest compare register stays 0.18 ns ahead of the next (run 017)
    * - X3
      - A clkbuf_2 leaf of 16 registers or an sdlclkp_1 leaf of 12 breaks the
        150 ps clock pin slew at tt and the 0.75 ns limit at ss.
      - high
-     - A leaf steps to clkbuf_2 only at four registers or fewer, to
-       sdlclkp_2 at six and to sdlclkp_1 at three.
+     - From run 019 the leaves keep their drive, a clone drives at most
+       five registers within 120 um and a clkbuf_8 leaf fourteen within
+       150 um, sized from the slew per register count on the placement
+       estimate (run 019 record).
      - Sign-off check clocks, own clock-tree check's slew columns.
      - confirmed, open: 389 ps at tt on 4,475 register clock pins in run 017 and 358 ps in run 018, from the leaf steps (653 clones on sdlclkp_1); balancing by branch alone keeps the unbalanced tree's slew (trial after run 018)
    * - X4
@@ -601,9 +607,12 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        the setup gain and loss cancel; hold on the enable is about 0.27 ns
        at ff unbuffered. The clones add 1,948 test-enable pins.
      - medium
-     - Hold is repaired after the tree in each mode. Every gate's test
-       enable is ``scan_en``, held by case analysis in fast and slow and
-       set in shift, so its transitions are not timed.
+     - Hold is repaired after the tree in each mode and again in the ECO
+       stage (fast and slow mode). Setup is repaired at global route with
+       its parasitics, fast mode and slow mode each in a session of its own
+       (from run 020). Every gate's test enable is ``scan_en``, held by case
+       analysis in fast and slow and set in shift, so its transitions are
+       not timed.
      - Sign-off check slack.
      - confirmed, open: setup -3.35 ns at ss in fast mode on the codeword queue clones' enables, whose distribution takes 2.6 ns after the last gate (run 017)
    * - X5
@@ -642,8 +651,9 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        on its gate's leaf of the ``scan_en`` buffer tree, so one leaf drives
        up to 40 clones over 2 mm (6.46 ns of slew at ss).
      - medium
-     - The test enables of the clones get buffers by location, as the
-       placement stage gives nets of more than 200 pins.
+     - Each gate's test-enable net gets a buf_4 tree by location, at most
+       twelve loads a buffer, and the tree stage's electrical repair runs
+       with the scan and reset case analysis lifted (from run 019).
      - Sign-off check electrical.
      - open (run 017)
 

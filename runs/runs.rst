@@ -33,6 +33,8 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    016   r016_floorplan_and_trees  sign-off      -2.23     -201.7      -0.29     484       0        51.3%, 676,171 um2 cells
    017   r017_cloned_gates         sign-off      -3.35     -1,151      -0.28     226       0        51.6%, 690,641 um2 cells
    018   r017_cloned_gates         sign-off      -3.67     -750.8      -0.20     203       0        51.6%, 690,808 um2 cells
+   019   r019_route_repair         sign-off      -2.01     -572.1      -0.01     281       0        725,870 um2 cells
+   020   r019_route_repair         sign-off      -1.72     -947.2      met       292       25       stopped in layout DRC
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted

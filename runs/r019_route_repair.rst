@@ -1,5 +1,5 @@
-Run 019: leaf sizes, node balancing, test-enable trees, setup repair at global route
-===================================================================================
+Runs 019 to 021: leaf sizes, node balancing, test-enable trees, repairs at global route and in the ECO
+======================================================================================================
 
 Run 018's sign-off left the clock pin slew at tt (358 ps on 4,477 pins),
 5,558 slew pins at ss (most on the clone test enables) and fast-mode setup

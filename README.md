@@ -185,33 +185,45 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
 - The clock trees miss their insertion and skew limits. The entry and trunk
   take about 1.6 ns of clk_cmp's insertion at ss, and the tree levels,
   branch and leaf about 2.6 to 3.1 ns (design review X1). Skew balancing
-  by drive narrows the bulk of each tree but cannot lower its latest
-  register, and one compare register alone on its branch stays early (X2).
-- The clock gates are cloned once for each group of nearby registers. The
-  enables of the codeword queue's gates now reach about 40 clones each, and
-  fast-mode setup misses by 3.67 ns at ss, against 2.23 ns with one gate
-  per group in run 016 (X4). The clones' test enables hang on one leaf of
-  the `scan_en` buffer tree each (6.6 ns of slew at ss, X9), and
-  balancing stepped leaves down to sdlclkp_1 and sdlclkp_2, which gives the
-  clock pin slew of 358 ps at tt (X3). A tree-stage trial after run 018
-  balanced by branch alone brought the slew back to the unbalanced tree's
-  0.218 ns, and a buffer tree on the test enables took them to 0.62 ns
-  (runs/r017); neither has run to sign-off.
+  by drive, first at the binary tree's bottom nodes and then at the
+  branches, narrows each tree on the placement estimate (0.84 ns and
+  0.33 ns at ss in run 019) but cannot lower its latest register, and the
+  routed trees spread wider than the estimate (X2).
+- The clock gates are cloned once for each group of at most five nearby
+  registers, so a FIFO slot's or queue row's enable reaches dozens of
+  clones across the datapath. Fast-mode setup misses on the codeword
+  queue's clone enables, whose logic from the parser's tag registers takes
+  most of the 12 ns period at ss before its distribution (X4); setup
+  repair at global route took the miss from -3.67 ns (run 018) to about
+  -2 ns, and the RTL's write decode is unchanged.
+- Duty-cycle distortion on the steady clock path brings `clk_cmp_out`'s
+  low pulses under the 6.0 ns half period (5.884 ns at ss in run 019).
+  Any distortion of a 50% clock does, so the rate-switch check with SDF
+  delays fails on it while the switch itself cuts no pulse; no fix has
+  been tried.
+- Sign-off's electrical check finds thousands of slew misses at ss on
+  signal nets whose routed load the placement estimate understated; an
+  electrical repair at global route cut the violators there from 1,896 to
+  469 in a trial after run 020 but has not run to sign-off (runs/r019).
 - The FIFO depth is 16, chosen for the cell count; depth 8 holds throughput
   and would free area under the AXI field (W3). The RTL is frozen.
 - The ECO stage repairs antennas in two rounds, each with every other cell
   locked and a reroute of every signal wire from a fresh global route,
   since an incremental route of the repaired nets stuck at 7,138 markers.
-  Each reroute lengthens other nets, so 212 of 859 nets still break the
-  rule after two rounds (run 018).
-- The ECO stage repairs hold one mode a session and buffers SRAM outputs
-  over their capacitance limit, but not setup, slew or capacitance
-  otherwise: `repair_design` on the routed block changed 1,403 cells for
-  402 slew misses and doubled the hold buffers (runs/r019, trial M2), and
-  every mode in one session reads hold misses of -4.14 ns that sign-off,
-  one mode at a time, does not see (run 017 record, trial B). The flow
-  repairs hold at ss and ff; sign-off also times tt, which the ECO's 0.1 ns
-  margin is meant to cover.
+  Each reroute lengthens other nets, so about a quarter of the nets
+  still break the rule after two rounds (212 of 859 in run 018, 220 of
+  892 in run 019).
+- The ECO stage repairs hold in fast and slow mode, each in a session of
+  its own, with a 0.05 ns margin, but not setup, slew or capacitance:
+  `repair_design` on the routed block changed 1,403 cells for 402 slew
+  misses and doubled the hold buffers (runs/r019, trial M2). Shift mode is
+  left out, since its 575 hold buffers in run 020 cost slow-mode setup
+  0.7 ns, and buffers beside the SRAM outputs that exceed their
+  capacitance limit at tt and ff are left out, since in run 020 they
+  crowded an SRAM's pin edge until the route failed there. Every mode in
+  one session reads hold misses of -4.14 ns that sign-off, one mode at a
+  time, does not see (run 017 record, trial B). The flow repairs hold at
+  ss and ff; sign-off also times tt.
 - Setup is repaired at global route in a session of fast mode alone and
   then one of slow mode alone, each with its own global route, because with
   every mode loaded the flow's timer leaves the port delays'
