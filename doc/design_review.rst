@@ -292,7 +292,7 @@ cases through pins and area, the clock budget at ss and routing resources
      - Leaves are clkbuf_8 for at most 16 sinks within 200 um, and trunk and
        tree stages are clkinv_16 driving at most about 700 um.
      - Sign-off check clocks and the own clock-tree check's slew columns.
-     - open: 358 ps at tt on 4,477 pins after skew balancing (run 018, X3); 169 ps on 258 in run 016
+     - fixed: 139.6 ps at tt at the register clock pins (run 021, sign-off clocks); 358 ps in run 018 (X3)
    * - V4
      - A switch register at a chain's end lies about 2.3 ns from the mean of
        the scan port registers, against 1.5 ns, and a falling-edge register
@@ -349,7 +349,7 @@ Findings from run 015
        arrangements were tried (run 016 record).
      - Own clock-tree check before routing and on the routed layout, sign-off
        check clocks.
-     - limits open: clk_cmp 4.05 to 5.75 ns at ss routed, clk_fab within both limits at tt and ff (run 018)
+     - limits open: clk_cmp 4.08 to 5.61 ns at ss routed, skew 1.53 ns; clk_fab 2.83 to 3.47 ns, skew 0.64 ns at ss, within both limits at tt and ff (run 021)
    * - F4
      - 10,805 pins over the slew limit at ss and 790 hold misses at ss, with
        no repair after the tree.
@@ -357,7 +357,7 @@ Findings from run 015
      - The electrical repair runs after the tree, and setup and hold repair
        run after it in every mode.
      - Sign-off checks electrical and slack.
-     - open: 5,558 slew pins at ss, most on the clones' test enables (X9), hold -0.20 ns on 4 endpoints (run 018)
+     - hold fixed: met in every mode and corner after the ECO's hold repair (run 021); open: 3,887 slew pins at ss on signal nets whose routed load the estimate understated (run 021)
    * - F5
      - The flow timed ports from the ideal edge, and hold repair put about 6
        ns on m_axi_rdata[33] (run 013).
@@ -366,7 +366,7 @@ Findings from run 015
        constraints read again once the tree has parasitics, so the port
        budgets count from the mean clock arrival.
      - The flow's worst slack per mode beside sign-off's in the run record.
-     - fixed: the flow's worst slack per mode equals sign-off's within 10 ps at ss and ff (runs 016 to 018)
+     - fixed for the tree stage: the flow's worst slack per mode equals sign-off's within 10 ps at ss and ff (runs 016 to 018). Found again at global route, whose session held every mode: the port delays' ``-reference_pin`` latency was left out there (``scan_out[3]`` -1.82 ns against +2.87 ns, hold -4 ns), even with the constraints read again (run 019); from run 020 its setup repair runs one mode a session
    * - F6
      - Chain 6 started on the switch's falling-edge clk_pll register, and
        slow-mode scan_in[6] reached it unbounded (-12.72 ns).
@@ -391,7 +391,7 @@ Findings from run 015
      - Diodes are inserted after detailed routing and the nets routed again;
        the SRAM inputs carry a gate area in their run-time views.
      - Sign-off check antenna.
-     - open: 212 nets after the ECO stage's two rounds, from 859 (run 018)
+     - open: 229 nets after the ECO stage's two rounds, from 897 (run 021)
    * - F9
      - Nine wires touched a 512x32 SRAM's inner met1 and met2 at its edge.
      - medium
@@ -407,7 +407,7 @@ Findings from run 015
        buf_12 stages (8.7 ns) get a buffer tree by location, and the codeword
        queue now lies below the prefetch pair near the FIFO's read side.
      - Sign-off check slack, fast mode, ss.
-     - fixed for that path; setup -3.67 ns on the codeword queue clones' enables (run 018, X4)
+     - fixed for that path; setup -1.81 ns on the codeword queue clones' enables after setup repair at global route (run 021, X4)
    * - F11
      - tb/models held trimmed copies of the kit's SRAM models.
      - medium
@@ -446,7 +446,7 @@ Review of the revised specification
        cluster, which changes the netlist that equivalence is proved on. The
        miss stands in the open items.
      - Own clock-tree check, sign-off checks clocks and slack.
-     - tried: gate cloning per leaf group (runs 017, 018); limit open (X1)
+     - tried: gate cloning per leaf group (runs 017 to 021); limit open (X1)
    * - W2
      - A gate whose registers span 1 mm adds 0.8 to 1.0 ns of skew in its
        lower stages, and nothing balances the groups.
@@ -454,7 +454,7 @@ Review of the revised specification
      - As W1. Clustering a FIFO slot's registers would serve the skew but was
        not tried.
      - Own clock-tree check.
-     - fixed for the groups: each clone drives at most 12 registers within 160 um; skew open (X2)
+     - fixed for the groups: each clone drives at most 5 registers within 120 um (run 019); skew open (X2)
    * - W3
      - FIFO_DEPTH 16 was chosen for the cell count. Depth 8 already holds
        throughput, and the depth-16 storage does not fit the band under the
@@ -511,7 +511,7 @@ Review of the revised specification
      - Zero overflow is the target before detailed routing; the route stage's
        figure is recorded.
      - Runs table.
-     - open: 203 after the tree, routes converged (run 018)
+     - open: 292 after the tree and the global route's repair sessions, routes converged (run 021)
    * - W10
      - The keep-out starts at the core corner, leaving the 10 um die margin
        beside the PLL open.
@@ -590,7 +590,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        cells and matching stages: a clkbuf_16 stage after an early node
        added about 0.6 ns and diverged (run 019 record, trial I3).
      - Own clock-tree check, skew over every sink at ss and ff.
-     - confirmed, open: the earliest compare register stays 0.18 ns ahead of the next (run 017)
+     - improved, open: 0.84 ns (compare) and 0.33 ns (fabric) on the estimate at the tree stage of run 019, against 0.98 and 0.65 ns in run 018; routed, the trees spread wider (1.55 and 1.06 ns at ss in run 019, 1.53 and 0.64 ns in run 021 on the same tree)
    * - X3
      - A clkbuf_2 leaf of 16 registers or an sdlclkp_1 leaf of 12 breaks the
        150 ps clock pin slew at tt and the 0.75 ns limit at ss.
@@ -600,7 +600,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        150 um, sized from the slew per register count on the placement
        estimate (run 019 record).
      - Sign-off check clocks, own clock-tree check's slew columns.
-     - confirmed, open: 389 ps at tt on 4,475 register clock pins in run 017 and 358 ps in run 018, from the leaf steps (653 clones on sdlclkp_1); balancing by branch alone keeps the unbalanced tree's slew (trial after run 018)
+     - fixed: 139.6 ps at tt (run 021); 389 ps in run 017 and 358 ps in run 018, from the leaf steps
    * - X4
      - A far clone's enable arrives about 2.3 ns after the edge at ss, and
        the clone's clock is now 0.5 to 0.65 ns ahead of its registers, so
@@ -614,13 +614,13 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        analysis in fast and slow and set in shift, so its transitions are
        not timed.
      - Sign-off check slack.
-     - confirmed, open: setup -3.35 ns at ss in fast mode on the codeword queue clones' enables, whose distribution takes 2.6 ns after the last gate (run 017)
+     - confirmed, improved, open: setup -3.35 ns (run 017) and -3.67 ns (run 018) at ss in fast mode on the codeword queue clones' enables; -2.01 ns with setup repair at global route (run 019) and -1.81 ns with that repair one mode a session (run 021)
    * - X5
      - Port registers can sit on early leaves, about 0.65 ns from the mean.
      - medium
      - None in this revision; port registers get no leaves of their own.
      - Sign-off check clocks.
-     - improved, open: clk_cmp 0.59 ns at ss in fast mode, 6 of 95 port registers over; clk_fab 0.27 ns (run 017)
+     - improved, open: clk_cmp 0.512 ns at ss in fast mode, 2 of 95 port registers over (run 021); met in run 020 on the same tree; 0.59 ns in run 017
    * - X6
      - scan_clk reaches clk_fab's test mux about 2 mm from its pin, and the
        two trees see different insertion under scan_clk.
@@ -645,7 +645,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
      - low
      - The global route after the tree is recorded for each run.
      - Runs table, global route overflow.
-     - checked: global route after the tree overflowed by 226, against 484 in run 016 (run 017)
+     - checked: 226 after the tree in run 017; with 2,838 clones of five registers, 292 after the global route's repair sessions (run 021)
    * - X9
      - Found by sign-off, not by the review: each clone's test enable hangs
        on its gate's leaf of the ``scan_en`` buffer tree, so one leaf drives
@@ -655,7 +655,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        twelve loads a buffer, and the tree stage's electrical repair runs
        with the scan and reset case analysis lifted (from run 019).
      - Sign-off check electrical.
-     - open (run 017)
+     - improved, open: the test enables read at most about 1.5 ns at ss (run 019), against 6.61 ns (run 018)
 
 Bench runs
 ----------

@@ -89,9 +89,11 @@ samples the ``seq_*`` outputs on the next. The specification's limits of
 3.5 ns of insertion and 0.6 ns of skew are not met (design review X1 and
 X2). Each clock gate of the RTL is cloned once for each group of nearby
 registers, so a gated register sits one leaf below a clone (specification,
-Clock trees). The figures of the routed block (run 018, extracted, with the
+Clock trees). The figures of the routed block (run 021, extracted, with the
 5% late derate; the register means are sign-off's reference latencies, from
-which the port budgets count) are:
+which the port budgets count, the ranges the own clock-tree check's, and
+``clk_cmp_out`` the rising arrival at its port buffer's output in OpenSTA with
+sign-off's parasitics) are:
 
 .. list-table:: Clock arrival at the ports and registers, ns
    :header-rows: 1
@@ -105,40 +107,40 @@ which the port budgets count) are:
      - ff fast
      - ff slow
    * - ``clk_cmp_out``, from ``clk_pll`` or ``clk_osc``
-     - 4.42
-     - 4.40
-     - 2.52
-     - 2.51
+     - 4.45
+     - 4.44
+     - 2.53
+     - 2.53
      - 1.70
      - 1.70
    * - clk_cmp registers, mean
-     - 4.83
-     - 4.81
-     - 2.74
-     - 2.73
-     - 1.83
-     - 1.83
+     - 4.82
+     - 4.82
+     - 2.72
+     - 2.72
+     - 1.81
+     - 1.81
    * - clk_cmp registers, range
-     - 4.05 to 5.75
-     - 4.03 to 5.73
-     - 2.40 to 3.39
-     - 2.39 to 3.38
-     - 1.71 to 2.41
-     - 1.70 to 2.41
+     - 4.08 to 5.61
+     - 4.08 to 5.61
+     - 2.41 to 3.33
+     - 2.41 to 3.33
+     - 1.71 to 2.38
+     - 1.71 to 2.38
    * - clk_fab registers, mean
-     - 3.10
-     - 3.10
-     - 1.75
-     - 1.75
-     - 1.17
-     - 1.17
+     - 3.03
+     - 3.03
+     - 1.70
+     - 1.70
+     - 1.13
+     - 1.13
    * - clk_fab registers, range
-     - 2.78 to 3.48
-     - 2.78 to 3.48
-     - 1.63 to 2.03
-     - 1.63 to 2.03
-     - 1.15 to 1.43
-     - 1.15 to 1.43
+     - 2.83 to 3.47
+     - 2.83 to 3.47
+     - 1.66 to 2.00
+     - 1.66 to 2.00
+     - 1.17 to 1.39
+     - 1.17 to 1.39
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -333,8 +335,8 @@ the feed points of the block's IR analysis, whose limit is a static drop of 3%
 of the supply on each rail. The analysis takes the cells' power from the
 workload simulation and 6 mW for each of the seven SRAM macros. The SoC's own
 drop up to the feed points adds to the block's and is budgeted at the SoC
-level. On run 018's layout the block drops 6.53 mV (0.363%) and draws
-116.6 mW at tt in the sustained workload, 61.5 mW of it in the SRAMs by
+level. On run 021's layout the block drops 6.71 mV (0.373%) and draws
+123.5 mW at tt in the sustained workload, 61.5 mW of it in the SRAMs by
 their Liberty, which is an estimate.
 
 Scan

@@ -320,7 +320,7 @@ So the shift session's buffers and the SRAM output buffers went out again
 SRAM outputs stay unbuffered.
 
 Trial after run 020: electrical repair at global route
------------------------------------------------------
+------------------------------------------------------
 
 Run 019's sign-off still found 3,739 slew pins at ss, most of them on
 signal nets whose routed load the placement estimate had understated
@@ -339,4 +339,69 @@ Run 021
 Run 021 was ``make signoff NUM_THREADS=8 SIGNOFF_RECORD=1`` in a clean
 clone of c01fd45, with the stages up to the detailed route carried over by
 content hash from run 020's clone (the inputs of those stages are the same
-at both commits).
+at both commits). Before its sign-off the clone was moved to 9c0ed79, which
+takes the clocks row out of the open items, since run 020 had met every
+item of the clocks check; nothing else changed.
+
+The ECO's hold sessions found 182 ends within 0.05 ns in fast mode (one
+buffer and resized cells, 207 cells changed) and 6 in slow mode (six
+buffers), and took the flow's hold at ff to +0.05 ns in both, on the
+extracted parasitics of the routed block. The antenna rounds went from 897
+nets to 386 and 229 with 4,081 and 1,380 diodes, and every reroute ended
+with no marker.
+
+That sign-off gave SIGNOFF FAIL: clocks failed on clk_cmp's port register
+skew, 0.512 ns against 0.5 ns (2 of 95 registers) at ss in fast mode, which
+run 020 had met on the same tree, while the clock pin slew at tt read
+139.6 ps. With the clocks row back (6926296), ``signoff run --record`` on
+the same layout, into a folder of its own, gave SIGNOFF OPEN with 26 checks
+passing and slack, clocks, electrical and antenna open
+(``runs/r021_signoff_excerpt.txt``, ``runs/r021_worst_paths.txt``); its
+``--record`` wrote ``runs/signoff.csv``. Against run 019:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 019
+     - Run 021
+   * - Setup, fast, ss
+     - -2.01 ns, 896 endpoints, TNS -572.1 ns
+     - -1.81 ns, 605 endpoints, TNS -330.6 ns
+   * - Setup, slow, ss
+     - -0.75 ns, 354 endpoints
+     - -0.22 ns, 96 endpoints, TNS -8.0 ns
+   * - Hold
+     - -0.124 ns at tt, 1 to 9 endpoints
+     - met in every mode and corner
+   * - Port register skew, clk_cmp, fast, ss
+     - 0.535 ns (3 of 95)
+     - 0.512 ns (2 of 95)
+   * - Slew over 0.75 ns at ss
+     - 3,739 pins
+     - 3,887 pins
+   * - Capacitance over the limit at ss
+     - 38 pins
+     - 38 pins
+   * - Antenna nets
+     - 220
+     - 229
+   * - Cell area, utilization by sign-off
+     - 725,870 um2
+     - 726,612 um2, 52.4%
+   * - Power at tt, IR drop
+     - 123.5 mW
+     - 123.5 mW, 0.373%
+
+The own checks on run 021's final layout and netlist (``make signoff``):
+the views, the views check in all three modes (952 to 953 port checks
+each), the flow's slack per mode (-1.813 ns and -0.216 ns, as sign-off's),
+utilization (54.11% of the core less the keep-out, 53.12% without taps),
+the four-state X check, the scan flush (16 chains, 10,716 registers, 1,808
+cycles) and the zero-delay rate switch (6.000 ns) pass. The clock-tree
+check fails: clk_cmp 4.08 to 5.61 ns at ss (skew 1.53 ns), 2.41 to 3.33 ns
+at tt (0.91 ns) and 1.71 to 2.38 ns at ff (0.67 ns); clk_fab 2.83 to 3.47
+ns at ss (0.64 ns), within both limits at tt (0.33 ns) and ff (0.22 ns).
+The fabric tree's routed spread came back to 0.64 ns from run 019's 1.06
+ns, with the same tree and another global and detailed route. @@RSSDF021@@
+

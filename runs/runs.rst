@@ -35,6 +35,7 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    018   r017_cloned_gates         sign-off      -3.67     -750.8      -0.20     203       0        51.6%, 690,808 um2 cells
    019   r019_route_repair         sign-off      -2.01     -572.1      -0.01     281       0        725,870 um2 cells
    020   r019_route_repair         sign-off      -1.72     -947.2      met       292       25       stopped in layout DRC
+   021   r019_route_repair         sign-off      -1.81     -330.6      +0.00     292       0        52.4%, 726,612 um2 cells
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
