@@ -588,7 +588,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        (clkinv_16 to clkinv_8 where a region is early), then the branches,
        whose guard lets a branch step while it drives few leaves. Delay
        cells and matching stages: a clkbuf_16 stage after an early node
-       added about 0.6 ns and diverged (run 019 record, trial I3).
+       added about 0.6 ns and diverged (record of runs 019 to 021, trial I3).
      - Own clock-tree check, skew over every sink at ss and ff.
      - improved, open: 0.84 ns (compare) and 0.33 ns (fabric) on the estimate at the tree stage of run 019, against 0.98 and 0.65 ns in run 018; routed, the trees spread wider (1.55 and 1.06 ns at ss in run 019, 1.53 and 0.64 ns in run 021 on the same tree)
    * - X3
@@ -598,7 +598,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
      - From run 019 the leaves keep their drive, a clone drives at most
        five registers within 120 um and a clkbuf_8 leaf fourteen within
        150 um, sized from the slew per register count on the placement
-       estimate (run 019 record).
+       estimate (record of runs 019 to 021).
      - Sign-off check clocks, own clock-tree check's slew columns.
      - fixed: 139.6 ps at tt (run 021); 389 ps in run 017 and 358 ps in run 018, from the leaf steps
    * - X4

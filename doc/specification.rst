@@ -578,7 +578,7 @@ gates as enables and accepts cloned cells.
 The leaf sizes follow the clock pin slew at tt (150 ps): on the placement
 estimate an sdlclkp_4 clone reads 0.11 ns on five registers and 0.19 ns on
 twelve, and a clkbuf_8 leaf 0.13 ns on sixteen with up to 0.18 ns at its
-far pins (run record 019).
+far pins (record of runs 019 to 021).
 
 After the tree is built, its skew is balanced on the placement estimate at
 ss: the latest leaf of each tree is the target. First each bottom node of

@@ -357,7 +357,10 @@ run 020 had met on the same tree, while the clock pin slew at tt read
 the same layout, into a folder of its own, gave SIGNOFF OPEN with 26 checks
 passing and slack, clocks, electrical and antenna open
 (``runs/r021_signoff_excerpt.txt``, ``runs/r021_worst_paths.txt``); its
-``--record`` wrote ``runs/signoff.csv``. Against run 019:
+``--record`` wrote ``runs/signoff.csv``. ``signoff run --release`` after
+it, into a folder of its own, gave SIGNOFF FAIL on antenna, slack, clocks
+and electrical, with 27 checks passing (record among them). Against run
+019:
 
 .. list-table::
    :header-rows: 1
@@ -403,5 +406,10 @@ check fails: clk_cmp 4.08 to 5.61 ns at ss (skew 1.53 ns), 2.41 to 3.33 ns
 at tt (0.91 ns) and 1.71 to 2.38 ns at ff (0.67 ns); clk_fab 2.83 to 3.47
 ns at ss (0.64 ns), within both limits at tt (0.33 ns) and ff (0.22 ns).
 The fabric tree's routed spread came back to 0.64 ns from run 019's 1.06
-ns, with the same tree and another global and detailed route. @@RSSDF021@@
+ns, with the same tree and another global and detailed route. The rate switch with SDF delays on run 019's netlist annotated every cell
+and wire but the SRAMs and the 5,478 wires into antenna diodes, and failed
+on duty-cycle distortion alone: the switch cut no pulse (shortest shaped
+pulse 37.9 ns at ss), while steady clk_pll pulses at ``clk_cmp_out`` were
+5.884 ns low at ss and 5.935 ns at ff (run 018: 5.937 and 5.948 ns). Run
+021's simulation had not ended when this record was written.
 

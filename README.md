@@ -12,54 +12,60 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 018 (`make routed-image`, the
-tool's picture of `build/flow/6_final.odb`; `doc/images/routed.png` is the
-large one): the log macros 200 um below the north edge with the AXI pin
-field above their west end, the prefetch pair west of the mask tables, the
-mask tables at the south-east and the PLL keep-out at the south-west corner.
-`doc/images/units.png` shows the placed cells coloured by unit (`make
-image`); the placement of runs 016 to 018 is the same.
+The picture shows the routed block of run 021 (the tool's picture of its
+`build/flow/6_final.odb`, made with `flow/image.tcl` as `make routed-image`
+makes it; `doc/images/routed.png` is the large one): the log macros 200 um
+below the north edge with the AXI pin field above their west end, the
+prefetch pair west of the mask tables, the mask tables at the south-east
+and the PLL keep-out at the south-west corner. `doc/images/units.png` shows
+the placed cells coloured by unit (`make image`); the placement of runs 016
+to 021 is the same.
 
 ## Status
 
 The RTL is frozen (see the specification, RTL freeze), with the die outline
 2738.38 x 1832.40 um (5,017,808 um2) at 46.0% utilization. The RTL, its
 testbench, the reference model, the three-mode constraints and the flow to GDS
-are in place, and continuous integration passes. Run 018 (`make signoff` in a
-clean clone of commit 5bd3459, its stages up to placement and the chain
-report of global placement taken over by content hash from run 016's clone,
-see runs/r017) is the current layout. Its clock gates are cloned once for each group of nearby registers,
-the trees' skew is balanced by drive, and the ECO stage runs two antenna
-rounds, each routing every signal wire again. The detailed route and the
-ECO's routes end with no marker, and sign-off's routing, layout DRC and LVS
-checks pass. The command's verdict is SIGNOFF OPEN: lock, design, bench,
-coverage, mutants, gatesim, size, equivalence, rtl, structure, crossings,
-placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
-sdc, constrained, exceptions, goals and faults pass (26), record wrote
-`runs/signoff.csv` with `--record`, and slack, clocks, electrical and
-antenna fail and stand in `signoff/pending` (`runs/r018_signoff_excerpt.txt`).
-`signoff run --release` on the same layout gives SIGNOFF FAIL on those four
-checks, with 27 passing (record among them).
+are in place, and continuous integration passes. Run 021 is the current
+layout: `make signoff` in a clean clone of c01fd45, with its stages up to
+the detailed route carried over by content hash from run 020's clone, and
+those up to the tree from run 019's (record of runs 019 to 021). Against run 018 its clock
+gates drive at most five registers each and keep their drive, the skew is
+balanced at the binary tree's bottom nodes and at the branches, the clones'
+test enables have buffer trees of their own, `rst_fab_n` has its port
+buffer, setup is repaired at global route in fast mode and in slow mode,
+each alone in its session, and the ECO stage repairs hold in fast and slow
+mode before its two antenna rounds.
 
-Against run 016, the trees' spread is smaller (clk_fab's port registers
-now within 0.26 ns of their mean at ss), hold misses on 4 endpoints instead
-of 54, slow-mode setup misses by 0.83 ns instead of 2.06 ns after the
-shift-mode hold split, and antennas fall from 781 nets to 212. Three things got worse, each
-with a known cause (design review X3, X4, X9): fast-mode setup misses by
-3.67 ns on the codeword queue's gate enables, which now reach about 40
-clones each; skew balancing stepped leaves down to weaker drives (653
-clones to sdlclkp_1), so the clock pin slew at tt is 358 ps on 4,477 pins;
-and the
-clones' test enables hang on one leaf of the scan_en buffer tree (6.6 ns of
-slew at ss). Of the own checks on the final layout and
+The detailed route and the ECO's routes end with no marker, and sign-off's
+routing, layout DRC and LVS checks pass. Hold is met in every mode and
+corner, and the register clock pins meet 150 ps at tt (139.6 ps). The open
+items file at c01fd45 still held the clocks row, which was taken out on run
+020's result before run 021's sign-off (9c0ed79); that sign-off then read
+clocks as failing on clk_cmp's port register skew (0.512 ns against 0.5 ns)
+and gave SIGNOFF FAIL. With the row back (6926296), `signoff run --record`
+on the same layout gives SIGNOFF OPEN: lock, design, bench, coverage,
+mutants, gatesim, size, equivalence, rtl, structure, crossings, placement,
+macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc,
+constrained, exceptions, goals and faults pass (26), and slack, clocks,
+electrical and antenna fail and stand in `signoff/pending`
+(`runs/r021_signoff_excerpt.txt`). `signoff run --release` after it gives SIGNOFF FAIL on those four checks, with 27 passing (record among them).
+
+Setup still misses: by 1.81 ns in fast mode on the codeword queue's clone
+enables (run 018: 3.67 ns) and by 0.22 ns in slow mode on the program
+FIFO's slot enables (run 018: 0.83 ns). Sign-off's electrical check finds
+3,887 slew pins at ss, mostly on signal nets whose routed load the placement
+estimate understated, and the SRAM outputs over their capacitance limit at
+tt and ff; 229 nets break an antenna rule. Of the own checks on the final layout and
 netlist (`make signoff`), the views, the views check in all three modes,
-the flow's slack per mode (equal to sign-off's within 1 ps), utilization
-(53.36%), the four-state X check, the scan flush and the zero-delay rate
-switch pass. The clock-tree check fails on the routed layout and at the
-tree stage. The rate switch with SDF delays fails: the switch itself cuts no pulse, but
-duty-cycle distortion on the steady clock path leaves 5.937 ns pulses at
-`clk_cmp_out`, and Icarus could not annotate 51 wire delays into antenna
-diodes. The block is **not signed off**.
+the flow's slack per mode (equal to sign-off's), utilization (54.11%), the
+four-state X check, the scan flush and the zero-delay rate switch pass.
+The clock-tree check fails on the routed layout (clk_cmp 4.08 to 5.61 ns,
+skew 1.53 ns at ss) and at the tree stage. The rate switch with SDF delays fails: the switch itself
+cuts no pulse, but duty-cycle distortion on the steady clock path leaves
+5.884 ns low pulses at `clk_cmp_out` at ss (run 019; run 021's simulation
+had not ended when these figures were written). The block is **not
+signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -67,36 +73,38 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 018 (5bd3459), bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 018 (5bd3459), every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 018 (5bd3459), bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 018 (5bd3459), `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss); steady clk_pll pulses 5.968 ns high at the test mux and 5.937 ns low at `clk_cmp_out` at ss, 5.948 ns at ff, from duty-cycle distortion, against 6.0 ns; 51 wire delays into antenna diodes on port nets not annotated, which fails the check | 018 (5bd3459), `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal; all 956 port checks of each mode within their window, ctl_start setup and m_axi_wready held to the upper edge alone since sign-off keeps one path for each end | 018 (5bd3459), `make views-check` |
-| Cell count | about 35,000 | 35,924 at synthesis, FIFO_DEPTH 16 | 018 (5bd3459) |
-| Utilization | 46% at floorplan | 46.0% at floorplan (die 2738.38 x 1832.40 um), 51.6% final by sign-off, 53.36% of the core less the keep-out by the own count | 018 (5bd3459) |
-| Setup, fast, 5% OCV | 0 | -3.67 ns at ss (848 endpoints, TNS -750.8 ns, codeword-queue gate clones' enables); +2.05 ns at tt, +3.20 ns at ff; extracted | 018 (5bd3459) |
-| Setup, slow | 0 | -0.83 ns at ss (262 endpoints, program FIFO slot gate clones' enables); +2.62 ns at tt; extracted | 018 (5bd3459) |
-| Setup, shift | 0 | +4.79 ns at ss | 018 (5bd3459) |
-| Hold, every mode | 0 | -0.20 ns at ss, -0.22 ns at tt, -0.17 ns at ff (codeword-queue scan links, 4 to 20 endpoints); extracted | 018 (5bd3459) |
-| Line and branch coverage | 90% each | 98.7%, 97.0% | 018 (5bd3459) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 018 (5bd3459) |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 10,716 registers, each shifting one bit a register (1,808 cycles), on the final netlist | 018 (5bd3459), `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.05 to 5.75 ns, skew 1.70 ns at ss (2.40 to 3.39 ns, 0.99 ns at tt; 1.71 to 2.41 ns, 0.70 ns at ff), routed, extracted | 018 (5bd3459), `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.78 to 3.48 ns, skew 0.70 ns at ss (1.63 to 2.03 ns, 0.40 ns at tt; 1.15 to 1.43 ns, 0.28 ns at ff), routed, extracted | 018 (5bd3459), `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.57 ns clk_cmp (4 of 95 registers over), 0.26 ns clk_fab at ss in fast mode | 018 (5bd3459), sign-off clocks |
-| Clock pin slew at tt | 150 ps | 358 ps, 4,477 of 10,718 pins over | 018 (5bd3459), sign-off clocks |
-| Global route overflow | 0 | 203 after the clock tree | 018 (5bd3459) |
-| Detailed route markers | 0 | 0 after 13 passes (30,746 after the first); 0 after each of the ECO's two reroutes | 018 (5bd3459) |
-| Static IR drop | 3% per rail | 0.363% (6.53 mV), fed at both ends of every met5 strap | 018 (5bd3459), sign-off ir |
-| Power, sustained workload | n/a | 116.6 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 018 (5bd3459), sign-off power |
-| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 018 (5bd3459) |
-| Antennas | clean | 212 nets over the ratio after two repair rounds | 018 (5bd3459) |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 021 (c01fd45), bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 021 (c01fd45), every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 021 (c01fd45), bench run rates |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 021 (c01fd45), `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss); steady clk_pll pulses 5.884 ns low at `clk_cmp_out` and 5.987 ns high at the test mux at ss, 5.935 ns low at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 5,478 wires into antenna diodes, which drive nothing | 019 (5f52659), `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 952 to 953 port checks of each mode compared, all within their window | 021 (c01fd45), `make views-check` |
+| Cell count | about 35,000 | 35,924 at synthesis, FIFO_DEPTH 16 | 021 (c01fd45) |
+| Utilization | 46% at floorplan | 46.0% at floorplan (die 2738.38 x 1832.40 um), 52.4% final by sign-off, 54.11% (53.12% without taps) of the core less the keep-out by the own count | 021 (c01fd45) |
+| Setup, fast, 5% OCV | 0 | -1.81 ns at ss (605 endpoints, TNS -330.6 ns, codeword-queue gate clones' enables); extracted | 021 (c01fd45) |
+| Setup, slow | 0 | -0.22 ns at ss (96 endpoints, TNS -8.0 ns, program FIFO slot gate clones' enables); extracted | 021 (c01fd45) |
+| Setup, shift | 0 | met at ss | 021 (c01fd45) |
+| Hold, every mode | 0 | met at ss, tt and ff in every mode; extracted | 021 (c01fd45) |
+| Line and branch coverage | 90% each | 98.7%, 97.0% | 021 (c01fd45) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 021 (c01fd45) |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 10,716 registers, each shifting one bit a register (1,808 cycles), on the final netlist | 021 (c01fd45), `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.08 to 5.61 ns, skew 1.53 ns at ss (2.41 to 3.33 ns, 0.91 ns at tt; 1.71 to 2.38 ns, 0.67 ns at ff), routed, extracted | 021 (c01fd45), `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.83 to 3.47 ns, skew 0.64 ns at ss (1.66 to 2.00 ns, 0.33 ns at tt; 1.17 to 1.39 ns, 0.22 ns at ff), routed, extracted | 021 (c01fd45), `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.512 ns clk_cmp (2 of 95 registers over) at ss in fast mode; clk_fab within | 021 (c01fd45), sign-off clocks |
+| Clock pin slew at tt | 150 ps | 139.6 ps | 021 (c01fd45), sign-off clocks |
+| Global route overflow | 0 | 292 after the clock tree and the repair sessions | 021 (c01fd45) |
+| Detailed route markers | 0 | 0 after 14 passes (34,701 after the first); 0 after each of the ECO's two reroutes | 021 (c01fd45) |
+| Static IR drop | 3% per rail | 0.373% (6.71 mV), fed at both ends of every met5 strap | 021 (c01fd45), sign-off ir |
+| Power, sustained workload | n/a | 123.5 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 021 (c01fd45), sign-off power |
+| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 021 (c01fd45) |
+| Antennas | clean | 229 nets over the ratio after two repair rounds | 021 (c01fd45) |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 3,887 slew pins and 38 capacitance pins over at ss; SRAM outputs over 27.56 fF at tt (20) and ff (9) | 021 (c01fd45), sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
-estimates. Run 018's stages up to placement were built in an earlier clone
-of the same flow files and taken over by content hash (runs/r017).
+estimates. Run 021's stages up to the detailed route were built in the
+clones of runs 019 and 020 from the same stage inputs and taken over by
+content hash (record of runs 019 to 021).
 
 ## Tools
 
@@ -125,7 +133,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make model`, `make cases`, `make cases-check` | model tests; regenerate and compare the test cases |
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
 | `make cts` | clock trees by script (clock gates cloned per register group, skew balanced by drive), then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
-| `make grt`, `make route` | global route; detailed route to zero markers (at most 24 passes) and fill |
+| `make grt`, `make route` | global route, with setup repaired on its parasitics in a fast-mode and a slow-mode session; detailed route to zero markers (at most 24 passes) and fill |
 | `make eco` | the ECO stage on the routed database: hold repair one mode a session on the extracted parasitics, with every unchanged cell locked, then two antenna rounds, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the repairs with every mode in one session are written but off |
 | `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
@@ -204,7 +212,7 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
 - Sign-off's electrical check finds thousands of slew misses at ss on
   signal nets whose routed load the placement estimate understated; an
   electrical repair at global route cut the violators there from 1,896 to
-  469 in a trial after run 020 but has not run to sign-off (runs/r019).
+  469 in a trial after run 020 but has not run to sign-off (record of runs 019 to 021).
 - The FIFO depth is 16, chosen for the cell count; depth 8 holds throughput
   and would free area under the AXI field (W3). The RTL is frozen.
 - The ECO stage repairs antennas in two rounds, each with every other cell
@@ -216,7 +224,7 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
 - The ECO stage repairs hold in fast and slow mode, each in a session of
   its own, with a 0.05 ns margin, but not setup, slew or capacitance:
   `repair_design` on the routed block changed 1,403 cells for 402 slew
-  misses and doubled the hold buffers (runs/r019, trial M2). Shift mode is
+  misses and doubled the hold buffers (record of runs 019 to 021, trial M2). Shift mode is
   left out, since its 575 hold buffers in run 020 cost slow-mode setup
   0.7 ns, and buffers beside the SRAM outputs that exceed their
   capacitance limit at tt and ff are left out, since in run 020 they
@@ -230,7 +238,7 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   `-reference_pin` latency out (run 019 read `scan_out[3]` at -1.82 ns
   where sign-off read +2.87 ns) and reads hold at about -4 ns. The global
   route stage's own reports, made with every mode loaded, still carry those
-  wrong port and hold figures; its repair sessions' reports do not (runs/r019).
+  wrong port and hold figures; its repair sessions' reports do not (record of runs 019 to 021).
 - The scan flush checks each chain's shift count in zero delay, where the
   lockup latches rely on the order of events within one time step; the
   timing of the latches is left to static timing. Whether a falling-edge
