@@ -406,10 +406,11 @@ check fails: clk_cmp 4.08 to 5.61 ns at ss (skew 1.53 ns), 2.41 to 3.33 ns
 at tt (0.91 ns) and 1.71 to 2.38 ns at ff (0.67 ns); clk_fab 2.83 to 3.47
 ns at ss (0.64 ns), within both limits at tt (0.33 ns) and ff (0.22 ns).
 The fabric tree's routed spread came back to 0.64 ns from run 019's 1.06
-ns, with the same tree and another global and detailed route. The rate switch with SDF delays on run 019's netlist annotated every cell
-and wire but the SRAMs and the 5,478 wires into antenna diodes, and failed
+ns, with the same tree and another global and detailed route. The rate switch with SDF delays on run 021's netlist annotated every cell
+and wire but the SRAMs and the 5,461 wires into antenna diodes, and failed
 on duty-cycle distortion alone: the switch cut no pulse (shortest shaped
-pulse 37.9 ns at ss), while steady clk_pll pulses at ``clk_cmp_out`` were
-5.884 ns low at ss and 5.935 ns at ff (run 018: 5.937 and 5.948 ns). Run
-021's simulation had not ended when this record was written.
+pulse 37.8 ns at ss, 36.8 ns at ff), while steady clk_pll pulses at
+``clk_cmp_out`` were 5.886 ns low at ss and 5.935 ns at ff (run 018: 5.937
+and 5.948 ns; run 019: 5.884 and 5.935 ns), and 5.989 ns high at the test
+mux at ss.
 

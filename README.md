@@ -63,8 +63,7 @@ four-state X check, the scan flush and the zero-delay rate switch pass.
 The clock-tree check fails on the routed layout (clk_cmp 4.08 to 5.61 ns,
 skew 1.53 ns at ss) and at the tree stage. The rate switch with SDF delays fails: the switch itself
 cuts no pulse, but duty-cycle distortion on the steady clock path leaves
-5.884 ns low pulses at `clk_cmp_out` at ss (run 019; run 021's simulation
-had not ended when these figures were written). The block is **not
+5.886 ns low pulses at `clk_cmp_out` at ss. The block is **not
 signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
@@ -77,7 +76,7 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | 021 (c01fd45), every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 021 (c01fd45), bench run rates |
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 021 (c01fd45), `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss); steady clk_pll pulses 5.884 ns low at `clk_cmp_out` and 5.987 ns high at the test mux at ss, 5.935 ns low at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 5,478 wires into antenna diodes, which drive nothing | 019 (5f52659), `make rate-switch-sdf` |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.886 ns low at `clk_cmp_out` and 5.989 ns high at the test mux at ss, 5.935 ns low at `clk_cmp_out` at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 5,461 wires into antenna diodes, which drive nothing | 021 (c01fd45), `make rate-switch-sdf` |
 | Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 952 to 953 port checks of each mode compared, all within their window | 021 (c01fd45), `make views-check` |
 | Cell count | about 35,000 | 35,924 at synthesis, FIFO_DEPTH 16 | 021 (c01fd45) |
 | Utilization | 46% at floorplan | 46.0% at floorplan (die 2738.38 x 1832.40 um), 52.4% final by sign-off, 54.11% (53.12% without taps) of the core less the keep-out by the own count | 021 (c01fd45) |
@@ -205,7 +204,7 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   repair at global route took the miss from -3.67 ns (run 018) to about
   -2 ns, and the RTL's write decode is unchanged.
 - Duty-cycle distortion on the steady clock path brings `clk_cmp_out`'s
-  low pulses under the 6.0 ns half period (5.884 ns at ss in run 019).
+  low pulses under the 6.0 ns half period (5.886 ns at ss in run 021).
   Any distortion of a 50% clock does, so the rate-switch check with SDF
   delays fails on it while the switch itself cuts no pulse; no fix has
   been tried.
