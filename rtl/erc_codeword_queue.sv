@@ -14,7 +14,11 @@ module erc_codeword_queue (
   output logic [1:0]   room
 );
 
+  logic [3:0]   write_lead;
   logic [3:0]   write_line;
+  logic [7:0]   row_write_next;
+  logic [127:0] even_next;
+  logic [127:0] odd_next;
   logic [6:0]   read_index;
   logic [6:0]   read_next;
   logic [6:0]   read_sum [5];
@@ -38,7 +42,10 @@ module erc_codeword_queue (
   logic [1:0]   opcode_next [4];
 
   // occupancy
-  assign used_rows = write_line - read_index[6:3];
+  // write_lead counts the rows pushed, write_line the rows written; room
+  // counts a row in the write stage as used, and the reads see written rows
+  // only
+  assign used_rows = write_lead - read_index[6:3];
   assign count = {write_line, 3'b000} - read_index;
   assign room[0] = used_rows <= 4'd7;
   assign room[1] = used_rows <= 4'd6;
@@ -68,6 +75,7 @@ module erc_codeword_queue (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_lead <= '0;
       write_line <= '0;
       read_index <= '0;
       for (int bank = 0; bank < 4; bank++) begin
@@ -75,7 +83,8 @@ module erc_codeword_queue (
         bank_opcode[bank] <= '0;
       end
     end else begin
-      write_line <= clear ? 4'd0 : write_line + 4'(push_count);
+      write_lead <= clear ? 4'd0 : write_lead + 4'(push_count);
+      write_line <= clear ? 4'd0 : write_lead;
       read_index <= read_next;
       for (int bank = 0; bank < 4; bank++) begin
         bank_row[bank] <= bank_row_next[bank];
@@ -84,27 +93,46 @@ module erc_codeword_queue (
     end
   end
 
-  // write data by row parity
-  assign even_data = (!write_line[0] && !push_select_line1) ? line0 : line1;
-  assign odd_data = (write_line[0] && !push_select_line1) ? line0 : line1;
+  // write stage
+  // The push count comes late from the stream parser, after its tag decode
+  // and the destinations' room. Decoded into row writes and spread to the
+  // rows' clock gate clones in the same cycle, it missed the fast period at
+  // ss by 1.81 ns (run 021, parser tag register to a row gate clone's
+  // enable). The row writes and the data by row parity are therefore
+  // registered, and the rows written one cycle after the push.
+  assign even_next = (!write_lead[0] && !push_select_line1) ? line0 : line1;
+  assign odd_next = (write_lead[0] && !push_select_line1) ? line0 : line1;
 
   always_comb begin
-    row_write = '0;
+    row_write_next = '0;
     if (push_count != 2'd0) begin
-      row_write[write_line[2:0]] = 1'b1;
+      row_write_next[write_lead[2:0]] = 1'b1;
     end
     if (push_count == 2'd2) begin
-      row_write[write_line[2:0] + 3'd1] = 1'b1;
+      row_write_next[write_lead[2:0] + 3'd1] = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_write <= '0;
+    end else begin
+      row_write <= clear ? 8'd0 : row_write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    even_data <= even_next;
+    odd_data <= odd_next;
   end
 
   // head opcodes
   // each bank keeps the opcode of its head entry in a register, so the group
   // end is found without the 16:1 select. an entry not yet written can only
-  // be in row write_line, so it takes its opcode from the first line pushed,
-  // which keeps the late push count off this path. a pop moves a bank on by
-  // at most one row
-  assign first_line = push_select_line1 ? line1 : line0;
+  // be in row write_line, so it takes its opcode from the first line in the
+  // write stage, which keeps the row writes off this path. a pop moves a
+  // bank on by at most one row
+  assign first_line = write_line[0] ? odd_data : even_data;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin

@@ -39,6 +39,7 @@ module erc_stream_parser (
 
   logic loaded;
   logic ended;
+  logic ended_written;
   logic routing;
   logic routing1;
   logic accept0;
@@ -147,6 +148,7 @@ module erc_stream_parser (
     if (!rst_n) begin
       loaded <= 1'b0;
       ended <= 1'b0;
+      ended_written <= 1'b0;
       cfg_load <= 1'b0;
       parser_stalled <= 1'b0;
       cfg_enables <= '0;
@@ -163,6 +165,7 @@ module erc_stream_parser (
       end else if (config_take) begin
         loaded <= 1'b1;
       end
+      ended_written <= ended && !clear;
       if (clear) begin
         ended <= 1'b0;
       end else if ((take0 && routing && prog_tag0 == TAG_END) || (take1 && routing1 && prog_tag1 == TAG_END)) begin
@@ -171,6 +174,10 @@ module erc_stream_parser (
     end
   end
 
-  assign parser_end = ended;
+  // the codeword queue writes a line one cycle after its push, so the end
+  // of the stream is reported one cycle after the END line is taken: the
+  // group parser then sees every codeword of the stream once it sees the
+  // end, as does the ready flag
+  assign parser_end = ended_written;
 
 endmodule
