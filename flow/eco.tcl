@@ -237,7 +237,9 @@ proc route_until_done {name} {
 # markers; an incremental route of the repaired nets on run 016's block stuck
 # at 7,138 markers. A full reroute converged, and it left 370 of 781 nets
 # over the ratio on nets that the new routes had lengthened, so a second
-# round follows, and the nets within 30% of the ratio get diodes too.
+# round follows, and the nets within 30% of the ratio get diodes too. Run
+# 021's two rounds took 897 nets to 386 and then 229, so a third round
+# follows (about 12 minutes).
 set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
 proc lock_placed {} {
   set locked {}
@@ -278,7 +280,7 @@ proc reroute {name} {
 if {$eco_repair} {
   reroute route
 }
-set antenna_rounds 2
+set antenna_rounds 3
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna_$round.txt]
   if {![string is integer -strict $violations]} {

@@ -53,11 +53,23 @@ global_route -congestion_iterations $grt_iterations -allow_congestion -verbose \
 # are legalised; the next session routes every net globally again, since
 # the router's incremental mode took over 15 minutes on such a repair in a
 # trial after run 018, against under 4 minutes for a fresh global route.
-# Hold and the electrical limits are left to the tree stage's repairs and
-# the ECO stage.
+# Hold is left to the tree stage's repair and the ECO stage.
+#
+# The electrical limits are repaired here too, in the fast-mode session
+# ahead of its setup repair. Run 021 left 3,887 pins over the slew limit at
+# ss at sign-off, mostly on signal nets whose routed load the placement
+# estimate understated. In a trial on run 020's tree, repair_design here
+# found 407 slew and 25 capacitance misses, resized 267 cells and added 307
+# buffers in 230 s, and the slew and capacitance violator rows after the
+# last session's global route fell from 1,896 to 469 (record of runs 019 to
+# 021, trial N).
 if {$step ne "final"} {
   estimate_parasitics -global_routing
   report_modes 5_1_${step}_before $step
+  if {$step eq "fast"} {
+    repair_design -verbose
+    report_modes 5_1_${step}_electrical $step
+  }
   repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
   report_modes 5_1_${step}_repaired $step
   detailed_placement -max_displacement {2000 400}
