@@ -315,6 +315,22 @@ or pattern queue, or parsed END. A pause while the mask table is written does
 not count, because the prefetch is still filling then. No program
 can then hang before the first beat.
 
+The program FIFO writes a line into its entry one fabric cycle after the
+handshake, and changes the entry's toggle at that edge, so that the compare
+side never sees an entry full before its line is written. The handshake
+depends on the entry's toggles and on the fetch unit's valid, and decoded
+into entry writes in the same cycle it reached the entries' clock gates too
+late for the fabric period (run 022 after the tree).
+
+The codeword queue writes a MASK line one cycle after the parser takes it:
+the take depends on the line's tag and on the destinations' room, and
+decoded into row writes in the same cycle it reached the rows' clock gates
+too late for the fast period (run 021, design review X4). The queue counts
+the line as used from the take, so its room stays exact, and shows it to
+the group parser once written. The parser therefore reports END to the
+group parser and to ``seq_ready`` one cycle after it takes the END line, by
+when every codeword of the stream is in the queue.
+
 Errors
 ------
 
@@ -432,7 +448,9 @@ Sizes and margins
                              stages each way plus the write and read cycles), so 8
                              entries carry 1.1 to 1.5 lines per fast cycle, above the 1.0
                              needed at four codewords per beat. Depths 6 and 7 fall short.
-                             ``FIFO_DEPTH`` is 16, chosen for the cell count (below).
+                             The program FIFO's write stage adds a fabric cycle (76 to
+                             98 ns, 1.0 to 1.3 lines at 8 entries). ``FIFO_DEPTH`` is 16,
+                             chosen for the cell count (below): 2.0 to 2.5 lines.
    Bandwidth                 AXI gives one 16-byte line per clk_fab cycle, 1.2 lines per
                              fast compare cycle. A beat needs half an EXPECT line and up to
                              half a MASK line, plus one header in 17 lines.

@@ -2,6 +2,7 @@ module erc_cdc_fifo #(
   parameter int WIDTH = 128,
   parameter int DEPTH = 8,
   parameter bit READ_TWO = 1'b0,
+  parameter bit WRITE_STAGE = 1'b0,
   parameter int TAG_WIDTH = 3
 ) (
   input  logic             scan_en,
@@ -42,6 +43,8 @@ module erc_cdc_fifo #(
   logic [DEPTH-1:0]       entry_free;
   logic [DEPTH-1:0]       entry_full;
   logic [DEPTH-1:0]       entry_write;
+  logic [DEPTH-1:0]       entry_store;
+  logic [WIDTH-1:0]       store_data;
   logic [DEPTH-1:0]       entry_clk;
   logic [DEPTH-1:0]       take_first;
   logic [DEPTH-1:0]       take_second;
@@ -52,28 +55,65 @@ module erc_cdc_fifo #(
   assign entry_free = ~(write_toggle ^ read_toggle_seen);
   assign write_ready = entry_free[write_index] & ~write_clear;
   assign write_fire = write_valid & write_ready;
-  assign write_empty = (&entry_free) & ~write_clear;
+  assign write_empty = (&entry_free) & ~(|entry_store) & ~write_clear;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_toggle <= '0;
       write_index <= '0;
     end else if (write_clear) begin
-      write_toggle <= '0;
       write_index <= '0;
     end else if (write_fire) begin
-      write_toggle <= write_toggle ^ entry_write;
       write_index <= next_index(write_index);
     end
   end
 
+  // an entry's toggle changes at the edge that writes its word, so the
+  // reader never sees an entry full before its word is written
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_toggle <= '0;
+    end else if (write_clear) begin
+      write_toggle <= '0;
+    end else begin
+      write_toggle <= write_toggle ^ entry_store;
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : decode
+    assign entry_write[entry] = write_fire & (write_index == INDEX_WIDTH'(entry));
+  end
+
+  // write stage
+  // With WRITE_STAGE, the entry writes and the data are registered and the
+  // word written one cycle after the handshake. The handshake depends on the
+  // entry's toggles and the writer's valid, and decoded into entry writes
+  // and spread to the slots' clock gate clones in the same cycle it missed
+  // the fabric period (program FIFO, run 022 after the tree, -1.64 ns at ss
+  // in fast mode). The entry in the stage is the one before write_index, so
+  // write_ready never looks at it while DEPTH is 2 or more; write_empty
+  // counts it.
+  if (WRITE_STAGE) begin : stage
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        entry_store <= '0;
+      end else begin
+        entry_store <= write_clear ? '0 : entry_write;
+      end
+    end
+
+    always_ff @(posedge write_clk) begin
+      store_data <= write_data;
+    end
+  end else begin : direct
+    assign entry_store = entry_write;
+    assign store_data = write_data;
+  end
+
   // storage, one clock gate per entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : slot
-    assign entry_write[entry] = write_fire & (write_index == INDEX_WIDTH'(entry));
-
     erc_clock_gate gate (
       .clk         (write_clk),
-      .enable      (entry_write[entry]),
+      .enable      (entry_store[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[entry])
     );
@@ -81,7 +121,7 @@ module erc_cdc_fifo #(
     logic [WIDTH-1:0] word;
 
     always_ff @(posedge entry_clk[entry]) begin
-      word <= write_data;
+      word <= store_data;
     end
 
     assign storage[entry] = word;

@@ -306,8 +306,9 @@ module loggerhead_erc #(
   // crossings
   erc_cdc_fifo #(
     .WIDTH    (131),
-    .DEPTH    (FIFO_DEPTH),
-    .READ_TWO (1'b1)
+    .DEPTH       (FIFO_DEPTH),
+    .READ_TWO    (1'b1),
+    .WRITE_STAGE (1'b1)
   ) program_fifo (
     .scan_en     (scan_en),
     .write_clk   (fab_clk),
