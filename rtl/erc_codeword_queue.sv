@@ -25,6 +25,7 @@ module erc_codeword_queue (
   logic [3:0]   bank_row_step [5][4];
   logic [3:0]   bank_row_next [4];
   logic [3:0]   used_rows;
+  logic [3:0]   lead_next;
   logic [6:0]   count;
   logic [7:0]   row_write;
   logic [127:0] even_data;
@@ -44,12 +45,26 @@ module erc_codeword_queue (
   // occupancy
   // write_lead counts the rows pushed, write_line the rows written; room
   // counts a row in the write stage as used, and the reads see written rows
-  // only
-  assign used_rows = write_lead - read_index[6:3];
+  // only.
+  // Room is a register, made from the next write_lead against this cycle's
+  // read row, so a row freed by a pop shows as room one cycle later. Made
+  // from write_lead and read_index in the cycle of its use, it took about 2
+  // ns at ss before the stream parser's take, which then reached the
+  // pattern queue and the prefetch late (run 024 at global route, -1.58 ns
+  // in fast mode from write_lead to the pattern queue's entries).
+  assign lead_next = clear ? 4'd0 : write_lead + 4'(push_count);
+  assign used_rows = lead_next - (clear ? 4'd0 : read_index[6:3]);
   assign count = {write_line, 3'b000} - read_index;
-  assign room[0] = used_rows <= 4'd7;
-  assign room[1] = used_rows <= 4'd6;
   assign available = (count >= 7'd4) ? 3'd4 : count[2:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 2'b11;
+    end else begin
+      room[0] <= used_rows <= 4'd7;
+      room[1] <= used_rows <= 4'd6;
+    end
+  end
 
   // pointers
   // the pop count arrives late, so it selects between sums and bank rows
@@ -83,7 +98,7 @@ module erc_codeword_queue (
         bank_opcode[bank] <= '0;
       end
     end else begin
-      write_lead <= clear ? 4'd0 : write_lead + 4'(push_count);
+      write_lead <= lead_next;
       write_line <= clear ? 4'd0 : write_lead;
       read_index <= read_next;
       for (int bank = 0; bank < 4; bank++) begin
