@@ -684,7 +684,11 @@ Bench runs
      - R3
    * - ``late_mask_early_last``
      - A MASK line moved late and an early ``unload_last``. The result of the
-       next pattern is checked.
+       next pattern is checked. Then long skips, and two streams whose last
+       PATTERN lines follow each other (cases ``pattern_pairs`` and
+       ``pattern_pairs_shifted``), so that the parser takes two in one cycle
+       at each entry of the pattern queue's ring; added for a surviving
+       mutant of the ring's second write index.
      - R4
    * - ``edge``
      - A program that ends at the top of memory and a log address of

@@ -549,6 +549,39 @@ def case_short_patterns(rng):
     return case
 
 
+def case_pattern_pairs(rng, name="pattern_pairs", tail=9):
+    # Long patterns, each followed by a short one. After the last EXPECT
+    # line no other line falls between PATTERN lines, and the long patterns
+    # keep the pattern queue at two or fewer entries, so the parser takes
+    # two PATTERN lines in one cycle. The short lengths differ from pair to
+    # pair, so that an entry written in the wrong place leaves a stale
+    # length that differs from the right one.
+    shift_lengths = []
+    for index in range(8):
+        shift_lengths += [rng.randint(400, 500), 1 + index % 3]
+    # the last patterns of the stream follow the last EXPECT line with no
+    # line between them, and the parser takes them two at a time; the
+    # second case starts them two ring entries later
+    shift_lengths += [rng.randint(60, 120) for _ in range(tail)]
+    total = sum(shift_lengths)
+    stimulus = make_stimulus(rng, shift_lengths, [("hold", total)])
+    starts = pattern_starts(shift_lengths)
+    fail_beats = [starts[index] for index in range(1, len(shift_lengths), 2)]
+    fail_beats += [start + length - 1 for start, length in zip(starts, shift_lengths)][::2]
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, sorted(set(fail_beats))))
+    case = assemble(name, rng, stimulus, 0x80000000, 0x180, lead=64)
+
+    program = model.parse_program(case.program)
+    tags = dict(program.tags)
+    pairs = [index for index in tags if tags[index] == model.PATTERN and tags.get(index + 1) == model.PATTERN]
+    assert len(pairs) >= 2, pairs
+    return case
+
+
+def case_pattern_pairs_shifted(rng):
+    return case_pattern_pairs(rng, "pattern_pairs_shifted", 10)
+
+
 def case_long_skips(rng):
     # a one-beat first pattern, an early last whose skip leaves the next
     # pattern's entry late, and a last pattern longer than 16383 beats
@@ -686,6 +719,8 @@ CASES = {
     "long_skips": (case_long_skips, 11),
     "slverr_late": (case_slverr_late, 12),
     "malformed": (case_malformed, 13),
+    "pattern_pairs": (case_pattern_pairs, 14),
+    "pattern_pairs_shifted": (case_pattern_pairs_shifted, 15),
 }
 
 

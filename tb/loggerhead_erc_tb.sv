@@ -1033,6 +1033,8 @@ module loggerhead_erc_tb;
       "late_mask_early_last": begin
         add_step("late_mask_early_last", 0, NONE, 0, 0, 0);
         add_step("long_skips", 0, NONE, 0, 0, 0);
+        add_step("pattern_pairs", 0, NONE, 0, 0, 0);
+        add_step("pattern_pairs_shifted", 0, NONE, 0, 0, 0);
       end
 
       // the second abort needs its own toggle edge. the late error ends a
