@@ -36,11 +36,20 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    019   r019_route_repair         sign-off      -2.01     -572.1      -0.01     281       0        725,870 um2 cells
    020   r019_route_repair         sign-off      -1.72     -947.2      met       292       25       stopped in layout DRC
    021   r019_route_repair         sign-off      -1.81     -330.6      +0.00     292       0        52.4%, 726,612 um2 cells
+   022   r022_write_stages         clock tree    -1.64     -418.2      met       not run   not run  35,715 cells, stopped
+   023   r022_write_stages         global route  -0.44     -6.10       n/a       332       13       on run 021's tree, stopped
+   024   r022_write_stages         global route  -1.58     -146.1      n/a       230       0        36,806 cells, stopped
+   025   r022_write_stages         sign-off      -0.97     -68.9       -0.14     249       0        52.6%, 742,492 um2 cells
+   026   r022_write_stages         global route  -1.12     -3.35       n/a       455       not run  36,553 cells, stopped
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
 parasitics, ss, fast mode), and the DRC column is the router's marker count
-after its last pass; the layout DRC errors stand in the records.
+after its last pass; the layout DRC errors stand in the records. Runs 022,
+023, 024 and 026 were stopped before sign-off, and their slack is the
+flow's single-mode report of the stage named (fast mode, ss); 023's and
+024's DRC figure is the detailed route stage's, before the ECO. Run 025's
+hold is shift mode's at ff.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four
