@@ -292,7 +292,7 @@ cases through pins and area, the clock budget at ss and routing resources
      - Leaves are clkbuf_8 for at most 16 sinks within 200 um, and trunk and
        tree stages are clkinv_16 driving at most about 700 um.
      - Sign-off check clocks and the own clock-tree check's slew columns.
-     - fixed: 139.6 ps at tt at the register clock pins (run 021, sign-off clocks); 358 ps in run 018 (X3)
+     - fixed: 139.6 ps at tt at the register clock pins (run 021, sign-off clocks); 358 ps in run 018 (X3); 143.2 ps (run 025)
    * - V4
      - A switch register at a chain's end lies about 2.3 ns from the mean of
        the scan port registers, against 1.5 ns, and a falling-edge register
@@ -349,7 +349,7 @@ Findings from run 015
        arrangements were tried (run 016 record).
      - Own clock-tree check before routing and on the routed layout, sign-off
        check clocks.
-     - limits open: clk_cmp 4.08 to 5.61 ns at ss routed, skew 1.53 ns; clk_fab 2.83 to 3.47 ns, skew 0.64 ns at ss, within both limits at tt and ff (run 021)
+     - limits open: clk_cmp 4.41 to 6.14 ns at ss routed, skew 1.73 ns; clk_fab 2.90 to 3.51 ns, skew 0.61 ns at ss, within both limits at tt and ff (run 025); run 021: 4.08 to 5.61 ns (1.53 ns) and 2.83 to 3.47 ns (0.64 ns)
    * - F4
      - 10,805 pins over the slew limit at ss and 790 hold misses at ss, with
        no repair after the tree.
@@ -357,7 +357,7 @@ Findings from run 015
      - The electrical repair runs after the tree, and setup and hold repair
        run after it in every mode.
      - Sign-off checks electrical and slack.
-     - hold fixed: met in every mode and corner after the ECO's hold repair (run 021); open: 3,887 slew pins at ss on signal nets whose routed load the estimate understated (run 021)
+     - hold fixed in fast and slow mode after the ECO's hold repair; shift mode misses 0.14 ns at ff from the program FIFO's slots to its head stage (run 025; met in run 021); open: 2,130 slew pins at ss with the electrical repair at global route (run 025), 3,887 without (run 021)
    * - F5
      - The flow timed ports from the ideal edge, and hold repair put about 6
        ns on m_axi_rdata[33] (run 013).
@@ -391,7 +391,7 @@ Findings from run 015
      - Diodes are inserted after detailed routing and the nets routed again;
        the SRAM inputs carry a gate area in their run-time views.
      - Sign-off check antenna.
-     - open: 229 nets after the ECO stage's two rounds, from 897 (run 021)
+     - open: 153 nets after the ECO stage's three rounds, from 902 (run 025); 229 of 897 after two rounds (run 021)
    * - F9
      - Nine wires touched a 512x32 SRAM's inner met1 and met2 at its edge.
      - medium
@@ -407,7 +407,7 @@ Findings from run 015
        buf_12 stages (8.7 ns) get a buffer tree by location, and the codeword
        queue now lies below the prefetch pair near the FIFO's read side.
      - Sign-off check slack, fast mode, ss.
-     - fixed for that path; setup -1.81 ns on the codeword queue clones' enables after setup repair at global route (run 021, X4)
+     - fixed for that path; the codeword queue's writes are registered since run 025 (X10), and fast-mode setup misses 0.97 ns on the take into the queue's room register (run 025)
    * - F11
      - tb/models held trimmed copies of the kit's SRAM models.
      - medium
@@ -511,7 +511,7 @@ Review of the revised specification
      - Zero overflow is the target before detailed routing; the route stage's
        figure is recorded.
      - Runs table.
-     - open: 292 after the tree and the global route's repair sessions, routes converged (run 021)
+     - open: 249 after the tree and the global route's repair sessions, routes converged (run 025); 292 in run 021
    * - W10
      - The keep-out starts at the core corner, leaving the 10 um die margin
        beside the PLL open.
@@ -590,7 +590,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        cells and matching stages: a clkbuf_16 stage after an early node
        added about 0.6 ns and diverged (record of runs 019 to 021, trial I3).
      - Own clock-tree check, skew over every sink at ss and ff.
-     - improved, open: 0.84 ns (compare) and 0.33 ns (fabric) on the estimate at the tree stage of run 019, against 0.98 and 0.65 ns in run 018; routed, the trees spread wider (1.55 and 1.06 ns at ss in run 019, 1.53 and 0.64 ns in run 021 on the same tree)
+     - improved, open: 0.84 ns (compare) and 0.33 ns (fabric) on the estimate at the tree stage of run 019, against 0.98 and 0.65 ns in run 018; routed, the trees spread wider (1.55 and 1.06 ns at ss in run 019, 1.53 and 0.64 ns in run 021 on the same tree); run 025: 0.68 and 0.41 ns at the tree stage, 1.73 and 0.61 ns routed
    * - X3
      - A clkbuf_2 leaf of 16 registers or an sdlclkp_1 leaf of 12 breaks the
        150 ps clock pin slew at tt and the 0.75 ns limit at ss.
@@ -600,7 +600,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        150 um, sized from the slew per register count on the placement
        estimate (record of runs 019 to 021).
      - Sign-off check clocks, own clock-tree check's slew columns.
-     - fixed: 139.6 ps at tt (run 021); 389 ps in run 017 and 358 ps in run 018, from the leaf steps
+     - fixed: 139.6 ps at tt (run 021); 389 ps in run 017 and 358 ps in run 018, from the leaf steps; 143.2 ps (run 025)
    * - X4
      - A far clone's enable arrives about 2.3 ns after the edge at ss, and
        the clone's clock is now 0.5 to 0.65 ns ahead of its registers, so
@@ -614,13 +614,13 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        analysis in fast and slow and set in shift, so its transitions are
        not timed.
      - Sign-off check slack.
-     - confirmed, improved, open: setup -3.35 ns (run 017) and -3.67 ns (run 018) at ss in fast mode on the codeword queue clones' enables; -2.01 ns with setup repair at global route (run 019) and -1.81 ns with that repair one mode a session (run 021)
+     - confirmed, fixed in RTL: setup -3.35 ns (run 017) and -3.67 ns (run 018) at ss in fast mode on the codeword queue clones' enables; -2.01 ns with setup repair at global route (run 019) and -1.81 ns with that repair one mode a session (run 021); the writes are registered since run 025, whose fast-mode miss (-0.97 ns) is elsewhere (X10)
    * - X5
      - Port registers can sit on early leaves, about 0.65 ns from the mean.
      - medium
      - None in this revision; port registers get no leaves of their own.
      - Sign-off check clocks.
-     - improved, open: clk_cmp 0.512 ns at ss in fast mode, 2 of 95 port registers over (run 021); met in run 020 on the same tree; 0.59 ns in run 017
+     - open: clk_cmp 0.759 ns at ss, 1 of 95 port registers over, also over slow mode's 0.75 ns (run 025); 0.512 ns, 2 of 95 (run 021); met in run 020; 0.59 ns in run 017
    * - X6
      - scan_clk reaches clk_fab's test mux about 2 mm from its pin, and the
        two trees see different insertion under scan_clk.
@@ -645,7 +645,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
      - low
      - The global route after the tree is recorded for each run.
      - Runs table, global route overflow.
-     - checked: 226 after the tree in run 017; with 2,838 clones of five registers, 292 after the global route's repair sessions (run 021)
+     - checked: 226 after the tree in run 017; with 2,838 clones of five registers, 292 after the global route's repair sessions (run 021); 249 in run 025
    * - X9
      - Found by sign-off, not by the review: each clone's test enable hangs
        on its gate's leaf of the ``scan_en`` buffer tree, so one leaf drives
@@ -656,6 +656,24 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        with the scan and reset case analysis lifted (from run 019).
      - Sign-off check electrical.
      - improved, open: the test enables read at most about 1.5 ns at ss (run 019), against 6.61 ns (run 018)
+   * - X10
+     - Found by sign-off and the flow's stage reports, not by the review: a
+       decision made late in the cycle drove clock gate enables or shifting
+       entries in the same cycle. The stream parser's take, which depends on
+       every destination's room, became the codeword queue's row writes
+       (run 021, -1.81 ns in fast mode) and the pattern queue's pushes (run
+       024, -1.58 ns at global route); the program FIFO's write handshake
+       became its slot writes (run 021, -0.22 ns in slow mode; run 022,
+       -1.64 ns after the tree); the compare side's pattern pop shifted the
+       pattern queue's entries (run 024, -2.24 ns before repair).
+     - high
+     - RTL changes, each with its report as the reason (specification, RTL
+       freeze): registered write stages in the codeword queue and the
+       program FIFO, the stream's end one cycle later, the codeword queue's
+       room as a register, and the pattern queue as a ring without a clock
+       gate (record of runs 022 to 026).
+     - Sign-off check slack, fast and slow mode, ss.
+     - improved, open: fast-mode setup -0.97 ns (269 endpoints) and slow-mode -0.18 ns (1 endpoint) at sign-off (run 025), against -1.81 and -0.22 ns (run 021); the take into the codeword queue's room register is the worst path, and the room made ahead for each push count met it at global route in run 026, which was not carried to sign-off
 
 Bench runs
 ----------

@@ -331,6 +331,13 @@ the group parser once written. The parser therefore reports END to the
 group parser and to ``seq_ready`` one cycle after it takes the END line, by
 when every codeword of the stream is in the queue.
 
+The codeword queue's room flags are registers, made from the rows pushed so
+far against the read row of the cycle before, so a row freed by a pop shows
+as room one cycle later. The pattern queue is a ring of four entries: a pop
+moves its read index only, and a push writes the entries at its write
+index. Both keep the stream parser's take, which depends on every
+destination's room, off the late paths into the queues (runs 024 and 025).
+
 Errors
 ------
 
@@ -478,6 +485,10 @@ stays short of the plan at the parameter's limit. After the timing changes
 to the RTL, which added pipeline registers, the synthesized count is 35,931
 cells and 388,092 um2 at depth 16. With the seven macros this gives a die of
 2738.38 x 1832.40 um (core 2718.14 x 1811.52 um) at 46.0% utilization.
+The changes after the RTL freeze (below) bring synthesis to 36,224 cells
+and 398,331 um2 (run 025), and the same rule gives 2744.36 x 1832.40 um
+(core 2724.12 x 1811.52 um, 5,028,765 um2), within the locked outline goal
+of 4,992,000 to 5,043,000 um2.
 
 The locked limits give 70,000 cells. That figure is a ceiling at twice the
 estimate, left wide so that a change of synthesis settings never needs a new
@@ -627,3 +638,12 @@ RTL freeze
 The RTL is frozen at the state of the commit that last changed ``rtl/``, with
 ``FIFO_DEPTH`` 16 and the outline above. A later change to the RTL needs a
 reason from a report, a review or a failing test, given in its commit.
+
+Changes after the freeze, each with its reason in its commit: the codeword
+queue's write stage and the stream end one cycle later (run 021's sign-off,
+fast-mode setup on the queue's row gate enables), the program FIFO's write
+stage (run 022's tree stage, the FIFO's slot gate enables), the codeword
+queue's room register and the pattern queue's ring (run 024's global
+route, the take into the pattern queue). They add registers, and the
+outline, which follows the synthesized area, is 5.98 um wider (Cell count
+and FIFO depth). The table above stays as it was at the freeze.
