@@ -12,59 +12,61 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 021 (the tool's picture of its
+The picture shows the routed block of run 025 (the tool's picture of its
 `build/flow/6_final.odb`, made with `flow/image.tcl` as `make routed-image`
 makes it; `doc/images/routed.png` is the large one): the log macros 200 um
 below the north edge with the AXI pin field above their west end, the
 prefetch pair west of the mask tables, the mask tables at the south-east
 and the PLL keep-out at the south-west corner. `doc/images/units.png` shows
-the placed cells coloured by unit (`make image`); the placement of runs 016
-to 021 is the same.
+run 025's placed cells coloured by unit (`make image`); the floorplan of
+runs 016 to 026 is the same, with the die 5.98 um wider from run 022 on.
 
 ## Status
 
-The RTL is frozen (see the specification, RTL freeze), with the die outline
-2738.38 x 1832.40 um (5,017,808 um2) at 46.0% utilization. The RTL, its
-testbench, the reference model, the three-mode constraints and the flow to GDS
-are in place, and continuous integration passes. Run 021 is the current
-layout: `make signoff` in a clean clone of c01fd45, with its stages up to
-the detailed route carried over by content hash from run 020's clone, and
-those up to the tree from run 019's (record of runs 019 to 021). Against run 018 its clock
-gates drive at most five registers each and keep their drive, the skew is
-balanced at the binary tree's bottom nodes and at the branches, the clones'
-test enables have buffer trees of their own, `rst_fab_n` has its port
-buffer, setup is repaired at global route in fast mode and in slow mode,
-each alone in its session, and the ECO stage repairs hold in fast and slow
-mode before its two antenna rounds.
+The RTL was frozen (see the specification, RTL freeze) and has since taken
+four changes, each with the report that called for it in its commit: write
+stages in the codeword queue and the program FIFO, the stream's end one
+cycle later, the codeword queue's room as a register and the pattern queue
+as a ring (record of runs 022 to 026, design review X10). The outline
+follows the synthesized area: 2744.36 x 1832.40 um (5,028,765 um2) at 46.1%
+utilization. The RTL, its testbench, the reference model, the three-mode
+constraints and the flow to GDS are in place, and continuous integration
+passes. Run 025 is the current layout: `make signoff NUM_THREADS=8
+SIGNOFF_RECORD=1` from synthesis in a clean clone of 8f9e172, moved to
+f00a376 before its sign-off; that commit adds only two bench cases, so no
+stage's inputs changed. Against run 021 the global route repairs the
+electrical limits in its fast-mode session, and the ECO stage runs three
+antenna rounds.
 
 The detailed route and the ECO's routes end with no marker, and sign-off's
-routing, layout DRC and LVS checks pass. Hold is met in every mode and
-corner, and the register clock pins meet 150 ps at tt (139.6 ps). The open
-items file at c01fd45 still held the clocks row, which was taken out on run
-020's result before run 021's sign-off (9c0ed79); that sign-off then read
-clocks as failing on clk_cmp's port register skew (0.512 ns against 0.5 ns)
-and gave SIGNOFF FAIL. With the row back (6926296), `signoff run --record`
-on the same layout gives SIGNOFF OPEN: lock, design, bench, coverage,
-mutants, gatesim, size, equivalence, rtl, structure, crossings, placement,
-macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc,
-constrained, exceptions, goals and faults pass (26), and slack, clocks,
-electrical and antenna fail and stand in `signoff/pending`
-(`runs/r021_signoff_excerpt.txt`). `signoff run --release` after it gives SIGNOFF FAIL on those four checks, with 27 passing (record among them).
+routing, layout DRC and LVS checks pass. The sign-off command gives SIGNOFF
+OPEN: lock, design, bench, coverage, mutants, gatesim, size, equivalence,
+rtl, structure, crossings, placement, macros, grid, routing, power, ir,
+drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals and
+faults pass (26), and slack, clocks, electrical and antenna fail and stand
+in `signoff/pending` (`runs/r025_signoff_excerpt.txt`). `signoff run
+--release` on the same layout after it gives SIGNOFF FAIL on those four
+checks, with 27 passing (record among them).
 
-Setup still misses: by 1.81 ns in fast mode on the codeword queue's clone
-enables (run 018: 3.67 ns) and by 0.22 ns in slow mode on the program
-FIFO's slot enables (run 018: 0.83 ns). Sign-off's electrical check finds
-3,887 slew pins at ss, mostly on signal nets whose routed load the placement
-estimate understated, and the SRAM outputs over their capacitance limit at
-tt and ff; 229 nets break an antenna rule. Of the own checks on the final layout and
+Setup misses by 0.97 ns in fast mode (269 endpoints; run 021: 1.81 ns, 605)
+from the decompressor through the stream parser's take to the codeword
+queue's room register, and by 0.18 ns in slow mode on one endpoint (run 021:
+0.22 ns, 96). Hold is met in fast and slow mode; shift mode misses by
+0.14 ns at ff (86 endpoints) from the program FIFO's slots to its head
+stage, which the ECO's hold repair does not cover (run 021 met it). clk_cmp's
+port register skew is 0.759 ns against 0.5 ns (one register; run 021: 0.512
+ns). Sign-off's electrical check finds 2,130 slew pins at ss (run 021:
+3,887) and the SRAM outputs among 15 capacitance pins; 153 nets break an
+antenna rule (run 021: 229). Of the own checks on the final layout and
 netlist (`make signoff`), the views, the views check in all three modes,
-the flow's slack per mode (equal to sign-off's), utilization (54.11%), the
-four-state X check, the scan flush and the zero-delay rate switch pass.
-The clock-tree check fails on the routed layout (clk_cmp 4.08 to 5.61 ns,
-skew 1.53 ns at ss) and at the tree stage. The rate switch with SDF delays fails: the switch itself
-cuts no pulse, but duty-cycle distortion on the steady clock path leaves
-5.886 ns low pulses at `clk_cmp_out` at ss. The block is **not
-signed off**.
+the flow's slack per mode (equal to sign-off's), utilization (54.33%), the
+four-state X check, the scan flush and the zero-delay rate switch pass. The
+clock-tree check fails on the routed layout (clk_cmp 4.41 to 6.14 ns, skew
+1.73 ns at ss) and at the tree stage (4.33 to 5.02 ns, 0.68 ns).
+The rate switch with SDF delays fails: the switch itself cuts no pulse
+(shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff), but duty-cycle
+distortion on the steady clock path leaves 5.874 ns low pulses at
+`clk_cmp_out` at ss (5.919 ns at ff). The block is **not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -72,38 +74,38 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 021 (c01fd45), bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 021 (c01fd45), every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 021 (c01fd45), bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 021 (c01fd45), `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.886 ns low at `clk_cmp_out` and 5.989 ns high at the test mux at ss, 5.935 ns low at `clk_cmp_out` at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 5,461 wires into antenna diodes, which drive nothing | 021 (c01fd45), `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 952 to 953 port checks of each mode compared, all within their window | 021 (c01fd45), `make views-check` |
-| Cell count | about 35,000 | 35,924 at synthesis, FIFO_DEPTH 16 | 021 (c01fd45) |
-| Utilization | 46% at floorplan | 46.0% at floorplan (die 2738.38 x 1832.40 um), 52.4% final by sign-off, 54.11% (53.12% without taps) of the core less the keep-out by the own count | 021 (c01fd45) |
-| Setup, fast, 5% OCV | 0 | -1.81 ns at ss (605 endpoints, TNS -330.6 ns, codeword-queue gate clones' enables); extracted | 021 (c01fd45) |
-| Setup, slow | 0 | -0.22 ns at ss (96 endpoints, TNS -8.0 ns, program FIFO slot gate clones' enables); extracted | 021 (c01fd45) |
-| Setup, shift | 0 | met at ss | 021 (c01fd45) |
-| Hold, every mode | 0 | met at ss, tt and ff in every mode; extracted | 021 (c01fd45) |
-| Line and branch coverage | 90% each | 98.7%, 97.0% | 021 (c01fd45) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 021 (c01fd45) |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 10,716 registers, each shifting one bit a register (1,808 cycles), on the final netlist | 021 (c01fd45), `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.08 to 5.61 ns, skew 1.53 ns at ss (2.41 to 3.33 ns, 0.91 ns at tt; 1.71 to 2.38 ns, 0.67 ns at ff), routed, extracted | 021 (c01fd45), `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.83 to 3.47 ns, skew 0.64 ns at ss (1.66 to 2.00 ns, 0.33 ns at tt; 1.17 to 1.39 ns, 0.22 ns at ff), routed, extracted | 021 (c01fd45), `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.512 ns clk_cmp (2 of 95 registers over) at ss in fast mode; clk_fab within | 021 (c01fd45), sign-off clocks |
-| Clock pin slew at tt | 150 ps | 139.6 ps | 021 (c01fd45), sign-off clocks |
-| Global route overflow | 0 | 292 after the clock tree and the repair sessions | 021 (c01fd45) |
-| Detailed route markers | 0 | 0 after 14 passes (34,701 after the first); 0 after each of the ECO's two reroutes | 021 (c01fd45) |
-| Static IR drop | 3% per rail | 0.373% (6.71 mV), fed at both ends of every met5 strap | 021 (c01fd45), sign-off ir |
-| Power, sustained workload | n/a | 123.5 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 021 (c01fd45), sign-off power |
-| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 021 (c01fd45) |
-| Antennas | clean | 229 nets over the ratio after two repair rounds | 021 (c01fd45) |
-| Electrical | slew 0.75 ns, Liberty capacitance limits | 3,887 slew pins and 38 capacitance pins over at ss; SRAM outputs over 27.56 fF at tt (20) and ff (9) | 021 (c01fd45), sign-off electrical |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 025 (8f9e172), bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 025 (8f9e172), every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 025 (8f9e172), bench run rates |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 025 (8f9e172), `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.874 ns low at `clk_cmp_out`, 5.981 ns high at the test mux and 5.999 ns high at the switch at ss, 5.919 ns low at `clk_cmp_out` and 5.987 ns low at the switch at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 6,561 wires into antenna diodes, which drive nothing | 025 (8f9e172), `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 952, 952 and 954 port checks of the fast, slow and shift models compared, all within their window | 025 (8f9e172), `make views-check` |
+| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 025 (8f9e172) |
+| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.6% final by sign-off, 54.33% (53.33% without taps) of the core less the keep-out by the own count | 025 (8f9e172) |
+| Setup, fast, 5% OCV | 0 | -0.97 ns at ss (269 endpoints, TNS -68.9 ns, the decompressor through the stream parser's take to the codeword queue's room register); extracted | 025 (8f9e172) |
+| Setup, slow | 0 | -0.18 ns at ss (1 endpoint, a program FIFO write toggle to the dump writer); extracted | 025 (8f9e172) |
+| Setup, shift | 0 | met at ss | 025 (8f9e172) |
+| Hold, every mode | 0 | met at ss, tt and ff in fast and slow mode; shift mode -0.11 ns at tt (20 endpoints) and -0.14 ns at ff (86), the program FIFO's slots to its head stage; extracted | 025 (8f9e172) |
+| Line and branch coverage | 90% each | 98.8%, 97.1% | 025 (8f9e172) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | f00a376, run 025's sign-off |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the final netlist | 025 (8f9e172), `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.41 to 6.14 ns, skew 1.73 ns at ss (2.63 to 3.67 ns, 1.04 ns at tt; 1.87 to 2.65 ns, 0.77 ns at ff), routed, extracted | 025 (8f9e172), `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.90 to 3.51 ns, skew 0.61 ns at ss (1.70 to 2.08 ns, 0.38 ns at tt; 1.20 to 1.47 ns, 0.27 ns at ff), routed, extracted | 025 (8f9e172), `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.759 ns clk_cmp (1 of 95 registers over) at ss in fast and slow mode; clk_fab within | 025 (8f9e172), sign-off clocks |
+| Clock pin slew at tt | 150 ps | 143.2 ps | 025 (8f9e172), sign-off clocks |
+| Global route overflow | 0 | 249 after the clock tree and the repair sessions | 025 (8f9e172) |
+| Detailed route markers | 0 | 0 after 17 passes (35,778 after the first); 0 after each of the ECO's three reroutes | 025 (8f9e172) |
+| Static IR drop | 3% per rail | 0.392% (7.05 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 025 (8f9e172), sign-off ir |
+| Power, sustained workload | n/a | 128.3 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 025 (8f9e172), sign-off power |
+| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 025 (8f9e172) |
+| Antennas | clean | 153 nets over the ratio after three repair rounds | 025 (8f9e172) |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 2,130 slew pins and 15 capacitance pins over at ss, 62 and 12 at tt, 4 and 1 at ff; SRAM outputs among the capacitance pins | 025 (8f9e172), sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
-estimates. Run 021's stages up to the detailed route were built in the
-clones of runs 019 and 020 from the same stage inputs and taken over by
-content hash (record of runs 019 to 021).
+estimates. Run 025 ran from synthesis to sign-off in one clone; its sign-off
+read f00a376's bench cases, which the mutants row counts (record of runs
+022 to 026).
 
 ## Tools
 
@@ -132,8 +134,8 @@ and the floorplan and scan check with its fault demonstrations.
 | `make model`, `make cases`, `make cases-check` | model tests; regenerate and compare the test cases |
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
 | `make cts` | clock trees by script (clock gates cloned per register group, skew balanced by drive), then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
-| `make grt`, `make route` | global route, with setup repaired on its parasitics in a fast-mode and a slow-mode session; detailed route to zero markers (at most 24 passes) and fill |
-| `make eco` | the ECO stage on the routed database: hold repair one mode a session on the extracted parasitics, with every unchanged cell locked, then two antenna rounds, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the repairs with every mode in one session are written but off |
+| `make grt`, `make route` | global route, with the electrical limits repaired in the fast-mode session and setup repaired on its parasitics in a fast-mode and a slow-mode session; detailed route to zero markers (at most 24 passes) and fill |
+| `make eco` | the ECO stage on the routed database: hold repair one mode a session on the extracted parasitics, with every unchanged cell locked, then three antenna rounds, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the repairs with every mode in one session are written but off |
 | `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
@@ -195,37 +197,51 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   by drive, first at the binary tree's bottom nodes and then at the
   branches, narrows each tree on the placement estimate (0.84 ns and
   0.33 ns at ss in run 019) but cannot lower its latest register, and the
-  routed trees spread wider than the estimate (X2).
+  routed trees spread wider than the estimate (X2): in run 025 clk_cmp's
+  spread at ss went from 0.68 ns at the tree stage to 1.73 ns routed, and
+  one branch's clock network slew reached 0.769 ns, which was not looked
+  into.
 - The clock gates are cloned once for each group of at most five nearby
   registers, so a FIFO slot's or queue row's enable reaches dozens of
-  clones across the datapath. Fast-mode setup misses on the codeword
-  queue's clone enables, whose logic from the parser's tag registers takes
-  most of the 12 ns period at ss before its distribution (X4); setup
-  repair at global route took the miss from -3.67 ns (run 018) to about
-  -2 ns, and the RTL's write decode is unchanged.
+  clones across the datapath (X4). The codeword queue and the program FIFO
+  now register their writes, so these enables come from registers (X10).
+  Fast-mode setup still misses by 0.97 ns (run 025) on the stream parser's
+  take, which depends on every destination's room, into the codeword
+  queue's room register, with 1.16 ns of clock skew between the launching
+  and capturing leaves; a change that makes the room for each push count
+  ahead met that path at global route in run 026, whose new placement put
+  other paths further out, and is not on main. The program FIFO's head
+  stage (its read side's 16-to-1 select into four head lines) is next.
 - Duty-cycle distortion on the steady clock path brings `clk_cmp_out`'s
-  low pulses under the 6.0 ns half period (5.886 ns at ss in run 021).
-  Any distortion of a 50% clock does, so the rate-switch check with SDF
-  delays fails on it while the switch itself cuts no pulse; no fix has
-  been tried.
+  low pulses under the 6.0 ns half period (5.874 ns at ss in run 025). Any distortion of
+  a 50% clock does, so the rate-switch check with SDF delays fails on it
+  while the switch itself cuts no pulse. On run 021's layout OpenSTA puts
+  0.084 ns of it in the last three non-inverting stages (a clkbuf_1
+  branch, a clkbuf_8 leaf and the buf_4 port buffer); a clkbuf_2 port
+  buffer would narrow it by about 0.05 ns but not close it (record of runs
+  022 to 026). No change went into a run.
 - Sign-off's electrical check finds thousands of slew misses at ss on
-  signal nets whose routed load the placement estimate understated; an
-  electrical repair at global route cut the violators there from 1,896 to
-  469 in a trial after run 020 but has not run to sign-off (record of runs 019 to 021).
+  signal nets whose routed load the placement estimate understated. The
+  electrical repair in the global route's fast-mode session (from run 022)
+  took them from 3,887 (run 021) to 2,130 (run 025); in run 023 its long-wire
+  repeaters left one net across an SRAM's edge that the detailed route
+  could not finish (13 markers), which run 025 did not meet.
 - The FIFO depth is 16, chosen for the cell count; depth 8 holds throughput
-  and would free area under the AXI field (W3). The RTL is frozen.
-- The ECO stage repairs antennas in two rounds, each with every other cell
-  locked and a reroute of every signal wire from a fresh global route,
-  since an incremental route of the repaired nets stuck at 7,138 markers.
-  Each reroute lengthens other nets, so about a quarter of the nets
-  still break the rule after two rounds (212 of 859 in run 018, 220 of
-  892 in run 019).
+  and would free area under the AXI field (W3). The RTL changes only with
+  a report as the reason.
+- The ECO stage repairs antennas in three rounds, each with every other
+  cell locked and a reroute of every signal wire from a fresh global
+  route, since an incremental route of the repaired nets stuck at 7,138
+  markers. Each reroute lengthens other nets, so some nets still break the
+  rule after the last round (153 of 902 in run 025; 229 of 897 after two
+  rounds in run 021).
 - The ECO stage repairs hold in fast and slow mode, each in a session of
   its own, with a 0.05 ns margin, but not setup, slew or capacitance:
   `repair_design` on the routed block changed 1,403 cells for 402 slew
   misses and doubled the hold buffers (record of runs 019 to 021, trial M2). Shift mode is
   left out, since its 575 hold buffers in run 020 cost slow-mode setup
-  0.7 ns, and buffers beside the SRAM outputs that exceed their
+  0.7 ns, and run 025 misses hold in shift mode by 0.14 ns at ff on 86
+  crossings from the program FIFO's slots to its head stage. Buffers beside the SRAM outputs that exceed their
   capacitance limit at tt and ff are left out, since in run 020 they
   crowded an SRAM's pin edge until the route failed there. Every mode in
   one session reads hold misses of -4.14 ns that sign-off, one mode at a
@@ -251,9 +267,12 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   input's worst slack from above, and the model is held to the upper edge
   of its window alone, so a model that is too pessimistic there would pass. The models' arcs
   assume an ideal clock edge at the clock pin (up to about 0.09 ns at ss).
+- The die follows the synthesized area, and the RTL changes made it 5.98 um
+  wider (2744.36 um). Sign-off's IR analysis still feeds the east ends of
+  the met5 straps at x = 2737.58 um, the ends on the 2738.38 um die, so
+  those feed points stand 6.0 um short of the new strap ends.
 - The kit's SRAM Verilog does not compile in Icarus 13 as shipped (its
   messages index the memory before it is declared), so the Icarus runs read a
   build copy with the memory declared first; sign-off reads the kit's file.
 - The flow's final SPEF uses the platform's via resistances, while the views
   and sign-off use the kit's; the own clock-tree check reads the flow's.
-
