@@ -432,6 +432,156 @@ proc place_clock_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Wires round the macros. The trees run on met3 and met4, which the SRAMs
+# block, so a wire whose two L-shaped paths both cross a macro is routed
+# round it, and the placement estimate that the balancing reads does not
+# see that. In run 025 the tree nets that crossed a macro were routed 1.4
+# to 3.4 times as long as estimated (clk_cmp_node_001: 118 fF estimated,
+# 397 fF routed, round front.prefetch.store_high), and the compare
+# registers behind them came up to 1.14 ns later at ss than at the tree
+# stage, against 0.19 ns on average: routed, clk_cmp spread over 1.73 ns,
+# where the tree stage had balanced 0.68 ns. Every node of the binary trees
+# therefore groups its loads and takes its place so that its wires clear
+# the macros, and the trunks turn round them, where the estimate holds.
+# Distances are in microns; a macro counts with a margin of macro_margin,
+# since a wire along a macro's edge meets every pin route into it.
+set macro_margin 15.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[ord::dbu_to_microns [$box xMin]] - $macro_margin}] \
+      [expr {[ord::dbu_to_microns [$box yMin]] - $macro_margin}] \
+      [expr {[ord::dbu_to_microns [$box xMax]] + $macro_margin}] \
+      [expr {[ord::dbu_to_microns [$box yMax]] + $macro_margin}]]
+  }
+}
+
+# extra length to take a horizontal (y0 = y1) or vertical segment round the
+# macros that it crosses: twice the way to the nearer edge of each
+proc segment_detour {x0 y0 x1 y1} {
+  global macro_boxes
+  set detour 0.0
+  foreach box $macro_boxes {
+    lassign $box a b c d
+    if {$y0 == $y1} {
+      if {$y0 > $b && $y0 < $d && max($x0, $x1) > $a && min($x0, $x1) < $c} {
+        set detour [expr {$detour + 2.0 * min($y0 - $b, $d - $y0)}]
+      }
+    } elseif {$x0 > $a && $x0 < $c && max($y0, $y1) > $b && min($y0, $y1) < $d} {
+      set detour [expr {$detour + 2.0 * min($x0 - $a, $c - $x0)}]
+    }
+  }
+  return $detour
+}
+
+# wire length between two points over the better of the two L-shaped paths,
+# with the detours round the macros
+proc clear_distance {x0 y0 x1 y1} {
+  set across [expr {[segment_detour $x0 $y0 $x1 $y0] + [segment_detour $x1 $y0 $x1 $y1]}]
+  if {$across > 0} {
+    set up [expr {[segment_detour $x0 $y0 $x0 $y1] + [segment_detour $x0 $y1 $x1 $y1]}]
+    set across [expr {min($across, $up)}]
+  }
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0) + $across}]
+}
+
+# sum of the distances from points (in microns) to a site, the median of
+# their coordinates, which stands for the group's driver
+proc group_cost {points} {
+  set count [llength $points]
+  set x [lindex [lsort -real [lmap point $points {lindex $point 0}]] [expr {$count / 2}]]
+  set y [lindex [lsort -real [lmap point $points {lindex $point 1}]] [expr {$count / 2}]]
+  set cost 0.0
+  foreach point $points {
+    set cost [expr {$cost + [clear_distance $x $y {*}$point]}]
+  }
+  return $cost
+}
+
+# Two groups of nearby items. The cut halves the items across the longer
+# side, as split_items does, unless a cut across either axis between 35% and
+# 65% of the items makes the larger of the two groups' wire lengths round the
+# macros (group_cost) 10% shorter; the best such cut is then taken. At the
+# tree stage after run 025 (trial on run 025's placement), cuts chosen by the
+# sum of the two groups' lengths put the compact north of the core in one
+# half and the rest in the other, and the compare tree's bottom nodes spread
+# over 1.12 ns before balancing; with the larger group's length they spread
+# over 0.35 ns (run 025: 0.60 ns), and 4 node wires crossed a macro, against
+# 33 in run 025.
+proc split_clear {items} {
+  set count [llength $items]
+  if {$count < 4} {
+    return [split_items $items 2]
+  }
+  set halves [split_items $items 2]
+  set baseline [expr {max([group_cost [item_points [lindex $halves 0]]], [group_cost [item_points [lindex $halves 1]]])}]
+  set best $halves
+  set best_cost [expr {0.9 * $baseline}]
+  foreach axis {0 1} {
+    set sorted [lsort -integer -index $axis $items]
+    set points [item_points $sorted]
+    for {set cut [expr {int(ceil($count * 0.35))}]} {$cut <= int(floor($count * 0.65))} {incr cut} {
+      set cost [expr {max([group_cost [lrange $points 0 [expr {$cut - 1}]]], [group_cost [lrange $points $cut end]])}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+      }
+    }
+  }
+  return $best
+}
+
+proc item_points {items} {
+  return [lmap item $items {list [ord::dbu_to_microns [lindex $item 0]] [ord::dbu_to_microns [lindex $item 1]]}]
+}
+
+# site of a tree node: on a grid over its loads, clear of the macros (with
+# their margin) and the keep-out, the point whose longest wire round the macros is shortest, then
+# whose wires are shortest in sum (a node of two loads thus sits midway
+# along the wire between them)
+proc clear_site {items} {
+  global blocked macro_boxes core_x0 core_y0 core_x1 core_y1
+  set points [lmap item $items {list [ord::dbu_to_microns [lindex $item 0]] [ord::dbu_to_microns [lindex $item 1]]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x_low [expr {max($core_x0 + 5.0, [tcl::mathfunc::min {*}$xs] - 200.0)}]
+  set x_high [expr {min($core_x1 - 15.0, [tcl::mathfunc::max {*}$xs] + 200.0)}]
+  set y_low [expr {max($core_y0 + 5.0, [tcl::mathfunc::min {*}$ys] - 200.0)}]
+  set y_high [expr {min($core_y1 - 10.0, [tcl::mathfunc::max {*}$ys] + 200.0)}]
+  set step [expr {max(10.0, max($x_high - $x_low, $y_high - $y_low) / 60.0)}]
+  set best {}
+  set best_cost {}
+  for {set x $x_low} {$x <= $x_high} {set x [expr {$x + $step}]} {
+    for {set y $y_low} {$y <= $y_high} {set y [expr {$y + $step}]} {
+      set free 1
+      foreach box [concat $blocked $macro_boxes] {
+        lassign $box a b c d
+        if {$x > $a - 4.0 && $x < $c + 4.0 && $y > $b - 4.0 && $y < $d + 4.0} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set longest 0.0
+      set sum 0.0
+      foreach point $points {
+        set distance [clear_distance $x $y {*}$point]
+        set longest [expr {max($longest, $distance)}]
+        set sum [expr {$sum + $distance}]
+      }
+      set cost [expr {$longest + 0.01 * $sum}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best [list $x $y]
+      }
+    }
+  }
+  return $best
+}
+
 # centre of the clock pins that an instance has on a net
 proc pin_centre {inst net} {
   set x 0
@@ -696,7 +846,7 @@ proc group_count {count size} {
 
 # a new buffer at the centre of a group of pins drives them. its input pin is
 # returned as an item for the level above
-proc drive_items {items master name} {
+proc drive_items {items master name {clear 0}} {
   global block
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -718,23 +868,29 @@ proc drive_items {items master name} {
   }
   $output connect $net
   set count [llength $items]
-  place_clock_cell $buffer [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]
+  set site [expr {$clear ? [clear_site $items] : {}}]
+  if {[llength $site]} {
+    place_clock_cell $buffer {*}$site
+  } else {
+    place_clock_cell $buffer [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]
+  }
   return [pin_item [$buffer findITerm A]]
 }
 
-# binary tree over items, each node at the midpoint of its two children
+# binary tree over items, each node grouped and placed so that its wires
+# clear the macros (split_clear, clear_site)
 proc tree_node {prefix items level levels} {
   global stage_master
   if {$level == $levels || [llength $items] < 2} {
-    return [drive_items $items $stage_master ${prefix}]
+    return [drive_items $items $stage_master ${prefix} 1]
   }
   set children {}
   set side 0
-  foreach half [split_items $items 2] {
+  foreach half [split_clear $items] {
     lappend children [tree_node ${prefix}$side $half [expr {$level + 1}] $levels]
     incr side
   }
-  return [drive_items $children $stage_master ${prefix}]
+  return [drive_items $children $stage_master ${prefix} 1]
 }
 
 # clones of a clock gate, one for each group of nearby registers that it
@@ -786,7 +942,7 @@ proc clone_gate {gate} {
 }
 
 proc build_tree {prefix root_net levels entry_x entry_y} {
-  global leaf_master branch_master stage_master leaf_size leaf_span branch_fanout branch_span trunk_spacing block clone_count test_fanout test_buffer
+  global leaf_master branch_master stage_master leaf_size leaf_span branch_fanout branch_span trunk_spacing block clone_count test_fanout test_buffer core_x0 core_x1 core_y0 core_y1
   set sinks {}
   set gates {}
   foreach iterm [$root_net getITerms] {
@@ -839,29 +995,57 @@ proc build_tree {prefix root_net levels entry_x entry_y} {
 
   # tree, then a trunk whose inverters keep the count even
   lassign [tree_node ${prefix}_node_ $branches 0 $levels] root_x root_y next
-  set entry_x_dbu [ord::microns_to_dbu $entry_x]
-  set entry_y_dbu [ord::microns_to_dbu $entry_y]
-  set dx [expr {$root_x - $entry_x_dbu}]
-  set dy [expr {$root_y - $entry_y_dbu}]
-  set length [expr {abs($dx) + abs($dy)}]
-  set inverters [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu $trunk_spacing])))}]
+  # The trunk runs along the entry's row to a column, up or down it to a
+  # row, along that row to the root's column and up or down to the root: of
+  # all columns and rows on a 10 um grid, those whose path is shortest with
+  # the detours round the macros (segment_detour).
+  set root_xu [ord::dbu_to_microns $root_x]
+  set root_yu [ord::dbu_to_microns $root_y]
+  set best_cost {}
+  for {set column [expr {$core_x0 + 5.0}]} {$column < $core_x1 - 15.0} {set column [expr {$column + 10.0}]} {
+    set first [expr {abs($column - $entry_x) + [segment_detour $entry_x $entry_y $column $entry_y]}]
+    for {set row [expr {$core_y0 + 5.0}]} {$row < $core_y1 - 10.0} {set row [expr {$row + 10.0}]} {
+      set cost [expr {$first + abs($row - $entry_y) + abs($root_xu - $column) + abs($root_yu - $row)}]
+      if {$best_cost ne "" && $cost >= $best_cost} {
+        continue
+      }
+      set cost [expr {$cost + [segment_detour $column $entry_y $column $row] + [segment_detour $column $row $root_xu $row] \
+        + [segment_detour $root_xu $row $root_xu $root_yu]}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set corners [list [list $entry_x $entry_y] [list $column $entry_y] [list $column $row] [list $root_xu $row] [list $root_xu $root_yu]]
+      }
+    }
+  }
+  set legs {}
+  set length 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend legs [list $from $to $leg]
+    set length [expr {$length + $leg}]
+  }
+  set inverters [expr {max(1, int(ceil($length / $trunk_spacing)))}]
   if {($inverters + $levels + 1) % 2} {
     incr inverters
   }
   for {set step $inverters} {$step >= 1} {incr step -1} {
-    set along [expr {double($length) * ($step - 1) / $inverters}]
-    if {$along <= abs($dx)} {
-      set x [expr {$entry_x_dbu + ($dx < 0 ? -$along : $along)}]
-      set y $entry_y_dbu
-    } else {
-      set x $root_x
-      set y [expr {$entry_y_dbu + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+    set along [expr {$length * ($step - 1) / $inverters}]
+    foreach leg $legs {
+      lassign $leg from to leg_length
+      if {$along <= $leg_length || $leg eq [lindex $legs end]} {
+        set fraction [expr {$leg_length > 0 ? min(1.0, $along / $leg_length) : 0.0}]
+        set x [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}]
+        set y [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]
+        break
+      }
+      set along [expr {$along - $leg_length}]
     }
-    lassign [drive_items [list [list [expr {int($x)}] [expr {int($y)}] $next]] $stage_master ${prefix}_trunk_$step] - - next
+    lassign [drive_items [list [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $next]] $stage_master ${prefix}_trunk_$step] - - next
   }
   $next connect $root_net
   puts [format "%s: %d sinks, %d gates with %d clones, %d buffer leaves, %d branches, %d tree levels, trunk %.0f um in %d inverters" \
-    $prefix [llength $sinks] [llength $gates] $clone_count $leaf $branch [expr {$levels + 1}] [ord::dbu_to_microns $length] $inverters]
+    $prefix [llength $sinks] [llength $gates] $clone_count $leaf $branch [expr {$levels + 1}] $length $inverters]
+  puts "$prefix: trunk by [join [lmap corner $corners {format (%.0f,%.0f) {*}$corner}] { }], [format %.0f $best_cost] um with the detours"
 }
 
 # the gates' own drive took 0.6 ns into their trees at ss
