@@ -31,9 +31,11 @@ set eco_repair 0
 # the margin, against 9 that sign-off found missing in run 019) took
 # slow-mode setup from -0.75 to -1.44 ns, on the program FIFO's write
 # toggles, whose fanout serves both the crossing that shift mode times as
-# one clock and the slot enables. Hold is therefore repaired in fast and
-# slow mode, where the codeword queue's scan links miss too, with 0.05 ns.
-set hold_modes {fast slow}
+# one clock and the slot enables. Hold is therefore repaired by
+# repair_timing in fast and slow mode, where the codeword queue's scan links
+# miss too, with 0.05 ns. Shift mode gets a session of its own that delays
+# only the start of the crossings between the trees (shift_hold below).
+set hold_modes {fast slow shift}
 set hold_margin 0.05
 set block_db $::env(FLOW_DIR)/5_route.odb
 set parasitics $::env(FLOW_DIR)/5_3_eco.spef
@@ -115,6 +117,167 @@ proc legalize_changed {before} {
   return $changed
 }
 
+# Shift mode: scan_clk clocks both trees, and reaches the fabric tree's
+# registers earlier than the compare tree's (0.61 ns at ff on run 025's
+# worst path). In run 025, 86 ends in the program FIFO's head stage
+# (compare tree) missed hold at ff, worst -0.14 ns, and 20 at tt, on paths
+# from 40 of the FIFO's slot words (fabric tree) through the read select.
+# Every such start drove only two gates of that select and the scan input
+# of the next register in its chain. In fast and slow mode these paths
+# cross from clk_fab to the compare clock under a max delay of one compare
+# period, while the head stage's other inputs carry fast-mode setup misses
+# (the fill index, -0.69 ns in run 025), so a hold buffer at the ends, where
+# repair_timing puts it, would cost setup. Each start of a shift-mode hold
+# miss from the fabric tree to the compare tree therefore gets a delay cell
+# between its output and its other loads, while its scan link stays direct.
+# A start with other kinds of loads, and a miss of another kind, is left
+# for the report. The cell is the smallest whose delay at ff with a light
+# load covers the miss and the margin.
+set shift_delay_cells {
+  sky130_fd_sc_hd__dlygate4sd1_1 0.10
+  sky130_fd_sc_hd__dlygate4sd3_1 0.33
+}
+proc tree_registers {root} {
+  set registers {}
+  foreach inst [sta::all_registers -cells] {
+    dict set registers $inst 1
+  }
+  set found {}
+  set seen [dict create]
+  set queue [list [sta::find_pin $root]]
+  while {[llength $queue]} {
+    set queue [lassign $queue pin]
+    if {[dict exists $seen $pin]} {
+      continue
+    }
+    dict set seen $pin 1
+    if {[$pin is_driver]} {
+      set pins [$pin connected_pin_iterator]
+      while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_load] && ![dict exists $seen $other]} {
+          lappend queue $other
+        }
+      }
+      $pins finish
+    } elseif {![$pin is_top_level_port]} {
+      set inst [$pin instance]
+      if {[dict exists $registers $inst]} {
+        dict set found [get_full_name $inst] 1
+        continue
+      }
+      set pins [$inst pin_iterator]
+      while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_driver]} {
+          lappend queue $other
+        }
+      }
+      $pins finish
+    }
+  }
+  return $found
+}
+
+# The new nets have no parasitics until the route, so the margin is twice
+# the other modes', and the rounds go on while they find new starts: on run
+# 025's block the first round (86 ends) gave 42 starts, and the next worst
+# paths to the same ends then missed.
+set shift_hold_margin 0.1
+proc shift_hold {} {
+  global shift_hold_margin
+  set done {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set added [shift_hold_round $shift_hold_margin $done]
+    puts "eco: shift hold round $round, [llength $added] starts"
+    if {![llength $added]} {
+      break
+    }
+    lappend done {*}$added
+  }
+}
+
+proc shift_hold_round {hold_margin done} {
+  global shift_delay_cells block
+  set fabric [tree_registers fab_test_mux.merge/Y]
+  set compare [tree_registers clock_switch.cmp_test_mux.merge/Y]
+  # Each head stage bit reads one word of every slot, so every path to an
+  # end counts. The largest miss of each start over both scenes, ss and ff:
+  set needs {}
+  set others {}
+  foreach scene {shift shift_ff} {
+    foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 64 -unique_paths_to_endpoint -slack_max $hold_margin] {
+      set start_name [get_full_name [get_property $path startpoint]]
+      set start_name [string range $start_name 0 [expr {[string last / $start_name] - 1}]]
+      set end_name [get_full_name [get_property $path endpoint]]
+      set end_name [string range $end_name 0 [expr {[string last / $end_name] - 1}]]
+      if {![dict exists $fabric $start_name] || ![dict exists $compare $end_name]} {
+        dict set others $end_name 1
+        continue
+      }
+      set need [expr {$hold_margin - [get_property $path slack]}]
+      if {![dict exists $needs $start_name] || [dict get $needs $start_name] < $need} {
+        dict set needs $start_name $need
+      }
+    }
+  }
+  set skipped {}
+  set index 0
+  set added {}
+  dict for {start_name need} $needs {
+    if {$start_name in $done} {
+      # a start that has its delay cell and still misses is left for the
+      # report
+      lappend skipped $start_name
+      continue
+    }
+    # the database keeps the brackets of a flattened name escaped, which
+    # the timer's names leave out
+    set inst [$block findInst $start_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $start_name]]
+    }
+    set output [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm Q]}]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      lappend skipped $start_name
+      continue
+    }
+    set net [$output getNet]
+    set loads {}
+    set links 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        incr links
+      } else {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$links > 1 || ![llength $loads] || [llength [$net getBTerms]]} {
+      lappend skipped $start_name
+      continue
+    }
+    set cell {}
+    foreach {master delay} $shift_delay_cells {
+      set cell $master
+      if {$delay >= $need} {
+        break
+      }
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name shift_hold_[llength $done]_$index -net_name shift_hold_[llength $done]_${index}_net
+    puts [format "eco: shift hold, %s (miss %.3f ns with the margin) drives %d loads through %s" $start_name $need [llength $loads] $cell]
+    lappend added $start_name
+    incr index
+  }
+  puts "eco: shift hold, $index delay cells; [llength $skipped] starts left with other loads or a cell already: [lrange $skipped 0 9]; [dict size $others] ends of other kinds within the margin left: [lrange [dict keys $others] 0 9]"
+  return $added
+}
+
 # hold in one mode: the routed block's parasitics in that mode's scenes,
 # the constraints again so that the port budgets follow the tree
 if {[info exists ::env(ECO_HOLD)]} {
@@ -140,7 +303,11 @@ if {[info exists ::env(ECO_HOLD)]} {
   # front.prefetch.store_high, and the ECO's last route stuck at 25 markers
   # there (shorts to the macro and the supply, which sign-off's routing and
   # lvs checks failed)
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  if {$mode eq "shift"} {
+    shift_hold
+  } else {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
   puts "eco: hold in $mode, [legalize_changed $before] cells changed"
   report_modes 5_3_hold_$mode $mode
   report_hold_ff 5_3_hold_$mode $mode

@@ -106,7 +106,7 @@ $(FLOW_DIR)/5_route.hash: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/lib
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
 	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_route.time $(OPENROAD) flow/detail_route.tcl > $(FLOW_DIR)/logs/5_route.log 2>&1
 
-# the last hold misses, fast and slow mode each in a session, and the
+# the last hold misses, fast, slow and shift mode each in a session, and the
 # antennas, fixed on the routed database, which is then routed again
 # (flow/eco.tcl); the parasitics come from a session of their own
 $(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
@@ -115,7 +115,7 @@ $(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/lib.tcl flow
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	ECO_EXTRACT=1 RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	  $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco_extract.log 2>&1
-	for mode in fast slow; do \
+	for mode in fast slow shift; do \
 	  ECO_HOLD=$$mode /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_3_hold_$$mode.time $(OPENROAD) flow/eco.tcl \
 	    > $(FLOW_DIR)/logs/5_3_hold_$$mode.log 2>&1 || exit 1; \
 	done
