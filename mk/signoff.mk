@@ -52,6 +52,13 @@ clock-tree-placed: $(FLOW_DIR)/4_cts.odb
 	$(MAKE) clock-tree CLOCK_NAME=clock_tree_placed \
 	  CLOCK_INPUTS="CLOCK_DB=$(FLOW_DIR)/4_cts.odb CLOCK_SPEF=$(FLOW_DIR)/4_cts_fast.spef"
 
+# tree wires that cross an SRAM, at the tree stage (for information)
+.PHONY: tree-crossings
+tree-crossings: $(FLOW_DIR)/4_cts.odb
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	$(OPENROAD) scripts/tree_crossings.tcl > $(FLOW_DIR)/logs/tree_crossings.log 2>&1
+	@tail -1 $(FLOW_DIR)/reports/tree_crossings.txt
+
 # the flow's own worst slack in each mode, one mode a session, on the final
 # database with the sign-off command's extracted parasitics, to set beside
 # the command's figures
