@@ -41,15 +41,18 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    024   r022_write_stages         global route  -1.58     -146.1      n/a       230       0        36,806 cells, stopped
    025   r022_write_stages         sign-off      -0.97     -68.9       -0.14     249       0        52.6%, 742,492 um2 cells
    026   r022_write_stages         global route  -1.12     -3.35       n/a       455       not run  36,553 cells, stopped
+   027   r027_trees_round_srams    sign-off      -1.65     -54.9       -0.085    281       0        52.6%, 742,580 um2 cells
+   028   r027_trees_round_srams    global route  -0.76     not kept    n/a       480       not run  36,553 cells, stopped
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
 parasitics, ss, fast mode), and the DRC column is the router's marker count
 after its last pass; the layout DRC errors stand in the records. Runs 022,
-023, 024 and 026 were stopped before sign-off, and their slack is the
+023, 024, 026 and 028 were stopped before sign-off, and their slack is the
 flow's single-mode report of the stage named (fast mode, ss); 023's and
 024's DRC figure is the detailed route stage's, before the ECO. Run 025's
-hold is shift mode's at ff.
+hold is shift mode's at ff, and run 027's is at ss on one scan link in
+every mode.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four
