@@ -590,7 +590,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        cells and matching stages: a clkbuf_16 stage after an early node
        added about 0.6 ns and diverged (record of runs 019 to 021, trial I3).
      - Own clock-tree check, skew over every sink at ss and ff.
-     - improved, open: 0.84 ns (compare) and 0.33 ns (fabric) on the estimate at the tree stage of run 019, against 0.98 and 0.65 ns in run 018; routed, the trees spread wider (1.55 and 1.06 ns at ss in run 019, 1.53 and 0.64 ns in run 021 on the same tree); run 025: 0.68 and 0.41 ns at the tree stage, 1.73 and 0.61 ns routed
+     - improved, open: 0.84 ns (compare) and 0.33 ns (fabric) on the estimate at the tree stage of run 019, against 0.98 and 0.65 ns in run 018; routed, the trees spread wider (1.55 and 1.06 ns at ss in run 019, 1.53 and 0.64 ns in run 021 on the same tree); run 025: 0.68 and 0.41 ns at the tree stage, 1.73 and 0.61 ns routed; run 027 (trees round the SRAMs, X11): 0.74 and 0.46 ns at the tree stage, 1.80 and 0.71 ns routed
    * - X3
      - A clkbuf_2 leaf of 16 registers or an sdlclkp_1 leaf of 12 breaks the
        150 ps clock pin slew at tt and the 0.75 ns limit at ss.
@@ -620,7 +620,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
      - medium
      - None in this revision; port registers get no leaves of their own.
      - Sign-off check clocks.
-     - open: clk_cmp 0.759 ns at ss, 1 of 95 port registers over, also over slow mode's 0.75 ns (run 025); 0.512 ns, 2 of 95 (run 021); met in run 020; 0.59 ns in run 017
+     - met in run 027 (clk_cmp 0.383 ns, clk_fab 0.254 ns, scan_clk 0.456 ns at ss); clk_cmp 0.759 ns at ss, 1 of 95 port registers over (run 025); 0.512 ns, 2 of 95 (run 021); met in run 020; 0.59 ns in run 017
    * - X6
      - scan_clk reaches clk_fab's test mux about 2 mm from its pin, and the
        two trees see different insertion under scan_clk.
@@ -645,7 +645,7 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
      - low
      - The global route after the tree is recorded for each run.
      - Runs table, global route overflow.
-     - checked: 226 after the tree in run 017; with 2,838 clones of five registers, 292 after the global route's repair sessions (run 021); 249 in run 025
+     - checked: 226 after the tree in run 017; with 2,838 clones of five registers, 292 after the global route's repair sessions (run 021); 249 in run 025; 281 in run 027
    * - X9
      - Found by sign-off, not by the review: each clone's test enable hangs
        on its gate's leaf of the ``scan_en`` buffer tree, so one leaf drives
@@ -673,7 +673,102 @@ estimates from the Liberty tables (X1 to X8). Run 017's sign-off found X9.
        room as a register, and the pattern queue as a ring without a clock
        gate (record of runs 022 to 026).
      - Sign-off check slack, fast and slow mode, ss.
-     - improved, open: fast-mode setup -0.97 ns (269 endpoints) and slow-mode -0.18 ns (1 endpoint) at sign-off (run 025), against -1.81 and -0.22 ns (run 021); the take into the codeword queue's room register is the worst path, and the room made ahead for each push count met it at global route in run 026, which was not carried to sign-off
+     - improved, open: fast-mode setup -0.97 ns (269 endpoints) and slow-mode -0.18 ns (1 endpoint) at sign-off (run 025), against -1.81 and -0.22 ns (run 021); the take into the codeword queue's room register is the worst path, and the room made ahead for each push count met it at global route in run 026, which was not carried to sign-off; run 027 (trees round the SRAMs) read -1.65 ns in fast mode and -0.11 ns in slow mode, on the stream parser's end flag through two long-wire repeaters to the codeword queue's bank rows, after the ECO had cost 0.78 ns; the room change with those trees (run 028) missed by 0.76 ns at global route on the path that run 026 missed
+
+Review of the trees round the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From run 027 the binary trees' nodes are grouped and placed so that their
+wires clear the SRAMs, and the trunks turn round them (specification, Clock
+trees). The change was found by reading run 025's routed trees (X11). The
+revised section was reviewed by one reviewer given only the requirements
+and the specification, by hand estimates from the Liberty tables and the
+macro sizes (Y1 to Y6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X11
+     - Found by reading run 025's routed database, not by a review: 33
+       node-to-load wires of the trees crossed an SRAM, which blocks met3
+       and met4. The router took them round it, up to 3.4 times the
+       estimated length (``clk_cmp_node_001``: 118 fF estimated, 397 fF
+       routed, round ``front.prefetch.store_high``). The compare registers
+       behind them came up to 1.14 ns later at ss than at the tree stage,
+       against 0.19 ns on average, so clk_cmp spread over 1.73 ns routed
+       where the tree stage had balanced 0.68 ns, and the fast-mode worst
+       path had 1.16 ns of skew against it.
+     - high
+     - Grouping and sites by the length round the SRAMs, and a trunk path
+       round them (record of runs 027 and 028).
+     - Own clock-tree check on the routed layout; sign-off check slack.
+     - improved, open: 3 of 3,825 tree wires cross an SRAM on run 027's tree (33 in run 025); the latest compare register 5.76 ns at ss routed (run 025: 6.14 ns) and port register skew met (0.383 ns), but the spread is 1.80 ns, from a branch that the balancing stepped down (Y6)
+   * - Y1
+     - The stage table sums to 2.56 to 4.27 ns, while the text gives 1.6 ns
+       for the entry and trunk where the table gives 1.02 to 1.17 ns. With
+       the text's figures insertion is 4.2 to 4.7 ns at ss, over 3.5 ns.
+     - high
+     - The 1.6 ns included the compare trunk of five stages up to run 025;
+       the table's rows are per stage. Insertion over 3.5 ns at ss is a
+       listed miss (clock_tree in the open items), and a tree with fewer,
+       wider levels is not tried.
+     - Own clock-tree check at ss.
+     - confirmed, open: clk_cmp 3.96 to 5.76 ns at ss routed (run 027)
+   * - Y2
+     - Cuts at 35% and 65% over five levels can leave bottom regions of 25
+       branches and of one, about 1.1 and 0.44 ns from node to branch
+       output, which node sizing (clkinv_16 or clkinv_8) cannot balance.
+     - high
+     - A cut off the halving one is taken only where it shortens the larger
+       group's length round the SRAMs by 10%. On run 025's placement the
+       compare tree's 16 bottom nodes drove 10 to 26 branches and reached
+       them within 0.39 ns before balancing (run 025: 0.60 ns). Bounds by
+       load on the lowest levels are not in the flow.
+     - Tree stage's balance report; own clock-tree check.
+     - checked on run 027's tree: bottom nodes within 0.39 ns before balancing; registers 4.11 to 4.85 ns at the tree stage
+   * - Y3
+     - Where the only clear column is the channel between the prefetch SRAMs,
+       the trunk grows to about 2.3 mm, more than three stages of 700 um
+       cover.
+     - medium
+     - The stage count follows the trunk's path round the SRAMs, with the
+       even count kept (clk_cmp: 1,984 um in three stages on run 025's
+       placement, by the channel at x = 815 um).
+     - Tree stage's log; own clock-tree check.
+     - checked: 1,984 um in three stages by that channel in run 027
+   * - Y4
+     - The detour rule goes round the nearer edge of an SRAM even where that
+       edge is flush with the core's, as the mask tables' south edges are,
+       and the PLL keep-out is not in the length rule.
+     - medium
+     - None in this revision. Where it matters, the remaining crossings
+       show in the count below (Y6).
+     - Crossing count at the tree stage (record of runs 027 and 028).
+     - open
+   * - Y5
+     - A node can land in the 60 um channel between two log SRAMs, among
+       their side pins and the dump lines, and take met4 tracks that the
+       placement estimate does not count.
+     - medium
+     - None in this revision; the global route's overflow and the detailed
+       route's markers are recorded for each run.
+     - Runs table, overflow and markers.
+     - open: four compare nodes sit in the channel between back.log.log0 and back.log.log1 on run 027's tree; overflow 281 (run 025: 249), and the detailed route and the ECO's reroutes ended with no marker
+   * - Y6
+     - Skew is still balanced on the plain L-shaped length, so a node wire
+       that still crosses an SRAM is not seen by the balancing.
+     - high
+     - None in this revision. The crossings are counted at the tree stage:
+       3 on run 027's tree, against 33 on run 025's.
+     - Crossing count (record of runs 027 and 028); own clock-tree check.
+     - confirmed, open: in run 027 clk_cmp_branch_262, stepped down to clkbuf_2 for two leaves on the estimate, drives 184 fF routed (1.39 ns at ss); the branch moves of trial D leave one crossing (record of runs 027 and 028), not in a run
 
 Bench runs
 ----------

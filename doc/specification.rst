@@ -576,13 +576,14 @@ every register behind the same kind and number of stages:
    Entry                port buffer clkbuf_8, switch and test mux     0.45
                         NAND2 pairs, from the clk_pll port
    Trunk                clkinv_16 every 700 um or less, an even       0.19 to 0.24
-                        count with the tree levels; 5 for clk_cmp     a stage
-                        (about 2.2 mm), 2 for clk_fab
-   Tree                 binary tree of clkinv_16, each node midway    0.2 to 0.44
-                        between its two children; 5 levels for        a level
-                        clk_cmp, 4 for clk_fab; a bottom node
-                        stepped down to clkinv_8 where its region
-                        is early
+                        count with the tree levels, along a path      a stage
+                        that turns round the SRAMs; 3 for clk_cmp
+                        (about 2.0 mm), 2 for clk_fab
+   Tree                 binary tree of clkinv_16, each node grouped   0.2 to 0.44
+                        and placed so that its wires clear the        a level
+                        SRAMs; 5 levels for clk_cmp, 4 for
+                        clk_fab; a bottom node stepped down to
+                        clkinv_8 where its region is early
    Branch               clkbuf_16 for at most 8 leaves within         0.27 to 0.45
                         400 um, stepped down to clkbuf_8, _4, _2 or
                         _1 where its leaves are early and few
@@ -609,6 +610,23 @@ estimate an sdlclkp_4 clone reads 0.11 ns on five registers and 0.19 ns on
 twelve, and a clkbuf_8 leaf 0.13 ns on sixteen with up to 0.18 ns at its
 far pins (record of runs 019 to 021).
 
+The trees run on met3 and met4, which the SRAMs block, so a tree wire
+whose two L-shaped paths both cross an SRAM is routed round it, and the
+placement estimate, on which the skew is balanced, does not see the detour.
+In run 025, 33 node-to-load wires crossed an SRAM; the worst was routed 3.4
+times as long as estimated, and the compare registers behind such wires
+came up to 1.14 ns later at ss than at the tree stage, so that clk_cmp
+spread over 1.73 ns routed against 0.68 ns at the tree stage (record of
+runs 027 and 028). From run 027 each node of the binary tree splits its
+loads by halving them across the longer side, unless a cut between 35% and
+65% of them, across either axis, makes the larger group's wire length round
+the SRAMs 10% shorter. A length round the SRAMs is the better of the two
+L-shaped paths plus twice the way to the nearer edge of each SRAM (with a
+15 um margin) that the path crosses. Each node sits, on a grid over its
+loads and clear of the SRAMs and their margin, where its longest such wire
+is shortest, and the trunk takes the shortest path along the entry's row,
+a column, a row and the root's column round the SRAMs.
+
 After the tree is built, its skew is balanced on the placement estimate at
 ss: the latest leaf of each tree is the target. First each bottom node of
 the binary tree, which drives the branches of one region, then each
@@ -619,9 +637,12 @@ to clkinv_8. The leaves keep their drive: stepping them down (run 018, 653
 clones to sdlclkp_1) took the slew at the register clock pins to 358 ps at
 tt.
 
-The entry and trunk take about 1.6 ns for clk_cmp, so the tree levels,
-branch and leaf leave about 1.9 ns of the 3.5 ns insertion limit, and they
-need about 2.6 to 3.1 ns. With the placement estimate on run 018's
+The entry and trunk took about 1.6 ns for clk_cmp with the five-stage
+trunk of runs 016 to 025, and take 1.3 to 1.5 ns with the three-stage trunk
+round the SRAMs from run 027 (early and late arrivals at the root's input on
+run 027's extracted layout at ss). The tree levels, branch and leaf thus
+have about 2.0 ns of the 3.5 ns insertion limit, and they need about 2.6
+to 3.1 ns. With the placement estimate on run 018's
 placement the compare registers were clocked 4.28 to 5.12 ns after the
 port (skew 0.84 ns) and the fabric registers 2.96 to 3.29 ns (0.33 ns)
 after balancing (run 019's tree stage); the bottom nodes of the compare

@@ -12,14 +12,15 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 025 (the tool's picture of its
+The picture shows the routed block of run 027 (the tool's picture of its
 `build/flow/6_final.odb`, made with `flow/image.tcl` as `make routed-image`
 makes it; `doc/images/routed.png` is the large one): the log macros 200 um
 below the north edge with the AXI pin field above their west end, the
 prefetch pair west of the mask tables, the mask tables at the south-east
 and the PLL keep-out at the south-west corner. `doc/images/units.png` shows
-run 025's placed cells coloured by unit (`make image`); the floorplan of
-runs 016 to 026 is the same, with the die 5.98 um wider from run 022 on.
+run 025's placed cells coloured by unit (`make image`), which run 027
+carried over unchanged; the floorplan of runs 016 to 028 is the same, with
+the die 5.98 um wider from run 022 on.
 
 ## Status
 
@@ -31,42 +32,47 @@ as a ring (record of runs 022 to 026, design review X10). The outline
 follows the synthesized area: 2744.36 x 1832.40 um (5,028,765 um2) at 46.1%
 utilization. The RTL, its testbench, the reference model, the three-mode
 constraints and the flow to GDS are in place, and continuous integration
-passes. Run 025 is the current layout: `make signoff NUM_THREADS=8
-SIGNOFF_RECORD=1` from synthesis in a clean clone of 8f9e172, moved to
-f00a376 before its sign-off; that commit adds only two bench cases, so no
-stage's inputs changed. Against run 021 the global route repairs the
-electrical limits in its fast-mode session, and the ECO stage runs three
-antenna rounds.
+passes. Run 027 is the current layout: `make signoff NUM_THREADS=8
+SIGNOFF_RECORD=1` in a clean clone of b0e28be, whose stages up to
+placement were carried over by content hash from run 025's clone (the same
+inputs). Against run 025 the clock trees' nodes are grouped and placed so
+that their wires clear the SRAMs, the trunks turn round them, and the ECO
+stage repairs shift-mode hold in a session of its own (record of runs 027
+and 028).
 
 The detailed route and the ECO's routes end with no marker, and sign-off's
 routing, layout DRC and LVS checks pass. The sign-off command gives SIGNOFF
 OPEN: lock, design, bench, coverage, mutants, gatesim, size, equivalence,
 rtl, structure, crossings, placement, macros, grid, routing, power, ir,
-drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals and
-faults pass (26), and slack, clocks, electrical and antenna fail and stand
-in `signoff/pending` (`runs/r025_signoff_excerpt.txt`). `signoff run
---release` on the same layout after it gives SIGNOFF FAIL on those four
-checks, with 27 passing (record among them).
+drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals, faults
+and clocks pass (27), and slack, electrical and antenna fail and stand in
+`signoff/pending` (`runs/r027_signoff_excerpt.txt`). Within `make signoff`
+it said SIGNOFF FAIL, because the clocks check passed under its open item;
+the verdict above is of `signoff run --record` on the same layout with that
+item taken out. `signoff run --release` on the same layout gives
+SIGNOFF FAIL on those three checks, with 28 passing (record among them).
 
-Setup misses by 0.97 ns in fast mode (269 endpoints; run 021: 1.81 ns, 605)
-from the decompressor through the stream parser's take to the codeword
-queue's room register, and by 0.18 ns in slow mode on one endpoint (run 021:
-0.22 ns, 96). Hold is met in fast and slow mode; shift mode misses by
-0.14 ns at ff (86 endpoints) from the program FIFO's slots to its head
-stage, which the ECO's hold repair does not cover (run 021 met it). clk_cmp's
-port register skew is 0.759 ns against 0.5 ns (one register; run 021: 0.512
-ns). Sign-off's electrical check finds 2,130 slew pins at ss (run 021:
-3,887) and the SRAM outputs among 15 capacitance pins; 153 nets break an
-antenna rule (run 021: 229). Of the own checks on the final layout and
+Setup misses by 1.65 ns in fast mode (166 endpoints; run 025: 0.97 ns,
+269) from the stream parser's end flag through two long-wire repeaters to
+the codeword queue's bank rows, and by 0.11 ns in slow mode on 9 endpoints
+(run 025: 0.18 ns, 1). Fast mode read -0.08 ns at global route and -0.87 ns
+on the detailed route, and the ECO's antenna rounds cost the rest. Hold
+misses by 0.085 ns at ss in every mode on one scan link in the prefetch,
+whose capturing register hangs on a branch that the balancing stepped down
+to clkbuf_2; the shift-mode crossings that run 025 missed are met. The
+clocks check passes: clk_cmp's port register skew is 0.383 ns (run 025:
+0.759 ns). Sign-off's electrical check finds 2,280 slew pins at ss (run
+025: 2,130) and the SRAM outputs among 16 capacitance pins; 151 nets break
+an antenna rule (run 025: 153). Of the own checks on the final layout and
 netlist (`make signoff`), the views, the views check in all three modes,
 the flow's slack per mode (equal to sign-off's), utilization (54.33%), the
 four-state X check, the scan flush and the zero-delay rate switch pass. The
-clock-tree check fails on the routed layout (clk_cmp 4.41 to 6.14 ns, skew
-1.73 ns at ss) and at the tree stage (4.33 to 5.02 ns, 0.68 ns).
+clock-tree check fails on the routed layout (clk_cmp 3.96 to 5.76 ns, skew
+1.80 ns at ss) and at the tree stage (4.11 to 4.85 ns, 0.74 ns).
 The rate switch with SDF delays fails: the switch itself cuts no pulse
 (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff), but duty-cycle
-distortion on the steady clock path leaves 5.874 ns low pulses at
-`clk_cmp_out` at ss (5.919 ns at ff). The block is **not signed off**.
+distortion on the steady clock path leaves 5.911 ns low pulses at
+`clk_cmp_out` at ss (5.938 ns at ff). The block is **not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -74,38 +80,37 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 025 (8f9e172), bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 025 (8f9e172), every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 025 (8f9e172), bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 025 (8f9e172), `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.874 ns low at `clk_cmp_out`, 5.981 ns high at the test mux and 5.999 ns high at the switch at ss, 5.919 ns low at `clk_cmp_out` and 5.987 ns low at the switch at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 6,561 wires into antenna diodes, which drive nothing | 025 (8f9e172), `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 952, 952 and 954 port checks of the fast, slow and shift models compared, all within their window | 025 (8f9e172), `make views-check` |
-| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 025 (8f9e172) |
-| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.6% final by sign-off, 54.33% (53.33% without taps) of the core less the keep-out by the own count | 025 (8f9e172) |
-| Setup, fast, 5% OCV | 0 | -0.97 ns at ss (269 endpoints, TNS -68.9 ns, the decompressor through the stream parser's take to the codeword queue's room register); extracted | 025 (8f9e172) |
-| Setup, slow | 0 | -0.18 ns at ss (1 endpoint, a program FIFO write toggle to the dump writer); extracted | 025 (8f9e172) |
-| Setup, shift | 0 | met at ss | 025 (8f9e172) |
-| Hold, every mode | 0 | met at ss, tt and ff in fast and slow mode; shift mode -0.11 ns at tt (20 endpoints) and -0.14 ns at ff (86), the program FIFO's slots to its head stage; extracted | 025 (8f9e172) |
-| Line and branch coverage | 90% each | 98.8%, 97.1% | 025 (8f9e172) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | f00a376, run 025's sign-off |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the final netlist | 025 (8f9e172), `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.41 to 6.14 ns, skew 1.73 ns at ss (2.63 to 3.67 ns, 1.04 ns at tt; 1.87 to 2.65 ns, 0.77 ns at ff), routed, extracted | 025 (8f9e172), `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.90 to 3.51 ns, skew 0.61 ns at ss (1.70 to 2.08 ns, 0.38 ns at tt; 1.20 to 1.47 ns, 0.27 ns at ff), routed, extracted | 025 (8f9e172), `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.759 ns clk_cmp (1 of 95 registers over) at ss in fast and slow mode; clk_fab within | 025 (8f9e172), sign-off clocks |
-| Clock pin slew at tt | 150 ps | 143.2 ps | 025 (8f9e172), sign-off clocks |
-| Global route overflow | 0 | 249 after the clock tree and the repair sessions | 025 (8f9e172) |
-| Detailed route markers | 0 | 0 after 17 passes (35,778 after the first); 0 after each of the ECO's three reroutes | 025 (8f9e172) |
-| Static IR drop | 3% per rail | 0.392% (7.05 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 025 (8f9e172), sign-off ir |
-| Power, sustained workload | n/a | 128.3 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 025 (8f9e172), sign-off power |
-| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 025 (8f9e172) |
-| Antennas | clean | 153 nets over the ratio after three repair rounds | 025 (8f9e172) |
-| Electrical | slew 0.75 ns, Liberty capacitance limits | 2,130 slew pins and 15 capacitance pins over at ss, 62 and 12 at tt, 4 and 1 at ff; SRAM outputs among the capacitance pins | 025 (8f9e172), sign-off electrical |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 027 (b0e28be), bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 027 (b0e28be), every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 027 (b0e28be), bench run rates |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 027 (b0e28be), `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.911 ns low at `clk_cmp_out` and 5.984 ns high at the test mux at ss, 5.938 ns low at `clk_cmp_out` and 5.987 ns low at the switch at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 6,730 wires into antenna diodes, which drive nothing | 027 (b0e28be), `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 932, 932 and 956 port checks of the fast, slow and shift models compared, all within their window | 027 (b0e28be), `make views-check` |
+| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 027 (b0e28be) |
+| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.6% final by sign-off, 54.33% (53.34% without taps) of the core less the keep-out by the own count | 027 (b0e28be) |
+| Setup, fast, 5% OCV | 0 | -1.65 ns at ss (166 endpoints, TNS -54.9 ns, the stream parser's end flag through two long-wire repeaters to the codeword queue's bank rows); extracted | 027 (b0e28be) |
+| Setup, slow | 0 | -0.11 ns at ss (9 endpoints, a program FIFO write toggle to the dump writer); extracted | 027 (b0e28be) |
+| Setup, shift | 0 | met at ss | 027 (b0e28be) |
+| Hold, every mode | 0 | -0.085 ns at ss, -0.073 ns at tt and -0.059 ns at ff in every mode (2 endpoints, one scan link in the prefetch); extracted | 027 (b0e28be) |
+| Line and branch coverage | 90% each | 98.8%, 97.1% | 027 (b0e28be) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 027 (b0e28be) |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the final netlist | 027 (b0e28be), `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.96 to 5.76 ns, skew 1.80 ns at ss (2.32 to 3.34 ns, 1.02 ns at tt; 1.65 to 2.34 ns, 0.70 ns at ff), routed, extracted | 027 (b0e28be), `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.90 to 3.61 ns, skew 0.71 ns at ss (1.69 to 2.09 ns, 0.40 ns at tt; 1.19 to 1.47 ns, 0.28 ns at ff), routed, extracted | 027 (b0e28be), `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.383 ns clk_cmp, 0.254 ns clk_fab at ss in fast and slow mode; 0.456 ns scan_clk in shift (limit 1.5 ns) | 027 (b0e28be), sign-off clocks |
+| Clock pin slew at tt | 150 ps | 143.7 ps | 027 (b0e28be), sign-off clocks |
+| Global route overflow | 0 | 281 after the clock tree and the repair sessions | 027 (b0e28be) |
+| Detailed route markers | 0 | 0 after the last pass (35,573 after the first); 0 after each of the ECO's three reroutes | 027 (b0e28be) |
+| Static IR drop | 3% per rail | 0.394% (7.09 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 027 (b0e28be), sign-off ir |
+| Power, sustained workload | n/a | 128.9 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 027 (b0e28be), sign-off power |
+| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 027 (b0e28be) |
+| Antennas | clean | 151 nets over the ratio after three repair rounds | 027 (b0e28be) |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 2,280 slew pins and 16 capacitance pins over at ss, 125 and 8 at tt, 18 and 2 at ff; SRAM outputs among the capacitance pins | 027 (b0e28be), sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
-estimates. Run 025 ran from synthesis to sign-off in one clone; its sign-off
-read f00a376's bench cases, which the mutants row counts (record of runs
-022 to 026).
+estimates. Run 027 carried its stages up to placement over from run 025's
+clone by content hash (record of runs 027 and 028).
 
 ## Tools
 
@@ -140,6 +145,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
 | `make clock-tree`, `make clock-tree-placed`, `make utilization` | own checks: insertion, skew and clock slew at ss, tt and ff on the routed layout and on the tree stage's estimate; utilization |
+| `make tree-crossings` | the tree wires at the tree stage whose two L-shaped paths both cross an SRAM, for information |
 | `make views-check` | the abstract against the layout and each mode's ss model against sign-off's port slacks |
 | `make flow-slack` | the flow's worst setup and hold per mode on the final database, beside sign-off's |
 | `make signoff` | the whole flow to GDS, `signoff run` in full, then every own check, with a summary; `SIGNOFF_RECORD=1` also writes `runs/signoff.csv` for the record check |
@@ -192,28 +198,35 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   the fetch unit rejects it only when a PATTERN line lies between them
   (interface, Requests that meet). The RTL does not check it otherwise.
 - The clock trees miss their insertion and skew limits. The entry and trunk
-  take about 1.6 ns of clk_cmp's insertion at ss, and the tree levels,
-  branch and leaf about 2.6 to 3.1 ns (design review X1). Skew balancing
-  by drive, first at the binary tree's bottom nodes and then at the
-  branches, narrows each tree on the placement estimate (0.84 ns and
-  0.33 ns at ss in run 019) but cannot lower its latest register, and the
-  routed trees spread wider than the estimate (X2): in run 025 clk_cmp's
-  spread at ss went from 0.68 ns at the tree stage to 1.73 ns routed, and
-  one branch's clock network slew reached 0.769 ns, which was not looked
-  into.
+  take about 1.3 to 1.5 ns of clk_cmp's insertion at ss, and the tree
+  levels, branch and leaf about 2.6 to 3.1 ns (design review X1, Y1). Skew
+  balancing by drive, first at the binary tree's bottom nodes and then at
+  the branches, narrows each tree on the placement estimate but cannot
+  lower its latest register, and the routed trees spread wider than the
+  estimate (X2). In run 025 tree wires that crossed an SRAM were routed
+  round it, up to 3.4 times their estimated length (X11). From run 027 the
+  nodes are grouped and placed so that their wires clear the SRAMs (3
+  crossings, against 33), which took the latest routed compare register
+  from 6.14 to 5.76 ns at ss. The spread is still 1.80 ns, because a branch
+  that the balancing stepped down to clkbuf_2 on the estimate drives 184 fF
+  routed (1.41 ns of clock network slew at ss, Y6). The balancing reads the
+  plain L-shaped length, and four compare nodes sit in the 60 um channel
+  between two log SRAMs (Y5).
 - The clock gates are cloned once for each group of at most five nearby
   registers, so a FIFO slot's or queue row's enable reaches dozens of
   clones across the datapath (X4). The codeword queue and the program FIFO
   now register their writes, so these enables come from registers (X10).
-  Fast-mode setup still misses by 0.97 ns (run 025) on the stream parser's
-  take, which depends on every destination's room, into the codeword
-  queue's room register, with 1.16 ns of clock skew between the launching
-  and capturing leaves; a change that makes the room for each push count
-  ahead met that path at global route in run 026, whose new placement put
-  other paths further out, and is not on main. The program FIFO's head
-  stage (its read side's 16-to-1 select into four head lines) is next.
+  Fast-mode setup misses by 1.65 ns (run 027) from the stream parser's end
+  flag, which drives 172 fF at 1.64 ns, through two long-wire repeaters
+  (0.79 and 1.04 ns) to the codeword queue's bank rows. It read -0.08 ns
+  at global route and -0.87 ns on the detailed route; the ECO's antenna
+  rounds cost the rest, and the ECO repairs no setup. A change that makes
+  the codeword queue's room for each push count ahead met run 025's worst
+  path at global route in runs 026 and 028, but both times the codeword
+  queue's head rows to the decompressor's hold length missed by 0.76 to
+  1.12 ns instead, so it is not on main.
 - Duty-cycle distortion on the steady clock path brings `clk_cmp_out`'s
-  low pulses under the 6.0 ns half period (5.874 ns at ss in run 025). Any distortion of
+  low pulses under the 6.0 ns half period (5.911 ns at ss in run 027). Any distortion of
   a 50% clock does, so the rate-switch check with SDF delays fails on it
   while the switch itself cuts no pulse. On run 021's layout OpenSTA puts
   0.084 ns of it in the last three non-inverting stages (a clkbuf_1
@@ -223,9 +236,10 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
 - Sign-off's electrical check finds thousands of slew misses at ss on
   signal nets whose routed load the placement estimate understated. The
   electrical repair in the global route's fast-mode session (from run 022)
-  took them from 3,887 (run 021) to 2,130 (run 025); in run 023 its long-wire
-  repeaters left one net across an SRAM's edge that the detailed route
-  could not finish (13 markers), which run 025 did not meet.
+  took them from 3,887 (run 021) to 2,130 (run 025; 2,280 in run 027); in
+  run 023 its long-wire repeaters left one net across an SRAM's edge that
+  the detailed route could not finish (13 markers), which runs 025 and 027
+  did not meet.
 - The FIFO depth is 16, chosen for the cell count; depth 8 holds throughput
   and would free area under the AXI field (W3). The RTL changes only with
   a report as the reason.
@@ -233,15 +247,20 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   cell locked and a reroute of every signal wire from a fresh global
   route, since an incremental route of the repaired nets stuck at 7,138
   markers. Each reroute lengthens other nets, so some nets still break the
-  rule after the last round (153 of 902 in run 025; 229 of 897 after two
-  rounds in run 021).
+  rule after the last round (151 of 897 in run 027, 153 of 902 in run 025;
+  229 of 897 after two rounds in run 021).
 - The ECO stage repairs hold in fast and slow mode, each in a session of
   its own, with a 0.05 ns margin, but not setup, slew or capacitance:
   `repair_design` on the routed block changed 1,403 cells for 402 slew
-  misses and doubled the hold buffers (record of runs 019 to 021, trial M2). Shift mode is
-  left out, since its 575 hold buffers in run 020 cost slow-mode setup
-  0.7 ns, and run 025 misses hold in shift mode by 0.14 ns at ff on 86
-  crossings from the program FIFO's slots to its head stage. Buffers beside the SRAM outputs that exceed their
+  misses and doubled the hold buffers (record of runs 019 to 021, trial
+  M2). Shift mode gets no `repair_timing`, since its 575 hold buffers in
+  run 020 cost slow-mode setup 0.7 ns. From run 027 a session of its own
+  puts a delay cell after each fabric-tree register that starts a
+  shift-mode hold miss into the compare tree, between the register and its
+  functional loads, and keeps its scan link direct (8 cells in run 027).
+  The hold repairs run before the antenna rounds, whose reroutes change the
+  clock wires, and run 027 misses hold on one scan link after them (0.085
+  ns at ss). Buffers beside the SRAM outputs that exceed their
   capacitance limit at tt and ff are left out, since in run 020 they
   crowded an SRAM's pin edge until the route failed there. Every mode in
   one session reads hold misses of -4.14 ns that sign-off, one mode at a
@@ -274,5 +293,9 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
 - The kit's SRAM Verilog does not compile in Icarus 13 as shipped (its
   messages index the memory before it is declared), so the Icarus runs read a
   build copy with the memory declared first; sign-off reads the kit's file.
+- The flow's stage timing reports (`build/flow/reports/*_timing_MODE.txt`)
+  say "ideal clocks" in their first line at every stage, although from the
+  tree stage on the clocks are propagated through the built tree, as the
+  path reports below that line show.
 - The flow's final SPEF uses the platform's via resistances, while the views
   and sign-off use the kit's; the own clock-tree check reads the flow's.
