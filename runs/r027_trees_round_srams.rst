@@ -128,7 +128,11 @@ After run 027's detailed route a tree-stage trial on the same placement
 crosses an SRAM, with its margin, to the nearest bottom node that reaches
 it clear: 14 compare branches moved, one wire still crossed (``make
 tree-crossings``), and the registers after balancing spread as in trial C
-(4.146 to 5.031 ns).
+(4.146 to 5.031 ns). Taken on through the global route from run 027's
+placement, clk_cmp's latest register came 0.43 ns after the tree stage
+(run 027: 0.52 ns); fast mode read +0.00 ns on clk_cmp and -0.10 ns on
+clk_fab after the setup repair, slow mode met, and the overflow was 276.
+It was not routed further.
 
 Shift-mode hold
 ---------------
@@ -271,7 +275,7 @@ Checks not run
 --------------
 
 The tree-stage trials (A to D) and the ECO trial ran on run 025's
-databases and were judged at the tree stage or the global route; only
-trial A went through a global route. Run 028 was stopped in the detailed
+databases and were judged at the tree stage or the global route; trials A
+and D went through a global route, and none further. Run 028 was stopped in the detailed
 route, so its routed figures are unknown.
 
