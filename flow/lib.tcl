@@ -264,3 +264,192 @@ proc report_hold_ff {stage {modes {fast slow shift}}} {
   }
   sta::redirect_file_end
 }
+
+# Boxes of the macros in microns, each grown by a margin.
+proc macro_boxes_um {margin} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] \
+        [expr {[ord::dbu_to_microns [$box yMin]] - $margin}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] \
+        [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]]
+    }
+  }
+  return $boxes
+}
+
+# extra length to take a horizontal (y0 = y1) or vertical segment round the
+# boxes that it crosses (the macros of macro_boxes unless given): twice the
+# way to the nearer edge of each
+proc segment_detour {x0 y0 x1 y1 {boxes {}}} {
+  if {![llength $boxes]} {
+    set boxes $::macro_boxes
+  }
+  set detour 0.0
+  foreach box $boxes {
+    lassign $box a b c d
+    if {$y0 == $y1} {
+      if {$y0 > $b && $y0 < $d && max($x0, $x1) > $a && min($x0, $x1) < $c} {
+        set detour [expr {$detour + 2.0 * min($y0 - $b, $d - $y0)}]
+      }
+    } elseif {$x0 > $a && $x0 < $c && max($y0, $y1) > $b && min($y0, $y1) < $d} {
+      set detour [expr {$detour + 2.0 * min($x0 - $a, $c - $x0)}]
+    }
+  }
+  return $detour
+}
+
+# wire length between two points over the better of the two L-shaped paths,
+# with the detours round the macros
+proc clear_distance {x0 y0 x1 y1 {boxes {}}} {
+  set across [expr {[segment_detour $x0 $y0 $x1 $y0 $boxes] + [segment_detour $x1 $y0 $x1 $y1 $boxes]}]
+  if {$across > 0} {
+    set up [expr {[segment_detour $x0 $y0 $x0 $y1 $boxes] + [segment_detour $x0 $y1 $x1 $y1 $boxes]}]
+    set across [expr {min($across, $up)}]
+  }
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0) + $across}]
+}
+
+proc box_centre {box} {
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# the nearest point on the edge of the first box that holds a point
+proc outside_point {x y boxes} {
+  foreach box $boxes {
+    lassign $box a b c d
+    if {$x > $a && $x < $c && $y > $b && $y < $d} {
+      set side [lindex [lsort -real -index 0 [list [list [expr {$x - $a}] $a $y] [list [expr {$c - $x}] $c $y] \
+        [list [expr {$y - $b}] $x $b] [list [expr {$d - $y}] $x $d]]] 0]
+      return [lrange $side 1 2]
+    }
+  }
+  return [list $x $y]
+}
+
+# Cells that a repair put on a macro or in the keep-out, before they are
+# legalised. repair_design and repair_timing place a repeater on the route's
+# Steiner points, which may lie over an SRAM, and the legaliser then takes it
+# to the nearest free site with room, anywhere within its displacement
+# limit. On run 027's global route, 340 of the 3,896 long-wire repeaters lay
+# more than 30 um outside the box of the pins that they join, up to 920 um;
+# on the worst fast-mode path two of them took a 510 um connection round
+# front.prefetch.store_high over about 1,150 um (1.8 ns at ss). Each such
+# cell moves first to the point just outside the blocked box, on one of its
+# four sides, whose wires to the cell's driver and loads round the macros
+# are shortest in sum; the legaliser then moves it only a little.
+proc clear_macro_cells {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  # legal rows end a halo from each macro
+  set inside [macro_boxes_um [expr {$macro_halo - 0.1}]]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend inside [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  set route_boxes [macro_boxes_um $macro_halo]
+  set core [$block getCoreArea]
+  set core_x0 [ord::dbu_to_microns [$core xMin]]
+  set core_y0 [ord::dbu_to_microns [$core yMin]]
+  set core_x1 [ord::dbu_to_microns [$core xMax]]
+  set core_y1 [ord::dbu_to_microns [$core yMax]]
+  set moved 0
+  set total 0.0
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set holder {}
+    foreach box $inside {
+      lassign $box a b c d
+      if {$x + $width > $a && $x < $c && $y + $height > $b && $y < $d} {
+        set holder $box
+        break
+      }
+    }
+    if {![llength $holder]} {
+      continue
+    }
+    # the driver of each input and the loads of each output
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set output [$iterm isOutputSignal]
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst || ($output ? ![$other isInputSignal] : ![$other isOutputSignal])} {
+          continue
+        }
+        lappend points [box_centre [$other getBBox]]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend points [box_centre [$bterm getBBox]]
+      }
+    }
+    # A pin on a macro's edge, and a neighbour that is still to move, count
+    # at the nearest edge of its box. Measured from inside the box, every
+    # side but the one that the box's centre line reaches first reads a long
+    # detour, and a trial put a chain of repeaters under back.log.log0 into
+    # the channel at its east end, 557 um from the output that they served.
+    set points [lmap point $points {outside_point {*}$point $route_boxes}]
+    if {![llength $points]} {
+      continue
+    }
+    lassign $holder a b c d
+    set best {}
+    set best_cost {}
+    foreach candidate [list [list [expr {$a - $width - 1.0}] $y] [list [expr {$c + 1.0}] $y] \
+        [list $x [expr {$b - $height - 1.0}]] [list $x [expr {$d + 1.0}]]] {
+      lassign $candidate cx cy
+      set cx [expr {min(max($cx, $core_x0), $core_x1 - $width)}]
+      set cy [expr {min(max($cy, $core_y0), $core_y1 - $height)}]
+      set free 1
+      foreach box $inside {
+        lassign $box a2 b2 c2 d2
+        if {$cx + $width > $a2 && $cx < $c2 && $cy + $height > $b2 && $cy < $d2} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set cost 0.0
+      foreach point $points {
+        set cost [expr {$cost + [clear_distance $cx $cy {*}$point $route_boxes]}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best [list $cx $cy]
+      }
+    }
+    if {![llength $best]} {
+      continue
+    }
+    lassign $best cx cy
+    lappend moves [list $inst $cx $cy]
+    set total [expr {$total + abs($cx - $x) + abs($cy - $y)}]
+    incr moved
+  }
+  # every site is chosen against the others' first places
+  foreach move $moves {
+    lassign $move inst cx cy
+    $inst setLocation [ord::microns_to_dbu $cx] [ord::microns_to_dbu $cy]
+  }
+  puts [format "placement: %d cells moved off the macros and the keep-out before legalisation (%.0f um in all)" $moved $total]
+  return $moved
+}
