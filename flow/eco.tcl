@@ -1,9 +1,9 @@
 source flow/config.tcl
 source flow/lib.tcl
 
-# ECO on the routed database: the antenna repair, and the last slew,
-# capacitance, hold and setup misses, after which every signal wire is
-# routed again from the guides.
+# ECO on the routed database: setup by sizing and hold, one mode a session,
+# then the antenna repair, after which every signal wire is routed again
+# from the guides.
 #
 # Run 016 repaired one mode a session and routed only the changed nets
 # again. The fast round changed 2,867 cells, and the incremental route still
@@ -37,6 +37,7 @@ set eco_repair 0
 # only the start of the crossings between the trees (shift_hold below).
 set hold_modes {fast slow shift}
 set hold_margin 0.05
+set eco_setup_margin 0.3
 set block_db $::env(FLOW_DIR)/5_route.odb
 set parasitics $::env(FLOW_DIR)/5_3_eco.spef
 if {[info exists ::env(ECO_HOLD)]} {
@@ -110,6 +111,7 @@ proc legalize_changed {before} {
       lappend locked $inst
     }
   }
+  clear_macro_cells
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -306,6 +308,20 @@ if {[info exists ::env(ECO_HOLD)]} {
   if {$mode eq "shift"} {
     shift_hold
   } else {
+    # Setup by sizing and pin swaps alone, which keep every net, ahead of
+    # the hold repair. The antenna rounds' reroutes below cost fast-mode
+    # setup 0.78 ns in run 027 (-0.87 ns routed, -1.65 ns at sign-off), so
+    # the sizing works to a margin of eco_setup_margin. Without the global
+    # router's incremental mode, its callback stopped the first resize with
+    # a segmentation fault (GlobalRouter::addDirtyNet). On run 027's routed
+    # block the fast session took setup from -0.87 ns to +0.24 ns on clk_cmp
+    # and -0.01 ns on clk_fab, with 365 cells sized up and 57 pin swaps.
+    # The changed nets are not routed here: the antenna rounds route every
+    # signal wire again.
+    set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+      -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
   puts "eco: hold in $mode, [legalize_changed $before] cells changed"
