@@ -625,11 +625,7 @@ L-shaped paths plus twice the way to the nearer edge of each SRAM (with a
 15 um margin) that the path crosses. Each node sits, on a grid over its
 loads and clear of the SRAMs and their margin, where its longest such wire
 is shortest, and the trunk takes the shortest path along the entry's row,
-a column, a row and the root's column round the SRAMs. From run 029 a
-branch whose wire from its bottom node would still cross an SRAM moves to
-the nearest bottom node that reaches it clear of every SRAM; on run 025's
-placement that left one crossing of 3,825 tree wires (trial D in the
-record of runs 027 and 028).
+a column, a row and the root's column round the SRAMs.
 
 After the tree is built, its skew is balanced on the placement estimate at
 ss: the latest leaf of each tree is the target. First each bottom node of
@@ -637,15 +633,9 @@ the binary tree, which drives the branches of one region, then each
 branch, is given the next smaller drive if its latest leaf is early
 against the target by more than that step adds and it drives few enough
 loads; a step that overshoots the target is taken back. A node steps only
-to clkinv_8. From run 029 a branch steps down only while its wire to its
-loads, summed round the SRAMs, is at most 400 um for clkbuf_4, 150 um for
-clkbuf_2 and 60 um for clkbuf_1, and none of those wires goes round an
-SRAM: run 027 stepped ``clk_cmp_branch_262`` down to clkbuf_2 for two
-leaves 332 um away, one of them past ``front.prefetch.store_high``; routed
-it drove 184 fF, its leaf saw 1.41 ns of slew at ss, and the register
-behind it missed hold by 0.085 ns at sign-off. The leaves keep their
-drive: stepping them down (run 018, 653 clones to sdlclkp_1) took the slew
-at the register clock pins to 358 ps at tt.
+to clkinv_8. The leaves keep their drive: stepping them down (run 018, 653
+clones to sdlclkp_1) took the slew at the register clock pins to 358 ps at
+tt.
 
 The entry and trunk took about 1.6 ns for clk_cmp with the five-stage
 trunk of runs 016 to 025, and take 1.3 to 1.5 ns with the three-stage trunk

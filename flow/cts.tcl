@@ -132,23 +132,15 @@ proc leaf_output {leaf} {
 
 proc balance_trees {} {
   global block library
-  # next smaller drive, the delay it adds at least, the most loads that a
-  # cell of that drive may drive, and the longest wire to its loads (the sum
-  # of their distances round the macros, in microns) that it may drive.
-  # Run 027 stepped clk_cmp_branch_262 down to clkbuf_2 on the estimate of
-  # a 332 um wire whose way to one of its two leaves ran along
-  # front.prefetch.store_high; routed, it drove 184 fF, its leaf saw 1.41 ns
-  # of slew at ss, and the register behind it missed hold by 0.085 ns at
-  # sign-off. A branch whose wire to a load would go round a macro
-  # (clear_distance) keeps its drive too.
+  # next smaller drive, the delay it adds at least, and the most loads that
+  # a cell of that drive may drive
   set smaller {
-    sky130_fd_sc_hd__clkinv_16 {sky130_fd_sc_hd__clkinv_8 0.06 32 100000}
-    sky130_fd_sc_hd__clkbuf_16 {sky130_fd_sc_hd__clkbuf_8 0.06 8 800}
-    sky130_fd_sc_hd__clkbuf_8 {sky130_fd_sc_hd__clkbuf_4 0.10 8 400}
-    sky130_fd_sc_hd__clkbuf_4 {sky130_fd_sc_hd__clkbuf_2 0.20 4 150}
-    sky130_fd_sc_hd__clkbuf_2 {sky130_fd_sc_hd__clkbuf_1 0.20 2 60}
+    sky130_fd_sc_hd__clkinv_16 {sky130_fd_sc_hd__clkinv_8 0.06 32}
+    sky130_fd_sc_hd__clkbuf_16 {sky130_fd_sc_hd__clkbuf_8 0.06 8}
+    sky130_fd_sc_hd__clkbuf_8 {sky130_fd_sc_hd__clkbuf_4 0.10 8}
+    sky130_fd_sc_hd__clkbuf_4 {sky130_fd_sc_hd__clkbuf_2 0.20 4}
+    sky130_fd_sc_hd__clkbuf_2 {sky130_fd_sc_hd__clkbuf_1 0.20 2}
   }
-  set held 0
   set targets {}
   set previous {}
   foreach level {node branch} {
@@ -210,13 +202,8 @@ proc balance_trees {} {
           if {![dict exists $smaller $master]} {
             continue
           }
-          lassign [dict get $smaller $master] next step most longest
+          lassign [dict get $smaller $master] next step most
           if {[dict get $loads $cell] > $most} {
-            continue
-          }
-          if {$level eq "branch" && ![dict exists $previous $cell] && [branch_wire $cell] > $longest} {
-            dict set previous $cell done
-            incr held
             continue
           }
           if {$target - $time > 1e-9 * $step} {
@@ -235,31 +222,7 @@ proc balance_trees {} {
       }
     }
   }
-  puts "balance: $held branches kept their drive for their wire"
   estimate_parasitics -placement
-}
-
-# wire of a branch to its loads: the sum of the distances round the macros,
-# in microns, or an unbounded length if any of them goes round a macro
-proc branch_wire {cell} {
-  lassign [$cell getLocation] x y
-  set x [ord::dbu_to_microns $x]
-  set y [ord::dbu_to_microns $y]
-  set length 0.0
-  foreach iterm [[[$cell findITerm X] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    set load_x [ord::dbu_to_microns $load_x]
-    set load_y [ord::dbu_to_microns $load_y]
-    set distance [clear_distance $x $y $load_x $load_y]
-    if {$distance > abs($load_x - $x) + abs($load_y - $y) + 1.0} {
-      return 1e9
-    }
-    set length [expr {$length + $distance}]
-  }
-  return $length
 }
 
 # In shift mode scan_clk clocks both trees, so the crossings between them
@@ -366,8 +329,6 @@ if {$repair} {
       # again first.
       report_clock_tree 4_1_tree
       report_modes 4_1_tree
-      # the macros with the margin of the tree's nodes (macro_margin below)
-      set macro_boxes [macro_boxes_um 15.0]
       balance_trees
       report_clock_tree 4_2_balanced
       # repair_design passes over nets that case analysis holds, and the
@@ -387,7 +348,6 @@ if {$repair} {
       }
       set_mode shift
       set_case_analysis 1 [get_ports {scan_en test_mode rst_fab_n rst_cmp_n}]
-      clear_macro_cells
       detailed_placement
     }
     final {
@@ -418,7 +378,6 @@ if {$repair} {
       }
       repair_timing -hold -hold_margin $hold_margin -verbose
       repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -skip_buffer_removal -verbose
-      clear_macro_cells
       detailed_placement
       estimate_parasitics -placement
       report_modes 4_cts_$step $modes
@@ -487,8 +446,45 @@ proc place_clock_cell {inst x y} {
 # Distances are in microns; a macro counts with a margin of macro_margin,
 # since a wire along a macro's edge meets every pin route into it.
 set macro_margin 15.0
-set macro_boxes [macro_boxes_um $macro_margin]
-# segment_detour and clear_distance (flow/lib.tcl) measure round these boxes
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[ord::dbu_to_microns [$box xMin]] - $macro_margin}] \
+      [expr {[ord::dbu_to_microns [$box yMin]] - $macro_margin}] \
+      [expr {[ord::dbu_to_microns [$box xMax]] + $macro_margin}] \
+      [expr {[ord::dbu_to_microns [$box yMax]] + $macro_margin}]]
+  }
+}
+
+# extra length to take a horizontal (y0 = y1) or vertical segment round the
+# macros that it crosses: twice the way to the nearer edge of each
+proc segment_detour {x0 y0 x1 y1} {
+  global macro_boxes
+  set detour 0.0
+  foreach box $macro_boxes {
+    lassign $box a b c d
+    if {$y0 == $y1} {
+      if {$y0 > $b && $y0 < $d && max($x0, $x1) > $a && min($x0, $x1) < $c} {
+        set detour [expr {$detour + 2.0 * min($y0 - $b, $d - $y0)}]
+      }
+    } elseif {$x0 > $a && $x0 < $c && max($y0, $y1) > $b && min($y0, $y1) < $d} {
+      set detour [expr {$detour + 2.0 * min($x0 - $a, $c - $x0)}]
+    }
+  }
+  return $detour
+}
+
+# wire length between two points over the better of the two L-shaped paths,
+# with the detours round the macros
+proc clear_distance {x0 y0 x1 y1} {
+  set across [expr {[segment_detour $x0 $y0 $x1 $y0] + [segment_detour $x1 $y0 $x1 $y1]}]
+  if {$across > 0} {
+    set up [expr {[segment_detour $x0 $y0 $x0 $y1] + [segment_detour $x0 $y1 $x1 $y1]}]
+    set across [expr {min($across, $up)}]
+  }
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0) + $across}]
+}
 
 # sum of the distances from points (in microns) to a site, the median of
 # their coordinates, which stands for the group's driver
@@ -945,60 +941,6 @@ proc clone_gate {gate} {
   return $leaves
 }
 
-# A branch whose wire from its bottom node crosses an SRAM moves to the
-# nearest bottom node that reaches it clear of every SRAM. The nodes group
-# and place themselves round the SRAMs (split_clear, clear_site), but a
-# group may still hold a branch on the far side of one: run 027's tree kept
-# 3 such wires. On run 025's placement (trial D in the record of runs 027
-# and 028) 14 branches moved and one crossing was left, and clk_cmp's
-# latest register at global route came 0.43 ns after the tree stage, against
-# 0.52 ns without the moves.
-proc reassign_crossing_branches {prefix} {
-  global block
-  set nodes {}
-  foreach inst [$block getInsts] {
-    if {[string match ${prefix}_branch_* [$inst getName]]} {
-      set node [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
-      dict set nodes $node 1
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match ${prefix}_branch_* [$inst getName]]} {
-      continue
-    }
-    set input [$inst findITerm A]
-    set node [[[$input getNet] getFirstOutput] getInst]
-    lassign [$inst getLocation] bx by
-    set bx [ord::dbu_to_microns $bx]
-    set by [ord::dbu_to_microns $by]
-    lassign [$node getLocation] nx ny
-    set nx [ord::dbu_to_microns $nx]
-    set ny [ord::dbu_to_microns $ny]
-    if {[clear_distance $nx $ny $bx $by] <= abs($nx - $bx) + abs($ny - $by) + 1.0} {
-      continue
-    }
-    set best {}
-    set best_length {}
-    foreach other [dict keys $nodes] {
-      lassign [$other getLocation] ox oy
-      set ox [ord::dbu_to_microns $ox]
-      set oy [ord::dbu_to_microns $oy]
-      set length [clear_distance $ox $oy $bx $by]
-      if {$length <= abs($ox - $bx) + abs($oy - $by) + 1.0 && ($best_length eq "" || $length < $best_length)} {
-        set best $other
-        set best_length $length
-      }
-    }
-    if {$best ne ""} {
-      $input disconnect
-      $input connect [[$best findITerm Y] getNet]
-      incr moved
-    }
-  }
-  puts "$prefix: $moved branches moved to a bottom node clear of the SRAMs"
-}
-
 proc build_tree {prefix root_net levels entry_x entry_y} {
   global leaf_master branch_master stage_master leaf_size leaf_span branch_fanout branch_span trunk_spacing block clone_count test_fanout test_buffer core_x0 core_x1 core_y0 core_y1
   set sinks {}
@@ -1053,7 +995,6 @@ proc build_tree {prefix root_net levels entry_x entry_y} {
 
   # tree, then a trunk whose inverters keep the count even
   lassign [tree_node ${prefix}_node_ $branches 0 $levels] root_x root_y next
-  reassign_crossing_branches $prefix
   # The trunk runs along the entry's row to a column, up or down it to a
   # row, along that row to the root's column and up or down to the root: of
   # all columns and rows on a 10 um grid, those whose path is shortest with

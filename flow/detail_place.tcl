@@ -64,9 +64,6 @@ set_mode shift
 set_case_analysis 1 [get_ports {scan_en test_mode rst_fab_n rst_cmp_n}]
 global_connect
 
-# buffers that the trees and the repair put on a macro move off it first
-# (flow/lib.tcl)
-clear_macro_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -76,7 +73,6 @@ estimate_parasitics -placement
 set setup_passes 100
 set setup_iterations 3000
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -max_iterations $setup_iterations -skip_last_gasp -verbose
-clear_macro_cells
 detailed_placement
 optimize_mirroring
 global_connect

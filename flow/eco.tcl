@@ -111,7 +111,6 @@ proc legalize_changed {before} {
       lappend locked $inst
     }
   }
-  clear_macro_cells
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

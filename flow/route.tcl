@@ -72,7 +72,6 @@ if {$step ne "final"} {
   }
   repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 3000 -skip_last_gasp -verbose
   report_modes 5_1_${step}_repaired $step
-  clear_macro_cells
   detailed_placement -max_displacement {2000 400}
   global_connect
   write_db $::env(FLOW_DIR)/5_1_$step.odb

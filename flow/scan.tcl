@@ -219,56 +219,8 @@ foreach {domain chains} [list compare $scan_chains_cmp fabric $scan_chains_fab] 
     incr chain
   }
 }
-# A link between registers far apart hangs its wire on the source's
-# functional net. In run 027, 165 links were longer than 100 um, up to 814
-# um where a band of a chain crosses an SRAM, and on the worst fast-mode path
-# front.parser.ended_reg drove 172 fF at 1.64 ns at ss: the repair had put
-# its fanout buffer 300 um away towards the link's far end, with the two
-# functional loads back beside the register. Each link longer than
-# scan_link_limit from a register that also drives functional loads gets a
-# buffer beside the register, which drives the link alone.
-set scan_link_limit [ord::microns_to_dbu 80.0]
-set link_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
-set links 0
-foreach inst [$block getInsts] {
-  set scan_input [$inst findITerm SCD]
-  if {$scan_input eq "NULL"} {
-    continue
-  }
-  set net [$scan_input getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__sdf* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set source [$driver getInst]
-  set functional 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getId] != [$scan_input getId]} {
-      incr functional
-    }
-  }
-  lassign [$source getLocation] source_x source_y
-  lassign [$inst getLocation] x y
-  if {!$functional || abs($x - $source_x) + abs($y - $source_y) <= $scan_link_limit} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $link_master scan_link_$links]
-  set link [odb::dbNet_create $block scan_link_${links}_net]
-  $scan_input disconnect
-  $scan_input connect $link
-  [$buffer findITerm X] connect $link
-  [$buffer findITerm A] connect $net
-  $buffer setLocation $source_x $source_y
-  $buffer setPlacementStatus PLACED
-  incr links
-}
-puts $report "scan links longer than [ord::dbu_to_microns $scan_link_limit] um from a register with functional loads, each driven by a buffer of its own: $links"
-
 puts $report [join $switch_lines \n]
 close $report
 
-# supplies of the lockup latches and the link buffers
+# supplies of the lockup latches
 global_connect
