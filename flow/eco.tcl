@@ -423,6 +423,25 @@ proc route_until_done {name} {
 # 021's two rounds took 897 nets to 386 and then 229, so a third round
 # follows (about 12 minutes).
 set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+
+# The SRAMs' met3 obstructions leave strips open inside the macro, along
+# its pin edges, which the global router counts as capacity. Through the
+# congested corner south-east of front.prefetch.store_high it then led
+# wires into a strip, where the detailed router could not leave it without
+# a via into the macro's met2: run 029's reroutes stuck at 39 markers there,
+# and run 030's second at 49. A met3 obstruction over each SRAM, clear of
+# its pins at the edges, closes the strips to the router.
+set tech_met3 [[ord::get_db_tech] findLayer met3]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set inset_x [ord::microns_to_dbu 1.66]
+    set inset_y [ord::microns_to_dbu 1.2]
+    odb::dbObstruction_create $block $tech_met3 [expr {[$box xMin] + $inset_x}] [expr {[$box yMin] + $inset_y}] \
+      [expr {[$box xMax] - $inset_x}] [expr {[$box yMax] - $inset_y}]
+  }
+}
+
 proc lock_placed {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
