@@ -770,6 +770,146 @@ macro sizes (Y1 to Y6).
      - Crossing count (record of runs 027 and 028); own clock-tree check.
      - confirmed, open: in run 027 clk_cmp_branch_262, stepped down to clkbuf_2 for two leaves on the estimate, drives 184 fF routed (1.39 ns at ss); the branch moves of trial D leave one crossing (record of runs 027 and 028), not in a run
 
+Review of runs 029 to 031
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 027's databases gave three findings (X12 to X14), and the markers of
+runs 029 and 030 a fourth (X15), each read from the reports named in it.
+The two tree rules that run 029 added to the specification's Clock trees
+section (a branch whose wire from its bottom node crosses an SRAM moves to
+a bottom node that reaches it clear, and a branch steps down only while its
+wire to its loads is at most 400, 150 or 60 um for clkbuf_4, clkbuf_2 or
+clkbuf_1 and goes round no SRAM) were reviewed by one reviewer given only
+the requirements and the specification, by hand estimates from the Liberty
+tables and the macro sizes (Z1 to Z6). Run 029's placement, tree and repair
+changes were reverted after it (record of runs 029 to 031), so those rules
+are not in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X12
+     - Found by reading run 027's global route: the repair places a
+       repeater on the route's Steiner points, some of them over an SRAM,
+       and the legaliser then took it to the nearest free site anywhere
+       within 2,000 um. 340 of 3,896 long-wire repeaters lay more than 30
+       um outside the box of the pins that they join, up to 920 um. On the
+       fast mode's worst path two of them took a 510 um connection round
+       ``front.prefetch.store_high`` over about 1,150 um (1.8 ns at ss).
+     - high
+     - From run 029 each cell that a repair left on a macro or in the
+       keep-out moves first to the side of the blocked box whose wires
+       round the macros are shortest.
+     - Sign-off check slack; run record.
+     - tried in run 029 and reverted: the cells moved off ``front.prefetch.store_high`` landed along its east edge (270 long-wire repeaters in a 180 x 260 um window at its south-east corner, against 188 in run 027), overflow rose from 281 to 409, and the routes stuck at 39 markers there; open
+   * - X13
+     - Found by reading run 027's placed block: 165 scan links were longer
+       than 100 um, up to 814 um where a chain's band crosses an SRAM. The
+       link hangs on the register's functional net, and
+       ``front.parser.ended_reg`` drove 172 fF at 1.64 ns at ss on the fast
+       mode's worst path, through a fanout buffer that the repair had put
+       300 um away towards the link's far end.
+     - medium
+     - From run 029 each link over 80 um from a register with functional
+       loads gets a buffer of its own beside the register (216 on run 029's
+       placement).
+     - Scan flush and floorplan check; sign-off check slack.
+     - tried in run 029 (216 buffers) and reverted with its placement; open
+   * - X14
+     - Found by reading run 027's ECO: the stage repaired hold but no
+       setup, and its antenna rounds' reroutes took fast-mode setup from
+       -0.87 ns on the detailed route to -1.65 ns at sign-off.
+     - high
+     - From run 029 the fast and slow sessions size cells and swap pins to
+       a 0.3 ns setup margin before their hold repair, which keeps every
+       net. The global router's incremental mode is started first, since
+       without it the first resize stopped with a segmentation fault.
+     - Sign-off check slack.
+     - improved: fast-mode setup -0.39 ns at sign-off in run 031 (run 027: -1.65 ns), slow mode -0.18 ns, hold met; open
+   * - X15
+     - Found by reading the markers of runs 029 and 030: the SRAMs' own
+       met3 obstructions leave strips open inside each macro along its pin
+       edges, which the global router counts as capacity. Through the
+       congested corner south-east of ``front.prefetch.store_high`` it led
+       wires into a strip, which the detailed router could leave only
+       through the macro's met2. Run 029's three reroutes stuck at 39
+       markers there and run 030's last two at 49.
+     - high
+     - From run 031 the ECO puts a met3 obstruction over each SRAM, 1.66 um
+       inside its side edges and 1.2 um inside the others, clear of its
+       pins, before the antenna rounds' reroutes. The detailed route stage
+       itself is unchanged.
+     - Sign-off checks routing, drc and lvs.
+     - improved, open: run 031's first two reroutes ended with no marker and its third left one net with 18 markers at the same corner (run 029: 39, run 030: 49)
+   * - Z1
+     - A moved branch takes its new node's arrival, which can differ from
+       its old one by up to 0.47 ns (run 019's spread of the bottom nodes),
+       and its wire adds load to that node, which then reaches all its
+       leaves later.
+     - high
+     - None in this revision. Balancing runs after the moves, so its target
+       and its steps see the moved branches on the estimate. A choice of
+       the receiving node by its resulting arrival is not in the flow.
+     - Tree stage's balance report; own clock-tree check.
+     - not in the flow after run 029; run 029's tree moved 3 compare branches, and its branches' latest leaves spread 4.111 to 4.866 ns after balancing (run 027: 4.146 to 5.031 ns)
+   * - Z2
+     - The new wire of a moved branch can be longer than the detour that
+       it replaces (a hand case under ``back.log.log1``: 650 um round the
+       SRAM against 1,238 um to a clear node in the channel).
+     - medium
+     - None in this revision. A move only where the new wire is shorter
+       than the old length round the SRAMs is the next step.
+     - Tree stage's log.
+     - open
+   * - Z3
+     - With eight leaves about 150 um apart a branch's summed wire is about
+       1,200 um, so the limits would stop every full branch at clkbuf_8 and
+       leave balancing about 0.16 ns of range.
+     - high
+     - None needed where branches are short. On run 027's tree the
+       branches that balancing left at clkbuf_4 drove a median of 222 um
+       (90% under 355 um), and the new limits held 18 branches at their
+       drive on run 029's tree.
+     - Tree stage's balance report.
+     - checked on run 029's tree: 18 branches kept their drive and the spread after balancing was 0.755 ns (run 027: 0.885 ns); not in the flow after run 029
+   * - Z4
+     - The limits are set in wire length and leave the pin load out, and no
+       clock slew limit at ss is given: eight leaves on 150 um give a
+       clkbuf_2 about 46 fF, about 0.40 ns of slew at ss.
+     - medium
+     - None in this revision. A clock-path slew limit at ss turned into a
+       load limit per drive from the ss library is the next step.
+     - Own clock-tree check's slew columns.
+     - open
+   * - Z5
+     - Node-to-node, trunk and full-drive branch-to-leaf wires can still go
+       round an SRAM, and balancing does not see it.
+     - medium
+     - Node sites and the trunk are chosen round the SRAMs already; the
+       remaining crossings are counted for each run (``make
+       tree-crossings``). Balancing on lengths round the SRAMs is not in
+       the flow (Y6).
+     - Crossing count in the run record.
+     - open: run 029's tree had one crossing, a node-to-node wire over ``back.log.log1`` (run 027: 3)
+   * - Z6
+     - The rules did not say what "nearest" and "cross" mean, nor what
+       happens when no node reaches a branch clear.
+     - low
+     - The code takes the bottom node with the shortest length round the
+       SRAMs among those whose wire crosses none, counts a wire as crossing
+       when both its L-shaped paths do, and leaves a branch where no node
+       qualifies. The definitions go into the specification with the rules
+       if they return.
+     - Specification, Clock trees.
+     - open, with the rules out of the flow
+
 Bench runs
 ----------
 

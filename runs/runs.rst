@@ -43,6 +43,9 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    026   r022_write_stages         global route  -1.12     -3.35       n/a       455       not run  36,553 cells, stopped
    027   r027_trees_round_srams    sign-off      -1.65     -54.9       -0.085    281       0        52.6%, 742,580 um2 cells
    028   r027_trees_round_srams    global route  -0.76     not kept    n/a       480       not run  36,553 cells, stopped
+   029   r029_eco_sizing           ECO           -0.35     -2.15       -0.07     409       39       own reading, stopped
+   030   r029_eco_sizing           ECO           -0.57     -0.86       -0.10     281       49       own reading, stopped
+   031   r029_eco_sizing           sign-off      -0.39     -1.03       +0.008    281       18       52.6%, 744,086 um2 cells
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -50,9 +53,13 @@ parasitics, ss, fast mode), and the DRC column is the router's marker count
 after its last pass; the layout DRC errors stand in the records. Runs 022,
 023, 024, 026 and 028 were stopped before sign-off, and their slack is the
 flow's single-mode report of the stage named (fast mode, ss); 023's and
-024's DRC figure is the detailed route stage's, before the ECO. Run 025's
-hold is shift mode's at ff, and run 027's is at ss on one scan link in
-every mode.
+024's DRC figure is the detailed route stage's, before the ECO. Runs 029
+and 030 were stopped after the ECO, and their slack and hold are the
+flow's single-mode reports on the ECO's database extracted with the flow's
+rules, their hold shift mode's at ff. Run 025's hold is shift mode's at ff, run 027's is at ss on one scan
+link in every mode, and run 031's is the worst of every mode and corner
+(shift mode at ff). Runs 030 and 031 carry run 027's stages up to the
+detailed route, so their overflow is run 027's.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four

@@ -12,15 +12,15 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 027 (the tool's picture of its
+The picture shows the routed block of run 031 (the tool's picture of its
 `build/flow/6_final.odb`, made with `flow/image.tcl` as `make routed-image`
 makes it; `doc/images/routed.png` is the large one): the log macros 200 um
 below the north edge with the AXI pin field above their west end, the
 prefetch pair west of the mask tables, the mask tables at the south-east
 and the PLL keep-out at the south-west corner. `doc/images/units.png` shows
-run 025's placed cells coloured by unit (`make image`), which run 027
-carried over unchanged; the floorplan of runs 016 to 028 is the same, with
-the die 5.98 um wider from run 022 on.
+run 025's placed cells coloured by unit (`make image`), which runs 027 and
+031 carried over unchanged; the floorplan of runs 016 to 031 is the same,
+with the die 5.98 um wider from run 022 on.
 
 ## Status
 
@@ -32,47 +32,49 @@ as a ring (record of runs 022 to 026, design review X10). The outline
 follows the synthesized area: 2744.36 x 1832.40 um (5,028,765 um2) at 46.1%
 utilization. The RTL, its testbench, the reference model, the three-mode
 constraints and the flow to GDS are in place, and continuous integration
-passes. Run 027 is the current layout: `make signoff NUM_THREADS=8
-SIGNOFF_RECORD=1` in a clean clone of b0e28be, whose stages up to
-placement were carried over by content hash from run 025's clone (the same
-inputs). Against run 025 the clock trees' nodes are grouped and placed so
-that their wires clear the SRAMs, the trunks turn round them, and the ECO
-stage repairs shift-mode hold in a session of its own (record of runs 027
-and 028).
+passes. Run 031 is the current layout: `make signoff NUM_THREADS=8
+SIGNOFF_RECORD=1` in a clone whose flow, constraints and RTL equal
+7da5c3b's, with its stages up to the detailed route carried over by
+content hash from run 027 (the same inputs). Against run 027 the ECO stage
+sizes cells for setup to a 0.3 ns margin before its hold repair, and closes
+the SRAMs' open met3 strips to its reroutes (record of runs 029 to 031).
+Run 029 also moved the repairs' cells off the SRAMs, buffered long scan
+links and moved tree branches off SRAM crossings; its routes stuck at a
+congested corner, and those changes were reverted.
 
-The detailed route and the ECO's routes end with no marker, and sign-off's
-routing, layout DRC and LVS checks pass. The sign-off command gives SIGNOFF
-OPEN: lock, design, bench, coverage, mutants, gatesim, size, equivalence,
-rtl, structure, crossings, placement, macros, grid, routing, power, ir,
-drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals, faults
-and clocks pass (27), and slack, electrical and antenna fail and stand in
-`signoff/pending` (`runs/r027_signoff_excerpt.txt`). Within `make signoff`
-it said SIGNOFF FAIL, because the clocks check passed under its open item;
-the verdict above is of `signoff run --record` on the same layout with that
-item taken out. `signoff run --release` on the same layout gives
-SIGNOFF FAIL on those three checks, with 28 passing (record among them).
+The sign-off command gives SIGNOFF OPEN: lock, design, bench, coverage,
+mutants, gatesim, size, equivalence, rtl, structure, crossings, placement,
+macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions,
+goals and faults pass (23), and slack, clocks, electrical, antenna,
+routing, drc and lvs stand in `signoff/pending`
+(`runs/r031_signoff_excerpt.txt`). Within `make signoff` it said SIGNOFF
+FAIL, because routing, drc, lvs and clocks had no open item yet; the
+verdict above is of `signoff run --record` on the same layout with those
+items added. Run 027 remains the last layout whose routing, DRC and LVS
+were clean.
 
-Setup misses by 1.65 ns in fast mode (166 endpoints; run 025: 0.97 ns,
-269) from the stream parser's end flag through two long-wire repeaters to
-the codeword queue's bank rows, and by 0.11 ns in slow mode on 9 endpoints
-(run 025: 0.18 ns, 1). Fast mode read -0.08 ns at global route and -0.87 ns
-on the detailed route, and the ECO's antenna rounds cost the rest. Hold
-misses by 0.085 ns at ss in every mode on one scan link in the prefetch,
-whose capturing register hangs on a branch that the balancing stepped down
-to clkbuf_2; the shift-mode crossings that run 025 missed are met. The
-clocks check passes: clk_cmp's port register skew is 0.383 ns (run 025:
-0.759 ns). Sign-off's electrical check finds 2,280 slew pins at ss (run
-025: 2,130) and the SRAM outputs among 16 capacitance pins; 151 nets break
-an antenna rule (run 025: 153). Of the own checks on the final layout and
-netlist (`make signoff`), the views, the views check in all three modes,
-the flow's slack per mode (equal to sign-off's), utilization (54.33%), the
-four-state X check, the scan flush and the zero-delay rate switch pass. The
-clock-tree check fails on the routed layout (clk_cmp 3.96 to 5.76 ns, skew
-1.80 ns at ss) and at the tree stage (4.11 to 4.85 ns, 0.74 ns).
-The rate switch with SDF delays fails: the switch itself cuts no pulse
-(shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff), but duty-cycle
-distortion on the steady clock path leaves 5.911 ns low pulses at
-`clk_cmp_out` at ss (5.938 ns at ff). The block is **not signed off**.
+Setup misses by 0.39 ns in fast mode on 15 endpoints (run 027: 1.65 ns,
+166), from the codeword queue's bank rows to the decompressor's hold
+length, and by 0.18 ns in slow mode on 10 endpoints (run 027: 0.11 ns, 9).
+Hold is met in every mode at every corner. The ECO's last reroute left one
+net, `net6141`, with 17 shorts and a spacing miss at the south-east corner
+of `front.prefetch.store_high`, which sign-off's routing, DRC (one m2.2
+marker) and LVS (one short to VSS) checks fail on; the first two reroutes
+ended with none. The clocks check fails on 3 of 11,140 register clock pins
+at 178.6 ps at tt (run 027: 143.7 ps), while the port register skew is met
+(clk_cmp 0.373 ns). Sign-off's electrical check finds 2,139 slew pins at ss
+(run 027: 2,280) and the SRAM outputs among 17 capacitance pins; 177 nets
+break an antenna rule (run 027: 151). Of the own checks on the final
+layout and netlist (`make signoff`), the views, the views check in all
+three modes, the flow's slack per mode (equal to sign-off's), utilization
+(54.36%), the four-state X check, the scan flush and the zero-delay rate
+switch pass. The clock-tree check fails on the routed layout (clk_cmp 3.96
+to 5.76 ns, skew 1.80 ns at ss) and at the tree stage (4.11 to 4.85 ns,
+0.74 ns), as in run 027. The rate switch with SDF delays fails: the switch
+itself cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff),
+but duty-cycle distortion on the steady clock path leaves 5.902 ns low
+pulses at `clk_cmp_out` at ss (5.937 ns at ff). The block is **not signed
+off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -80,37 +82,38 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 027 (b0e28be), bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 027 (b0e28be), every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 027 (b0e28be), bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 027 (b0e28be), `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.911 ns low at `clk_cmp_out` and 5.984 ns high at the test mux at ss, 5.938 ns low at `clk_cmp_out` and 5.987 ns low at the switch at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 6,730 wires into antenna diodes, which drive nothing | 027 (b0e28be), `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 932, 932 and 956 port checks of the fast, slow and shift models compared, all within their window | 027 (b0e28be), `make views-check` |
-| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 027 (b0e28be) |
-| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.6% final by sign-off, 54.33% (53.34% without taps) of the core less the keep-out by the own count | 027 (b0e28be) |
-| Setup, fast, 5% OCV | 0 | -1.65 ns at ss (166 endpoints, TNS -54.9 ns, the stream parser's end flag through two long-wire repeaters to the codeword queue's bank rows); extracted | 027 (b0e28be) |
-| Setup, slow | 0 | -0.11 ns at ss (9 endpoints, a program FIFO write toggle to the dump writer); extracted | 027 (b0e28be) |
-| Setup, shift | 0 | met at ss | 027 (b0e28be) |
-| Hold, every mode | 0 | -0.085 ns at ss, -0.073 ns at tt and -0.059 ns at ff in every mode (2 endpoints, one scan link in the prefetch); extracted | 027 (b0e28be) |
-| Line and branch coverage | 90% each | 98.8%, 97.1% | 027 (b0e28be) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 027 (b0e28be) |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the final netlist | 027 (b0e28be), `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.96 to 5.76 ns, skew 1.80 ns at ss (2.32 to 3.34 ns, 1.02 ns at tt; 1.65 to 2.34 ns, 0.70 ns at ff), routed, extracted | 027 (b0e28be), `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.90 to 3.61 ns, skew 0.71 ns at ss (1.69 to 2.09 ns, 0.40 ns at tt; 1.19 to 1.47 ns, 0.28 ns at ff), routed, extracted | 027 (b0e28be), `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.383 ns clk_cmp, 0.254 ns clk_fab at ss in fast and slow mode; 0.456 ns scan_clk in shift (limit 1.5 ns) | 027 (b0e28be), sign-off clocks |
-| Clock pin slew at tt | 150 ps | 143.7 ps | 027 (b0e28be), sign-off clocks |
-| Global route overflow | 0 | 281 after the clock tree and the repair sessions | 027 (b0e28be) |
-| Detailed route markers | 0 | 0 after the last pass (35,573 after the first); 0 after each of the ECO's three reroutes | 027 (b0e28be) |
-| Static IR drop | 3% per rail | 0.394% (7.09 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 027 (b0e28be), sign-off ir |
-| Power, sustained workload | n/a | 128.9 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 027 (b0e28be), sign-off power |
-| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 027 (b0e28be) |
-| Antennas | clean | 151 nets over the ratio after three repair rounds | 027 (b0e28be) |
-| Electrical | slew 0.75 ns, Liberty capacitance limits | 2,280 slew pins and 16 capacitance pins over at ss, 125 and 8 at tt, 18 and 2 at ff; SRAM outputs among the capacitance pins | 027 (b0e28be), sign-off electrical |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 031 (7da5c3b), bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 031 (7da5c3b), every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 031 (7da5c3b), bench run rates |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 031 (7da5c3b), `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.902 ns low at `clk_cmp_out`, 5.999 ns high at the switch and 5.982 ns high at the test mux at ss, 5.937 ns low at `clk_cmp_out` and 5.988 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 6,756 wires into antenna diodes, which drive nothing | 031 (7da5c3b), `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 952, 952 and 956 port checks of the fast, slow and shift models compared, all within their window | 031 (7da5c3b), `make views-check` |
+| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 031 (7da5c3b) |
+| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.6% final by sign-off, 54.36% (53.37% without taps) of the core less the keep-out by the own count | 031 (7da5c3b) |
+| Setup, fast, 5% OCV | 0 | -0.39 ns at ss (15 endpoints, TNS -1.03 ns, the codeword queue's bank rows to the decompressor's hold length); extracted | 031 (7da5c3b) |
+| Setup, slow | 0 | -0.18 ns at ss (10 endpoints, a program FIFO write toggle to the dump writer); extracted | 031 (7da5c3b) |
+| Setup, shift | 0 | met at ss | 031 (7da5c3b) |
+| Hold, every mode | 0 | met in every mode at every corner (worst +0.008 ns at ff in shift mode); extracted | 031 (7da5c3b) |
+| Line and branch coverage | 90% each | 98.8%, 97.1% | 031 (7da5c3b) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 031 (7da5c3b) |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the final netlist | 031 (7da5c3b), `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.96 to 5.76 ns, skew 1.80 ns at ss (2.32 to 3.34 ns, 1.02 ns at tt; 1.65 to 2.34 ns, 0.70 ns at ff), routed, extracted | 031 (7da5c3b), `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.90 to 3.61 ns, skew 0.71 ns at ss (1.69 to 2.09 ns, 0.40 ns at tt; 1.19 to 1.47 ns, 0.28 ns at ff), routed, extracted | 031 (7da5c3b), `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.373 ns clk_cmp, 0.353 ns clk_fab at ss in fast and slow mode; 0.461 ns scan_clk in shift (limit 1.5 ns) | 031 (7da5c3b), sign-off clocks |
+| Clock pin slew at tt | 150 ps | 178.6 ps on 3 of 11,140 pins (`front.prefetch.buffer_low[3]`) | 031 (7da5c3b), sign-off clocks |
+| Global route overflow | 0 | 281 after the clock tree and the repair sessions (run 027's global route, carried over) | 031 (7da5c3b) |
+| Detailed route markers | 0 | 0 after the detailed route stage's last pass (run 027's); after the ECO's three reroutes 0, 0 and 18 (one net) | 031 (7da5c3b) |
+| Static IR drop | 3% per rail | 0.395% (7.11 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 031 (7da5c3b), sign-off ir |
+| Power, sustained workload | n/a | 129.2 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 031 (7da5c3b), sign-off power |
+| DRC, LVS | clean | one m2.2 marker and one short to VSS, both on `net6141` at the south-east corner of `front.prefetch.store_high` (KLayout with the kit's rules, SRAMs as black boxes; Netgen); clean in run 027 | 031 (7da5c3b) |
+| Antennas | clean | 177 nets over the ratio after three repair rounds | 031 (7da5c3b) |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 2,139 slew pins and 17 capacitance pins over at ss, 98 and 10 at tt, 7 and 3 at ff; SRAM outputs among the capacitance pins | 031 (7da5c3b), sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
 estimates. Run 027 carried its stages up to placement over from run 025's
-clone by content hash (record of runs 027 and 028).
+clone by content hash (record of runs 027 and 028), and run 031 its stages
+up to the detailed route from run 027's (record of runs 029 to 031).
 
 ## Tools
 
@@ -140,7 +143,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
 | `make cts` | clock trees by script (clock gates cloned per register group, skew balanced by drive), then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
 | `make grt`, `make route` | global route, with the electrical limits repaired in the fast-mode session and setup repaired on its parasitics in a fast-mode and a slow-mode session; detailed route to zero markers (at most 24 passes) and fill |
-| `make eco` | the ECO stage on the routed database: hold repair one mode a session on the extracted parasitics, with every unchanged cell locked, then three antenna rounds, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the repairs with every mode in one session are written but off |
+| `make eco` | the ECO stage on the routed database: setup by sizing and pin swaps, then hold repair, one mode a session on the extracted parasitics, with every unchanged cell locked, then three antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the repairs with every mode in one session are written but off |
 | `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
@@ -216,17 +219,17 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   registers, so a FIFO slot's or queue row's enable reaches dozens of
   clones across the datapath (X4). The codeword queue and the program FIFO
   now register their writes, so these enables come from registers (X10).
-  Fast-mode setup misses by 1.65 ns (run 027) from the stream parser's end
-  flag, which drives 172 fF at 1.64 ns, through two long-wire repeaters
-  (0.79 and 1.04 ns) to the codeword queue's bank rows. It read -0.08 ns
-  at global route and -0.87 ns on the detailed route; the ECO's antenna
-  rounds cost the rest, and the ECO repairs no setup. A change that makes
+  Fast-mode setup misses by 0.39 ns (run 031) from the codeword queue's
+  bank rows to the decompressor's hold length. The ECO's sizing took the
+  routed block from -0.87 to +0.24 ns, and its reroutes move the worst
+  paths by about half a nanosecond either way (record of runs 029 to 031).
+  A change that makes
   the codeword queue's room for each push count ahead met run 025's worst
   path at global route in runs 026 and 028, but both times the codeword
   queue's head rows to the decompressor's hold length missed by 0.76 to
   1.12 ns instead, so it is not on main.
 - Duty-cycle distortion on the steady clock path brings `clk_cmp_out`'s
-  low pulses under the 6.0 ns half period (5.911 ns at ss in run 027). Any distortion of
+  low pulses under the 6.0 ns half period (5.902 ns at ss in run 031). Any distortion of
   a 50% clock does, so the rate-switch check with SDF delays fails on it
   while the switch itself cuts no pulse. On run 021's layout OpenSTA puts
   0.084 ns of it in the last three non-inverting stages (a clkbuf_1
@@ -236,7 +239,7 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
 - Sign-off's electrical check finds thousands of slew misses at ss on
   signal nets whose routed load the placement estimate understated. The
   electrical repair in the global route's fast-mode session (from run 022)
-  took them from 3,887 (run 021) to 2,130 (run 025; 2,280 in run 027); in
+  took them from 3,887 (run 021) to 2,130 (run 025; 2,139 in run 031); in
   run 023 its long-wire repeaters left one net across an SRAM's edge that
   the detailed route could not finish (13 markers), which runs 025 and 027
   did not meet.
@@ -247,20 +250,36 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   cell locked and a reroute of every signal wire from a fresh global
   route, since an incremental route of the repaired nets stuck at 7,138
   markers. Each reroute lengthens other nets, so some nets still break the
-  rule after the last round (151 of 897 in run 027, 153 of 902 in run 025;
+  rule after the last round (177 of 863 in run 031, 151 of 897 in run 027;
   229 of 897 after two rounds in run 021).
-- The ECO stage repairs hold in fast and slow mode, each in a session of
-  its own, with a 0.05 ns margin, but not setup, slew or capacitance:
-  `repair_design` on the routed block changed 1,403 cells for 402 slew
-  misses and doubled the hold buffers (record of runs 019 to 021, trial
-  M2). Shift mode gets no `repair_timing`, since its 575 hold buffers in
+- The ECO's reroutes do not always finish at the corner south-east of
+  `front.prefetch.store_high`, where the parser, the codeword queue and
+  the decompressor crowd the channel beside the mask tables. Runs 029 and
+  030 stuck at 39 and 49 markers there on wires that the global router had
+  led into the SRAM's open met3 strips (design review X15). With the strips
+  closed, run 031's first two reroutes ended with no marker and its third
+  left one net with 18, which sign-off's routing, DRC and LVS checks fail
+  on; routing that net again alone gave 25. A repeat of a reroute that
+  ends with markers is not in the flow.
+- The repair places repeaters on Steiner points over the SRAMs, and the
+  legaliser takes them to the nearest site with room, up to 920 um away
+  (X12; run 027's worst path lost 1.8 ns so). The long scan links across
+  SRAMs hang on functional nets (X13). Run 029's fixes for both crowded
+  that same corner and were reverted.
+- The ECO stage sizes cells for setup to a 0.3 ns margin and then repairs
+  hold in fast and slow mode, each in a session of its own, with a 0.05 ns
+  hold margin, but repairs no slew or capacitance: `repair_design` on the
+  routed block changed 1,403 cells for 402 slew misses and doubled the hold
+  buffers (record of runs 019 to 021, trial M2). The sizing needs the
+  global router's incremental mode started, since without it the first
+  resize stopped with a segmentation fault in the router's callback. Shift mode gets no `repair_timing`, since its 575 hold buffers in
   run 020 cost slow-mode setup 0.7 ns. From run 027 a session of its own
   puts a delay cell after each fabric-tree register that starts a
   shift-mode hold miss into the compare tree, between the register and its
   functional loads, and keeps its scan link direct (8 cells in run 027).
   The hold repairs run before the antenna rounds, whose reroutes change the
-  clock wires, and run 027 misses hold on one scan link after them (0.085
-  ns at ss). Buffers beside the SRAM outputs that exceed their
+  clock wires: run 027 missed hold on one scan link after them (0.085 ns
+  at ss), and run 031 met hold everywhere. Buffers beside the SRAM outputs that exceed their
   capacitance limit at tt and ff are left out, since in run 020 they
   crowded an SRAM's pin edge until the route failed there. Every mode in
   one session reads hold misses of -4.14 ns that sign-off, one mode at a
