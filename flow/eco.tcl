@@ -3,7 +3,8 @@ source flow/lib.tcl
 
 # ECO on the routed database: setup by sizing and hold, one mode a session,
 # then the antenna repair, after which every signal wire is routed again
-# from the guides.
+# from the guides, then setup sizing and hold once more on the routed
+# wires, and a last route.
 #
 # Run 016 repaired one mode a session and routed only the changed nets
 # again. The fast round changed 2,867 cells, and the incremental route still
@@ -20,12 +21,11 @@ source flow/lib.tcl
 # them hold buffers: with all modes loaded the hold slack at ss in fast mode
 # read -4.14 ns, against -0.29 ns with one mode loaded, as sign-off times
 # it. The reroute of that block then stuck at about 100 markers after 24
-# passes. Hold is repaired instead one mode a session (ECO_HOLD), on the
+# passes. Hold is repaired instead one mode a session (ECO_REPAIR), on the
 # extracted parasitics of the routed block, with every cell but the new and
 # resized ones locked; the antenna rounds below then route every signal
 # wire again. Sign-off of run 018 left hold -0.20 ns at ss and -0.22 ns at
 # tt on scan links in the codeword queue.
-set eco_repair 0
 # Run 020 repaired hold in all three modes with a 0.1 ns margin: hold passed
 # at sign-off, but the shift session's 575 buffers (464 ends at ff within
 # the margin, against 9 that sign-off found missing in run 019) took
@@ -38,29 +38,55 @@ set eco_repair 0
 set hold_modes {fast slow shift}
 set hold_margin 0.05
 set eco_setup_margin 0.3
-set block_db $::env(FLOW_DIR)/5_route.odb
-set parasitics $::env(FLOW_DIR)/5_3_eco.spef
-if {[info exists ::env(ECO_HOLD)]} {
-  set mode_index [lsearch $hold_modes $::env(ECO_HOLD)]
+# The repair after the antenna rounds works to a smaller margin, since only
+# the kept-guide route of its own changes follows it.
+set close_setup_margin 0.1
+
+# Sessions, each a process of its own, in this order (mk/flow.mk):
+#   ECO_EXTRACT=5_route      parasitics of the routed block, ss and ff
+#   ECO_REPAIR=hold ECO_MODE=fast, slow, shift
+#                            setup sizing and hold on the routed wires
+#   (none)                   antenna rounds, each routed again -> 5_3_antenna
+#   ECO_EXTRACT=5_3_antenna  parasitics after the antenna rounds
+#   ECO_REPAIR=close ECO_MODE=fast, slow, shift
+#                            setup sizing and hold on those wires
+#   ECO_FINAL=1              the last route and antenna check -> 5_3_eco
+set flow_dir $::env(FLOW_DIR)
+if {[info exists ::env(ECO_EXTRACT)]} {
+  set block_db $flow_dir/$::env(ECO_EXTRACT).odb
+} elseif {[info exists ::env(ECO_REPAIR)]} {
+  set phase $::env(ECO_REPAIR)
+  set mode_index [lsearch $hold_modes $::env(ECO_MODE)]
   if {$mode_index > 0} {
-    set block_db $::env(FLOW_DIR)/5_3_hold_[lindex $hold_modes [expr {$mode_index - 1}]].odb
+    set block_db $flow_dir/5_3_${phase}_[lindex $hold_modes [expr {$mode_index - 1}]].odb
+  } else {
+    set block_db $flow_dir/[dict get {hold 5_route close 5_3_antenna} $phase].odb
   }
-} elseif {![info exists ::env(ECO_EXTRACT)] && [llength $hold_modes]} {
-  set block_db $::env(FLOW_DIR)/5_3_hold_[lindex $hold_modes end].odb
+} elseif {[info exists ::env(ECO_FINAL)]} {
+  set block_db $flow_dir/5_3_close_[lindex $hold_modes end].odb
+} else {
+  set block_db $flow_dir/5_3_hold_[lindex $hold_modes end].odb
 }
 read_db $block_db
 set block [ord::get_db_block]
 
-# Extraction changes the routed wires in the block (it drops the router's
-# patches), and the router then stopped on non-orthogonal wires (DRT-1010),
-# so the parasitics come from a session of their own.
+# Parasitics, one corner a session, as the sign-off command extracts them:
+# OpenRCX with the kit's max rules for ss and min rules for ff, and the cut
+# resistances of the kit's technology view. Until run 031 the repairs read
+# one extraction with the flow's nominal rules in every scene, and read
+# fast-mode setup 0.16 ns better than sign-off on the same block (-0.23
+# against -0.39 ns at front.decompressor.hold_length[7]). Extraction changes
+# the routed wires in the block (it drops the router's patches), and the
+# router then stopped on non-orthogonal wires (DRT-1010), so the parasitics
+# come from sessions of their own.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  if {!$eco_repair && ![llength $hold_modes]} {
-    exit
+  set corner $::env(ECO_CORNER)
+  foreach {layer ohms} [cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $parasitics
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max ff min} $corner].calibre
+  write_spef $flow_dir/$::env(ECO_EXTRACT)_$corner.spef
   exit
 }
 
@@ -279,26 +305,31 @@ proc shift_hold_round {hold_margin done} {
   return $added
 }
 
-# hold in one mode: the routed block's parasitics in that mode's scenes,
-# the constraints again so that the port budgets follow the tree
-if {[info exists ::env(ECO_HOLD)]} {
-  set mode $::env(ECO_HOLD)
+# Setup sizing and hold in one mode: the routed block's parasitics in that
+# mode's scenes, the constraints again so that the port budgets follow the
+# tree. The global router's incremental mode runs around the repair, so
+# that the changed nets get new guides and every other net keeps its own.
+if {[info exists ::env(ECO_REPAIR)]} {
+  set mode $::env(ECO_MODE)
+  set stage 5_3_${phase}_$mode
   set ::clock_tree_built 1
   read_timing_corners $mode
   set_dont_use $dont_use
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
-  foreach scene [list $mode ${mode}_ff] {
-    read_spef -corner $scene $parasitics
-  }
+  set extracted [dict get {hold 5_route close 5_3_antenna} $phase]
+  read_spef -corner $mode $flow_dir/${extracted}_ss.spef
+  read_spef -corner ${mode}_ff $flow_dir/${extracted}_ff.spef
   read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
-  report_modes 5_3_hold_${mode}_before $mode
-  report_hold_ff 5_3_hold_${mode}_before $mode
+  report_modes ${stage}_before $mode
+  report_hold_ff ${stage}_before $mode
   remove_fillers
   hold_ports
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
   }
+  set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+  global_route -start_incremental
   # SRAM outputs over their capacitance limit are not buffered here: in
   # run 020 a buffer beside each of 28 such pins crowded the pin edge of
   # front.prefetch.store_high, and the ECO's last route stuck at 25 markers
@@ -308,26 +339,43 @@ if {[info exists ::env(ECO_HOLD)]} {
     shift_hold
   } else {
     # Setup by sizing and pin swaps alone, which keep every net, ahead of
-    # the hold repair. The antenna rounds' reroutes below cost fast-mode
-    # setup 0.78 ns in run 027 (-0.87 ns routed, -1.65 ns at sign-off), so
-    # the sizing works to a margin of eco_setup_margin. Without the global
-    # router's incremental mode, its callback stopped the first resize with
-    # a segmentation fault (GlobalRouter::addDirtyNet). On run 027's routed
+    # the hold repair. The antenna rounds' reroutes cost fast-mode setup
+    # 0.78 ns in run 027 (-0.87 ns routed, -1.65 ns at sign-off), so the
+    # sizing ahead of them works to a margin of eco_setup_margin, and the
+    # sizing after them to close_setup_margin. Without the global router's
+    # incremental mode, its callback stopped the first resize with a
+    # segmentation fault (GlobalRouter::addDirtyNet). On run 027's routed
     # block the fast session took setup from -0.87 ns to +0.24 ns on clk_cmp
     # and -0.01 ns on clk_fab, with 365 cells sized up and 57 pin swaps.
-    # The changed nets are not routed here: the antenna rounds route every
-    # signal wire again.
-    set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-      -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
+    #
+    # After the antenna rounds the fast session first repairs slew and
+    # capacitance on the extracted wires. On run 031's final block, with
+    # sign-off's parasitics, that resized 112 cells and added 110 buffers
+    # on 290 nets, and the slew and capacitance misses at ss fell from
+    # 2,156 pins to 855 (placement estimate for the new nets); four hold
+    # ends followed. The close sessions may also buffer and clone for
+    # setup, since every net is routed again after them: sizing alone
+    # stopped at -0.095 ns there (from -0.395 ns), on
+    # front.decompressor.hold_length[7] behind a mux4.
+    if {$phase eq "hold"} {
+      repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
+    } else {
+      if {$mode eq "fast"} {
+        repair_design -verbose
+        report_modes ${stage}_electrical $mode
+      }
+      repair_timing -setup -setup_margin $close_setup_margin -skip_buffer_removal \
+        -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
+    }
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
-  puts "eco: hold in $mode, [legalize_changed $before] cells changed"
-  report_modes 5_3_hold_$mode $mode
-  report_hold_ff 5_3_hold_$mode $mode
+  puts "eco: $phase repair in $mode, [legalize_changed $before] cells changed"
   hold_ports 0
-  write_db $::env(FLOW_DIR)/5_3_hold_$mode.odb
+  global_route -end_incremental
+  report_modes $stage $mode
+  report_hold_ff $stage $mode
+  write_db $flow_dir/$stage.odb
   exit
 }
 
@@ -337,49 +385,27 @@ set ::clock_tree_built 1
 read_timing_corners
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
-if {$eco_repair} {
-  # parasitics of the routed wires in every scene, then the constraints
-  # again so that the reference registers of the port budgets follow them
-  foreach mode {fast slow shift} {
-    foreach scene [list $mode ${mode}_ff] {
-      read_spef -corner $scene $parasitics
-    }
-  }
-  foreach mode {fast slow shift} {
-    read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
-  }
-  report_modes 5_3_eco_before
-  report_hold_ff 5_3_eco_before
-}
-
 remove_fillers
-if {$eco_repair} {
-  hold_ports
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-  }
-
-  global_route -start_incremental
-  repair_design -verbose
-  repair_timing -hold -hold_margin 0.05 -verbose
-  repair_timing -setup -setup_margin $setup_margin -max_passes 50 -max_iterations 1000 -skip_last_gasp -skip_buffer_removal -verbose
-  set changed [legalize_changed $before]
-  hold_ports 0
-  global_route -end_incremental
-  puts "eco: $changed cells changed"
-  estimate_parasitics -global_routing
-  report_modes 5_3_eco_grt
-}
+set session_log $flow_dir/logs/[expr {[info exists ::env(ECO_FINAL)] ? "5_3_eco_final" : "5_3_eco"}].log
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not touched; that net's wires go too and it runs again.
+# Returns the router's markers, counted in its report.
 proc route_until_done {name} {
-  global block droute_iterations
-  set log $::env(FLOW_DIR)/logs/5_3_eco.log
+  global block droute_iterations session_log
+  set log $session_log
+  set report $::env(FLOW_DIR)/reports/5_3_eco_${name}_drc.rpt
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter $droute_iterations -output_drc $::env(FLOW_DIR)/reports/5_3_eco_${name}_drc.rpt -verbose 1} message]} {
-      return
+    file delete $report
+    if {![catch {detailed_route -droute_end_iter $droute_iterations -output_drc $report -verbose 1} message]} {
+      set markers 0
+      if {[file exists $report]} {
+        set file [open $report]
+        set markers [regexp -all -line {^violation type:} [read $file]]
+        close $file
+      }
+      puts "eco: route $name ended with $markers markers"
+      return $markers
     }
     set text $message
     if {[file exists $log]} {
@@ -413,15 +439,14 @@ proc route_until_done {name} {
 # antennas
 # Each round repairs the router's wires once, with every placed cell locked
 # so that only the diodes move, legalises the diodes against the tie cells'
-# padding, and routes every signal wire again from a fresh global route. In
-# run 016 the repair ran five iterations with the cells free, and the
-# legaliser moved enough of them that the next route started at 89,267
-# markers; an incremental route of the repaired nets on run 016's block stuck
-# at 7,138 markers. A full reroute converged, and it left 370 of 781 nets
-# over the ratio on nets that the new routes had lengthened, so a second
-# round follows, and the nets within 30% of the ratio get diodes too. Run
-# 021's two rounds took 897 nets to 386 and then 229, so a third round
-# follows (about 12 minutes).
+# padding, and routes every signal wire again. In run 016 the repair ran
+# five iterations with the cells free, and the legaliser moved enough of
+# them that the next route started at 89,267 markers; an incremental route
+# of the repaired nets on run 016's block stuck at 7,138 markers. A full
+# reroute converged, and it left 370 of 781 nets over the ratio on nets that
+# the new routes had lengthened, so a second round follows, and the nets
+# within 30% of the ratio get diodes too. Run 021's two rounds took 897 nets
+# to 386 and then 229, so a third round follows.
 set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
 
 # The SRAMs' met3 obstructions leave strips open inside the macro, along
@@ -431,14 +456,25 @@ set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
 # a via into the macro's met2: run 029's reroutes stuck at 39 markers there,
 # and run 030's second at 49. A met3 obstruction over each SRAM, clear of
 # its pins at the edges, closes the strips to the router.
+# The obstructions stay in the database, so a later session finds them.
 set tech_met3 [[ord::get_db_tech] findLayer met3]
+set met3_boxes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $tech_met3} {
+    lappend met3_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     set inset_x [ord::microns_to_dbu 1.66]
     set inset_y [ord::microns_to_dbu 1.2]
-    odb::dbObstruction_create $block $tech_met3 [expr {[$box xMin] + $inset_x}] [expr {[$box yMin] + $inset_y}] \
-      [expr {[$box xMax] - $inset_x}] [expr {[$box yMax] - $inset_y}]
+    set covered [list [expr {[$box xMin] + $inset_x}] [expr {[$box yMin] + $inset_y}] \
+      [expr {[$box xMax] - $inset_x}] [expr {[$box yMax] - $inset_y}]]
+    if {$covered ni $met3_boxes} {
+      odb::dbObstruction_create $block $tech_met3 {*}$covered
+    }
   }
 }
 
@@ -459,8 +495,21 @@ proc unlock {insts} {
   }
 }
 
-proc reroute {name} {
-  global block grt_iterations
+# Every signal wire is destroyed and routed again from the guides in the
+# database: the global route of the route stage, with new guides for the
+# nets that a repair changed (the incremental global route around each
+# repair). Until run 031 each reroute started from a global route of its
+# own, and the worst paths moved by about 0.5 ns either way from one
+# reroute to the next (record of runs 029 to 031); in run 031 one of them
+# led clk_cmp_leaf_225_net round front.prefetch.store_low by about 300 um,
+# and its clock pins came out at 178.6 ps at tt against 143.7 ps in run 027.
+# A reroute that ends with markers runs once more from a fresh global route
+# with the route stage's settings (flow/route.tcl). Routing only the changed
+# nets and keeping every other wire left 105 markers on run 031's block
+# after 77 changed cells, shorts between new and kept wires that the router
+# did not resolve, so every wire goes.
+proc destroy_signal_wires {} {
+  global block
   set destroyed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -469,51 +518,74 @@ proc reroute {name} {
     }
   }
   puts "eco: wires of $destroyed nets destroyed"
-  # the guides come from a global route of their own, with the settings of
-  # the global route stage (flow/route.tcl), so that every net has one
-  foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_iterations $grt_iterations -allow_congestion -verbose
-  route_until_done $name
 }
 
-if {$eco_repair} {
-  reroute route
-}
-set antenna_rounds 3
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna_$round.txt]
-  if {![string is integer -strict $violations]} {
-    error "eco: check_antennas gave no count"
-  }
-  if {$violations == 0} {
-    break
-  }
-  set locked [lock_placed]
-  set cells [llength [$block getInsts]]
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-  unlock $locked
-  puts "eco: round $round, [expr {[llength [$block getInsts]] - $cells}] diodes for $violations nets"
-  # the repair leaves its diodes FIRM, and some of them in a tie cell's
-  # padding (run 016 trial)
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[string match *__diode_* [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus PLACED
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+proc reroute {name} {
+  global grt_iterations
+  destroy_signal_wires
+  set markers [route_until_done $name]
+  if {$markers > 0} {
+    destroy_signal_wires
+    foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
+      set_global_routing_layer_adjustment $layer $adjustment
     }
+    global_route -congestion_iterations $grt_iterations -allow_congestion -verbose
+    set markers [route_until_done ${name}_fresh]
   }
-  detailed_placement
-  unlock $locked
-  global_connect
-  reroute antenna_$round
+  return $markers
 }
-check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
 
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-write_db $::env(FLOW_DIR)/5_3_eco.odb
+# Each round: the incremental global route around the repair gives the
+# nets with new diodes their guides.
+proc antenna_rounds {rounds name} {
+  global block
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_${name}_antenna_$round.txt]
+    if {![string is integer -strict $violations]} {
+      error "eco: check_antennas gave no count"
+    }
+    if {$violations == 0} {
+      break
+    }
+    global_route -start_incremental
+    set locked [lock_placed]
+    set cells [llength [$block getInsts]]
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    unlock $locked
+    puts "eco: $name round $round, [expr {[llength [$block getInsts]] - $cells}] diodes for $violations nets"
+    # the repair leaves its diodes FIRM, and some of them in a tie cell's
+    # padding (run 016 trial)
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[string match *__diode_* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus PLACED
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    unlock $locked
+    global_connect
+    global_route -end_incremental
+    reroute ${name}_$round
+  }
+}
+
+if {[info exists ::env(ECO_FINAL)]} {
+  # the close sessions' changes, routed with every other net from the kept
+  # guides, then one antenna round for nets that the route lengthened
+  reroute final
+  antenna_rounds 1 final
+  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
+  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  global_connect
+  check_placement -verbose
+  write_db $::env(FLOW_DIR)/5_3_eco.odb
+} else {
+  antenna_rounds 3 antenna
+  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_antenna.txt
+  global_connect
+  check_placement -verbose
+  write_db $::env(FLOW_DIR)/5_3_antenna.odb
+}

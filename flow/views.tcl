@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/lib.tcl
 
 set view $::env(VIEW)
 set views $::env(FLOW_DIR)/views
@@ -50,17 +51,9 @@ if {$view eq "spef"} {
   # The platform's set_layer_rc in the flow changed the via resistances in the
   # database. The kit's own values in its technology LEF are put back, since
   # the sign-off extraction uses those.
-  set file [open $tech_lef]
-  set layer ""
-  set type ""
-  while {[gets $file line] >= 0} {
-    regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
-    regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
-    if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
+  foreach {layer ohms} [cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
-  close $file
 
   set written $views/${design}_$corner.spef
   file delete $written

@@ -106,20 +106,29 @@ $(FLOW_DIR)/5_route.hash: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/lib
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
 	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_route.time $(OPENROAD) flow/detail_route.tcl > $(FLOW_DIR)/logs/5_route.log 2>&1
 
-# the last hold misses, fast, slow and shift mode each in a session, and the
-# antennas, fixed on the routed database, which is then routed again
-# (flow/eco.tcl); the parasitics come from a session of their own
+# the ECO on the routed database (flow/eco.tcl): setup sizing and hold,
+# fast, slow and shift mode each in a session, on the parasitics of the
+# routed block; the antenna rounds, each routed again; sizing and hold once
+# more on the parasitics after them; the last route. The parasitics come
+# from sessions of their own, ss and ff side by side.
+ECO_SESSION = /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/$(1).time $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/$(1).log 2>&1
+ECO_EXTRACT = ECO_EXTRACT=$(1) ECO_CORNER=ss $(call ECO_SESSION,5_3_extract_$(1)_ss) & ss=$$!; \
+	ECO_EXTRACT=$(1) ECO_CORNER=ff $(call ECO_SESSION,5_3_extract_$(1)_ff) & ff=$$!; \
+	wait $$ss; ss=$$?; wait $$ff; ff=$$?; test $$ss -eq 0 -a $$ff -eq 0
+ECO_REPAIRS = for mode in fast slow shift; do \
+	  ECO_REPAIR=$(1) ECO_MODE=$$mode $(call ECO_SESSION,5_3_$(1)_$$mode) || exit 1; \
+	done
+
 $(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
 	$(call content_hash,eco $(SDC_FILES) threads=$(NUM_THREADS))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
-	ECO_EXTRACT=1 RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-	  $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco_extract.log 2>&1
-	for mode in fast slow shift; do \
-	  ECO_HOLD=$$mode /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_3_hold_$$mode.time $(OPENROAD) flow/eco.tcl \
-	    > $(FLOW_DIR)/logs/5_3_hold_$$mode.log 2>&1 || exit 1; \
-	done
-	/usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/5_3_eco.time $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco.log 2>&1
+	$(call ECO_EXTRACT,5_route)
+	$(call ECO_REPAIRS,hold)
+	$(call ECO_SESSION,5_3_eco)
+	$(call ECO_EXTRACT,5_3_antenna)
+	$(call ECO_REPAIRS,close)
+	ECO_FINAL=1 $(call ECO_SESSION,5_3_eco_final)
 
 doc/images/placed.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
 	@mkdir -p $(@D)
