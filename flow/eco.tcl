@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/lib.tcl
+source flow/extract.tcl
 
 # ECO on the routed database: setup by sizing and hold, one mode a session,
 # then the antenna repair, after which every signal wire is routed again

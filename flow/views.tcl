@@ -1,5 +1,5 @@
 source flow/config.tcl
-source flow/lib.tcl
+source flow/extract.tcl
 
 set view $::env(VIEW)
 set views $::env(FLOW_DIR)/views

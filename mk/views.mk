@@ -21,7 +21,7 @@ $(VIEWS_DIR)/loggerhead_erc.%: $(FLOW_DIR)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/loggerhead_erc_%.spef: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/lib.tcl
+$(VIEWS_DIR)/loggerhead_erc_%.spef: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/extract.tcl
 	@mkdir -p $(@D) $(FLOW_DIR)/logs
 	VIEW_CORNER=$* $(call VIEW_SESSION,spef,spef_$*)
 
