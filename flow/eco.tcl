@@ -225,6 +225,15 @@ proc shift_hold {} {
   }
 }
 
+# The session before the antenna rounds kept run 031's names for its cells,
+# shift_hold_ROUND_INDEX; the session after them names its own
+# shift_close_ROUND_INDEX, so that no name is taken twice.
+proc shift_cell_name {done index} {
+  global phase
+  set prefix [dict get {hold shift_hold close shift_close} $phase]
+  return ${prefix}_[llength $done]_$index
+}
+
 proc shift_hold_round {hold_margin done} {
   global shift_delay_cells block
   set fabric [tree_registers fab_test_mux.merge/Y]
@@ -297,7 +306,7 @@ proc shift_hold_round {hold_margin done} {
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name shift_hold_[llength $done]_$index -net_name shift_hold_[llength $done]_${index}_net
+      -buffer_name [shift_cell_name $done $index] -net_name [shift_cell_name $done $index]_net
     puts [format "eco: shift hold, %s (miss %.3f ns with the margin) drives %d loads through %s" $start_name $need [llength $loads] $cell]
     lappend added $start_name
     incr index
