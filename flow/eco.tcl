@@ -91,6 +91,21 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
+# The global route stage's layers and capacity adjustments (flow/route.tcl).
+# The global router keeps neither in the database, so every session that
+# routes globally, incrementally too, sets them again. Run 032's first
+# attempt left them out of its incremental routes: the changed nets of the
+# repairs and the 859 nets with new diodes got guides on the unadjusted
+# capacity, and the first reroute from the kept guides still had 88 markers
+# after 13 passes, where run 031's fresh global route had 16 after 8.
+proc routing_settings {} {
+  global min_layer max_layer
+  set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+  foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # a cell counts as changed if its master, place or any pin's net changed
 proc cell_state {inst} {
   set pins {}
@@ -338,7 +353,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
   }
-  set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+  routing_settings
   global_route -start_incremental
   # SRAM outputs over their capacitance limit are not buffered here: in
   # run 020 a buffer beside each of 28 such pins crowded the pin edge of
@@ -457,7 +472,7 @@ proc route_until_done {name} {
 # the new routes had lengthened, so a second round follows, and the nets
 # within 30% of the ratio get diodes too. Run 021's two rounds took 897 nets
 # to 386 and then 229, so a third round follows.
-set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+routing_settings
 
 # The SRAMs' met3 obstructions leave strips open inside the macro, along
 # its pin edges, which the global router counts as capacity. Through the
@@ -536,9 +551,6 @@ proc reroute {name} {
   set markers [route_until_done $name]
   if {$markers > 0} {
     destroy_signal_wires
-    foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
     global_route -congestion_iterations $grt_iterations -allow_congestion -verbose
     set markers [route_until_done ${name}_fresh]
   }
