@@ -94,10 +94,9 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 # The global route stage's layers and capacity adjustments (flow/route.tcl).
 # The global router keeps neither in the database, so every session that
 # routes globally, incrementally too, sets them again. Run 032's first
-# attempt left them out of its incremental routes: the changed nets of the
-# repairs and the 859 nets with new diodes got guides on the unadjusted
-# capacity, and the first reroute from the kept guides still had 88 markers
-# after 13 passes, where run 031's fresh global route had 16 after 8.
+# attempt left them out of its incremental routes; its second, with them,
+# began its first reroute from the kept guides with the same 39,701
+# markers, so they were not the cause of that reroute's slow convergence.
 proc routing_settings {} {
   global min_layer max_layer
   set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
@@ -520,19 +519,26 @@ proc unlock {insts} {
   }
 }
 
-# Every signal wire is destroyed and routed again from the guides in the
-# database: the global route of the route stage, with new guides for the
-# nets that a repair changed (the incremental global route around each
-# repair). Until run 031 each reroute started from a global route of its
-# own, and the worst paths moved by about 0.5 ns either way from one
-# reroute to the next (record of runs 029 to 031); in run 031 one of them
-# led clk_cmp_leaf_225_net round front.prefetch.store_low by about 300 um,
-# and its clock pins came out at 178.6 ps at tt against 143.7 ps in run 027.
-# A reroute that ends with markers runs once more from a fresh global route
-# with the route stage's settings (flow/route.tcl). Routing only the changed
-# nets and keeping every other wire left 105 markers on run 031's block
-# after 77 changed cells, shorts between new and kept wires that the router
-# did not resolve, so every wire goes.
+# Every signal wire is destroyed and routed again. The antenna rounds route
+# from a fresh global route with the route stage's settings, as up to run
+# 031, whose first two reroutes converged to no marker. The last reroute,
+# after the repairs that follow them, routes from the guides in the
+# database: the last global route's, with new guides for the nets that a
+# repair changed (the incremental global route around each repair).
+# Each reroute from a fresh global route moved the worst paths by about 0.5
+# ns either way (record of runs 029 to 031), and in run 031 one of them led
+# clk_cmp_leaf_225_net round front.prefetch.store_low by about 300 um, so
+# that its clock pins came out at 178.6 ps at tt against 143.7 ps in run
+# 027. On run 031's final block, after a repair that changed 77 cells, a
+# reroute from the kept guides ended with no marker and moved the worst
+# path by 8 ps (record of run 032). Routing only the changed nets and
+# keeping every other wire left 105 markers there, shorts between new and
+# kept wires that the router did not resolve, so every wire goes. From the
+# kept guides after 4,543 new diodes, run 032's first attempt still had 88
+# markers after 13 passes, where run 031's fresh global route had 16 after
+# 8, so the antenna rounds keep the fresh global route. A reroute from the
+# kept guides that ends with markers runs once more from a fresh global
+# route.
 proc destroy_signal_wires {} {
   global block
   set destroyed 0
@@ -545,21 +551,26 @@ proc destroy_signal_wires {} {
   puts "eco: wires of $destroyed nets destroyed"
 }
 
-proc reroute {name} {
+proc reroute {name guides} {
   global grt_iterations
   destroy_signal_wires
-  set markers [route_until_done $name]
-  if {$markers > 0} {
+  if {$guides eq "kept"} {
+    set markers [route_until_done $name]
+    if {$markers == 0} {
+      return 0
+    }
     destroy_signal_wires
-    global_route -congestion_iterations $grt_iterations -allow_congestion -verbose
-    set markers [route_until_done ${name}_fresh]
+    set name ${name}_fresh
   }
-  return $markers
+  global_route -congestion_iterations $grt_iterations -allow_congestion -verbose
+  return [route_until_done $name]
 }
 
 # Each round: the incremental global route around the repair gives the
-# nets with new diodes their guides.
-proc antenna_rounds {rounds name} {
+# nets with new diodes their guides, for a reroute from the kept guides.
+# Two rounds run before the second repair and one after the last route, in
+# place of run 031's three before it.
+proc antenna_rounds {rounds name guides} {
   global block
   for {set round 1} {$round <= $rounds} {incr round} {
     set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_${name}_antenna_$round.txt]
@@ -590,22 +601,22 @@ proc antenna_rounds {rounds name} {
     unlock $locked
     global_connect
     global_route -end_incremental
-    reroute ${name}_$round
+    reroute ${name}_$round $guides
   }
 }
 
 if {[info exists ::env(ECO_FINAL)]} {
   # the close sessions' changes, routed with every other net from the kept
   # guides, then one antenna round for nets that the route lengthened
-  reroute final
-  antenna_rounds 1 final
+  reroute final kept
+  antenna_rounds 1 final kept
   check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
   check_placement -verbose
   write_db $::env(FLOW_DIR)/5_3_eco.odb
 } else {
-  antenna_rounds 3 antenna
+  antenna_rounds 2 antenna fresh
   check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_antenna.txt
   global_connect
   check_placement -verbose
