@@ -599,9 +599,8 @@ proc reroute {name guides} {
 }
 
 # Each round: the incremental global route around the repair gives the
-# nets with new diodes their guides, for a reroute from the kept guides.
-# Two rounds run before the second repair and one after the last route, in
-# place of run 031's three before it.
+# nets with new diodes their guides. Two rounds run before the second
+# repair, in place of run 031's three.
 proc antenna_rounds {rounds name guides} {
   global block
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -638,10 +637,12 @@ proc antenna_rounds {rounds name guides} {
 }
 
 if {[info exists ::env(ECO_FINAL)]} {
-  # the close sessions' changes, routed with every other net from the kept
-  # guides, then one antenna round for nets that the route lengthened
+  # The close sessions' changes, routed with every other net from the kept
+  # guides. No antenna round follows: on run 031's block, after 523 new
+  # diodes on 164 nets, the reroute from the kept guides still had 78
+  # markers after 14 passes (record of run 032), and a fallback to a fresh
+  # global route would move the worst paths again.
   reroute final kept
-  antenna_rounds 1 final kept
   check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
