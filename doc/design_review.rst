@@ -832,7 +832,7 @@ are not in the flow.
        net. The global router's incremental mode is started first, since
        without it the first resize stopped with a segmentation fault.
      - Sign-off check slack.
-     - improved: fast-mode setup -0.39 ns at sign-off in run 031 (run 027: -1.65 ns), slow mode -0.18 ns, hold met; open
+     - improved: fast-mode setup -0.39 ns at sign-off in run 031 (run 027: -1.65 ns), slow mode -0.18 ns, hold met; run 032 with the repair after the antenna rounds: fast mode -0.55 ns (X18), slow mode met, hold met; open
    * - X15
      - Found by reading the markers of runs 029 and 030: the SRAMs' own
        met3 obstructions leave strips open inside each macro along its pin
@@ -847,7 +847,7 @@ are not in the flow.
        pins, before the antenna rounds' reroutes. The detailed route stage
        itself is unchanged.
      - Sign-off checks routing, drc and lvs.
-     - improved, open: run 031's first two reroutes ended with no marker and its third left one net with 18 markers at the same corner (run 029: 39, run 030: 49)
+     - improved, open: run 031's first two reroutes ended with no marker and its third left one net with 18 markers at the same corner (run 029: 39, run 030: 49); run 032's two antenna rounds left 16 each on one net there (X19), and its last route from the kept guides none
    * - Z1
      - A moved branch takes its new node's arrival, which can differ from
        its old one by up to 0.47 ns (run 019's spread of the bottom nodes),
@@ -909,6 +909,76 @@ are not in the flow.
        if they return.
      - Specification, Clock trees.
      - open, with the rules out of the flow
+
+Review of run 032
+~~~~~~~~~~~~~~~~~
+
+Run 031's databases gave four findings, each read from the reports named
+in it (record of run 032).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X16
+     - Found by timing run 031's final block with the flow's own set-up on
+       both extractions: the ECO's repairs read one extraction with the
+       flow's nominal rules in every scene, and read fast-mode setup at
+       -0.23 ns where sign-off, with the kit's max rules at ss, read
+       -0.39 ns on the same path.
+     - high
+     - From run 032 the ECO extracts the routed block as sign-off does (ss
+       with the max rules, ff with the min rules, the kit's cut
+       resistances), one corner a session, and every repair reads those.
+     - Own check flow-slack; sign-off check slack.
+     - in the flow from run 032; its second repair read fast mode at -0.09 ns where sign-off read -0.55 ns, the difference lying in new nets that it timed without parasitics (X18); slow mode met at sign-off (run 031: -0.18 ns); open
+   * - X17
+     - Found by reading run 031's clock leaves and the reroutes of runs 029
+       to 031: every reroute started from a global route of its own, which
+       moved the worst paths by about 0.5 ns either way, and the last one
+       led ``clk_cmp_leaf_225_net`` about 300 um round
+       ``front.prefetch.store_low`` (178.6 ps of clock slew at tt against
+       143.7 ps in run 027).
+     - high
+     - From run 032 a repair follows the antenna rounds on their extracted
+       wires, and the last route destroys every signal wire and routes it
+       again from the kept guides, with new guides only for the nets that
+       the repair changed. A trial on run 031's block moved the worst path
+       by 8 ps so.
+     - Sign-off checks slack and clocks.
+     - closed for the clock pins: run 032's register clock pins reach at most 148.9 ps at tt (run 031: 178.6 ps), and its last route from the kept guides ended with no marker; the worst path's loss between the second repair and sign-off came from that repair's unrouted new nets, not from the route; setup open
+   * - X18
+     - Found by reading run 031's electrical report: no slew or capacitance
+       repair ran after the global route, and 2,139 pins at ss were over
+       the limits on the routed wires.
+     - high
+     - From run 032 the fast session after the antenna rounds runs
+       ``repair_design`` on the extracted wires before its setup and hold
+       repair.
+     - Sign-off check electrical.
+     - improved, open: run 032 had 1,258 slew pins at ss (run 031: 2,139); the repair's new clkbuf_1 buffers, sized on nets without parasitics, lead the 24 capacitance pins (wire10502, 153.5 fF against 81.49 fF) and sit on the fast mode's worst path (wire10471); a pass of sizing alone on the extracted last route is the next step
+   * - X19
+     - Found by reading the markers of run 031's last reroute and of run
+       032's two antenna rounds: one net between two long-wire repeaters
+       round the south-east corner of ``front.prefetch.store_high``
+       (``net6141``, ``net8425``) was left with shorts to the macro's met3
+       supply ring and wires over its met2, although its global route kept
+       clear of the macro. The channel south and east of the corner is the
+       crowded one of X12 and X15.
+     - high
+     - From run 032 a last route from the kept guides that ends with
+       markers routes again from a fresh global route with 70% less
+       capacity on met1 to met4 within 30 um of each marker. The antenna
+       rounds keep no such fallback. Room at the corner itself waits for
+       X12.
+     - Sign-off checks routing, drc and lvs.
+     - open: both antenna rounds of run 032 ended with 16 markers on net8425; its last route from the kept guides ended with none, so the fallback did not run, and routing, DRC and LVS passed
 
 Bench runs
 ----------

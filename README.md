@@ -12,7 +12,7 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 031 (the tool's picture of its
+The picture shows the routed block of run 032 (the tool's picture of its
 `build/flow/6_final.odb`, made with `flow/image.tcl` as `make routed-image`
 makes it; `doc/images/routed.png` is the large one): the log macros 200 um
 below the north edge with the AXI pin field above their west end, the
@@ -32,49 +32,42 @@ as a ring (record of runs 022 to 026, design review X10). The outline
 follows the synthesized area: 2744.36 x 1832.40 um (5,028,765 um2) at 46.1%
 utilization. The RTL, its testbench, the reference model, the three-mode
 constraints and the flow to GDS are in place, and continuous integration
-passes. Run 031 is the current layout: `make signoff NUM_THREADS=8
-SIGNOFF_RECORD=1` in a clone whose flow, constraints and RTL equal
-7da5c3b's, with its stages up to the detailed route carried over by
-content hash from run 027 (the same inputs). Against run 027 the ECO stage
-sizes cells for setup to a 0.3 ns margin before its hold repair, and closes
-the SRAMs' open met3 strips to its reroutes (record of runs 029 to 031).
-Run 029 also moved the repairs' cells off the SRAMs, buffered long scan
-links and moved tree branches off SRAM crossings; its routes stuck at a
-congested corner, and those changes were reverted.
+passes. Run 032 is the current layout: `make signoff NUM_THREADS=8
+SIGNOFF_RECORD=1` in a clone with its stages up to the detailed route
+carried over by content hash from run 031 (run 027's, the same inputs), and
+an ECO stage whose sessions equal 52bc685's (record of run 032, which says
+how its ECO was started three times and finished by hand with the recipe's
+commands). Against run 031 the ECO repairs on sign-off's extraction, runs
+two antenna rounds, repairs slew, capacitance, setup and hold once more on
+the extracted wires after them, and routes every signal wire again from the
+kept guides.
 
 The sign-off command gives SIGNOFF OPEN: lock, design, bench, coverage,
 mutants, gatesim, size, equivalence, rtl, structure, crossings, placement,
-macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions,
-goals and faults pass (23), and slack, clocks, electrical, antenna,
-routing, drc and lvs stand in `signoff/pending`
-(`runs/r031_signoff_excerpt.txt`). Within `make signoff` it said SIGNOFF
-FAIL, because routing, drc, lvs and clocks had no open item yet; the
-verdict above is of `signoff run --record` on the same layout with those
-items added. Run 027 remains the last layout whose routing, DRC and LVS
-were clean.
+macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks,
+sdc, constrained, exceptions, goals and faults pass (27), and slack,
+electrical and antenna stand in `signoff/pending`
+(`runs/r032_signoff_excerpt.txt`). Within `make signoff` it said SIGNOFF
+FAIL, because routing, drc, lvs and clocks, which now pass, still had open
+items; the verdict above is of `signoff run --record` on the same layout
+with those items taken out.
 
-Setup misses by 0.39 ns in fast mode on 15 endpoints (run 027: 1.65 ns,
-166), from the codeword queue's bank rows to the decompressor's hold
-length, and by 0.18 ns in slow mode on 10 endpoints (run 027: 0.11 ns, 9).
-Hold is met in every mode at every corner. The ECO's last reroute left one
-net, `net6141`, with 17 shorts and a spacing miss at the south-east corner
-of `front.prefetch.store_high`, which sign-off's routing, DRC (one m2.2
-marker) and LVS (one short to VSS) checks fail on; the first two reroutes
-ended with none. The clocks check fails on 3 of 11,140 register clock pins
-at 178.6 ps at tt (run 027: 143.7 ps), while the port register skew is met
-(clk_cmp 0.373 ns). Sign-off's electrical check finds 2,139 slew pins at ss
-(run 027: 2,280) and the SRAM outputs among 17 capacitance pins; 177 nets
-break an antenna rule (run 027: 151). Of the own checks on the final
-layout and netlist (`make signoff`), the views, the views check in all
-three modes, the flow's slack per mode (equal to sign-off's), utilization
-(54.36%), the four-state X check, the scan flush and the zero-delay rate
-switch pass. The clock-tree check fails on the routed layout (clk_cmp 3.96
-to 5.76 ns, skew 1.80 ns at ss) and at the tree stage (4.11 to 4.85 ns,
-0.74 ns), as in run 027. The rate switch with SDF delays fails: the switch
-itself cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff),
-but duty-cycle distortion on the steady clock path leaves 5.902 ns low
-pulses at `clk_cmp_out` at ss (5.937 ns at ff). The block is **not signed
-off**.
+Setup misses by 0.55 ns in fast mode on 13 endpoints (run 031: 0.39 ns,
+15), from the program FIFO's head stage fill index to its head words,
+through a clkbuf_1 that the ECO's second repair added and timed without
+parasitics. Slow-mode and shift-mode setup and hold in every mode at every
+corner are met (run 031 missed slow mode by 0.18 ns). Routing, DRC and LVS
+are clean, and the register clock pins reach at most 148.9 ps at tt against
+150 ps (run 031: 178.6 ps). Sign-off's electrical check finds 1,258 slew
+pins at ss (run 031: 2,139) and 24 capacitance pins, led by buffers that
+the second repair added; 228 nets break an antenna rule (run 031: 177,
+after three rounds against two). Of the own checks on the final layout and
+netlist (`make signoff`), the views, the views check in all three modes,
+the flow's slack per mode (equal to sign-off's), utilization (54.36%), the
+four-state X check, the scan flush and the zero-delay rate switch pass.
+The clock-tree check fails on the routed layout (clk_cmp 4.02 to 5.65 ns,
+skew 1.63 ns at ss) and at the tree stage (4.11 to 4.85 ns, 0.74 ns).
+RATE_SWITCH_SENTENCE The block is **not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -82,38 +75,39 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 031 (7da5c3b), bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 031 (7da5c3b), every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 031 (7da5c3b), bench run rates |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 032 (52bc685), bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 032 (52bc685), every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 032 (52bc685), bench run rates |
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 031 (7da5c3b), `make rate-switch` on the final netlist |
 | Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.902 ns low at `clk_cmp_out`, 5.999 ns high at the switch and 5.982 ns high at the test mux at ss, 5.937 ns low at `clk_cmp_out` and 5.988 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 6,756 wires into antenna diodes, which drive nothing | 031 (7da5c3b), `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 952, 952 and 956 port checks of the fast, slow and shift models compared, all within their window | 031 (7da5c3b), `make views-check` |
-| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 031 (7da5c3b) |
-| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.6% final by sign-off, 54.36% (53.37% without taps) of the core less the keep-out by the own count | 031 (7da5c3b) |
-| Setup, fast, 5% OCV | 0 | -0.39 ns at ss (15 endpoints, TNS -1.03 ns, the codeword queue's bank rows to the decompressor's hold length); extracted | 031 (7da5c3b) |
-| Setup, slow | 0 | -0.18 ns at ss (10 endpoints, a program FIFO write toggle to the dump writer); extracted | 031 (7da5c3b) |
-| Setup, shift | 0 | met at ss | 031 (7da5c3b) |
-| Hold, every mode | 0 | met in every mode at every corner (worst +0.008 ns at ff in shift mode); extracted | 031 (7da5c3b) |
-| Line and branch coverage | 90% each | 98.8%, 97.1% | 031 (7da5c3b) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 031 (7da5c3b) |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 032 (52bc685), `make views-check` |
+| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 032 (52bc685) |
+| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.6% final by sign-off, 54.36% (53.36% without taps) of the core less the keep-out by the own count | 032 (52bc685) |
+| Setup, fast, 5% OCV | 0 | -0.55 ns at ss (13 endpoints, TNS -3.14 ns, the program FIFO's head stage fill index to its head words, through a clkbuf_1 that the ECO's second repair added); extracted | 032 (52bc685) |
+| Setup, slow | 0 | met at ss (+0.026 ns); extracted | 032 (52bc685) |
+| Setup, shift | 0 | met at ss | 032 (52bc685) |
+| Hold, every mode | 0 | met in every mode at every corner (worst +0.033 ns at ff in shift mode); extracted | 032 (52bc685) |
+| Line and branch coverage | 90% each | 98.8%, 97.1% | 032 (52bc685) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 032 (52bc685) |
 | Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the final netlist | 031 (7da5c3b), `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.96 to 5.76 ns, skew 1.80 ns at ss (2.32 to 3.34 ns, 1.02 ns at tt; 1.65 to 2.34 ns, 0.70 ns at ff), routed, extracted | 031 (7da5c3b), `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.90 to 3.61 ns, skew 0.71 ns at ss (1.69 to 2.09 ns, 0.40 ns at tt; 1.19 to 1.47 ns, 0.28 ns at ff), routed, extracted | 031 (7da5c3b), `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.373 ns clk_cmp, 0.353 ns clk_fab at ss in fast and slow mode; 0.461 ns scan_clk in shift (limit 1.5 ns) | 031 (7da5c3b), sign-off clocks |
-| Clock pin slew at tt | 150 ps | 178.6 ps on 3 of 11,140 pins (`front.prefetch.buffer_low[3]`) | 031 (7da5c3b), sign-off clocks |
-| Global route overflow | 0 | 281 after the clock tree and the repair sessions (run 027's global route, carried over) | 031 (7da5c3b) |
-| Detailed route markers | 0 | 0 after the detailed route stage's last pass (run 027's); after the ECO's three reroutes 0, 0 and 18 (one net) | 031 (7da5c3b) |
-| Static IR drop | 3% per rail | 0.395% (7.11 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 031 (7da5c3b), sign-off ir |
-| Power, sustained workload | n/a | 129.2 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 031 (7da5c3b), sign-off power |
-| DRC, LVS | clean | one m2.2 marker and one short to VSS, both on `net6141` at the south-east corner of `front.prefetch.store_high` (KLayout with the kit's rules, SRAMs as black boxes; Netgen); clean in run 027 | 031 (7da5c3b) |
-| Antennas | clean | 177 nets over the ratio after three repair rounds | 031 (7da5c3b) |
-| Electrical | slew 0.75 ns, Liberty capacitance limits | 2,139 slew pins and 17 capacitance pins over at ss, 98 and 10 at tt, 7 and 3 at ff; SRAM outputs among the capacitance pins | 031 (7da5c3b), sign-off electrical |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.02 to 5.65 ns, skew 1.63 ns at ss (2.36 to 3.30 ns, 0.94 ns at tt; 1.67 to 2.33 ns, 0.66 ns at ff), routed, extracted | 032 (52bc685), `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.87 to 3.57 ns, skew 0.70 ns at ss (1.68 to 2.07 ns, 0.39 ns at tt; 1.18 to 1.45 ns, 0.27 ns at ff), routed, extracted | 032 (52bc685), `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.354 ns clk_cmp, 0.254 ns clk_fab at ss in fast and slow mode; 0.402 ns scan_clk in shift (limit 1.5 ns) | 032 (52bc685), sign-off clocks |
+| Clock pin slew at tt | 150 ps | 148.9 ps at most, on 11,140 pins (`m_axi_araddr[28]`); run 031: 178.6 ps | 032 (52bc685), sign-off clocks |
+| Global route overflow | 0 | 281 after the clock tree and the repair sessions (run 027's global route, carried over) | 032 (52bc685) |
+| Detailed route markers | 0 | 0 after the detailed route stage's last pass (run 027's); the ECO's two antenna rounds ended with 16 markers on one net each, and its last route from the kept guides with none | 032 (52bc685) |
+| Static IR drop | 3% per rail | 0.395% (7.11 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 032 (52bc685), sign-off ir |
+| Power, sustained workload | n/a | 129.2 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 032 (52bc685), sign-off power |
+| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 032 (52bc685) |
+| Antennas | clean | 228 nets over the ratio after two repair rounds and the last route | 032 (52bc685) |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 1,258 slew pins and 24 capacitance pins over at ss, 193 and 12 at tt, 58 and 1 at ff; buffers that the ECO's second repair added lead the capacitance pins | 032 (52bc685), sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
 estimates. Run 027 carried its stages up to placement over from run 025's
-clone by content hash (record of runs 027 and 028), and run 031 its stages
-up to the detailed route from run 027's (record of runs 029 to 031).
+clone by content hash (record of runs 027 and 028), and runs 031 and 032
+their stages up to the detailed route from run 027's (records of runs 029
+to 031 and of run 032).
 
 ## Tools
 
@@ -219,10 +213,14 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   registers, so a FIFO slot's or queue row's enable reaches dozens of
   clones across the datapath (X4). The codeword queue and the program FIFO
   now register their writes, so these enables come from registers (X10).
-  Fast-mode setup misses by 0.39 ns (run 031) from the codeword queue's
-  bank rows to the decompressor's hold length. The ECO's sizing took the
-  routed block from -0.87 to +0.24 ns, and its reroutes move the worst
-  paths by about half a nanosecond either way (record of runs 029 to 031).
+  Fast-mode setup misses by 0.55 ns (run 032) from the program FIFO's
+  head stage fill index to its head words, through a buffer of the ECO's
+  second repair; the codeword queue's bank rows to the decompressor's hold
+  length stayed at -0.09 ns after that repair's sizing, buffering and
+  cloning, on the flow's reading. A reroute from a fresh global route
+  moves the worst paths by about half a nanosecond either way (record of
+  runs 029 to 031), one from the kept guides by about 8 ps (record of run
+  032).
   A change that makes
   the codeword queue's room for each push count ahead met run 025's worst
   path at global route in runs 026 and 028, but both times the codeword
@@ -236,55 +234,64 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   branch, a clkbuf_8 leaf and the buf_4 port buffer); a clkbuf_2 port
   buffer would narrow it by about 0.05 ns but not close it (record of runs
   022 to 026). No change went into a run.
-- Sign-off's electrical check finds thousands of slew misses at ss on
+- Sign-off's electrical check finds over a thousand slew misses at ss on
   signal nets whose routed load the placement estimate understated. The
   electrical repair in the global route's fast-mode session (from run 022)
-  took them from 3,887 (run 021) to 2,130 (run 025; 2,139 in run 031); in
+  took them from 3,887 (run 021) to 2,130 (run 025; 2,139 in run 031), and
+  the ECO's repair after the antenna rounds to 1,258 (run 032), whose new
+  buffers, timed without parasitics, lead the 24 capacitance misses; in
   run 023 its long-wire repeaters left one net across an SRAM's edge that
   the detailed route could not finish (13 markers), which runs 025 and 027
   did not meet.
 - The FIFO depth is 16, chosen for the cell count; depth 8 holds throughput
   and would free area under the AXI field (W3). The RTL changes only with
   a report as the reason.
-- The ECO stage repairs antennas in three rounds, each with every other
+- The ECO stage repairs antennas in two rounds, each with every other
   cell locked and a reroute of every signal wire from a fresh global
   route, since an incremental route of the repaired nets stuck at 7,138
   markers. Each reroute lengthens other nets, so some nets still break the
-  rule after the last round (177 of 863 in run 031, 151 of 897 in run 027;
-  229 of 897 after two rounds in run 021).
-- The ECO's reroutes do not always finish at the corner south-east of
-  `front.prefetch.store_high`, where the parser, the codeword queue and
-  the decompressor crowd the channel beside the mask tables. Runs 029 and
-  030 stuck at 39 and 49 markers there on wires that the global router had
-  led into the SRAM's open met3 strips (design review X15). With the strips
-  closed, run 031's first two reroutes ended with no marker and its third
-  left one net with 18, which sign-off's routing, DRC and LVS checks fail
-  on; routing that net again alone gave 25. A repeat of a reroute that
-  ends with markers is not in the flow.
+  rule after the last round (228 of 859 in run 032 after two rounds and the
+  last route; 177 of 863 in run 031 after three). A round after the last
+  route, routed from the kept guides, ended at 21 markers in a trial
+  (record of run 032), so none follows it.
+- The ECO's reroutes from a fresh global route do not always finish at the
+  corner south-east of `front.prefetch.store_high`, where the parser, the
+  codeword queue and the decompressor crowd the channel beside the mask
+  tables (design review X15 and X19). Both of run 032's antenna rounds left
+  16 markers on one net there (run 031's last round 18 on another), which
+  the last route from the kept guides cleared. Only that last route falls
+  back, when it ends with markers, to a fresh global route with less
+  capacity round them; that fallback has not yet run in a run.
 - The repair places repeaters on Steiner points over the SRAMs, and the
   legaliser takes them to the nearest site with room, up to 920 um away
   (X12; run 027's worst path lost 1.8 ns so). The long scan links across
   SRAMs hang on functional nets (X13). Run 029's fixes for both crowded
   that same corner and were reverted.
-- The ECO stage sizes cells for setup to a 0.3 ns margin and then repairs
-  hold in fast and slow mode, each in a session of its own, with a 0.05 ns
-  hold margin, but repairs no slew or capacitance: `repair_design` on the
-  routed block changed 1,403 cells for 402 slew misses and doubled the hold
-  buffers (record of runs 019 to 021, trial M2). The sizing needs the
+- The ECO stage repairs on sign-off's extraction of the routed block. It
+  sizes cells for setup to a 0.3 ns margin and then repairs hold in fast
+  and slow mode, each in a session of its own, with a 0.05 ns hold margin;
+  after the antenna rounds it repairs again on their extracted wires, with
+  `repair_design`, buffering and cloning in fast mode, to a 0.1 ns setup
+  margin, and the last route follows. The second repair's new nets have no
+  wires yet, so it times them without parasitics: in run 032 a clkbuf_1 it
+  added (`wire10471`) took 0.64 ns at 52 fF routed on the worst fast-mode
+  path, and others like it lead the capacitance misses (record of run 032).
+  `repair_design` on the routed block in run 019's era changed 1,403 cells
+  for 402 slew misses and doubled the hold buffers (record of runs 019 to
+  021, trial M2); in run 032 it changed 225 cells. The repairs need the
   global router's incremental mode started, since without it the first
-  resize stopped with a segmentation fault in the router's callback. Shift mode gets no `repair_timing`, since its 575 hold buffers in
-  run 020 cost slow-mode setup 0.7 ns. From run 027 a session of its own
-  puts a delay cell after each fabric-tree register that starts a
-  shift-mode hold miss into the compare tree, between the register and its
-  functional loads, and keeps its scan link direct (8 cells in run 027).
-  The hold repairs run before the antenna rounds, whose reroutes change the
-  clock wires: run 027 missed hold on one scan link after them (0.085 ns
-  at ss), and run 031 met hold everywhere. Buffers beside the SRAM outputs that exceed their
-  capacitance limit at tt and ff are left out, since in run 020 they
-  crowded an SRAM's pin edge until the route failed there. Every mode in
-  one session reads hold misses of -4.14 ns that sign-off, one mode at a
-  time, does not see (run 017 record, trial B). The flow repairs hold at
-  ss and ff; sign-off also times tt.
+  resize stopped with a segmentation fault in the router's callback. Shift
+  mode gets no `repair_timing`, since its 575 hold buffers in run 020 cost
+  slow-mode setup 0.7 ns. From run 027 a session of its own puts a delay
+  cell after each fabric-tree register that starts a shift-mode hold miss
+  into the compare tree, between the register and its functional loads,
+  and keeps its scan link direct (3 and 7 cells in run 032's two repairs).
+  Buffers beside the SRAM outputs that exceed their capacitance limit at
+  tt and ff are left out, since in run 020 they crowded an SRAM's pin edge
+  until the route failed there. Every mode in one session reads hold
+  misses of -4.14 ns that sign-off, one mode at a time, does not see (run
+  017 record, trial B). The flow repairs hold at ss and ff; sign-off also
+  times tt.
 - Setup is repaired at global route in a session of fast mode alone and
   then one of slow mode alone, each with its own global route, because with
   every mode loaded the flow's timer leaves the port delays'
