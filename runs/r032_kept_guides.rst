@@ -54,7 +54,7 @@ Trials on run 031's final block
        the guides in the database (8 threads)
      - The guides are the last global route's, with new guides for the 316
        changed nets from the incremental global route around the repair.
-       No marker after 24 passes (1,403 s). Extracted with sign-off's
+       No marker after 22 passes (1,403 s). Extracted with sign-off's
        rules: clk_cmp -0.19 ns, clk_fab -0.26 ns (-0.264 ns against the
        incremental route's -0.256 ns); hold +0.06 ns at ff. A reroute from
        the kept guides moved the worst path by 8 ps, where a reroute from a
@@ -90,7 +90,7 @@ From 9e6ed66 (with c38d0b4, 013b233, 22f5a89, 4c656c0, a7c5173 and
   database. Only when that ends with markers does it start once more from
   a fresh global route, with 70% less capacity on met1 to met4 within 30
   um of each marker.
-- After the three antenna rounds the block is extracted again, and a
+- After the two antenna rounds the block is extracted again, and a
   second repair runs one mode a session: in fast mode slew and capacitance
   first, then setup with sizing, buffering and cloning to a 0.1 ns margin,
   and hold; in slow mode setup and hold; in shift mode the delay cells of
@@ -105,7 +105,7 @@ Run 032 is ``make signoff NUM_THREADS=8 SIGNOFF_RECORD=1`` in a clone with
 run 031's stages up to the detailed route carried over by content hash (the
 same inputs, run 027's). Its ECO was started three times.
 
-- The first attempt (9e6ed66, with 013b233's cell names) also routed the
+- The first attempt (c38d0b4) also routed the
   antenna rounds from the kept guides. Its first reroute, after 4,543
   diodes on 859 nets, still had 88 markers after 13 passes, where run 031's
   fresh global route had 16 after 8. It was stopped.
@@ -136,7 +136,8 @@ same inputs, run 027's). Its ECO was started three times.
 A trial on the reroute from the kept guides after new diodes (run 031's
 block after the first trial's reroute, 6 threads): one antenna round put
 523 diodes on 164 nets, and the reroute from the kept guides still had 78
-markers after 14 passes.
+markers after 14 passes and ended with 21 after 24 (1,922 s), all on
+``net6141`` at the south edge of ``front.prefetch.store_high``.
 
 Run 032's ECO
 -------------
@@ -242,7 +243,11 @@ slack per mode (equal to sign-off's), utilization (54.36%), the four-state
 X check, the scan flush (16 chains, 1,882 cycles) and the zero-delay rate switch pass. The clock-tree
 check fails: clk_cmp 4.02 to 5.65 ns at ss routed (skew 1.63 ns; run 031:
 3.96 to 5.76 ns), and 4.11 to 4.85 ns at the tree stage (the same tree).
-RATE_SENTENCE
+The rate switch with SDF delays fails on duty-cycle distortion alone: the
+switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff),
+and steady clk_pll pulses reach ``clk_cmp_out`` 5.899 ns low at ss and
+5.936 ns low at ff (run 031: 5.902 and 5.937 ns). ``make signoff`` took
+5,173 s from the final stage on, after the ECO's sessions (record above).
 
 Not done
 --------

@@ -67,7 +67,10 @@ the flow's slack per mode (equal to sign-off's), utilization (54.36%), the
 four-state X check, the scan flush and the zero-delay rate switch pass.
 The clock-tree check fails on the routed layout (clk_cmp 4.02 to 5.65 ns,
 skew 1.63 ns at ss) and at the tree stage (4.11 to 4.85 ns, 0.74 ns).
-RATE_SWITCH_SENTENCE The block is **not signed off**.
+The rate switch with SDF delays fails: the switch itself cuts no pulse
+(shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff), but duty-cycle
+distortion on the steady clock path leaves 5.899 ns low pulses at
+`clk_cmp_out` at ss (5.936 ns at ff). The block is **not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -78,8 +81,8 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 032 (52bc685), bench run workload |
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | 032 (52bc685), every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 032 (52bc685), bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 031 (7da5c3b), `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.902 ns low at `clk_cmp_out`, 5.999 ns high at the switch and 5.982 ns high at the test mux at ss, 5.937 ns low at `clk_cmp_out` and 5.988 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 6,756 wires into antenna diodes, which drive nothing | 031 (7da5c3b), `make rate-switch-sdf` |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 032 (52bc685), `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.899 ns low at `clk_cmp_out`, 5.999 ns high at the switch and 5.987 ns high at the test mux at ss, 5.936 ns low at `clk_cmp_out` and 5.987 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 5,911 wires into antenna diodes, which drive nothing | 032 (52bc685), `make rate-switch-sdf` |
 | Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 032 (52bc685), `make views-check` |
 | Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 032 (52bc685) |
 | Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.6% final by sign-off, 54.36% (53.36% without taps) of the core less the keep-out by the own count | 032 (52bc685) |
@@ -89,7 +92,7 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Hold, every mode | 0 | met in every mode at every corner (worst +0.033 ns at ff in shift mode); extracted | 032 (52bc685) |
 | Line and branch coverage | 90% each | 98.8%, 97.1% | 032 (52bc685) |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 032 (52bc685) |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the final netlist | 031 (7da5c3b), `make scan-flush` |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the final netlist | 032 (52bc685), `make scan-flush` |
 | clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.02 to 5.65 ns, skew 1.63 ns at ss (2.36 to 3.30 ns, 0.94 ns at tt; 1.67 to 2.33 ns, 0.66 ns at ff), routed, extracted | 032 (52bc685), `make clock-tree` |
 | clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.87 to 3.57 ns, skew 0.70 ns at ss (1.68 to 2.07 ns, 0.39 ns at tt; 1.18 to 1.45 ns, 0.27 ns at ff), routed, extracted | 032 (52bc685), `make clock-tree` |
 | Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.354 ns clk_cmp, 0.254 ns clk_fab at ss in fast and slow mode; 0.402 ns scan_clk in shift (limit 1.5 ns) | 032 (52bc685), sign-off clocks |
@@ -227,7 +230,7 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   queue's head rows to the decompressor's hold length missed by 0.76 to
   1.12 ns instead, so it is not on main.
 - Duty-cycle distortion on the steady clock path brings `clk_cmp_out`'s
-  low pulses under the 6.0 ns half period (5.902 ns at ss in run 031). Any distortion of
+  low pulses under the 6.0 ns half period (5.899 ns at ss in run 032). Any distortion of
   a 50% clock does, so the rate-switch check with SDF delays fails on it
   while the switch itself cuts no pulse. On run 021's layout OpenSTA puts
   0.084 ns of it in the last three non-inverting stages (a clkbuf_1
