@@ -255,7 +255,13 @@ Not done
 The second repair times the nets that it creates without parasitics, and
 its buffers came out slow or overloaded once routed. A pass of sizing
 alone (no new nets) on the extraction of the last route, followed by one
-more route from the kept guides, is the next step; it was not run. The
+more route from the kept guides, is the next step; it is not in the flow.
+A trial of its repair on run 032's final block with sign-off's parasitics
+(6 threads, no route) sized 34 cells up, swapped pins on 25 and added 2
+hold buffers, and took fast-mode setup from -0.547 to -0.140 ns, one
+endpoint left (``front.codeword_queue.bank_row[13]`` to
+``front.decompressor.hold_length[7]``); the head stage path read +0.027
+ns. It left the 1,258 slew pins at ss as they were. The
 antenna rounds' fresh routes still leave markers at the south-east corner
 of ``front.prefetch.store_high`` (X19), and the placement there (X12, X13)
 is unchanged. Only two antenna rounds run, so more nets break the rule than
