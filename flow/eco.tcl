@@ -5,7 +5,7 @@ source flow/extract.tcl
 # ECO on the routed database: setup by sizing and hold, one mode a session,
 # then the antenna repair, after which every signal wire is routed again
 # from the guides, then setup sizing and hold once more on the routed
-# wires, and a last route.
+# wires, a route, sizing alone on that route's wires, and a last route.
 #
 # Run 016 repaired one mode a session and routed only the changed nets
 # again. The fast round changed 2,867 cells, and the incremental route still
@@ -42,6 +42,13 @@ set eco_setup_margin 0.3
 # The repair after the antenna rounds works to a smaller margin, since only
 # the kept-guide route of its own changes follows it.
 set close_setup_margin 0.1
+# The sizing after the route that follows it (phase size) works to the same
+# margin. Its electrical repair in fast mode keeps a margin on slew and
+# capacitance, since the nets of any buffer that it adds are timed on the
+# placement estimate until the last route: the close repair's buffers
+# (wire* and load_slew*, mostly clkbuf_1) drove 58 of the 128 drivers over
+# the slew limit at ss in run 032's sign-off, at up to 153 fF.
+set size_electrical_margin 20
 
 # Sessions, each a process of its own, in this order (mk/flow.mk):
 #   ECO_EXTRACT=5_route      parasitics of the routed block, ss and ff
@@ -51,7 +58,12 @@ set close_setup_margin 0.1
 #   ECO_EXTRACT=5_3_antenna  parasitics after the antenna rounds
 #   ECO_REPAIR=close ECO_MODE=fast, slow, shift
 #                            setup sizing and hold on those wires
-#   ECO_FINAL=1              the last route and antenna check -> 5_3_eco
+#   ECO_FINAL=1              a route and antenna check -> 5_3_final
+#   ECO_EXTRACT=5_3_final    parasitics of that route
+#   ECO_REPAIR=size ECO_MODE=fast, slow, shift
+#                            sizing (no new net for setup) and hold on them
+#   ECO_LAST=1               the last route and antenna check -> 5_3_eco
+set repair_inputs {hold 5_route close 5_3_antenna size 5_3_final}
 set flow_dir $::env(FLOW_DIR)
 if {[info exists ::env(ECO_EXTRACT)]} {
   set block_db $flow_dir/$::env(ECO_EXTRACT).odb
@@ -61,10 +73,12 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   if {$mode_index > 0} {
     set block_db $flow_dir/5_3_${phase}_[lindex $hold_modes [expr {$mode_index - 1}]].odb
   } else {
-    set block_db $flow_dir/[dict get {hold 5_route close 5_3_antenna} $phase].odb
+    set block_db $flow_dir/[dict get $repair_inputs $phase].odb
   }
 } elseif {[info exists ::env(ECO_FINAL)]} {
   set block_db $flow_dir/5_3_close_[lindex $hold_modes end].odb
+} elseif {[info exists ::env(ECO_LAST)]} {
+  set block_db $flow_dir/5_3_size_[lindex $hold_modes end].odb
 } else {
   set block_db $flow_dir/5_3_hold_[lindex $hold_modes end].odb
 }
@@ -240,11 +254,12 @@ proc shift_hold {} {
 }
 
 # The session before the antenna rounds kept run 031's names for its cells,
-# shift_hold_ROUND_INDEX; the session after them names its own
-# shift_close_ROUND_INDEX, so that no name is taken twice.
+# shift_hold_ROUND_INDEX; the sessions after them name their own
+# shift_close_ROUND_INDEX and shift_size_ROUND_INDEX, so that no name is
+# taken twice.
 proc shift_cell_name {done index} {
   global phase
-  set prefix [dict get {hold shift_hold close shift_close} $phase]
+  set prefix [dict get {hold shift_hold close shift_close size shift_size} $phase]
   return ${prefix}_[llength $done]_$index
 }
 
@@ -340,7 +355,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
   read_timing_corners $mode
   set_dont_use $dont_use
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
-  set extracted [dict get {hold 5_route close 5_3_antenna} $phase]
+  set extracted [dict get $repair_inputs $phase]
   read_spef -corner $mode $flow_dir/${extracted}_ss.spef
   read_spef -corner ${mode}_ff $flow_dir/${extracted}_ff.spef
   read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
@@ -381,8 +396,24 @@ if {[info exists ::env(ECO_REPAIR)]} {
     # setup, since every net is routed again after them: sizing alone
     # stopped at -0.095 ns there (from -0.395 ns), on
     # front.decompressor.hold_length[7] behind a mux4.
+    #
+    # The size sessions follow a route from the kept guides, the close
+    # sessions' new nets routed. On run 032's final block, with sign-off's
+    # parasitics, sizing alone took fast mode from -0.547 to -0.140 ns (34
+    # cells resized, 25 pin swaps, 2 hold buffers; record of run 032), where
+    # the close repair's buffers had been timed on the placement estimate.
+    # They add no net for setup, so that the last route from the kept
+    # guides has only the electrical repair's and the hold repair's new
+    # nets to route.
     if {$phase eq "hold"} {
       repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
+    } elseif {$phase eq "size"} {
+      if {$mode eq "fast"} {
+        repair_design -slew_margin $size_electrical_margin -cap_margin $size_electrical_margin -verbose
+        report_modes ${stage}_electrical $mode
+      }
+      repair_timing -setup -setup_margin $close_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
     } else {
       if {$mode eq "fast"} {
@@ -410,7 +441,13 @@ read_timing_corners
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 remove_fillers
-set session_log $flow_dir/logs/[expr {[info exists ::env(ECO_FINAL)] ? "5_3_eco_final" : "5_3_eco"}].log
+if {[info exists ::env(ECO_FINAL)]} {
+  set session_log $flow_dir/logs/5_3_eco_final.log
+} elseif {[info exists ::env(ECO_LAST)]} {
+  set session_log $flow_dir/logs/5_3_eco_last.log
+} else {
+  set session_log $flow_dir/logs/5_3_eco.log
+}
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not touched; that net's wires go too and it runs again.
@@ -643,6 +680,13 @@ if {[info exists ::env(ECO_FINAL)]} {
   # markers after 14 passes (record of run 032), and a fallback to a fresh
   # global route would move the worst paths again.
   reroute final kept
+  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_final_antenna.txt
+  global_connect
+  check_placement -verbose
+  write_db $::env(FLOW_DIR)/5_3_final.odb
+} elseif {[info exists ::env(ECO_LAST)]} {
+  # The size sessions' changes, routed the same way.
+  reroute last kept
   check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
