@@ -43,11 +43,16 @@ set eco_setup_margin 0.3
 # the kept-guide route of its own changes follows it.
 set close_setup_margin 0.1
 # The sizing after the route that follows it (phase size) works to the same
-# margin. Its electrical repair in fast mode keeps a margin on slew and
-# capacitance, since the nets of any buffer that it adds are timed on the
-# placement estimate until the last route: the close repair's buffers
-# (wire* and load_slew*, mostly clkbuf_1) drove 58 of the 128 drivers over
-# the slew limit at ss in run 032's sign-off, at up to 153 fF.
+# margin. Its electrical repair in fast mode resizes drivers to a margin on
+# slew and capacitance, and the buffers that it adds are removed again: the
+# close repair's buffers (wire* and load_slew*, mostly clkbuf_1) were timed
+# on the placement estimate and drove 58 of the 128 drivers over the slew
+# limit at ss in run 032's sign-off, at up to 153 fF. On run 032's final
+# block (record of run 033), the repair with its 527 buffers kept left the
+# last route at 139 markers after 18 passes; with them removed, 506 resized
+# drivers routed to no marker in 14 passes and the slew misses at ss fell
+# from 1,287 to 800 pins (sizing alone: 1,287), for 0.05 ns of fast-mode
+# setup (-0.28 against -0.23 ns).
 set size_electrical_margin 20
 
 # Sessions, each a process of its own, in this order (mk/flow.mk):
@@ -61,7 +66,7 @@ set size_electrical_margin 20
 #   ECO_FINAL=1              a route and antenna check -> 5_3_final
 #   ECO_EXTRACT=5_3_final    parasitics of that route
 #   ECO_REPAIR=size ECO_MODE=fast, slow, shift
-#                            sizing (no new net for setup) and hold on them
+#                            sizing (no new net but for hold) and hold on them
 #   ECO_LAST=1               the last route and antenna check -> 5_3_eco
 set repair_inputs {hold 5_route close 5_3_antenna size 5_3_final}
 set flow_dir $::env(FLOW_DIR)
@@ -402,15 +407,32 @@ if {[info exists ::env(ECO_REPAIR)]} {
     # parasitics, sizing alone took fast mode from -0.547 to -0.140 ns (34
     # cells resized, 25 pin swaps, 2 hold buffers; record of run 032), where
     # the close repair's buffers had been timed on the placement estimate.
-    # They add no net for setup, so that the last route from the kept
-    # guides has only the electrical repair's and the hold repair's new
-    # nets to route.
+    # They add no net, but for hold, so that the last route from the kept
+    # guides has few new nets to route.
     if {$phase eq "hold"} {
       repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
     } elseif {$phase eq "size"} {
       if {$mode eq "fast"} {
         repair_design -slew_margin $size_electrical_margin -cap_margin $size_electrical_margin -verbose
+        # The buffers that the electrical repair adds go again, and its
+        # resized drivers stay.
+        set added {}
+        foreach inst [$block getInsts] {
+          if {![dict exists $before [$inst getName]]} {
+            lappend added [$inst getName]
+          }
+        }
+        # remove_buffers with no instance removes every buffer, the clock
+        # trees' too, so the list is checked first
+        if {[llength $added]} {
+          set cells [get_cells $added]
+          if {[llength $cells] != [llength $added]} {
+            error "eco: [llength $cells] of the [llength $added] added buffers found"
+          }
+          remove_buffers {*}$cells
+        }
+        puts "eco: electrical repair's [llength $added] buffers removed again"
         report_modes ${stage}_electrical $mode
       }
       repair_timing -setup -setup_margin $close_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
