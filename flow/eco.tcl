@@ -50,10 +50,38 @@ set close_setup_margin 0.1
 # limit at ss in run 032's sign-off, at up to 153 fF. On run 032's final
 # block (record of run 033), the repair with its 527 buffers kept left the
 # last route at 139 markers after 18 passes; with them removed, 506 resized
-# drivers routed to no marker in 14 passes and the slew misses at ss fell
-# from 1,287 to 800 pins (sizing alone: 1,287), for 0.05 ns of fast-mode
-# setup (-0.28 against -0.23 ns).
+# drivers routed to no marker in 14 passes, and 788 pins missed the slew
+# limit and 12 the capacitance limit at ss, against 1,261 and 26 after
+# sizing alone, for 0.05 ns of fast-mode setup (-0.28 against -0.23 ns).
 set size_electrical_margin 20
+
+# Clock leaves. Sign-off holds the register clock pins to 150 ps at tt. The
+# tree stage sizes its clkbuf_8 leaves on the placement estimate, and the
+# routes move their wires: in run 034 clk_fab_leaf_30 (14 registers, 85 fF)
+# reached 152.2 ps at tt after the last route, against 148.9 ps in run 032,
+# and the next leaf 142.1 ps. The ECO reads ss alone, where that leaf read
+# 0.249 ns (1.64 times its tt figure), so the fast session of the third
+# repair gives every clkbuf_8 leaf over 0.23 ns at ss (about 140 ps at tt)
+# a clkbuf_16.
+set leaf_slew_limit 0.23
+proc size_clock_leaves {} {
+  global leaf_slew_limit
+  set sized 0
+  foreach inst [get_cells -filter "ref_name == sky130_fd_sc_hd__clkbuf_8" *_leaf_*] {
+    set name [get_full_name $inst]
+    if {![regexp {^[a-z_]+_leaf_[0-9]+$} $name]} {
+      continue
+    }
+    set slew [get_property [get_pins $name/X] slew_max]
+    if {$slew > $leaf_slew_limit} {
+      # one library a corner is loaded, and any of them names the master
+      replace_cell $inst [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_16] 0]
+      puts [format "eco: clock leaf %s at %.3f ns at ss, now a clkbuf_16" $name $slew]
+      incr sized
+    }
+  }
+  puts "eco: $sized clock leaves sized up"
+}
 
 # Sessions, each a process of its own, in this order (mk/flow.mk):
 #   ECO_EXTRACT=5_route      parasitics of the routed block, ss and ff
@@ -446,6 +474,9 @@ if {[info exists ::env(ECO_REPAIR)]} {
         -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
     }
     repair_timing -hold -hold_margin $hold_margin -verbose
+    if {$phase eq "size" && $mode eq "fast"} {
+      size_clock_leaves
+    }
   }
   puts "eco: $phase repair in $mode, [legalize_changed $before] cells changed"
   hold_ports 0
