@@ -641,49 +641,33 @@ proc destroy_signal_wires {} {
   puts "eco: wires of $destroyed nets destroyed"
 }
 
-# The boxes of a route's markers, in um, from the router's report.
-proc marker_boxes {name} {
-  set file [open $::env(FLOW_DIR)/reports/5_3_eco_${name}_drc.rpt]
-  set text [read $file]
-  close $file
-  set boxes {}
-  foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-    lappend boxes [list $x1 $y1 $x2 $y2]
-  }
-  return $boxes
-}
-
 # Markers that survive every pass have so far stood where the router could
 # not reach an SRAM's pins through the wires that the global route had sent
-# there (run 031's net6141 and run 032's net8425 at the south edge of
-# front.prefetch.store_high, both with shorts to the macro's met3 supply
-# ring and wires over its met2). The fresh global route after a reroute
-# from the kept guides that ended with markers therefore has 70% less
-# capacity on met1 to met4 within 30 um of each marker, so that other nets
-# go round and leave the router room there.
-set marker_margin 30.0
-set marker_adjustment 0.7
+# there (run 031's net6141, run 032's net8425 and run 035's net6925 at the
+# south edge of front.prefetch.store_high). A reroute from the kept guides
+# that ends with markers routes again from a fresh global route with the
+# route stage's settings, as the antenna rounds do. From a7c5173 that
+# global route had 70% less capacity on met1 to met4 within 30 um of each
+# marker (set_global_routing_region_adjustment). In run 035, its first use,
+# that command took every layer adjustment away: the global route counted
+# 3,552,581 resources against 1,915,524 with the stage's settings, ended
+# with 1,198 overflow against 281, and the detailed route still had 1,121
+# markers after 10 passes (record of runs 033 to 035). On the same block
+# the command gave the same resources when the layer adjustments were set
+# again after it, so it is not used.
 proc reroute {name guides} {
-  global grt_iterations marker_margin marker_adjustment
+  global grt_iterations
   destroy_signal_wires
   if {$guides eq "kept"} {
     set markers [route_until_done $name]
     if {$markers == 0} {
       return 0
     }
-    set boxes [marker_boxes $name]
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      set region [list [expr {$x1 - $marker_margin}] [expr {$y1 - $marker_margin}] \
-        [expr {$x2 + $marker_margin}] [expr {$y2 + $marker_margin}]]
-      foreach layer {met1 met2 met3 met4} {
-        set_global_routing_region_adjustment $region -layer $layer -adjustment $marker_adjustment
-      }
-    }
-    puts "eco: route $name again from a fresh global route, with less capacity round [llength $boxes] markers"
+    puts "eco: route $name again from a fresh global route, after $markers markers"
     destroy_signal_wires
     set name ${name}_fresh
   }
+  routing_settings
   global_route -congestion_iterations $grt_iterations -allow_congestion -verbose
   return [route_until_done $name]
 }
