@@ -962,7 +962,7 @@ in it (record of run 032).
        ``repair_design`` on the extracted wires before its setup and hold
        repair.
      - Sign-off check electrical.
-     - improved, open: run 032 had 1,258 slew pins at ss (run 031: 2,139); the repair's new clkbuf_1 buffers, sized on nets without parasitics, lead the 24 capacitance pins (wire10502, 153.5 fF against 81.49 fF) and sit on the fast mode's worst path (wire10471); a pass of sizing alone on the extracted last route is the next step
+     - improved, open: run 032 had 1,258 slew pins at ss (run 031: 2,139); the repair's new clkbuf_1 buffers, sized on nets without parasitics, lead the 24 capacitance pins (wire10502, 153.5 fF against 81.49 fF) and sit on the fast mode's worst path (wire10471); run 034's third repair, on the extraction of the route after the second, kept 506 resized drivers of its electrical repair and removed its buffers again: 758 slew pins and 12 capacitance pins at ss (X20), the capacitance misses now led by SRAM outputs
    * - X19
      - Found by reading the markers of run 031's last reroute and of run
        032's two antenna rounds: one net between two long-wire repeaters
@@ -978,7 +978,73 @@ in it (record of run 032).
        rounds keep no such fallback. Room at the corner itself waits for
        X12.
      - Sign-off checks routing, drc and lvs.
-     - open: both antenna rounds of run 032 ended with 16 markers on net8425; its last route from the kept guides ended with none, so the fallback did not run, and routing, DRC and LVS passed
+     - open: both antenna rounds of run 032 ended with 16 markers on net8425; its last route from the kept guides ended with none, so the fallback did not run, and routing, DRC and LVS passed; run 033's antenna rounds ended the same, and run 034's two routes from the kept guides with none; run 035's last route ended with one marker on net6925 there, and its fallback with the capacity cut did not converge (X22)
+
+Review of run 034
+~~~~~~~~~~~~~~~~~
+
+Run 032's sign-off, the trials on its final block and runs 034 and 035 gave
+three findings,
+each read from the reports named in it (record of runs 033 to 035).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X20
+     - Found by a trial of a repair on the extraction of run 032's final
+       block: its electrical repair added 527 buffers on 736 nets, and the
+       route from the kept guides that followed still had 139 markers
+       after about 18 passes (run 032's last route: none after 15). With
+       one antenna round before that route as well (832 diodes), 372
+       markers remained after 10 passes.
+     - high
+     - From run 034 the ECO's third repair, on the extraction of the route
+       after the second, keeps only the electrical repair's resized
+       drivers and removes its buffers again, sizes for setup without new
+       nets and repairs hold; the last route from the kept guides follows.
+       No antenna round precedes it.
+     - Sign-off checks routing, slack and electrical.
+     - improved, open: in the flow from run 034, whose last route ended with no marker after 17 passes; fast-mode setup -0.29 ns at sign-off (run 032: -0.55 ns), 758 slew pins at ss (run 032: 1,258); the clocks check failed on one leaf at 152.2 ps at tt, which the third repair sizes from 73860a2 (run 035, stopped in its last route's fallback, X22)
+   * - X21
+     - Found by reading run 034's worst paths at the third repair: from
+       ``fab_alive_at_cmp`` 12 logic gates and 11 buffers (11.1 ns at ss
+       from its clock pin) reach the
+       codeword queue's bank rows and opcodes, and the capture registers'
+       clock arrives 0.46 ns before the launch register's (4.48 against
+       4.93 ns at ss in run 034's sign-off). The third repair read these
+       paths with 0.13 ns or more to spare on the extraction of the route
+       before it, and the last route took them to -0.28 ns. The codeword
+       queue's bank rows to the decompressor's hold length, behind a mux4,
+       stayed at -0.17 ns after sizing alone and ended at -0.29 ns.
+     - high
+     - None yet. The spread is the compare tree's (X2, Y6), and a change
+       of the logic needs the RTL, which changes only with a report as the
+       reason.
+     - Sign-off check slack; own check clock-tree.
+     - open
+   * - X22
+     - Found by reading the global route report of run 035's fallback
+       route: after its last route from the kept guides ended with one
+       marker at the south-east corner of ``front.prefetch.store_high``,
+       the fresh global route with 70% less capacity round the marker
+       counted 3,552,581 resources against about 1,915,600 with the route
+       stage's layer adjustments, and ended with 1,198 overflow; its
+       detailed route had 1,121 markers after 10 passes. A trial of the
+       global route alone on the same block showed
+       ``set_global_routing_region_adjustment`` overriding every layer
+       adjustment, also when they were set again after it.
+     - high
+     - From 60177b1 the fallback routes globally with the
+       route stage's settings alone (X19).
+     - Sign-off checks routing, drc and lvs.
+     - open: not yet used in a run
 
 Bench runs
 ----------

@@ -47,6 +47,9 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    030   r029_eco_sizing           ECO           -0.57     -0.86       -0.10     281       49       own reading, stopped
    031   r029_eco_sizing           sign-off      -0.39     -1.03       +0.008    281       18       52.6%, 744,086 um2 cells
    032   r032_kept_guides          sign-off      -0.55     -3.14       +0.033    281       0        52.6%, 743,944 um2 cells
+   033   r033_sizing_after_route   ECO           -0.19     not kept    n/a       281       not run  own reading, stopped
+   034   r033_sizing_after_route   sign-off      -0.29     -1.49       +0.010    281       0        52.6%, 746,541 um2 cells
+   035   r033_sizing_after_route   ECO           n/a       not kept    n/a       1,198     1,121    stopped in the last route
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -59,9 +62,14 @@ and 030 were stopped after the ECO, and their slack and hold are the
 flow's single-mode reports on the ECO's database extracted with the flow's
 rules, their hold shift mode's at ff. Run 025's hold is shift mode's at ff, run 027's is at ss on one scan
 link in every mode, and run 031's is the worst of every mode and corner
-(shift mode at ff), as is run 032's. Runs 030, 031 and 032 carry run
-027's stages up to the detailed route, so their overflow is run 027's; run
-032's DRC figure is its ECO's last route's.
+(shift mode at ff), as are runs 032's and 034's. Runs 030 to 035 carry
+run 027's stages up to the detailed route, so their overflow is run 027's;
+the DRC figure of runs 032 and 034 is their ECO's last route's. Run 033
+was stopped in its ECO's last route, and its slack is the flow's reading of
+its third repair's fast-mode session (sign-off's extraction, the repair's
+new nets on the placement estimate). Run 035 was stopped in its last
+route's fallback; its overflow is that fallback's fresh global route, and
+its DRC figure the markers at its last pass before the stop.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four

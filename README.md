@@ -12,14 +12,14 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 032 (the tool's picture of its
+The picture shows the routed block of run 034 (the tool's picture of its
 `build/flow/6_final.odb`, made with `flow/image.tcl` as `make routed-image`
 makes it; `doc/images/routed.png` is the large one): the log macros 200 um
 below the north edge with the AXI pin field above their west end, the
 prefetch pair west of the mask tables, the mask tables at the south-east
 and the PLL keep-out at the south-west corner. `doc/images/units.png` shows
-run 025's placed cells coloured by unit (`make image`), which runs 027 and
-031 carried over unchanged; the floorplan of runs 016 to 031 is the same,
+run 025's placed cells coloured by unit (`make image`), which runs 027 to
+035 carried over unchanged; the floorplan of runs 016 to 035 is the same,
 with the die 5.98 um wider from run 022 on.
 
 ## Status
@@ -32,45 +32,60 @@ as a ring (record of runs 022 to 026, design review X10). The outline
 follows the synthesized area: 2744.36 x 1832.40 um (5,028,765 um2) at 46.1%
 utilization. The RTL, its testbench, the reference model, the three-mode
 constraints and the flow to GDS are in place, and continuous integration
-passes. Run 032 is the current layout: `make signoff NUM_THREADS=8
-SIGNOFF_RECORD=1` in a clone with its stages up to the detailed route
-carried over by content hash from run 031 (run 027's, the same inputs), and
-an ECO stage whose sessions equal 52bc685's (record of run 032, which says
-how its ECO was started three times and finished by hand with the recipe's
-commands). Against run 031 the ECO repairs on sign-off's extraction, runs
-two antenna rounds, repairs slew, capacitance, setup and hold once more on
-the extracted wires after them, and routes every signal wire again from the
-kept guides.
+passes. Run 034 is the current layout: `make signoff NUM_THREADS=8
+SIGNOFF_RECORD=1` in a clone of 6edfbd8 with its stages up to the detailed
+route carried over by content hash (run 027's, the same inputs), and its
+ECO's sessions up to the route after the second repair carried over from
+run 033, a clone of 1d40d0b, whose sessions up to there are the same
+(record of runs 033 to 035, which says how the third repair and the last
+route were run with the recipe's commands). Against run 032 the ECO
+extracts the route after its second repair, repairs a third time on it
+(the electrical repair's resized drivers, setup by sizing alone, hold) and
+routes every signal wire again from the kept guides.
 
-The sign-off command gives SIGNOFF OPEN: lock, design, bench, coverage,
-mutants, gatesim, size, equivalence, rtl, structure, crossings, placement,
-macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks,
-sdc, constrained, exceptions, goals and faults pass (27), and slack,
-electrical and antenna stand in `signoff/pending`
-(`runs/r032_signoff_excerpt.txt`). Within `make signoff` it said SIGNOFF
-FAIL, because routing, drc, lvs and clocks, which now pass, still had open
-items; the verdict above is of `signoff run --record` on the same layout
-with those items taken out.
+The flow on main (73860a2 and later) also gives the clock leaves over 0.23
+ns at ss a clkbuf_16 in that third repair, for the clocks check that run
+034 failed. Run 035 ran it: its last route ended with one marker at the
+south-east corner of `front.prefetch.store_high`, and the fallback, a
+fresh global route with less capacity round the marker, began with 1,198
+overflow (the route stage's: 281) and still had 1,121 markers after 10
+passes when it was stopped, so run 035 gave no sign-off and run 034 stays
+the current layout (record of runs 033 to 035). The command that cut the
+capacity round the marker had taken every layer adjustment away, and from
+60177b1 on the fallback is a fresh global route with the
+route stage's settings alone; no run has used it yet.
 
-Setup misses by 0.55 ns in fast mode on 13 endpoints (run 031: 0.39 ns,
-15), from the program FIFO's head stage fill index to its head words,
-through a clkbuf_1 that the ECO's second repair added and timed without
-parasitics. Slow-mode and shift-mode setup and hold in every mode at every
-corner are met (run 031 missed slow mode by 0.18 ns). Routing, DRC and LVS
-are clean, and the register clock pins reach at most 148.9 ps at tt against
-150 ps (run 031: 178.6 ps). Sign-off's electrical check finds 1,258 slew
-pins at ss (run 031: 2,139) and 24 capacitance pins, led by buffers that
-the second repair added; 228 nets break an antenna rule (run 031: 177,
-after three rounds against two). Of the own checks on the final layout and
-netlist (`make signoff`), the views, the views check in all three modes,
-the flow's slack per mode (equal to sign-off's), utilization (54.36%), the
-four-state X check, the scan flush and the zero-delay rate switch pass.
-The clock-tree check fails on the routed layout (clk_cmp 4.02 to 5.65 ns,
-skew 1.63 ns at ss) and at the tree stage (4.11 to 4.85 ns, 0.74 ns).
-The rate switch with SDF delays fails: the switch itself cuts no pulse
-(shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff), but duty-cycle
-distortion on the steady clock path leaves 5.899 ns low pulses at
-`clk_cmp_out` at ss (5.936 ns at ff). The block is **not signed off**.
+The sign-off command gives SIGNOFF OPEN on run 034: lock, design, bench,
+coverage, mutants, gatesim, size, equivalence, rtl, structure, crossings,
+placement, macros, grid, routing, power, ir, drc, lvs, corners,
+parasitics, sdc, constrained, exceptions, goals and faults pass (26), and
+slack, clocks, electrical and antenna stand in `signoff/pending`
+(`runs/r034_signoff_excerpt.txt`). Within `make signoff` it said SIGNOFF
+FAIL, because clocks, which passed in run 032, had no open item; the
+verdict above is of `signoff run --record` on the same layout with one
+added.
+
+Setup misses by 0.29 ns in fast mode on 9 endpoints (run 032: 0.55 ns,
+13), from the codeword queue's bank rows to the decompressor's hold length
+behind a mux4, and from `fab_alive_at_cmp` through 12 logic gates and 11 buffers to
+the codeword queue's bank opcodes and rows, whose capture clock arrives
+0.46 ns before the launch clock (design review X21). Slow-mode and
+shift-mode setup and hold in every mode at every corner are met. Routing,
+DRC and LVS are clean. The clocks check fails on the 14 registers behind
+one leaf, `clk_fab_leaf_30`, at 152.2 ps of clock pin slew at tt against
+150 ps (run 032: 148.9 ps on the same leaf). Sign-off's electrical check
+finds 758 slew pins at ss (run 032: 1,258) and 12 capacitance pins, now led
+by SRAM outputs; 232 nets break an antenna rule (run 032: 228). Of the own
+checks on the final layout and netlist (`make signoff`), the views, the
+views check in all three modes, the flow's slack per mode (equal to
+sign-off's), utilization (54.41%), the four-state X check, the scan flush
+and the zero-delay rate switch pass. The clock-tree check fails on the
+routed layout (clk_cmp 4.01 to 5.63 ns, skew 1.62 ns at ss) and at the
+tree stage (4.11 to 4.85 ns, 0.74 ns). The rate switch with SDF delays
+fails: the switch itself cuts no pulse (shortest shaped pulse 37.8 ns at
+ss, 36.8 ns at ff), but duty-cycle distortion on the steady clock path
+leaves 5.903 ns low pulses at `clk_cmp_out` at ss (5.937 ns at ff). The
+block is **not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -78,39 +93,39 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 032 (52bc685), bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 032 (52bc685), every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 032 (52bc685), bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 032 (52bc685), `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.899 ns low at `clk_cmp_out`, 5.999 ns high at the switch and 5.987 ns high at the test mux at ss, 5.936 ns low at `clk_cmp_out` and 5.987 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 5,911 wires into antenna diodes, which drive nothing | 032 (52bc685), `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 032 (52bc685), `make views-check` |
-| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 032 (52bc685) |
-| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.6% final by sign-off, 54.36% (53.36% without taps) of the core less the keep-out by the own count | 032 (52bc685) |
-| Setup, fast, 5% OCV | 0 | -0.55 ns at ss (13 endpoints, TNS -3.14 ns, the program FIFO's head stage fill index to its head words, through a clkbuf_1 that the ECO's second repair added); extracted | 032 (52bc685) |
-| Setup, slow | 0 | met at ss (+0.026 ns); extracted | 032 (52bc685) |
-| Setup, shift | 0 | met at ss | 032 (52bc685) |
-| Hold, every mode | 0 | met in every mode at every corner (worst +0.033 ns at ff in shift mode); extracted | 032 (52bc685) |
-| Line and branch coverage | 90% each | 98.8%, 97.1% | 032 (52bc685) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 032 (52bc685) |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the final netlist | 032 (52bc685), `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.02 to 5.65 ns, skew 1.63 ns at ss (2.36 to 3.30 ns, 0.94 ns at tt; 1.67 to 2.33 ns, 0.66 ns at ff), routed, extracted | 032 (52bc685), `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.87 to 3.57 ns, skew 0.70 ns at ss (1.68 to 2.07 ns, 0.39 ns at tt; 1.18 to 1.45 ns, 0.27 ns at ff), routed, extracted | 032 (52bc685), `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.354 ns clk_cmp, 0.254 ns clk_fab at ss in fast and slow mode; 0.402 ns scan_clk in shift (limit 1.5 ns) | 032 (52bc685), sign-off clocks |
-| Clock pin slew at tt | 150 ps | 148.9 ps at most, on 11,140 pins (`m_axi_araddr[28]`); run 031: 178.6 ps | 032 (52bc685), sign-off clocks |
-| Global route overflow | 0 | 281 after the clock tree and the repair sessions (run 027's global route, carried over) | 032 (52bc685) |
-| Detailed route markers | 0 | 0 after the detailed route stage's last pass (run 027's); the ECO's two antenna rounds ended with 16 markers on one net each, and its last route from the kept guides with none | 032 (52bc685) |
-| Static IR drop | 3% per rail | 0.395% (7.11 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 032 (52bc685), sign-off ir |
-| Power, sustained workload | n/a | 129.2 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 032 (52bc685), sign-off power |
-| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 032 (52bc685) |
-| Antennas | clean | 228 nets over the ratio after two repair rounds and the last route | 032 (52bc685) |
-| Electrical | slew 0.75 ns, Liberty capacitance limits | 1,258 slew pins and 24 capacitance pins over at ss, 193 and 12 at tt, 58 and 1 at ff; buffers that the ECO's second repair added lead the capacitance pins | 032 (52bc685), sign-off electrical |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 034 (6edfbd8), bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 034 (6edfbd8), every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 034 (6edfbd8), bench run rates |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 034 (6edfbd8), `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff); steady clk_pll pulses 5.903 ns low at `clk_cmp_out` and 5.987 ns high at the test mux at ss, 5.937 ns low at `clk_cmp_out` and 5.986 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns; every cell and wire annotated but the SRAMs and 5,911 wires into antenna diodes, which drive nothing | 034 (6edfbd8), `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 034 (6edfbd8), `make views-check` |
+| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 034 (6edfbd8) |
+| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.6% final by sign-off, 54.41% (53.42% without taps) of the core less the keep-out by the own count | 034 (6edfbd8) |
+| Setup, fast, 5% OCV | 0 | -0.29 ns at ss (9 endpoints, TNS -1.49 ns, the codeword queue's bank rows to the decompressor's hold length, and `fab_alive_at_cmp` to the codeword queue's bank opcodes and rows); extracted | 034 (6edfbd8) |
+| Setup, slow | 0 | met at ss (+0.066 ns); extracted | 034 (6edfbd8) |
+| Setup, shift | 0 | met at ss | 034 (6edfbd8) |
+| Hold, every mode | 0 | met in every mode at every corner (worst +0.010 ns at ff); extracted | 034 (6edfbd8) |
+| Line and branch coverage | 90% each | 98.8%, 97.1% | 034 (6edfbd8) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 034 (6edfbd8) |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the final netlist | 034 (6edfbd8), `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.01 to 5.63 ns, skew 1.62 ns at ss (2.35 to 3.30 ns, 0.94 ns at tt; 1.67 to 2.33 ns, 0.67 ns at ff), routed, extracted | 034 (6edfbd8), `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.88 to 3.58 ns, skew 0.70 ns at ss (1.68 to 2.07 ns, 0.39 ns at tt; 1.18 to 1.46 ns, 0.27 ns at ff), routed, extracted | 034 (6edfbd8), `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.354 ns clk_cmp, 0.260 ns clk_fab at ss in fast and slow mode; 0.397 ns scan_clk in shift (limit 1.5 ns) | 034 (6edfbd8), sign-off clocks |
+| Clock pin slew at tt | 150 ps | 152.2 ps on the 14 registers behind `clk_fab_leaf_30` (`m_axi_araddr[28]` the worst), over the limit; run 032: 148.9 ps | 034 (6edfbd8), sign-off clocks |
+| Global route overflow | 0 | 281 after the clock tree and the repair sessions (run 027's global route, carried over) | 034 (6edfbd8) |
+| Detailed route markers | 0 | 0 after the detailed route stage's last pass (run 027's); the ECO's two antenna rounds ended with 16 markers on one net each, and its route after the second repair and its last route, both from the kept guides, with none | 034 (6edfbd8) |
+| Static IR drop | 3% per rail | 0.395% (7.10 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 034 (6edfbd8), sign-off ir |
+| Power, sustained workload | n/a | 129.1 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 034 (6edfbd8), sign-off power |
+| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 034 (6edfbd8) |
+| Antennas | clean | 232 nets over the ratio after two repair rounds and the ECO's two later routes | 034 (6edfbd8) |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 758 slew pins and 12 capacitance pins over at ss, 102 and 10 at tt, 3 and 1 at ff; SRAM outputs lead the capacitance pins | 034 (6edfbd8), sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
 estimates. Run 027 carried its stages up to placement over from run 025's
-clone by content hash (record of runs 027 and 028), and runs 031 and 032
+clone by content hash (record of runs 027 and 028), and runs 031 to 035
 their stages up to the detailed route from run 027's (records of runs 029
-to 031 and of run 032).
+to 031, of run 032 and of runs 033 to 035).
 
 ## Tools
 
@@ -140,7 +155,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
 | `make cts` | clock trees by script (clock gates cloned per register group, skew balanced by drive), then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
 | `make grt`, `make route` | global route, with the electrical limits repaired in the fast-mode session and setup repaired on its parasitics in a fast-mode and a slow-mode session; detailed route to zero markers (at most 24 passes) and fill |
-| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a last route of every signal wire from the kept guides, which runs again from a fresh global route with less capacity round its markers if it ends with any |
+| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a route of every signal wire from the kept guides; that route extracted; a third repair one mode a session (in fast mode the electrical repair's resized drivers with its buffers removed again, clkbuf_16 for the clock leaves over 0.23 ns at ss, then setup by sizing alone, then hold); a last route from the kept guides; each route from the kept guides runs again from a fresh global route with the route stage's settings if it ends with markers |
 | `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
@@ -216,21 +231,23 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   registers, so a FIFO slot's or queue row's enable reaches dozens of
   clones across the datapath (X4). The codeword queue and the program FIFO
   now register their writes, so these enables come from registers (X10).
-  Fast-mode setup misses by 0.55 ns (run 032) from the program FIFO's
-  head stage fill index to its head words, through a buffer of the ECO's
-  second repair; the codeword queue's bank rows to the decompressor's hold
-  length stayed at -0.09 ns after that repair's sizing, buffering and
-  cloning, on the flow's reading. A reroute from a fresh global route
-  moves the worst paths by about half a nanosecond either way (record of
-  runs 029 to 031), one from the kept guides by about 8 ps (record of run
-  032).
+  Fast-mode setup misses by 0.29 ns (run 034) on the codeword queue's bank
+  rows to the decompressor's hold length behind a mux4, and from
+  `fab_alive_at_cmp` through 12 logic gates and 11 buffers to the codeword queue's
+  bank opcodes and rows, whose capture clock comes 0.46 ns before the
+  launch clock (X21). Before the last route, sizing alone left the first
+  at -0.17 ns and the second with 0.13 ns to spare; the last route took
+  them to -0.29 and -0.28 ns. A reroute from a fresh global route moves the worst paths by
+  about half a nanosecond either way (record of runs 029 to 031), one from
+  the kept guides by 8 ps to about 0.1 ns (records of run 032 and of runs
+  033 to 035).
   A change that makes
   the codeword queue's room for each push count ahead met run 025's worst
   path at global route in runs 026 and 028, but both times the codeword
   queue's head rows to the decompressor's hold length missed by 0.76 to
   1.12 ns instead, so it is not on main.
 - Duty-cycle distortion on the steady clock path brings `clk_cmp_out`'s
-  low pulses under the 6.0 ns half period (5.899 ns at ss in run 032). Any distortion of
+  low pulses under the 6.0 ns half period (5.903 ns at ss in run 034). Any distortion of
   a 50% clock does, so the rate-switch check with SDF delays fails on it
   while the switch itself cuts no pulse. On run 021's layout OpenSTA puts
   0.084 ns of it in the last three non-inverting stages (a clkbuf_1
@@ -242,7 +259,10 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   electrical repair in the global route's fast-mode session (from run 022)
   took them from 3,887 (run 021) to 2,130 (run 025; 2,139 in run 031), and
   the ECO's repair after the antenna rounds to 1,258 (run 032), whose new
-  buffers, timed without parasitics, lead the 24 capacitance misses; in
+  buffers, timed without parasitics, led the 24 capacitance misses, and the
+  third repair's resized drivers on the extraction of the route after it
+  to 758 (run 034; 12 capacitance misses, led by SRAM outputs, which the
+  ECO does not buffer); in
   run 023 its long-wire repeaters left one net across an SRAM's edge that
   the detailed route could not finish (13 markers), which runs 025 and 027
   did not meet.
@@ -253,18 +273,25 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   cell locked and a reroute of every signal wire from a fresh global
   route, since an incremental route of the repaired nets stuck at 7,138
   markers. Each reroute lengthens other nets, so some nets still break the
-  rule after the last round (228 of 859 in run 032 after two rounds and the
-  last route; 177 of 863 in run 031 after three). A round after the last
-  route, routed from the kept guides, ended at 21 markers in a trial
-  (record of run 032), so none follows it.
+  rule after the last round (232 of 859 in run 034 after two rounds and
+  the ECO's two later routes; 177 of 863 in run 031 after three). Most are
+  the side-area ratio of 400 on met3 of nets without a diode. A round after
+  the last route, routed from the kept guides, ended at 21 markers in a
+  trial (record of run 032), and one before it at 372 markers after
+  10 passes (record of runs 033 to 035), so none follows the rounds.
 - The ECO's reroutes from a fresh global route do not always finish at the
   corner south-east of `front.prefetch.store_high`, where the parser, the
   codeword queue and the decompressor crowd the channel beside the mask
-  tables (design review X15 and X19). Both of run 032's antenna rounds left
-  16 markers on one net there (run 031's last round 18 on another), which
-  the last route from the kept guides cleared. Only that last route falls
-  back, when it ends with markers, to a fresh global route with less
-  capacity round them; that fallback has not yet run in a run.
+  tables (design review X15 and X19). Both antenna rounds of runs 032 and
+  033 left 16 markers on one net there (run 031's last round 18 on
+  another), which the routes from the kept guides cleared. Only the routes
+  from the kept guides fall back, when they end with markers, to a fresh
+  global route. The first fallback in a run was run 035's, whose last route
+  ended with one marker at (1595.8, 487.1) um there; it cut the capacity
+  round the marker with `set_global_routing_region_adjustment`, which took
+  every layer adjustment away (1,198 overflow, 1,121 markers after 10
+  passes), so the fallback now routes globally with the route stage's
+  settings alone, untried in a run.
 - The repair places repeaters on Steiner points over the SRAMs, and the
   legaliser takes them to the nearest site with room, up to 920 um away
   (X12; run 027's worst path lost 1.8 ns so). The long scan links across
@@ -275,20 +302,30 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   and slow mode, each in a session of its own, with a 0.05 ns hold margin;
   after the antenna rounds it repairs again on their extracted wires, with
   `repair_design`, buffering and cloning in fast mode, to a 0.1 ns setup
-  margin, and the last route follows. The second repair's new nets have no
-  wires yet, so it times them without parasitics: in run 032 a clkbuf_1 it
-  added (`wire10471`) took 0.64 ns at 52 fF routed on the worst fast-mode
-  path, and others like it lead the capacitance misses (record of run 032).
+  margin, and a route from the kept guides follows. The second repair's
+  new nets have no wires yet, so it times them without parasitics: in run
+  032 a clkbuf_1 it added (`wire10471`) took 0.64 ns at 52 fF routed on the
+  worst fast-mode path, and others like it led the capacitance misses
+  (record of run 032). From run 034 a third repair runs on the extraction
+  of that route: slew and capacitance repair whose buffers are removed
+  again, so that only its resized drivers stay, then setup by sizing alone
+  and hold, and from run 035 clkbuf_16 for the clock leaves over 0.23 ns
+  at ss; the last route from the kept guides follows. With the electrical
+  repair's 527 buffers kept, that route did not converge in a trial (139
+  markers after about 18 passes), and an antenna round before it (832
+  diodes) left 372 markers after 10 passes (records of runs 033 to 035).
   `repair_design` on the routed block in run 019's era changed 1,403 cells
   for 402 slew misses and doubled the hold buffers (record of runs 019 to
-  021, trial M2); in run 032 it changed 225 cells. The repairs need the
+  021, trial M2); in run 032 it changed 225 cells, and in run 034 the
+  third repair kept 506 resized drivers of it. The repairs need the
   global router's incremental mode started, since without it the first
   resize stopped with a segmentation fault in the router's callback. Shift
   mode gets no `repair_timing`, since its 575 hold buffers in run 020 cost
   slow-mode setup 0.7 ns. From run 027 a session of its own puts a delay
   cell after each fabric-tree register that starts a shift-mode hold miss
   into the compare tree, between the register and its functional loads,
-  and keeps its scan link direct (3 and 7 cells in run 032's two repairs).
+  and keeps its scan link direct (3 and 7 cells in run 032's first two
+  repairs, none in run 034's third).
   Buffers beside the SRAM outputs that exceed their capacitance limit at
   tt and ff are left out, since in run 020 they crowded an SRAM's pin edge
   until the route failed there. Every mode in one session reads hold
