@@ -655,13 +655,72 @@ proc destroy_signal_wires {} {
 # markers after 10 passes (record of runs 033 to 035). On the same block
 # the command gave the same resources when the layer adjustments were set
 # again after it, so it is not used.
+#
+# Before that, a route from the kept guides that ends with a few markers
+# routes again only round them: the wires of every net whose guides pass
+# within window_halo of a marker go, and the router routes those nets again
+# among the kept wires. Run 035's last route ended with one marker on
+# net6925 after 24 passes; a fresh global route moves the worst paths by
+# about 0.5 ns, where the nets round one marker carry few of them.
+set window_halo 10.0
+set window_markers 50
+proc marker_window_nets {report} {
+  global block window_halo
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set boxes {}
+  set number {(-?[0-9.]+)}
+  foreach {all x1 y1 x2 y2} [regexp -all -inline \
+    "bbox = \\( *$number, *$number *\\) - \\( *$number, *$number *\\)" $text] {
+    lappend boxes [list [ord::microns_to_dbu [expr {$x1 - $window_halo}]] [ord::microns_to_dbu [expr {$y1 - $window_halo}]] \
+      [ord::microns_to_dbu [expr {$x2 + $window_halo}]] [ord::microns_to_dbu [expr {$y2 + $window_halo}]]]
+  }
+  if {[llength $boxes] != [regexp -all -line {^violation type:} $text]} {
+    error "eco: [llength $boxes] boxes read for [regexp -all -line {^violation type:} $text] markers in $report"
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set b [$guide getBox]
+      set near 0
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$b xMax] >= $x1 && [$b xMin] <= $x2 && [$b yMax] >= $y1 && [$b yMin] <= $y2} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 proc reroute {name guides} {
-  global grt_iterations
+  global grt_iterations window_markers
   destroy_signal_wires
   if {$guides eq "kept"} {
     set markers [route_until_done $name]
     if {$markers == 0} {
       return 0
+    }
+    if {$markers <= $window_markers} {
+      set nets [marker_window_nets $::env(FLOW_DIR)/reports/5_3_eco_${name}_drc.rpt]
+      foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: route $name again round its $markers markers, wires of [llength $nets] nets destroyed"
+      set markers [route_until_done ${name}_window]
+      if {$markers == 0} {
+        return 0
+      }
     }
     puts "eco: route $name again from a fresh global route, after $markers markers"
     destroy_signal_wires
