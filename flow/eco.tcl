@@ -83,6 +83,214 @@ proc size_clock_leaves {} {
   puts "eco: $sized clock leaves sized up"
 }
 
+# Launch clocks. The tree balancing steps branches down on the placement
+# estimate, and the routed compare tree spreads by 1.6 ns at ss, so some
+# fast-mode misses start on registers whose clock arrives late: in run 034
+# front.codeword_queue.bank_row[13] (5.09 ns, behind clk_cmp_branch_260, a
+# clkbuf_1) and fab_alive_at_cmp (4.93 ns, behind clk_cmp_branch_249, a
+# clkbuf_4, with the capture clocks of its paths about 0.46 ns earlier;
+# design review X21). The fast session of the third repair sizes up the
+# leaves and branches that clock the starts of the paths within
+# close_setup_margin, one size at a time (clkbuf_1 to clkbuf_16), and keeps
+# a change when the worst slack does not fall and the slack under the
+# margin, summed over the ends, rises by 5 ps or more. A branch over a
+# register on a port path is left alone, since sign-off holds those within
+# 0.3 ns of the mean arrival. In the fast session on run 034's 5_3_final
+# block (trial, record of runs 036 and 037) it gave clk_cmp_branch_249 a
+# clkbuf_8 (the ends of fab_alive_at_cmp from -0.30 to -0.24 ns in sum
+# under the margin) and clk_cmp_branch_260 a clkbuf_2 (the worst slack
+# from -0.141 to -0.116 ns); on run 034's final block with sign-off's
+# parasitics the same steps took fast mode from -0.289 ns (9 ends) to
+# -0.263 ns (one end).
+set launch_sizes {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
+proc margin_slack {margin} {
+  set sum 0.0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set sum [expr {$sum + [get_property $path slack] - $margin}]
+  }
+  return $sum
+}
+proc clock_cells_of {register} {
+  set cells {}
+  set pin ""
+  foreach candidate [get_pins -of_objects [get_cells $register]] {
+    if {[get_property $candidate is_register_clock]} {
+      set pin $candidate
+      break
+    }
+  }
+  if {$pin eq ""} {
+    return {}
+  }
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^[a-z_]+_(leaf|branch)_[0-9]+$} [get_full_name $cell]]} {
+      break
+    }
+    lappend cells [get_full_name $cell]
+    set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  }
+  return $cells
+}
+proc size_launch_clocks {margin} {
+  global launch_sizes
+  set port_registers [dict create]
+  # the registers that inputs reach on data pins, and those that start
+  # paths to outputs (the installed OpenROAD has no all_fanout)
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} {
+      lappend ends [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100] {
+    lappend ends [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+  }
+  foreach name $ends {
+    dict set port_registers $name 1
+  }
+  puts "eco: [dict size $port_registers] registers on port paths"
+  set sized 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend starts [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    }
+    set cells {}
+    foreach start [lsort -unique $starts] {
+      lappend cells {*}[clock_cells_of $start]
+    }
+    set kept 0
+    foreach name [lsort -unique $cells] {
+      set inst [get_cells $name]
+      set master [string map {sky130_fd_sc_hd__ {}} [get_property $inst ref_name]]
+      set index [lsearch $launch_sizes $master]
+      if {$index < 0 || $index == [llength $launch_sizes] - 1} {
+        continue
+      }
+      set on_port 0
+      foreach register [dict keys [tree_registers $name/X]] {
+        if {[dict exists $port_registers $register]} {
+          set on_port 1
+          break
+        }
+      }
+      if {$on_port} {
+        continue
+      }
+      # worst_slack_cmd gives seconds, path slacks come in ns
+      set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+      set sum [margin_slack $margin]
+      set bigger [lindex $launch_sizes [expr {$index + 1}]]
+      replace_cell $inst [lindex [get_lib_cells */sky130_fd_sc_hd__$bigger] 0]
+      set new_worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+      set new_sum [margin_slack $margin]
+      set text [format "%s as a %s: worst slack %.3f to %.3f ns, under the margin %.3f to %.3f ns" \
+        $name $bigger $worst $new_worst $sum $new_sum]
+      if {$new_worst >= $worst - 0.001 && $new_sum >= $sum + 0.005} {
+        puts "eco: launch clock $text, kept"
+        incr kept
+      } else {
+        puts "eco: launch clock $text, undone"
+        replace_cell $inst [lindex [get_lib_cells */sky130_fd_sc_hd__$master] 0]
+      }
+    }
+    incr sized $kept
+    if {!$kept} {
+      break
+    }
+  }
+  puts "eco: $sized launch clock sizes kept"
+}
+
+# Drivers over the slew or capacitance limit after the electrical repair's
+# buffers are removed again. That repair resized 506 drivers of run 034's
+# block and buffered the rest; in run 034's sign-off 732 of the 758 slew
+# pins at ss (fast mode) hung on nets whose drivers have bigger masters,
+# the most on the flow's own buffer trees (buf_4 in lib.tcl's buffer_tree:
+# net5433_tree_0_16 with 29 pins, the scan enable trees with up to 22). So
+# each driver of a pin over a limit takes the next bigger master of its
+# kind, in rounds while the misses fall. Clock tree cells (sized by their
+# own steps), SRAMs and ports are left alone.
+proc electrical_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line all pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: electrical report line not read: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc bigger_master {master} {
+  global dont_use
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master all kind drive]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells */${kind}_*] {
+    set name [get_name $cell]
+    if {![regexp "^${kind}_(\[0-9\]+)\$" $name all size] || $size <= $drive} {
+      continue
+    }
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && ($best eq "" || $size < $best_drive)} {
+      set best $cell
+      set best_drive $size
+    }
+  }
+  return $best
+}
+proc size_electrical_drivers {} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set misses [electrical_misses]
+    set drivers {}
+    foreach name $misses {
+      set pin [get_pins $name]
+      if {$pin eq ""} {
+        error "eco: pin $name of the electrical report not found"
+      }
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        set cell_name [get_full_name $cell]
+        if {[regexp {_(leaf|branch|node|trunk)_?[0-9]*$} $cell_name]} {
+          continue
+        }
+        dict set drivers $cell_name 1
+      }
+    }
+    set sized 0
+    foreach cell_name [dict keys $drivers] {
+      set cell [get_cells $cell_name]
+      set bigger [bigger_master [get_property $cell ref_name]]
+      if {$bigger ne ""} {
+        replace_cell $cell $bigger
+        incr sized
+      }
+    }
+    puts "eco: electrical round $round, [llength $misses] pins over a limit, $sized of [dict size $drivers] drivers sized up"
+    if {!$sized} {
+      break
+    }
+  }
+  puts "eco: [llength [electrical_misses]] pins over a limit after the sizing"
+}
+
 # Sessions, each a process of its own, in this order (mk/flow.mk):
 #   ECO_EXTRACT=5_route      parasitics of the routed block, ss and ff
 #   ECO_REPAIR=hold ECO_MODE=fast, slow, shift
@@ -461,6 +669,16 @@ if {[info exists ::env(ECO_REPAIR)]} {
           remove_buffers {*}$cells
         }
         puts "eco: electrical repair's [llength $added] buffers removed again"
+        # The nets that those buffers split and that their removal joined
+        # again lost their parasitics (527 partly annotated drivers on run
+        # 034's block), and the timing fell back to the wire load model: on
+        # run 034's block fab_alive_at_cmp to front.codeword_queue.bank_opcode[3]
+        # read 15.455 ns of arrival there, and 16.012 ns with the extraction
+        # read again, against 16.039 ns at sign-off after the last route. The
+        # nets are the routed ones again, so the extraction is read again.
+        read_spef -corner $mode $flow_dir/${extracted}_ss.spef
+        read_spef -corner ${mode}_ff $flow_dir/${extracted}_ff.spef
+        size_electrical_drivers
         report_modes ${stage}_electrical $mode
       }
       repair_timing -setup -setup_margin $close_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
@@ -472,6 +690,9 @@ if {[info exists ::env(ECO_REPAIR)]} {
       }
       repair_timing -setup -setup_margin $close_setup_margin -skip_buffer_removal \
         -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
+    }
+    if {$phase eq "size" && $mode eq "fast"} {
+      size_launch_clocks $close_setup_margin
     }
     repair_timing -hold -hold_margin $hold_margin -verbose
     if {$phase eq "size" && $mode eq "fast"} {
