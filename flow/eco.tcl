@@ -726,13 +726,16 @@ if {[info exists ::env(ECO_FINAL)]} {
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not touched; that net's wires go too and it runs again.
 # Returns the router's markers, counted in its report.
-proc route_until_done {name} {
+proc route_until_done {name {iterations ""}} {
   global block droute_iterations session_log
+  if {$iterations eq ""} {
+    set iterations $droute_iterations
+  }
   set log $session_log
   set report $::env(FLOW_DIR)/reports/5_3_eco_${name}_drc.rpt
   for {set attempt 1} {1} {incr attempt} {
     file delete $report
-    if {![catch {detailed_route -droute_end_iter $droute_iterations -output_drc $report -verbose 1} message]} {
+    if {![catch {detailed_route -droute_end_iter $iterations -output_drc $report -verbose 1} message]} {
       set markers 0
       if {[file exists $report]} {
         set file [open $report]
@@ -877,71 +880,22 @@ proc destroy_signal_wires {} {
 # the command gave the same resources when the layer adjustments were set
 # again after it, so it is not used.
 #
-# Before that, a route from the kept guides that ends with a few markers
-# routes again only round them: the wires of every net whose guides pass
-# within window_halo of a marker go, and the router routes those nets again
-# among the kept wires. Run 035's last route ended with one marker on
-# net6925 after 24 passes; a fresh global route moves the worst paths by
-# about 0.5 ns, where the nets round one marker carry few of them.
-set window_halo 10.0
-set window_markers 50
-proc marker_window_nets {report} {
-  global block window_halo
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set boxes {}
-  set number {(-?[0-9.]+)}
-  foreach {all x1 y1 x2 y2} [regexp -all -inline \
-    "bbox = \\( *$number, *$number *\\) - \\( *$number, *$number *\\)" $text] {
-    lappend boxes [list [ord::microns_to_dbu [expr {$x1 - $window_halo}]] [ord::microns_to_dbu [expr {$y1 - $window_halo}]] \
-      [ord::microns_to_dbu [expr {$x2 + $window_halo}]] [ord::microns_to_dbu [expr {$y2 + $window_halo}]]]
-  }
-  if {[llength $boxes] != [regexp -all -line {^violation type:} $text]} {
-    error "eco: [llength $boxes] boxes read for [regexp -all -line {^violation type:} $text] markers in $report"
-  }
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      set b [$guide getBox]
-      set near 0
-      foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        if {[$b xMax] >= $x1 && [$b xMin] <= $x2 && [$b yMax] >= $y1 && [$b yMin] <= $y2} {
-          set near 1
-          break
-        }
-      }
-      if {$near} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-
+# A route from the kept guides gets more passes than the others
+# (kept_route_iterations): the router stops at the first pass without a
+# marker, and run 035's last route still went from 3 markers to 1 over its
+# passes 16 to 23. Routing only the nets round the markers again among the
+# kept wires (every net whose guides passed within 10 um of one) did not
+# converge: on run 036's last route, with its one marker, the wires of 77
+# nets went, and the router began at 1,442 markers and still had 137 after
+# 11 passes (record of runs 036 and 037).
+set kept_route_iterations 40
 proc reroute {name guides} {
-  global grt_iterations window_markers
+  global grt_iterations kept_route_iterations
   destroy_signal_wires
   if {$guides eq "kept"} {
-    set markers [route_until_done $name]
+    set markers [route_until_done $name $kept_route_iterations]
     if {$markers == 0} {
       return 0
-    }
-    if {$markers <= $window_markers} {
-      set nets [marker_window_nets $::env(FLOW_DIR)/reports/5_3_eco_${name}_drc.rpt]
-      foreach net $nets {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: route $name again round its $markers markers, wires of [llength $nets] nets destroyed"
-      set markers [route_until_done ${name}_window]
-      if {$markers == 0} {
-        return 0
-      }
     }
     puts "eco: route $name again from a fresh global route, after $markers markers"
     destroy_signal_wires
