@@ -303,7 +303,9 @@ proc size_electrical_drivers {} {
 #   ECO_EXTRACT=5_3_final    parasitics of that route
 #   ECO_REPAIR=size ECO_MODE=fast, slow, shift
 #                            sizing (no new net but for hold) and hold on them
-#   ECO_LAST=1               the last route and antenna check -> 5_3_eco
+#   ECO_LAST=1               the last route and antenna check -> 5_3_last
+#   ECO_ANTENNA=1            an antenna round on it, routed from the kept
+#                            guides, kept only if its route is clean -> 5_3_eco
 set repair_inputs {hold 5_route close 5_3_antenna size 5_3_final}
 set flow_dir $::env(FLOW_DIR)
 if {[info exists ::env(ECO_EXTRACT)]} {
@@ -318,6 +320,8 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   }
 } elseif {[info exists ::env(ECO_FINAL)]} {
   set block_db $flow_dir/5_3_close_[lindex $hold_modes end].odb
+} elseif {[info exists ::env(ECO_ANTENNA)]} {
+  set block_db $flow_dir/5_3_last.odb
 } elseif {[info exists ::env(ECO_LAST)]} {
   set block_db $flow_dir/5_3_size_[lindex $hold_modes end].odb
 } else {
@@ -717,6 +721,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 remove_fillers
 if {[info exists ::env(ECO_FINAL)]} {
   set session_log $flow_dir/logs/5_3_eco_final.log
+} elseif {[info exists ::env(ECO_ANTENNA)]} {
+  set session_log $flow_dir/logs/5_3_eco_antenna_last.log
 } elseif {[info exists ::env(ECO_LAST)]} {
   set session_log $flow_dir/logs/5_3_eco_last.log
 } else {
@@ -892,6 +898,10 @@ set kept_route_iterations 40
 proc reroute {name guides} {
   global grt_iterations kept_route_iterations
   destroy_signal_wires
+  if {$guides eq "kept_only"} {
+    # no fallback: the caller keeps or drops the result
+    return [route_until_done $name $kept_route_iterations]
+  }
   if {$guides eq "kept"} {
     set markers [route_until_done $name $kept_route_iterations]
     if {$markers == 0} {
@@ -911,6 +921,7 @@ proc reroute {name guides} {
 # repair, in place of run 031's three.
 proc antenna_rounds {rounds name guides} {
   global block
+  set markers 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_${name}_antenna_$round.txt]
     if {![string is integer -strict $violations]} {
@@ -940,8 +951,9 @@ proc antenna_rounds {rounds name guides} {
     unlock $locked
     global_connect
     global_route -end_incremental
-    reroute ${name}_$round $guides
+    set markers [reroute ${name}_$round $guides]
   }
+  return $markers
 }
 
 if {[info exists ::env(ECO_FINAL)]} {
@@ -958,11 +970,33 @@ if {[info exists ::env(ECO_FINAL)]} {
 } elseif {[info exists ::env(ECO_LAST)]} {
   # The size sessions' changes, routed the same way.
   reroute last kept
-  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
+  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_last_antenna.txt
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
   check_placement -verbose
-  write_db $::env(FLOW_DIR)/5_3_eco.odb
+  write_db $::env(FLOW_DIR)/5_3_last.odb
+} elseif {[info exists ::env(ECO_ANTENNA)]} {
+  # One antenna round on the last route, its nets routed again from the
+  # kept guides. Run 034's last route left 232 nets over an antenna ratio;
+  # the rounds before the second repair route from a fresh global route,
+  # which moves the worst paths by about 0.5 ns, and the repairs after them
+  # add nets that break the ratio again. A round routed from the kept
+  # guides after run 032's last route ended at 21 markers after 24 passes
+  # (record of run 032); it now has up to kept_route_iterations passes.
+  # Its result is kept only if its route is clean; otherwise the last
+  # route's block stands as it was, and its antenna misses with it.
+  set markers [antenna_rounds 1 last_antenna kept_only]
+  if {$markers == 0} {
+    check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    global_connect
+    check_placement -verbose
+    write_db $::env(FLOW_DIR)/5_3_eco.odb
+  } else {
+    puts "eco: the antenna round's route ended with $markers markers, the last route's block stands"
+    file copy -force $::env(FLOW_DIR)/reports/5_3_last_antenna.txt $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
+    file copy -force $::env(FLOW_DIR)/5_3_last.odb $::env(FLOW_DIR)/5_3_eco.odb
+  }
 } else {
   antenna_rounds 2 antenna fresh
   check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_antenna.txt
