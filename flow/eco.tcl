@@ -303,9 +303,7 @@ proc size_electrical_drivers {} {
 #   ECO_EXTRACT=5_3_final    parasitics of that route
 #   ECO_REPAIR=size ECO_MODE=fast, slow, shift
 #                            sizing (no new net but for hold) and hold on them
-#   ECO_LAST=1               the last route and antenna check -> 5_3_last
-#   ECO_ANTENNA=1            an antenna round on it, routed from the kept
-#                            guides, kept only if its route is clean -> 5_3_eco
+#   ECO_LAST=1               the last route and antenna check -> 5_3_eco
 set repair_inputs {hold 5_route close 5_3_antenna size 5_3_final}
 set flow_dir $::env(FLOW_DIR)
 if {[info exists ::env(ECO_EXTRACT)]} {
@@ -320,8 +318,6 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   }
 } elseif {[info exists ::env(ECO_FINAL)]} {
   set block_db $flow_dir/5_3_close_[lindex $hold_modes end].odb
-} elseif {[info exists ::env(ECO_ANTENNA)]} {
-  set block_db $flow_dir/5_3_last.odb
 } elseif {[info exists ::env(ECO_LAST)]} {
   set block_db $flow_dir/5_3_size_[lindex $hold_modes end].odb
 } else {
@@ -721,8 +717,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 remove_fillers
 if {[info exists ::env(ECO_FINAL)]} {
   set session_log $flow_dir/logs/5_3_eco_final.log
-} elseif {[info exists ::env(ECO_ANTENNA)]} {
-  set session_log $flow_dir/logs/5_3_eco_antenna_last.log
 } elseif {[info exists ::env(ECO_LAST)]} {
   set session_log $flow_dir/logs/5_3_eco_last.log
 } else {
@@ -732,16 +726,13 @@ if {[info exists ::env(ECO_FINAL)]} {
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not touched; that net's wires go too and it runs again.
 # Returns the router's markers, counted in its report.
-proc route_until_done {name {iterations ""}} {
+proc route_until_done {name} {
   global block droute_iterations session_log
-  if {$iterations eq ""} {
-    set iterations $droute_iterations
-  }
   set log $session_log
   set report $::env(FLOW_DIR)/reports/5_3_eco_${name}_drc.rpt
   for {set attempt 1} {1} {incr attempt} {
     file delete $report
-    if {![catch {detailed_route -droute_end_iter $iterations -output_drc $report -verbose 1} message]} {
+    if {![catch {detailed_route -droute_end_iter $droute_iterations -output_drc $report -verbose 1} message]} {
       set markers 0
       if {[file exists $report]} {
         set file [open $report]
@@ -886,24 +877,21 @@ proc destroy_signal_wires {} {
 # the command gave the same resources when the layer adjustments were set
 # again after it, so it is not used.
 #
-# A route from the kept guides gets more passes than the others
-# (kept_route_iterations): the router stops at the first pass without a
-# marker, and run 035's last route still went from 3 markers to 1 over its
-# passes 16 to 23. Routing only the nets round the markers again among the
-# kept wires (every net whose guides passed within 10 um of one) did not
-# converge: on run 036's last route, with its one marker, the wires of 77
-# nets went, and the router began at 1,442 markers and still had 137 after
-# 11 passes (record of runs 036 and 037).
-set kept_route_iterations 40
+# Tried after run 035 and not kept (record of runs 036 to 038): routing
+# again only the nets round the markers among the kept wires (run 036: the
+# wires of 77 nets round its one marker destroyed, 1,442 markers at the
+# first pass and 137 after 10); up to 40 passes for the routes from the kept
+# guides, which changes the router's order of passes (with 40 allowed,
+# passes 12 to 18 were all of the optimization kind, where with 24 the
+# guides and stubborn tiles kinds begin at pass 12), so that a route that
+# converged with 24 does not run the same; and one antenna round after the
+# last route, routed from the kept guides (run 038: 713 diodes on 222 nets,
+# 145 markers from pass 12 to 15 and 314 at pass 17, stopped).
 proc reroute {name guides} {
-  global grt_iterations kept_route_iterations
+  global grt_iterations
   destroy_signal_wires
-  if {$guides eq "kept_only"} {
-    # no fallback: the caller keeps or drops the result
-    return [route_until_done $name $kept_route_iterations]
-  }
   if {$guides eq "kept"} {
-    set markers [route_until_done $name $kept_route_iterations]
+    set markers [route_until_done $name]
     if {$markers == 0} {
       return 0
     }
@@ -921,7 +909,6 @@ proc reroute {name guides} {
 # repair, in place of run 031's three.
 proc antenna_rounds {rounds name guides} {
   global block
-  set markers 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_${name}_antenna_$round.txt]
     if {![string is integer -strict $violations]} {
@@ -951,9 +938,8 @@ proc antenna_rounds {rounds name guides} {
     unlock $locked
     global_connect
     global_route -end_incremental
-    set markers [reroute ${name}_$round $guides]
+    reroute ${name}_$round $guides
   }
-  return $markers
 }
 
 if {[info exists ::env(ECO_FINAL)]} {
@@ -970,33 +956,11 @@ if {[info exists ::env(ECO_FINAL)]} {
 } elseif {[info exists ::env(ECO_LAST)]} {
   # The size sessions' changes, routed the same way.
   reroute last kept
-  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_last_antenna.txt
+  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
   check_placement -verbose
-  write_db $::env(FLOW_DIR)/5_3_last.odb
-} elseif {[info exists ::env(ECO_ANTENNA)]} {
-  # One antenna round on the last route, its nets routed again from the
-  # kept guides. Run 034's last route left 232 nets over an antenna ratio;
-  # the rounds before the second repair route from a fresh global route,
-  # which moves the worst paths by about 0.5 ns, and the repairs after them
-  # add nets that break the ratio again. A round routed from the kept
-  # guides after run 032's last route ended at 21 markers after 24 passes
-  # (record of run 032); it now has up to kept_route_iterations passes.
-  # Its result is kept only if its route is clean; otherwise the last
-  # route's block stands as it was, and its antenna misses with it.
-  set markers [antenna_rounds 1 last_antenna kept_only]
-  if {$markers == 0} {
-    check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
-    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-    global_connect
-    check_placement -verbose
-    write_db $::env(FLOW_DIR)/5_3_eco.odb
-  } else {
-    puts "eco: the antenna round's route ended with $markers markers, the last route's block stands"
-    file copy -force $::env(FLOW_DIR)/reports/5_3_last_antenna.txt $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
-    file copy -force $::env(FLOW_DIR)/5_3_last.odb $::env(FLOW_DIR)/5_3_eco.odb
-  }
+  write_db $::env(FLOW_DIR)/5_3_eco.odb
 } else {
   antenna_rounds 2 antenna fresh
   check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_antenna.txt
