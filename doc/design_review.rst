@@ -962,7 +962,7 @@ in it (record of run 032).
        ``repair_design`` on the extracted wires before its setup and hold
        repair.
      - Sign-off check electrical.
-     - improved, open: run 032 had 1,258 slew pins at ss (run 031: 2,139); the repair's new clkbuf_1 buffers, sized on nets without parasitics, lead the 24 capacitance pins (wire10502, 153.5 fF against 81.49 fF) and sit on the fast mode's worst path (wire10471); run 034's third repair, on the extraction of the route after the second, kept 506 resized drivers of its electrical repair and removed its buffers again: 758 slew pins and 12 capacitance pins at ss (X20), the capacitance misses now led by SRAM outputs
+     - improved, open: run 032 had 1,258 slew pins at ss (run 031: 2,139); the repair's new clkbuf_1 buffers, sized on nets without parasitics, lead the 24 capacitance pins (wire10502, 153.5 fF against 81.49 fF) and sit on the fast mode's worst path (wire10471); run 034's third repair, on the extraction of the route after the second, kept 506 resized drivers of its electrical repair and removed its buffers again: 758 slew pins and 12 capacitance pins at ss (X20), the capacitance misses now led by SRAM outputs; run 037's third repair reads the extraction again after removing those buffers and sizes up each driver over a limit: 320 slew pins and 10 capacitance pins at ss (X23)
    * - X19
      - Found by reading the markers of run 031's last reroute and of run
        032's two antenna rounds: one net between two long-wire repeaters
@@ -978,7 +978,7 @@ in it (record of run 032).
        rounds keep no such fallback. Room at the corner itself waits for
        X12.
      - Sign-off checks routing, drc and lvs.
-     - open: both antenna rounds of run 032 ended with 16 markers on net8425; its last route from the kept guides ended with none, so the fallback did not run, and routing, DRC and LVS passed; run 033's antenna rounds ended the same, and run 034's two routes from the kept guides with none; run 035's last route ended with one marker on net6925 there, and its fallback with the capacity cut did not converge (X22)
+     - open: both antenna rounds of run 032 ended with 16 markers on net8425; its last route from the kept guides ended with none, so the fallback did not run, and routing, DRC and LVS passed; run 033's antenna rounds ended the same, and run 034's two routes from the kept guides with none; run 035's last route ended with one marker on net6925 there, and its fallback with the capacity cut did not converge (X22); run 036's last route ended with that marker again, and routing again only the nets round it did not converge (X24); run 037's last route ended with none
 
 Review of run 034
 ~~~~~~~~~~~~~~~~~
@@ -1011,7 +1011,7 @@ each read from the reports named in it (record of runs 033 to 035).
        nets and repairs hold; the last route from the kept guides follows.
        No antenna round precedes it.
      - Sign-off checks routing, slack and electrical.
-     - improved, open: in the flow from run 034, whose last route ended with no marker after 17 passes; fast-mode setup -0.29 ns at sign-off (run 032: -0.55 ns), 758 slew pins at ss (run 032: 1,258); the clocks check failed on one leaf at 152.2 ps at tt, which the third repair sizes from 73860a2 (run 035, stopped in its last route's fallback, X22)
+     - improved, open: in the flow from run 034, whose last route ended with no marker after 17 passes; fast-mode setup -0.29 ns at sign-off (run 032: -0.55 ns), 758 slew pins at ss (run 032: 1,258); the clocks check failed on one leaf at 152.2 ps at tt, which the third repair sizes from 73860a2 (run 035, stopped in its last route's fallback, X22); run 037, with the leaf sizing and X23's fixes, passes the clocks check (139.6 ps), its last route ended with no marker after 20 passes, and one antenna round after it did not converge (X25)
    * - X21
      - Found by reading run 034's worst paths at the third repair: from
        ``fab_alive_at_cmp`` 12 logic gates and 11 buffers (11.1 ns at ss
@@ -1028,7 +1028,7 @@ each read from the reports named in it (record of runs 033 to 035).
        of the logic needs the RTL, which changes only with a report as the
        reason.
      - Sign-off check slack; own check clock-tree.
-     - open
+     - improved, open: X23 found why the third repair read these paths with time to spare; from run 037 it reads them on the extraction and sizes up their launch branch (``clk_cmp_branch_249`` a clkbuf_8), and they meet setup at sign-off; the bank rows to the hold length miss by 0.19 ns on one endpoint
    * - X22
      - Found by reading the global route report of run 035's fallback
        route: after its last route from the kept guides ended with one
@@ -1044,7 +1044,70 @@ each read from the reports named in it (record of runs 033 to 035).
      - From 60177b1 the fallback routes globally with the
        route stage's settings alone (X19).
      - Sign-off checks routing, drc and lvs.
-     - open: not yet used in a run
+     - open: not yet used in a run (run 037's last route ended with no marker)
+
+Review of runs 036 to 038
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trials on run 034's blocks and runs 036 to 038 gave three findings, each
+read from the reports and logs named in it (record of runs 036 to 038).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X23
+     - Found by timing one path in a trial of the third repair's fast
+       session on run 034's ``5_3_final`` block: once the electrical
+       repair's 527 buffers were removed again, the 527 nets that they
+       had split lost the extraction and were timed with the library's
+       wire load model (EST-0027). ``fab_alive_at_cmp`` to
+       ``front.codeword_queue.bank_opcode[3]`` read 15.455 ns of arrival
+       there, 16.012 ns with the extraction read again, and 16.039 ns at
+       run 034's sign-off after the last route. This is why the third
+       repair read X21's paths with time to spare.
+     - high
+     - From 8827992 the fast session reads the extraction again after the
+       buffers' removal, then sizes up each driver over a slew or
+       capacitance limit to the next master of its kind, sizes for setup,
+       and sizes up the leaves and branches that clock the starts of paths
+       within the margin where the worst slack holds and the slack under
+       the margin rises.
+     - Sign-off checks slack and electrical.
+     - improved, open: run 037 -0.19 ns on one endpoint (run 034: -0.29
+       ns on 9), the session reading -0.12 ns before the last route; 320
+       slew pins at ss (run 034: 758)
+   * - X24
+     - Found by reading run 036's last session: its last route ended as
+       run 035's with one marker after 24 passes, and routing again only
+       the 77 nets whose guides passed within 10 um of it, among the kept
+       wires, began at 1,442 markers and still had 137 after 10 passes.
+       Allowing 40 passes changed the order of the router's passes (run
+       038: passes 12 to 18 all of the optimization kind, where with 24
+       the guides and stubborn tiles kinds begin at pass 12).
+     - medium
+     - Both reverted (8bf1b77): the fallback is 60177b1's fresh global
+       route with the route stage's settings, untried in a run. Run 037's
+       last route ended with no marker.
+     - Sign-off checks routing, drc and lvs.
+     - open
+   * - X25
+     - Found by run 038: one antenna round on run 037's last route (713
+       diodes on 222 nets), routed again from the kept guides, had 145
+       markers from pass 12 to 15 and 314 at pass 17, and was stopped.
+     - medium
+     - Reverted (8bf1b77); no antenna round follows the rounds before the
+       second repair. A repair that places diodes without rerouting every
+       wire has not been found (run 017's incremental route stuck at 7,138
+       markers).
+     - Sign-off check antenna.
+     - open: 222 nets in run 037
 
 Bench runs
 ----------

@@ -96,7 +96,7 @@ proc size_clock_leaves {} {
 # margin, summed over the ends, rises by 5 ps or more. A branch over a
 # register on a port path is left alone, since sign-off holds those within
 # 0.3 ns of the mean arrival. In the fast session on run 034's 5_3_final
-# block (trial, record of runs 036 and 037) it gave clk_cmp_branch_249 a
+# block (trial, record of runs 036 to 038) it gave clk_cmp_branch_249 a
 # clkbuf_8 (the ends of fab_alive_at_cmp from -0.30 to -0.24 ns in sum
 # under the margin) and clk_cmp_branch_260 a clkbuf_2 (the worst slack
 # from -0.141 to -0.116 ns); on run 034's final block with sign-off's
