@@ -136,8 +136,7 @@ proc clock_cells_of {register} {
   }
   return $cells
 }
-proc size_launch_clocks {margin} {
-  global launch_sizes
+proc port_path_registers {} {
   set port_registers [dict create]
   # the registers that inputs reach on data pins, and those that start
   # paths to outputs (the installed OpenROAD has no all_fanout)
@@ -155,6 +154,11 @@ proc size_launch_clocks {margin} {
     dict set port_registers $name 1
   }
   puts "eco: [dict size $port_registers] registers on port paths"
+  return $port_registers
+}
+proc size_launch_clocks {margin} {
+  global launch_sizes
+  set port_registers [port_path_registers]
   set sized 0
   for {set round 1} {$round <= 4} {incr round} {
     set starts {}
@@ -289,6 +293,110 @@ proc size_electrical_drivers {} {
     }
   }
   puts "eco: [llength [electrical_misses]] pins over a limit after the sizing"
+}
+
+# Capture clocks. An end that still misses setup after the sizing and the
+# launch clocks gets a clock delay cell between its leaf and its clock pin
+# (insert_buffer -load_pins), the one of capture_delay_cells that gains
+# the most, where the worst slack does not fall and the slack under the
+# margin rises by 5 ps or more; each cell tried is taken out again by the
+# database. The hold repair that follows mends the paths into the end.
+# Ends on port paths are left alone. In run 037 the one end left,
+# front.decompressor.hold_length[7], launched 0.80 ns after its capture
+# clock's early arrival through a mux4_4 and an o21ai_4 that sizing cannot
+# grow. In the fast session on run 034's 5_3_final block (trial, record of
+# runs 036 to 039) a clkbuf_1 took the worst slack from -0.116 to +0.068
+# ns, and a clkdlybuf4s15_1 or a clkdlybuf4s25_1 to +0.109 ns (the next
+# end); the clkdlybuf4s15_1 was kept.
+set capture_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+# takes an inserted buffer out again by the database: remove_buffers stops
+# on the global router's incremental mode here (GRT-0703)
+proc clock_buffer_of {register pin_name} {
+  global block
+  set reg [$block findInst $register]
+  if {$reg eq "NULL"} {
+    set reg [$block findInst [string map {[ \\[ ] \\]} $register]]
+  }
+  set net [[$reg findITerm $pin_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco: no driver on the clock pin of $register"
+}
+proc undo_clock_buffer {register pin_name} {
+  set inst [clock_buffer_of $register $pin_name]
+  set out_net [[$inst findITerm X] getNet]
+  set in_net [[$inst findITerm A] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+proc delay_capture_clocks {margin} {
+  global capture_delay_cells block
+  set port_registers [port_path_registers]
+  set delayed 0
+  set tried {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+      set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+      if {[lsearch -exact $tried $name] < 0 && ![dict exists $port_registers $name]} {
+        lappend ends $name
+      }
+    }
+    set kept 0
+    foreach name [lsort -unique $ends] {
+      lappend tried $name
+      set pin ""
+      foreach candidate [get_pins -of_objects [get_cells $name]] {
+        if {[get_property $candidate is_register_clock]} {
+          set pin $candidate
+        }
+      }
+      if {$pin eq ""} {
+        continue
+      }
+      set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+      set sum [margin_slack $margin]
+      set best ""
+      set best_sum $sum
+      set index 0
+      foreach master $capture_delay_cells {
+        set buffer_name capture_delay_${delayed}_$index
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [get_nets -of_objects $pin] \
+          -load_pins [list $pin] -buffer_name $buffer_name -net_name ${buffer_name}_net
+        set new_worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+        set new_sum [margin_slack $margin]
+        puts [format "eco: capture clock of %s behind a %s: worst slack %.3f to %.3f ns, under the margin %.3f to %.3f ns" \
+          $name $master $worst $new_worst $sum $new_sum]
+        undo_clock_buffer $name [get_property $pin lib_pin_name]
+        if {$new_worst >= $worst - 0.001 && $new_sum >= $best_sum + 0.005} {
+          set best $master
+          set best_sum $new_sum
+        }
+        incr index
+      }
+      if {$best ne ""} {
+        set buffer_name capture_delay_$delayed
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$best] 0] -net [get_nets -of_objects $pin] \
+          -load_pins [list $pin] -buffer_name $buffer_name -net_name ${buffer_name}_net
+        puts "eco: capture clock of $name behind a $best, kept"
+        incr delayed
+        incr kept
+      }
+    }
+    if {!$kept} {
+      break
+    }
+  }
+  puts "eco: $delayed capture clocks delayed"
 }
 
 # Sessions, each a process of its own, in this order (mk/flow.mk):
@@ -693,6 +801,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
     }
     if {$phase eq "size" && $mode eq "fast"} {
       size_launch_clocks $close_setup_margin
+      delay_capture_clocks $close_setup_margin
     }
     repair_timing -hold -hold_margin $hold_margin -verbose
     if {$phase eq "size" && $mode eq "fast"} {
