@@ -1028,7 +1028,7 @@ each read from the reports named in it (record of runs 033 to 035).
        of the logic needs the RTL, which changes only with a report as the
        reason.
      - Sign-off check slack; own check clock-tree.
-     - improved, open: X23 found why the third repair read these paths with time to spare; from run 037 it reads them on the extraction and sizes up their launch branch (``clk_cmp_branch_249`` a clkbuf_8), and they meet setup at sign-off; the bank rows to the hold length miss by 0.19 ns on one endpoint
+     - closed: X23 found why the third repair read these paths with time to spare; from run 037 it reads them on the extraction and sizes up their launch branch (``clk_cmp_branch_249`` a clkbuf_8), and they meet setup at sign-off; the bank rows to the hold length missed by 0.19 ns on one endpoint in run 037, which X26 answered; closed in run 039, whose worst path, from ``fab_alive_at_cmp``, meets setup by 0.2 ps
    * - X22
      - Found by reading the global route report of run 035's fallback
        route: after its last route from the kept guides ended with one
@@ -1046,11 +1046,12 @@ each read from the reports named in it (record of runs 033 to 035).
      - Sign-off checks routing, drc and lvs.
      - open: not yet used in a run (run 037's last route ended with no marker)
 
-Review of runs 036 to 038
+Review of runs 036 to 039
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Trials on run 034's blocks and runs 036 to 038 gave three findings, each
-read from the reports and logs named in it (record of runs 036 to 038).
+Trials on run 034's blocks, runs 036 to 039 and run 037's sign-off gave
+four findings, each
+read from the reports and logs named in it (record of runs 036 to 039).
 
 .. list-table::
    :header-rows: 1
@@ -1080,9 +1081,10 @@ read from the reports and logs named in it (record of runs 036 to 038).
        within the margin where the worst slack holds and the slack under
        the margin rises.
      - Sign-off checks slack and electrical.
-     - improved, open: run 037 -0.19 ns on one endpoint (run 034: -0.29
-       ns on 9), the session reading -0.12 ns before the last route; 320
-       slew pins at ss (run 034: 758)
+     - improved: run 037 -0.19 ns on one endpoint (run 034: -0.29 ns
+       on 9), the session reading -0.12 ns before the last route, and
+       with X26 run 039 +0.0002 ns; electrical open: 320 slew pins at ss
+       in run 037 and 353 in run 039 (run 034: 758)
    * - X24
      - Found by reading run 036's last session: its last route ended as
        run 035's with one marker after 24 passes, and routing again only
@@ -1107,7 +1109,23 @@ read from the reports and logs named in it (record of runs 036 to 038).
        wire has not been found (run 017's incremental route stuck at 7,138
        markers).
      - Sign-off check antenna.
-     - open: 222 nets in run 037
+     - open: 222 nets in run 037, 228 in run 039
+   * - X26
+     - Found by reading run 037's worst path: the one end left,
+       ``front.decompressor.hold_length[7]``, misses by 0.19 ns through a
+       mux4_4 (1.78 ns) and an o21ai_4 (1.01 ns at 99 fF) that sizing
+       cannot grow, launched behind ``clk_cmp_branch_260`` 0.80 ns after
+       its capture clock's early arrival; a bigger launch branch made the
+       worst slack fall, and a buffering ``repair_timing`` in the session
+       stopped with RSZ-0074 (trial).
+     - high
+     - From 3651d50 an end that still misses after the sizing and the
+       launch clocks gets a clock delay cell before its clock pin where
+       the worst slack holds and the slack under the margin rises; the
+       hold repair follows.
+     - Sign-off check slack.
+     - closed in run 039: fast-mode setup +0.0002 ns at sign-off (+0.109
+       ns in the session before the last route), hold +0.014 ns
 
 Bench runs
 ----------

@@ -96,7 +96,7 @@ proc size_clock_leaves {} {
 # margin, summed over the ends, rises by 5 ps or more. A branch over a
 # register on a port path is left alone, since sign-off holds those within
 # 0.3 ns of the mean arrival. In the fast session on run 034's 5_3_final
-# block (trial, record of runs 036 to 038) it gave clk_cmp_branch_249 a
+# block (trial, record of runs 036 to 039) it gave clk_cmp_branch_249 a
 # clkbuf_8 (the ends of fab_alive_at_cmp from -0.30 to -0.24 ns in sum
 # under the margin) and clk_cmp_branch_260 a clkbuf_2 (the worst slack
 # from -0.141 to -0.116 ns); on run 034's final block with sign-off's
@@ -986,7 +986,7 @@ proc destroy_signal_wires {} {
 # the command gave the same resources when the layer adjustments were set
 # again after it, so it is not used.
 #
-# Tried after run 035 and not kept (record of runs 036 to 038): routing
+# Tried after run 035 and not kept (record of runs 036 to 039): routing
 # again only the nets round the markers among the kept wires (run 036: the
 # wires of 77 nets round its one marker destroyed, 1,442 markers at the
 # first pass and 137 after 10); up to 40 passes for the routes from the kept

@@ -1,12 +1,12 @@
-Runs 036 to 038: the third repair on its own extraction, launch clocks, and an antenna round after the last route
-===================================================================================================================
+Runs 036 to 039: the third repair on its own extraction, launch and capture clocks, and an antenna round after the last route
+===============================================================================================================================
 
 Run 034 missed fast-mode setup by 0.29 ns on 9 endpoints at sign-off,
 failed the clocks check on one leaf (152.2 ps at tt), and left 758 pins
 over the slew limit at ss and 232 nets over an antenna ratio. Run 035,
 with the leaf sizing of 73860a2, stopped in its last route's fallback.
 Figures are at ss in fast mode unless named. Trials were run outside the
-flow at the thread counts named; runs 036 to 038 are the flow at eight
+flow at the thread counts named; runs 036 to 039 are the flow at eight
 threads.
 
 Cause: the third repair timed joined nets with the wire load model
@@ -19,8 +19,9 @@ buffers (527 on 736 nets) and removes them again. The nets that a buffer
 split and that its removal joined again keep their names and pins, but
 they lose the extraction that the session read: OpenROAD then times them
 with the library's wire load model (EST-0027 in the session's log).
-A trial on run 034's ``5_3_final`` block (4 threads, the session's own
-steps with the extraction of that block) timed ``fab_alive_at_cmp`` to
+Trials on run 034's ``5_3_final`` block (2 and 4 threads; the session's
+electrical repair and buffer removal on the extraction of that block,
+without its incremental global route) timed ``fab_alive_at_cmp`` to
 ``front.codeword_queue.bank_opcode[3]``:
 
 .. list-table::
@@ -66,6 +67,15 @@ repair's buffers are removed:
    on a port path (507 registers) is left alone;
 5. repairs hold, and sizes the clock leaves over 0.23 ns at ss (73860a2).
 
+From 3651d50 an end that still misses setup after step 4 gets a clock delay
+cell between its leaf and its clock pin (``insert_buffer -load_pins``): of
+a clkbuf_1, a clkdlybuf4s15_1 and a clkdlybuf4s25_1, the one that gains
+the most, where the worst slack does not fall and the slack under the
+margin rises by 5 ps or more. Each cell tried is taken out again through
+the database, since ``remove_buffers`` stopped there on the incremental
+global route (GRT-0703). Ends on port paths are left alone, and the hold
+repair follows.
+
 From fc38d6d a route from the kept guides gets up to 40 passes (the router
 stops at the first clean one), in place of the reroute round the markers
 that run 036 tried (below). From 9cae248 a last session puts one antenna
@@ -104,6 +114,19 @@ Trials on run 034's blocks
        ``clk_cmp_branch_260`` as a clkbuf_2, -0.116 ns on one endpoint.
        Slow and shift sessions changed no cell. The same figures came in
        run 037 at eight threads.
+   * - The same with one more ``repair_timing`` after the launch clocks
+       that may buffer (4 threads)
+     - It stopped with RSZ-0074 (no tree from the global routes for
+       ``gain965/X``), after RSZ-0075 on the drivers of the worst path.
+       With ``-sequence "split,clone"`` it changed no cell.
+   * - The same with a clock delay cell before the clock pin of the end
+       left (3651d50; 4 threads)
+     - ``front.decompressor.hold_length[7]``: a clkbuf_1 took the worst
+       slack from -0.116 to +0.068 ns, a clkdlybuf4s15_1 or a
+       clkdlybuf4s25_1 to +0.109 ns (the next end), and the
+       clkdlybuf4s15_1 was kept; 2 hold buffers followed, as before. The
+       first attempt took the cells tried out again with
+       ``remove_buffers``, which stopped with GRT-0703.
 
 Run 036
 -------
@@ -224,22 +247,92 @@ diodes on the 222 nets. The route from the kept guides began at 37,980
 markers, had 392 after 6 passes, 145 from pass 12 to pass 15, 142 at pass
 16 and 314 at pass 17, with about 3 to 4 minutes a pass by then, and run
 038 was stopped. Its passes 12 to 18 were all of the optimization kind
-(X24). The session was reverted (8bf1b77), so run 037 stays the current
+(X24). The session was reverted (8bf1b77), and run 037 stayed the current
+layout until run 039.
+
+Run 039
+-------
+
+Run 039 is a clone of 3651d50 whose build folder is a copy of run 037's up
+to ``5_3_final`` (run 034's), resumed as run 037 was. Its fast session
+equals run 037's up to the capture clocks and then gave
+``front.decompressor.hold_length[7]`` a clkdlybuf4s15_1 before its clock
+pin (worst slack -0.116 to +0.109 ns in the session), 600 cells changed in
+all; slow and shift mode none. The last route from the kept guides ended
+with no marker after 20 passes. 228 nets break an antenna rule after it.
+
+``make signoff`` gave SIGNOFF FAIL with 27 checks passing, only because
+slack passed under its open item, which had nothing left to hold;
+electrical and antenna were open. Against run 037:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Run 037
+     - Run 039
+   * - Setup, fast mode, ss
+     - -0.19 ns, one endpoint
+     - +0.0002 ns (``fab_alive_at_cmp`` to
+       ``front.decompressor.run_carry[0]``): met, by 0.2 ps. The session
+       read +0.109 ns before the last route.
+   * - Setup, slow and shift mode, ss
+     - met (+0.115 ns slow)
+     - met (+0.088 ns slow)
+   * - Hold
+     - met (+0.020 ns)
+     - met in every mode at every corner (+0.014 ns)
+   * - Register clock pin slew, tt
+     - 139.6 ps
+     - 139.7 ps; port register skew 0.350 ns clk_cmp, 0.257 ns clk_fab,
+       0.393 ns scan_clk at ss
+   * - Electrical
+     - 320 slew and 10 capacitance pins at ss, 35 and 7 at tt, 3 and none
+       at ff
+     - 353 slew and 9 capacitance pins at ss (worst slew 1.75 ns at
+       ``_30828_/B``), 35 and 7 at tt, 3 and none at ff
+   * - Antenna
+     - 222 nets
+     - 228 nets
+   * - Routing, DRC, LVS
+     - clean
+     - clean
+   * - Power, IR drop
+     - 129.2 mW; 0.395% (7.11 mV)
+     - 129.2 mW; 0.395% (7.11 mV)
+
+Of the own checks, the views, the views check (953, 953 and 956 port
+checks), the flow's slack per mode, utilization (54.42%), the four-state X
+check and the zero-delay rate switch pass. The scan flush failed within
+``make signoff``: the resumed build folder lacked the stage reports of the
+stages carried over, among them ``build/flow/reports/scan_chains.txt``,
+which the flush reads. They were copied from run 037's folder, whose
+stages up to the route after the second repair are the same, and ``make
+scan-flush NUM_THREADS=8`` in the clone then passed (16 chains, 11,138
+registers, 1,882 cycles). The clock-tree check fails as before: clk_cmp
+4.02 to 5.66 ns at ss routed (skew 1.63 ns). The rate switch with SDF
+delays fails on duty-cycle distortion alone: the switch cuts no pulse
+(shortest shaped pulse 37.8 ns at ss, 36.8 ns at ff), and steady clk_pll
+pulses reach ``clk_cmp_out`` 5.905 ns low at ss and 5.939 ns low at ff.
+``make signoff`` took 4,088 s from the ECO's database.
+
+With the slack row taken out of ``signoff/pending``, ``signoff run
+--record`` on the same layout gives SIGNOFF OPEN with 28 checks passing,
+and electrical and antenna open (``runs/r039_signoff_excerpt.txt``;
+worst paths in ``runs/r039_worst_paths.txt``). Run 039 is the current
 layout.
 
 Not done
 --------
 
-Fast-mode setup misses on one endpoint, the codeword queue's bank rows to
-the decompressor's hold length, whose path has a mux4_4 and an o21ai_4
-that sizing cannot grow; a clkbuf_4 for its launch branch
-``clk_cmp_branch_260`` made the worst slack fall (-0.116 to -0.168 ns in
-the session), so that branch stays a clkbuf_2. The last route moved the
-worst slack from -0.12 ns in the third repair's session to -0.19 ns at
-sign-off. Buffering it would add nets that
-the last route has to route, and the trials of runs 033 and 034 showed the
-last route failing with 527 of them; a handful has not been tried. The
+Fast-mode setup is met by 0.2 ps: the last route moved the worst slack
+from +0.109 ns in the third repair's session to +0.0002 ns at sign-off,
+and a route that moves it by 0.11 ns more would miss again. The margin of
+the third repair (0.1 ns) is about what the last route takes. The
 electrical misses left at ss are on drivers that are already the biggest
 of their kind, on clock tree nodes that the sizing leaves alone, and on
-SRAM outputs; the antenna misses stand as in run 034, since no antenna
-round after the routes from the kept guides has converged.
+SRAM outputs; new buffers would relieve them, and the trials of runs 033
+and 034 showed the last route failing with 527 of them. The antenna
+misses stand, since no antenna round after the routes from the kept
+guides has converged.

@@ -53,6 +53,7 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    036   r036_launch_clocks        ECO           n/a       not kept    n/a       281       137      stopped in the last route
    037   r036_launch_clocks        sign-off      -0.19     -0.19       +0.020    281       0        52.7%, 746,945 um2 cells
    038   r036_launch_clocks        ECO           n/a       not kept    n/a       281       314      stopped in the antenna round
+   039   r036_launch_clocks        sign-off      +0.0002   0.00        +0.014    281       0        52.7%, 746,955 um2 cells
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -73,12 +74,12 @@ its third repair's fast-mode session (sign-off's extraction, the repair's
 new nets on the placement estimate). Run 035 was stopped in its last
 route's fallback; its overflow is that fallback's fresh global route, and
 its DRC figure the markers at its last pass before the stop.
-Runs 036 to 038 carry run 027's stages up to the detailed route too. Run
+Runs 036 to 039 carry run 027's stages up to the detailed route too. Run
 036 was stopped in the reroute round its last route's one marker, and its
 DRC figure is that reroute's markers after 10 passes; run 038 was stopped
 in the antenna round after run 037's last route, and its DRC figure is
 that round's route at pass 17. Run 037's hold is the worst of every mode
-and corner (ff).
+and corner (ff), as is run 039's.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four
