@@ -295,6 +295,31 @@ proc size_electrical_drivers {} {
   puts "eco: [llength [electrical_misses]] pins over a limit after the sizing"
 }
 
+# clk_cmp_out. A steady clock loses duty cycle on its way through the
+# compare tree to clk_cmp_out, and the rate switch simulation with delays
+# failed on it: clk_cmp_out's low pulses were 5.905 ns at ss and 5.939 ns
+# at ff in run 039, against 6.0 ns. Timed on run 039's block, the falling
+# edge reached clk_cmp_out 100 ps later than the rising edge (after half a
+# period) at ss and 48 ps later at ff, of which the output buffer, a buf_4,
+# gave 48 ps at ss; as a clkbuf_1, whose output rises more slowly than it
+# falls, the difference came to 15 ps at ss and 7 ps at ff, for 65 ps more
+# insertion delay and an output slew of 0.24 ns at ss. clk_cmp_out times
+# no port, so only its latency moves.
+set clock_output_cell sky130_fd_sc_hd__clkbuf_1
+proc shape_clock_output {} {
+  global clock_output_cell
+  set driver [lindex [get_pins -of_objects [get_nets clk_cmp_out] -filter "direction==output"] 0]
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  if {$master eq $clock_output_cell} {
+    return
+  }
+  set before [format "rise %.3f, fall %.3f ns" [get_property $driver arrival_max_rise] [get_property $driver arrival_max_fall]]
+  replace_cell $inst [lindex [get_lib_cells */$clock_output_cell] 0]
+  puts [format "eco: clk_cmp_out's driver %s from a %s to a %s: arrival %s, now rise %.3f, fall %.3f ns" \
+    [get_full_name $inst] $master $clock_output_cell $before [get_property $driver arrival_max_rise] [get_property $driver arrival_max_fall]]
+}
+
 # Capture clocks. An end that still misses setup after the sizing and the
 # launch clocks gets a clock delay cell between its leaf and its clock pin
 # (insert_buffer -load_pins), the one of capture_delay_cells that gains
@@ -787,6 +812,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
         read_spef -corner $mode $flow_dir/${extracted}_ss.spef
         read_spef -corner ${mode}_ff $flow_dir/${extracted}_ff.spef
         size_electrical_drivers
+        shape_clock_output
         report_modes ${stage}_electrical $mode
       }
       repair_timing -setup -setup_margin $close_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
