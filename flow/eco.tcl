@@ -42,8 +42,16 @@ set eco_setup_margin 0.3
 # The repair after the antenna rounds works to a smaller margin, since only
 # the kept-guide route of its own changes follows it.
 set close_setup_margin 0.1
-# The sizing after the route that follows it (phase size) works to the same
-# margin. Its electrical repair in fast mode resizes drivers to a margin on
+# The sizing after the route that follows it (phase size) works to
+# size_setup_margin. The last route from the kept guides then costs the
+# longest paths about 0.1 ns: fab_alive_at_cmp to
+# front.decompressor.run_carry[0] (some 22 gates) read +0.109 and +0.086
+# ns in the size sessions of runs 039 and 041 and +0.0002 and -0.0008 ns at
+# their sign-off; in run 041 the route took 61 ps from the path's arrival
+# and 23 ps from its capture clock (record of runs 040 to 042). Until run
+# 041 the size sessions worked to close_setup_margin (0.1 ns).
+set size_setup_margin 0.2
+# Its electrical repair in fast mode resizes drivers to a margin on
 # slew and capacitance, and the buffers that it adds are removed again: the
 # close repair's buffers (wire* and load_slew*, mostly clkbuf_1) were timed
 # on the placement estimate and drove 58 of the 128 drivers over the slew
@@ -815,7 +823,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
         shape_clock_output
         report_modes ${stage}_electrical $mode
       }
-      repair_timing -setup -setup_margin $close_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+      repair_timing -setup -setup_margin $size_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
     } else {
       if {$mode eq "fast"} {
@@ -826,8 +834,8 @@ if {[info exists ::env(ECO_REPAIR)]} {
         -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
     }
     if {$phase eq "size" && $mode eq "fast"} {
-      size_launch_clocks $close_setup_margin
-      delay_capture_clocks $close_setup_margin
+      size_launch_clocks $size_setup_margin
+      delay_capture_clocks $size_setup_margin
     }
     repair_timing -hold -hold_margin $hold_margin -verbose
     if {$phase eq "size" && $mode eq "fast"} {
