@@ -303,99 +303,6 @@ proc size_electrical_drivers {} {
   puts "eco: [llength [electrical_misses]] pins over a limit after the sizing"
 }
 
-# Long wires. In run 039's sign-off most slew misses at ss hung on nets
-# whose driver's own slew was well under the limit while its far loads
-# were over it, the wire's resistance and not the driver deciding (wire10119,
-# a clkbuf_16, 0.81 ns at its pin and 1.50 ns at its far loads over 956 um;
-# load_slew7891, a buf_16, 0.33 and 1.06 ns over 778 um). Sizing cannot mend
-# those. Each such net (no clock tree, SRAM or port net) with a slack of at
-# least long_wire_slack at its driver gets one repeater, placed halfway
-# between the driver and its loads over long_wire_slew, which it then
-# drives. The repeaters are new nets, timed without parasitics until the
-# last route. In the fast session on run 039's 5_3_final block (trial,
-# record of runs 040 and 041) 43 nets got a repeater, among them the flow's
-# own buffer chains on the reset and scan enable trees.
-# Clock tree nodes over a limit (clk_cmp_node_0110 and clk_fab_node_000,
-# clkinv_8, and clk_cmp_branch_262, a clkbuf_2, in run 039) are left as
-# they are: one size up moved the clock of the registers below them by
-# 0.31 to 0.32 ns in the same trial.
-set long_wire_slew 0.6
-set long_wire_slack 0.5
-set long_wire_cell sky130_fd_sc_hd__buf_8
-proc pin_location {name} {
-  global block
-  set split [string last / $name]
-  set inst_name [string range $name 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: instance of $name not found"
-  }
-  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-  set box [$inst getBBox]
-  if {$iterm ne "NULL"} {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      return [list $x $y]
-    }
-  }
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc repeat_long_wires {} {
-  global long_wire_slew long_wire_slack long_wire_cell
-  set nets [dict create]
-  foreach name [electrical_misses] {
-    set pin [get_pins $name]
-    if {[get_property $pin direction] eq "input"} {
-      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-    }
-  }
-  set added 0
-  foreach net_name [dict keys $nets] {
-    set net [get_nets $net_name]
-    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
-    if {$driver eq "" || [llength [get_ports -quiet -of_objects $net]]} {
-      continue
-    }
-    set cell [get_cells -of_objects $driver]
-    if {[regexp {_(leaf|branch|node|trunk)_?[0-9]*$} [get_full_name $cell]] || [string match sky130_sram* [get_property $cell ref_name]]} {
-      continue
-    }
-    set slack [get_property $driver slack_max]
-    set driver_slew [get_property $driver slew_max]
-    if {$driver_slew > $long_wire_slew || $slack < $long_wire_slack} {
-      continue
-    }
-    set far {}
-    set sum_x 0
-    set sum_y 0
-    foreach load [get_pins -of_objects $net -filter "direction==input"] {
-      if {[get_property $load slew_max] > $long_wire_slew} {
-        set name [get_full_name $load]
-        lappend far $name
-        lassign [pin_location $name] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-    }
-    if {![llength $far]} {
-      continue
-    }
-    lassign [pin_location [get_full_name $driver]] driver_x driver_y
-    set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
-    set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
-    insert_buffer -buffer_cell [lindex [get_lib_cells */$long_wire_cell] 0] -net $net -load_pins [get_pins $far] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name long_wire_$added -net_name long_wire_${added}_net
-    puts [format "eco: long wire %s (%s, %.3f ns at the driver, slack %.3f ns): a repeater for %d of its loads" \
-      $net_name [get_property $cell ref_name] $driver_slew $slack [llength $far]]
-    incr added
-  }
-  puts "eco: $added long wires repeated"
-}
-
 # clk_cmp_out. A steady clock loses duty cycle on its way through the
 # compare tree to clk_cmp_out, and the rate switch simulation with delays
 # failed on it: clk_cmp_out's low pulses were 5.905 ns at ss and 5.939 ns
@@ -912,7 +819,6 @@ if {[info exists ::env(ECO_REPAIR)]} {
         # nets are the routed ones again, so the extraction is read again.
         read_spef -corner $mode $flow_dir/${extracted}_ss.spef
         read_spef -corner ${mode}_ff $flow_dir/${extracted}_ff.spef
-        repeat_long_wires
         size_electrical_drivers
         shape_clock_output
         report_modes ${stage}_electrical $mode
