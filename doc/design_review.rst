@@ -1084,7 +1084,7 @@ read from the reports and logs named in it (record of runs 036 to 039).
      - improved: run 037 -0.19 ns on one endpoint (run 034: -0.29 ns
        on 9), the session reading -0.12 ns before the last route, and
        with X26 run 039 +0.0002 ns; electrical open: 320 slew pins at ss
-       in run 037 and 353 in run 039 (run 034: 758)
+       in run 037, 353 in run 039 and 335 in run 042 (run 034: 758)
    * - X24
      - Found by reading run 036's last session: its last route ended as
        run 035's with one marker after 24 passes, and routing again only
@@ -1126,6 +1126,75 @@ read from the reports and logs named in it (record of runs 036 to 039).
      - Sign-off check slack.
      - closed in run 039: fast-mode setup +0.0002 ns at sign-off (+0.109
        ns in the session before the last route), hold +0.014 ns
+
+Review of runs 040 to 043
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 039's sign-off, trials on its blocks and runs 040 to 043 gave three
+findings, each read from the reports and logs named in it (record of runs
+040 to 043).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X27
+     - Found by timing ``clk_cmp_out``'s rising and falling edges stage by
+       stage on run 039's block: the falling edge arrives 100 ps later
+       than the rising one (after half a period) at ss and 48 ps at ff, 48
+       ps of it at ss from the port buffer, a buf_4; the nodes of the
+       compare tree add 56 ps and the switch's NAND gates and the trunk
+       take 44 ps off. The rate switch simulation with delays measured
+       5.905 ns low pulses at ss.
+     - medium
+     - From 661980f the third repair gives the port buffer a clkbuf_1,
+       whose slower rise offsets the tree's slower falling edge (+15 ps
+       at ss and +7 ps at ff on run 039's block), for 65 ps more
+       insertion delay on a clock that times no port. A 50% clock misses
+       the 6.0 ns limit with any distortion left.
+     - ``make rate-switch-sdf``
+     - improved: run 042's simulation with delays 5.982 ns low pulses at
+       ``clk_cmp_out`` at ss and 5.976 ns at ff (run 039: 5.905 and 5.939
+       ns); the switch and the test mux still give 5.987 to 5.999 ns
+   * - X28
+     - Found by grouping run 039's slew misses by driver: 30 nets with
+       98 of the pins have a driver under 0.6 ns at its own pin and far
+       loads over 0.75 ns, the wire's resistance deciding (``wire10119``,
+       a clkbuf_16, 0.81 and 1.50 ns over 956 um), mostly the flow's own
+       buffer chains from earlier repairs; the rest are clock tree nodes,
+       SRAM outputs and drivers that are the biggest of their kind.
+     - medium
+     - 91cef9c (run 043; run 040 ran the same change without the 0.2 ns
+       margin) puts one buf_8 repeater halfway to the far loads of each
+       such net (43 nets in the fast session). Run 040: 289 slew pins at
+       ss (353), but fast-mode setup -0.104 ns and 16 SRAM outputs over
+       their capacitance limit (9) after a route that went another way.
+       Sizing the clock tree nodes one step moved the clock of the
+       registers below by 0.31 ns (trial) and is not in the flow.
+     - Sign-off check electrical.
+     - open: reverted (47c35ce); 335 slew pins at ss in run 042, without
+       the repeaters
+   * - X29
+     - Found by timing run 041's worst path from the third repair's
+       database and from the final block: ``fab_alive_at_cmp`` to
+       ``front.decompressor.run_carry[0]`` (about 22 gates, 10.9 ns)
+       went from +0.086 to -0.001 ns, 61 ps of arrival and 23 ps of
+       capture clock lost in the last route. Runs 039 and 041 read +0.109
+       ns in the session and +0.0002 and -0.0008 ns at sign-off.
+     - high
+     - From 0272db0 the third repair's setup sizing, launch clocks and
+       capture clock delay cells work to a margin of 0.2 ns, in place of
+       0.1 ns.
+     - Sign-off check slack.
+     - improved: run 042 +0.017 ns at sign-off (+0.191 ns in the session),
+       the same path as runs 039 and 041; the route's course still moves
+       these paths by 0.1 to 0.2 ns
 
 Bench runs
 ----------

@@ -89,7 +89,7 @@ samples the ``seq_*`` outputs on the next. The specification's limits of
 3.5 ns of insertion and 0.6 ns of skew are not met (design review X1 and
 X2). Each clock gate of the RTL is cloned once for each group of nearby
 registers, so a gated register sits one leaf below a clone (specification,
-Clock trees). The figures of the routed block (run 039, extracted, with the
+Clock trees). The figures of the routed block (run 042, extracted, with the
 5% late derate; the register means are sign-off's reference latencies, from
 which the port budgets count, the ranges the own clock-tree check's, and
 ``clk_cmp_out`` the rising arrival at its port buffer's output in OpenSTA with
@@ -107,26 +107,26 @@ sign-off's parasitics) are:
      - ff fast
      - ff slow
    * - ``clk_cmp_out``, from ``clk_pll`` or ``clk_osc``
-     - 4.36
-     - 4.35
-     - 2.46
-     - 2.45
-     - 1.64
-     - 1.64
+     - 4.41
+     - 4.42
+     - 2.50
+     - 2.50
+     - 1.67
+     - 1.67
    * - clk_cmp registers, mean
-     - 4.62
+     - 4.61
      - 4.61
      - 2.60
      - 2.60
      - 1.73
      - 1.73
    * - clk_cmp registers, range
-     - 4.02 to 5.66
-     - 4.01 to 5.64
-     - 2.36 to 3.31
-     - 2.35 to 3.30
-     - 1.67 to 2.34
-     - 1.67 to 2.34
+     - 4.01 to 5.62
+     - 4.01 to 5.63
+     - 2.35 to 3.29
+     - 2.35 to 3.29
+     - 1.67 to 2.33
+     - 1.67 to 2.33
    * - clk_fab registers, mean
      - 3.13
      - 3.13
@@ -135,12 +135,19 @@ sign-off's parasitics) are:
      - 1.17
      - 1.17
    * - clk_fab registers, range
-     - 2.86 to 3.55
-     - 2.86 to 3.55
-     - 1.67 to 2.05
-     - 1.67 to 2.05
+     - 2.88 to 3.56
+     - 2.88 to 3.56
+     - 1.68 to 2.06
+     - 1.68 to 2.06
      - 1.18 to 1.45
      - 1.18 to 1.45
+
+``clk_cmp_out`` does not keep an exact 50% duty cycle: the falling edge
+passes the clock path more slowly than the rising edge. In run 042's
+rate switch simulation with delays a steady ``clk_pll`` of 12 ns gave
+5.982 ns low pulses at ``clk_cmp_out`` at ss and 5.976 ns at ff (the
+specification's 6.0 ns is missed by 18 and 24 ps; design review X27).
+The sequencer uses only the rising edge.
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -335,9 +342,9 @@ the feed points of the block's IR analysis, whose limit is a static drop of 3%
 of the supply on each rail. The analysis takes the cells' power from the
 workload simulation and 6 mW for each of the seven SRAM macros. The SoC's own
 drop up to the feed points adds to the block's and is budgeted at the SoC
-level. On run 039's layout the block drops 7.11 mV (0.395%) and draws
+level. On run 042's layout the block drops 7.11 mV (0.395%) and draws
 129.2 mW at tt in the sustained workload, 61.5 mW of it in the SRAMs by
-their Liberty, which is an estimate. Run 039's die is 2744.36 um wide, and
+their Liberty, which is an estimate. Run 042's die is 2744.36 um wide, and
 the analysis's east feed points still stand at x = 2737.58 um, the east
 strap ends of the 2738.38 um die, 6.0 um short of the new ends.
 

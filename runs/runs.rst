@@ -54,6 +54,10 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    037   r036_launch_clocks        sign-off      -0.19     -0.19       +0.020    281       0        52.7%, 746,945 um2 cells
    038   r036_launch_clocks        ECO           n/a       not kept    n/a       281       314      stopped in the antenna round
    039   r036_launch_clocks        sign-off      +0.0002   0.00        +0.014    281       0        52.7%, 746,955 um2 cells
+   040   r040_size_margin          sign-off      -0.10     -0.18       +0.017    281       0        52.7%, 747,437 um2 cells
+   041   r040_size_margin          sign-off      -0.0008   -0.0008     +0.021    281       0        52.7%, 746,951 um2 cells
+   042   r040_size_margin          sign-off      +0.017    0.00        +0.025    281       0        52.7%, 747,050 um2 cells
+   043   r040_size_margin          sign-off      -0.046    -0.046      +0.014    281       0        52.7%, 747,529 um2 cells
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -80,6 +84,10 @@ DRC figure is that reroute's markers after 10 passes; run 038 was stopped
 in the antenna round after run 037's last route, and its DRC figure is
 that round's route at pass 17. Run 037's hold is the worst of every mode
 and corner (ff), as is run 039's.
+Runs 040 to 043 carry run 039's ECO sessions up to the route after the
+second repair (run 034's) and run 027's stages before them; their hold is
+the worst of every mode and corner. Runs 040, 041 and 043 were stopped in
+their own checks after the sign-off command had reported.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four
