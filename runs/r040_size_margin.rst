@@ -339,5 +339,11 @@ that are the biggest of their kind. On every worst path of these runs
 a reset), drives 198 fF at ss with 0.85 ns of slew and takes 1.33 ns from
 clock to output, and ``wire8675`` after it 0.74 ns more; a register that
 drives less at that point, or a copy of it for some of its loads, has
-not been tried. Antenna stays open (223 to 238 nets
+not been tried in a run. The register sits at x = 535 um and its loads
+(``wire8675``, ``clone10591``, a clkbuf_16 at x = 1,242 um, and a diode) up
+to 700 um east of it. Timed on run 042's final block with the placement
+estimate for every net (OpenROAD, fast mode, ss; 4 threads), a buf_8
+beside the register driving those loads took the worst path from
+``fab_alive_at_cmp`` from +0.433 to +0.584 ns (the estimate reads these
+paths kinder than sign-off's +0.017 ns). Antenna stays open (223 to 238 nets
 in these runs). The own clock-tree check fails as before.
