@@ -444,7 +444,11 @@ proc delay_capture_clocks {margin} {
 #   ECO_EXTRACT=5_3_final    parasitics of that route
 #   ECO_REPAIR=size ECO_MODE=fast, slow, shift
 #                            sizing (no new net but for hold) and hold on them
-#   ECO_LAST=1               the last route and antenna check -> 5_3_eco
+#   ECO_LAST=1               the last route and antenna check -> 5_3_last
+#   ECO_ANTENNA=1            diodes on the nets over an antenna ratio, routed
+#                            among the kept wires -> 5_3_diodes
+#   ECO_FILL=1               fillers on 5_3_diodes, or on 5_3_last where the
+#                            diodes' route ended with markers -> 5_3_eco
 set repair_inputs {hold 5_route close 5_3_antenna size 5_3_final}
 set flow_dir $::env(FLOW_DIR)
 if {[info exists ::env(ECO_EXTRACT)]} {
@@ -459,6 +463,18 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   }
 } elseif {[info exists ::env(ECO_FINAL)]} {
   set block_db $flow_dir/5_3_close_[lindex $hold_modes end].odb
+} elseif {[info exists ::env(ECO_ANTENNA)]} {
+  set block_db $flow_dir/5_3_last.odb
+} elseif {[info exists ::env(ECO_FILL)]} {
+  # the diodes' route must have ended without a marker
+  set file [open $flow_dir/reports/5_3_diodes_markers.txt]
+  set diode_markers [string trim [read $file]]
+  close $file
+  if {![string is integer -strict $diode_markers]} {
+    error "eco: no marker count for the diodes' route"
+  }
+  set block_db $flow_dir/[expr {$diode_markers == 0 ? "5_3_diodes" : "5_3_last"}].odb
+  puts "eco: fillers on $block_db, the diodes' route having ended with $diode_markers markers"
 } elseif {[info exists ::env(ECO_LAST)]} {
   set block_db $flow_dir/5_3_size_[lindex $hold_modes end].odb
 } else {
@@ -860,6 +876,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 remove_fillers
 if {[info exists ::env(ECO_FINAL)]} {
   set session_log $flow_dir/logs/5_3_eco_final.log
+} elseif {[info exists ::env(ECO_ANTENNA)]} {
+  set session_log $flow_dir/logs/5_3_eco_diodes.log
 } elseif {[info exists ::env(ECO_LAST)]} {
   set session_log $flow_dir/logs/5_3_eco_last.log
 } else {
@@ -1085,6 +1103,66 @@ proc antenna_rounds {rounds name guides} {
   }
 }
 
+# Diodes on the last route. Every earlier antenna repair was followed by a
+# route of every signal wire, and each such route broke the ratio on other
+# nets: the two rounds took run 034's block from 859 nets to 382 and 235,
+# and the routes after them left 222 to 238 (runs 037 to 043), 178 of run
+# 042's 231 without a diode, 229 of them nets of the route stage. Here the
+# wires of the last route stay: each round puts diodes on the nets over a
+# ratio (with antenna_ratio_margin), every other cell locked, legalises the
+# diodes alone, and lets the detailed router connect them among the kept
+# wires, so that no other net changes its course. On run 042's last route
+# (trial, eight threads, record of runs 044 and 045) the first round put
+# 484 diodes on the 231 nets and its route ended with no marker after 11
+# passes (5,497 markers at the first, 71 at the seventh, 3 at the eighth);
+# the second put 7 on the 3 nets left, routed clean in 5 passes, and no
+# net broke a ratio after it, in 58 minutes in all. If a round's route
+# ends with markers, the rounds stop, and the fill session takes the last
+# route without the diodes (5_3_last), so that a diode never costs a clean
+# route.
+set antenna_diode_rounds 3
+set antenna_ratio_margin 10
+
+proc diode_rounds {rounds margin} {
+  global block
+  set markers 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_diodes_$round.txt]
+    if {![string is integer -strict $violations]} {
+      error "eco: check_antennas gave no count"
+    }
+    if {$violations == 0} {
+      break
+    }
+    set locked [lock_placed]
+    set cells [llength [$block getInsts]]
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $margin -diode_only
+    unlock $locked
+    set diodes [expr {[llength [$block getInsts]] - $cells}]
+    puts "eco: diode round $round, $diodes diodes for $violations nets"
+    if {$diodes == 0} {
+      break
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[string match *__diode_* [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    unlock $locked
+    global_connect
+    set markers [route_until_done diodes_$round]
+    if {$markers > 0} {
+      break
+    }
+  }
+  return $markers
+}
+
 if {[info exists ::env(ECO_FINAL)]} {
   # The close sessions' changes, routed with every other net from the kept
   # guides. No antenna round follows: on run 031's block, after 523 new
@@ -1097,8 +1175,25 @@ if {[info exists ::env(ECO_FINAL)]} {
   check_placement -verbose
   write_db $::env(FLOW_DIR)/5_3_final.odb
 } elseif {[info exists ::env(ECO_LAST)]} {
-  # The size sessions' changes, routed the same way.
+  # The size sessions' changes, routed the same way. The diode session
+  # takes the fillers out again, and the fill session puts them back.
   reroute last kept
+  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_last_antenna.txt
+  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  global_connect
+  check_placement -verbose
+  write_db $::env(FLOW_DIR)/5_3_last.odb
+} elseif {[info exists ::env(ECO_ANTENNA)]} {
+  routing_settings
+  set markers [diode_rounds $antenna_diode_rounds $antenna_ratio_margin]
+  set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_diodes_antenna.txt]
+  puts "eco: diode session ends with $violations nets over a ratio and $markers markers"
+  global_connect
+  write_db $::env(FLOW_DIR)/5_3_diodes.odb
+  set file [open $::env(FLOW_DIR)/reports/5_3_diodes_markers.txt w]
+  puts $file $markers
+  close $file
+} elseif {[info exists ::env(ECO_FILL)]} {
   check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_eco_antenna.txt
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
