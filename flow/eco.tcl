@@ -1120,6 +1120,13 @@ proc antenna_rounds {rounds name guides} {
 # ends with markers, the rounds stop, and the fill session takes the last
 # route without the diodes (5_3_last), so that a diode never costs a clean
 # route.
+# Clock nets get no diode. In that trial 10 of the 231 nets were clock
+# nets, and the route that connected their diodes routed
+# clk_cmp_node_1000_net again with 41 fF less wire at ss: the 32 branches
+# below it clocked 58 ps sooner, and fast-mode setup from fab_alive_at_cmp
+# to front.decompressor.run_carry[0], captured there, went from +0.017 to
+# -0.020 ns (the flow's timing of the trial's block on sign-off's
+# extraction; run 042's block read +0.017 ns so, as at sign-off).
 set antenna_diode_rounds 3
 set antenna_ratio_margin 10
 
@@ -1136,10 +1143,28 @@ proc diode_rounds {rounds margin} {
     }
     set locked [lock_placed]
     set cells [llength [$block getInsts]]
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $margin -diode_only
     unlock $locked
+    set clock_diodes 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          odb::dbInst_destroy $inst
+          incr clock_diodes
+          break
+        }
+      }
+    }
     set diodes [expr {[llength [$block getInsts]] - $cells}]
-    puts "eco: diode round $round, $diodes diodes for $violations nets"
+    puts "eco: diode round $round, $diodes diodes for $violations nets ($clock_diodes on clock nets taken out again)"
     if {$diodes == 0} {
       break
     }
