@@ -446,10 +446,19 @@ proc delay_capture_clocks {margin} {
 #                            sizing (no new net but for hold) and hold on them
 #   ECO_LAST=1               the last route and antenna check -> 5_3_last
 #   ECO_ANTENNA=1            diodes on the nets over an antenna ratio, routed
-#                            among the kept wires -> 5_3_diodes
-#   ECO_FILL=1               fillers on 5_3_diodes, or on 5_3_last where the
-#                            diodes' route ended with markers -> 5_3_eco
-set repair_inputs {hold 5_route close 5_3_antenna size 5_3_final}
+#                            among the kept wires -> 5_3_diodes (make copies
+#                            5_3_last over it where that route ended with
+#                            markers)
+#   ECO_EXTRACT=5_3_diodes   parasitics of that block
+#   ECO_REPAIR=touch ECO_MODE=fast, slow, shift
+#                            sizing, launch clocks, capture clock delay cells
+#                            and hold on them, the changed nets' wires taken
+#                            out
+#   ECO_TOUCHED=1            those nets routed among the kept wires
+#                            -> 5_3_touched
+#   ECO_FILL=1               fillers on 5_3_touched, or on 5_3_diodes where
+#                            that route ended with markers -> 5_3_eco
+set repair_inputs {hold 5_route close 5_3_antenna size 5_3_final touch 5_3_diodes}
 set flow_dir $::env(FLOW_DIR)
 if {[info exists ::env(ECO_EXTRACT)]} {
   set block_db $flow_dir/$::env(ECO_EXTRACT).odb
@@ -465,16 +474,18 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   set block_db $flow_dir/5_3_close_[lindex $hold_modes end].odb
 } elseif {[info exists ::env(ECO_ANTENNA)]} {
   set block_db $flow_dir/5_3_last.odb
+} elseif {[info exists ::env(ECO_TOUCHED)]} {
+  set block_db $flow_dir/5_3_touch_[lindex $hold_modes end].odb
 } elseif {[info exists ::env(ECO_FILL)]} {
-  # the diodes' route must have ended without a marker
-  set file [open $flow_dir/reports/5_3_diodes_markers.txt]
-  set diode_markers [string trim [read $file]]
+  # the touched nets' route must have ended without a marker
+  set file [open $flow_dir/reports/5_3_touched_markers.txt]
+  set touched_markers [string trim [read $file]]
   close $file
-  if {![string is integer -strict $diode_markers]} {
-    error "eco: no marker count for the diodes' route"
+  if {![string is integer -strict $touched_markers]} {
+    error "eco: no marker count for the touched nets' route"
   }
-  set block_db $flow_dir/[expr {$diode_markers == 0 ? "5_3_diodes" : "5_3_last"}].odb
-  puts "eco: fillers on $block_db, the diodes' route having ended with $diode_markers markers"
+  set block_db $flow_dir/[expr {$touched_markers == 0 ? "5_3_touched" : "5_3_diodes"}].odb
+  puts "eco: fillers on $block_db, the touched nets' route having ended with $touched_markers markers"
 } elseif {[info exists ::env(ECO_LAST)]} {
   set block_db $flow_dir/5_3_size_[lindex $hold_modes end].odb
 } else {
@@ -657,7 +668,7 @@ proc shift_hold {} {
 # taken twice.
 proc shift_cell_name {done index} {
   global phase
-  set prefix [dict get {hold shift_hold close shift_close size shift_size} $phase]
+  set prefix [dict get {hold shift_hold close shift_close size shift_size touch shift_touch} $phase]
   return ${prefix}_[llength $done]_$index
 }
 
@@ -841,6 +852,9 @@ if {[info exists ::env(ECO_REPAIR)]} {
       }
       repair_timing -setup -setup_margin $size_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
+    } elseif {$phase eq "touch"} {
+      repair_timing -setup -setup_margin $touch_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
     } else {
       if {$mode eq "fast"} {
         repair_design -verbose
@@ -849,9 +863,10 @@ if {[info exists ::env(ECO_REPAIR)]} {
       repair_timing -setup -setup_margin $close_setup_margin -skip_buffer_removal \
         -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
     }
-    if {$phase eq "size" && $mode eq "fast"} {
-      size_launch_clocks $size_setup_margin
-      delay_capture_clocks $size_setup_margin
+    if {$phase in {size touch} && $mode eq "fast"} {
+      set margin [expr {$phase eq "size" ? $size_setup_margin : $touch_setup_margin}]
+      size_launch_clocks $margin
+      delay_capture_clocks $margin
     }
     repair_timing -hold -hold_margin $hold_margin -verbose
     if {$phase eq "size" && $mode eq "fast"} {
@@ -859,6 +874,9 @@ if {[info exists ::env(ECO_REPAIR)]} {
     }
   }
   puts "eco: $phase repair in $mode, [legalize_changed $before] cells changed"
+  if {$phase eq "touch"} {
+    destroy_changed_wires $before
+  }
   hold_ports 0
   global_route -end_incremental
   report_modes $stage $mode
@@ -878,6 +896,8 @@ if {[info exists ::env(ECO_FINAL)]} {
   set session_log $flow_dir/logs/5_3_eco_final.log
 } elseif {[info exists ::env(ECO_ANTENNA)]} {
   set session_log $flow_dir/logs/5_3_eco_diodes.log
+} elseif {[info exists ::env(ECO_TOUCHED)]} {
+  set session_log $flow_dir/logs/5_3_eco_touched.log
 } elseif {[info exists ::env(ECO_LAST)]} {
   set session_log $flow_dir/logs/5_3_eco_last.log
 } else {
@@ -1103,6 +1123,49 @@ proc antenna_rounds {rounds name guides} {
   }
 }
 
+# Setup after the diodes. Their route keeps the last route's wires, but
+# rips up and routes again those round its markers, clock nets among them:
+# on run 042's last route, with diodes on every net over a ratio (trial A
+# in the record of runs 044 to 047) and without diodes on clock nets (run
+# 045), clk_cmp_node_1000_net came out with 41 fF less wire at ss, its 32
+# branches clocked 58 to 66 ps sooner, and fast-mode setup from
+# fab_alive_at_cmp to front.decompressor.run_carry[0], captured below it,
+# went from +0.017 ns to -0.020 and -0.034 ns. The touch sessions repair
+# on the diodes' extraction, one mode a session, as the size sessions do
+# (sizing, launch clocks and a capture clock delay cell in fast mode, hold
+# in every mode), to touch_setup_margin; every net on a changed cell loses
+# its wires, and the touched session routes those nets among the kept
+# wires. In a trial on run 042's last route, a repair_design that changed
+# 66 cells and added 14 buffers had its 128 nets routed so, among every
+# other wire, with no marker after 4 passes (record of runs 044 to 047,
+# trial D).
+set touch_setup_margin 0.05
+
+proc destroy_changed_wires {before} {
+  global block
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets on changed cells destroyed"
+}
+
 # Diodes on the last route. Every earlier antenna repair was followed by a
 # route of every signal wire, and each such route broke the ratio on other
 # nets: the two rounds took run 034's block from 859 nets to 382 and 235,
@@ -1126,7 +1189,12 @@ proc antenna_rounds {rounds name guides} {
 # below it clocked 58 ps sooner, and fast-mode setup from fab_alive_at_cmp
 # to front.decompressor.run_carry[0], captured there, went from +0.017 to
 # -0.020 ns (the flow's timing of the trial's block on sign-off's
-# extraction; run 042's block read +0.017 ns so, as at sign-off).
+# extraction; run 042's block read +0.017 ns so, as at sign-off). Run 045
+# then showed that leaving their diodes out does not keep their wires:
+# without a diode on it, clk_cmp_node_1000_net was routed again the same
+# way (-0.034 ns), and the clock nets that the route ripped up came out
+# within the ratio, so that no net broke one after the third round. The
+# touch sessions below answer the clock's move.
 set antenna_diode_rounds 3
 set antenna_ratio_margin 10
 
@@ -1216,6 +1284,16 @@ if {[info exists ::env(ECO_FINAL)]} {
   global_connect
   write_db $::env(FLOW_DIR)/5_3_diodes.odb
   set file [open $::env(FLOW_DIR)/reports/5_3_diodes_markers.txt w]
+  puts $file $markers
+  close $file
+} elseif {[info exists ::env(ECO_TOUCHED)]} {
+  routing_settings
+  set markers [route_until_done touched]
+  set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_touched_antenna.txt]
+  puts "eco: touched route ends with $violations nets over a ratio and $markers markers"
+  global_connect
+  write_db $::env(FLOW_DIR)/5_3_touched.odb
+  set file [open $::env(FLOW_DIR)/reports/5_3_touched_markers.txt w]
   puts $file $markers
   close $file
 } elseif {[info exists ::env(ECO_FILL)]} {
