@@ -51,6 +51,8 @@ set close_setup_margin 0.1
 # and 23 ps from its capture clock (record of runs 040 to 042). Until run
 # 041 the size sessions worked to close_setup_margin (0.1 ns).
 set size_setup_margin 0.2
+# the touch sessions after the diodes (below)
+set touch_setup_margin 0.05
 # Its electrical repair in fast mode resizes drivers to a margin on
 # slew and capacitance, and the buffers that it adds are removed again: the
 # close repair's buffers (wire* and load_slew*, mostly clkbuf_1) were timed
@@ -1138,8 +1140,8 @@ proc antenna_rounds {rounds name guides} {
 # wires. In a trial on run 042's last route, a repair_design that changed
 # 66 cells and added 14 buffers had its 128 nets routed so, among every
 # other wire, with no marker after 4 passes (record of runs 044 to 047,
-# trial D).
-set touch_setup_margin 0.05
+# trial D). Their margin, touch_setup_margin, is set with the other
+# margins at the head of this file.
 
 proc destroy_changed_wires {before} {
   global block
