@@ -755,6 +755,49 @@ proc shift_hold_round {hold_margin done} {
   return $added
 }
 
+# Setup after the diodes. Their route keeps the last route's wires, but
+# rips up and routes again those round its markers, clock nets among them:
+# on run 042's last route, with diodes on every net over a ratio (trial A
+# in the record of runs 044 to 047) and without diodes on clock nets (run
+# 045), clk_cmp_node_1000_net came out with 41 fF less wire at ss, its 32
+# branches clocked 58 to 66 ps sooner, and fast-mode setup from
+# fab_alive_at_cmp to front.decompressor.run_carry[0], captured below it,
+# went from +0.017 ns to -0.020 and -0.034 ns. The touch sessions repair
+# on the diodes' extraction, one mode a session, as the size sessions do
+# (sizing, launch clocks and a capture clock delay cell in fast mode, hold
+# in every mode), to touch_setup_margin; every net on a changed cell loses
+# its wires, and the touched session routes those nets among the kept
+# wires. In a trial on run 042's last route, a repair_design that changed
+# 66 cells and added 14 buffers had its 128 nets routed so, among every
+# other wire, with no marker after 4 passes (record of runs 044 to 047,
+# trial D). Their margin, touch_setup_margin, is set with the other
+# margins at the head of this file.
+
+proc destroy_changed_wires {before} {
+  global block
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets on changed cells destroyed"
+}
+
 # Setup sizing and hold in one mode: the routed block's parasitics in that
 # mode's scenes, the constraints again so that the port budgets follow the
 # tree. The global router's incremental mode runs around the repair, so
@@ -1123,49 +1166,6 @@ proc antenna_rounds {rounds name guides} {
     global_route -end_incremental
     reroute ${name}_$round $guides
   }
-}
-
-# Setup after the diodes. Their route keeps the last route's wires, but
-# rips up and routes again those round its markers, clock nets among them:
-# on run 042's last route, with diodes on every net over a ratio (trial A
-# in the record of runs 044 to 047) and without diodes on clock nets (run
-# 045), clk_cmp_node_1000_net came out with 41 fF less wire at ss, its 32
-# branches clocked 58 to 66 ps sooner, and fast-mode setup from
-# fab_alive_at_cmp to front.decompressor.run_carry[0], captured below it,
-# went from +0.017 ns to -0.020 and -0.034 ns. The touch sessions repair
-# on the diodes' extraction, one mode a session, as the size sessions do
-# (sizing, launch clocks and a capture clock delay cell in fast mode, hold
-# in every mode), to touch_setup_margin; every net on a changed cell loses
-# its wires, and the touched session routes those nets among the kept
-# wires. In a trial on run 042's last route, a repair_design that changed
-# 66 cells and added 14 buffers had its 128 nets routed so, among every
-# other wire, with no marker after 4 passes (record of runs 044 to 047,
-# trial D). Their margin, touch_setup_margin, is set with the other
-# margins at the head of this file.
-
-proc destroy_changed_wires {before} {
-  global block
-  set nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  set destroyed 0
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "eco: wires of $destroyed nets on changed cells destroyed"
 }
 
 # Diodes on the last route. Every earlier antenna repair was followed by a
