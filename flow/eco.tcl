@@ -664,6 +664,78 @@ proc shift_hold {} {
   }
 }
 
+# Shift mode, the other way round. After the diodes, the touch session's
+# shift hold left ends of other kinds: run 045's sign-off read -0.015 ns at
+# ff in shift mode from program_fifo.read_toggle[5] (compare tree) to
+# program_fifo.read_toggle_sync.stage1_q[5] (fabric tree), and run 047's
+# shift touch session -0.01 ns there, with 146 ends of other kinds within
+# shift_hold_margin (run 042's sign-off: +0.025 ns). In the touch session
+# each shift-mode hold miss within hold_margin from the compare tree to
+# the fabric tree gets a delay cell before its end's data pin, where that
+# pin is the only load of its net, so that no other path slows: the first
+# stage of a synchroniser, whose input only the crossing uses, and which
+# fast and slow mode hold to a max delay. The cell is the smallest of
+# shift_delay_cells whose delay covers the miss and the margin.
+proc shift_hold_ends {hold_margin} {
+  global shift_delay_cells block
+  set fabric [tree_registers fab_test_mux.merge/Y]
+  set compare [tree_registers clock_switch.cmp_test_mux.merge/Y]
+  set needs {}
+  foreach scene {shift shift_ff} {
+    foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set start_name [get_full_name [get_property $path startpoint]]
+      set start_name [string range $start_name 0 [expr {[string last / $start_name] - 1}]]
+      set end_pin [get_full_name [get_property $path endpoint]]
+      set end_name [string range $end_pin 0 [expr {[string last / $end_pin] - 1}]]
+      if {![dict exists $compare $start_name] || ![dict exists $fabric $end_name] || ![string match */D $end_pin]} {
+        continue
+      }
+      set need [expr {$hold_margin - [get_property $path slack]}]
+      if {![dict exists $needs $end_name] || [dict get $needs $end_name] < $need} {
+        dict set needs $end_name $need
+      }
+    }
+  }
+  set index 0
+  set skipped {}
+  dict for {end_name need} $needs {
+    set inst [$block findInst $end_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $end_name]]
+    }
+    set input [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm D]}]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      lappend skipped $end_name
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      lappend skipped $end_name
+      continue
+    }
+    set cell {}
+    foreach {master delay} $shift_delay_cells {
+      set cell $master
+      if {$delay >= $need} {
+        break
+      }
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [get_pins "[$inst getName]/D"] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name shift_touch_end_$index -net_name shift_touch_end_${index}_net
+    puts [format "eco: shift hold, %s (miss %.3f ns with the margin) gets %s before its data pin" $end_name $need $cell]
+    incr index
+  }
+  puts "eco: shift hold, $index delay cells before ends; [llength $skipped] ends left with other loads on their input: [lrange $skipped 0 9]"
+}
+
 # The session before the antenna rounds kept run 031's names for its cells,
 # shift_hold_ROUND_INDEX; the sessions after them name their own
 # shift_close_ROUND_INDEX and shift_size_ROUND_INDEX, so that no name is
@@ -830,6 +902,9 @@ if {[info exists ::env(ECO_REPAIR)]} {
   # lvs checks failed)
   if {$mode eq "shift"} {
     shift_hold
+    if {$phase eq "touch"} {
+      shift_hold_ends $hold_margin
+    }
   } else {
     # Setup by sizing and pin swaps alone, which keep every net, ahead of
     # the hold repair. The antenna rounds' reroutes cost fast-mode setup
