@@ -671,11 +671,12 @@ proc shift_hold {} {
 # shift touch session -0.01 ns there, with 146 ends of other kinds within
 # shift_hold_margin (run 042's sign-off: +0.025 ns). In the touch session
 # each shift-mode hold miss within hold_margin from the compare tree to
-# the fabric tree gets a delay cell before its end's data pin, where that
-# pin is the only load of its net, so that no other path slows: the first
-# stage of a synchroniser, whose input only the crossing uses, and which
-# fast and slow mode hold to a max delay. The cell is the smallest of
-# shift_delay_cells whose delay covers the miss and the margin.
+# the fabric tree gets a delay cell before its end's data pin alone, so
+# that no other load of the net slows: there, the first stage of a
+# synchroniser, which fast and slow mode hold to a max delay. The cell is
+# the smallest of shift_delay_cells whose delay covers the miss and the
+# margin. A first version took only ends that were the sole load of their
+# net, and left all 14 (the nets carry diodes, and some a second load).
 proc shift_hold_ends {hold_margin} {
   global shift_delay_cells block
   set fabric [tree_registers fab_test_mux.merge/Y]
@@ -709,16 +710,6 @@ proc shift_hold_ends {hold_margin} {
       lappend skipped $end_name
       continue
     }
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads != 1} {
-      lappend skipped $end_name
-      continue
-    }
     set cell {}
     foreach {master delay} $shift_delay_cells {
       set cell $master
@@ -733,7 +724,7 @@ proc shift_hold_ends {hold_margin} {
     puts [format "eco: shift hold, %s (miss %.3f ns with the margin) gets %s before its data pin" $end_name $need $cell]
     incr index
   }
-  puts "eco: shift hold, $index delay cells before ends; [llength $skipped] ends left with other loads on their input: [lrange $skipped 0 9]"
+  puts "eco: shift hold, $index delay cells before ends; [llength $skipped] ends left on a port net or without a data net: [lrange $skipped 0 9]"
 }
 
 # The session before the antenna rounds kept run 031's names for its cells,
