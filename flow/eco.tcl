@@ -964,8 +964,12 @@ if {[info exists ::env(ECO_REPAIR)]} {
       repair_timing -setup -setup_margin $size_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
     } elseif {$phase eq "touch"} {
+      # Sizing alone: in run 047 two pin swaps read +0.081 ns here and gave
+      # -0.049 ns at sign-off (from -0.034 ns), o2111ai _24549_ 19 ps
+      # slower; a swap moves a net to another pin name, and the extraction
+      # read here names the old one.
       repair_timing -setup -setup_margin $touch_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-        -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
+        -skip_pin_swap -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
     } else {
       if {$mode eq "fast"} {
         repair_design -verbose
