@@ -1196,6 +1196,84 @@ findings, each read from the reports and logs named in it (record of runs
        the same path as runs 039 and 041; the route's course still moves
        these paths by 0.1 to 0.2 ns
 
+Review of runs 044 to 049
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 042's sign-off, trials on its blocks and runs 044 to 049 gave four
+findings, each read from the reports and logs named in it (record of runs
+044 to 049).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X30
+     - Found by comparing run 042's antenna report with the route before
+       its last one: 229 of its 231 nets over a ratio were nets of the
+       route stage, 178 without a diode, and 181 had broken the ratio
+       after the route before too. Each antenna repair so far was
+       followed by a route of every signal wire, which broke the ratio on
+       other nets.
+     - high
+     - From b84a75c a diode session follows the last route: diodes on
+       the nets over a ratio, every other cell locked, routed among the
+       last route's wires, which stay; up to three rounds. A round whose
+       route ends with markers leaves the block without diodes.
+     - Sign-off check antenna.
+     - closed: no net over a ratio in runs 044, 045, 047 and 048 (trial
+       A: 484 and 7 diodes, clean after 11 and 5 passes)
+   * - X31
+     - Found by timing trial A's block on sign-off's extraction: fast-mode
+       setup -0.020 ns, where run 042's block read +0.017 ns. The
+       diodes' route rips up and routes again the wires round its
+       markers, clock nets among them; ``clk_cmp_node_1000_net`` came
+       out with 41 fF less wire, and the 32 branches below it clocked 58
+       ps sooner.
+     - high
+     - 5ad3357 gives clock nets no diode; run 045 showed that this does
+       not keep their wires (-0.034 ns, the same net rerouted the same
+       way). From d2db832 touch sessions repair setup, launch clocks,
+       capture clocks and hold once more on the diodes' extraction, one
+       mode a session, to 0.05 ns, and the nets on changed cells are
+       routed among the kept wires.
+     - Sign-off check slack.
+     - closed: run 049 +0.061 ns in fast mode at sign-off after the touch
+       sessions sized 4 cells (runs 044, 045 and 047: -0.020, -0.034 and
+       -0.049 ns; run 047's two pin swaps read wrongly on the extraction,
+       so from ac3dca2 the touch sessions size alone)
+   * - X32
+     - Found by run 045's sign-off: shift-mode hold -0.015 ns at ff from
+       ``program_fifo.read_toggle[5]`` (compare tree) to
+       ``program_fifo.read_toggle_sync.stage1_q[5]`` (fabric tree), 2
+       ends; run 047's shift touch session read 14 within its margin. The
+       shift sessions delay only starts on the fabric tree, and leave
+       crossings the other way.
+     - medium
+     - From a8824a1 the shift touch session puts a delay cell before the
+       data pin of each such end (a synchroniser's first stage, which
+       fast and slow mode hold to a max delay).
+     - Sign-off check slack.
+     - closed: run 049 +0.047 ns at the worst corner (14 delay cells)
+   * - X33
+     - Found by run 046: a buf_8 beside ``fab_alive_at_cmp_reg`` (0353052,
+       the register at the start of every worst path of runs 039 to 045)
+       changed the course of the last route from the kept guides, which
+       ended with 6 markers at x 1,596 to 1,608 um, y 480 to 488 um,
+       where most of trial B's markers stood at its third pass, and fell
+       back to a fresh global route.
+     - medium
+     - None yet; 0353052 is not on main (branch ``main-046``). The spot
+       south of ``front.prefetch.store_high`` is where the routes' last
+       markers stand (X19).
+     - The ECO's last route.
+     - open
+
 Bench runs
 ----------
 

@@ -58,6 +58,12 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    041   r040_size_margin          sign-off      -0.0008   -0.0008     +0.021    281       0        52.7%, 746,951 um2 cells
    042   r040_size_margin          sign-off      +0.017    0.00        +0.025    281       0        52.7%, 747,050 um2 cells
    043   r040_size_margin          sign-off      -0.046    -0.046      +0.014    281       0        52.7%, 747,529 um2 cells
+   044   r044_diodes               sign-off      -0.020    -0.020      +0.0075   281       0        52.7%, 748,279 um2 cells
+   045   r044_diodes               sign-off      -0.034    -0.034      -0.015    281       0        52.7%, 748,259 um2 cells
+   046   r044_diodes               ECO           n/a       not kept    n/a       281       6        stopped in the last route's fallback
+   047   r044_diodes               sign-off      -0.049    -0.049      -0.015    281       0        stopped in its own checks
+   048   r044_diodes               ECO           n/a       not kept    n/a       281       22       stopped in the touched route
+   049   r044_diodes               sign-off      +0.061    0.00        +0.047    281       0        52.7%, 748,520 um2 cells
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -88,6 +94,15 @@ Runs 040 to 043 carry run 039's ECO sessions up to the route after the
 second repair (run 034's) and run 027's stages before them; their hold is
 the worst of every mode and corner. Runs 040, 041 and 043 were stopped in
 their own checks after the sign-off command had reported.
+Runs 044 to 049 carry run 042's stages up to its last route (runs 044 and
+045) or to the antenna rounds (run 046), and runs 047 to 049 run 045's
+diode block; their DRC figure is the last route the run made (the
+diodes' route for runs 044 and 045, the touched route for runs 047 and
+049, run 046's last route from the kept guides before its fallback and
+run 048's touched route at its fifth pass when stopped), and their hold
+is the worst of every mode and corner. Run 047's TNS and hold are from
+its sign-off command, which gave no verdict line before the run was
+stopped.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four

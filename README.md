@@ -12,14 +12,14 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 042 (the tool's picture of its
+The picture shows the routed block of run 049 (the tool's picture of its
 `build/flow/6_final.odb`, made with `flow/image.tcl` as `make routed-image`
 makes it; `doc/images/routed.png` is the large one): the log macros 200 um
 below the north edge with the AXI pin field above their west end, the
 prefetch pair west of the mask tables, the mask tables at the south-east
 and the PLL keep-out at the south-west corner. `doc/images/units.png` shows
 run 025's placed cells coloured by unit (`make image`), which runs 027 to
-043 carried over unchanged; the floorplan of runs 016 to 043 is the same,
+049 carried over unchanged; the floorplan of runs 016 to 049 is the same,
 with the die 5.98 um wider from run 022 on.
 
 ## Status
@@ -32,65 +32,64 @@ as a ring (record of runs 022 to 026, design review X10). The outline
 follows the synthesized area: 2744.36 x 1832.40 um (5,028,765 um2) at 46.1%
 utilization. The RTL, its testbench, the reference model, the three-mode
 constraints and the flow to GDS are in place, and continuous integration
-passes. Run 042 is the current layout: `make signoff NUM_THREADS=8
-SIGNOFF_RECORD=1` in a clone of 0272db0 with its stages up to the detailed
-route carried over by content hash (run 027's, the same inputs), and its
-ECO's sessions up to the route after the second repair carried over from
-run 039 (run 034's, the same sessions). Its third repair and last route
-were run with the recipe's commands, and its own checks were run one by
-one after `make signoff` had been stopped in them (record of runs 040 to
-043). Against run 039 the third repair gives `clk_cmp_out`'s port buffer
-a clkbuf_1, whose slower rise offsets the compare tree's slower falling
-edge (661980f, design review X27), and it sizes for setup, launch clocks
-and the capture clock delay cell to a margin of 0.2 ns in place of 0.1 ns
-(0272db0, X29), since the last route had taken about 0.1 ns from the
-paths from `fab_alive_at_cmp` (runs 039 and 041). A repeater on each net
-that its wire slows (91cef9c; run 040 ran it without the new margin)
-took 61 slew pins off at ss, but
-the routes after it missed setup (runs 040 and 043: -0.104 and -0.046 ns)
-and put more SRAM outputs over their capacitance limit, so it was
-reverted (47c35ce, X28); the flow on main is 0272db0's, file for file.
+passes. Run 049 is the current layout: `make signoff NUM_THREADS=8
+SIGNOFF_RECORD=1` in a clone of ac3dca2, its stages up to the detailed
+route carried over by content hash (run 027's, the same inputs), its
+ECO's sessions up to the last route carried over from run 042 (the same
+sessions), its diode session from run 045 (5ad3357's, the same session),
+and its touch, touched and fill sessions run with the recipe's commands;
+its own checks were run side by side after `make signoff` had been
+stopped once the sign-off command had reported (record of runs 044 to
+049). Against run 042 the ECO puts diodes on the nets over an antenna
+ratio after the last route and routes them among its wires, which stay
+(b84a75c, design review X30), gives clock nets no diode (5ad3357), and
+then repairs once more on that block's extraction in touch sessions (setup
+by sizing alone, launch and capture clocks and hold to 0.05 ns, and in
+shift mode a delay cell before each crossing end from the compare tree to
+the fabric tree) whose changed nets are routed among the kept wires
+(d2db832, ac3dca2, a8824a1; X31, X32), since the diodes' route moved a
+clock net's wire and took fast-mode setup to -0.020 and -0.034 ns (runs
+044 and 045). A buf_8 beside `fab_alive_at_cmp_reg` in the second repair
+(0353052, run 046) changed the last route's course, which ended with 6
+markers and fell back to a fresh global route; it is not on main (X33).
 
 The flow's fallback after a route from the kept guides that ends with
 markers is a fresh global route with the route stage's settings alone
-(60177b1), which no run has used yet. Three changes were tried after run
+(60177b1), which run 046 began to use before it was stopped (X33). Three changes were tried after run
 035 and reverted (8bf1b77): routing again only the nets round the markers
 (run 036: 137 markers after 10 passes, X24), 40 passes for the routes from
 the kept guides (they change the router's order of passes, X24), and one
 antenna round after the last route (run 038: 314 markers at pass 17, X25).
 
-The sign-off command gives SIGNOFF OPEN on run 042: lock, design, bench,
-coverage, mutants, gatesim, size, equivalence, rtl, structure, crossings,
-placement, macros, grid, routing, power, ir, drc, lvs, corners,
-parasitics, sdc, constrained, exceptions, slack, clocks, goals and faults
-pass (28), and electrical and antenna stand in `signoff/pending`
-(`runs/r042_signoff_excerpt.txt`, from `signoff run --record` on the same
-layout with the open items' figures brought up to date; `make signoff`
-gave the same verdict).
+The sign-off command gives SIGNOFF OPEN with 29 checks passing on run 049
+(`runs/r049_signoff_excerpt.txt`, from `signoff run --record` on the same
+layout with the open items brought up to date; within `make signoff`,
+whose open items still held run 042's antenna row, it gave SIGNOFF FAIL
+with 28 checks passing, antenna failing only on that row). Electrical
+stands in `signoff/pending`.
 
-Setup is met in every mode: fast mode by 17 ps (+0.017 ns, from
-`fab_alive_at_cmp` to `front.decompressor.run_carry[0]`; run 039: +0.0002
-ns, run 041 with the 0.1 ns margin: -0.0008 ns), slow mode by 0.153 ns;
-hold is met in every mode at every corner (+0.025 ns). The last route
-took the worst slack from +0.191 ns in the third repair's session to
-+0.017 ns. Routing, DRC and LVS are clean. The clocks check passes (139.6
-ps of clock pin slew at tt at most). Sign-off's electrical check finds 335
-slew pins at ss (run 039: 353) and 7 capacitance pins, SRAM outputs; 231
-nets break an antenna rule (run 039: 228). Of the own
-checks on the final layout and netlist, the views, the views check in all
-three modes, the flow's slack per mode (equal to sign-off's), utilization
-(54.42%), the four-state X check, the scan flush (on the placed netlist)
-and the zero-delay rate switch pass; they were run one by one after
-`make signoff` had been stopped in them, since a make of the picture at
-another thread count in the same folder had begun to rebuild the stages
-from global placement on (record of runs 040 to 043). The clock-tree check fails on the
-routed layout (clk_cmp 4.01 to 5.62 ns, skew 1.62 ns at ss) and at the
-tree stage (4.11 to 4.85 ns, 0.74 ns). The rate switch with SDF delays fails: the switch
-itself cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff),
-but duty-cycle distortion on the steady clock path leaves 5.982 ns low
-pulses at `clk_cmp_out` at ss and 5.976 ns at ff (run 039: 5.905 and
-5.939 ns). The block is **not
-signed off**.
+Setup is met in every mode: fast mode by 61 ps (+0.061 ns, from
+`fab_alive_at_cmp` to `front.decompressor.run_low[15]`; run 042: +0.017
+ns), slow mode by 0.160 ns; hold is met in every mode at every corner
+(+0.047 ns). No net breaks an antenna rule (run 042: 231). Routing, DRC
+and LVS are clean. The clocks check passes (140.4 ps of clock pin slew at
+tt at most). Sign-off's electrical check finds 330 slew pins at ss (run
+042: 335) and 9 capacitance pins, SRAM outputs.
+
+Of the own checks on the final layout and netlist, the views, the views
+check in all three modes, the flow's slack per mode (equal to sign-off's),
+utilization (54.45%), the four-state X check, the scan flush (on the
+placed netlist) and the zero-delay rate switch pass; they were run side by
+side after `make signoff` had been stopped once the sign-off command had
+reported (record of runs 044 to 049). The clock-tree check fails on the
+routed layout (clk_cmp 3.99 to 5.60 ns, skew 1.62 ns at ss) and at the
+tree stage (4.11 to 4.85 ns, 0.74 ns). The rate switch simulation with SDF delays on
+run 049's netlist was still reading its delays (Icarus, ss and ff side by
+side) 52 minutes after it began when this status was written, and has no
+figure here; on run 042's netlist it failed on duty-cycle distortion alone
+(5.982 ns low pulses at `clk_cmp_out` at ss, 5.976 ns at ff), and the
+switch itself cut no pulse. The block is
+**not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -98,40 +97,40 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 042 (0272db0), bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 042 (0272db0), every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 042 (0272db0), bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 042 (0272db0), `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.982 ns low at `clk_cmp_out`, 5.988 ns high at the test mux and 5.999 ns high at the switch at ss, 5.976 ns low at `clk_cmp_out` and 5.987 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns (run 039: 5.905 and 5.939 ns at `clk_cmp_out`); every cell and wire annotated but the SRAMs and 5,911 wires into antenna diodes, which drive nothing | 042 (0272db0), `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 042 (0272db0), `make views-check` |
-| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 042 (0272db0) |
-| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.7% final by sign-off, 54.42% (53.43% without taps) of the core less the keep-out by the own count | 042 (0272db0) |
-| Setup, fast, 5% OCV | 0 | +0.017 ns at ss (`fab_alive_at_cmp` to `front.decompressor.run_carry[0]`; run 039: +0.0002 ns, run 034: -0.29 ns on 9 endpoints); extracted | 042 (0272db0) |
-| Setup, slow | 0 | met at ss (+0.153 ns); extracted | 042 (0272db0) |
-| Setup, shift | 0 | met at ss | 042 (0272db0) |
-| Hold, every mode | 0 | met in every mode at every corner (worst +0.025 ns); extracted | 042 (0272db0) |
-| Line and branch coverage | 90% each | 98.8%, 97.1% | 042 (0272db0) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 042 (0272db0) |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the placed netlist (`3_place`), where the chains are stitched | 042 (0272db0), `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.01 to 5.62 ns, skew 1.62 ns at ss (2.35 to 3.29 ns, 0.94 ns at tt; 1.67 to 2.33 ns, 0.66 ns at ff), routed, extracted | 042 (0272db0), `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.88 to 3.56 ns, skew 0.68 ns at ss (1.68 to 2.06 ns, 0.38 ns at tt; 1.18 to 1.45 ns, 0.27 ns at ff), routed, extracted | 042 (0272db0), `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.348 ns clk_cmp, 0.250 ns clk_fab at ss in fast and slow mode; 0.395 ns scan_clk in shift (limit 1.5 ns) | 042 (0272db0), sign-off clocks |
-| Clock pin slew at tt | 150 ps | 139.6 ps at most (`dump_fifo.read_toggle_seen[2]`); run 034: 152.2 ps behind `clk_fab_leaf_30`, which the third repair now gives a clkbuf_16 | 042 (0272db0), sign-off clocks |
-| Global route overflow | 0 | 281 after the clock tree and the repair sessions (run 027's global route, carried over) | 042 (0272db0) |
-| Detailed route markers | 0 | 0 after the detailed route stage's last pass (run 027's); the ECO's two antenna rounds ended with 16 markers on one net each, and its route after the second repair and its last route, both from the kept guides, with none | 042 (0272db0) |
-| Static IR drop | 3% per rail | 0.395% (7.11 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 042 (0272db0), sign-off ir |
-| Power, sustained workload | n/a | 129.2 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 042 (0272db0), sign-off power |
-| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 042 (0272db0) |
-| Antennas | clean | 231 nets over the ratio after two repair rounds and the ECO's two later routes (run 039: 228, run 034: 232) | 042 (0272db0) |
-| Electrical | slew 0.75 ns, Liberty capacitance limits | 335 slew pins and 7 capacitance pins over at ss, 35 and 5 at tt, 3 and none at ff; the capacitance pins are SRAM outputs (run 039: 353 and 9, run 034: 758 and 12 at ss) | 042 (0272db0), sign-off electrical |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 049 (ac3dca2), bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 049 (ac3dca2), every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 049 (ac3dca2), bench run rates |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 049 (ac3dca2), `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.982 ns low at `clk_cmp_out`, 5.988 ns high at the test mux and 5.999 ns high at the switch at ss, 5.976 ns low at `clk_cmp_out` and 5.987 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns (run 039: 5.905 and 5.939 ns at `clk_cmp_out`); every cell and wire annotated but the SRAMs and 5,911 wires into antenna diodes, which drive nothing | 042 (0272db0), `make rate-switch-sdf`; run 049's simulation had not finished when these figures were written |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 049 (ac3dca2), `make views-check` |
+| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 049 (ac3dca2) |
+| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.7% final by sign-off, 54.45% (53.46% without taps) of the core less the keep-out by the own count | 049 (ac3dca2) |
+| Setup, fast, 5% OCV | 0 | +0.061 ns at ss (`fab_alive_at_cmp` to `front.decompressor.run_low[15]`; run 042: +0.017 ns, run 044 with the diodes alone: -0.020 ns); extracted | 049 (ac3dca2) |
+| Setup, slow | 0 | met at ss (+0.160 ns); extracted | 049 (ac3dca2) |
+| Setup, shift | 0 | met at ss | 049 (ac3dca2) |
+| Hold, every mode | 0 | met in every mode at every corner (worst +0.047 ns); extracted | 049 (ac3dca2) |
+| Line and branch coverage | 90% each | 98.8%, 97.1% | 049 (ac3dca2) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 049 (ac3dca2) |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the placed netlist (`3_place`), where the chains are stitched | 049 (ac3dca2), `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.99 to 5.60 ns, skew 1.62 ns at ss (2.34 to 3.28 ns, 0.94 ns at tt; 1.66 to 2.32 ns, 0.66 ns at ff), routed, extracted | 049 (ac3dca2), `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.83 to 3.54 ns, skew 0.71 ns at ss (1.64 to 2.05 ns, 0.40 ns at tt; 1.15 to 1.44 ns, 0.29 ns at ff), routed, extracted | 049 (ac3dca2), `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.336 ns clk_cmp, 0.241 ns clk_fab at ss in fast and slow mode; 0.385 ns scan_clk in shift (limit 1.5 ns) | 049 (ac3dca2), sign-off clocks |
+| Clock pin slew at tt | 150 ps | 140.4 ps at most (`dump_fifo.read_toggle_sync.stage1_q[8]`); run 034: 152.2 ps behind `clk_fab_leaf_30`, which the third repair now gives a clkbuf_16 | 049 (ac3dca2), sign-off clocks |
+| Global route overflow | 0 | 281 after the clock tree and the repair sessions (run 027's global route, carried over) | 049 (ac3dca2) |
+| Detailed route markers | 0 | 0 after the detailed route stage's last pass (run 027's); the ECO's two antenna rounds ended with 16 markers on one net each, and its route after the second repair, its last route, the diodes' three routes and the touched route, all among kept guides or wires, with none | 049 (ac3dca2) |
+| Static IR drop | 3% per rail | 0.395% (7.10 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 049 (ac3dca2), sign-off ir |
+| Power, sustained workload | n/a | 129.1 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 049 (ac3dca2), sign-off power |
+| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 049 (ac3dca2) |
+| Antennas | clean | clean: no net over a ratio, after 483 diodes in three rounds on the last route (run 042: 231 nets) | 049 (ac3dca2), sign-off antenna |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 330 slew pins and 9 capacitance pins over at ss, 23 and 6 at tt, 3 and none at ff; the capacitance pins are SRAM outputs (run 042: 335 and 7, run 039: 353 and 9, run 034: 758 and 12 at ss) | 049 (ac3dca2), sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
 estimates. Run 027 carried its stages up to placement over from run 025's
-clone by content hash (record of runs 027 and 028), and runs 031 to 043
+clone by content hash (record of runs 027 and 028), and runs 031 to 049
 their stages up to the detailed route from run 027's (records of runs 029
-to 031, of run 032, of runs 033 to 035, of runs 036 to 039 and of runs 040
-to 043).
+to 031, of run 032, of runs 033 to 035, of runs 036 to 039, of runs 040
+to 043 and of runs 044 to 049).
 
 ## Tools
 
@@ -161,7 +160,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
 | `make cts` | clock trees by script (clock gates cloned per register group, skew balanced by drive), then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
 | `make grt`, `make route` | global route, with the electrical limits repaired in the fast-mode session and setup repaired on its parasitics in a fast-mode and a slow-mode session; detailed route to zero markers (at most 24 passes) and fill |
-| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a route of every signal wire from the kept guides; that route extracted; a third repair one mode a session (in fast mode the electrical repair's resized drivers with its buffers removed again and the extraction read again, the next bigger master for each driver still over a limit, a clkbuf_1 as `clk_cmp_out`'s port buffer, setup by sizing alone to a 0.2 ns margin, one size up for the clock branches that launch paths within the margin where the slack gains, a clock delay cell before the clock pin of an end that still misses where the slack gains, hold, and clkbuf_16 for the clock leaves over 0.23 ns at ss; in slow mode setup sizing to the same margin and hold; in shift mode the shift-mode hold cells); a last route from the kept guides; each route from the kept guides runs again from a fresh global route with the route stage's settings if it ends with markers |
+| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a route of every signal wire from the kept guides; that route extracted; a third repair one mode a session (in fast mode the electrical repair's resized drivers with its buffers removed again and the extraction read again, the next bigger master for each driver still over a limit, a clkbuf_1 as `clk_cmp_out`'s port buffer, setup by sizing alone to a 0.2 ns margin, one size up for the clock branches that launch paths within the margin where the slack gains, a clock delay cell before the clock pin of an end that still misses where the slack gains, hold, and clkbuf_16 for the clock leaves over 0.23 ns at ss; in slow mode setup sizing to the same margin and hold; in shift mode the shift-mode hold cells); a last route from the kept guides; each route from the kept guides runs again from a fresh global route with the route stage's settings if it ends with markers; diodes on the nets over an antenna ratio with every other cell locked, routed among the last route's wires (up to three rounds, none on clock nets, the block without them if their route ends with markers); the block extracted again; touch sessions one mode a session (setup by sizing alone, launch clocks, a capture clock delay cell and hold to 0.05 ns in fast mode, sizing and hold in slow mode, the shift-mode hold cells and a delay cell before each crossing end from the compare tree to the fabric tree in shift mode), whose changed nets lose their wires; those nets routed among the kept wires (the diodes' block if that route ends with markers); the fillers |
 | `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
@@ -237,7 +236,7 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   registers, so a FIFO slot's or queue row's enable reaches dozens of
   clones across the datapath (X4). The codeword queue and the program FIFO
   now register their writes, so these enables come from registers (X10).
-  Fast-mode setup is met by 17 ps in run 042 (0.2 ps in run 039). Run 037 missed by 0.19 ns
+  Fast-mode setup is met by 61 ps in run 049 (17 ps in run 042, 0.2 ps in run 039). Run 037 missed by 0.19 ns
   on one endpoint, the codeword queue's bank rows to the decompressor's
   hold length, through a mux4_4 and an o21ai_4 that are the biggest of
   their kind, with the launch clock 0.80 ns after the capture clock's early
@@ -248,7 +247,12 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   `fab_alive_at_cmp` pass about 22 gates in 10.9 ns, and a route that goes
   another way takes 0.1 to 0.2 ns from one of them (X29). From 0272db0 the
   third repair works to a margin of 0.2 ns, and run 042's last route took
-  its worst slack from +0.191 to +0.017 ns. In run 034
+  its worst slack from +0.191 to +0.017 ns. The diodes' route that follows
+  it from b84a75c ripped up and routed again a clock net's wire and took
+  it to -0.020 ns (run 044) and -0.034 ns (run 045, no diodes on clock
+  nets), and the touch sessions after it brought it to +0.061 ns (run
+  049); pin swaps there read wrongly on the extraction (run 047, -0.049
+  ns), so the touch sessions size alone (X31). In run 034
   the paths from `fab_alive_at_cmp` through 12 logic gates and 11 buffers
   to the codeword queue's bank opcodes and rows missed by 0.28 ns too, with
   their capture clock 0.46 ns before the launch clock (X21): the third
@@ -287,14 +291,17 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   to 758 (run 034; 12 capacitance misses, led by SRAM outputs, which the
   ECO does not buffer), and the next bigger master for each driver over a
   limit with the extraction read again to 320 (run 037; 10 capacitance
-  misses), 353 (run 039; 9) and 335 (run 042; 7). Of run 039's misses 98
+  misses), 353 (run 039; 9), 335 (run 042; 7) and 330 (run 049, with the
+  diodes; 9). Of run 039's misses 98
   pins hung on 30 nets whose wire, not their driver, is slow, 44 on clock
   tree nodes, 9 on SRAM outputs and 211 on drivers that are the biggest of
   their kind (X28). A repeater on each of the slow wires took 61 pins off
   in runs 040 and 043, but their routes missed setup and put more SRAM
   outputs over their capacitance limit, and it was reverted; one size up
   for the clock tree nodes moved their registers' clocks by 0.31 ns
-  (trial). New buffers left the last route unconverged before (X20); in
+  (trial), and a `repair_design` on run 042's last route, its 128 changed
+  nets routed among the kept wires, took 335 pins only to 318 and cost
+  fast-mode setup 0.49 ns (trial D in the record of runs 044 to 049). New buffers left the last route unconverged before (X20); in
   run 023 its long-wire repeaters left one net across an SRAM's edge that
   the detailed route could not finish (13 markers), which runs 025 and 027
   did not meet.
@@ -304,15 +311,17 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
 - The ECO stage repairs antennas in two rounds, each with every other
   cell locked and a reroute of every signal wire from a fresh global
   route, since an incremental route of the repaired nets stuck at 7,138
-  markers. Each reroute lengthens other nets, so some nets still break the
-  rule after the last round (231 in run 042, 223 to 238 in runs 040 to 043, 228 in run 039, 222 in run 037 and 232 of 859 in run 034
-  after two rounds and the ECO's two later routes; 177 of 863 in run 031
-  after three). Most are the side-area ratio of 400 on met3 of nets without
-  a diode. A round after the last route, routed from the kept guides,
-  ended at 21 markers in a trial (record of run 032) and had 314 markers
-  at pass 17 in run 038 (713 diodes on 222 nets, X25), and one before it
-  372 markers after 10 passes (record of runs 033 to 035), so none follows
-  the rounds.
+  markers. Each reroute lengthens other nets, so some nets still broke the
+  rule after the ECO's later routes (231 in run 042, 223 to 238 in runs
+  040 to 043, 228 in run 039, 232 of 859 in run 034; 177 of 863 in run 031
+  after three rounds), mostly the side-area ratio of 400 on met3 of nets
+  without a diode; rounds after or before the last route that routed every
+  wire again did not converge (runs 038 and 033 to 035). From b84a75c the
+  diode session after the last route keeps every wire and lets the router
+  connect the diodes among them: run 045 put 483 diodes on the 231 nets in
+  three rounds, each routed clean in 10 passes or fewer, and no net breaks
+  a rule in run 049 (X30). Its route still rips up the wires round its
+  markers, clock nets among them, so the touch sessions follow it (X31).
 - The ECO's reroutes from a fresh global route do not always finish at the
   corner south-east of `front.prefetch.store_high`, where the parser, the
   codeword queue and the decompressor crowd the channel beside the mask
@@ -330,7 +339,12 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   wires had 137 markers after 10 passes (X24); run 037's last route ended
   with none, as did run 039's, and runs 040 to 043's after 19 to 24
   passes; one cell changed before the route (run 041 against run 039)
-  gave the router another course.
+  gave the router another course. Run 046's last route, after a buffer
+  for `fab_alive_at_cmp_reg` in the second repair, ended with 6 markers
+  at x 1,596 to 1,608 um, y 480 to 488 um, and its fallback with the
+  route stage's settings began (35,521 markers at its first pass) before
+  the run was stopped (X33); trial B's diodes' route had most of its
+  markers at its third pass there too.
 - The repair places repeaters on Steiner points over the SRAMs, and the
   legaliser takes them to the nearest site with room, up to 920 um away
   (X12; run 027's worst path lost 1.8 ns so). The long scan links across
