@@ -143,10 +143,10 @@ sign-off's parasitics) are:
      - 1.15 to 1.44
 
 ``clk_cmp_out`` does not keep an exact 50% duty cycle: the falling edge
-passes the clock path more slowly than the rising edge. In run 042's
+passes the clock path more slowly than the rising edge. In run 049's
 rate switch simulation with delays a steady ``clk_pll`` of 12 ns gave
-5.982 ns low pulses at ``clk_cmp_out`` at ss and 5.976 ns at ff (the
-specification's 6.0 ns is missed by 18 and 24 ps; design review X27).
+5.985 ns low pulses at ``clk_cmp_out`` at ss and 5.977 ns at ff (the
+specification's 6.0 ns is missed by 15 and 23 ps; design review X27).
 The sequencer uses only the rising edge.
 
 .. list-table:: Port budgets outside the block

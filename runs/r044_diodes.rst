@@ -293,9 +293,12 @@ registers, 1,882 cycles) and the zero-delay rate switch (6.000 ns) pass.
 The clock-tree check fails on the routed layout (clk_cmp 3.99 to 5.60 ns,
 skew 1.62 ns at ss; clk_fab 2.83 to 3.54 ns, 0.71 ns) and at the tree
 stage (4.11 to 4.85 ns, 0.74 ns), as before. The rate switch simulation
-with SDF delays was still reading its delays (Icarus, ss and ff side by
-side) 52 minutes after it began when this record was written, and has no
-figure here.
+with SDF delays fails on duty-cycle distortion alone, as in run 042: the
+switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at
+ff), and steady ``clk_pll`` pulses leave 5.985 ns low pulses at
+``clk_cmp_out``, 5.988 ns high at the test mux and 5.999 ns high at the
+switch at ss, and 5.977, 5.987 and 5.987 ns low at ff (run 042: 5.982 and
+5.976 ns at ``clk_cmp_out``). It ended 58 minutes after it began.
 
 make signoff was stopped once the sign-off command had reported, and the
 own checks were run in three groups side by side with every stage file

@@ -83,12 +83,11 @@ placed netlist) and the zero-delay rate switch pass; they were run side by
 side after `make signoff` had been stopped once the sign-off command had
 reported (record of runs 044 to 049). The clock-tree check fails on the
 routed layout (clk_cmp 3.99 to 5.60 ns, skew 1.62 ns at ss) and at the
-tree stage (4.11 to 4.85 ns, 0.74 ns). The rate switch simulation with SDF delays on
-run 049's netlist was still reading its delays (Icarus, ss and ff side by
-side) 52 minutes after it began when this status was written, and has no
-figure here; on run 042's netlist it failed on duty-cycle distortion alone
-(5.982 ns low pulses at `clk_cmp_out` at ss, 5.976 ns at ff), and the
-switch itself cut no pulse. The block is
+tree stage (4.11 to 4.85 ns, 0.74 ns). The rate switch with SDF delays fails on
+duty-cycle distortion alone: the switch itself cuts no pulse (shortest
+shaped pulse 37.9 ns at ss, 36.9 ns at ff), and steady `clk_pll` pulses
+leave 5.985 ns low pulses at `clk_cmp_out` at ss and 5.977 ns at ff (run
+042: 5.982 and 5.976 ns). The block is
 **not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
@@ -101,7 +100,7 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | 049 (ac3dca2), every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 049 (ac3dca2), bench run rates |
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 049 (ac3dca2), `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.982 ns low at `clk_cmp_out`, 5.988 ns high at the test mux and 5.999 ns high at the switch at ss, 5.976 ns low at `clk_cmp_out` and 5.987 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns (run 039: 5.905 and 5.939 ns at `clk_cmp_out`); every cell and wire annotated but the SRAMs and 5,911 wires into antenna diodes, which drive nothing | 042 (0272db0), `make rate-switch-sdf`; run 049's simulation had not finished when these figures were written |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.985 ns low at `clk_cmp_out`, 5.988 ns high at the test mux and 5.999 ns high at the switch at ss, 5.977 ns low at `clk_cmp_out` and 5.987 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns (run 042: 5.982 and 5.976 ns at `clk_cmp_out`) | 049 (ac3dca2), `make rate-switch-sdf` |
 | Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 049 (ac3dca2), `make views-check` |
 | Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 049 (ac3dca2) |
 | Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.7% final by sign-off, 54.45% (53.46% without taps) of the core less the keep-out by the own count | 049 (ac3dca2) |
@@ -279,7 +278,7 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   is a clkbuf_1, which OpenSTA puts at 15 ps at ss and 7 ps at ff in all
   (record of runs 040 to 043); in run 042's simulation with delays the low
   pulses at `clk_cmp_out` came to 5.982 ns at ss and 5.976 ns at ff (run
-  039: 5.905 and 5.939 ns). The switch and the test mux still give 5.988
+  039: 5.905 and 5.939 ns; run 049: 5.985 and 5.977 ns). The switch and the test mux still give 5.988
   to 5.999 ns pulses, which a 50% clock cannot avoid with any distortion.
 - Sign-off's electrical check finds over a thousand slew misses at ss on
   signal nets whose routed load the placement estimate understated. The
