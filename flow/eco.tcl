@@ -914,7 +914,7 @@ proc destroy_changed_wires {before} {
 # and connected again inside it. The buffered and rerouted nets lose their
 # wires, and the touched route routes them among the kept wires. Ports'
 # nets, nets that an SRAM drives and clock nets are left, and nets into an
-# SRAM get no buffer.
+# SRAM get no buffer beside their driver.
 set wires_limit 0.75
 set wires_driver_margin 0.03
 set wires_setup_guard 0.5
@@ -925,6 +925,28 @@ set wires_hold_guard 0.15
 set wires_low_adjustment ""
 set wires_small_buffer sky130_fd_sc_hd__buf_4
 set wires_big_buffer sky130_fd_sc_hd__buf_8
+# Load groups (from run 053). The nets that run 052 routed again and that
+# stayed wire-bound were buffer-tree nets, a buf_16 or clkbuf_16 driving 2
+# to 25 pins over 800 to 1,500 um of span, with 1.5 to 2.8 mm of wire, 0.4
+# to 0.5 pF at ss. Many of their pins are antenna diodes along the wire:
+# net7890 drives two SRAM address pins 900 um apart and 22 diodes, 12 of
+# which missed the slew limit. On met1 and met2 the far pins are slow, and
+# on met3 and met4 (trial I) the driver itself goes over the limit, as the
+# load is more than a buf_16 drives within it. Such a net with
+# wires_cluster_loads pins or more past its driver is split, nets into an
+# SRAM too: its pins farther than wires_near from the driver are cut in
+# two along the longer side of their box until each group spans at most
+# wires_cluster_span (half-perimeter), each group gets a buffer (buf_8 for
+# more than four pins) at the pin nearest its centre of gravity, and the
+# driver keeps the near pins and drives the groups' buffers. No buffer may
+# end more than wires_displacement_limit from its place after legalising.
+# A trunk that still spans wires_trunk_span or more is routed again in the
+# clock layer range, where its hold guard allows.
+set wires_cluster_loads 4
+set wires_near 100.0
+set wires_cluster_span 250.0
+set wires_trunk_span 300.0
+set wires_displacement_limit 40.0
 
 
 # the span of a net's pins (the cells' origins), in microns
@@ -972,9 +994,131 @@ proc find_db_net {name} {
   return [find_db_object Net $name]
 }
 
+# the centre of an instance, in database units
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# where a pin is, in database units: its shapes' centre, or its cell's
+# (an SRAM's pins lie on its edge, far from its centre)
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  return [inst_centre [$iterm getInst]]
+}
+
+# Loads {x y pin} cut in two at the median of the longer side of their box
+# until each group spans at most span (database units, half-perimeter).
+proc bisect_loads {loads span} {
+  if {[llength $loads] < 2} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 0]
+    lappend ys [lindex $load 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_loads [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [bisect_loads [lrange $sorted $half end] $span]]
+}
+
+# Splits a net's far loads into groups, each behind a buffer at the load
+# nearest the group's centre of gravity (a centre may fall on an SRAM; see
+# wires_cluster_loads). Returns {buffer x y net} for each buffer, x and y
+# where it was asked for, in database units.
+proc split_loads {net_name net driver_inst index_name} {
+  global wires_near wires_cluster_span wires_small_buffer wires_big_buffer
+  upvar $index_name index
+  lassign [inst_centre $driver_inst] dx dy
+  set near_limit [ord::microns_to_dbu $wires_near]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [pin_place $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $near_limit} {
+      lappend far [list $x $y [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set made {}
+  foreach group [bisect_loads $far [ord::microns_to_dbu $wires_cluster_span]] {
+    if {![llength $group]} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach load $group {
+      set sx [expr {$sx + [lindex $load 0]}]
+      set sy [expr {$sy + [lindex $load 1]}]
+      lappend pins [lindex $load 2]
+    }
+    set gx [expr {$sx / [llength $group]}]
+    set gy [expr {$sy / [llength $group]}]
+    set best ""
+    foreach load $group {
+      set distance [expr {abs([lindex $load 0] - $gx) + abs([lindex $load 1] - $gy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        lassign $load cx cy
+      }
+    }
+    if {abs($cx - $dx) + abs($cy - $dy) <= $near_limit} {
+      continue
+    }
+    set pin_objects [get_pins $pins]
+    if {[llength $pin_objects] != [llength $pins]} {
+      error "eco: [llength $pin_objects] of the [llength $pins] loads of a group of $net_name found"
+    }
+    incr index
+    set master [expr {[llength $pins] > 4 ? $wires_big_buffer : $wires_small_buffer}]
+    # the new buffer is the one load of the net that was not there before
+    # (insert_buffer may add a number to the names given)
+    set old_loads {}
+    foreach iterm [$net getITerms] {
+      dict set old_loads [[$iterm getInst] getName] 1
+    }
+    insert_buffer -net $net_name -load_pins $pin_objects -buffer_cell $master \
+      -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+      -buffer_name wires_group_$index -net_name wires_group_${index}_net
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {![dict exists $old_loads [[$iterm getInst] getName]]} {
+        if {$buffer ne "" || ![$iterm isInputSignal] || [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster $master]} {
+          error "eco: more than one new load, or not a $master, on $net_name after its group buffer $index"
+        }
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      error "eco: the group buffer $index of $net_name not found on it"
+    }
+    set group_net [[$buffer findITerm X] getNet]
+    if {$group_net eq "NULL" || [llength [$group_net getITerms]] != [llength $pins] + 1} {
+      error "eco: the group buffer [$buffer getName] of $net_name does not drive its [llength $pins] loads"
+    }
+    lappend made [list $buffer $cx $cy $group_net]
+    puts [format "eco: %s, %d loads at %.0f um from the driver behind %s %s" $net_name [llength $pins] \
+      [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]] [$buffer getName] $master]
+  }
+  return $made
+}
+
 # 0: a net that the session leaves (special, clock, on a port, driven by
-# an SRAM); 1: one that it may route on met3 and met4 (into an SRAM);
-# 2: one that it may also buffer
+# an SRAM); 1: one that it may route on met3 and met4 or split into groups
+# (into an SRAM); 2: one that it may also buffer beside its driver
 proc wires_candidate {net} {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
     return 0
@@ -1214,6 +1358,9 @@ if {[info exists ::env(ECO_WIRES)]} {
   set rewired {}
   set buffered 0
   set left {}
+  set groups 0
+  set split {}
+  set group_buffers {}
   dict for {net_name record} [dict get $records fast] {
     set net [find_db_net $net_name]
     set kind [expr {$net eq "NULL" ? 0 : [wires_candidate $net]}]
@@ -1228,13 +1375,36 @@ if {[info exists ::env(ECO_WIRES)]} {
         set hold [expr {min($hold, [lindex [dict get $records $mode $net_name] 6])}]
       }
     }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set slash [string last / $driver]
+    set cell_name [string range $driver 0 [expr {$slash - 1}]]
+    set tree_cell [regexp {_(leaf|branch|node|trunk)_?[0-9]*$} $cell_name]
+    set splittable [expr {$loads >= $wires_cluster_loads && !$tree_cell && $span >= $wires_span}]
     if {$driver_slew >= $wires_limit - $wires_driver_margin} {
-      set split [string last / $driver]
-      set cell_name [string range $driver 0 [expr {$split - 1}]]
       if {$setup < $wires_setup_guard} {
         lappend left [format "%s (driver %s %.3f ns, setup %.3f ns)" $net_name $master $driver_slew $setup]
         continue
-      } elseif {$kind < 2 || [regexp {__(clk)?(buf|inv)_} $master] || [regexp {_(leaf|branch|node|trunk)_?[0-9]*$} $cell_name]} {
+      } elseif {$splittable && [regexp {__(clk)?buf_} $master]} {
+        # a buffer at the limit: its far loads go to groups of their own
+        set inst [find_db_object Inst $cell_name]
+        if {$inst eq "NULL"} {
+          error "eco: driver $driver of $net_name not found"
+        }
+        set made [split_loads $net_name $net $inst groups]
+        if {[llength $made]} {
+          lappend rewired $net
+          foreach item $made {
+            lappend rewired [lindex $item 3]
+            lappend group_buffers $item
+          }
+          lappend split [list $net $hold]
+          puts [format "eco: %s (%s, %.3f ns at the driver, %.3f ns at a load, setup %.3f ns) split into %d groups" \
+            $net_name $master $driver_slew $slew $setup [llength $made]]
+        } else {
+          lappend left [format "%s (driver %s %.3f ns, no far group)" $net_name $master $driver_slew]
+        }
+        continue
+      } elseif {$kind < 2 || [regexp {__(clk)?(buf|inv)_} $master] || $tree_cell} {
         lappend left [format "%s (driver %s %.3f ns)" $net_name $master $driver_slew]
       } else {
         set inst [find_db_object Inst $cell_name]
@@ -1251,20 +1421,56 @@ if {[info exists ::env(ECO_WIRES)]} {
           -buffer_name wires_buffer_$buffered -net_name wires_net_$buffered
         # the buffer now drives the net and its loads, and the driver a new
         # net (insert_buffer may add a number to the names given)
-        set driver_net [[$inst findITerm [string range $driver [expr {$split + 1}] end]] getNet]
+        set driver_net [[$inst findITerm [string range $driver [expr {$slash + 1}] end]] getNet]
         if {$driver_net eq $net} {
           error "eco: the driver of $net_name still drives it after insert_buffer"
         }
         lappend rewired $net $driver_net
         puts [format "eco: %s (%s, %.3f ns at the driver, %.3f ns at a load, setup %.3f ns) buffered by %s" \
           $net_name $master $driver_slew $slew $setup $buffer_master]
-        if {$span >= $wires_span && $hold >= $wires_hold_guard} {
+        set made {}
+        if {$splittable} {
+          # the new buffer's far loads go to groups of their own too
+          set new_buffer ""
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set new_buffer [$iterm getInst]
+            }
+          }
+          set made [split_loads $net_name $net $new_buffer groups]
+          foreach item $made {
+            lappend rewired [lindex $item 3]
+            lappend group_buffers $item
+          }
+        }
+        if {[llength $made]} {
+          lappend split [list $net $hold]
+          puts [format "eco: %s split into %d groups after its buffer" $net_name [llength $made]]
+        } elseif {$span >= $wires_span && $hold >= $wires_hold_guard} {
           lappend promoted $net
         }
         continue
       }
     }
     if {$slew - $driver_slew >= $wires_gap && $span >= $wires_span} {
+      if {$splittable && $setup >= $wires_setup_guard} {
+        set inst [find_db_object Inst $cell_name]
+        if {$inst eq "NULL"} {
+          error "eco: driver $driver of $net_name not found"
+        }
+        set made [split_loads $net_name $net $inst groups]
+        if {[llength $made]} {
+          lappend rewired $net
+          foreach item $made {
+            lappend rewired [lindex $item 3]
+            lappend group_buffers $item
+          }
+          lappend split [list $net $hold]
+          puts [format "eco: %s (%.3f ns at the driver, %.3f ns at a load, %.0f um) split into %d groups" \
+            $net_name $driver_slew $slew $span [llength $made]]
+          continue
+        }
+      }
       if {$hold < $wires_hold_guard} {
         lappend left [format "%s (wire, hold %.3f ns)" $net_name $hold]
       } elseif {$setup < $wires_setup_guard} {
@@ -1278,11 +1484,35 @@ if {[info exists ::env(ECO_WIRES)]} {
       lappend left [format "%s (%.3f ns at the driver, %.3f ns at a load, %.0f um)" $net_name $driver_slew $slew $span]
     }
   }
-  puts "eco: wires session, [dict size [dict get $records fast]] nets with a load over $wires_pick ns at ss, $buffered buffered, [llength $promoted] to met3 and met4"
+  puts "eco: wires session, [legalize_changed $before] cells changed"
+  # each group buffer against where it was asked for; a trunk that still
+  # spans wires_trunk_span is routed again on met3 and met4
+  set worst_displacement 0.0
+  foreach item $group_buffers {
+    lassign $item buffer x y
+    lassign [inst_centre $buffer] bx by
+    set displacement [ord::dbu_to_microns [expr {abs($bx - $x) + abs($by - $y)}]]
+    if {$displacement > $worst_displacement} {
+      set worst_displacement $displacement
+    }
+    if {$displacement > $wires_displacement_limit} {
+      error [format "eco: the group buffer %s stands %.1f um from its place" [$buffer getName] $displacement]
+    }
+  }
+  set trunks 0
+  foreach item $split {
+    lassign $item net hold
+    if {[pin_span $net] >= $wires_trunk_span && $hold >= $wires_hold_guard} {
+      lappend promoted $net
+      incr trunks
+    }
+  }
+  puts [format "eco: wires session, %d nets with a load over %s ns at ss, %d buffered, %d split into %d groups (buffers at most %.1f um from their places), %d to met3 and met4 (%d trunks)" \
+    [dict size [dict get $records fast]] $wires_pick $buffered [llength $split] [llength $group_buffers] \
+    $worst_displacement [llength $promoted] $trunks]
   foreach line $left {
     puts "eco: left $line"
   }
-  puts "eco: wires session, [legalize_changed $before] cells changed"
   # only the buffered nets lose their wires: a load that a buffer now
   # drives keeps its place and its other nets
   foreach net $rewired {
@@ -1338,6 +1568,12 @@ if {[info exists ::env(ECO_WIRES)]} {
   }
   set file [open $flow_dir/reports/5_3_wires.txt w]
   puts $file "buffered $buffered"
+  puts $file "split [llength $split]"
+  puts $file "groups [llength $group_buffers]"
+  puts $file [format "displacement %.1f" $worst_displacement]
+  foreach item $split {
+    puts $file "split [[lindex $item 0] getName]"
+  }
   puts $file "promoted [llength $promoted]"
   foreach net $promoted {
     puts $file "promoted [$net getName]"
