@@ -947,6 +947,37 @@ set wires_near 100.0
 set wires_cluster_span 250.0
 set wires_trunk_span 300.0
 set wires_displacement_limit 40.0
+# A trunk that still spans wires_trunk_span after the split, on a net with
+# wires_two_level_guard of setup slack in every mode (two buffers on a
+# path), is split once more: its far pins (the groups' buffers) are cut
+# into groups of at most wires_trunk_cluster_span, and each group of two
+# or more gets a wires_big_buffer. In a trial on run 052's touch sessions
+# this took the slew pins at ss from 100 (one level) to 74; two of those
+# 74 were buf_4 trunk groups over 500 um, hence the bigger buffer.
+set wires_trunk_cluster_span 500.0
+set wires_two_level_guard 1.0
+# A driver at wires_slow_driver or slower is buffered whatever its setup
+# slack: the buffer costs less than the slow edge costs the driver and its
+# loads. On run 053's touched block _39626_ (an o21ai_4, the biggest of
+# its kind) drove 100 fF at 1.10 ns of slew at ss, taking 1.02 ns itself
+# and 0.42 ns in the o21ai_1 after it, on a fast-mode path with 0.15 ns of
+# setup slack; a buf_8 beside it takes about 0.3 ns to drive that load
+# from an edge of about 0.2 ns (the library's tables at ss).
+set wires_slow_driver 1.0
+# SRAM outputs (from run 054). Run 052 left 13 SRAM outputs over their
+# capacitance limit at ss (27.56 fF), none of them an SRAM's own slew
+# miss, and most with over 1 ns of setup slack in every mode. Run 020 had
+# put a buffer on each such output in its hold sessions, before the
+# routes of the second and third repairs and with a slower route; that
+# route stuck beside an SRAM's pin edge, and the buffers went out again.
+# Here each one over wires_sram_pick at ss (90% of the limit, since the
+# touched route changes wires near them: 9 were over the limit on run
+# 052's touch sessions, 14 at sign-off of run 053) with wires_setup_guard
+# of setup slack in every mode gets a wires_sram_buffer beside its pin,
+# driving the net's loads, after every repair, and the touched route
+# routes the two nets among the kept wires.
+set wires_sram_pick 0.0248
+set wires_sram_buffer sky130_fd_sc_hd__buf_4
 
 
 # the span of a net's pins (the cells' origins), in microns
@@ -1037,9 +1068,12 @@ proc bisect_loads {loads span} {
 # nearest the group's centre of gravity (a centre may fall on an SRAM; see
 # wires_cluster_loads). Returns {buffer x y net} for each buffer, x and y
 # where it was asked for, in database units.
-proc split_loads {net_name net driver_inst index_name} {
+proc split_loads {net_name net driver_inst index_name {span ""} {min_group 1} {master ""}} {
   global wires_near wires_cluster_span wires_small_buffer wires_big_buffer
   upvar $index_name index
+  if {$span eq ""} {
+    set span $wires_cluster_span
+  }
   lassign [inst_centre $driver_inst] dx dy
   set near_limit [ord::microns_to_dbu $wires_near]
   set far {}
@@ -1053,8 +1087,8 @@ proc split_loads {net_name net driver_inst index_name} {
     }
   }
   set made {}
-  foreach group [bisect_loads $far [ord::microns_to_dbu $wires_cluster_span]] {
-    if {![llength $group]} {
+  foreach group [bisect_loads $far [ord::microns_to_dbu $span]] {
+    if {[llength $group] < $min_group} {
       continue
     }
     set sx 0
@@ -1083,21 +1117,24 @@ proc split_loads {net_name net driver_inst index_name} {
       error "eco: [llength $pin_objects] of the [llength $pins] loads of a group of $net_name found"
     }
     incr index
-    set master [expr {[llength $pins] > 4 ? $wires_big_buffer : $wires_small_buffer}]
+    set group_master $master
+    if {$group_master eq ""} {
+      set group_master [expr {[llength $pins] > 4 ? $wires_big_buffer : $wires_small_buffer}]
+    }
     # the new buffer is the one load of the net that was not there before
     # (insert_buffer may add a number to the names given)
     set old_loads {}
     foreach iterm [$net getITerms] {
       dict set old_loads [[$iterm getInst] getName] 1
     }
-    insert_buffer -net $net_name -load_pins $pin_objects -buffer_cell $master \
+    insert_buffer -net $net_name -load_pins $pin_objects -buffer_cell $group_master \
       -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
       -buffer_name wires_group_$index -net_name wires_group_${index}_net
     set buffer ""
     foreach iterm [$net getITerms] {
       if {![dict exists $old_loads [[$iterm getInst] getName]]} {
-        if {$buffer ne "" || ![$iterm isInputSignal] || [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster $master]} {
-          error "eco: more than one new load, or not a $master, on $net_name after its group buffer $index"
+        if {$buffer ne "" || ![$iterm isInputSignal] || [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster $group_master]} {
+          error "eco: more than one new load, or not a $group_master, on $net_name after its group buffer $index"
         }
         set buffer [$iterm getInst]
       }
@@ -1111,7 +1148,21 @@ proc split_loads {net_name net driver_inst index_name} {
     }
     lappend made [list $buffer $cx $cy $group_net]
     puts [format "eco: %s, %d loads at %.0f um from the driver behind %s %s" $net_name [llength $pins] \
-      [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]] [$buffer getName] $master]
+      [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]] [$buffer getName] $group_master]
+  }
+  return $made
+}
+
+# The second level of a split net (see wires_trunk_cluster_span).
+proc split_trunk {net_name net inst setup index_name} {
+  global wires_two_level_guard wires_trunk_span wires_trunk_cluster_span wires_big_buffer
+  upvar $index_name index
+  if {$setup < $wires_two_level_guard || [pin_span $net] < $wires_trunk_span} {
+    return {}
+  }
+  set made [split_loads $net_name $net $inst index $wires_trunk_cluster_span 2 $wires_big_buffer]
+  if {[llength $made]} {
+    puts "eco: $net_name trunk split again into [llength $made] groups"
   }
   return $made
 }
@@ -1178,6 +1229,41 @@ proc write_wires_slacks {file_name mode} {
   puts "eco: [dict size $worst_load] nets with a load over $wires_pick ns at ss in $mode mode written"
 }
 
+# In a touch session: each SRAM output over wires_sram_pick at ss in this
+# mode, with its net and capacitance, and the setup slack at ss and the
+# hold slack at ff through it.
+proc write_sram_loads {file_name mode} {
+  global wires_sram_pick
+  set_max_capacitance $wires_sram_pick [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -scenes $mode -violators -no_line_splits -digits 5
+  set text [sta::redirect_string_end]
+  set file [open $file_name w]
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\(VIOLATED\)} $line all name limit load]} {
+      if {[string first / $name] < 0} {
+        # a port
+        continue
+      }
+      set pin [get_pins $name]
+      set inst [find_db_object Inst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} {
+        error "eco: the cell of $name not found in the database"
+      }
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      puts $file [list $name [get_full_name [get_nets -of_objects $pin]] $load $limit \
+        [format %.4f [slack_through $pin $mode max]] [format %.4f [slack_through $pin ${mode}_ff min]]]
+      incr count
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: capacitance report line not read: $line"
+    }
+  }
+  close $file
+  puts "eco: $count SRAM outputs over $wires_sram_pick pF at ss in $mode mode written"
+}
 
 # Setup sizing and hold in one mode: the routed block's parasitics in that
 # mode's scenes, the constraints again so that the port budgets follow the
@@ -1316,6 +1402,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
   report_hold_ff $stage $mode
   if {$phase eq "touch"} {
     write_wires_slacks $flow_dir/reports/${stage}_wires.txt $mode
+    write_sram_loads $flow_dir/reports/${stage}_sram.txt $mode
   }
   write_db $flow_dir/$stage.odb
   exit
@@ -1361,6 +1448,61 @@ if {[info exists ::env(ECO_WIRES)]} {
   set groups 0
   set split {}
   set group_buffers {}
+  # SRAM outputs over their capacitance limit, with the worst slacks of
+  # the modes, each buffered beside its pin where setup allows
+  set sram_records {}
+  foreach mode $hold_modes {
+    set file [open $flow_dir/reports/5_3_touch_${mode}_sram.txt]
+    foreach line [split [string trim [read $file]] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line pin_name net_name load limit setup hold
+      if {[dict exists $sram_records $pin_name]} {
+        set setup [expr {min($setup, [lindex [dict get $sram_records $pin_name] 3])}]
+        set hold [expr {min($hold, [lindex [dict get $sram_records $pin_name] 4])}]
+      }
+      dict set sram_records $pin_name [list $net_name $load $limit $setup $hold]
+    }
+    close $file
+  }
+  set sram_buffered 0
+  dict for {pin_name record} $sram_records {
+    lassign $record net_name load limit setup hold
+    if {$setup < $wires_setup_guard} {
+      lappend left [format "%s (SRAM output, %.1f fF, setup %.3f ns)" $pin_name [expr {$load * 1000}] $setup]
+      continue
+    }
+    set net [find_db_net $net_name]
+    set slash [string last / $pin_name]
+    set inst [find_db_object Inst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$net eq "NULL" || $inst eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+      error "eco: SRAM output $pin_name or its net $net_name not found, or on a port"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+      error "eco: SRAM output $pin_name not on $net_name"
+    }
+    lassign [pin_place $iterm] x y
+    incr sram_buffered
+    insert_buffer -net $net_name -buffer_cell $wires_sram_buffer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name wires_sram_$sram_buffered -net_name wires_sram_${sram_buffered}_net
+    # the buffer drives the net and its loads, and the SRAM a new net
+    set buffer ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set buffer [$net_iterm getInst]
+      }
+    }
+    set pin_net [$iterm getNet]
+    if {$buffer eq "" || $buffer eq $inst || $pin_net eq $net || [[$buffer getMaster] getName] ne $wires_sram_buffer} {
+      error "eco: SRAM output $pin_name not buffered as asked"
+    }
+    lappend rewired $net $pin_net
+    lappend group_buffers [list $buffer $x $y $pin_net]
+    puts [format "eco: %s (%.1f fF, setup %.3f ns) buffered by %s" $pin_name \
+      [expr {$load * 1000}] $setup [$buffer getName]]
+  }
   dict for {net_name record} [dict get $records fast] {
     set net [find_db_net $net_name]
     set kind [expr {$net eq "NULL" ? 0 : [wires_candidate $net]}]
@@ -1381,16 +1523,20 @@ if {[info exists ::env(ECO_WIRES)]} {
     set tree_cell [regexp {_(leaf|branch|node|trunk)_?[0-9]*$} $cell_name]
     set splittable [expr {$loads >= $wires_cluster_loads && !$tree_cell && $span >= $wires_span}]
     if {$driver_slew >= $wires_limit - $wires_driver_margin} {
-      if {$setup < $wires_setup_guard} {
+      set slow [expr {$driver_slew >= $wires_slow_driver}]
+      if {$setup < $wires_setup_guard && !$slow} {
         lappend left [format "%s (driver %s %.3f ns, setup %.3f ns)" $net_name $master $driver_slew $setup]
         continue
-      } elseif {$splittable && [regexp {__(clk)?buf_} $master]} {
+      } elseif {$splittable && $setup >= $wires_setup_guard && [regexp {__(clk)?buf_} $master]} {
         # a buffer at the limit: its far loads go to groups of their own
         set inst [find_db_object Inst $cell_name]
         if {$inst eq "NULL"} {
           error "eco: driver $driver of $net_name not found"
         }
         set made [split_loads $net_name $net $inst groups]
+        if {[llength $made]} {
+          set made [concat $made [split_trunk $net_name $net $inst $setup groups]]
+        }
         if {[llength $made]} {
           lappend rewired $net
           foreach item $made {
@@ -1429,7 +1575,7 @@ if {[info exists ::env(ECO_WIRES)]} {
         puts [format "eco: %s (%s, %.3f ns at the driver, %.3f ns at a load, setup %.3f ns) buffered by %s" \
           $net_name $master $driver_slew $slew $setup $buffer_master]
         set made {}
-        if {$splittable} {
+        if {$splittable && $setup >= $wires_setup_guard} {
           # the new buffer's far loads go to groups of their own too
           set new_buffer ""
           foreach iterm [$net getITerms] {
@@ -1438,6 +1584,9 @@ if {[info exists ::env(ECO_WIRES)]} {
             }
           }
           set made [split_loads $net_name $net $new_buffer groups]
+          if {[llength $made]} {
+            set made [concat $made [split_trunk $net_name $net $new_buffer $setup groups]]
+          }
           foreach item $made {
             lappend rewired [lindex $item 3]
             lappend group_buffers $item
@@ -1446,7 +1595,7 @@ if {[info exists ::env(ECO_WIRES)]} {
         if {[llength $made]} {
           lappend split [list $net $hold]
           puts [format "eco: %s split into %d groups after its buffer" $net_name [llength $made]]
-        } elseif {$span >= $wires_span && $hold >= $wires_hold_guard} {
+        } elseif {$span >= $wires_span && $hold >= $wires_hold_guard && $setup >= $wires_setup_guard} {
           lappend promoted $net
         }
         continue
@@ -1459,6 +1608,9 @@ if {[info exists ::env(ECO_WIRES)]} {
           error "eco: driver $driver of $net_name not found"
         }
         set made [split_loads $net_name $net $inst groups]
+        if {[llength $made]} {
+          set made [concat $made [split_trunk $net_name $net $inst $setup groups]]
+        }
         if {[llength $made]} {
           lappend rewired $net
           foreach item $made {
@@ -1496,7 +1648,7 @@ if {[info exists ::env(ECO_WIRES)]} {
       set worst_displacement $displacement
     }
     if {$displacement > $wires_displacement_limit} {
-      error [format "eco: the group buffer %s stands %.1f um from its place" [$buffer getName] $displacement]
+      error [format "eco: the buffer %s stands %.1f um from its place" [$buffer getName] $displacement]
     }
   }
   set trunks 0
@@ -1507,9 +1659,9 @@ if {[info exists ::env(ECO_WIRES)]} {
       incr trunks
     }
   }
-  puts [format "eco: wires session, %d nets with a load over %s ns at ss, %d buffered, %d split into %d groups (buffers at most %.1f um from their places), %d to met3 and met4 (%d trunks)" \
-    [dict size [dict get $records fast]] $wires_pick $buffered [llength $split] [llength $group_buffers] \
-    $worst_displacement [llength $promoted] $trunks]
+  puts [format "eco: wires session, %d nets with a load over %s ns at ss, %d buffered, %d split into %d groups, %d SRAM outputs buffered (buffers at most %.1f um from their places), %d to met3 and met4 (%d trunks)" \
+    [dict size [dict get $records fast]] $wires_pick $buffered [llength $split] [expr {[llength $group_buffers] - $sram_buffered}] \
+    $sram_buffered $worst_displacement [llength $promoted] $trunks]
   foreach line $left {
     puts "eco: left $line"
   }
@@ -1569,7 +1721,8 @@ if {[info exists ::env(ECO_WIRES)]} {
   set file [open $flow_dir/reports/5_3_wires.txt w]
   puts $file "buffered $buffered"
   puts $file "split [llength $split]"
-  puts $file "groups [llength $group_buffers]"
+  puts $file "groups [expr {[llength $group_buffers] - $sram_buffered}]"
+  puts $file "sram $sram_buffered"
   puts $file [format "displacement %.1f" $worst_displacement]
   foreach item $split {
     puts $file "split [[lindex $item 0] getName]"

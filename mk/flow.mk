@@ -112,8 +112,10 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
 # more on the parasitics after them; a route; sizing alone and hold on that
 # route's parasitics; the last route; diodes routed among its wires, kept
 # only where that route ends without a marker; sizing and hold once more on
-# their parasitics; buffers after the drivers over the slew limit and
-# met3 and met4 for the nets whose wires slow their far loads; the changed
+# their parasitics; buffers after the drivers over the slew limit, load
+# groups behind buffers for the long nets whose wires slow their far
+# loads, met3 and met4 for the rest of those nets and the long trunks, and
+# buffers on the SRAM outputs near their capacitance limit; the changed
 # nets routed among the kept wires. The
 # parasitics come from sessions of their own, ss and ff side by side.
 ECO_SESSION = /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/$(1).time $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/$(1).log 2>&1
