@@ -305,6 +305,58 @@ proc size_electrical_drivers {} {
   puts "eco: [llength [electrical_misses]] pins over a limit after the sizing"
 }
 
+# Clock tree nodes and branches whose loads miss the slew limit at ss
+# (from run 055). In run 053, 39 of the 100 slew pins at ss hung on three
+# compare tree nets: clk_cmp_node_0011_net (a clkinv_16, the biggest
+# clock inverter, 19 pins), clk_cmp_node_0110_net (a clkinv_8, 16 pins)
+# and clk_cmp_branch_262_net (a clkbuf_2, 4 pins). Timed on run 053's
+# final block with sign-off's parasitics and the cell replaced in place,
+# clk_cmp_node_0110 as a clkinv_16 took its branches' inputs from 0.81 to
+# 0.57 ns and left setup as it was in every mode, but moved shift-mode
+# hold at ff from +0.038 to -0.020 ns, on a crossing from
+# program_fifo.read_toggle (below that node) to the fabric tree; with
+# clk_cmp_branch_262 as a clkbuf_4 too, fast-mode hold at ff came to
+# +0.028 ns. So the fast touch session sizes each such node or branch up
+# one size, where its kind has one, ahead of its setup and hold repairs,
+# and the slow and shift sessions repair hold after it (the shift session
+# puts a delay cell before each crossing end from the compare tree to the
+# fabric tree). Leaves are sized by size_clock_leaves.
+proc size_clock_nodes {} {
+  set drivers {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line all name]} {
+      if {[string first / $name] < 0} {
+        continue
+      }
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+        set cell_name [get_full_name [get_cells -of_objects $driver]]
+        if {[regexp {^[a-z_]+_(node_[01]*|branch_[0-9]+)$} $cell_name]} {
+          dict set drivers $cell_name [get_property $driver slew_max]
+        }
+      }
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: slew report line not read: $line"
+    }
+  }
+  set sized 0
+  dict for {cell_name slew} $drivers {
+    set cell [get_cells $cell_name]
+    set master [get_property $cell ref_name]
+    set bigger [bigger_master $master]
+    if {$bigger eq ""} {
+      puts [format "eco: clock %s (%s, %.3f ns at its output) has no bigger size" $cell_name $master $slew]
+      continue
+    }
+    replace_cell $cell $bigger
+    puts [format "eco: clock %s (%s, %.3f ns at its output) now a %s" $cell_name $master $slew [get_name $bigger]]
+    incr sized
+  }
+  puts "eco: $sized clock nodes and branches sized up"
+}
+
 # clk_cmp_out. A steady clock loses duty cycle on its way through the
 # compare tree to clk_cmp_out, and the rate switch simulation with delays
 # failed on it: clk_cmp_out's low pulses were 5.905 ns at ss and 5.939 ns
@@ -1368,6 +1420,9 @@ if {[info exists ::env(ECO_REPAIR)]} {
       repair_timing -setup -setup_margin $size_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
     } elseif {$phase eq "touch"} {
+      if {$mode eq "fast"} {
+        size_clock_nodes
+      }
       # Sizing alone: in run 047 two pin swaps read +0.081 ns here and gave
       # -0.049 ns at sign-off (from -0.034 ns), o2111ai _24549_ 19 ps
       # slower; a swap moves a net to another pin name, and the extraction
