@@ -1305,9 +1305,9 @@ findings, each read from the reports and logs named in it (record of runs
        layer range (met3 and met4) where every mode keeps 0.5 ns of setup
        and 0.15 ns of hold slack at ff.
      - Sign-off check electrical.
-     - open: run 052 149 slew pins at ss (run 049: 330), 5 at tt (23),
-       none at ff (3), with setup and hold met; 13 SRAM outputs over
-       their capacitance limit at ss (9)
+     - open: run 055 45 slew pins at ss (run 052: 149, run 049: 330), 3
+       at tt, none at ff, with setup and hold met; 2 SRAM outputs over
+       their capacitance limit at ss (run 052: 13), with X38 to X41
    * - X35
      - Found by trial F: nets typed CLOCK and routed again by the
        incremental global route came out on their old layers. The
@@ -1327,7 +1327,9 @@ findings, each read from the reports and logs named in it (record of runs
        is in the flow: the nets left on met1 and met2, which carry most of
        the slew pins that remain, need a repeater rather than a layer.
      - Sign-off check electrical; the wires session's log.
-     - open
+     - improved, open: from run 053 such nets are split into groups
+       (X38); in run 055, 12 slew pins at ss hang on long nets that the
+       session split (or their groups) or routed again
    * - X36
      - Found by timing trial G's block: fast-mode setup -0.050 ns on
        ``fab_alive_at_cmp`` to ``front.decompressor.run_low[15]``. That
@@ -1355,6 +1357,86 @@ findings, each read from the reports and logs named in it (record of runs
      - Sign-off check antenna.
      - closed: run 052, 68 diodes on the 9 nets, clean after 4 passes,
        no net over a ratio
+
+Review of runs 053 to 055
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 052's sign-off, trials on its touch sessions and runs 053 to 055 gave
+four findings, each read from the reports and logs named in it (record of
+runs 053 to 055).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X38
+     - Found by reading run 052's slew pins by net (record of runs 053 to
+       055): the nets that the wires session had routed again in the
+       clock layer range and that still missed were buffer-tree nets, a
+       buf_16 or clkbuf_16 driving 2 to 25 pins, many of them antenna
+       diodes, over 800 to 1,500 um of span with 1.5 to 2.8 mm of wire,
+       0.4 to 0.5 pF at ss. On met1 and met2 the far pins are slow, and
+       on met3 and met4 the driver itself goes over the limit (trial I):
+       the load is more than one driver carries within the limit.
+     - high
+     - 73ab404 splits such a net's far pins into groups of at most 250
+       um, each behind a buffer at the pin nearest its centre, where
+       every mode keeps 0.5 ns of setup slack, and routes a long trunk
+       again on met3 and met4; dea7093 splits a trunk that still spans
+       300 um once more into groups of at most 500 um behind a buf_8,
+       where every mode keeps 1.0 ns.
+     - Sign-off check electrical; the wires session's log.
+     - improved, open: run 053 100 slew pins at ss (run 052: 149), run
+       054 84, run 055 45 (with X41)
+   * - X39
+     - Found by runs 052 and 053: 13 and 14 SRAM outputs over their
+       27.56 fF capacitance limit at ss. The touch sessions, timing the
+       diodes' block, saw 9; the touched route changes wires near them.
+     - medium
+     - dea7093 puts a buf_4 beside each SRAM output over 24.8 fF at ss
+       (90% of the limit) with 0.5 ns of setup slack in every mode, after
+       every repair; the touched route routed the 22 such outputs of run
+       054 clean.
+     - Sign-off check electrical.
+     - improved, open: run 054 4 capacitance pins at ss, 1 at tt, none at
+       ff, and run 055 2, 1 and none, all ``front.prefetch.store_low``
+       ``dout1`` outputs with 0.19 to 0.55 ns of setup slack, which the
+       guard leaves
+   * - X40
+     - Found by reading the path through ``_39626_`` (an o21ai_4, the
+       biggest of its kind) on run 053's block: it drove 100 fF at 1.10
+       ns of slew, taking 1.02 ns itself and 0.42 ns in the gate after
+       it, on a fast-mode path with 0.15 ns of setup slack, so the
+       wires session's setup guard had left it.
+     - low
+     - dea7093 buffers a driver at 1.0 ns of slew or slower whatever its
+       setup slack, since the buffer costs less than the slow edge.
+     - Sign-off checks electrical and slack.
+     - closed: run 054, ``_16425_``'s pins off the list, fast-mode setup
+       +0.081 ns
+   * - X41
+     - Found by reading run 054's slew pins by net: 39 of 84 at ss hung
+       on three compare tree nets, ``clk_cmp_node_0011_net`` (a clkinv_16,
+       the biggest clock inverter, 19 pins over 1.4 mm),
+       ``clk_cmp_node_0110_net`` (a clkinv_8, 16 pins) and
+       ``clk_cmp_branch_262_net`` (a clkbuf_2, 4 pins). Timed in place on
+       run 053's block, the clkinv_8 as a clkinv_16 left setup as it was
+       and moved shift-mode hold at ff to -0.020 ns on a crossing from
+       below it to the fabric tree.
+     - medium
+     - 6d094bd sizes each tree node or branch whose loads miss the slew
+       limit at ss up one size in the fast touch session, ahead of the
+       touch sessions' setup and hold repairs.
+     - Sign-off checks electrical, slack and clocks.
+     - improved, open: run 055, two cells sized, 20 pins off the list,
+       hold +0.042 ns; ``clk_cmp_node_0011_net`` (19 pins) has no bigger
+       driver and needs a second one or a split
 
 Bench runs
 ----------

@@ -89,7 +89,7 @@ samples the ``seq_*`` outputs on the next. The specification's limits of
 3.5 ns of insertion and 0.6 ns of skew are not met (design review X1 and
 X2). Each clock gate of the RTL is cloned once for each group of nearby
 registers, so a gated register sits one leaf below a clone (specification,
-Clock trees). The figures of the routed block (run 052, extracted, with the
+Clock trees). The figures of the routed block (run 055, extracted, with the
 5% late derate; the register means are sign-off's reference latencies, from
 which the port budgets count, the ranges the own clock-tree check's, and
 ``clk_cmp_out`` the rising arrival at its port buffer's output in OpenSTA with
@@ -107,46 +107,46 @@ sign-off's parasitics) are:
      - ff fast
      - ff slow
    * - ``clk_cmp_out``, from ``clk_pll`` or ``clk_osc``
-     - 4.39
-     - 4.40
-     - 2.49
-     - 2.49
-     - 1.67
-     - 1.67
+     - 4.38
+     - 4.38
+     - 2.47
+     - 2.48
+     - 1.66
+     - 1.66
    * - clk_cmp registers, mean
-     - 4.58
-     - 4.58
+     - 4.57
+     - 4.57
      - 2.58
-     - 2.59
+     - 2.58
      - 1.72
      - 1.72
    * - clk_cmp registers, range
-     - 3.98 to 5.56
-     - 3.98 to 5.56
-     - 2.33 to 3.25
-     - 2.34 to 3.26
-     - 1.65 to 2.30
-     - 1.66 to 2.30
+     - 3.97 to 5.57
+     - 3.97 to 5.56
+     - 2.32 to 3.25
+     - 2.32 to 3.25
+     - 1.64 to 2.29
+     - 1.64 to 2.30
    * - clk_fab registers, mean
-     - 3.13
-     - 3.13
-     - 1.75
-     - 1.75
-     - 1.17
-     - 1.17
+     - 3.12
+     - 3.12
+     - 1.74
+     - 1.74
+     - 1.16
+     - 1.16
    * - clk_fab registers, range
-     - 2.84 to 3.55
-     - 2.84 to 3.55
-     - 1.65 to 2.06
-     - 1.65 to 2.06
-     - 1.16 to 1.45
-     - 1.16 to 1.45
+     - 2.83 to 3.54
+     - 2.83 to 3.54
+     - 1.64 to 2.05
+     - 1.64 to 2.05
+     - 1.15 to 1.44
+     - 1.15 to 1.44
 
 ``clk_cmp_out`` does not keep an exact 50% duty cycle: the falling edge
-passes the clock path more slowly than the rising edge. In run 052's
+passes the clock path more slowly than the rising edge. In run 055's
 rate switch simulation with delays a steady ``clk_pll`` of 12 ns gave
-5.984 ns low pulses at ``clk_cmp_out`` at ss and 5.977 ns at ff (the
-specification's 6.0 ns is missed by 16 and 23 ps; design review X27).
+5.980 ns low pulses at ``clk_cmp_out`` at ss and 5.973 ns at ff (the
+specification's 6.0 ns is missed by 20 and 27 ps; design review X27).
 The sequencer uses only the rising edge.
 
 .. list-table:: Port budgets outside the block
@@ -342,9 +342,9 @@ the feed points of the block's IR analysis, whose limit is a static drop of 3%
 of the supply on each rail. The analysis takes the cells' power from the
 workload simulation and 6 mW for each of the seven SRAM macros. The SoC's own
 drop up to the feed points adds to the block's and is budgeted at the SoC
-level. On run 052's layout the block drops 7.10 mV (0.395%) and draws
-129.1 mW at tt in the sustained workload, 61.5 mW of it in the SRAMs by
-their Liberty, which is an estimate. Run 052's die is 2744.36 um wide, and
+level. On run 055's layout the block drops 7.10 mV (0.395%) and draws
+129.2 mW at tt in the sustained workload, 61.5 mW of it in the SRAMs by
+their Liberty, which is an estimate. Run 055's die is 2744.36 um wide, and
 the analysis's east feed points still stand at x = 2737.58 um, the east
 strap ends of the 2738.38 um die, 6.0 um short of the new ends.
 

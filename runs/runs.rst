@@ -67,6 +67,9 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    050   r050_wires                sign-off      +0.079    0.00        +0.037    281       0        52.7%, 749,264 um2 cells
    051   r050_wires                ECO           n/a       not kept    n/a       281       422      stopped in the touched diodes
    052   r050_wires                sign-off      +0.080    0.00        +0.036    281       0        52.7%, 749,434 um2 cells
+   053   r053_groups               sign-off      +0.076    0.00        +0.032    281       0        52.7%, 751,478 um2 cells
+   054   r053_groups               sign-off      +0.081    0.00        +0.032    281       0        52.8%, 752,444 um2 cells
+   055   r053_groups               sign-off      +0.075    0.00        +0.042    281       0        52.8%, 752,432 um2 cells
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -112,6 +115,10 @@ touched route); their DRC figure is the last route the run made (the
 touched route for run 050, and the touched diodes' route for runs 051
 and 052, run 051's at its first pass, where it stopped), and their hold
 is the worst of every mode and corner.
+Runs 053 to 055 carry run 052's diode block (run 053 its touch sessions
+too) and run the ECO sessions after it again; their DRC figure is the
+touched diodes' route, and their hold the worst of every mode and
+corner.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four

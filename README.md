@@ -12,14 +12,14 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 052 (the tool's picture of its
+The picture shows the routed block of run 055 (the tool's picture of its
 `build/flow/6_final.odb`, made with `flow/image.tcl` as `make routed-image`
 makes it; `doc/images/routed.png` is the large one): the log macros 200 um
 below the north edge with the AXI pin field above their west end, the
 prefetch pair west of the mask tables, the mask tables at the south-east
 and the PLL keep-out at the south-west corner. `doc/images/units.png` shows
 run 025's placed cells coloured by unit (`make image`), which runs 027 to
-052 carried over unchanged; the floorplan of runs 016 to 052 is the same,
+055 carried over unchanged; the floorplan of runs 016 to 055 is the same,
 with the die 5.98 um wider from run 022 on.
 
 ## Status
@@ -32,23 +32,30 @@ as a ring (record of runs 022 to 026, design review X10). The outline
 follows the synthesized area: 2744.36 x 1832.40 um (5,028,765 um2) at 46.1%
 utilization. The RTL, its testbench, the reference model, the three-mode
 constraints and the flow to GDS are in place, and continuous integration
-passes. Run 052 is the current layout: `make signoff NUM_THREADS=8
-SIGNOFF_RECORD=1` in a clone of 21f026f, its stages up to the detailed
+passes. Run 055 is the current layout: `make signoff NUM_THREADS=8
+SIGNOFF_RECORD=1` in a clone of 6d094bd, its stages up to the detailed
 route carried over by content hash (run 027's, the same inputs), its
-ECO's sessions up to the diodes' block carried over from run 049 (runs
-042 and 045, the same sessions), its touch and wires sessions from run
-050 and its touched route from run 051 (the same sessions), and its
+ECO's sessions up to the diodes' block carried over from run 052 (runs
+049, 042 and 045, the same sessions), and its touch, wires, touched,
 touched diodes and fill sessions run with the recipe's commands; its own
 checks were run side by side after `make signoff` had been stopped once
-the sign-off command had reported (record of runs 050 to 052). Against
-run 049 the ECO adds a wires session after the touch sessions (d355954,
-design review X34 to X36): a buffer after each driver at or near the slew
-limit where every mode keeps 0.5 ns of setup slack through it, and the
-nets whose wire slows their far loads routed again in the clock layer
-range (met3 and met4) where every mode keeps 0.5 ns of setup and 0.15 ns
-of hold slack; the touched route then routes them among the kept wires,
-and diodes on the nets that route breaks a ratio on follow in a session
-of their own (45aedb6, 21f026f; X37). Against run 042 the ECO puts diodes
+the sign-off command had reported (record of runs 053 to 055). Against
+run 052 the wires session splits the far pins of each long buffer-tree
+net into groups of at most 250 um behind buffers, a trunk that still
+spans 300 um once more into groups of at most 500 um (73ab404, dea7093;
+design review X38), buffers the SRAM outputs within 90% of their
+capacitance limit where every mode keeps 0.5 ns of setup slack (X39)
+and each driver at 1.0 ns of slew or slower (X40), and the fast touch
+session sizes up the clock tree nodes and branches over the slew limit
+ahead of its repairs (6d094bd, X41). Against run 049 the ECO adds the
+wires session after the touch sessions (d355954, X34 to X36): a buffer
+after each driver at or near the slew limit where every mode keeps 0.5
+ns of setup slack through it, and the nets whose wire slows their far
+loads routed again in the clock layer range (met3 and met4) where every
+mode keeps 0.5 ns of setup and 0.15 ns of hold slack; the touched route
+then routes them among the kept wires, and diodes on the nets that route
+breaks a ratio on follow in a session of their own (45aedb6, 21f026f;
+X37). Against run 042 the ECO puts diodes
 on the nets over an antenna ratio after the last route and routes them
 among its wires, which stay (b84a75c, X30), gives clock nets no diode
 (5ad3357), and then repairs once more on that block's extraction in touch
@@ -66,34 +73,35 @@ markers is a fresh global route with the route stage's settings alone
 the kept guides (they change the router's order of passes, X24), and one
 antenna round after the last route (run 038: 314 markers at pass 17, X25).
 
-The sign-off command gives SIGNOFF OPEN with 29 checks passing on run 052
-within `make signoff` (`runs/r052_signoff_excerpt.txt`). Electrical
+The sign-off command gives SIGNOFF OPEN with 29 checks passing on run 055
+within `make signoff` (`runs/r055_signoff_excerpt.txt`). Electrical
 stands in `signoff/pending`.
 
-Setup is met in every mode: fast mode by 80 ps (+0.080 ns, from
-`fab_alive_at_cmp` to `front.decompressor.run_low[15]`; run 049: +0.061
-ns), slow mode by 0.155 ns; hold is met in every mode at every corner
-(+0.036 ns). No net breaks an antenna rule. Routing, DRC and LVS are
+Setup is met in every mode: fast mode by 75 ps (+0.075 ns, from
+`fab_alive_at_cmp` to `front.decompressor.run_low[15]`; run 052: +0.080
+ns), slow mode by 0.153 ns; hold is met in every mode at every corner
+(+0.042 ns). No net breaks an antenna rule. Routing, DRC and LVS are
 clean. The clocks check passes (140.4 ps of clock pin slew at tt at
-most). Sign-off's electrical check finds 149 slew pins at ss (run 049:
-330), 5 at tt (23) and none at ff (3), and 13 capacitance pins at ss (9),
-all SRAM outputs. Of the 149, 39 hang on three clock tree nets, 11 on a
-buffer that no path times, 15 on drivers left for their setup slack, 82
-on nets that the wires session routed again but that kept most of their
-wire on met1 and met2 (X35), and 2 on nets that it left.
+most). Sign-off's electrical check finds 45 slew pins at ss (run 052:
+149, run 049: 330), 3 at tt and none at ff, and 2 capacitance pins at ss
+(13), 1 at tt and none at ff, both SRAM outputs that the setup guard
+leaves unbuffered. Of the 45, 19 hang on `clk_cmp_node_0011_net`, whose
+clkinv_16 has no bigger size, 10 on drivers left for their setup slack,
+12 on long nets that the wires session split or routed again, and 4 on
+other nets with one pin each (record of runs 053 to 055).
 
 Of the own checks on the final layout and netlist, the views, the views
 check in all three modes, the flow's slack per mode (equal to sign-off's),
-utilization (54.47%), the four-state X check, the scan flush (on the
+utilization (54.53%), the four-state X check, the scan flush (on the
 placed netlist) and the zero-delay rate switch pass; they were run side by
 side after `make signoff` had been stopped once the sign-off command had
-reported (record of runs 050 to 052). The clock-tree check fails on the
-routed layout (clk_cmp 3.98 to 5.56 ns, skew 1.58 ns at ss) and at the
+reported (record of runs 053 to 055). The clock-tree check fails on the
+routed layout (clk_cmp 3.97 to 5.57 ns, skew 1.59 ns at ss) and at the
 tree stage (4.11 to 4.85 ns, 0.74 ns). The rate switch with SDF delays
 fails on duty-cycle distortion alone: the switch itself cuts no pulse
 (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff), and steady `clk_pll`
-pulses leave 5.984 ns low pulses at `clk_cmp_out` at ss and 5.977 ns at ff
-(run 049: 5.985 and 5.977 ns). The block is
+pulses leave 5.980 ns low pulses at `clk_cmp_out` at ss and 5.973 ns at ff
+(run 052: 5.984 and 5.977 ns). The block is
 **not signed off**.
 
 The design is one level, so flat timing across a hierarchy does not apply.
@@ -102,40 +110,40 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 052 (21f026f), bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 052 (21f026f), every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 052 (21f026f), bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 052 (21f026f), `make rate-switch` on the final netlist |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.984 ns low at `clk_cmp_out`, 5.989 ns high at the test mux and 5.999 ns high at the switch at ss, 5.977 ns low at `clk_cmp_out` and 5.987 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns (run 049: 5.985 and 5.977 ns, run 042: 5.982 and 5.976 ns at `clk_cmp_out`) | 052 (21f026f), `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 052 (21f026f), `make views-check` |
-| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 052 (21f026f) |
-| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.7% final by sign-off, 54.47% (53.48% without taps) of the core less the keep-out by the own count | 052 (21f026f) |
-| Setup, fast, 5% OCV | 0 | +0.080 ns at ss (`fab_alive_at_cmp` to `front.decompressor.run_low[15]`; run 049: +0.061 ns, run 042: +0.017 ns, run 044 with the diodes alone: -0.020 ns); extracted | 052 (21f026f) |
-| Setup, slow | 0 | met at ss (+0.155 ns); extracted | 052 (21f026f) |
-| Setup, shift | 0 | met at ss | 052 (21f026f) |
-| Hold, every mode | 0 | met in every mode at every corner (worst +0.036 ns, shift mode at ff); extracted | 052 (21f026f) |
-| Line and branch coverage | 90% each | 98.8%, 97.1% | 052 (21f026f) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 052 (21f026f) |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the placed netlist (`3_place`), where the chains are stitched | 052 (21f026f), `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.98 to 5.56 ns, skew 1.58 ns at ss (2.33 to 3.25 ns, 0.92 ns at tt; 1.65 to 2.30 ns, 0.65 ns at ff), routed, extracted | 052 (21f026f), `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.84 to 3.55 ns, skew 0.71 ns at ss (1.65 to 2.06 ns, 0.40 ns at tt; 1.16 to 1.45 ns, 0.29 ns at ff), routed, extracted | 052 (21f026f), `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.335 ns clk_cmp, 0.241 ns clk_fab at ss in fast and slow mode; 0.390 ns scan_clk in shift (limit 1.5 ns) | 052 (21f026f), sign-off clocks |
-| Clock pin slew at tt | 150 ps | 140.4 ps at most (`dump_fifo.read_toggle_sync.stage1_q[8]`); run 034: 152.2 ps behind `clk_fab_leaf_30`, which the third repair now gives a clkbuf_16 | 052 (21f026f), sign-off clocks |
-| Global route overflow | 0 | 281 after the clock tree and the repair sessions (run 027's global route, carried over) | 052 (21f026f) |
-| Detailed route markers | 0 | 0 after the detailed route stage's last pass (run 027's); the ECO's two antenna rounds ended with 16 markers on one net each, and its route after the second repair, its last route, the diodes' three routes, the touched route and the touched diodes' route, all among kept guides or wires, with none | 052 (21f026f) |
-| Static IR drop | 3% per rail | 0.395% (7.10 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 052 (21f026f), sign-off ir |
-| Power, sustained workload | n/a | 129.1 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 052 (21f026f), sign-off power |
-| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 052 (21f026f) |
-| Antennas | clean | clean: no net over a ratio, after 483 diodes in three rounds on the last route and 68 on the 9 nets that the touched route broke a ratio on (run 042: 231 nets) | 052 (21f026f), sign-off antenna |
-| Electrical | slew 0.75 ns, Liberty capacitance limits | 149 slew pins and 13 capacitance pins over at ss, 5 and 7 at tt, none and 1 at ff; the capacitance pins are SRAM outputs (run 049: 330 and 9, run 042: 335 and 7, run 034: 758 and 12 at ss) | 052 (21f026f), sign-off electrical |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 055 (6d094bd), bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 055 (6d094bd), every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 055 (6d094bd), bench run rates |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 055 (6d094bd), `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.980 ns low at `clk_cmp_out` and 5.993 ns high at the test mux at ss (6.000 ns at the switch), 5.973 ns low at `clk_cmp_out` and 5.987 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns (run 052: 5.984 and 5.977 ns, run 042: 5.982 and 5.976 ns at `clk_cmp_out`) | 055 (6d094bd), `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 055 (6d094bd), `make views-check` |
+| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 055 (6d094bd) |
+| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.8% final by sign-off, 54.53% (53.54% without taps) of the core less the keep-out by the own count | 055 (6d094bd) |
+| Setup, fast, 5% OCV | 0 | +0.075 ns at ss (`fab_alive_at_cmp` to `front.decompressor.run_low[15]`; run 052: +0.080 ns, run 049: +0.061 ns, run 042: +0.017 ns, run 044 with the diodes alone: -0.020 ns); extracted | 055 (6d094bd) |
+| Setup, slow | 0 | met at ss (+0.153 ns); extracted | 055 (6d094bd) |
+| Setup, shift | 0 | met at ss | 055 (6d094bd) |
+| Hold, every mode | 0 | met in every mode at every corner (worst +0.042 ns, shift mode at ff); extracted | 055 (6d094bd) |
+| Line and branch coverage | 90% each | 98.8%, 97.1% | 055 (6d094bd) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 055 (6d094bd) |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the placed netlist (`3_place`), where the chains are stitched | 055 (6d094bd), `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.97 to 5.57 ns, skew 1.59 ns at ss (2.32 to 3.25 ns, 0.92 ns at tt; 1.64 to 2.29 ns, 0.65 ns at ff), routed, extracted | 055 (6d094bd), `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.83 to 3.54 ns, skew 0.71 ns at ss (1.64 to 2.05 ns, 0.41 ns at tt; 1.15 to 1.44 ns, 0.29 ns at ff), routed, extracted | 055 (6d094bd), `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.326 ns clk_cmp, 0.245 ns clk_fab at ss in fast and slow mode; 0.377 ns scan_clk in shift (limit 1.5 ns) | 055 (6d094bd), sign-off clocks |
+| Clock pin slew at tt | 150 ps | 140.4 ps at most (`dump_fifo.read_toggle_sync.stage1_q[8]`); run 034: 152.2 ps behind `clk_fab_leaf_30`, which the third repair now gives a clkbuf_16 | 055 (6d094bd), sign-off clocks |
+| Global route overflow | 0 | 281 after the clock tree and the repair sessions (run 027's global route, carried over) | 055 (6d094bd) |
+| Detailed route markers | 0 | 0 after the detailed route stage's last pass (run 027's); the ECO's two antenna rounds ended with 16 markers on one net each, and its route after the second repair, its last route, the diodes' three routes, the touched route and the touched diodes' two routes, all among kept guides or wires, with none | 055 (6d094bd) |
+| Static IR drop | 3% per rail | 0.395% (7.10 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 055 (6d094bd), sign-off ir |
+| Power, sustained workload | n/a | 129.2 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 055 (6d094bd), sign-off power |
+| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 055 (6d094bd) |
+| Antennas | clean | clean: no net over a ratio, after 483 diodes in three rounds on the last route, and 118 on the 29 nets that the touched route broke a ratio on and 3 on 3 more in a second round (run 042: 231 nets) | 055 (6d094bd), sign-off antenna |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 45 slew pins and 2 capacitance pins over at ss, 3 and 1 at tt, none at ff; the capacitance pins are SRAM outputs that the setup guard leaves (run 052: 149 and 13, run 049: 330 and 9, run 034: 758 and 12 at ss) | 055 (6d094bd), sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
 estimates. Run 027 carried its stages up to placement over from run 025's
-clone by content hash (record of runs 027 and 028), and runs 031 to 052
+clone by content hash (record of runs 027 and 028), and runs 031 to 055
 their stages up to the detailed route from run 027's (records of runs 029
 to 031, of run 032, of runs 033 to 035, of runs 036 to 039, of runs 040
-to 043, of runs 044 to 049 and of runs 050 to 052).
+to 043, of runs 044 to 049, of runs 050 to 052 and of runs 053 to 055).
 
 ## Tools
 
@@ -165,7 +173,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
 | `make cts` | clock trees by script (clock gates cloned per register group, skew balanced by drive), then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
 | `make grt`, `make route` | global route, with the electrical limits repaired in the fast-mode session and setup repaired on its parasitics in a fast-mode and a slow-mode session; detailed route to zero markers (at most 24 passes) and fill |
-| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a route of every signal wire from the kept guides; that route extracted; a third repair one mode a session (in fast mode the electrical repair's resized drivers with its buffers removed again and the extraction read again, the next bigger master for each driver still over a limit, a clkbuf_1 as `clk_cmp_out`'s port buffer, setup by sizing alone to a 0.2 ns margin, one size up for the clock branches that launch paths within the margin where the slack gains, a clock delay cell before the clock pin of an end that still misses where the slack gains, hold, and clkbuf_16 for the clock leaves over 0.23 ns at ss; in slow mode setup sizing to the same margin and hold; in shift mode the shift-mode hold cells); a last route from the kept guides; each route from the kept guides runs again from a fresh global route with the route stage's settings if it ends with markers; diodes on the nets over an antenna ratio with every other cell locked, routed among the last route's wires (up to three rounds, none on clock nets, the block without them if their route ends with markers); the block extracted again; touch sessions one mode a session (setup by sizing alone, launch clocks, a capture clock delay cell and hold to 0.05 ns in fast mode, sizing and hold in slow mode, the shift-mode hold cells and a delay cell before each crossing end from the compare tree to the fabric tree in shift mode), whose changed nets lose their wires; a wires session (a buffer after each driver at or near the slew limit where every mode keeps 0.5 ns of setup slack through it, and the nets whose wire slows their far loads routed again by an incremental global route in the clock layer range, met3 and met4, where every mode keeps 0.5 ns of setup and 0.15 ns of hold slack); those nets routed among the kept wires (the diodes' block if that route ends with markers); diodes on the nets that this route breaks a ratio on, routed among its wires in a session of their own; the fillers |
+| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a route of every signal wire from the kept guides; that route extracted; a third repair one mode a session (in fast mode the electrical repair's resized drivers with its buffers removed again and the extraction read again, the next bigger master for each driver still over a limit, a clkbuf_1 as `clk_cmp_out`'s port buffer, setup by sizing alone to a 0.2 ns margin, one size up for the clock branches that launch paths within the margin where the slack gains, a clock delay cell before the clock pin of an end that still misses where the slack gains, hold, and clkbuf_16 for the clock leaves over 0.23 ns at ss; in slow mode setup sizing to the same margin and hold; in shift mode the shift-mode hold cells); a last route from the kept guides; each route from the kept guides runs again from a fresh global route with the route stage's settings if it ends with markers; diodes on the nets over an antenna ratio with every other cell locked, routed among the last route's wires (up to three rounds, none on clock nets, the block without them if their route ends with markers); the block extracted again; touch sessions one mode a session (in fast mode one size up for the clock tree nodes and branches whose loads miss the slew limit, then setup by sizing alone, launch clocks, a capture clock delay cell and hold to 0.05 ns, sizing and hold in slow mode, the shift-mode hold cells and a delay cell before each crossing end from the compare tree to the fabric tree in shift mode), whose changed nets lose their wires; a wires session (a buffer beside each SRAM output within 90% of its capacitance limit and after each driver at or near the slew limit where every mode keeps 0.5 ns of setup slack through it, and after each driver at 1.0 ns or slower; the far pins of each long net that its wire slows, with four pins or more, in groups of at most 250 um behind buffers, and a trunk that still spans 300 um in groups of at most 500 um behind buf_8s where every mode keeps 1.0 ns; the other such nets and the long trunks routed again by an incremental global route in the clock layer range, met3 and met4, where every mode keeps 0.5 ns of setup and 0.15 ns of hold slack); those nets routed among the kept wires (the diodes' block if that route ends with markers); diodes on the nets that this route breaks a ratio on, routed among its wires in a session of their own; the fillers |
 | `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
@@ -241,7 +249,7 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   registers, so a FIFO slot's or queue row's enable reaches dozens of
   clones across the datapath (X4). The codeword queue and the program FIFO
   now register their writes, so these enables come from registers (X10).
-  Fast-mode setup is met by 80 ps in run 052 (61 ps in run 049, 17 ps in run 042, 0.2 ps in run 039). Run 037 missed by 0.19 ns
+  Fast-mode setup is met by 75 ps in run 055 (80 ps in run 052, 61 ps in run 049, 17 ps in run 042, 0.2 ps in run 039). Run 037 missed by 0.19 ns
   on one endpoint, the codeword queue's bank rows to the decompressor's
   hold length, through a mux4_4 and an o21ai_4 that are the biggest of
   their kind, with the launch clock 0.80 ns after the capture clock's early
@@ -287,8 +295,8 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   is a clkbuf_1, which OpenSTA puts at 15 ps at ss and 7 ps at ff in all
   (record of runs 040 to 043); in run 042's simulation with delays the low
   pulses at `clk_cmp_out` came to 5.982 ns at ss and 5.976 ns at ff (run
-  039: 5.905 and 5.939 ns; run 052: 5.984 and 5.977 ns). The switch and the test mux still give 5.987
-  to 5.999 ns pulses, which a 50% clock cannot avoid with any distortion.
+  039: 5.905 and 5.939 ns; run 055: 5.980 and 5.973 ns). The switch and the test mux still give 5.987
+  to 6.000 ns pulses, which a 50% clock cannot avoid with any distortion.
 - Sign-off's electrical check finds over a thousand slew misses at ss on
   signal nets whose routed load the placement estimate understated. The
   electrical repair in the global route's fast-mode session (from run 022)
@@ -301,16 +309,24 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   limit with the extraction read again to 320 (run 037; 10 capacitance
   misses), 353 (run 039; 9), 335 (run 042; 7) and 330 (run 049, with the
   diodes; 9), and the wires session's buffers and met3 and met4 routes to
-  149 (run 052; 13, all SRAM outputs; X34). Of run 052's 149, 39 hang on
-  three clock tree nets, 11 on a buf_16 that no path times, 15 on drivers
-  left for their setup slack, 2 on nets that it left, and 82 on nets that
-  the session routed again but that kept most of their wire on met1 and
-  met2: the global
-  router's clock layer range moved only part of each (X35). Moving all of
-  them left the route after it unconverged (trials H and I), and where
-  they moved, their buf_16 drivers saw more of the wire's capacitance and
-  missed at every load (243 slew pins at ss in trial I), so they need
-  repeaters. Of run 039's misses 98
+  149 (run 052; 13, all SRAM outputs; X34). Of run 052's 149, 82 hung on
+  nets that the session routed again but that kept most of their wire on
+  met1 and met2, since the global router's clock layer range moved only
+  part of each (X35); moved in full, their buf_16 drivers saw more of the
+  wire's capacitance and missed at every load (243 slew pins at ss in
+  trial I), as those buffer-tree nets carry 0.4 to 0.5 pF, more than one
+  driver carries within the limit. From run 053 the wires session splits
+  their far pins into groups behind buffers (100 slew pins at ss, X38),
+  from run 054 in two levels, with buffers on the SRAM outputs near their
+  capacitance limit and beside the one driver at 1.1 ns (84 slew and 4
+  capacitance pins, X39, X40), and from run 055 the fast touch session
+  sizes up the clock tree nodes over the limit (45 slew pins and 2
+  capacitance pins at ss, X41). Of run 055's 45, 19 hang on
+  `clk_cmp_node_0011_net`, whose clkinv_16 has no bigger size, 10 on
+  drivers that the setup guard leaves (`net2861` and `fab_alive_at_cmp` on
+  the worst paths), 12 on long nets split or routed again, and 4 on other
+  nets; the 2 capacitance pins are `store_low` outputs with under 0.5 ns
+  of setup slack. Of run 039's misses 98
   pins hung on 30 nets whose wire, not their driver, is slow, 44 on clock
   tree nodes, 9 on SRAM outputs and 211 on drivers that are the biggest of
   their kind (X28). A repeater on each of the slow wires took 61 pins off
