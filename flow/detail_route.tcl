@@ -6,9 +6,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
 
 # The router runs until no marker is left or droute_iterations passes have
-# run. Runs 013 to 015 started it on global routes that overflowed by 1,458
-# to 23,917, and it still left 64,573 to 143,947 markers after three or four
-# passes, so it starts only on a global route without overflow.
+# run. It starts on whatever overflow the route stage's global route leaves,
+# since that stage routes with -allow_congestion and nothing here checks it.
+# Run 027's global route overflowed by 281 and this route ended with no
+# marker. Runs 013 to 015 started on overflows of 1,458 to 23,917 and still
+# left 64,573 to 143,947 markers after three or four passes.
 detailed_route -droute_end_iter $droute_iterations -output_drc $::env(FLOW_DIR)/reports/5_2_route_drc.rpt \
   -output_maze $::env(FLOW_DIR)/reports/5_2_route_maze.log -verbose 1
 write_db $::env(FLOW_DIR)/5_2_route.odb

@@ -339,6 +339,10 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   run 023 its long-wire repeaters left one net across an SRAM's edge that
   the detailed route could not finish (13 markers), which runs 025 and 027
   did not meet.
+- The detailed route starts on a global route with overflow. The route
+  stage routes globally with `-allow_congestion`, and no step stops the
+  flow on overflow: run 027's global route, which runs 031 to 055 carried
+  over, overflowed by 281, and its detailed route ended with no marker.
 - The FIFO depth is 16, chosen for the cell count; depth 8 holds throughput
   and would free area under the AXI field (W3). The RTL changes only with
   a report as the reason.
