@@ -297,12 +297,13 @@ Resets
 
 ``rst_fab_n`` resets the fabric domain and ``rst_cmp_n`` the compare domain.
 Each is asserted asynchronously and released through a two-flop synchronizer
-in its own domain. A domain takes transfers again two or three cycles of its
-own clock after its pin rises. A request in those cycles is ignored as one
-made during reset. Each reset must be held low for at least 200 ns, whether it
-is asserted alone or together with the other. That length is set by the
-compare domain at the slow rate, and it assumes that ``clk_osc`` and
-``clk_fab`` run while a reset is asserted.
+in its own domain. Each reset must be held low for at least 500 ns, whether
+it is asserted alone or together with the other (specification, Resets). The
+length covers a fabric reset that falls into the gap in ``clk_cmp`` while the
+switch hands over from a stopped PLL, and it assumes that ``clk_osc`` and
+``clk_fab`` run while a reset is asserted. The time after each reset in which
+``ctl_start`` and ``ctl_dump`` are dropped is given in the interface
+specification, Requests that meet.
 
 The interconnect port that serves the block is reset with ``rst_fab_n``,
 because a fabric reset makes the fetch unit and the dump writer forget their

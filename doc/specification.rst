@@ -437,11 +437,50 @@ appears from a toggle left at an old value.
                  zero, and sets ``ctl_error`` if a test or dump was running.
    ============  ==================================================================
 
-Each reset must be held for at least 200 ns, eight cycles of clk_osc. The
-slowest clock that must see it is clk_osc in the compare domain: two synchronizer
-stages, the clear cycle and up to one cycle of phase make four clk_osc cycles
-(100 ns), and the clock switch's reset acts on the falling edge of each source.
-Twice that covers both rates and leaves margin.
+Each reset must be held low for at least 500 ns, alone or together with the
+other.
+
+The compare side sees a fabric reset only on rising ``clk_cmp`` edges, through
+its two-flop copy of the fabric domain's running flag, which the reset clears
+at once. ``clk_cmp`` goes longest without a rising edge when clk_pll stops
+while it drives ``clk_cmp``. The gap is longest when the divider's last change
+comes with the last clk_pll edge:
+
+.. list-table:: Longest time without a rising clk_cmp edge
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - clk_osc edges
+     - Time, ns
+   * - divider's last change taken by the detector's synchronizer
+     - 2
+     - 50
+   * - change seen, eight quiet cycles counted, PLL side cleared
+     - 9
+     - 225
+   * - grant falls, its echo is seen low, oscillator side enabled on the
+       falling edge, first rising edge from clk_osc
+     - 3
+     - 75
+   * - total
+     - 14
+     - 350
+
+An earlier last change of the divider, up to three clk_pll cycles before the
+stop, shortens the gap, and RTL simulation of random stops gave 289 to 350 ns.
+A fabric reset that begins just after the last edge before the gap must keep
+the running flag low over the first two rising edges after it, 375 ns from
+its start, and the compare side clears its crossings on the next edge, at
+400 ns. The minimum of 500 ns adds 100 ns for the clock path delays of the
+netlist and the tolerance of clk_osc. The running flag stays low for two more
+clk_fab cycles after the pin rises, which is not counted.
+
+A compare reset needs less. The fabric side sees it within three clk_fab
+cycles. The clock switch holds both enables low until two cycles of each
+source after the pin rises, so ``clk_cmp`` restarts no sooner than 100 ns after
+it (interface specification, Clocks, resets and clock control). It is given
+the same minimum.
 
 Sizes and margins
 -----------------

@@ -96,6 +96,7 @@ module loggerhead_erc_tb;
   string   test_name = "workload";
   int      seed = 1;
   real     pll_period = 12.0;
+  real     reset_ns = 500.0;
   real     watchdog_ns = 4.0e6;
   int      mismatches = 0;
   bit      pll_running = 1;
@@ -875,7 +876,7 @@ module loggerhead_erc_tb;
   task automatic scan_reset_bypass();
     rst_fab_n = 0;
     rst_cmp_n = 0;
-    #200;
+    #(reset_ns);
     pulse_check_on = 0;
     test_mode = 1;
     memory.hold_ready = 1;
@@ -904,7 +905,7 @@ module loggerhead_erc_tb;
     pulse_check_on = 0;
     test_mode = 0;
     memory.hold_ready = 0;
-    #200;
+    #(reset_ns);
     pulse_check_on = 1;
     last_edge_valid = 0;
     rst_cmp_n = 1;
@@ -919,7 +920,7 @@ module loggerhead_erc_tb;
   task automatic release_start();
     @(posedge clk_fab);
     #3;
-    pulse_reset(1'b1, 1'b0, 200.0);
+    pulse_reset(1'b1, 1'b0, reset_ns);
     set_memory_window();
     memory.read_bursts = 0;
     repeat (2) @(posedge clk_fab);
@@ -960,7 +961,7 @@ module loggerhead_erc_tb;
       @(posedge clk_cmp_out);
     end
     #(period * 1ns - lead_ps * 1ps);
-    pulse_reset(fabric, compare, 200.0);
+    pulse_reset(fabric, compare, reset_ns);
   endtask
 
   // after an odd number of dumps each domain is reset alone. neither the
@@ -970,9 +971,9 @@ module loggerhead_erc_tb;
       complain($sformatf("%0d dumps before the reset order check, which needs an odd number", dumps_started));
     requests_in_reset = 0;
     axi_quiet_check_on = 1;
-    pulse_reset(1'b1, 1'b0, 200.0);
+    pulse_reset(1'b1, 1'b0, reset_ns);
     fab_cycles(100);
-    pulse_reset(1'b0, 1'b1, 200.0);
+    pulse_reset(1'b0, 1'b1, reset_ns);
     stray_beats();
     wait_fab("rate_ack after the compare reset", 400, "rate_ack", 1'b1);
     fab_cycles(100);
@@ -983,6 +984,32 @@ module loggerhead_erc_tb;
                          ctl_busy, ctl_done, ctl_error));
     if (memory.read_bursts != 0 || memory.write_bursts != 0)
       complain($sformatf("%0d read and %0d write bursts with no start or dump", memory.read_bursts, memory.write_bursts));
+  endtask
+
+  // the pll stops while it drives clk_cmp, and the fabric reset falls into
+  // the gap before clk_osc takes over, in which clk_cmp has no edge. the
+  // soc then returns to the fast rate, and the step's test must pass.
+  task automatic pll_stop_reset(int offset);
+    if (!rate_ack)
+      complain("rate_ack low before the PLL stop");
+    if (offset % 2)
+      @(posedge clk_pll);
+    else
+      @(negedge clk_pll);
+    pll_stop_level = offset % 2;
+    pll_running = 0;
+    pll_lock = 0;
+    #(10.0 + 70.0 * (offset % 4) / 3.0);
+    pulse_reset(1'b1, 1'b0, reset_ns);
+    wait_fab("rate_ack low after the PLL stop", 400, "rate_ack", 1'b0);
+    rate_sel = 0;
+    fab_cycles(10);
+    pll_running = 1;
+    fab_cycles(20);
+    pll_lock = 1;
+    rate_sel = 1;
+    wait_fab("rate_ack high after the PLL restart", 400, "rate_ack", 1'b1);
+    fab_cycles(10);
   endtask
 
   // disturbances
@@ -996,6 +1023,7 @@ module loggerhead_erc_tb;
   localparam int LATE_ERROR = 7;
   localparam int WRITE_ERROR = 8;
   localparam int MALFORMED = 9;
+  localparam int PLL_STOP_RESET = 10;
 
   string step_case [$];
   int    step_patterns [$];
@@ -1088,6 +1116,10 @@ module loggerhead_erc_tb;
         add_edge_step(16, DURING_READS, 0, 1, 30, 100);
         add_edge_step(2, DURING_DUMP, 0, 1, 60, 100);
 
+        // fabric reset while clk_cmp waits for clk_osc after a pll stop
+        for (int offset = 0; offset < 4; offset++)
+          add_step("", 2, PLL_STOP_RESET, 1, 0, offset);
+
         // an odd number of dumps, then each domain reset alone
         add_step("", 2, TOGGLE_RESETS, 1, 1, 0);
       end
@@ -1114,6 +1146,10 @@ module loggerhead_erc_tb;
     end
     if (kind == TOGGLE_RESETS) begin
       toggle_resets();
+      return;
+    end
+    if (kind == PLL_STOP_RESET) begin
+      pll_stop_reset(offset);
       return;
     end
 
@@ -1151,7 +1187,7 @@ module loggerhead_erc_tb;
       else
         repeat (offset) @(posedge clk_fab);
       #(($urandom % 10000) * 1ps);
-      pulse_reset(fabric, compare, 200.0);
+      pulse_reset(fabric, compare, reset_ns);
     end
 
     // a start in the first clk_fab cycle after the fabric reset is either taken whole or ignored
@@ -1313,6 +1349,7 @@ module loggerhead_erc_tb;
       self.srandom(seed);
     end
     void'($value$plusargs("period_ns=%f", pll_period));
+    void'($value$plusargs("reset_ns=%f", reset_ns));
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     if (test_name == "dense_bursts" || test_name == "short_patterns")
       memory.stall_pct = 10;
@@ -1338,7 +1375,7 @@ module loggerhead_erc_tb;
     #100;
     reset_check_on = 1;
     pulse_check_on = 1;
-    #200;
+    #(reset_ns);
     rst_cmp_n = 1;
     #(($urandom % 20000) * 1ps);
     rst_fab_n = 1;
