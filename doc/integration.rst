@@ -43,10 +43,10 @@ Compare clock and rate selection
 domain and changes over without cutting a pulse, but ``clk_cmp`` stops for a
 few cycles of each source while it does. ``rate_sel`` requests a source
 (1 selects ``clk_pll``), ``pll_lock`` allows the PLL side to be enabled, and
-``rate_ack`` is 1 while ``clk_pll`` drives ``clk_cmp``. ``rate_sel`` and
-``pll_lock`` are synchronized inside the block. Because ``rate_ack`` changes
-while ``clk_cmp`` is stopped, the SoC reads it through a synchronizer of its
-own.
+``rate_ack``, the PLL side's enable synchronized to ``clk_cmp``
+(specification, Clocks), shows that ``clk_pll`` drives ``clk_cmp``.
+``rate_sel`` and ``pll_lock`` are synchronized inside the block, and the SoC
+reads ``rate_ack`` through a synchronizer of its own.
 
 The rate is changed only between patterns, after ``seq_pattern_done`` of one
 pattern and before the first beat of the next, with ``unload_valid`` low. The
@@ -78,6 +78,12 @@ asynchronously once a divide-by-8 of ``clk_pll`` has not changed for eight
 locked again. The SoC therefore clears ``rate_sel`` when ``rate_ack`` falls
 without having been asked to, and returns to the fast rate between patterns by
 the sequence above.
+
+The detector limits the PLL that the block accepts. A ``clk_pll`` slower than
+about 20 MHz is cut as if it had stopped. A ``clk_pll`` that stops while it
+drives ``clk_cmp`` and runs again about eight ``clk_osc`` cycles later can be
+cut in mid-pulse (specification, Clocks). A PLL that stops must therefore stay
+stopped until ``rate_ack`` has fallen.
 
 Forwarded clock and port timing
 -------------------------------

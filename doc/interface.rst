@@ -19,7 +19,7 @@ rst_fab_n       in     1      async         fabric domain reset, active low
 rst_cmp_n       in     1      async         compare domain reset, active low
 rate_sel        in     1      async         1 selects clk_pll for clk_cmp
 pll_lock        in     1      async         PLL locked
-rate_ack        out    1      clk_cmp       1 while clk_pll drives clk_cmp; 0
+rate_ack        out    1      clk_cmp       PLL side's enable synchronized to clk_cmp; 0
 clk_cmp_out     out    1      ..            clk_cmp, forwarded to the sequencer
 ==============  =====  =====  ============  ===============================================
 

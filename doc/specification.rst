@@ -401,13 +401,22 @@ both sides. The PLL side's enable request is low while ``pll_lock`` is low.
 A stopped PLL sends no falling edge, so its enable could never clear. A clk_osc
 activity detector therefore watches a divide-by-8 of clk_pll through a
 synchronizer. After eight clk_osc cycles with no change it clears the PLL
-side's enable chain asynchronously. Only a clock that has stopped is cut this
-way, and the pulse it ends is at least 200 ns long.
+side's enable chain asynchronously, and the oscillator side then takes over
+through its usual handshake.
 
-``rate_ack`` is high while the PLL side's enable is high. The SoC stops the
-PLL only after ``rate_ack`` has fallen. While ``test_mode`` is 1 both enables
-are held low, ``clk_cmp`` is ``scan_clk`` through the test mux, and the switch
-flops take ``scan_clk`` through their own test muxes. The switch and the test
+The detector has two limits. The divider's output changes every four clk_pll
+cycles, so a clk_pll slower than about 20 MHz is cut as if it had stopped. A
+clk_pll that stops while it drives ``clk_cmp`` and runs again about eight
+clk_osc cycles later can be cut in mid-pulse, because the clear then lands
+while clk_pll runs. In RTL simulation, stops of 155 to 265 ns left ``clk_cmp``
+high pulses as short as 0.5 ns.
+
+``rate_ack`` is the PLL side's enable synchronized to ``clk_cmp``. It rises at
+the second rising ``clk_cmp`` edge from clk_pll and falls at the second from
+clk_osc. The SoC stops the PLL only after ``rate_ack`` has fallen. While
+``test_mode`` is 1 both enables are held low, ``clk_cmp`` is ``scan_clk``
+through the test mux, and the switch flops take ``scan_clk`` through their own
+test muxes. The switch and the test
 muxes are built from NAND2 cells. ``clk_cmp`` is forwarded on ``clk_cmp_out``.
 
 Resets

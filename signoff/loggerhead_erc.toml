@@ -75,7 +75,7 @@ reason = "each side of the clock switch sees the other side's enable through two
 [[crossing]]
 scheme = "other"
 from = ["clock_switch.pll_stopped"]
-reason = "the activity detector clears the pll side's enable asynchronously only after clk_pll has shown no edge for eight clk_osc cycles, so it never cuts a running clock"
+reason = "the activity detector clears the pll side's enable asynchronously once the pll divider has not changed for eight clk_osc cycles, which cuts no pulse of a stopped clk_pll. a clk_pll that stops while it drives clk_cmp and runs again about eight clk_osc cycles later can be cut in mid-pulse, which is the specification's limit"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -224,7 +224,11 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   find no mask or pattern entry for up to k - M cycles (specification, Beat
   alignment). A sequencer that waits k cycles avoids it.
 - The clk_osc activity detector assumes clk_pll is either near its rate or
-  stopped. A PLL slowing below about 20 MHz could be cut as if stopped.
+  stopped. A PLL slowing below about 20 MHz could be cut as if stopped. A
+  clk_pll that stops while it drives clk_cmp and runs again about eight
+  clk_osc cycles later can be cut in mid-pulse (high pulses down to 0.5 ns in
+  RTL simulation), so the integration notes require a stopped PLL to stay
+  stopped until `rate_ack` has fallen.
 - The stall budget in the integration notes uses an estimated allowance for
   the parser and decompressor stages, not a measured one.
 - A MASK line placed before a MASKTABLE line breaks the program format, and
