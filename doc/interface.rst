@@ -23,6 +23,18 @@ rate_ack        out    1      clk_cmp       PLL side's enable synchronized to cl
 clk_cmp_out     out    1      ..            clk_cmp, forwarded to the sequencer
 ==============  =====  =====  ============  ===============================================
 
+``clk_cmp_out`` stops low within one cycle of its source after ``rst_cmp_n``
+falls and has no edges while ``rst_cmp_n`` stays low. After ``rst_cmp_n``
+rises, its first rising edge comes within 125 ns at the slow rate and within
+161 ns at the fast rate (clk_pll running and locked), plus the clock's
+insertion delay. At the slow rate the oscillator side leaves reset at the
+second clk_osc edge, its input synchronizer clears two edges later, and its
+enable rises on the next falling edge, so the first rising edge comes at most
+five clk_osc cycles after the pin. At the fast rate the oscillator side raises
+its grant on that edge instead. The PLL side sees the grant after two clk_pll
+edges and enables clk_pll on the next falling edge, which adds three clk_pll
+cycles.
+
 Unload bus and sequencer (clk_cmp)
 ----------------------------------
 
@@ -140,10 +152,15 @@ decides it. Where the outcome is not fixed, the table says so.
    * - ``ctl_start`` or ``ctl_dump`` in a fabric reset
      - Ignored, since the domain is in reset.
      - ``fab_rst_n``
-   * - ``ctl_start`` or ``ctl_dump`` while the fabric side sees the compare
-       domain in reset
-     - Dropped. The fabric side sees the compare domain in reset until three
-       clk_fab cycles after its own or the compare reset ends.
+   * - ``ctl_start`` or ``ctl_dump`` just after a reset
+     - After ``rst_fab_n`` rises, a request sampled at the first three rising
+       clk_fab edges is dropped and one sampled at the fourth or later is
+       taken. After ``rst_cmp_n`` rises, requests are dropped for up to 195 ns
+       at the slow rate and 205 ns at the fast rate. In that time
+       ``clk_cmp_out`` starts again (Clocks, resets and clock control), the
+       compare domain's reset synchronizer and running flag take two more
+       ``clk_cmp`` cycles, and the fabric side's synchronizer takes up to two
+       clk_fab cycles.
      - ``erc_fab_control``, ``cmp_reset``
    * - Unload beat while no test runs (before CONFIG, after
        ``seq_test_done``, in a compare reset)
@@ -182,10 +199,12 @@ decides it. Where the outcome is not fixed, the table says so.
      - ``erc_stream_parser``, ``prog_take``
    * - RRESP error or malformed line while read bursts are outstanding
      - No further read is issued, and an address already presented stays
-       valid until it is accepted. ``m_axi_rready`` stays high, and every beat
+       valid until it is accepted. ``m_axi_rready`` is high from the second
+       rising clk_fab edge after the erroneous beat is taken, or after a
+       malformed line reaches the head of the read skid buffer, and every beat
        of every outstanding burst is taken and dropped, error responses
-       included. ``ctl_busy`` falls only after the last RLAST. The sequencer side is
-       given in the specification, Errors.
+       included. ``ctl_busy`` falls only after the last RLAST. The sequencer
+       side is given in the specification, Errors.
      - ``erc_fetch``, ``leave_run``, ``outstanding``
    * - RRESP error or malformed line after the compare side has ended the
        test, before the fabric side has seen the end
