@@ -44,10 +44,16 @@ Port                Dir    Width  Function, reset value
 unload_valid        in     1      beat valid
 unload_last         in     1      last beat of the pattern, with unload_valid
 unload_data         in     64     unloaded chain bits, bit c from chain c
-seq_ready           out    1      test loaded, beats may start; 0
+seq_ready           out    1      test loaded and the first beat may be sent
+                                  (specification, Program reads), falls when
+                                  seq_test_done rises; 0
 seq_pattern_done    out    1      one-cycle pulse, pattern result valid; 0
 seq_pattern_fail    out    1      pattern failed, valid with seq_pattern_done; 0
-seq_error           out    1      a beat error or an ending error since CONFIG; 0
+seq_error           out    1      set by a beat error in cycle 3 of its beat
+                                  (specification, Compare), so by its
+                                  pattern's seq_pattern_done at the latest, or
+                                  by an ending error, and held until the next
+                                  CONFIG; 0
 seq_test_done       out    1      test ended, until the next CONFIG; 0
 ==================  =====  =====  ===============================================
 
@@ -61,8 +67,10 @@ ctl_start           in     1      one-cycle pulse, starts a test when idle
 ctl_prog_addr       in     32     program address, sampled with ctl_start
 ctl_dump            in     1      one-cycle pulse, starts a dump when idle
 ctl_busy            out    1      a test or dump runs; 0
-ctl_done            out    1      the last test or dump ended; 0
-ctl_error           out    1      the last test or dump ended on an error; 0
+ctl_done            out    1      the last test or dump ended, cleared when a
+                                  test or dump starts; 0
+ctl_error           out    1      the last test or dump ended on an error,
+                                  cleared when a test or dump starts; 0
 ctl_log_overflow    out    1      the last test's log overflowed; 0
 ==================  =====  =====  ===============================================
 

@@ -211,7 +211,9 @@ and mask (cycle 2), reduced into the pattern result (cycle 3) and driven on
 ``seq_pattern_done`` is a one-cycle pulse four cycles after the beat with
 ``unload_last``. The specification's limit is five cycles. The counters are
 cleared at CONFIG and count over the whole test. ``seq_test_done`` rises with
-the pattern done of the last pattern, as given by the pattern count.
+the pattern done of the last pattern, as given by the pattern count. The
+compare side then drops the rest of the program as after an error that ends
+the test (Errors).
 
 Beat alignment
 ~~~~~~~~~~~~~~
@@ -310,10 +312,13 @@ every other line with its kind.
 
 The stream parser takes up to two lines a cycle, in order, and stops on a line
 whose destination is full. ``seq_ready`` rises once the configuration is
-loaded and the parser has either stopped on a full prefetch, codeword queue
-or pattern queue, or parsed END. A pause while the mask table is written does
-not count, because the prefetch is still filling then. No program
-can then hang before the first beat.
+loaded, the parser has parsed END or stopped on a full prefetch, codeword
+queue or pattern queue, and the first beat's expected word, mask and pattern
+entry are at the compare stage. A beat on the port in the cycle after the
+first rising ``clk_cmp_out`` edge at which ``seq_ready`` is 1 is therefore
+compared. A pause while the mask table is written does not count as a stop,
+because the prefetch is still filling then. No program can then hang before
+the first beat.
 
 The program FIFO writes a line into its entry one fabric cycle after the
 handshake, and changes the entry's toggle at that edge, so that the compare
