@@ -327,11 +327,12 @@ toggle-encoded crossing synchronously while the reset lasts.
    ==============  =========================================  =========================================
    ``rst_fab_n``   Fetch unit, dump writer and control are    A running test ends with ``seq_error``
                    reset. ``ctl_*`` and the AXI outputs hold  and ``seq_test_done``, and a running dump
-                   their reset values.                        stops. Counters and the log are kept.
-   ``rst_cmp_n``   Configuration, counters, log and mask      Outstanding reads drain and their data
-                   state are cleared. ``seq_*`` and           is dropped, and an open write burst ends
-                   ``rate_ack`` hold their reset values and   with WSTRB zero. ``ctl_error`` is set if
-                   beats are ignored.                         a test or dump was running.
+                   their reset values.                        stops. Counters, the log and the held
+                                                              log address are kept.
+   ``rst_cmp_n``   Configuration, counters, log, the held     Outstanding reads drain and their data
+                   log address and mask state are cleared.    is dropped, and an open write burst ends
+                   ``seq_*`` and ``rate_ack`` hold their      with WSTRB zero. ``ctl_error`` is set if
+                   reset values and beats are ignored.        a test or dump was running.
    ==============  =========================================  =========================================
 
 Power

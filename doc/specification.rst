@@ -111,10 +111,12 @@ every line from the CONFIG header to the END line.
 Beats
 ~~~~~
 
-Beats are numbered from 0 across the whole test. Pattern p has shift length
-L(p) and its first beat is B(p), the sum of the shift lengths of the patterns
-before it. Beat i of pattern p (0 <= i < L(p)) is beat B(p) + i and uses the
-expected word and the mask of that number. A program holds exactly one
+Beats are numbered from 0 across the whole test. Patterns are numbered from 0
+as well. The first PATTERN line carries 0, and the log record's pattern index
+is that number. Pattern p has shift length L(p) and its first beat is B(p),
+the sum of the shift lengths of the patterns before it. Beat i of pattern p
+(0 <= i < L(p)) is beat B(p) + i and uses the expected word and the mask of
+that number. A program holds exactly one
 expected word and one mask for each beat of its pattern count, so the last
 EXPECT line may carry an unused second word, which is ignored. The last MASK
 line is filled up with HOLD codewords, which the generator makes by splitting
@@ -177,9 +179,9 @@ the chain's bit is X and is not compared.
 
 Codewords are taken in groups of one to four. A group ends after a HOLD, after
 its fourth codeword, or just before a second LOAD, which then starts the next
-group. The codewords of a group act on the previous mask in order, so a LOAD
-overwrites an earlier SET or CLEAR of the group and a later SET or CLEAR acts
-on the loaded mask. A group that ends with HOLD n gives the same mask to n+1
+group. END also ends a group that is still open. The codewords of a group act
+on the previous mask in order, so a LOAD overwrites an earlier SET or CLEAR of
+the group and a later SET or CLEAR acts on the loaded mask. A group that ends with HOLD n gives the same mask to n+1
 consecutive beats; any other group gives its mask to one beat. A HOLD may run
 across a pattern boundary. The mask starts at all zeros at CONFIG.
 
@@ -273,29 +275,36 @@ The log is emptied at CONFIG.
 Dump
 ----
 
-A dump writes 392 lines (6,272 bytes) from the log address of the last CONFIG:
-eight counter lines, counter c in bits [16(c mod 8)+15 : 16(c mod 8)] of line
-c/8, then 384 record lines, which hold records 0 to 511 packed four to three
-lines, record r in bits [96(r mod 4)+95 : 96(r mod 4)] of the 384-bit group
-g = r/4, whose bits [127:0] are line 3g, [255:128] line 3g+1 and [383:256]
-line 3g+2 of the record lines.
-A row that holds no record is written as zero. Since a failing cycle has a
-fail vector that is not zero, a zero record marks an empty row. The dump writer
-uses INCR bursts of up to 16 beats, clipped so that no burst crosses a 4 KB
-boundary, with WSTRB all ones, and waits for every B response. A full dump
-always crosses at least one 4 KB boundary. A dump is accepted only while no
-test or dump runs.
+A dump writes 392 lines (6,272 bytes) from the log address of the last CONFIG
+that started a test, which is the last CONFIG whose payload was written into
+the program FIFO. It starts with eight counter lines, counter c in bits
+[16(c mod 8)+15 : 16(c mod 8)] of line c/8. Then 384 record lines hold
+records 0 to 511 packed four to three lines, record r in bits
+[96(r mod 4)+95 : 96(r mod 4)] of the 384-bit group g = r/4, whose bits
+[127:0] are line 3g, [255:128] line 3g+1 and [383:256] line 3g+2 of the
+record lines. A row that holds no record is written as zero. Since a failing
+cycle has a fail vector that is not zero, a zero record marks an empty row.
+
+The dump writer uses INCR bursts with WSTRB all ones and waits for every B
+response. Each burst has 16 beats unless the end of the dump or a 4 KB
+boundary clips it. A full dump always crosses at least one 4 KB boundary. A
+dump is accepted only while no test or dump runs.
+
+A fabric reset alone keeps the held log address, together with the log and
+the counters. A compare reset clears it, and an error found before CONFIG
+leaves it unchanged. A dump requested while no address is held, because no
+CONFIG has started a test since power-up or since the last compare reset,
+writes nothing, and ``ctl_done`` and ``ctl_error`` rise.
 
 Program reads
 -------------
 
 The first read of a program is the CONFIG header alone (ARLEN 0), since it
-gives the program length. Later reads are INCR bursts of up to 16 beats of 16
-bytes, clipped to the program length and to 4 KB boundaries, with up to four
-outstanding. ``m_axi_rready`` falls while the read skid buffer and the program
-FIFO cannot take a line. The fetch unit drops EXPECT, MASK and STREAM headers
-and tags
-every other line with its kind.
+gives the program length. Later reads are INCR bursts of 16-byte beats with
+up to four outstanding. Each burst has 16 beats unless the program length or
+a 4 KB boundary clips it. ``m_axi_rready`` falls while the read skid buffer
+and the program FIFO cannot take a line. The fetch unit drops EXPECT, MASK
+and STREAM headers and tags every other line with its kind.
 
 .. table:: Program FIFO tags
 
@@ -364,21 +373,22 @@ Errors
 A packet is malformed when the first line is not a CONFIG header with one
 payload line, its type is unknown, its payload length is zero or above the
 type's maximum, it runs past the program length, a CONFIG header comes after
-the first line, the pattern count is zero, a MASKTABLE follows a PATTERN
-or loads more than 256 masks, a STREAM line map has a bit set at or above
-the payload length, a PATTERN has shift length zero or a pattern number out of
-order, or END is not the last line of the program length.
+the first line, the CONFIG header gives a program length below 3, the pattern
+count is zero, a MASKTABLE follows a PATTERN or loads more than 256 masks, a
+STREAM line map has a bit set at or above the payload length, a PATTERN has
+shift length zero or a pattern number out of order, or END is not the last
+line of the program length.
 
 An error that ends the test sets ``ctl_error`` and ``seq_error``, raises
 ``seq_test_done`` and lowers ``seq_ready``. An error found before the CONFIG
 payload has been written into the program FIFO (a malformed CONFIG header or
-payload, an unaligned log address, a zero pattern count, or a read error on
-the first two lines) sets only ``ctl_error``. No test has started on the
-compare side then, so the sequencer outputs keep their values and
-``seq_ready`` stays low. Later beats are ignored. The
-compare side clears the prefetch, the codeword queue, the group parser, the
-mask FIFO and the pattern queue, and the stream parser then drops every line
-up to the next CONFIG payload. The fetch unit issues no new read, takes and
+payload, a program length below 3, an unaligned log address, a zero pattern
+count, or a read error on the first two lines) sets only ``ctl_error``. No
+test has started on the compare side then, so the sequencer outputs keep their
+values and ``seq_ready`` stays low. Later beats are ignored. The compare side
+clears the prefetch, the codeword queue, the group parser, the mask FIFO and
+the pattern queue, and the stream parser then drops every line up to the next
+CONFIG payload. The fetch unit issues no new read, takes and
 drops the data of every outstanding read, and only then reports the test as
 ended, so that a new program never receives old data.
 
@@ -444,11 +454,12 @@ appears from a toggle left at an old value.
    ============  ==================================================================
    rst_fab_n     The compare side clears its FIFO sides and toggle copies, ends a
                  running test with ``seq_error`` and ``seq_test_done``, and stops
-                 a dump. Counters and the log are kept.
-   rst_cmp_n     The compare domain clears configuration, counters, log and mask
-                 state. The fabric side clears its FIFO sides and toggle copies,
-                 drains outstanding reads, ends an open write burst with WSTRB
-                 zero, and sets ``ctl_error`` if a test or dump was running.
+                 a dump. Counters, the log and the held log address are kept.
+   rst_cmp_n     The compare domain clears configuration, counters, log, the held
+                 log address and mask state. The fabric side clears its FIFO
+                 sides and toggle copies, drains outstanding reads, ends an open
+                 write burst with WSTRB zero, and sets ``ctl_error`` if a test
+                 or dump was running.
    ============  ==================================================================
 
 Each reset must be held low for at least 500 ns, alone or together with the
