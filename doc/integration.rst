@@ -158,11 +158,11 @@ The sequencer uses only the rising edge.
 The arrival and duty-cycle figures hold for the 10 fF that the constraints
 put on every output. ``clk_cmp_out`` is driven by a clkbuf_1, chosen because
 its edges are the most even at the port. By the ss 100 C 1.60 V Liberty, its
-output slew is 0.205 ns at 10 fF and grows by 18 ps for each further fF, and
-the port showed 0.24 ns at ss with 10 fF, so the block's own wire adds about
-2 fF. The slew therefore reaches the design's 0.75 ns limit with about 38 fF
-on the port, and the SoC may put at most 35 fF on ``clk_cmp_out`` (0.70 ns
-at ss). Each fF above 10 fF delays the rising edge at the port by about 13 ps
+output slew is 0.205 ns at 10 fF and grows by 18 ps for each further fF. The
+port showed 0.24 ns at ss with 10 fF (record of runs 040 to 043), so the
+block's own wire adds about 2 fF. The slew therefore reaches the design's
+0.75 ns limit with about 38 fF on the port, and the SoC may put at most 35 fF
+on ``clk_cmp_out`` (0.70 ns at ss). Each fF above 10 fF delays the rising edge at the port by about 13 ps
 at ss and the falling edge by about 8 ps, so at 35 fF the rising arrival is
 about 0.32 ns later and the high pulse about 0.12 ns shorter than the figures
 above.
