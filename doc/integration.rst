@@ -43,10 +43,10 @@ Compare clock and rate selection
 domain and changes over without cutting a pulse, but ``clk_cmp`` stops for a
 few cycles of each source while it does. ``rate_sel`` requests a source
 (1 selects ``clk_pll``), ``pll_lock`` allows the PLL side to be enabled, and
-``rate_ack`` is 1 while ``clk_pll`` drives ``clk_cmp``. ``rate_sel`` and
-``pll_lock`` are synchronized inside the block. Because ``rate_ack`` changes
-while ``clk_cmp`` is stopped, the SoC reads it through a synchronizer of its
-own.
+``rate_ack``, the PLL side's enable synchronized to ``clk_cmp``
+(specification, Clocks), shows that ``clk_pll`` drives ``clk_cmp``.
+``rate_sel`` and ``pll_lock`` are synchronized inside the block, and the SoC
+reads ``rate_ack`` through a synchronizer of its own.
 
 The rate is changed only between patterns, after ``seq_pattern_done`` of one
 pattern and before the first beat of the next, with ``unload_valid`` low. The
@@ -78,6 +78,12 @@ asynchronously once a divide-by-8 of ``clk_pll`` has not changed for eight
 locked again. The SoC therefore clears ``rate_sel`` when ``rate_ack`` falls
 without having been asked to, and returns to the fast rate between patterns by
 the sequence above.
+
+The detector limits the PLL that the block accepts. A ``clk_pll`` slower than
+about 20 MHz is cut as if it had stopped. A ``clk_pll`` that stops while it
+drives ``clk_cmp`` and runs again about eight ``clk_osc`` cycles later can be
+cut in mid-pulse (specification, Clocks). A PLL that stops must therefore stay
+stopped until ``rate_ack`` has fallen.
 
 Forwarded clock and port timing
 -------------------------------
@@ -148,6 +154,18 @@ rate switch simulation with delays a steady ``clk_pll`` of 12 ns gave
 5.980 ns low pulses at ``clk_cmp_out`` at ss and 5.973 ns at ff (the
 specification's 6.0 ns is missed by 20 and 27 ps; design review X27).
 The sequencer uses only the rising edge.
+
+The arrival and duty-cycle figures hold for the 10 fF that the constraints
+put on every output. ``clk_cmp_out`` is driven by a clkbuf_1, chosen because
+its edges are the most even at the port. By the ss 100 C 1.60 V Liberty, its
+output slew is 0.205 ns at 10 fF and grows by 18 ps for each further fF. The
+port showed 0.24 ns at ss with 10 fF (record of runs 040 to 043), so the
+block's own wire adds about 2 fF. The slew therefore reaches the design's
+0.75 ns limit with about 38 fF on the port, and the SoC may put at most 35 fF
+on ``clk_cmp_out`` (0.70 ns at ss). Each fF above 10 fF delays the rising edge at the port by about 13 ps
+at ss and the falling edge by about 8 ps, so at 35 fF the rising arrival is
+about 0.32 ns later and the high pulse about 0.12 ns shorter than the figures
+above.
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -297,12 +315,13 @@ Resets
 
 ``rst_fab_n`` resets the fabric domain and ``rst_cmp_n`` the compare domain.
 Each is asserted asynchronously and released through a two-flop synchronizer
-in its own domain. A domain takes transfers again two or three cycles of its
-own clock after its pin rises. A request in those cycles is ignored as one
-made during reset. Each reset must be held low for at least 200 ns, whether it
-is asserted alone or together with the other. That length is set by the
-compare domain at the slow rate, and it assumes that ``clk_osc`` and
-``clk_fab`` run while a reset is asserted.
+in its own domain. Each reset must be held low for at least 500 ns, whether
+it is asserted alone or together with the other (specification, Resets). The
+length covers a fabric reset that falls into the gap in ``clk_cmp`` while the
+switch hands over from a stopped PLL, and it assumes that ``clk_osc`` and
+``clk_fab`` run while a reset is asserted. The time after each reset in which
+``ctl_start`` and ``ctl_dump`` are dropped is given in the interface
+specification, Requests that meet.
 
 The interconnect port that serves the block is reset with ``rst_fab_n``,
 because a fabric reset makes the fetch unit and the dump writer forget their
@@ -320,11 +339,12 @@ toggle-encoded crossing synchronously while the reset lasts.
    ==============  =========================================  =========================================
    ``rst_fab_n``   Fetch unit, dump writer and control are    A running test ends with ``seq_error``
                    reset. ``ctl_*`` and the AXI outputs hold  and ``seq_test_done``, and a running dump
-                   their reset values.                        stops. Counters and the log are kept.
-   ``rst_cmp_n``   Configuration, counters, log and mask      Outstanding reads drain and their data
-                   state are cleared. ``seq_*`` and           is dropped, and an open write burst ends
-                   ``rate_ack`` hold their reset values and   with WSTRB zero. ``ctl_error`` is set if
-                   beats are ignored.                         a test or dump was running.
+                   their reset values.                        stops. Counters, the log and the held
+                                                              log address are kept.
+   ``rst_cmp_n``   Configuration, counters, log, the held     Outstanding reads drain and their data
+                   log address and mask state are cleared.    is dropped, and an open write burst ends
+                   ``seq_*`` and ``rate_ack`` hold their      with WSTRB zero. ``ctl_error`` is set if
+                   reset values and beats are ignored.        a test or dump was running.
    ==============  =========================================  =========================================
 
 Power

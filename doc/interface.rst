@@ -19,9 +19,21 @@ rst_fab_n       in     1      async         fabric domain reset, active low
 rst_cmp_n       in     1      async         compare domain reset, active low
 rate_sel        in     1      async         1 selects clk_pll for clk_cmp
 pll_lock        in     1      async         PLL locked
-rate_ack        out    1      clk_cmp       1 while clk_pll drives clk_cmp; 0
+rate_ack        out    1      clk_cmp       PLL side's enable synchronized to clk_cmp; 0
 clk_cmp_out     out    1      ..            clk_cmp, forwarded to the sequencer
 ==============  =====  =====  ============  ===============================================
+
+``clk_cmp_out`` stops low within one cycle of its source after ``rst_cmp_n``
+falls and has no edges while ``rst_cmp_n`` stays low. After ``rst_cmp_n``
+rises, its first rising edge comes within 125 ns at the slow rate and within
+161 ns at the fast rate (clk_pll running and locked), plus the clock's
+insertion delay. At the slow rate the oscillator side leaves reset at the
+second clk_osc edge, its input synchronizer clears two edges later, and its
+enable rises on the next falling edge, so the first rising edge comes at most
+five clk_osc cycles after the pin. At the fast rate the oscillator side raises
+its grant on that edge instead. The PLL side sees the grant after two clk_pll
+edges and enables clk_pll on the next falling edge, which adds three clk_pll
+cycles.
 
 Unload bus and sequencer (clk_cmp)
 ----------------------------------
@@ -32,10 +44,16 @@ Port                Dir    Width  Function, reset value
 unload_valid        in     1      beat valid
 unload_last         in     1      last beat of the pattern, with unload_valid
 unload_data         in     64     unloaded chain bits, bit c from chain c
-seq_ready           out    1      test loaded, beats may start; 0
+seq_ready           out    1      test loaded and the first beat may be sent
+                                  (specification, Program reads), falls when
+                                  seq_test_done rises; 0
 seq_pattern_done    out    1      one-cycle pulse, pattern result valid; 0
 seq_pattern_fail    out    1      pattern failed, valid with seq_pattern_done; 0
-seq_error           out    1      a beat error or an ending error since CONFIG; 0
+seq_error           out    1      set by a beat error in cycle 3 of its beat
+                                  (specification, Compare), so by its
+                                  pattern's seq_pattern_done at the latest, or
+                                  by an ending error, and held until the next
+                                  CONFIG; 0
 seq_test_done       out    1      test ended, until the next CONFIG; 0
 ==================  =====  =====  ===============================================
 
@@ -49,8 +67,10 @@ ctl_start           in     1      one-cycle pulse, starts a test when idle
 ctl_prog_addr       in     32     program address, sampled with ctl_start
 ctl_dump            in     1      one-cycle pulse, starts a dump when idle
 ctl_busy            out    1      a test or dump runs; 0
-ctl_done            out    1      the last test or dump ended; 0
-ctl_error           out    1      the last test or dump ended on an error; 0
+ctl_done            out    1      the last test or dump ended, cleared when a
+                                  test or dump starts; 0
+ctl_error           out    1      the last test or dump ended on an error,
+                                  cleared when a test or dump starts; 0
 ctl_log_overflow    out    1      the last test's log overflowed; 0
 ==================  =====  =====  ===============================================
 
@@ -140,10 +160,15 @@ decides it. Where the outcome is not fixed, the table says so.
    * - ``ctl_start`` or ``ctl_dump`` in a fabric reset
      - Ignored, since the domain is in reset.
      - ``fab_rst_n``
-   * - ``ctl_start`` or ``ctl_dump`` while the fabric side sees the compare
-       domain in reset
-     - Dropped. The fabric side sees the compare domain in reset until three
-       clk_fab cycles after its own or the compare reset ends.
+   * - ``ctl_start`` or ``ctl_dump`` just after a reset
+     - After ``rst_fab_n`` rises, a request sampled at the first three rising
+       clk_fab edges is dropped and one sampled at the fourth or later is
+       taken. After ``rst_cmp_n`` rises, requests are dropped for up to 195 ns
+       at the slow rate and 205 ns at the fast rate. In that time
+       ``clk_cmp_out`` starts again (Clocks, resets and clock control), the
+       compare domain's reset synchronizer and running flag take two more
+       ``clk_cmp`` cycles, and the fabric side's synchronizer takes up to two
+       clk_fab cycles.
      - ``erc_fab_control``, ``cmp_reset``
    * - Unload beat while no test runs (before CONFIG, after
        ``seq_test_done``, in a compare reset)
@@ -182,10 +207,12 @@ decides it. Where the outcome is not fixed, the table says so.
      - ``erc_stream_parser``, ``prog_take``
    * - RRESP error or malformed line while read bursts are outstanding
      - No further read is issued, and an address already presented stays
-       valid until it is accepted. ``m_axi_rready`` stays high, and every beat
+       valid until it is accepted. ``m_axi_rready`` is high from the second
+       rising clk_fab edge after the erroneous beat is taken, or after a
+       malformed line reaches the head of the read skid buffer, and every beat
        of every outstanding burst is taken and dropped, error responses
-       included. ``ctl_busy`` falls only after the last RLAST. The sequencer side is
-       given in the specification, Errors.
+       included. ``ctl_busy`` falls only after the last RLAST. The sequencer
+       side is given in the specification, Errors.
      - ``erc_fetch``, ``leave_run``, ``outstanding``
    * - RRESP error or malformed line after the compare side has ended the
        test, before the fabric side has seen the end

@@ -111,10 +111,12 @@ every line from the CONFIG header to the END line.
 Beats
 ~~~~~
 
-Beats are numbered from 0 across the whole test. Pattern p has shift length
-L(p) and its first beat is B(p), the sum of the shift lengths of the patterns
-before it. Beat i of pattern p (0 <= i < L(p)) is beat B(p) + i and uses the
-expected word and the mask of that number. A program holds exactly one
+Beats are numbered from 0 across the whole test. Patterns are numbered from 0
+as well. The first PATTERN line carries 0, and the log record's pattern index
+is that number. Pattern p has shift length L(p) and its first beat is B(p),
+the sum of the shift lengths of the patterns before it. Beat i of pattern p
+(0 <= i < L(p)) is beat B(p) + i and uses the expected word and the mask of
+that number. A program holds exactly one
 expected word and one mask for each beat of its pattern count, so the last
 EXPECT line may carry an unused second word, which is ignored. The last MASK
 line is filled up with HOLD codewords, which the generator makes by splitting
@@ -177,9 +179,9 @@ the chain's bit is X and is not compared.
 
 Codewords are taken in groups of one to four. A group ends after a HOLD, after
 its fourth codeword, or just before a second LOAD, which then starts the next
-group. The codewords of a group act on the previous mask in order, so a LOAD
-overwrites an earlier SET or CLEAR of the group and a later SET or CLEAR acts
-on the loaded mask. A group that ends with HOLD n gives the same mask to n+1
+group. END also ends a group that is still open. The codewords of a group act
+on the previous mask in order, so a LOAD overwrites an earlier SET or CLEAR of
+the group and a later SET or CLEAR acts on the loaded mask. A group that ends with HOLD n gives the same mask to n+1
 consecutive beats; any other group gives its mask to one beat. A HOLD may run
 across a pattern boundary. The mask starts at all zeros at CONFIG.
 
@@ -211,7 +213,9 @@ and mask (cycle 2), reduced into the pattern result (cycle 3) and driven on
 ``seq_pattern_done`` is a one-cycle pulse four cycles after the beat with
 ``unload_last``. The specification's limit is five cycles. The counters are
 cleared at CONFIG and count over the whole test. ``seq_test_done`` rises with
-the pattern done of the last pattern, as given by the pattern count.
+the pattern done of the last pattern, as given by the pattern count. The
+compare side then drops the rest of the program as after an error that ends
+the test (Errors).
 
 Beat alignment
 ~~~~~~~~~~~~~~
@@ -271,29 +275,36 @@ The log is emptied at CONFIG.
 Dump
 ----
 
-A dump writes 392 lines (6,272 bytes) from the log address of the last CONFIG:
-eight counter lines, counter c in bits [16(c mod 8)+15 : 16(c mod 8)] of line
-c/8, then 384 record lines, which hold records 0 to 511 packed four to three
-lines, record r in bits [96(r mod 4)+95 : 96(r mod 4)] of the 384-bit group
-g = r/4, whose bits [127:0] are line 3g, [255:128] line 3g+1 and [383:256]
-line 3g+2 of the record lines.
-A row that holds no record is written as zero. Since a failing cycle has a
-fail vector that is not zero, a zero record marks an empty row. The dump writer
-uses INCR bursts of up to 16 beats, clipped so that no burst crosses a 4 KB
-boundary, with WSTRB all ones, and waits for every B response. A full dump
-always crosses at least one 4 KB boundary. A dump is accepted only while no
-test or dump runs.
+A dump writes 392 lines (6,272 bytes) from the log address of the last CONFIG
+that started a test, which is the last CONFIG whose payload was written into
+the program FIFO. It starts with eight counter lines, counter c in bits
+[16(c mod 8)+15 : 16(c mod 8)] of line c/8. Then 384 record lines hold
+records 0 to 511 packed four to three lines, record r in bits
+[96(r mod 4)+95 : 96(r mod 4)] of the 384-bit group g = r/4, whose bits
+[127:0] are line 3g, [255:128] line 3g+1 and [383:256] line 3g+2 of the
+record lines. A row that holds no record is written as zero. Since a failing
+cycle has a fail vector that is not zero, a zero record marks an empty row.
+
+The dump writer uses INCR bursts with WSTRB all ones and waits for every B
+response. Each burst has 16 beats unless the end of the dump or a 4 KB
+boundary clips it. A full dump always crosses at least one 4 KB boundary. A
+dump is accepted only while no test or dump runs.
+
+A fabric reset alone keeps the held log address, together with the log and
+the counters. A compare reset clears it, and an error found before CONFIG
+leaves it unchanged. A dump requested while no address is held, because no
+CONFIG has started a test since power-up or since the last compare reset,
+writes nothing, and ``ctl_done`` and ``ctl_error`` rise.
 
 Program reads
 -------------
 
 The first read of a program is the CONFIG header alone (ARLEN 0), since it
-gives the program length. Later reads are INCR bursts of up to 16 beats of 16
-bytes, clipped to the program length and to 4 KB boundaries, with up to four
-outstanding. ``m_axi_rready`` falls while the read skid buffer and the program
-FIFO cannot take a line. The fetch unit drops EXPECT, MASK and STREAM headers
-and tags
-every other line with its kind.
+gives the program length. Later reads are INCR bursts of 16-byte beats with
+up to four outstanding. Each burst has 16 beats unless the program length or
+a 4 KB boundary clips it. ``m_axi_rready`` falls while the read skid buffer
+and the program FIFO cannot take a line. The fetch unit drops EXPECT, MASK
+and STREAM headers and tags every other line with its kind.
 
 .. table:: Program FIFO tags
 
@@ -310,10 +321,13 @@ every other line with its kind.
 
 The stream parser takes up to two lines a cycle, in order, and stops on a line
 whose destination is full. ``seq_ready`` rises once the configuration is
-loaded and the parser has either stopped on a full prefetch, codeword queue
-or pattern queue, or parsed END. A pause while the mask table is written does
-not count, because the prefetch is still filling then. No program
-can then hang before the first beat.
+loaded, the parser has parsed END or stopped on a full prefetch, codeword
+queue or pattern queue, and the first beat's expected word, mask and pattern
+entry are at the compare stage. A beat on the port in the cycle after the
+first rising ``clk_cmp_out`` edge at which ``seq_ready`` is 1 is therefore
+compared. A pause while the mask table is written does not count as a stop,
+because the prefetch is still filling then. No program can then hang before
+the first beat.
 
 The program FIFO writes a line into its entry one fabric cycle after the
 handshake, and changes the entry's toggle at that edge, so that the compare
@@ -359,21 +373,22 @@ Errors
 A packet is malformed when the first line is not a CONFIG header with one
 payload line, its type is unknown, its payload length is zero or above the
 type's maximum, it runs past the program length, a CONFIG header comes after
-the first line, the pattern count is zero, a MASKTABLE follows a PATTERN
-or loads more than 256 masks, a STREAM line map has a bit set at or above
-the payload length, a PATTERN has shift length zero or a pattern number out of
-order, or END is not the last line of the program length.
+the first line, the CONFIG header gives a program length below 3, the pattern
+count is zero, a MASKTABLE follows a PATTERN or loads more than 256 masks, a
+STREAM line map has a bit set at or above the payload length, a PATTERN has
+shift length zero or a pattern number out of order, or END is not the last
+line of the program length.
 
 An error that ends the test sets ``ctl_error`` and ``seq_error``, raises
 ``seq_test_done`` and lowers ``seq_ready``. An error found before the CONFIG
 payload has been written into the program FIFO (a malformed CONFIG header or
-payload, an unaligned log address, a zero pattern count, or a read error on
-the first two lines) sets only ``ctl_error``. No test has started on the
-compare side then, so the sequencer outputs keep their values and
-``seq_ready`` stays low. Later beats are ignored. The
-compare side clears the prefetch, the codeword queue, the group parser, the
-mask FIFO and the pattern queue, and the stream parser then drops every line
-up to the next CONFIG payload. The fetch unit issues no new read, takes and
+payload, a program length below 3, an unaligned log address, a zero pattern
+count, or a read error on the first two lines) sets only ``ctl_error``. No
+test has started on the compare side then, so the sequencer outputs keep their
+values and ``seq_ready`` stays low. Later beats are ignored. The compare side
+clears the prefetch, the codeword queue, the group parser, the mask FIFO and
+the pattern queue, and the stream parser then drops every line up to the next
+CONFIG payload. The fetch unit issues no new read, takes and
 drops the data of every outstanding read, and only then reports the test as
 ended, so that a new program never receives old data.
 
@@ -401,13 +416,22 @@ both sides. The PLL side's enable request is low while ``pll_lock`` is low.
 A stopped PLL sends no falling edge, so its enable could never clear. A clk_osc
 activity detector therefore watches a divide-by-8 of clk_pll through a
 synchronizer. After eight clk_osc cycles with no change it clears the PLL
-side's enable chain asynchronously. Only a clock that has stopped is cut this
-way, and the pulse it ends is at least 200 ns long.
+side's enable chain asynchronously, and the oscillator side then takes over
+through its usual handshake.
 
-``rate_ack`` is high while the PLL side's enable is high. The SoC stops the
-PLL only after ``rate_ack`` has fallen. While ``test_mode`` is 1 both enables
-are held low, ``clk_cmp`` is ``scan_clk`` through the test mux, and the switch
-flops take ``scan_clk`` through their own test muxes. The switch and the test
+The detector has two limits. The divider's output changes every four clk_pll
+cycles, so a clk_pll slower than about 20 MHz is cut as if it had stopped. A
+clk_pll that stops while it drives ``clk_cmp`` and runs again about eight
+clk_osc cycles later can be cut in mid-pulse, because the clear then lands
+while clk_pll runs. In RTL simulation, stops of 155 to 265 ns left ``clk_cmp``
+high pulses as short as 0.5 ns.
+
+``rate_ack`` is the PLL side's enable synchronized to ``clk_cmp``. It rises at
+the second rising ``clk_cmp`` edge from clk_pll and falls at the second from
+clk_osc. The SoC stops the PLL only after ``rate_ack`` has fallen. While
+``test_mode`` is 1 both enables are held low, ``clk_cmp`` is ``scan_clk``
+through the test mux, and the switch flops take ``scan_clk`` through their own
+test muxes. The switch and the test
 muxes are built from NAND2 cells. ``clk_cmp`` is forwarded on ``clk_cmp_out``.
 
 Resets
@@ -430,18 +454,58 @@ appears from a toggle left at an old value.
    ============  ==================================================================
    rst_fab_n     The compare side clears its FIFO sides and toggle copies, ends a
                  running test with ``seq_error`` and ``seq_test_done``, and stops
-                 a dump. Counters and the log are kept.
-   rst_cmp_n     The compare domain clears configuration, counters, log and mask
-                 state. The fabric side clears its FIFO sides and toggle copies,
-                 drains outstanding reads, ends an open write burst with WSTRB
-                 zero, and sets ``ctl_error`` if a test or dump was running.
+                 a dump. Counters, the log and the held log address are kept.
+   rst_cmp_n     The compare domain clears configuration, counters, log, the held
+                 log address and mask state. The fabric side clears its FIFO
+                 sides and toggle copies, drains outstanding reads, ends an open
+                 write burst with WSTRB zero, and sets ``ctl_error`` if a test
+                 or dump was running.
    ============  ==================================================================
 
-Each reset must be held for at least 200 ns, eight cycles of clk_osc. The
-slowest clock that must see it is clk_osc in the compare domain: two synchronizer
-stages, the clear cycle and up to one cycle of phase make four clk_osc cycles
-(100 ns), and the clock switch's reset acts on the falling edge of each source.
-Twice that covers both rates and leaves margin.
+Each reset must be held low for at least 500 ns, alone or together with the
+other.
+
+The compare side sees a fabric reset only on rising ``clk_cmp`` edges, through
+its two-flop copy of the fabric domain's running flag, which the reset clears
+at once. ``clk_cmp`` goes longest without a rising edge when clk_pll stops
+while it drives ``clk_cmp``. The gap is longest when the divider's last change
+comes with the last clk_pll edge:
+
+.. list-table:: Longest time without a rising clk_cmp edge
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - clk_osc edges
+     - Time, ns
+   * - divider's last change taken by the detector's synchronizer
+     - 2
+     - 50
+   * - change seen, eight quiet cycles counted, PLL side cleared
+     - 9
+     - 225
+   * - grant falls, its echo is seen low, oscillator side enabled on the
+       falling edge, first rising edge from clk_osc
+     - 3
+     - 75
+   * - total
+     - 14
+     - 350
+
+An earlier last change of the divider, up to three clk_pll cycles before the
+stop, shortens the gap, and RTL simulation of random stops gave 289 to 350 ns.
+A fabric reset that begins just after the last edge before the gap must keep
+the running flag low over the first two rising edges after it, 375 ns from
+its start, and the compare side clears its crossings on the next edge, at
+400 ns. The minimum of 500 ns adds 100 ns for the clock path delays of the
+netlist and the tolerance of clk_osc. The running flag stays low for two more
+clk_fab cycles after the pin rises, which is not counted.
+
+A compare reset needs less. The fabric side sees it within three clk_fab
+cycles. The clock switch holds both enables low until two cycles of each
+source after the pin rises, so ``clk_cmp`` restarts no sooner than 100 ns after
+it (interface specification, Clocks, resets and clock control). It is given
+the same minimum.
 
 Sizes and margins
 -----------------
