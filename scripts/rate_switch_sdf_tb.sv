@@ -340,7 +340,7 @@ module rate_switch_sdf_tb;
 
     #3.0;
     pll_running = 1;
-    #200.0;
+    #500.0;
     rst_fab_n = 1;
     rst_cmp_n = 1;
     wait_ack(1'b1);

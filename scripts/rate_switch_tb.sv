@@ -173,7 +173,7 @@ module rate_switch_tb;
 
     random_wait(0, 11999);
     pll_running = 1;
-    #200.0;
+    #500.0;
     rst_fab_n = 1;
     rst_cmp_n = 1;
     wait_ack(1'b1);

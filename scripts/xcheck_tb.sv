@@ -64,7 +64,7 @@ module xcheck_tb;
   always #5.0 clk_fab = ~clk_fab;
   always #25.0 scan_clk = ~scan_clk;
 
-  real reset_ns = 200.0;
+  real reset_ns = 500.0;
   real check_from_ns = 100.0;
   real start_ns = 1000.0;
   real run_ns = 2000.0;
