@@ -27,6 +27,7 @@ module erc_fab_control (
   input  logic        fetch_config_written,
   input  logic        fetch_config_taken,
 
+  input  logic        log_held,
   output logic        dump_start,
   input  logic        dump_busy,
   input  logic        dump_error
@@ -45,6 +46,7 @@ module erc_fab_control (
   logic   abort_pending;
   logic   cmp_lost;
   logic   test_over;
+  logic   dump_refused;
 
   // control inputs, registered at the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,7 +74,10 @@ module erc_fab_control (
   );
 
   assign fetch_start = (state == IDLE) & start_request & ~cmp_reset;
-  assign dump_start = (state == IDLE) & dump_request & ~start_request & ~cmp_reset;
+  // with no log address held, a dump writes nothing and ends at once on an
+  // error, and ctl_busy stays low
+  assign dump_start = (state == IDLE) & dump_request & ~start_request & ~cmp_reset & log_held;
+  assign dump_refused = (state == IDLE) & dump_request & ~start_request & ~cmp_reset & ~log_held;
   assign dump_event = dump_start;
 
   // an abort waits until the compare side has taken the configuration line,
@@ -108,6 +113,9 @@ module erc_fab_control (
             ctl_busy <= 1'b1;
             ctl_done <= 1'b0;
             ctl_error <= 1'b0;
+          end else if (dump_refused) begin
+            ctl_done <= 1'b1;
+            ctl_error <= 1'b1;
           end
         end
         TEST: begin

@@ -1,6 +1,7 @@
 module erc_fetch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         log_rst_n,
   input  logic         scan_en,
 
   input  logic         start,
@@ -12,6 +13,7 @@ module erc_fetch (
   output logic         config_written,
   output logic         config_taken,
   output logic [27:0]  log_line,
+  output logic         log_held,
 
   output logic [31:0]  m_axi_araddr,
   output logic [7:0]   m_axi_arlen,
@@ -131,6 +133,9 @@ module erc_fetch (
 
   logic         config_wait;
   logic         config_load;
+  logic         config_forward;
+  logic         config_store;
+  logic [27:0]  config_line;
   logic         parse_error;
   logic         leave_run;
 
@@ -503,10 +508,11 @@ module erc_fetch (
   assign leave_run = parse_error | beat_error | stop | cmp_reset;
 
   // configuration taken before any abort
+  assign config_forward = pop & fifo_valid & (head_tag == TAG_CONFIG);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_wait <= 1'b0;
-      log_line <= '0;
       config_written <= 1'b0;
       config_taken <= 1'b0;
     end else if (start && state == IDLE) begin
@@ -518,10 +524,37 @@ module erc_fetch (
         config_wait <= 1'b0;
         config_taken <= 1'b1;
       end
-    end else if (pop && fifo_valid && head_tag == TAG_CONFIG) begin
+    end else if (config_forward) begin
       config_wait <= 1'b1;
-      log_line <= head[95:68];
       config_written <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_store <= 1'b0;
+    end else begin
+      config_store <= config_forward;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_forward) begin
+      config_line <= head[95:68];
+    end
+  end
+
+  // log address for the dump
+  // loaded at the edge that writes the CONFIG payload into the program FIFO.
+  // a compare reset clears it with the log, and a fabric reset alone keeps
+  // it, since the log is kept too
+  always_ff @(posedge clk or negedge log_rst_n) begin
+    if (!log_rst_n) begin
+      log_line <= '0;
+      log_held <= 1'b0;
+    end else if (config_store) begin
+      log_line <= config_line;
+      log_held <= 1'b1;
     end
   end
 

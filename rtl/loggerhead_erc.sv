@@ -69,6 +69,7 @@ module loggerhead_erc #(
   logic         fab_clk;
   logic         cmp_rst_n;
   logic         fab_rst_n;
+  logic         log_rst_n;
   logic         cmp_running;
   logic         fab_running;
   logic         fab_alive_at_cmp;
@@ -102,6 +103,7 @@ module loggerhead_erc #(
   logic         fetch_config_written;
   logic         fetch_config_taken;
   logic [27:0]  log_line;
+  logic         log_held;
   logic         dump_start;
   logic         dump_busy;
   logic         dump_error;
@@ -176,6 +178,15 @@ module loggerhead_erc #(
     .rst_n     (fab_rst_n)
   );
 
+  // the log address is kept on clk_fab but belongs to the log, so the
+  // compare reset clears it
+  erc_reset_sync log_reset_sync (
+    .clk       (fab_clk),
+    .rst_pin_n (rst_cmp_n),
+    .test_mode (test_mode),
+    .rst_n     (log_rst_n)
+  );
+
   always_ff @(posedge clk_cmp or negedge cmp_rst_n) begin
     if (!cmp_rst_n) begin
       cmp_running <= 1'b0;
@@ -241,6 +252,7 @@ module loggerhead_erc #(
     .fetch_error          (fetch_error),
     .fetch_config_written (fetch_config_written),
     .fetch_config_taken   (fetch_config_taken),
+    .log_held             (log_held),
     .dump_start           (dump_start),
     .dump_busy            (dump_busy),
     .dump_error           (dump_error)
@@ -249,6 +261,7 @@ module loggerhead_erc #(
   erc_fetch fetch (
     .clk            (fab_clk),
     .rst_n          (fab_rst_n),
+    .log_rst_n      (log_rst_n),
     .scan_en        (scan_en),
     .start          (fetch_start),
     .start_line     (fetch_line),
@@ -259,6 +272,7 @@ module loggerhead_erc #(
     .config_written (fetch_config_written),
     .config_taken   (fetch_config_taken),
     .log_line       (log_line),
+    .log_held       (log_held),
     .m_axi_araddr   (m_axi_araddr),
     .m_axi_arlen    (m_axi_arlen),
     .m_axi_arsize   (m_axi_arsize),
