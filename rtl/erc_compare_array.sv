@@ -29,6 +29,7 @@ module erc_compare_array (
   output logic [15:0]   fail_pattern,
   output logic          beat_error,
   output logic          test_end,
+  output logic          next_beat_ready,
   output logic          seq_pattern_done,
   output logic          seq_pattern_fail,
   output logic [1023:0] counters
@@ -207,6 +208,15 @@ module erc_compare_array (
   assign fail = {64{compared}} & enables_q & ~mask_bits & (beat_data_q ^ exp_word);
 
   assign error = beat & (~step_q | ~exp_valid | ~mask_valid | (beat_last_q & ~end_q));
+
+  // word, mask and entry waiting for the next beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_beat_ready <= 1'b0;
+    end else begin
+      next_beat_ready <= step_q & exp_valid & mask_valid;
+    end
+  end
 
   // pattern entry slot
   // the head of the pattern queue is taken into a register as soon as the

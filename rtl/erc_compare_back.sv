@@ -44,6 +44,7 @@ module erc_compare_back (
   logic          stop;
   logic          beat_error;
   logic          test_end;
+  logic          next_beat_ready;
 
   logic [63:0]   fail_vector;
   logic [15:0]   fail_beat;
@@ -65,6 +66,7 @@ module erc_compare_back (
     .fab_reset       (fab_reset),
     .beat_error      (beat_error),
     .test_end        (test_end),
+    .next_beat_ready (next_beat_ready),
     .accept          (accept),
     .running         (running),
     .stop            (stop),
@@ -106,6 +108,7 @@ module erc_compare_back (
     .fail_pattern      (fail_pattern),
     .beat_error        (beat_error),
     .test_end          (test_end),
+    .next_beat_ready   (next_beat_ready),
     .seq_pattern_done  (seq_pattern_done),
     .seq_pattern_fail  (seq_pattern_fail),
     .counters          (counters)

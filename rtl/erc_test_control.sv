@@ -8,6 +8,7 @@ module erc_test_control (
   input  logic fab_reset,
   input  logic beat_error,
   input  logic test_end,
+  input  logic next_beat_ready,
   output logic accept,
   output logic running,
   output logic stop,
@@ -50,6 +51,8 @@ module erc_test_control (
   end
 
   // sequencer status
+  // ready also waits for the next beat's word, mask and entry, which reach
+  // the compare stage several cycles after the parser has routed them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_ready <= 1'b0;
@@ -64,7 +67,7 @@ module erc_test_control (
     end else begin
       if (finish) begin
         seq_ready <= 1'b0;
-      end else if (running_q & (parser_stalled | parser_end)) begin
+      end else if (running_q & (parser_stalled | parser_end) & next_beat_ready) begin
         seq_ready <= 1'b1;
       end
 
