@@ -39,14 +39,16 @@ module erc_test_control (
     end
   end
 
-  // queue clear on abort or fabric reset
+  // queue clear at the end of a test
+  // a normal end clears the rest of the program too, since the queues no
+  // longer drain and would hold the next program's lines behind it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fab_reset_q <= 1'b0;
       stream_clear <= 1'b0;
     end else begin
       fab_reset_q <= fab_reset;
-      stream_clear <= abort_event | (fab_reset & ~fab_reset_q);
+      stream_clear <= abort_event | (fab_reset & ~fab_reset_q) | (running_q & test_end);
     end
   end
 
