@@ -274,4 +274,9 @@ module erc_prefetch (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // timing invariant
+  // the stream parser never stores a line in the cycle of a drop, so the
+  // late drop count is in the write address before the next write
+  drop_spacing: assert property (@(posedge clk) disable iff (!rst_n) dropped != 2'd0 |-> !write_enable);
+
 endmodule

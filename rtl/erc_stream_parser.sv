@@ -105,10 +105,12 @@ module erc_stream_parser (
         TAG_PATTERN: begin
           accept1 = (prog_tag0 == TAG_PATTERN) ? pattern_room[1] : pattern_room[0];
         end
+        // a live line beside a dropped one waits a cycle, because the
+        // prefetch adds a drop to its write address one cycle late
         TAG_EXPECT: begin
           if (prog_tag0 == TAG_EXPECT) begin
             drop1 = expect_drop_ok[1];
-            accept1 = drop0 && (expect_drop_ok[1] || expect_room);
+            accept1 = drop0 && expect_drop_ok[1];
           end else begin
             accept1 = expect_drop_ok[0] || expect_room;
           end
