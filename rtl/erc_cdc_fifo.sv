@@ -263,15 +263,19 @@ module erc_cdc_fifo #(
 
     // tags of the two heads
     // the reader decodes the upper bits first, so they are also kept in
-    // registers of their own. only these few bits depend on the take
+    // registers of their own. only these few bits depend on the take. an
+    // entry's tag is taken only with its load, so no tag flop samples a word
+    // that the writer may be changing
     always_comb begin
       for (int place = 0; place < 4; place++) begin
         if (3'(place) < head_count) begin
           tag_order[place] = head[2'(head_first + 2'(place))][WIDTH-1 -: TAG_WIDTH];
-        end else if (3'(place) == head_count) begin
+        end else if (3'(place) == head_count && load != 2'd0) begin
           tag_order[place] = fill_data0[WIDTH-1 -: TAG_WIDTH];
-        end else begin
+        end else if (3'(place) == head_count + 3'd1 && load == 2'd2) begin
           tag_order[place] = fill_data1[WIDTH-1 -: TAG_WIDTH];
+        end else begin
+          tag_order[place] = '0;
         end
       end
       if (read_take[1]) begin

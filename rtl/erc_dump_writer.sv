@@ -57,6 +57,7 @@ module erc_dump_writer (
   logic [1:0]   response;
 
   logic         beat_push;
+  logic         beat_fill;
   logic         beat_ready;
   logic         beat_strobe;
   logic         beat_last;
@@ -132,6 +133,11 @@ module erc_dump_writer (
   assign beat_strobe = ~lost;
   assign beat_last = (beats_left == 5'd1);
 
+  // only a beat that takes a full FIFO entry loads its line, since the
+  // compare side may be writing any other entry. a lost beat keeps the old
+  // data
+  assign beat_fill = beat_push & fifo_take;
+
   // skid buffer behind the output register
   assign beat_ready = ~skid_valid;
 
@@ -154,15 +160,19 @@ module erc_dump_writer (
         wstrb_bit <= skid_strobe;
         m_axi_wlast <= skid_last;
       end else begin
-        m_axi_wdata <= fifo_data;
+        if (beat_fill) begin
+          m_axi_wdata <= fifo_data;
+        end
         wstrb_bit <= beat_strobe;
         m_axi_wlast <= beat_last;
       end
     end
     if (beat_push) begin
-      skid_data <= fifo_data;
       skid_strobe <= beat_strobe;
       skid_last <= beat_last;
+    end
+    if (beat_fill) begin
+      skid_data <= fifo_data;
     end
   end
 
