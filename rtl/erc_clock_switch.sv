@@ -88,7 +88,8 @@ module erc_clock_switch (
   assign pll_request = pll_rst_n & grant_seen & pll_locked & test_mode_n;
 
   // a stopped pll gives no falling edge, so the activity detector clears
-  // this side asynchronously. the pulse it ends is over 200 ns long.
+  // this side asynchronously. a clk_pll that stops while it drives clk_cmp
+  // and runs again about eight clk_osc cycles later can be cut in mid-pulse.
   assign pll_clear_n = ~(pll_stopped & test_mode_n);
 
   // the grant echo changes on the enable's edge and is never low while the
