@@ -8,6 +8,7 @@ module erc_test_control (
   input  logic fab_reset,
   input  logic beat_error,
   input  logic test_end,
+  input  logic next_beat_ready,
   output logic accept,
   output logic running,
   output logic stop,
@@ -38,18 +39,22 @@ module erc_test_control (
     end
   end
 
-  // queue clear on abort or fabric reset
+  // queue clear at the end of a test
+  // a normal end clears the rest of the program too, since the queues no
+  // longer drain and would hold the next program's lines behind it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fab_reset_q <= 1'b0;
       stream_clear <= 1'b0;
     end else begin
       fab_reset_q <= fab_reset;
-      stream_clear <= abort_event | (fab_reset & ~fab_reset_q);
+      stream_clear <= abort_event | (fab_reset & ~fab_reset_q) | (running_q & test_end);
     end
   end
 
   // sequencer status
+  // ready also waits for the next beat's word, mask and entry, which reach
+  // the compare stage several cycles after the parser has routed them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_ready <= 1'b0;
@@ -64,7 +69,7 @@ module erc_test_control (
     end else begin
       if (finish) begin
         seq_ready <= 1'b0;
-      end else if (running_q & (parser_stalled | parser_end)) begin
+      end else if (running_q & (parser_stalled | parser_end) & next_beat_ready) begin
         seq_ready <= 1'b1;
       end
 
