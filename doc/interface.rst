@@ -170,6 +170,13 @@ decides it. Where the outcome is not fixed, the table says so.
        ``clk_cmp`` cycles, and the fabric side's synchronizer takes up to two
        clk_fab cycles.
      - ``erc_fab_control``, ``cmp_reset``
+   * - ``ctl_dump`` after ``rst_cmp_n`` falls and before the fabric side
+       sees the compare domain in reset (two or three clk_fab cycles)
+     - Refused as with no log address held. Nothing is written, and
+       ``ctl_done`` and ``ctl_error`` rise. At the clk_fab edge at which
+       ``rst_cmp_n`` falls the held flag can change within the edge's setup
+       window, so the outcome of a request sampled at that edge is not fixed.
+     - ``erc_fetch``, ``log_held``; ``erc_fab_control``, ``dump_refused``
    * - Unload beat while no test runs (before CONFIG, after
        ``seq_test_done``, in a compare reset)
      - Ignored. It is not compared, counted or logged.

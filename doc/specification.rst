@@ -326,8 +326,11 @@ queue or pattern queue, and the first beat's expected word, mask and pattern
 entry are at the compare stage. A beat on the port in the cycle after the
 first rising ``clk_cmp_out`` edge at which ``seq_ready`` is 1 is therefore
 compared. A pause while the mask table is written does not count as a stop,
-because the prefetch is still filling then. No program can then hang before
-the first beat.
+because the prefetch is still filling then. A program in first-use order
+cannot hang before its first beat, because beat 0's lines come before any
+line that can stop the parser. A program out of that order (every MASK line
+ahead of the EXPECT lines, for example) can leave ``seq_ready`` low, and only
+beats sent without it or a reset then end the test.
 
 The program FIFO writes a line into its entry one fabric cycle after the
 handshake, and changes the entry's toggle at that edge, so that the compare

@@ -343,6 +343,13 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   run 023 its long-wire repeaters left one net across an SRAM's edge that
   the detailed route could not finish (13 markers), which runs 025 and 027
   did not meet.
+- The held log address and its flag are clocked by clk_fab and cleared by
+  `rst_cmp_n` through their own reset synchronizer, which asserts at once,
+  while the fabric logic that reads them is reset by `rst_fab_n`. A
+  `ctl_dump` sampled at the clk_fab edge at which `rst_cmp_n` falls can
+  therefore see the flag change within that edge's setup window
+  (interface, Requests that meet). The sign-off crossing check does not
+  judge reset-domain crossings, and no project check covers this one.
 - The detailed route starts on a global route with overflow. The route
   stage routes globally with `-allow_congestion`, and no step stops the
   flow on overflow: run 027's global route, which runs 031 to 055 carried
