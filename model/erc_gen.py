@@ -179,18 +179,27 @@ def pattern_starts(shift_lengths):
     return starts
 
 
-def choose_lead(codewords, shift_lengths):
-    low = 0
-    high = LEAD_LIMIT
-    if not model.lead_fits(codewords, shift_lengths, low):
-        raise ValueError("no codeword lead fits")
+def largest(fits, low, high):
+    if not fits(low):
+        return None
     while low < high:
         middle = (low + high + 1) // 2
-        if model.lead_fits(codewords, shift_lengths, middle):
+        if fits(middle):
             low = middle
         else:
             high = middle - 1
     return low
+
+
+def choose_leads(codewords, shift_lengths):
+    lead = largest(lambda value: model.codeword_lead_fits(codewords, shift_lengths, value),
+                   model.CODEWORD_LEAD_MIN, LEAD_LIMIT)
+    if lead is None:
+        raise ValueError("no codeword lead fits")
+    pattern_lead = largest(lambda value: model.pattern_lead_fits(shift_lengths, value), model.PATTERN_LEAD_MIN, lead)
+    if pattern_lead is None:
+        raise ValueError("no pattern lead fits")
+    return lead, pattern_lead
 
 
 def mask_line_beats(codewords):
@@ -208,7 +217,7 @@ def run_header(kinds):
     return model.header(model.STREAM, len(kinds), line_map)
 
 
-def build_program(stimulus, lead, log_address, delayed_line=None, delay=0):
+def build_program(stimulus, lead, pattern_lead, log_address, delayed_line=None, delay=0):
     words = stimulus.words + [0] * (len(stimulus.words) % 2)
     items = []
 
@@ -218,7 +227,7 @@ def build_program(stimulus, lead, log_address, delayed_line=None, delay=0):
         items.append((2 * line - model.EXPECT_LEAD, 0, line, model.EXPECT, payload))
     for number, start in enumerate(pattern_starts(stimulus.shift_lengths)):
         payload = model.pattern_line(number, stimulus.shift_lengths[number])
-        items.append((start - lead, 1, number, model.PATTERN, payload))
+        items.append((start - pattern_lead, 1, number, model.PATTERN, payload))
     floor = None
     for line, beat in enumerate(mask_line_beats(stimulus.codewords)):
         chunk = stimulus.codewords[8 * line:8 * line + 8]
@@ -288,6 +297,7 @@ class Case:
     name: str
     stimulus: Stimulus
     lead: int
+    pattern_lead: int
     base: int
     size: int
     program_address: int
@@ -322,7 +332,7 @@ def expected_records(stimulus, last_at=None):
     return records, counters
 
 
-def check_round_trip(stimulus, program, lead, result, delayed=False, last_at=None, errors=()):
+def check_round_trip(stimulus, program, lead, pattern_lead, result, delayed=False, last_at=None, errors=()):
     parsed = model.parse_program(program)
     total = sum(stimulus.shift_lengths)
     assert parsed.error is None, parsed.error
@@ -334,7 +344,7 @@ def check_round_trip(stimulus, program, lead, result, delayed=False, last_at=Non
     if stimulus.table:
         assert parsed.table[:len(stimulus.table)] == stimulus.table
     if not delayed:
-        assert model.first_use_violations(program, lead) == []
+        assert model.first_use_violations(program, lead, pattern_lead) == []
 
     records, counters = expected_records(stimulus, last_at)
     assert result.records == records[:model.LOG_RECORDS]
@@ -349,10 +359,12 @@ def check_round_trip(stimulus, program, lead, result, delayed=False, last_at=Non
 
 def assemble(name, rng, stimulus, base, program_offset, lead=None, log_address=None, size=None,
              top=False, log_page_offset=0, idle_before=None, last_at=None, delayed_line=None, delay=0,
-             missing=(), errors=(), rresp_line=None):
+             missing=(), errors=(), rresp_line=None, pattern_lead=None):
     if lead is None:
-        lead = choose_lead(stimulus.codewords, stimulus.shift_lengths)
-    probe = build_program(stimulus, lead, 0, delayed_line, delay)
+        lead, pattern_lead = choose_leads(stimulus.codewords, stimulus.shift_lengths)
+    elif pattern_lead is None:
+        pattern_lead = lead
+    probe = build_program(stimulus, lead, pattern_lead, 0, delayed_line, delay)
     if top:
         program_address = base + size * 16 - len(probe) * 16
     else:
@@ -361,10 +373,10 @@ def assemble(name, rng, stimulus, base, program_offset, lead=None, log_address=N
         log_address = round4k(program_address + 16 * len(probe) + 16) + log_page_offset
     if size is None:
         size = (log_address + 16 * model.DUMP_LINES - base) // 16
-    program = build_program(stimulus, lead, log_address, delayed_line, delay)
+    program = build_program(stimulus, lead, pattern_lead, log_address, delayed_line, delay)
     beats = unload_beats(rng, stimulus, idle_before, last_at)
     result = model.run(program, beats, missing=missing)
-    check_round_trip(stimulus, program, lead, result, delayed_line is not None, last_at, errors)
+    check_round_trip(stimulus, program, lead, pattern_lead, result, delayed_line is not None, last_at, errors)
     marks = [int(failed) | (int(error) << 1) for failed, error in zip(result.pattern_fail, result.pattern_error)]
 
     # the error ends the test before seq_ready, so no beat is sent
@@ -373,7 +385,7 @@ def assemble(name, rng, stimulus, base, program_offset, lead=None, log_address=N
         assert result.ending is not None
         beats = []
         marks = [0] * len(stimulus.shift_lengths)
-    return Case(name, stimulus, lead, base, size, program_address, log_address, program, beats,
+    return Case(name, stimulus, lead, pattern_lead, base, size, program_address, log_address, program, beats,
                 result, marks, NO_ERROR if rresp_line is None else rresp_line)
 
 
@@ -604,6 +616,53 @@ def case_long_skips(rng):
                     last_at={early: 60, 6: 40}, missing=missing, errors=(early, late, 6))
 
 
+def case_short_dense(rng):
+    # Patterns of 1 to 16 beats with a group of four codewords at every beat,
+    # placed at the smallest leads that the rules allow and shifted at the
+    # slow rate with only the idle cycles that the rate needs. Runs of
+    # one-beat patterns hold the pattern lead at 1 to 3.
+    shift_lengths = []
+    while sum(shift_lengths) < 2000:
+        choice = rng.random()
+        if choice < 0.2:
+            shift_lengths += [1] * rng.randint(4, 12)
+        elif choice < 0.6:
+            shift_lengths.append(4)
+        else:
+            shift_lengths.append(rng.randint(2, 16))
+    total = sum(shift_lengths)
+    segments = [("dense", total - 16), ("sparse", 16)]
+    stimulus = make_stimulus(rng, shift_lengths, segments, table=random_table(rng, 32), table_packets=(16,))
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, sorted(rng.sample(range(total - 16), 24))))
+
+    lead = model.CODEWORD_LEAD_MIN
+    pattern_lead = model.PATTERN_LEAD_MIN
+    assert model.codeword_lead_fits(stimulus.codewords, shift_lengths, lead)
+    assert model.pattern_lead_fits(shift_lengths, pattern_lead)
+    assert not model.pattern_lead_fits(shift_lengths, 4)
+
+    # idle cycles after a pattern only where its lines outrun the slow rate
+    idle = model.pattern_idle_cycles(build_program(stimulus, lead, pattern_lead, 0), "slow")
+    idle_before = {0: 0}
+    idle_before.update({number + 1: cycles for number, cycles in enumerate(idle)})
+    assert max(idle) > 0 and min(idle) == 0
+    return assemble("short_dense", rng, stimulus, 0x80000000, 0x0, lead=lead, pattern_lead=pattern_lead,
+                    idle_before=idle_before)
+
+
+def case_long_dense(rng):
+    # four codewords at every beat with the leads that the generator chooses,
+    # for the bench's read stall in a steady shift at the fast rate
+    shift_lengths = [900, 700]
+    total = sum(shift_lengths)
+    segments = [("dense", total - 16), ("sparse", 16)]
+    stimulus = make_stimulus(rng, shift_lengths, segments, table=random_table(rng, 64), table_packets=(32,))
+    unload_data(rng, stimulus, pick_fails(rng, stimulus, [100, 599, 601, 640, 1200]))
+    case = assemble("long_dense", rng, stimulus, 0x80000000, 0x0, idle_before={0: 0, 1: 0})
+    assert case.lead == 12
+    return case
+
+
 def with_length(lines, extra=0):
     lines[0] = model.header(model.CONFIG, 1, len(lines) + extra)
     return lines
@@ -687,8 +746,8 @@ def case_malformed(rng):
 
     long_lengths = [1200, 300, 300]
     late = make_stimulus(rng, long_lengths, [("sparse", sum(long_lengths))], enables=0)
-    lead = choose_lead(late.codewords, long_lengths)
-    lines = build_program(late, lead, case.log_address)
+    lead, pattern_lead = choose_leads(late.codewords, long_lengths)
+    lines = build_program(late, lead, pattern_lead, case.log_address)
     parsed = model.parse_program(lines)
     index = [line for line, tag in parsed.tags if tag == model.PATTERN][1]
     lines[index] = model.pattern_line(2, long_lengths[1])
@@ -721,6 +780,8 @@ CASES = {
     "malformed": (case_malformed, 13),
     "pattern_pairs": (case_pattern_pairs, 14),
     "pattern_pairs_shifted": (case_pattern_pairs_shifted, 15),
+    "short_dense": (case_short_dense, 16),
+    "long_dense": (case_long_dense, 17),
 }
 
 
@@ -800,7 +861,8 @@ def custom_case(arguments):
     stimulus = make_stimulus(rng, shift_lengths, segments, table=table, table_packets=packets)
     fail_beats = [beat for beat in range(total) if rng.random() < arguments.fail_rate]
     unload_data(rng, stimulus, pick_fails(rng, stimulus, fail_beats))
-    return assemble(arguments.custom, rng, stimulus, 0x80000000, 0x0, lead=arguments.lead)
+    return assemble(arguments.custom, rng, stimulus, 0x80000000, 0x0, lead=arguments.lead,
+                    pattern_lead=arguments.pattern_lead)
 
 
 def main():
@@ -816,6 +878,7 @@ def main():
     parser.add_argument("--fail-rate", type=float, default=0.005)
     parser.add_argument("--table", action=argparse.BooleanOptionalAction, default=True)
     parser.add_argument("--lead", type=int)
+    parser.add_argument("--pattern-lead", type=int)
     arguments = parser.parse_args()
 
     if arguments.custom:
@@ -830,7 +893,7 @@ def main():
         case = function(random.Random(seed))
         write_case(arguments.out, case, banner)
         print(f"{name}: {len(case.stimulus.shift_lengths)} patterns, {sum(case.stimulus.shift_lengths)} beats, "
-              f"{len(case.beats)} unloads, {len(case.program)} lines, M {case.lead}, "
+              f"{len(case.beats)} unloads, {len(case.program)} lines, M {case.lead}, P {case.pattern_lead}, "
               f"{len(case.result.records)} records")
 
 

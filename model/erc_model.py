@@ -1,4 +1,6 @@
 import dataclasses
+import fractions
+import math
 
 CONFIG = 1
 MASKTABLE = 2
@@ -39,6 +41,9 @@ COUNTER_LIMIT = 0xFFFF
 COUNTER_LINES = 8
 DUMP_LINES = 392
 PARTIAL_LINE = 7
+CODEWORD_LEAD_MIN = 6
+PATTERN_LEAD_MIN = 1
+LINES_PER_CYCLE = {"fast": fractions.Fraction(6, 5), "slow": fractions.Fraction(5, 2)}
 
 
 def header(kind, length=0, field_a=0, field_b=0):
@@ -425,11 +430,17 @@ def run(lines, beats, rresp_line=None, missing=()):
     return array.result
 
 
-def first_use_violations(lines, lead):
+def first_use_violations(lines, lead, pattern_lead):
     program = parse_program(lines)
     if program.error:
         return [f"malformed at line {program.error[0]}: {program.error[1]}"]
     problems = []
+
+    # leads
+    if lead < CODEWORD_LEAD_MIN:
+        problems.append(f"codeword lead {lead} below {CODEWORD_LEAD_MIN}")
+    if pattern_lead < PATTERN_LEAD_MIN:
+        problems.append(f"pattern lead {pattern_lead} below {PATTERN_LEAD_MIN}")
 
     # positions in stream order
     spans = group_spans(program.codewords)
@@ -448,7 +459,7 @@ def first_use_violations(lines, lead):
             keys.append(((2 * expect_line - EXPECT_LEAD, rank[EXPECT], expect_line), index))
             expect_line += 1
         elif tag == PATTERN:
-            keys.append(((beat - lead, rank[PATTERN], pattern), index))
+            keys.append(((beat - pattern_lead, rank[PATTERN], pattern), index))
             beat += program.shift_lengths[pattern]
             pattern += 1
         elif tag == MASK:
@@ -472,7 +483,9 @@ def first_use_violations(lines, lead):
     return problems
 
 
-def lead_fits(codewords, shift_lengths, lead, margin=1):
+def codeword_lead_fits(codewords, shift_lengths, lead, margin=1):
+    if lead < CODEWORD_LEAD_MIN:
+        return False
     total = sum(shift_lengths)
     per_beat = [0] * (total + 1)
     for _, size, first_beat, _ in group_spans(codewords):
@@ -485,7 +498,12 @@ def lead_fits(codewords, shift_lengths, lead, margin=1):
             running -= per_beat[beat - window]
         if running + PARTIAL_LINE > CODEWORD_QUEUE:
             return False
+    return True
 
+
+def pattern_lead_fits(shift_lengths, lead):
+    if lead < PATTERN_LEAD_MIN:
+        return False
     starts = []
     beat = 0
     for length in shift_lengths:
@@ -495,6 +513,18 @@ def lead_fits(codewords, shift_lengths, lead, margin=1):
         if starts[number + PATTERN_QUEUE] - starts[number] <= lead:
             return False
     return True
+
+
+def pattern_idle_cycles(lines, rate):
+    program = parse_program(lines)
+    if program.error:
+        raise ProgramError(f"malformed at line {program.error[0]}: {program.error[1]}")
+    bounds = [index for index, tag in program.tags if tag == PATTERN] + [program.length - 1]
+    cycles = []
+    for number, length in enumerate(program.shift_lengths):
+        needed = fractions.Fraction(bounds[number + 1] - bounds[number]) / LINES_PER_CYCLE[rate]
+        cycles.append(max(0, math.ceil(needed) - length))
+    return cycles
 
 
 def read_hex(path):

@@ -260,13 +260,13 @@ class Stream(unittest.TestCase):
         mask = codewords_line(*[set_chain(chain) for chain in range(8)])
         head = [model.header(model.EXPECT, 1), words[1], model.pattern_line(0, 4)]
         body = head + stream(mask, words, mask)
-        self.assertEqual(model.first_use_violations(program(*body), lead), [])
+        self.assertEqual(model.first_use_violations(program(*body), lead, lead), [])
         parsed = model.parse_program(program(*body))
         self.assertEqual(parsed.packets[3], (5, model.STREAM, 3))
         self.assertEqual([tag for _, tag in parsed.tags[3:6]], [model.MASK, model.EXPECT, model.MASK])
 
         body = head + stream(mask) + stream(words, mask)
-        problems = model.first_use_violations(program(*body), lead)
+        problems = model.first_use_violations(program(*body), lead, lead)
         self.assertEqual(problems, ["STREAM packet at line 5 holds one kind of line",
                                     "packet at line 5 ends short of 16 lines without a PATTERN line"])
 
@@ -420,46 +420,46 @@ class Generator(unittest.TestCase):
         total = sum(shift_lengths)
         segments = [("mixed", 400), ("dense", 100), ("sparse", 300), ("mixed", total - 800)]
         rng, stimulus = self.stimulus(11, segments, shift_lengths)
-        lead = generator.choose_lead(stimulus.codewords, stimulus.shift_lengths)
-        self.assertEqual(lead, 12)
-        lines = generator.build_program(stimulus, lead, 0x2000)
+        lead, pattern_lead = generator.choose_leads(stimulus.codewords, stimulus.shift_lengths)
+        self.assertEqual((lead, pattern_lead), (12, 12))
+        lines = generator.build_program(stimulus, lead, pattern_lead, 0x2000)
         data = generator.unload_beats(rng, stimulus)
         result = model.run(lines, data)
-        generator.check_round_trip(stimulus, lines, lead, result)
+        generator.check_round_trip(stimulus, lines, lead, pattern_lead, result)
         self.assertEqual(result.failing_cycles, len(stimulus.flips))
 
     def test_first_use_order(self):
         shift_lengths = [300, 300]
         rng, stimulus = self.stimulus(12, [("sparse", 600)], shift_lengths, 16)
-        lead = generator.choose_lead(stimulus.codewords, shift_lengths)
-        lines = generator.build_program(stimulus, lead, 0x2000)
-        self.assertEqual(model.first_use_violations(lines, lead), [])
-        self.assertTrue(model.lead_fits(stimulus.codewords, shift_lengths, lead))
-        self.assertFalse(model.lead_fits(stimulus.codewords, shift_lengths, lead + 1))
+        lead, pattern_lead = generator.choose_leads(stimulus.codewords, shift_lengths)
+        lines = generator.build_program(stimulus, lead, pattern_lead, 0x2000)
+        self.assertEqual(model.first_use_violations(lines, lead, pattern_lead), [])
+        self.assertTrue(model.codeword_lead_fits(stimulus.codewords, shift_lengths, lead))
+        self.assertFalse(model.codeword_lead_fits(stimulus.codewords, shift_lengths, lead + 1))
 
         # a MASK line moved late
-        late = generator.build_program(stimulus, lead, 0x2000, 3, 40)
+        late = generator.build_program(stimulus, lead, pattern_lead, 0x2000, 3, 40)
         self.assertEqual(model.parse_program(late).codewords, stimulus.codewords)
-        self.assertTrue(any("order" in problem for problem in model.first_use_violations(late, lead)))
+        self.assertTrue(any("order" in problem for problem in model.first_use_violations(late, lead, pattern_lead)))
 
     def test_packing(self):
         rng, stimulus = self.stimulus(13, [("sparse", 100), ("dense", 200), ("sparse", 700)], [1000], 16)
-        lines = generator.build_program(stimulus, 12, 0x2000)
+        lines = generator.build_program(stimulus, 12, 12, 0x2000)
         parsed = model.parse_program(lines)
         packets = [(kind, count) for _, kind, count in parsed.packets if kind in PAYLOAD_KINDS]
         self.assertLessEqual(max(count for _, count in packets), model.PACKET_LINES)
         self.assertIn((model.STREAM, model.PACKET_LINES), packets)
         self.assertIn(model.EXPECT, [kind for kind, _ in packets])
-        self.assertEqual(model.first_use_violations(lines, 12), [])
+        self.assertEqual(model.first_use_violations(lines, 12, 12), [])
 
     def test_dense_stream_headers(self):
         shift_lengths = [300, 500, 400]
         rng, stimulus = self.stimulus(15, [("dense", 1200)], shift_lengths)
-        lead = generator.choose_lead(stimulus.codewords, shift_lengths)
-        lines = generator.build_program(stimulus, lead, 0x2000)
+        lead, pattern_lead = generator.choose_leads(stimulus.codewords, shift_lengths)
+        lines = generator.build_program(stimulus, lead, pattern_lead, 0x2000)
         parsed = model.parse_program(lines)
         self.assertEqual(parsed.codewords, stimulus.codewords)
-        self.assertEqual(model.first_use_violations(lines, lead), [])
+        self.assertEqual(model.first_use_violations(lines, lead, pattern_lead), [])
 
         # EXPECT and MASK lines alternate, yet a header comes about once in 17 lines
         tags = [tag for _, tag in parsed.tags if tag in (model.EXPECT, model.MASK)]
@@ -470,10 +470,53 @@ class Generator(unittest.TestCase):
         self.assertGreater((len(tags) + headers) / headers, 16)
 
     def test_lead_rule(self):
-        self.assertEqual(generator.choose_lead([set_chain(1)] * 4 * 400, [400]), 12)
+        self.assertEqual(generator.choose_leads([set_chain(1)] * 4 * 400, [400]), (12, 12))
         sparse = [hold(11)] * 100
-        self.assertEqual(generator.choose_lead(sparse, [1200]), model.EXPECT_LEAD)
-        self.assertEqual(generator.choose_lead(sparse, [8] * 150), 31)
+        self.assertEqual(generator.choose_leads(sparse, [1200]), (model.EXPECT_LEAD, model.EXPECT_LEAD))
+        self.assertEqual(generator.choose_leads(sparse, [8] * 150), (model.EXPECT_LEAD, 31))
+
+        # runs of one-beat patterns hold the pattern lead down, not the codeword lead
+        dense = [set_chain(1)] * 4 * 400
+        self.assertEqual(generator.choose_leads(dense, [1] * 40 + [360]), (12, 3))
+        self.assertFalse(model.pattern_lead_fits([1] * 40 + [360], 4))
+        self.assertFalse(model.codeword_lead_fits(dense, [400], model.CODEWORD_LEAD_MIN - 1))
+        self.assertFalse(model.pattern_lead_fits([400], model.PATTERN_LEAD_MIN - 1))
+
+    def test_old_positions(self):
+        # Short patterns with a group at every beat. Before the codeword lead
+        # had a minimum, MASK and PATTERN lines shared one lead, which runs of
+        # one-beat patterns held at 3, and their masks reached the compare
+        # stage a cycle late.
+        shift_lengths = [1] * 8 + [4] * 60 + [2, 3, 16] * 10
+        total = sum(shift_lengths)
+        rng, stimulus = self.stimulus(16, [("dense", total - 16), ("sparse", 16)], shift_lengths, 16)
+        old = generator.build_program(stimulus, 3, 3, 0x2000)
+        self.assertIn("codeword lead 3 below 6", model.first_use_violations(old, 3, 3))
+        problems = model.first_use_violations(old, model.CODEWORD_LEAD_MIN, model.PATTERN_LEAD_MIN)
+        self.assertTrue(problems)
+        self.assertTrue(all("order" in problem for problem in problems))
+
+        lines = generator.build_program(stimulus, model.CODEWORD_LEAD_MIN, model.PATTERN_LEAD_MIN, 0x2000)
+        self.assertEqual(model.first_use_violations(lines, model.CODEWORD_LEAD_MIN, model.PATTERN_LEAD_MIN), [])
+
+    def test_idle_cycles(self):
+        # a one-beat pattern at four codewords a beat takes three lines, a
+        # 16-beat one 18, while EXPECT lines still come beside them
+        shift_lengths = [100] + [1] * 60 + [16] * 60 + [600]
+        total = sum(shift_lengths)
+        rng, stimulus = self.stimulus(17, [("dense", total - 16), ("sparse", 16)], shift_lengths, 16)
+        lines = generator.build_program(stimulus, 12, 3, 0x2000)
+        parsed = model.parse_program(lines)
+        patterns = [index for index, tag in parsed.tags if tag == model.PATTERN]
+        sizes = [second - first for first, second in zip(patterns, patterns[1:])]
+        self.assertEqual(set(sizes[10:50]), {3})
+        self.assertEqual(set(sizes[70:110]), {18})
+
+        fast = model.pattern_idle_cycles(lines, "fast")
+        slow = model.pattern_idle_cycles(lines, "slow")
+        self.assertEqual(set(fast[10:50]), {2})
+        self.assertEqual(set(slow[10:50]), {1})
+        self.assertEqual(set(fast[70:110]) | set(slow[70:110]), {0})
 
     def test_padding(self):
         rng = random.Random(14)
