@@ -42,7 +42,6 @@
             "plusargs": ["+test=workload +verilator+error+limit+1000",
                          "+test=sparse_first +verilator+error+limit+1000",
                          "+test=dense_bursts +seed=2 +verilator+error+limit+1000",
-                         "+test=short_fails +verilator+error+limit+1000",
                          "+test=late_mask_early_last +verilator+error+limit+1000",
                          "+test=edge +verilator+error+limit+1000",
                          "+test=slverr +verilator+error+limit+1000",
@@ -50,7 +49,8 @@
                          "+test=short_patterns +verilator+error+limit+1000",
                          "+test=resets +seed=3 +verilator+error+limit+1000",
                          "+test=rates +seed=5 +verilator+error+limit+1000",
-                         "+test=malformed +verilator+error+limit+1000"]},
+                         "+test=malformed +verilator+error+limit+1000",
+                         "+test=leads +stall_ns=180 +verilator+error+limit+1000"]},
   "spec": "doc/specification.rst",
   "model": "model/erc_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],

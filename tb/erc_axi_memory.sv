@@ -46,6 +46,7 @@ module erc_axi_memory #(
   int          gap_pct = 0;
   int          stall_pct = 0;
   bit          hold_ready = 0;
+  bit          hold_read_data = 0;
   bit          rresp_error_on = 0;
   logic [31:0] rresp_error_address = 0;
   bit          bresp_error_on = 0;
@@ -315,7 +316,7 @@ module erc_axi_memory #(
       end
       if (rvalid && !sample_rready) begin
         next_rvalid = 1;
-      end else if (read_address_queue.size() != 0 && read_ready_queue[0] <= cycle && gap_left == 0) begin
+      end else if (read_address_queue.size() != 0 && read_ready_queue[0] <= cycle && gap_left == 0 && !hold_read_data) begin
         automatic logic [31:0] address = read_address_queue[0] + 32'(read_beat) * 16;
         next_rvalid = 1;
         next_rlast = read_beat == read_length_queue[0];

@@ -266,6 +266,37 @@ module loggerhead_erc_tb;
   // seq_ready during a malformed program
   bit     ready_seen = 0;
 
+  // read stall in the steady shift of the leads run
+  real    stall_ns = 0.0;
+  real    stall_applied_ns = 0.0;
+  bit     stall_armed = 0;
+  longint stall_beat = 0;
+
+  // A stall counts the clk_fab cycles in which rready is high and no R data
+  // is offered. It starts only once rready is low, which shows a full
+  // program FIFO, and a beat already offered is taken before it.
+  initial begin : read_stall
+    forever begin
+      wait (stall_armed && beats_total >= stall_beat);
+      for (int count = 0; m_axi_rready; count++) begin
+        @(negedge clk_fab);
+        if (count > 200) begin
+          complain("the program FIFO never filled before the read stall");
+          break;
+        end
+      end
+      memory.hold_read_data = 1;
+      stall_applied_ns = 0.0;
+      while (stall_applied_ns < stall_ns) begin
+        @(negedge clk_fab);
+        if (m_axi_rready && !m_axi_rvalid)
+          stall_applied_ns += 10.0;
+      end
+      memory.hold_read_data = 0;
+      stall_armed = 0;
+    end
+  end
+
   always @(negedge clk_cmp_out)
     if (monitor_on && seq_ready)
       ready_seen = 1;
@@ -996,6 +1027,8 @@ module loggerhead_erc_tb;
   localparam int LATE_ERROR = 7;
   localparam int WRITE_ERROR = 8;
   localparam int MALFORMED = 9;
+  localparam int SLOW_SHIFT = 10;
+  localparam int READ_STALL = 11;
 
   string step_case [$];
   int    step_patterns [$];
@@ -1051,6 +1084,10 @@ module loggerhead_erc_tb;
       end
       "rates":
         add_step("", 10, NONE, 0, 0, 0);
+      "leads": begin
+        add_step("short_dense", 0, SLOW_SHIFT, 0, 0, 0);
+        add_step("long_dense", 0, READ_STALL, 0, 0, 0);
+      end
       "resets": begin
         add_step("", 2, NONE, 0, 0, 0);
 
@@ -1258,6 +1295,37 @@ module loggerhead_erc_tb;
     end
   endtask
 
+  // the case shifts at the slow rate with the pll stopped, and the fast rate
+  // is restored for the next step
+  task automatic run_slow_shift();
+    rate_sel = 0;
+    wait_fab("rate_ack low before the slow shift", 400, "rate_ack", 1'b0);
+    pll_lock = 0;
+    pll_running = 0;
+    run_loaded_test(1'b0, 1'b1);
+    pll_running = 1;
+    fab_cycles(20);
+    pll_lock = 1;
+    rate_sel = 1;
+    wait_fab("rate_ack high after the slow shift", 400, "rate_ack", 1'b1);
+  endtask
+
+  // the stall starts at a beat from 560 to 639 of the case's dense shift
+  task automatic run_stalled_shift();
+    longint offset = 560 + $urandom % 80;
+    if (stall_ns <= 0.0) begin
+      complain("the leads run needs +stall_ns");
+      return;
+    end
+    stall_beat = beats_total + offset;
+    stall_armed = 1;
+    run_loaded_test(1'b0, 1'b1);
+    if (stall_armed)
+      complain($sformatf("the read stall of %0.0f ns was not applied", stall_ns));
+    else
+      $display("%s: read stall of %0.0f ns after beat %0d", case_label, stall_applied_ns, offset);
+  endtask
+
   task automatic run_steps();
     for (int step = 0; step < step_case.size(); step++) begin
       automatic bit started = 0;
@@ -1270,6 +1338,14 @@ module loggerhead_erc_tb;
       end
       if (step_kind[step] == MALFORMED) begin
         run_malformed();
+        continue;
+      end
+      if (step_kind[step] == SLOW_SHIFT) begin
+        run_slow_shift();
+        continue;
+      end
+      if (step_kind[step] == READ_STALL) begin
+        run_stalled_shift();
         continue;
       end
       if (step_kind[step] == LATE_ERROR) begin
@@ -1314,6 +1390,7 @@ module loggerhead_erc_tb;
     end
     void'($value$plusargs("period_ns=%f", pll_period));
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    void'($value$plusargs("stall_ns=%f", stall_ns));
     if (test_name == "dense_bursts" || test_name == "short_patterns")
       memory.stall_pct = 10;
     if (test_name == "sparse_first" || test_name == "edge")
