@@ -132,16 +132,16 @@ Each stream line has a position:
    Line                                Position
    ==================================  ======================================
    EXPECT line with beats 2j, 2j+1     2j - 510
-   PATTERN line of pattern p           B(p) - M
+   PATTERN line of pattern p           B(p) - P
    MASK line                           u - M
    ==================================  ======================================
 
 Here u is the first beat that uses the group containing the line's first
-codeword, and M is the codeword lead. Lines are placed in order of position,
-and lines of equal position in the order EXPECT, PATTERN, MASK, each kind in
-beat order. The stream is cut into runs of at most 16 EXPECT and MASK lines,
-ending early only at a PATTERN line. A run of one kind is an EXPECT or MASK
-packet, and a mixed run is a STREAM packet.
+codeword, M is the codeword lead and P the pattern lead. Lines are placed in
+order of position, and lines of equal position in the order EXPECT, PATTERN,
+MASK, each kind in beat order. The stream is cut into runs of at most 16
+EXPECT and MASK lines, ending early only at a PATTERN line. A run of one kind
+is an EXPECT or MASK packet, and a mixed run is a STREAM packet.
 
 Where masks change at every beat, EXPECT and MASK lines alternate in this
 order. Packets of one kind would then be a line or two long and put a header
@@ -150,13 +150,22 @@ even though the fetch unit drops it, so such a stream needs about 1.9 read
 beats per beat against the 1.2 that the fabric gives at the fast rate. STREAM
 packets keep the cost to one header in 17 lines.
 
-The EXPECT line of beat b+510 is therefore beside the MASK and PATTERN lines
-first used at beat b+M. The prefetch fills to 512 words before the first beat,
-while the codeword queue holds only the first M beats' codewords. The generator
-chooses M so that the codewords first used in any M+2 consecutive beats, plus
-seven for a partly used line, fit into the codeword queue's 64 entries, and at
-most four PATTERN lines fall into any M+1 consecutive beats. At four codewords
-per beat that gives M = 12.
+The EXPECT line of beat b+510 is therefore beside the MASK lines first used at
+beat b+M and the PATTERN line of a pattern that starts at beat b+P. The
+prefetch fills to 512 words before the first beat, while the codeword queue
+holds only the first M beats' codewords and the pattern queue the patterns
+that start within the first P beats. The leads must meet four rules, derived
+under Sizes and margins:
+
+- M is at least 6, so that a mask reaches the compare stage in time.
+- The codewords first used in any M+2 consecutive beats, plus seven for a
+  partly used line, fit into the codeword queue's 64 entries.
+- P is at least 1, so that a pattern entry reaches the pattern queue in time.
+- At most four PATTERN lines fall into any P+1 consecutive beats.
+
+The generator takes the largest M up to 510 and the largest P up to M that
+the rules allow. At four codewords per beat M is 12, and four one-beat
+patterns in a row hold P at 3 or less.
 
 Mask codewords
 --------------
@@ -459,18 +468,66 @@ Sizes and margins
                              98 ns, 1.0 to 1.3 lines at 8 entries). ``FIFO_DEPTH`` is 16,
                              chosen for the cell count (below): 2.0 to 2.5 lines.
    Bandwidth                 AXI gives one 16-byte line per clk_fab cycle, 1.2 lines per
-                             fast compare cycle. A beat needs half an EXPECT line and up to
-                             half a MASK line, plus one header in 17 lines.
-   Codeword lead M           64 entries less seven for a partial line, at four per beat:
-                             M = 12. Lower densities allow a larger M.
-   Stall budget              a fabric stall during a shift is absorbed by the codeword
-                             lead (M beats) plus the program FIFO, stated in the
-                             integration notes.
+                             fast compare cycle and 2.5 per slow one. A beat needs half an
+                             EXPECT line and up to half a MASK line, plus one header in 17
+                             lines, and each pattern adds its PATTERN line and a header
+                             (Idle cycles between patterns, below).
+   Line take                 in a steady shift the stream parser takes the EXPECT line of
+                             position q two cycles before beat q is compared, and the
+                             PATTERN and MASK lines behind it in the same or the next
+                             cycle at two lines a cycle. A MASK line is thus taken at
+                             least M+1 cycles before beat u, one cycle less than M+2 when
+                             a PATTERN line of its position shares the cycle with the
+                             EXPECT line. A PATTERN line is taken at least P+2 cycles
+                             before its first beat.
+   Codeword lead M           the first group of a MASK line can be compared six cycles
+                             after the take (codeword queue write stage, group parser
+                             issue, group register, update stage, mask FIFO run entry,
+                             head). M+1 must thus be at least 6, and M at least 5. The
+                             minimum of 6 leaves one cycle of margin. The codeword queue
+                             bounds M from above at 12, with 64 entries less seven for a
+                             partial line at four codewords per beat. Lower densities
+                             allow a larger M.
+   Pattern lead P            an entry is in the pattern queue from the cycle after the
+                             take, and it must be there in the cycle in which the
+                             pattern's first beat is sampled at the port, the cycle before
+                             its compare. The first beat can thus be compared two cycles
+                             after the take, and P of 0 would do. The minimum of 1 leaves
+                             one cycle of margin. The queue's four entries bound P from
+                             above, with at most four PATTERN lines in any P+1 beats.
+   Stall budget              a fabric stall during a shift is absorbed by the lines waiting
+                             in the program FIFO and the read skid buffer and by the
+                             codeword lead beyond the mask path (M-4 cycles), derived and
+                             measured in the integration notes.
    Outline                   macros 1,804,117 um2, at 46% utilization the core is near
                              2,725 x 1,817 um; fixed after synthesis.
    Insertion budget          derived stage by stage under Clock trees; it does not
                              close under the 3.5 ns limit.
    ========================  =============================================================
+
+Idle cycles between patterns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a steady shift the block takes one program line per clk_fab cycle,
+headers included, which is 1.2 lines per compare cycle at the fast rate and
+2.5 at the slow rate. The stream parser takes up to two lines a cycle, and no
+stream needs more, because a beat uses at most half an EXPECT line, half a
+MASK line and one PATTERN line once the fetch unit has dropped the headers.
+Short patterns can need more lines a beat than the fabric gives, since each
+PATTERN line ends a packet and brings a header after it. Lead lost in a
+shift comes back only in cycles without a beat, so the sequencer must leave
+idle cycles after such patterns.
+
+Let n(p) be the number of program lines from the PATTERN line of pattern p up
+to the next PATTERN line or the END line, the PATTERN line and packet headers
+included. Between the last beat of pattern p and the first beat of pattern
+p+1 the sequencer leaves at least ceil(n(p) / R) - L(p) idle cycles, where R
+is 1.2 at the fast rate and 2.5 at the slow rate. The rule has no margin. In
+a run of equal patterns, one idle cycle fewer after each pattern lets the
+lead run out. At four codewords per beat a pattern of up to 16 beats in such
+a run takes L + 2 lines, so at the fast rate patterns of one to three beats
+need two idle cycles, of four to nine beats one and of ten or more none. At
+the slow rate only one-beat patterns need one.
 
 Cell count and FIFO depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~
