@@ -241,41 +241,54 @@ side supplies more than that, and during a steady shift the program FIFO is
 full and the stream parser waits on a full prefetch.
 
 Expected words lead the shift by about 510 beats and codewords only by the
-codeword lead M, which therefore limits the stall. The table gives what the
-compare side holds when a stall begins, less the time that the first line
-after the stall needs to reach the mask FIFO. The figures are for the fast
-rate and ``FIFO_DEPTH`` 16.
+codeword lead M, which therefore limits the stall. When the stall begins, the
+compare side holds the lines that wait in the program FIFO and the read skid
+buffer, and the codeword lead beyond the six cycles that a mask needs from the
+stream parser's take to the compare stage. In a long pattern a MASK line is
+taken M+2 cycles before its first beat (specification, Sizes and margins), so
+M-4 cycles of that lead are spare. After the stall the first line needs
+about 84 ns from its R handshake to the parser's take (the fetch unit's beat
+register and skid buffer, the program FIFO's write stage, the three
+compare-side stages of the entry's toggle and the load into the FIFO's head
+ring), and the first MASK line comes one cycle after an EXPECT line. The
+figures are for the fast rate, M = 12 and ``FIFO_DEPTH`` 16.
 
 .. list-table:: Stall budget at four codewords per beat
    :header-rows: 1
    :widths: 64 12 24
 
    * - Item
-     - Beats
+     - Cycles
      - Time
-   * - codewords in the codeword queue (lead M)
-     - 12
-     - 144 ns
-   * - lines in the program FIFO (``FIFO_DEPTH`` = 16)
-     - 16
-     - 192 ns
-   * - stored ahead of the shift
-     - 28
-     - 336 ns
-   * - program FIFO crossing of the first line after the stall, half the
-       per-entry round trip
+   * - lines waiting ahead of the stream parser, one beat each (the FIFO's 16
+       entries less those whose release is still crossing back, and up to two
+       lines in the read skid buffer)
+     - 15 to 16
+     - 180 to 192 ns
+   * - spare codeword lead, M+2 less the 6 cycles of the mask path
+     - 8
+     - 96 ns
+   * - first line after the stall, R handshake to the take, and one cycle for
+       the MASK line behind it
+     - -8
+     - -96 ns
+   * - longest AXI read stall, derived
+     - 15 to 16
+     - 180 to 192 ns
+   * - longest AXI read stall, measured
      -
-     - -44 ns
-   * - parser and mask decompressor stages, allowance
-     - 4
-     - -48 ns, an estimate, not measured
-   * - longest AXI read stall
-     -
-     - 244 ns
+     - 180 ns
 
 A stall is the time in which the R channel returns no data while
-``m_axi_rready`` is high. The read skid buffer is not counted. A longer stall
-leaves beats without a mask, and each of them is a beat error.
+``m_axi_rready`` is high, counted from a full program FIFO. The measured
+figure comes from the RTL bench run ``test=leads`` (case ``long_dense``, the
+stall starting at a beat from 560 to 639 that the seed chooses) with
+``stall_ns`` from 150 to 260 ns in steps of 10 ns, each with ``seed`` and
+``verilator+seed`` from 1 to 40. Every run held 180 ns, and so did seeds 41 to
+200. At 190 ns 9 of the 40 runs gave beat errors, and at 200 ns all of them.
+The phases of the clocks decide whether the last 10 ns fit. The sign-off
+bench runs it with ``stall_ns=180``. A longer stall leaves beats without a
+mask, and each of them is a beat error.
 
 Lead lost to a stall is not made up while beats continue. The prefetch is
 written one word a cycle, the rate at which the beats read it, and the
@@ -287,10 +300,13 @@ against the budget.
 
 At lower codeword density the budget grows, because the program can use a
 larger M and a FIFO line covers more beats. A program of very short patterns
-may need a smaller M, because at most four PATTERN lines may fall into any M+1
-consecutive beats. Each beat of lead given up takes one fast cycle from the
-budget. At the slow rate every stored beat lasts a slow cycle and the budget is
-larger.
+uses a smaller pattern lead P. A PATTERN line is taken at least P+2 cycles
+before its pattern's first beat and its entry needs 2 of them, so its spare
+lead is at least P cycles against the codeword lead's M-4. Where P is below
+M-4, each cycle of difference takes one fast cycle from the budget, and the
+FIFO's lines cover fewer beats. Such patterns also need idle cycles between
+them at the fast rate (specification, Sizes and margins). At the slow rate
+every stored beat lasts a slow cycle and the budget is larger.
 
 Resets
 ------
