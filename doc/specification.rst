@@ -256,8 +256,9 @@ of the skipped beats are still produced at one group a cycle, since their
 groups update the mask state. The MASK and PATTERN lines of the next pattern
 also follow the EXPECT lines of the skipped beats in the stream, and the
 prefetch takes new words at one a cycle. After k skipped beats the next
-pattern's entries therefore arrive up to k - M cycles late, and its first
-beats can find no mask or no pattern entry and become beat errors. This is a
+pattern's masks therefore arrive up to k - M cycles late and its pattern
+entry up to k - P cycles late, and its first beats can find no mask or no
+pattern entry and become beat errors. This is a
 known limit of the design. A sequencer that waits k cycles after an early
 ``unload_last`` avoids it.
 

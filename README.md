@@ -221,16 +221,15 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   FIFO's `read_valid` mutant lets one line written before a compare reset go
   out with WSTRB ones, which the specification does not forbid.
 - After an early `unload_last` of k beats, the next pattern's first beats can
-  find no mask or pattern entry for up to k - M cycles (specification, Beat
-  alignment). A sequencer that waits k cycles avoids it.
+  find no mask for up to k - M cycles, or no pattern entry for up to k - P
+  cycles (specification, Beat alignment). A sequencer that waits k cycles
+  avoids it.
 - The clk_osc activity detector assumes clk_pll is either near its rate or
   stopped. A PLL slowing below about 20 MHz could be cut as if stopped. A
   clk_pll that stops while it drives clk_cmp and runs again about eight
   clk_osc cycles later can be cut in mid-pulse (high pulses down to 0.5 ns in
   RTL simulation), so the integration notes require a stopped PLL to stay
   stopped until `rate_ack` has fallen.
-- The stall budget in the integration notes uses an estimated allowance for
-  the parser and decompressor stages, not a measured one.
 - A MASK line placed before a MASKTABLE line breaks the program format, and
   the fetch unit rejects it only when a PATTERN line lies between them
   (interface, Requests that meet). The RTL does not check it otherwise.
