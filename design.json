@@ -44,7 +44,7 @@
                          "+test=dense_bursts +seed=2 +verilator+error+limit+1000",
                          "+test=short_fails +verilator+error+limit+1000",
                          "+test=late_mask_early_last +verilator+error+limit+1000",
-                         "+test=edge +verilator+error+limit+1000",
+                         "+test=edge,log_address +verilator+error+limit+1000",
                          "+test=slverr +verilator+error+limit+1000",
                          "+test=overflow +verilator+error+limit+1000",
                          "+test=short_patterns +verilator+error+limit+1000",

@@ -238,6 +238,21 @@ module erc_axi_memory #(
     sample_bready = bready;
   end
 
+  // write bursts and beats, each seen at the falling edge before the rising
+  // edge that completes its handshake
+  logic [31:0] aw_addresses [$];
+  int          aw_lengths [$];
+  int          w_handshakes = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && awvalid && awready) begin
+      aw_addresses.push_back(awaddr);
+      aw_lengths.push_back(int'(awlen) + 1);
+    end
+    if (rst_n && wvalid && wready)
+      w_handshakes++;
+  end
+
   // the interconnect is reset with the fabric domain
   always @(negedge rst_n) begin
     clear_state();

@@ -1091,6 +1091,9 @@ module loggerhead_erc_tb;
         // an odd number of dumps, then each domain reset alone
         add_step("", 2, TOGGLE_RESETS, 1, 1, 0);
       end
+      // tests that build their own programs
+      "log_address":
+        ;
       default:
         complain($sformatf("unknown test %s", test_name));
     endcase
@@ -1297,6 +1300,431 @@ module loggerhead_erc_tb;
     end
   endtask
 
+  // programs built here in first-use order, with masks of SET, CLEAR and HOLD
+  localparam int STREAM_BEATS = 4096;
+  localparam logic [31:0] STREAM_BASE = 32'h4000_0000;
+  localparam int STREAM_LINES = 16384;
+
+  string        test_list [$];
+  int           stream_lengths [$];
+  int           stream_last_at [int];
+  int           stream_fail_beats [$];
+  int           stream_first_idle [int];
+  logic [63:0]  stream_enables;
+  logic [15:0]  stream_codewords [$];
+  logic [63:0]  stream_words [0:STREAM_BEATS-1];
+  logic [63:0]  stream_masks [0:STREAM_BEATS-1];
+  logic [127:0] stream_program [$];
+  logic [127:0] stream_run [$];
+  bit           stream_run_mask [$];
+  int           stream_pattern_lines [$];
+
+  function automatic void split_test_list();
+    int first = 0;
+    test_list.delete();
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    test_name = test_list[0];
+  endfunction
+
+  function automatic void new_stream();
+    stream_lengths.delete();
+    stream_last_at.delete();
+    stream_fail_beats.delete();
+    stream_first_idle.delete();
+    stream_codewords.delete();
+    stream_enables = '1;
+    repeat (4)
+      stream_enables[$urandom % 64] = 1'b0;
+  endfunction
+
+  function automatic int stream_total();
+    int total = 0;
+    foreach (stream_lengths[i])
+      total += stream_lengths[i];
+    return total;
+  endfunction
+
+  function automatic int masks_covered();
+    int covered = 0;
+    foreach (stream_codewords[i])
+      if (stream_codewords[i][15:14] == 2'd0)
+        covered += int'(stream_codewords[i][13:0]) + 1;
+    return covered;
+  endfunction
+
+  // up to three SET or CLEAR codewords and a HOLD, which ends the group
+  function automatic void add_group(int changes, int hold);
+    for (int i = 0; i < changes; i++)
+      stream_codewords.push_back({2'($urandom_range(2, 1)), 8'd0, 6'($urandom % 64)});
+    stream_codewords.push_back({2'd0, 14'(hold)});
+  endfunction
+
+  // groups of random changes and holds up to about margin beats before the end
+  function automatic void add_random_groups(int changes, int hold, int margin);
+    while (masks_covered() + hold + margin < stream_total())
+      add_group(int'($urandom % (changes + 1)), int'($urandom % (hold + 1)));
+  endfunction
+
+  // split the last HOLD to fill the last MASK line, which needs eight beats left
+  function automatic void close_masks();
+    int left = stream_total() - masks_covered();
+    int pad = (8 - (stream_codewords.size() + 1) % 8) % 8;
+    stream_codewords.push_back({2'd0, 14'(left - 1 - pad)});
+    repeat (pad)
+      stream_codewords.push_back(16'd0);
+  endfunction
+
+  task automatic expand_masks(output int line_beats [$], output int beats);
+    logic [63:0] mask = 0;
+    logic [15:0] word;
+    int first_beat [$];
+    int index = 0;
+    int group_beat;
+    int count;
+    int run;
+    beats = 0;
+    while (index < stream_codewords.size()) begin
+      group_beat = beats;
+      count = 0;
+      run = 0;
+      while (run == 0 && count < 4 && index < stream_codewords.size()) begin
+        word = stream_codewords[index];
+        case (word[15:14])
+          2'd0: run = int'(word[13:0]) + 1;
+          2'd1: mask[word[5:0]] = 1'b1;
+          2'd2: mask[word[5:0]] = 1'b0;
+          default: ;
+        endcase
+        first_beat.push_back(group_beat);
+        index++;
+        count++;
+      end
+      if (run == 0)
+        run = 1;
+      repeat (run) begin
+        if (beats < STREAM_BEATS)
+          stream_masks[beats] = mask;
+        beats++;
+      end
+    end
+    line_beats.delete();
+    for (int line = 0; line < stream_codewords.size() / 8; line++)
+      line_beats.push_back(first_beat[8 * line]);
+  endtask
+
+  function automatic void flush_run();
+    logic [15:0] map = 0;
+    bit mixed = 0;
+    if (stream_run.size() == 0)
+      return;
+    foreach (stream_run_mask[i]) begin
+      map[i] = stream_run_mask[i];
+      mixed |= stream_run_mask[i] != stream_run_mask[0];
+    end
+    if (mixed)
+      stream_program.push_back({64'd0, 16'd0, map, 24'(stream_run.size()), 8'd7});
+    else
+      stream_program.push_back({64'd0, 32'd0, 24'(stream_run.size()), stream_run_mask[0] ? 8'd5 : 8'd4});
+    foreach (stream_run[i])
+      stream_program.push_back(stream_run[i]);
+    stream_run.delete();
+    stream_run_mask.delete();
+  endfunction
+
+  // program, beats, pattern results and dump image of the stream set up above
+  task automatic build_stream_test(string label, int lead);
+    logic [31:0] program_address = STREAM_BASE + 32'h0000_0400;
+    logic [31:0] log_address;
+    logic [15:0] counters [0:63];
+    logic [95:0] records [$];
+    int line_beats [$];
+    int starts [$];
+    int total = stream_total();
+    int patterns = stream_lengths.size();
+    int mask_beats;
+    int expect_lines = (total + 1) / 2;
+    int expect_line = 0;
+    int pattern = 0;
+    int mask_line = 0;
+    int entry = 0;
+    int expect_position;
+    int pattern_position;
+    int mask_position;
+    case_label = label;
+    if (total > STREAM_BEATS || total == 0)
+      complain($sformatf("built test of %0d beats does not fit the bench", total));
+    for (int p = 0; p < patterns; p++)
+      starts.push_back(p == 0 ? 0 : starts[p - 1] + stream_lengths[p - 1]);
+    for (int i = 0; i < total; i++)
+      stream_words[i] = {$urandom, $urandom};
+    expand_masks(line_beats, mask_beats);
+    if (mask_beats < total || stream_codewords.size() % 8 != 0)
+      complain($sformatf("built masks cover %0d beats in %0d codewords, test has %0d", mask_beats,
+                         stream_codewords.size(), total));
+
+    // lines by position, EXPECT before PATTERN before MASK at equal positions
+    stream_program.delete();
+    stream_run.delete();
+    stream_run_mask.delete();
+    stream_pattern_lines.delete();
+    stream_program.push_back(0);
+    stream_program.push_back(0);
+    while (expect_line < expect_lines || pattern < patterns || mask_line < line_beats.size()) begin
+      expect_position = expect_line < expect_lines ? 2 * expect_line - 510 : 1 << 30;
+      pattern_position = pattern < patterns ? starts[pattern] - lead : 1 << 30;
+      mask_position = mask_line < line_beats.size() ? line_beats[mask_line] - lead : 1 << 30;
+      if (expect_position <= pattern_position && expect_position <= mask_position) begin
+        stream_run.push_back({2 * expect_line + 1 < total ? stream_words[2 * expect_line + 1] : 64'd0,
+                              stream_words[2 * expect_line]});
+        stream_run_mask.push_back(1'b0);
+        expect_line++;
+      end else if (pattern_position <= mask_position) begin
+        flush_run();
+        stream_pattern_lines.push_back(stream_program.size());
+        stream_program.push_back({64'd0, 16'(stream_lengths[pattern]), 16'(pattern), 24'd0, 8'd3});
+        pattern++;
+      end else begin
+        stream_run.push_back({stream_codewords[8 * mask_line + 7], stream_codewords[8 * mask_line + 6],
+                              stream_codewords[8 * mask_line + 5], stream_codewords[8 * mask_line + 4],
+                              stream_codewords[8 * mask_line + 3], stream_codewords[8 * mask_line + 2],
+                              stream_codewords[8 * mask_line + 1], stream_codewords[8 * mask_line]});
+        stream_run_mask.push_back(1'b1);
+        mask_line++;
+      end
+      if (stream_run.size() == 16)
+        flush_run();
+    end
+    flush_run();
+    stream_program.push_back({64'd0, 32'd0, 24'd0, 8'd6});
+
+    // log 0x230 past a 4 KB boundary to clip its bursts
+    log_address = ((program_address + 32'(stream_program.size()) * 16 + 32'h0000_0fff) & 32'hffff_f000)
+                  + 32'h0000_0230;
+    stream_program[0] = {64'd0, 32'(stream_program.size()), 24'd1, 8'd1};
+    stream_program[1] = {16'd0, 16'(patterns), log_address, stream_enables};
+    for (int i = 0; i < STREAM_LINES; i++)
+      memory.lines[i] = 0;
+    foreach (stream_program[i])
+      memory.lines[(program_address - STREAM_BASE) / 16 + i] = stream_program[i];
+    if ((log_address - STREAM_BASE) / 16 + DUMP_LINES > STREAM_LINES)
+      complain($sformatf("built program of %0d lines leaves no room for the log", stream_program.size()));
+
+    // beats: masked and disabled chains random, fails only on compared chains,
+    // one to four idle cycles before each pattern unless set
+    for (int c = 0; c < 64; c++)
+      counters[c] = 0;
+    for (int p = 0; p < patterns; p++) begin
+      automatic int final_beat = stream_last_at.exists(p) ? stream_last_at[p] : stream_lengths[p] - 1;
+      automatic bit fails = final_beat != stream_lengths[p] - 1;
+      for (int i = 0; i <= final_beat; i++) begin
+        automatic int beat = starts[p] + i;
+        automatic logic [63:0] ignored = stream_masks[beat] | ~stream_enables;
+        automatic logic [63:0] vector = 0;
+        automatic int idle = i != 0 ? 0 : stream_first_idle.exists(p) ? stream_first_idle[p] : $urandom_range(4, 1);
+        if (beat inside {stream_fail_beats}) begin
+          automatic int chain = $urandom % 64;
+          while (ignored[chain])
+            chain = (chain + 1) % 64;
+          vector[chain] = 1'b1;
+          fails = 1;
+          counters[chain]++;
+          records.push_back({vector, 16'(i), 16'(p)});
+        end
+        beat_list[entry++] = {16'(idle), 7'd0, i == final_beat,
+                              stream_words[beat] ^ ({$urandom, $urandom} & ignored) ^ vector};
+      end
+      pattern_list[p] = {30'd0, final_beat != stream_lengths[p] - 1, fails};
+    end
+
+    for (int i = 0; i < DUMP_LINES; i++)
+      dump_image[i] = 0;
+    for (int c = 0; c < 64; c++)
+      dump_image[c / 8][16 * (c % 8) +: 16] = counters[c];
+    foreach (records[r]) begin
+      automatic logic [383:0] group = {dump_image[8 + 3 * (r / 4) + 2], dump_image[8 + 3 * (r / 4) + 1],
+                                       dump_image[8 + 3 * (r / 4)]};
+      group[96 * (r % 4) +: 96] = records[r];
+      dump_image[8 + 3 * (r / 4)] = group[127:0];
+      dump_image[8 + 3 * (r / 4) + 1] = group[255:128];
+      dump_image[8 + 3 * (r / 4) + 2] = group[383:256];
+    end
+
+    for (int i = 0; i < 16; i++)
+      case_words[i] = 0;
+    case_words[0] = STREAM_BASE;
+    case_words[1] = STREAM_LINES;
+    case_words[2] = program_address;
+    case_words[3] = stream_program.size();
+    case_words[4] = patterns;
+    case_words[5] = total;
+    case_words[6] = log_address;
+    case_words[7] = records.size();
+    case_words[9] = lead;
+    case_words[10] = entry;
+    case_words[11] = stream_last_at.size() != 0;
+    case_words[13] = 32'hffff_ffff;
+    case_words[14] = 32'hffff_ffff;
+    fill_log_area();
+  endtask
+
+  task automatic start_built_test();
+    set_memory_window();
+    reset_monitor();
+    memory.first_reads = 0;
+    memory.read_bursts = 0;
+    memory.write_bursts = 0;
+    if (ctl_busy)
+      complain("ctl_busy high before the test");
+    memory.first_read_expected = 1;
+    pulse_start(case_words[2], 1'b0);
+    monitor_on = 1;
+    wait_fab("ctl_busy after ctl_start", 8, "ctl_busy", 1'b1);
+  endtask
+
+  // dump of the loaded case, judged by its bursts from the log address and by
+  // its counters and records
+  task automatic dump_checked(string when);
+    int base_index = int'((case_words[6] - case_words[0]) >> 4);
+    logic [31:0] address = case_words[6];
+    int covered = 0;
+    int wrong = 0;
+    memory.aw_addresses.delete();
+    memory.aw_lengths.delete();
+    memory.w_handshakes = 0;
+    memory.write_bursts = 0;
+    memory.written_beats = 0;
+    memory.zero_strobe_beats = 0;
+    fill_log_area();
+    set_memory_window();
+    pulse_dump();
+    wait_fab($sformatf("ctl_busy after ctl_dump, %s", when), 8, "ctl_busy", 1'b1);
+    dumps_started++;
+    wait_fab($sformatf("ctl_busy low at the end of the dump, %s", when), 40000, "ctl_busy", 1'b0);
+    fab_cycles(4);
+    if (!ctl_done || ctl_error)
+      complain($sformatf("%s: ctl_done %0d ctl_error %0d after the dump, expected 1 0", when, ctl_done, ctl_error));
+
+    foreach (memory.aw_addresses[i]) begin
+      if (memory.aw_addresses[i] != address && wrong == 0) begin
+        complain($sformatf("%s: dump burst %0d at %h, expected %h (log address %h of the last CONFIG plus %0d lines)",
+                           when, i, memory.aw_addresses[i], address, case_words[6], covered));
+        wrong++;
+      end
+      address = memory.aw_addresses[i] + 32'(memory.aw_lengths[i]) * 16;
+      covered += memory.aw_lengths[i];
+    end
+    if (covered != DUMP_LINES || memory.w_handshakes != DUMP_LINES)
+      complain($sformatf("%s: dump bursts of %0d lines and %0d write beats, expected %0d of each",
+                         when, covered, memory.w_handshakes, DUMP_LINES));
+    if (wrong != 0)
+      return;
+
+    for (int c = 0; c < 64; c++) begin
+      automatic logic [15:0] seen = memory.lines[base_index + c / 8][16 * (c % 8) +: 16];
+      automatic logic [15:0] expected = dump_image[c / 8][16 * (c % 8) +: 16];
+      if (seen != expected) begin
+        if (wrong < 2)
+          complain($sformatf("%s: fail counter of chain %0d is %0d, expected %0d", when, c, seen, expected));
+        wrong++;
+      end
+    end
+    if (wrong > 2)
+      complain($sformatf("%s: %0d fail counters differ", when, wrong));
+    wrong = 0;
+    for (int r = 0; r < 512; r++) begin
+      automatic int line = 8 + 3 * (r / 4);
+      automatic logic [383:0] seen_group = {memory.lines[base_index + line + 2], memory.lines[base_index + line + 1],
+                                            memory.lines[base_index + line]};
+      automatic logic [383:0] expected_group = {dump_image[line + 2], dump_image[line + 1], dump_image[line]};
+      automatic logic [95:0] seen = seen_group[96 * (r % 4) +: 96];
+      automatic logic [95:0] expected = expected_group[96 * (r % 4) +: 96];
+      if (seen != expected) begin
+        if (wrong < 4)
+          complain($sformatf("%s: log record %0d is pattern %0d beat %0d fail vector %h, expected %s", when, r,
+                             seen[15:0], seen[31:16], seen[95:32], expected == 0 ? "an empty row"
+                             : $sformatf("pattern %0d beat %0d fail vector %h", expected[15:0], expected[31:16],
+                                         expected[95:32])));
+        wrong++;
+      end
+    end
+    if (wrong > 4)
+      complain($sformatf("%s: %0d log records differ", when, wrong));
+  endtask
+
+  // a dump while no log address is held writes nothing and ends on an error
+  task automatic dump_without_address(string when);
+    int count = 0;
+    memory.aw_addresses.delete();
+    memory.aw_lengths.delete();
+    memory.w_handshakes = 0;
+    if (ctl_busy || ctl_error)
+      complain($sformatf("ctl_busy %0d ctl_error %0d before the dump %s, expected 0 0", ctl_busy, ctl_error, when));
+    pulse_dump();
+    while (!(ctl_done && ctl_error && !ctl_busy) && count < 4000) begin
+      @(negedge clk_fab);
+      count++;
+    end
+    fab_cycles(200);
+    if (memory.aw_addresses.size() != 0 || memory.w_handshakes != 0)
+      complain($sformatf("dump %s with no log address held: %0d AW and %0d W handshakes (first burst at %h), expected none",
+                         when, memory.aw_addresses.size(), memory.w_handshakes,
+                         memory.aw_addresses.size() != 0 ? memory.aw_addresses[0] : 32'd0));
+    if (ctl_busy || !ctl_done || !ctl_error)
+      complain($sformatf("dump %s with no log address held: ctl_busy %0d ctl_done %0d ctl_error %0d, expected 0 1 1",
+                         when, ctl_busy, ctl_done, ctl_error));
+  endtask
+
+  // a fabric reset alone keeps the log address and a compare reset clears it
+  task automatic test_log_address(bit fresh);
+    if (fresh)
+      dump_without_address("at power-up");
+
+    load_case("log_4k");
+    case_label = "log address after a fabric reset";
+    fill_log_area();
+    start_built_test();
+    send_beats();
+    check_test_end();
+    pulse_reset(1'b1, 1'b0, 200.0);
+    fab_cycles(10);
+    dump_checked("dump after a fabric reset alone");
+
+    pulse_reset(1'b0, 1'b1, 200.0);
+    stray_beats();
+    wait_fab("rate_ack after the compare reset", 400, "rate_ack", 1'b1);
+    fab_cycles(20);
+    dump_without_address("after a compare reset");
+
+    new_stream();
+    stream_lengths = '{60, 90};
+    stream_fail_beats = '{10, 75, 140};
+    add_random_groups(2, 12, 10);
+    close_masks();
+    build_stream_test("log address of the CONFIG after the compare reset", 12);
+    start_built_test();
+    send_beats();
+    check_test_end();
+    dump_checked("dump of the test after the compare reset");
+  endtask
+
+  task automatic run_added_tests();
+    bit fresh = step_case.size() == 0;
+    foreach (test_list[i]) begin
+      case (test_list[i])
+        "log_address": test_log_address(fresh);
+        default: begin
+          if (i != 0)
+            complain($sformatf("unknown test %s", test_list[i]));
+        end
+      endcase
+      fresh = 0;
+    end
+  endtask
+
   // watchdog
   initial begin
     #1;
@@ -1308,6 +1736,7 @@ module loggerhead_erc_tb;
   initial begin
     int value;
     void'($value$plusargs("test=%s", test_name));
+    split_test_list();
     if ($value$plusargs("seed=%d", seed)) begin
       automatic process self = process::self();
       self.srandom(seed);
@@ -1347,6 +1776,7 @@ module loggerhead_erc_tb;
 
     plan_steps();
     run_steps();
+    run_added_tests();
     if (test_name == "rates") begin
       if (rate_sel != 1 || !rate_ack)
         complain("the rates run did not return to clk_pll");
