@@ -1092,7 +1092,7 @@ module loggerhead_erc_tb;
         add_step("", 2, TOGGLE_RESETS, 1, 1, 0);
       end
       // tests that build their own programs
-      "log_address":
+      "log_address", "first_beat":
         ;
       default:
         complain($sformatf("unknown test %s", test_name));
@@ -1571,6 +1571,13 @@ module loggerhead_erc_tb;
     fill_log_area();
   endtask
 
+  task automatic memory_every_cycle();
+    memory.gap_pct = 0;
+    memory.stall_pct = 0;
+    memory.latency_min = latency_default_min;
+    memory.latency_max = latency_default_max;
+  endtask
+
   task automatic start_built_test();
     set_memory_window();
     reset_monitor();
@@ -1583,6 +1590,18 @@ module loggerhead_erc_tb;
     pulse_start(case_words[2], 1'b0);
     monitor_on = 1;
     wait_fab("ctl_busy after ctl_start", 8, "ctl_busy", 1'b1);
+  endtask
+
+  // the first clk_cmp_out edge at which the sequencer samples seq_ready high
+  task automatic wait_ready_edge();
+    int count = 0;
+    do begin
+      @(negedge clk_cmp_out);
+      if (++count > 40000) begin
+        complain($sformatf("seq_ready still low %0d clk_cmp cycles after ctl_start (ctl_busy %0d)", count, ctl_busy));
+        finish_run();
+      end
+    end while (!(seq_ready && !seq_test_done));
   endtask
 
   // dump of the loaded case, judged by its bursts from the log address and by
@@ -1711,11 +1730,99 @@ module loggerhead_erc_tb;
     dump_checked("dump of the test after the compare reset");
   endtask
 
+  // beat 0 in the cycle after seq_ready is first sampled high
+  task automatic first_beat_trial(bit with_dump);
+    start_built_test();
+    wait_ready_edge();
+    send_beats();
+    check_test_end();
+    if (seq_error)
+      complain("beats from the first clk_cmp_out edge with seq_ready high gave seq_error 1, expected no beat error");
+    if (with_dump)
+      dump_checked("dump");
+  endtask
+
+  task automatic first_beat_cases(string rate);
+    int length;
+    int leads [$] = '{0, 1, 2, 3, 4, 6, 8, 12};
+
+    // END parsed, with one PATTERN line and one MASK line
+    for (int trial = 0; trial < 6; trial++) begin
+      new_stream();
+      length = $urandom_range(200, 20);
+      stream_lengths.push_back(length);
+      stream_first_idle[0] = 0;
+      if (trial % 2 == 1) begin
+        add_group(1, int'($urandom % (length / 4)));
+        add_group(2, int'($urandom % (length / 4)));
+      end
+      close_masks();
+      build_stream_test($sformatf("first beat at %s rate, seq_ready on END, %0d beats", rate, length), 12);
+      first_beat_trial(trial == 0);
+    end
+
+    // full prefetch, with the MASK line M positions ahead of the beat
+    foreach (leads[i]) begin
+      new_stream();
+      length = $urandom_range(900, 560);
+      stream_lengths.push_back(length);
+      stream_first_idle[0] = 0;
+      add_group(2, int'($urandom % 40));
+      close_masks();
+      build_stream_test($sformatf("first beat at %s rate, seq_ready on a full prefetch, %0d beats, M %0d", rate,
+                                  length, leads[i]), leads[i]);
+      first_beat_trial(i == 0);
+    end
+
+    // full codeword queue at four codewords a beat
+    for (int trial = 0; trial < 4; trial++) begin
+      new_stream();
+      length = $urandom_range(150, 60);
+      stream_lengths.push_back(length);
+      stream_first_idle[0] = 0;
+      while (masks_covered() + 12 < length)
+        add_group(3, 0);
+      close_masks();
+      build_stream_test($sformatf("first beat at %s rate, seq_ready on a full codeword queue, %0d beats", rate,
+                                  length), 12);
+      first_beat_trial(trial == 0);
+    end
+
+    // full pattern queue, with more than four short patterns behind one MASK
+    // line or among several
+    for (int trial = 0; trial < 4; trial++) begin
+      new_stream();
+      repeat ($urandom_range(10, 6))
+        stream_lengths.push_back(trial % 2 == 0 ? $urandom_range(6, 2) : $urandom_range(20, 5));
+      stream_first_idle[0] = 0;
+      if (trial % 2 == 0)
+        add_group(2, 0);
+      else
+        add_random_groups(2, 6, 10);
+      close_masks();
+      length = trial % 2 == 0 ? int'($urandom % 4) : int'($urandom % 13);
+      build_stream_test($sformatf("first beat at %s rate, seq_ready on a full pattern queue, %0d patterns, M %0d",
+                                  rate, stream_lengths.size(), length), length);
+      first_beat_trial(trial == 0);
+    end
+  endtask
+
+  task automatic test_first_beat();
+    memory_every_cycle();
+    first_beat_cases("fast");
+    rate_sel = 0;
+    wait_fab("rate_ack low for the slow rate", 400, "rate_ack", 1'b0);
+    first_beat_cases("slow");
+    rate_sel = 1;
+    wait_fab("rate_ack high after the slow rate", 400, "rate_ack", 1'b1);
+  endtask
+
   task automatic run_added_tests();
     bit fresh = step_case.size() == 0;
     foreach (test_list[i]) begin
       case (test_list[i])
         "log_address": test_log_address(fresh);
+        "first_beat": test_first_beat();
         default: begin
           if (i != 0)
             complain($sformatf("unknown test %s", test_list[i]));
