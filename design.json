@@ -45,7 +45,7 @@
                          "+test=short_fails,first_beat +verilator+error+limit+1000",
                          "+test=late_mask_early_last +verilator+error+limit+1000",
                          "+test=edge,log_address +verilator+error+limit+1000",
-                         "+test=slverr +verilator+error+limit+1000",
+                         "+test=slverr,stream_behind +verilator+error+limit+1000",
                          "+test=overflow +verilator+error+limit+1000",
                          "+test=short_patterns +verilator+error+limit+1000",
                          "+test=resets +seed=3 +verilator+error+limit+1000",

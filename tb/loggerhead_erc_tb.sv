@@ -1092,7 +1092,7 @@ module loggerhead_erc_tb;
         add_step("", 2, TOGGLE_RESETS, 1, 1, 0);
       end
       // tests that build their own programs
-      "log_address", "first_beat":
+      "log_address", "first_beat", "stream_behind":
         ;
       default:
         complain($sformatf("unknown test %s", test_name));
@@ -1318,6 +1318,7 @@ module loggerhead_erc_tb;
   logic [127:0] stream_run [$];
   bit           stream_run_mask [$];
   int           stream_pattern_lines [$];
+  int           beats_in_pattern = 0;
 
   function automatic void split_test_list();
     int first = 0;
@@ -1578,9 +1579,37 @@ module loggerhead_erc_tb;
     memory.latency_max = latency_default_max;
   endtask
 
+  task automatic drive_beat(logic [87:0] entry);
+    repeat (int'(entry[87:72])) begin
+      cmp_launch();
+      unload_valid = 0;
+      unload_last = $urandom;
+      unload_data = {$urandom, $urandom};
+    end
+    cmp_launch();
+    unload_valid = 1;
+    unload_last = entry[64];
+    unload_data = entry[63:0];
+    beats_total++;
+    beats_in_pattern++;
+    if (entry[64]) begin
+      last_beat_cycles.push_back(cmp_cycle);
+      pattern_beats.push_back(beats_in_pattern);
+      beats_in_pattern = 0;
+      lasts_sent++;
+    end
+  endtask
+
+  task automatic unload_idle();
+    cmp_launch();
+    unload_valid = 0;
+    unload_last = 0;
+  endtask
+
   task automatic start_built_test();
     set_memory_window();
     reset_monitor();
+    beats_in_pattern = 0;
     memory.first_reads = 0;
     memory.read_bursts = 0;
     memory.write_bursts = 0;
@@ -1817,12 +1846,133 @@ module loggerhead_erc_tb;
     wait_fab("rate_ack high after the slow rate", 400, "rate_ack", 1'b1);
   endtask
 
+  // a test that ends with its stream behind, then a test that must run
+  localparam int BEHIND_BEFORE_READY = 0;
+  localparam int BEHIND_EARLY_LAST = 1;
+  localparam int BEHIND_STALL = 2;
+
+  task automatic ended_behind(int kind);
+    int count = 0;
+    set_memory_window();
+    reset_monitor();
+    memory.first_reads = 0;
+    memory.read_bursts = 0;
+    memory.write_bursts = 0;
+    memory.first_read_expected = 1;
+    pulse_start(case_words[2], 1'b0);
+    wait_fab("ctl_busy after ctl_start", 8, "ctl_busy", 1'b1);
+
+    // beats from the CONFIG's arrival, or from seq_ready
+    if (kind == BEHIND_BEFORE_READY) begin
+      do begin
+        @(negedge clk_cmp_out);
+        if (++count > 40000) begin
+          complain($sformatf("seq_test_done still high %0d clk_cmp cycles after ctl_start", count));
+          finish_run();
+        end
+      end while (seq_test_done);
+    end else begin
+      wait_ready_edge();
+    end
+    if (kind == BEHIND_STALL)
+      memory.hold_ready = 1;
+    for (int i = 0; i < int'(case_words[10]); i++)
+      drive_beat(beat_list[i]);
+    unload_idle();
+    memory.hold_ready = 0;
+
+    count = 0;
+    while (!seq_test_done && count < 50) begin
+      @(negedge clk_cmp_out);
+      count++;
+    end
+    if (!seq_test_done)
+      complain("seq_test_done low 50 clk_cmp cycles after the last unload_last, expected the test to end");
+    if (!seq_error)
+      complain("seq_error 0 at the end, expected 1 after its beat errors");
+    wait_fab("ctl_busy low at the end of the test", 40000, "ctl_busy", 1'b0);
+    fab_cycles(4);
+    if (!ctl_done || ctl_error)
+      complain($sformatf("ctl_done %0d ctl_error %0d at the end, expected 1 0", ctl_done, ctl_error));
+  endtask
+
+  task automatic build_normal(string label);
+    new_stream();
+    repeat (3)
+      stream_lengths.push_back($urandom_range(80, 40));
+    stream_fail_beats = '{5, 50, 100};
+    add_random_groups(2, 10, 10);
+    close_masks();
+    build_stream_test(label, 12);
+  endtask
+
+  task automatic test_stream_behind();
+    string names [3] = '{"before seq_ready", "early unload_last", "fabric stall"};
+    memory_every_cycle();
+    for (int variant = 0; variant < 4; variant++) begin
+      automatic int kind = variant < 2 ? BEHIND_BEFORE_READY : variant - 1;
+      automatic int count = 0;
+
+      // test A, to its normal end
+      build_normal("test A");
+      start_built_test();
+      send_beats();
+      check_test_end();
+
+      // test B, ended with PATTERN, EXPECT or END lines still to come
+      new_stream();
+      if (variant == 0)
+        repeat (20)
+          stream_lengths.push_back(3);
+      else if (variant == 1)
+        repeat (5)
+          stream_lengths.push_back(10);
+      else if (kind == BEHIND_EARLY_LAST)
+        stream_lengths = '{600};
+      else
+        repeat (10)
+          stream_lengths.push_back(100);
+      if (kind == BEHIND_EARLY_LAST) begin
+        repeat (20)
+          stream_lengths.push_back(3);
+        stream_last_at[0] = 10;
+      end
+      foreach (stream_lengths[p])
+        stream_first_idle[p] = 0;
+      add_random_groups(2, 8, 10);
+      close_masks();
+      build_stream_test($sformatf("test B of %0d patterns, beats %s", stream_lengths.size(), names[kind]), 12);
+      ended_behind(kind);
+
+      // test C
+      build_normal($sformatf("test C after test B of %0d patterns, beats %s", stream_lengths.size(), names[kind]));
+      start_built_test();
+      while (!(seq_ready && !seq_test_done) && count <= 5000) begin
+        @(negedge clk_fab);
+        count++;
+      end
+      if (count > 5000) begin
+        complain($sformatf("seq_ready still low 5000 clk_fab cycles after ctl_start (ctl_busy %0d, m_axi_rready %0d, %0d read bursts), expected the test to load and run",
+                           ctl_busy, m_axi_rready, memory.read_bursts));
+        monitor_on = 0;
+        pulse_reset(1'b1, 1'b1, 200.0);
+        wait_fab("rate_ack after the resets", 400, "rate_ack", 1'b1);
+        fab_cycles(20);
+        continue;
+      end
+      send_beats();
+      check_test_end();
+      dump_checked("dump");
+    end
+  endtask
+
   task automatic run_added_tests();
     bit fresh = step_case.size() == 0;
     foreach (test_list[i]) begin
       case (test_list[i])
         "log_address": test_log_address(fresh);
         "first_beat": test_first_beat();
+        "stream_behind": test_stream_behind();
         default: begin
           if (i != 0)
             complain($sformatf("unknown test %s", test_list[i]));
