@@ -238,11 +238,14 @@ module erc_axi_memory #(
     sample_bready = bready;
   end
 
-  // write bursts and beats, each seen at the falling edge before the rising
-  // edge that completes its handshake
+  // write bursts and beats, and the read of one watched line, each seen at
+  // the falling edge before the rising edge that completes its handshake
   logic [31:0] aw_addresses [$];
   int          aw_lengths [$];
   int          w_handshakes = 0;
+  bit          watch_on = 0;
+  logic [31:0] watch_address = 0;
+  bit          watch_seen = 0;
 
   always @(negedge clk) begin
     if (rst_n && awvalid && awready) begin
@@ -251,6 +254,9 @@ module erc_axi_memory #(
     end
     if (rst_n && wvalid && wready)
       w_handshakes++;
+    if (rst_n && watch_on && rvalid && rready && read_address_queue.size() != 0
+        && read_address_queue[0] + 32'(read_beat) * 16 == watch_address)
+      watch_seen = 1;
   end
 
   // the interconnect is reset with the fabric domain

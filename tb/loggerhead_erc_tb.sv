@@ -1092,7 +1092,7 @@ module loggerhead_erc_tb;
         add_step("", 2, TOGGLE_RESETS, 1, 1, 0);
       end
       // tests that build their own programs
-      "log_address", "first_beat", "stream_behind":
+      "log_address", "first_beat", "stream_behind", "skip_store":
         ;
       default:
         complain($sformatf("unknown test %s", test_name));
@@ -1966,6 +1966,86 @@ module loggerhead_erc_tb;
     end
   endtask
 
+  // results of the skip trials, where pattern 1 is not judged
+  bit results_on = 0;
+  bit results_fail [$];
+
+  always @(negedge clk_cmp_out)
+    if (results_on && seq_pattern_done)
+      results_fail.push_back(seq_pattern_fail);
+
+  // a skip whose last dead EXPECT line may be taken beside the first live
+  // one. pattern 1 starts d cycles after its PATTERN line is read, so its
+  // first beats may find no word, mask or entry. it holds no fail, and any
+  // record of it is a compare with a word that is not its own.
+  task automatic skip_trial(int delay);
+    int base_index;
+    int count = 0;
+    start_built_test();
+    monitor_on = 0;
+    results_fail.delete();
+    results_on = 1;
+    memory.watch_address = case_words[2] + 32'(stream_pattern_lines[1]) * 16;
+    memory.watch_seen = 0;
+    memory.watch_on = 1;
+    wait_ready_edge();
+    for (int i = 0; i <= stream_last_at[0]; i++)
+      drive_beat(beat_list[i]);
+    unload_idle();
+    while (!memory.watch_seen) begin
+      @(posedge clk_cmp_out);
+      if (++count > 40000) begin
+        complain("the PATTERN line of pattern 1 was never read");
+        finish_run();
+      end
+    end
+    repeat (delay)
+      @(posedge clk_cmp_out);
+    for (int i = stream_last_at[0] + 1; i < int'(case_words[10]); i++)
+      drive_beat(beat_list[i]);
+    unload_idle();
+    memory.watch_on = 0;
+
+    wait_fab("ctl_busy low at the end of the test", 40000, "ctl_busy", 1'b0);
+    fab_cycles(4);
+    results_on = 0;
+    if (results_fail.size() != 3 || !results_fail[0] || !results_fail[2])
+      complain($sformatf("%0d pattern results, patterns 0 and 2 failed %0d and %0d, expected 3 results with both failed",
+                         results_fail.size(), results_fail.size() > 0 ? results_fail[0] : 1'b0,
+                         results_fail.size() > 2 ? results_fail[2] : 1'b0));
+    if (!ctl_done || ctl_error || !seq_error || !seq_test_done)
+      complain($sformatf("ctl_done %0d ctl_error %0d seq_error %0d seq_test_done %0d at the end, expected 1 0 1 1",
+                         ctl_done, ctl_error, seq_error, seq_test_done));
+
+    dump_checked("dump");
+    base_index = int'((case_words[6] - case_words[0]) >> 4);
+    for (int r = 0; r < 512; r++) begin
+      automatic int line = base_index + 8 + 3 * (r / 4);
+      automatic logic [383:0] group = {memory.lines[line + 2], memory.lines[line + 1], memory.lines[line]};
+      automatic logic [95:0] record = group[96 * (r % 4) +: 96];
+      if (record[15:0] == 16'd1 && record[95:32] != 0)
+        complain($sformatf("beat %0d of pattern 1 (beat %0d of the test) logged with fail vector %h, where its own word gives none",
+                           record[31:16], 700 + int'(record[31:16]), record[95:32]));
+    end
+  endtask
+
+  task automatic test_skip_store();
+    memory_every_cycle();
+    memory.gap_pct = 50;
+    for (int delay = 0; delay <= 50; delay++) begin
+      new_stream();
+      stream_lengths = '{700, 200, 100};
+      stream_last_at[0] = 120;
+      stream_first_idle[1] = 0;
+      stream_fail_beats = '{$urandom_range(60, 10), $urandom_range(110, 61), 900 + $urandom_range(99, 0)};
+      add_random_groups(2, 20, 10);
+      close_masks();
+      build_stream_test($sformatf("skip to beat 700, pattern 1 from %0d cycles after its PATTERN line is read", delay), 12);
+      skip_trial(delay);
+    end
+    memory_every_cycle();
+  endtask
+
   task automatic run_added_tests();
     bit fresh = step_case.size() == 0;
     foreach (test_list[i]) begin
@@ -1973,6 +2053,7 @@ module loggerhead_erc_tb;
         "log_address": test_log_address(fresh);
         "first_beat": test_first_beat();
         "stream_behind": test_stream_behind();
+        "skip_store": test_skip_store();
         default: begin
           if (i != 0)
             complain($sformatf("unknown test %s", test_list[i]));
