@@ -1728,6 +1728,7 @@ module loggerhead_erc_tb;
 
   // a fabric reset alone keeps the log address and a compare reset clears it
   task automatic test_log_address(bit fresh);
+    case_label = "log address at power-up";
     if (fresh)
       dump_without_address("at power-up");
 
@@ -1741,6 +1742,7 @@ module loggerhead_erc_tb;
     fab_cycles(10);
     dump_checked("dump after a fabric reset alone");
 
+    case_label = "log address after a compare reset";
     pulse_reset(1'b0, 1'b1, 200.0);
     stray_beats();
     wait_fab("rate_ack after the compare reset", 400, "rate_ack", 1'b1);
