@@ -42,10 +42,10 @@
             "plusargs": ["+test=workload +verilator+error+limit+1000",
                          "+test=sparse_first +verilator+error+limit+1000",
                          "+test=dense_bursts +seed=2 +verilator+error+limit+1000",
-                         "+test=late_mask_early_last +verilator+error+limit+1000",
-                         "+test=edge +verilator+error+limit+1000",
-                         "+test=slverr +verilator+error+limit+1000",
-                         "+test=overflow +verilator+error+limit+1000",
+                         "+test=late_mask_early_last,skip_store +verilator+error+limit+1000",
+                         "+test=edge,log_address +verilator+error+limit+1000",
+                         "+test=slverr,stream_behind +verilator+error+limit+1000",
+                         "+test=overflow,first_beat +verilator+error+limit+1000",
                          "+test=short_patterns +verilator+error+limit+1000",
                          "+test=resets +seed=3 +verilator+error+limit+1000",
                          "+test=rates +seed=5 +verilator+error+limit+1000",
