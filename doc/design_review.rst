@@ -1438,6 +1438,131 @@ runs 053 to 055).
        hold +0.042 ns; ``clk_cmp_node_0011_net`` (19 pins) has no bigger
        driver and needs a second one or a split
 
+Review of the RTL against the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Simulation of the RTL against the specification, the interface and the
+integration notes gave the findings T1 to T10. T1 to T6 changed the RTL or
+the program format, and the layout of run 056 is the first of the changed
+RTL (record of run 056).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - T1
+     - A test ends normally with log address X, ``rst_fab_n`` is low for
+       200 ns, and a dump follows. The log address lived only in the fetch
+       unit's configuration register, which the fabric reset clears, so the
+       kept log was written from address 0.
+     - high
+     - The log address of the last CONFIG that started a test is held in
+       clk_fab registers that ``rst_cmp_n`` clears through their own reset
+       synchronizer, so that it lives as long as the log. A dump with no
+       address held writes nothing and ends with ``ctl_error``.
+     - Bench run ``edge,log_address``.
+     - fixed, test
+   * - T2
+     - A one-pattern program read with data on every cycle, the sequencer
+       driving beat 0 in the cycle after the first ``clk_cmp_out`` edge at
+       which ``seq_ready`` is 1. ``seq_ready`` rose from the parser's END
+       three cycles before the first group reached the mask FIFO's head, so
+       beat 0 was a beat error.
+     - high
+     - ``seq_ready`` also waits for the compare array's registered status
+       that the next beat's step, word and mask are present.
+     - Bench run ``overflow,first_beat``.
+     - fixed, test
+   * - T3
+     - 500 patterns of 4 beats with M = 3 at the slow rate, no stall. A
+       MASK line is taken M+1 or M+2 cycles before its first beat and the
+       mask path from the take to the compare takes 6, so beats found no
+       mask. Runs of one-beat patterns forced M to 3 or less through the
+       PATTERN-line rule.
+     - high
+     - The codeword lead M is at least 6, and PATTERN lines have a lead P
+       of their own, at least 1 (specification, First-use order), with the
+       idle cycles that short patterns need between them.
+     - Bench run ``leads`` (case ``short_dense``), the model's unit tests.
+     - fixed, test
+   * - T4
+     - A test ends at its last ``unload_last`` while more than four of its
+       PATTERN lines and its END line are still in the stream. The stream
+       parser kept routing the ended program into queues that no longer
+       drained, and the next test's CONFIG waited behind them for ever.
+     - high
+     - A normal end clears the queues and drops the stream up to the next
+       CONFIG payload, as an ending error does.
+     - Bench run ``slverr,stream_behind``.
+     - fixed, test
+   * - T5
+     - A skip whose last dead EXPECT line was taken beside the first live
+       one. The prefetch counted the registered drop into its write address
+       only after the next write, so beat 700 was compared with the word of
+       beat 188.
+     - high
+     - The stream parser holds a live EXPECT line for a cycle behind a
+       dropped one, so the drop is counted before the next write. The
+       assertion ``drop_spacing`` in the prefetch states it.
+     - Bench run ``late_mask_early_last,skip_store``.
+     - fixed, test
+   * - T6
+     - The program FIFO's head tags and ``m_axi_wdata`` loaded from FIFO
+       entries that were not full, which the other clock could be writing,
+       while the crossing reason said that words are read only from full
+       entries.
+     - medium
+     - They load only from full entries, the write data only on a beat.
+     - Sign-off check crossings (structure only); every bench run.
+     - fixed
+   * - T7
+     - The PLL stops while it drives ``clk_cmp`` and ``rst_fab_n`` is low
+       for 200 ns 10 to 80 ns later. ``clk_cmp`` has no edge for up to 350
+       ns, so the compare side missed the reset, and the next test hung or
+       dumped wrong counters.
+     - high
+     - Each reset is held for at least 500 ns (specification, Resets).
+     - Bench run ``resets``, four steps with the PLL stopped.
+     - fixed, test
+   * - T8
+     - ``clk_pll`` stops while it drives ``clk_cmp`` and runs again about
+       eight clk_osc cycles later. The activity detector's asynchronous
+       clear then lands while clk_pll runs, and ``clk_cmp`` high pulses as
+       short as 0.5 ns were seen.
+     - medium
+     - None in the RTL. A stopped PLL must stay stopped until ``rate_ack``
+       has fallen (integration notes), and the limit is listed in the
+       specification, Clocks.
+     - No committed test.
+     - open, listed
+   * - T9
+     - The integration notes gave 244 ns as the longest read stall at the
+       fast rate. A 190 ns stall in a steady dense shift gave beat errors.
+     - medium
+     - The budget is derived from the lines waiting ahead of the parser and
+       the spare codeword lead (180 to 192 ns) and measured (180 ns).
+     - Bench run ``leads`` with ``+stall_ns=180``.
+     - fixed, test
+   * - T10
+     - Found by a trace of ``skip_store`` on the RTL before T1 to T6, and
+       read in the prefetch's read port, which T5 leaves as it was. After a
+       skip, or a beat whose word has not arrived, ``fetch_next`` is 0, and
+       while a beat advances the head in every cycle it is loaded from
+       ``load_advance``, which needs it to be 1. No word then shows valid
+       until a cycle without a beat, so every later beat of a back-to-back
+       shift is a beat error, although the words are in the prefetch (290
+       words held and 190 beat errors in the trace).
+     - high
+     - None yet. It needs a change to the read port and a test of its own.
+     - No committed test.
+     - open, listed
+
 Bench runs
 ----------
 
@@ -1459,29 +1584,38 @@ Bench runs
    * - ``dense_bursts``
      - Bursts of four codewords per beat.
      - R1
-   * - ``short_fails``
-     - Patterns shorter than 511 beats with one fail in each. The log records
-       are checked against the reference model.
-     - R3
    * - ``late_mask_early_last``
      - A MASK line moved late and an early ``unload_last``. The result of the
        next pattern is checked. Then long skips, and two streams whose last
        PATTERN lines follow each other (cases ``pattern_pairs`` and
        ``pattern_pairs_shifted``), so that the parser takes two in one cycle
        at each entry of the pattern queue's ring; added for a surviving
-       mutant of the ring's second write index.
-     - R4
-   * - ``edge``
+       mutant of the ring's second write index. Then ``skip_store``: a skip
+       whose last dead EXPECT line is taken beside the first live one, with
+       pattern 1's first beat 0 to 50 cycles after its PATTERN line is read.
+     - R4, T5
+   * - ``edge,log_address``
      - A program that ends at the top of memory and a log address of
-       0x...0F80, eight lines below a 4 KB boundary.
-     - R7
-   * - ``slverr``
+       0x...0F80, eight lines below a 4 KB boundary. Then ``log_address``: a
+       dump after a fabric reset alone, a dump after a compare reset, which
+       writes nothing, and a dump after a new test. Its check of a dump
+       before any CONFIG runs only with ``+test=log_address`` alone.
+     - R7, T1
+   * - ``slverr,stream_behind``
      - SLVERR injected on a program read and on a dump write, and a new
-       program after the failed test.
-     - R7, S5
-   * - ``overflow``
-     - More failing cycles than the log holds.
-     - none
+       program after the failed test. Then patterns shorter than 511 beats
+       with one fail in each, whose log records are checked against the
+       reference model (case ``short_fails``). Then ``stream_behind``: a test
+       that ends with its stream behind (beats before ``seq_ready``, an
+       early ``unload_last``, a read stall), followed by a test that must
+       load, give its results and dump.
+     - R3, R7, S5, T4
+   * - ``overflow,first_beat``
+     - More failing cycles than the log holds. Then ``first_beat``: beat 0
+       in the cycle after the first ``clk_cmp_out`` edge at which
+       ``seq_ready`` is 1, with ``seq_ready`` raised by END and by a full
+       prefetch, codeword queue and pattern queue, at both rates.
+     - T2
    * - ``short_patterns``
      - Patterns short enough to fill the pattern queue before the prefetch or
        the codeword queue.
@@ -1490,9 +1624,17 @@ Bench runs
      - Each reset alone and both together at the minimum length, from a
        random state, in mid-traffic and in each cycle of a transfer between
        the clocks. The run also resets one domain after an odd number of dumps
-       and makes an access in the first cycle after each release.
-     - S2, S4
+       and makes an access in the first cycle after each release, and four
+       steps that stop the PLL 10 to 80 ns before a fabric reset.
+     - S2, S4, T7
    * - ``rates``
      - Rate changes between patterns, the PLL stopped after ``rate_ack``
        falls, and the PLL stopped while it is selected.
      - R5, S1
+   * - ``leads``
+     - Case ``short_dense`` at the slow rate with the PLL stopped (patterns
+       of 1 to 16 beats at four codewords per beat, M 6 and P 1, with the
+       idle cycles that the specification asks for), then case
+       ``long_dense`` at the fast rate with a read stall of ``stall_ns``
+       (180 ns) once the program FIFO is full.
+     - T3, T9

@@ -224,6 +224,11 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   find no mask for up to k - M cycles, or no pattern entry for up to k - P
   cycles (specification, Beat alignment). A sequencer that waits k cycles
   avoids it.
+- After a skip, or a beat whose expected word has not arrived, the
+  prefetch shows no valid word again until a cycle without a beat, so
+  every later beat of a back-to-back shift is a beat error although its
+  word is in the prefetch (design review T10). It is not mended, and no
+  test covers it.
 - The clk_osc activity detector assumes clk_pll is either near its rate or
   stopped. A PLL slowing below about 20 MHz could be cut as if stopped. A
   clk_pll that stops while it drives clk_cmp and runs again about eight
