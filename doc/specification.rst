@@ -792,4 +792,11 @@ stage (run 022's tree stage, the FIFO's slot gate enables), the codeword
 queue's room register and the pattern queue's ring (run 024's global
 route, the take into the pattern queue). They add registers, and the
 outline, which follows the synthesized area, is 5.98 um wider (Cell count
-and FIFO depth). The table above stays as it was at the freeze.
+and FIFO depth). Simulation against this specification, the interface and
+the integration notes then led to five more (design review T1, T2 and T4
+to T6): the held log address, ``seq_ready`` held until the first beat's
+word, mask and entry are at the compare stage, the stream dropped at a
+normal end, a live EXPECT line held for a cycle behind a dropped one, and
+the program FIFO's head tags and the AXI write data taken only from full
+entries. Synthesis then gives 36,213 cells and 397,962 um2, and the outline
+stays as it was. The table above stays as it was at the freeze.
