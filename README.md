@@ -25,14 +25,35 @@ with the die 5.98 um wider from run 022 on.
 ## Status
 
 The RTL was frozen (see the specification, RTL freeze) and has since taken
-four changes, each with the report that called for it in its commit: write
+nine changes, each with the report that called for it in its commit: write
 stages in the codeword queue and the program FIFO, the stream's end one
 cycle later, the codeword queue's room as a register and the pattern queue
-as a ring (record of runs 022 to 026, design review X10). The outline
-follows the synthesized area: 2744.36 x 1832.40 um (5,028,765 um2) at 46.1%
-utilization. The RTL, its testbench, the reference model, the three-mode
-constraints and the flow to GDS are in place, and continuous integration
-passes. Run 055 is the current layout: `make signoff NUM_THREADS=8
+as a ring (record of runs 022 to 026, design review X10), and five that
+simulation against the documents called for (design review T1, T2 and T4
+to T6): the held log address, `seq_ready` held until the first beat's
+word, mask and entry are at the compare stage, the stream dropped at a
+normal end, a live EXPECT line held for a cycle behind a dropped one, and
+the FIFO tags and AXI write data taken only from full entries. The program
+format gives PATTERN lines a lead of their own and MASK lines a lead of at
+least six beats (T3). The outline follows the synthesized area: 2744.36 x
+1832.40 um (5,028,765 um2) at 46.1% utilization. The RTL, its testbench,
+the reference model, the three-mode constraints and the flow to GDS are in
+place, and continuous integration passes.
+
+Run 056 is the first layout of the current RTL: `make signoff
+NUM_THREADS=8 SIGNOFF_RECORD=1` in a clean clone of 2102bb4, every stage
+built again from synthesis (record of run 056). It did not reach sign-off
+within the session in which it was started. It reached the ECO stage's
+route of every signal wire after the second repair, with fast-mode setup
+at -0.40 ns after that repair (from `front.prefetch.dropped` to the
+codeword queue's room registers) and the global route at 579 overflow
+(run 027: 281), and it was stopped there. The current RTL is therefore not
+laid out, and no sign-off figure below belongs to it.
+
+Run 055 is the last layout that reached sign-off, and it is a layout of
+the RTL before those five changes (6d094bd), so its figures in this section
+and in the table below describe that netlist, not the RTL on main. It is
+`make signoff NUM_THREADS=8
 SIGNOFF_RECORD=1` in a clone of 6d094bd, its stages up to the detailed
 route carried over by content hash (run 027's, the same inputs), its
 ECO's sessions up to the diodes' block carried over from run 052 (runs
@@ -108,22 +129,26 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
+The layout figures are run 055's, a layout of the RTL before the five
+changes named under Status. The bench, coverage, mutant and synthesis
+figures are those of the current RTL, from `make ci` (the test command below) on b69ecab.
+
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | 055 (6d094bd), bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | 055 (6d094bd), every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | 055 (6d094bd), bench run rates |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | `make ci` on b69ecab, bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on b69ecab, every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on b69ecab, bench run rates |
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 055 (6d094bd), `make rate-switch` on the final netlist |
 | Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.980 ns low at `clk_cmp_out` and 5.993 ns high at the test mux at ss (6.000 ns at the switch), 5.973 ns low at `clk_cmp_out` and 5.987 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns (run 052: 5.984 and 5.977 ns, run 042: 5.982 and 5.976 ns at `clk_cmp_out`) | 055 (6d094bd), `make rate-switch-sdf` |
 | Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 055 (6d094bd), `make views-check` |
-| Cell count | about 35,000 | 36,224 at synthesis, FIFO_DEPTH 16 | 055 (6d094bd) |
+| Cell count | about 35,000 | 36,213 at synthesis, FIFO_DEPTH 16 (run 055's RTL: 36,224) | 056 (2102bb4) |
 | Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.8% final by sign-off, 54.53% (53.54% without taps) of the core less the keep-out by the own count | 055 (6d094bd) |
 | Setup, fast, 5% OCV | 0 | +0.075 ns at ss (`fab_alive_at_cmp` to `front.decompressor.run_low[15]`; run 052: +0.080 ns, run 049: +0.061 ns, run 042: +0.017 ns, run 044 with the diodes alone: -0.020 ns); extracted | 055 (6d094bd) |
 | Setup, slow | 0 | met at ss (+0.153 ns); extracted | 055 (6d094bd) |
 | Setup, shift | 0 | met at ss | 055 (6d094bd) |
 | Hold, every mode | 0 | met in every mode at every corner (worst +0.042 ns, shift mode at ff); extracted | 055 (6d094bd) |
-| Line and branch coverage | 90% each | 98.8%, 97.1% | 055 (6d094bd) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 055 (6d094bd) |
+| Line and branch coverage | 90% each | 99.5%, 97.9% | `make ci` on b69ecab |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (2 more proved equivalent) | `make ci` on b69ecab |
 | Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the placed netlist (`3_place`), where the chains are stitched | 055 (6d094bd), `make scan-flush` |
 | clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.97 to 5.57 ns, skew 1.59 ns at ss (2.32 to 3.25 ns, 0.92 ns at tt; 1.64 to 2.29 ns, 0.65 ns at ff), routed, extracted | 055 (6d094bd), `make clock-tree` |
 | clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.83 to 3.54 ns, skew 0.71 ns at ss (1.64 to 2.05 ns, 0.41 ns at tt; 1.15 to 1.44 ns, 0.29 ns at ff), routed, extracted | 055 (6d094bd), `make clock-tree` |
