@@ -138,7 +138,7 @@ figures are those of the current RTL, from `make ci` (the test command below) on
 | Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | `make ci` on b69ecab, bench run workload |
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on b69ecab, every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on b69ecab, bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells; with SDF delays see the next row | 055 (6d094bd), `make rate-switch` on the final netlist |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells, on run 055's final netlist and on run 056's synthesized netlist of the current RTL (60 switches, 20 PLL stops); with SDF delays see the next row | 055 (6d094bd) and 056 (2102bb4), `make rate-switch` |
 | Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.980 ns low at `clk_cmp_out` and 5.993 ns high at the test mux at ss (6.000 ns at the switch), 5.973 ns low at `clk_cmp_out` and 5.987 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns (run 052: 5.984 and 5.977 ns, run 042: 5.982 and 5.976 ns at `clk_cmp_out`) | 055 (6d094bd), `make rate-switch-sdf` |
 | Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 055 (6d094bd), `make views-check` |
 | Cell count | about 35,000 | 36,213 at synthesis, FIFO_DEPTH 16 (run 055's RTL: 36,224) | 056 (2102bb4) |
@@ -149,7 +149,7 @@ figures are those of the current RTL, from `make ci` (the test command below) on
 | Hold, every mode | 0 | met in every mode at every corner (worst +0.042 ns, shift mode at ff); extracted | 055 (6d094bd) |
 | Line and branch coverage | 90% each | 99.5%, 97.9% | `make ci` on b69ecab |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (2 more proved equivalent) | `make ci` on b69ecab |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, 11,138 registers, each shifting one bit a register (1,882 cycles), on the placed netlist (`3_place`), where the chains are stitched | 055 (6d094bd), `make scan-flush` |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, each shifting one bit a register, on the placed netlist (`3_place`), where the chains are stitched: 11,171 registers (1,898 cycles) for the current RTL, 11,138 (1,882) for run 055's | 056 (2102bb4) and 055 (6d094bd), `make scan-flush` |
 | clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.97 to 5.57 ns, skew 1.59 ns at ss (2.32 to 3.25 ns, 0.92 ns at tt; 1.64 to 2.29 ns, 0.65 ns at ff), routed, extracted | 055 (6d094bd), `make clock-tree` |
 | clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.83 to 3.54 ns, skew 0.71 ns at ss (1.64 to 2.05 ns, 0.41 ns at tt; 1.15 to 1.44 ns, 0.29 ns at ff), routed, extracted | 055 (6d094bd), `make clock-tree` |
 | Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.326 ns clk_cmp, 0.245 ns clk_fab at ss in fast and slow mode; 0.377 ns scan_clk in shift (limit 1.5 ns) | 055 (6d094bd), sign-off clocks |
