@@ -70,6 +70,7 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    053   r053_groups               sign-off      +0.076    0.00        +0.032    281       0        52.7%, 751,478 um2 cells
    054   r053_groups               sign-off      +0.081    0.00        +0.032    281       0        52.8%, 752,444 um2 cells
    055   r053_groups               sign-off      +0.075    0.00        +0.042    281       0        52.8%, 752,432 um2 cells
+   056   r056_mended_rtl           ECO           -0.40     -0.88       n/a       579       1        36,213 cells, stopped
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -119,6 +120,10 @@ Runs 053 to 055 carry run 052's diode block (run 053 its touch sessions
 too) and run the ECO sessions after it again; their DRC figure is the
 touched diodes' route, and their hold the worst of every mode and
 corner.
+Run 056 builds every stage again from synthesis, on the mended RTL. It
+was stopped in the ECO, in the fallback of its route after the second
+repair; its slack is that repair's fast-mode report (sign-off's
+extraction), and its DRC figure the route's markers after its 24 passes.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four

@@ -44,11 +44,13 @@ Run 056 is the first layout of the current RTL: `make signoff
 NUM_THREADS=8 SIGNOFF_RECORD=1` in a clean clone of 2102bb4, every stage
 built again from synthesis (record of run 056). It did not reach sign-off
 within the session in which it was started. It reached the ECO stage's
-route of every signal wire after the second repair, with fast-mode setup
-at -0.40 ns after that repair (from `front.prefetch.dropped` to the
-codeword queue's room registers) and the global route at 579 overflow
-(run 027: 281), and it was stopped there. The current RTL is therefore not
-laid out, and no sign-off figure below belongs to it.
+route of every signal wire after the second repair, which ended with one
+marker after 24 passes, with fast-mode setup at -0.40 ns after that
+repair (from `front.prefetch.dropped` to the codeword queue's room
+registers), the global route at 579 overflow (run 027: 281) and 1,572
+shift-mode hold delay cells (run 027: 8), and it was stopped in that
+route's fallback. The current RTL is therefore not laid out, and no
+sign-off figure below belongs to it.
 
 Run 055 is the last layout that reached sign-off, and it is a layout of
 the RTL before those five changes (6d094bd), so its figures in this section
@@ -383,6 +385,8 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   stage routes globally with `-allow_congestion`, and no step stops the
   flow on overflow: run 027's global route, which runs 031 to 055 carried
   over, overflowed by 281, and its detailed route ended with no marker.
+  Run 056's overflowed by 579, and its detailed route ended with 15
+  markers after 24 passes.
 - The FIFO depth is 16, chosen for the cell count; depth 8 holds throughput
   and would free area under the AXI field (W3). The RTL changes only with
   a report as the reason.
