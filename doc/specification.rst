@@ -304,7 +304,8 @@ A fabric reset alone keeps the held log address, together with the log and
 the counters. A compare reset clears it, and an error found before CONFIG
 leaves it unchanged. A dump requested while no address is held, because no
 CONFIG has started a test since power-up or since the last compare reset,
-writes nothing, and ``ctl_done`` and ``ctl_error`` rise.
+writes nothing. ``ctl_busy`` stays low, and ``ctl_done`` and ``ctl_error``
+rise at the clk_fab edge at which ``ctl_busy`` would have risen.
 
 Program reads
 -------------
