@@ -2071,7 +2071,10 @@ set antenna_ratio_margin 10
 # taken out again below) makes it name a diode that exists; it then
 # stopped with signal 11 (run 050's touched session, 6,394 diodes numbered
 # up to 6,411). The diodes are numbered again without gaps before each
-# round.
+# round, and again once the clock nets' diodes are taken out, ahead of the
+# round's route: renamed after a route in the same process, a diode that the
+# router still knows by its old name stopped the next round's route with
+# DRT-0297 (run 056, 197 diodes renamed ahead of round 2).
 proc compact_diode_names {} {
   set diodes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -2125,6 +2128,9 @@ proc diode_rounds {rounds margin {name diodes}} {
           break
         }
       }
+    }
+    if {$clock_diodes > 0} {
+      compact_diode_names
     }
     set diodes [expr {[llength [$block getInsts]] - $cells}]
     puts "eco: diode round $round, $diodes diodes for $violations nets ($clock_diodes on clock nets taken out again)"
