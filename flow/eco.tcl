@@ -2070,11 +2070,13 @@ set antenna_ratio_margin 10
 # diodes in the block, so a gap in their numbers (the diodes on clock nets
 # taken out again below) makes it name a diode that exists; it then
 # stopped with signal 11 (run 050's touched session, 6,394 diodes numbered
-# up to 6,411). The diodes are numbered again without gaps before each
-# round, and again once the clock nets' diodes are taken out, ahead of the
-# round's route: renamed after a route in the same process, a diode that the
-# router still knows by its old name stopped the next round's route with
-# DRT-0297 (run 056, 197 diodes renamed ahead of round 2).
+# up to 6,411). The diodes are numbered again without gaps in the first
+# round only, before and after its repair, since no route has run in the
+# process yet. A diode renamed after a route stopped the next round's route
+# with DRT-0297 (run 056: 197 diodes renamed ahead of round 2, and 15 ahead
+# of round 3). Later rounds are not numbered again: within one process the
+# repair named its diodes past every existing one, which leaves a gap but
+# no clash.
 proc compact_diode_names {} {
   set diodes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -2106,7 +2108,9 @@ proc diode_rounds {rounds margin {name diodes}} {
     if {$violations == 0} {
       break
     }
-    compact_diode_names
+    if {$round == 1} {
+      compact_diode_names
+    }
     set locked [lock_placed]
     set cells [llength [$block getInsts]]
     set before {}
@@ -2129,7 +2133,7 @@ proc diode_rounds {rounds margin {name diodes}} {
         }
       }
     }
-    if {$clock_diodes > 0} {
+    if {$round == 1} {
       compact_diode_names
     }
     set diodes [expr {[llength [$block getInsts]] - $cells}]
