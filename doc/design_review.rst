@@ -1437,6 +1437,74 @@ runs 053 to 055).
      - improved, open: run 055, two cells sized, 20 pins off the list,
        hold +0.042 ns; ``clk_cmp_node_0011_net`` (19 pins) has no bigger
        driver and needs a second one or a split
+   * - X42
+     - Found by reading run 056's tree stage stage by stage against a
+       rebuild of run 027's: the root's cut flipped from west and east to
+       south and north on the new placement, the root moved to (1862,
+       1170) um to clear ``back.log.log1``, and the trunk grew to 2,572
+       um. Four inverters cover it at the 700 um spacing, and the rule
+       that keeps the stage count even adds a fifth, 0.35 ns on every
+       compare register (latest 5.344 ns at ss against 4.849 ns). The
+       specification's Clock trees gives clk_cmp three.
+     - high
+     - None yet. Stepping the count down (trial A) spaces the inverters
+       857 um apart; also cutting the root across x (trial B, run 057)
+       gave a 2,170 um trunk in 3 inverters 723 um apart and 21 shift
+       hold buffers at the tree stage, but split the codeword queue from
+       the group parser across the root and put 1.69 ns of skew on the
+       path between them (X44). A trunk within the spacing needs another
+       root site or a stage that does not invert.
+     - Own clock-tree check; sign-off check slack in shift mode.
+     - open (record of run 056)
+   * - X43
+     - Found by reading run 056's worst fast-mode path after the ECO's
+       second repair (-0.40 ns in the flow, -0.525 ns on the route after
+       it): ``front.prefetch.dropped`` selects the prefetch's dead-line
+       flags beside ``front.prefetch.store_high``'s write pins, and the
+       result goes through the stream parser's take and the codeword push
+       to the codeword queue's room, 15 gates over 3,180 um round the
+       SRAM's south-east corner. The path is as deep in the RTL before
+       T1 to T6.
+     - medium
+     - Proposed, not applied: the drop test built from its registers'
+       next values and registered (the same value every cycle, three
+       flops fewer); tried in a clone with a proof of equality in every
+       reachable state and a passing bench. In run 057 the path left the
+       worst list at the global route.
+     - Sign-off check slack.
+     - open; run 056's ECO repaired it by sizing (record of run 056)
+   * - X44
+     - Found by reading run 057's worst fast-mode path at the global
+       route (-0.75 ns after the repair): ``front.codeword_queue``'s bank
+       rows through the row select and the window rotation to the group
+       parser's ``hold_length``, 11.1 ns of data path, of which the
+       parser's add of one beat to the HOLD count takes 3.35 ns of logic
+       at ss without wires. In run 056 the same path closed after the
+       global route's repair (+0.001 ns) and read -0.51 ns once in the
+       ECO before its repairs.
+     - medium
+     - Proposed, not applied: the parser registers the HOLD count as
+       coded and the decompressor adds the beat ahead of its
+       ``update_length`` register (the same value on the same edge); in
+       a clone the bench passes, a copy without the add fails all twelve
+       runs, and the parser's part falls to 0.78 ns. No proof of
+       equivalence was run.
+     - Sign-off check slack.
+     - open (record of run 056)
+   * - X45
+     - Found by run 056's diode session: its first round took 4 diodes on
+       clock nets out again, the second round numbered 197 diodes again
+       to close the gaps, after the first round's route in the same
+       process, and its route stopped with DRT-0297 on a diode's old
+       name.
+     - medium
+     - d70e985 numbers the diodes again only in the first round, before
+       and after its repair, ahead of any route in the process. 1bdf790,
+       which numbered them after each round's repair, still stopped in
+       round 3: the second round's repair had named its diodes past the
+       highest number, and they were renamed after their route.
+     - The diode session's own route.
+     - open: the session with d70e985 had not ended at this row's commit
 
 Review of the RTL against the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -101,14 +101,34 @@ Stages
      - 1 marker after 24 passes (55 minutes), a met2 short at
        (1714.1, 409.0) um, the north-west corner of
        ``front.decompressor.table_high``; its fallback from a fresh global
-       route began and was not finished
+       route (overflow 820) ended with no marker after 24 passes (44
+       minutes)
+   * - ECO, third repair on that route's extraction
+     - none in run 027's ECO
+     - fast mode 834 cells changed, +0.007 ns after it in the session;
+       slow mode 24, shift mode 58 and no delay cell
+   * - ECO, last route from the kept guides
+     - none in run 027's ECO
+     - 57 markers after 24 passes, and 57 again after its fallback from a
+       fresh global route (overflow 783), 2 h 22 min in all; 49 shorts and
+       8 spacing markers, 56 of them on ``_04338_`` at the north-west corner
+       of ``front.decompressor.table_high``, where a met2 and met3 wire
+       runs 40 um into the SRAM's obstruction on its way from a mux2_8 at
+       (1799, 530) um round the corner to three loads at (1549 to 1620,
+       296 to 305) um
+   * - ECO, diodes routed among the last route's wires
+     - none in run 027's ECO
+     - round 1: 542 diodes on 240 nets, no marker after its route, which
+       also cleared the last route's 57 markers; round 2: 15 diodes on 12
+       nets, no marker; the session stopped twice with DRT-0297 on a
+       renamed diode (see below) and was running a third time
 
 Reading
 -------
 
 Run 056 places the mended RTL's netlist from scratch, so its tree, its
-routes and its repairs are new. Three things stand out against run 027. The compare tree ends later on the
-placement estimate: its latest registers (the chain counters of
+routes and its repairs are new. Three things stand out against run 027.
+The compare tree ends later on the placement estimate: its latest registers (the chain counters of
 ``back.compare.counter_group[2]``) are clocked 5.344 ns after the port,
 0.50 ns later than run 027's latest, while the fabric tree's earliest
 registers come at 2.885 ns. In shift mode, where ``scan_clk`` drives both
@@ -120,13 +140,192 @@ by 579 (run 027: 281), and the detailed route ended with 15 markers after
 its 24 passes (run 027: none). The ECO's antenna rounds, each from a fresh
 global route, still routed clean.
 
-Fast-mode setup after the second repair is -0.40 ns, from
-``front.prefetch.dropped`` through the stream parser's take to the codeword
-queue's room registers. The path existed before: at run 056's tree stage
-it had no slack to spare (0.000 ns), and T5's mend takes the prefetch's
-room out of the second line's take rather than adding to it. Why the tree
-ends later, and whether the delay cells slowed the route after the second
-repair, was not read.
+Why the compare tree ends later
+-------------------------------
+
+The netlists give the trees the same work: 39 clock gates in both, 2,607
+free compare registers against 2,606, 1,542 gate clones against 1,671
+and 263 branches against 284, with the same mean leaf delay (0.444 ns).
+The delay was read stage by stage on the tree stage's database, at ss in
+fast mode on the placement estimate, from the compare test mux's output,
+and set against a rebuild of run 027's tree stage (6d094bd, with 4 threads
+in place of 8, so not identical to run 027: clk_cmp 4.107 to 4.861 ns
+against run 027's 4.107 to 4.849 ns, clk_fab the same).
+
+.. list-table:: clk_cmp by stage at its latest register, ns
+   :header-rows: 1
+
+   * - Stage
+     - Run 056
+     - Run 027 rebuilt
+   * - Trunk
+     - 1.142 (5 inverters, 2,572 um)
+     - 0.791 (3 inverters, 1,984 um)
+   * - Root and four node levels
+     - 1.557
+     - 1.551
+   * - Bottom node
+     - 0.606
+     - 0.479
+   * - Branch
+     - 0.698
+     - 0.706
+   * - Leaf gate and wire
+     - 0.505
+     - 0.511
+   * - Arrival after balancing
+     - 5.344
+     - 4.861
+
+Two discrete choices of the tree script flipped on the new placement. The
+root's cut, which takes the better of the cuts across either axis by the
+larger half's wire length round the SRAMs, went south and north (91,130
+um against 102,295 um across x), where run 027's went west and east
+(115,695 against 120,806 um). Both halves then lie near x = 1650 um, the
+root is pushed to (1862, 1170) um to clear ``back.log.log1``, and the
+trunk from the south-west entry grows to 2,572 um. Four inverters cover
+that at the 700 um spacing, and the rule that makes the stage count even
+adds a fifth rather than taking one away, which puts 0.35 ns on every
+compare register. The south-north cut also leaves the south-west quarter at
+the end of a zigzag of nodes, so that the bottom nodes' inputs spread over
+3.375 to 3.853 ns against 3.145 to 3.303 ns. Balancing then aims at the
+latest leaf, as in run 027, and only slows cells down. The specification
+(Clock trees) gives clk_cmp three trunk inverters for about 2.0 mm, which
+run 056's tree does not follow.
+
+Trials at the tree stage on a copy of run 056's placement (full tree
+recipe with its check sessions, 4 threads; not routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Trunk
+     - clk_cmp, ns
+     - Fast mode, ns
+     - Shift hold buffers
+     - Tree wires across an SRAM
+   * - Run 056's script (reproduces run 056)
+     - 2,572 um, 5
+     - 4.408 to 5.344
+     - -0.18
+     - 236
+     - 5
+   * - A: the even count steps down
+     - 2,572 um, 3
+     - 4.247 to 5.184
+     - -0.01
+     - 68
+     - 5
+   * - B: A and the root cut across x only
+     - 2,118 um, 3
+     - 4.031 to 4.922
+     - -0.02
+     - 9
+     - 3
+
+B brings the shift-mode crossing need (the compare tree's latest minus the
+fabric tree's earliest arrival from ``scan_clk``) from 0.987 to 0.562 ns,
+against 0.411 ns in the run 027 rebuild. Its trunk stages are 706 um apart,
+over the specification's 700 um, and its level-one wire from
+``clk_cmp_node_0`` crosses ``back.log.log0``. The own clock-tree check
+still fails on every version (skew 0.89 to 0.94 ns against 0.6 ns).
+
+The fast-mode path
+------------------
+
+The worst fast-mode path after the second repair (-0.489 ns on the repair's
+database with the parasitics extracted before it, -0.525 ns from
+``front.prefetch.dropped[1]`` on the route after it) starts at
+``front.prefetch.dropped``, selects the prefetch's dead-line flags, passes
+the stream parser's take of its second line and the codeword push, and ends
+in the codeword queue's room adder. It is 15 gates deep in both netlists,
+and the current RTL adds no level to it (T5 only takes ``expect_room`` out
+of one case of the second line's take). Timed without wires it is 8.64 ns
+of the 11.45 ns. The rest comes from its course: the dead flags, the buffer
+count and the write enable sit beside ``front.prefetch.store_high``'s write
+pins at its south edge (y 375 to 395 um), and ``dropped``, the parser and
+the codeword queue east and north of it at x 1620 um, so the path runs
+3,180 um round the SRAM's south-east corner and ends 14 um from where it
+starts, with eight repeaters on the way.
+
+The drop test is a function of four registers, so it can be built from
+their next values and registered, with the same value in every cycle and
+three flops fewer. Such a change was tried in a clone and not applied: a
+proof (sby, abc pdr) that the registered test equals the old one in every
+reachable state passes and fails on a broken copy, the bench passes (18 of
+18 items), and synthesis gives 36,323 cells. It changes the RTL, so it
+needs a layout of its own.
+
+Run 057, a trial to the global route
+------------------------------------
+
+Run 057 took trial B's tree script and the registered drop test together
+through synthesis, placement, the tree and the global route (``make grt
+NUM_THREADS=4`` in a clone of 2dbfce8 with both changes, not on main). Its
+trunk came out at 2,170 um in 3 inverters (723 um apart), the compare tree
+at the tree stage spread over 3.309 to 4.979 ns (run 056: 3.657 to 5.344
+ns), and the shift-mode hold session of the tree stage added 21 buffers.
+The global route overflowed by 216 (run 056: 579). The path from
+``front.prefetch.dropped`` left the worst list, but fast-mode setup after
+the global route's repair was -0.75 ns (run 056: -0.26 ns), every worst end
+from ``front.codeword_queue.bank_row[13]`` to the group parser's
+``hold_length`` registers.
+
+That path was read on both runs' databases. Its data path is 0.28 ns
+shorter in run 057 (11.11 against 11.39 ns), but the root's cut across x
+puts ``bank_row`` in the west half of the tree and ``hold_length`` in the
+east half, whose node chains reach their leaves 2.24 ns apart. Only 0.56 ns
+of that returns as common-path credit, so the path pays 1.69 ns of skew,
+where in run 056 both ends share the tree down to ``clk_cmp_node_0010``.
+Trial B's root cut therefore moves skew onto the paths that cross it. Its
+other half, the even count that steps down, spaces the inverters of a
+2,572 um trunk 857 um apart, against the specification's 700 um.
+
+The same path also has a long logic cone of its own: the group parser adds
+one beat to the HOLD count before its ``hold_length`` register (3.35 ns of
+the path's logic at ss without wires). Registering the count as coded and
+adding the beat ahead of the decompressor's ``update_length`` register
+gives the same value on the same edge and takes the parser's part to 0.78
+ns. That change was tried in a clone, not applied: the bench passes (18 of
+18 items), a copy without the added beat fails all 12 bench runs, and
+synthesis gives 36,188 cells. No proof of equivalence was run on it.
+
+Resumed ECO
+-----------
+
+The run was stopped in the fallback of the route after the second repair
+and resumed in a later session on the same build folder, with every
+session's output as it had been saved. The kept-guides route that had
+ended with one marker was not run again: its fallback alone ran, by the
+same commands as in ``flow/eco.tcl`` (``reroute`` from a fresh global
+route), and the recipe's sessions followed it as ``mk/flow.mk`` gives
+them. The fallback routed clean, and the third repair left fast-mode
+setup at +0.007 ns in its session. The last route then ended with 57
+markers, 56 of them on one net at the north-west corner of
+``front.decompressor.table_high``, the corner of the first marker and of
+the global route's worst congestion (x 1,400 to 1,800 um, y 200 to 600
+um, between ``front.prefetch.store_high`` and the mask table), and its
+fallback from a fresh global route ended with 57 again. The
+diode session's first round then put 542 diodes on 240 nets, and its route
+among the kept wires ended with no marker, the 57 included.
+
+The diode session's second round stopped in its route with DRT-0297
+(``ANTENNA_6914`` not found). The first round had taken 4 diodes on clock
+nets out again, and the second renumbered 197 diodes to close the gaps
+after the first round's route in the same process, and the router then
+looked for a diode by a name that no longer existed. With 1bdf790, which
+numbered the diodes again right after the clock nets' diodes were out,
+the session ran again on the last route's block: its first round (542
+diodes) and second round (15 diodes on 12 nets) each routed to no
+marker, and its third round stopped the same way, since the second
+round's repair had named its 15 diodes past the first round's highest
+number and the third round renamed them after they were routed. From
+d70e985 the diodes are numbered again only in the first round, before
+any route of the process. No session before the diode session reads the
+changed lines, so the diode session and the sessions after it were
+started a third time on the last route's block with d70e985, and they had
+not ended at the commit of this record.
 
 What was run and what was not
 -----------------------------
@@ -138,8 +337,7 @@ rate switch passes on run 056's synthesized netlist (shortest pulse
 netlist (16 chains, 11,171 registers, 1,898 cycles). The own clock-tree
 check on the tree stage fails, as on every run since run 016 (above).
 
-The run did not reach the ECO's third repair, its last route, the diodes,
-the touch and wires sessions, the final stage, the sign-off command or the
-own checks on a routed layout, and none of them was run on the current
-RTL. It was stopped in the fallback route, since the session that started
-it could not have carried it to sign-off.
+The run has not reached the touch and wires sessions, the final stage, the
+sign-off command or the own checks on a routed layout, and none of them
+has been run on the current RTL. Run 057 ran no check beyond its stage
+reports.

@@ -70,7 +70,8 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    053   r053_groups               sign-off      +0.076    0.00        +0.032    281       0        52.7%, 751,478 um2 cells
    054   r053_groups               sign-off      +0.081    0.00        +0.032    281       0        52.8%, 752,444 um2 cells
    055   r053_groups               sign-off      +0.075    0.00        +0.042    281       0        52.8%, 752,432 um2 cells
-   056   r056_mended_rtl           ECO           -0.40     -0.88       n/a       579       1        36,213 cells, stopped
+   056   r056_mended_rtl           ECO           +0.007    0.00        n/a       579       0        36,213 cells, running
+   057   r056_mended_rtl           global route  -0.75     -5.16       n/a       216       not run  36,323 cells, trial
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -121,9 +122,13 @@ too) and run the ECO sessions after it again; their DRC figure is the
 touched diodes' route, and their hold the worst of every mode and
 corner.
 Run 056 builds every stage again from synthesis, on the mended RTL. It
-was stopped in the ECO, in the fallback of its route after the second
-repair; its slack is that repair's fast-mode report (sign-off's
-extraction), and its DRC figure the route's markers after its 24 passes.
+was stopped in the ECO and resumed, and its diode session was running at
+this row's commit; its slack is the third repair's fast-mode report in
+its session, and its DRC figure that of the diode session's second
+round's route (the last route before it had 57 markers).
+Run 057 is a trial taken to the global route with 4 threads, with the
+registered drop test and tree trial B of the record of run 056, neither
+of them on main.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four

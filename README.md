@@ -42,15 +42,27 @@ place, and continuous integration passes.
 
 Run 056 is the first layout of the current RTL: `make signoff
 NUM_THREADS=8 SIGNOFF_RECORD=1` in a clean clone of 2102bb4, every stage
-built again from synthesis (record of run 056). It did not reach sign-off
-within the session in which it was started. It reached the ECO stage's
-route of every signal wire after the second repair, which ended with one
-marker after 24 passes, with fast-mode setup at -0.40 ns after that
-repair (from `front.prefetch.dropped` to the codeword queue's room
-registers), the global route at 579 overflow (run 027: 281) and 1,572
-shift-mode hold delay cells (run 027: 8), and it was stopped in that
-route's fallback. The current RTL is therefore not laid out, and no
-sign-off figure below belongs to it.
+built again from synthesis, its ECO resumed by hand on the same build
+folder after it had been stopped (record of run 056). Its route after the
+second repair fell back to a fresh global route and routed clean, the
+third repair left fast-mode setup at +0.007 ns in its session, and the
+last route ended with 57 markers, 56 of them on one net at the
+north-west corner of `front.decompressor.table_high`, which the diode
+session's first round cleared. That session stopped twice on a diode
+renamed after a route (design review X45). From d70e985 the diodes are
+numbered again only before the session's first route, and the diode
+session and the sessions after it were started again with it; they had
+not ended at the commit of this status. The current RTL therefore has no
+sign-off figure, and none below belongs to it.
+
+The compare tree of run 056 ends 0.50 ns later than run 027's, because
+the root's cut flipped on the new placement and its 2,572 um trunk took
+five inverters where the specification gives three (X42), so shift-mode
+hold took 1,572 delay cells. Two fast-mode paths have proposed RTL
+changes, tried in a clone and not applied (X43, X44). A trial to the
+global route (run 057) overflowed by 216 against run 056's 579, but its
+tree trial put 1.69 ns of skew on a path between the codeword queue and
+the group parser.
 
 Run 055 is the last layout that reached sign-off, and it is a layout of
 the RTL before those five changes (6d094bd), so its figures in this section
