@@ -47,7 +47,6 @@ module erc_prefetch (
   logic [8:0]   read_base;
   logic [8:0]   base_plus1;
   logic [8:0]   base_plus2;
-  logic [8:0]   address_advance;
   logic [8:0]   address_hold;
   logic [8:0]   read_address;
   logic         read_enable;
@@ -187,7 +186,9 @@ module erc_prefetch (
 
   // read port
   // the port reads one word ahead of the head register; after a skip the
-  // head is invalid for two cycles and valid in the third if the word is in
+  // head is invalid for two cycles and valid in the third if the word is in.
+  // while beats advance the port reads two words past the base, so a head
+  // that found no word is loaded again two beats later
   assign ahead[0] = !upper_negative && (!upper_zero || distance_low > 16'd0);
   assign ahead[1] = !upper_negative && (!upper_zero || distance_low > 16'd1);
   assign ahead[2] = !upper_negative && (!upper_zero || distance_low > 16'd2);
@@ -199,7 +200,7 @@ module erc_prefetch (
 
   always_comb begin
     if (exp_advance) begin
-      fetch_valid_next = load_advance ? ahead[2] : ahead[1];
+      fetch_valid_next = ahead[2];
     end else begin
       fetch_valid_next = load_hold ? ahead[1] : ahead[0];
     end
@@ -208,9 +209,8 @@ module erc_prefetch (
   // exp_advance selects the address last, between sums made from registers
   assign base_plus1 = read_base + 9'd1;
   assign base_plus2 = read_base + 9'd2;
-  assign address_advance = load_advance ? base_plus2 : base_plus1;
   assign address_hold = load_hold ? base_plus1 : read_base;
-  assign read_address = exp_advance ? address_advance : address_hold;
+  assign read_address = exp_advance ? base_plus2 : address_hold;
   assign read_enable = ahead[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,7 +233,7 @@ module erc_prefetch (
       read_base <= read_base + 9'(exp_advance);
       exp_valid <= head_next;
       fetch_valid <= fetch_valid_next;
-      fetch_next <= head_next;
+      fetch_next <= exp_advance || load_hold;
     end
   end
 
