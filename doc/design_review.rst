@@ -231,9 +231,10 @@ Second review
      - After an early ``unload_last`` the masks of the rest of the pattern are
        still produced at one group a cycle, and the next pattern's MASK and
        PATTERN lines wait behind the EXPECT lines of the skipped beats, which
-       the prefetch takes at one word a cycle. After k skipped beats the first
-       beats of the next pattern can find no mask or pattern entry for up to
-       k - M cycles and become beat errors.
+       the prefetch takes at one word a cycle. After k skipped beats the next
+       pattern's masks can be up to k cycles late and its pattern entry up to
+       k - P cycles late. With a group on every beat, every later beat is a
+       beat error until up to k cycles without a beat have passed.
      - low
      - None. The skipped groups still update the mask state and must be
        applied, and the prefetch write port is as fast as the beats. The case

@@ -256,11 +256,14 @@ of the skipped beats are still produced at one group a cycle, since their
 groups update the mask state. The MASK and PATTERN lines of the next pattern
 also follow the EXPECT lines of the skipped beats in the stream, and the
 prefetch takes new words at one a cycle. After k skipped beats the next
-pattern's masks therefore arrive up to k - M cycles late and its pattern
-entry up to k - P cycles late, and its first beats can find no mask or no
-pattern entry and become beat errors. This is a
-known limit of the design. A sequencer that waits k cycles after an early
-``unload_last`` avoids it.
+pattern's masks can be up to k cycles late, since the decompressor works
+through the skipped beats' groups at one a cycle and holds only a few masks
+ahead, and its pattern entry up to k - P cycles late. Beats that find no
+mask or no pattern entry become beat errors. While beats continue back to
+back, mask lead comes back only where a group serves more than one beat.
+With a group on every beat, every later beat is a beat error until up to k
+cycles without a beat have passed. This is a known limit of the design. A
+sequencer that waits k cycles after an early ``unload_last`` avoids it.
 
 Fail log
 --------

@@ -259,10 +259,11 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   `seq_ready` or for one cycle while the fabric starves the prefetch. The dump
   FIFO's `read_valid` mutant lets one line written before a compare reset go
   out with WSTRB ones, which the specification does not forbid.
-- After an early `unload_last` of k beats, the next pattern's first beats can
-  find no mask for up to k - M cycles, or no pattern entry for up to k - P
-  cycles (specification, Beat alignment). A sequencer that waits k cycles
-  avoids it.
+- After an early `unload_last` of k beats, the next pattern's masks can be
+  up to k cycles late and its pattern entry up to k - P cycles late
+  (specification, Beat alignment). With a group on every beat, every later
+  beat is then a beat error until up to k cycles without a beat have passed.
+  A sequencer that waits k cycles avoids it.
 - After a skip, or a beat whose expected word has not arrived, the
   prefetch shows no valid word again until a cycle without a beat, so
   every later beat of a back-to-back shift is a beat error although its
