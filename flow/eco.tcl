@@ -486,6 +486,95 @@ proc delay_capture_clocks {margin} {
   puts "eco: $delayed capture clocks delayed"
 }
 
+# Port registers. Sign-off holds the clock arrival of every register on a
+# port path within 0.5 ns of the mean over its clock's port registers in
+# fast mode (0.75 ns in slow mode). In run 056 back.compare.beat_last_q_reg,
+# the one register behind clk_cmp_branch_260 (a clkbuf_1 that the balance
+# rounds had already stepped down), reached its clock 0.76 ns ahead of the
+# mean at ss and failed both. The fast touch session gives each port
+# register more than port_clock_window ahead of its tree's mean a delay
+# cell between its leaf and its clock pin, the one of port_delay_cells
+# that brings it nearest the mean, where the worst setup slack does not
+# fall below the touch margin or its value before. A register late against
+# the mean is only reported. The hold repair that follows mends the paths
+# into the register.
+set port_clock_window 0.35
+set port_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+proc register_clock_pin {name} {
+  foreach candidate [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $candidate is_register_clock]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+proc delay_early_port_clocks {} {
+  global port_clock_window port_delay_cells touch_setup_margin
+  set port_registers [port_path_registers]
+  set delayed 0
+  foreach {tree root} {compare clock_switch.cmp_test_mux.merge/Y fabric fab_test_mux.merge/Y} {
+    set pins {}
+    foreach name [dict keys [tree_registers $root]] {
+      if {![dict exists $port_registers $name]} {
+        continue
+      }
+      set pin [register_clock_pin $name]
+      if {$pin ne ""} {
+        dict set pins $name $pin
+      }
+    }
+    if {![dict size $pins]} {
+      continue
+    }
+    set sum 0.0
+    dict for {name pin} $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$sum / [dict size $pins]}]
+    puts [format "eco: %d port registers on the %s tree, mean clock arrival %.3f ns" [dict size $pins] $tree $mean]
+    dict for {name pin} $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival > $mean + $port_clock_window} {
+        puts [format "eco: port register %s clock at %.3f ns, late against the mean, left" $name $arrival]
+        continue
+      }
+      if {$arrival >= $mean - $port_clock_window} {
+        continue
+      }
+      set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+      set floor [expr {min($worst, $touch_setup_margin)}]
+      set best ""
+      set best_gap [expr {$mean - $arrival}]
+      set index 0
+      foreach master $port_delay_cells {
+        set buffer_name port_delay_${delayed}_$index
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [get_nets -of_objects $pin] \
+          -load_pins [list $pin] -buffer_name $buffer_name -net_name ${buffer_name}_net
+        set new_arrival [get_property $pin arrival_max_rise]
+        set new_worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+        puts [format "eco: port register %s behind a %s: clock %.3f to %.3f ns (mean %.3f), worst slack %.3f to %.3f ns" \
+          $name $master $arrival $new_arrival $mean $worst $new_worst]
+        undo_clock_buffer $name [get_property $pin lib_pin_name]
+        if {$new_worst >= $floor - 0.001 && abs($new_arrival - $mean) < $best_gap} {
+          set best $master
+          set best_gap [expr {abs($new_arrival - $mean)}]
+        }
+        incr index
+      }
+      if {$best ne ""} {
+        set buffer_name port_delay_$delayed
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$best] 0] -net [get_nets -of_objects $pin] \
+          -load_pins [list $pin] -buffer_name $buffer_name -net_name ${buffer_name}_net
+        puts [format "eco: port register %s behind a %s, kept: clock %.3f ns" $name $best [get_property $pin arrival_max_rise]]
+        incr delayed
+      } else {
+        puts "eco: port register $name left: no delay cell keeps the setup slack"
+      }
+    }
+  }
+  puts "eco: $delayed port register clocks delayed"
+}
+
 # Sessions, each a process of its own, in this order (mk/flow.mk):
 #   ECO_EXTRACT=5_route      parasitics of the routed block, ss and ff
 #   ECO_REPAIR=hold ECO_MODE=fast, slow, shift
@@ -505,9 +594,9 @@ proc delay_capture_clocks {margin} {
 #                            markers)
 #   ECO_EXTRACT=5_3_diodes   parasitics of that block
 #   ECO_REPAIR=touch ECO_MODE=fast, slow, shift
-#                            sizing, launch clocks, capture clock delay cells
-#                            and hold on them, the changed nets' wires taken
-#                            out
+#                            sizing, port register and capture clock delay
+#                            cells, launch clocks and hold on them, the
+#                            changed nets' wires taken out
 #   ECO_WIRES=1              buffers after the drivers at or near the
 #                            slew limit, and the nets whose wires slow
 #                            their far loads routed again on met3 and
@@ -1436,6 +1525,9 @@ if {[info exists ::env(ECO_REPAIR)]} {
       }
       repair_timing -setup -setup_margin $close_setup_margin -skip_buffer_removal \
         -skip_last_gasp -max_passes 50 -max_iterations 1000 -verbose
+    }
+    if {$phase eq "touch" && $mode eq "fast"} {
+      delay_early_port_clocks
     }
     if {$phase in {size touch} && $mode eq "fast"} {
       set margin [expr {$phase eq "size" ? $size_setup_margin : $touch_setup_margin}]
