@@ -42,7 +42,7 @@
             "plusargs": ["+test=workload +verilator+error+limit+1000",
                          "+test=sparse_first +verilator+error+limit+1000",
                          "+test=dense_bursts +seed=2 +verilator+error+limit+1000",
-                         "+test=late_mask_early_last,skip_store +verilator+error+limit+1000",
+                         "+test=late_mask_early_last,skip_store,skip_recover +verilator+error+limit+1000",
                          "+test=edge,log_address +verilator+error+limit+1000",
                          "+test=slverr,stream_behind +verilator+error+limit+1000",
                          "+test=overflow,first_beat +verilator+error+limit+1000",

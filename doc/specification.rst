@@ -243,7 +243,8 @@ miss never shifts later patterns.
   ``unload_last`` ends the pattern.
 - If the pattern queue is empty in the cycle in which the first beat of a
   pattern is sampled at the port, that pattern's beats are not compared until
-  its entry arrives, the pattern is failed and
+  four cycles after its entry arrives, since the prefetch then moves to the
+  pattern's current beat, the pattern is failed and
   ``seq_error`` is set. Its shift length is then taken from the late entry, so
   that later patterns stay aligned.
 - A PATTERN line whose pattern number differs from the count of patterns
@@ -258,8 +259,13 @@ also follow the EXPECT lines of the skipped beats in the stream, and the
 prefetch takes new words at one a cycle. After k skipped beats the next
 pattern's masks can be up to k cycles late, since the decompressor works
 through the skipped beats' groups at one a cycle and holds only a few masks
-ahead, and its pattern entry up to k - P cycles late. Beats that find no
-mask or no pattern entry become beat errors. While beats continue back to
+ahead, and its pattern entry up to k - P + 1 cycles late. The prefetch
+takes two cycles to read from a new position, so the two beats that follow
+the skip back to back find no word. Beats that find no word, mask or
+pattern entry become beat errors. A skip past the last word that the
+prefetch holds leaves its read position ahead of its writes, and every
+later beat then finds no word while beats continue back to back (with P
+of 510, a skip of 508 beats or more). While beats continue back to
 back, mask lead comes back only where a group serves more than one beat.
 With a group on every beat, every later beat is a beat error until up to k
 cycles without a beat have passed. This is a known limit of the design. A

@@ -1161,7 +1161,7 @@ module loggerhead_erc_tb;
         add_step("", 2, TOGGLE_RESETS, 1, 1, 0);
       end
       // tests that build their own programs
-      "log_address", "first_beat", "stream_behind", "skip_store":
+      "log_address", "first_beat", "stream_behind", "skip_store", "skip_recover":
         ;
       default:
         complain($sformatf("unknown test %s", test_name));
@@ -1745,10 +1745,8 @@ module loggerhead_erc_tb;
     end while (!(seq_ready && !seq_test_done));
   endtask
 
-  // dump of the loaded case, judged by its bursts from the log address and by
-  // its counters and records
-  task automatic dump_checked(string when);
-    int base_index = int'((case_words[6] - case_words[0]) >> 4);
+  // dump of the loaded case, judged by its bursts from the log address
+  task automatic dump_written(string when, output bit placed);
     logic [31:0] address = case_words[6];
     int covered = 0;
     int wrong = 0;
@@ -1780,7 +1778,16 @@ module loggerhead_erc_tb;
     if (covered != DUMP_LINES || memory.w_handshakes != DUMP_LINES)
       complain($sformatf("%s: dump bursts of %0d lines and %0d write beats, expected %0d of each",
                          when, covered, memory.w_handshakes, DUMP_LINES));
-    if (wrong != 0)
+    placed = wrong == 0;
+  endtask
+
+  // the same dump, judged also by its counters and records
+  task automatic dump_checked(string when);
+    int base_index = int'((case_words[6] - case_words[0]) >> 4);
+    int wrong = 0;
+    bit placed;
+    dump_written(when, placed);
+    if (!placed)
       return;
 
     for (int c = 0; c < 64; c++) begin
@@ -2160,6 +2167,173 @@ module loggerhead_erc_tb;
     memory_every_cycle();
   endtask
 
+  // an early unload_last with the next pattern right behind it, one beat a
+  // cycle. the masks are all zero and every seventh beat of the test fails
+  // one chain, so such a beat leaves its own record only when it is compared
+  // with its own word.
+  localparam int RECOVER_LAST = 10;
+  localparam int RECOVER_LENGTH = 1200;
+
+  // after k skipped beats the next pattern's entry can be k - P cycles late.
+  // the beats that went by are skipped once it is in, and that skip takes a
+  // few more cycles, which the slack allows for.
+  localparam int RECOVER_SLACK = 6;
+
+  logic [95:0] recover_records [$];
+  bit          recover_required [$];
+
+  task automatic recover_log(int first_length, int allowed);
+    int base_index = int'((case_words[6] - case_words[0]) >> 4);
+    logic [15:0] counters [0:63];
+    int next = 0;
+    int logged = 0;
+    int first_logged = -1;
+    int required = 0;
+    int missing = 0;
+    int first_missing = -1;
+    int wrong = 0;
+    bit ended = 0;
+    bit placed;
+
+    // expected records, those of pattern 1 ahead of the allowed beat optional
+    recover_records.delete();
+    recover_required.delete();
+    for (int beat = 0; beat <= RECOVER_LAST; beat++)
+      if (beat % 7 == 0) begin
+        recover_records.push_back({64'd1 << (beat % 64), 16'(beat), 16'd0});
+        recover_required.push_back(1'b1);
+      end
+    for (int i = 0; i < RECOVER_LENGTH; i++)
+      if ((first_length + i) % 7 == 0) begin
+        recover_records.push_back({64'd1 << ((first_length + i) % 64), 16'(i), 16'd1});
+        recover_required.push_back(i >= allowed);
+        required += int'(i >= allowed);
+      end
+
+    dump_written("dump", placed);
+    if (!placed)
+      return;
+    for (int c = 0; c < 64; c++)
+      counters[c] = 0;
+    for (int r = 0; r < 512; r++) begin
+      automatic int line = base_index + 8 + 3 * (r / 4);
+      automatic logic [383:0] group = {memory.lines[line + 2], memory.lines[line + 1], memory.lines[line]};
+      automatic logic [95:0] record = group[96 * (r % 4) +: 96];
+      if (record == 0) begin
+        ended = 1;
+        continue;
+      end
+      if (ended) begin
+        if (wrong++ < 4)
+          complain($sformatf("log record %0d is pattern %0d beat %0d fail vector %h after an empty row", r,
+                             record[15:0], record[31:16], record[95:32]));
+        continue;
+      end
+      while (next < recover_records.size() && recover_records[next] != record && !recover_required[next])
+        next++;
+      if (next < recover_records.size() && recover_records[next] == record) begin
+        for (int c = 0; c < 64; c++)
+          counters[c] += 16'(record[32 + c]);
+        if (record[15:0] == 16'd1) begin
+          logged++;
+          if (first_logged < 0)
+            first_logged = int'(record[31:16]);
+        end
+        next++;
+      end else if (wrong++ < 4) begin
+        complain($sformatf("log record %0d is pattern %0d beat %0d fail vector %h, expected %s", r, record[15:0],
+                           record[31:16], record[95:32], next >= recover_records.size() ? "an empty row"
+                           : $sformatf("pattern %0d beat %0d fail vector %h", recover_records[next][15:0],
+                                       recover_records[next][31:16], recover_records[next][95:32])));
+      end
+    end
+    if (logged == 0)
+      $display("%s: no record of pattern 1, every failing beat from beat %0d required", case_label, allowed);
+    else
+      $display("%s: %0d records of pattern 1 from beat %0d, every failing beat from beat %0d required", case_label,
+               logged, first_logged, allowed);
+
+    for (int i = next; i < recover_records.size(); i++)
+      if (recover_required[i]) begin
+        missing++;
+        if (first_missing < 0)
+          first_missing = i;
+      end
+    if (missing != 0 && wrong == 0)
+      complain($sformatf("%0d of the %0d failing beats of pattern 1 from beat %0d on not logged, the first at beat %0d, so they were not compared",
+                         missing, required, allowed, recover_records[first_missing][31:16]));
+
+    wrong = 0;
+    for (int c = 0; c < 64; c++)
+      if (memory.lines[base_index + c / 8][16 * (c % 8) +: 16] != counters[c]) begin
+        if (wrong++ < 2)
+          complain($sformatf("fail counter of chain %0d is %0d, expected %0d from the log", c,
+                             memory.lines[base_index + c / 8][16 * (c % 8) +: 16], counters[c]));
+      end
+  endtask
+
+  task automatic recover_trial(string rate, int lead, int first_length, real stall);
+    int beats = RECOVER_LAST + 1 + RECOVER_LENGTH;
+    int skipped = first_length - RECOVER_LAST - 1;
+    real saved_stall = stall_ns;
+    new_stream();
+    stream_enables = '1;
+    stream_lengths = '{first_length, RECOVER_LENGTH};
+    stream_last_at[0] = RECOVER_LAST;
+    stream_first_idle[0] = 0;
+    stream_first_idle[1] = 0;
+    close_masks();
+    build_stream_test($sformatf("skip of %0d beats at %s rate, M and P %0d%s", skipped, rate, lead,
+                                stall > 0.0 ? $sformatf(", read stall of %0.0f ns", stall) : ""), lead);
+    for (int entry = 0; entry < beats; entry++) begin
+      automatic int beat = entry <= RECOVER_LAST ? entry : first_length + entry - RECOVER_LAST - 1;
+      if (beat % 7 == 0)
+        beat_list[entry][beat % 64] = ~beat_list[entry][beat % 64];
+    end
+    pattern_list[0] = 32'd3;
+    pattern_list[1] = 32'd3;
+
+    start_built_test();
+    if (stall > 0.0) begin
+      stall_ns = stall;
+      stall_beat = beats_total + RECOVER_LAST + 1;
+      stall_armed = 1;
+    end
+    wait_ready_edge();
+    for (int entry = 0; entry < beats; entry++)
+      drive_beat(beat_list[entry]);
+    unload_idle();
+    check_test_end();
+    if (stall_armed)
+      complain($sformatf("the read stall of %0.0f ns was not applied", stall));
+    stall_armed = 0;
+    stall_ns = saved_stall;
+    recover_log(first_length, (skipped > lead ? skipped - lead : 0) + RECOVER_SLACK);
+  endtask
+
+  // the largest leads that the generator allows here are 510, which puts
+  // pattern 1's entry in before the first beat
+  task automatic recover_cases(string rate);
+    recover_trial(rate, 40, 300, 0.0);
+    recover_trial(rate, 510, 300, 0.0);
+    recover_trial(rate, 40, 301, 0.0);
+    recover_trial(rate, 510, 301, 0.0);
+  endtask
+
+  task automatic test_skip_recover();
+    memory_every_cycle();
+    recover_cases("fast");
+
+    // a read stall within the fabric stall budget, right after the skip
+    recover_trial("fast", 510, 300, 180.0);
+
+    rate_sel = 0;
+    wait_fab("rate_ack low for the slow rate", 400, "rate_ack", 1'b0);
+    recover_cases("slow");
+    rate_sel = 1;
+    wait_fab("rate_ack high after the slow rate", 400, "rate_ack", 1'b1);
+  endtask
+
   task automatic run_added_tests();
     bit fresh = step_case.size() == 0;
     foreach (test_list[i]) begin
@@ -2168,6 +2342,7 @@ module loggerhead_erc_tb;
         "first_beat": test_first_beat();
         "stream_behind": test_stream_behind();
         "skip_store": test_skip_store();
+        "skip_recover": test_skip_recover();
         default: begin
           if (i != 0)
             complain($sformatf("unknown test %s", test_list[i]));
