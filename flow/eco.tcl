@@ -497,8 +497,12 @@ proc delay_capture_clocks {margin} {
 # that brings it nearest the mean, where the worst setup slack does not
 # fall below the touch margin or its value before. A register late against
 # the mean is only reported. The hold repair that follows mends the paths
-# into the register.
-set port_clock_window 0.35
+# into the register. With a window of 0.35 ns on run 056's diode block
+# (trial 056b) sign-off read the compare tree's port registers within
+# 0.441 ns of its mean, from back.compare.beat_data_q[52], which the
+# session had read inside the window: the flow's mean was 5.219 ns and
+# sign-off's 5.131 ns. The window is therefore 0.3 ns.
+set port_clock_window 0.3
 set port_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 proc register_clock_pin {name} {
   foreach candidate [get_pins -of_objects [get_cells $name]] {
