@@ -58,7 +58,7 @@ module erc_compare_front (
   logic [63:0] take_table;
   logic [63:0] keep_old;
   logic [63:0] set_value;
-  logic [14:0] hold_length;
+  logic [14:0] hold_count;
   logic        run_valid;
   logic [63:0] run_mask;
   logic [15:0] run_low;
@@ -152,7 +152,7 @@ module erc_compare_front (
     .take_table      (take_table),
     .keep_old        (keep_old),
     .set_value       (set_value),
-    .hold_length     (hold_length)
+    .hold_count      (hold_count)
   );
 
   erc_mask_decompressor decompressor (
@@ -171,7 +171,7 @@ module erc_compare_front (
     .take_table         (take_table),
     .keep_old           (keep_old),
     .set_value          (set_value),
-    .hold_length        (hold_length),
+    .hold_count         (hold_count),
     .decode_take        (decode_take),
     .run_valid          (run_valid),
     .run_mask           (run_mask),

@@ -17,7 +17,7 @@ module erc_group_parser (
   output logic [63:0] take_table,
   output logic [63:0] keep_old,
   output logic [63:0] set_value,
-  output logic [14:0] hold_length
+  output logic [14:0] hold_count
 );
 
   localparam logic [1:0] OP_HOLD = 2'd0;
@@ -34,7 +34,7 @@ module erc_group_parser (
   logic        ready;
   logic [63:0] group_words;
   logic [3:0]  group_use;
-  logic [14:0] issue_length;
+  logic [14:0] issue_count;
 
   // codeword classes
   always_comb begin
@@ -95,12 +95,13 @@ module erc_group_parser (
     end
   end
 
-  // the hold length is formed here to keep the increment off the update stage
+  // the hold count as coded; the decompressor's run sum adds the group's
+  // own beat as its carry in, so no increment sits on this path
   always_comb begin
-    issue_length = 15'd1;
+    issue_count = 15'd0;
     for (int slot = 0; slot < 4; slot++) begin
       if (in_group[slot] && window_opcodes[2 * slot +: 2] == OP_HOLD) begin
-        issue_length = 15'(window[16 * slot +: 14]) + 15'd1;
+        issue_count = 15'(window[16 * slot +: 14]);
       end
     end
   end
@@ -123,7 +124,7 @@ module erc_group_parser (
       group_words <= window;
       group_use <= in_group;
       group_load <= issue_load;
-      hold_length <= issue_length;
+      hold_count <= issue_count;
     end
   end
 

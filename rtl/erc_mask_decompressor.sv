@@ -14,7 +14,7 @@ module erc_mask_decompressor (
   input  logic [63:0]  take_table,
   input  logic [63:0]  keep_old,
   input  logic [63:0]  set_value,
-  input  logic [14:0]  hold_length,
+  input  logic [14:0]  hold_count,
   output logic         decode_take,
   output logic         run_valid,
   output logic [63:0]  run_mask,
@@ -41,7 +41,7 @@ module erc_mask_decompressor (
   logic [63:0]  update_table;
   logic [63:0]  update_keep;
   logic [63:0]  update_value;
-  logic [14:0]  update_length;
+  logic [14:0]  update_count;
   logic [63:0]  table_hold;
   logic         update_go;
   logic         capture;
@@ -145,7 +145,7 @@ module erc_mask_decompressor (
       update_table <= take_table;
       update_keep <= keep_old;
       update_value <= set_value;
-      update_length <= hold_length;
+      update_count <= hold_count;
     end
   end
 
@@ -221,7 +221,7 @@ module erc_mask_decompressor (
     return result;
   endfunction
 
-  assign run_extended = prefix_sum({2'b00, run_low}, 18'(update_length), 1'b0);
+  assign run_extended = prefix_sum({2'b00, run_low}, 18'(update_count), 1'b1);
   assign run_skip = prefix_sum({2'b00, run_low}, ~18'(mask_skip_count), 1'b1);
   assign run_skip_new = prefix_sum(run_extended, ~18'(mask_skip_count), 1'b1);
   assign run_start = update_go ? run_extended : {2'b00, run_low};
