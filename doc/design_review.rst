@@ -233,7 +233,8 @@ Second review
        PATTERN lines wait behind the EXPECT lines of the skipped beats, which
        the prefetch takes at one word a cycle. After k skipped beats the next
        pattern's masks can be up to k cycles late and its pattern entry up to
-       k - P cycles late. With a group on every beat, every later beat is a
+       k - P + 1 cycles late, and the two beats that follow the skip back to
+       back find no word. With a group on every beat, every later beat is a
        beat error until up to k cycles without a beat have passed.
      - low
      - None. The skipped groups still update the mask state and must be
@@ -1484,14 +1485,13 @@ runs 053 to 055).
        global route's repair (+0.001 ns) and read -0.51 ns once in the
        ECO before its repairs.
      - medium
-     - Proposed, not applied: the parser registers the HOLD count as
-       coded and the decompressor adds the beat ahead of its
-       ``update_length`` register (the same value on the same edge); in
-       a clone the bench passes, a copy without the add fails all twelve
-       runs, and the parser's part falls to 0.78 ns. No proof of
-       equivalence was run.
-     - Sign-off check slack.
-     - open (record of run 056)
+     - aa90f6c: the parser registers the HOLD count as coded
+       (``hold_count``), and the decompressor's run sum takes the group's
+       own beat as its carry in. Run 058 had missed on this path by 1.31
+       ns after the global route's repair (records of runs 056 and 058).
+       No proof of equivalence was run.
+     - Bench, and sign-off check slack.
+     - fixed in the RTL; run 059 is its first layout
    * - X45
      - Found by run 056's diode session: its first round took 4 diodes on
        clock nets out again, the second round numbered 197 diodes again
@@ -1505,15 +1505,33 @@ runs 053 to 055).
        round 3: the second round's repair had named its diodes past the
        highest number, and they were renamed after their route.
      - The diode session's own route.
-     - open: the session with d70e985 had not ended at this row's commit
+     - fixed: run 056's diode session ran three rounds to no marker
+   * - X46
+     - Found by run 056's sign-off: port skew of clk_cmp 0.763 ns at ss
+       (limit 0.5 ns in fast mode, 0.75 ns in slow mode), from
+       ``back.compare.beat_last_q_reg`` alone, the one register behind a
+       clkbuf_1 branch under an early node of the new tree. No step of the
+       flow read the port registers' spread.
+     - high
+     - The fast touch session gives each port register more than
+       port_clock_window ahead of its tree's mean clock arrival a delay
+       cell before its clock pin. With 0.35 ns on run 056's diode block
+       (trial 056b, record of run 056) it took the register from 0.60 to
+       0.11 ns ahead of the flow's mean, with four fabric registers, and
+       sign-off's clocks check passed (clk_cmp 0.441 ns, clk_fab 0.290
+       ns at ss). Since sign-off read 0.441 ns on a register that the
+       session had read inside its window, the window is 0.3 ns.
+     - Sign-off's clocks check.
+     - fixed on trial 056b's layout; run 058 is the first full run with
+       the step
 
 Review of the RTL against the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Simulation of the RTL against the specification, the interface and the
-integration notes gave the findings T1 to T10. T1 to T6 changed the RTL or
-the program format, and the layout of run 056 is the first of the changed
-RTL (record of run 056).
+integration notes gave the findings T1 to T11. T1 to T6 and T10 changed
+the RTL or the program format. Run 056 is the layout of the RTL with T1 to
+T6, and run 058 the first with T10 as well.
 
 .. list-table::
    :header-rows: 1
@@ -1579,7 +1597,7 @@ RTL (record of run 056).
      - The stream parser holds a live EXPECT line for a cycle behind a
        dropped one, so the drop is counted before the next write. The
        assertion ``drop_spacing`` in the prefetch states it.
-     - Bench run ``late_mask_early_last,skip_store``.
+     - Bench run ``late_mask_early_last,skip_store,skip_recover``.
      - fixed, test
    * - T6
      - The program FIFO's head tags and ``m_axi_wdata`` loaded from FIFO
@@ -1628,7 +1646,23 @@ RTL (record of run 056).
        shift is a beat error, although the words are in the prefetch (290
        words held and 190 beat errors in the trace).
      - high
-     - None yet. It needs a change to the read port and a test of its own.
+     - While beats advance, the read port reads two words past the base
+       and marks the fetch as the next word, so a head that found no word
+       is loaded again two beats later (ccf3df8).
+     - Bench run ``late_mask_early_last,skip_store,skip_recover``: a skip of
+       289 beats into a back-to-back 1,200-beat pattern, at both rates,
+       with leads of 40 and 510 and a read stall after the skip. On the RTL
+       before the mend no failing beat of the second pattern is logged
+       (135 of 135 missing at leads of 40).
+     - fixed, test
+   * - T11
+     - Found by the ``skip_recover`` trials: after a read stall that starves
+       the prefetch, beats find no word until it holds three words ahead of
+       them. Six cycles without a beat brought the compare back after a
+       3,000 ns stall and five did not, before and after the T10 mend.
+     - low
+     - None. The stall budget of the integration notes keeps the prefetch
+       from starving in a steady shift.
      - No committed test.
      - open, listed
 
@@ -1662,7 +1696,14 @@ Bench runs
        mutant of the ring's second write index. Then ``skip_store``: a skip
        whose last dead EXPECT line is taken beside the first live one, with
        pattern 1's first beat 0 to 50 cycles after its PATTERN line is read.
-     - R4, T5
+       Then ``skip_recover``: a skip of 289 beats into a back-to-back
+       pattern of 1,200 beats with every seventh beat failing one chain, at
+       both rates, with leads of 40 and 510 and once with a 180 ns read
+       stall after the skip; every failing beat of the second pattern from
+       beat max(0, k - P) + 6 on must be logged and counted, which allows
+       one beat more than the four cycles after a late entry and four more
+       than the two beats after the skip that the specification gives.
+     - R4, T5, T10
    * - ``edge,log_address``
      - A program that ends at the top of memory and a log address of
        0x...0F80, eight lines below a 4 KB boundary. Then ``log_address``: a

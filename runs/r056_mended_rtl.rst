@@ -324,8 +324,123 @@ number and the third round renamed them after they were routed. From
 d70e985 the diodes are numbered again only in the first round, before
 any route of the process. No session before the diode session reads the
 changed lines, so the diode session and the sessions after it were
-started a third time on the last route's block with d70e985, and they had
-not ended at the commit of this record.
+started a third time on the last route's block with d70e985, and the
+hash of the ECO stage was written again by hand for the changed script.
+The session ran three rounds (542, 15 and 3 diodes), each routed to no
+marker, in 49 minutes.
+
+The touch sessions sized four clock nodes and branches up, delayed two
+capture clocks and changed 56 cells in fast mode and none in slow and
+shift mode. The wires session buffered 67 drivers, split 81 nets into
+288 groups, buffered 26 SRAM outputs and sent 118 nets to met3 and met4
+(1,331 cells changed). The touched route ended with no marker after
+6,254 at its first pass, and the touched diodes (52 on 26 nets) routed
+to no marker. The fill, final and sign-off steps then ran as make gives
+them.
+
+Sign-off
+--------
+
+The sign-off command gave ``SIGNOFF FAIL`` with 27 checks passing,
+clocks failed and electrical open (``runs/r056_signoff_excerpt.txt``):
+
+.. code-block:: text
+
+   fail port_skew/fast/ss_100C_1v60/clk_cmp: 0.76314 ns (at most 0.5), back.compare.beat_last_q_reg/CLK at 4.371, mean 5.135; 1 of 95 port registers over
+   fail port_skew/slow/ss_100C_1v60/clk_cmp: 0.76314 ns (at most 0.75), back.compare.beat_last_q_reg/CLK at 4.358, mean 5.121; 1 of 95 port registers over
+   fail slew/fast/ss_100C_1v60: 89 pins over; worst _30341_/B1 2.393 ns (at most 0.75), _30800_/B2 2.39 ns (at most 0.75)
+   fail capacitance/fast/ss_100C_1v60: 1 pins over; worst front.prefetch.store_low.macro/dout1[5] 32.32 fF (at most 27.56)
+
+.. table:: Run 056 against run 055 at sign-off
+
+   ===============================  ==================  ==================
+   Figure                           Run 055             Run 056
+   ===============================  ==================  ==================
+   Setup, fast mode (ss)            +0.075 ns           +0.017 ns
+   Setup, slow mode (ss)            +0.153 ns           +0.074 ns
+   Hold, worst (ff)                 +0.042 ns           +0.045 ns
+   Port skew, clk_cmp               passed              0.763 ns
+   Slew pins at ss, tt, ff          45, 3, 0            89, 19, 8
+   Capacitance pins at ss           2                   1
+   Cell area                        752,432 um2         779,426 um2
+   Utilization (sign-off)           52.8%               53.3%
+   Power, workload at tt            129.2 mW            128.8 mW
+   IR drop                          0.395%              0.391%
+   ===============================  ==================  ==================
+
+Antenna, routing, DRC, LVS, slack in every mode and corner, power, IR
+drop, gate simulation, equivalence and mutants pass. The worst fast-mode
+path runs from ``front.codeword_queue.distance[13]`` to
+``front.codeword_queue.bank_row[11]``, and the worst slow-mode path from
+``dump_fifo.read_index[3]`` to ``m_axi_wdata[1]``
+(``runs/r056_worst_paths.txt``).
+
+The port skew miss is one register. ``back.compare.beat_last_q_reg`` is
+the only register behind ``clk_cmp_branch_260``, a clkbuf_1 that the
+balance rounds had already stepped down, under ``clk_cmp_node_0110``,
+whose registers the new tree reaches about 0.5 ns before the others. No
+step of the flow looked at the port registers' spread, which the
+balance rounds had kept within the limit on every run before. From this
+record the fast touch session gives each port register more than
+port_clock_window ahead of its tree's mean a delay cell before its clock
+pin (the one that brings it nearest the mean, where the worst setup
+slack holds).
+
+Trial 056b ran that step on run 056's diode block, with a window of 0.35
+ns: the touch sessions and every session after them again in a build
+folder of their own whose earlier stages link to run 056's, at 4 threads
+against run 056's 8, then the final stage and the sign-off command's
+clocks, slack, electrical, antenna and routing checks alone. The fast
+touch session read the compare tree's 95 port registers at a mean of
+5.219 ns and gave ``back.compare.beat_last_q_reg`` (4.621 ns) a
+clkdlybuf4s25_1 (5.110 ns), and four ``m_axi_wdata`` registers of the
+fabric tree, 0.46 to 0.47 ns ahead of its mean of 3.391 ns, a clkbuf_1
+or clkdlybuf4s cell. The touched route and the touched diodes' route
+ended with no marker.
+
+.. table:: Trial 056b against run 056 at sign-off
+
+   =============================  ==================  ==================
+   Figure                         Run 056             Trial 056b
+   =============================  ==================  ==================
+   Port skew, clk_cmp (ss)        0.763 ns, failed    0.441 ns
+   Port skew, clk_fab (ss)        0.471 ns            0.290 ns
+   Setup, fast mode (ss)          +0.017 ns           +0.001 ns
+   Setup, slow mode (ss)          +0.074 ns           +0.112 ns
+   Hold, worst (ff)               +0.045 ns           +0.042 ns
+   Slew pins at ss, tt, ff        89, 19, 8           90, 21, 9
+   Capacitance pins at ss         1                   2
+   =============================  ==================  ==================
+
+Clocks, slack, antenna and routing pass in the trial, and electrical stays
+open. Its worst compare-tree port register,
+``back.compare.beat_data_q[52]``, read 0.441 ns ahead of sign-off's mean
+of 5.131 ns, where the session, with a mean 0.09 ns later, had read it
+inside its window, so from this record the window is 0.3 ns. The trial's
+fast-mode setup of +0.001 ns comes from the touch and wires sessions at 4
+threads, not from a delay cell: the path from ``beat_last_q_reg`` had
+0.85 ns of slack. The trial is not a run of main: it ran no DRC, LVS,
+power or own check, and its layout is of the RTL before the read-port
+mend.
+
+Six of the slew pins over 2 ns hang on one net, ``net11098``: a
+clkbuf_16 inserted by the electrical repair (``wire11099``) drives six
+a22oi inputs 700 um away and a buffer beside it, with 0.48 pF of wire,
+so the route runs far longer than the pins' spread. Those loads lie at x
+1,480 to 1,570 um, y 925 to 1,045 um, east of ``front.prefetch.store_high``.
+The other pins hang on buffer-tree and wire nets across the congested
+region between ``front.prefetch.store_high`` and
+``front.decompressor.table_high`` and on SRAM address pins. The wires
+session left 55 nets near the limit for their setup slack or their
+length. These were read and not worked on.
+
+The own checks: views, views-check (955 port checks), flow-slack,
+utilization, xcheck, scan-flush and rate-switch pass. The clock-tree
+check fails as on every run (clk_cmp 4.394 to 6.038 ns at ss, skew 1.644
+ns; run 055: 3.97 to 5.57 ns, 1.59 ns), and the check of the tree stage
+too. The rate switch with SDF delays fails on duty-cycle distortion
+alone: steady clk_pll pulses leave 5.989 ns low pulses at
+``clk_cmp_out`` at ss and 5.981 ns at ff (run 055: 5.980 and 5.973 ns).
 
 What was run and what was not
 -----------------------------
@@ -334,10 +449,10 @@ The bench, coverage and mutants of the current RTL ran in CI (``make ci``
 on b69ecab, 392 s). The four-state check passes on the RTL. The zero-delay
 rate switch passes on run 056's synthesized netlist (shortest pulse
 6.000 ns, 60 switches and 20 PLL stops), and the scan flush on its placed
-netlist (16 chains, 11,171 registers, 1,898 cycles). The own clock-tree
-check on the tree stage fails, as on every run since run 016 (above).
+netlist (16 chains, 11,171 registers, 1,898 cycles). The sign-off command
+and every own check ran on run 056's final layout (above). Run 057 ran no
+check beyond its stage reports.
 
-The run has not reached the touch and wires sessions, the final stage, the
-sign-off command or the own checks on a routed layout, and none of them
-has been run on the current RTL. Run 057 ran no check beyond its stage
-reports.
+Run 056's RTL lacks the prefetch read-port mend (design review T10),
+which changes the netlist, so its sign-off figures do not belong to the
+current RTL.

@@ -70,8 +70,10 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    053   r053_groups               sign-off      +0.076    0.00        +0.032    281       0        52.7%, 751,478 um2 cells
    054   r053_groups               sign-off      +0.081    0.00        +0.032    281       0        52.8%, 752,444 um2 cells
    055   r053_groups               sign-off      +0.075    0.00        +0.042    281       0        52.8%, 752,432 um2 cells
-   056   r056_mended_rtl           ECO           +0.007    0.00        n/a       579       0        36,213 cells, running
+   056   r056_mended_rtl           sign-off      +0.017    0.00        +0.045    579       0        53.3%, 779,426 um2 cells
    057   r056_mended_rtl           global route  -0.75     -5.16       n/a       216       not run  36,323 cells, trial
+   058   r058_read_port            ECO           -1.42     -7.55       n/a       361       32       36,173 cells, stopped
+   059   r058_read_port            synthesis     n/a       n/a         n/a       n/a       n/a      running
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -121,14 +123,17 @@ Runs 053 to 055 carry run 052's diode block (run 053 its touch sessions
 too) and run the ECO sessions after it again; their DRC figure is the
 touched diodes' route, and their hold the worst of every mode and
 corner.
-Run 056 builds every stage again from synthesis, on the mended RTL. It
-was stopped in the ECO and resumed, and its diode session was running at
-this row's commit; its slack is the third repair's fast-mode report in
-its session, and its DRC figure that of the diode session's second
-round's route (the last route before it had 57 markers).
+Run 056 builds every stage again from synthesis, on the RTL before the
+prefetch read-port mend. It was stopped in the ECO and resumed on the
+same build folder; its DRC figure is the touched diodes' route, and its
+hold the worst of every mode and corner.
 Run 057 is a trial taken to the global route with 4 threads, with the
 registered drop test and tree trial B of the record of run 056, neither
 of them on main.
+Run 058 builds every stage from synthesis with the read-port mend and was
+stopped in the ECO's antenna rounds; its slack is the ECO's first repair
+in fast mode, and its DRC figure the detailed route stage's. Run 059 adds
+the hold count as coded and was running at this table's commit.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four

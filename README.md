@@ -12,93 +12,102 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 055 (the tool's picture of its
+The picture shows the routed block of run 056 (the tool's picture of its
 `build/flow/6_final.odb`, made with `flow/image.tcl` as `make routed-image`
 makes it; `doc/images/routed.png` is the large one): the log macros 200 um
 below the north edge with the AXI pin field above their west end, the
 prefetch pair west of the mask tables, the mask tables at the south-east
 and the PLL keep-out at the south-west corner. `doc/images/units.png` shows
-run 025's placed cells coloured by unit (`make image`), which runs 027 to
-055 carried over unchanged; the floorplan of runs 016 to 055 is the same,
-with the die 5.98 um wider from run 022 on.
+run 025's placed cells coloured by unit (`make image`); the floorplan of
+runs 016 to 058 is the same, with the die 5.98 um wider from run 022 on.
 
 ## Status
 
 The RTL was frozen (see the specification, RTL freeze) and has since taken
-nine changes, each with the report that called for it in its commit: write
-stages in the codeword queue and the program FIFO, the stream's end one
-cycle later, the codeword queue's room as a register and the pattern queue
-as a ring (record of runs 022 to 026, design review X10), and five that
-simulation against the documents called for (design review T1, T2 and T4
-to T6): the held log address, `seq_ready` held until the first beat's
+eleven changes, each with the report that called for it in its commit:
+write stages in the codeword queue and the program FIFO, the stream's end
+one cycle later, the codeword queue's room as a register and the pattern
+queue as a ring (record of runs 022 to 026, design review X10), six that
+simulation against the documents called for (design review T1, T2, T4 to
+T6 and T10): the held log address, `seq_ready` held until the first beat's
 word, mask and entry are at the compare stage, the stream dropped at a
-normal end, a live EXPECT line held for a cycle behind a dropped one, and
-the FIFO tags and AXI write data taken only from full entries. The program
-format gives PATTERN lines a lead of their own and MASK lines a lead of at
-least six beats (T3). The outline follows the synthesized area: 2744.36 x
+normal end, a live EXPECT line held for a cycle behind a dropped one, the
+FIFO tags and AXI write data taken only from full entries, and the
+prefetch's read port reading two words past its base while beats advance.
+The eleventh registers the HOLD count as coded and adds the group's own
+beat as the run sum's carry in, for timing (X44, records of runs 056 and
+058). The program format
+gives PATTERN lines a lead of their own and MASK lines a lead of at least
+six beats (T3). The outline follows the synthesized area: 2744.36 x
 1832.40 um (5,028,765 um2) at 46.1% utilization. The RTL, its testbench,
-the reference model, the three-mode constraints and the flow to GDS are in
-place, and continuous integration passes.
+the reference model, the three-mode constraints and the flow to GDS are
+in place, and continuous integration passes.
 
-Run 056 is the first layout of the current RTL: `make signoff
-NUM_THREADS=8 SIGNOFF_RECORD=1` in a clean clone of 2102bb4, every stage
-built again from synthesis, its ECO resumed by hand on the same build
-folder after it had been stopped (record of run 056). Its route after the
-second repair fell back to a fresh global route and routed clean, the
-third repair left fast-mode setup at +0.007 ns in its session, and the
-last route ended with 57 markers, 56 of them on one net at the
-north-west corner of `front.decompressor.table_high`, which the diode
-session's first round cleared. That session stopped twice on a diode
-renamed after a route (design review X45). From d70e985 the diodes are
-numbered again only before the session's first route, and the diode
-session and the sessions after it were started again with it; they had
-not ended at the commit of this status. The current RTL therefore has no
-sign-off figure, and none below belongs to it.
+The current RTL has no sign-off figure yet. Run 059, its first layout, is
+`make signoff NUM_THREADS=8 SIGNOFF_RECORD=1` in a clean clone of aa90f6c,
+every stage built again from synthesis, and was running at the commit of
+this status. Run 058, the read-port mend alone, gave the compare trunk the
+specification's three inverters, a global route overflow of 361 and five
+shift-mode hold cells, but missed fast-mode setup by 1.31 ns after the
+global route's repair on the HOLD count's add, and was stopped in its ECO
+(record of runs 058 and 059).
+
+Run 056 is the layout of the RTL before the read-port mend (2102bb4, with
+the ECO script of d70e985; record of run 056). Its ECO was stopped once
+and resumed by hand on the same build folder. The sign-off command gives
+SIGNOFF FAIL on it with 27 checks passing (`runs/r056_signoff_excerpt.txt`):
+
+- Clocks fail on port skew alone: `back.compare.beat_last_q_reg`, the one
+  register behind a clkbuf_1 branch under an early node of the compare
+  tree, reaches its clock 0.763 ns before the mean of the 95 compare-tree
+  port registers at ss (limit 0.5 ns in fast mode, 0.75 ns in slow mode).
+  The fast touch session now puts a delay cell before the clock pin of
+  each port register more than 0.3 ns ahead of its tree's mean (design
+  review X46). With 0.35 ns on run 056's diode block (trial 056b, record
+  of run 056) it took that register from 0.60 to 0.11 ns ahead of the
+  mean, and sign-off's clocks check passed there (0.441 ns).
+- Electrical is open (`signoff/pending`): 89 slew pins at ss, 19 at tt and
+  8 at ff, the worst 2.393 ns on six inputs of one net of the electrical
+  repair with 0.48 pF of wire, and one SRAM output over its capacitance
+  limit at every corner.
+- Setup is met in every mode: fast mode by 17 ps (+0.017 ns, from
+  `front.codeword_queue.distance[13]` to `front.codeword_queue.bank_row[11]`),
+  slow mode by 0.074 ns; hold is met in every mode at every corner
+  (+0.045 ns). No net breaks an antenna rule, and routing, DRC and LVS are
+  clean.
+
+Of the own checks on run 056's final layout and netlist, the views, the
+views check in all three modes (955 port checks), the flow's slack per
+mode (equal to sign-off's), utilization (55.10%), the four-state X check,
+the scan flush and the zero-delay rate switch pass. The clock-tree check
+fails on the routed layout (clk_cmp 4.394 to 6.038 ns, skew 1.644 ns at
+ss) and at the tree stage. The rate switch with SDF delays fails on
+duty-cycle distortion alone: steady `clk_pll` pulses leave 5.989 ns low
+pulses at `clk_cmp_out` at ss and 5.981 ns at ff, and the switch cuts no
+pulse. The block is **not signed off**.
 
 The compare tree of run 056 ends 0.50 ns later than run 027's, because
 the root's cut flipped on the new placement and its 2,572 um trunk took
 five inverters where the specification gives three (X42), so shift-mode
-hold took 1,572 delay cells. Two fast-mode paths have proposed RTL
-changes, tried in a clone and not applied (X43, X44). A trial to the
+hold took 1,572 delay cells. The fast-mode path from
+`front.prefetch.dropped` has a proposed RTL change, tried in a clone and
+not applied (X43). A trial to the
 global route (run 057) overflowed by 216 against run 056's 579, but its
 tree trial put 1.69 ns of skew on a path between the codeword queue and
-the group parser.
+the group parser. The ECO's last route of run 056 ended with 57 markers,
+56 of them on one net at the north-west corner of
+`front.decompressor.table_high`, the global route's worst congestion,
+which the diode session's first round cleared. That session had stopped
+twice on a diode renamed after a route, and from d70e985 the diodes are
+numbered again only before its first route (X45).
 
-Run 055 is the last layout that reached sign-off, and it is a layout of
-the RTL before those five changes (6d094bd), so its figures in this section
-and in the table below describe that netlist, not the RTL on main. It is
-`make signoff NUM_THREADS=8
-SIGNOFF_RECORD=1` in a clone of 6d094bd, its stages up to the detailed
-route carried over by content hash (run 027's, the same inputs), its
-ECO's sessions up to the diodes' block carried over from run 052 (runs
-049, 042 and 045, the same sessions), and its touch, wires, touched,
-touched diodes and fill sessions run with the recipe's commands; its own
-checks were run side by side after `make signoff` had been stopped once
-the sign-off command had reported (record of runs 053 to 055). Against
-run 052 the wires session splits the far pins of each long buffer-tree
-net into groups of at most 250 um behind buffers, a trunk that still
-spans 300 um once more into groups of at most 500 um (73ab404, dea7093;
-design review X38), buffers the SRAM outputs within 90% of their
-capacitance limit where every mode keeps 0.5 ns of setup slack (X39)
-and each driver at 1.0 ns of slew or slower (X40), and the fast touch
-session sizes up the clock tree nodes and branches over the slew limit
-ahead of its repairs (6d094bd, X41). Against run 049 the ECO adds the
-wires session after the touch sessions (d355954, X34 to X36): a buffer
-after each driver at or near the slew limit where every mode keeps 0.5
-ns of setup slack through it, and the nets whose wire slows their far
-loads routed again in the clock layer range (met3 and met4) where every
-mode keeps 0.5 ns of setup and 0.15 ns of hold slack; the touched route
-then routes them among the kept wires, and diodes on the nets that route
-breaks a ratio on follow in a session of their own (45aedb6, 21f026f;
-X37). Against run 042 the ECO puts diodes
-on the nets over an antenna ratio after the last route and routes them
-among its wires, which stay (b84a75c, X30), gives clock nets no diode
-(5ad3357), and then repairs once more on that block's extraction in touch
-sessions whose changed nets are routed among the kept wires (d2db832,
-ac3dca2, a8824a1; X31, X32). A buf_8 beside `fab_alive_at_cmp_reg` in
-the second repair (0353052, run 046) changed the last route's course,
-which ended with 6 markers and fell back to a fresh global route; it is
-not on main (X33).
+Run 055 (6d094bd, the RTL before T1 to T6 and T10) was the last layout
+before: SIGNOFF OPEN with 29 checks passing and electrical open (45 slew
+pins and 2 capacitance pins at ss), setup +0.075 ns in fast mode and hold
++0.042 ns (`runs/r055_signoff_excerpt.txt`, record of runs 053 to 055).
+The ECO steps that it brought in, from diodes routed among the last
+route's wires to the wires session's load groups, are in design review
+X30 to X41.
 
 The flow's fallback after a route from the kept guides that ends with
 markers is a fresh global route with the route stage's settings alone
@@ -108,73 +117,43 @@ markers is a fresh global route with the route stage's settings alone
 the kept guides (they change the router's order of passes, X24), and one
 antenna round after the last route (run 038: 314 markers at pass 17, X25).
 
-The sign-off command gives SIGNOFF OPEN with 29 checks passing on run 055
-within `make signoff` (`runs/r055_signoff_excerpt.txt`). Electrical
-stands in `signoff/pending`.
-
-Setup is met in every mode: fast mode by 75 ps (+0.075 ns, from
-`fab_alive_at_cmp` to `front.decompressor.run_low[15]`; run 052: +0.080
-ns), slow mode by 0.153 ns; hold is met in every mode at every corner
-(+0.042 ns). No net breaks an antenna rule. Routing, DRC and LVS are
-clean. The clocks check passes (140.4 ps of clock pin slew at tt at
-most). Sign-off's electrical check finds 45 slew pins at ss (run 052:
-149, run 049: 330), 3 at tt and none at ff, and 2 capacitance pins at ss
-(13), 1 at tt and none at ff, both SRAM outputs that the setup guard
-leaves unbuffered. Of the 45, 19 hang on `clk_cmp_node_0011_net`, whose
-clkinv_16 has no bigger size, 10 on drivers left for their setup slack,
-12 on long nets that the wires session split or routed again, and 4 on
-other nets with one pin each (record of runs 053 to 055).
-
-Of the own checks on the final layout and netlist, the views, the views
-check in all three modes, the flow's slack per mode (equal to sign-off's),
-utilization (54.53%), the four-state X check, the scan flush (on the
-placed netlist) and the zero-delay rate switch pass; they were run side by
-side after `make signoff` had been stopped once the sign-off command had
-reported (record of runs 053 to 055). The clock-tree check fails on the
-routed layout (clk_cmp 3.97 to 5.57 ns, skew 1.59 ns at ss) and at the
-tree stage (4.11 to 4.85 ns, 0.74 ns). The rate switch with SDF delays
-fails on duty-cycle distortion alone: the switch itself cuts no pulse
-(shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff), and steady `clk_pll`
-pulses leave 5.980 ns low pulses at `clk_cmp_out` at ss and 5.973 ns at ff
-(run 052: 5.984 and 5.977 ns). The block is
-**not signed off**.
-
 The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-The layout figures are run 055's, a layout of the RTL before the five
-changes named under Status. The bench, coverage, mutant and synthesis
-figures are those of the current RTL, from `make ci` (the test command below) on b69ecab.
+The layout figures are run 056's, a layout of the RTL before the read-port
+mend named under Status. The bench, coverage and mutant figures are from
+`make ci` (the test command below) on b69ecab, the RTL before that mend;
+the cell count is the current RTL's.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
 | Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | `make ci` on b69ecab, bench run workload |
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on b69ecab, every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on b69ecab, bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells, on run 055's final netlist and on run 056's synthesized netlist of the current RTL (60 switches, 20 PLL stops); with SDF delays see the next row | 055 (6d094bd) and 056 (2102bb4), `make rate-switch` |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.980 ns low at `clk_cmp_out` and 5.993 ns high at the test mux at ss (6.000 ns at the switch), 5.973 ns low at `clk_cmp_out` and 5.987 ns low at the switch and the test mux at ff, from duty-cycle distortion, against 6.0 ns (run 052: 5.984 and 5.977 ns, run 042: 5.982 and 5.976 ns at `clk_cmp_out`) | 055 (6d094bd), `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 953, 953 and 956 port checks of the fast, slow and shift models compared, all within their window | 055 (6d094bd), `make views-check` |
-| Cell count | about 35,000 | 36,213 at synthesis, FIFO_DEPTH 16 (run 055's RTL: 36,224) | 056 (2102bb4) |
-| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 52.8% final by sign-off, 54.53% (53.54% without taps) of the core less the keep-out by the own count | 055 (6d094bd) |
-| Setup, fast, 5% OCV | 0 | +0.075 ns at ss (`fab_alive_at_cmp` to `front.decompressor.run_low[15]`; run 052: +0.080 ns, run 049: +0.061 ns, run 042: +0.017 ns, run 044 with the diodes alone: -0.020 ns); extracted | 055 (6d094bd) |
-| Setup, slow | 0 | met at ss (+0.153 ns); extracted | 055 (6d094bd) |
-| Setup, shift | 0 | met at ss | 055 (6d094bd) |
-| Hold, every mode | 0 | met in every mode at every corner (worst +0.042 ns, shift mode at ff); extracted | 055 (6d094bd) |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 056's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 056 (2102bb4), `make rate-switch` |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.989 ns low at `clk_cmp_out` and 5.996 ns high at the test mux at ss (5.999 ns low at the switch), 5.981 ns low at `clk_cmp_out` and 5.987 ns low at the switch at ff, from duty-cycle distortion, against 6.0 ns (run 055: 5.980 and 5.973 ns at `clk_cmp_out`) | 056 (2102bb4), `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 955 port checks of each of the fast, slow and shift models compared, all within their window | 056 (2102bb4), `make views-check` |
+| Cell count | about 35,000 | 35,959 at synthesis, FIFO_DEPTH 16 (run 058's RTL: 36,173, run 056's: 36,213) | 059 (aa90f6c) |
+| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 53.3% final by sign-off, 55.10% (54.11% without taps) of the core less the keep-out by the own count | 056 (2102bb4) |
+| Setup, fast, 5% OCV | 0 | +0.017 ns at ss (`front.codeword_queue.distance[13]` to `front.codeword_queue.bank_row[11]`; run 055: +0.075 ns); extracted | 056 (2102bb4) |
+| Setup, slow | 0 | met at ss (+0.074 ns); extracted | 056 (2102bb4) |
+| Setup, shift | 0 | met at ss (+4.81 ns) | 056 (2102bb4) |
+| Hold, every mode | 0 | met in every mode at every corner (worst +0.045 ns at ff); extracted | 056 (2102bb4) |
 | Line and branch coverage | 90% each | 99.5%, 97.9% | `make ci` on b69ecab |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (2 more proved equivalent) | `make ci` on b69ecab |
 | Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, each shifting one bit a register, on the placed netlist (`3_place`), where the chains are stitched: 11,171 registers (1,898 cycles) for the current RTL, 11,138 (1,882) for run 055's | 056 (2102bb4) and 055 (6d094bd), `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 3.97 to 5.57 ns, skew 1.59 ns at ss (2.32 to 3.25 ns, 0.92 ns at tt; 1.64 to 2.29 ns, 0.65 ns at ff), routed, extracted | 055 (6d094bd), `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.83 to 3.54 ns, skew 0.71 ns at ss (1.64 to 2.05 ns, 0.41 ns at tt; 1.15 to 1.44 ns, 0.29 ns at ff), routed, extracted | 055 (6d094bd), `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.326 ns clk_cmp, 0.245 ns clk_fab at ss in fast and slow mode; 0.377 ns scan_clk in shift (limit 1.5 ns) | 055 (6d094bd), sign-off clocks |
-| Clock pin slew at tt | 150 ps | 140.4 ps at most (`dump_fifo.read_toggle_sync.stage1_q[8]`); run 034: 152.2 ps behind `clk_fab_leaf_30`, which the third repair now gives a clkbuf_16 | 055 (6d094bd), sign-off clocks |
-| Global route overflow | 0 | 281 after the clock tree and the repair sessions (run 027's global route, carried over) | 055 (6d094bd) |
-| Detailed route markers | 0 | 0 after the detailed route stage's last pass (run 027's); the ECO's two antenna rounds ended with 16 markers on one net each, and its route after the second repair, its last route, the diodes' three routes, the touched route and the touched diodes' two routes, all among kept guides or wires, with none | 055 (6d094bd) |
-| Static IR drop | 3% per rail | 0.395% (7.10 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 055 (6d094bd), sign-off ir |
-| Power, sustained workload | n/a | 129.2 mW at tt (SRAMs 61.5 mW from their Liberty, an estimate) | 055 (6d094bd), sign-off power |
-| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 055 (6d094bd) |
-| Antennas | clean | clean: no net over a ratio, after 483 diodes in three rounds on the last route, and 118 on the 29 nets that the touched route broke a ratio on and 3 on 3 more in a second round (run 042: 231 nets) | 055 (6d094bd), sign-off antenna |
-| Electrical | slew 0.75 ns, Liberty capacitance limits | 45 slew pins and 2 capacitance pins over at ss, 3 and 1 at tt, none at ff; the capacitance pins are SRAM outputs that the setup guard leaves (run 052: 149 and 13, run 049: 330 and 9, run 034: 758 and 12 at ss) | 055 (6d094bd), sign-off electrical |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.394 to 6.038 ns, skew 1.644 ns at ss (2.586 to 3.599 ns, 1.013 ns at tt; 1.829 to 2.585 ns, 0.757 ns at ff), routed, extracted | 056 (2102bb4), `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.719 to 3.796 ns, skew 1.077 ns at ss (1.574 to 2.239 ns, 0.665 ns at tt; 1.099 to 1.590 ns, 0.490 ns at ff), routed, extracted | 056 (2102bb4), `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.763 ns clk_cmp at ss in fast and slow mode (`back.compare.beat_last_q_reg`, missed), 0.471 ns clk_fab; 0.710 ns scan_clk in shift (limit 1.5 ns) | 056 (2102bb4), sign-off clocks |
+| Clock pin slew at tt | 150 ps | 137.8 ps at most (`dump_fifo.slot[13].word[50]`) | 056 (2102bb4), sign-off clocks |
+| Global route overflow | 0 | 579 after the clock tree and the repair sessions (run 027: 281) | 056 (2102bb4) |
+| Detailed route markers | 0 | 15 after the detailed route stage's last pass; the ECO's last route from the kept guides ended with 57 and the diodes' three routes, the touched route and the touched diodes' route, all among kept wires, with none | 056 (2102bb4) |
+| Static IR drop | 3% per rail | 0.391% (7.04 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 056 (2102bb4), sign-off ir |
+| Power, sustained workload | n/a | 128.8 mW at tt (SRAMs 61.4 mW from their Liberty, an estimate) | 056 (2102bb4), sign-off power |
+| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 056 (2102bb4) |
+| Antennas | clean | clean: no net over a ratio, after 560 diodes in three rounds on the last route and 52 on the 26 nets that the touched route broke a ratio on | 056 (2102bb4), sign-off antenna |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 89 slew pins over at ss, 19 at tt, 8 at ff, and 1 capacitance pin (an SRAM output) at every corner (run 055: 45 and 2 at ss) | 056 (2102bb4), sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
@@ -183,6 +162,7 @@ clone by content hash (record of runs 027 and 028), and runs 031 to 055
 their stages up to the detailed route from run 027's (records of runs 029
 to 031, of run 032, of runs 033 to 035, of runs 036 to 039, of runs 040
 to 043, of runs 044 to 049, of runs 050 to 052 and of runs 053 to 055).
+Runs 056 and 058 build every stage from synthesis.
 
 ## Tools
 
@@ -260,15 +240,22 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   FIFO's `read_valid` mutant lets one line written before a compare reset go
   out with WSTRB ones, which the specification does not forbid.
 - After an early `unload_last` of k beats, the next pattern's masks can be
-  up to k cycles late and its pattern entry up to k - P cycles late
+  up to k cycles late and its pattern entry up to k - P + 1 cycles late, and
+  the two beats that follow the skip back to back find no word
   (specification, Beat alignment). With a group on every beat, every later
-  beat is then a beat error until up to k cycles without a beat have passed.
-  A sequencer that waits k cycles avoids it.
-- After a skip, or a beat whose expected word has not arrived, the
-  prefetch shows no valid word again until a cycle without a beat, so
-  every later beat of a back-to-back shift is a beat error although its
-  word is in the prefetch (design review T10). It is not mended, and no
-  test covers it.
+  beat is then a beat error until up to k cycles without a beat have passed,
+  and so is every beat after a skip past the last word that the prefetch
+  holds. A sequencer that waits k cycles avoids it. The bound k - P + 1 and
+  the four cycles after a late entry are measured in the bench
+  (`skip_recover`, k = 289 and P = 40), not derived.
+- Once the fabric has starved the prefetch, beats continue to find no word
+  until the prefetch holds three words ahead of them: a word written in one
+  cycle is read in the next, and while beats advance the read port reads
+  two words past the head. In the bench, after a 3,000 ns read stall, six
+  cycles without a beat brought the compare back and five did not, on the
+  RTL before and after the read-port mend (design review T11). Words that
+  are held but not yet readable are thereby lost, which the first rule of
+  the specification's Beat alignment does not allow for.
 - The clk_osc activity detector assumes clk_pll is either near its rate or
   stopped. A PLL slowing below about 20 MHz could be cut as if stopped. A
   clk_pll that stops while it drives clk_cmp and runs again about eight
