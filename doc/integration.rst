@@ -419,7 +419,9 @@ changes only while ``scan_clk`` is low after the last shift cycle.
    ===============  =====  ===========================================================
    ``test_mode``    1      ``scan_clk`` clocks every flop, the clock switch's own
                            flops included, and both switch enables are held low. Each
-                           reset synchronizer's output is replaced by its reset pin.
+                           reset synchronizer's output is replaced by its reset pin,
+                           and the activity detector does not clear the PLL side, so
+                           bits shifted through the switch's flops are kept.
    ``scan_en``      1      The chains shift. The clock gates' test enable is also on
                            and gated flops shift too.
    ===============  =====  ===========================================================

@@ -122,15 +122,15 @@ The design is one level, so flat timing across a hierarchy does not apply.
 ## Targets and results
 
 The layout figures are run 056's, a layout of the RTL before the read-port
-mend named under Status. The bench, coverage and mutant figures are from
-`make ci` (the test command below) on b69ecab, the RTL before that mend;
-the cell count is the current RTL's.
+mend and the HOLD count change named under Status. The bench, coverage,
+mutant and cell count figures are the current RTL's, the first four from
+`make ci` (the test command below) on d5c98f0.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | `make ci` on b69ecab, bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on b69ecab, every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on b69ecab, bench run rates |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | `make ci` on d5c98f0, bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on d5c98f0, every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on d5c98f0, bench run rates |
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 056's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 056 (2102bb4), `make rate-switch` |
 | Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.989 ns low at `clk_cmp_out` and 5.996 ns high at the test mux at ss (5.999 ns low at the switch), 5.981 ns low at `clk_cmp_out` and 5.987 ns low at the switch at ff, from duty-cycle distortion, against 6.0 ns (run 055: 5.980 and 5.973 ns at `clk_cmp_out`) | 056 (2102bb4), `make rate-switch-sdf` |
 | Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 955 port checks of each of the fast, slow and shift models compared, all within their window | 056 (2102bb4), `make views-check` |
@@ -140,8 +140,8 @@ the cell count is the current RTL's.
 | Setup, slow | 0 | met at ss (+0.074 ns); extracted | 056 (2102bb4) |
 | Setup, shift | 0 | met at ss (+4.81 ns) | 056 (2102bb4) |
 | Hold, every mode | 0 | met in every mode at every corner (worst +0.045 ns at ff); extracted | 056 (2102bb4) |
-| Line and branch coverage | 90% each | 99.5%, 97.9% | `make ci` on b69ecab |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (2 more proved equivalent) | `make ci` on b69ecab |
+| Line and branch coverage | 90% each | 99.5%, 97.9% | `make ci` on d5c98f0 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 in control (1 more) | `make ci` on d5c98f0 |
 | Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, each shifting one bit a register, on the placed netlist (`3_place`), where the chains are stitched: 11,171 registers (1,898 cycles) for the current RTL, 11,138 (1,882) for run 055's | 056 (2102bb4) and 055 (6d094bd), `make scan-flush` |
 | clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.394 to 6.038 ns, skew 1.644 ns at ss (2.586 to 3.599 ns, 1.013 ns at tt; 1.829 to 2.585 ns, 0.757 ns at ff), routed, extracted | 056 (2102bb4), `make clock-tree` |
 | clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.719 to 3.796 ns, skew 1.077 ns at ss (1.574 to 2.239 ns, 0.665 ns at tt; 1.099 to 1.590 ns, 0.490 ns at ff), routed, extracted | 056 (2102bb4), `make clock-tree` |
@@ -231,14 +231,18 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
 - OpenSTA takes a maximum transition only on ports, clocks and the design, so
   the SRAM address and mask pins are held by the SDC's design-wide limit
   under `[[timing.macro_pin]]`, not by a limit on those pins.
-- Five mutants survive the bench. None of them was proved equivalent. Two
-  lost resets (`dump_sync.source_toggle`, `back.control.running_q`) are also
-  cleared by the other domain's synchronized reset on the first clock edge
-  inside the reset. Two prefetch occupancy terms (`full` with a negative
-  distance, `upper_minus1` while a carry is pending) matter only before
-  `seq_ready` or for one cycle while the fabric starves the prefetch. The dump
-  FIFO's `read_valid` mutant lets one line written before a compare reset go
-  out with WSTRB ones, which the specification does not forbid.
+- Five mutants of the sampled thirty survive the bench (`make ci` on
+  d5c98f0). None of them was proved equivalent. Two lost resets
+  (`dump_sync.source_toggle`, `back.control.running_q`) are also cleared by
+  the other domain's synchronized reset on the first clock edge inside the
+  reset. Two prefetch occupancy terms (`full` with a negative distance,
+  `upper_minus1` while a carry is pending) matter only before `seq_ready`
+  or for one cycle while the fabric starves the prefetch. The clock
+  switch's `test_mode_n` term in the PLL side's clear acts only in scan
+  shift, where the chains are stitched after placement, or when
+  `test_mode` changes with the resets high, which the integration notes
+  rule out (Scan), so the RTL bench cannot see it. Whether the scan flush
+  on the stitched netlist catches it was not run.
 - After an early `unload_last` of k beats, the next pattern's masks can be
   up to k cycles late and its pattern entry up to k - P + 1 cycles late, and
   the two beats that follow the skip back to back find no word
