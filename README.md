@@ -241,8 +241,9 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   switch's `test_mode_n` term in the PLL side's clear acts only in scan
   shift, where the chains are stitched after placement, or when
   `test_mode` changes with the resets high, which the integration notes
-  rule out (Scan), so the RTL bench cannot see it. Whether the scan flush
-  on the stitched netlist catches it was not run.
+  rule out (Scan), so the RTL bench cannot see it. The scan flush catches
+  it: on the placed netlist of a copy with that mutation, chain 0 holds a
+  wrong bit at `clock_switch.pll_inputs.stage1_q[0]`.
 - After an early `unload_last` of k beats, the next pattern's masks can be
   up to k cycles late and its pattern entry up to k - P + 1 cycles late, and
   the two beats that follow the skip back to back find no word
