@@ -66,7 +66,42 @@ Run 059
 
 Run 059 is ``make signoff NUM_THREADS=8 SIGNOFF_RECORD=1`` in a clean
 clone of aa90f6c with an empty build folder, started once run 058 had
-been stopped. It was running at the commit of this record.
+been stopped. It was in the ECO's antenna rounds at the commit of this
+record.
+
+.. table:: Run 059 by stage, against run 058
+
+   ===============================  ==================  ==================
+   Stage                            Run 058             Run 059
+   ===============================  ==================  ==================
+   Synthesis                        36,173 cells        35,959 cells
+   Compare tree, latest register    4.758 ns            5.005 ns
+   Trunk inverters (clk_cmp)        3                   5
+   Shift-mode hold cells, tree      5                   29
+   Global route overflow            361                 359
+   Setup after the route's repair   -1.31 ns            -0.45 ns
+   Detailed route markers           32                  0
+   Setup after the ECO's first      -1.42 ns            -0.90 ns
+   ===============================  ==================  ==================
+
+The HOLD count's path left the worst list. The compare trunk took five
+inverters again: the tree follows the placement, which the smaller
+netlist changed (design review X42). After the global route's repair the
+worst fast-mode path ran from ``fab_alive_at_cmp`` to the codeword
+queue's ``room`` registers (-0.45 ns), and after the ECO's first repair,
+which sizes cells alone, the same path read -0.90 ns:
+
+.. code-block:: text
+
+   -0.898  fab_alive_at_cmp_reg/Q   front.codeword_queue.room[1]_reg/D
+   -0.858  fab_alive_at_cmp_reg/Q   front.codeword_queue.room[0]_reg/D
+
+It pays 1.45 ns of clock skew (launch 5.67 ns, capture 4.22 ns, 0.55 ns
+of it given back as common path), and its data take 9.7 ns over 29
+cells. The later repairs buffer, size the launch branches and delay
+capture clocks, as they did for this register's paths in runs 034 to 039
+(design review X21). The detailed route took 47 minutes and ended with
+no marker.
 
 What was run and what was not
 -----------------------------
@@ -74,5 +109,5 @@ What was run and what was not
 Run 058 ran to the ECO's antenna rounds and no check beyond its stage
 reports. The bench of aa90f6c passes (twelve runs), and the copy with a
 carry of 0 fails it. No proof of equivalence between the two forms of the
-hold count was run. Run 059 had not reached the global route at this
-record's commit.
+hold count was run. Run 059 ran no check beyond its stage reports by
+this record's commit.
