@@ -66,8 +66,8 @@ Run 059
 
 Run 059 is ``make signoff NUM_THREADS=8 SIGNOFF_RECORD=1`` in a clean
 clone of aa90f6c with an empty build folder, started once run 058 had
-been stopped. It was in the ECO's antenna rounds at the commit of this
-record.
+been stopped. It was in the ECO, past its second repair, at the commit
+of this record.
 
 .. table:: Run 059 by stage, against run 058
 
@@ -82,6 +82,7 @@ record.
    Setup after the route's repair   -1.31 ns            -0.45 ns
    Detailed route markers           32                  0
    Setup after the ECO's first      -1.42 ns            -0.90 ns
+   Setup after the ECO's second     not run             -1.11 ns
    ===============================  ==================  ==================
 
 The HOLD count's path left the worst list. The compare trunk took five
@@ -101,7 +102,10 @@ of it given back as common path), and its data take 9.7 ns over 29
 cells. The later repairs buffer, size the launch branches and delay
 capture clocks, as they did for this register's paths in runs 034 to 039
 (design review X21). The detailed route took 47 minutes and ended with
-no marker.
+no marker. The antenna rounds put 4,364 diodes on 872 nets and 1,516 on
+405, and their routes ended with no marker and with 23. After the second
+repair, which may buffer and clone, the path read -1.11 ns (total -17.04
+ns), so it grew worse; slow mode met setup by 0.148 ns.
 
 What was run and what was not
 -----------------------------

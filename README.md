@@ -48,9 +48,9 @@ The current RTL has no sign-off figure yet. Run 059, its first layout, is
 every stage built again from synthesis (35,959 cells). Its detailed route
 ended with no marker on a global route with an overflow of 359, and it
 was in the ECO at the commit of this status, with fast-mode setup at
--0.90 ns after the ECO's first repair, on `fab_alive_at_cmp` to the
-codeword queue's `room` registers with 1.45 ns of clock skew (record of
-runs 058 and 059). Run 058, the read-port mend alone, gave the compare trunk the
+-0.90 ns after the ECO's first repair and -1.11 ns after its second, on
+`fab_alive_at_cmp` to the codeword queue's `room` registers with 1.45 ns
+of clock skew (record of runs 058 and 059). Run 058, the read-port mend alone, gave the compare trunk the
 specification's three inverters, a global route overflow of 361 and five
 shift-mode hold cells, but missed fast-mode setup by 1.31 ns after the
 global route's repair on the HOLD count's add, and was stopped in its ECO
