@@ -1524,6 +1524,27 @@ runs 053 to 055).
      - Sign-off's clocks check.
      - fixed on trial 056b's layout; run 058 is the first full run with
        the step
+   * - X47
+     - Found by reading run 059's worst fast-mode paths after the ECO's
+       second repair: from ``fab_alive_at_cmp`` to the codeword queue's
+       ``room`` (-1.11 ns), where the rows in use are added and compared
+       after the push count and the clear, which come late through the
+       stream parser's take; and from ``front.codeword_queue.bank_row[4]``
+       to the group parser's ``hold_count`` (-0.86 ns), where one bank row
+       register selects for all 16 bits of its bank's word behind 3.7 ns
+       of buffer tree and wire.
+     - high
+     - Proposed, not applied: the rows in use summed for each push count
+       from the registers, with the push count and the clear only
+       selecting, and a copy of each bank row for each four bits of the
+       word, kept by synthesis (``runs/r060_codeword_queue.diff``). Proven
+       equal at the codeword queue's outputs (``runs/r060_equiv.sh``), and
+       the bench passes. Run 060, a trial from synthesis, read -0.09 ns
+       in fast mode after the global route's repair against run 059's
+       -0.45 ns, with an overflow of 173 against 359 (record of runs 058
+       to 060).
+     - Sign-off check slack.
+     - open
 
 Review of the RTL against the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
-Runs 058 and 059: the read-port mend and the hold count
-========================================================
+Runs 058 to 060: the read-port mend, the hold count and a codeword queue trial
+==============================================================================
 
 The prefetch's read port now reads two words past its base while beats
 advance (design review T10), which changes the netlist, so the block is
@@ -107,6 +107,77 @@ no marker. The antenna rounds put 4,364 diodes on 872 nets and 1,516 on
 repair, which may buffer and clone, the path read -1.11 ns (total -17.04
 ns), so it grew worse; slow mode met setup by 0.148 ns.
 
+Run 060: a trial of the codeword queue's room and bank rows
+-----------------------------------------------------------
+
+Not on main. The paths that run 059 misses on both start in registers
+whose load or whose late inputs the RTL can take off the path without a
+change of behaviour:
+
+- The codeword queue's ``room`` registers took the rows in use as the
+  write lead plus the push count minus the read row, and compared that
+  sum, so the add and the compare came after the push count and the
+  clear, which arrive late through the stream parser's take (from
+  ``fab_alive_at_cmp`` through the program FIFO's valid). The trial sums
+  the rows in use for each of the four push counts from the registers
+  alone, and the push count and the clear only select among the four
+  compares.
+- Each bank's row register selects one of 16 entries for all 16 bits of
+  the bank's word (the path from ``bank_row`` to the group parser's
+  ``hold_count``, -0.86 ns in run 059's second repair, passes 3.7 ns of
+  buffer tree and wire before the select). The trial gives each four bits
+  of a bank's word a copy of the bank's row of its own
+  (``bank_row_copy``), loaded from the same next value, and the synthesis
+  script keeps registers named ``*_copy`` from being merged (Yosys's proc
+  first, then the keep attribute on their drivers). Synthesis gave 48 of
+  the 64 copy bits a register of their own (none of the fourth slice's in
+  banks 0 to 2; in bank 3 bits 59 to 62 have none); where the other 16 went was
+  not traced.
+
+The change is ``runs/r060_codeword_queue.diff`` (made by git diff in the
+trial's clone). ``runs/r060_equiv.sh`` proves with Yosys (equiv_make,
+equiv_simple and equiv_induct over two cycles, registers of the same name
+paired, both row clock gates replaced by the same write enable) that the
+trial's codeword queue equals that of f33927c at every output in every
+cycle, and shows that a copy with one room bound changed fails. The
+bench's twelve runs pass on the trial's RTL (``signoff run --only
+design,bench``: 18 of 18 items).
+
+Run 060 is ``make grt NUM_THREADS=4`` in a clone of f33927c with the
+trial's two commits, every stage built from synthesis, and then ``make
+signoff NUM_THREADS=4 SIGNOFF_RECORD=1`` on the same build folder.
+
+.. table:: Run 060 against run 059 to the global route
+
+   ======================================  ==================  ==================
+   Stage                                   Run 059             Run 060
+   ======================================  ==================  ==================
+   Synthesis                               35,959 cells        35,931 cells
+   Compare tree, latest register (place)   4.944 ns            5.325 ns
+   Trunk inverters (clk_cmp)               5                   5
+   Shift-mode hold cells, tree             29                  163
+   Global route overflow                   359                 173
+   Fast setup before the route's repair    -0.64 ns            -0.85 ns
+   Fast setup after the route's repair     -0.45 ns            -0.09 ns
+   Fast TNS after the route's repair       -1.25 ns            -0.30 ns
+   Slow setup after the route's repair     -0.03 ns            +0.06 ns
+   ======================================  ==================  ==================
+
+The paths from ``fab_alive_at_cmp`` to ``room`` left the worst list. The
+worst fast-mode paths after the global route's repair now run from the
+read row (named ``count[0]`` after synthesis) to the bank row copies'
+inputs, which carry three times the load of the bank rows' next value:
+
+.. code-block:: text
+
+   -0.089  front.codeword_queue.count[0]_reg/Q   front.codeword_queue.bank_row_copy[10]_reg/D
+   -0.065  front.codeword_queue.count[0]_reg/Q   front.codeword_queue.bank_row_copy[25]_reg/D
+   -0.028  dump_fifo.read_index[3]_reg/Q         m_axi_wdata[44]_reg/D
+
+The compare tree ends 0.38 ns later than run 059's at the tree stage: its
+trunk took a longer course (2,532 um against 2,303 um, five inverters in
+both), which the placement decides (design review X42).
+
 What was run and what was not
 -----------------------------
 
@@ -115,3 +186,7 @@ reports. The bench of aa90f6c passes (twelve runs), and the copy with a
 carry of 0 fails it. No proof of equivalence between the two forms of the
 hold count was run. Run 059 ran no check beyond its stage reports by
 this record's commit.
+Run 060 ran to the global route by this record's commit and was going
+on to the detailed route; its figures are the flow's stage reports. Its
+bench run and the proof of its codeword queue are the trial's own; no
+proof covers the whole block of the trial against main's.
