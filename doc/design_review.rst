@@ -1541,8 +1541,9 @@ runs 053 to 055).
        equal at the codeword queue's outputs (``runs/r060_equiv.sh``), and
        the bench passes. Run 060, a trial from synthesis, read -0.09 ns
        in fast mode after the global route's repair against run 059's
-       -0.45 ns, with an overflow of 173 against 359 (record of runs 058
-       to 060).
+       -0.45 ns, with an overflow of 173 against 359, and -0.58 ns
+       against -0.90 ns after the ECO's first repair, on the bank row
+       copies' inputs (record of runs 058 to 060).
      - Sign-off check slack.
      - open
 

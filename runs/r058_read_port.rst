@@ -178,6 +178,21 @@ The compare tree ends 0.38 ns later than run 059's at the tree stage: its
 trunk took a longer course (2,532 um against 2,303 um, five inverters in
 both), which the placement decides (design review X42).
 
+Its detailed route ended with no marker after 38 minutes at 4 threads
+(run 059: 47 minutes at 8). After the ECO's first repair (sizing, then
+hold) fast-mode setup read -0.578 ns with a total of -8.93 ns, against
+run 059's -0.898 ns and -30.99 ns; the worst paths run from the read
+row's ``distance`` register to the bank row copies:
+
+.. code-block:: text
+
+   -0.578  front.codeword_queue.distance[13]_reg/Q   front.codeword_queue.bank_row_copy[25]_reg/D
+   -0.569  front.codeword_queue.distance[13]_reg/Q   front.codeword_queue.bank_row_copy[17]_reg/D
+
+Run 060 was stopped in the ECO's first antenna round (4,235 diodes on
+843 nets), so that run 059's last sessions and sign-off could have the
+cores; its build folder keeps every stage to the ECO's hold sessions.
+
 What was run and what was not
 -----------------------------
 
@@ -186,7 +201,7 @@ reports. The bench of aa90f6c passes (twelve runs), and the copy with a
 carry of 0 fails it. No proof of equivalence between the two forms of the
 hold count was run. Run 059 ran no check beyond its stage reports by
 this record's commit.
-Run 060 ran to the global route by this record's commit and was going
-on to the detailed route; its figures are the flow's stage reports. Its
+Run 060 ran to the ECO's first antenna round and was stopped there; its
+figures are the flow's stage reports. Its
 bench run and the proof of its codeword queue are the trial's own; no
 proof covers the whole block of the trial against main's.

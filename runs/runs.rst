@@ -74,7 +74,7 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    057   r056_mended_rtl           global route  -0.75     -5.16       n/a       216       not run  36,323 cells, trial
    058   r058_read_port            ECO           -1.42     -7.55       n/a       361       32       36,173 cells, stopped
    059   r058_read_port            ECO           -1.11     -17.04      n/a       359       0        35,959 cells, running
-   060   r058_read_port            global route  -0.09     -0.30       n/a       173       not run  35,931 cells, trial
+   060   r058_read_port            ECO           -0.58     -8.93       n/a       173       0        35,931 cells, trial, stopped
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -136,8 +136,10 @@ stopped in the ECO's antenna rounds; its slack is the ECO's first repair
 in fast mode, and its DRC figure the detailed route stage's. Run 059 adds
 the hold count as coded; it was in the ECO at this table's commit, and
 its slack is the ECO's second repair in fast mode.
-Run 060 is a trial with 4 threads, not on main (design review X47); its
-slack is the global route's repair in fast mode.
+Run 060 is a trial with 4 threads, not on main (design review X47),
+stopped in the ECO's first antenna round; its slack is the ECO's first
+repair in fast mode (-0.09 ns after the global route's repair), and its
+DRC figure the detailed route stage's.
 Run 013's slack is with the global route estimate and no repair at global
 route; after the clock tree, with placement estimates, it had -0.46 ns and
 -1.28 ns. Its DRC figure is the detailed router's marker count after four
