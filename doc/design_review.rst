@@ -1491,7 +1491,9 @@ runs 053 to 055).
        ns after the global route's repair (records of runs 056 and 058).
        No proof of equivalence was run.
      - Bench, and sign-off check slack.
-     - fixed in the RTL; run 059 is its first layout
+     - fixed in the RTL; in run 059, its first layout, the path met
+       setup after the global route's repair and missed by 0.86 ns after
+       the ECO's second repair (design review X47)
    * - X45
      - Found by run 056's diode session: its first round took 4 diodes on
        clock nets out again, the second round numbered 197 diodes again
@@ -1522,8 +1524,11 @@ runs 053 to 055).
        ns at ss). Since sign-off read 0.441 ns on a register that the
        session had read inside its window, the window is 0.3 ns.
      - Sign-off's clocks check.
-     - fixed on trial 056b's layout; run 058 is the first full run with
-       the step
+     - open: it held on trial 056b's layout, but run 059, the first full
+       run with the step, failed clocks on port skew of clk_cmp again
+       (0.633 ns at ss, ``front.mask_fifo.head_low[15]_reg`` 0.63 ns
+       ahead of the mean, 3 of 95 port registers over 0.5 ns; record of
+       runs 058 to 060)
    * - X47
      - Found by reading run 059's worst fast-mode paths after the ECO's
        second repair: from ``fab_alive_at_cmp`` to the codeword queue's
@@ -1546,6 +1551,27 @@ runs 053 to 055).
        copies' inputs (record of runs 058 to 060).
      - Sign-off check slack.
      - open
+   * - X48
+     - Found by reading run 059's ECO routes and sign-off: each route
+       from the kept guides ended with one marker at the same place,
+       (1594.52, 486.98) um on met1, 1 um east of
+       ``front.prefetch.store_high``'s east edge, between nets that
+       change from route to route. The fallback from a fresh global route
+       then gave the last route 20 markers, on ``net5763`` along the
+       macro's south-east edge, on its obstructions and across VDD and
+       VSS. The diode session keeps the block without its diodes when
+       the diodes' route ends with markers, on the premise that the last
+       route is clean; here that block had 20 markers, so the final block
+       lost its diodes and kept the short (sign-off: LVS, routing and
+       antenna fail).
+     - high
+     - None yet. The spot beside the macro's edge needs reading (a cell
+       or pin too close to the macro, or a halo); the fallback should be
+       kept only where it ends with fewer markers than the route from the
+       kept guides; the diode session should fall back to the block with
+       the fewer markers and say so.
+     - Sign-off's routing, LVS and antenna checks.
+     - open (record of runs 058 to 060)
 
 Review of the RTL against the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -107,6 +107,106 @@ no marker. The antenna rounds put 4,364 diodes on 872 nets and 1,516 on
 repair, which may buffer and clone, the path read -1.11 ns (total -17.04
 ns), so it grew worse; slow mode met setup by 0.148 ns.
 
+Run 059's ECO and sign-off
+--------------------------
+
+A session stop ended run 059 in the ECO's route after the second repair
+(the ECO_FINAL session). Its ECO was resumed by hand on the same build
+folder in the order of the ECO stage's recipe: the ECO_FINAL session again
+at 8 threads, and every session after it at 14 threads, with trial run
+060 stopped to free the cores (the stage hashes keep 8 threads, so ``make
+signoff NUM_THREADS=8 SIGNOFF_RECORD=1`` then built only the final files
+and ran sign-off). The rate switch check with SDF delays ran beside the
+sign-off command, once the command had written its parasitics, and not
+after it within make.
+
+.. table:: Run 059's ECO after the second repair
+
+   =======================================  ==============================
+   Session                                  Result
+   =======================================  ==============================
+   Route after the second repair            1 marker from the kept guides,
+                                            1 from a fresh global route
+                                            (119 minutes)
+   Sizing sessions, fast setup              -0.493 ns (total -0.98 ns)
+   Last route                               1 marker from the kept guides,
+                                            20 from a fresh global route
+                                            (68 minutes)
+   Diode session                            570 diodes on 232 nets in its
+                                            first round, route with 11
+                                            markers, so the block without
+                                            them was kept
+   Touch sessions, fast setup               -1.044 ns (total -39.08 ns)
+   Touched route                            11 markers; 248 nets over an
+                                            antenna ratio
+   =======================================  ==============================
+
+The one marker of the routes from the kept guides stood at the same
+place every time, (1594.52, 486.98) um on met1, 1 um east of
+``front.prefetch.store_high``'s east edge, between two nets that differ
+from route to route (``abort_sync.target_rst_n_tree_0_2_net`` and
+``net6751``; the codeword queue's row 3 gate enable and ``net8350``).
+The fresh global route of the last route's fallback sent ``net5763``
+along the macro's south-east edge, where the detailed router left it on
+the macro's met2 and met3 obstructions and across VDD and VSS: 20
+markers, of which 11 stayed through the diodes' route and the touched
+route. Since the diodes' route ended with markers, the diode session
+kept the block without its diodes, which had 20 markers itself, so the
+final block has neither the diodes nor a clean route (design review
+X48).
+
+Sign-off of run 059
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command gives SIGNOFF FAIL (``runs/r059_signoff_excerpt.txt``,
+worst paths in ``runs/r059_worst_paths.txt``):
+
+- Setup fails in fast mode: -1.530 ns at ss from ``fab_alive_at_cmp`` to
+  the codeword queue's ``room[1]``; 217 of 25,536 endpoints miss, by
+  121.4 ns in all. The path's clocks arrive at 5.41 ns (launch) and 5.00
+  ns (capture), so 12.3 ns of data path is the cause, not the skew of
+  the ECO's second repair. Slow mode meets setup (+0.191 ns) and shift
+  mode too (+4.81 ns); hold is met in every mode at every corner (worst
+  +0.012 ns at ff).
+- LVS fails: one short of VDD and VSS with ``net5763``, and three wires
+  that touch ``front.prefetch.store_high``'s inner met2 at its south
+  edge. Routing fails on the same net (19 rule markers and 2 shorts).
+- Antenna fails: 232 nets break a rule (among them ``_00019_`` on met3
+  at ``room[1]``'s input, ratio 1,439.65 against 400), as the block has
+  no diode from the diode session.
+- Clocks fail on port skew: clk_cmp 0.633 ns at ss in fast mode
+  (``front.mask_fifo.head_low[15]_reg`` at 4.141 ns against a mean of
+  4.775 ns; 3 of 95 port registers over 0.5 ns), although the fast touch
+  session's port register step ran (design review X46). Slow mode
+  passes the same skew against its 0.75 ns, and clk_fab reads 0.301 ns.
+- 23 checks pass, DRC among them (KLayout with the kit's rules, the
+  SRAMs as black boxes), and power (129.07 mW) and IR drop.
+- Electrical stays open: 623 slew pins at ss (worst 3.468 ns at
+  ``back.log.log0.macro/addr0[0]``), 17 at tt and 7 at ff, and 19, 12
+  and 5 capacitance pins (worst ``front.decompressor.table_high.macro``'s
+  ``dout0[0]``, 41.18 fF at ss).
+
+Of the own checks on run 059's final layout and netlist, the views, the
+views check in all three modes (954 port checks of each model), the
+flow's slack per mode (equal to sign-off's), utilization (54.56% of the
+core less the keep-out), the four-state X check, the scan flush (16
+chains, 11,170 registers, 1,898 cycles) and the zero-delay rate switch
+(shortest pulse 6.000 ns) pass. The clock-tree check fails routed
+(clk_cmp 4.131 to 5.715 ns at ss, skew 1.584 ns; clock network slew
+0.796 ns at ``clk_cmp_node_01/A``; clk_fab skew 0.738 ns) and at the tree
+stage (clk_cmp skew 0.755 ns). The rate switch
+with SDF delays, run beside the sign-off command, fails on duty-cycle
+distortion alone, as in run 056: steady ``clk_pll`` pulses leave 5.953
+ns low pulses at ``clk_cmp_out`` at ss and 5.961 ns at ff, against 6.0
+ns, and the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss).
+
+The routed picture of run 059 is ``runs/r059_routed_small.png`` (the
+tool's picture of its ``build/flow/6_final.odb``, made with
+``flow/image.tcl`` as ``make routed-image`` makes it). The figures that
+``--record`` wrote were not taken into ``runs/signoff.csv``, which keeps
+run 056's: the record check holds later runs to them, and run 059 is
+worse on every layout figure that fails here.
+
 Run 060: a trial of the codeword queue's room and bank rows
 -----------------------------------------------------------
 
@@ -199,8 +299,11 @@ What was run and what was not
 Run 058 ran to the ECO's antenna rounds and no check beyond its stage
 reports. The bench of aa90f6c passes (twelve runs), and the copy with a
 carry of 0 fails it. No proof of equivalence between the two forms of the
-hold count was run. Run 059 ran no check beyond its stage reports by
-this record's commit.
+hold count was run. Run 059 ran the whole sign-off command and
+every own sign-off check on its final layout, the rate switch with SDF
+delays beside the command rather than after it; its ECO sessions from
+the route after the second repair on ran by hand at 14 threads, so a
+rebuild at 8 threads will not repeat them exactly.
 Run 060 ran to the ECO's first antenna round and was stopped there; its
 figures are the flow's stage reports. Its
 bench run and the proof of its codeword queue are the trial's own; no

@@ -73,7 +73,7 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    056   r056_mended_rtl           sign-off      +0.017    0.00        +0.045    579       0        53.3%, 779,426 um2 cells
    057   r056_mended_rtl           global route  -0.75     -5.16       n/a       216       not run  36,323 cells, trial
    058   r058_read_port            ECO           -1.42     -7.55       n/a       361       32       36,173 cells, stopped
-   059   r058_read_port            ECO           -1.11     -17.04      n/a       359       0        35,959 cells, running
+   059   r058_read_port            sign-off      -1.530    -121.4      +0.012    359       11       52.8%, 752,190 um2 cells
    060   r058_read_port            ECO           -0.58     -8.93       n/a       173       0        35,931 cells, trial, stopped
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
@@ -135,7 +135,9 @@ Run 058 builds every stage from synthesis with the read-port mend and was
 stopped in the ECO's antenna rounds; its slack is the ECO's first repair
 in fast mode, and its DRC figure the detailed route stage's. Run 059 adds
 the hold count as coded; it was in the ECO at this table's commit, and
-its slack is the ECO's second repair in fast mode.
+its ECO was resumed by hand after a stop (the sessions after the route
+after the second repair at 14 threads), its DRC figure is the touched
+route's, and its hold the worst of every mode and corner.
 Run 060 is a trial with 4 threads, not on main (design review X47),
 stopped in the ECO's first antenna round; its slack is the ECO's first
 repair in fast mode (-0.09 ns after the global route's repair), and its

@@ -43,18 +43,39 @@ six beats (T3). The outline follows the synthesized area: 2744.36 x
 the reference model, the three-mode constraints and the flow to GDS are
 in place, and continuous integration passes.
 
-The current RTL has no sign-off figure yet. Run 059, its first layout, is
-`make signoff NUM_THREADS=8 SIGNOFF_RECORD=1` in a clean clone of aa90f6c,
-every stage built again from synthesis (35,959 cells). Its detailed route
-ended with no marker on a global route with an overflow of 359, and it
-was in the ECO at the commit of this status, with fast-mode setup at
--0.90 ns after the ECO's first repair and -1.11 ns after its second, on
-`fab_alive_at_cmp` to the codeword queue's `room` registers with 1.45 ns
-of clock skew (record of runs 058 and 059). Run 058, the read-port mend alone, gave the compare trunk the
-specification's three inverters, a global route overflow of 361 and five
-shift-mode hold cells, but missed fast-mode setup by 1.31 ns after the
-global route's repair on the HOLD count's add, and was stopped in its ECO
-(record of runs 058 and 059).
+The current RTL's first layout, run 059 (aa90f6c, every stage built
+again from synthesis, 35,959 cells; record of runs 058 to 060), reached
+sign-off with its ECO resumed by hand after a session stop, and the
+sign-off command gives SIGNOFF FAIL on it with 23 checks passing
+(`runs/r059_signoff_excerpt.txt`, worst paths in
+`runs/r059_worst_paths.txt`, picture `runs/r059_routed_small.png`). It is
+not a usable layout:
+
+- Fast-mode setup misses by 1.530 ns at ss, from `fab_alive_at_cmp` to
+  the codeword queue's `room[1]` (217 endpoints, 121.4 ns in all); slow
+  mode meets setup by 0.191 ns and hold is met everywhere (+0.012 ns).
+- LVS finds a short of VDD and VSS with one net, `net5763`, which a fresh
+  global route of the ECO's fallback sent along
+  `front.prefetch.store_high`'s south-east edge; routing fails on the
+  same net, and antenna fails on 232 nets, since the diode session kept
+  the block without its diodes when their route inherited that net's
+  markers (design review X48).
+- Clocks fail on port skew of clk_cmp in fast mode (0.633 ns at ss, 3 of
+  95 port registers over 0.5 ns) despite the port register step (X46),
+  and electrical is open with 623 slew pins and 19 capacitance pins at
+  ss.
+
+None of these is in `signoff/pending` as a run 059 miss except the
+clocks and electrical rows, which hold sign-off checks open since run
+056; the others are plain failures of this layout. Run 058, the
+read-port mend alone, missed fast-mode setup by 1.31 ns after the global
+route's repair on the HOLD count's add and was stopped in its ECO. A
+trial that sums the codeword queue's room for each push count and gives
+each four bits of a bank's word a copy of its bank row (run 060, not on
+main, design review X47; proven equal at the codeword queue's outputs)
+read -0.09 ns after the global route's repair and -0.58 ns after the
+ECO's first repair, against run 059's -0.45 and -0.90 ns, with an
+overflow of 173 against 359; it was stopped in its ECO.
 
 Run 056 is the layout of the RTL before the read-port mend (2102bb4, with
 the ECO script of d70e985; record of run 056). Its ECO was stopped once
@@ -126,7 +147,10 @@ The design is one level, so flat timing across a hierarchy does not apply.
 ## Targets and results
 
 The layout figures are run 056's, a layout of the RTL before the read-port
-mend and the HOLD count change named under Status. The bench, coverage,
+mend and the HOLD count change named under Status. Run 059, the current
+RTL's layout, fails sign-off where this table passes (fast-mode setup,
+LVS, routing, antenna, clocks); its figures are under Status and in its
+record. The bench, coverage,
 mutant and cell count figures are the current RTL's, the first four from
 `make ci` (the test command below) on d5c98f0.
 
@@ -166,7 +190,7 @@ clone by content hash (record of runs 027 and 028), and runs 031 to 055
 their stages up to the detailed route from run 027's (records of runs 029
 to 031, of run 032, of runs 033 to 035, of runs 036 to 039, of runs 040
 to 043, of runs 044 to 049, of runs 050 to 052 and of runs 053 to 055).
-Runs 056 and 058 build every stage from synthesis.
+Runs 056, 058, 059 and 060 build every stage from synthesis.
 
 ## Tools
 
