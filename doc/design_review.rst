@@ -1565,8 +1565,12 @@ runs 053 to 055).
        lost its diodes and kept the short (sign-off: LVS, routing and
        antenna fail).
      - high
-     - None yet. The spot beside the macro's edge needs reading (a cell
-       or pin too close to the macro, or a halo); the fallback should be
+     - None yet. No cell lies within 4 um of the spot, which is 1.1 um
+       east and 1.2 um south of the macro's south-east corner (its box
+       910.28, 488.16 to 1593.38, 904.70 um in run 059's route after the
+       second repair), the corner of X19, so the wires that turn round
+       the corner meet there; a small routing obstruction or a halo at
+       the corner is the first thing to try. The fallback should be
        kept only where it ends with fewer markers than the route from the
        kept guides; the diode session should fall back to the block with
        the fewer markers and say so.

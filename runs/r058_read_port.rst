@@ -145,7 +145,10 @@ The one marker of the routes from the kept guides stood at the same
 place every time, (1594.52, 486.98) um on met1, 1 um east of
 ``front.prefetch.store_high``'s east edge, between two nets that differ
 from route to route (``abort_sync.target_rst_n_tree_0_2_net`` and
-``net6751``; the codeword queue's row 3 gate enable and ``net8350``).
+``net6751``; the codeword queue's row 3 gate enable and ``net8350``). No
+cell lies within 4 um of it: it is 1.1 um east and 1.2 um south of the
+macro's south-east corner, where design review X19 found markers in
+runs 032 and 033.
 The fresh global route of the last route's fallback sent ``net5763``
 along the macro's south-east edge, where the detailed router left it on
 the macro's met2 and met3 obstructions and across VDD and VSS: 20
