@@ -134,10 +134,10 @@ of them on main.
 Run 058 builds every stage from synthesis with the read-port mend and was
 stopped in the ECO's antenna rounds; its slack is the ECO's first repair
 in fast mode, and its DRC figure the detailed route stage's. Run 059 adds
-the hold count as coded; it was in the ECO at this table's commit, and
-its ECO was resumed by hand after a stop (the sessions after the route
-after the second repair at 14 threads), its DRC figure is the touched
-route's, and its hold the worst of every mode and corner.
+the hold count as coded; its ECO was resumed by hand after a stop (the
+sessions after the route after the second repair at 14 threads), its
+slack is sign-off's in fast mode, its DRC figure the touched route's
+markers, and its hold the worst of every mode and corner.
 Run 060 is a trial with 4 threads, not on main (design review X47),
 stopped in the ECO's first antenna round; its slack is the ECO's first
 repair in fast mode (-0.09 ns after the global route's repair), and its
