@@ -18,6 +18,11 @@ hierarchy -check -top $design
 # the clock switch and test muxes are kit cells, kept as placed
 setattr -set keep 1 t:sky130_fd_sc_hd__*
 
+# registers named *_copy repeat another register to share its load, so
+# they are kept from being merged with it
+yosys proc
+setattr -set keep 1 w:*_copy %ci1 w:*_copy %d
+
 synth -top $design -flatten -noabc
 opt_clean -purge
 

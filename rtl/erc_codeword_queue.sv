@@ -24,7 +24,7 @@ module erc_codeword_queue (
   logic [6:0]   read_sum [5];
   logic [3:0]   bank_row_step [5][4];
   logic [3:0]   bank_row_next [4];
-  logic [3:0]   used_rows;
+  logic [3:0]   used_push;
   logic [3:0]   lead_next;
   logic [6:0]   count;
   logic [7:0]   row_write;
@@ -32,6 +32,9 @@ module erc_codeword_queue (
   logic [127:0] odd_data;
   logic [15:0]  entry [64];
   logic [3:0]   bank_row [4];
+  logic [63:0]  bank_row_copy;
+  logic [3:0]   used_base;
+  logic [1:0]   room_by_push [4];
   logic [15:0]  bank_word [4];
   logic [1:0]   bank_opcode [4];
   logic [3:0]   row_following [4];
@@ -52,17 +55,26 @@ module erc_codeword_queue (
   // ns at ss before the stream parser's take, which then reached the
   // pattern queue and the prefetch late (run 024 at global route, -1.58 ns
   // in fast mode from write_lead to the pattern queue's entries).
+  // The push count and the clear come late, through the stream parser's
+  // take, so the rows in use are summed for each push count from the
+  // registers alone, and the push count and the clear only select.
   assign lead_next = clear ? 4'd0 : write_lead + 4'(push_count);
-  assign used_rows = lead_next - (clear ? 4'd0 : read_index[6:3]);
+  assign used_base = write_lead - read_index[6:3];
   assign count = {write_line, 3'b000} - read_index;
   assign available = (count >= 7'd4) ? 3'd4 : count[2:0];
+
+  always_comb begin
+    for (int push = 0; push < 4; push++) begin
+      used_push = used_base + 4'(push);
+      room_by_push[push] = {used_push <= 4'd6, used_push <= 4'd7};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       room <= 2'b11;
     end else begin
-      room[0] <= used_rows <= 4'd7;
-      room[1] <= used_rows <= 4'd6;
+      room <= clear ? 2'b11 : room_by_push[push_count];
     end
   end
 
@@ -97,6 +109,7 @@ module erc_codeword_queue (
         bank_row[bank] <= '0;
         bank_opcode[bank] <= '0;
       end
+      bank_row_copy <= '0;
     end else begin
       write_lead <= lead_next;
       write_line <= clear ? 4'd0 : write_lead;
@@ -104,6 +117,9 @@ module erc_codeword_queue (
       for (int bank = 0; bank < 4; bank++) begin
         bank_row[bank] <= bank_row_next[bank];
         bank_opcode[bank] <= opcode_next[bank];
+        for (int slice = 0; slice < 4; slice++) begin
+          bank_row_copy[16 * bank + 4 * slice +: 4] <= bank_row_next[bank];
+        end
       end
     end
   end
@@ -195,10 +211,14 @@ module erc_codeword_queue (
 
   // head window
   // entries are read in four banks by index modulo 4, so each bank needs a
-  // 16:1 select and the window only a rotation
+  // 16:1 select and the window only a rotation. Each four bits of a bank's
+  // word take their select from a copy of the bank's row of their own,
+  // which synthesis keeps, so that no register drives all 16 bits' selects.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_word[bank] = entry[{bank_row[bank], 2'(bank)}];
+      for (int slice = 0; slice < 4; slice++) begin
+        bank_word[bank][4 * slice +: 4] = entry[{bank_row_copy[16 * bank + 4 * slice +: 4], 2'(bank)}][4 * slice +: 4];
+      end
     end
     for (int slot = 0; slot < 4; slot++) begin
       window[16 * slot +: 16] = bank_word[2'(read_index[1:0] + 2'(slot))];
