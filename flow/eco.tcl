@@ -595,7 +595,7 @@ proc delay_early_port_clocks {} {
 #   ECO_ANTENNA=1            diodes on the nets over an antenna ratio, routed
 #                            among the kept wires -> 5_3_diodes (make copies
 #                            5_3_last over it where that route ended with
-#                            markers)
+#                            markers and not fewer than the last route's)
 #   ECO_EXTRACT=5_3_diodes   parasitics of that block
 #   ECO_REPAIR=touch ECO_MODE=fast, slow, shift
 #                            sizing, port register and capture clock delay
@@ -2075,27 +2075,59 @@ proc destroy_signal_wires {} {
 # converged with 24 does not run the same; and one antenna round after the
 # last route, routed from the kept guides (run 038: 713 diodes on 222 nets,
 # 145 markers from pass 12 to 15 and 314 at pass 17, stopped).
-proc reroute {name guides} {
+proc reroute_fresh {name} {
   global grt_iterations
   destroy_signal_wires
-  if {$guides eq "kept"} {
-    set markers [route_until_done $name]
-    if {$markers == 0} {
-      return 0
-    }
-    puts "eco: route $name again from a fresh global route, after $markers markers"
-    destroy_signal_wires
-    set name ${name}_fresh
-  }
   routing_settings
   global_route -congestion_iterations $grt_iterations -allow_congestion -verbose
   return [route_until_done $name]
 }
 
+# The steps after the final or the last route, ending with the block
+# written: 5_3_final or 5_3_last. The last one gets its fillers here.
+proc finish_route {name} {
+  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_${name}_antenna.txt
+  if {$name eq "last"} {
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  }
+  global_connect
+  check_placement -verbose
+  write_db $::env(FLOW_DIR)/5_3_${name}.odb
+}
+
+# A route from the kept guides, written at once; where it ended with
+# markers, the route from a fresh global route, which replaces it only
+# where it ends with fewer. In run 059 the kept guides' last route ended
+# with one marker and the fallback with 20, which the block kept and
+# signed off with a short of VDD and VSS (design review X48). The markers
+# of the block written go to reports/5_3_<name>_markers.txt.
+proc reroute_kept {name} {
+  destroy_signal_wires
+  set kept [route_until_done $name]
+  finish_route $name
+  set markers $kept
+  if {$kept > 0} {
+    puts "eco: route $name again from a fresh global route, after $kept markers"
+    remove_fillers
+    set fresh [reroute_fresh ${name}_fresh]
+    if {$fresh < $kept} {
+      finish_route $name
+      set markers $fresh
+      puts "eco: the route from a fresh global route ($fresh markers) replaces the one from the kept guides ($kept)"
+    } else {
+      puts "eco: the route from the kept guides ($kept markers) stays, the one from a fresh global route ended with $fresh"
+    }
+  }
+  set file [open $::env(FLOW_DIR)/reports/5_3_${name}_markers.txt w]
+  puts $file $markers
+  close $file
+  return $markers
+}
+
 # Each round: the incremental global route around the repair gives the
 # nets with new diodes their guides. Two rounds run before the second
 # repair, in place of run 031's three.
-proc antenna_rounds {rounds name guides} {
+proc antenna_rounds {rounds name} {
   global block
   for {set round 1} {$round <= $rounds} {incr round} {
     set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_${name}_antenna_$round.txt]
@@ -2126,7 +2158,7 @@ proc antenna_rounds {rounds name guides} {
     unlock $locked
     global_connect
     global_route -end_incremental
-    reroute ${name}_$round $guides
+    reroute_fresh ${name}_$round
   }
 }
 
@@ -2145,7 +2177,8 @@ proc antenna_rounds {rounds name guides} {
 # the second put 7 on the 3 nets left, routed clean in 5 passes, and no
 # net broke a ratio after it, in 58 minutes in all. If a round's route
 # ends with markers, the rounds stop, and the fill session takes the last
-# route without the diodes (5_3_last), so that a diode never costs a clean
+# route without the diodes (5_3_last) unless the diodes' route ended with
+# fewer markers than it (mk/flow.mk), so that a diode never costs a clean
 # route.
 # Clock nets get no diode. In that trial 10 of the 231 nets were clock
 # nets, and the route that connected their diodes routed
@@ -2263,20 +2296,11 @@ if {[info exists ::env(ECO_FINAL)]} {
   # diodes on 164 nets, the reroute from the kept guides still had 78
   # markers after 14 passes (record of run 032), and a fallback to a fresh
   # global route would move the worst paths again.
-  reroute final kept
-  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_final_antenna.txt
-  global_connect
-  check_placement -verbose
-  write_db $::env(FLOW_DIR)/5_3_final.odb
+  reroute_kept final
 } elseif {[info exists ::env(ECO_LAST)]} {
   # The size sessions' changes, routed the same way. The diode session
   # takes the fillers out again, and the fill session puts them back.
-  reroute last kept
-  check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_last_antenna.txt
-  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-  global_connect
-  check_placement -verbose
-  write_db $::env(FLOW_DIR)/5_3_last.odb
+  reroute_kept last
 } elseif {[info exists ::env(ECO_ANTENNA)]} {
   routing_settings
   set markers [diode_rounds $antenna_diode_rounds $antenna_ratio_margin]
@@ -2327,7 +2351,7 @@ if {[info exists ::env(ECO_FINAL)]} {
   check_placement -verbose
   write_db $::env(FLOW_DIR)/5_3_eco.odb
 } else {
-  antenna_rounds 2 antenna fresh
+  antenna_rounds 2 antenna
   check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_antenna.txt
   global_connect
   check_placement -verbose

@@ -3,6 +3,8 @@ KIT_DIR := $(FLOW_DIR)/kit
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 FIFO_DEPTH ?= $(shell sed -n 's/^set fifo_depth //p' flow/config.tcl)
 NUM_THREADS ?= 8
+# the ECO stage's thread count, in its hash like NUM_THREADS in the others'
+ECO_THREADS ?= $(NUM_THREADS)
 SDC_DIR ?= sdc
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -111,14 +113,16 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.hash
 # routed block; the antenna rounds, each routed again; sizing and hold once
 # more on the parasitics after them; a route; sizing alone and hold on that
 # route's parasitics; the last route; diodes routed among its wires, kept
-# only where that route ends without a marker; sizing and hold once more on
+# where that route ends without a marker or with fewer markers than the
+# last route (design review X48); sizing and hold once more on
 # their parasitics; buffers after the drivers over the slew limit, load
 # groups behind buffers for the long nets whose wires slow their far
 # loads, met3 and met4 for the rest of those nets and the long trunks, and
 # buffers on the SRAM outputs near their capacitance limit; the changed
 # nets routed among the kept wires. The
 # parasitics come from sessions of their own, ss and ff side by side.
-ECO_SESSION = /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/$(1).time $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/$(1).log 2>&1
+ECO_SESSION = /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/$(1).time \
+	openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl > $(FLOW_DIR)/logs/$(1).log 2>&1
 ECO_EXTRACT = ECO_EXTRACT=$(1) ECO_CORNER=ss $(call ECO_SESSION,5_3_extract_$(1)_ss) & ss=$$!; \
 	ECO_EXTRACT=$(1) ECO_CORNER=ff $(call ECO_SESSION,5_3_extract_$(1)_ff) & ff=$$!; \
 	wait $$ss; ss=$$?; wait $$ff; ff=$$?; test $$ss -eq 0 -a $$ff -eq 0
@@ -127,7 +131,7 @@ ECO_REPAIRS = for mode in fast slow shift; do \
 	done
 
 $(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
-	$(call content_hash,eco $(SDC_FILES) threads=$(NUM_THREADS))
+	$(call content_hash,eco $(SDC_FILES) threads=$(ECO_THREADS))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	$(call ECO_EXTRACT,5_route)
@@ -138,11 +142,18 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	ECO_FINAL=1 $(call ECO_SESSION,5_3_eco_final)
 	$(call ECO_EXTRACT,5_3_final)
 	$(call ECO_REPAIRS,size)
+	rm -f $(FLOW_DIR)/reports/5_3_last_markers.txt
 	ECO_LAST=1 $(call ECO_SESSION,5_3_eco_last)
 	rm -f $(FLOW_DIR)/5_3_diodes.odb $(FLOW_DIR)/reports/5_3_diodes_markers.txt \
 	  $(FLOW_DIR)/5_3_wires.odb $(FLOW_DIR)/5_3_touched.odb $(FLOW_DIR)/reports/5_3_touched_markers.txt
 	ECO_ANTENNA=1 $(call ECO_SESSION,5_3_eco_diodes)
-	test "$$(cat $(FLOW_DIR)/reports/5_3_diodes_markers.txt)" = 0 || cp $(FLOW_DIR)/5_3_last.odb $(FLOW_DIR)/5_3_diodes.odb
+	diodes=$$(cat $(FLOW_DIR)/reports/5_3_diodes_markers.txt); last=$$(cat $(FLOW_DIR)/reports/5_3_last_markers.txt); \
+	  for count in "$$diodes" "$$last"; do case "$$count" in ""|*[!0-9]*) \
+	    echo "eco: no marker count for the last route or the diodes' route"; exit 1;; esac; done; \
+	  if [ "$$diodes" -gt 0 ] && [ "$$diodes" -ge "$$last" ]; then \
+	    echo "eco: the diodes' route ended with $$diodes markers, the last route with $$last: 5_3_last kept"; \
+	    cp $(FLOW_DIR)/5_3_last.odb $(FLOW_DIR)/5_3_diodes.odb; \
+	  else echo "eco: the diodes' route ended with $$diodes markers, the last route with $$last: diodes kept"; fi
 	$(call ECO_EXTRACT,5_3_diodes)
 	$(call ECO_REPAIRS,touch)
 	ECO_WIRES=1 $(call ECO_SESSION,5_3_eco_wires)
