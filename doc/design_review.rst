@@ -1539,10 +1539,10 @@ runs 053 to 055).
        register selects for all 16 bits of its bank's word behind 3.7 ns
        of buffer tree and wire.
      - high
-     - Proposed, not applied: the rows in use summed for each push count
-       from the registers, with the push count and the clear only
-       selecting, and a copy of each bank row for each four bits of the
-       word, kept by synthesis (``runs/r060_codeword_queue.diff``). Proven
+     - Applied in dcff255 (``runs/r060_codeword_queue.diff``): the rows
+       in use summed for each push count from the registers, with the
+       push count and the clear only selecting, and a copy of each bank
+       row for each four bits of the word, kept by synthesis. Proven
        equal at the codeword queue's outputs (``runs/r060_equiv.sh``), and
        the bench passes. Run 060, a trial from synthesis, read -0.09 ns
        in fast mode after the global route's repair against run 059's
@@ -1550,7 +1550,7 @@ runs 053 to 055).
        against -0.90 ns after the ECO's first repair, on the bank row
        copies' inputs (record of runs 058 to 060).
      - Sign-off check slack.
-     - open
+     - fixed in the RTL; run 061 is its layout (record of run 061)
    * - X48
      - Found by reading run 059's ECO routes and sign-off: each route
        from the kept guides ended with one marker at the same place,

@@ -24,7 +24,7 @@ runs 016 to 058 is the same, with the die 5.98 um wider from run 022 on.
 ## Status
 
 The RTL was frozen (see the specification, RTL freeze) and has since taken
-eleven changes, each with the report that called for it in its commit:
+twelve changes, each with the report that called for it in its commit:
 write stages in the codeword queue and the program FIFO, the stream's end
 one cycle later, the codeword queue's room as a register and the pattern
 queue as a ring (record of runs 022 to 026, design review X10), six that
@@ -36,7 +36,11 @@ FIFO tags and AXI write data taken only from full entries, and the
 prefetch's read port reading two words past its base while beats advance.
 The eleventh registers the HOLD count as coded and adds the group's own
 beat as the run sum's carry in, for timing (X44, records of runs 056 and
-058). The program format
+058). The twelfth, also for timing, sums the codeword queue's rows in use
+for each push count from its registers, so that the late push count and
+clear only select among the sums, and gives each four bits of a bank's
+word a copy of its bank row, which synthesis keeps (X47; proven equal at
+the codeword queue's outputs by `runs/r060_equiv.sh`). The program format
 gives PATTERN lines a lead of their own and MASK lines a lead of at least
 six beats (T3). The outline follows the synthesized area: 2744.36 x
 1832.40 um (5,028,765 um2) at 46.1% utilization. The RTL, its testbench,
