@@ -608,6 +608,9 @@ proc delay_early_port_clocks {} {
 #                            taken out -> 5_3_wires
 #   ECO_TOUCHED=1            those nets routed among the kept wires
 #                            -> 5_3_touched
+#   ECO_MARKERS=1            where that route ended with markers, the
+#                            nets at them routed again -> 5_3_touched
+#                            (where that route ends clean)
 #   ECO_TOUCHED_DIODES=1     where that route ended clean and broke a
 #                            ratio, diodes routed among its wires
 #                            -> 5_3_touched (where their route ends clean)
@@ -633,7 +636,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   set block_db $flow_dir/5_3_touch_[lindex $hold_modes end].odb
 } elseif {[info exists ::env(ECO_TOUCHED)]} {
   set block_db $flow_dir/5_3_wires.odb
-} elseif {[info exists ::env(ECO_TOUCHED_DIODES)]} {
+} elseif {[info exists ::env(ECO_TOUCHED_DIODES)] || [info exists ::env(ECO_MARKERS)]} {
   set block_db $flow_dir/5_3_touched.odb
 } elseif {[info exists ::env(ECO_FILL)]} {
   # the touched nets' route must have ended without a marker
@@ -1905,6 +1908,8 @@ if {[info exists ::env(ECO_FINAL)]} {
   set session_log $flow_dir/logs/5_3_eco_touched.log
 } elseif {[info exists ::env(ECO_TOUCHED_DIODES)]} {
   set session_log $flow_dir/logs/5_3_eco_touched_diodes.log
+} elseif {[info exists ::env(ECO_MARKERS)]} {
+  set session_log $flow_dir/logs/5_3_eco_markers.log
 } elseif {[info exists ::env(ECO_LAST)]} {
   set session_log $flow_dir/logs/5_3_eco_last.log
 } else {
@@ -2321,6 +2326,41 @@ if {[info exists ::env(ECO_FINAL)]} {
   set file [open $::env(FLOW_DIR)/reports/5_3_touched_markers.txt w]
   puts $file $markers
   close $file
+} elseif {[info exists ::env(ECO_MARKERS)]} {
+  # Run 061's touched route ended with one short at the south-east corner
+  # of front.prefetch.store_high (design review X48), and the fill session
+  # then took the diodes' block, without the touch sessions' changes. The
+  # nets at the touched route's markers lose their wires and are routed
+  # again among the others; the touched block is replaced only where that
+  # route ends clean.
+  set file [open $::env(FLOW_DIR)/reports/5_3_eco_touched_drc.rpt]
+  set report [read $file]
+  close $file
+  set names [lsort -unique [regexp -all -inline {net:\S+} $report]]
+  if {![llength $names]} {
+    error "eco: no net named in the touched route's markers"
+  }
+  foreach name $names {
+    set net [find_db_net [string range $name 4 end]]
+    if {$net eq "NULL"} {
+      error "eco: no net [string range $name 4 end]"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: wires of [llength $names] nets at the touched route's markers destroyed"
+  routing_settings
+  set markers [route_until_done touched_markers]
+  puts "eco: the markers' nets routed again, $markers markers"
+  if {$markers == 0} {
+    check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_touched_antenna.txt
+    global_connect
+    write_db $::env(FLOW_DIR)/5_3_touched.odb
+    set file [open $::env(FLOW_DIR)/reports/5_3_touched_markers.txt w]
+    puts $file 0
+    close $file
+  }
 } elseif {[info exists ::env(ECO_TOUCHED_DIODES)]} {
   # The wires session's new routes can break a ratio (run 050's touched
   # route left 9 nets over one), so the diode rounds follow in a session

@@ -158,6 +158,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	$(call ECO_REPAIRS,touch)
 	ECO_WIRES=1 $(call ECO_SESSION,5_3_eco_wires)
 	ECO_TOUCHED=1 $(call ECO_SESSION,5_3_eco_touched)
+	test "$$(cat $(FLOW_DIR)/reports/5_3_touched_markers.txt)" = 0 || ECO_MARKERS=1 $(call ECO_SESSION,5_3_eco_markers)
 	test "$$(cat $(FLOW_DIR)/reports/5_3_touched_markers.txt)" != 0 || ECO_TOUCHED_DIODES=1 $(call ECO_SESSION,5_3_eco_touched_diodes)
 	ECO_FILL=1 $(call ECO_SESSION,5_3_eco_fill)
 
