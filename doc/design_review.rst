@@ -1565,17 +1565,22 @@ runs 053 to 055).
        lost its diodes and kept the short (sign-off: LVS, routing and
        antenna fail).
      - high
-     - None yet. No cell lies within 4 um of the spot, which is 1.1 um
-       east and 1.2 um south of the macro's south-east corner (its box
-       910.28, 488.16 to 1593.38, 904.70 um in run 059's route after the
-       second repair), the corner of X19, so the wires that turn round
-       the corner meet there; a small routing obstruction or a halo at
-       the corner is the first thing to try. The fallback should be
-       kept only where it ends with fewer markers than the route from the
-       kept guides; the diode session should fall back to the block with
-       the fewer markers and say so.
+     - cc95984 keeps the route from the kept guides unless its fallback
+       ends with fewer markers, and keeps the diodes' block unless its
+       route ends with markers and not fewer than the last route's. A met1
+       obstruction 3 um square outside the corner, tried on run 059's last
+       route at 4 threads, ended with 3 markers round the corner against
+       run 059's 1, so it is not used. In run 061 every route up to the
+       diodes' ended clean, and the touched route ended with one met1
+       short 1.8 um east of run 059's spot, so the fill session took the
+       block without the touch sessions' changes. From c767ba2 a markers
+       session routes the nets at the touched route's markers again among
+       the kept wires (run 061b: 2 nets, no marker). No cause in the
+       floorplan has been worked on: the channels south and east of the
+       macro meet at that corner.
      - Sign-off's routing, LVS and antenna checks.
-     - open (record of runs 058 to 060)
+     - mitigated by the route choice and the markers session; the
+       corner itself is open (records of runs 058 to 061)
 
 Review of the RTL against the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

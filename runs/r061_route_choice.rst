@@ -1,0 +1,119 @@
+Run 061: the codeword queue change laid out, and the ECO's route choice
+========================================================================
+
+Run 061 is the first layout of the RTL with the codeword queue change of
+design review X47 (dcff255), with the ECO's route choice of X48 (cc95984).
+The stages up to the detailed route are those of trial run 060 (65b44c4):
+its inputs equal cc95984's, so its build folder was copied and make found
+every stage to ``5_route`` up to date at ``NUM_THREADS=4``. The ECO stage
+then ran in full with ``ECO_THREADS=10``, and the final files and sign-off
+followed, as ``make signoff NUM_THREADS=4 ECO_THREADS=10 SIGNOFF_RECORD=1``.
+The rate switch check with SDF delays ran beside the sign-off command.
+Figures are at ss in fast mode unless stated.
+
+The ECO
+-------
+
+Every route converged where run 059's had not. The antenna rounds put
+4,235 diodes on 843 nets and 1,306 on 354, and both routes ended with no
+marker. The route after the second repair took 18 minutes and the last
+route 17, both from the kept guides with no marker, so no fallback ran.
+The diode session put 447 diodes on 223 nets in three rounds, and each
+round's route ended clean. Twelve of its diodes sat on clock nets and were
+taken out again, which leaves one clock net over its ratio.
+
+.. table:: Fast-mode setup in the flow's sessions, run 061 against run 059
+
+   =======================================  ==================  ==================
+   Session                                  Run 059             Run 061
+   =======================================  ==================  ==================
+   global route's repair                    -0.45 ns            -0.089 ns
+   ECO, first repair (hold sessions)        -0.90 ns            -0.578 ns
+   ECO, second repair (close sessions)      -1.11 ns            -0.217 ns
+   ECO, size sessions                       n/a                 -0.235 ns
+   ECO, touch sessions                      n/a                 -0.168 ns
+   route markers after the second repair    1, fallback 1       0
+   last route's markers                     1, fallback 20      0
+   =======================================  ==================  ==================
+
+The touched route, which routes the touch and wires sessions' changed nets
+among the kept wires, ended with one marker after 24 passes::
+
+   violation type: Short
+       srcs: net:net6637 net:net9019
+       bbox = (1596.3600, 486.9800) - (1596.5000, 487.1200) on Layer met1
+
+This is X48's spot again, 1.8 um east of run 059's, in the corner where
+the channel south of ``front.prefetch.store_high`` meets the one east of
+it. The fill session therefore took the diodes' block, so run 061's final
+block has none of the touch sessions' changes: no port register or capture
+clock delay cell from them, no launch branch sizing, and none of the wires
+session's buffers, load groups or SRAM output buffers.
+
+Sign-off
+--------
+
+The sign-off command gives SIGNOFF FAIL with 25 checks passing
+(``runs/r061_signoff_excerpt.txt``, worst paths in
+``runs/r061_worst_paths.txt``). LVS, routing, DRC, power (129.01 mW) and IR
+(0.394%) pass.
+
+- Fast-mode setup misses by 0.191 ns, from
+  ``front.codeword_queue.distance[13]`` to ``bank_row_copy[5]``, 15 of
+  25,541 endpoints and 1.27 ns in all. The launch clock arrives at 6.18 ns
+  behind ``clk_cmp_node_0011`` (a clkinv_16 with 0.76 ns of slew, no bigger
+  size), the capture clock at 4.96 ns, so the path pays 1.22 ns of skew
+  over 10.3 ns of data through 26 cells. Slow mode meets setup by 0.117 ns
+  and shift mode by 4.79 ns. Hold is met in every mode and corner, the
+  worst +0.048 ns at ff.
+- Antenna fails on one net, ``clk_cmp_node_1110_net`` on met3 at
+  ``clk_cmp_branch_277/A`` (ratio 571 against 400). The diode session puts
+  no diode on a clock net, and the touched diodes session, which did not
+  run, would not either.
+- Clocks are open on port skew of clk_cmp in fast mode, 0.693 ns against
+  0.5 ns, 6 of 95 port registers over. The worst, ``rate_ack_reg``, is
+  late (5.817 ns against a mean of 5.124 ns). The port register step of
+  X46 delays only early registers, and it ran in a touch session whose
+  block was not kept.
+- Electrical is open: 156 slew pins at ss (worst 1.744 ns at
+  ``gain4179/A`` and the diode beside it), 3 at tt and 2 at ff, and 16 SRAM
+  outputs over capacitance at ss (worst
+  ``front.decompressor.table_low.macro/dout0[31]``, 36.2 fF against
+  27.56 fF). The wires session had buffered those SRAM outputs, but its
+  block was not kept.
+
+Of the own checks, the views, the views check, the flow's slack,
+utilization, the four-state X check and the zero-delay rate switch pass.
+The clock-tree check fails as in every run since 027: clk_cmp reaches its
+registers in 4.540 to 6.281 ns at ss (skew 1.741 ns) and clk_fab in 3.000
+to 3.804 ns (0.804 ns). The scan flush fails
+on chain 0 at position 51, ``front.codeword_queue.bank_row_copy[9]_reg``,
+whose clock comes through a capture clock delay cell
+(``capture_delay_7``) and whose scan input comes from
+``front.codeword_queue.entry[309]``, a register behind a row clock gate.
+The flush runs with zero cell delays, so a register whose clock passes
+more cells than its neighbour's can take the neighbour's new bit in the
+same step. That is the likely cause, since sign-off's shift-mode hold is
+met with delays, but no timed flush was run to confirm it.
+
+Trial: an obstruction at the corner
+-----------------------------------
+
+Run 059's routes from the kept guides had each ended with one met1 short
+at (1594.52, 486.98) um, 1 um outside ``front.prefetch.store_high``'s
+south-east corner. The DEF of its route after the second repair shows some
+fifteen nets turning there on met1 and met2, from the channel under the
+macro's south edge into the channel along its east edge. A trial ran run
+059's last route again from its size sessions' block, at 4 threads, with a
+met1 obstruction over (1593.52, 485.02) to (1596.52, 488.02) um. It ended
+with 3 markers after 24 passes, one of them on met2 at the same spot and
+two on met1 within 7 um of it, and its fallback from a fresh global route
+with 20, so cc95984's choice kept the 3. The obstruction moves the short
+rather than removing it, and it is not used.
+
+What was not done
+-----------------
+
+The stage hashes to the detailed route are run 060's at 4 threads, and the
+ECO's at 10, so a rebuild with ``make signoff NUM_THREADS=4 ECO_THREADS=10``
+repeats run 061, while the default of 8 threads gives another layout.

@@ -47,104 +47,46 @@ six beats (T3). The outline follows the synthesized area: 2744.36 x
 the reference model, the three-mode constraints and the flow to GDS are
 in place, and continuous integration passes.
 
-The current RTL's first layout, run 059 (aa90f6c, every stage built
-again from synthesis, 35,959 cells; record of runs 058 to 060), reached
-sign-off with its ECO resumed by hand after a session stop, and the
-sign-off command gives SIGNOFF FAIL on it with 23 checks passing
-(`runs/r059_signoff_excerpt.txt`, worst paths in
-`runs/r059_worst_paths.txt`, picture `runs/r059_routed_small.png`). It is
-not a usable layout:
+The current RTL's layout is run 061 (cc95984; record of run 061). Its
+stages to the detailed route are those of trial run 060 at 4 threads, and
+its ECO ran in full at 10 threads
+(`make signoff NUM_THREADS=4 ECO_THREADS=10 SIGNOFF_RECORD=1`). The
+sign-off command gives SIGNOFF FAIL on it with 25 checks passing
+(`runs/r061_signoff_excerpt.txt`, worst paths in
+`runs/r061_worst_paths.txt`). LVS, routing, DRC, power (129.01 mW) and IR
+(0.394%) pass, and hold is met in every mode and corner (+0.048 ns). The
+misses, each in `signoff/pending`:
 
-- Fast-mode setup misses by 1.530 ns at ss, from `fab_alive_at_cmp` to
-  the codeword queue's `room[1]` (217 endpoints, 121.4 ns in all); slow
-  mode meets setup by 0.191 ns and hold is met everywhere (+0.012 ns).
-- LVS finds a short of VDD and VSS with one net, `net5763`, which a fresh
-  global route of the ECO's fallback sent along
-  `front.prefetch.store_high`'s south-east edge; routing fails on the
-  same net, and antenna fails on 232 nets, since the diode session kept
-  the block without its diodes when their route inherited that net's
-  markers (design review X48).
-- Clocks fail on port skew of clk_cmp in fast mode (0.633 ns at ss, 3 of
-  95 port registers over 0.5 ns) despite the port register step (X46),
-  and electrical is open with 623 slew pins and 19 capacitance pins at
-  ss.
+- Fast-mode setup misses by 0.191 ns at ss, from
+  `front.codeword_queue.distance[13]` to `bank_row_copy[5]` (15 endpoints,
+  1.27 ns in all), with its launch clock 1.22 ns after its capture clock.
+  Slow mode meets setup by 0.117 ns.
+- Antenna fails on one clock net, `clk_cmp_node_1110_net`, since no step
+  gives a clock net a diode.
+- Clocks are open on port skew of clk_cmp in fast mode (0.693 ns against
+  0.5 ns, the worst register late), and electrical is open with 156 slew
+  pins and 16 SRAM outputs over capacitance at ss.
+- The own scan flush breaks chain 0 at a bank row copy clocked through a
+  capture clock delay cell, most likely a race of its zero-delay
+  simulation. The own clock-tree check fails as before (clk_cmp skew
+  1.741 ns at ss), and the rate switch with SDF delays is listed with run
+  059's figures.
 
-None of these is in `signoff/pending` as a run 059 miss except the
-clocks and electrical rows, which hold sign-off checks open since run
-056; the others are plain failures of this layout. Run 058, the
-read-port mend alone, missed fast-mode setup by 1.31 ns after the global
-route's repair on the HOLD count's add and was stopped in its ECO. A
-trial that sums the codeword queue's room for each push count and gives
-each four bits of a bank's word a copy of its bank row (run 060, not on
-main, design review X47; proven equal at the codeword queue's outputs)
-read -0.09 ns after the global route's repair and -0.58 ns after the
-ECO's first repair, against run 059's -0.45 and -0.90 ns, with an
-overflow of 173 against 359; it was stopped in its ECO.
+The touched route ended with one short at the south-east corner of
+`front.prefetch.store_high` (design review X48), so the final block is
+the diode session's, without the touch and wires sessions' changes, which
+carry the port register step, the SRAM output buffers and the last setup
+repair. From c767ba2 a markers session routes the nets at such markers
+again among the kept wires.
 
-Run 056 is the layout of the RTL before the read-port mend (2102bb4, with
-the ECO script of d70e985; record of run 056). Its ECO was stopped once
-and resumed by hand on the same build folder. The sign-off command gives
-SIGNOFF FAIL on it with 27 checks passing (`runs/r056_signoff_excerpt.txt`):
-
-- Clocks fail on port skew alone: `back.compare.beat_last_q_reg`, the one
-  register behind a clkbuf_1 branch under an early node of the compare
-  tree, reaches its clock 0.763 ns before the mean of the 95 compare-tree
-  port registers at ss (limit 0.5 ns in fast mode, 0.75 ns in slow mode).
-  The fast touch session now puts a delay cell before the clock pin of
-  each port register more than 0.3 ns ahead of its tree's mean (design
-  review X46). With 0.35 ns on run 056's diode block (trial 056b, record
-  of run 056) it took that register from 0.60 to 0.11 ns ahead of the
-  mean, and sign-off's clocks check passed there (0.441 ns).
-- Electrical is open (`signoff/pending`): 89 slew pins at ss, 19 at tt and
-  8 at ff, the worst 2.393 ns on six inputs of one net of the electrical
-  repair with 0.48 pF of wire, and one SRAM output over its capacitance
-  limit at every corner.
-- Setup is met in every mode: fast mode by 17 ps (+0.017 ns, from
-  `front.codeword_queue.distance[13]` to `front.codeword_queue.bank_row[11]`),
-  slow mode by 0.074 ns; hold is met in every mode at every corner
-  (+0.045 ns). No net breaks an antenna rule, and routing, DRC and LVS are
-  clean.
-
-Of the own checks on run 056's final layout and netlist, the views, the
-views check in all three modes (955 port checks), the flow's slack per
-mode (equal to sign-off's), utilization (55.10%), the four-state X check,
-the scan flush and the zero-delay rate switch pass. The clock-tree check
-fails on the routed layout (clk_cmp 4.394 to 6.038 ns, skew 1.644 ns at
-ss) and at the tree stage. The rate switch with SDF delays fails on
-duty-cycle distortion alone: steady `clk_pll` pulses leave 5.989 ns low
-pulses at `clk_cmp_out` at ss and 5.981 ns at ff, and the switch cuts no
-pulse. The block is **not signed off**.
-
-The compare tree of run 056 ends 0.50 ns later than run 027's, because
-the root's cut flipped on the new placement and its 2,572 um trunk took
-five inverters where the specification gives three (X42), so shift-mode
-hold took 1,572 delay cells. The fast-mode path from
-`front.prefetch.dropped` has a proposed RTL change, tried in a clone and
-not applied (X43). A trial to the
-global route (run 057) overflowed by 216 against run 056's 579, but its
-tree trial put 1.69 ns of skew on a path between the codeword queue and
-the group parser. The ECO's last route of run 056 ended with 57 markers,
-56 of them on one net at the north-west corner of
-`front.decompressor.table_high`, the global route's worst congestion,
-which the diode session's first round cleared. That session had stopped
-twice on a diode renamed after a route, and from d70e985 the diodes are
-numbered again only before its first route (X45).
-
-Run 055 (6d094bd, the RTL before T1 to T6 and T10) was the last layout
-before: SIGNOFF OPEN with 29 checks passing and electrical open (45 slew
-pins and 2 capacitance pins at ss), setup +0.075 ns in fast mode and hold
-+0.042 ns (`runs/r055_signoff_excerpt.txt`, record of runs 053 to 055).
-The ECO steps that it brought in, from diodes routed among the last
-route's wires to the wires session's load groups, are in design review
-X30 to X41.
-
-The flow's fallback after a route from the kept guides that ends with
-markers is a fresh global route with the route stage's settings alone
-(60177b1), which run 046 began to use before it was stopped (X33). Three changes were tried after run
-035 and reverted (8bf1b77): routing again only the nets round the markers
-(run 036: 137 markers after 10 passes, X24), 40 passes for the routes from
-the kept guides (they change the router's order of passes, X24), and one
-antenna round after the last route (run 038: 314 markers at pass 17, X25).
+Run 059 (aa90f6c, the RTL before the codeword queue change) failed
+sign-off with a short of VDD and VSS at the same corner, fast-mode setup
+-1.530 ns and 232 nets over an antenna ratio (record of runs 058 to 060).
+Run 056 (2102bb4, the RTL before the read-port mend) failed on port skew
+alone with electrical open, setup +0.017 ns in fast mode (record of run
+056). Run 055 (6d094bd, before T1 to T6 and T10) was SIGNOFF OPEN with
+electrical open (record of runs 053 to 055). The ECO steps are in design
+review X30 to X48.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
