@@ -94,7 +94,11 @@ whose clock comes through a capture clock delay cell
 The flush runs with zero cell delays, so a register whose clock passes
 more cells than its neighbour's can take the neighbour's new bit in the
 same step. That is the likely cause, since sign-off's shift-mode hold is
-met with delays, but no timed flush was run to confirm it.
+met with delays, but no timed flush was run to confirm it. The rate switch
+with SDF delays, run beside the sign-off command, fails on duty-cycle
+distortion alone, as in every run since 039: steady clk_pll pulses leave
+a 5.994 ns high pulse at ``clk_cmp_out`` at ss and a 5.986 ns low pulse at
+ff, and the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss).
 
 Trial: an obstruction at the corner
 -----------------------------------

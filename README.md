@@ -69,8 +69,9 @@ misses, each in `signoff/pending`:
 - The own scan flush breaks chain 0 at a bank row copy clocked through a
   capture clock delay cell, most likely a race of its zero-delay
   simulation. The own clock-tree check fails as before (clk_cmp skew
-  1.741 ns at ss), and the rate switch with SDF delays is listed with run
-  059's figures.
+  1.741 ns at ss), and the rate switch with SDF delays fails on
+  duty-cycle distortion alone (a 5.994 ns high pulse at `clk_cmp_out` at
+  ss, 5.986 ns low at ff; the switch cuts no pulse).
 
 The touched route ended with one short at the south-east corner of
 `front.prefetch.store_high` (design review X48), so the final block is
