@@ -2272,7 +2272,12 @@ proc diode_rounds {rounds margin {name diodes}} {
     }
     set diodes [expr {[llength [$block getInsts]] - $cells}]
     puts "eco: diode round $round, $diodes diodes for $violations nets ($clock_diodes on clock nets taken out again)"
-    if {$diodes == 0} {
+
+    # the repair leaves a net that it gave a diode in pieces, so a clock net
+    # whose diode was taken out again is routed too (run 061b: a round with
+    # only such a diode ended the rounds, and LVS found
+    # clk_cmp_node_1110_net in 31 pieces)
+    if {$diodes == 0 && $clock_diodes == 0} {
       break
     }
     set locked {}
