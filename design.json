@@ -47,7 +47,7 @@
                          "+test=slverr,stream_behind +verilator+error+limit+1000",
                          "+test=overflow,first_beat +verilator+error+limit+1000",
                          "+test=short_patterns +verilator+error+limit+1000",
-                         "+test=resets +seed=3 +verilator+error+limit+1000",
+                         "+test=resets,reset_in_dump +seed=3 +verilator+error+limit+1000",
                          "+test=rates +seed=5 +verilator+error+limit+1000",
                          "+test=malformed +verilator+error+limit+1000",
                          "+test=leads +stall_ns=180 +verilator+error+limit+1000"]},

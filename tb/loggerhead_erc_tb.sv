@@ -1161,7 +1161,7 @@ module loggerhead_erc_tb;
         add_step("", 2, TOGGLE_RESETS, 1, 1, 0);
       end
       // tests that build their own programs
-      "log_address", "first_beat", "stream_behind", "skip_store", "skip_recover":
+      "log_address", "first_beat", "stream_behind", "skip_store", "skip_recover", "reset_in_dump":
         ;
       default:
         complain($sformatf("unknown test %s", test_name));
@@ -1880,6 +1880,112 @@ module loggerhead_erc_tb;
     dump_checked("dump of the test after the compare reset");
   endtask
 
+  // compare reset in a dump burst
+  // rst_cmp_n falls 3 ns after a clk_fab edge, clear of any setup window, so
+  // the fabric side sees it at the second edge and its side of the dump FIFO
+  // is empty from then on. The line held on W at that edge is the last one
+  // with WSTRB ones, and with wready high it is accepted at the third edge.
+  localparam int RESET_LAST_LINE_EDGE = 3;
+
+  bit reset_watch_on = 0;
+  int reset_edges = 0;
+  int reset_last_line_edge = 0;
+
+  always @(posedge clk_fab)
+    if (reset_watch_on)
+      reset_edges++;
+
+  always @(negedge clk_fab)
+    if (reset_watch_on && m_axi_wvalid && m_axi_wready && m_axi_wstrb != 0)
+      reset_last_line_edge = reset_edges + 1;
+
+  // returns at the rising edge that completes the handshake
+  task automatic wait_write_handshake(string what);
+    int count = 0;
+    do begin
+      @(negedge clk_fab);
+      if (++count > 4000) begin
+        complain($sformatf("no dump write beat %s", what));
+        finish_run();
+      end
+    end while (!(m_axi_wvalid && m_axi_wready));
+    @(posedge clk_fab);
+  endtask
+
+  task automatic reset_dump_trial(int beats);
+    int base_index;
+    int wrong = 0;
+    build_small_test($sformatf("compare reset after write beat %0d of a dump", beats), 2);
+    run_loaded_test(1'b0, 1'b0);
+
+    // lines piled up in the dump FIFO behind a held W channel
+    memory.write_bursts = 0;
+    memory.written_beats = 0;
+    memory.zero_strobe_beats = 0;
+    memory.hold_ready = 1;
+    pulse_dump();
+    wait_fab("ctl_busy after ctl_dump", 8, "ctl_busy", 1'b1);
+    dumps_started++;
+    fab_cycles(60);
+    memory.hold_ready = 0;
+
+    // reset 3 ns after the edge that completes the chosen beat
+    repeat (beats)
+      wait_write_handshake("after W was released");
+    #3;
+    reset_edges = 0;
+    reset_last_line_edge = 0;
+    reset_watch_on = 1;
+    pulse_reset(1'b0, 1'b1, reset_ns);
+    stray_beats();
+    wait_fab("ctl_busy low after the compare reset in a dump", 20000, "ctl_busy", 1'b0);
+    fab_cycles(4);
+    reset_watch_on = 0;
+    $display("%s: %0d lines written, %0d beats with WSTRB zero, last line at clk_fab edge %0d after rst_cmp_n fell",
+             case_label, memory.written_beats, memory.zero_strobe_beats, reset_last_line_edge);
+
+    // status and bursts
+    if (!ctl_done || !ctl_error)
+      complain($sformatf("ctl_done %0d ctl_error %0d after a compare reset in a dump, expected 1 1", ctl_done, ctl_error));
+    if (!memory.idle())
+      complain("AXI transfers still open after the compare reset ended the dump");
+    if (memory.zero_strobe_beats == 0)
+      complain("no write beat with WSTRB zero, expected the open burst to be completed with it");
+    if (reset_last_line_edge > RESET_LAST_LINE_EDGE)
+      complain($sformatf("dump line written with WSTRB ones at clk_fab edge %0d after rst_cmp_n fell, expected none after edge %0d",
+                         reset_last_line_edge, RESET_LAST_LINE_EDGE));
+    if (reset_last_line_edge < RESET_LAST_LINE_EDGE)
+      complain($sformatf("last dump line at clk_fab edge %0d after rst_cmp_n fell, so the trial had no line in flight at edge %0d",
+                         reset_last_line_edge, RESET_LAST_LINE_EDGE));
+
+    // lines written before the reset are the dump's own, the rest untouched
+    base_index = int'((case_words[6] - case_words[0]) >> 4);
+    for (int i = 0; i < DUMP_LINES; i++) begin
+      automatic bit written = i < memory.written_beats;
+      automatic logic [127:0] expected = written ? dump_image[i] : {16{8'ha8}};
+      if (memory.lines[base_index + i] != expected) begin
+        if (wrong < 4)
+          complain($sformatf("dump line %0d is %h after the compare reset, expected %s %h", i,
+                             memory.lines[base_index + i], written ? "the dump's line" : "the fill", expected));
+        wrong++;
+      end
+    end
+
+    wait_fab("rate_ack after the compare reset in a dump", 400, "rate_ack", 1'b1);
+    fab_cycles(20);
+  endtask
+
+  task automatic test_reset_in_dump();
+    int beats [5] = '{1, 4, 8, 12, 16};
+    memory_every_cycle();
+    foreach (beats[i])
+      reset_dump_trial(beats[i]);
+
+    // a whole dump of a new test holds no line of the stopped ones
+    build_small_test("dump of a new test after the compare resets in dumps", 2);
+    run_loaded_test(1'b0, 1'b1);
+  endtask
+
   // beat 0 in the cycle after seq_ready is first sampled high
   task automatic first_beat_trial(bit with_dump);
     start_built_test();
@@ -2343,6 +2449,7 @@ module loggerhead_erc_tb;
         "stream_behind": test_stream_behind();
         "skip_store": test_skip_store();
         "skip_recover": test_skip_recover();
+        "reset_in_dump": test_reset_in_dump();
         default: begin
           if (i != 0)
             complain($sformatf("unknown test %s", test_list[i]));
