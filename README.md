@@ -99,13 +99,13 @@ RTL's layout, fails sign-off where this table passes (fast-mode setup,
 LVS, routing, antenna, clocks); its figures are under Status and in its
 record. The bench, coverage,
 mutant and cell count figures are the current RTL's, the first four from
-`make ci` (the test command below) on d5c98f0.
+`make ci` (the test command below) on 39a112c.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | `make ci` on d5c98f0, bench run workload |
-| Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on d5c98f0, every bench run |
-| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on d5c98f0, bench run rates |
+| Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | `make ci` on 39a112c, bench run workload |
+| Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on 39a112c, every bench run |
+| Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on 39a112c, bench run rates |
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 056's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 056 (2102bb4), `make rate-switch` |
 | Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.989 ns low at `clk_cmp_out` and 5.996 ns high at the test mux at ss (5.999 ns low at the switch), 5.981 ns low at `clk_cmp_out` and 5.987 ns low at the switch at ff, from duty-cycle distortion, against 6.0 ns (run 055: 5.980 and 5.973 ns at `clk_cmp_out`) | 056 (2102bb4), `make rate-switch-sdf` |
 | Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 955 port checks of each of the fast, slow and shift models compared, all within their window | 056 (2102bb4), `make views-check` |
@@ -115,8 +115,8 @@ mutant and cell count figures are the current RTL's, the first four from
 | Setup, slow | 0 | met at ss (+0.074 ns); extracted | 056 (2102bb4) |
 | Setup, shift | 0 | met at ss (+4.81 ns) | 056 (2102bb4) |
 | Hold, every mode | 0 | met in every mode at every corner (worst +0.045 ns at ff); extracted | 056 (2102bb4) |
-| Line and branch coverage | 90% each | 99.5%, 97.9% | `make ci` on d5c98f0 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 in control (1 more) | `make ci` on d5c98f0 |
+| Line and branch coverage | 90% each | 99.5%, 98.2% | `make ci` on 39a112c |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (3 more proved equivalent), 18 of 20 in control (1 more) | `make ci` on 39a112c |
 | Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, each shifting one bit a register, on the placed netlist (`3_place`), where the chains are stitched: 11,171 registers (1,898 cycles) for the current RTL, 11,138 (1,882) for run 055's | 056 (2102bb4) and 055 (6d094bd), `make scan-flush` |
 | clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.394 to 6.038 ns, skew 1.644 ns at ss (2.586 to 3.599 ns, 1.013 ns at tt; 1.829 to 2.585 ns, 0.757 ns at ff), routed, extracted | 056 (2102bb4), `make clock-tree` |
 | clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.719 to 3.796 ns, skew 1.077 ns at ss (1.574 to 2.239 ns, 0.665 ns at tt; 1.099 to 1.590 ns, 0.490 ns at ff), routed, extracted | 056 (2102bb4), `make clock-tree` |
@@ -207,7 +207,13 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   the SRAM address and mask pins are held by the SDC's design-wide limit
   under `[[timing.macro_pin]]`, not by a limit on those pins.
 - Five mutants of the sampled thirty survive the bench (`make ci` on
-  d5c98f0). None of them was proved equivalent. Two lost resets
+  39a112c). None of them was proved equivalent. A sixth, which kept the
+  dump FIFO's read side valid through a compare reset, is caught by the
+  bench test `reset_in_dump` (resets run). That test expects the last
+  dump line before the reset at the third clk_fab edge after `rst_cmp_n`
+  falls. The specification gives the two edges in which the fabric side
+  sees the reset, and the third edge rests on the design's one register
+  between the dump FIFO and the W channel. Two lost resets
   (`dump_sync.source_toggle`, `back.control.running_q`) are also cleared by
   the other domain's synchronized reset on the first clock edge inside the
   reset. Two prefetch occupancy terms (`full` with a negative distance,
