@@ -100,6 +100,31 @@ distortion alone, as in every run since 039: steady clk_pll pulses leave
 a 5.994 ns high pulse at ``clk_cmp_out`` at ss and a 5.986 ns low pulse at
 ff, and the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss).
 
+Run 061b: the markers session
+-----------------------------
+
+From c767ba2 a markers session follows a touched route that ends with
+markers: the nets named at the markers lose their wires and are routed
+again among the kept wires, and the touched block is replaced only where
+that route ends clean. Run 061b ran it by hand on a copy of run 061's
+build folder, then the touched diodes, fill, final and sign-off steps of
+the recipe. The two nets (``net6637`` and ``net9019``) routed clean in five
+passes, 6.4 minutes at 10 threads, so the final block kept the touch
+sessions' changes.
+
+The touched diodes session put 62 diodes on 22 nets and routed them clean.
+Its second round found one net, a clock net, whose only diode was taken
+out again, and the rounds stopped there without a route. The repair had
+left that net in pieces, and sign-off found ``clk_cmp_node_1110_net`` open
+in 31 pieces and ``clk_cmp_branch_277_net`` in 2 (routing, LVS and
+parasitics fail). Hold then missed by 0.017 ns at ff on four scan inputs of
+``back.dump.dump_line``, whose clock comes from that branch, and fast-mode
+setup by 0.170 ns on six endpoints (SIGNOFF FAIL, 23 checks passing).
+With the touch and wires sessions' changes kept, electrical fell to 52 slew
+pins and 2 capacitance pins at ss, against run 061's 156 and 16, while port
+skew of clk_cmp read 0.765 ns with ``rate_ack_reg`` late at 5.80 ns. From
+b514d08 a round whose only diodes sat on clock nets still routes.
+
 Trial: an obstruction at the corner
 -----------------------------------
 
