@@ -76,7 +76,7 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    059   r058_read_port            sign-off      -1.530    -121.4      +0.012    359       11       52.8%, 752,190 um2 cells
    060   r058_read_port            ECO           -0.58     -8.93       n/a       173       0        35,931 cells, trial, stopped
    061   r061_route_choice         sign-off      -0.191    -1.27       +0.048    173       0        52.9%, 758,178 um2 cells
-   061b  r061_route_choice         sign-off      -0.170    -0.21       -0.017    173       0        two clock nets open, stopped
+   061b  r061_route_choice         sign-off      -0.170    -0.21       -0.017    173       0        two clock nets open
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
