@@ -211,9 +211,15 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   dump FIFO's read side valid through a compare reset, is caught by the
   bench test `reset_in_dump` (resets run). That test expects the last
   dump line before the reset at the third clk_fab edge after `rst_cmp_n`
-  falls. The specification gives the two edges in which the fabric side
-  sees the reset, and the third edge rests on the design's one register
-  between the dump FIFO and the W channel. Two lost resets
+  falls. The documents bound the fabric side's view of a compare reset
+  differently: within three clk_fab cycles (specification, Resets), two
+  or three (interface, Requests that meet) and up to two (interface, the
+  release row). The test takes the second edge, which holds in zero-delay
+  simulation, and its third edge rests on the design's one register
+  between the dump FIFO and the W channel, which no document states. It
+  does not check when the last burst is issued, and a burst of WSTRB-zero
+  beats could still start at the third edge (read from the RTL, not
+  simulated). Two lost resets
   (`dump_sync.source_toggle`, `back.control.running_q`) are also cleared by
   the other domain's synchronized reset on the first clock edge inside the
   reset. Two prefetch occupancy terms (`full` with a negative distance,
