@@ -125,6 +125,48 @@ pins and 2 capacitance pins at ss, against run 061's 156 and 16, while port
 skew of clk_cmp read 0.765 ns with ``rate_ack_reg`` late at 5.80 ns. From
 b514d08 a round whose only diodes sat on clock nets still routes.
 
+Run 061c: the layout
+--------------------
+
+Run 061c repeated run 061b's steps from run 061's touched route on a fresh
+copy of run 061's build folder, with b514d08's diode rounds: the markers
+session again routed the two nets clean, and the touched diodes session
+routed its second and third rounds, each with only the clock net's diode,
+which was taken out again. Its rounds ended with no marker and one net
+over a ratio, that clock net. The ECO stage's hash was rewritten for
+b514d08's script. Only the markers session and the diode rounds' condition
+changed, and in run 061's diode session every round had diodes to route,
+so a rebuild with ``make signoff NUM_THREADS=4 ECO_THREADS=10`` should run
+the same sessions, but none was made.
+
+The sign-off command gives SIGNOFF OPEN: every check that fails is held
+open by a row of ``signoff/pending`` (``runs/r061c_signoff_excerpt.txt``,
+worst paths in ``runs/r061c_worst_paths.txt``).
+
+.. table:: Sign-off, run 061c against run 061
+
+   ==========================  ===========================  ===========================
+   Check                       Run 061                      Run 061c
+   ==========================  ===========================  ===========================
+   fast-mode setup at ss       -0.191 ns, 15 endpoints      -0.170 ns, 6 endpoints
+   slow-mode setup at ss       +0.117 ns                    +0.105 ns
+   hold, worst                 +0.048 ns at ff              +0.017 ns at ff
+   port skew, clk_cmp, fast    0.693 ns, 6 registers over   0.737 ns, 1 register over
+   slew pins at ss             156                          52
+   capacitance pins at ss      16                           2
+   antenna                     1 clock net                  1 clock net
+   LVS, routing, DRC           clean                        clean
+   ==========================  ===========================  ===========================
+
+The fast-mode misses all run from ``front.codeword_queue.distance[13]``
+to the bank row copies, launched behind ``clk_cmp_node_0011`` as in run
+061. The one port register over the skew limit is ``rate_ack_reg``, late
+at 5.80 ns against a mean of 5.063 ns. The worst slew pin is
+``fab_test_mux.gate1/B`` (0.962 ns), and the two capacitance pins are
+``front.prefetch.store_low.macro/dout1[9]`` and ``dout1[17]`` (32.8 and
+29.8 fF against 27.56 fF). The clock net over its antenna ratio is
+``clk_cmp_node_1110_net`` at ``clk_cmp_branch_185/A`` (551 against 400).
+
 Trial: an obstruction at the corner
 -----------------------------------
 

@@ -77,6 +77,7 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    060   r058_read_port            ECO           -0.58     -8.93       n/a       173       0        35,931 cells, trial, stopped
    061   r061_route_choice         sign-off      -0.191    -1.27       +0.048    173       0        52.9%, 758,178 um2 cells
    061b  r061_route_choice         sign-off      -0.170    -0.21       -0.017    173       0        two clock nets open
+   061c  r061_route_choice         sign-off      -0.170    -0.21       +0.017    173       0        52.9%, 760,697 um2 cells
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -140,6 +141,9 @@ the hold count as coded; its ECO was resumed by hand after a stop (the
 sessions after the route after the second repair at 14 threads), its
 slack is sign-off's in fast mode, its DRC figure the touched route's
 markers, and its hold the worst of every mode and corner.
+Runs 061b and 061c go on from run 061's touched route on copies of its
+build folder; their figures are sign-off's on their own final blocks, and
+their overflow and DRC figures are run 061's (record of run 061).
 Run 060 is a trial with 4 threads, not on main (design review X47),
 stopped in the ECO's first antenna round; its slack is the ECO's first
 repair in fast mode (-0.09 ns after the global route's repair), and its

@@ -12,14 +12,14 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 056 (the tool's picture of its
+The picture shows the routed block of run 061c (the tool's picture of its
 `build/flow/6_final.odb`, made with `flow/image.tcl` as `make routed-image`
 makes it; `doc/images/routed.png` is the large one): the log macros 200 um
 below the north edge with the AXI pin field above their west end, the
 prefetch pair west of the mask tables, the mask tables at the south-east
 and the PLL keep-out at the south-west corner. `doc/images/units.png` shows
 run 025's placed cells coloured by unit (`make image`); the floorplan of
-runs 016 to 058 is the same, with the die 5.98 um wider from run 022 on.
+runs 016 to 061c is the same, with the die 5.98 um wider from run 022 on.
 
 ## Status
 
@@ -47,38 +47,39 @@ six beats (T3). The outline follows the synthesized area: 2744.36 x
 the reference model, the three-mode constraints and the flow to GDS are
 in place, and continuous integration passes.
 
-The current RTL's layout is run 061 (cc95984; record of run 061). Its
-stages to the detailed route are those of trial run 060 at 4 threads, and
-its ECO ran in full at 10 threads
-(`make signoff NUM_THREADS=4 ECO_THREADS=10 SIGNOFF_RECORD=1`). The
-sign-off command gives SIGNOFF FAIL on it with 25 checks passing
-(`runs/r061_signoff_excerpt.txt`, worst paths in
-`runs/r061_worst_paths.txt`). LVS, routing, DRC, power (129.01 mW) and IR
-(0.394%) pass, and hold is met in every mode and corner (+0.048 ns). The
-misses, each in `signoff/pending`:
+The current RTL's layout is run 061c (record of run 061). Run 061
+(cc95984) took its stages to the detailed route from trial run 060 at 4
+threads and ran the ECO in full at 10 threads
+(`make signoff NUM_THREADS=4 ECO_THREADS=10 SIGNOFF_RECORD=1`). Its
+touched route ended with one short at the south-east corner of
+`front.prefetch.store_high` (design review X48), so its final block lost
+the touch and wires sessions' changes. Run 061c went on from that route
+on a copy of run 061's build folder with the markers session of c767ba2,
+which routed the two nets at the short again with no marker, and the
+diode rounds of b514d08, which route a round whose only diode sat on a
+clock net (run 061b, without it, left that clock net open).
 
-- Fast-mode setup misses by 0.191 ns at ss, from
-  `front.codeword_queue.distance[13]` to `bank_row_copy[5]` (15 endpoints,
-  1.27 ns in all), with its launch clock 1.22 ns after its capture clock.
-  Slow mode meets setup by 0.117 ns.
-- Antenna fails on one clock net, `clk_cmp_node_1110_net`, since no step
-  gives a clock net a diode.
-- Clocks are open on port skew of clk_cmp in fast mode (0.693 ns against
-  0.5 ns, the worst register late), and electrical is open with 156 slew
-  pins and 16 SRAM outputs over capacitance at ss.
-- The own scan flush breaks chain 0 at a bank row copy clocked through a
-  capture clock delay cell, most likely a race of its zero-delay
-  simulation. The own clock-tree check fails as before (clk_cmp skew
-  1.741 ns at ss), and the rate switch with SDF delays fails on
-  duty-cycle distortion alone (a 5.994 ns high pulse at `clk_cmp_out` at
-  ss, 5.986 ns low at ff; the switch cuts no pulse).
+The sign-off command gives SIGNOFF OPEN on run 061c: every failing check
+is held open by a row of `signoff/pending`
+(`runs/r061c_signoff_excerpt.txt`, worst paths in
+`runs/r061c_worst_paths.txt`). The block is **not signed off**. LVS,
+routing, DRC, parasitics, power and IR pass, slow-mode and shift-mode
+setup are met (+0.105 and +4.79 ns), and hold is met in every mode and
+corner (+0.017 ns at ff). The open items:
 
-The touched route ended with one short at the south-east corner of
-`front.prefetch.store_high` (design review X48), so the final block is
-the diode session's, without the touch and wires sessions' changes, which
-carry the port register step, the SRAM output buffers and the last setup
-repair. From c767ba2 a markers session routes the nets at such markers
-again among the kept wires.
+- Fast-mode setup misses by 0.170 ns at ss, from
+  `front.codeword_queue.distance[13]` to the bank row copies (6 endpoints,
+  0.214 ns in all). The launch register hangs under `clk_cmp_node_0011`,
+  which has no bigger size, so its clock comes about 1.2 ns after the
+  capture clock.
+- Antenna: one clock net, `clk_cmp_node_1110_net`, since no step gives a
+  clock net a diode.
+- Clocks: port skew of clk_cmp in fast mode is 0.737 ns against 0.5 ns,
+  from `rate_ack_reg` alone, late. The port register step delays only
+  early registers.
+- Electrical: 52 slew pins and 2 SRAM outputs over capacitance at ss.
+- Own checks: see the record of run 061 for the clock-tree check, the
+  scan flush and the rate switch with SDF delays.
 
 Run 059 (aa90f6c, the RTL before the codeword queue change) failed
 sign-off with a short of VDD and VSS at the same corner, fast-mode setup
@@ -93,11 +94,8 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-The layout figures are run 056's, a layout of the RTL before the read-port
-mend and the HOLD count change named under Status. Run 059, the current
-RTL's layout, fails sign-off where this table passes (fast-mode setup,
-LVS, routing, antenna, clocks); its figures are under Status and in its
-record. The bench, coverage,
+The layout figures are run 061c's, the current RTL's layout, except where
+a row names another run. The bench, coverage,
 mutant and cell count figures are the current RTL's, the first four from
 `make ci` (the test command below) on 39a112c.
 
@@ -109,26 +107,26 @@ mutant and cell count figures are the current RTL's, the first four from
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 056's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 056 (2102bb4), `make rate-switch` |
 | Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.989 ns low at `clk_cmp_out` and 5.996 ns high at the test mux at ss (5.999 ns low at the switch), 5.981 ns low at `clk_cmp_out` and 5.987 ns low at the switch at ff, from duty-cycle distortion, against 6.0 ns (run 055: 5.980 and 5.973 ns at `clk_cmp_out`) | 056 (2102bb4), `make rate-switch-sdf` |
 | Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 955 port checks of each of the fast, slow and shift models compared, all within their window | 056 (2102bb4), `make views-check` |
-| Cell count | about 35,000 | 35,959 at synthesis, FIFO_DEPTH 16 (run 058's RTL: 36,173, run 056's: 36,213) | 059 (aa90f6c) |
+| Cell count | about 35,000 | 35,931 at synthesis, FIFO_DEPTH 16 (run 059's RTL: 35,959, run 056's: 36,213) | 061c (dcff255 RTL) |
 | Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 53.3% final by sign-off, 55.10% (54.11% without taps) of the core less the keep-out by the own count | 056 (2102bb4) |
-| Setup, fast, 5% OCV | 0 | +0.017 ns at ss (`front.codeword_queue.distance[13]` to `front.codeword_queue.bank_row[11]`; run 055: +0.075 ns); extracted | 056 (2102bb4) |
-| Setup, slow | 0 | met at ss (+0.074 ns); extracted | 056 (2102bb4) |
-| Setup, shift | 0 | met at ss (+4.81 ns) | 056 (2102bb4) |
-| Hold, every mode | 0 | met in every mode at every corner (worst +0.045 ns at ff); extracted | 056 (2102bb4) |
+| Setup, fast, 5% OCV | 0 | missed: -0.170 ns at ss (`front.codeword_queue.distance[13]` to `front.codeword_queue.bank_row_copy[1]`, 6 endpoints, in `signoff/pending`; run 056: +0.017 ns); extracted | 061c |
+| Setup, slow | 0 | met at ss (+0.105 ns); extracted | 061c |
+| Setup, shift | 0 | met at ss (+4.79 ns) | 061c |
+| Hold, every mode | 0 | met in every mode at every corner (worst +0.017 ns at ff); extracted | 061c |
 | Line and branch coverage | 90% each | 99.5%, 98.2% | `make ci` on 39a112c |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (3 more proved equivalent), 18 of 20 in control (1 more) | `make ci` on 39a112c |
 | Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, each shifting one bit a register, on the placed netlist (`3_place`), where the chains are stitched: 11,171 registers (1,898 cycles) for the current RTL, 11,138 (1,882) for run 055's | 056 (2102bb4) and 055 (6d094bd), `make scan-flush` |
 | clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.394 to 6.038 ns, skew 1.644 ns at ss (2.586 to 3.599 ns, 1.013 ns at tt; 1.829 to 2.585 ns, 0.757 ns at ff), routed, extracted | 056 (2102bb4), `make clock-tree` |
 | clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.719 to 3.796 ns, skew 1.077 ns at ss (1.574 to 2.239 ns, 0.665 ns at tt; 1.099 to 1.590 ns, 0.490 ns at ff), routed, extracted | 056 (2102bb4), `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.763 ns clk_cmp at ss in fast and slow mode (`back.compare.beat_last_q_reg`, missed), 0.471 ns clk_fab; 0.710 ns scan_clk in shift (limit 1.5 ns) | 056 (2102bb4), sign-off clocks |
-| Clock pin slew at tt | 150 ps | 137.8 ps at most (`dump_fifo.slot[13].word[50]`) | 056 (2102bb4), sign-off clocks |
-| Global route overflow | 0 | 579 after the clock tree and the repair sessions (run 027: 281) | 056 (2102bb4) |
-| Detailed route markers | 0 | 15 after the detailed route stage's last pass; the ECO's last route from the kept guides ended with 57 and the diodes' three routes, the touched route and the touched diodes' route, all among kept wires, with none | 056 (2102bb4) |
-| Static IR drop | 3% per rail | 0.391% (7.04 mV), fed at both ends of every met5 strap (the east points 6.0 um short of the wider die's strap ends) | 056 (2102bb4), sign-off ir |
-| Power, sustained workload | n/a | 128.8 mW at tt (SRAMs 61.4 mW from their Liberty, an estimate) | 056 (2102bb4), sign-off power |
-| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 056 (2102bb4) |
-| Antennas | clean | clean: no net over a ratio, after 560 diodes in three rounds on the last route and 52 on the 26 nets that the touched route broke a ratio on | 056 (2102bb4), sign-off antenna |
-| Electrical | slew 0.75 ns, Liberty capacitance limits | 89 slew pins over at ss, 19 at tt, 8 at ff, and 1 capacitance pin (an SRAM output) at every corner (run 055: 45 and 2 at ss) | 056 (2102bb4), sign-off electrical |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.737 ns clk_cmp at ss (`rate_ack_reg`, late; missed in fast mode, in `signoff/pending`, met in slow mode), 0.278 ns clk_fab; 0.816 ns scan_clk in shift (limit 1.5 ns) | 061c, sign-off clocks |
+| Clock pin slew at tt | 150 ps | 135.9 ps at most (`back.compare.skip_count_q[5]`) | 061c, sign-off clocks |
+| Global route overflow | 0 | 173 after the clock tree and the repair sessions (run 059: 359) | 061c (run 060's stages) |
+| Detailed route markers | 0 | none after the detailed route stage and after each of the ECO's routes but the touched route, which ended with one short at `front.prefetch.store_high`'s south-east corner; the markers session routed its two nets again with none | 061c |
+| Static IR drop | 3% per rail | 0.394% (7.09 mV), fed at both ends of every met5 strap | 061c, sign-off ir |
+| Power, sustained workload | n/a | 129.1 mW at tt (SRAMs 61.4 mW from their Liberty, an estimate) | 061c, sign-off power |
+| DRC, LVS | clean | clean (KLayout with the kit's rules, SRAMs as black boxes; Netgen) | 061c |
+| Antennas | clean | one clock net over its ratio, `clk_cmp_node_1110_net` (551 against 400), in `signoff/pending`; no signal net | 061c, sign-off antenna |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 52 slew pins over at ss, none at tt and ff; 2 capacitance pins (SRAM outputs) at ss and tt, 1 at ff (run 061, without the wires session's changes: 156 and 16 at ss) | 061c, sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
