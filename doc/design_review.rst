@@ -1575,7 +1575,9 @@ runs 053 to 055).
        short 1.8 um east of run 059's spot, so the fill session took the
        block without the touch sessions' changes. From c767ba2 a markers
        session routes the nets at the touched route's markers again among
-       the kept wires (run 061b: 2 nets, no marker). No cause in the
+       the kept wires (runs 061b and 061c: 2 nets, no marker), and run
+       061c's final block, with the touch sessions' changes, is clean in
+       LVS and routing. No cause in the
        floorplan has been worked on: the channels south and east of the
        macro meet at that corner.
      - Sign-off's routing, LVS and antenna checks.
