@@ -1528,7 +1528,9 @@ runs 053 to 055).
        run with the step, failed clocks on port skew of clk_cmp again
        (0.633 ns at ss, ``front.mask_fifo.head_low[15]_reg`` 0.63 ns
        ahead of the mean, 3 of 95 port registers over 0.5 ns; record of
-       runs 058 to 060)
+       runs 058 to 060). In run 061c no register is early past the limit,
+       and the one over it, ``rate_ack_reg``, is 0.737 ns late, which the
+       step does not treat (record of run 061)
    * - X47
      - Found by reading run 059's worst fast-mode paths after the ECO's
        second repair: from ``fab_alive_at_cmp`` to the codeword queue's
