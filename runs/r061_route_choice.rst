@@ -167,6 +167,12 @@ at 5.80 ns against a mean of 5.063 ns. The worst slew pin is
 29.8 fF against 27.56 fF). The clock net over its antenna ratio is
 ``clk_cmp_node_1110_net`` at ``clk_cmp_branch_185/A`` (551 against 400).
 
+Of the own checks on run 061c, the views, the views check, the flow's
+slack, utilization (54.70% by the own count), the four-state X check and
+the zero-delay rate switch pass. The clock-tree check fails (clk_cmp 4.489
+to 6.277 ns at ss, skew 1.788 ns), and the scan flush breaks chain 0 at
+position 51 at the same bank row copy as in run 061.
+
 Trial: an obstruction at the corner
 -----------------------------------
 

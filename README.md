@@ -78,8 +78,13 @@ corner (+0.017 ns at ff). The open items:
   from `rate_ack_reg` alone, late. The port register step delays only
   early registers.
 - Electrical: 52 slew pins and 2 SRAM outputs over capacitance at ss.
-- Own checks: see the record of run 061 for the clock-tree check, the
-  scan flush and the rate switch with SDF delays.
+- Own checks: the views, the views check (955 port checks in each mode),
+  the flow's slack, utilization (54.70% by the own count), the four-state
+  X check and the zero-delay rate switch pass. The clock-tree check fails
+  as before (clk_cmp 4.489 to 6.277 ns at ss, skew 1.788 ns). The scan
+  flush breaks chain 0 at a bank row copy clocked through a capture clock
+  delay cell, most likely a race of its zero-delay simulation, since
+  shift-mode hold is met with delays; no timed flush was run.
 
 Run 059 (aa90f6c, the RTL before the codeword queue change) failed
 sign-off with a short of VDD and VSS at the same corner, fast-mode setup
@@ -104,20 +109,20 @@ mutant and cell count figures are the current RTL's, the first four from
 | Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | `make ci` on 39a112c, bench run workload |
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on 39a112c, every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on 39a112c, bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 056's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 056 (2102bb4), `make rate-switch` |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 061c's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 061c, `make rate-switch` |
 | Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.989 ns low at `clk_cmp_out` and 5.996 ns high at the test mux at ss (5.999 ns low at the switch), 5.981 ns low at `clk_cmp_out` and 5.987 ns low at the switch at ff, from duty-cycle distortion, against 6.0 ns (run 055: 5.980 and 5.973 ns at `clk_cmp_out`) | 056 (2102bb4), `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 955 port checks of each of the fast, slow and shift models compared, all within their window | 056 (2102bb4), `make views-check` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 955 port checks of each of the fast, slow and shift models compared, all within their window | 061c, `make views-check` |
 | Cell count | about 35,000 | 35,931 at synthesis, FIFO_DEPTH 16 (run 059's RTL: 35,959, run 056's: 36,213) | 061c (dcff255 RTL) |
-| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.36 x 1832.40 um), 53.3% final by sign-off, 55.10% (54.11% without taps) of the core less the keep-out by the own count | 056 (2102bb4) |
+| Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.82 x 1832.40 um), 52.9% final by sign-off, 54.70% (53.71% without taps) of the core less the keep-out by the own count | 061c |
 | Setup, fast, 5% OCV | 0 | missed: -0.170 ns at ss (`front.codeword_queue.distance[13]` to `front.codeword_queue.bank_row_copy[1]`, 6 endpoints, in `signoff/pending`; run 056: +0.017 ns); extracted | 061c |
 | Setup, slow | 0 | met at ss (+0.105 ns); extracted | 061c |
 | Setup, shift | 0 | met at ss (+4.79 ns) | 061c |
 | Hold, every mode | 0 | met in every mode at every corner (worst +0.017 ns at ff); extracted | 061c |
 | Line and branch coverage | 90% each | 99.5%, 98.2% | `make ci` on 39a112c |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (3 more proved equivalent), 18 of 20 in control (1 more) | `make ci` on 39a112c |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains, each shifting one bit a register, on the placed netlist (`3_place`), where the chains are stitched: 11,171 registers (1,898 cycles) for the current RTL, 11,138 (1,882) for run 055's | 056 (2102bb4) and 055 (6d094bd), `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.394 to 6.038 ns, skew 1.644 ns at ss (2.586 to 3.599 ns, 1.013 ns at tt; 1.829 to 2.585 ns, 0.757 ns at ff), routed, extracted | 056 (2102bb4), `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.719 to 3.796 ns, skew 1.077 ns at ss (1.574 to 2.239 ns, 0.665 ns at tt; 1.099 to 1.590 ns, 0.490 ns at ff), routed, extracted | 056 (2102bb4), `make clock-tree` |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains and 11,218 registers on the final netlist; 15 chains shift one bit a register, and chain 0 shows a wrong bit from position 51 (`front.codeword_queue.bank_row_copy[9]`, clocked through a capture clock delay cell), most likely a race of the zero-delay flush, listed in `signoff/pending` | 061c, `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.489 to 6.277 ns, skew 1.788 ns at ss (2.600 to 3.765 ns, 1.165 ns at tt; 1.823 to 2.702 ns, 0.879 ns at ff), routed, extracted; missed, in `signoff/pending` | 061c, `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.984 to 3.797 ns, skew 0.813 ns at ss (1.712 to 2.216 ns, 0.504 ns at tt; 1.195 to 1.560 ns, 0.364 ns at ff), routed, extracted; missed at ss, in `signoff/pending` | 061c, `make clock-tree` |
 | Port register skew | 0.5 ns (fast), 0.75 ns (slow) | 0.737 ns clk_cmp at ss (`rate_ack_reg`, late; missed in fast mode, in `signoff/pending`, met in slow mode), 0.278 ns clk_fab; 0.816 ns scan_clk in shift (limit 1.5 ns) | 061c, sign-off clocks |
 | Clock pin slew at tt | 150 ps | 135.9 ps at most (`back.compare.skip_count_q[5]`) | 061c, sign-off clocks |
 | Global route overflow | 0 | 173 after the clock tree and the repair sessions (run 059: 359) | 061c (run 060's stages) |
