@@ -171,7 +171,9 @@ Of the own checks on run 061c, the views, the views check, the flow's
 slack, utilization (54.70% by the own count), the four-state X check and
 the zero-delay rate switch pass. The clock-tree check fails (clk_cmp 4.489
 to 6.277 ns at ss, skew 1.788 ns), and the scan flush breaks chain 0 at
-position 51 at the same bank row copy as in run 061.
+position 51 at the same bank row copy as in run 061. The rate switch with
+SDF delays fails on duty-cycle distortion alone: a 5.992 ns high pulse at
+``clk_cmp_out`` at ss and a 5.989 ns low pulse at ff, with no pulse cut.
 
 Trial: an obstruction at the corner
 -----------------------------------

@@ -84,7 +84,10 @@ corner (+0.017 ns at ff). The open items:
   as before (clk_cmp 4.489 to 6.277 ns at ss, skew 1.788 ns). The scan
   flush breaks chain 0 at a bank row copy clocked through a capture clock
   delay cell, most likely a race of its zero-delay simulation, since
-  shift-mode hold is met with delays; no timed flush was run.
+  shift-mode hold is met with delays; no timed flush was run. The rate
+  switch with SDF delays fails on duty-cycle distortion alone (a 5.992 ns
+  high pulse at `clk_cmp_out` at ss, 5.989 ns low at ff), and the switch
+  cuts no pulse.
 
 Run 059 (aa90f6c, the RTL before the codeword queue change) failed
 sign-off with a short of VDD and VSS at the same corner, fast-mode setup
@@ -110,7 +113,7 @@ mutant and cell count figures are the current RTL's, the first four from
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on 39a112c, every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on 39a112c, bench run rates |
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 061c's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 061c, `make rate-switch` |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.989 ns low at `clk_cmp_out` and 5.996 ns high at the test mux at ss (5.999 ns low at the switch), 5.981 ns low at `clk_cmp_out` and 5.987 ns low at the switch at ff, from duty-cycle distortion, against 6.0 ns (run 055: 5.980 and 5.973 ns at `clk_cmp_out`) | 056 (2102bb4), `make rate-switch-sdf` |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff); steady clk_pll pulses 5.992 ns high at `clk_cmp_out` and 5.998 ns high at the test mux at ss (5.999 ns low at the switch), 5.989 ns low at `clk_cmp_out`, 5.987 ns low at the switch and 5.986 ns low at the test mux at ff, from duty-cycle distortion, against 6.0 ns; missed, in `signoff/pending` | 061c, `make rate-switch-sdf` beside the sign-off command |
 | Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 955 port checks of each of the fast, slow and shift models compared, all within their window | 061c, `make views-check` |
 | Cell count | about 35,000 | 35,931 at synthesis, FIFO_DEPTH 16 (run 059's RTL: 35,959, run 056's: 36,213) | 061c (dcff255 RTL) |
 | Utilization | 46% at floorplan | 46.1% at floorplan (die 2744.82 x 1832.40 um), 52.9% final by sign-off, 54.70% (53.71% without taps) of the core less the keep-out by the own count | 061c |
