@@ -379,6 +379,13 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   therefore see the flag change within that edge's setup window
   (interface, Requests that meet). The sign-off crossing check does not
   judge reset-domain crossings, and no project check covers this one.
+- The channels south and east of `front.prefetch.store_high` meet at its
+  south-east corner, where some fifteen nets turn on met1 and met2. Every
+  route of run 059 from the kept guides and run 061's touched route ended
+  with one short there, and a met1 obstruction outside the corner moved
+  the short rather than removing it (design review X48, record of run
+  061). The markers session routes the nets at such a short again, but
+  the floorplan's cause is not worked on.
 - The detailed route starts on a global route with overflow. The route
   stage routes globally with `-allow_congestion`, and no step stops the
   flow on overflow: run 027's global route, which runs 031 to 055 carried
