@@ -40,7 +40,9 @@ beat as the run sum's carry in, for timing (X44, records of runs 056 and
 for each push count from its registers, so that the late push count and
 clear only select among the sums, and gives each four bits of a bank's
 word a copy of its bank row, which synthesis keeps (X47; proven equal at
-the codeword queue's outputs by `runs/r060_equiv.sh`). The program format
+the codeword queue's outputs by `runs/r060_equiv.sh`, which runs from the
+repository's root at any commit, outside the build and CI, and takes
+f33927c's queue from git). The program format
 gives PATTERN lines a lead of their own and MASK lines a lead of at least
 six beats (T3). The outline follows the synthesized area: 2744.36 x
 1832.40 um (5,028,765 um2) at 46.1% utilization. The RTL, its testbench,
