@@ -44,8 +44,8 @@ the codeword queue's outputs by `runs/r060_equiv.sh`, which runs from the
 repository's root at any commit, outside the build and CI, and takes
 f33927c's queue from git). The program format
 gives PATTERN lines a lead of their own and MASK lines a lead of at least
-six beats (T3). The outline follows the synthesized area: 2744.36 x
-1832.40 um (5,028,765 um2) at 46.1% utilization. The RTL, its testbench,
+six beats (T3). The outline follows the synthesized area: 2744.82 x
+1832.40 um (5,029,608 um2) at 46.1% utilization in run 061c. The RTL, its testbench,
 the reference model, the three-mode constraints and the flow to GDS are
 in place, and continuous integration passes.
 
