@@ -78,6 +78,7 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    061   r061_route_choice         sign-off      -0.191    -1.27       +0.048    173       0        52.9%, 758,178 um2 cells
    061b  r061_route_choice         sign-off      -0.170    -0.21       -0.017    173       0        two clock nets open
    061c  r061_route_choice         sign-off      -0.170    -0.21       +0.017    173       0        52.9%, 760,697 um2 cells
+   062   r062_skip_wait            bench         n/a       n/a         n/a       n/a       n/a      n/a
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -141,6 +142,8 @@ the hold count as coded; its ECO was resumed by hand after a stop (the
 sessions after the route after the second repair at 14 threads), its
 slack is sign-off's in fast mode, its DRC figure the touched route's
 markers, and its hold the worst of every mode and corner.
+Run 062 is a bench experiment on run 061c's RTL: the cycles without a beat
+that a sequencer needs after an early ``unload_last``.
 Runs 061b and 061c go on from run 061's touched route on copies of its
 build folder; their figures are sign-off's on their own final blocks, and
 their overflow and DRC figures are run 061's (record of run 061).
