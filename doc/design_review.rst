@@ -232,15 +232,16 @@ Second review
        still produced at one group a cycle, and the next pattern's MASK and
        PATTERN lines wait behind the EXPECT lines of the skipped beats, which
        the prefetch takes at one word a cycle. After k skipped beats the next
-       pattern's masks can be up to k cycles late and its pattern entry up to
-       k - P + 1 cycles late, and the two beats that follow the skip back to
-       back find no word. With a group on every beat, every later beat is a
-       beat error until up to k cycles without a beat have passed.
+       pattern's masks can be up to k + 1 cycles late and its pattern entry up
+       to k - P + 1 cycles late, and the next two beats find no word unless
+       two cycles without a beat come first. With a group on every beat,
+       every later beat is a beat error until up to k + 1 cycles without a
+       beat have passed.
      - low
      - None. The skipped groups still update the mask state and must be
        applied, and the prefetch write port is as fast as the beats. The case
        follows a beat error that has already set ``seq_error``, and a
-       sequencer that waits k cycles avoids it.
+       sequencer that waits k + 1 cycles avoids it.
      - None.
      - known limit
 

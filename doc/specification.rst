@@ -257,19 +257,19 @@ of the skipped beats are still produced at one group a cycle, since their
 groups update the mask state. The MASK and PATTERN lines of the next pattern
 also follow the EXPECT lines of the skipped beats in the stream, and the
 prefetch takes new words at one a cycle. After k skipped beats the next
-pattern's masks can be up to k cycles late, since the decompressor works
+pattern's masks can be up to k + 1 cycles late, since the decompressor works
 through the skipped beats' groups at one a cycle and holds only a few masks
-ahead, and its pattern entry up to k - P + 1 cycles late. The prefetch
-takes two cycles to read from a new position, so the two beats that follow
-the skip back to back find no word. Beats that find no word, mask or
-pattern entry become beat errors. A skip past the last word that the
-prefetch holds leaves its read position ahead of its writes, and every
-later beat then finds no word while beats continue back to back (with P
-of 510, a skip of 508 beats or more). While beats continue back to
-back, mask lead comes back only where a group serves more than one beat.
-With a group on every beat, every later beat is a beat error until up to k
-cycles without a beat have passed. This is a known limit of the design. A
-sequencer that waits k cycles after an early ``unload_last`` avoids it.
+ahead, and its pattern entry up to k - P + 1 cycles late. The prefetch takes
+two cycles to read from a new position, so the next two beats find no word
+unless two cycles without a beat come first. Beats that find no word, mask
+or pattern entry become beat errors. A skip past the last word that the
+prefetch holds leaves its read position ahead of its writes, and every later
+beat then finds no word while beats continue back to back (with P of 510, a
+skip of 508 beats or more). While beats continue back to back, mask lead
+comes back only where a group serves more than one beat. With a group on
+every beat, every later beat is a beat error until up to k + 1 cycles
+without a beat have passed. This is a known limit of the design. A sequencer
+that waits k + 1 cycles after an early ``unload_last`` avoids it.
 
 Fail log
 --------

@@ -240,14 +240,15 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   it: on the placed netlist of a copy with that mutation, chain 0 holds a
   wrong bit at `clock_switch.pll_inputs.stage1_q[0]`.
 - After an early `unload_last` of k beats, the next pattern's masks can be
-  up to k cycles late and its pattern entry up to k - P + 1 cycles late, and
-  the two beats that follow the skip back to back find no word
-  (specification, Beat alignment). With a group on every beat, every later
-  beat is then a beat error until up to k cycles without a beat have passed,
-  and so is every beat after a skip past the last word that the prefetch
-  holds. A sequencer that waits k cycles avoids it. The bound k - P + 1 and
-  the four cycles after a late entry are measured in the bench
-  (`skip_recover`, k = 289 and P = 40), not derived.
+  up to k + 1 cycles late and its pattern entry up to k - P + 1 cycles late,
+  and the next two beats find no word unless two cycles without a beat come
+  first (specification, Beat alignment). With a group on every beat, every
+  later beat is then a beat error until up to k + 1 cycles without a beat
+  have passed, and so is every beat after a skip past the last word that the
+  prefetch holds. A sequencer that waits k + 1 cycles avoids it. The bound
+  k - P + 1 and the four cycles after a late entry are measured in the bench
+  (`skip_recover`, k = 289 and P = 40), and the bound k + 1 in run 062
+  (k from 1 to 89, leads of 26, both rates), not derived.
 - Once the fabric has starved the prefetch, beats continue to find no word
   until the prefetch holds three words ahead of them: a word written in one
   cycle is read in the next, and while beats advance the read port reads
