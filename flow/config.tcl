@@ -5,7 +5,7 @@ set fifo_depth 16
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
 set cell_lib_dir $kit_dir/sky130_fd_sc_hd/lib
 set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lefs [list $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $kit_dir/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
+set cell_lefs [list $kit_dir/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}

@@ -1,6 +1,7 @@
 proc read_kit {} {
   global tech_lef cell_lefs sram_masters
   read_lef $tech_lef
+  read_lef $::env(KIT_DIR)/sky130_fd_sc_hd.lef
   foreach lef $cell_lefs {
     read_lef $lef
   }

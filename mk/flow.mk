@@ -1,6 +1,7 @@
 FLOW_DIR ?= build/flow
 KIT_DIR := $(FLOW_DIR)/kit
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef
 FIFO_DEPTH ?= $(shell sed -n 's/^set fifo_depth //p' flow/config.tcl)
 NUM_THREADS ?= 8
 # the ECO stage's thread count, in its hash like NUM_THREADS in the others'
@@ -9,7 +10,7 @@ SDC_DIR ?= sdc
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
-KIT_FILES := $(foreach m,$(SRAMS),$(KIT_DIR)/$(m).lef $(KIT_DIR)/$(m).lib)
+KIT_FILES := $(foreach m,$(SRAMS),$(KIT_DIR)/$(m).lef $(KIT_DIR)/$(m).lib) $(KIT_DIR)/sky130_fd_sc_hd.lef
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 
 export FLOW_DIR KIT_DIR FIFO_DEPTH NUM_THREADS SDC_DIR RTL_FILES
@@ -31,6 +32,14 @@ routed-image: doc/images/routed.png doc/images/routed_small.png
 $(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e '/NAMESCASESENSITIVE/d' -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# The diode's pin loses its gate area, which the cell has none of.
+# check_antennas adds it to the gate area of the net that the diode
+# protects, so each diode lowered the net's ratios as well as raising its
+# limit, and nets over the limit passed.
+$(KIT_DIR)/sky130_fd_sc_hd.lef: $(CELL_LEF_DIR)/sky130_fd_sc_hd.lef
+	@mkdir -p $(@D)
+	sed -e '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@
 
 $(KIT_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
