@@ -1822,9 +1822,42 @@ module loggerhead_erc_tb;
       complain($sformatf("%s: %0d log records differ", when, wrong));
   endtask
 
+  // rise of the control outputs after a dump request, in clk_fab edges from
+  // the edge that samples ctl_dump (edge 0)
+  bit   dump_watch_on = 0;
+  int   dump_edge = 0;
+  int   busy_rise_edge = -1;
+  int   done_rise_edge = -1;
+  int   error_rise_edge = -1;
+  logic busy_before = 0;
+  logic done_before = 0;
+  logic error_before = 0;
+
+  always @(negedge clk_fab) begin
+    if (rst_fab_n && ctl_dump && !ctl_start && !ctl_busy) begin
+      dump_watch_on = 1;
+      dump_edge = -1;
+      busy_rise_edge = -1;
+      done_rise_edge = -1;
+      error_rise_edge = -1;
+    end else if (dump_watch_on) begin
+      dump_edge++;
+      if (ctl_busy && !busy_before && busy_rise_edge < 0)
+        busy_rise_edge = dump_edge;
+      if (ctl_done && !done_before && done_rise_edge < 0)
+        done_rise_edge = dump_edge;
+      if (ctl_error && !error_before && error_rise_edge < 0)
+        error_rise_edge = dump_edge;
+    end
+    busy_before = ctl_busy;
+    done_before = ctl_done;
+    error_before = ctl_error;
+  end
+
   // a dump while no log address is held writes nothing and ends on an error
   task automatic dump_without_address(string when);
     int count = 0;
+    bit busy_seen = 0;
     memory.aw_addresses.delete();
     memory.aw_lengths.delete();
     memory.w_handshakes = 0;
@@ -1833,9 +1866,15 @@ module loggerhead_erc_tb;
     pulse_dump();
     while (!(ctl_done && ctl_error && !ctl_busy) && count < 4000) begin
       @(negedge clk_fab);
+      busy_seen |= ctl_busy;
       count++;
     end
-    fab_cycles(200);
+    repeat (200) begin
+      @(negedge clk_fab);
+      busy_seen |= ctl_busy;
+    end
+    if (busy_seen)
+      complain($sformatf("dump %s with no log address held: ctl_busy rose", when));
     if (memory.aw_addresses.size() != 0 || memory.w_handshakes != 0)
       complain($sformatf("dump %s with no log address held: %0d AW and %0d W handshakes (first burst at %h), expected none",
                          when, memory.aw_addresses.size(), memory.w_handshakes,
@@ -1847,6 +1886,8 @@ module loggerhead_erc_tb;
 
   // a fabric reset alone keeps the log address and a compare reset clears it
   task automatic test_log_address(bit fresh);
+    int dump_start_edge;
+    bit quiet;
     case_label = "log address at power-up";
     if (fresh)
       dump_without_address("at power-up");
@@ -1860,13 +1901,35 @@ module loggerhead_erc_tb;
     pulse_reset(1'b1, 1'b0, 200.0);
     fab_cycles(10);
     dump_checked("dump after a fabric reset alone");
+    dump_start_edge = busy_rise_edge;
+    if (dump_start_edge < 0)
+      complain("no rise of ctl_busy seen in the dump after a fabric reset alone");
 
     case_label = "log address after a compare reset";
     pulse_reset(1'b0, 1'b1, 200.0);
     stray_beats();
     wait_fab("rate_ack after the compare reset", 400, "rate_ack", 1'b1);
     fab_cycles(20);
+
+    // ctl_done is still high from the dump before, so only its level shows
     dump_without_address("after a compare reset");
+
+    // the fabric reset comes last, so that ctl_done and ctl_error start from
+    // their reset values. pulse_reset turns the sequencer check off for a
+    // fabric reset, and it is turned on again because no test has started.
+    case_label = "log address after a compare reset and then a fabric reset";
+    quiet = quiet_check_on;
+    pulse_reset(1'b1, 1'b0, reset_ns);
+    quiet_check_on = quiet;
+    fab_cycles(10);
+    if (ctl_done)
+      complain("ctl_done high after the fabric reset, before the dump");
+    dump_without_address("after a compare reset and then a fabric reset");
+    if (done_rise_edge != dump_start_edge || error_rise_edge != dump_start_edge)
+      complain($sformatf("dump with no log address held: ctl_done rose at %s and ctl_error at %s after ctl_dump, expected clk_fab edge %0d, where ctl_busy rises in a dump that runs",
+                         done_rise_edge < 0 ? "no edge" : $sformatf("edge %0d", done_rise_edge),
+                         error_rise_edge < 0 ? "no edge" : $sformatf("edge %0d", error_rise_edge),
+                         dump_start_edge));
 
     new_stream();
     stream_lengths = '{60, 90};
