@@ -4,7 +4,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 PLACED_DB ?= build/flow/3_place.odb
 export PLACED_DB
 
-.PHONY: check-floorplan check-floorplan-fault check-floorplan-chain-fault
+.PHONY: check-floorplan check-floorplan-fault check-floorplan-chain-fault check-floorplan-antenna-fault
 
 check-floorplan: $(PLACED_DB)
 	$(CHECK_OPENROAD) scripts/check_floorplan.tcl
@@ -24,6 +24,16 @@ check-floorplan-chain-fault: $(PLACED_DB)
 	! PLACED_DB=$(CHECK_DIR)/cut_chain.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/cut_chain.check
 	grep 'FAIL  chain 3: .*does not reach scan_out' $(CHECK_DIR)/cut_chain.check
 	@echo "the floorplan check caught the cut chain"
+
+# and on one read again with the kit's own antenna views
+check-floorplan-antenna-fault: $(PLACED_DB)
+	@mkdir -p $(CHECK_DIR)
+	FAULT_IN=$(PLACED_DB) FAULT_OUT=$(CHECK_DIR)/kit_views.odb $(CHECK_OPENROAD) tests/faults/kit_views.tcl > $(CHECK_DIR)/kit_views.log
+	FAULT_DEF_WRITTEN=1 FAULT_OUT=$(CHECK_DIR)/kit_views.odb $(CHECK_OPENROAD) tests/faults/kit_views.tcl >> $(CHECK_DIR)/kit_views.log
+	! PLACED_DB=$(CHECK_DIR)/kit_views.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/kit_views.check
+	grep 'FAIL  antenna: every input pin has a gate area (116 without, {sky130_sram' $(CHECK_DIR)/kit_views.check
+	grep 'FAIL  antenna: no diode pin has a gate area (1 with one, sky130_fd_sc_hd__diode_2/DIODE)' $(CHECK_DIR)/kit_views.check
+	@echo "the floorplan check caught the kit's antenna views"
 
 # global placement and its constraint checks must stop on each deliberate
 # fault, with its own message

@@ -299,6 +299,31 @@ foreach net [$block getNets] {
 set supply_layers [lsort -unique $supply_layers]
 judge [expr {$supply_layers eq {met1 met4 met5}}] "supply on $supply_layers (planned met1 rails, met4 and met5 straps)"
 
+# antenna views
+# check_antennas counts an input as a gate only where its view gives a gate
+# area, and counts a diode's gate area against the net that it protects
+set bare_inputs {}
+set diode_gates {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set modelled [$mterm hasDefaultAntennaModel]
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        if {$modelled} {
+          lappend diode_gates [$master getName]/[$mterm getName]
+        }
+      } elseif {!$modelled} {
+        lappend bare_inputs [$master getName]/[$mterm getName]
+      }
+    }
+  }
+}
+judge [expr {![llength $bare_inputs]}] "antenna: every input pin has a gate area ([llength $bare_inputs] without, [lrange $bare_inputs 0 2])"
+judge [expr {![llength $diode_gates]}] "antenna: no diode pin has a gate area ([llength $diode_gates] with one, [lrange $diode_gates 0 2])"
+
 if {$failures} {
   puts "floorplan check failed: $failures"
   exit 1
