@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/lib.tcl
 source flow/extract.tcl
+source flow/kept_wires.tcl
 
 # ECO on the routed database: setup by sizing and hold, one mode a session,
 # then the antenna repair, after which every signal wire is routed again
@@ -1436,6 +1437,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
   }
+  set places [cell_places]
   routing_settings
   global_route -start_incremental
   # SRAM outputs over their capacitance limit are not buffered here: in
@@ -1549,6 +1551,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
   puts "eco: $phase repair in $mode, [legalize_changed $before] cells changed"
   if {$phase eq "touch"} {
     destroy_changed_wires $before
+    check_kept_wires $places "$phase repair in $mode"
   }
   hold_ports 0
   global_route -end_incremental
@@ -1593,6 +1596,7 @@ if {[info exists ::env(ECO_WIRES)]} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
   }
+  set places [cell_places]
   routing_settings
   global_route -start_incremental
   set promoted {}
@@ -1872,6 +1876,7 @@ if {[info exists ::env(ECO_WIRES)]} {
   foreach net $promoted {
     $net setSigType SIGNAL
   }
+  check_kept_wires $places "wires session"
   set file [open $flow_dir/reports/5_3_wires.txt w]
   puts $file "buffered $buffered"
   puts $file "split [llength $split]"
@@ -2197,7 +2202,12 @@ proc antenna_rounds {rounds name} {
 # way (-0.034 ns), and the clock nets that the route ripped up came out
 # within the ratio, so that no net broke one after the third round. The
 # touch sessions below answer the clock's move.
-set antenna_diode_rounds 3
+# Five rounds at most: with three, run 063's diode session still left 2
+# nets over a ratio (253, 12 and 4 nets before its rounds), both into SRAM
+# address pins on met3, and a copy of its last route with the diode rounds
+# of 89b3df4 (run 063b) left 2 after its touched diodes session. A round that adds no
+# diode ends them.
+set antenna_diode_rounds 5
 set antenna_ratio_margin 10
 
 # The antenna repair names each new diode ANTENNA_<n> from a count of the
@@ -2245,6 +2255,7 @@ proc diode_rounds {rounds margin {name diodes}} {
     if {$round == 1} {
       compact_diode_names
     }
+    set places [cell_places]
     set locked [lock_placed]
     set cells [llength [$block getInsts]]
     set before {}
@@ -2296,6 +2307,7 @@ proc diode_rounds {rounds margin {name diodes}} {
     }
     detailed_placement
     unlock $locked
+    check_kept_wires $places "$name round $round"
     global_connect
     set markers [route_until_done ${name}_$round]
     if {$markers > 0} {

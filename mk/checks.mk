@@ -4,7 +4,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 PLACED_DB ?= build/flow/3_place.odb
 export PLACED_DB
 
-.PHONY: check-floorplan check-floorplan-fault check-floorplan-chain-fault check-floorplan-antenna-fault
+.PHONY: check-floorplan check-floorplan-fault check-floorplan-chain-fault check-floorplan-antenna-fault check-kept-wires-fault
 
 check-floorplan: $(PLACED_DB)
 	$(CHECK_OPENROAD) scripts/check_floorplan.tcl
@@ -34,6 +34,12 @@ check-floorplan-antenna-fault: $(PLACED_DB)
 	grep 'FAIL  antenna: every input pin has a gate area (116 without, {sky130_sram' $(CHECK_DIR)/kit_views.check
 	grep 'FAIL  antenna: no diode pin has a gate area (1 with one, sky130_fd_sc_hd__diode_2/DIODE)' $(CHECK_DIR)/kit_views.check
 	@echo "the floorplan check caught the kit's antenna views"
+
+# the ECO's kept-wires check must stop on a cell moved with a wire kept
+check-kept-wires-fault: $(PLACED_DB) flow/kept_wires.tcl tests/faults/moved_wire.tcl
+	@mkdir -p $(CHECK_DIR)
+	FAULT_IN=$(PLACED_DB) $(CHECK_OPENROAD) tests/faults/moved_wire.tcl > $(CHECK_DIR)/moved_wire.log 2>&1 || { cat $(CHECK_DIR)/moved_wire.log; exit 1; }
+	grep 'the kept-wires check caught the moved cell' $(CHECK_DIR)/moved_wire.log
 
 # global placement and its constraint checks must stop on each deliberate
 # fault, with its own message

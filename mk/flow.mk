@@ -139,7 +139,7 @@ ECO_REPAIRS = for mode in fast slow shift; do \
 	  ECO_REPAIR=$(1) ECO_MODE=$$mode $(call ECO_SESSION,5_3_$(1)_$$mode) || exit 1; \
 	done
 
-$(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
+$(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/kept_wires.tcl flow/extract.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
 	$(call content_hash,eco $(SDC_FILES) threads=$(ECO_THREADS))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash

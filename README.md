@@ -172,7 +172,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
 | `make cts` | clock trees by script (clock gates cloned per register group, skew balanced by drive), then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
 | `make grt`, `make route` | global route, with the electrical limits repaired in the fast-mode session and setup repaired on its parasitics in a fast-mode and a slow-mode session; detailed route to zero markers (at most 24 passes) and fill |
-| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a route of every signal wire from the kept guides; that route extracted; a third repair one mode a session (in fast mode the electrical repair's resized drivers with its buffers removed again and the extraction read again, the next bigger master for each driver still over a limit, a clkbuf_1 as `clk_cmp_out`'s port buffer, setup by sizing alone to a 0.2 ns margin, one size up for the clock branches that launch paths within the margin where the slack gains, a clock delay cell before the clock pin of an end that still misses where the slack gains, hold, and clkbuf_16 for the clock leaves over 0.23 ns at ss; in slow mode setup sizing to the same margin and hold; in shift mode the shift-mode hold cells); a last route from the kept guides; each route from the kept guides runs again from a fresh global route with the route stage's settings if it ends with markers; diodes on the nets over an antenna ratio with every other cell locked, routed among the last route's wires (up to three rounds, none on clock nets, the block without them if their route ends with markers); the block extracted again; touch sessions one mode a session (in fast mode one size up for the clock tree nodes and branches whose loads miss the slew limit, then setup by sizing alone, launch clocks, a capture clock delay cell and hold to 0.05 ns, sizing and hold in slow mode, the shift-mode hold cells and a delay cell before each crossing end from the compare tree to the fabric tree in shift mode), whose changed nets lose their wires; a wires session (a buffer beside each SRAM output within 90% of its capacitance limit and after each driver at or near the slew limit where every mode keeps 0.5 ns of setup slack through it, and after each driver at 1.0 ns or slower; the far pins of each long net that its wire slows, with four pins or more, in groups of at most 250 um behind buffers, and a trunk that still spans 300 um in groups of at most 500 um behind buf_8s where every mode keeps 1.0 ns; the other such nets and the long trunks routed again by an incremental global route in the clock layer range, met3 and met4, where every mode keeps 0.5 ns of setup and 0.15 ns of hold slack); those nets routed among the kept wires (the diodes' block if that route ends with markers); diodes on the nets that this route breaks a ratio on, routed among its wires in a session of their own; the fillers |
+| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a route of every signal wire from the kept guides; that route extracted; a third repair one mode a session (in fast mode the electrical repair's resized drivers with its buffers removed again and the extraction read again, the next bigger master for each driver still over a limit, a clkbuf_1 as `clk_cmp_out`'s port buffer, setup by sizing alone to a 0.2 ns margin, one size up for the clock branches that launch paths within the margin where the slack gains, a clock delay cell before the clock pin of an end that still misses where the slack gains, hold, and clkbuf_16 for the clock leaves over 0.23 ns at ss; in slow mode setup sizing to the same margin and hold; in shift mode the shift-mode hold cells); a last route from the kept guides; each route from the kept guides runs again from a fresh global route with the route stage's settings if it ends with markers; diodes on the nets over an antenna ratio with every other cell locked, routed among the last route's wires (up to five rounds, none on clock nets, the block without them if their route ends with markers); the block extracted again; touch sessions one mode a session (in fast mode one size up for the clock tree nodes and branches whose loads miss the slew limit, then setup by sizing alone, launch clocks, a capture clock delay cell and hold to 0.05 ns, sizing and hold in slow mode, the shift-mode hold cells and a delay cell before each crossing end from the compare tree to the fabric tree in shift mode), whose changed nets lose their wires; in each session that keeps wires (the diode rounds, the touch sessions and the wires session), a stop if a cell moved or turned with a wire kept on one of its nets (`flow/kept_wires.tcl`); a wires session (a buffer beside each SRAM output within 90% of its capacitance limit and after each driver at or near the slew limit where every mode keeps 0.5 ns of setup slack through it, and after each driver at 1.0 ns or slower; the far pins of each long net that its wire slows, with four pins or more, in groups of at most 250 um behind buffers, and a trunk that still spans 300 um in groups of at most 500 um behind buf_8s where every mode keeps 1.0 ns; the other such nets and the long trunks routed again by an incremental global route in the clock layer range, met3 and met4, where every mode keeps 0.5 ns of setup and 0.15 ns of hold slack); those nets routed among the kept wires (the diodes' block if that route ends with markers); diodes on the nets that this route breaks a ratio on, routed among its wires in a session of their own; the fillers |
 | `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
@@ -184,6 +184,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make final-fault`, `make gds-fault`, `make clock-tree-fault`, `make utilization-fault`, `make views-check-fault`, `make scan-flush-lockup-fault` | each own check failing on a bad input |
 | `make ci-flow` | synthesis through global placement with the mode checks |
 | `make check-floorplan`, `make check-floorplan-antenna-fault` | floorplan and scan targets on a placed database, and the antenna views: every input pin of every master in the database has a gate area and no diode pin has one; the fault target reads the placed design again with the kit's own cell and SRAM views and must see both fail |
+| `make check-kept-wires-fault` | the ECO's kept-wires check on a placed database: a standard cell's output net gets a met1 wire, the check must pass, and after the cell is moved by 10 um it must stop and name the cell and the net |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make scan-flush` | random data through every scan chain of the placed netlist |
 | `make rate-switch` | rate switches on the netlist, shortest clk_cmp pulse |
