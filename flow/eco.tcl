@@ -654,6 +654,11 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 } else {
   set block_db $flow_dir/5_3_hold_[lindex $hold_modes end].odb
 }
+# a diode session handed over after a pin without an access point
+# (route_until_done below) goes on from the block that it wrote
+if {[info exists ::env(ECO_RETRY)]} {
+  set block_db $flow_dir/5_3_retry.odb
+}
 read_db $block_db
 set block [ord::get_db_block]
 
@@ -1920,11 +1925,32 @@ if {[info exists ::env(ECO_FINAL)]} {
 } else {
   set session_log $flow_dir/logs/5_3_eco.log
 }
+if {[info exists ::env(ECO_LOG)]} {
+  set session_log $::env(ECO_LOG)
+}
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not touched; that net's wires go too and it runs again.
+# With handover set (the diode rounds), it runs again in a fresh session:
+# the block is written to 5_3_retry.odb with the route's name in
+# reports/5_3_retry.txt, and the session exits with status 75, on which
+# mk/flow.mk starts the session again with ECO_RETRY set. In run 064's
+# diode session the router, run again in the same process after two such
+# stops, began at 11,299 markers and stayed at about 4,900 shorts from its
+# fourth pass (record of run 064), as the incremental route of run 032's
+# trial had stayed at 105 after one such stop.
 # Returns the router's markers, counted in its report.
-proc route_until_done {name} {
+proc hand_over {text} {
+  global flow_dir
+  write_db $flow_dir/5_3_retry.odb
+  set file [open $flow_dir/reports/5_3_retry.txt w]
+  puts $file $text
+  close $file
+  puts "eco: handed over to a fresh session at $text"
+  exit 75
+}
+
+proc route_until_done {name {handover 0}} {
   global block droute_iterations session_log
   set log $session_log
   set report $::env(FLOW_DIR)/reports/5_3_eco_${name}_drc.rpt
@@ -1966,6 +1992,9 @@ proc route_until_done {name} {
       odb::dbWire_destroy $wire
     }
     puts "eco: routing again without the wires of [[$iterm getNet] getName] ($pin_name)"
+    if {$handover} {
+      hand_over "route $name"
+    }
   }
 }
 
@@ -2214,9 +2243,9 @@ set antenna_ratio_margin 10
 # diodes in the block, so a gap in their numbers (the diodes on clock nets
 # taken out again below) makes it name a diode that exists; it then
 # stopped with signal 11 (run 050's touched session, 6,394 diodes numbered
-# up to 6,411). The diodes are numbered again without gaps in the first
-# round only, before and after its repair, since no route has run in the
-# process yet. A diode renamed after a route stopped the next round's route
+# up to 6,411). The diodes are numbered again without gaps in a session's
+# first round only, before and after its repair, since no route has run in
+# the process yet. A diode renamed after a route stopped the next round's route
 # with DRT-0297 (run 056: 197 diodes renamed ahead of round 2, and 15 ahead
 # of round 3). Later rounds are not numbered again: within one process the
 # repair named its diodes past every existing one, which leaves a gap but
@@ -2241,10 +2270,30 @@ proc compact_diode_names {} {
   puts "eco: [llength $diodes] diodes, $renamed numbered again"
 }
 
+# A session that takes over a diode round's route (ECO_RETRY) runs only
+# that route, and hands the next round to a fresh session, since the
+# diodes are numbered again only in a session in which no route has run.
 proc diode_rounds {rounds margin {name diodes}} {
-  global block
+  global block flow_dir
   set markers 0
-  for {set round 1} {$round <= $rounds} {incr round} {
+  set first 1
+  if {[info exists ::env(ECO_RETRY)]} {
+    set file [open $flow_dir/reports/5_3_retry.txt]
+    set resume [string trim [read $file]]
+    close $file
+    if {[regexp "^route ${name}_(\\d+)\$" $resume all round]} {
+      puts "eco: $name round $round routed in a fresh session"
+      set markers [route_until_done ${name}_$round 1]
+      if {$markers > 0 || $round == $rounds} {
+        return $markers
+      }
+      hand_over "round [expr {$round + 1}] of $name"
+    } elseif {![regexp "^round (\\d+) of ${name}\$" $resume all first]} {
+      error "eco: no $name round to go on from in '$resume'"
+    }
+    puts "eco: $name round $first in a fresh session"
+  }
+  for {set round $first} {$round <= $rounds} {incr round} {
     set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_${name}_$round.txt]
     if {![string is integer -strict $violations]} {
       error "eco: check_antennas gave no count"
@@ -2252,7 +2301,7 @@ proc diode_rounds {rounds margin {name diodes}} {
     if {$violations == 0} {
       break
     }
-    if {$round == 1} {
+    if {$round == $first} {
       compact_diode_names
     }
     set places [cell_places]
@@ -2278,7 +2327,7 @@ proc diode_rounds {rounds margin {name diodes}} {
         }
       }
     }
-    if {$round == 1} {
+    if {$round == $first} {
       compact_diode_names
     }
     set diodes [expr {[llength [$block getInsts]] - $cells}]
@@ -2309,7 +2358,7 @@ proc diode_rounds {rounds margin {name diodes}} {
     unlock $locked
     check_kept_wires $places "$name round $round"
     global_connect
-    set markers [route_until_done ${name}_$round]
+    set markers [route_until_done ${name}_$round 1]
     if {$markers > 0} {
       break
     }
@@ -2397,7 +2446,7 @@ if {[info exists ::env(ECO_FINAL)]} {
     error "eco: check_antennas gave no count"
   }
   set markers 0
-  if {$violations > 0} {
+  if {$violations > 0 || [info exists ::env(ECO_RETRY)]} {
     set markers [diode_rounds $antenna_diode_rounds $antenna_ratio_margin touched_diodes]
     set violations [check_antennas -report_file $::env(FLOW_DIR)/reports/5_3_touched_diodes_antenna.txt]
     if {$markers == 0} {

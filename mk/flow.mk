@@ -135,6 +135,13 @@ ECO_SESSION = /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/$(1).time \
 ECO_EXTRACT = ECO_EXTRACT=$(1) ECO_CORNER=ss $(call ECO_SESSION,5_3_extract_$(1)_ss) & ss=$$!; \
 	ECO_EXTRACT=$(1) ECO_CORNER=ff $(call ECO_SESSION,5_3_extract_$(1)_ff) & ff=$$!; \
 	wait $$ss; ss=$$?; wait $$ff; ff=$$?; test $$ss -eq 0 -a $$ff -eq 0
+# A diode session that exits with 75 handed its route or its next round
+# over to a fresh session (flow/eco.tcl, route_until_done), which goes on
+# from the block it wrote; at most eight times.
+ECO_HANDED = $(2) $(call ECO_SESSION,$(1)); status=$$?; retry=0; \
+	while [ $$status -eq 75 ] && [ $$retry -lt 8 ]; do retry=$$((retry + 1)); \
+	  $(2) ECO_RETRY=$$retry ECO_LOG=$(FLOW_DIR)/logs/$(1)_retry$$retry.log $(call ECO_SESSION,$(1)_retry$$retry); status=$$?; \
+	done; test $$status -eq 0
 ECO_REPAIRS = for mode in fast slow shift; do \
 	  ECO_REPAIR=$(1) ECO_MODE=$$mode $(call ECO_SESSION,5_3_$(1)_$$mode) || exit 1; \
 	done
@@ -155,7 +162,8 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	ECO_LAST=1 $(call ECO_SESSION,5_3_eco_last)
 	rm -f $(FLOW_DIR)/5_3_diodes.odb $(FLOW_DIR)/reports/5_3_diodes_markers.txt \
 	  $(FLOW_DIR)/5_3_wires.odb $(FLOW_DIR)/5_3_touched.odb $(FLOW_DIR)/reports/5_3_touched_markers.txt
-	ECO_ANTENNA=1 $(call ECO_SESSION,5_3_eco_diodes)
+	rm -f $(FLOW_DIR)/5_3_retry.odb $(FLOW_DIR)/reports/5_3_retry.txt
+	$(call ECO_HANDED,5_3_eco_diodes,ECO_ANTENNA=1)
 	diodes=$$(cat $(FLOW_DIR)/reports/5_3_diodes_markers.txt); last=$$(cat $(FLOW_DIR)/reports/5_3_last_markers.txt); \
 	  for count in "$$diodes" "$$last"; do case "$$count" in ""|*[!0-9]*) \
 	    echo "eco: no marker count for the last route or the diodes' route"; exit 1;; esac; done; \
@@ -168,7 +176,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	ECO_WIRES=1 $(call ECO_SESSION,5_3_eco_wires)
 	ECO_TOUCHED=1 $(call ECO_SESSION,5_3_eco_touched)
 	test "$$(cat $(FLOW_DIR)/reports/5_3_touched_markers.txt)" = 0 || ECO_MARKERS=1 $(call ECO_SESSION,5_3_eco_markers)
-	test "$$(cat $(FLOW_DIR)/reports/5_3_touched_markers.txt)" != 0 || ECO_TOUCHED_DIODES=1 $(call ECO_SESSION,5_3_eco_touched_diodes)
+	test "$$(cat $(FLOW_DIR)/reports/5_3_touched_markers.txt)" != 0 || { $(call ECO_HANDED,5_3_eco_touched_diodes,ECO_TOUCHED_DIODES=1); }
 	ECO_FILL=1 $(call ECO_SESSION,5_3_eco_fill)
 
 doc/images/placed.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
