@@ -137,9 +137,9 @@ ECO_EXTRACT = ECO_EXTRACT=$(1) ECO_CORNER=ss $(call ECO_SESSION,5_3_extract_$(1)
 	wait $$ss; ss=$$?; wait $$ff; ff=$$?; test $$ss -eq 0 -a $$ff -eq 0
 # A diode session that exits with 75 handed its route or its next round
 # over to a fresh session (flow/eco.tcl, route_until_done), which goes on
-# from the block it wrote; at most eight times.
+# from the block it wrote; at most twenty times (a round can take three).
 ECO_HANDED = $(2) $(call ECO_SESSION,$(1)); status=$$?; retry=0; \
-	while [ $$status -eq 75 ] && [ $$retry -lt 8 ]; do retry=$$((retry + 1)); \
+	while [ $$status -eq 75 ] && [ $$retry -lt 20 ]; do retry=$$((retry + 1)); \
 	  $(2) ECO_RETRY=$$retry ECO_LOG=$(FLOW_DIR)/logs/$(1)_retry$$retry.log $(call ECO_SESSION,$(1)_retry$$retry); status=$$?; \
 	done; test $$status -eq 0
 ECO_REPAIRS = for mode in fast slow shift; do \
