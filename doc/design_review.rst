@@ -1598,10 +1598,31 @@ runs 053 to 055).
        kept wires that no longer reached their pins.
      - high
      - 89b3df4: the diode rounds lock every cell and diode from before
-       the round, so only the round's new diodes move. No layout has been
-       made with it.
-     - Sign-off's routing, LVS and parasitics checks.
-     - mended in the flow, open until a layout (record of run 063)
+       the round, so only the round's new diodes move. 26c18d0: every
+       session that keeps wires (the diode rounds, the touch sessions and
+       the wires session) stops if a cell moved or turned with a wire
+       kept on one of its nets; no other legaliser of the ECO keeps wires.
+     - Sign-off's routing, LVS and parasitics checks; the kept-wires check
+       in the flow, and CI's fault check of it (a cell moved by 10 um
+       with a met1 wire kept).
+     - closed: run 064, the first layout with both, passed sign-off's
+       routing, LVS and parasitics checks (record of run 064)
+   * - X50
+     - Found in run 064's diode session: its route stopped on DRT-1231
+       (a pin without an access point, ``back.compare.pattern_q[1]_reg/
+       RESET_B``), and run again in the same process without that net's
+       wires it stopped on a second such pin; the third attempt in that
+       process began at 11,299 markers and held at about 4,900 shorts
+       from its fourth pass on. Run 032's incremental route had likewise
+       stuck at 105 markers after one such retry.
+     - high
+     - 522066e: in the diode rounds, the net's wires go, the block is
+       written and a fresh session (``ECO_RETRY``, mk/flow.mk) runs that
+       route and hands the next round to another fresh session. Other
+       routes of the ECO still retry in their own process.
+     - The diode session's routes: run 064's rounds 1 to 4 ended without
+       a marker, over five sessions.
+     - mended for the diode rounds (record of run 064)
 
 Review of the RTL against the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -80,6 +80,7 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    061c  r061_route_choice         sign-off      -0.170    -0.21       +0.017    173       0        52.9%, 760,697 um2 cells
    062   r062_skip_wait            bench         n/a       n/a         n/a       n/a       n/a      n/a
    063   r063_antenna_views        sign-off      +0.081    0.00        +0.047    83        0        52.9%, 761,660 um2 cells
+   064   r064_diode_mend           sign-off      -1.160    -31.09      -0.134    159       0        798,845 um2 cells
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -143,6 +144,12 @@ the hold count as coded; its ECO was resumed by hand after a stop (the
 sessions after the route after the second repair at 14 threads), its
 slack is sign-off's in fast mode, its DRC figure the touched route's
 markers, and its hold the worst of every mode and corner.
+Run 064 builds every stage from synthesis with 14 threads and the ECO's
+diode-round mend (89b3df4 to 522066e); its ECO was resumed by hand from the
+diode session on the same build folder. Its figures are sign-off's, its
+hold the worst of every mode and corner (shift mode at tt), its overflow
+the global route stage's and its DRC figure the touched diodes' route's
+markers.
 Run 063 builds every stage from synthesis with the repaired antenna views
 (ba3a23d) on run 061c's RTL; it was stopped in the ECO's final route
 session and resumed by hand from that session on the same build folder.

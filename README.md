@@ -12,14 +12,14 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 061c (the tool's picture of its
-`build/flow/6_final.odb`, made with `flow/image.tcl` as `make routed-image`
-makes it; `doc/images/routed.png` is the large one): the log macros 200 um
+The picture shows the routed block of run 064 (the tool's picture of its
+`build/flow/6_final.odb`, made with `flow/image.tcl` by the commands of
+`make routed-image`; `doc/images/routed.png` is the large one): the log macros 200 um
 below the north edge with the AXI pin field above their west end, the
 prefetch pair west of the mask tables, the mask tables at the south-east
 and the PLL keep-out at the south-west corner. `doc/images/units.png` shows
 run 025's placed cells coloured by unit (`make image`); the floorplan of
-runs 016 to 061c is the same, with the die 5.98 um wider from run 022 on.
+runs 016 to 064 is the same, with the die 5.98 um wider from run 022 on.
 
 ## Status
 
@@ -49,59 +49,73 @@ six beats (T3). The outline follows the synthesized area: 2744.82 x
 the reference model, the three-mode constraints and the flow to GDS are
 in place, and continuous integration passes.
 
-The current RTL's layout is run 063 (record of run 063), the first made
-with the repaired antenna views: the standard cells' view is a run-time
-copy whose diode pin has no gate area, and the SRAMs' run-time copies give
-each input a gate area of 0.06 um2. With the kit's view check_antennas
-counted each diode's 0.4347 um2 as gate area of the net it protected, so
-the antenna figures of run 061c and earlier runs were read with diluted
-ratios and are not true counts. Run 063 built every stage from synthesis
-on ba3a23d (`make signoff NUM_THREADS=8 ECO_THREADS=10`), was stopped in
-the ECO's final route session and resumed by hand from it on the same
-build folder; the final files and sign-off ran in a checkout of 5eebd70,
-whose flow inputs are the same.
+The current RTL's layout is run 064 (record of run 064), laid out from
+synthesis with the repaired antenna views (ba3a23d: the standard cells'
+view is a run-time copy whose diode pin has no gate area, and the SRAMs'
+run-time copies give each input a gate area of 0.06 um2) and the ECO of
+89b3df4 to 76c4265: the diode rounds move only their own new diodes, every
+ECO session that keeps wires stops if a cell moved with a wire kept (it
+found none in run 064), the diode rounds may run five rounds, and a
+diode round's route that stops on a pin without an access point runs
+again in a fresh session. Run 064 built synthesis to the detailed route
+on cb1ec3f and ran the ECO on 26c18d0 (`make signoff NUM_THREADS=14
+ECO_THREADS=14`); its diode session's route stuck at about 4,900 markers
+after two such stops in one process, and the ECO was resumed by hand
+from that session on the same build folder with 522066e's ECO. Its final
+files and sign-off followed with make, the ECO's content hash written for
+522066e's inputs; the own checks other than the views, the views check,
+the flow's slack and utilization ran beside the sign-off command.
 
-The sign-off command gives SIGNOFF FAIL on run 063
-(`runs/r063_signoff_excerpt.txt`, worst paths in
-`runs/r063_worst_paths.txt`). The block is **not signed off**. Setup is
-met in every mode (fast +0.081 ns, slow +0.177 ns, shift +4.765 ns), hold
-in every mode and corner (+0.047 ns at ff), and clocks, antenna (no net
-over a ratio), DRC, power and IR pass. Every row of `signoff/pending`
-now holds an item open. The open items:
+The sign-off command gives SIGNOFF FAIL on run 064 with 23 checks
+passing (`runs/r064_signoff_excerpt.txt`, worst paths in
+`runs/r064_worst_paths.txt`). The block is **not signed off**. Antenna
+passes with no net over a ratio, and routing, LVS and parasitics failed
+only on their pending rows, which held nothing and are taken out: the two
+open nets of run 063 (design review X49) do not recur, and LVS finds no
+open and no short. DRC, power (129.4 mW), IR (0.395%) and setup in shift
+mode (+4.797 ns) pass. The open items, each in `signoff/pending`:
 
-- Two nets open, `net605` and `net6181` (routing, LVS and parasitics
-  fail). Each has a diode of the ECO's antenna rounds that the diode
-  session's legalisation moved with its wires kept. From 89b3df4 the
-  diode rounds move only their own new diodes, and no layout has been made
-  with that change.
-- Electrical: 24 slew pins at ss (worst 1.056 ns against 0.75 ns), no
-  capacitance pin.
-- Own checks: the views, the views check, the flow's slack, utilization
-  (54.72% by the own count), the four-state X check, the zero-delay rate
-  switch and the scan flush of all 16 chains pass. The clock-tree check
-  fails (clk_cmp 4.360 to 5.742 ns at ss, skew 1.382 ns). The rate switch
-  with SDF delays gave no verdict, since its SDF writer stops on the open
-  nets' drivers, which have no parasitics.
+- Setup: -1.160 ns at ss in fast and slow mode on 31 clk_fab ends, from
+  `program_fifo.write_toggle[10]` to `fetch.config_line[23]` and its
+  neighbours, through three shift-mode hold cells (1.74 ns) that the
+  ECO's close, size and touch sessions put after that start for hold
+  into the compare tree without guarding its setup in the other modes.
+  Shift-mode hold -0.134 ns at tt (`scan_in[2]` to `rate_ack_reg/SCD`),
+  and shift-mode output hold -0.085 ns at tt (49 outputs, worst
+  `ctl_log_overflow`). Run 063 met setup and hold everywhere.
+- Electrical: 42 slew pins at ss (worst `clk_cmp_branch_21/A`,
+  0.944 ns against 0.75 ns) and one SRAM output over its capacitance
+  limit at ss and tt.
+- Clocks: port skew of clk_cmp 0.958 ns at ss in fast and slow mode
+  (limits 0.5 and 0.75 ns), from `program_fifo.head_stage.head[3][47]`,
+  clocked late; the ECO's port register step delays only early ones.
+- Own checks: the scan flush of all 16 chains (11,218 registers, 1,898
+  cycles), the four-state X check and the zero-delay rate switch
+  (shortest clk_cmp pulse 6.000 ns) pass. The clock-tree check fails
+  (clk_cmp 5.302 to 7.385 ns at ss, skew 2.083 ns; clk_fab skew 0.827 ns
+  at ss). The views pass. The views check, the flow's slack, utilization, the
+  tree stage's clock check and the rate switch with SDF delays (Icarus had
+  not finished reading the SDF after 47 minutes) were still running when
+  this session ended and give no verdict on run 064.
 
-Run 061c (e84d22d's RTL, the same as run 063's) was SIGNOFF OPEN with the
-kit's diode view: fast-mode setup -0.170 ns, port skew of clk_cmp
-0.737 ns, 52 slew and 2 capacitance pins, and one clock net over its
-antenna ratio as then counted (record of run 061).
+Run 063 (ba3a23d's flow, signed off in a checkout of 5eebd70) is the
+last layout before the diode-round mend: SIGNOFF FAIL on two nets left
+open by diodes that its diode session moved with their wires kept
+(routing, LVS and parasitics), with setup met (+0.081 ns in fast mode),
+hold met, clocks and antenna passing and 24 slew pins (record of run
+063). A copy of run 064's build folder whose fill session took the diode
+session's block, without the touch and wires sessions' changes (run
+064d, record of run 064), passed antenna, routing, LVS and parasitics in
+a partial sign-off run and missed fast-mode setup by 1.014 ns.
 
-Run 059 (aa90f6c, the RTL before the codeword queue change) failed
-sign-off with a short of VDD and VSS at the same corner, fast-mode setup
--1.530 ns and 232 nets over an antenna ratio (record of runs 058 to 060).
-Run 056 (2102bb4, the RTL before the read-port mend) failed on port skew
-alone with electrical open, setup +0.017 ns in fast mode (record of run
-056). Run 055 (6d094bd, before T1 to T6 and T10) was SIGNOFF OPEN with
-electrical open (record of runs 053 to 055). The ECO steps are in design
-review X30 to X49.
+Runs 061c, 059, 056 and 055 are in their records; the ECO steps are in
+design review X30 to X50.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-The layout figures are run 063's, the current RTL's layout, except where
+The layout figures are run 064's, the current RTL's layout, except where
 a row names another run. The bench, coverage,
 mutant and cell count figures are the current RTL's, the first four from
 `make ci` (the test command below) on 39a112c.
@@ -111,29 +125,29 @@ mutant and cell count figures are the current RTL's, the first four from
 | Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | `make ci` on 39a112c, bench run workload |
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on 39a112c, every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on 39a112c, bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 063's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 063, `make rate-switch` |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | run 063: no verdict, since the SDF writer stops on the drivers of the two open nets; run 061c: the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff), steady clk_pll pulses 5.992 ns high at `clk_cmp_out` at ss and 5.989 ns low at ff from duty-cycle distortion, against 6.0 ns; missed, in `signoff/pending` | 063 and 061c, `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | LEF equal (533 pins, size and edges); 955 port checks of each of the fast, slow and shift models compared, all within their window | 063, `make views-check` |
-| Cell count | about 35,000 | 35,931 at synthesis, FIFO_DEPTH 16 (run 059's RTL: 35,959, run 056's: 36,213) | 063 (dcff255 RTL) |
-| Utilization | 46% at floorplan | 46.13% at floorplan (die 2744.82 x 1832.40 um), 52.9% final by sign-off, 54.72% (53.73% without taps) of the core less the keep-out by the own count | 063 |
-| Setup, fast, 5% OCV | 0 | met at ss (+0.081 ns, `front.codeword_queue.bank_row[1]` to `bank_row_copy[8]`; run 061c: -0.170 ns); extracted | 063 |
-| Setup, slow | 0 | met at ss (+0.177 ns); extracted | 063 |
-| Setup, shift | 0 | met at ss (+4.765 ns) | 063 |
-| Hold, every mode | 0 | met in every mode at every corner (worst +0.047 ns at ff); extracted | 063 |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 064's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 064, `make rate-switch` |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | run 064: no verdict, the simulation still reading its SDF when the session ended; run 063: no verdict, its SDF writer stopped on the open nets; run 061c: the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff), steady clk_pll pulses 5.992 ns high at `clk_cmp_out` at ss and 5.989 ns low at ff from duty-cycle distortion, against 6.0 ns; missed, in `signoff/pending` | 064 and 061c, `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | run 064: the views made (`make views` passes); the views check gave no verdict, still running when the session ended; run 063: LEF equal (533 pins, size and edges) and 955 port checks of each of the fast, slow and shift models within their window | 064 and 063, `make views-check` |
+| Cell count | about 35,000 | 35,924 at synthesis by sign-off's count, 35,866 by its size check (buffers and ties aside), FIFO_DEPTH 16 (run 059's RTL: 35,959, run 056's: 36,213) | 064 (dcff255 RTL) |
+| Utilization | 46% at floorplan | 46.13% at floorplan (die 2744.82 x 1832.40 um); run 064 has 798,845 um2 of cells by sign-off, and its own utilization check gave no verdict (still running at the session's end); run 063: 54.72% (53.73% without taps) of the core less the keep-out by the own count | 064 and 063 |
+| Setup, fast, 5% OCV | 0 | -1.160 ns at ss, `program_fifo.write_toggle[10]` to `fetch.config_line[23]` (clk_fab, 31 ends), through three shift-mode hold cells after the start; extracted; missed, in `signoff/pending` (run 063: +0.081 ns) | 064 |
+| Setup, slow | 0 | -1.160 ns at ss, the same clk_fab ends; extracted; missed, in `signoff/pending` (run 063: +0.177 ns) | 064 |
+| Setup, shift | 0 | met at ss (+4.797 ns) | 064 |
+| Hold, every mode | 0 | met in fast and slow mode; shift mode -0.134 ns at tt and -0.090 ns at ff (`scan_in[2]` to `rate_ack_reg/SCD`, 2 ends), and output hold -0.085 ns at tt and -0.074 ns at ff (worst `ctl_log_overflow`); extracted; missed, in `signoff/pending` (run 063: met everywhere) | 064 |
 | Line and branch coverage | 90% each | 99.5%, 98.2% | `make ci` on 39a112c |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (3 more proved equivalent), 18 of 20 in control (1 more) | `make ci` on 39a112c |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains and 11,218 registers on the final netlist, every chain shifts one bit a register (1,898 cycles, zero-delay flush) | 063, `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.360 to 5.742 ns, skew 1.382 ns at ss (2.547 to 3.400 ns, 0.853 ns at tt; 1.783 to 2.429 ns, 0.646 ns at ff), routed, extracted; missed, in `signoff/pending` | 063, `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.815 to 3.596 ns, skew 0.780 ns at ss (1.634 to 2.089 ns, 0.455 ns at tt; 1.136 to 1.458 ns, 0.322 ns at ff), routed, extracted; missed at ss, in `signoff/pending` | 063, `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | met: sign-off's clocks check passes, its largest port skew figure 0.544 ns (run 061c: 0.737 ns clk_cmp in fast mode) | 063, sign-off clocks |
-| Clock pin slew at tt | 150 ps | 137.8 ps at most | 063, sign-off clocks |
-| Global route overflow | 0 | 83 after the clock tree and the repair sessions (run 061c: 173) | 063 |
-| Detailed route markers | 0 | none after the detailed route stage and after each of the ECO's routes; two nets are open all the same (a diode moved with its wires kept, see LVS) | 063 |
-| Static IR drop | 3% per rail | 0.393% (7.07 mV), fed at both ends of every met5 strap | 063, sign-off ir |
-| Power, sustained workload | n/a | 128.8 mW at tt (SRAMs 61.4 mW from their Liberty, an estimate) | 063, sign-off power |
-| DRC, LVS | clean | DRC clean (KLayout with the kit's rules, SRAMs as black boxes); LVS fails on two open nets, `net605` and `net6181`, in `signoff/pending` (Netgen) | 063 |
-| Antennas | clean | no net over a ratio with the repaired views; the metal and gates inside the SRAMs are not seen (each SRAM input counts as 0.06 um2 of gate) | 063, sign-off antenna |
-| Electrical | slew 0.75 ns, Liberty capacitance limits | 24 slew pins over at ss, none at tt and ff; no capacitance pin (run 061c: 52 and 2 at ss) | 063, sign-off electrical |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains and 11,218 registers on the final netlist, every chain shifts one bit a register (1,898 cycles, zero-delay flush) | 064, `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 5.302 to 7.385 ns, skew 2.083 ns at ss (3.122 to 4.462 ns, 1.341 ns at tt; 2.194 to 3.222 ns, 1.029 ns at ff), routed, extracted; missed, in `signoff/pending` (run 063: skew 1.382 ns at ss) | 064, `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.817 to 3.644 ns, skew 0.827 ns at ss (1.634 to 2.119 ns, 0.486 ns at tt; 1.136 to 1.482 ns, 0.346 ns at ff), routed, extracted; missed at ss, in `signoff/pending` | 064, `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | clk_cmp 0.958 ns at ss in fast and slow mode and 0.552 ns at tt in fast mode, from `program_fifo.head_stage.head[3][47]` (4 of 95 port registers over at ss); missed, in `signoff/pending` (run 063: met, 0.544 ns) | 064, sign-off clocks |
+| Clock pin slew at tt | 150 ps | 137.2 ps at most | 064, sign-off clocks |
+| Global route overflow | 0 | 159 after the clock tree and the repair sessions (run 063: 83) | 064 |
+| Detailed route markers | 0 | none after the detailed route stage and after each of the ECO's routes; sign-off's routing check passes | 064 |
+| Static IR drop | 3% per rail | 0.395% (7.11 mV), fed at both ends of every met5 strap | 064, sign-off ir |
+| Power, sustained workload | n/a | 129.4 mW at tt (the SRAMs from their Liberty, an estimate) | 064, sign-off power |
+| DRC, LVS | clean | DRC clean (KLayout with the kit's rules, 236 rules, SRAMs as black boxes); LVS clean (Netgen, 381,984 instances, 57,366 nets and 533 ports compared, no open and no short); the SRAMs' insides are not checked | 064 |
+| Antennas | clean | no net over a ratio with the repaired views; the metal and gates inside the SRAMs are not seen (each SRAM input counts as 0.06 um2 of gate) | 064, sign-off antenna |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 42 slew pins over at ss (worst `clk_cmp_branch_21/A` 0.944 ns), none at tt and ff; 1 SRAM output over capacitance at ss and tt (run 063: 24 and none at ss) | 064, sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
@@ -172,7 +186,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
 | `make cts` | clock trees by script (clock gates cloned per register group, skew balanced by drive), then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
 | `make grt`, `make route` | global route, with the electrical limits repaired in the fast-mode session and setup repaired on its parasitics in a fast-mode and a slow-mode session; detailed route to zero markers (at most 24 passes) and fill |
-| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a route of every signal wire from the kept guides; that route extracted; a third repair one mode a session (in fast mode the electrical repair's resized drivers with its buffers removed again and the extraction read again, the next bigger master for each driver still over a limit, a clkbuf_1 as `clk_cmp_out`'s port buffer, setup by sizing alone to a 0.2 ns margin, one size up for the clock branches that launch paths within the margin where the slack gains, a clock delay cell before the clock pin of an end that still misses where the slack gains, hold, and clkbuf_16 for the clock leaves over 0.23 ns at ss; in slow mode setup sizing to the same margin and hold; in shift mode the shift-mode hold cells); a last route from the kept guides; each route from the kept guides runs again from a fresh global route with the route stage's settings if it ends with markers; diodes on the nets over an antenna ratio with every other cell locked, routed among the last route's wires (up to five rounds, none on clock nets, the block without them if their route ends with markers); the block extracted again; touch sessions one mode a session (in fast mode one size up for the clock tree nodes and branches whose loads miss the slew limit, then setup by sizing alone, launch clocks, a capture clock delay cell and hold to 0.05 ns, sizing and hold in slow mode, the shift-mode hold cells and a delay cell before each crossing end from the compare tree to the fabric tree in shift mode), whose changed nets lose their wires; in each session that keeps wires (the diode rounds, the touch sessions and the wires session), a stop if a cell moved or turned with a wire kept on one of its nets (`flow/kept_wires.tcl`); a wires session (a buffer beside each SRAM output within 90% of its capacitance limit and after each driver at or near the slew limit where every mode keeps 0.5 ns of setup slack through it, and after each driver at 1.0 ns or slower; the far pins of each long net that its wire slows, with four pins or more, in groups of at most 250 um behind buffers, and a trunk that still spans 300 um in groups of at most 500 um behind buf_8s where every mode keeps 1.0 ns; the other such nets and the long trunks routed again by an incremental global route in the clock layer range, met3 and met4, where every mode keeps 0.5 ns of setup and 0.15 ns of hold slack); those nets routed among the kept wires (the diodes' block if that route ends with markers); diodes on the nets that this route breaks a ratio on, routed among its wires in a session of their own; the fillers |
+| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a route of every signal wire from the kept guides; that route extracted; a third repair one mode a session (in fast mode the electrical repair's resized drivers with its buffers removed again and the extraction read again, the next bigger master for each driver still over a limit, a clkbuf_1 as `clk_cmp_out`'s port buffer, setup by sizing alone to a 0.2 ns margin, one size up for the clock branches that launch paths within the margin where the slack gains, a clock delay cell before the clock pin of an end that still misses where the slack gains, hold, and clkbuf_16 for the clock leaves over 0.23 ns at ss; in slow mode setup sizing to the same margin and hold; in shift mode the shift-mode hold cells); a last route from the kept guides; each route from the kept guides runs again from a fresh global route with the route stage's settings if it ends with markers; diodes on the nets over an antenna ratio with every other cell locked, routed among the last route's wires (up to five rounds, none on clock nets, a route that stops on a pin without an access point run again in a fresh session, the block without them if their route ends with markers); the block extracted again; touch sessions one mode a session (in fast mode one size up for the clock tree nodes and branches whose loads miss the slew limit, then setup by sizing alone, launch clocks, a capture clock delay cell and hold to 0.05 ns, sizing and hold in slow mode, the shift-mode hold cells and a delay cell before each crossing end from the compare tree to the fabric tree in shift mode), whose changed nets lose their wires; in each session that keeps wires (the diode rounds, the touch sessions and the wires session), a stop if a cell moved or turned with a wire kept on one of its nets (`flow/kept_wires.tcl`); a wires session (a buffer beside each SRAM output within 90% of its capacitance limit and after each driver at or near the slew limit where every mode keeps 0.5 ns of setup slack through it, and after each driver at 1.0 ns or slower; the far pins of each long net that its wire slows, with four pins or more, in groups of at most 250 um behind buffers, and a trunk that still spans 300 um in groups of at most 500 um behind buf_8s where every mode keeps 1.0 ns; the other such nets and the long trunks routed again by an incremental global route in the clock layer range, met3 and met4, where every mode keeps 0.5 ns of setup and 0.15 ns of hold slack); those nets routed among the kept wires (the diodes' block if that route ends with markers); diodes on the nets that this route breaks a ratio on, routed among its wires in a session of their own; the fillers |
 | `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
@@ -410,15 +424,20 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   three rounds, each routed clean in 10 passes or fewer, and no net breaks
   a rule in run 049 (X30). Those counts were read with the kit's diode
   view, which counts a diode's pin as gate area; with the repaired views
-  run 063 had 879 nets over a ratio after the detailed route stage, 247
-  after the two antenna rounds, 253 after the last route, 2 after the
-  diode session and none after the touched diodes session. Its diode
-  session moved two diodes of the antenna rounds with their wires kept,
-  which left two nets open; from 89b3df4 the rounds move only their own
-  new diodes, untried in a layout. A trial repair at the global route with
-  jumpers and diodes left 100 nets over a ratio after the detailed route,
-  against 879, but the ECO's antenna rounds route again from a fresh global
-  route, which drops the jumpers (record of run 063). Its route still rips up the wires round its
+  run 064 had 885 nets over a ratio after the detailed route stage, 243
+  after the two antenna rounds, 251 after the last route, none after the
+  diode session's four rounds (251, 12, 3 and 2 nets), 25 after the
+  touched route and none after the touched diodes session. Since 89b3df4
+  the rounds move only their own new diodes; run 063's diode session had
+  moved two diodes of the antenna rounds with their wires kept, which left
+  two nets open (X49). Two nets over their met3 side-area limit, one into
+  an SRAM address pin, needed the fourth round in run 064, and run 063
+  left two nets into SRAM address pins after three; diodes alone only
+  just reach those limits. A
+  trial repair at the global route with jumpers and diodes left 100 nets
+  over a ratio after the detailed route, against 879, but the ECO's
+  antenna rounds route again from a fresh global route, which drops the
+  jumpers (record of run 063). Its route still rips up the wires round its
   markers, clock nets among them, so the touch sessions follow it (X31).
 - The ECO's reroutes from a fresh global route do not always finish at the
   corner south-east of `front.prefetch.store_high`, where the parser, the
