@@ -184,11 +184,14 @@ clk_cmp 5.302 to 7.385 ns at ss (skew 2.083 ns, the latest sink
 ``front.codeword_queue.even_data[42]_reg``), 3.122 to 4.462 ns (1.341 ns)
 at tt, 2.194 to 3.222 ns (1.029 ns) at ff; clk_fab 2.817 to 3.644 ns
 (0.827 ns) at ss; the clock network slew 0.859 ns at ss at
-``clk_cmp_branch_21/A``. The views pass. The views check, the flow's
-slack, utilization and the tree stage's clock check were still to run or
-running, and the rate switch with SDF delays had not finished reading its
-SDF after 47 minutes at either corner, when the session ended; none of
-them gives a verdict on run 064.
+``clk_cmp_branch_21/A``. The views, the views check (955 port checks
+of each of the fast and slow models, all within their window), the flow's
+slack (-1.160 ns at ss in fast and slow mode, +4.797 ns in shift mode,
+-0.090 ns shift hold at ff, as sign-off) and utilization (55.50% final,
+54.51% without taps) pass. The tree stage's clock check was still to run,
+and the rate switch with SDF delays had not finished reading its SDF
+after 55 minutes at either corner, when the session ended; neither gives
+a verdict on run 064.
 
 Run 064d: the diode session's block
 -----------------------------------

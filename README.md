@@ -93,10 +93,11 @@ mode (+4.797 ns) pass. The open items, each in `signoff/pending`:
   cycles), the four-state X check and the zero-delay rate switch
   (shortest clk_cmp pulse 6.000 ns) pass. The clock-tree check fails
   (clk_cmp 5.302 to 7.385 ns at ss, skew 2.083 ns; clk_fab skew 0.827 ns
-  at ss). The views pass. The views check, the flow's slack, utilization, the
-  tree stage's clock check and the rate switch with SDF delays (Icarus had
-  not finished reading the SDF after 47 minutes) were still running when
-  this session ended and give no verdict on run 064.
+  at ss). The views, the views check, the flow's slack (-1.160 ns in fast mode,
+  as sign-off) and utilization (55.50%, 54.51% without taps) pass. The
+  tree stage's clock check and the rate switch with SDF delays (Icarus
+  had not finished reading the SDF after 55 minutes) were still to run
+  or running when this session ended and give no verdict on run 064.
 
 Run 063 (ba3a23d's flow, signed off in a checkout of 5eebd70) is the
 last layout before the diode-round mend: SIGNOFF FAIL on two nets left
@@ -126,10 +127,10 @@ mutant and cell count figures are the current RTL's, the first four from
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on 39a112c, every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on 39a112c, bench run rates |
 | Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 064's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 064, `make rate-switch` |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | run 064: no verdict, the simulation still reading its SDF when the session ended; run 063: no verdict, its SDF writer stopped on the open nets; run 061c: the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff), steady clk_pll pulses 5.992 ns high at `clk_cmp_out` at ss and 5.989 ns low at ff from duty-cycle distortion, against 6.0 ns; missed, in `signoff/pending` | 064 and 061c, `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | run 064: the views made (`make views` passes); the views check gave no verdict, still running when the session ended; run 063: LEF equal (533 pins, size and edges) and 955 port checks of each of the fast, slow and shift models within their window | 064 and 063, `make views-check` |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | run 064: no verdict, the simulation still reading its SDF after 55 minutes when the session ended; run 063: no verdict, its SDF writer stopped on the open nets; run 061c: the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff), steady clk_pll pulses 5.992 ns high at `clk_cmp_out` at ss and 5.989 ns low at ff from duty-cycle distortion, against 6.0 ns; missed, in `signoff/pending` | 064 and 061c, `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | the abstract passes its check; 955 port checks of each of the fast and slow models and those of the shift model compared, all within their window | 064, `make views-check` |
 | Cell count | about 35,000 | 35,924 at synthesis by sign-off's count, 35,866 by its size check (buffers and ties aside), FIFO_DEPTH 16 (run 059's RTL: 35,959, run 056's: 36,213) | 064 (dcff255 RTL) |
-| Utilization | 46% at floorplan | 46.13% at floorplan (die 2744.82 x 1832.40 um); run 064 has 798,845 um2 of cells by sign-off, and its own utilization check gave no verdict (still running at the session's end); run 063: 54.72% (53.73% without taps) of the core less the keep-out by the own count | 064 and 063 |
+| Utilization | 46% at floorplan | 46.13% at floorplan (die 2744.82 x 1832.40 um); 55.50% final (54.51% without taps) of the core less the keep-out by the own count, 798,845 um2 of cells by sign-off | 064 |
 | Setup, fast, 5% OCV | 0 | -1.160 ns at ss, `program_fifo.write_toggle[10]` to `fetch.config_line[23]` (clk_fab, 31 ends), through three shift-mode hold cells after the start; extracted; missed, in `signoff/pending` (run 063: +0.081 ns) | 064 |
 | Setup, slow | 0 | -1.160 ns at ss, the same clk_fab ends; extracted; missed, in `signoff/pending` (run 063: +0.177 ns) | 064 |
 | Setup, shift | 0 | met at ss (+4.797 ns) | 064 |
