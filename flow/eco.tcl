@@ -2,6 +2,7 @@ source flow/config.tcl
 source flow/lib.tcl
 source flow/extract.tcl
 source flow/kept_wires.tcl
+source flow/hold_guard.tcl
 
 # ECO on the routed database: setup by sizing and hold, one mode a session,
 # then the antenna repair, after which every signal wire is routed again
@@ -497,12 +498,13 @@ proc delay_capture_clocks {margin} {
 # cell between its leaf and its clock pin, the one of port_delay_cells
 # that brings it nearest the mean, where the worst setup slack does not
 # fall below the touch margin or its value before. A register late against
-# the mean is only reported. The hold repair that follows mends the paths
-# into the register. With a window of 0.35 ns on run 056's diode block
-# (trial 056b) sign-off read the compare tree's port registers within
-# 0.441 ns of its mean, from back.compare.beat_data_q[52], which the
-# session had read inside the window: the flow's mean was 5.219 ns and
-# sign-off's 5.131 ns. The window is therefore 0.3 ns.
+# the mean gets bigger clock buffers above it (advance_late_port_clock).
+# The hold repair that follows mends the paths into the register. With a
+# window of 0.35 ns on run 056's diode block (trial 056b) sign-off read
+# the compare tree's port registers within 0.441 ns of its mean, from
+# back.compare.beat_data_q[52], which the session had read inside the
+# window: the flow's mean was 5.219 ns and sign-off's 5.131 ns. The window
+# is therefore 0.3 ns.
 set port_clock_window 0.3
 set port_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 proc register_clock_pin {name} {
@@ -512,6 +514,58 @@ proc register_clock_pin {name} {
     }
   }
   return ""
+}
+# A port register more than port_clock_window late against its tree's
+# mean: in run 064 program_fifo.head_stage.head[3][47] reached its clock
+# 0.958 ns after the mean at ss, and the step above only delays early
+# registers. Its leaf, then the branch above it (clock_cells_of), takes
+# the next bigger clock buffer while that brings the register nearer the
+# mean, no other port register of the tree leaves the window, and the
+# worst setup slack does not fall below the touch margin or its value
+# before; sizing keeps every net.
+proc port_window_misses {pins mean} {
+  global port_clock_window
+  set misses 0
+  dict for {name pin} $pins {
+    if {abs([get_property $pin arrival_max_rise] - $mean) > $port_clock_window} {
+      incr misses
+    }
+  }
+  return $misses
+}
+proc advance_late_port_clock {name pin mean pins} {
+  global touch_setup_margin launch_sizes
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "eco: port register %s clock at %.3f ns, late against the mean %.3f ns" $name $arrival $mean]
+  foreach cell_name [clock_cells_of $name] {
+    while {1} {
+      set inst [get_cells $cell_name]
+      set master [string map {sky130_fd_sc_hd__ {}} [get_property $inst ref_name]]
+      set index [lsearch $launch_sizes $master]
+      if {$index < 0 || $index == [llength $launch_sizes] - 1} {
+        break
+      }
+      set bigger [lindex $launch_sizes [expr {$index + 1}]]
+      set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+      set floor [expr {min($worst, $touch_setup_margin)}]
+      set misses [port_window_misses $pins $mean]
+      set old [get_property $pin arrival_max_rise]
+      replace_cell $inst [lindex [get_lib_cells */sky130_fd_sc_hd__$bigger] 0]
+      set new [get_property $pin arrival_max_rise]
+      set new_worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+      set new_misses [port_window_misses $pins $mean]
+      set text [format "%s as a %s: clock %.3f to %.3f ns, worst slack %.3f to %.3f ns, port registers out of the window %d to %d" \
+        $cell_name $bigger $old $new $worst $new_worst $misses $new_misses]
+      if {abs($new - $mean) < abs($old - $mean) - 0.005 && $new_worst >= $floor - 0.001 && $new_misses <= $misses} {
+        puts "eco: late port register $name, $text, kept"
+      } else {
+        puts "eco: late port register $name, $text, undone"
+        replace_cell $inst [lindex [get_lib_cells */sky130_fd_sc_hd__$master] 0]
+        break
+      }
+    }
+  }
+  puts [format "eco: port register %s clock at %.3f ns (mean %.3f ns)" $name [get_property $pin arrival_max_rise] $mean]
 }
 proc delay_early_port_clocks {} {
   global port_clock_window port_delay_cells touch_setup_margin
@@ -540,7 +594,7 @@ proc delay_early_port_clocks {} {
     dict for {name pin} $pins {
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival > $mean + $port_clock_window} {
-        puts [format "eco: port register %s clock at %.3f ns, late against the mean, left" $name $arrival]
+        advance_late_port_clock $name $pin $mean $pins
         continue
       }
       if {$arrival >= $mean - $port_clock_window} {
@@ -582,6 +636,9 @@ proc delay_early_port_clocks {} {
 
 # Sessions, each a process of its own, in this order (mk/flow.mk):
 #   ECO_EXTRACT=5_route      parasitics of the routed block, ss and ff
+#   ECO_REPAIR=record ECO_MODE=slow, shift
+#                            setup slacks of every input pin on them, for
+#                            the hold guard of the first fast session
 #   ECO_REPAIR=hold ECO_MODE=fast, slow, shift
 #                            setup sizing and hold on the routed wires
 #   (none)                   antenna rounds, each routed again -> 5_3_antenna
@@ -617,14 +674,14 @@ proc delay_early_port_clocks {} {
 #                            -> 5_3_touched (where their route ends clean)
 #   ECO_FILL=1               fillers on 5_3_touched, or on 5_3_diodes where
 #                            that route ended with markers -> 5_3_eco
-set repair_inputs {hold 5_route close 5_3_antenna size 5_3_final touch 5_3_diodes}
+set repair_inputs {record 5_route hold 5_route close 5_3_antenna size 5_3_final touch 5_3_diodes}
 set flow_dir $::env(FLOW_DIR)
 if {[info exists ::env(ECO_EXTRACT)]} {
   set block_db $flow_dir/$::env(ECO_EXTRACT).odb
 } elseif {[info exists ::env(ECO_REPAIR)]} {
   set phase $::env(ECO_REPAIR)
   set mode_index [lsearch $hold_modes $::env(ECO_MODE)]
-  if {$mode_index > 0} {
+  if {$mode_index > 0 && $phase ne "record"} {
     set block_db $flow_dir/5_3_${phase}_[lindex $hold_modes [expr {$mode_index - 1}]].odb
   } else {
     set block_db $flow_dir/[dict get $repair_inputs $phase].odb
@@ -767,10 +824,12 @@ proc legalize_changed {before} {
 # (the fill index, -0.69 ns in run 025), so a hold buffer at the ends, where
 # repair_timing puts it, would cost setup. Each start of a shift-mode hold
 # miss from the fabric tree to the compare tree therefore gets a delay cell
-# between its output and its other loads, while its scan link stays direct.
-# A start with other kinds of loads, and a miss of another kind, is left
-# for the report. The cell is the smallest whose delay at ff with a light
-# load covers the miss and the margin.
+# between its output and those of its loads that lie on a path within the
+# margin, while its scan link and its other loads stay direct. A start
+# with other kinds of loads, and a miss of another kind, is left for the
+# report. The cell is the smallest whose delay at ff with a light load
+# covers the miss and the margin; the hold guard (flow/hold_guard.tcl)
+# then takes out each cell that would cost the other modes' setup.
 set shift_delay_cells {
   sky130_fd_sc_hd__dlygate4sd1_1 0.10
   sky130_fd_sc_hd__dlygate4sd3_1 0.33
@@ -954,16 +1013,26 @@ proc shift_hold_round {hold_margin done} {
       continue
     }
     set net [$output getNet]
+    # Only the loads on a path that misses hold in shift mode go behind the
+    # cell: in run 064 the cells after program_fifo.write_toggle[10] drove
+    # every load of its net, its setup paths to fetch.config_line among
+    # them, and fast-mode setup missed by 1.160 ns there.
     set loads {}
     set links 0
+    set quick 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         incr links
+        continue
+      }
+      set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[get_property [sta::find_pin [string map {\\ {}} $load]] slack_min] < $hold_margin} {
+        lappend loads $load
       } else {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        incr quick
       }
     }
     if {$links > 1 || ![llength $loads] || [llength [$net getBTerms]]} {
@@ -981,7 +1050,7 @@ proc shift_hold_round {hold_margin done} {
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name [shift_cell_name $done $index] -net_name [shift_cell_name $done $index]_net
-    puts [format "eco: shift hold, %s (miss %.3f ns with the margin) drives %d loads through %s" $start_name $need [llength $loads] $cell]
+    puts [format "eco: shift hold, %s (miss %.3f ns with the margin) drives %d loads through %s, %d loads direct" $start_name $need [llength $loads] $cell $quick]
     lappend added $start_name
     incr index
   }
@@ -1434,6 +1503,14 @@ if {[info exists ::env(ECO_REPAIR)]} {
   read_spef -corner $mode $flow_dir/${extracted}_ss.spef
   read_spef -corner ${mode}_ff $flow_dir/${extracted}_ff.spef
   read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+  if {$phase eq "record"} {
+    write_setup_record $flow_dir/reports/${stage}_setup.txt
+    exit
+  }
+  # the floor of guard_hold_cells: the phase's setup margin, and for the
+  # hold phase, which the close sessions' setup repair follows, theirs
+  set guard_margin [dict get [list hold $close_setup_margin close $close_setup_margin size $size_setup_margin \
+    touch $touch_setup_margin] $phase]
   report_modes ${stage}_before $mode
   report_hold_ff ${stage}_before $mode
   remove_fillers
@@ -1451,10 +1528,12 @@ if {[info exists ::env(ECO_REPAIR)]} {
   # there (shorts to the macro and the supply, which sign-off's routing and
   # lvs checks failed)
   if {$mode eq "shift"} {
+    set before_hold [cell_names]
     shift_hold
     if {$phase eq "touch"} {
       shift_hold_ends $hold_margin
     }
+    guard_hold_cells $before_hold $phase $mode $guard_margin "shift hold"
   } else {
     # Setup by sizing and pin swaps alone, which keep every net, ahead of
     # the hold repair. The antenna rounds' reroutes cost fast-mode setup
@@ -1548,7 +1627,9 @@ if {[info exists ::env(ECO_REPAIR)]} {
       size_launch_clocks $margin
       delay_capture_clocks $margin
     }
+    set before_hold [cell_names]
     repair_timing -hold -hold_margin $hold_margin -verbose
+    guard_hold_cells $before_hold $phase $mode $guard_margin "hold repair"
     if {$phase eq "size" && $mode eq "fast"} {
       size_clock_leaves
     }
@@ -1562,6 +1643,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
   global_route -end_incremental
   report_modes $stage $mode
   report_hold_ff $stage $mode
+  write_setup_record $flow_dir/reports/${stage}_setup.txt
   if {$phase eq "touch"} {
     write_wires_slacks $flow_dir/reports/${stage}_wires.txt $mode
     write_sram_loads $flow_dir/reports/${stage}_sram.txt $mode

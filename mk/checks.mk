@@ -4,7 +4,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 PLACED_DB ?= build/flow/3_place.odb
 export PLACED_DB
 
-.PHONY: check-floorplan check-floorplan-fault check-floorplan-chain-fault check-floorplan-antenna-fault check-kept-wires-fault
+.PHONY: check-floorplan check-floorplan-fault check-floorplan-chain-fault check-floorplan-antenna-fault check-kept-wires-fault check-hold-guard-fault
 
 check-floorplan: $(PLACED_DB)
 	$(CHECK_OPENROAD) scripts/check_floorplan.tcl
@@ -66,3 +66,11 @@ check-flow-faults: build/flow/2_floorplan.odb
 	! $(call FAULT_ENV,cut_rail,sdc) $(CHECK_OPENROAD) flow/global_place.tcl > $(FAULT_DIR)/cut_rail/global.log 2>&1
 	grep 'PSM-0069' $(FAULT_DIR)/cut_rail/global.log
 	@echo "each fault stopped the flow"
+
+# the ECO's hold guard must take out a hold cell that would leave another
+# mode's setup under its floor, and keep one that would not
+check-hold-guard-fault: $(PLACED_DB) flow/hold_guard.tcl tests/faults/hold_guard.tcl
+	@mkdir -p $(CHECK_DIR)
+	rm -rf $(CHECK_DIR)/hold_guard
+	FAULT_IN=$(PLACED_DB) FLOW_DIR=$(CHECK_DIR)/hold_guard $(CHECK_OPENROAD) tests/faults/hold_guard.tcl > $(CHECK_DIR)/hold_guard.log 2>&1 || { cat $(CHECK_DIR)/hold_guard.log; exit 1; }
+	grep 'the hold guard took out the cell before the tight pin and kept the other' $(CHECK_DIR)/hold_guard.log

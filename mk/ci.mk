@@ -13,4 +13,4 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_1_global.odb -j $(NUM_THREADS) --out $(CI_DIR)/early
 
 ci-floorplan: ci-flow
-	$(MAKE) check-floorplan check-floorplan-fault check-floorplan-chain-fault check-floorplan-antenna-fault check-kept-wires-fault PLACED_DB=build/flow/3_1_global.odb
+	$(MAKE) check-floorplan check-floorplan-fault check-floorplan-chain-fault check-floorplan-antenna-fault check-kept-wires-fault check-hold-guard-fault PLACED_DB=build/flow/3_1_global.odb

@@ -142,15 +142,22 @@ ECO_HANDED = $(2) $(call ECO_SESSION,$(1)); status=$$?; retry=0; \
 	while [ $$status -eq 75 ] && [ $$retry -lt 20 ]; do retry=$$((retry + 1)); \
 	  $(2) ECO_RETRY=$$retry ECO_LOG=$(FLOW_DIR)/logs/$(1)_retry$$retry.log $(call ECO_SESSION,$(1)_retry$$retry); status=$$?; \
 	done; test $$status -eq 0
+# the setup records of slow and shift mode on the routed block, side by
+# side, for the hold guard of the first fast session (flow/eco.tcl,
+# guard_hold_cells)
+ECO_RECORDS = ECO_REPAIR=record ECO_MODE=slow $(call ECO_SESSION,5_3_record_slow) & slow=$$!; \
+	ECO_REPAIR=record ECO_MODE=shift $(call ECO_SESSION,5_3_record_shift) & shift=$$!; \
+	wait $$slow; slow=$$?; wait $$shift; shift=$$?; test $$slow -eq 0 -a $$shift -eq 0
 ECO_REPAIRS = for mode in fast slow shift; do \
 	  ECO_REPAIR=$(1) ECO_MODE=$$mode $(call ECO_SESSION,5_3_$(1)_$$mode) || exit 1; \
 	done
 
-$(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/kept_wires.tcl flow/extract.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
+$(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/kept_wires.tcl flow/hold_guard.tcl flow/extract.tcl flow/lib.tcl flow/config.tcl $(KIT_FILES) $(SDC_FILES) FORCE
 	$(call content_hash,eco $(SDC_FILES) threads=$(ECO_THREADS))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	$(call ECO_EXTRACT,5_route)
+	$(call ECO_RECORDS)
 	$(call ECO_REPAIRS,hold)
 	$(call ECO_SESSION,5_3_eco)
 	$(call ECO_EXTRACT,5_3_antenna)
