@@ -1756,6 +1756,15 @@ if {[info exists ::env(ECO_WIRES)]} {
       continue
     }
     lassign $record driver master driver_slew slew span setup hold
+    # A tie cell's net is constant, so no path runs through it. In run 065
+    # net598, a conb_1 that ties front.decompressor.table_low's csb1 from
+    # 480 um away (0.710 ns at the pin at ss, under the 0.75 ns limit),
+    # took a group buffer at that pin, on the macro's edge, which the
+    # legaliser set 406 um from its place.
+    if {[string match *__conb_* $master]} {
+      lappend left "$net_name (driven by the tie cell $driver)"
+      continue
+    }
     foreach mode [lrange $hold_modes 1 end] {
       if {[dict exists $records $mode $net_name] && [llength [dict get $records $mode $net_name]]} {
         set setup [expr {min($setup, [lindex [dict get $records $mode $net_name] 5])}]
