@@ -2322,12 +2322,16 @@ proc antenna_rounds {rounds name} {
 # way (-0.034 ns), and the clock nets that the route ripped up came out
 # within the ratio, so that no net broke one after the third round. The
 # touch sessions below answer the clock's move.
-# Five rounds at most: with three, run 063's diode session still left 2
+# Eight rounds at most: with three, run 063's diode session still left 2
 # nets over a ratio (253, 12 and 4 nets before its rounds), both into SRAM
 # address pins on met3, and a copy of its last route with the diode rounds
-# of 89b3df4 (run 063b) left 2 after its touched diodes session. A round that adds no
-# diode ends them.
-set antenna_diode_rounds 5
+# of 89b3df4 (run 063b) left 2 after its touched diodes session. With five,
+# run 065's touched diodes session left net8576, into
+# front.decompressor.table_low's addr0[7] on met3: its last three rounds
+# gave it 11 diodes each, and each raised its required side-area ratio by
+# about 1,910 (6,425, 8,338 and 10,251 against 14,650), so two more rounds
+# would have met it. A round that adds no diode ends them.
+set antenna_diode_rounds 8
 set antenna_ratio_margin 10
 
 # The antenna repair names each new diode ANTENNA_<n> from a count of the
