@@ -1623,6 +1623,54 @@ runs 053 to 055).
      - The diode session's routes: run 064's rounds 1 to 4 ended without
        a marker, over five sessions.
      - mended for the diode rounds (record of run 064)
+   * - X51
+     - Found in run 064's sign-off: fast- and slow-mode setup -1.160 ns
+       at ss on 31 clk_fab ends, from ``program_fifo.write_toggle[10]``
+       to ``fetch.config_line[23]``, which run 063 had met. Each repair
+       session times one mode. The shift sessions' delay cells after a
+       fabric-tree start (``shift_hold_round``) drove every load of the
+       start's net, and no session held them to the setup of the other
+       modes: three of them after that start (``shift_close``,
+       ``shift_size`` and ``shift_touch``, 1.74 ns at ss) lay on its
+       setup paths to the CONFIG lines. The fast and slow sessions' hold
+       repair was likewise timed in its own mode alone. The same run's
+       clk_cmp port skew, 0.958 ns, came from one late port register
+       (``program_fifo.head_stage.head[3][47]``), and the port register
+       step delays only early ones.
+     - high
+     - 2e15822: every repair session writes the setup slack at ss of each
+       input pin in its mode, two record sessions write those of slow
+       and shift mode on the routed block, and after the hold repair of
+       a fast or slow session and after the shift sessions' delay cells,
+       each added buffer chain whose delay at ss would leave a pin
+       behind it under the phase's setup margin in another mode (or
+       under its slack there, if less) is taken out again
+       (``flow/hold_guard.tcl``). The shift sessions' cell goes before
+       the start's loads on a path within the hold margin only. A port
+       register late against its tree's mean gets the next bigger clock
+       buffer at its leaf, then at its branch, where that brings it
+       nearer the mean without another port register leaving the window
+       or the worst setup slack falling.
+     - CI's check-hold-guard-fault (a delay cell before a pin with a
+       stand-in record of 0.05 ns must go, one before a pin with 5 ns
+       must stay); sign-off's slack and clocks checks.
+     - closed: run 065b met setup and hold in every mode and corner
+       (fast +0.014 ns, hold +0.050 ns at ff) and port skew (0.423 ns),
+       and passed slack and clocks (record of runs 065 and 065b)
+   * - X52
+     - Found in run 065's ECO: the wires session put a group buffer at
+       ``front.decompressor.table_low.macro/csb1`` on the macro's south
+       edge for ``net598``, a tie cell's net, and the legaliser set it
+       406 um from its place, which stopped the session. The touched
+       diodes session's five rounds then left ``net8576``, into that
+       macro's ``addr0[7]`` on met3, over its side-area ratio; each of
+       its last three rounds raised the required ratio by about 1,910.
+     - medium
+     - f28da95: the wires session leaves a tie cell's net, through which
+       no path runs. f7275b3: the diode rounds may run eight rounds.
+     - Run 065b's wires session and touched diodes session; sign-off's
+       antenna check.
+     - closed: run 065b passed antenna (record of runs 065 and 065b)
 
 Review of the RTL against the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -81,6 +81,8 @@ clock tree. Run 012 lists the best trial; its record has all of them.
    062   r062_skip_wait            bench         n/a       n/a         n/a       n/a       n/a      n/a
    063   r063_antenna_views        sign-off      +0.081    0.00        +0.047    83        0        52.9%, 761,660 um2 cells
    064   r064_diode_mend           sign-off      -1.160    -31.09      -0.134    159       0        798,845 um2 cells
+   065   r065_hold_guard           sign-off      +0.014    0.00        +0.050    127       0        antenna on net8576
+   065b  r065_hold_guard           sign-off      +0.014    0.00        +0.050    127       0        767,795 um2 cells
    ====  ========================  ============  ========  ==========  ========  ========  =======  =========================
 
 From run 014 on, WNS, TNS and hold are the sign-off command's (extracted
@@ -144,6 +146,12 @@ the hold count as coded; its ECO was resumed by hand after a stop (the
 sessions after the route after the second repair at 14 threads), its
 slack is sign-off's in fast mode, its DRC figure the touched route's
 markers, and its hold the worst of every mode and corner.
+Run 065 builds every stage from synthesis with 8 threads (the ECO with
+14) and the ECO's hold guard (2e15822); its ECO was resumed by hand from
+the wires session (f28da95), and run 065b, a copy of its build folder,
+from the touched route (f7275b3). Their figures are sign-off's, hold the
+worst of every mode and corner (ff), overflow the global route stage's and
+the DRC figure the touched diodes' route's markers.
 Run 064 builds every stage from synthesis with 14 threads and the ECO's
 diode-round mend (89b3df4 to 522066e); its ECO was resumed by hand from the
 diode session on the same build folder. Its figures are sign-off's, its

@@ -12,14 +12,14 @@ on one netlist and one layout.
 
 ![routed block](doc/images/routed_small.png)
 
-The picture shows the routed block of run 064 (the tool's picture of its
+The picture shows the routed block of run 065b (the tool's picture of its
 `build/flow/6_final.odb`, made with `flow/image.tcl` by the commands of
 `make routed-image`; `doc/images/routed.png` is the large one): the log macros 200 um
 below the north edge with the AXI pin field above their west end, the
 prefetch pair west of the mask tables, the mask tables at the south-east
 and the PLL keep-out at the south-west corner. `doc/images/units.png` shows
 run 025's placed cells coloured by unit (`make image`); the floorplan of
-runs 016 to 064 is the same, with the die 5.98 um wider from run 022 on.
+runs 016 to 065b is the same, with the die 5.98 um wider from run 022 on.
 
 ## Status
 
@@ -49,74 +49,61 @@ six beats (T3). The outline follows the synthesized area: 2744.82 x
 the reference model, the three-mode constraints and the flow to GDS are
 in place, and continuous integration passes.
 
-The current RTL's layout is run 064 (record of run 064), laid out from
-synthesis with the repaired antenna views (ba3a23d: the standard cells'
-view is a run-time copy whose diode pin has no gate area, and the SRAMs'
-run-time copies give each input a gate area of 0.06 um2) and the ECO of
-89b3df4 to 76c4265: the diode rounds move only their own new diodes, every
-ECO session that keeps wires stops if a cell moved with a wire kept (it
-found none in run 064), the diode rounds may run five rounds, and a
-diode round's route that stops on a pin without an access point runs
-again in a fresh session. Run 064 built synthesis to the detailed route
-on cb1ec3f and ran the ECO on 26c18d0 (`make signoff NUM_THREADS=14
-ECO_THREADS=14`); its diode session's route stuck at about 4,900 markers
-after two such stops in one process, and the ECO was resumed by hand
-from that session on the same build folder with 522066e's ECO. Its final
-files and sign-off followed with make, the ECO's content hash written for
-522066e's inputs; the own checks other than the views, the views check,
-the flow's slack and utilization ran beside the sign-off command.
+The current RTL's layout is run 065b (record of runs 065 and 065b), laid
+out from synthesis at 8 threads (the ECO at 14) with the repaired antenna
+views (ba3a23d), the diode-round mend of 89b3df4 to 76c4265 and the ECO's
+hold guard (2e15822, design review X51): each cell that a repair session
+adds for hold is taken out again where its delay would leave a pin under
+the phase's setup margin in another mode's newest setup record, the
+shift-mode hold cells go before the missing loads alone, and a late port
+register gets bigger clock buffers above it. Its ECO was resumed by hand
+twice on its build folder, from the wires session with f28da95 (a tie
+cell's net is left) and, on a copy (run 065b), from the touched route
+with f7275b3 (up to eight diode rounds); its final files and sign-off
+followed with make, the ECO's content hash written for f7275b3's inputs,
+and the own checks ran beside the sign-off command.
 
-The sign-off command gives SIGNOFF FAIL on run 064 with 23 checks
-passing (`runs/r064_signoff_excerpt.txt`, worst paths in
-`runs/r064_worst_paths.txt`). The block is **not signed off**. Antenna
-passes with no net over a ratio, and routing, LVS and parasitics failed
-only on their pending rows, which held nothing and are taken out: the two
-open nets of run 063 (design review X49) do not recur, and LVS finds no
-open and no short. DRC, power (129.4 mW), IR (0.395%) and setup in shift
-mode (+4.797 ns) pass. The open items, each in `signoff/pending`:
+The sign-off command gives SIGNOFF FAIL on run 065b with 26 checks
+passing (`runs/r065b_signoff_excerpt.txt`, worst paths in
+`runs/r065b_worst_paths.txt`). The block is **not signed off**. Slack and
+clocks failed only on their pending rows, which held nothing and are
+taken out; `signoff run --only slack,clocks` then passed both. Setup is
+met in every mode and corner (fast +0.014 ns, slow +0.230 ns, shift
++4.785 ns at ss), hold in every mode and corner (+0.050 ns at ff), port
+skew is 0.423 ns. Antenna, routing, LVS, parasitics, DRC, power
+(128.9 mW) and IR (0.393%) pass. The open items, each in
+`signoff/pending`:
 
-- Setup: -1.160 ns at ss in fast and slow mode on 31 clk_fab ends, from
-  `program_fifo.write_toggle[10]` to `fetch.config_line[23]` and its
-  neighbours, through three shift-mode hold cells (1.74 ns) that the
-  ECO's close, size and touch sessions put after that start for hold
-  into the compare tree without guarding its setup in the other modes.
-  Shift-mode hold -0.134 ns at tt (`scan_in[2]` to `rate_ack_reg/SCD`),
-  and shift-mode output hold -0.085 ns at tt (49 outputs, worst
-  `ctl_log_overflow`). Run 063 met setup and hold everywhere.
-- Electrical: 42 slew pins at ss (worst `clk_cmp_branch_21/A`,
-  0.944 ns against 0.75 ns) and one SRAM output over its capacitance
-  limit at ss and tt.
-- Clocks: port skew of clk_cmp 0.958 ns at ss in fast and slow mode
-  (limits 0.5 and 0.75 ns), from `program_fifo.head_stage.head[3][47]`,
-  clocked late; the ECO's port register step delays only early ones.
+- Electrical: 31 slew pins at ss (worst `wire7478/A`, 1.413 ns against
+  0.75 ns, the end of a 711 um two-pin net), 1 at tt, and two SRAM
+  outputs of `front.prefetch.store_low` over their capacitance limit at
+  ss (38.54 fF against 27.56 fF), one at tt and ff (run 063: 24 slew
+  pins, none over capacitance).
 - Own checks: the scan flush of all 16 chains (11,218 registers, 1,898
-  cycles), the four-state X check and the zero-delay rate switch
-  (shortest clk_cmp pulse 6.000 ns) pass. The clock-tree check fails
-  (clk_cmp 5.302 to 7.385 ns at ss, skew 2.083 ns; clk_fab skew 0.827 ns
-  at ss). The views, the views check, the flow's slack (-1.160 ns in fast mode,
-  as sign-off) and utilization (55.50%, 54.51% without taps) pass. The
-  tree stage's clock check and the rate switch with SDF delays (Icarus
-  had not finished reading the SDF after 55 minutes) were still to run
-  or running when this session ended and give no verdict on run 064.
+  cycles), the four-state X check, the zero-delay rate switch (shortest
+  clk_cmp pulse 6.000 ns), the views, the views check, the flow's slack
+  and utilization (54.85%) pass. The clock-tree check fails (clk_cmp
+  4.237 to 5.809 ns at ss, skew 1.572 ns; clk_fab skew 0.864 ns; run
+  063: 1.382 ns and 0.780 ns), and so does the tree stage's (clk_cmp skew
+  0.769 ns at ss on the estimate). The rate switch with SDF delays fails
+  on duty-cycle distortion alone (5.990 ns high at `clk_cmp_out` at ss,
+  5.992 ns low at ff, against 6.0 ns); the switch cuts no pulse.
+- The global route's overflow is 127 (run 063: 83).
 
-Run 063 (ba3a23d's flow, signed off in a checkout of 5eebd70) is the
-last layout before the diode-round mend: SIGNOFF FAIL on two nets left
-open by diodes that its diode session moved with their wires kept
-(routing, LVS and parasitics), with setup met (+0.081 ns in fast mode),
-hold met, clocks and antenna passing and 24 slew pins (record of run
-063). A copy of run 064's build folder whose fill session took the diode
-session's block, without the touch and wires sessions' changes (run
-064d, record of run 064), passed antenna, routing, LVS and parasitics in
-a partial sign-off run and missed fast-mode setup by 1.014 ns.
+Run 064 (cb1ec3f to 26c18d0 with 522066e's diode handover) is the layout
+before the hold guard: setup -1.160 ns in fast and slow mode through
+three shift-mode hold cells, shift-mode hold misses on port paths at tt
+and ff and port skew 0.958 ns (record of run 064). Run 063 is the last
+layout before the diode-round mend (record of run 063).
 
 Runs 061c, 059, 056 and 055 are in their records; the ECO steps are in
-design review X30 to X50.
+design review X30 to X52.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-The layout figures are run 064's, the current RTL's layout, except where
+The layout figures are run 065b's, the current RTL's layout, except where
 a row names another run. The bench, coverage,
 mutant and cell count figures are the current RTL's, the first four from
 `make ci` (the test command below) on 39a112c.
@@ -126,29 +113,29 @@ mutant and cell count figures are the current RTL's, the first four from
 | Compare throughput (`bench_compare_rate_pct`) | 100, one 64-chain compare per clk_cmp cycle | 100 | `make ci` on 39a112c, bench run workload |
 | Pattern fail latency | at most 5 clk_cmp cycles | 4 | `make ci` on 39a112c, every bench run |
 | Shortest clk_cmp pulse, RTL | at least 6.0 ns | 6.000 ns | `make ci` on 39a112c, bench run rates |
-| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 064's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 064, `make rate-switch` |
-| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | run 064: no verdict, the simulation still reading its SDF after 55 minutes when the session ended; run 063: no verdict, its SDF writer stopped on the open nets; run 061c: the switch cuts no pulse (shortest shaped pulse 37.9 ns at ss, 36.9 ns at ff), steady clk_pll pulses 5.992 ns high at `clk_cmp_out` at ss and 5.989 ns low at ff from duty-cycle distortion, against 6.0 ns; missed, in `signoff/pending` | 064 and 061c, `make rate-switch-sdf` |
-| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | the abstract passes its check; 955 port checks of each of the fast and slow models and those of the shift model compared, all within their window | 064, `make views-check` |
-| Cell count | about 35,000 | 35,924 at synthesis by sign-off's count, 35,866 by its size check (buffers and ties aside), FIFO_DEPTH 16 (run 059's RTL: 35,959, run 056's: 36,213) | 064 (dcff255 RTL) |
-| Utilization | 46% at floorplan | 46.13% at floorplan (die 2744.82 x 1832.40 um); 55.50% final (54.51% without taps) of the core less the keep-out by the own count, 798,845 um2 of cells by sign-off | 064 |
-| Setup, fast, 5% OCV | 0 | -1.160 ns at ss, `program_fifo.write_toggle[10]` to `fetch.config_line[23]` (clk_fab, 31 ends), through three shift-mode hold cells after the start; extracted; missed, in `signoff/pending` (run 063: +0.081 ns) | 064 |
-| Setup, slow | 0 | -1.160 ns at ss, the same clk_fab ends; extracted; missed, in `signoff/pending` (run 063: +0.177 ns) | 064 |
-| Setup, shift | 0 | met at ss (+4.797 ns) | 064 |
-| Hold, every mode | 0 | met in fast and slow mode; shift mode -0.134 ns at tt and -0.090 ns at ff (`scan_in[2]` to `rate_ack_reg/SCD`, 2 ends), and output hold -0.085 ns at tt and -0.074 ns at ff (worst `ctl_log_overflow`); extracted; missed, in `signoff/pending` (run 063: met everywhere) | 064 |
+| Shortest clk_cmp pulse, netlist | at least 6.0 ns | 6.000 ns with zero-delay cells on run 065b's final netlist (60 switches, 20 PLL stops); with SDF delays see the next row | 065b, `make rate-switch` |
+| Shortest clk_cmp pulse, netlist with SDF delays | at least 6.0 ns | the switch cuts no pulse (shortest shaped pulse 37.9 ns); steady clk_pll pulses 5.990 ns high at `clk_cmp_out` at ss and 5.992 ns low at ff (5.986 ns at `test_mux`) from duty-cycle distortion, against 6.0 ns; missed, in `signoff/pending` (run 061c: 5.992 and 5.989 ns) | 065b, `make rate-switch-sdf` |
+| Hand-off views against the layout | LEF equals DEF, models within their window of sign-off's port slacks | the abstract passes its check; 955 port checks of each of the fast, slow and shift models compared, all within their window | 065b, `make views-check` |
+| Cell count | about 35,000 | 35,924 at synthesis by sign-off's count, 35,866 by its size check (buffers and ties aside), FIFO_DEPTH 16 (run 059's RTL: 35,959, run 056's: 36,213) | 065b (dcff255 RTL) |
+| Utilization | 46% at floorplan | 46.13% at floorplan (die 2744.82 x 1832.40 um); 54.85% final (53.85% without taps) of the core less the keep-out by the own count, 767,795 um2 of cells by sign-off | 065b |
+| Setup, fast, 5% OCV | 0 | met at ss (+0.014 ns, `front.prefetch.store_low.macro` to `back.compare.exp_word[23]`, clk_cmp); extracted | 065b |
+| Setup, slow | 0 | met at ss (+0.230 ns); extracted | 065b |
+| Setup, shift | 0 | met at ss (+4.785 ns) | 065b |
+| Hold, every mode | 0 | met in every mode and corner, the worst +0.050 ns at ff (shift mode +0.123 ns at tt); extracted | 065b |
 | Line and branch coverage | 90% each | 99.5%, 98.2% | `make ci` on 39a112c |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (3 more proved equivalent), 18 of 20 in control (1 more) | `make ci` on 39a112c |
-| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains and 11,218 registers on the final netlist, every chain shifts one bit a register (1,898 cycles, zero-delay flush) | 064, `make scan-flush` |
-| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 5.302 to 7.385 ns, skew 2.083 ns at ss (3.122 to 4.462 ns, 1.341 ns at tt; 2.194 to 3.222 ns, 1.029 ns at ff), routed, extracted; missed, in `signoff/pending` (run 063: skew 1.382 ns at ss) | 064, `make clock-tree` |
-| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.817 to 3.644 ns, skew 0.827 ns at ss (1.634 to 2.119 ns, 0.486 ns at tt; 1.136 to 1.482 ns, 0.346 ns at ff), routed, extracted; missed at ss, in `signoff/pending` | 064, `make clock-tree` |
-| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | clk_cmp 0.958 ns at ss in fast and slow mode and 0.552 ns at tt in fast mode, from `program_fifo.head_stage.head[3][47]` (4 of 95 port registers over at ss); missed, in `signoff/pending` (run 063: met, 0.544 ns) | 064, sign-off clocks |
-| Clock pin slew at tt | 150 ps | 137.2 ps at most | 064, sign-off clocks |
-| Global route overflow | 0 | 159 after the clock tree and the repair sessions (run 063: 83) | 064 |
-| Detailed route markers | 0 | none after the detailed route stage and after each of the ECO's routes; sign-off's routing check passes | 064 |
-| Static IR drop | 3% per rail | 0.395% (7.11 mV), fed at both ends of every met5 strap | 064, sign-off ir |
-| Power, sustained workload | n/a | 129.4 mW at tt (the SRAMs from their Liberty, an estimate) | 064, sign-off power |
-| DRC, LVS | clean | DRC clean (KLayout with the kit's rules, 236 rules, SRAMs as black boxes); LVS clean (Netgen, 381,984 instances, 57,366 nets and 533 ports compared, no open and no short); the SRAMs' insides are not checked | 064 |
-| Antennas | clean | no net over a ratio with the repaired views; the metal and gates inside the SRAMs are not seen (each SRAM input counts as 0.06 um2 of gate) | 064, sign-off antenna |
-| Electrical | slew 0.75 ns, Liberty capacitance limits | 42 slew pins over at ss (worst `clk_cmp_branch_21/A` 0.944 ns), none at tt and ff; 1 SRAM output over capacitance at ss and tt (run 063: 24 and none at ss) | 064, sign-off electrical |
+| Scan chains | 16, 12 compare and 4 fabric, every register shifted | 16 chains and 11,218 registers on the final netlist, every chain shifts one bit a register (1,898 cycles, zero-delay flush) | 065b, `make scan-flush` |
+| clk_cmp insertion delay, skew | 3.5 ns, 0.6 ns | 4.237 to 5.809 ns, skew 1.572 ns at ss (2.476 to 3.447 ns, 0.972 ns at tt; 1.741 to 2.459 ns, 0.719 ns at ff), routed, extracted; missed, in `signoff/pending` (run 063: skew 1.382 ns at ss) | 065b, `make clock-tree` |
+| clk_fab insertion delay, skew | 3.5 ns, 0.6 ns | 2.779 to 3.643 ns, skew 0.864 ns at ss (0.507 ns at tt, 0.358 ns at ff), routed, extracted; missed at ss, in `signoff/pending` (run 063: 0.780 ns) | 065b, `make clock-tree` |
+| Port register skew | 0.5 ns (fast), 0.75 ns (slow) | met, 0.423 ns | 065b, sign-off clocks |
+| Clock pin slew at tt | 150 ps | 141.4 ps at most | 065b, sign-off clocks |
+| Global route overflow | 0 | 127 after the clock tree and the repair sessions (run 063: 83, run 064: 159) | 065 |
+| Detailed route markers | 0 | none after the detailed route stage and after each of the ECO's routes; sign-off's routing check passes | 065b |
+| Static IR drop | 3% per rail | 0.393% (7.08 mV), fed at both ends of every met5 strap | 065b, sign-off ir |
+| Power, sustained workload | n/a | 128.9 mW at tt (the SRAMs from their Liberty, an estimate) | 065b, sign-off power |
+| DRC, LVS | clean | DRC clean (KLayout with the kit's rules, SRAMs as black boxes); LVS clean (Netgen, no open and no short); the SRAMs' insides are not checked | 065b |
+| Antennas | clean | no net over a ratio with the repaired views; the metal and gates inside the SRAMs are not seen (each SRAM input counts as 0.06 um2 of gate) | 065b, sign-off antenna |
+| Electrical | slew 0.75 ns, Liberty capacitance limits | 31 slew pins over at ss (worst `wire7478/A` 1.413 ns), 1 at tt, none at ff; 2 SRAM outputs over capacitance at ss, 1 at tt and ff (run 063: 24 and none at ss) | 065b, sign-off electrical |
 
 Run numbers refer to the records in `runs/`. Figures that involve an SRAM
 rest on the macros' typical-only Liberty with a 10% derate and are
@@ -157,7 +144,7 @@ clone by content hash (record of runs 027 and 028), and runs 031 to 055
 their stages up to the detailed route from run 027's (records of runs 029
 to 031, of run 032, of runs 033 to 035, of runs 036 to 039, of runs 040
 to 043, of runs 044 to 049, of runs 050 to 052 and of runs 053 to 055).
-Runs 056, 058, 059, 060 and 063 build every stage from synthesis.
+Runs 056, 058, 059, 060, 063, 064 and 065 build every stage from synthesis.
 
 ## Tools
 
@@ -187,7 +174,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make synth`, `make floorplan`, `make place` | flow stages, one database each under `build/flow/` |
 | `make cts` | clock trees by script (clock gates cloned per register group, skew balanced by drive), then the electrical repair and setup and hold repair one mode at a time, each mode reported in a session of its own |
 | `make grt`, `make route` | global route, with the electrical limits repaired in the fast-mode session and setup repaired on its parasitics in a fast-mode and a slow-mode session; detailed route to zero markers (at most 24 passes) and fill |
-| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a route of every signal wire from the kept guides; that route extracted; a third repair one mode a session (in fast mode the electrical repair's resized drivers with its buffers removed again and the extraction read again, the next bigger master for each driver still over a limit, a clkbuf_1 as `clk_cmp_out`'s port buffer, setup by sizing alone to a 0.2 ns margin, one size up for the clock branches that launch paths within the margin where the slack gains, a clock delay cell before the clock pin of an end that still misses where the slack gains, hold, and clkbuf_16 for the clock leaves over 0.23 ns at ss; in slow mode setup sizing to the same margin and hold; in shift mode the shift-mode hold cells); a last route from the kept guides; each route from the kept guides runs again from a fresh global route with the route stage's settings if it ends with markers; diodes on the nets over an antenna ratio with every other cell locked, routed among the last route's wires (up to five rounds, none on clock nets, a route that stops on a pin without an access point run again in a fresh session, the block without them if their route ends with markers); the block extracted again; touch sessions one mode a session (in fast mode one size up for the clock tree nodes and branches whose loads miss the slew limit, then setup by sizing alone, launch clocks, a capture clock delay cell and hold to 0.05 ns, sizing and hold in slow mode, the shift-mode hold cells and a delay cell before each crossing end from the compare tree to the fabric tree in shift mode), whose changed nets lose their wires; in each session that keeps wires (the diode rounds, the touch sessions and the wires session), a stop if a cell moved or turned with a wire kept on one of its nets (`flow/kept_wires.tcl`); a wires session (a buffer beside each SRAM output within 90% of its capacitance limit and after each driver at or near the slew limit where every mode keeps 0.5 ns of setup slack through it, and after each driver at 1.0 ns or slower; the far pins of each long net that its wire slows, with four pins or more, in groups of at most 250 um behind buffers, and a trunk that still spans 300 um in groups of at most 500 um behind buf_8s where every mode keeps 1.0 ns; the other such nets and the long trunks routed again by an incremental global route in the clock layer range, met3 and met4, where every mode keeps 0.5 ns of setup and 0.15 ns of hold slack); those nets routed among the kept wires (the diodes' block if that route ends with markers); diodes on the nets that this route breaks a ratio on, routed among its wires in a session of their own; the fillers |
+| `make eco` | the ECO stage on the routed database, one session a step: the routed block extracted as sign-off extracts it (ss and ff); the setup slack of every input pin in slow and in shift mode on it, and after each repair session in that session's mode; setup by sizing and pin swaps, then hold, one mode a session, each inside an incremental global route so that only the changed nets get new guides; two antenna rounds with the SRAMs' open met3 strips closed, each repairing with every other cell locked and routing every signal wire again from a fresh global route; the block extracted again; a second repair one mode a session (slew and capacitance in fast mode, then setup with sizing, buffering and cloning, then hold); a route of every signal wire from the kept guides; that route extracted; a third repair one mode a session (in fast mode the electrical repair's resized drivers with its buffers removed again and the extraction read again, the next bigger master for each driver still over a limit, a clkbuf_1 as `clk_cmp_out`'s port buffer, setup by sizing alone to a 0.2 ns margin, one size up for the clock branches that launch paths within the margin where the slack gains, a clock delay cell before the clock pin of an end that still misses where the slack gains, hold, and clkbuf_16 for the clock leaves over 0.23 ns at ss; in slow mode setup sizing to the same margin and hold; in shift mode the shift-mode hold cells, each before those loads of a fabric-tree start that lie on a path within the hold margin); after every hold repair and the shift-mode hold cells, each added cell whose delay at ss would leave a pin behind it under the phase's setup margin in another mode's newest record taken out again (`flow/hold_guard.tcl`); a last route from the kept guides; each route from the kept guides runs again from a fresh global route with the route stage's settings if it ends with markers; diodes on the nets over an antenna ratio with every other cell locked, routed among the last route's wires (up to five rounds, none on clock nets, a route that stops on a pin without an access point run again in a fresh session, the block without them if their route ends with markers); the block extracted again; touch sessions one mode a session (in fast mode one size up for the clock tree nodes and branches whose loads miss the slew limit, then setup by sizing alone, launch clocks, a capture clock delay cell, a delay cell before each port register early against its tree's mean and bigger clock buffers above each late one, and hold to 0.05 ns, sizing and hold in slow mode, the shift-mode hold cells and a delay cell before each crossing end from the compare tree to the fabric tree in shift mode), whose changed nets lose their wires; in each session that keeps wires (the diode rounds, the touch sessions and the wires session), a stop if a cell moved or turned with a wire kept on one of its nets (`flow/kept_wires.tcl`); a wires session (a buffer beside each SRAM output within 90% of its capacitance limit and after each driver at or near the slew limit where every mode keeps 0.5 ns of setup slack through it, and after each driver at 1.0 ns or slower; the far pins of each long net that its wire slows, with four pins or more, in groups of at most 250 um behind buffers, and a trunk that still spans 300 um in groups of at most 500 um behind buf_8s where every mode keeps 1.0 ns; the other such nets and the long trunks routed again by an incremental global route in the clock layer range, met3 and met4, where every mode keeps 0.5 ns of setup and 0.15 ns of hold slack); those nets routed among the kept wires (the diodes' block if that route ends with markers); diodes on the nets that this route breaks a ratio on, routed among its wires in a session of their own; the fillers |
 | `make image`, `make routed-image` | pictures of the placed block, of its cells by unit and of the final block |
 | `make final`, `make gds` | final database, DEF, netlist, OpenRCX SPEF; GDS streamed with KLayout |
 | `make views` | LEF, GDS, netlist, SPEF, per-mode SDCs and Liberty models for each mode and corner |
@@ -200,6 +187,7 @@ and the floorplan and scan check with its fault demonstrations.
 | `make ci-flow` | synthesis through global placement with the mode checks |
 | `make check-floorplan`, `make check-floorplan-antenna-fault` | floorplan and scan targets on a placed database, and the antenna views: every input pin of every master in the database has a gate area and no diode pin has one; the fault target reads the placed design again with the kit's own cell and SRAM views and must see both fail |
 | `make check-kept-wires-fault` | the ECO's kept-wires check on a placed database: a standard cell's output net gets a met1 wire, the check must pass, and after the cell is moved by 10 um it must stop and name the cell and the net |
+| `make check-hold-guard-fault` | the ECO's hold guard on a placed database timed in fast mode: with stand-in records of the other modes, a delay cell before a register data pin with 0.05 ns of setup slack there must be taken out and named, and one before a pin with 5 ns kept |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make scan-flush` | random data through every scan chain of the placed netlist |
 | `make rate-switch` | rate switches on the netlist, shortest clk_cmp pulse |
@@ -433,13 +421,29 @@ The open items of sign-off stand in `signoff/pending`. Beyond them:
   moved two diodes of the antenna rounds with their wires kept, which left
   two nets open (X49). Two nets over their met3 side-area limit, one into
   an SRAM address pin, needed the fourth round in run 064, and run 063
-  left two nets into SRAM address pins after three; diodes alone only
-  just reach those limits. A
+  left two nets into SRAM address pins after three; run 065's touched
+  diodes session left `net8576`, into `front.decompressor.table_low`'s
+  `addr0[7]` on met3, after five, each round of 11 diodes raising its
+  limit by about 1,910 against 14,650, and run 065b met it in the seventh
+  of the eight rounds now allowed. Diodes alone only just reach those
+  limits. A
   trial repair at the global route with jumpers and diodes left 100 nets
   over a ratio after the detailed route, against 879, but the ECO's
   antenna rounds route again from a fresh global route, which drops the
   jumpers (record of run 063). Its route still rips up the wires round its
   markers, clock nets among them, so the touch sessions follow it (X31).
+- The ECO's repair sessions time ss and ff, one mode a session, and sign-off
+  also times tt: run 064's shift-mode hold misses on port paths at tt
+  (`scan_in[2]` to `rate_ack_reg/SCD`, -0.134 ns) were seen first at
+  sign-off. The ECO holds the port nets out of its repairs, so such a miss
+  is mended only through the port registers' clocks. The hold guard
+  (design review X51) judges a cell against the other modes' newest
+  records, written by earlier sessions before the routes that follow, so
+  a path can still lose the setup slack that a later route takes (about
+  0.1 ns from the kept guides); in run 065 it took out 3 of 1,357 hold
+  cells and shift-mode hold cells. The wires session leaves a net driven
+  by a tie cell, whose slew sign-off still counts (`net598`, 0.710 ns at
+  ss, under the limit in run 065).
 - The ECO's reroutes from a fresh global route do not always finish at the
   corner south-east of `front.prefetch.store_high`, where the parser, the
   codeword queue and the decompressor crowd the channel beside the mask
